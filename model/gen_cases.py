@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import random
+import sys
+import time
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import registers as reg
+from stream import EOL, SOF, ingest, stream_packets
+
+NUM_ENCODERS = 8
+CODED_BYTES = 1200
+RAW_PGROUPS = 40
+VIDEO_END = (1 << 42) - 1
+LENGTH_END = 0xFFFF
+
+# Shaper timing of every stream
+# The frame period is kept below the time a frame takes to arrive, so that no packet waits
+# for its due time long enough to fill the slots. Frame 1 rolls into the next second.
+FRAME_NS = 100
+FRAME_FRAC = 0x8000
+TRS = 0x180
+START_NS = 999_999_900
+START_SEC = 0x6553_F100
+
+
+def clamp(value):
+    return min(max(int(value), 0), 1023)
+
+
+def natural_picture(width, lines, seed):
+    """Gradients with a few hard edges and light noise; returns picture[line][x] = (Y, Cb, Cr)."""
+    rng = random.Random(seed)
+    edges = sorted(rng.randrange(width) for _ in range(4))
+    steps = [rng.choice((-1, 1)) * rng.randint(90, 220) for _ in edges]
+    slope = rng.uniform(-0.5, 0.5)
+    picture = []
+    for line in range(lines):
+        row = []
+        for x in range(width):
+            luma = 180 + 560 * x / width + 40 * line / max(lines, 1)
+            for edge, step in zip(edges, steps):
+                if x >= edge + slope * line * 8:
+                    luma += step
+            luma += rng.randint(-1, 1)
+            blue = 420 + 180 * x / width - 30 * line / max(lines, 1) + rng.randint(-1, 1)
+            red = 620 - 150 * x / width + (60 if x >= edges[1] else 0) + rng.randint(-1, 1)
+            row.append((clamp(luma), clamp(blue), clamp(red)))
+        picture.append(row)
+    return picture
+
+
+def flat_picture(width, lines):
+    return [[(400, 512, 512)] * width for _ in range(lines)]
+
+
+def noise_picture(width, lines, seed):
+    rng = random.Random(seed)
+    return [[(rng.randrange(1024), rng.randrange(1024), rng.randrange(1024)) for _ in range(width)]
+            for _ in range(lines)]
+
+
+def template_image(stream):
+    # Build Ethernet, IPv4, UDP and RTP headers with zero lengths, checksums and RTP fields
+    ethernet = bytes((0x01, 0x00, 0x5E, 0x0A, 0x00, 0x10 + stream))
+    ethernet += bytes((0x02, 0x56, 0x54, 0x58, 0x00, 0x20 + stream)) + b"\x08\x00"
+    ipv4 = bytes((0x45, 0x00, 0, 0, 0, 0, 0x40, 0x00, 64, 17, 0, 0))
+    ipv4 += bytes((192, 168, 10, 10 + stream)) + bytes((239, 10, 0, 1 + stream))
+    udp = (50000 + stream).to_bytes(2, "big") + (5004 + 2 * stream).to_bytes(2, "big") + bytes(4)
+    rtp = bytes((0x80, 96 + stream)) + bytes(6) + (0x5654_0000 + stream).to_bytes(4, "big")
+    image = ethernet + ipv4 + udp + rtp
+    return image + bytes(64 - len(image))
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.writes = []
+        self.beats = [[] for _ in range(4)]
+
+    def write(self, address, data):
+        self.writes.append(address << 32 | data)
+
+    def barrier(self, frame):
+        self.writes.append(reg.BARRIER_TAG << 32 | frame)
+
+    def setup_stream(self, stream, mode, width, lines, slice_lines=2, steps=(0, 9, 2),
+                     budget=None, raw_pgroups=RAW_PGROUPS):
+        """Write a stream's template, budgets and settings, mode last."""
+        image = template_image(stream)
+        for half in range(2):
+            for word in range(8):
+                chunk = image[32 * half + 4 * word:32 * half + 4 * word + 4]
+                self.write(reg.template_address(16 * stream + half, word), int.from_bytes(chunk, "little"))
+
+        if budget is not None:
+            rows = (lines + slice_lines - 1) // slice_lines
+            for row in range(rows):
+                self.write(reg.budget_address(stream, row), reg.budget_word(*budget))
+
+        qmin, qmax, qinit = steps
+        self.write(reg.stream_register(stream, reg.GEOMETRY), lines << 16 | width)
+        self.write(reg.stream_register(stream, reg.CODING), qinit << 16 | qmax << 12 | qmin << 8 | slice_lines)
+        self.write(reg.stream_register(stream, reg.PACKET), CODED_BYTES << 16 | raw_pgroups)
+        self.write(reg.stream_register(stream, reg.FRAME_NS), FRAME_NS)
+        self.write(reg.stream_register(stream, reg.FRAME_FRAC), FRAME_FRAC)
+        self.write(reg.stream_register(stream, reg.TRS), TRS)
+        self.write(reg.stream_register(stream, reg.TRO), 20 + 4 * stream)
+        self.write(reg.stream_register(stream, reg.START_NS), START_NS)
+        self.write(reg.stream_register(stream, reg.START_SEC_LO), START_SEC & 0xFFFF_FFFF)
+        self.write(reg.stream_register(stream, reg.START_SEC_HI), START_SEC >> 32)
+        self.write(reg.stream_register(stream, reg.MODE), mode)
+
+    def set_mode(self, stream, mode):
+        self.write(reg.stream_register(stream, reg.MODE), mode)
+
+    def add_frame(self, stream, picture, lines_sent=None):
+        lines = picture[:lines_sent] if lines_sent is not None else picture
+        for line_number, row in enumerate(lines):
+            pairs = len(row) // 2
+            for pair in range(pairs):
+                y0, blue, red = row[2 * pair]
+                y1 = row[2 * pair + 1][0]
+                tuser = (SOF if line_number == 0 and pair == 0 else 0) | (EOL if pair == pairs - 1 else 0)
+                data = y0 | blue << 10 | y1 << 20 | red << 30
+                self.beats[stream].append((tuser, data))
+
+
+def budget_for(pixels_per_slice, bits_per_pixel):
+    # Return (budget bytes, R) with R the same rate per three-sample group
+    budget_bytes = pixels_per_slice * bits_per_pixel // 8
+    groups = 2 * pixels_per_slice // 3
+    return budget_bytes, min(budget_bytes * 8 * 64 // groups, 4095)
+
+
+def case_workload():
+    case = Case("workload")
+    for stream in range(4):
+        case.setup_stream(stream, reg.MODE_CODED, 1920, 4, budget=budget_for(960 * 2, 4))
+        case.add_frame(stream, natural_picture(1920, 4, 100 + stream))
+    return case
+
+
+def case_raw():
+    case = Case("raw")
+    for stream in range(4):
+        case.setup_stream(stream, reg.MODE_RAW, 192, 8)
+        for frame in range(2):
+            case.add_frame(stream, natural_picture(192, 8, 200 + 10 * stream + frame))
+    return case
+
+
+def case_mixed():
+    case = Case("mixed")
+    case.setup_stream(0, reg.MODE_RAW, 192, 4)
+    case.add_frame(0, natural_picture(192, 4, 300))
+
+    case.setup_stream(1, reg.MODE_CODED, 192, 4, budget=budget_for(96 * 2, 4))
+    case.add_frame(1, flat_picture(192, 4))
+
+    # Give stream 2 the smallest legal budget so that most groups are skipped
+    case.setup_stream(2, reg.MODE_CODED, 192, 4, budget=(24, 96))
+    case.add_frame(2, natural_picture(192, 4, 302))
+
+    # Hold stream 3 at step 0 on noise so that long codes and escapes appear
+    case.setup_stream(3, reg.MODE_CODED, 192, 4, steps=(0, 0, 0), budget=(1400, 4095))
+    case.add_frame(3, noise_picture(192, 4, 303))
+    return case
+
+
+def case_modechange():
+    case = Case("modechange")
+    case.setup_stream(0, reg.MODE_CODED, 96, 4, budget=budget_for(48 * 2, 8), raw_pgroups=20)
+    modes = (reg.MODE_CODED, reg.MODE_RAW, reg.MODE_CODED, reg.MODE_RAW, reg.MODE_CODED)
+    for frame, mode in enumerate(modes):
+        if frame > 0:
+            case.barrier(frame)
+            case.set_mode(0, mode)
+        lines_sent = 2 if frame == 3 else None
+        case.add_frame(0, natural_picture(96, 4, 400 + frame), lines_sent)
+    return case
+
+
+CASES = (case_workload, case_raw, case_mixed, case_modechange)
+
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def run_model(writes, beats):
+    """Run the model on a case's register writes and beats; return frames and packets per stream."""
+    pieces = reg.split_barriers(writes + [reg.END_OF_LIST])
+    result = []
+    for stream in range(4):
+        frame_count = sum(tuser & SOF for tuser, _ in beats[stream])
+        by_frame = reg.settings_by_frame(pieces, stream, frame_count)
+        frames = ingest(beats[stream], lambda number: by_frame[number])
+        result.append((frames, stream_packets(frames, NUM_ENCODERS, stream)))
+    return result
+
+
+def write_case(case, root):
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    files = {}
+
+    # Write the register list and the video
+    files["regs.hex"] = hex_lines(case.writes + [reg.END_OF_LIST], 12)
+    for stream in range(4):
+        words = [tuser << 40 | data for tuser, data in case.beats[stream]]
+        files[f"vid{stream}.hex"] = hex_lines(words + [VIDEO_END], 11)
+
+    # Write the expected payloads
+    frames_per_stream = []
+    packet_counts = []
+    for stream, (frames, packets) in enumerate(run_model(case.writes, case.beats)):
+        payload = b"".join(packet.payload for packet in packets)
+        files[f"exp{stream}.hex"] = hex_lines(payload, 2)
+        files[f"exp{stream}_len.hex"] = hex_lines([len(p.payload) for p in packets] + [LENGTH_END], 4)
+        frames_per_stream.append(sum(tuser & SOF for tuser, _ in case.beats[stream]))
+        packet_counts.append(len(packets))
+        if packets:
+            modes = "/".join("raw" if f.settings.mode == reg.MODE_RAW else "coded" for f in frames)
+            print(f"  stream {stream}: frames {modes}, {len(packets)} packets, {len(payload)} payload bytes")
+
+    files["meta.hex"] = hex_lines([NUM_ENCODERS, max(frames_per_stream)] + packet_counts, 8)
+    files["README.txt"] = f"Written by model/gen_cases.py (case {case.name}); change the generator, not these files.\n"
+
+    # Replace the folder's files, leaving none from an older run
+    for old in folder.iterdir():
+        if old.name not in files:
+            old.unlink()
+    for name, text in files.items():
+        (folder / name).write_text(text)
+    return sum(len(text) for text in files.values())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    started = time.monotonic()
+    total = 0
+    for builder in CASES:
+        case = builder()
+        print(f"case {case.name}")
+        size = write_case(case, arguments.out)
+        print(f"  {size} bytes written")
+        total += size
+    print(f"{len(CASES)} cases, {total} bytes, {time.monotonic() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
