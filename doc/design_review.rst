@@ -1,0 +1,184 @@
+========================
+Elblag-VTX design review
+========================
+
+The architecture plan was reviewed twice by working concrete cases through it. The first review
+gave findings DR-1 to DR-19 and one finding that was not taken as stated. The second review, of
+the compressed path and the resets, gave R2-1 to R2-6. Every fix is part of *Elblag-VTX
+specification*.
+
+Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Packers between the encoders and the packet buffers fed all twelve banks, so about 1,650
+       write nets and the template bits met about 1,540 tracks, and stream 3's hop of 300 um
+       used the raw path's spare cycle.
+     - serious
+     - Each stream's packers sit under its own banks. The video and coded buses carry the long
+       haul, and an eastbound read chain merges the streams.
+     - global route, sign-off timing, raw
+   * - DR-2
+     - A raw frame directly after a compressed one on the same stream wrote bank 0 while the
+       compressed tail was still being written.
+     - serious
+     - At a mode change the ingest holds ``tready`` low on the start-of-frame beat until the old
+       frame has drained. The wait is bounded.
+     - modechange
+   * - DR-3
+     - Four budget SRAMs in the 35 um rate controller region left 1.6 um of pin channel.
+     - serious
+     - Each budget SRAM sits in the south row of its stream's encoder tile.
+     - placement
+   * - DR-4
+     - An encoder or packer whose clock gate was closed got no edge during reset and kept random
+       flags, and a gate closing on the mode latch cut off the last slice.
+     - serious
+     - A gate's enable is the functional enable or the unit's reset, and the functional enable
+       holds until the unit is empty.
+     - reset_core, four-state reset simulation
+   * - DR-5
+     - ``rst_n`` in mid-packet let beats leave after it fell, then dropped ``mac_tvalid``
+       without ``mac_tlast``. A MAC out of reset appended the next packet.
+     - serious
+     - Both ports drop from ``clk`` flops cleared by the reset, the MAC's transmit input is reset
+       by ``rst_n`` too, and output resumes at a frame boundary.
+     - reset_core
+   * - DR-6
+     - ``rst_n`` during the acknowledge phase of an APB read let the ``pclk`` side take zero data
+       with no error.
+     - serious
+     - The ``clk`` side finishes any handshake in progress and answers requests during reset
+       with an error and zero data.
+     - reset_apb
+   * - DR-7
+     - A geometry write one cycle after a start of frame was seen old by the ingest and new by
+       later units, and queued packets used the next frame's template and pacing.
+     - serious
+     - Settings are latched once in the ingest and travel with the frame. Budget and template
+       writes have stated points of effect.
+     - settings
+   * - DR-8
+     - The throughput goal held only at eight encoders, four to seven encoders were unverified
+       and nine or ten were refused.
+     - serious
+     - Beats are dealt round-robin to one to three encoders per stream, every count uses the
+       same 24 line SRAMs, and the goal is per encoder (475 pixels per 1,000 cycles).
+     - workload
+   * - DR-9
+     - At one raw beat a cycle a bank is written four cycles running, so a transmit read could
+       stall the output.
+     - minor
+     - Reads wait for a free bank and the transmit unit reads two words ahead.
+     - raw
+   * - DR-10
+     - Groups in flight when a count arrives could take a slice over its budget.
+     - minor
+     - Superseded by R2-6.
+     - settings
+   * - DR-11
+     - 256 budget words cannot hold a row for each line of a 2160-line picture.
+     - minor
+     - A frame has at most 256 slice rows, so 2160 lines need slices of 9 lines or more.
+     - settings
+   * - DR-12
+     - A pair of codes could exceed the 32-bit coded bus.
+     - minor
+     - No code is longer than 16 bits.
+     - settings (noise at step 0)
+   * - DR-13
+     - With all four streams due at once the last waits about 2,100 cycles.
+     - minor
+     - The due times are set 1.48 us (three packet times) ahead of the receiver's read times.
+     - ptp
+   * - DR-14
+     - An access in its access phase when ``prst_n`` ends had no stated outcome.
+     - minor
+     - It is served after the reset.
+     - reset_apb
+   * - DR-15
+     - The reset synchronizers need an asynchronous reset, which no ASAP7 scan flop has.
+     - minor
+     - They are left out of the chains and bypassed by ``test_mode``.
+     - scan shift simulation
+   * - DR-16
+     - A flop beside an SRAM pin is about 10 ps short of the macro's input hold at the fast
+       corner, at about 3,900 pins.
+     - minor
+     - Macro clock pins are tapped early and hold buffers go in the pin channels.
+     - clock tree, sign-off timing
+   * - DR-17
+     - The template region of 40 um left about 7 um beside 521 pins.
+     - minor
+     - The region is 45 um wide.
+     - placement
+   * - DR-18
+     - 87,000 cells before hold buffers, repeaters and the tree become about 96,000 after, which
+       the first outline did not allow for.
+     - minor
+     - The outline is fixed at RTL freeze from the placed cell area.
+     - placement
+   * - DR-19
+     - The register fanout reaches about 470 um, while the station rule of 250 um was looser than
+       a cycle of repeated M6.
+     - minor
+     - Stations go where a segment exceeds about 300 um or carries logic, with one fanout stage
+       per region.
+     - sign-off timing
+   * - Not taken
+     - The output budgets were said to leave no room for about 300 ps of clock insertion.
+     - none
+     - Port budgets count from the mean clock arrival, so insertion does not enter them. The
+       ports were still moved to flops at the pins and ``clk`` to the middle of the south edge.
+     - sign-off timing
+   * - R2-1
+     - A flat picture coded to half its budget and detail overflowed its packet slots early, so
+       compressed streams had no constant packet rate for the narrow-sender schedule.
+     - serious
+     - Each slice is filled to exactly its budget. The rate rule tracks a straight target, adding
+       pad bits below it and coarser steps above it, so a slice always gives
+       ``ceil(B / coded_bytes)`` packets and the shaper schedules a fixed count.
+     - ptp, workload
+   * - R2-2
+     - Slices coded in parallel were merged into one stream of packets with nothing to tell them
+       apart.
+     - serious
+     - Each open slice has its own open word and slot. The payload header names encoder, half,
+       row and packet index, slots come from a free list, and packets leave in order of
+       completion.
+     - workload, mixed
+   * - R2-3
+     - An asynchronously asserted reset dropped ``tready`` into the running scaler with no timed
+       launch edge.
+     - serious
+     - ``rst_n`` is synchronized on assertion too, and ``tready`` and ``mac_tvalid`` drop from
+       ``clk`` flops.
+     - reset_core, sign-off timing
+   * - R2-4
+     - The quantizer step depended on where input stalls fell, so a decoder could not follow it.
+     - serious
+     - The step of group ``g + 4`` is a function of the sizes and pads of groups up to ``g``
+       only, and the encoder keeps a queue of decisions.
+     - mixed (random gaps in ``tvalid``, compared with the reference model)
+   * - R2-5
+     - A frame cut short before a mode change left a slice open, so the drain never ended and the
+       stream stalled for good.
+     - serious
+     - An early start of frame makes the ingest send an abort token that closes open slices,
+       filled to budget, and open packets before the drain wait.
+     - modechange
+   * - R2-6
+     - Three groups, not two, are in flight before a decision takes effect, so a reserve of two
+       groups let a slice overrun its budget.
+     - serious
+     - The rule keeps a reserve of four largest groups (192 bits), which sets the smallest legal
+       budget at 24 bytes.
+     - settings (24-byte budget, noise)
