@@ -1,0 +1,525 @@
+// Packet buffer of one stream
+
+module vtx_packet_buffer
+  import vtx_pkg::*;
+#(
+  parameter int STREAM = 0
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // packer writes
+  input  pbwr_t raw_wr0,
+  input  pbwr_t raw_wr1,
+  input  pbwr_t cod_wr,
+  input  logic [3:0] raw_stamp,
+
+  // slot allocation
+  output logic slot_avail,
+  output logic [2:0] slot_id,
+  input  logic raw_take,
+  input  logic cod_take,
+
+  // completed packets
+  input  pbcommit_t raw_commit,
+  input  pbcommit_t cod_commit,
+
+  // oldest completed packet, taken by the shaper
+  output pbcommit_t head,
+  input  logic head_take,
+
+  // read chain, west side
+  input  logic chain_in_valid,
+  output logic chain_in_ready,
+  input  logic [135:0] chain_in,
+
+  // read chain, east side
+  output logic chain_out_valid,
+  input  logic chain_out_ready,
+  output logic [135:0] chain_out,
+
+  // raw path latency
+  output logic raw_lat_valid,
+  output logic [3:0] raw_lat
+);
+
+  // Read chain word, count being the last word's bytes less one
+  typedef struct packed {
+    logic [127:0] data;
+    logic header_end;
+    logic [1:0] stream;
+    logic last;
+    logic [3:0] count;
+  } chain_word_t;
+
+  typedef struct packed {
+    logic [2:0] slot;
+    logic [10:0] bytes;
+    logic first;
+    logic last;
+    logic parity;
+  } descriptor_t;
+
+  typedef struct packed {
+    logic valid;
+    logic [1:0] bank;
+    logic [1:0] entry;
+    logic last;
+    logic [3:0] count;
+  } read_tag_t;
+
+  localparam logic [1:0] STREAM_ID = 2'(STREAM);
+  localparam int PREFETCH = 4;
+
+  // Map a slot word to its bank and row
+  function automatic logic [1:0] word_bank(input logic [6:0] word);
+    word_bank = 2'(word % 7'd3);
+  endfunction
+
+  function automatic logic [4:0] word_row(input logic [6:0] word);
+    word_row = 5'(word / 7'd3);
+  endfunction
+
+  // Count cycles for the raw stamps
+  logic [3:0] cycle_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 4'd1;
+    end
+  end
+
+  // Keep the free list
+  logic [7:0] free_slots;
+  logic slot_release;
+  logic [2:0] release_slot;
+
+  always_comb begin
+    slot_id = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (free_slots[i]) begin
+        slot_id = 3'(i);
+      end
+    end
+  end
+
+  assign slot_avail = |free_slots;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_slots <= '1;
+    end else begin
+      if (raw_take || cod_take) begin
+        free_slots[slot_id] <= 1'b0;
+      end
+      if (slot_release) begin
+        free_slots[release_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Queue completed packets
+  descriptor_t queue [SLOTS];
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
+  logic [3:0] queue_count;
+  logic queue_push;
+  descriptor_t queue_in;
+  logic read_open;
+
+  assign queue_push = raw_commit.valid || cod_commit.valid;
+
+  always_comb begin
+    if (raw_commit.valid) begin
+      queue_in.slot = raw_commit.slot;
+      queue_in.bytes = raw_commit.bytes;
+      queue_in.first = raw_commit.first;
+      queue_in.last = raw_commit.last;
+      queue_in.parity = raw_commit.parity;
+    end else begin
+      queue_in.slot = cod_commit.slot;
+      queue_in.bytes = cod_commit.bytes;
+      queue_in.first = cod_commit.first;
+      queue_in.last = cod_commit.last;
+      queue_in.parity = cod_commit.parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= queue_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (head_take) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      if (queue_push && !head_take) begin
+        queue_count <= queue_count + 4'd1;
+      end else if (!queue_push && head_take) begin
+        queue_count <= queue_count - 4'd1;
+      end
+    end
+  end
+
+  // Offer the head only while the read side can take it
+  always_comb begin
+    head.valid = (queue_count != 4'd0) && !read_open;
+    head.slot = queue[queue_read].slot;
+    head.bytes = queue[queue_read].bytes;
+    head.first = queue[queue_read].first;
+    head.last = queue[queue_read].last;
+    head.parity = queue[queue_read].parity;
+  end
+
+  // Find the bank of each write
+  logic [1:0] raw0_bank;
+  logic [1:0] raw1_bank;
+  logic [1:0] cod_bank;
+
+  assign raw0_bank = word_bank(raw_wr0.word);
+  assign raw1_bank = word_bank(raw_wr1.word);
+  assign cod_bank = word_bank(cod_wr.word);
+
+  // Track the packet being read
+  logic [2:0] read_slot;
+  logic [6:0] read_words;
+  logic [3:0] read_last_count;
+  logic [2:0] read_base;
+  logic [6:0] bank_word [3];
+  logic [4:0] bank_row [3];
+  logic [2:0] out_sequence;
+  logic [3:0] entry_valid;
+  logic [127:0] entry_data [PREFETCH];
+  logic [3:0] entry_last;
+  logic [3:0] entry_count [PREFETCH];
+  read_tag_t read_pipe [3];
+  logic [2:0] bank_read;
+  logic [2:0] bank_ready;
+  logic [2:0] read_ahead [3];
+  logic read_go;
+  logic [1:0] read_bank;
+  logic [2:0] read_bank_ahead;
+  logic [6:0] read_bank_word;
+  logic [2:0] bank_done;
+  logic [2:0] read_sequence [3];
+  logic [127:0] bank_rdata [3];
+  logic [127:0] return_data;
+  logic [6:0] take_words;
+
+  assign take_words = 7'((head.bytes + 11'd15) >> 4);
+
+  // Drive the banks, writes first
+
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    logic raw0_hit;
+    logic raw1_hit;
+    logic cod_hit;
+    logic bank_written;
+    logic ce;
+    logic we;
+    logic [7:0] addr;
+    logic [127:0] wdata;
+
+    assign raw0_hit = raw_wr0.valid && (raw0_bank == 2'(b));
+    assign raw1_hit = raw_wr1.valid && (raw1_bank == 2'(b));
+    assign cod_hit = cod_wr.valid && (cod_bank == 2'(b));
+    assign bank_written = raw0_hit || raw1_hit || cod_hit;
+
+    // Allow a read when no write needs the bank and the prefetch has room
+    assign bank_done[b] = bank_word[b] >= read_words;
+    assign read_sequence[b] = read_base + bank_word[b][2:0];
+    assign read_ahead[b] = read_sequence[b] - out_sequence;
+    assign bank_ready[b] = read_open && !bank_done[b] && !bank_written && (read_ahead[b] < 3'(PREFETCH));
+    assign bank_read[b] = read_go && (read_bank == 2'(b));
+
+    always_comb begin
+      ce = bank_written || bank_read[b];
+      we = bank_written;
+      if (raw0_hit) begin
+        addr = {raw_wr0.slot, word_row(raw_wr0.word)};
+        wdata = raw_wr0.data;
+      end else if (raw1_hit) begin
+        addr = {raw_wr1.slot, word_row(raw_wr1.word)};
+        wdata = raw_wr1.data;
+      end else if (cod_hit) begin
+        addr = {cod_wr.slot, word_row(cod_wr.word)};
+        wdata = cod_wr.data;
+      end else begin
+        addr = {read_slot, bank_row[b]};
+        wdata = raw_wr0.data;
+      end
+    end
+
+    vtx_sram_256x128 u_bank (
+      .clk(clk),
+      .ce(ce),
+      .we(we),
+      .addr(addr),
+      .wdata(wdata),
+      .rdata(bank_rdata[b])
+    );
+  end
+
+  // Read one bank a cycle, oldest word first. Reads may leave word order across
+  // banks, because a raw writer can hold one bank for four cycles and a reader
+  // kept in order would fall back to the writer's pace.
+  always_comb begin
+    read_go = 1'b0;
+    read_bank = '0;
+    read_bank_ahead = '0;
+    for (int b = 0; b < 3; b++) begin
+      if (bank_ready[b] && (!read_go || read_ahead[b] < read_bank_ahead)) begin
+        read_go = 1'b1;
+        read_bank = 2'(b);
+        read_bank_ahead = read_ahead[b];
+      end
+    end
+  end
+
+  // Track each read to its prefetch entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pipe[0].valid <= 1'b0;
+      read_pipe[1].valid <= 1'b0;
+      read_pipe[2].valid <= 1'b0;
+    end else begin
+      read_pipe[0].valid <= read_go;
+      read_pipe[1].valid <= read_pipe[0].valid;
+      read_pipe[2].valid <= read_pipe[1].valid;
+    end
+  end
+
+  always_comb begin
+    case (read_bank)
+      2'd0: read_bank_word = bank_word[0];
+      2'd1: read_bank_word = bank_word[1];
+      default: read_bank_word = bank_word[2];
+    endcase
+    case (read_pipe[2].bank)
+      2'd0: return_data = bank_rdata[0];
+      2'd1: return_data = bank_rdata[1];
+      default: return_data = bank_rdata[2];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    read_pipe[0].bank <= read_bank;
+    read_pipe[0].entry <= 2'(read_base + read_bank_word[2:0]);
+    read_pipe[0].last <= read_bank_word == read_words - 7'd1;
+    read_pipe[0].count <= read_last_count;
+    read_pipe[1].bank <= read_pipe[0].bank;
+    read_pipe[1].entry <= read_pipe[0].entry;
+    read_pipe[1].last <= read_pipe[0].last;
+    read_pipe[1].count <= read_pipe[0].count;
+    read_pipe[2].bank <= read_pipe[1].bank;
+    read_pipe[2].entry <= read_pipe[1].entry;
+    read_pipe[2].last <= read_pipe[1].last;
+    read_pipe[2].count <= read_pipe[1].count;
+  end
+
+  // Capture returning words
+  always_ff @(posedge clk) begin
+    if (read_pipe[2].valid) begin
+      entry_data[read_pipe[2].entry] <= return_data;
+      entry_last[read_pipe[2].entry] <= read_pipe[2].last;
+      entry_count[read_pipe[2].entry] <= read_pipe[2].count;
+    end
+  end
+
+  // Step each bank through the slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_open <= 1'b0;
+      read_words <= '0;
+      read_base <= '0;
+      for (int b = 0; b < 3; b++) begin
+        bank_word[b] <= 7'(b);
+        bank_row[b] <= '0;
+      end
+    end else if (head_take) begin
+      read_open <= 1'b1;
+      read_slot <= head.slot;
+      read_words <= take_words;
+      read_last_count <= 4'(head.bytes - 11'd1);
+      read_base <= read_base + read_words[2:0];
+      for (int b = 0; b < 3; b++) begin
+        bank_word[b] <= 7'(b);
+        bank_row[b] <= '0;
+      end
+    end else begin
+      if (&bank_done) begin
+        read_open <= 1'b0;
+      end
+      for (int b = 0; b < 3; b++) begin
+        if (bank_read[b]) begin
+          bank_word[b] <= bank_word[b] + 7'd3;
+          bank_row[b] <= bank_row[b] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // Return the slot once every word has been read
+  assign slot_release = read_open && (&bank_done);
+  assign release_slot = read_slot;
+
+  // Pass the chain through or inject this stream's payload
+  chain_word_t in_word;
+  chain_word_t out_word;
+  chain_word_t skid_word;
+  chain_word_t fifo_word;
+  logic out_valid;
+  logic skid_valid;
+  logic in_ready;
+  logic inject;
+  logic out_free;
+  logic accept_in;
+  logic [1:0] out_entry;
+  logic fifo_pop;
+  logic from_skid;
+  logic from_in;
+  logic skid_load;
+  logic skid_next;
+
+  assign in_word = chain_in;
+  assign chain_out = out_word;
+  assign chain_out_valid = out_valid;
+  assign chain_in_ready = in_ready;
+
+  assign out_free = !out_valid || chain_out_ready;
+  assign accept_in = chain_in_valid && in_ready;
+  assign out_entry = out_sequence[1:0];
+
+  always_comb begin
+    fifo_word.data = entry_data[out_entry];
+    fifo_word.header_end = 1'b0;
+    fifo_word.stream = STREAM_ID;
+    fifo_word.last = entry_last[out_entry];
+    fifo_word.count = entry_count[out_entry];
+  end
+
+  // Pick the source of the stage register
+  assign fifo_pop = out_free && inject && entry_valid[out_entry];
+  assign from_skid = out_free && !inject && skid_valid;
+  assign from_in = out_free && !inject && !skid_valid && accept_in;
+  assign skid_load = accept_in && !from_in;
+  assign skid_next = skid_load || (skid_valid && !from_skid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+      inject <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= fifo_pop || from_skid || from_in;
+      end
+      skid_valid <= skid_next;
+      in_ready <= !skid_next;
+      if (fifo_pop && fifo_word.last) begin
+        inject <= 1'b0;
+      end else if (from_skid && skid_word.header_end && skid_word.stream == STREAM_ID) begin
+        inject <= 1'b1;
+      end else if (from_in && in_word.header_end && in_word.stream == STREAM_ID) begin
+        inject <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      out_word <= fifo_word;
+    end else if (from_skid) begin
+      out_word <= skid_word;
+    end else if (from_in) begin
+      out_word <= in_word;
+    end
+    if (skid_load) begin
+      skid_word <= in_word;
+    end
+  end
+
+  // Mark prefetch entries filled and sent
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_sequence <= '0;
+      entry_valid <= '0;
+    end else begin
+      if (fifo_pop) begin
+        out_sequence <= out_sequence + 3'd1;
+      end
+      for (int e = 0; e < PREFETCH; e++) begin
+        if (read_pipe[2].valid && read_pipe[2].entry == 2'(e)) begin
+          entry_valid[e] <= 1'b1;
+        end
+        if (fifo_pop && out_entry == 2'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Measure the raw path at the SRAM write. The request is held in the bank
+  // write register from edge 5, so the counter reaches the write edge one cycle
+  // after the request is seen here.
+  logic raw_pending;
+  logic [3:0] raw_pending_stamp;
+  logic [3:0] raw_latency;
+
+  assign raw_latency = cycle_count - raw_pending_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raw_pending <= 1'b0;
+      raw_lat_valid <= 1'b0;
+    end else begin
+      raw_pending <= raw_wr0.valid;
+      raw_lat_valid <= raw_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raw_pending_stamp <= raw_stamp;
+    raw_lat <= raw_latency;
+  end
+
+  // Check the packer and shaper rules
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (raw_pending) begin
+        assert (raw_latency <= 4'd7)
+        else $error("stream %0d: raw path took %0d cycles", STREAM, raw_latency);
+      end
+      assert (!(raw_take && cod_take))
+      else $error("stream %0d: two packers took a slot in one cycle", STREAM);
+      assert (!(raw_take || cod_take) || slot_avail)
+      else $error("stream %0d: slot taken with none free", STREAM);
+      assert (!(raw_commit.valid && cod_commit.valid))
+      else $error("stream %0d: two commits in one cycle", STREAM);
+      assert (!queue_push || queue_in.bytes <= 11'(SLOT_WORDS * 16))
+      else $error("stream %0d: packet longer than a slot", STREAM);
+      assert (!head_take || head.valid)
+      else $error("stream %0d: head taken while not offered", STREAM);
+      assert (!(raw_wr0.valid && raw_wr1.valid && raw0_bank == raw1_bank))
+      else $error("stream %0d: two writes to one bank", STREAM);
+      assert (!(raw_wr0.valid && cod_wr.valid && raw0_bank == cod_bank))
+      else $error("stream %0d: two writes to one bank", STREAM);
+      assert (!(raw_wr1.valid && cod_wr.valid && raw1_bank == cod_bank))
+      else $error("stream %0d: two writes to one bank", STREAM);
+    end
+  end
+
+endmodule

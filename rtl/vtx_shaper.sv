@@ -1,0 +1,285 @@
+// Narrow-sender shaper
+
+module vtx_shaper
+  import vtx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic [79:0] ptp_time,
+
+  // frame settings and mode writes
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  frame_cfg_t cfg_bank [4][2],
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0] mode_written,
+
+  // oldest completed packet of each stream
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  pbcommit_t head [4],
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0] head_take,
+
+  // frame time to the media clock
+  output logic frame_valid,
+  input  logic frame_ready,
+  output logic [1:0] frame_stream,
+  output logic [31:0] frame_sec,
+  output logic [29:0] frame_ns,
+  input  logic [3:0] ts_valid,
+
+  // next packet to the transmit
+  output logic send_valid,
+  input  logic send_ready,
+  output logic [1:0] send_stream,
+  output logic [10:0] send_bytes,
+  output logic send_marker
+);
+
+  typedef enum logic [2:0] {
+    SEQ_IDLE,
+    SEQ_LOAD,
+    SEQ_START,
+    SEQ_NORMALIZE,
+    SEQ_FRAME
+  } sequence_state_t;
+
+  localparam logic [32:0] NS_PER_SECOND = 33'd1000000000;
+
+  // Register PTP time at the port
+  logic [79:0] ptp;
+
+  always_ff @(posedge clk) begin
+    ptp <= ptp_time;
+  end
+
+  // Hold each stream's schedule
+  logic [47:0] frame_time_sec [4];
+  logic [29:0] frame_time_ns [4];
+  logic [15:0] frame_time_frac [4];
+  logic [47:0] due_sec [4];
+  logic [29:0] due_ns [4];
+  logic [7:0] due_frac [4];
+  logic [3:0] due_ready;
+  logic [3:0] have_frame;
+  logic [3:0] restart_pending;
+  logic [3:0] due_reached;
+
+  // Work on one stream at a time
+  sequence_state_t state;
+  logic [1:0] work_stream;
+  logic work_parity;
+  logic work_new_frame;
+  logic work_is_frame;
+  logic [47:0] work_sec;
+  logic [32:0] work_ns;
+  logic [15:0] work_frac;
+  logic [31:0] period_ns;
+  logic [15:0] period_frac;
+  logic [31:0] spacing;
+  logic [31:0] offset;
+  logic [29:0] start_ns;
+  logic [47:0] start_sec;
+  logic restart;
+  logic [3:0] need;
+  logic [1:0] need_stream;
+  logic [48:0] frame_sum;
+  logic [40:0] due_sum;
+  logic [33:0] ns_excess;
+  logic below_second;
+  logic frame_accept;
+  logic frame_done;
+  logic due_done;
+  logic [3:0] due_set;
+  logic [3:0] restart_used;
+
+  assign frame_valid = state == SEQ_FRAME;
+  assign frame_stream = work_stream;
+  assign frame_sec = work_sec[31:0];
+  assign frame_ns = work_ns[29:0];
+  assign frame_accept = frame_valid && frame_ready;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      need[s] = head[s].valid && !due_ready[s];
+    end
+    need_stream = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (need[s]) begin
+        need_stream = 2'(s);
+      end
+    end
+  end
+
+  assign frame_sum = {3'd0, frame_time_ns[work_stream], frame_time_frac[work_stream]} + {1'b0, period_ns, period_frac};
+  assign due_sum = {3'd0, due_ns[work_stream], due_frac[work_stream]} + {9'd0, spacing};
+  assign ns_excess = {1'b0, work_ns} - {1'b0, NS_PER_SECOND};
+  assign below_second = ns_excess[33];
+  assign frame_done = (state == SEQ_NORMALIZE) && below_second && work_is_frame;
+  assign due_done = (state == SEQ_NORMALIZE) && below_second && !work_is_frame;
+  assign due_set = due_done ? 4'(1) << work_stream : 4'd0;
+  assign restart_used = (state == SEQ_START) && work_new_frame ? 4'(1) << work_stream : 4'd0;
+
+  // Compute the due time of each stream's next packet. Nanoseconds are brought
+  // below one second by repeated subtraction, up to five times for the largest
+  // period or offset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SEQ_IDLE;
+      due_ready <= '0;
+      have_frame <= '0;
+      restart_pending <= '1;
+    end else begin
+      case (state)
+        SEQ_IDLE: begin
+          if (|need) begin
+            state <= SEQ_LOAD;
+          end
+        end
+        SEQ_LOAD: state <= SEQ_START;
+        SEQ_START: begin
+          if (work_new_frame) begin
+            have_frame[work_stream] <= 1'b1;
+          end
+          state <= SEQ_NORMALIZE;
+        end
+        SEQ_NORMALIZE: begin
+          if (below_second && work_is_frame) begin
+            state <= SEQ_FRAME;
+          end else if (below_second) begin
+            state <= SEQ_IDLE;
+          end
+        end
+        SEQ_FRAME: begin
+          if (frame_accept) begin
+            state <= SEQ_NORMALIZE;
+          end
+        end
+        default: state <= SEQ_IDLE;
+      endcase
+      due_ready <= (due_ready | due_set) & ~head_take;
+      restart_pending <= (restart_pending & ~restart_used) | mode_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      SEQ_IDLE: begin
+        work_stream <= need_stream;
+        work_parity <= head[need_stream].parity;
+        work_new_frame <= head[need_stream].first || !have_frame[need_stream];
+      end
+      SEQ_LOAD: begin
+        period_ns <= cfg_bank[work_stream][work_parity].regs.frame_ns;
+        period_frac <= cfg_bank[work_stream][work_parity].regs.frame_frac;
+        spacing <= cfg_bank[work_stream][work_parity].regs.trs;
+        offset <= cfg_bank[work_stream][work_parity].regs.tro;
+        start_ns <= cfg_bank[work_stream][work_parity].regs.start_ns;
+        start_sec <= cfg_bank[work_stream][work_parity].regs.start_sec;
+        restart <= cfg_bank[work_stream][work_parity].restart || restart_pending[work_stream];
+      end
+      SEQ_START: begin
+        work_is_frame <= work_new_frame;
+        if (work_new_frame && restart) begin
+          work_sec <= start_sec;
+          work_ns <= 33'(start_ns);
+          work_frac <= '0;
+        end else if (work_new_frame) begin
+          work_sec <= frame_time_sec[work_stream];
+          work_ns <= frame_sum[48:16];
+          work_frac <= frame_sum[15:0];
+        end else begin
+          work_sec <= due_sec[work_stream];
+          work_ns <= due_sum[40:8];
+          work_frac <= {due_sum[7:0], 8'd0};
+        end
+      end
+      SEQ_NORMALIZE: begin
+        if (!below_second) begin
+          work_sec <= work_sec + 48'd1;
+          work_ns <= ns_excess[32:0];
+        end
+      end
+      SEQ_FRAME: begin
+        if (frame_accept) begin
+          work_ns <= {3'd0, work_ns[29:0]} + 33'(offset);
+          work_frac <= '0;
+          work_is_frame <= 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Keep the frame time and due time of each stream
+  always_ff @(posedge clk) begin
+    if (frame_done) begin
+      frame_time_sec[work_stream] <= work_sec;
+      frame_time_ns[work_stream] <= work_ns[29:0];
+      frame_time_frac[work_stream] <= work_frac;
+    end
+    if (due_done) begin
+      due_sec[work_stream] <= work_sec;
+      due_ns[work_stream] <= work_ns[29:0];
+      due_frac[work_stream] <= work_frac[15:8];
+    end
+  end
+
+  // Compare each due time with PTP time
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due_reached <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        due_reached[s] <= due_ready[s] && (ptp >= {due_sec[s], 2'd0, due_ns[s]});
+      end
+    end
+  end
+
+  // Pick among due streams round robin
+  logic [3:0] eligible;
+  logic [1:0] last_sent;
+  logic [1:0] pick;
+  logic [1:0] candidate;
+  logic any_eligible;
+
+  assign head_take = send_valid && send_ready ? 4'(1) << send_stream : 4'd0;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      eligible[s] = due_reached[s] && due_ready[s] && head[s].valid && ts_valid[s] && !head_take[s];
+    end
+    any_eligible = |eligible;
+    pick = last_sent;
+    for (int i = 4; i >= 1; i--) begin
+      candidate = last_sent + 2'(i);
+      if (eligible[candidate]) begin
+        pick = candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_valid <= 1'b0;
+      last_sent <= 2'd3;
+    end else begin
+      if (!send_valid || send_ready) begin
+        send_valid <= any_eligible;
+      end
+      if (send_valid && send_ready) begin
+        last_sent <= send_stream;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!send_valid || send_ready) begin
+      send_stream <= pick;
+      send_bytes <= head[pick].bytes;
+      send_marker <= head[pick].last;
+    end
+  end
+
+endmodule
