@@ -1,0 +1,470 @@
+// Coded slice packer
+
+module vtx_coded_packer
+  import vtx_pkg::*;
+#(
+  parameter int STREAM_ENCODERS = 2
+) (
+  input  logic clk,
+  input  logic rst,
+
+  input  frame_cfg_t [1:0] cfg_bank,
+
+  input  logic in_valid,
+  output logic in_ready,
+  // The last-row flag is not used because the frame ends are counted
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cbus_t in_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic slot_avail,
+  input  logic [2:0] slot_id,
+  output logic cod_take,
+
+  output pbwr_t cod_wr,
+  output pbcommit_t commit,
+
+  output logic overflow,
+  output logic idle
+);
+
+  // A one-encoder stream keeps its two halves open at once
+  localparam int SLICES = (STREAM_ENCODERS == 1) ? 2 : STREAM_ENCODERS;
+  localparam int SLICE_BITS = (SLICES > 2) ? 2 : 1;
+
+  typedef enum logic [1:0] {
+    PLACE,
+    CLOSE,
+    FLUSH
+  } phase_t;
+
+  // Fields of a coded word that the packer uses
+  typedef struct packed {
+    logic [31:0] data;
+    logic [2:0] nbytes;
+    logic sos;
+    logic eos;
+    logic [7:0] row;
+    logic parity;
+    logic frame_end;
+    logic [SLICE_BITS-1:0] slice;
+  } coded_word_t;
+
+  // Skid entry behind a registered ready
+  coded_word_t incoming;
+  coded_word_t spare;
+  logic spare_valid;
+  logic spare_valid_next;
+  logic take_input;
+  logic word_free;
+
+  // Input word and the bytes of it already placed
+  logic word_valid;
+  logic [31:0] word_data;
+  logic [2:0] word_nbytes;
+  logic word_sos;
+  logic word_eos;
+  logic [7:0] word_row;
+  logic word_parity;
+  logic word_frame_end;
+  logic [SLICE_BITS-1:0] word_slice;
+  logic [2:0] consumed;
+
+  // Sequencer
+  phase_t phase;
+  logic [SLICE_BITS-1:0] close_slice;
+  logic close_last;
+  logic tail_done;
+  logic close_to_flush;
+  logic flush_parity;
+
+  // Open slices
+  logic slice_open [SLICES];
+  logic [2:0] slice_slot [SLICES];
+  logic [10:0] slice_count [SLICES];
+  logic [10:0] slice_room [SLICES];
+  logic [127:0] slice_word [SLICES];
+  logic [63:0] slice_head [SLICES];
+  logic [15:0] slice_index [SLICES];
+  logic [15:0] slice_index_next [SLICES];
+  logic [7:0] slice_row [SLICES];
+  logic slice_parity [SLICES];
+
+  // Packet size of each frame, copied beside the packer
+  logic [10:0] packet_limit [2];
+
+  // Frames by parity
+  logic [1:0] drop;
+  logic [1:0] frame_end_count [2];
+  logic [1:0] first_pending;
+  logic [1:0] held_valid;
+  pbcommit_t held [2];
+
+  // Commit delay until the word 0 write is in the SRAM
+  pbcommit_t commit_stage1;
+  pbcommit_t commit_stage2;
+  pbcommit_t commit_next;
+
+  // Placement of the input word
+  logic [SLICE_BITS-1:0] slice;
+  logic parity;
+  logic opening;
+  logic [10:0] count_before;
+  logic [127:0] word_before;
+  logic [2:0] rest;
+  logic [10:0] room;
+  logic room_small;
+  logic room_short;
+  logic room_used;
+  logic [2:0] take;
+  logic [10:0] position;
+  logic [31:0] source;
+  logic [31:0] source_mask;
+  logic [255:0] shifted;
+  logic [127:0] low_word;
+  logic [127:0] high_word;
+  logic word_full;
+  logic [10:0] count_after;
+  logic place_closing;
+  logic word_done;
+  logic frame_end;
+  logic frame_complete;
+  logic place_bytes;
+  logic no_slot;
+  logic finish;
+
+  // Close of one packet
+  logic [SLICE_BITS-1:0] flush_slice;
+  logic flush_found;
+  logic [10:0] close_position;
+  logic close_tail;
+  logic [63:0] close_header;
+  logic [63:0] close_payload;
+  logic [1:0] close_enc;
+  logic close_half;
+  pbcommit_t closed;
+
+  assign slice = word_slice;
+  assign parity = word_parity;
+
+  // Sort the input word
+  assign frame_end = word_valid && (phase == PLACE) && word_frame_end;
+  assign frame_complete = frame_end && (frame_end_count[parity] == 2'(STREAM_ENCODERS - 1));
+  assign place_bytes = word_valid && (phase == PLACE) && !word_frame_end && !drop[parity] && (word_nbytes > consumed);
+  assign opening = !slice_open[slice];
+  assign no_slot = place_bytes && opening && !slot_avail;
+  assign cod_take = place_bytes && opening && slot_avail;
+
+  // Place the bytes that fit in the open packet
+  assign count_before = opening ? 11'd0 : slice_count[slice];
+  assign word_before = opening ? 128'd0 : slice_word[slice];
+  assign rest = word_nbytes - consumed;
+  assign room = opening ? packet_limit[parity] : slice_room[slice];
+  assign room_small = (room[10:3] == 8'd0);
+  assign room_short = room_small && (room[2:0] < rest);
+  assign room_used = room_small && (room[2:0] <= rest);
+  assign take = room_short ? room[2:0] : rest;
+  assign position = 11'd8 + count_before;
+  assign source = word_data >> {consumed[1:0], 3'd0};
+  assign source_mask = (take >= 3'd4) ? 32'hffff_ffff : ((32'd1 << {take[1:0], 3'd0}) - 32'd1);
+  assign shifted = {224'd0, source & source_mask} << {position[3:0], 3'd0};
+  assign low_word = word_before | shifted[127:0];
+  assign high_word = shifted[255:128];
+  assign word_full = ({1'b0, position[3:0]} + {2'd0, take}) >= 5'd16;
+  assign count_after = count_before + 11'(take);
+  assign place_closing = room_used || (word_eos && !room_short);
+
+  // Release the word once all its bytes are placed or it is dropped
+  assign word_done = !place_bytes || no_slot || (take == rest);
+  assign finish = word_valid && (phase == PLACE) && word_done;
+
+  // Find an open slice of a dropped frame
+  always_comb begin
+    flush_slice = '0;
+    flush_found = 1'b0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (slice_open[s] && (slice_parity[s] == flush_parity)) begin
+        flush_slice = SLICE_BITS'(s);
+        flush_found = 1'b1;
+      end
+    end
+  end
+
+  // Build word 0 of the closing packet
+  assign close_position = 11'd8 + slice_count[close_slice];
+  assign close_tail = (phase == CLOSE) && !tail_done && (close_position[10:4] != 7'd0) && (close_position[3:0] != 4'd0);
+  assign close_enc = (STREAM_ENCODERS == 1) ? 2'd0 : 2'(close_slice);
+  assign close_half = (STREAM_ENCODERS == 1) ? close_slice[0] : 1'b0;
+  assign close_header = {slice_count[close_slice][7:0],
+                         5'd0, slice_count[close_slice][10:8],
+                         slice_index[close_slice][7:0],
+                         slice_index[close_slice][15:8],
+                         slice_row[close_slice],
+                         (slice_index[close_slice] == 16'd0), close_last, 2'd0, close_enc, close_half, 1'b0,
+                         16'h0000};
+  assign close_payload = (close_position[10:4] == 7'd0) ? slice_word[close_slice][127:64] : slice_head[close_slice];
+
+  always_comb begin
+    closed = '0;
+    closed.valid = 1'b1;
+    closed.slot = slice_slot[close_slice];
+    closed.bytes = 11'd8 + slice_count[close_slice];
+    closed.first = first_pending[slice_parity[close_slice]];
+    closed.parity = slice_parity[close_slice];
+  end
+
+  // Hold each frame's latest packet back until the next one completes, so
+  // that the frame's last packet is known when its encoders have all sent
+  // their frame end, and can carry the marker.
+  always_comb begin
+    commit_next = '0;
+    if ((phase == CLOSE) && !close_tail && held_valid[closed.parity]) begin
+      commit_next = held[closed.parity];
+    end else if (frame_complete && held_valid[parity]) begin
+      commit_next = held[parity];
+      commit_next.last = 1'b1;
+    end
+  end
+
+  // Copy the packet size of both banks. A frame's first coded word comes
+  // many cycles after its start of frame, so the copy is always current.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst) begin
+        packet_limit[p] <= 11'd1;
+      end else if (cfg_bank[p].regs.coded_bytes == 11'd0) begin
+        packet_limit[p] <= 11'd1;
+      end else begin
+        packet_limit[p] <= cfg_bank[p].regs.coded_bytes;
+      end
+    end
+  end
+
+  // Take the next input word, through the skid entry when the current word
+  // is still being placed
+  always_comb begin
+    incoming.data = in_word.word.data;
+    incoming.nbytes = in_word.word.nbytes;
+    incoming.sos = in_word.word.sos;
+    incoming.eos = in_word.word.eos;
+    incoming.row = in_word.word.row;
+    incoming.parity = in_word.word.parity;
+    incoming.frame_end = in_word.word.frame_end;
+    incoming.slice = (STREAM_ENCODERS == 1) ? SLICE_BITS'(in_word.word.half) : SLICE_BITS'(in_word.enc);
+  end
+
+  assign take_input = in_valid && in_ready;
+  assign word_free = !word_valid || finish;
+  assign spare_valid_next = spare_valid ? !word_free : (take_input && !word_free);
+
+  always_ff @(posedge clk) begin
+    if (word_free) begin
+      {word_data, word_nbytes, word_sos, word_eos, word_row, word_parity, word_frame_end, word_slice} <= spare_valid ? spare : incoming;
+    end
+    if (take_input && !word_free) begin
+      spare <= incoming;
+    end
+    if (rst) begin
+      word_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+      consumed <= '0;
+    end else begin
+      if (word_free) begin
+        word_valid <= spare_valid || take_input;
+      end
+      spare_valid <= spare_valid_next;
+      in_ready <= !spare_valid_next;
+      if (word_free) begin
+        consumed <= '0;
+      end else if (place_bytes && !no_slot) begin
+        consumed <= consumed + take;
+      end
+    end
+  end
+
+  // Step the sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PLACE;
+      close_slice <= '0;
+      close_last <= 1'b0;
+      tail_done <= 1'b0;
+      close_to_flush <= 1'b0;
+      flush_parity <= 1'b0;
+    end else begin
+      case (phase)
+        PLACE: begin
+          if (no_slot) begin
+            phase <= FLUSH;
+            flush_parity <= parity;
+          end else if (place_bytes && place_closing) begin
+            phase <= CLOSE;
+            close_slice <= slice;
+            close_last <= word_eos && (take == rest);
+            tail_done <= 1'b0;
+            close_to_flush <= 1'b0;
+          end
+        end
+        CLOSE: begin
+          if (close_tail) begin
+            tail_done <= 1'b1;
+          end else begin
+            phase <= close_to_flush ? FLUSH : PLACE;
+          end
+        end
+        FLUSH: begin
+          if (flush_found) begin
+            phase <= CLOSE;
+            close_slice <= flush_slice;
+            close_last <= 1'b1;
+            tail_done <= 1'b0;
+            close_to_flush <= 1'b1;
+          end else begin
+            phase <= PLACE;
+          end
+        end
+        default: begin
+          phase <= PLACE;
+        end
+      endcase
+    end
+  end
+
+  // Update the open slices
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (place_bytes && !no_slot && (slice == SLICE_BITS'(s))) begin
+        slice_word[s] <= word_full ? high_word : low_word;
+        if (word_full && (position[10:4] == 7'd0)) begin
+          slice_head[s] <= low_word[127:64];
+        end
+        if (opening) begin
+          slice_slot[s] <= slot_id;
+          slice_row[s] <= word_row;
+        end
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (rst) begin
+        slice_open[s] <= 1'b0;
+        slice_count[s] <= '0;
+        slice_room[s] <= '0;
+        slice_index[s] <= '0;
+        slice_parity[s] <= 1'b0;
+      end else if (place_bytes && !no_slot && (slice == SLICE_BITS'(s))) begin
+        slice_open[s] <= 1'b1;
+        slice_count[s] <= count_after;
+        slice_room[s] <= room - 11'(take);
+        if (opening) begin
+          slice_parity[s] <= parity;
+          if (word_sos && (consumed == 3'd0)) begin
+            slice_index[s] <= '0;
+          end
+        end
+      end else if ((phase == CLOSE) && !close_tail && (close_slice == SLICE_BITS'(s))) begin
+        slice_open[s] <= 1'b0;
+        slice_index[s] <= slice_index_next[s];
+      end
+    end
+  end
+
+  // Count the packet index a cycle ahead. Two closes of one slice are at
+  // least two cycles apart, but a slice can close in the cycle after it
+  // opens, so the start of a slice loads the sum directly.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (place_bytes && !no_slot && (slice == SLICE_BITS'(s)) && opening && word_sos && (consumed == 3'd0)) begin
+        slice_index_next[s] <= 16'd1;
+      end else begin
+        slice_index_next[s] <= slice_index[s] + 16'd1;
+      end
+    end
+  end
+
+  // Write one word a cycle
+  always_ff @(posedge clk) begin
+    if (phase == CLOSE) begin
+      cod_wr.slot <= slice_slot[close_slice];
+      if (close_tail) begin
+        cod_wr.word <= close_position[10:4];
+        cod_wr.data <= slice_word[close_slice];
+      end else begin
+        cod_wr.word <= 7'd0;
+        cod_wr.data <= {close_payload, close_header};
+      end
+    end else begin
+      cod_wr.slot <= opening ? slot_id : slice_slot[slice];
+      cod_wr.word <= position[10:4];
+      cod_wr.data <= low_word;
+    end
+    if (rst) begin
+      cod_wr.valid <= 1'b0;
+    end else begin
+      cod_wr.valid <= (phase == CLOSE) || (place_bytes && !no_slot && word_full && (position[10:4] != 7'd0));
+    end
+  end
+
+  // Count frame ends and keep the held packets
+  always_ff @(posedge clk) begin
+    if ((phase == CLOSE) && !close_tail) begin
+      held[closed.parity] <= closed;
+    end
+    if (rst) begin
+      drop <= '0;
+      first_pending <= 2'b11;
+      held_valid <= '0;
+      frame_end_count[0] <= '0;
+      frame_end_count[1] <= '0;
+      overflow <= 1'b0;
+    end else begin
+      overflow <= no_slot;
+      if (no_slot) begin
+        drop[parity] <= 1'b1;
+      end
+      if ((phase == CLOSE) && !close_tail) begin
+        held_valid[closed.parity] <= 1'b1;
+        first_pending[closed.parity] <= 1'b0;
+      end
+      if (frame_complete) begin
+        frame_end_count[parity] <= '0;
+        drop[parity] <= 1'b0;
+        first_pending[parity] <= 1'b1;
+        held_valid[parity] <= 1'b0;
+      end else if (frame_end) begin
+        frame_end_count[parity] <= frame_end_count[parity] + 2'd1;
+      end
+    end
+  end
+
+  // Commit after the SRAM write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_stage1 <= '0;
+      commit_stage2 <= '0;
+      commit <= '0;
+    end else begin
+      commit_stage1 <= commit_next;
+      commit_stage2 <= commit_stage1;
+      commit <= commit_stage2;
+    end
+  end
+
+  always_comb begin
+    logic any_open;
+    any_open = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      any_open = any_open || slice_open[s];
+    end
+    idle = !word_valid && !spare_valid && (phase == PLACE) && !any_open && (held_valid == 2'b00)
+           && !commit_stage1.valid && !commit_stage2.valid;
+  end
+
+  // Check the slice protocol
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(place_bytes && !opening && word_sos && (consumed == 3'd0))) else $error("vtx_coded_packer: start of slice inside an open packet");
+    end
+  end
+
+endmodule

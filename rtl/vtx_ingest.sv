@@ -1,0 +1,369 @@
+// Video ingest
+
+module vtx_ingest
+  import vtx_pkg::*;
+#(
+  parameter int STREAM = 0,
+  parameter int STREAM_ENCODERS = 2
+) (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic [39:0] vid_tdata,
+  input  logic [1:0] vid_tuser,
+  input  logic vid_tvalid,
+  output logic vid_tready,
+
+  input  stream_regs_t regs_cfg,
+  input  logic mode_written,
+  output frame_cfg_t [1:0] cfg_bank,
+
+  output logic bus_valid,
+  input  logic bus_ready,
+  output vbus_t bus,
+
+  input  logic idle_in,
+  output logic marker_error,
+  output logic cut_short
+);
+
+  localparam int DEPTH = 3;
+
+  // Ingest register (edge 0), loaded straight from the pins
+  logic in_valid;
+  logic [39:0] in_data;
+  logic [1:0] in_user;
+  logic [3:0] in_stamp;
+  stream_regs_t regs_shadow;
+  logic shadow_live;
+  logic shadow_one_beat;
+  logic shadow_two_beats;
+  logic shadow_one_line;
+  logic shadow_two_lines;
+
+  // Queue behind the bus, head first. An entry flagged abort_first sends an
+  // abort token for the previous frame ahead of its own beat.
+  vbus_t queue_word [DEPTH];
+  logic queue_abort_first [DEPTH];
+  logic [1:0] count;
+  logic [1:0] count_after_pop;
+  logic [1:0] count_next;
+  logic head_abort_first;
+  logic bus_taken;
+  logic pop;
+  logic bypass;
+  logic push;
+  logic push_store;
+  logic push_store_abort_first;
+  vbus_t push_word;
+  logic push_abort_first;
+
+  // Frame state
+  logic in_frame;
+  logic frame_done;
+  logic parity;
+  logic [11:0] beat_count;
+  logic [12:0] line_count;
+  logic [1:0] dest;
+  logic last_in_line;
+  logic last_in_frame;
+  logic [11:0] line_last;
+  logic [12:0] frame_last_line;
+  logic restart_pending;
+  logic [3:0] stamp;
+
+  // Beat in the ingest register
+  logic sof_in;
+  logic eol_in;
+  logic live_on;
+  logic start_allowed;
+  logic start_frame;
+  logic early_sof;
+  logic frame_beat;
+  logic junk_beat;
+  logic [11:0] new_beats;
+  logic [12:0] new_lines;
+
+  // Outcomes of a start of frame
+  logic sof_eol;
+  logic sof_eof;
+  logic [11:0] sof_beat_count;
+  logic [12:0] sof_line_count;
+  logic [1:0] sof_dest;
+  logic sof_last_in_line;
+  logic sof_last_in_frame;
+
+  // Outcomes of a beat inside the frame
+  logic [11:0] mid_beat_count;
+  logic [12:0] mid_line_count;
+  logic [1:0] mid_dest;
+  logic mid_last_in_line;
+  logic mid_last_in_frame;
+
+  logic in_frame_next;
+  logic last_in_frame_next;
+  logic restart_next;
+
+  // Beat on the pins, for the next tready only
+  logic accept;
+  logic pins_start;
+  logic frame_open_after;
+  logic restart_after;
+  logic waiting;
+  logic drained;
+
+  // Capture the pins
+  assign accept = vid_tvalid && vid_tready;
+
+  always_ff @(posedge clk) begin
+    in_data <= vid_tdata;
+    in_user <= vid_tuser;
+    in_stamp <= stamp;
+    regs_shadow <= regs_cfg;
+    shadow_live <= (regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED);
+    shadow_one_beat <= (regs_cfg.width[12:1] == 12'd1);
+    shadow_two_beats <= (regs_cfg.width[12:1] == 12'd2);
+    shadow_one_line <= (regs_cfg.height == 13'd1);
+    shadow_two_lines <= (regs_cfg.height == 13'd2);
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  // Classify the captured beat against the settings at its accepting edge
+  assign sof_in = in_user[0];
+  assign eol_in = in_user[1];
+  assign live_on = shadow_live;
+  assign new_beats = regs_shadow.width[12:1];
+  assign new_lines = regs_shadow.height;
+
+  assign start_allowed = live_on && !(in_frame && restart_pending);
+  assign start_frame = in_valid && sof_in && start_allowed;
+  assign early_sof = in_valid && sof_in && in_frame;
+  assign frame_beat = in_valid && !sof_in && in_frame;
+  assign junk_beat = in_valid && !sof_in && !in_frame && frame_done && live_on;
+
+  // Prepare the counts after a start of frame
+  assign sof_eol = shadow_one_beat;
+  assign sof_eof = shadow_one_beat && shadow_one_line;
+  assign sof_beat_count = sof_eol ? 12'd0 : 12'd1;
+  assign sof_line_count = sof_eol ? 13'd1 : 13'd0;
+  assign sof_dest = (sof_eol || (STREAM_ENCODERS == 1)) ? 2'd0 : 2'd1;
+  assign sof_last_in_line = shadow_one_beat || shadow_two_beats;
+  assign sof_last_in_frame = (shadow_one_beat && shadow_two_lines) || (shadow_two_beats && shadow_one_line);
+
+  // Prepare the counts after a beat inside the frame
+  always_comb begin
+    if (last_in_line) begin
+      mid_beat_count = '0;
+      mid_line_count = line_count + 13'd1;
+      mid_dest = '0;
+      mid_last_in_line = (line_last == 12'd0);
+      mid_last_in_frame = (line_last == 12'd0) && (line_count + 13'd1 == frame_last_line);
+    end else begin
+      mid_beat_count = beat_count + 12'd1;
+      mid_line_count = line_count;
+      mid_dest = (dest == 2'(STREAM_ENCODERS - 1)) ? 2'd0 : dest + 2'd1;
+      mid_last_in_line = (beat_count + 12'd1 == line_last);
+      mid_last_in_frame = (beat_count + 12'd1 == line_last) && (line_count == frame_last_line);
+    end
+  end
+
+  always_comb begin
+    last_in_frame_next = last_in_frame;
+    if (start_frame) begin
+      in_frame_next = !sof_eof;
+      last_in_frame_next = sof_last_in_frame;
+    end else if (frame_beat) begin
+      in_frame_next = !last_in_frame;
+      last_in_frame_next = mid_last_in_frame;
+    end else if (early_sof) begin
+      in_frame_next = 1'b0;
+    end else begin
+      in_frame_next = in_frame;
+    end
+  end
+
+  assign restart_next = start_frame ? mode_written : (restart_pending || mode_written);
+
+  // Build the word for the bus
+  always_comb begin
+    push = start_frame || frame_beat || early_sof;
+    push_abort_first = early_sof && start_allowed;
+    push_word = '0;
+    push_word.stamp = in_stamp;
+    push_word.data = in_data;
+    if (sof_in && start_allowed) begin
+      push_word.sof = 1'b1;
+      push_word.eol = sof_eol;
+      push_word.eof = sof_eof;
+      push_word.parity = !parity;
+    end else if (sof_in) begin
+      push_word.abort = 1'b1;
+      push_word.parity = parity;
+    end else begin
+      push_word.eol = last_in_line;
+      push_word.eof = last_in_frame;
+      push_word.dest = dest;
+      push_word.parity = parity;
+    end
+  end
+
+  // Drive the bus from the queue head, or from the ingest register when the
+  // queue is empty so that station A loads the beat at edge 1
+  assign bypass = (count == 2'd0);
+  assign bus_valid = !bypass || push;
+  assign head_abort_first = bypass ? push_abort_first : queue_abort_first[0];
+
+  // Keep the data of an abort token as it is, because no unit reads it
+  always_comb begin
+    bus = bypass ? push_word : queue_word[0];
+    if (head_abort_first) begin
+      bus.sof = 1'b0;
+      bus.eol = 1'b0;
+      bus.eof = 1'b0;
+      bus.abort = 1'b1;
+      bus.dest = 2'd0;
+      bus.parity = bypass ? parity : !queue_word[0].parity;
+    end
+  end
+
+  // Keep in the queue what the bus did not take
+  assign bus_taken = bus_valid && bus_ready;
+  assign pop = !bypass && bus_taken && !queue_abort_first[0];
+  assign push_store = push && !(bypass && bus_taken && !push_abort_first);
+  assign push_store_abort_first = push_abort_first && !(bypass && bus_taken);
+  assign count_after_pop = count - {1'b0, pop};
+  assign count_next = count_after_pop + {1'b0, push_store};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_abort_first[i] <= 1'b0;
+      end
+    end else begin
+      count <= count_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_store && (2'(i) == count_after_pop)) begin
+          queue_abort_first[i] <= push_store_abort_first;
+        end else if (pop) begin
+          queue_abort_first[i] <= (i < DEPTH - 1) ? queue_abort_first[i + 1] : 1'b0;
+        end else if (!bypass && bus_taken && (i == 0)) begin
+          queue_abort_first[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (2'(i) == count_after_pop) begin
+        queue_word[i] <= push_word;
+      end else if (pop && (i < DEPTH - 1)) begin
+        queue_word[i] <= queue_word[i + 1];
+      end
+    end
+  end
+
+  // Decide tready for the next cycle. Every beat needs at most one queue
+  // entry, and the beat now on the pins is still to be placed.
+  assign pins_start = vid_tuser[0] && (regs_cfg.mode == MODE_RAW || regs_cfg.mode == MODE_CODED)
+                      && !(in_frame_next && restart_next);
+
+  always_comb begin
+    frame_open_after = in_frame_next;
+    restart_after = restart_next;
+    if (accept) begin
+      if (vid_tuser[0]) begin
+        frame_open_after = pins_start;
+        restart_after = restart_next && !pins_start;
+      end else if (last_in_frame_next) begin
+        frame_open_after = 1'b0;
+      end
+    end
+  end
+
+  // Hold tready low while a mode change waits for the old frame to drain.
+  // The wait starts after the last beat of a frame, so the start-of-frame
+  // beat is never taken before the stream is empty.
+  assign waiting = !frame_open_after && restart_after && (regs_cfg.mode == MODE_RAW || regs_cfg.mode == MODE_CODED);
+  assign drained = idle_in && (count == 2'd0) && !in_valid && !accept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vid_tready <= 1'b0;
+    end else begin
+      vid_tready <= (3'(count_next) + 3'(accept) <= 3'(DEPTH - 1)) && !(waiting && !drained);
+    end
+  end
+
+  // Keep the frame state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_frame <= 1'b0;
+      frame_done <= 1'b0;
+      parity <= 1'b1;
+      beat_count <= '0;
+      line_count <= '0;
+      dest <= '0;
+      last_in_line <= 1'b0;
+      last_in_frame <= 1'b0;
+      line_last <= '0;
+      frame_last_line <= '0;
+      restart_pending <= 1'b0;
+      stamp <= '0;
+      marker_error <= 1'b0;
+      cut_short <= 1'b0;
+    end else begin
+      stamp <= stamp + 4'd1;
+      in_frame <= in_frame_next;
+      last_in_frame <= last_in_frame_next;
+      restart_pending <= restart_next;
+
+      if (start_frame) begin
+        beat_count <= sof_beat_count;
+        line_count <= sof_line_count;
+        dest <= sof_dest;
+        last_in_line <= sof_last_in_line;
+        line_last <= new_beats - 12'd1;
+        frame_last_line <= new_lines - 13'd1;
+        parity <= !parity;
+      end else if (frame_beat) begin
+        beat_count <= mid_beat_count;
+        line_count <= mid_line_count;
+        dest <= mid_dest;
+        last_in_line <= mid_last_in_line;
+      end
+
+      if ((start_frame && sof_eof) || (frame_beat && last_in_frame)) begin
+        frame_done <= 1'b1;
+      end else if (in_valid && sof_in) begin
+        frame_done <= 1'b0;
+      end
+
+      marker_error <= (start_frame && (eol_in != sof_eol)) || (frame_beat && (eol_in != last_in_line)) || junk_beat;
+      cut_short <= early_sof;
+    end
+  end
+
+  // Latch the frame settings by parity, as they were at the accepting edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_bank <= '0;
+    end else if (start_frame) begin
+      cfg_bank[!parity].regs <= regs_shadow;
+      cfg_bank[!parity].restart <= restart_pending;
+    end
+  end
+
+  // Check the queue bound
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push_store && (count_after_pop == 2'(DEPTH)))) else $error("vtx_ingest %0d: queue overrun", STREAM);
+    end
+  end
+
+endmodule
