@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import registers as reg
 from stream import EOL, SOF, ingest, stream_packets
 
-NUM_ENCODERS = 8
+NUM_ENCODERS = 4
 CODED_BYTES = 1200
 RAW_PGROUPS = 40
 VIDEO_END = (1 << 42) - 1

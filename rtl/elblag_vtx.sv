@@ -3,7 +3,7 @@
 module elblag_vtx
   import vtx_pkg::*;
 #(
-  parameter int NUM_ENCODERS = 8
+  parameter int NUM_ENCODERS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
