@@ -28,7 +28,7 @@ module vtx_enc_line_store #(
   localparam int K = STREAM_ENCODERS;
   localparam logic [13:0] WORD_STEP = 14'(3 * K);
   localparam int RAM_SELECT = (LINE_RAMS > 1) ? $clog2(LINE_RAMS) : 1;
-  localparam int WINDOW_WORDS = 3;
+  localparam int WINDOW_WORDS = 2;
 
   // Read pipeline and window
   logic [59:0] window [WINDOW_WORDS];
@@ -41,13 +41,12 @@ module vtx_enc_line_store #(
   logic [RAM_SELECT-1:0] read_stage_ram [3];
   logic [39:0] last_pair;
 
-  // Write assembly and queue
+  // Write assembly
   logic [1:0] pixel_slot;
   logic [10:0] write_word;
   logic [59:0] assembly;
-  logic [70:0] write_queue_head;
-  logic write_queue_valid;
-  logic write_queue_full;
+  logic write_due;
+  logic write_due_last;
 
   logic write_launch;
   logic read_launch;
@@ -57,7 +56,7 @@ module vtx_enc_line_store #(
   logic [2:0] inflight;
 
   assign inflight = {2'b0, read_stage_valid[0]} + {2'b0, read_stage_valid[1]} + {2'b0, read_stage_valid[2]};
-  assign quiet = (read_stage_valid == 3'b000) && !write_queue_valid;
+  assign quiet = (read_stage_valid == 3'b000) && !write_due;
 
   // Pick the above pixels
   always_comb begin
@@ -85,7 +84,7 @@ module vtx_enc_line_store #(
 
   // Arbitrate the port, writes first. A read waits while it is a full line ahead of the writes,
   // because the word it fetches is rewritten in place by the line being coded.
-  assign write_launch = write_queue_valid;
+  assign write_launch = write_due;
   assign read_launch = running && !write_launch
                       && ({1'b0, window_count} + {1'b0, inflight} < 4'(WINDOW_WORDS))
                       && (ahead < {1'b0, width});
@@ -93,10 +92,10 @@ module vtx_enc_line_store #(
   always_comb begin
     ram_ce = '0;
     ram_we = '0;
-    ram_addr = write_launch ? write_queue_head[67:60] : read_word[7:0];
-    ram_wdata = {4'b0, write_queue_head[59:0]};
+    ram_addr = write_launch ? write_word[7:0] : read_word[7:0];
+    ram_wdata = {4'b0, assembly};
     for (int i = 0; i < LINE_RAMS; i++) begin
-      if (write_launch && write_queue_head[70:68] == 3'(i)) begin
+      if (write_launch && write_word[10:8] == 3'(i)) begin
         ram_ce[i] = 1'b1;
         ram_we[i] = 1'b1;
       end
@@ -191,7 +190,7 @@ module vtx_enc_line_store #(
       end
     end
     if (read_return) begin
-      window[fill[1:0]] <= return_word;
+      window[fill[0]] <= return_word;
     end
     if (beat_take) begin
       last_pair <= above[79:40];
@@ -203,47 +202,46 @@ module vtx_enc_line_store #(
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       pixel_slot <= '0;
-      write_word <= '0;
     end else if (recon_valid && recon_chroma) begin
-      if (pixel_slot == 2'd2) begin
-        pixel_slot <= '0;
-        write_word <= recon_line_last ? 11'd0 : write_word + 1'b1;
-      end else begin
-        pixel_slot <= pixel_slot + 1'b1;
+      pixel_slot <= (pixel_slot == 2'd2) ? 2'd0 : pixel_slot + 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_assembly
+    always_ff @(posedge clk) begin
+      if (recon_valid && pixel_slot == 2'(i / 2) && recon_chroma == 1'(i % 2)) begin
+        assembly[10 * i +: 10] <= recon_value;
       end
     end
   end
 
+  // Write the word in the cycle after its last value lands. The assembly holds the whole word for
+  // exactly that cycle, because the next pixel's Y is written at the following edge.
   always_ff @(posedge clk) begin
-    if (recon_valid) begin
-      assembly[20 * pixel_slot + (recon_chroma ? 10 : 0) +: 10] <= recon_value;
+    if (rst) begin
+      write_due <= 1'b0;
+    end else begin
+      write_due <= recon_valid && recon_chroma && (pixel_slot == 2'd2);
     end
   end
 
-  logic write_push;
-  logic [59:0] write_data;
+  always_ff @(posedge clk) begin
+    write_due_last <= recon_line_last;
+  end
 
-  assign write_push = recon_valid && recon_chroma && (pixel_slot == 2'd2);
-  assign write_data = {recon_value, assembly[49:0]};
+  // Advance the write address once the word has gone
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      write_word <= '0;
+    end else if (write_due) begin
+      write_word <= write_due_last ? 11'd0 : write_word + 1'b1;
+    end
+  end
 
-  vtx_enc_fifo #(.WIDTH(71), .DEPTH(1)) u_write_queue (
-    .clk(clk),
-    .rst(rst),
-    .flush(1'b0),
-    .push(write_push),
-    .push_data({write_word, write_data}),
-    .pop(write_launch),
-    .head(write_queue_head),
-    .not_empty(write_queue_valid),
-    .full(write_queue_full)
-  );
-
-  window_order_check: assert property (@(posedge clk) disable iff (rst)
+  window_order_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(read_return && window_count == 3'(WINDOW_WORDS)))
     else $error("vtx_enc_line_store: window overflow");
-  write_queue_check: assert property (@(posedge clk) disable iff (rst) !(write_push && write_queue_full))
-    else $error("vtx_enc_line_store: write queue overflow");
-  restart_check: assert property (@(posedge clk) disable iff (rst) !(restart && !quiet))
+  restart_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(restart && !quiet))
     else $error("vtx_enc_line_store: restart with accesses in flight");
 
 endmodule

@@ -28,16 +28,19 @@ module vtx_enc_packer #(
 
   localparam logic [1:0] CHUNK_CLOSE = 2'd1;
   localparam logic [1:0] CHUNK_FRAME_END = 2'd2;
+  localparam int HALF_COUNT = HALVES ? 2 : 1;
 
+  // The 96 bits hold a last word that waits for its filler plus the longest chunk (a 48-bit pad
+  // and a 16-bit code), so the end of a slice cannot stall the chunks behind it.
   logic current;
   logic [95:0] bits;
   logic [6:0] count;
   logic [31:0] saved_bits;
   logic [5:0] saved_count;
-  logic [19:0] bytes [2];
-  logic [1:0] start_due;
-  logic [7:0] row [2];
-  logic [1:0] parity;
+  logic [19:0] bytes [HALF_COUNT];
+  logic [HALF_COUNT-1:0] start_due;
+  logic [7:0] row [HALF_COUNT];
+  logic [HALF_COUNT-1:0] parity;
   logic filling;
   logic fill_last_row;
 
@@ -63,17 +66,16 @@ module vtx_enc_packer #(
   // a slice always waits for the filler and carries eos.
   assign can_emit = (count >= 7'd32) && (bytes_now + 20'd4 < limit) && room;
 
-  logic [6:0] count_kept;
-  logic [95:0] bits_kept;
-  logic [111:0] placed;
   logic fits;
+  logic [95:0] merged;
 
+  // Judge the fit and place the code against the bits held before this cycle's word leaves, so that
+  // the budget compare drives only the last multiplexer and stays off the pop.
   always_comb begin
-    count_kept = can_emit ? count - 7'd32 : count;
-    bits_kept = can_emit ? {bits[63:0], 32'b0} : bits;
-    // Judge the fit before this cycle's word leaves, to keep the budget compare off the pop.
+    logic [6:0] shift;
     fits = ({1'b0, count} + {1'b0, chunk_length}) <= 8'd96;
-    placed = {96'b0, chunk_value} << (7'd96 - count_kept - chunk_length);
+    shift = 7'd96 - count - chunk_length;
+    merged = bits | ({80'b0, chunk_value} << shift);
   end
 
   // Choose this cycle's work
@@ -155,77 +157,96 @@ module vtx_enc_packer #(
 
   assign out_push = emit || emit_frame_end;
 
+  // Hold the bits of the open slice
   always_ff @(posedge clk) begin
     if (rst) begin
-      current <= 1'b0;
       bits <= '0;
       count <= '0;
-      saved_bits <= '0;
-      saved_count <= '0;
-      bytes[0] <= '0;
-      bytes[1] <= '0;
-      start_due <= '0;
-      row[0] <= '0;
-      row[1] <= '0;
-      parity <= '0;
       filling <= 1'b0;
       fill_last_row <= 1'b0;
+    end else if (filling) begin
+      if (emit_last) begin
+        filling <= 1'b0;
+        bits <= '0;
+        count <= '0;
+      end else if (emit) begin
+        bits <= {bits[63:0], 32'b0};
+        count <= (count > 7'd32) ? count - 7'd32 : 7'd0;
+      end
+    end else if (swap) begin
+      bits <= {saved_bits, 64'b0};
+      count <= {1'b0, saved_count};
     end else begin
-      // Fill to the budget
-      if (filling && emit) begin
-        start_due[current] <= 1'b0;
-        if (emit_last) begin
-          filling <= 1'b0;
-          bits <= '0;
-          count <= '0;
-          bytes[current] <= '0;
-        end else begin
-          bits <= {bits[63:0], 32'b0};
-          count <= (count > 7'd32) ? count - 7'd32 : 7'd0;
-          bytes[current] <= bytes[current] + 20'd4;
-        end
+      if (append) begin
+        bits <= emit ? {merged[63:0], 32'b0} : merged;
+        count <= count + chunk_length - (emit ? 7'd32 : 7'd0);
+      end else if (emit) begin
+        bits <= {bits[63:0], 32'b0};
+        count <= count - 7'd32;
       end
-
-      // Swap the open half
-      if (swap) begin
-        current <= half;
-        bits <= {saved_bits, 64'b0};
-        count <= {1'b0, saved_count};
-        saved_bits <= bits[95:64];
-        saved_count <= count[5:0];
-      end
-
-      // Append the next code
-      if (!filling && !swap) begin
-        if (emit) begin
-          start_due[current] <= 1'b0;
-          bytes[current] <= bytes[current] + 20'd4;
-        end
-        if (append) begin
-          bits <= bits_kept | placed[95:0];
-          count <= count_kept + chunk_length;
-          if (chunk_first) begin
-            bytes[current] <= '0;
-            start_due[current] <= 1'b1;
-            row[current] <= chunk_row;
-            parity[current] <= chunk_parity;
-          end
-        end else if (emit) begin
-          bits <= bits_kept;
-          count <= count_kept;
-        end
-        if (start_fill) begin
-          filling <= 1'b1;
-          fill_last_row <= chunk_last_row;
-        end
+      if (start_fill) begin
+        filling <= 1'b1;
+        fill_last_row <= chunk_last_row;
       end
     end
   end
 
-  budget_check: assert property (@(posedge clk) disable iff (rst)
+  // Park the other half's bits
+  if (HALVES) begin : g_halves
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        current <= 1'b0;
+        saved_bits <= '0;
+        saved_count <= '0;
+      end else if (swap) begin
+        current <= half;
+        saved_bits <= bits[95:64];
+        saved_count <= count[5:0];
+      end
+    end
+  end else begin : g_single
+    assign current = 1'b0;
+    assign saved_bits = '0;
+    assign saved_count = '0;
+  end
+
+  // Count the bytes sent per half
+  for (genvar h = 0; h < HALF_COUNT; h++) begin : g_half
+    logic open;
+
+    assign open = (current == 1'(h)) && !swap;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bytes[h] <= '0;
+        start_due[h] <= 1'b0;
+      end else if (open) begin
+        if (append && chunk_first) begin
+          bytes[h] <= '0;
+          start_due[h] <= 1'b1;
+        end else if (emit_last) begin
+          bytes[h] <= '0;
+          start_due[h] <= 1'b0;
+        end else if (emit) begin
+          bytes[h] <= bytes[h] + 20'd4;
+          start_due[h] <= 1'b0;
+        end
+      end
+    end
+
+    // Row and parity are read only with words of a slice that has loaded them.
+    always_ff @(posedge clk) begin
+      if (open && append && chunk_first) begin
+        row[h] <= chunk_row;
+        parity[h] <= chunk_parity;
+      end
+    end
+  end
+
+  budget_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(filling && budget_known && ({bytes_now, 3'b0} + 23'(count) > {budget, 3'b0})))
     else $error("vtx_enc_packer: slice longer than its budget");
-  first_check: assert property (@(posedge clk) disable iff (rst) !(append && chunk_first && count != 7'd0))
+  first_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(append && chunk_first && count != 7'd0))
     else $error("vtx_enc_packer: slice opened over unsent bits");
 
 endmodule

@@ -28,8 +28,11 @@ module vtx_encoder
 
   localparam int K = STREAM_ENCODERS;
   localparam bit HALVES = (STREAM_ENCODERS == 1);
+  localparam int HALF_COUNT = HALVES ? 2 : 1;
   localparam logic [13:0] BEAT_STEP = 14'(2 * K);
-  localparam int CHUNK_DEPTH = 6;
+  // A chunk slot comes back four cycles after its sample launches, so four slots keep one sample a
+  // cycle going.
+  localparam int CHUNK_DEPTH = 4;
 
   localparam logic [1:0] CHUNK_CODE = 2'd0;
   localparam logic [1:0] CHUNK_CLOSE = 2'd1;
@@ -52,7 +55,7 @@ module vtx_encoder
     end
   end
 
-  // Buffer the input beats
+  // Hold the next input beat
   vbus_t fifo_beat;
   logic fifo_valid;
   logic fifo_full;
@@ -60,7 +63,7 @@ module vtx_encoder
 
   assign in_ready = active && !fifo_full;
 
-  vtx_enc_fifo #(.WIDTH($bits(vbus_t)), .DEPTH(2)) u_in_fifo (
+  vtx_enc_fifo #(.WIDTH($bits(vbus_t)), .DEPTH(1)) u_in_fifo (
     .clk(clk),
     .rst(rst),
     .flush(1'b0),
@@ -82,7 +85,7 @@ module vtx_encoder
   logic [12:0] line;
   logic [7:0] row_line;
   logic [7:0] row;
-  logic [12:0] row_start_line;
+  logic row_last_held;
   logic [1:0] slice_open;
   logic [1:0] close_due;
   logic frame_end_due;
@@ -164,7 +167,6 @@ module vtx_encoder
   logic beat_slice_end;
   logic beat_line_last;
   logic beat_last_row;
-  logic [7:0] beat_row;
   logic beat_parity;
 
   // Count pipeline occupancy
@@ -190,7 +192,7 @@ module vtx_encoder
   logic restart_wanted_q;
   logic slice_blocked;
   logic slice_blocked_q;
-  logic [1:0] slices_ahead [2];
+  logic [1:0] rows_full;
   logic start_set;
   logic [1:0] budget_pop;
   logic head_settled;
@@ -230,7 +232,6 @@ module vtx_encoder
   logic [12:0] line_now;
   logic [7:0] row_line_now;
   logic [7:0] row_now;
-  logic [12:0] row_start_now;
   logic [13:0] half_width;
   logic split;
   logic head_first_index;
@@ -247,7 +248,6 @@ module vtx_encoder
     line_now = first_of_frame ? 13'd0 : line;
     row_line_now = first_of_frame ? 8'd0 : row_line;
     row_now = first_of_frame ? 8'd0 : row;
-    row_start_now = (row_line_now == 8'd0) ? line_now : row_start_line;
     half_width = {2'b0, width[12:1]};
     split = HALVES && (width > 13'd1920);
     head_half = split && (pos_now >= half_width);
@@ -257,25 +257,12 @@ module vtx_encoder
     head_row_first = (row_line_now == 8'd0);
     head_row_last = (row_line_now == slice_height - 8'd1) || (line_now == height - 13'd1);
     head_frame_last = head_line_last && (line_now == height - 13'd1);
-    head_last_row = ({1'b0, row_start_now} + {6'b0, slice_height} >= {1'b0, height});
-    slice_blocked = head_first_index && head_row_first && (slices_ahead[head_half] == 2'd2);
-  end
-
-  // Bound the slices ahead of the filler. Slices cut short by aborts can start faster than the
-  // filler closes earlier ones, and each open slice holds one entry of its half's budget queue.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slices_ahead[0] <= '0;
-      slices_ahead[1] <= '0;
+    if (head_row_first) begin
+      head_last_row = ({1'b0, line_now} + {6'b0, slice_height} >= {1'b0, height});
     end else begin
-      for (int h = 0; h < 2; h++) begin
-        if (start_set && head_half == 1'(h) && !budget_pop[h]) begin
-          slices_ahead[h] <= slices_ahead[h] + 1'b1;
-        end else if (budget_pop[h] && !(start_set && head_half == 1'(h))) begin
-          slices_ahead[h] <= slices_ahead[h] - 1'b1;
-        end
-      end
+      head_last_row = row_last_held;
     end
+    slice_blocked = head_first_index && head_row_first && rows_full[head_half];
   end
 
   always_ff @(posedge clk) begin
@@ -289,7 +276,7 @@ module vtx_encoder
       line <= '0;
       row_line <= '0;
       row <= '0;
-      row_start_line <= '0;
+      row_last_held <= 1'b0;
       slice_open <= '0;
       close_due <= '0;
       frame_end_due <= 1'b0;
@@ -333,7 +320,7 @@ module vtx_encoder
         if (head_half_last && head_row_last) begin
           slice_open[head_half] <= 1'b0;
         end
-        row_start_line <= row_start_now;
+        row_last_held <= head_last_row;
         if (head_line_last) begin
           position <= '0;
           line <= line_now + 1'b1;
@@ -393,7 +380,6 @@ module vtx_encoder
       beat_slice_end <= head_half_last && head_row_last;
       beat_line_last <= head_line_last;
       beat_last_row <= head_last_row;
-      beat_row <= row_now;
       beat_parity <= head_parity;
     end else if (launch_sample) begin
       beat_samples <= {10'b0, beat_samples[39:10]};
@@ -413,7 +399,7 @@ module vtx_encoder
   logic [1:0] queue_flush;
   logic [9:0] queue_data;
 
-  for (genvar h = 0; h < 2; h++) begin : g_queue
+  for (genvar h = 0; h < HALF_COUNT; h++) begin : g_queue
     vtx_enc_fifo #(.WIDTH(10), .DEPTH(4)) u_decision_queue (
       .clk(clk),
       .rst(rst),
@@ -425,6 +411,12 @@ module vtx_encoder
       .not_empty(queue_valid[h]),
       .full(queue_full[h])
     );
+  end
+
+  if (!HALVES) begin : g_no_queue
+    assign queue_head[1] = '0;
+    assign queue_valid[1] = 1'b0;
+    assign queue_full[1] = 1'b0;
   end
 
   // Launch a sample
@@ -538,9 +530,6 @@ module vtx_encoder
   logic [9:0] edge1_magnitude;
   logic edge1_negative;
   logic [3:0] edge1_step;
-  logic edge1_skip;
-  logic [10:0] edge1_half_step;
-  logic [10:0] edge1_mask;
   logic [5:0] edge1_pad;
   logic edge1_group_first;
   logic edge1_group_last;
@@ -549,7 +538,6 @@ module vtx_encoder
   logic edge1_slice_first;
   logic edge1_slice_end;
   logic edge1_last_row;
-  logic [7:0] edge1_row;
   logic edge1_parity;
   logic edge1_line_last;
 
@@ -585,9 +573,6 @@ module vtx_encoder
       edge1_magnitude <= difference[10] ? difference_negative[9:0] : difference[9:0];
       edge1_negative <= difference[10];
       edge1_step <= step_now;
-      edge1_skip <= (step_now == STEP_SKIP);
-      edge1_half_step <= (step_now == 4'd0) ? 11'd0 : (11'd1 << (step_now - 4'd1));
-      edge1_mask <= 11'h7ff << step_now;
       edge1_pad <= pad_now;
       edge1_group_first <= group_first;
       edge1_group_last <= (group_position == 2'd2);
@@ -596,14 +581,12 @@ module vtx_encoder
       edge1_slice_first <= sample_slice_first;
       edge1_slice_end <= beat_slice_end && (phase == 2'd3);
       edge1_last_row <= beat_last_row;
-      edge1_row <= beat_row;
       edge1_parity <= beat_parity;
       edge1_line_last <= beat_line_last && (phase == 2'd3);
     end else begin
       edge1_kind <= token_kind;
       edge1_comp <= COMP_Y;
       edge1_step <= STEP_SKIP;
-      edge1_skip <= 1'b1;
       edge1_pad <= '0;
       edge1_group_first <= 1'b0;
       edge1_group_last <= 1'b0;
@@ -620,6 +603,9 @@ module vtx_encoder
   // Quantize and reconstruct
 
   logic edge1_sample;
+  logic edge1_skip;
+  logic [10:0] edge1_half_step;
+  logic [10:0] edge1_mask;
   logic [10:0] rounded;
   logic [10:0] kept;
   logic [10:0] quotient;
@@ -628,6 +614,13 @@ module vtx_encoder
   logic [9:0] reconstructed;
 
   assign edge1_sample = edge1_valid && (edge1_kind == CHUNK_CODE);
+
+  // Decode the step
+  always_comb begin
+    edge1_skip = (edge1_step == STEP_SKIP);
+    edge1_half_step = (edge1_step == 4'd0) ? 11'd0 : (11'd1 << (edge1_step - 4'd1));
+    edge1_mask = 11'h7ff << edge1_step;
+  end
 
   always_comb begin
     rounded = {1'b0, edge1_magnitude} + edge1_half_step;
@@ -647,7 +640,6 @@ module vtx_encoder
   // Register at reconstruction edge 2
   logic [1:0] edge2_kind;
   logic [1:0] edge2_comp;
-  logic [9:0] edge2_recon;
   logic [10:0] edge2_quotient;
   logic edge2_negative;
   logic edge2_skip;
@@ -659,7 +651,6 @@ module vtx_encoder
   logic edge2_slice_first;
   logic edge2_slice_end;
   logic edge2_last_row;
-  logic [7:0] edge2_row;
   logic edge2_parity;
   logic edge2_line_last;
 
@@ -684,7 +675,6 @@ module vtx_encoder
   always_ff @(posedge clk) begin
     edge2_kind <= edge1_kind;
     edge2_comp <= edge1_comp;
-    edge2_recon <= reconstructed;
     edge2_quotient <= edge1_skip ? 11'd0 : quotient;
     edge2_negative <= edge1_negative;
     edge2_skip <= edge1_skip;
@@ -696,7 +686,6 @@ module vtx_encoder
     edge2_slice_first <= edge1_slice_first;
     edge2_slice_end <= edge1_slice_end;
     edge2_last_row <= edge1_last_row;
-    edge2_row <= edge1_row;
     edge2_parity <= edge1_parity;
     edge2_line_last <= edge1_line_last;
   end
@@ -704,7 +693,7 @@ module vtx_encoder
   assign recon_to_store = edge2_valid && (edge2_kind == CHUNK_CODE);
   assign recon_chroma = (edge2_comp != COMP_Y);
   assign recon_line_last = edge2_line_last;
-  assign recon_value = edge2_recon;
+  assign recon_value = (edge2_comp == COMP_CB) ? recon_cb : (edge2_comp == COMP_CR) ? recon_cr : recon_y;
 
   // Code the quotient
 
@@ -794,14 +783,14 @@ module vtx_encoder
     if (rst) begin
       generation <= '0;
     end else if (size_e0_valid && size_e0_zero) begin
-      generation[size_e0_half] <= !generation[size_e0_half];
+      generation[HALVES && size_e0_half] <= !generation[HALVES && size_e0_half];
     end
   end
 
   always_comb begin
     queue_flush = '0;
     if (size_e0_valid && size_e0_zero) begin
-      queue_flush[size_e0_half] = 1'b1;
+      queue_flush[HALVES && size_e0_half] = 1'b1;
     end
   end
 
@@ -862,7 +851,7 @@ module vtx_encoder
       end
       tag_valid <= {tag_valid[3:0], size_e0_valid};
       tag_half <= {tag_half[3:0], size_e0_half};
-      tag_generation <= {tag_generation[3:0], generation[size_e0_half] ^ size_e0_zero};
+      tag_generation <= {tag_generation[3:0], generation[HALVES && size_e0_half] ^ size_e0_zero};
     end
   end
 
@@ -883,7 +872,7 @@ module vtx_encoder
   end
 
   assign dn_e5_decision = dn_e5_valid && (dn_e5.kind == DN_DECISION);
-  assign dn_e5_current = tag_generation[4] == generation[tag_half[4]];
+  assign dn_e5_current = tag_generation[4] == generation[HALVES && tag_half[4]];
   assign queue_data = dn_e5.value[9:0];
 
   // Write the step register at rate edge 6
@@ -904,18 +893,44 @@ module vtx_encoder
     end
   end
 
-  rate_loop_check: assert property (@(posedge clk) disable iff (rst)
+  rate_loop_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(dn_e5_decision && (4'(stamp_now - dn_e5.stamp) > 4'd6)))
     else $error("vtx_encoder: rate loop longer than 6 cycles");
-  decision_match_check: assert property (@(posedge clk) disable iff (rst)
+  decision_match_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       dn_e5_decision == tag_valid[4])
     else $error("vtx_encoder: decision out of step with its report");
-  decision_ready_check: assert property (@(posedge clk) disable iff (rst)
+  decision_ready_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(launch_sample && group_first && group_index[2] && !queue_valid[sample_half]))
     else $error("vtx_encoder: group needs a decision that has not arrived");
-  start_check: assert property (@(posedge clk) disable iff (rst)
+  start_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(start_set && start_pending && size_e0_valid))
     else $error("vtx_encoder: slice start lost");
+
+  // Queue the rows of open slices per half. Slices cut short by aborts can start faster than the
+  // filler closes earlier ones, so a full queue holds the next slice start back. The head is the
+  // row of the oldest slice, which the packer reads when that slice's first code arrives.
+  logic [7:0] row_head [2];
+  logic [1:0] rows_valid;
+
+  for (genvar h = 0; h < HALF_COUNT; h++) begin : g_rows
+    vtx_enc_fifo #(.WIDTH(8), .DEPTH(2)) u_row_queue (
+      .clk(clk),
+      .rst(rst),
+      .flush(1'b0),
+      .push(start_set && head_half == 1'(h)),
+      .push_data(row_now),
+      .pop(budget_pop[h]),
+      .head(row_head[h]),
+      .not_empty(rows_valid[h]),
+      .full(rows_full[h])
+    );
+  end
+
+  if (!HALVES) begin : g_no_rows
+    assign row_head[1] = '0;
+    assign rows_valid[1] = 1'b0;
+    assign rows_full[1] = 1'b0;
+  end
 
   // Keep budgets for the filler
 
@@ -923,7 +938,7 @@ module vtx_encoder
   logic [1:0] budget_full;
   logic [19:0] budget_bytes [2];
 
-  for (genvar h = 0; h < 2; h++) begin : g_budget
+  for (genvar h = 0; h < HALF_COUNT; h++) begin : g_budget
     vtx_enc_fifo #(.WIDTH(20), .DEPTH(2)) u_budget_queue (
       .clk(clk),
       .rst(rst),
@@ -937,9 +952,15 @@ module vtx_encoder
     );
   end
 
+  if (!HALVES) begin : g_no_budget
+    assign budget_bytes[1] = '0;
+    assign budget_valid[1] = 1'b0;
+    assign budget_full[1] = 1'b0;
+  end
+
   // Pack chunks into words
 
-  localparam int CHUNK_WIDTH = 2 + 1 + 1 + 1 + 1 + 1 + 8 + 7 + 16;
+  localparam int CHUNK_WIDTH = 2 + 1 + 1 + 1 + 1 + 1 + 7 + 16;
 
   logic chunk_push;
   logic [CHUNK_WIDTH-1:0] chunk_in;
@@ -950,7 +971,7 @@ module vtx_encoder
 
   assign chunk_push = edge2_valid;
   assign chunk_in = {edge2_kind, edge2_half, edge2_slice_first, edge2_slice_end, edge2_last_row, edge2_parity,
-                     edge2_row, (edge2_kind == CHUNK_CODE) ? chunk_length : 7'd0, code_value};
+                     (edge2_kind == CHUNK_CODE) ? chunk_length : 7'd0, code_value};
 
   vtx_enc_fifo #(.WIDTH(CHUNK_WIDTH), .DEPTH(CHUNK_DEPTH)) u_chunk_fifo (
     .clk(clk),
@@ -991,7 +1012,7 @@ module vtx_encoder
     .chunk_last(chunk_head[CHUNK_WIDTH-5]),
     .chunk_last_row(chunk_head[CHUNK_WIDTH-6]),
     .chunk_parity(chunk_head[CHUNK_WIDTH-7]),
-    .chunk_row(chunk_head[30:23]),
+    .chunk_row(row_head[HALVES && chunk_head[CHUNK_WIDTH-3]]),
     .chunk_length(chunk_head[22:16]),
     .chunk_value(chunk_head[15:0]),
     .chunk_pop(chunk_pop),

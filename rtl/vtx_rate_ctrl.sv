@@ -20,7 +20,7 @@ module vtx_rate_ctrl
   localparam int CONTEXTS = 2 * N;
   localparam logic signed [11:0] HYSTERESIS = 12'(RATE_HYSTERESIS);
   localparam logic signed [11:0] PAD_FLOOR = 12'(-RATE_HYSTERESIS - PAD_LIMIT);
-  localparam logic signed [24:0] RESERVE = 25'(RATE_RESERVE);
+  localparam logic signed [23:0] RESERVE = 24'(RATE_RESERVE);
 
   // Slice starts and budget loads
   logic [N-1:0] start_valid;
@@ -63,14 +63,15 @@ module vtx_rate_ctrl
     assign start_row[e] = in_word.value;
     assign start_parity[e] = in_word.parity;
 
-    // Slice contexts per half
-    logic signed [26:0] excess [2];
-    logic signed [24:0] room [2];
+    // Slice contexts per half. A slice has at most 326,400 groups of at most 64 target bits, and its
+    // count stays within its budget of under 2^23 bits, so 26 bits hold the excess and 24 the room.
+    logic signed [25:0] excess [2];
+    logic signed [23:0] room [2];
     logic [5:0] fraction [2];
     logic [3:0] step [2];
     logic [5:0] pad_recent [2];
     logic [5:0] pad_middle [2];
-    logic [7:0] pending [2];
+    logic [5:0] pad_oldest [2];
     logic [19:0] budget_bytes [2];
     logic [11:0] rate [2];
     logic [1:0] frame_parity;
@@ -78,22 +79,23 @@ module vtx_rate_ctrl
 
     // Add the report to the count. The excess holds the count less the target, the room what the
     // budget has left above the reserve, and the fraction the target's 1/64 bits.
-    logic signed [26:0] excess_next;
-    logic signed [24:0] room_next;
+    logic signed [25:0] excess_next;
+    logic signed [23:0] room_next;
     logic [5:0] fraction_next;
 
+    // Subtract the target's whole bits as an inverted operand, and its carry out of the fraction as
+    // the adder's carry in, so that the fraction sum stays off the excess path.
     always_comb begin
-      logic signed [26:0] excess_base;
-      logic signed [24:0] room_base;
-      logic [5:0] fraction_base;
-      logic [12:0] target_step;
-      excess_base = first ? 27'sd0 : excess[half];
-      room_base = first ? $signed({2'b0, budget_bytes[half], 3'b0}) - RESERVE : room[half];
-      fraction_base = first ? 6'd0 : fraction[half];
-      target_step = {7'b0, fraction_base} + {1'b0, rate[half]};
-      excess_next = excess_base + $signed({20'b0, in_word.value[6:0]}) - $signed({20'b0, target_step[12:6]});
-      room_next = room_base - $signed({18'b0, in_word.value[6:0]});
-      fraction_next = target_step[5:0];
+      logic signed [25:0] excess_base;
+      logic signed [23:0] room_base;
+      logic [6:0] fraction_sum;
+      excess_base = first ? 26'sd0 : excess[half];
+      room_base = first ? $signed({1'b0, budget_bytes[half], 3'b0}) - RESERVE : room[half];
+      fraction_sum = {1'b0, first ? 6'd0 : fraction[half]} + {1'b0, rate[half][5:0]};
+      excess_next = excess_base + $signed({19'b0, in_word.value[6:0]}) + $signed({20'hfffff, ~rate[half][11:6]})
+                    + $signed({25'b0, !fraction_sum[6]});
+      room_next = room_base - $signed({17'b0, in_word.value[6:0]});
+      fraction_next = fraction_sum[5:0];
     end
 
     // Update the count at rate edge 3
@@ -119,39 +121,39 @@ module vtx_rate_ctrl
     logic [3:0] step_out;
     logic [5:0] pad_out;
 
+    // Clamping the excess to 12 bits and the room to 10 bits leaves every outcome as it is, so only
+    // the flags of the clamp and the low bits take part.
     always_comb begin
       logic [4:0] qmin;
       logic [4:0] qmax;
       logic [4:0] held;
-      logic signed [11:0] excess_near;
+      logic signed [25:0] excess_now;
+      logic signed [23:0] room_now;
+      logic [7:0] pending;
+      logic over;
+      logic under;
+      logic room_negative;
+      logic room_large;
       logic signed [11:0] total;
-      logic signed [9:0] room_near;
+      logic signed [11:0] reach;
       logic above;
       logic below;
-      logic [5:0] pad_raw;
+      logic floor;
+      logic fits;
       qmin = {1'b0, cfg_bank[STREAM][frame_parity[half_e3]].regs.qmin};
       qmax = {1'b0, cfg_bank[STREAM][frame_parity[half_e3]].regs.qmax};
       held = {1'b0, step[half_e3]};
+      excess_now = excess[half_e3];
+      room_now = room[half_e3];
+      pending = {2'b0, pad_recent[half_e3]} + {2'b0, pad_middle[half_e3]} + {2'b0, pad_oldest[half_e3]};
 
-      // Clamp both counts, because beyond these limits every comparison below has one outcome.
-      if (excess[half_e3] > 27'sd1023) begin
-        excess_near = 12'sd1023;
-      end else if (excess[half_e3] < -27'sd1024) begin
-        excess_near = -12'sd1024;
-      end else begin
-        excess_near = 12'(excess[half_e3]);
-      end
-      if (room[half_e3] < 25'sd0) begin
-        room_near = -10'sd1;
-      end else if (room[half_e3] > 25'sd255) begin
-        room_near = 10'sd256;
-      end else begin
-        room_near = 10'(room[half_e3]);
-      end
-
-      total = excess_near + $signed({4'b0, pending[half_e3]});
-      above = total > HYSTERESIS;
-      below = total < -HYSTERESIS;
+      // Compare the excess and pending pads with the hysteresis
+      over = !excess_now[25] && (excess_now[24:10] != '0);
+      under = excess_now[25] && (excess_now[24:10] != '1);
+      total = $signed(excess_now[11:0]) + $signed({4'b0, pending});
+      above = over || (!under && total > HYSTERESIS);
+      below = under || (!over && total < -HYSTERESIS);
+      floor = under || (!over && total < PAD_FLOOR);
       if (above) begin
         step_next = (held + 5'd1 < qmax) ? 4'(held + 5'd1) : qmax[3:0];
       end else if (below) begin
@@ -159,15 +161,25 @@ module vtx_rate_ctrl
       end else begin
         step_next = held[3:0];
       end
-      if (!below) begin
-        pad_raw = 6'd0;
-      end else if (total < PAD_FLOOR) begin
-        pad_raw = 6'(PAD_LIMIT);
+
+      // Check the pads against the room. Below the floor the pad is the limit, and above it the pad
+      // and the pending pads add up to exactly -96 less the excess.
+      room_negative = room_now[23];
+      room_large = !room_negative && (room_now[22:8] != '0);
+      reach = $signed(excess_now[11:0]) + $signed({3'b0, room_now[8:0]});
+      if (floor) begin
+        fits = !room_negative && (room_large || {1'b0, pending} + 9'(PAD_LIMIT) <= room_now[8:0]);
       end else begin
-        pad_raw = 6'(-HYSTERESIS - total);
+        fits = !room_negative && (room_large || reach >= -HYSTERESIS);
       end
-      pad_out = ($signed({2'b0, pending[half_e3]}) + $signed({4'b0, pad_raw}) > room_near) ? 6'd0 : pad_raw;
-      step_out = ($signed({2'b0, pending[half_e3]}) <= room_near) ? step_next : STEP_SKIP;
+      if (!below || !fits) begin
+        pad_out = 6'd0;
+      end else if (floor) begin
+        pad_out = 6'(PAD_LIMIT);
+      end else begin
+        pad_out = 6'(-HYSTERESIS - total);
+      end
+      step_out = (!room_negative && (room_large || {1'b0, pending} <= room_now[8:0])) ? step_next : STEP_SKIP;
     end
 
     // Track budget loads
@@ -188,51 +200,56 @@ module vtx_rate_ctrl
       end
     end
 
-    // Update the context registers
+    // Update the context registers. The first report of a slice sets every count and pad, and the
+    // budget and rate are loaded before it, so only the step and budget take a reset.
     always_ff @(posedge clk) begin
       if (rst) begin
         for (int h = 0; h < 2; h++) begin
-          excess[h] <= '0;
-          room[h] <= '0;
-          fraction[h] <= '0;
           step[h] <= '0;
-          pad_recent[h] <= '0;
-          pad_middle[h] <= '0;
-          pending[h] <= '0;
           budget_bytes[h] <= '0;
-          rate[h] <= '0;
         end
       end else begin
-        if (report) begin
-          excess[half] <= excess_next;
-          room[half] <= room_next;
-          fraction[half] <= fraction_next;
-          if (first) begin
-            step[half] <= cfg_bank[STREAM][frame_parity[half]].regs.qinit;
-            pad_recent[half] <= '0;
-            pad_middle[half] <= '0;
-            pending[half] <= '0;
-          end
+        if (report && first) begin
+          step[half] <= cfg_bank[STREAM][frame_parity[half]].regs.qinit;
         end
         if (report_e3) begin
           step[half_e3] <= step_next;
-          pad_middle[half_e3] <= pad_recent[half_e3];
-          pad_recent[half_e3] <= pad_out;
-          pending[half_e3] <= {2'b0, pad_middle[half_e3]} + {2'b0, pad_recent[half_e3]} + {2'b0, pad_out};
         end
         for (int h = 0; h < 2; h++) begin
           if (load[2 * e + h]) begin
             budget_bytes[h] <= load_word[2 * e + h][19:0];
-            rate[h] <= load_word[2 * e + h][31:20];
           end
         end
       end
     end
 
-    // Drive the down-link at rate edge 4
+    always_ff @(posedge clk) begin
+      if (report) begin
+        excess[half] <= excess_next;
+        room[half] <= room_next;
+        fraction[half] <= fraction_next;
+        if (first) begin
+          pad_recent[half] <= '0;
+          pad_middle[half] <= '0;
+          pad_oldest[half] <= '0;
+        end
+      end
+      if (report_e3) begin
+        pad_oldest[half_e3] <= pad_middle[half_e3];
+        pad_middle[half_e3] <= pad_recent[half_e3];
+        pad_recent[half_e3] <= pad_out;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (load[2 * e + h]) begin
+          rate[h] <= load_word[2 * e + h][31:20];
+        end
+      end
+    end
+
+    // Drive the down-link at rate edge 4. A notice takes its bytes from the context it was loaded
+    // into, which no other load can change before the notice leaves.
     logic notice_valid;
     logic notice_half;
-    logic [19:0] notice_bytes;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -240,7 +257,6 @@ module vtx_rate_ctrl
         dn[e] <= '0;
         notice_valid <= 1'b0;
         notice_half <= 1'b0;
-        notice_bytes <= '0;
       end else begin
         dn_valid[e] <= report_e3 || notice_valid;
         if (report_e3) begin
@@ -251,21 +267,20 @@ module vtx_rate_ctrl
         end else begin
           dn[e].kind <= DN_BUDGET;
           dn[e].half <= notice_half;
-          dn[e].value <= notice_bytes;
+          dn[e].value <= budget_bytes[notice_half];
           dn[e].stamp <= '0;
           notice_valid <= 1'b0;
         end
         if (load[2 * e] || load[2 * e + 1]) begin
           notice_valid <= 1'b1;
           notice_half <= load[2 * e + 1];
-          notice_bytes <= load[2 * e + 1] ? load_word[2 * e + 1][19:0] : load_word[2 * e][19:0];
         end
       end
     end
 
-    budget_ready_check: assert property (@(posedge clk) disable iff (rst) !(report && first && !loaded[half]))
+    budget_ready_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(report && first && !loaded[half]))
       else $error("vtx_rate_ctrl: first group of a slice reported before its budget was read");
-    notice_check: assert property (@(posedge clk) disable iff (rst) !(load[2 * e] && load[2 * e + 1]))
+    notice_check: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(load[2 * e] && load[2 * e + 1]))
       else $error("vtx_rate_ctrl: two budget notices for one encoder in one cycle");
   end
 
@@ -401,58 +416,63 @@ module vtx_rate_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_pending <= '0;
-      fetch_parity <= '0;
       cache_valid <= '0;
-      cache_parity <= '0;
       flight_valid <= '0;
       flight_stale <= '0;
-      flight_parity <= '0;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        fetch_row[c] <= '0;
-      end
       for (int s = 0; s < 4; s++) begin
-        cache_row[s] <= '0;
-        cache_word[s] <= '0;
-        flight_row[s] <= '0;
         read_stage[s] <= '0;
         window_stage[s] <= '0;
       end
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
         fetch_pending[c] <= wanted[c] && !load[c];
-        fetch_row[c] <= wanted_row[c];
-        fetch_parity[c] <= wanted_parity[c];
       end
       for (int s = 0; s < 4; s++) begin
         read_stage[s] <= {read_stage[s][1:0], fetch_launch[s]};
         window_stage[s] <= {window_stage[s][1:0], window_launch[s] && !budget_req.we};
-
-        // Fill the cache
         if (fetch_return[s]) begin
           flight_valid[s] <= 1'b0;
           if (!flight_stale[s]) begin
             cache_valid[s] <= 1'b1;
-            cache_row[s] <= flight_row[s];
-            cache_parity[s] <= flight_parity[s];
-            cache_word[s] <= ram_rdata[s];
           end
         end
         if (fetch_launch[s]) begin
           flight_valid[s] <= 1'b1;
           flight_stale[s] <= 1'b0;
-          flight_row[s] <= fetch_launch_row[s];
-          flight_parity[s] <= fetch_launch_parity[s];
         end
+        if (window_launch[s] && budget_req.we && flight_valid[s] && flight_row[s] == budget_req.addr[7:0]) begin
+          flight_stale[s] <= 1'b1;
+        end
+      end
+    end
+  end
 
-        // Write the window's word through to the cache. A read already in flight still serves the
-        // slices waiting for it, with the old word, but no longer fills the cache.
-        if (window_launch[s] && budget_req.we) begin
-          if (cache_row[s] == budget_req.addr[7:0] || (fetch_return[s] && flight_row[s] == budget_req.addr[7:0])) begin
-            cache_word[s] <= budget_req.wdata[31:0];
-          end
-          if (flight_valid[s] && flight_row[s] == budget_req.addr[7:0]) begin
-            flight_stale[s] <= 1'b1;
-          end
+  // Rows, parities and words are read only under their valid flags, so they take no reset.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      fetch_row[c] <= wanted_row[c];
+      fetch_parity[c] <= wanted_parity[c];
+    end
+    for (int s = 0; s < 4; s++) begin
+
+      // Fill the cache
+      if (fetch_return[s] && !flight_stale[s]) begin
+        cache_row[s] <= flight_row[s];
+        cache_parity[s] <= flight_parity[s];
+        cache_word[s] <= ram_rdata[s];
+      end
+      if (fetch_launch[s]) begin
+        flight_row[s] <= fetch_launch_row[s];
+        flight_parity[s] <= fetch_launch_parity[s];
+      end
+
+      // Write the window's word through to the cache, matching the row that the cache holds after
+      // this edge. A read already in flight still serves the slices waiting for it, with the old
+      // word, but no longer fills the cache.
+      if (window_launch[s] && budget_req.we) begin
+        if ((fetch_return[s] && !flight_stale[s]) ? (flight_row[s] == budget_req.addr[7:0])
+                                                   : (cache_row[s] == budget_req.addr[7:0])) begin
+          cache_word[s] <= budget_req.wdata[31:0];
         end
       end
     end
@@ -462,6 +482,11 @@ module vtx_rate_ctrl
 
   logic window_return;
   logic [31:0] window_data;
+  logic window_ack;
+  logic [31:0] window_rdata;
+
+  assign budget_rsp.ack = window_ack;
+  assign budget_rsp.rdata = {224'b0, window_rdata};
 
   always_comb begin
     window_return = 1'b0;
@@ -477,21 +502,22 @@ module vtx_rate_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       window_busy <= 1'b0;
-      budget_rsp <= '0;
+      window_ack <= 1'b0;
+      window_rdata <= '0;
     end else begin
-      budget_rsp.ack <= 1'b0;
+      window_ack <= 1'b0;
       if (window_launch != 4'b0000) begin
         window_busy <= 1'b1;
         if (budget_req.we) begin
-          budget_rsp.ack <= 1'b1;
-          budget_rsp.rdata <= '0;
+          window_ack <= 1'b1;
+          window_rdata <= '0;
         end
       end
       if (window_return) begin
-        budget_rsp.ack <= 1'b1;
-        budget_rsp.rdata <= {224'b0, window_data};
+        window_ack <= 1'b1;
+        window_rdata <= window_data;
       end
-      if (budget_rsp.ack) begin
+      if (window_ack) begin
         window_busy <= 1'b0;
       end
     end
