@@ -86,7 +86,6 @@ module vtx_coded_packer
   logic [127:0] slice_word [SLICES];
   logic [63:0] slice_head [SLICES];
   logic [15:0] slice_index [SLICES];
-  logic [15:0] slice_index_next [SLICES];
   logic [7:0] slice_row [SLICES];
   logic slice_parity [SLICES];
 
@@ -350,7 +349,7 @@ module vtx_coded_packer
         slice_open[s] <= 1'b0;
         slice_count[s] <= '0;
         slice_room[s] <= '0;
-        slice_index[s] <= '0;
+        slice_index[s] <= '1;
         slice_parity[s] <= 1'b0;
       end else if (place_bytes && !no_slot && (slice == SLICE_BITS'(s))) begin
         slice_open[s] <= 1'b1;
@@ -360,24 +359,12 @@ module vtx_coded_packer
           slice_parity[s] <= parity;
           if (word_sos && (consumed == 3'd0)) begin
             slice_index[s] <= '0;
+          end else begin
+            slice_index[s] <= slice_index[s] + 16'd1;
           end
         end
       end else if ((phase == CLOSE) && !close_tail && (close_slice == SLICE_BITS'(s))) begin
         slice_open[s] <= 1'b0;
-        slice_index[s] <= slice_index_next[s];
-      end
-    end
-  end
-
-  // Count the packet index a cycle ahead. Two closes of one slice are at
-  // least two cycles apart, but a slice can close in the cycle after it
-  // opens, so the start of a slice loads the sum directly.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (place_bytes && !no_slot && (slice == SLICE_BITS'(s)) && opening && word_sos && (consumed == 3'd0)) begin
-        slice_index_next[s] <= 16'd1;
-      end else begin
-        slice_index_next[s] <= slice_index[s] + 16'd1;
       end
     end
   end
@@ -439,14 +426,13 @@ module vtx_coded_packer
 
   // Commit after the SRAM write
   always_ff @(posedge clk) begin
+    commit_stage1 <= commit_next;
+    commit_stage2 <= commit_stage1;
+    commit <= commit_stage2;
     if (rst) begin
-      commit_stage1 <= '0;
-      commit_stage2 <= '0;
-      commit <= '0;
-    end else begin
-      commit_stage1 <= commit_next;
-      commit_stage2 <= commit_stage1;
-      commit <= commit_stage2;
+      commit_stage1.valid <= 1'b0;
+      commit_stage2.valid <= 1'b0;
+      commit.valid <= 1'b0;
     end
   end
 

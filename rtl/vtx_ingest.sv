@@ -34,17 +34,21 @@ module vtx_ingest
   logic [39:0] in_data;
   logic [1:0] in_user;
   logic [3:0] in_stamp;
-  stream_regs_t regs_shadow;
   logic shadow_live;
   logic shadow_one_beat;
   logic shadow_two_beats;
   logic shadow_one_line;
   logic shadow_two_lines;
+  logic [11:0] shadow_line_last;
+  logic [12:0] shadow_frame_last_line;
 
-  // Queue behind the bus, head first. An entry flagged abort_first sends an
-  // abort token for the previous frame ahead of its own beat.
+  // Queue behind the bus, a ring of DEPTH entries. An entry flagged
+  // abort_first sends an abort token for the previous frame ahead of its own
+  // beat.
   vbus_t queue_word [DEPTH];
   logic queue_abort_first [DEPTH];
+  logic [1:0] head;
+  logic [1:0] tail;
   logic [1:0] count;
   logic [1:0] count_after_pop;
   logic [1:0] count_next;
@@ -81,8 +85,8 @@ module vtx_ingest
   logic early_sof;
   logic frame_beat;
   logic junk_beat;
-  logic [11:0] new_beats;
-  logic [12:0] new_lines;
+  logic parity_after;
+  logic bank_load;
 
   // Outcomes of a start of frame
   logic sof_eol;
@@ -119,12 +123,13 @@ module vtx_ingest
     in_data <= vid_tdata;
     in_user <= vid_tuser;
     in_stamp <= stamp;
-    regs_shadow <= regs_cfg;
     shadow_live <= (regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED);
     shadow_one_beat <= (regs_cfg.width[12:1] == 12'd1);
     shadow_two_beats <= (regs_cfg.width[12:1] == 12'd2);
     shadow_one_line <= (regs_cfg.height == 13'd1);
     shadow_two_lines <= (regs_cfg.height == 13'd2);
+    shadow_line_last <= regs_cfg.width[12:1] - 12'd1;
+    shadow_frame_last_line <= regs_cfg.height - 13'd1;
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
@@ -136,8 +141,6 @@ module vtx_ingest
   assign sof_in = in_user[0];
   assign eol_in = in_user[1];
   assign live_on = shadow_live;
-  assign new_beats = regs_shadow.width[12:1];
-  assign new_lines = regs_shadow.height;
 
   assign start_allowed = live_on && !(in_frame && restart_pending);
   assign start_frame = in_valid && sof_in && start_allowed;
@@ -215,24 +218,24 @@ module vtx_ingest
   // queue is empty so that station A loads the beat at edge 1
   assign bypass = (count == 2'd0);
   assign bus_valid = !bypass || push;
-  assign head_abort_first = bypass ? push_abort_first : queue_abort_first[0];
+  assign head_abort_first = bypass ? push_abort_first : queue_abort_first[head];
 
   // Keep the data of an abort token as it is, because no unit reads it
   always_comb begin
-    bus = bypass ? push_word : queue_word[0];
+    bus = bypass ? push_word : queue_word[head];
     if (head_abort_first) begin
       bus.sof = 1'b0;
       bus.eol = 1'b0;
       bus.eof = 1'b0;
       bus.abort = 1'b1;
       bus.dest = 2'd0;
-      bus.parity = bypass ? parity : !queue_word[0].parity;
+      bus.parity = bypass ? parity : !queue_word[head].parity;
     end
   end
 
   // Keep in the queue what the bus did not take
   assign bus_taken = bus_valid && bus_ready;
-  assign pop = !bypass && bus_taken && !queue_abort_first[0];
+  assign pop = !bypass && bus_taken && !queue_abort_first[head];
   assign push_store = push && !(bypass && bus_taken && !push_abort_first);
   assign push_store_abort_first = push_abort_first && !(bypass && bus_taken);
   assign count_after_pop = count - {1'b0, pop};
@@ -240,31 +243,32 @@ module vtx_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      head <= '0;
+      tail <= '0;
       count <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         queue_abort_first[i] <= 1'b0;
       end
     end else begin
       count <= count_next;
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push_store && (2'(i) == count_after_pop)) begin
-          queue_abort_first[i] <= push_store_abort_first;
-        end else if (pop) begin
-          queue_abort_first[i] <= (i < DEPTH - 1) ? queue_abort_first[i + 1] : 1'b0;
-        end else if (!bypass && bus_taken && (i == 0)) begin
-          queue_abort_first[i] <= 1'b0;
-        end
+      if (pop) begin
+        head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
+      end
+      if (push_store) begin
+        tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
+        queue_abort_first[tail] <= push_store_abort_first;
+      end
+      if (!bypass && bus_taken && queue_abort_first[head]) begin
+        queue_abort_first[head] <= 1'b0;
       end
     end
   end
 
+  // Write the beat into the free entry at the tail whether or not it is
+  // kept, so that the late bus handshake selects no data
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (2'(i) == count_after_pop) begin
-        queue_word[i] <= push_word;
-      end else if (pop && (i < DEPTH - 1)) begin
-        queue_word[i] <= queue_word[i + 1];
-      end
+    if (push) begin
+      queue_word[tail] <= push_word;
     end
   end
 
@@ -328,8 +332,8 @@ module vtx_ingest
         line_count <= sof_line_count;
         dest <= sof_dest;
         last_in_line <= sof_last_in_line;
-        line_last <= new_beats - 12'd1;
-        frame_last_line <= new_lines - 13'd1;
+        line_last <= shadow_line_last;
+        frame_last_line <= shadow_frame_last_line;
         parity <= !parity;
       end else if (frame_beat) begin
         beat_count <= mid_beat_count;
@@ -349,13 +353,25 @@ module vtx_ingest
     end
   end
 
-  // Latch the frame settings by parity, as they were at the accepting edge
+  // Latch the frame settings by parity at the accepting edge itself. The
+  // start-of-frame decision for the beat on the pins is known one cycle ahead
+  // of the ingest register, so no copy of the live registers is kept.
+  assign parity_after = start_frame ? !parity : parity;
+  assign bank_load = accept && pins_start;
+
+  // Reset only the mode and restart flags, which the clock gates read at any
+  // time. The other fields are read only for frames already started.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cfg_bank <= '0;
-    end else if (start_frame) begin
-      cfg_bank[!parity].regs <= regs_shadow;
-      cfg_bank[!parity].restart <= restart_pending;
+    if (bank_load) begin
+      cfg_bank[!parity_after].regs <= regs_cfg;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (rst) begin
+        cfg_bank[p].regs.mode <= MODE_OFF;
+        cfg_bank[p].restart <= 1'b0;
+      end else if (bank_load && (p == int'(!parity_after))) begin
+        cfg_bank[p].restart <= restart_next;
+      end
     end
   end
 

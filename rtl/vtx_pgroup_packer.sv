@@ -54,6 +54,9 @@ module vtx_pgroup_packer
   logic [8:0] planned;
   logic packet_parity;
   logic [31:0] header_high;
+  logic [31:0] carry_bytes;
+  logic open_carried;
+  logic open_empty;
   logic [127:0] open_word;
   logic [63:0] head_bytes;
 
@@ -106,10 +109,10 @@ module vtx_pgroup_packer
   logic [63:0] start_header;
   logic [63:0] abort_header;
   logic [39:0] pgroup;
-  logic [255:0] shifted;
+  logic [159:0] shifted;
   logic [127:0] base_word;
   logic [127:0] low_word;
-  logic [127:0] high_word;
+  logic [31:0] high_word;
   logic crossing;
   logic exact;
   pbcommit_t commit_next;
@@ -159,12 +162,12 @@ module vtx_pgroup_packer
                    beat_data[3:0], beat_data[39:36],
                    beat_data[11:10], beat_data[9:4],
                    beat_data[19:12]};
-  assign shifted = {216'd0, pgroup} << {pos_now, 3'd0};
+  assign shifted = {120'd0, pgroup} << {pos_now, 3'd0};
   assign base_word = starting ? {64'd0, start_header} : open_word;
-  assign low_word = base_word | shifted[127:0];
-  assign high_word = shifted[255:128];
   assign crossing = (pos_now > 4'd11);
   assign exact = (pos_now == 4'd11);
+  assign low_word = base_word | shifted[127:0];
+  assign high_word = shifted[159:128];
 
   // Form the commit
   always_comb begin
@@ -186,9 +189,9 @@ module vtx_pgroup_packer
     end
   end
 
-  // Copy the settings of both banks. The bank is written at edge 1 of a
-  // start-of-frame beat, so the copies and the first packet's plan are
-  // ready at edge 3, when the beat reaches the input register.
+  // Copy the settings of both banks. The bank is written at edge 0 of a
+  // start-of-frame beat, so the copies, the first packet's plan and its
+  // length are ready at edge 3, when the beat reaches the input register.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       logic [8:0] first_planned;
@@ -204,7 +207,7 @@ module vtx_pgroup_packer
         bank_beats[p] <= cfg_bank[p].regs.width[12:1];
         bank_pgroups[p] <= (cfg_bank[p].regs.raw_pgroups == 9'd0) ? 9'd1 : cfg_bank[p].regs.raw_pgroups;
         bank_first_planned[p] <= first_planned;
-        bank_first_length[p] <= 11'(first_planned) * 11'd5;
+        bank_first_length[p] <= 11'(bank_first_planned[p]) * 11'd5;
       end
     end
   end
@@ -227,15 +230,24 @@ module vtx_pgroup_packer
     end
   end
 
-  // Write the open word (edge 4)
+  // Write the open word (edge 4). A pgroup reaches at most four bytes into
+  // the next word, so the upper 96 bits of the second write are always zero.
+  // The write data registers change only with a placed beat or an abort and
+  // hold the open word in between, so no separate copy of it is kept.
+  assign raw_wr1.data[127:32] = '0;
+
+  // Share the slot register, because an abort never writes a second word
+  assign raw_wr1.slot = raw_wr0.slot;
+
   always_ff @(posedge clk) begin
     raw_wr0.slot <= slot_now;
     raw_wr0.word <= word_now;
-    raw_wr0.data <= low_word;
-    raw_wr1.slot <= slot_now;
     raw_wr1.word <= word_now + 7'd1;
-    raw_wr1.data <= high_word;
     raw_stamp <= beat_stamp;
+    if (place) begin
+      raw_wr0.data <= low_word;
+      raw_wr1.data[31:0] <= high_word;
+    end
     if (abort_close) begin
       raw_wr0.slot <= slot;
       raw_wr0.word <= 7'd0;
@@ -250,16 +262,15 @@ module vtx_pgroup_packer
     end
   end
 
-  // Keep the open word and the bytes behind the header
+  // Find the open word in the write registers
+  assign carry_bytes = raw_wr1.data[31:0];
+  assign open_word = open_carried ? {96'd0, carry_bytes} : (open_empty ? 128'd0 : raw_wr0.data);
+
+  // Keep the bytes behind the header
   always_ff @(posedge clk) begin
     if (place) begin
-      if (crossing) begin
-        open_word <= high_word;
-      end else if (exact) begin
-        open_word <= '0;
-      end else begin
-        open_word <= low_word;
-      end
+      open_carried <= crossing;
+      open_empty <= exact;
       if (word_now == 7'd0) begin
         head_bytes <= low_word[127:64];
       end
@@ -346,14 +357,13 @@ module vtx_pgroup_packer
 
   // Commit after the SRAM write (edge 6)
   always_ff @(posedge clk) begin
+    commit_stage1 <= commit_next;
+    commit_stage2 <= commit_stage1;
+    commit <= commit_stage2;
     if (rst) begin
-      commit_stage1 <= '0;
-      commit_stage2 <= '0;
-      commit <= '0;
-    end else begin
-      commit_stage1 <= commit_next;
-      commit_stage2 <= commit_stage1;
-      commit <= commit_stage2;
+      commit_stage1.valid <= 1'b0;
+      commit_stage2.valid <= 1'b0;
+      commit.valid <= 1'b0;
     end
   end
 
