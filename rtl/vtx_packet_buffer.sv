@@ -60,16 +60,7 @@ module vtx_packet_buffer
     logic parity;
   } descriptor_t;
 
-  typedef struct packed {
-    logic valid;
-    logic [1:0] bank;
-    logic [1:0] entry;
-    logic last;
-    logic [3:0] count;
-  } read_tag_t;
-
   localparam logic [1:0] STREAM_ID = 2'(STREAM);
-  localparam int PREFETCH = 4;
 
   // Map a slot word to its bank and row
   function automatic logic [1:0] word_bank(input logic [6:0] word);
@@ -120,11 +111,11 @@ module vtx_packet_buffer
     end
   end
 
-  // Queue completed packets
+  // Queue completed packets. The pointers carry one bit more than the index, so
+  // a queue holding all eight slots is told apart from an empty one.
   descriptor_t queue [SLOTS];
-  logic [2:0] queue_write;
-  logic [2:0] queue_read;
-  logic [3:0] queue_count;
+  logic [3:0] queue_write;
+  logic [3:0] queue_read;
   logic queue_push;
   descriptor_t queue_in;
   logic read_open;
@@ -149,7 +140,7 @@ module vtx_packet_buffer
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_write] <= queue_in;
+      queue[queue_write[2:0]] <= queue_in;
     end
   end
 
@@ -157,30 +148,24 @@ module vtx_packet_buffer
     if (rst) begin
       queue_write <= '0;
       queue_read <= '0;
-      queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 4'd1;
       end
       if (head_take) begin
-        queue_read <= queue_read + 3'd1;
-      end
-      if (queue_push && !head_take) begin
-        queue_count <= queue_count + 4'd1;
-      end else if (!queue_push && head_take) begin
-        queue_count <= queue_count - 4'd1;
+        queue_read <= queue_read + 4'd1;
       end
     end
   end
 
   // Offer the head only while the read side can take it
   always_comb begin
-    head.valid = (queue_count != 4'd0) && !read_open;
-    head.slot = queue[queue_read].slot;
-    head.bytes = queue[queue_read].bytes;
-    head.first = queue[queue_read].first;
-    head.last = queue[queue_read].last;
-    head.parity = queue[queue_read].parity;
+    head.valid = (queue_write != queue_read) && !read_open;
+    head.slot = queue[queue_read[2:0]].slot;
+    head.bytes = queue[queue_read[2:0]].bytes;
+    head.first = queue[queue_read[2:0]].first;
+    head.last = queue[queue_read[2:0]].last;
+    head.parity = queue[queue_read[2:0]].parity;
   end
 
   // Find the bank of each write
@@ -192,31 +177,27 @@ module vtx_packet_buffer
   assign raw1_bank = word_bank(raw_wr1.word);
   assign cod_bank = word_bank(cod_wr.word);
 
-  // Track the packet being read
+  // Track the packet being read. The row counts reach 32 after the last row of a
+  // full slot, so they carry one bit more than the bank address.
   logic [2:0] read_slot;
   logic [6:0] read_words;
   logic [3:0] read_last_count;
-  logic [2:0] read_base;
+  logic [5:0] bank_row [3];
   logic [6:0] bank_word [3];
-  logic [4:0] bank_row [3];
-  logic [2:0] out_sequence;
-  logic [3:0] entry_valid;
-  logic [127:0] entry_data [PREFETCH];
-  logic [3:0] entry_last;
-  logic [3:0] entry_count [PREFETCH];
-  read_tag_t read_pipe [3];
   logic [2:0] bank_read;
-  logic [2:0] bank_ready;
-  logic [2:0] read_ahead [3];
-  logic read_go;
-  logic [1:0] read_bank;
-  logic [2:0] read_bank_ahead;
-  logic [6:0] read_bank_word;
   logic [2:0] bank_done;
-  logic [2:0] read_sequence [3];
   logic [127:0] bank_rdata [3];
-  logic [127:0] return_data;
   logic [6:0] take_words;
+
+  // One prefetch entry per bank. Words of a slot rotate over the banks, so each
+  // entry fills and empties in word order and the banks read independently.
+  logic [127:0] entry_data [3];
+  logic [2:0] entry_last;
+  logic [3:0] entry_count [3];
+  logic [2:0] entry_full;
+  logic [2:0] entry_pop;
+  logic [2:0] read_pipe [3];
+  logic [1:0] out_bank;
 
   assign take_words = 7'((head.bytes + 11'd15) >> 4);
 
@@ -227,6 +208,7 @@ module vtx_packet_buffer
     logic raw1_hit;
     logic cod_hit;
     logic bank_written;
+    logic entry_free;
     logic ce;
     logic we;
     logic [7:0] addr;
@@ -237,12 +219,12 @@ module vtx_packet_buffer
     assign cod_hit = cod_wr.valid && (cod_bank == 2'(b));
     assign bank_written = raw0_hit || raw1_hit || cod_hit;
 
-    // Allow a read when no write needs the bank and the prefetch has room
+    // Read when no write needs the bank and the entry is empty by the time the
+    // word returns. An entry sent this cycle counts as empty.
+    assign bank_word[b] = 7'(bank_row[b]) * 7'd3 + 7'(b);
     assign bank_done[b] = bank_word[b] >= read_words;
-    assign read_sequence[b] = read_base + bank_word[b][2:0];
-    assign read_ahead[b] = read_sequence[b] - out_sequence;
-    assign bank_ready[b] = read_open && !bank_done[b] && !bank_written && (read_ahead[b] < 3'(PREFETCH));
-    assign bank_read[b] = read_go && (read_bank == 2'(b));
+    assign entry_free = !(entry_full[b] || read_pipe[0][b] || read_pipe[1][b] || read_pipe[2][b]) || entry_pop[b];
+    assign bank_read[b] = read_open && !bank_done[b] && !bank_written && entry_free;
 
     always_comb begin
       ce = bank_written || bank_read[b];
@@ -257,7 +239,7 @@ module vtx_packet_buffer
         addr = {cod_wr.slot, word_row(cod_wr.word)};
         wdata = cod_wr.data;
       end else begin
-        addr = {read_slot, bank_row[b]};
+        addr = {read_slot, bank_row[b][4:0]};
         wdata = raw_wr0.data;
       end
     end
@@ -270,71 +252,31 @@ module vtx_packet_buffer
       .wdata(wdata),
       .rdata(bank_rdata[b])
     );
-  end
 
-  // Read one bank a cycle, oldest word first. Reads may leave word order across
-  // banks, because a raw writer can hold one bank for four cycles and a reader
-  // kept in order would fall back to the writer's pace.
-  always_comb begin
-    read_go = 1'b0;
-    read_bank = '0;
-    read_bank_ahead = '0;
-    for (int b = 0; b < 3; b++) begin
-      if (bank_ready[b] && (!read_go || read_ahead[b] < read_bank_ahead)) begin
-        read_go = 1'b1;
-        read_bank = 2'(b);
-        read_bank_ahead = read_ahead[b];
+    // Tag the entry when its read goes out
+    always_ff @(posedge clk) begin
+      if (bank_read[b]) begin
+        entry_last[b] <= bank_word[b] == read_words - 7'd1;
+        entry_count[b] <= read_last_count;
+      end
+      if (read_pipe[2][b]) begin
+        entry_data[b] <= bank_rdata[b];
       end
     end
   end
 
-  // Track each read to its prefetch entry
+  // Follow each read to its returning word
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pipe[0].valid <= 1'b0;
-      read_pipe[1].valid <= 1'b0;
-      read_pipe[2].valid <= 1'b0;
+      read_pipe[0] <= '0;
+      read_pipe[1] <= '0;
+      read_pipe[2] <= '0;
+      entry_full <= '0;
     end else begin
-      read_pipe[0].valid <= read_go;
-      read_pipe[1].valid <= read_pipe[0].valid;
-      read_pipe[2].valid <= read_pipe[1].valid;
-    end
-  end
-
-  always_comb begin
-    case (read_bank)
-      2'd0: read_bank_word = bank_word[0];
-      2'd1: read_bank_word = bank_word[1];
-      default: read_bank_word = bank_word[2];
-    endcase
-    case (read_pipe[2].bank)
-      2'd0: return_data = bank_rdata[0];
-      2'd1: return_data = bank_rdata[1];
-      default: return_data = bank_rdata[2];
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    read_pipe[0].bank <= read_bank;
-    read_pipe[0].entry <= 2'(read_base + read_bank_word[2:0]);
-    read_pipe[0].last <= read_bank_word == read_words - 7'd1;
-    read_pipe[0].count <= read_last_count;
-    read_pipe[1].bank <= read_pipe[0].bank;
-    read_pipe[1].entry <= read_pipe[0].entry;
-    read_pipe[1].last <= read_pipe[0].last;
-    read_pipe[1].count <= read_pipe[0].count;
-    read_pipe[2].bank <= read_pipe[1].bank;
-    read_pipe[2].entry <= read_pipe[1].entry;
-    read_pipe[2].last <= read_pipe[1].last;
-    read_pipe[2].count <= read_pipe[1].count;
-  end
-
-  // Capture returning words
-  always_ff @(posedge clk) begin
-    if (read_pipe[2].valid) begin
-      entry_data[read_pipe[2].entry] <= return_data;
-      entry_last[read_pipe[2].entry] <= read_pipe[2].last;
-      entry_count[read_pipe[2].entry] <= read_pipe[2].count;
+      read_pipe[0] <= bank_read;
+      read_pipe[1] <= read_pipe[0];
+      read_pipe[2] <= read_pipe[1];
+      entry_full <= (entry_full & ~entry_pop) | read_pipe[2];
     end
   end
 
@@ -343,9 +285,7 @@ module vtx_packet_buffer
     if (rst) begin
       read_open <= 1'b0;
       read_words <= '0;
-      read_base <= '0;
       for (int b = 0; b < 3; b++) begin
-        bank_word[b] <= 7'(b);
         bank_row[b] <= '0;
       end
     end else if (head_take) begin
@@ -353,9 +293,7 @@ module vtx_packet_buffer
       read_slot <= head.slot;
       read_words <= take_words;
       read_last_count <= 4'(head.bytes - 11'd1);
-      read_base <= read_base + read_words[2:0];
       for (int b = 0; b < 3; b++) begin
-        bank_word[b] <= 7'(b);
         bank_row[b] <= '0;
       end
     end else begin
@@ -364,8 +302,7 @@ module vtx_packet_buffer
       end
       for (int b = 0; b < 3; b++) begin
         if (bank_read[b]) begin
-          bank_word[b] <= bank_word[b] + 7'd3;
-          bank_row[b] <= bank_row[b] + 5'd1;
+          bank_row[b] <= bank_row[b] + 6'd1;
         end
       end
     end
@@ -375,66 +312,62 @@ module vtx_packet_buffer
   assign slot_release = read_open && (&bank_done);
   assign release_slot = read_slot;
 
-  // Pass the chain through or inject this stream's payload
+  // Pass the chain through or inject this stream's payload. The stage takes a
+  // word only while its register is empty, so chain_in_ready comes from flops
+  // and a stage passes one word every two cycles, which is the rate of the MAC.
   chain_word_t in_word;
   chain_word_t out_word;
-  chain_word_t skid_word;
   chain_word_t fifo_word;
   logic out_valid;
-  logic skid_valid;
   logic in_ready;
   logic inject;
   logic out_free;
-  logic accept_in;
-  logic [1:0] out_entry;
   logic fifo_pop;
-  logic from_skid;
   logic from_in;
-  logic skid_load;
-  logic skid_next;
 
   assign in_word = chain_in;
   assign chain_out = out_word;
   assign chain_out_valid = out_valid;
   assign chain_in_ready = in_ready;
 
+  assign in_ready = !out_valid && !inject;
   assign out_free = !out_valid || chain_out_ready;
-  assign accept_in = chain_in_valid && in_ready;
-  assign out_entry = out_sequence[1:0];
 
   always_comb begin
-    fifo_word.data = entry_data[out_entry];
+    case (out_bank)
+      2'd0: fifo_word.data = entry_data[0];
+      2'd1: fifo_word.data = entry_data[1];
+      default: fifo_word.data = entry_data[2];
+    endcase
     fifo_word.header_end = 1'b0;
     fifo_word.stream = STREAM_ID;
-    fifo_word.last = entry_last[out_entry];
-    fifo_word.count = entry_count[out_entry];
+    fifo_word.last = entry_last[out_bank];
+    fifo_word.count = entry_count[out_bank];
   end
 
   // Pick the source of the stage register
-  assign fifo_pop = out_free && inject && entry_valid[out_entry];
-  assign from_skid = out_free && !inject && skid_valid;
-  assign from_in = out_free && !inject && !skid_valid && accept_in;
-  assign skid_load = accept_in && !from_in;
-  assign skid_next = skid_load || (skid_valid && !from_skid);
+  assign fifo_pop = out_free && inject && entry_full[out_bank];
+  assign entry_pop = fifo_pop ? 3'(1) << out_bank : 3'd0;
+  assign from_in = chain_in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready <= 1'b0;
       inject <= 1'b0;
+      out_bank <= '0;
     end else begin
       if (out_free) begin
-        out_valid <= fifo_pop || from_skid || from_in;
+        out_valid <= fifo_pop || from_in;
       end
-      skid_valid <= skid_next;
-      in_ready <= !skid_next;
       if (fifo_pop && fifo_word.last) begin
         inject <= 1'b0;
-      end else if (from_skid && skid_word.header_end && skid_word.stream == STREAM_ID) begin
-        inject <= 1'b1;
       end else if (from_in && in_word.header_end && in_word.stream == STREAM_ID) begin
         inject <= 1'b1;
+      end
+      if (fifo_pop && (fifo_word.last || out_bank == 2'd2)) begin
+        out_bank <= '0;
+      end else if (fifo_pop) begin
+        out_bank <= out_bank + 2'd1;
       end
     end
   end
@@ -442,33 +375,8 @@ module vtx_packet_buffer
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       out_word <= fifo_word;
-    end else if (from_skid) begin
-      out_word <= skid_word;
     end else if (from_in) begin
       out_word <= in_word;
-    end
-    if (skid_load) begin
-      skid_word <= in_word;
-    end
-  end
-
-  // Mark prefetch entries filled and sent
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_sequence <= '0;
-      entry_valid <= '0;
-    end else begin
-      if (fifo_pop) begin
-        out_sequence <= out_sequence + 3'd1;
-      end
-      for (int e = 0; e < PREFETCH; e++) begin
-        if (read_pipe[2].valid && read_pipe[2].entry == 2'(e)) begin
-          entry_valid[e] <= 1'b1;
-        end
-        if (fifo_pop && out_entry == 2'(e)) begin
-          entry_valid[e] <= 1'b0;
-        end
-      end
     end
   end
 

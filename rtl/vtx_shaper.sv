@@ -44,6 +44,17 @@ module vtx_shaper
     SEQ_FRAME
   } sequence_state_t;
 
+  // frame settings that the schedule reads
+  typedef struct packed {
+    logic [31:0] frame_ns;
+    logic [15:0] frame_frac;
+    logic [31:0] trs;
+    logic [31:0] tro;
+    logic [29:0] start_ns;
+    logic [47:0] start_sec;
+    logic restart;
+  } schedule_cfg_t;
+
   localparam logic [32:0] NS_PER_SECOND = 33'd1000000000;
 
   // Register PTP time at the port
@@ -74,17 +85,11 @@ module vtx_shaper
   logic [47:0] work_sec;
   logic [32:0] work_ns;
   logic [15:0] work_frac;
-  logic [31:0] period_ns;
-  logic [15:0] period_frac;
-  logic [31:0] spacing;
-  logic [31:0] offset;
-  logic [29:0] start_ns;
-  logic [47:0] start_sec;
+  logic [47:0] operand;
+  logic [48:0] work_sum;
   logic restart;
   logic [3:0] need;
   logic [1:0] need_stream;
-  logic [48:0] frame_sum;
-  logic [40:0] due_sum;
   logic [33:0] ns_excess;
   logic below_second;
   logic frame_accept;
@@ -92,6 +97,8 @@ module vtx_shaper
   logic due_done;
   logic [3:0] due_set;
   logic [3:0] restart_used;
+  schedule_cfg_t bank_cfg [8];
+  schedule_cfg_t work_cfg;
 
   assign frame_valid = state == SEQ_FRAME;
   assign frame_stream = work_stream;
@@ -111,8 +118,28 @@ module vtx_shaper
     end
   end
 
-  assign frame_sum = {3'd0, frame_time_ns[work_stream], frame_time_frac[work_stream]} + {1'b0, period_ns, period_frac};
-  assign due_sum = {3'd0, due_ns[work_stream], due_frac[work_stream]} + {9'd0, spacing};
+  // Select the settings fields alone, so the stream and parity pick a narrow word
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        bank_cfg[2*s+p].frame_ns = cfg_bank[s][p].regs.frame_ns;
+        bank_cfg[2*s+p].frame_frac = cfg_bank[s][p].regs.frame_frac;
+        bank_cfg[2*s+p].trs = cfg_bank[s][p].regs.trs;
+        bank_cfg[2*s+p].tro = cfg_bank[s][p].regs.tro;
+        bank_cfg[2*s+p].start_ns = cfg_bank[s][p].regs.start_ns;
+        bank_cfg[2*s+p].start_sec = cfg_bank[s][p].regs.start_sec;
+        bank_cfg[2*s+p].restart = cfg_bank[s][p].restart;
+      end
+    end
+  end
+
+  assign work_cfg = bank_cfg[{work_stream, work_parity}];
+  assign restart = work_cfg.restart || restart_pending[work_stream];
+
+  // Add the period, spacing or offset, held in 1/65536 ns, in one adder. The
+  // fraction is cleared once the frame time is stored, so the offset adds to
+  // whole nanoseconds.
+  assign work_sum = {3'd0, work_ns[29:0], work_frac} + {1'b0, operand};
   assign ns_excess = {1'b0, work_ns} - {1'b0, NS_PER_SECOND};
   assign below_second = ns_excess[33];
   assign frame_done = (state == SEQ_NORMALIZE) && below_second && work_is_frame;
@@ -170,40 +197,42 @@ module vtx_shaper
         work_new_frame <= head[need_stream].first || !have_frame[need_stream];
       end
       SEQ_LOAD: begin
-        period_ns <= cfg_bank[work_stream][work_parity].regs.frame_ns;
-        period_frac <= cfg_bank[work_stream][work_parity].regs.frame_frac;
-        spacing <= cfg_bank[work_stream][work_parity].regs.trs;
-        offset <= cfg_bank[work_stream][work_parity].regs.tro;
-        start_ns <= cfg_bank[work_stream][work_parity].regs.start_ns;
-        start_sec <= cfg_bank[work_stream][work_parity].regs.start_sec;
-        restart <= cfg_bank[work_stream][work_parity].restart || restart_pending[work_stream];
-      end
-      SEQ_START: begin
         work_is_frame <= work_new_frame;
         if (work_new_frame && restart) begin
-          work_sec <= start_sec;
-          work_ns <= 33'(start_ns);
+          work_sec <= work_cfg.start_sec;
+          work_ns <= 33'(work_cfg.start_ns);
           work_frac <= '0;
+          operand <= '0;
         end else if (work_new_frame) begin
           work_sec <= frame_time_sec[work_stream];
-          work_ns <= frame_sum[48:16];
-          work_frac <= frame_sum[15:0];
+          work_ns <= 33'(frame_time_ns[work_stream]);
+          work_frac <= frame_time_frac[work_stream];
+          operand <= {work_cfg.frame_ns, work_cfg.frame_frac};
         end else begin
           work_sec <= due_sec[work_stream];
-          work_ns <= due_sum[40:8];
-          work_frac <= {due_sum[7:0], 8'd0};
+          work_ns <= 33'(due_ns[work_stream]);
+          work_frac <= {due_frac[work_stream], 8'd0};
+          operand <= {8'd0, work_cfg.trs, 8'd0};
         end
+      end
+      // Read the offset a cycle after the other settings. The bank of a frame
+      // holds still while its packets are scheduled, so both reads agree.
+      SEQ_START: begin
+        work_ns <= work_sum[48:16];
+        work_frac <= work_sum[15:0];
+        operand <= {work_cfg.tro, 16'd0};
       end
       SEQ_NORMALIZE: begin
         if (!below_second) begin
           work_sec <= work_sec + 48'd1;
           work_ns <= ns_excess[32:0];
+        end else if (work_is_frame) begin
+          work_frac <= '0;
         end
       end
       SEQ_FRAME: begin
         if (frame_accept) begin
-          work_ns <= {3'd0, work_ns[29:0]} + 33'(offset);
-          work_frac <= '0;
+          work_ns <= work_sum[48:16];
           work_is_frame <= 1'b0;
         end
       end

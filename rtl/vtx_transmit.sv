@@ -48,21 +48,24 @@ module vtx_transmit
     logic [3:0] count;
   } chain_word_t;
 
+  // A header reads the template three times: the high and low entries for the
+  // checksum, then the high entry again for the last word. The low entry waits
+  // in the template output flops while the first three words go out, so the
+  // window is held off from the accept to the last word.
   typedef enum logic [3:0] {
     IDLE,
-    READ_LOW,
     READ_HIGH,
+    READ_LOW,
     READ_WAIT,
-    LOAD_LOW,
     LOAD_HIGH,
-    SUM_WORDS,
-    SUM_TOTAL,
+    LOAD_LOW,
     FOLD,
-    FINISH,
-    EMIT
+    EMIT_LOW,
+    REREAD,
+    REREAD_WAIT,
+    REREAD_LOAD,
+    EMIT_HIGH
   } header_state_t;
-
-  localparam int HEADER_BYTES = 54;
 
   header_state_t state;
   logic accept;
@@ -71,17 +74,15 @@ module vtx_transmit
   logic marker;
   logic [31:0] timestamp;
   logic [31:0] sequence_number;
-  logic [HEADER_BYTES*8-1:0] image;
+  logic [47:0] high_front;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
-  logic [17:0] sum_front;
-  logic [17:0] sum_back;
-  logic [15:0] sum_last;
   logic [19:0] sum_total;
   logic [16:0] sum_folded;
   logic [15:0] checksum;
   logic [1:0] emit_index;
-  logic head_load;
+  logic head_valid;
+  logic head_sent;
   logic [255:0] template_rdata;
 
   assign send_ready = state == IDLE;
@@ -90,153 +91,132 @@ module vtx_transmit
   // Work out the length fields
   assign ip_length = 16'd40 + 16'(payload_bytes);
   assign udp_length = 16'd20 + 16'(payload_bytes);
-  assign checksum = ~(sum_folded[15:0] + 16'(sum_folded[16]));
 
-  // Take the packet and advance its stream's sequence number
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < 4; s++) begin
-        seq[s] <= '0;
-      end
-    end else if (accept) begin
-      seq[send_stream] <= seq[send_stream] + 32'd1;
-    end
-  end
-
+  // Take the packet
   always_ff @(posedge clk) begin
     if (accept) begin
       stream <= send_stream;
       payload_bytes <= send_bytes;
       marker <= send_marker;
       timestamp <= rtp_timestamp[send_stream];
-      sequence_number <= seq[send_stream];
     end
   end
 
-  // Pick a big-endian word of the header image
-  function automatic logic [15:0] header_word(input logic [HEADER_BYTES*8-1:0] bytes, input int index);
-    header_word = {bytes[8*index +: 8], bytes[8*(index+1) +: 8]};
+  // Advance the stream's sequence number once its header has gone out
+  assign sequence_number = seq[stream];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        seq[s] <= '0;
+      end
+    end else if (state == EMIT_HIGH && head_sent) begin
+      seq[stream] <= sequence_number + 32'd1;
+    end
+  end
+
+  // Pick a big-endian word of the template output
+  function automatic logic [15:0] template_word(input logic [255:0] bytes, input int index);
+    template_word = {bytes[8*index +: 8], bytes[8*(index+1) +: 8]};
   endfunction
 
   // Step through one header
+  assign head_valid = (state == EMIT_LOW) || (state == EMIT_HIGH);
+  assign head_sent = head_valid && chain_out_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      emit_index <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (accept) begin
-            state <= READ_LOW;
+            state <= READ_HIGH;
           end
         end
-        READ_LOW: state <= READ_HIGH;
-        READ_HIGH: state <= READ_WAIT;
-        READ_WAIT: state <= LOAD_LOW;
-        LOAD_LOW: state <= LOAD_HIGH;
-        LOAD_HIGH: state <= SUM_WORDS;
-        SUM_WORDS: state <= SUM_TOTAL;
-        SUM_TOTAL: state <= FOLD;
-        FOLD: state <= FINISH;
-        FINISH: state <= EMIT;
-        EMIT: begin
-          if (head_load && emit_index == 2'd3) begin
+        READ_HIGH: state <= READ_LOW;
+        READ_LOW: state <= READ_WAIT;
+        READ_WAIT: state <= LOAD_HIGH;
+        LOAD_HIGH: state <= LOAD_LOW;
+        LOAD_LOW: state <= FOLD;
+        FOLD: state <= EMIT_LOW;
+        EMIT_LOW: begin
+          if (head_sent && emit_index == 2'd2) begin
+            state <= REREAD;
+          end
+        end
+        REREAD: state <= REREAD_WAIT;
+        REREAD_WAIT: state <= REREAD_LOAD;
+        REREAD_LOAD: state <= EMIT_HIGH;
+        EMIT_HIGH: begin
+          if (head_sent) begin
             state <= IDLE;
           end
         end
         default: state <= IDLE;
       endcase
+      if (head_sent) begin
+        emit_index <= emit_index + 2'd1;
+      end
     end
   end
 
-  // Fill the header image and replace the per-packet fields
-  always_ff @(posedge clk) begin
-    case (state)
-      LOAD_LOW: begin
-        image[255:0] <= template_rdata;
-        image[8*16 +: 8] <= ip_length[15:8];
-        image[8*17 +: 8] <= ip_length[7:0];
-        image[8*24 +: 16] <= '0;
-      end
-      LOAD_HIGH: begin
-        image[HEADER_BYTES*8-1:256] <= template_rdata[HEADER_BYTES*8-257:0];
-        image[8*38 +: 8] <= udp_length[15:8];
-        image[8*39 +: 8] <= udp_length[7:0];
-        image[8*40 +: 16] <= '0;
-        image[8*43 + 7] <= marker;
-        image[8*44 +: 8] <= sequence_number[15:8];
-        image[8*45 +: 8] <= sequence_number[7:0];
-        image[8*46 +: 8] <= timestamp[31:24];
-        image[8*47 +: 8] <= timestamp[23:16];
-        image[8*48 +: 8] <= timestamp[15:8];
-        image[8*49 +: 8] <= timestamp[7:0];
-      end
-      FINISH: begin
-        image[8*24 +: 8] <= checksum[15:8];
-        image[8*25 +: 8] <= checksum[7:0];
-      end
-      default: begin
-      end
-    endcase
-  end
+  // Sum the IPv4 header words as the template returns them, checksum field as zero
+  assign sum_folded = 17'(sum_total[15:0]) + 17'(sum_total[19:16]);
 
-  // Sum the checksum words over three cycles
   always_ff @(posedge clk) begin
-    if (state == SUM_WORDS) begin
-      sum_front <= 18'(header_word(image, 14)) + 18'(header_word(image, 16)) + 18'(header_word(image, 18)) + 18'(header_word(image, 20));
-      sum_back <= 18'(header_word(image, 22)) + 18'(header_word(image, 26)) + 18'(header_word(image, 28)) + 18'(header_word(image, 30));
-      sum_last <= header_word(image, 32);
+    if (state == LOAD_HIGH) begin
+      high_front <= template_rdata[47:0];
     end
-    if (state == SUM_TOTAL) begin
-      sum_total <= 20'(sum_front) + 20'(sum_back) + 20'(sum_last);
+    if (state == LOAD_LOW) begin
+      sum_total <= 20'(template_word(template_rdata, 14)) + 20'(ip_length) + 20'(template_word(template_rdata, 18))
+                 + 20'(template_word(template_rdata, 20)) + 20'(template_word(template_rdata, 22))
+                 + 20'(template_word(template_rdata, 26)) + 20'(template_word(template_rdata, 28))
+                 + 20'(template_word(template_rdata, 30)) + 20'({high_front[7:0], high_front[15:8]});
     end
     if (state == FOLD) begin
-      sum_folded <= 17'(sum_total[15:0]) + 17'(sum_total[19:16]);
+      checksum <= ~(sum_folded[15:0] + 16'(sum_folded[16]));
     end
   end
 
-  // Send the header down the read chain
+  // Send the header down the read chain straight from the template output
   chain_word_t head_word;
-  chain_word_t emit_word;
-  logic head_valid;
 
   assign chain_out_valid = head_valid;
   assign chain_out = head_word;
-  assign head_load = (state == EMIT) && (!head_valid || chain_out_ready);
 
   always_comb begin
-    emit_word.header_end = 1'b0;
-    emit_word.stream = stream;
-    emit_word.last = 1'b0;
-    emit_word.count = '0;
+    head_word.header_end = 1'b0;
+    head_word.stream = stream;
+    head_word.last = 1'b0;
+    head_word.count = '0;
+    head_word.data = template_rdata[8*6 +: 128];
     case (emit_index)
-      2'd0: emit_word.data = {64'd0, sequence_number[23:16], sequence_number[31:24], image[47:0]};
-      2'd1: emit_word.data = image[8*6 +: 128];
-      2'd2: emit_word.data = image[8*22 +: 128];
+      2'd0: head_word.data = {64'd0, sequence_number[23:16], sequence_number[31:24], template_rdata[47:0]};
+      2'd1: begin
+        head_word.data[8*10 +: 8] = ip_length[15:8];
+        head_word.data[8*11 +: 8] = ip_length[7:0];
+      end
+      2'd2: begin
+        head_word.data = {high_front, template_rdata[8*22 +: 80]};
+        head_word.data[8*2 +: 8] = checksum[15:8];
+        head_word.data[8*3 +: 8] = checksum[7:0];
+      end
       default: begin
-        emit_word.data = image[8*38 +: 128];
-        emit_word.header_end = 1'b1;
+        head_word.header_end = 1'b1;
+        head_word.data[8*0 +: 8] = udp_length[15:8];
+        head_word.data[8*1 +: 8] = udp_length[7:0];
+        head_word.data[8*2 +: 16] = '0;
+        head_word.data[8*5 + 7] = marker;
+        head_word.data[8*6 +: 8] = sequence_number[15:8];
+        head_word.data[8*7 +: 8] = sequence_number[7:0];
+        head_word.data[8*8 +: 8] = timestamp[31:24];
+        head_word.data[8*9 +: 8] = timestamp[23:16];
+        head_word.data[8*10 +: 8] = timestamp[15:8];
+        head_word.data[8*11 +: 8] = timestamp[7:0];
       end
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      emit_index <= '0;
-    end else begin
-      if (head_load) begin
-        head_valid <= 1'b1;
-        emit_index <= emit_index + 2'd1;
-      end else if (chain_out_ready) begin
-        head_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_word <= emit_word;
-    end
   end
 
   // Share the template memory, functional reads first
@@ -248,14 +228,14 @@ module vtx_transmit
   logic template_we;
   logic [5:0] template_addr;
 
-  assign functional_read = (state == READ_LOW) || (state == READ_HIGH);
-  assign window_start = template_req.req && !window_busy && !functional_read;
+  assign functional_read = (state == READ_HIGH) || (state == READ_LOW) || (state == REREAD);
+  assign window_start = template_req.req && !window_busy && (state == IDLE);
 
   always_comb begin
     if (functional_read) begin
       template_ce = 1'b1;
       template_we = 1'b0;
-      template_addr = {stream, 3'd0, state == READ_HIGH};
+      template_addr = {stream, 3'd0, state != READ_LOW};
     end else begin
       template_ce = window_start;
       template_we = template_req.we;
