@@ -63,9 +63,9 @@ module vtx_enc_fifo #(
     end
   end
 
-  overflow_check: assert property (@(posedge clk) disable iff (rst || flush) !(push && full && !pop))
+  overflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) !(push && full && !pop))
     else $error("vtx_enc_fifo: push into a full FIFO");
-  underflow_check: assert property (@(posedge clk) disable iff (rst || flush) !(pop && !not_empty))
+  underflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) !(pop && !not_empty))
     else $error("vtx_enc_fifo: pop from an empty FIFO");
 
 endmodule
