@@ -119,10 +119,12 @@ class Case:
     def set_mode(self, stream, mode):
         self.write(reg.stream_register(stream, reg.MODE), mode)
 
-    def add_frame(self, stream, picture, lines_sent=None):
+    def add_frame(self, stream, picture, lines_sent=None, beats_cut=0):
         lines = picture[:lines_sent] if lines_sent is not None else picture
         for line_number, row in enumerate(lines):
             pairs = len(row) // 2
+            if line_number == len(lines) - 1 and beats_cut:
+                pairs -= beats_cut
             for pair in range(pairs):
                 y0, blue, red = row[2 * pair]
                 y1 = row[2 * pair + 1][0]
@@ -147,11 +149,12 @@ def case_workload():
 
 
 def case_raw():
+    # Four raw streams at one beat a cycle bring 20 bytes a cycle to an 8-byte link, so each
+    # stream gets one frame of eight one-packet lines, which its eight slots can hold.
     case = Case("raw")
     for stream in range(4):
-        case.setup_stream(stream, reg.MODE_RAW, 192, 8)
-        for frame in range(2):
-            case.add_frame(stream, natural_picture(192, 8, 200 + 10 * stream + frame))
+        case.setup_stream(stream, reg.MODE_RAW, 192, 8, raw_pgroups=96)
+        case.add_frame(stream, natural_picture(192, 8, 200 + 10 * stream))
     return case
 
 
@@ -176,13 +179,18 @@ def case_mixed():
 def case_modechange():
     case = Case("modechange")
     case.setup_stream(0, reg.MODE_CODED, 96, 4, budget=budget_for(48 * 2, 8), raw_pgroups=20)
-    modes = (reg.MODE_CODED, reg.MODE_RAW, reg.MODE_CODED, reg.MODE_RAW, reg.MODE_CODED)
+    # Frame 4 starts while frame 3 is cut short and the mode is changing, so it is dropped;
+    # frame 5 shows that the stream starts again.
+    modes = (reg.MODE_CODED, reg.MODE_RAW, reg.MODE_CODED, reg.MODE_RAW, reg.MODE_CODED, reg.MODE_CODED)
     for frame, mode in enumerate(modes):
         if frame > 0:
             case.barrier(frame)
             case.set_mode(0, mode)
+        # Cut frame 3 in the middle of its second line, inside an open packet, so that the
+        # partial packet carries the frame's marker.
         lines_sent = 2 if frame == 3 else None
-        case.add_frame(0, natural_picture(96, 4, 400 + frame), lines_sent)
+        beats_cut = 10 if frame == 3 else 0
+        case.add_frame(0, natural_picture(96, 4, 400 + frame), lines_sent, beats_cut)
     return case
 
 

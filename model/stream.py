@@ -58,7 +58,9 @@ def ingest(beats, settings_of):
     """Cut a stream's beats into frames by the ingest's counting rules.
 
     settings_of(n) gives (settings, mode epoch) of the n-th start of frame on the stream.
-    Frames in mode off are dropped. A start of frame before the last beat cuts the frame.
+    Frames in mode off are dropped. A start of frame before the last beat cuts the frame. If the
+    mode was written since the cut frame started, the new frame is dropped as well, and the stream
+    starts again at the next start of frame once it has drained.
     """
     frames = []
     current = None
@@ -67,11 +69,15 @@ def ingest(beats, settings_of):
     for tuser, data in beats:
         # Open a frame at every start of frame
         if tuser & SOF:
-            if current is not None and not current.complete():
-                current.cut = True
             sof_count += 1
             settings, epoch = settings_of(sof_count)
+            restart_at_cut = False
+            if current is not None and not current.complete():
+                current.cut = True
+                restart_at_cut = epoch != current.epoch
             current = Frame(sof_count, settings, epoch) if settings.mode != MODE_OFF else None
+            if restart_at_cut:
+                current = None
             if current is not None:
                 frames.append(current)
 
