@@ -1,0 +1,922 @@
+// Elblag-VTX testbench runs
+
+  // ---------------------------------------------------------------------------------------------
+  // cases from the reference model
+
+  logic [47:0] reg_mem [REG_DEPTH];
+  logic [41:0] vid_mem [VID_DEPTH];
+  logic [7:0] exp_mem [EXP_DEPTH];
+  logic [15:0] len_mem [LEN_DEPTH];
+  logic [31:0] meta_mem [16];
+  logic [47:0] case_regs [$];
+
+  task automatic load_case(string name);
+    string dir;
+    int frame;
+    int total;
+    dir = {case_root, "/", name, "/"};
+
+    // settings and barriers
+    for (int i = 0; i < 16; i++)
+      meta_mem[i] = '1;
+    $readmemh({dir, "meta.hex"}, meta_mem);
+    if (meta_mem[0] === '1) begin
+      report_error($sformatf("case %s has no meta.hex", name));
+      finish_run();
+    end
+    for (int i = 0; i < REG_DEPTH; i++)
+      reg_mem[i] = '1;
+    $readmemh({dir, "regs.hex"}, reg_mem);
+    case_regs.delete();
+    for (int i = 0; i < REG_DEPTH && reg_mem[i] !== '1 && !$isunknown(reg_mem[i]); i++)
+      case_regs.push_back(reg_mem[i]);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      // video beats, numbered by frame
+      for (int i = 0; i < VID_DEPTH; i++)
+        vid_mem[i] = '1;
+      $readmemh({dir, $sformatf("vid%0d.hex", s)}, vid_mem);
+      frame = -1;
+      for (int i = 0; i < VID_DEPTH && vid_mem[i] !== '1 && !$isunknown(vid_mem[i]); i++) begin
+        if (vid_mem[i][40])
+          frame++;
+        src_beat[s].push_back(vid_mem[i]);
+        src_frame[s].push_back(frame < 0 ? 0 : frame);
+      end
+
+      // expected payloads
+      for (int i = 0; i < LEN_DEPTH; i++)
+        len_mem[i] = '1;
+      $readmemh({dir, $sformatf("exp%0d_len.hex", s)}, len_mem);
+      total = 0;
+      for (int i = 0; i < LEN_DEPTH && len_mem[i] !== 16'hffff && !$isunknown(len_mem[i]); i++) begin
+        exp_start[s].push_back(total);
+        exp_len[s].push_back(int'(len_mem[i]));
+        total += int'(len_mem[i]);
+      end
+      if (total > EXP_DEPTH) begin
+        report_error($sformatf("case %s stream %0d expects %0d payload bytes, more than the bench holds", name, s, total));
+        finish_run();
+      end
+      if (total > 0) begin
+        for (int i = 0; i < total; i++)
+          exp_mem[i] = 'x;
+        $readmemh({dir, $sformatf("exp%0d.hex", s)}, exp_mem);
+        for (int i = 0; i < total; i++) begin
+          if ($isunknown(exp_mem[i])) begin
+            report_error($sformatf("case %s exp%0d.hex ends after %0d of %0d bytes", name, s, i, total));
+            finish_run();
+          end
+          exp_bytes[s].push_back(exp_mem[i]);
+        end
+      end
+      if (meta_mem[2 + s] != exp_len[s].size())
+        report_error($sformatf("case %s stream %0d: meta.hex gives %0d packets, exp%0d_len.hex %0d", name, s,
+                               meta_mem[2 + s], s, exp_len[s].size()));
+      $display("[tb] case %s stream %0d: %0d beats, %0d packets, %0d payload bytes", name, s, src_beat[s].size(),
+               exp_len[s].size(), total);
+    end
+  endtask
+
+  function automatic int frame_first_beat(int s, int frame);
+    for (int i = 0; i < src_frame[s].size(); i++) begin
+      if (src_frame[s][i] >= frame)
+        return i;
+    end
+    return src_frame[s].size();
+  endfunction
+
+  function automatic int next_barrier(int from);
+    for (int i = from; i < case_regs.size(); i++) begin
+      if (case_regs[i][47:32] == 16'hfffe)
+        return int'(case_regs[i][31:0]);
+    end
+    return 32'h7fff_ffff;
+  endfunction
+
+  // start the PTP timer at the earliest first frame time of the enabled streams
+  task automatic start_ptp_at_first_frame_time();
+    longint sec;
+    longint ns;
+    longint best_sec;
+    longint best_ns;
+    best_sec = -1;
+    best_ns = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      sec = longint'({sh_stream[s][10][15:0], sh_stream[s][9]});
+      ns = longint'(sh_stream[s][8][29:0]);
+      if (sh_stream[s][0][1:0] != 0 && (best_sec < 0 || sec < best_sec || (sec == best_sec && ns < best_ns))) begin
+        best_sec = sec;
+        best_ns = ns;
+      end
+    end
+    if (best_sec >= 0) begin
+      set_ptp(best_sec, best_ns);
+      $display("[tb] PTP time set to %0d s %0d ns", best_sec, best_ns);
+    end
+  endtask
+
+  // apply the case's writes, holding video at each barrier until the frames before it are in
+  task automatic apply_case_registers();
+    int index;
+    int frame;
+    bit waiting;
+    index = 0;
+    while (index < case_regs.size() && case_regs[index][47:32] != 16'hfffe) begin
+      reg_write(case_regs[index][47:32], case_regs[index][31:0]);
+      index++;
+    end
+    start_ptp_at_first_frame_time();
+    $display("[tb] %0d register writes applied, video starts at cycle %0d", index, cyc);
+    for (int s = 0; s < STREAMS; s++)
+      gate_frame[s] = next_barrier(index);
+    while (index < case_regs.size()) begin
+      frame = int'(case_regs[index][31:0]);
+      index++;
+      waiting = 1'b1;
+      while (waiting) begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int s = 0; s < STREAMS; s++) begin
+          if (head[s] < frame_first_beat(s, frame) || vid_valid[s])
+            waiting = 1'b1;
+        end
+      end
+      while (index < case_regs.size() && case_regs[index][47:32] != 16'hfffe) begin
+        reg_write(case_regs[index][47:32], case_regs[index][31:0]);
+        index++;
+      end
+      $display("[tb] barrier before frame %0d passed at cycle %0d", frame, cyc);
+      for (int s = 0; s < STREAMS; s++)
+        gate_frame[s] = next_barrier(index);
+    end
+  endtask
+
+  function automatic bit case_packets_done();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (exp_pos[s] < exp_len[s].size())
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_case(string name, int valid_pct, int ready_pct, bit measure);
+    logic [31:0] id;
+    logic [31:0] status;
+    longint idle_since;
+    watchdog_limit = 300000;
+    case_run = 1'b1;
+    use_mode_list = 1'b1;
+    valid_percent = valid_pct;
+    ready_percent = ready_pct;
+    measure_on = measure;
+    load_case(name);
+    for (int s = 0; s < STREAMS; s++)
+      gate_frame[s] = 0;
+
+    power_on_reset();
+    check_id();
+    id = id_value;
+    if (id[15:8] != meta_mem[0][7:0])
+      report_error($sformatf("case %s assumes %0d encoders, ID register gives %0d", name, meta_mem[0], id[15:8]));
+    if (measure)
+      $display("FIGURE encoders %0d", id[15:8]);
+
+    apply_case_registers();
+    while (!sources_idle())
+      @(posedge clk);
+    $display("[tb] all video accepted at cycle %0d", cyc);
+
+    // wait for the expected packets, or for the port to go quiet
+    idle_since = cyc;
+    while (!case_packets_done() && cyc - (last_mac_cyc > idle_since ? last_mac_cyc : idle_since) < 20000) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    repeat (200) @(posedge clk);
+    $display("[tb] output finished at cycle %0d", cyc);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      if (exp_pos[s] != exp_len[s].size())
+        report_error($sformatf("stream %0d: %0d of %0d expected packets arrived in canonical order", s, exp_pos[s],
+                               exp_len[s].size()));
+      if (pend_count[s] != 0)
+        report_error($sformatf("stream %0d: %0d frames never closed by an RTP marker", s, pend_count[s]));
+      if (frames[s].size() != mode_list[s].size())
+        report_error($sformatf("stream %0d: %0d frames sent, %0d frames offered in raw or compressed mode", s,
+                               frames[s].size(), mode_list[s].size()));
+      $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    end
+
+    reg_read(16'h0004, status);
+    $display("[tb] IRQ_STATUS 0x%08h", status);
+    if (status[3:0] != 0)
+      report_error($sformatf("packet buffer overflow on streams 0x%h, the case outruns the link", status[3:0]));
+
+    if (measure) begin
+      if (window_start_cyc < 0 || window_end_cyc <= window_start_cyc)
+        report_error("throughput window never opened");
+      else
+        $display("FIGURE compressed_pixels_per_kcycle %0d",
+                 2 * (window_end_beats - window_start_beats) * 1000 / (window_end_cyc - window_start_cyc));
+    end
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // settings written around a start of frame
+
+  task automatic run_settings();
+    int width;
+    int lines [STREAMS];
+    int pgroups [STREAMS];
+    int mode_on [STREAMS];
+    int qinit [STREAMS];
+    int write_cycles;
+    int positions;
+    int old_lines;
+    int old_pgroups;
+    int old_on;
+    int pattern;
+    int distinct;
+    logic [15:0] addr;
+    logic [31:0] value;
+    watchdog_limit = 200000;
+    width = 8;
+
+    power_on_reset();
+    check_id();
+    for (int s = 0; s < STREAMS; s++) begin
+      program_template(s);
+      lines[s] = 3;
+      pgroups[s] = 4;
+      mode_on[s] = 1;
+      qinit[s] = 0;
+      program_raw(s, width, lines[s], pgroups[s]);
+    end
+
+    // length of one write in clk cycles
+    reg_write(stream_addr(0, 16'h10), 32'h0);
+    write_cycles = int'(cyc - apb_setup_cyc);
+    positions = write_cycles + 4;
+    $display("[tb] a register write takes %0d clk cycles, sweeping %0d positions", write_cycles, positions);
+
+    for (int d = 0; d < positions; d++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        while (!source_done(s))
+          @(posedge clk);
+        old_lines = lines[s];
+        old_pgroups = pgroups[s];
+        old_on = mode_on[s];
+        case (s)
+          0: begin
+            lines[s] = lines[s] == 3 ? 2 : 3;
+            addr = stream_addr(s, 16'h04);
+            value = {3'b000, 13'(lines[s]), 3'b000, 13'(width)};
+          end
+          1: begin
+            pgroups[s] = pgroups[s] == 4 ? 2 : 4;
+            addr = stream_addr(s, 16'h0c);
+            value = 32'(pgroups[s]);
+          end
+          2: begin
+            qinit[s] = (qinit[s] + 3) % 10;
+            addr = stream_addr(s, 16'h08);
+            value = {12'h000, 4'(qinit[s]), 4'h9, 4'h0, 8'h02};
+          end
+          default: begin
+            mode_on[s] = 1 - mode_on[s];
+            addr = stream_addr(s, 16'h00);
+            value = mode_on[s] ? 32'(MODE_RAW) : 32'(MODE_OFF);
+          end
+        endcase
+
+        // the frame whose start of frame meets the write
+        pattern = next_src_frame[s];
+        add_spec(s, pattern, width, old_lines, old_pgroups, old_on != 0, lines[s], pgroups[s], mode_on[s] != 0,
+                 1'b0, 0, 1'b0);
+        sof_release[s] = 64'h7fff_ffff_ffff_ffff;
+        queue_frame(s, pattern, width, 3);
+        fork
+          reg_write(addr, value);
+          begin
+            @(apb_setup_event);
+            sof_release[s] = apb_setup_cyc + d;
+          end
+        join
+      end
+
+      // Let the link drain between positions, because four streams of small packets outrun it.
+      wait_drained(20);
+      for (int s = 0; s < STREAMS; s++)
+        sof_release[s] = 0;
+      if (d % 8 == 7)
+        $display("[tb] position %0d of %0d at cycle %0d", d + 1, positions, cyc);
+    end
+
+    // a later frame must see the last value
+    for (int s = 0; s < STREAMS; s++) begin
+      pattern = next_src_frame[s];
+      add_spec(s, pattern, width, lines[s], pgroups[s], mode_on[s] != 0, lines[s], pgroups[s], mode_on[s] != 0,
+               1'b0, 0, 1'b0);
+      queue_frame(s, pattern, width, 3);
+    end
+    wait_drained(500);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      int seen [3];
+      judge_stream(s);
+      seen = '{0, 0, 0};
+      for (int j = 0; j + 1 < spec_outcome[s].size(); j++)
+        seen[spec_outcome[s][j]]++;
+      distinct = (seen[0] > 0) + (seen[1] > 0) + (seen[2] > 0);
+      $display("[tb] stream %0d: %0d frames, sweep frames absent %0d, old %0d, new %0d", s, frames[s].size(),
+               seen[0], seen[1], seen[2]);
+      if (s != 2 && distinct < 2)
+        report_error($sformatf("stream %0d: the sweep never crossed the write, every frame had one outcome", s));
+    end
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // packet buffer overflow
+
+  task automatic run_overflow();
+    logic [31:0] status;
+    int tries;
+    int pattern;
+    watchdog_limit = 150000;
+    allow_open_frames = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    reg_write(16'h0008, 32'h0000_0001);
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0)
+      report_error("irq high with IRQ_STATUS clear");
+    program_raw(0, 16, 10, 4);
+
+    // fill all eight slots
+    mac_hold_low = 1'b1;
+    pattern = next_src_frame[0];
+    add_spec(0, pattern, 16, 10, 4, 1'b1, 10, 4, 1'b1, 1'b1, 8, 1'b0);
+    queue_frame(0, pattern, 16, 10);
+    while (!sources_idle())
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+
+    // overflow flag and interrupt
+    tries = 0;
+    status = '0;
+    while (!status[0] && tries < 20) begin
+      reg_read(16'h0004, status);
+      tries++;
+    end
+    $display("[tb] IRQ_STATUS 0x%08h after the frame, mac_tvalid %0d", status, mac_tvalid);
+    if (status !== 32'h0000_0001)
+      report_error($sformatf("IRQ_STATUS 0x%08h after overflow of stream 0, expected 0x00000001", status));
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1)
+      report_error("irq low with the overflow bit set and enabled");
+
+    // Throttle the input after the overflow, because 28-byte packets take the link longer than
+    // the video takes to fill them.
+    mac_hold_low = 1'b0;
+    wait_drained(100);
+    valid_percent = 25;
+    send_raw_frame(0, 16, 10, 4);
+    send_raw_frame(0, 16, 10, 4);
+    wait_drained(2000);
+
+    // clear the bit by writing one
+    reg_write(16'h0004, 32'h0000_0000);
+    reg_expect(16'h0004, 32'h0000_0001, "IRQ_STATUS after writing zero");
+    reg_write(16'h0004, 32'h0000_0001);
+    reg_expect(16'h0004, 32'h0000_0000, "IRQ_STATUS after writing one");
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0)
+      report_error("irq still high after IRQ_STATUS was cleared");
+
+    judge_stream(0);
+    if (frames[0].size() > 0)
+      $display("[tb] overflowed frame sent %0d of 20 packets", frames[0][0].count);
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // pacing across a second boundary
+
+  task automatic run_ptp();
+    int frame_count;
+    watchdog_limit = 100000;
+    check_pacing_latency = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    reg_write(stream_addr(0, 16'h24), 32'd7);
+    reg_write(stream_addr(0, 16'h28), 32'd0);
+    reg_write(stream_addr(0, 16'h20), 32'd999_996_500);
+    reg_write(stream_addr(0, 16'h10), 32'd3700);
+    reg_write(stream_addr(0, 16'h14), 32'h0000_8000);
+    reg_write(stream_addr(0, 16'h1c), 32'd1000);
+    reg_write(stream_addr(0, 16'h18), 32'd400 * 256 + 77);
+    set_ptp(7, 999_996_000);
+    program_raw(0, 16, 4, 4);
+    $display("[tb] PTP time 7 s %0d ns at cycle %0d", ptp_sub_ps / 1000, cyc);
+
+    // a new frame only once the last one has left, so slots never run short
+    frame_count = 3;
+    for (int n = 0; n < frame_count; n++) begin
+      send_raw_frame(0, 16, 4, 4);
+      while (packets_seen[0] < 8 * (n + 1))
+        @(posedge clk);
+      $display("[tb] frame %0d sent by PTP time %0d s %0d ns", n, ptp_sec, ptp_sub_ps / 1000);
+    end
+    wait_drained(500);
+
+    judge_stream(0);
+    if (pacing_checked < 8)
+      report_error($sformatf("only %0d packets were checked against their due time on an idle link", pacing_checked));
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // core reset in mid-traffic
+
+  task automatic start_core_traffic(int frames_per_stream, bit must_arrive);
+    int pattern;
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int f = 0; f < frames_per_stream; f++) begin
+        pattern = next_src_frame[s];
+        add_spec(s, pattern, 32, 4, 16, 1'b1, 4, 16, 1'b1, !must_arrive, 0, !must_arrive);
+        queue_frame(s, pattern, 32, 4);
+      end
+    end
+  endtask
+
+  task automatic program_core_streams();
+    for (int s = 0; s < STREAMS; s++)
+      program_template(s);
+    for (int s = 0; s < STREAMS; s++)
+      program_raw(s, 32, 4, 16);
+  endtask
+
+  // wait for a packet in flight on the MAC port and a line in flight on an input
+  task automatic wait_mid_packet();
+    bit mid_line;
+    mid_line = 1'b0;
+    while (!(in_packet && mac_tvalid && !mac_tlast && mid_line)) begin
+      @(posedge clk);
+      mid_line = 1'b0;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (vid_valid[s] && !vid_user[s][0] && !vid_user[s][1])
+          mid_line = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic after_core_reset();
+    logic [31:0] id;
+    bit slverr;
+    bit served;
+
+    // an access in the first pclk cycle after the reset
+    apb_access(1'b0, 16'h0000, '0, id, slverr, served);
+    if (!served || slverr || id !== id_value)
+      report_error($sformatf("first APB read after rst_n: served %0d PSLVERR %0d data 0x%08h", served, slverr, id));
+
+    for (int s = 0; s < STREAMS; s++)
+      flush_request[s] = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    abandon_open_frames();
+    shadow_reset();
+    for (int s = 0; s < STREAMS; s++) begin
+      next_sequence[s] = 0;
+      epoch_frame[s] = 0;
+      prev_frame_first_cyc[s] = -1;
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] rdata;
+    bit slverr;
+    bit served;
+    longint assert_cyc;
+    watchdog_limit = 200000;
+    wait_state_check = 1'b0;
+    allow_open_frames = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_core_streams();
+
+    // short reset in mid-packet and mid-line
+    valid_percent = 30;
+    start_core_traffic(3, 1'b0);
+    while (packets_seen[0] + packets_seen[1] + packets_seen[2] + packets_seen[3] < 6)
+      @(posedge clk);
+    wait_mid_packet();
+    #(0.37 * period_ns) rst_n = 1'b0;
+    assert_cyc = cyc;
+    $display("[tb] rst_n asserted at cycle %0d inside a packet of %0d bytes", cyc, mac_bytes.size());
+    #(16 * period_ns) rst_n = 1'b1;
+    $display("[tb] rst_n released at cycle %0d", cyc);
+    after_core_reset();
+    program_core_streams();
+    start_core_traffic(2, 1'b1);
+    wait_drained(1000);
+
+    // long reset with APB accesses inside it
+    start_core_traffic(3, 1'b0);
+    while (packets_seen[0] + packets_seen[1] + packets_seen[2] + packets_seen[3] < 6)
+      @(posedge clk);
+    wait_mid_packet();
+    #(0.61 * period_ns) rst_n = 1'b0;
+    $display("[tb] rst_n asserted at cycle %0d for APB accesses", cyc);
+    repeat (RESET_PORT_BOUND + 4) @(posedge clk);
+    apb_access(1'b0, 16'h0000, '0, rdata, slverr, served);
+    if (!served || !slverr || rdata !== 32'h0)
+      report_error($sformatf("APB read during core reset: served %0d PSLVERR %0d data 0x%08h", served, slverr, rdata));
+    apb_access(1'b1, stream_addr(0, 16'h10), 32'h1234_5678, rdata, slverr, served);
+    if (!served || !slverr)
+      report_error($sformatf("APB write during core reset: served %0d PSLVERR %0d", served, slverr));
+    if (rst_n !== 1'b0)
+      report_error("core reset ended before the APB accesses inside it");
+    @(posedge clk);
+    #(0.23 * period_ns) rst_n = 1'b1;
+    $display("[tb] rst_n released at cycle %0d", cyc);
+    after_core_reset();
+    reg_expect(stream_addr(0, 16'h10), 32'h0, "FRAME_NS after a write during core reset");
+    program_core_streams();
+    start_core_traffic(2, 1'b1);
+    wait_drained(1000);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      judge_stream(s);
+      $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    end
+    if (port_errors_in_reset == 0)
+      $display("[tb] ports stayed closed in every cycle of both resets");
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets placed in each cycle of an APB access
+
+  int apb_outcomes [4];
+
+  task automatic one_reset_case(int kind, bit write, int position);
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    bit slverr;
+    bit served;
+    bit core;
+    bit bus;
+    target = stream_addr(0, 16'h10);
+    core = kind != 1;
+    bus = kind != 0;
+    old_value = sh_stream[0][4];
+    new_value = $urandom();
+    if (new_value == old_value || new_value == 0)
+      new_value = ~old_value | 32'h1;
+
+    fork
+      apb_access(write, write ? target : 16'h0000, new_value, rdata, slverr, served);
+      begin
+        @(apb_setup_event);
+        if (kind == 1)
+          repeat (position) @(posedge pclk);
+        else
+          repeat (position) @(posedge clk);
+        #($urandom_range(90) / 100.0 * period_ns);
+        if (bus) begin
+          prst_n = 1'b0;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end
+        if (core)
+          rst_n = 1'b0;
+        fork
+          if (core) begin
+            #(16 * period_ns);
+            rst_n = 1'b1;
+          end
+          if (bus) begin
+            #40.0;
+            prst_n = 1'b1;
+          end
+        join
+      end
+    join
+
+    // outcome of the access that met the reset
+    if (served) begin
+      if (!write && !((rdata === id_value && !slverr) || (rdata === 32'h0 && slverr)))
+        report_error($sformatf("reset kind %0d at %0d: read returned 0x%08h with PSLVERR %0d", kind, position,
+                               rdata, slverr));
+      apb_outcomes[slverr ? 1 : 0]++;
+    end else begin
+      apb_outcomes[2]++;
+    end
+
+    // the access in the first cycle after the reset
+    if (write) begin
+      reg_read(target, readback);
+      if (!(readback === new_value || readback === (core ? 32'h0 : old_value)))
+        report_error($sformatf("reset kind %0d at %0d: register holds 0x%08h after writing 0x%08h over 0x%08h",
+                               kind, position, readback, new_value, old_value));
+      if (readback === new_value)
+        apb_outcomes[3]++;
+    end else begin
+      reg_expect(16'h0000, id_value, $sformatf("first read after reset kind %0d at %0d", kind, position));
+    end
+    if (core)
+      shadow_reset();
+    sh_stream[0][4] = write ? readback : sh_stream[0][4];
+  endtask
+
+  // an access whose access phase spans the end of prst_n
+  task automatic access_across_release(bit write, int lead);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr;
+    bit served;
+    apb_abort_on_prst = 1'b0;
+    value = $urandom();
+    @(posedge pclk);
+    #0.5 prst_n = 1'b0;
+    fork
+      begin
+        #40.0;
+        prst_n = 1'b1;
+      end
+      begin
+        repeat (3 - lead) @(posedge pclk);
+        apb_access(write, write ? stream_addr(0, 16'h10) : 16'h0000, value, rdata, slverr, served);
+      end
+    join
+    apb_abort_on_prst = 1'b1;
+    if (!served || slverr || (!write && rdata !== id_value))
+      report_error($sformatf("access with %0d cycles of prst_n left: served %0d PSLVERR %0d data 0x%08h", lead,
+                             served, slverr, rdata));
+    if (write) begin
+      shadow_write(stream_addr(0, 16'h10), value);
+      reg_expect(stream_addr(0, 16'h10), value, "write served across the end of prst_n");
+    end
+  endtask
+
+  task automatic run_reset_apb();
+    int write_cycles;
+    int positions;
+    watchdog_limit = 250000;
+    wait_state_check = 1'b0;
+
+    // random start state: both resets at their minimum length before anything is read
+    #($urandom_range(1000) / 100.0);
+    fork
+      begin
+        #(16 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #40.0;
+        prst_n = 1'b1;
+      end
+    join
+    shadow_reset();
+    repeat (4) @(posedge pclk);
+    pready_check_on = 1'b1;
+    check_id();
+    for (int s = 0; s < STREAMS; s++) begin
+      reg_write(stream_addr(s, 16'h10), $urandom());
+      reg_write(stream_addr(s, 16'h1c), $urandom());
+    end
+
+    reg_write(stream_addr(0, 16'h10), $urandom());
+    write_cycles = int'(cyc - apb_setup_cyc);
+    $display("[tb] an APB write takes %0d clk cycles", write_cycles);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int write = 0; write < 2; write++) begin
+        positions = kind == 1 ? write_cycles * period_ps / 10000 + 3 : write_cycles + 2;
+        apb_outcomes = '{0, 0, 0, 0};
+        for (int position = 0; position < positions; position++)
+          one_reset_case(kind, write[0], position);
+        $display("[tb] %s reset over %0d positions of a %s: %0d served, %0d errors, %0d aborted, %0d writes landed",
+                 kind == 0 ? "core" : (kind == 1 ? "APB" : "core and APB"), positions, write ? "write" : "read",
+                 apb_outcomes[0], apb_outcomes[1], apb_outcomes[2], apb_outcomes[3]);
+      end
+    end
+
+    for (int write = 0; write < 2; write++) begin
+      for (int lead = 1; lead <= 2; lead++)
+        access_across_release(write[0], lead);
+    end
+    $display("[tb] accesses across the end of prst_n done at cycle %0d", cyc);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // register map and memory windows
+
+  task automatic reg_mask_check(logic [15:0] addr, logic [31:0] mask, bit pattern_too);
+    logic [31:0] value;
+    reg_write(addr, 32'hffff_ffff);
+    reg_expect(addr, mask, "write mask");
+    if (pattern_too) begin
+      value = $urandom();
+      reg_write(addr, value);
+      reg_expect(addr, value & mask, "written value");
+    end
+    reg_write(addr, 32'h0);
+  endtask
+
+  task automatic unmapped_check(logic [15:0] addr);
+    logic [31:0] rdata;
+    bit slverr;
+    bit served;
+    apb_access(1'b0, addr, '0, rdata, slverr, served);
+    if (!served || !slverr || rdata !== 32'h0)
+      report_error($sformatf("read of unmapped 0x%04h: PSLVERR %0d data 0x%08h", addr, slverr, rdata));
+    apb_access(1'b1, addr, 32'hffff_ffff, rdata, slverr, served);
+    if (!served || !slverr)
+      report_error($sformatf("write to unmapped 0x%04h: PSLVERR %0d", addr, slverr));
+  endtask
+
+  // a frame with a misplaced end of line, or cut short by the next start of frame
+  task automatic queue_faulty_frame(int s, int width, int lines, int beats_sent, bit bad_eol);
+    int beats;
+    logic [41:0] beat;
+    beats = width / 2;
+    for (int line = 0; line < lines; line++) begin
+      for (int b = 0; b < beats && line * beats + b < beats_sent; b++) begin
+        beat[39:0] = beat_pattern(s, next_src_frame[s], line, b);
+        beat[40] = line == 0 && b == 0;
+        beat[41] = (bad_eol && line == 1) ? (b == beats - 2) : (b == beats - 1);
+        src_beat[s].push_back(beat);
+        src_frame[s].push_back(next_src_frame[s]);
+      end
+    end
+    next_src_frame[s]++;
+  endtask
+
+  task automatic check_window_reads(int rounds);
+    logic [31:0] data;
+    for (int i = 0; i < rounds; i++) begin
+      reg_expect(16'(16'h2000 + 32 * (i % 2) + 4 * (i % 8)), sh_template[i % 2][i % 8], "template read under traffic");
+      reg_expect(16'(16'h1400 + 4 * (i % 2)), sh_budget[1][i % 2], "budget read under traffic");
+    end
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] words [8];
+    int pattern;
+    int sum [SLICE_KEYS];
+    int p;
+    frame_t fr;
+    logic [15:0] unmapped [10];
+    int rows [5];
+    watchdog_limit = 200000;
+    fixed_mode[1] = MODE_CODED;
+    unmapped = '{16'h0010, 16'h00fc, 16'h0102, 16'h0130, 16'h01fc, 16'h0200, 16'h0ffc, 16'h2800, 16'h3000, 16'hfffc};
+    rows = '{0, 1, 77, 254, 255};
+
+    power_on_reset();
+
+    // identity and reset values
+    check_id();
+    reg_expect(16'h0004, 32'h0, "IRQ_STATUS reset value");
+    reg_expect(16'h0008, 32'h0, "IRQ_ENABLE reset value");
+    reg_expect(16'h000c, 32'h0, "LATENCY reset value");
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int i = 0; i < 12; i++)
+        reg_expect(stream_addr(s, 4 * i), 32'h0, $sformatf("stream %0d register 0x%02h reset value", s, 4 * i));
+    end
+    $display("[tb] reset values checked at cycle %0d", cyc);
+
+    // read and write masks
+    reg_mask_check(16'h0008, 32'h0000_0fff, 1'b1);
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int i = 0; i < 11; i++)
+        reg_mask_check(stream_addr(s, 4 * i), stream_reg_mask(i), s == 0);
+    end
+    $display("[tb] register masks checked at cycle %0d", cyc);
+
+    // read-only registers ignore writes
+    reg_write(16'h0000, 32'h0);
+    reg_expect(16'h0000, id_value, "ID after a write");
+    reg_write(stream_addr(2, 16'h2c), 32'hffff_ffff);
+    reg_expect(stream_addr(2, 16'h2c), 32'h0, "SEQ after a write");
+    reg_write(16'h0004, 32'hffff_ffff);
+    reg_expect(16'h0004, 32'h0, "IRQ_STATUS after writing ones while clear");
+
+    // unmapped addresses
+    foreach (unmapped[i])
+      unmapped_check(unmapped[i]);
+    reg_expect(stream_addr(0, 16'h00), 32'h0, "MODE after writes to unmapped addresses");
+    $display("[tb] unmapped addresses checked at cycle %0d", cyc);
+
+    // budget window
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (rows[i])
+        reg_write(16'(16'h1000 + 16'h400 * s + 4 * rows[i]), $urandom());
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (rows[i])
+        reg_expect(16'(16'h1000 + 16'h400 * s + 4 * rows[i]), sh_budget[s][rows[i]], "budget window");
+    end
+
+    // template staging until word 7
+    for (int w = 0; w < 8; w++)
+      reg_write(16'(16'h2000 + 32 * 5 + 4 * w), $urandom());
+    for (int w = 0; w < 8; w++)
+      words[w] = sh_template[5][w];
+    for (int w = 0; w < 7; w++)
+      reg_write(16'(16'h2000 + 32 * 5 + 4 * w), ~words[w]);
+    for (int w = 0; w < 8; w++)
+      reg_expect(16'(16'h2000 + 32 * 5 + 4 * w), words[w], "template entry before word 7");
+    reg_write(16'(16'h2000 + 32 * 5 + 4 * 7), ~words[7]);
+    for (int w = 0; w < 8; w++)
+      reg_expect(16'(16'h2000 + 32 * 5 + 4 * w), ~words[w], "template entry after word 7");
+    $display("[tb] memory windows checked at cycle %0d", cyc);
+
+    // traffic: stream 0 raw, stream 1 compressed
+    program_template(0);
+    program_template(1);
+    reg_write(16'h0008, 32'h0000_0fff);
+    reg_write(16'h1400, {12'd640, 20'd40});
+    reg_write(16'h1404, {12'd512, 20'd30});
+    program_raw(0, 16, 4, 8);
+    reg_write(stream_addr(1, 16'h04), {3'b000, 13'd4, 3'b000, 13'd48});
+    reg_write(stream_addr(1, 16'h08), {12'h000, 4'd2, 4'd9, 4'd0, 8'd2});
+    reg_write(stream_addr(1, 16'h0c), {5'b00000, 11'd64, 16'h0000});
+    reg_write(stream_addr(1, 16'h00), 32'(MODE_CODED));
+    for (int f = 0; f < 2; f++) begin
+      send_raw_frame(0, 16, 4, 8);
+      queue_frame(1, next_src_frame[1], 48, 4);
+      check_window_reads(6);
+      wait_drained(1000);
+    end
+
+    // stream 1 slice sizes against their budgets
+    if (frames[1].size() != 2)
+      report_error($sformatf("stream 1: %0d compressed frames, expected 2", frames[1].size()));
+    for (int k = 0; k < frames[1].size(); k++) begin
+      fr = frames[1][k];
+      for (int i = 0; i < SLICE_KEYS; i++)
+        sum[i] = 0;
+      for (int j = 0; j < fr.count; j++) begin
+        p = canon[1][fr.first + j];
+        sum[8 * payload_byte(p, 3) + 2 * ((payload_byte(p, 2) >> 2) & 3) + ((payload_byte(p, 2) >> 1) & 1)] +=
+          pkts[p].length - PAYLOAD_HEADER_BYTES;
+      end
+      for (int i = 0; i < SLICE_KEYS; i++) begin
+        if (sum[i] != 0 && sum[i] != int'(sh_budget[1][i / 8][19:0]))
+          report_error($sformatf("stream 1 frame %0d slice row %0d encoder %0d: %0d coded bytes, budget %0d", k,
+                                 i / 8, (i / 2) % 4, sum[i], sh_budget[1][i / 8][19:0]));
+      end
+    end
+
+    // sequence counters and latency
+    reg_expect(stream_addr(0, 16'h2c), next_sequence[0], "SEQ of stream 0");
+    reg_expect(stream_addr(1, 16'h2c), next_sequence[1], "SEQ of stream 1");
+    latency_figures();
+    reg_write(16'h000c, 32'h0);
+    shadow_write(16'h000c, 32'h0);
+    reg_expect(16'h000c, 32'h0, "LATENCY after a write");
+
+    // marker error, then a frame cut short
+    pattern = next_src_frame[0];
+    add_spec(0, pattern, 16, 4, 8, 1'b1, 4, 8, 1'b1, 1'b0, 0, 1'b0);
+    queue_faulty_frame(0, 16, 4, 32, 1'b1);
+    wait_drained(200);
+
+    // cut the frame inside a packet, so the partial packet carries the marker
+    pattern = next_src_frame[0];
+    add_spec(0, pattern, 16, 4, 8, 1'b1, 4, 8, 1'b1, 1'b1, 3, 1'b0);
+    queue_faulty_frame(0, 16, 4, 19, 1'b0);
+    send_raw_frame(0, 16, 4, 8);
+    wait_drained(1000);
+    reg_read(16'h0004, value);
+    if (value !== 32'h0000_0110)
+      report_error($sformatf("IRQ_STATUS 0x%08h after a marker error and a cut frame on stream 0, expected 0x00000110",
+                             value));
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1)
+      report_error("irq low with status bits set and enabled");
+    reg_write(16'h0004, 32'h0000_0010);
+    reg_expect(16'h0004, 32'h0000_0100, "IRQ_STATUS after clearing the marker error");
+    reg_write(16'h0008, 32'h0000_00ff);
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0)
+      report_error("irq high with its only status bit disabled");
+    reg_write(16'h0004, 32'h0000_0100);
+    reg_expect(16'h0004, 32'h0, "IRQ_STATUS after clearing the cut frame");
+    judge_stream(0);
+  endtask
