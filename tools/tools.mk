@@ -1,0 +1,26 @@
+# Elblag-VTX tool commands
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis, netlist and stage folder named by the caller's environment
+SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# Layout stage: one Tcl script, threads pinned
+LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# Lint of the RTL
+# The kit's clock gate model holds a primitive latch that lint cannot build, so the cell
+# stands in as a box with its ports.
+LINT_CELLS = build/flow/lint_cells.v
+LINT_RTL = mkdir -p build/flow && \
+  echo 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule' > $(LINT_CELLS) && \
+  $(SYNTHESIS_TOOL) lint --top $(TOP) --rules chip --empty-blackboxes --ours $(LINT_CELLS)
+
+# Four-state simulation, one seed
+SIMULATE = $(SIMULATOR_TOOL) sim --seed $(BENCH_SEED)
+
+# Equivalence of the last layout netlist against the RTL
+EQUIVALENCE = RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh
