@@ -1,0 +1,85 @@
+# Elblag-VTX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP ?= elblag_vtx
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+RTL_FILES ?= rtl/vtx_pkg.sv $(filter-out rtl/vtx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
+BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
+BENCH_SEED ?= 1
+
+# Outline
+# The neighbours fix the height at 112 um. About 36,670 um2 of SRAM and 10,000 um2 of cells at
+# 62% give a core of 672.084 x 112.05 um (12,446 sites by 415 rows), with 1.08 um to the die.
+DIE_AREA ?= 0 0 674.244 114.21
+CORE_AREA ?= 1.08 1.08 673.164 113.13
+
+include tools/tools.mk
+
+export TOP THREADS FLOW_HOME DIE_AREA CORE_AREA
+export RESULTS_DIR := $(BUILD)
+export NETLIST := $(BUILD)/synth.v
+export SDC_FILE := constraints/func.sdc
+
+.PHONY: synth floorplan place cts groute route early check lint bench ci clean
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+
+$(BUILD)/logs:
+	mkdir -p $@
+
+$(BUILD)/synth.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl | $(BUILD)/logs
+	RTL_FILES="$(abspath $(RTL_FILES))" STAGES_DIR=$(abspath $(BUILD)/stages) NETLIST=$(abspath $@) \
+	  SDC_FILE=$(abspath constraints/func.sdc) $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl constraints/func.sdc | $(BUILD)/logs
+	$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log; test -s $@
+
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl | $(BUILD)/logs
+	$(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log; test -s $@
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl | $(BUILD)/logs
+	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log; test -s $@
+
+$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/route.tcl | $(BUILD)/logs
+	ROUTE_STEP=global $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/groute.log; test -s $@
+
+$(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl | $(BUILD)/logs
+	ROUTE_STEP=detailed $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log; test -s $@
+
+# Constraints and taps on the placed design
+early: $(BUILD)/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out $(BUILD)/early
+
+# Floorplan and scan targets on the placed design
+check: $(BUILD)/place.odb
+	scripts/check_floorplan $(BUILD)/place.def
+
+# RTL lint and testbench
+lint:
+	$(LINT_RTL) $(RTL_FILES) $(MACRO_MODELS)
+
+bench:
+	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb
+
+# Landing checks: sign-off set-up and bench, flow through placement, early sign-off,
+# floorplan check and equivalence of the placed netlist
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/ci/so
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check
+	$(EQUIVALENCE) $(BUILD)/place.v
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,242 @@
+# Elblag-VTX floorplan
+
+source flow/setup.tcl
+
+# Set the outline
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_w [expr {$core_x1 - $core_x0}]
+
+# Regions along the strip
+# Positions are in um from the west core edge for a 672 um core, and stretch with the outline.
+set stretch [expr {$core_w / 672.0}]
+set tiles_west [list [expr {15 * $stretch}] [expr {175 * $stretch}]]
+set tiles_east [list [expr {210 * $stretch}] [expr {370 * $stretch}]]
+set tile_width [expr {80 * $stretch}]
+set template_region [list [expr {370 * $stretch}] [expr {415 * $stretch}]]
+set buffer_region [list [expr {415 * $stretch}] [expr {655 * $stretch}]]
+
+# Gaps around macros
+# Every SRAM has all its pins on one edge (west in R0, on M4). Each pin edge faces a channel of
+# logic, and neighbours stand back to back across a gap that the halos leave without rows.
+set back_gap 1.08
+set macro_halo 0.54
+set keepouts {}
+
+# Find macros by name
+proc find_macros {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp $pattern $name -> first second]} {
+      lappend found [list [expr {$first eq "" ? 0 : $first}] [expr {$second eq "" ? 0 : $second}] $inst]
+    }
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $found]]
+}
+
+# Look up the 41 SRAMs
+# Flat names (u_enc_5/u_line_ram_2) and generate-block names (g_enc[5] ... g_ram[2]) both match.
+set line_rams [find_macros {^(?:u_enc_|g_enc\\?\[)(\d+)\\?\]?[./].*(?:u_line_ram_|g_(?:line_)?ram\\?\[)(\d+)\\?\]?[./].*u_macro$}]
+set budget_rams [find_macros {^u_rate_ctrl[./].*(?:u_budget_ram_|g_budget\\?\[)(\d+)\\?\]?[./].*u_macro$}]
+set banks [find_macros {^(?:u_pbuf_|g_stream\\?\[)(\d+)\\?\]?[./].*(?:u_bank_|g_bank\\?\[)(\d+)\\?\]?[./].*u_macro$}]
+set template [find_macros {^u_transmit[./].*u_template_ram[./]u_macro$}]
+puts "floorplan: [llength $line_rams] line, [llength $budget_rams] budget, [llength $banks] bank, [llength $template] template macros"
+if {[llength $line_rams] != 24 || [llength $budget_rams] != 4 || [llength $banks] != 12 || [llength $template] != 1} {
+  error "floorplan: expected 24 line, 4 budget, 12 bank and 1 template macros"
+}
+
+# Place a row of macros
+# Each entry is {inst pin_side}. Pin channels share the free width evenly, and backs get back_gap.
+proc place_row {entries x_start x_end side} {
+  global core_x0 core_y0 core_y1 back_gap keepouts
+  set count [llength $entries]
+  set used 0.0
+  set channels 0
+  set backs 0
+  set gaps {}
+  for {set i 0} {$i <= $count} {incr i} {
+    set left [expr {$i > 0 ? [lindex $entries $i-1 1] : "none"}]
+    set right [expr {$i < $count ? [lindex $entries $i 1] : "none"}]
+    if {$left eq "E" || $right eq "W"} {
+      lappend gaps channel
+      incr channels
+    } else {
+      lappend gaps back
+      incr backs
+    }
+  }
+  set row_height 0.0
+  foreach entry $entries {
+    set master [[lindex $entry 0] getMaster]
+    set used [expr {$used + [$master getWidth] / double($::dbu)}]
+    set row_height [expr {max($row_height, [$master getHeight] / double($::dbu))}]
+  }
+  if {$side eq "south"} {
+    set row_y [list $core_y0 [expr {$core_y0 + $row_height}]]
+  } else {
+    set row_y [list [expr {$core_y1 - $row_height}] $core_y1]
+  }
+  set channel [expr {($x_end - $x_start - $used - $backs * $back_gap) / $channels}]
+  if {$channel < 4.0} {
+    error "floorplan: pin channels of [format %.2f $channel] um between $x_start and $x_end"
+  }
+  set x [expr {$core_x0 + $x_start}]
+  for {set i 0} {$i < $count} {incr i} {
+    set gap [expr {[lindex $gaps $i] eq "channel" ? $channel : $back_gap}]
+    if {$i == 0 && [lindex $gaps 0] eq "back"} {
+      set gap [expr {$back_gap / 2}]
+    }
+    lappend keepouts [list [lindex $gaps $i] $x [expr {$x + $gap}] {*}$row_y]
+    set x [expr {$x + $gap}]
+    lassign [lindex $entries $i] inst pins
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($::dbu)}]
+    set height [expr {[$master getHeight] / double($::dbu)}]
+    if {$side eq "south"} {
+      set y $core_y0
+      set orient [expr {$pins eq "W" ? "R0" : "MY"}]
+    } else {
+      set y [expr {$core_y1 - $height}]
+      set orient [expr {$pins eq "W" ? "MX" : "R180"}]
+    }
+    # Snapping the pins to the M4 tracks can lift a north macro past the core, so it moves down one track.
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    if {[[$inst getBBox] yMax] > [[$::block getCoreArea] yMax]} {
+      set y [expr {$y - 0.048}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    }
+    puts [format "floorplan: %-36s %-6s %8.3f %8.3f" [$inst getName] $orient $x $y]
+    set x [expr {$x + $width}]
+  }
+  set gap [expr {[lindex $gaps end] eq "channel" ? $channel : $back_gap}]
+  lappend keepouts [list [lindex $gaps end] $x [expr {min($x + $gap, $core_x0 + $x_end)}] {*}$row_y]
+}
+
+# Place the encoder tiles
+# A stream's six line SRAMs sort by encoder index within the stream, then by RAM index. The
+# first three take the north row and the rest the south row, beside the stream's budget SRAM.
+set streams {}
+foreach entry $line_rams {
+  lassign $entry encoder index inst
+  set stream [expr {$encoder % 4}]
+  dict lappend streams $stream [list [expr {$encoder / 4}] $index $inst]
+}
+foreach stream {0 1 2 3} {
+  set rams [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $streams $stream]]] { lindex $entry 2 }]
+  set region [expr {$stream < 2 ? $tiles_west : $tiles_east}]
+  set tile_x0 [expr {[lindex $region 0] + ($stream % 2) * $tile_width}]
+  set tile_x1 [expr {$tile_x0 + $tile_width}]
+  set budget [lindex [lsearch -inline -integer -index 0 $budget_rams $stream] 2]
+  place_row [list [list [lindex $rams 0] E] [list [lindex $rams 1] W] [list [lindex $rams 2] E]] $tile_x0 $tile_x1 north
+  place_row [list [list [lindex $rams 3] E] [list [lindex $rams 4] W] [list [lindex $rams 5] E] [list $budget W]] \
+    $tile_x0 $tile_x1 south
+}
+
+# Place the template SRAM
+place_row [list [list [lindex $template 0 2] E]] {*}$template_region north
+
+# Place the packet buffers
+# Banks go west to east in stream order, and neighbours pair across one pin channel.
+set bank_row {}
+set pins E
+foreach entry $banks {
+  lappend bank_row [list [lindex $entry 2] $pins]
+  set pins [expr {$pins eq "E" ? "W" : "E"}]
+}
+place_row $bank_row {*}$buffer_region north
+
+# Fix the macros
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Insert taps
+# The halo cuts the rows around each macro, which also leaves the back gaps without rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Hold the pin channels to 60%
+# The hold buffers on the SRAM inputs still have to fit after the tree. A tap may not stand under
+# a keep-out, so each keep-out is cut into pieces between the tap columns.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    lappend taps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set channel_count 0
+set piece_count 0
+foreach keepout $keepouts {
+  lassign $keepout kind x0 x1 y0 y1
+  if {$kind ne "channel"} continue
+  set left [expr {round(($x0 + $macro_halo) * $dbu)}]
+  set right [expr {round(($x1 - $macro_halo) * $dbu)}]
+  set bottom [expr {round($y0 * $dbu)}]
+  set top [expr {round($y1 * $dbu)}]
+  set columns {}
+  foreach tap $taps {
+    lassign $tap tap_x0 tap_x1 tap_y0 tap_y1
+    if {$tap_x1 > $left && $tap_x0 < $right && $tap_y1 > $bottom && $tap_y0 < $top} {
+      lappend columns [list [expr {$tap_x0 - 54}] [expr {$tap_x1 + 54}]]
+    }
+  }
+  set x $left
+  foreach column [lsort -integer -index 0 $columns] {
+    lassign $column column_x0 column_x1
+    if {$column_x0 - $x > 500} {
+      [odb::dbBlockage_create $block $x $bottom $column_x0 $top] setMaxDensity 60
+      incr piece_count
+    }
+    set x [expr {max($x, $column_x1)}]
+  }
+  if {$right - $x > 500} {
+    [odb::dbBlockage_create $block $x $bottom $right $top] setMaxDensity 60
+    incr piece_count
+  }
+  incr channel_count
+}
+puts "floorplan: $channel_count pin channels held to 60% in $piece_count pieces"
+
+# Place pins by edge
+# The north edge faces the video front end and takes no signal pin.
+proc south_span {from to} {
+  return [format "bottom:%.3f-%.3f" [expr {$::core_x0 + $from}] [expr {$::core_x0 + $to}]]
+}
+set_io_pin_constraint -pin_names {vid*} -region left:*
+set_io_pin_constraint -pin_names {mac_*} -region right:*
+set_io_pin_constraint -pin_names {ptp_time*} -region [south_span [lindex $buffer_region 0] [lindex $buffer_region 1]]
+set_io_pin_constraint -pin_names {apb_* irq pclk rst_n prst_n scan_en test_mode scan_in* scan_out*} \
+  -region [south_span [lindex $tiles_west 1] [lindex $tiles_east 0]]
+place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -min_distance 0.192
+
+# Put clk in the middle of the south edge
+# The trunk then reaches both short edges with the same length.
+set clk_x [expr {$core_x0 + $core_w / 2}]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0.042] -pin_size {0.024 0.084}
+
+# Swap in scan flops
+source flow/scan.tcl
+swap_scan_flops
+
+# Build the power grid
+source flow/pdn.tcl
+
+# Save
+report_design_area
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
