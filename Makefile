@@ -13,10 +13,10 @@ BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 BENCH_SEED ?= 1
 
 # Outline
-# The neighbours fix the height at 112 um. About 36,670 um2 of SRAM and 10,000 um2 of cells at
-# 62% give a core of 672.084 x 112.05 um (12,446 sites by 415 rows), with 1.08 um to the die.
-DIE_AREA ?= 0 0 674.244 114.21
-CORE_AREA ?= 1.08 1.08 673.164 113.13
+# Trial outline: a 6:1 strip at 62% utilization on the synthesized cell area plus 10%, 17,567
+# sites by 586 rows, with 1.08 um to the die on every side. It is fixed at RTL freeze.
+DIE_AREA ?= 0 0 950.778 160.38
+CORE_AREA ?= 1.08 1.08 949.698 159.30
 
 include tools/tools.mk
 

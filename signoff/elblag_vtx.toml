@@ -33,3 +33,10 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the sixteen chains stitched after placement, and the inferred clock gates get scan_en on their test pins there"

@@ -1,0 +1,86 @@
+Trial synthesis and the encoder count
+=====================================
+
+The first synthesis of the full RTL (commit b9d9504, eight encoders) came out at twice the
+planned size. The same RTL was then built at every legal ``NUM_ENCODERS`` with the team's
+synthesis script (SS libraries, RVT, LVT and SLVT, registers kept as written, ideal clocks), one
+run per value, and the value nearest 80,000 cells was chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENCODERS``
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 4
+     - 135,879
+     - 36,673
+     - 56,236
+   * - 5
+     - 145,717
+     - 38,466
+     - 57,483
+   * - 6
+     - 152,017
+     - 40,259
+     - 58,517
+   * - 7
+     - 161,177
+     - 42,052
+     - 59,719
+   * - 8
+     - 170,229
+     - 43,845
+     - 60,903
+   * - 9
+     - 177,264
+     - 45,998
+     - 62,030
+   * - 10
+     - 187,249
+     - 48,151
+     - 63,361
+
+Every value is above the plan, so ``NUM_ENCODERS`` is 4, one encoder per stream. That still carries
+four 4K60 inputs, and the per-encoder throughput goal does not depend on the count.
+
+Cause
+-----
+
+About a fifth of the registers are the flops that the SRAM wrappers put beside every macro pin
+(7,320 bits). The rest are spread over all units, and each unit came in at 1.5 to 2.5 times its
+estimate. The library has no flip-flop with an enable and only inverting outputs, so every register
+that holds its value costs a flop, an inverter and a multiplexer. The encoder's bit packer and the
+rate controller's decision cycle are the latest paths (about 40 ps over the period in the synthesis
+estimate of the layout).
+
+Fix
+---
+
+Synthesis now turns register enables into clock gates (groups of 16 bits or more). At four
+encoders that gives 108,804 cells in place of 135,879, with 1,797 gates, the same registers and
+about 5% less area. The units are being narrowed as well; the results are in the placement records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build (four encoders)
+     - Cells
+     - Clock gates
+     - Cell area (um2)
+     - Layout estimate of the worst path
+   * - No inferred gates
+     - 135,879
+     - 12 (instantiated)
+     - 56,236
+     - 41 ps late
+   * - Gates for 16 bits or more
+     - 108,804
+     - 1,809
+     - 53,650
+     - 31 ps late
+
+The plan's cell area of about 10,000 um2 does not hold: the cells need about 54,000 um2, so the
+outline that the plan derives from it (672 by 112 um) cannot take them at 62% utilization. The
+trial outline is derived again from the placed area, as the placement record says.
