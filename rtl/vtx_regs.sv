@@ -219,11 +219,27 @@ module vtx_regs
   end
 
   // Stage template words 0 to 6
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      staging <= '0;
-    end else if (cmd_valid && staging_write) begin
-      staging[32*template_word +: 32] <= cmd_wdata;
+  // Each word has its own constant select, because one synthesis reading sized the product
+  // 32*template_word to the three bits of template_word and wrote every word into word 0.
+  for (genvar w = 0; w < 7; w++) begin : g_staging
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        staging[32*w +: 32] <= '0;
+      end else if (cmd_valid && staging_write && template_word == 3'(w)) begin
+        staging[32*w +: 32] <= cmd_wdata;
+      end
+    end
+  end
+
+  // Pick the addressed template word
+  logic [31:0] template_read;
+
+  always_comb begin
+    template_read = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (template_word == 3'(w)) begin
+        template_read = template_rsp.rdata[32*w +: 32];
+      end
     end
   end
 
@@ -281,7 +297,7 @@ module vtx_regs
         cmd_error <= 1'b0;
       end
       if (template_done) begin
-        cmd_rdata <= cmd_write ? 32'd0 : template_rsp.rdata[32*template_word +: 32];
+        cmd_rdata <= cmd_write ? 32'd0 : template_read;
         cmd_error <= 1'b0;
       end
     end
