@@ -27,7 +27,6 @@ module vtx_enc_line_store #(
 
   localparam int K = STREAM_ENCODERS;
   localparam logic [13:0] WORD_STEP = 14'(3 * K);
-  localparam int RAM_SELECT = (LINE_RAMS > 1) ? $clog2(LINE_RAMS) : 1;
   localparam int WINDOW_WORDS = 2;
 
   // Read pipeline and window
@@ -38,7 +37,7 @@ module vtx_enc_line_store #(
   logic [13:0] read_position;
   logic [13:0] ahead;
   logic [2:0] read_stage_valid;
-  logic [RAM_SELECT-1:0] read_stage_ram [3];
+  logic [LINE_RAMS-1:0] read_stage_ram [3];
   logic [39:0] last_pair;
 
   // Write assembly
@@ -105,14 +104,15 @@ module vtx_enc_line_store #(
     end
   end
 
-  // Select the returning word
+  // Select the returning word. The RAM of each read travels one-hot, because the select fans out
+  // to every data bit of RAMs spread over the tile.
   assign read_return = read_stage_valid[2];
 
   always_comb begin
-    return_word = ram_rdata[0][59:0];
-    for (int i = 1; i < LINE_RAMS; i++) begin
-      if (read_stage_ram[2] == RAM_SELECT'(i)) begin
-        return_word = ram_rdata[i][59:0];
+    return_word = '0;
+    for (int i = 0; i < LINE_RAMS; i++) begin
+      if (read_stage_ram[2][i]) begin
+        return_word = return_word | ram_rdata[i][59:0];
       end
     end
   end
@@ -127,7 +127,9 @@ module vtx_enc_line_store #(
   end
 
   always_ff @(posedge clk) begin
-    read_stage_ram[0] <= RAM_SELECT'(read_word[10:8]);
+    for (int i = 0; i < LINE_RAMS; i++) begin
+      read_stage_ram[0][i] <= (read_word[10:8] == 3'(i));
+    end
     read_stage_ram[1] <= read_stage_ram[0];
     read_stage_ram[2] <= read_stage_ram[1];
   end

@@ -94,6 +94,7 @@ module vtx_encoder
   stream_regs_t regs;
   logic head_parity;
   logic [12:0] width;
+  logic [12:0] head_width;
   logic [12:0] height;
   logic [7:0] slice_height;
 
@@ -125,7 +126,7 @@ module vtx_encoder
     .clk(clk),
     .rst(rst),
     .restart(store_restart),
-    .restart_width(width),
+    .restart_width(head_width),
     .running(store_running),
     .width(store_width),
     .quiet(store_quiet),
@@ -242,6 +243,16 @@ module vtx_encoder
   logic head_row_last;
   logic head_frame_last;
   logic head_last_row;
+  logic head_row_wrap;
+  logic judge_first_index;
+  logic judge_half;
+  logic judge_line_last;
+  logic judge_half_last;
+  logic judge_row_first;
+  logic judge_row_last;
+  logic judge_frame_last;
+  logic judge_last_row;
+  logic judge_row_wrap;
 
   always_comb begin
     pos_now = first_of_frame ? 14'd0 : position;
@@ -250,19 +261,35 @@ module vtx_encoder
     row_now = first_of_frame ? 8'd0 : row;
     half_width = {2'b0, width[12:1]};
     split = HALVES && (width > 13'd1920);
-    head_half = split && (pos_now >= half_width);
-    head_first_index = (pos_now == 14'd0) || (split && pos_now == half_width);
-    head_line_last = (pos_now + BEAT_STEP == {1'b0, width});
-    head_half_last = head_line_last || (split && (pos_now + BEAT_STEP == half_width));
-    head_row_first = (row_line_now == 8'd0);
-    head_row_last = (row_line_now == slice_height - 8'd1) || (line_now == height - 13'd1);
-    head_frame_last = head_line_last && (line_now == height - 13'd1);
-    if (head_row_first) begin
-      head_last_row = ({1'b0, line_now} + {6'b0, slice_height} >= {1'b0, height});
+    judge_half = split && (pos_now >= half_width);
+    judge_first_index = (pos_now == 14'd0) || (split && pos_now == half_width);
+    judge_line_last = (pos_now + BEAT_STEP == {1'b0, width});
+    judge_half_last = judge_line_last || (split && (pos_now + BEAT_STEP == half_width));
+    judge_row_first = (row_line_now == 8'd0);
+    judge_row_last = (row_line_now == slice_height - 8'd1) || (line_now == height - 13'd1);
+    judge_frame_last = judge_line_last && (line_now == height - 13'd1);
+    if (judge_row_first) begin
+      judge_last_row = ({1'b0, line_now} + {6'b0, slice_height} >= {1'b0, height});
     end else begin
-      head_last_row = row_last_held;
+      judge_last_row = row_last_held;
     end
-    slice_blocked = head_first_index && head_row_first && rows_full[head_half];
+    judge_row_wrap = (row_line_now == slice_height - 8'd1);
+    slice_blocked = judge_first_index && judge_row_first && rows_full[judge_half];
+  end
+
+  // Register the judgement. A beat loads only after it has sat at the head for a cycle in which
+  // nothing moved the frame position, so the registered flags always describe the loading beat.
+  always_ff @(posedge clk) begin
+    head_half <= judge_half;
+    head_first_index <= judge_first_index;
+    head_line_last <= judge_line_last;
+    head_half_last <= judge_half_last;
+    head_row_first <= judge_row_first;
+    head_row_last <= judge_row_last;
+    head_frame_last <= judge_frame_last;
+    head_last_row <= judge_last_row;
+    head_row_wrap <= judge_row_wrap;
+    head_width <= width;
   end
 
   always_ff @(posedge clk) begin
@@ -324,7 +351,7 @@ module vtx_encoder
         if (head_line_last) begin
           position <= '0;
           line <= line_now + 1'b1;
-          if (row_line_now == slice_height - 8'd1) begin
+          if (head_row_wrap) begin
             row_line <= '0;
             row <= row_now + 1'b1;
           end else begin
@@ -363,6 +390,54 @@ module vtx_encoder
           token_parity <= fifo_beat.parity;
         end
       end
+    end
+  end
+
+  // Work out the terms of the next sample that do not need its left neighbour, one cycle ahead of
+  // the prediction. Only the reconstructed left value is left inside the two-cycle loop.
+  logic [9:0] ahead_distance [2];
+  logic ahead_negative [2];
+  logic signed [12:0] ahead_gradient_error [2];
+  logic signed [10:0] ahead_slope [2];
+  logic ahead_left_at_least [2];
+  logic ahead_left_at_most [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_ahead
+    logic [9:0] next_sample;
+    logic [9:0] next_above;
+    logic [9:0] next_above_left;
+    logic [10:0] rise;
+    logic [10:0] fall;
+
+    assign next_sample = (i == 0) ? fifo_beat.data[9:0] : beat_samples[19:10];
+    assign next_above = (i == 0) ? above[49:40] : beat_above[19:10];
+    assign next_above_left = (i == 0) ? above[29:20] : beat_above_left[19:10];
+    assign rise = {1'b0, next_sample} - {1'b0, next_above};
+    assign fall = {1'b0, next_above} - {1'b0, next_sample};
+    assign ahead_negative[i] = rise[10];
+    assign ahead_distance[i] = rise[10] ? fall[9:0] : rise[9:0];
+    assign ahead_gradient_error[i] = $signed({3'b0, next_sample}) + $signed({3'b0, next_above_left})
+                                     - $signed({3'b0, next_above});
+    assign ahead_slope[i] = $signed({1'b0, next_above}) - $signed({1'b0, next_above_left});
+    assign ahead_left_at_least[i] = (next_above_left >= next_above);
+    assign ahead_left_at_most[i] = (next_above_left <= next_above);
+  end
+
+  logic [9:0] above_distance;
+  logic above_negative;
+  logic signed [12:0] gradient_error;
+  logic signed [10:0] slope;
+  logic corner_at_least_above;
+  logic corner_at_most_above;
+
+  always_ff @(posedge clk) begin
+    if (load_beat || launch_sample) begin
+      above_distance <= ahead_distance[!load_beat];
+      above_negative <= ahead_negative[!load_beat];
+      gradient_error <= ahead_gradient_error[!load_beat];
+      slope <= ahead_slope[!load_beat];
+      corner_at_least_above <= ahead_left_at_least[!load_beat];
+      corner_at_most_above <= ahead_left_at_most[!load_beat];
     end
   end
 
@@ -439,6 +514,8 @@ module vtx_encoder
   logic [3:0] step_held;
   logic group_zero_held;
   logic [3:0] qinit;
+  logic [10:0] step_half;
+  logic [10:0] step_mask;
 
   assign qinit = cfg_bank[beat_parity].regs.qinit;
 
@@ -469,6 +546,12 @@ module vtx_encoder
     end
   end
 
+  // Decode the step for the quantizer. A skip keeps nothing of the residual.
+  always_comb begin
+    step_half = (step_now == 4'd0 || step_now == STEP_SKIP) ? 11'd0 : (11'd1 << (step_now - 4'd1));
+    step_mask = (step_now == STEP_SKIP) ? 11'd0 : (11'h7ff << step_now);
+  end
+
   always_ff @(posedge clk) begin
     if (launch_sample && group_first) begin
       step_held <= step_now;
@@ -497,30 +580,79 @@ module vtx_encoder
   logic [9:0] recon_cr;
   logic [9:0] left;
   logic [9:0] predicted;
-  logic [10:0] difference;
-  logic [10:0] difference_negative;
+  logic [9:0] magnitude;
+  logic negative;
 
+  // Every candidate of the median predictor gives its residual from one subtraction of the left
+  // value, so the compares and subtractions run side by side and one multiplexer picks the result.
   always_comb begin
-    logic [9:0] low;
-    logic [9:0] high;
-    logic [10:0] gradient;
+    logic left_below_above;
+    logic corner_at_least_left;
+    logic corner_at_most_left;
+    logic [10:0] rise;
+    logic [10:0] fall;
+    logic signed [12:0] error_rise;
+    logic signed [12:0] error_fall;
+    logic [9:0] edge_magnitude;
+    logic edge_negative;
+    logic [9:0] gradient_magnitude;
+    logic gradient_negative;
+    logic [9:0] fixed_magnitude;
+    logic fixed_negative;
+    logic [9:0] fixed_predicted;
+    logic take_minimum;
+    logic take_maximum;
+    logic take_left;
+    logic take_above;
+
     left = (comp == COMP_CB) ? recon_cb : (comp == COMP_CR) ? recon_cr : recon_y;
-    low = (left < above_now) ? left : above_now;
-    high = (left < above_now) ? above_now : left;
-    gradient = {1'b0, left} + {1'b0, above_now} - {1'b0, above_left};
-    if (sample_first_index) begin
-      predicted = sample_first_line ? 10'd512 : above_now;
-    end else if (sample_first_line) begin
-      predicted = left;
-    end else if (above_left >= high) begin
-      predicted = low;
-    end else if (above_left <= low) begin
-      predicted = high;
+
+    // Compare and subtract the left value
+    left_below_above = (left < above_now);
+    corner_at_least_left = (above_left >= left);
+    corner_at_most_left = (above_left <= left);
+    rise = {1'b0, sample} - {1'b0, left};
+    fall = {1'b0, left} - {1'b0, sample};
+    edge_negative = rise[10];
+    edge_magnitude = rise[10] ? fall[9:0] : rise[9:0];
+    error_rise = gradient_error - $signed({3'b0, left});
+    error_fall = $signed({3'b0, left}) - gradient_error;
+    gradient_negative = error_rise[12];
+    gradient_magnitude = error_rise[12] ? error_fall[9:0] : error_rise[9:0];
+
+    // Pick the first index of a line without the left value
+    if (sample_first_line) begin
+      fixed_predicted = 10'd512;
+      fixed_negative = !sample[9];
+      fixed_magnitude = sample[9] ? {1'b0, sample[8:0]} : 10'd512 - sample;
     end else begin
-      predicted = gradient[9:0];
+      fixed_predicted = above_now;
+      fixed_negative = above_negative;
+      fixed_magnitude = above_distance;
     end
-    difference = {1'b0, sample} - {1'b0, predicted};
-    difference_negative = {1'b0, predicted} - {1'b0, sample};
+
+    // Choose the candidate
+    take_minimum = corner_at_least_left && corner_at_least_above;
+    take_maximum = !take_minimum && corner_at_most_left && corner_at_most_above;
+    take_left = (take_minimum && left_below_above) || (take_maximum && !left_below_above);
+    take_above = (take_minimum && !left_below_above) || (take_maximum && left_below_above);
+    if (sample_first_index) begin
+      predicted = fixed_predicted;
+      magnitude = fixed_magnitude;
+      negative = fixed_negative;
+    end else if (sample_first_line || take_left) begin
+      predicted = left;
+      magnitude = edge_magnitude;
+      negative = edge_negative;
+    end else if (take_above) begin
+      predicted = above_now;
+      magnitude = above_distance;
+      negative = above_negative;
+    end else begin
+      predicted = 10'(left + 10'(slope));
+      magnitude = gradient_magnitude;
+      negative = gradient_negative;
+    end
   end
 
   // Register at reconstruction edge 1
@@ -530,6 +662,8 @@ module vtx_encoder
   logic [9:0] edge1_magnitude;
   logic edge1_negative;
   logic [3:0] edge1_step;
+  logic [10:0] edge1_half_step;
+  logic [10:0] edge1_mask;
   logic [5:0] edge1_pad;
   logic edge1_group_first;
   logic edge1_group_last;
@@ -570,9 +704,11 @@ module vtx_encoder
       edge1_kind <= CHUNK_CODE;
       edge1_comp <= comp;
       edge1_predicted <= predicted;
-      edge1_magnitude <= difference[10] ? difference_negative[9:0] : difference[9:0];
-      edge1_negative <= difference[10];
+      edge1_magnitude <= magnitude;
+      edge1_negative <= negative;
       edge1_step <= step_now;
+      edge1_half_step <= step_half;
+      edge1_mask <= step_mask;
       edge1_pad <= pad_now;
       edge1_group_first <= group_first;
       edge1_group_last <= (group_position == 2'd2);
@@ -587,6 +723,8 @@ module vtx_encoder
       edge1_kind <= token_kind;
       edge1_comp <= COMP_Y;
       edge1_step <= STEP_SKIP;
+      edge1_half_step <= '0;
+      edge1_mask <= '0;
       edge1_pad <= '0;
       edge1_group_first <= 1'b0;
       edge1_group_last <= 1'b0;
@@ -604,8 +742,6 @@ module vtx_encoder
 
   logic edge1_sample;
   logic edge1_skip;
-  logic [10:0] edge1_half_step;
-  logic [10:0] edge1_mask;
   logic [10:0] rounded;
   logic [10:0] kept;
   logic [10:0] quotient;
@@ -615,12 +751,7 @@ module vtx_encoder
 
   assign edge1_sample = edge1_valid && (edge1_kind == CHUNK_CODE);
 
-  // Decode the step
-  always_comb begin
-    edge1_skip = (edge1_step == STEP_SKIP);
-    edge1_half_step = (edge1_step == 4'd0) ? 11'd0 : (11'd1 << (edge1_step - 4'd1));
-    edge1_mask = 11'h7ff << edge1_step;
-  end
+  assign edge1_skip = (edge1_step == STEP_SKIP);
 
   always_comb begin
     rounded = {1'b0, edge1_magnitude} + edge1_half_step;
@@ -628,9 +759,7 @@ module vtx_encoder
     quotient = rounded >> edge1_step;
     sum_up = {2'b0, edge1_predicted} + {1'b0, kept};
     sum_down = {2'b0, edge1_predicted} - {1'b0, kept};
-    if (edge1_skip) begin
-      reconstructed = edge1_predicted;
-    end else if (!edge1_negative) begin
+    if (!edge1_negative) begin
       reconstructed = (sum_up > 12'd1023) ? 10'd1023 : sum_up[9:0];
     end else begin
       reconstructed = sum_down[11] ? 10'd0 : sum_down[9:0];
@@ -705,29 +834,28 @@ module vtx_encoder
   assign edge2_sample = edge2_valid && (edge2_kind == CHUNK_CODE);
 
   // A short code is u+1 right-aligned in 2n+1 bits, so its zero prefix comes from the length alone.
-  // A long code is u in 16 bits, the top five of them zero.
+  // A long code is u in 16 bits, the top five of them zero. Build u+1 from the quotient and sign
+  // without an adder, because the length feeds the group sum in the same cycle.
   always_comb begin
     logic [11:0] plus_one;
-    if (edge2_negative && edge2_quotient != 11'd0) begin
-      code_index = {edge2_quotient, 1'b0} - 12'd1;
-    end else begin
-      code_index = {edge2_quotient, 1'b0};
-    end
-    plus_one = code_index + 12'd1;
+    logic [3:0] low;
+    plus_one = {edge2_quotient, !(edge2_negative && edge2_quotient != 11'd0)};
+    code_index = plus_one - 12'd1;
+    low = edge2_quotient[3:0];
     code_value = {4'b0, code_index};
     code_length = 5'd16;
     if (edge2_skip) begin
       code_value = '0;
       code_length = 5'd0;
-    end else if (code_index < 12'd31) begin
+    end else if (edge2_quotient[10:4] == 7'd0) begin
       code_value = {11'b0, plus_one[4:0]};
-      if (plus_one[4]) begin
+      if (low[3]) begin
         code_length = 5'd9;
-      end else if (plus_one[3]) begin
+      end else if (low[2]) begin
         code_length = 5'd7;
-      end else if (plus_one[2]) begin
+      end else if (low[1]) begin
         code_length = 5'd5;
-      end else if (plus_one[1]) begin
+      end else if (low[0]) begin
         code_length = 5'd3;
       end else begin
         code_length = 5'd1;
@@ -740,7 +868,8 @@ module vtx_encoder
   logic [6:0] group_total;
   logic [6:0] chunk_length;
 
-  assign chunk_length = (edge2_group_first ? {1'b0, edge2_pad} : 7'd0) + {2'b0, code_length};
+  // Only the first sample of a group carries a pad
+  assign chunk_length = {1'b0, edge2_pad} + {2'b0, code_length};
   assign group_total = (edge2_group_first ? 7'd0 : group_bits) + chunk_length;
 
   always_ff @(posedge clk) begin

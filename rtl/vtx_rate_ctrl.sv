@@ -98,10 +98,17 @@ module vtx_rate_ctrl
       fraction_next = fraction_sum[5:0];
     end
 
-    // Update the count at rate edge 3
+    // Update the count at rate edge 3. The decision reads copies of the reported context, so that
+    // no half multiplexer sits in front of it. Reports of one half are at least three cycles apart,
+    // so the copies never miss a decision of the report before.
     logic report_e3;
     logic half_e3;
     logic [3:0] stamp_e3;
+    logic signed [25:0] excess_e3;
+    logic signed [23:0] room_e3;
+    logic [3:0] step_e3;
+    logic [7:0] pending_e3;
+    logic parity_e3;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -114,7 +121,18 @@ module vtx_rate_ctrl
     always_ff @(posedge clk) begin
       half_e3 <= half;
       stamp_e3 <= in_word.stamp;
+      if (report) begin
+        excess_e3 <= excess_next;
+        room_e3 <= room_next;
+        step_e3 <= first ? cfg_bank[STREAM][frame_parity[half]].regs.qinit : step[half];
+        pending_e3 <= first ? 8'd0 : {2'b0, pad_recent[half]} + {2'b0, pad_middle[half]} + {2'b0, pad_oldest[half]};
+        parity_e3 <= load[2 * e + 32'(half)] ? load_parity[2 * e + 32'(half)] : frame_parity[half];
+      end
     end
+
+    report_spacing_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(report && report_e3 && half == half_e3))
+      else $error("vtx_rate_ctrl: two reports of one half in consecutive cycles");
 
     // Decide step and pad
     logic [3:0] step_next;
@@ -140,12 +158,12 @@ module vtx_rate_ctrl
       logic below;
       logic floor;
       logic fits;
-      qmin = {1'b0, cfg_bank[STREAM][frame_parity[half_e3]].regs.qmin};
-      qmax = {1'b0, cfg_bank[STREAM][frame_parity[half_e3]].regs.qmax};
-      held = {1'b0, step[half_e3]};
-      excess_now = excess[half_e3];
-      room_now = room[half_e3];
-      pending = {2'b0, pad_recent[half_e3]} + {2'b0, pad_middle[half_e3]} + {2'b0, pad_oldest[half_e3]};
+      qmin = {1'b0, cfg_bank[STREAM][parity_e3].regs.qmin};
+      qmax = {1'b0, cfg_bank[STREAM][parity_e3].regs.qmax};
+      held = {1'b0, step_e3};
+      excess_now = excess_e3;
+      room_now = room_e3;
+      pending = pending_e3;
 
       // Compare the excess and pending pads with the hysteresis
       over = !excess_now[25] && (excess_now[24:10] != '0);
@@ -306,7 +324,7 @@ module vtx_rate_ctrl
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata [4];
   logic [2:0] read_stage [4];
-  logic [2:0] window_stage [4];
+  logic [3:0] window_stage [4];
 
   logic [CONTEXTS-1:0] wanted;
   logic [7:0] wanted_row [CONTEXTS];
@@ -332,22 +350,31 @@ module vtx_rate_ctrl
       fetch_launch_parity[s] = 1'b0;
     end
 
-    // Serve from cache or read
+    // Serve from cache or read. The row compares are made for the new start and the waiting fetch
+    // side by side, and the start only picks the result, to keep the compare off the load path.
     for (int c = 0; c < CONTEXTS; c++) begin
+      int s;
       logic fresh;
+      logic cache_hit;
+      logic flight_hit;
+      s = (c / 2) % 4;
       fresh = start_valid[c / 2] && (start_half[c / 2] == c[0]);
       wanted[c] = fetch_pending[c] || fresh;
       wanted_row[c] = fresh ? start_row[c / 2] : fetch_row[c];
       wanted_parity[c] = fresh ? start_parity[c / 2] : fetch_parity[c];
-      load_word[c] = ram_rdata[(c / 2) % 4];
+      if (fresh) begin
+        cache_hit = cache_row[s] == start_row[c / 2] && cache_parity[s] == start_parity[c / 2];
+        flight_hit = flight_row[s] == start_row[c / 2] && flight_parity[s] == start_parity[c / 2];
+      end else begin
+        cache_hit = cache_row[s] == fetch_row[c] && cache_parity[s] == fetch_parity[c];
+        flight_hit = flight_row[s] == fetch_row[c] && flight_parity[s] == fetch_parity[c];
+      end
+      load_word[c] = ram_rdata[s];
       load_parity[c] = wanted_parity[c];
-      if (wanted[c] && cache_valid[(c / 2) % 4] && cache_row[(c / 2) % 4] == wanted_row[c]
-          && cache_parity[(c / 2) % 4] == wanted_parity[c]) begin
+      if (wanted[c] && cache_valid[s] && cache_hit) begin
         load[c] = 1'b1;
-        load_word[c] = cache_word[(c / 2) % 4];
-      end else if (wanted[c] && fetch_return[(c / 2) % 4]
-                   && flight_row[(c / 2) % 4] == wanted_row[c]
-                   && flight_parity[(c / 2) % 4] == wanted_parity[c]) begin
+        load_word[c] = cache_word[s];
+      end else if (wanted[c] && fetch_return[s] && flight_hit) begin
         load[c] = 1'b1;
       end
     end
@@ -365,14 +392,22 @@ module vtx_rate_ctrl
       end
     end
 
-    // Give the window free cycles
+    // Give the window the cycles in which no slice of its stream wants a budget. The test uses the
+    // wanted flags and not the read launch, which settles too late for the write into the cache.
     for (int s = 0; s < 4; s++) begin
-      if (budget_req.req && !window_busy && window_stream == 2'(s) && !fetch_launch[s]) begin
+      logic stream_wanted;
+      stream_wanted = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if ((c / 2) % 4 == s) begin
+          stream_wanted = stream_wanted || wanted[c];
+        end
+      end
+      if (budget_req.req && !window_busy && window_stream == 2'(s) && !stream_wanted) begin
         window_launch[s] = 1'b1;
       end
       ram_ce[s] = fetch_launch[s] || window_launch[s];
       ram_we[s] = window_launch[s] && budget_req.we;
-      ram_addr[s] = fetch_launch[s] ? fetch_launch_row[s] : budget_req.addr[7:0];
+      ram_addr[s] = window_launch[s] ? budget_req.addr[7:0] : fetch_launch_row[s];
     end
     ram_wdata = budget_req.wdata[31:0];
   end
@@ -429,7 +464,7 @@ module vtx_rate_ctrl
       end
       for (int s = 0; s < 4; s++) begin
         read_stage[s] <= {read_stage[s][1:0], fetch_launch[s]};
-        window_stage[s] <= {window_stage[s][1:0], window_launch[s] && !budget_req.we};
+        window_stage[s] <= {window_stage[s][2:0], window_launch[s] && !budget_req.we};
         if (fetch_return[s]) begin
           flight_valid[s] <= 1'b0;
           if (!flight_stale[s]) begin
@@ -478,23 +513,32 @@ module vtx_rate_ctrl
     end
   end
 
-  // Serve the budget window
-
+  // Serve the budget window. Each read word is registered per SRAM before the multiplexer, which
+  // splits the wires from the four budget SRAMs in their tiles along the strip over two cycles.
   logic window_return;
   logic [31:0] window_data;
   logic window_ack;
   logic [31:0] window_rdata;
+  logic [31:0] window_word [4];
 
   assign budget_rsp.ack = window_ack;
   assign budget_rsp.rdata = {224'b0, window_rdata};
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (window_stage[s][2]) begin
+        window_word[s] <= ram_rdata[s];
+      end
+    end
+  end
 
   always_comb begin
     window_return = 1'b0;
     window_data = '0;
     for (int s = 0; s < 4; s++) begin
-      if (window_stage[s][2]) begin
+      if (window_stage[s][3]) begin
         window_return = 1'b1;
-        window_data = ram_rdata[s];
+        window_data = window_word[s];
       end
     end
   end
