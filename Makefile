@@ -13,10 +13,10 @@ BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 BENCH_SEED ?= 1
 
 # Outline
-# Trial outline: a 6:1 strip at 62% utilization on the synthesized cell area plus 10%, 17,567
-# sites by 586 rows, with 1.08 um to the die on every side. It is fixed at RTL freeze.
-DIE_AREA ?= 0 0 950.778 160.38
-CORE_AREA ?= 1.08 1.08 949.698 159.30
+# Trial outline: a 6:1 strip at 62% utilization on the placed cells and the macros, 13,622
+# sites by 454 rows, with 1.08 um to the die on every side. It is fixed at RTL freeze.
+DIE_AREA ?= 0 0 737.748 124.740
+CORE_AREA ?= 1.08 1.08 736.668 123.660
 
 include tools/tools.mk
 
@@ -25,7 +25,12 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/func.sdc
 
-.PHONY: synth floorplan place cts groute route early check lint bench ci clean
+.PHONY: synth floorplan place cts groute route early check lint bench ci clean FORCE
+
+# Layout settings, rewritten only when their content changes
+$(BUILD)/settings.txt: FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(DIE_AREA) / $(CORE_AREA) / $(THREADS)" | cmp -s - $@ || echo "$(DIE_AREA) / $(CORE_AREA) / $(THREADS)" > $@
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -42,7 +47,7 @@ $(BUILD)/synth.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl | $(BUILD)/l
 	  SDC_FILE=$(abspath constraints/func.sdc) $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl constraints/func.sdc | $(BUILD)/logs
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/settings.txt flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl constraints/func.sdc | $(BUILD)/logs
 	$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log; test -s $@
 
 $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl | $(BUILD)/logs
@@ -77,6 +82,7 @@ bench:
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/ci/so
 	$(MAKE) place
+	scripts/check_slack $(BUILD)/logs/place.log
 	$(MAKE) early
 	$(MAKE) check
 	$(EQUIVALENCE) $(BUILD)/place.v

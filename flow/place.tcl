@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set density [expr {min(0.95, max(0.60, $cell_area / $free_area + 0.10))}]
+set density [expr {min(0.95, max(0.85, $cell_area / $free_area + 0.10))}]
 puts [format "place: cells fill %.1f%% of the room beside the macros, density %.2f" [expr {100 * $cell_area / $free_area}] $density]
 
 # Place once to find where each flop lands
