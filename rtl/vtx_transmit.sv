@@ -71,26 +71,32 @@ module vtx_transmit
   logic accept;
   logic [1:0] stream;
   logic [10:0] payload_bytes;
+  logic [10:0] length_bytes;
   logic marker;
   logic [31:0] timestamp;
   logic [31:0] sequence_number;
+  logic [31:0] sequence_next;
   logic [47:0] high_front;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
-  logic [19:0] sum_total;
-  logic [16:0] sum_folded;
+  logic [143:0] sum_words;
+  logic [1:0] sum_groups_left;
+  logic [15:0] sum_bits;
+  logic [15:0] sum_carries;
+  logic [15:0] first_bits;
+  logic [15:0] first_carries;
+  logic [15:0] second_bits;
+  logic [15:0] second_carries;
+  logic [15:0] next_bits;
+  logic [15:0] next_carries;
   logic [15:0] checksum;
+  logic checksum_ready;
   logic [1:0] emit_index;
   logic head_valid;
   logic head_sent;
   logic [255:0] template_rdata;
 
-  assign send_ready = state == IDLE;
   assign accept = send_valid && send_ready;
-
-  // Work out the length fields
-  assign ip_length = 16'd40 + 16'(payload_bytes);
-  assign udp_length = 16'd20 + 16'(payload_bytes);
 
   // Take the packet
   always_ff @(posedge clk) begin
@@ -102,16 +108,28 @@ module vtx_transmit
     end
   end
 
-  // Advance the stream's sequence number once its header has gone out
-  assign sequence_number = seq[stream];
+  // Work out the length fields and the sequence numbers while the template is
+  // read. payload_bytes sits by the shaper, so it is copied before the adders.
+  always_ff @(posedge clk) begin
+    if (state == READ_HIGH) begin
+      length_bytes <= payload_bytes;
+      sequence_number <= seq[stream];
+    end
+    if (state == READ_WAIT) begin
+      ip_length <= 16'd40 + 16'(length_bytes);
+      udp_length <= 16'd20 + 16'(length_bytes);
+      sequence_next <= sequence_number + 32'd1;
+    end
+  end
 
+  // Advance the stream's sequence number once its header has gone out
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 4; s++) begin
         seq[s] <= '0;
       end
     end else if (state == EMIT_HIGH && head_sent) begin
-      seq[stream] <= sequence_number + 32'd1;
+      seq[stream] <= sequence_next;
     end
   end
 
@@ -120,9 +138,26 @@ module vtx_transmit
     template_word = {bytes[8*index +: 8], bytes[8*(index+1) +: 8]};
   endfunction
 
-  // Step through one header
-  assign head_valid = (state == EMIT_LOW) || (state == EMIT_HIGH);
-  assign head_sent = head_valid && chain_out_ready;
+  // Step through one header. A word is sent into the output register, which
+  // takes one only while empty, so the steps do not wait on the read chain.
+  // send_busy copies the state for the shaper.
+  logic head_out_valid;
+  logic send_busy;
+
+  assign head_valid = (state == EMIT_LOW && (emit_index != 2'd2 || checksum_ready)) || (state == EMIT_HIGH);
+  assign head_sent = head_valid && !head_out_valid;
+
+  assign send_ready = !send_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_busy <= 1'b0;
+    end else if (accept) begin
+      send_busy <= 1'b1;
+    end else if (state == EMIT_HIGH && head_sent) begin
+      send_busy <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,29 +197,82 @@ module vtx_transmit
     end
   end
 
-  // Sum the IPv4 header words as the template returns them, checksum field as zero
-  assign sum_folded = 17'(sum_total[15:0]) + 17'(sum_total[19:16]);
+  // Add three one's complement words into a sum and a carry word. The carry out of
+  // bit 15 wraps round to bit 0.
+  function automatic logic [31:0] compress(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] carries;
+    carries = (a & b) | (a & c) | (b & c);
+    compress = {a ^ b ^ c, carries[14:0], carries[15]};
+  endfunction
 
+  // Sum the IPv4 header words in carry-save form, checksum field as zero. The
+  // template output flops sit at the macro, far from this logic, so the words are
+  // copied first and then shifted in three a cycle. Once the words are in, the same
+  // adders settle the carries, and the sum is done when the carry word is zero,
+  // which takes three to eight cycles from FOLD. No carry runs along a word in
+  // one cycle.
   always_ff @(posedge clk) begin
     if (state == LOAD_HIGH) begin
       high_front <= template_rdata[47:0];
     end
+  end
+
+  assign {first_bits, first_carries} = compress(sum_bits, sum_carries, sum_words[143:128]);
+  assign {second_bits, second_carries} = compress(first_bits, first_carries, sum_words[127:112]);
+  assign {next_bits, next_carries} = compress(second_bits, second_carries, sum_words[111:96]);
+
+  always_ff @(posedge clk) begin
     if (state == LOAD_LOW) begin
-      sum_total <= 20'(template_word(template_rdata, 14)) + 20'(ip_length) + 20'(template_word(template_rdata, 18))
-                 + 20'(template_word(template_rdata, 20)) + 20'(template_word(template_rdata, 22))
-                 + 20'(template_word(template_rdata, 26)) + 20'(template_word(template_rdata, 28))
-                 + 20'(template_word(template_rdata, 30)) + 20'({high_front[7:0], high_front[15:8]});
-    end
-    if (state == FOLD) begin
-      checksum <= ~(sum_folded[15:0] + 16'(sum_folded[16]));
+      sum_words <= {template_word(template_rdata, 14), template_word(template_rdata, 18),
+                    template_word(template_rdata, 20), template_word(template_rdata, 22),
+                    template_word(template_rdata, 26), template_word(template_rdata, 28),
+                    template_word(template_rdata, 30), 32'd0};
+      sum_groups_left <= 2'd3;
+      sum_bits <= {high_front[7:0], high_front[15:8]};
+      sum_carries <= ip_length;
+    end else begin
+      sum_words <= {sum_words[95:0], 48'd0};
+      if (sum_groups_left != 2'd0) begin
+        sum_groups_left <= sum_groups_left - 2'd1;
+      end
+      sum_bits <= next_bits;
+      sum_carries <= next_carries;
     end
   end
 
-  // Send the header down the read chain straight from the template output
-  chain_word_t head_word;
+  assign checksum = ~sum_bits;
 
-  assign chain_out_valid = head_valid;
-  assign chain_out = head_word;
+  // Hold the third word until the sum has settled
+  always_ff @(posedge clk) begin
+    if (rst || state == LOAD_LOW) begin
+      checksum_ready <= 1'b0;
+    end else if (sum_groups_left <= 2'd1 && next_carries == 16'd0) begin
+      checksum_ready <= 1'b1;
+    end
+  end
+
+  // Send the header down the read chain from the output register
+  chain_word_t head_word;
+  chain_word_t head_out;
+
+  assign chain_out_valid = head_out_valid;
+  assign chain_out = head_out;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_out_valid <= 1'b0;
+    end else if (head_sent) begin
+      head_out_valid <= 1'b1;
+    end else if (chain_out_ready) begin
+      head_out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_sent) begin
+      head_out <= head_word;
+    end
+  end
 
   always_comb begin
     head_word.header_end = 1'b0;
@@ -291,6 +379,8 @@ module vtx_transmit
       else $error("template window address out of range");
       assert (!accept || send_bytes >= 11'd8)
       else $error("payload shorter than its header");
+      assert (send_ready == (state == IDLE))
+      else $error("send_ready out of step with the header state");
     end
   end
 
