@@ -619,21 +619,61 @@ module elblag_vtx
     .mac_tready(mac_tready)
   );
 
-  // Latency reports, worst of the cycle
+  // Latency reports, worst of the cycle. The reports are registered before
+  // the compare because they come from units at both ends of the block.
+  logic [3:0] pbuf_lat_valid_q;
+  logic [3:0] pbuf_lat_q [4];
+  logic [NUM_ENCODERS-1:0] enc_lat_valid_q;
+  logic [3:0] enc_lat_q [NUM_ENCODERS];
   logic [3:0] raw_lat_max;
   logic [3:0] rate_lat_max;
 
+  always_ff @(posedge clk) begin
+    pbuf_lat_q <= pbuf_lat;
+    enc_lat_q <= enc_lat;
+    if (rst_regs) begin
+      pbuf_lat_valid_q <= '0;
+      enc_lat_valid_q <= '0;
+    end else begin
+      pbuf_lat_valid_q <= pbuf_lat_valid;
+      enc_lat_valid_q <= enc_lat_valid;
+    end
+  end
+
+  // Find the worst report by threshold, since a compare chain over ten
+  // encoders does not fit the cycle. Bit k of the worst value is set where a
+  // threshold with bit k set is reached and the next multiple of 2^(k+1) is not.
+  logic [16:0] raw_reach;
+  logic [16:0] rate_reach;
+
   always_comb begin
-    raw_lat_max = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (pbuf_lat_valid[s] && pbuf_lat[s] > raw_lat_max) begin
-        raw_lat_max = pbuf_lat[s];
+    raw_reach = '0;
+    rate_reach = '0;
+    for (int t = 1; t < 16; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (pbuf_lat_valid_q[s] && pbuf_lat_q[s] >= 4'(t)) begin
+          raw_reach[t] = 1'b1;
+        end
+      end
+      for (int e = 0; e < NUM_ENCODERS; e++) begin
+        if (enc_lat_valid_q[e] && enc_lat_q[e] >= 4'(t)) begin
+          rate_reach[t] = 1'b1;
+        end
       end
     end
+  end
+
+  always_comb begin
+    raw_lat_max = '0;
     rate_lat_max = '0;
-    for (int e = 0; e < NUM_ENCODERS; e++) begin
-      if (enc_lat_valid[e] && enc_lat[e] > rate_lat_max) begin
-        rate_lat_max = enc_lat[e];
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < (8 >> k); j++) begin
+        if (raw_reach[j * (2 << k) + (1 << k)] && !raw_reach[(j + 1) * (2 << k)]) begin
+          raw_lat_max[k] = 1'b1;
+        end
+        if (rate_reach[j * (2 << k) + (1 << k)] && !rate_reach[(j + 1) * (2 << k)]) begin
+          rate_lat_max[k] = 1'b1;
+        end
       end
     end
   end
@@ -645,8 +685,8 @@ module elblag_vtx
       raw_lat <= '0;
       rate_lat <= '0;
     end else begin
-      raw_lat_valid <= |pbuf_lat_valid;
-      rate_lat_valid <= |enc_lat_valid;
+      raw_lat_valid <= |pbuf_lat_valid_q;
+      rate_lat_valid <= |enc_lat_valid_q;
       raw_lat <= raw_lat_max;
       rate_lat <= rate_lat_max;
     end

@@ -81,7 +81,7 @@ module vtx_apb_bridge (
           if (acknowledge_sync) begin
             request <= 1'b0;
             apb_pready <= 1'b1;
-            apb_prdata <= answer_rdata;
+            apb_prdata <= answer_error ? 32'd0 : answer_rdata;
             apb_pslverr <= answer_error;
             apb_state <= APB_READY;
           end
@@ -167,14 +167,16 @@ module vtx_apb_bridge (
     end
   end
 
-  // Hold the answer while the acknowledge is high
+  // Hold the answer while the acknowledge is high. The read data of an
+  // error answer is cleared on the APB side, which keeps the select off
+  // this crossing register.
   logic core_answered;
 
   assign core_answered = busy && cmd_done;
 
   always_ff @(posedge clk) begin
     if (answer) begin
-      answer_rdata <= core_answered ? cmd_rdata : 32'd0;
+      answer_rdata <= cmd_rdata;
       answer_error <= core_answered ? cmd_error : 1'b1;
     end
   end

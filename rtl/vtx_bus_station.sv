@@ -46,15 +46,14 @@ module vtx_bus_station #(
     end
   end
 
-  // Move the data
+  // Move the data. Both registers load without looking at in_valid, which
+  // comes from the far end of the bus. A word loaded without a take is never
+  // marked valid, so no stale data is passed on.
   always_ff @(posedge clk) begin
     if (out_free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (take) begin
-        out_data <= in_data;
-      end
-    end else if (take) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end

@@ -48,7 +48,9 @@ module vtx_ingest
   vbus_t queue_word [DEPTH];
   logic queue_abort_first [DEPTH];
   logic [1:0] head;
+  logic [1:0] head_next;
   logic [1:0] tail;
+  vbus_t head_word;
   logic [1:0] count;
   logic [1:0] count_after_pop;
   logic [1:0] count_next;
@@ -115,9 +117,17 @@ module vtx_ingest
   logic restart_after;
   logic waiting;
   logic drained;
+  logic ready;
+  logic ready_next;
+
+  // Settings snapshot for the bank load one edge after acceptance
+  stream_regs_t regs_snapshot;
+  frame_cfg_t [1:0] bank_held;
+  logic [1:0] load_pending;
+  logic restart_snapshot;
 
   // Capture the pins
-  assign accept = vid_tvalid && vid_tready;
+  assign accept = vid_tvalid && ready;
 
   always_ff @(posedge clk) begin
     in_data <= vid_tdata;
@@ -214,22 +224,24 @@ module vtx_ingest
     end
   end
 
-  // Drive the bus from the queue head, or from the ingest register when the
-  // queue is empty so that station A loads the beat at edge 1
+  // Drive the bus from a copy of the queue head, or from the ingest register
+  // when the queue is empty so that station A loads the beat at edge 1. The
+  // copy keeps the entry select off the bus, which runs the length of the
+  // strip to station A.
   assign bypass = (count == 2'd0);
   assign bus_valid = !bypass || push;
   assign head_abort_first = bypass ? push_abort_first : queue_abort_first[head];
 
   // Keep the data of an abort token as it is, because no unit reads it
   always_comb begin
-    bus = bypass ? push_word : queue_word[head];
+    bus = bypass ? push_word : head_word;
     if (head_abort_first) begin
       bus.sof = 1'b0;
       bus.eol = 1'b0;
       bus.eof = 1'b0;
       bus.abort = 1'b1;
       bus.dest = 2'd0;
-      bus.parity = bypass ? parity : !queue_word[head].parity;
+      bus.parity = bypass ? parity : !head_word.parity;
     end
   end
 
@@ -240,6 +252,7 @@ module vtx_ingest
   assign push_store_abort_first = push_abort_first && !(bypass && bus_taken);
   assign count_after_pop = count - {1'b0, pop};
   assign count_next = count_after_pop + {1'b0, push_store};
+  assign head_next = !pop ? head : ((head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,9 +264,7 @@ module vtx_ingest
       end
     end else begin
       count <= count_next;
-      if (pop) begin
-        head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
-      end
+      head <= head_next;
       if (push_store) begin
         tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
         queue_abort_first[tail] <= push_store_abort_first;
@@ -269,6 +280,15 @@ module vtx_ingest
   always_ff @(posedge clk) begin
     if (push) begin
       queue_word[tail] <= push_word;
+    end
+  end
+
+  // Follow the entry that is the head after this edge
+  always_ff @(posedge clk) begin
+    if (push && (tail == head_next)) begin
+      head_word <= push_word;
+    end else begin
+      head_word <= queue_word[head_next];
     end
   end
 
@@ -296,11 +316,17 @@ module vtx_ingest
   assign waiting = !frame_open_after && restart_after && (regs_cfg.mode == MODE_RAW || regs_cfg.mode == MODE_CODED);
   assign drained = idle_in && (count == 2'd0) && !in_valid && !accept;
 
+  assign ready_next = (3'(count_next) + 3'(accept) <= 3'(DEPTH - 1)) && !(waiting && !drained);
+
+  // Keep the port flop apart from the accept logic so that it can be placed
+  // at the pin, because the output budget leaves no room for a long wire.
   always_ff @(posedge clk) begin
     if (rst) begin
       vid_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      vid_tready <= (3'(count_next) + 3'(accept) <= 3'(DEPTH - 1)) && !(waiting && !drained);
+      vid_tready <= ready_next;
+      ready <= ready_next;
     end
   end
 
@@ -353,24 +379,51 @@ module vtx_ingest
     end
   end
 
-  // Latch the frame settings by parity at the accepting edge itself. The
+  // Latch the frame settings by parity at the accepting edge. The
   // start-of-frame decision for the beat on the pins is known one cycle ahead
-  // of the ingest register, so no copy of the live registers is kept.
+  // of the ingest register.
   assign parity_after = start_frame ? !parity : parity;
   assign bank_load = accept && pins_start;
+
+  // Snapshot the live settings at every edge and write the bank one edge
+  // later from the snapshot. tvalid arrives late at the pins and cannot
+  // steer the write enable of both whole banks in the same cycle. The bank
+  // output shows the snapshot while the write is pending, so that the bank
+  // still reads as written at the accepting edge.
+  always_ff @(posedge clk) begin
+    regs_snapshot <= regs_cfg;
+    restart_snapshot <= restart_next;
+    if (rst) begin
+      load_pending <= '0;
+    end else begin
+      load_pending[0] <= bank_load && parity_after;
+      load_pending[1] <= bank_load && !parity_after;
+    end
+  end
 
   // Reset only the mode and restart flags, which the clock gates read at any
   // time. The other fields are read only for frames already started.
   always_ff @(posedge clk) begin
-    if (bank_load) begin
-      cfg_bank[!parity_after].regs <= regs_cfg;
-    end
     for (int p = 0; p < 2; p++) begin
+      if (load_pending[p]) begin
+        bank_held[p].regs <= regs_snapshot;
+      end
       if (rst) begin
-        cfg_bank[p].regs.mode <= MODE_OFF;
-        cfg_bank[p].restart <= 1'b0;
-      end else if (bank_load && (p == int'(!parity_after))) begin
-        cfg_bank[p].restart <= restart_next;
+        bank_held[p].regs.mode <= MODE_OFF;
+        bank_held[p].restart <= 1'b0;
+      end else if (load_pending[p]) begin
+        bank_held[p].restart <= restart_snapshot;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (load_pending[p]) begin
+        cfg_bank[p].regs = regs_snapshot;
+        cfg_bank[p].restart = restart_snapshot;
+      end else begin
+        cfg_bank[p] = bank_held[p];
       end
     end
   end

@@ -52,6 +52,7 @@ module vtx_pgroup_packer
   logic [3:0] byte_pos;
   logic [8:0] pgroups;
   logic [8:0] planned;
+  logic packet_last;
   logic packet_parity;
   logic [31:0] header_high;
   logic [31:0] carry_bytes;
@@ -70,6 +71,7 @@ module vtx_pgroup_packer
   logic [8:0] bank_pgroups [2];
   logic [8:0] bank_first_planned [2];
   logic [10:0] bank_first_length [2];
+  logic [1:0] bank_first_single;
 
   // Settings of the beat's frame
   logic mode_raw;
@@ -79,6 +81,7 @@ module vtx_pgroup_packer
   // Plan of the packet that starts at the next beat
   logic [11:0] remaining;
   logic [8:0] next_planned;
+  logic next_single;
   logic [10:0] next_length;
   logic [10:0] packet_length;
   logic [10:0] written_length;
@@ -98,6 +101,8 @@ module vtx_pgroup_packer
   logic [11:0] remaining_after;
   logic [8:0] planned_after;
   logic [8:0] planned_now;
+  logic single_now;
+  logic last_now;
   logic [10:0] length_now;
   logic [8:0] pgroups_now;
   logic [2:0] slot_now;
@@ -140,7 +145,9 @@ module vtx_pgroup_packer
   assign slot_now = starting ? slot_id : slot;
   assign word_now = starting ? 7'd0 : word_index;
   assign pos_now = starting ? 4'd8 : byte_pos;
-  assign closing = place && ((pgroups_now + 9'd1 == planned_now) || beat_eol);
+  assign single_now = beat_sof ? bank_first_single[beat_parity] : next_single;
+  assign last_now = starting ? single_now : packet_last;
+  assign closing = place && (last_now || beat_eol);
 
   // Build the payload header
   assign length = {5'd0, length_now};
@@ -169,20 +176,20 @@ module vtx_pgroup_packer
   assign low_word = base_word | shifted[127:0];
   assign high_word = shifted[159:128];
 
-  // Form the commit
+  // Form the commit, with the payload header added one stage later
   always_comb begin
     commit_next = '0;
     if (closing) begin
       commit_next.valid = 1'b1;
       commit_next.slot = slot_now;
-      commit_next.bytes = 11'd8 + length_now;
+      commit_next.bytes = length_now;
       commit_next.first = frame_first || beat_sof;
       commit_next.last = beat_eof;
       commit_next.parity = beat_parity;
     end else if (abort_close) begin
       commit_next.valid = 1'b1;
       commit_next.slot = slot;
-      commit_next.bytes = 11'd8 + written_length;
+      commit_next.bytes = written_length;
       commit_next.first = frame_first;
       commit_next.last = 1'b1;
       commit_next.parity = packet_parity;
@@ -202,11 +209,13 @@ module vtx_pgroup_packer
         bank_pgroups[p] <= 9'd1;
         bank_first_planned[p] <= 9'd1;
         bank_first_length[p] <= 11'd5;
+        bank_first_single[p] <= 1'b1;
       end else begin
         bank_raw[p] <= (cfg_bank[p].regs.mode == MODE_RAW);
         bank_beats[p] <= cfg_bank[p].regs.width[12:1];
         bank_pgroups[p] <= (cfg_bank[p].regs.raw_pgroups == 9'd0) ? 9'd1 : cfg_bank[p].regs.raw_pgroups;
         bank_first_planned[p] <= first_planned;
+        bank_first_single[p] <= (first_planned == 9'd1);
         bank_first_length[p] <= 11'(bank_first_planned[p]) * 11'd5;
       end
     end
@@ -289,6 +298,7 @@ module vtx_pgroup_packer
       byte_pos <= '0;
       pgroups <= '0;
       planned <= '0;
+      packet_last <= 1'b0;
       packet_length <= '0;
       written_length <= '0;
       packet_parity <= 1'b0;
@@ -296,6 +306,7 @@ module vtx_pgroup_packer
       packet_open <= !closing;
       slot <= slot_now;
       planned <= planned_now;
+      packet_last <= (pgroups_now + 9'd2 == planned_now);
       packet_length <= length_now;
       pgroups <= pgroups_now + 9'd1;
       written_length <= (starting ? 11'd0 : written_length) + 11'd5;
@@ -321,6 +332,7 @@ module vtx_pgroup_packer
       line <= '0;
       remaining <= '0;
       next_planned <= 9'd1;
+      next_single <= 1'b1;
       next_length <= 11'd5;
       overflow <= 1'b0;
     end else begin
@@ -329,6 +341,7 @@ module vtx_pgroup_packer
         frame_active <= !beat_eof;
         remaining <= remaining_after;
         next_planned <= planned_after;
+        next_single <= (planned_after == 9'd1);
         next_length <= 11'(planned_after) * 11'd5;
         if (beat_eol) begin
           beat_index <= '0;
@@ -359,6 +372,7 @@ module vtx_pgroup_packer
   always_ff @(posedge clk) begin
     commit_stage1 <= commit_next;
     commit_stage2 <= commit_stage1;
+    commit_stage2.bytes <= commit_stage1.bytes + 11'd8;
     commit <= commit_stage2;
     if (rst) begin
       commit_stage1.valid <= 1'b0;

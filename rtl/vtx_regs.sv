@@ -92,37 +92,47 @@ module vtx_regs
   assign latency_write = write && hit_global && global_index == 2'd3;
   assign stream_write = write && hit_stream;
 
-  // Select read data
+  // Select read data in two steps. The first step picks a word beside each
+  // stream's own registers, and the second picks among the five words one
+  // cycle later, because the registers lie along the whole block.
+  logic [31:0] stream_word [4];
+  logic [31:0] global_word;
   logic [31:0] read_value;
-  stream_regs_t read_cfg;
 
-  assign read_cfg = cfg[stream];
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      for (int s = 0; s < 4; s++) begin
+        case (stream_index)
+          4'd0: stream_word[s] <= {30'd0, cfg[s].mode};
+          4'd1: stream_word[s] <= {3'd0, cfg[s].height, 3'd0, cfg[s].width};
+          4'd2: stream_word[s] <= {12'd0, cfg[s].qinit, cfg[s].qmax, cfg[s].qmin, cfg[s].slice_lines};
+          4'd3: stream_word[s] <= {5'd0, cfg[s].coded_bytes, 7'd0, cfg[s].raw_pgroups};
+          4'd4: stream_word[s] <= cfg[s].frame_ns;
+          4'd5: stream_word[s] <= {16'd0, cfg[s].frame_frac};
+          4'd6: stream_word[s] <= cfg[s].trs;
+          4'd7: stream_word[s] <= cfg[s].tro;
+          4'd8: stream_word[s] <= {2'd0, cfg[s].start_ns};
+          4'd9: stream_word[s] <= cfg[s].start_sec[31:0];
+          4'd10: stream_word[s] <= {16'd0, cfg[s].start_sec[47:32]};
+          default: stream_word[s] <= seq[s];
+        endcase
+      end
+      case (global_index)
+        2'd0: global_word <= ID_VALUE;
+        2'd1: global_word <= {20'd0, irq_status};
+        2'd2: global_word <= {20'd0, irq_enable};
+        default: global_word <= {20'd0, max_rate_lat, 4'd0, max_raw_lat};
+      endcase
+    end
+  end
 
   always_comb begin
     read_value = '0;
     if (hit_global) begin
-      case (global_index)
-        2'd0: read_value = ID_VALUE;
-        2'd1: read_value = {20'd0, irq_status};
-        2'd2: read_value = {20'd0, irq_enable};
-        default: read_value = {20'd0, max_rate_lat, 4'd0, max_raw_lat};
-      endcase
+      read_value = global_word;
     end
     if (hit_stream) begin
-      case (stream_index)
-        4'd0: read_value = {30'd0, read_cfg.mode};
-        4'd1: read_value = {3'd0, read_cfg.height, 3'd0, read_cfg.width};
-        4'd2: read_value = {12'd0, read_cfg.qinit, read_cfg.qmax, read_cfg.qmin, read_cfg.slice_lines};
-        4'd3: read_value = {5'd0, read_cfg.coded_bytes, 7'd0, read_cfg.raw_pgroups};
-        4'd4: read_value = read_cfg.frame_ns;
-        4'd5: read_value = {16'd0, read_cfg.frame_frac};
-        4'd6: read_value = read_cfg.trs;
-        4'd7: read_value = read_cfg.tro;
-        4'd8: read_value = {2'd0, read_cfg.start_ns};
-        4'd9: read_value = read_cfg.start_sec[31:0];
-        4'd10: read_value = {16'd0, read_cfg.start_sec[47:32]};
-        default: read_value = seq[stream];
-      endcase
+      read_value = stream_word[stream];
     end
   end
 
@@ -231,18 +241,6 @@ module vtx_regs
     end
   end
 
-  // Pick the addressed template word
-  logic [31:0] template_read;
-
-  always_comb begin
-    template_read = '0;
-    for (int w = 0; w < 8; w++) begin
-      if (template_word == 3'(w)) begin
-        template_read = template_rsp.rdata[32*w +: 32];
-      end
-    end
-  end
-
   // Hold window requests until acknowledged
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,14 +270,56 @@ module vtx_regs
   assign template_req.addr = {4'd0, cmd_addr[10:5]};
   assign template_req.wdata = {cmd_wdata, staging};
 
-  // Answer the bridge
+  // Capture the whole template entry, pick one word of each quarter in the
+  // next cycle and answer in the one after. The entry comes from the far
+  // side of the block and its read register also feeds the header checksum,
+  // so no logic is left between the two, and each pick stays beside its own
+  // quarter of the entry.
   logic budget_done;
   logic template_done;
   logic register_done;
+  logic [7:0] template_lane;
+  logic template_picked;
+  logic template_answer;
+  logic [255:0] template_entry;
+  logic [31:0] template_quarter [4];
+  logic [31:0] template_rdata;
 
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      template_lane <= 8'b1 << template_word;
+    end
+    if (template_done) begin
+      template_entry <= template_rsp.rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (template_picked) begin
+      for (int q = 0; q < 4; q++) begin
+        template_quarter[q] <= (template_entry[64*q +: 32] & {32{template_lane[2*q]}})
+                             | (template_entry[64*q+32 +: 32] & {32{template_lane[2*q+1]}});
+      end
+    end
+  end
+
+  assign template_rdata = template_quarter[0] | template_quarter[1] | template_quarter[2] | template_quarter[3];
+
+  // Answer the bridge, a register access one cycle after its word is picked
   assign budget_done = budget_pending && budget_rsp.ack;
   assign template_done = template_pending && template_rsp.ack;
-  assign register_done = cmd_valid && !window_access;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      register_done <= 1'b0;
+      template_picked <= 1'b0;
+      template_answer <= 1'b0;
+    end else begin
+      register_done <= cmd_valid && !window_access;
+      template_picked <= template_done;
+      template_answer <= template_picked;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -287,7 +327,7 @@ module vtx_regs
       cmd_rdata <= '0;
       cmd_error <= 1'b0;
     end else begin
-      cmd_done <= register_done || budget_done || template_done;
+      cmd_done <= register_done || budget_done || template_answer;
       if (register_done) begin
         cmd_rdata <= cmd_write ? 32'd0 : read_value;
         cmd_error <= bad_address;
@@ -296,8 +336,8 @@ module vtx_regs
         cmd_rdata <= cmd_write ? 32'd0 : budget_rsp.rdata[31:0];
         cmd_error <= 1'b0;
       end
-      if (template_done) begin
-        cmd_rdata <= cmd_write ? 32'd0 : template_read;
+      if (template_answer) begin
+        cmd_rdata <= cmd_write ? 32'd0 : template_rdata;
         cmd_error <= 1'b0;
       end
     end
