@@ -58,7 +58,9 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, prst_n: 0}
+reset_cycles: 16
 ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
 hints: ['$(realpath build/flow/stages)']
 budget_wall_s: ${EQUIVALENCE_WALL_S:-1800}

@@ -16,6 +16,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
   read_liberty $lib_dir/$macro.lib
 }
 
+# Read the cell and macro views, so wire loads follow the technology
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
+
 # Keep cells out
 # DFFHQx4 has no scan twin, and SLVT flops would spend the SLVT share on registers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_SL}
@@ -39,6 +48,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Gate register enables of 16 bits or more
 # Without it every held register costs a flop, an inverter and a multiplexer in this library.
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16
+
+# Aim below the period
+# Placed gates on this strip cost two to four times the estimate's delay, so a build that just
+# meets 709 ps misses it by hundreds of ps once placed.
+set_layout_estimate -figures {aim 0.75}
 
 # Build and write the netlist
 set_thread_count $::env(THREADS)
