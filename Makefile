@@ -25,7 +25,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/func.sdc
 
-.PHONY: synth floorplan place cts groute route early check lint bench ci clean FORCE
+.PHONY: synth floorplan place cts groute route early check lint bench ci picture clean FORCE
 
 # Layout settings, rewritten only when their content changes
 $(BUILD)/settings.txt: FORCE
@@ -86,6 +86,12 @@ ci:
 	$(MAKE) early
 	$(MAKE) check
 	$(EQUIVALENCE) $(BUILD)/place.v
+
+# Layout picture of the placed design, scaled for the README
+picture: $(BUILD)/place.odb
+	DEF=$(BUILD)/place.def PNG=$(abspath $(BUILD))/place_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/place_full.png -resize 1200x -colors 64 runs/placement.png
 
 clean:
 	rm -rf $(BUILD)

@@ -12,7 +12,7 @@ run per value, and the value nearest 80,000 cells was chosen.
    * - ``NUM_ENCODERS``
      - Cells
      - Registers
-     - Cell area (um2)
+     - Area with macros (um2)
    * - 4
      - 135,879
      - 36,673
@@ -68,7 +68,7 @@ about 5% less area. The units are being narrowed as well; the results are in the
    * - Build (four encoders)
      - Cells
      - Clock gates
-     - Cell area (um2)
+     - Area with macros (um2)
      - Layout estimate of the worst path
    * - No inferred gates
      - 135,879
@@ -81,6 +81,7 @@ about 5% less area. The units are being narrowed as well; the results are in the
      - 53,650
      - 31 ps late
 
-The plan's cell area of about 10,000 um2 does not hold: the cells need about 54,000 um2, so the
-outline that the plan derives from it (672 by 112 um) cannot take them at 62% utilization. The
-trial outline is derived again from the placed area, as the placement record says.
+The area figures include the 36,670 um2 of the 41 macros. Without them the cells of the gated
+build take 16,980 um2 after synthesis and 19,238 um2 once placed with scan flops and repair
+buffers, against the plan's estimate of about 10,000 um2. The trial outline is derived from the
+placed area, as the placement records say.

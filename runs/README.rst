@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at ``NUM_ENCODERS`` = 4, at the slow corner with
+ideal clocks. Hold is read at the same stage with ideal clocks. Overflow and DRC count belong to
+global and detailed routing, which have not been run yet. Area is the placed standard-cell area
+without the 36,668 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - p1
+     - 17c0c16
+     - placement
+     - -678
+     - -204
+     - -5
+     - not run
+     - not run
+     - 19,245
+   * - p2
+     - 3cdaf4d
+     - placement
+     - -734
+     - -196
+     - -5
+     - not run
+     - not run
+     - 19,239
+   * - p3
+     - 3cdaf4d, 736 x 124 outline given to make
+     - placement
+     - -824
+     - -295
+     - -9
+     - not run
+     - not run
+     - 19,101
+   * - p4
+     - not committed
+     - placement
+     - -2,768
+     - -2,847
+     - -10
+     - not run
+     - not run
+     - 22,959
+   * - p5
+     - 7e88732
+     - placement
+     - -782
+     - -266
+     - -5
+     - not run
+     - not run
+     - 19,329
+   * - p6
+     - a89ca19
+     - placement
+     - -781
+     - -121
+     - -5
+     - not run
+     - not run
+     - 20,709
+   * - p7
+     - not committed
+     - placement
+     - -1,171
+     - -1,575
+     - -6
+     - not run
+     - not run
+     - 21,963
+
+Records: `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
+clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
+<mutants.rst>`_ (the first mutant run).
