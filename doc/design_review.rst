@@ -4,8 +4,9 @@ Elblag-VTX design review
 
 The architecture plan was reviewed twice by working concrete cases through it. The first review
 gave findings DR-1 to DR-19 and one finding that was not taken as stated. The second review, of
-the compressed path and the resets, gave R2-1 to R2-6. Every fix is part of *Elblag-VTX
-specification*.
+the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 and W-2 are weaknesses found
+later, while the test cases were written and the block was first placed. Every fix is part of
+*Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
 
@@ -181,4 +182,19 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - serious
      - The rule keeps a reserve of four largest groups (192 bits), which sets the smallest legal
        budget at 24 bytes.
-     - settings (24-byte budget, noise)
+     - mixed (24-byte budget on stream 2, noise at step 0 on stream 3)
+   * - W-1
+     - A raw frame cut short exactly at a packet boundary has no open packet, so no packet carries
+       its marker and the next frame's packets run on from it. Found while writing the mode-change
+       case.
+     - minor
+     - None yet. The mode-change case cuts its raw frame inside a packet, and the weakness stays
+       open.
+     - none
+   * - W-2
+     - The cells take about 19,200 um2 once placed, not the planned 10,000, so the planned 672 by
+       112 um outline would run at 74% utilization.
+     - serious
+     - The outline is derived from the placed area at 62% (a trial 736 by 124 um strip) and is
+       fixed at RTL freeze. ``NUM_ENCODERS`` is 4, the legal value nearest 80,000 cells.
+     - placement (floorplan check)

@@ -465,6 +465,10 @@ packet with its true length and sets the marker on it. Each open compressed slic
 final filler, so it still has ``B`` bytes and ``ceil(B / coded_bytes)`` packets, and the marker
 goes on the packet that closes the last slice.
 
+Note that a raw frame cut exactly at a packet boundary has no open packet left, so that frame goes
+out without a marker. A receiver then sees the next frame's packets run on from it. This is an open
+weakness of the design, listed in the review table.
+
 Headers and output
 ==================
 
@@ -543,7 +547,8 @@ as above it is a few tens of bytes unless the frame was cut short. The encoder i
 the pipeline terms are design limits that the encoder must meet.
 
 A frame cut short before a mode change is closed by the abort token first, so the drain always
-ends.
+ends. The frame whose start of frame cut it short is dropped while the mode change waits, and the
+stream starts again at the next start of frame.
 
 Memories
 ========

@@ -29,7 +29,7 @@ layout has only been placed so far.
 | SLVT share | at most 35% of cells | 4.4% after placement; every flop RVT or LVT | met |
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 stitched chains, 34,411 scan flops, the 4 synchronizer flops left out | stitched, not yet shift-simulated |
 | Routing layers | M1 to M7 | pins and grid on M1 to M7 (floorplan check) | met so far |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 12 of 20 (commit 05b3d0c RTL) | open |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 12 of 20 (commit 08b749a RTL) | open |
 | Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; no whole run yet | open |
 
 ## What is closed and what is open
