@@ -77,10 +77,10 @@ lint:
 bench:
 	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb
 
-# Landing checks: sign-off set-up and bench, flow through placement, early sign-off,
+# Landing checks: sign-off set-up, bench and mutants, flow through placement, early sign-off,
 # floorplan check and equivalence of the placed netlist
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/ci/so
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/so
 	$(MAKE) place
 	scripts/check_slack $(BUILD)/logs/place.log
 	$(MAKE) early

@@ -76,7 +76,9 @@
       "+test=ptp",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=regs"
+      "+test=regs",
+      "+test=coded",
+      "+test=pacing"
     ],
     "timescale": "1ns/1ps"
   },

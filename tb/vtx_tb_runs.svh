@@ -443,6 +443,66 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // four paced streams with fractional frame periods
+
+  task automatic run_pacing();
+    int frame_ns [STREAMS];
+    int frame_frac [STREAMS];
+    int start_ns [STREAMS];
+    longint boundary_ns;
+    watchdog_limit = 100000;
+    check_pacing_latency = 1'b1;
+
+    // Place F(3) of every stream exactly on a 90 kHz tick, so a frame time that loses the
+    // carry from its fraction falls one tick short and shows in the RTP timestamp.
+    boundary_ns = 500_000_000;
+    frame_ns = '{3699, 3700, 3700, 3699};
+    frame_frac = '{32'hffff, 32'h8000, 32'hc000, 32'hffff};
+    for (int s = 0; s < STREAMS; s++)
+      start_ns[s] = int'(boundary_ns - 3 * frame_ns[s] - (3 * frame_frac[s]) / 65536);
+
+    power_on_reset();
+    check_id();
+
+    // program timing of every stream
+    for (int s = 0; s < STREAMS; s++) begin
+      program_template(s);
+      reg_write(stream_addr(s, 16'h24), 32'd7);
+      reg_write(stream_addr(s, 16'h28), 32'd0);
+      reg_write(stream_addr(s, 16'h20), 32'(start_ns[s]));
+      reg_write(stream_addr(s, 16'h10), 32'(frame_ns[s]));
+      reg_write(stream_addr(s, 16'h14), 32'(frame_frac[s]));
+      reg_write(stream_addr(s, 16'h1c), 32'(1000 + 150 * s));
+      reg_write(stream_addr(s, 16'h18), 32'd400 * 256 + 77);
+      $display("[tb] stream %0d: F(0) at 7 s %0d ns, period %0d ns + %0d/65536", s, start_ns[s], frame_ns[s],
+               frame_frac[s]);
+    end
+    set_ptp(7, start_ns[0] - 1500);
+    for (int s = 0; s < STREAMS; s++)
+      program_raw(s, 16, 4, 4);
+
+    // send each frame once the last one has left
+    for (int n = 0; n < 5; n++) begin
+      for (int s = 0; s < STREAMS; s++)
+        send_raw_frame(s, 16, 4, 4);
+      for (int s = 0; s < STREAMS; s++) begin
+        while (packets_seen[s] < 8 * (n + 1))
+          @(posedge clk);
+      end
+      $display("[tb] frame %0d of every stream sent by PTP time 7 s %0d ns", n, ptp_sub_ps / 1000);
+    end
+    wait_drained(500);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      judge_stream(s);
+      $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    end
+    if (pacing_checked < 32)
+      report_error($sformatf("only %0d packets were checked against their due time on an idle link", pacing_checked));
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // core reset in mid-traffic
 
   task automatic start_core_traffic(int frames_per_stream, bit must_arrive);
