@@ -61,6 +61,7 @@ control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 reset: {rst_n: 0, prst_n: 0}
 reset_cycles: 16
+unset_registers: chosen_after_reset
 ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
 hints: ['$(realpath build/flow/stages)']
 budget_wall_s: ${EQUIVALENCE_WALL_S:-1800}
