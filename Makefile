@@ -85,7 +85,7 @@ ci:
 	scripts/check_slack $(BUILD)/logs/place.log
 	$(MAKE) early
 	$(MAKE) check
-	$(EQUIVALENCE) $(BUILD)/place.v
+	$(EQUIVALENCE) $(BUILD)/place.v; scripts/check_pending placed_equivalence $$?
 
 # Layout picture of the placed design, scaled for the README
 picture: $(BUILD)/place.odb

@@ -49,5 +49,36 @@ The 16 survivors, in the check's words, are the open work of the bench:
 - a bit of the line store's read position wrap
 - the coded packer's ``no_slot`` case stuck at 0
 
-The run took 8 minutes on this machine. The check stands in ``signoff/pending`` until the bars are
-met.
+The run took 8 minutes on this machine.
+
+Second run
+----------
+
+Two runs were added from the specification (commit a002f38): ``coded``, four compressed streams of
+noise and smooth pictures with uneven widths, heights and slice heights, and ``pacing``, all four
+streams paced with fractional frame periods. They catch the shaper's ``have_frame`` mutant, which
+lived because only stream 0 was paced before, and the line store's read wrap, which needs slices
+long enough to read the line above after a wrap. The coded packer's ``no_slot`` mutant is no longer
+drawn, because edits elsewhere moved the draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - First run
+     - Second run
+     - Needed
+   * - 30 over all modules
+     - 22
+     - 23
+     - 26
+   * - 20 in control logic
+     - 12
+     - 14
+     - 14
+
+The MAC output stage's ``last_buffered`` stuck at 0 may be unobservable: the 54-byte header and the
+8-byte payload header fill the four-entry output queue before a packet may start, so the flag never
+lets a packet start earlier than a full queue does. That is reasoning, not a proof; the check's own
+proof ran out of time on it. The other twelve survivors have no test yet. The all-modules item
+stands in ``signoff/pending``.

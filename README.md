@@ -29,7 +29,7 @@ layout has only been placed so far.
 | SLVT share | at most 35% of cells | 4.4% after placement; every flop RVT or LVT | met |
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 stitched chains, 34,411 scan flops, the 4 synchronizer flops left out | stitched, not yet shift-simulated |
 | Routing layers | M1 to M7 | pins and grid on M1 to M7 (floorplan check) | met so far |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 12 of 20 (commit 08b749a RTL) | open |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open) and 14 of 20 (met), commit a002f38 | open |
 | Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; no whole run yet | open |
 
 ## What is closed and what is open
@@ -37,7 +37,7 @@ layout has only been placed so far.
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table ([doc/design_review.rst](doc/design_review.rst)),
 the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4, the self-checking
-testbench (ten runs, all pass), constraints by mode, synthesis with inferred clock gates, and the
+testbench (twelve runs, all pass), constraints by mode, synthesis with inferred clock gates, and the
 flow through placement with scan stitching.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
@@ -47,7 +47,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The cell count is 1.3 times the plan at the smallest encoder count
   ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)). The outline is a trial outline until RTL
   freeze.
-- Mutant catch rates are below the bars.
+- The all-modules mutant catch rate is below its bar (23 of 30 against 26).
 - Clock tree, routing, the whole sign-off run, coverage, the bus plan, the scan shift simulation and
   the four-state reset simulation of the netlist have not been run yet.
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
