@@ -48,6 +48,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)). The outline is a trial outline until RTL
   freeze.
 - The all-modules mutant catch rate is below its bar (23 of 30 against 26).
+- The equivalence proof of the placed netlist against the RTL ends undecided within its 30-minute
+  budget (8,748 registers without a partner), so it stands in the pending list.
 - Clock tree, routing, the whole sign-off run, coverage, the bus plan, the scan shift simulation and
   the four-state reset simulation of the netlist have not been run yet.
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
@@ -62,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design and bench checks, synthesizes and places the block at
 full size, checks the placed slack against the pending list, runs the early sign-off on the placed
 design, holds the placement to the floorplan and scan targets (`scripts/check_floorplan`) and proves
-the placed netlist equal to the RTL. Other targets: `make synth floorplan place cts groute route`
+the placed netlist equal to the RTL (undecided so far, as the pending list says). Other targets: `make synth floorplan place cts groute route`
 (one database a stage under `build/flow`), `make early`, `make check`, `make picture`.
 
 The project needs these tools on the path:
