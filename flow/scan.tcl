@@ -113,6 +113,37 @@ proc swap_scan_flops {} {
     incr swapped
   }
   puts "scan: $swapped flops swapped to SDFH, $kept reset synchronizer flops kept"
+
+  # Open every clock gate in shift
+  # Synthesis ties the test pin of the gates it infers low, so a flop behind a closed gate would
+  # miss its shift clock and break its chain.
+  set gates 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_en} continue
+    if {$net ne "NULL"} {
+      $test_pin disconnect
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set ties [[$iterm getInst] getName] $net }
+      }
+    }
+    $test_pin connect $scan_en
+    incr gates
+  }
+
+  # Remove the ties left without a load
+  set removed 0
+  dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan: $gates clock gate test pins tied to scan_en, $removed tie cells removed"
 }
 
 # Stitch the chains by location
