@@ -81,6 +81,15 @@ without the 36,668 um2 of macros.
      - not run
      - not run
      - 21,963
+   * - p8
+     - acf1c25
+     - placement
+     - -828
+     - -255
+     - -4
+     - not run
+     - not run
+     - 20,655
 
 Records: `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst

@@ -52,6 +52,12 @@ global placement, repair and legalization, and read setup at the slow corner wit
      - 64%
      - -781
      - -121
+   * - p8
+     - 736 x 124
+     - test pins of the inferred clock gates tied to ``scan_en``
+     - 64%
+     - -828
+     - -255
 
 Cause
 -----
@@ -79,6 +85,11 @@ A smaller trial (p7, -1,171 ps) held only the ingests in a 44 um band at the wes
 output stage at the east end, whose pin registers had landed 230 to 500 um from their pins. The
 ingest group grew from its registers through shared logic to 16,223 cells, far more than the
 ingests, and it was reverted as well.
+
+p8 fixed a scan fault that the placed netlist showed: synthesis ties the test pin of every clock
+gate it infers low, so in shift mode a flop behind a closed gate would miss its shift clock. The
+scan swap now ties all 1,559 inferred gates to ``scan_en``. Buffering that fanout moved the
+placement to -828 ps worst and -255 ns total; p8 is the current figure.
 
 The synthesis estimate had reported the 709 ps clock met with 5 ps to spare before p6, while
 placed gates cost two to four times its delays. Aiming synthesis at 0.75 of the period halved the

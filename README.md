@@ -9,25 +9,25 @@ AXI4-Stream to the 25GbE MAC, timed from the chip's PTP time. It is one flat blo
 
 ![Placed layout, 736 x 124 um core](runs/placement.png)
 
-The picture is the placed design of commit a89ca19: line RAMs of the four encoder tiles in the
+The picture is the placed design of commit acf1c25: line RAMs of the four encoder tiles in the
 north and south rows on the west, the template and the twelve packet-buffer banks on the north edge
 of the east region.
 
 ## Targets and results
 
-Figures come from commit a89ca19 (RTL, synthesis script, flow) unless the row says otherwise. The
+Figures come from commit acf1c25 (RTL, synthesis script, flow) unless the row says otherwise. The
 layout has only been placed so far.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | placed worst slack -781 ps, total -121 ns (ideal clocks) | open |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | placed worst slack -828 ps, total -255 ns (ideal clocks, run p8) | open |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 (bench, every run with compressed traffic) | met |
 | Raw path | ingest to packet-buffer write in at most 7 cycles | 6 (bench, every run with raw traffic) | met |
 | Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
 | Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 105,014 cells after synthesis at `NUM_ENCODERS` = 4 | over plan |
 | Utilization | 62% | 63.6% after placement on the trial outline (floorplan check) | trial outline |
 | SLVT share | at most 35% of cells | 4.4% after placement; every flop RVT or LVT | met |
-| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 stitched chains, 34,411 scan flops, the 4 synchronizer flops left out | stitched, not yet shift-simulated |
+| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 stitched chains, 34,411 scan flops, the 4 synchronizer flops left out, every clock gate on `scan_en` | stitched, not yet shift-simulated |
 | Routing layers | M1 to M7 | pins and grid on M1 to M7 (floorplan check) | met so far |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open) and 14 of 20 (met), commit a002f38 | open |
 | Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; no whole run yet | open |
@@ -42,7 +42,7 @@ flow through placement with scan stitching.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Placed timing misses 709 ps by 781 ps. The failing paths cross from one unit into another or run
+- Placed timing misses 709 ps by 828 ps. The failing paths cross from one unit into another or run
   through unit cells spread along the strip ([runs/placement.rst](runs/placement.rst)).
 - The cell count is 1.3 times the plan at the smallest encoder count
   ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)). The outline is a trial outline until RTL
