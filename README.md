@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesizes and places the block at
+It runs the sign-off command's lock, design, bench and mutant checks, synthesizes and places the block at
 full size, checks the placed slack against the pending list, runs the early sign-off on the placed
 design, holds the placement to the floorplan and scan targets (`scripts/check_floorplan`) and proves
 the placed netlist equal to the RTL (undecided so far, as the pending list says). Other targets: `make synth floorplan place cts groute route`
