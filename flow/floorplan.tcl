@@ -30,7 +30,6 @@ set buffer_region [list [expr {415 * $stretch}] [expr {655 * $stretch}]]
 # logic, and neighbours stand back to back across a gap that the halos leave without rows.
 set back_gap 1.08
 set macro_halo 0.54
-set keepouts {}
 
 # Find macros by name
 proc find_macros {pattern} {
@@ -59,7 +58,7 @@ if {[llength $line_rams] != 24 || [llength $budget_rams] != 4 || [llength $banks
 # Place a row of macros
 # Each entry is {inst pin_side}. Pin channels share the free width evenly, and backs get back_gap.
 proc place_row {entries x_start x_end side} {
-  global core_x0 core_y0 core_y1 back_gap keepouts
+  global core_x0 core_y0 core_y1 back_gap
   set count [llength $entries]
   set used 0.0
   set channels 0
@@ -76,16 +75,9 @@ proc place_row {entries x_start x_end side} {
       incr backs
     }
   }
-  set row_height 0.0
   foreach entry $entries {
     set master [[lindex $entry 0] getMaster]
     set used [expr {$used + [$master getWidth] / double($::dbu)}]
-    set row_height [expr {max($row_height, [$master getHeight] / double($::dbu))}]
-  }
-  if {$side eq "south"} {
-    set row_y [list $core_y0 [expr {$core_y0 + $row_height}]]
-  } else {
-    set row_y [list [expr {$core_y1 - $row_height}] $core_y1]
   }
   set channel [expr {($x_end - $x_start - $used - $backs * $back_gap) / $channels}]
   if {$channel < 4.0} {
@@ -97,7 +89,6 @@ proc place_row {entries x_start x_end side} {
     if {$i == 0 && [lindex $gaps 0] eq "back"} {
       set gap [expr {$back_gap / 2}]
     }
-    lappend keepouts [list [lindex $gaps $i] $x [expr {$x + $gap}] {*}$row_y]
     set x [expr {$x + $gap}]
     lassign [lindex $entries $i] inst pins
     set master [$inst getMaster]
@@ -120,8 +111,6 @@ proc place_row {entries x_start x_end side} {
     puts [format "floorplan: %-36s %-6s %8.3f %8.3f" [$inst getName] $orient $x $y]
     set x [expr {$x + $width}]
   }
-  set gap [expr {[lindex $gaps end] eq "channel" ? $channel : $back_gap}]
-  lappend keepouts [list [lindex $gaps end] $x [expr {min($x + $gap, $core_x0 + $x_end)}] {*}$row_y]
 }
 
 # Place the encoder tiles
@@ -168,49 +157,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The halo cuts the rows around each macro, which also leaves the back gaps without rows.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Hold the pin channels to 60%
-# The hold buffers on the SRAM inputs still have to fit after the tree. A tap may not stand under
-# a keep-out, so each keep-out is cut into pieces between the tap columns.
-set taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    set box [$inst getBBox]
-    lappend taps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-  }
-}
-set channel_count 0
-set piece_count 0
-foreach keepout $keepouts {
-  lassign $keepout kind x0 x1 y0 y1
-  if {$kind ne "channel"} continue
-  set left [expr {round(($x0 + $macro_halo) * $dbu)}]
-  set right [expr {round(($x1 - $macro_halo) * $dbu)}]
-  set bottom [expr {round($y0 * $dbu)}]
-  set top [expr {round($y1 * $dbu)}]
-  set columns {}
-  foreach tap $taps {
-    lassign $tap tap_x0 tap_x1 tap_y0 tap_y1
-    if {$tap_x1 > $left && $tap_x0 < $right && $tap_y1 > $bottom && $tap_y0 < $top} {
-      lappend columns [list [expr {$tap_x0 - 54}] [expr {$tap_x1 + 54}]]
-    }
-  }
-  set x $left
-  foreach column [lsort -integer -index 0 $columns] {
-    lassign $column column_x0 column_x1
-    if {$column_x0 - $x > 500} {
-      [odb::dbBlockage_create $block $x $bottom $column_x0 $top] setMaxDensity 60
-      incr piece_count
-    }
-    set x [expr {max($x, $column_x1)}]
-  }
-  if {$right - $x > 500} {
-    [odb::dbBlockage_create $block $x $bottom $right $top] setMaxDensity 60
-    incr piece_count
-  }
-  incr channel_count
-}
-puts "floorplan: $channel_count pin channels held to 60% in $piece_count pieces"
 
 # Place pins by edge
 # The north edge faces the video front end and takes no signal pin.

@@ -4,7 +4,7 @@ set start_db $::env(RESULTS_DIR)/floorplan.odb
 source flow/setup.tcl
 
 # Pick the placement density
-# Aim at 60% of the room the macros leave, or 10 points over what the cells already take.
+# Aim 10 points over what the cells already take, and no lower than 0.85.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set free_area [expr {double([$core dx]) * [$core dy]}]
@@ -37,10 +37,12 @@ repair_design
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_R/H
 
-# Repair setup on the placed cells
-repair_timing -setup -repair_tns 100
-
 # Legalize
+detailed_placement
+
+# Repair setup on the legal cells
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
