@@ -46,6 +46,9 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 
 # Job
+# golden_x is dont_care because the reference holds x where a three-entry queue or prefetch
+# array is read at index 3 (ingest queue, packet buffer entries). Those indexes wrap at 2 and
+# never reach 3, and the RTL leaves such a read open, so the netlist may return any value there.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -54,7 +57,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
