@@ -172,7 +172,15 @@ place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -min_distance 0.192
 
 # Put clk in the middle of the south edge
 # The trunk then reaches both short edges with the same length.
-set clk_x [expr {$core_x0 + $core_w / 2}]
+# The pin sits on an M5 track, since the router accepts that layer's wires on its grid alone.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_x [$m5_grid getGridX]
+set middle [expr {round(($core_x0 + $core_w / 2) * $dbu)}]
+set nearest [lindex $m5_x 0]
+foreach x $m5_x {
+  if {abs($x - $middle) < abs($nearest - $middle)} { set nearest $x }
+}
+set clk_x [expr {double($nearest) / $dbu}]
 place_pin -pin_name clk -layer M5 -location [list $clk_x 0.042] -pin_size {0.024 0.084}
 
 # Swap in scan flops

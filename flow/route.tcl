@@ -28,7 +28,7 @@ if {$step eq "global"} {
   # Repair with global-route parasitics, then route the changes
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup
   repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement -verbose
@@ -51,10 +51,30 @@ if {$step eq "global"} {
   read_guides $results/route.guide
   detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
 
+  # Repair on extracted wires
+  repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin 2
+
   # Fill and connect
-  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+  # Each row takes the fill of its own threshold implant.
+  set fillers {}
+  foreach vt {R L SL} {
+    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+    foreach size {1 2 4 6 10} {
+      lappend fillers DECAPx${size}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
   global_connect
   check_placement -verbose
+
+  # Report timing on extracted wires
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  report_wns
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -fields {slew cap fanout}
+  report_checks -path_delay min -fields {slew cap fanout}
 
   # Save
   write_db $results/route.odb

@@ -42,8 +42,10 @@ read_sdc $::env(SDC_FILE)
 
 # Set wire parasitics
 # Clock nets are estimated on M5, which the tree is routed on, instead of the platform's blend.
+# With the extraction rules read, estimates follow what extraction will find.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Limit routing to M7
 # A fresh netlist has no tracks yet, so the floorplan sets its layers after making them.
