@@ -25,7 +25,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/func.sdc
 
-.PHONY: synth floorplan place cts groute route early check lint bench ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final signoff early check lint bench ci picture clean FORCE
 
 # Layout settings, rewritten only when their content changes
 $(BUILD)/settings.txt: FORCE
@@ -38,6 +38,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+final: $(BUILD)/final.gds
 
 $(BUILD)/logs:
 	mkdir -p $@
@@ -61,6 +62,19 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb flow/route.tcl | $(BUILD)/logs
 
 $(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl | $(BUILD)/logs
 	ROUTE_STEP=detailed $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log; test -s $@
+
+# Routed layout for sign-off, and its GDS with the cells' layouts merged
+$(BUILD)/final.def: $(BUILD)/route.odb
+	cp $(BUILD)/route.def $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
+
+# Whole sign-off run on the routed block, both modes
+# Four cores keep the run inside the memory of a 48 GB machine at this size.
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP)
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place.odb

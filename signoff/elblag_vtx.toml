@@ -4,7 +4,7 @@ include = "signoff/elblag_vtx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/elblag_vtx.v"
+synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
