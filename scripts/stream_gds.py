@@ -23,33 +23,43 @@ lef_files += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for v
 lef_files += [os.path.join(lef_dir, f"{name}.lef") for name in sram_masters]
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
-
-# Take every cell's layout from the cell GDS files
-# The SRAMs have no GDS in the kit and stay empty cells, which the decks read as black boxes.
-cell_gds = sorted(glob.glob(os.path.join(platform_dir, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-macro_layouts = []
-for path in cell_gds:
-    layout = pya.Layout()
-    layout.read(path)
-    macro_layouts.append(layout)
-lefdef.macro_layouts = macro_layouts
-lefdef.macro_resolution_mode = 1
-print(f"stream_gds: {len(lef_files)} LEF files, {len(cell_gds)} cell GDS files")
+macro_names = set()
+for path in lef_files:
+    with open(path) as lef:
+        macro_names.update(line.split()[1] for line in lef if line.startswith("MACRO "))
 
 # Read the routed design
+# Cells come in with their LEF views, which are replaced below.
 layout = pya.Layout()
 layout.read(design_def, options)
 top = layout.top_cell()
 print(f"stream_gds: top cell {top.name}, {layout.cells()} cells")
 
-# Refuse a cell that came out empty, other than the SRAMs
-empty = []
-for cell_index in top.each_child_cell():
-    cell = layout.cell(cell_index)
-    if cell.bbox().empty() and cell.name not in sram_masters:
-        empty.append(cell.name)
-if empty:
-    print(f"stream_gds: FAIL  {len(empty)} cells have no layout: {' '.join(sorted(empty)[:10])}")
+# Replace each cell with its layout from the cell GDS files
+cell_gds = sorted(glob.glob(os.path.join(platform_dir, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+used = {layout.cell(index).name: index for index in top.each_child_cell() if layout.cell(index).name in macro_names}
+replaced = set()
+for path in cell_gds:
+    library = pya.Layout()
+    library.read(path)
+    for name, index in used.items():
+        if name in replaced or not library.has_cell(name):
+            continue
+        cell = layout.cell(index)
+        cell.clear()
+        cell.copy_tree(library.cell(name))
+        replaced.add(name)
+print(f"stream_gds: {len(replaced)} cell layouts from {len(cell_gds)} GDS files")
+
+# Empty the SRAMs, which have no GDS in the kit, so the decks read them as black boxes
+for name in sram_masters:
+    if name in used:
+        layout.cell(used[name]).clear()
+
+# Refuse a cell left with its LEF view
+missing = sorted(set(used) - replaced - set(sram_masters))
+if missing:
+    print(f"stream_gds: FAIL  {len(missing)} cells have no layout: {' '.join(missing[:10])}")
     sys.exit(1)
 
 # Write
