@@ -23,14 +23,32 @@ include tools/tools.mk
 export TOP THREADS FLOW_HOME DIE_AREA CORE_AREA
 export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
-export SDC_FILE := constraints/func.sdc
+export SDC_FILE := constraints/layout.sdc
 
 .PHONY: synth floorplan place cts groute route final signoff early check lint bench ci picture clean FORCE
 
-# Layout settings, rewritten only when their content changes
-$(BUILD)/settings.txt: FORCE
-	@mkdir -p $(BUILD)
-	@echo "$(DIE_AREA) / $(CORE_AREA) / $(THREADS)" | cmp -s - $@ || echo "$(DIE_AREA) / $(CORE_AREA) / $(THREADS)" > $@
+# Stamps of each stage's inputs, rewritten only when their content changes
+# A stage then runs again when a script, constraint or setting it reads has changed in content,
+# not when a file was only touched.
+STAMPS := $(BUILD)/stamps
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(DIE_AREA) / $(CORE_AREA) / $(THREADS)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+$(STAMPS)/synth: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(write_stamp)
+$(STAMPS)/floorplan: flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl constraints/func.sdc constraints/layout.sdc FORCE
+	$(write_stamp)
+$(STAMPS)/place: flow/place.tcl flow/scan.tcl FORCE
+	$(write_stamp)
+$(STAMPS)/cts: flow/cts.tcl FORCE
+	$(write_stamp)
+$(STAMPS)/route: flow/route.tcl FORCE
+	$(write_stamp)
+$(STAMPS)/stream: scripts/stream_gds.py FORCE
+	$(write_stamp)
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -43,31 +61,31 @@ final: $(BUILD)/final.gds
 $(BUILD)/logs:
 	mkdir -p $@
 
-$(BUILD)/synth.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl | $(BUILD)/logs
+$(BUILD)/synth.v: $(STAMPS)/synth | $(BUILD)/logs
 	RTL_FILES="$(abspath $(RTL_FILES))" STAGES_DIR=$(abspath $(BUILD)/stages) NETLIST=$(abspath $@) \
 	  SDC_FILE=$(abspath constraints/func.sdc) $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/settings.txt flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl constraints/func.sdc | $(BUILD)/logs
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan | $(BUILD)/logs
 	$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log; test -s $@
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl | $(BUILD)/logs
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(STAMPS)/place | $(BUILD)/logs
 	$(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log; test -s $@
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl | $(BUILD)/logs
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(STAMPS)/cts | $(BUILD)/logs
 	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log; test -s $@
 
-$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/route.tcl | $(BUILD)/logs
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAMPS)/route | $(BUILD)/logs
 	ROUTE_STEP=global $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/groute.log; test -s $@
 
-$(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl | $(BUILD)/logs
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(STAMPS)/route | $(BUILD)/logs
 	ROUTE_STEP=detailed $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log; test -s $@
 
 # Routed layout for sign-off, and its GDS with the cells' layouts merged
 $(BUILD)/final.def: $(BUILD)/route.odb
 	cp $(BUILD)/route.def $@
 
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
 
@@ -91,15 +109,19 @@ lint:
 bench:
 	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb
 
-# Landing checks: sign-off set-up, bench and mutants, flow through placement, early sign-off,
-# floorplan check and equivalence of the placed netlist
+# Landing checks: sign-off set-up, bench and mutants, the flow through detailed routing with
+# early sign-off and the floorplan check on the placement, routed slack and routing, and
+# equivalence of the routed netlist
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/so
 	$(MAKE) place
 	scripts/check_slack $(BUILD)/logs/place.log
 	$(MAKE) early
 	$(MAKE) check
-	$(EQUIVALENCE) $(BUILD)/place.v; scripts/check_pending placed_equivalence $$?
+	$(MAKE) final
+	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
+	signoff run signoff/$(TOP).toml --only routing --out build/ci/routing
+	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
 
 # Layout picture of the placed design, scaled for the README
 picture: $(BUILD)/place.odb

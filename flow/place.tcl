@@ -31,6 +31,10 @@ stitch_scan_chains
 # Place again, timing driven
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven -incremental
 
+# Buffer the ports
+# Every signal port then meets one buffer at its pin, not the logic behind it.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

@@ -52,7 +52,9 @@ if {$step eq "global"} {
   detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
 
   # Repair on extracted wires
-  repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin 2
+  # The margins cover the difference between this extraction and sign-off's, which read the
+  # first routed block 12 ps worse in setup.
+  repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 15 -hold_margin 5
 
   # Fill and connect
   # Each row takes the fill of its own threshold implant.
