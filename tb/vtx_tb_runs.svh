@@ -120,6 +120,7 @@
   task automatic apply_case_registers();
     int index;
     int frame;
+    int first_beat [STREAMS];
     bit waiting;
     index = 0;
     while (index < case_regs.size() && case_regs[index][47:32] != 16'hfffe) begin
@@ -133,12 +134,14 @@
     while (index < case_regs.size()) begin
       frame = int'(case_regs[index][31:0]);
       index++;
+      for (int s = 0; s < STREAMS; s++)
+        first_beat[s] = frame_first_beat(s, frame);
       waiting = 1'b1;
       while (waiting) begin
         @(posedge clk);
         waiting = 1'b0;
         for (int s = 0; s < STREAMS; s++) begin
-          if (head[s] < frame_first_beat(s, frame) || vid_valid[s])
+          if (head[s] < first_beat[s] || vid_valid[s])
             waiting = 1'b1;
         end
       end
