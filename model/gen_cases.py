@@ -116,6 +116,14 @@ class Case:
         self.write(reg.stream_register(stream, reg.START_SEC_HI), START_SEC >> 32)
         self.write(reg.stream_register(stream, reg.MODE), mode)
 
+    def reshape(self, stream, width, lines, slice_lines, budgets, steps=(0, 9, 2)):
+        """Give a running compressed stream new geometry, coding and per-row budgets."""
+        for row, budget in enumerate(budgets):
+            self.write(reg.budget_address(stream, row), reg.budget_word(*budget))
+        qmin, qmax, qinit = steps
+        self.write(reg.stream_register(stream, reg.GEOMETRY), lines << 16 | width)
+        self.write(reg.stream_register(stream, reg.CODING), qinit << 16 | qmax << 12 | qmin << 8 | slice_lines)
+
     def set_mode(self, stream, mode):
         self.write(reg.stream_register(stream, reg.MODE), mode)
 
@@ -211,6 +219,24 @@ def case_coded():
     case.setup_stream(3, reg.MODE_CODED, 1920, 4, slice_lines=1, budget=budget_for(960, 5))
     for frame in range(2):
         case.add_frame(3, natural_picture(1920, 4, 504 + frame))
+
+    # Widths over 1920 pixels code two halves per line. Every row has a budget of its own, so a
+    # budget taken from the wrong row or from another stream's fetch changes a slice length.
+    case.barrier(1)
+    case.reshape(0, 2400, 5, 2, [budget_for(1200 * 2, bits) for bits in (4, 6, 3)])
+    case.add_frame(0, natural_picture(2400, 5, 506))
+    case.reshape(1, 3840, 3, 1, [budget_for(1920, bits) for bits in (5, 3, 7)], steps=(1, 8, 3))
+    case.add_frame(1, noise_picture(3840, 3, 507))
+
+    # Stream 2 runs its rows four times as fast as stream 3 and sits in the filler of its last
+    # row while stream 3 moves on, so the two streams fetch different rows of their budget
+    # memories. Stream 2's last row holds a slice of over 64 KiB, and stream 3 keeps two lines
+    # per slice so that its halves wait on each other at every line end.
+    case.barrier(2)
+    case.reshape(2, 384, 6, 2, [budget_for(384 * 2, 5), budget_for(384 * 2, 3), (65_600, 4095)])
+    case.add_frame(2, natural_picture(384, 6, 508))
+    case.reshape(3, 1968, 6, 2, [budget_for(984 * 2, bits) for bits in (4, 6, 3)], steps=(2, 9, 4))
+    case.add_frame(3, natural_picture(1968, 6, 509))
     return case
 
 
