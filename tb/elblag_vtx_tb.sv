@@ -14,6 +14,7 @@ module elblag_vtx_tb;
   localparam int RAW_PATH_LIMIT = 7;
   localparam int RATE_LOOP_LIMIT = 6;
   localparam int PACING_LATENCY_LIMIT = 300;
+  localparam int DRAIN_MIN_CYCLES = 24;
   localparam int PENDING = 4;
   localparam int SLICE_KEYS = 2048;
 
@@ -437,6 +438,9 @@ module elblag_vtx_tb;
   int frame_beats [STREAMS];
   int frame_due [STREAMS];
   longint last_sof_cyc [STREAMS];
+  bit frame_coded [STREAMS];
+  longint drain_from_cyc [STREAMS];
+  int drain_checked = 0;
   int beats_accepted [STREAMS];
   bit sof_accepted [STREAMS];
   bit first_line_done [STREAMS];
@@ -462,6 +466,8 @@ module elblag_vtx_tb;
       frame_beats[s] = 0;
       frame_due[s] = 0;
       last_sof_cyc[s] = -1;
+      frame_coded[s] = 1'b0;
+      drain_from_cyc[s] = -1;
       beats_accepted[s] = 0;
       sof_accepted[s] = 1'b0;
       first_line_done[s] = 1'b0;
@@ -496,7 +502,22 @@ module elblag_vtx_tb;
         last_progress_cyc = cyc;
         if (vid_user[s][0])
           sof_accepted[s] = 1'b1;
+
+        // The last sample of a compressed frame alone needs the coding of its beat, the encoder
+        // pipeline, the coded packer and the idle flags, so a mode change holds the next start
+        // of frame back for at least that long.
+        if (vid_user[s][0] && drain_from_cyc[s] >= 0) begin
+          drain_checked++;
+          $display("[tb] stream %0d: start of frame taken %0d cycles after the last beat before a mode change", s,
+                   cyc - drain_from_cyc[s]);
+          if (cyc - drain_from_cyc[s] < DRAIN_MIN_CYCLES)
+            report_error($sformatf("stream %0d: start of frame taken %0d cycles after the last compressed beat before a mode change, the frame cannot have drained",
+                                   s, cyc - drain_from_cyc[s]));
+          drain_from_cyc[s] = -1;
+        end
         frame_beats[s] = vid_user[s][0] ? 1 : frame_beats[s] + 1;
+        if (!vid_user[s][0] && frame_beats[s] == frame_due[s] && frame_coded[s] && mode_write_cyc[s] > last_sof_cyc[s])
+          drain_from_cyc[s] = cyc;
         if (vid_user[s][1] && sof_accepted[s])
           first_line_done[s] = 1'b1;
       end
@@ -524,6 +545,7 @@ module elblag_vtx_tb;
           // A start of frame that cuts the last frame short while a mode write waits drops its frame
           cut_restart = frame_due[s] > 0 && frame_beats[s] < frame_due[s] && mode_write_cyc[s] > last_sof_cyc[s];
           frame_due[s] = int'(sh_stream[s][1][12:1]) * int'(sh_stream[s][1][28:16]);
+          frame_coded[s] = sh_stream[s][0][1:0] == 2'(MODE_CODED);
           last_sof_cyc[s] = cyc;
           if (cut_restart)
             $display("[tb] stream %0d: frame offered at cycle %0d cuts the last one during a mode change, expected dropped", s, cyc);

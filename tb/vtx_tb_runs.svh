@@ -836,17 +836,44 @@
     end
   endtask
 
+  // every slice of a compressed frame fills the budget of its row
+  function automatic void check_slice_budgets(int s, int k);
+    int sum [SLICE_KEYS];
+    int p;
+    frame_t fr;
+    fr = frames[s][k];
+    for (int i = 0; i < SLICE_KEYS; i++)
+      sum[i] = 0;
+    for (int j = 0; j < fr.count; j++) begin
+      p = canon[s][fr.first + j];
+      sum[8 * payload_byte(p, 3) + 2 * ((payload_byte(p, 2) >> 2) & 3) + ((payload_byte(p, 2) >> 1) & 1)] +=
+        pkts[p].length - PAYLOAD_HEADER_BYTES;
+    end
+    for (int i = 0; i < SLICE_KEYS; i++) begin
+      if (sum[i] != 0 && sum[i] != int'(sh_budget[s][i / 8][19:0]))
+        report_error($sformatf("stream %0d frame %0d slice row %0d encoder %0d half %0d: %0d coded bytes, budget %0d",
+                               s, k, i / 8, (i / 2) % 4, i % 2, sum[i], sh_budget[s][i / 8][19:0]));
+    end
+  endfunction
+
+  // MODE written again halfway through a frame, with the next frame queued right behind it
+  task automatic rewrite_mode_mid_frame(int s, int beats);
+    while (beats_accepted[s] < beats)
+      @(posedge clk);
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_CODED));
+    $display("[tb] stream %0d: MODE rewritten at cycle %0d, %0d beats into the frame", s, cyc, beats_accepted[s]);
+  endtask
+
   task automatic run_regs();
     logic [31:0] value;
     logic [31:0] words [8];
     int pattern;
-    int sum [SLICE_KEYS];
-    int p;
-    frame_t fr;
+    int first_beats;
     logic [15:0] unmapped [10];
     int rows [5];
     watchdog_limit = 200000;
     fixed_mode[1] = MODE_CODED;
+    fixed_mode[2] = MODE_CODED;
     unmapped = '{16'h0010, 16'h00fc, 16'h0102, 16'h0130, 16'h01fc, 16'h0200, 16'h0ffc, 16'h2800, 16'h3000, 16'hfffc};
     rows = '{0, 1, 77, 254, 255};
 
@@ -930,25 +957,33 @@
     // stream 1 slice sizes against their budgets
     if (frames[1].size() != 2)
       report_error($sformatf("stream 1: %0d compressed frames, expected 2", frames[1].size()));
-    for (int k = 0; k < frames[1].size(); k++) begin
-      fr = frames[1][k];
-      for (int i = 0; i < SLICE_KEYS; i++)
-        sum[i] = 0;
-      for (int j = 0; j < fr.count; j++) begin
-        p = canon[1][fr.first + j];
-        sum[8 * payload_byte(p, 3) + 2 * ((payload_byte(p, 2) >> 2) & 3) + ((payload_byte(p, 2) >> 1) & 1)] +=
-          pkts[p].length - PAYLOAD_HEADER_BYTES;
-      end
-      for (int i = 0; i < SLICE_KEYS; i++) begin
-        if (sum[i] != 0 && sum[i] != int'(sh_budget[1][i / 8][19:0]))
-          report_error($sformatf("stream 1 frame %0d slice row %0d encoder %0d: %0d coded bytes, budget %0d", k,
-                                 i / 8, (i / 2) % 4, sum[i], sh_budget[1][i / 8][19:0]));
-      end
-    end
+    for (int k = 0; k < frames[1].size(); k++)
+      check_slice_budgets(1, k);
+
+    // mode change on a compressed stream in mid-frame
+    program_template(2);
+    reg_write(16'h1800, {12'd416, 20'd60});
+    reg_write(16'h1804, {12'd736, 20'd80});
+    reg_write(stream_addr(2, 16'h04), {3'b000, 13'd4, 3'b000, 13'd48});
+    reg_write(stream_addr(2, 16'h08), {12'h000, 4'd3, 4'd9, 4'd0, 8'd2});
+    reg_write(stream_addr(2, 16'h0c), {5'b00000, 11'd32, 16'h0000});
+    reg_write(stream_addr(2, 16'h00), 32'(MODE_CODED));
+    first_beats = beats_accepted[2];
+    for (int f = 0; f < 2; f++)
+      queue_frame(2, next_src_frame[2], 48, 4);
+    rewrite_mode_mid_frame(2, first_beats + 40);
+    wait_drained(1000);
+    if (drain_checked == 0)
+      report_error("no start of frame followed a mode change written in mid-frame");
+    if (frames[2].size() != 2)
+      report_error($sformatf("stream 2: %0d compressed frames around the mode change, expected 2", frames[2].size()));
+    for (int k = 0; k < frames[2].size(); k++)
+      check_slice_budgets(2, k);
 
     // sequence counters and latency
     reg_expect(stream_addr(0, 16'h2c), next_sequence[0], "SEQ of stream 0");
     reg_expect(stream_addr(1, 16'h2c), next_sequence[1], "SEQ of stream 1");
+    reg_expect(stream_addr(2, 16'h2c), next_sequence[2], "SEQ of stream 2");
     latency_figures();
     reg_write(16'h000c, 32'h0);
     shadow_write(16'h000c, 32'h0);
