@@ -952,13 +952,18 @@ module elblag_vtx_tb;
       report_error($sformatf("%s: slice row %0d encoder %0d half %0d packet index %0d, expected index %0d",
                              packet_name(p), payload_byte(p, 3), (flags >> 2) & 3, (flags >> 1) & 1,
                              payload_word(p, 4), pend_next[s][slot][key]));
+    // Only the last packet of a slice may be short, also when an overflow cuts the slice.
+    if (payload_word(p, 6) < int'(sh_stream[s][3][26:16]) && ((flags >> 6) & 1) == 0)
+      report_error($sformatf("%s: %0d coded bytes of %0d, yet not marked as the slice's last packet", packet_name(p),
+                             payload_word(p, 6), sh_stream[s][3][26:16]));
     pend_open[s][slot][key] = 1'b1;
     pend_next[s][slot][key] = payload_word(p, 4) + 1;
     if ((flags >> 6) & 1)
       pend_closed[s][slot][key] = 1'b1;
     pend_pkts[s][slot].push_back(p);
+    // A frame that overflowed loses the rest of its slices.
     if (pkts[p].marker) begin
-      for (int k = 0; k < SLICE_KEYS; k++) begin
+      for (int k = 0; k < SLICE_KEYS && !allow_open_frames; k++) begin
         if (pend_open[s][slot][k] && !pend_closed[s][slot][k]) begin
           report_error($sformatf("%s carries the RTP marker while slice key %0d of its frame is open",
                                  packet_name(p), k));

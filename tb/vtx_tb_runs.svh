@@ -401,6 +401,36 @@
     if (irq !== 1'b0)
       report_error("irq still high after IRQ_STATUS was cleared");
 
+    // Overflow a compressed stream while both halves of a line have packets open, then send a
+    // frame that must come out whole from fresh slots.
+    fixed_mode[1] = MODE_CODED;
+    program_template(1);
+    reg_write(16'h1400, {12'd29, 20'd98});
+    reg_write(stream_addr(1, 16'h04), {3'b000, 13'd2, 3'b000, 13'd1944});
+    reg_write(stream_addr(1, 16'h08), {12'h000, 4'd2, 4'd9, 4'd0, 8'd2});
+    reg_write(stream_addr(1, 16'h0c), {5'b00000, 11'd16, 16'h0000});
+    reg_write(stream_addr(1, 16'h00), 32'(MODE_CODED));
+    mac_hold_low = 1'b1;
+    valid_percent = 100;
+    queue_frame(1, next_src_frame[1], 1944, 2);
+    while (!sources_idle())
+      @(posedge clk);
+    repeat (400) @(posedge clk);
+    reg_expect(16'h0004, 32'h0000_0002, "IRQ_STATUS after overflow of compressed stream 1");
+    mac_hold_low = 1'b0;
+    wait_drained(500);
+    queue_frame(1, next_src_frame[1], 1944, 2);
+    wait_drained(1000);
+    $display("[tb] stream 1: %0d compressed frames, %0d packets after its overflow", frames[1].size(), packets_seen[1]);
+    if (frames[1].size() != 2)
+      report_error($sformatf("stream 1: %0d compressed frames, expected the cut one and a whole one", frames[1].size()));
+    else if (frames[1][1].count != 14)
+      report_error($sformatf("stream 1: %0d packets in the frame after the overflow, expected 14", frames[1][1].count));
+    else
+      check_slice_budgets(1, 1);
+    reg_write(16'h0004, 32'h0000_0002);
+    reg_expect(16'h0004, 32'h0000_0000, "IRQ_STATUS after clearing the compressed overflow");
+
     judge_stream(0);
     if (frames[0].size() > 0)
       $display("[tb] overflowed frame sent %0d of 20 packets", frames[0][0].count);
