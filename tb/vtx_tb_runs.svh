@@ -486,13 +486,15 @@
     watchdog_limit = 100000;
     check_pacing_latency = 1'b1;
 
-    // Place F(3) of every stream exactly on a 90 kHz tick, so a frame time that loses the
-    // carry from its fraction falls one tick short and shows in the RTP timestamp.
+    // Place F(3) of streams 0 and 2 exactly on a 90 kHz tick, so a frame time that loses the
+    // carry from its fraction falls one tick short and shows in the RTP timestamp. F(3) of
+    // streams 1 and 3 lies 1 ns before the tick, so a frame time that gains a carry, such as
+    // one that takes another stream's fraction, shows one tick late.
     boundary_ns = 500_000_000;
     frame_ns = '{3699, 3700, 3700, 3699};
     frame_frac = '{32'hffff, 32'h8000, 32'hc000, 32'hffff};
     for (int s = 0; s < STREAMS; s++)
-      start_ns[s] = int'(boundary_ns - 3 * frame_ns[s] - (3 * frame_frac[s]) / 65536);
+      start_ns[s] = int'(boundary_ns - 3 * frame_ns[s] - (3 * frame_frac[s]) / 65536) - s % 2;
 
     power_on_reset();
     check_id();
