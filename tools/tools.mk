@@ -20,7 +20,9 @@ LINT_RTL = mkdir -p build/flow && \
   $(SYNTHESIS_TOOL) lint --top $(TOP) --rules chip --empty-blackboxes --ours $(LINT_CELLS)
 
 # Four-state simulation, one seed
-SIMULATE = $(SIMULATOR_TOOL) sim --seed $(BENCH_SEED)
+# The clock gate wrappers instantiate the kit's gate cell, so its model is read as a library file.
+SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIMULATE = $(SIMULATOR_TOOL) sim --seed $(BENCH_SEED) -v $(SIM_CELLS)
 
 # Equivalence of the last layout netlist against the RTL
 EQUIVALENCE = RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh
