@@ -93,4 +93,4 @@ without the 36,668 um2 of macros.
 
 Records: `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
-<mutants.rst>`_ (the first mutant run).
+<mutants.rst>`_ (the mutant runs).

@@ -82,3 +82,111 @@ The MAC output stage's ``last_buffered`` stuck at 0 may be unobservable: the 54-
 lets a packet start earlier than a full queue does. That is reasoning, not a proof; the check's own
 proof ran out of time on it. The other twelve survivors have no test yet. The all-modules item
 stands in ``signoff/pending``.
+
+Third run
+---------
+
+The draw is the same 30 and 20 mutants, because the RTL did not change. The third run, on commit
+5ae9b96, catches 28 of the 30 and 19 of the 20, so both bars are met::
+
+    FAIL  mutants      2 of 3 items passed, 582 s
+            fail pending/all: nothing fails under the pending row elblag_vtx:mutants:all: remove the row
+
+That failure is the pending row itself, which is removed with this record. The run repeated
+without the row passes::
+
+    PASS  mutants      2 of 2 items passed, 583 s
+
+Most survivors lived because no case coded a line in two halves. At ``NUM_ENCODERS`` = 4 each
+stream has one encoder, which codes a line wider than 1920 pixels as two halves, but every
+compressed picture was 1920 pixels or narrower. Every row also had the same budget, and the
+neighbouring streams changed rows in the same cycles, so a budget from the wrong row or the wrong
+stream could not show. The ``coded`` case now adds frames in halves on streams 0, 1 and 3, a budget
+for each row, rows of stream 2 that run ahead of stream 3, and a last row of 65,600-byte slices on
+stream 2. Three runs gained checks of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Now caught by
+   * - 4
+     - ``row_head`` bit 4 inverted for half 1 (stream 1)
+     - halves on stream 1 in ``coded`` and ``overflow``: the slice row in the payload header is wrong
+   * - 6
+     - ``bytes_now[16]`` stuck at 0 in the packer (stream 2)
+     - the 65,600-byte slices: the filler never finds the budget and the run hits its watchdog
+   * - 10
+     - constant of the half-1 decision queue entry 2 (stream 3)
+     - two-line slices in halves on stream 3: each half waits a half line with four decisions queued
+   * - 20
+     - line RAM ``wdata_q[28]`` stuck at 0 (stream 2)
+     - smooth pictures on stream 2, whose Y values cross bit 8 in the line above
+   * - 25
+     - the budget cache of stream 3 takes stream 2's row
+     - rows of their own budget: stream 3 starts row 2 with the word of row 1
+   * - 91
+     - encoder corner compare enable stuck at 0 (stream 2)
+     - smooth pictures on stream 2, as for survivor 20
+   * - 92
+     - encoder half test stuck at 0 (stream 1)
+     - halves on stream 1, as for survivor 4
+   * - 94
+     - coded packer flush arm never sets the last flag (stream 1)
+     - ``overflow`` now overflows stream 1 in halves, and every short compressed packet must carry
+       the slice's last flag
+   * - 101
+     - shaper loads the frame fraction one state early
+     - ``pacing`` places F(3) of streams 1 and 3 1 ns before a 90 kHz tick, so a gained carry shows
+   * - 102
+     - stream 2's mode-change wait inverted for compressed mode
+     - ``regs`` rewrites MODE in mid-frame, and a start of frame must follow a compressed frame's last
+       beat by at least 24 cycles (48 in the design, 4 in the mutant)
+
+Each new check was first seen to fail on a scratch build of the bench, made outside the repository
+from the draw's mutated netlist, with the mutant switched on, and to pass with it off. The bench log
+of each failure names the packet that went wrong, for example::
+
+    ERROR stream 3 packet seq 14 (1208 payload bytes, cycle 80861): canonical packet 14 has 1208 payload bytes, expected 746
+    ERROR stream 1 packet seq 9 (20 payload bytes, cycle 15932): 12 coded bytes of 16, yet not marked as the slice's last packet
+    ERROR stream 1 packet seq 24 (28 payload bytes, cycle 27399): RTP timestamp 675000, expected 674999 (frame 3 of its epoch)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Second run
+     - Third run
+     - Needed
+   * - 30 over all modules
+     - 23
+     - 28
+     - 26
+   * - 20 in control logic
+     - 14
+     - 19
+     - 14
+
+Three survivors stay, and no test is planned for them:
+
+- ``load_parity[0]`` stuck at 0 (survivor 3) changes only a report of encoder 0's half 0 that meets
+  a budget load of the same half in one cycle. A load comes at a slice start, from the cache three
+  cycles after the last sample of the slice before is launched, or from a read at least six cycles
+  after it. The last two reports of the old slice reach the controller two and five cycles after
+  that sample, and group 0 of the new slice is never reported before its budget is loaded. So the
+  two never meet in one cycle. This is reasoning, not a proof.
+- ``u_cg_coded`` of stream 0 held open (survivor 23) clocks an idle coded packer. While it idles,
+  only the packet size copy follows the registers, and it is loaded again in the cycle after a
+  compressed frame's start, long before the frame's first coded word. The gate saves power and
+  changes nothing at the ports.
+- ``last_buffered`` stuck at 0 (survivor 97) is redundant. Word 0 of a packet is absorbed, and
+  every payload starts in word 4 or later, so when a packet's last word is buffered its words 1 to 3
+  are too and the four-entry queue is full. The note of the second run, which counted 62 bytes in
+  four words, is replaced by this one.
+
+The twelve runs take about 5 s together in Verilator. ``make bench`` stopped in elaboration, because
+the simulator had no model of the clock gate cell, and now reads the kit's model (commit c95b4f5).
+Eleven of the twelve runs pass in the simulator. ``reset_apb`` stops there on an APB access that
+never completes, with the bench of commit 9f2fd40 as well, so it is older than this run and stays
+open. The mutant check took 10 minutes.

@@ -29,7 +29,7 @@ layout has only been placed so far.
 | SLVT share | at most 35% of cells | 4.4% after placement; every flop RVT or LVT | met |
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 stitched chains, 34,411 scan flops, the 4 synchronizer flops left out, every clock gate on `scan_en` | stitched, not yet shift-simulated |
 | Routing layers | M1 to M7 | pins and grid on M1 to M7 (floorplan check) | met so far |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open) and 14 of 20 (met), commit a002f38 | open |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20, commit 5ae9b96 ([runs/mutants.rst](runs/mutants.rst)) | met |
 | Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; no whole run yet | open |
 
 ## What is closed and what is open
@@ -47,7 +47,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The cell count is 1.3 times the plan at the smallest encoder count
   ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)). The outline is a trial outline until RTL
   freeze.
-- The all-modules mutant catch rate is below its bar (23 of 30 against 26).
 - The equivalence proof of the placed netlist against the RTL ends undecided within its 30-minute
   budget (8,748 registers without a partner), so it stands in the pending list.
 - Clock tree, routing, the whole sign-off run, coverage, the bus plan, the scan shift simulation and
