@@ -120,6 +120,7 @@
   task automatic apply_case_registers();
     int index;
     int frame;
+    int first_beat [STREAMS];
     bit waiting;
     index = 0;
     while (index < case_regs.size() && case_regs[index][47:32] != 16'hfffe) begin
@@ -133,12 +134,14 @@
     while (index < case_regs.size()) begin
       frame = int'(case_regs[index][31:0]);
       index++;
+      for (int s = 0; s < STREAMS; s++)
+        first_beat[s] = frame_first_beat(s, frame);
       waiting = 1'b1;
       while (waiting) begin
         @(posedge clk);
         waiting = 1'b0;
         for (int s = 0; s < STREAMS; s++) begin
-          if (head[s] < frame_first_beat(s, frame) || vid_valid[s])
+          if (head[s] < first_beat[s] || vid_valid[s])
             waiting = 1'b1;
         end
       end
@@ -398,6 +401,36 @@
     if (irq !== 1'b0)
       report_error("irq still high after IRQ_STATUS was cleared");
 
+    // Overflow a compressed stream while both halves of a line have packets open, then send a
+    // frame that must come out whole from fresh slots.
+    fixed_mode[1] = MODE_CODED;
+    program_template(1);
+    reg_write(16'h1400, {12'd29, 20'd98});
+    reg_write(stream_addr(1, 16'h04), {3'b000, 13'd2, 3'b000, 13'd1944});
+    reg_write(stream_addr(1, 16'h08), {12'h000, 4'd2, 4'd9, 4'd0, 8'd2});
+    reg_write(stream_addr(1, 16'h0c), {5'b00000, 11'd16, 16'h0000});
+    reg_write(stream_addr(1, 16'h00), 32'(MODE_CODED));
+    mac_hold_low = 1'b1;
+    valid_percent = 100;
+    queue_frame(1, next_src_frame[1], 1944, 2);
+    while (!sources_idle())
+      @(posedge clk);
+    repeat (400) @(posedge clk);
+    reg_expect(16'h0004, 32'h0000_0002, "IRQ_STATUS after overflow of compressed stream 1");
+    mac_hold_low = 1'b0;
+    wait_drained(500);
+    queue_frame(1, next_src_frame[1], 1944, 2);
+    wait_drained(1000);
+    $display("[tb] stream 1: %0d compressed frames, %0d packets after its overflow", frames[1].size(), packets_seen[1]);
+    if (frames[1].size() != 2)
+      report_error($sformatf("stream 1: %0d compressed frames, expected the cut one and a whole one", frames[1].size()));
+    else if (frames[1][1].count != 14)
+      report_error($sformatf("stream 1: %0d packets in the frame after the overflow, expected 14", frames[1][1].count));
+    else
+      check_slice_budgets(1, 1);
+    reg_write(16'h0004, 32'h0000_0002);
+    reg_expect(16'h0004, 32'h0000_0000, "IRQ_STATUS after clearing the compressed overflow");
+
     judge_stream(0);
     if (frames[0].size() > 0)
       $display("[tb] overflowed frame sent %0d of 20 packets", frames[0][0].count);
@@ -453,13 +486,15 @@
     watchdog_limit = 100000;
     check_pacing_latency = 1'b1;
 
-    // Place F(3) of every stream exactly on a 90 kHz tick, so a frame time that loses the
-    // carry from its fraction falls one tick short and shows in the RTP timestamp.
+    // Place F(3) of streams 0 and 2 exactly on a 90 kHz tick, so a frame time that loses the
+    // carry from its fraction falls one tick short and shows in the RTP timestamp. F(3) of
+    // streams 1 and 3 lies 1 ns before the tick, so a frame time that gains a carry, such as
+    // one that takes another stream's fraction, shows one tick late.
     boundary_ns = 500_000_000;
     frame_ns = '{3699, 3700, 3700, 3699};
     frame_frac = '{32'hffff, 32'h8000, 32'hc000, 32'hffff};
     for (int s = 0; s < STREAMS; s++)
-      start_ns[s] = int'(boundary_ns - 3 * frame_ns[s] - (3 * frame_frac[s]) / 65536);
+      start_ns[s] = int'(boundary_ns - 3 * frame_ns[s] - (3 * frame_frac[s]) / 65536) - s % 2;
 
     power_on_reset();
     check_id();
@@ -833,17 +868,44 @@
     end
   endtask
 
+  // every slice of a compressed frame fills the budget of its row
+  function automatic void check_slice_budgets(int s, int k);
+    int sum [SLICE_KEYS];
+    int p;
+    frame_t fr;
+    fr = frames[s][k];
+    for (int i = 0; i < SLICE_KEYS; i++)
+      sum[i] = 0;
+    for (int j = 0; j < fr.count; j++) begin
+      p = canon[s][fr.first + j];
+      sum[8 * payload_byte(p, 3) + 2 * ((payload_byte(p, 2) >> 2) & 3) + ((payload_byte(p, 2) >> 1) & 1)] +=
+        pkts[p].length - PAYLOAD_HEADER_BYTES;
+    end
+    for (int i = 0; i < SLICE_KEYS; i++) begin
+      if (sum[i] != 0 && sum[i] != int'(sh_budget[s][i / 8][19:0]))
+        report_error($sformatf("stream %0d frame %0d slice row %0d encoder %0d half %0d: %0d coded bytes, budget %0d",
+                               s, k, i / 8, (i / 2) % 4, i % 2, sum[i], sh_budget[s][i / 8][19:0]));
+    end
+  endfunction
+
+  // MODE written again halfway through a frame, with the next frame queued right behind it
+  task automatic rewrite_mode_mid_frame(int s, int beats);
+    while (beats_accepted[s] < beats)
+      @(posedge clk);
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_CODED));
+    $display("[tb] stream %0d: MODE rewritten at cycle %0d, %0d beats into the frame", s, cyc, beats_accepted[s]);
+  endtask
+
   task automatic run_regs();
     logic [31:0] value;
     logic [31:0] words [8];
     int pattern;
-    int sum [SLICE_KEYS];
-    int p;
-    frame_t fr;
+    int first_beats;
     logic [15:0] unmapped [10];
     int rows [5];
     watchdog_limit = 200000;
     fixed_mode[1] = MODE_CODED;
+    fixed_mode[2] = MODE_CODED;
     unmapped = '{16'h0010, 16'h00fc, 16'h0102, 16'h0130, 16'h01fc, 16'h0200, 16'h0ffc, 16'h2800, 16'h3000, 16'hfffc};
     rows = '{0, 1, 77, 254, 255};
 
@@ -927,25 +989,33 @@
     // stream 1 slice sizes against their budgets
     if (frames[1].size() != 2)
       report_error($sformatf("stream 1: %0d compressed frames, expected 2", frames[1].size()));
-    for (int k = 0; k < frames[1].size(); k++) begin
-      fr = frames[1][k];
-      for (int i = 0; i < SLICE_KEYS; i++)
-        sum[i] = 0;
-      for (int j = 0; j < fr.count; j++) begin
-        p = canon[1][fr.first + j];
-        sum[8 * payload_byte(p, 3) + 2 * ((payload_byte(p, 2) >> 2) & 3) + ((payload_byte(p, 2) >> 1) & 1)] +=
-          pkts[p].length - PAYLOAD_HEADER_BYTES;
-      end
-      for (int i = 0; i < SLICE_KEYS; i++) begin
-        if (sum[i] != 0 && sum[i] != int'(sh_budget[1][i / 8][19:0]))
-          report_error($sformatf("stream 1 frame %0d slice row %0d encoder %0d: %0d coded bytes, budget %0d", k,
-                                 i / 8, (i / 2) % 4, sum[i], sh_budget[1][i / 8][19:0]));
-      end
-    end
+    for (int k = 0; k < frames[1].size(); k++)
+      check_slice_budgets(1, k);
+
+    // mode change on a compressed stream in mid-frame
+    program_template(2);
+    reg_write(16'h1800, {12'd416, 20'd60});
+    reg_write(16'h1804, {12'd736, 20'd80});
+    reg_write(stream_addr(2, 16'h04), {3'b000, 13'd4, 3'b000, 13'd48});
+    reg_write(stream_addr(2, 16'h08), {12'h000, 4'd3, 4'd9, 4'd0, 8'd2});
+    reg_write(stream_addr(2, 16'h0c), {5'b00000, 11'd32, 16'h0000});
+    reg_write(stream_addr(2, 16'h00), 32'(MODE_CODED));
+    first_beats = beats_accepted[2];
+    for (int f = 0; f < 2; f++)
+      queue_frame(2, next_src_frame[2], 48, 4);
+    rewrite_mode_mid_frame(2, first_beats + 40);
+    wait_drained(1000);
+    if (drain_checked == 0)
+      report_error("no start of frame followed a mode change written in mid-frame");
+    if (frames[2].size() != 2)
+      report_error($sformatf("stream 2: %0d compressed frames around the mode change, expected 2", frames[2].size()));
+    for (int k = 0; k < frames[2].size(); k++)
+      check_slice_budgets(2, k);
 
     // sequence counters and latency
     reg_expect(stream_addr(0, 16'h2c), next_sequence[0], "SEQ of stream 0");
     reg_expect(stream_addr(1, 16'h2c), next_sequence[1], "SEQ of stream 1");
+    reg_expect(stream_addr(2, 16'h2c), next_sequence[2], "SEQ of stream 2");
     latency_figures();
     reg_write(16'h000c, 32'h0);
     shadow_write(16'h000c, 32'h0);
