@@ -112,11 +112,16 @@ module vtx_ingest
 
   // Beat on the pins, for the next tready only
   logic accept;
+  logic live_mode;
+  logic start_if_sof;
   logic pins_start;
-  logic frame_open_after;
-  logic restart_after;
-  logic waiting;
-  logic drained;
+  logic waiting_if_idle;
+  logic waiting_if_sof;
+  logic waiting_if_beat;
+  logic drained_if_idle;
+  logic ready_if_idle;
+  logic ready_if_sof;
+  logic ready_if_beat;
   logic ready;
   logic ready_next;
 
@@ -293,30 +298,35 @@ module vtx_ingest
   end
 
   // Decide tready for the next cycle. Every beat needs at most one queue
-  // entry, and the beat now on the pins is still to be placed.
-  assign pins_start = vid_tuser[0] && (regs_cfg.mode == MODE_RAW || regs_cfg.mode == MODE_CODED)
-                      && !(in_frame_next && restart_next);
-
-  always_comb begin
-    frame_open_after = in_frame_next;
-    restart_after = restart_next;
-    if (accept) begin
-      if (vid_tuser[0]) begin
-        frame_open_after = pins_start;
-        restart_after = restart_next && !pins_start;
-      end else if (last_in_frame_next) begin
-        frame_open_after = 1'b0;
-      end
-    end
-  end
+  // entry, and the beat now on the pins is still to be placed. The rule is
+  // worked out from registered state for each outcome of the pins (nothing
+  // taken, a start of frame taken, another beat taken), and the pins only
+  // pick one of the three, so that their late arrival skips the deep part.
+  assign live_mode = (regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED);
+  assign start_if_sof = live_mode && !(in_frame_next && restart_next);
+  assign pins_start = vid_tuser[0] && start_if_sof;
 
   // Hold tready low while a mode change waits for the old frame to drain.
   // The wait starts after the last beat of a frame, so the start-of-frame
   // beat is never taken before the stream is empty.
-  assign waiting = !frame_open_after && restart_after && (regs_cfg.mode == MODE_RAW || regs_cfg.mode == MODE_CODED);
-  assign drained = idle_in && (count == 2'd0) && !in_valid && !accept;
+  assign waiting_if_idle = !in_frame_next && restart_next && live_mode;
+  assign waiting_if_sof = !start_if_sof && restart_next && live_mode;
+  assign waiting_if_beat = !(in_frame_next && !last_in_frame_next) && restart_next && live_mode;
+  assign drained_if_idle = idle_in && (count == 2'd0) && !in_valid;
 
-  assign ready_next = (3'(count_next) + 3'(accept) <= 3'(DEPTH - 1)) && !(waiting && !drained);
+  assign ready_if_idle = (3'(count_next) <= 3'(DEPTH - 1)) && !(waiting_if_idle && !drained_if_idle);
+  assign ready_if_sof = (3'(count_next) + 3'd1 <= 3'(DEPTH - 1)) && !waiting_if_sof;
+  assign ready_if_beat = (3'(count_next) + 3'd1 <= 3'(DEPTH - 1)) && !waiting_if_beat;
+
+  always_comb begin
+    if (!accept) begin
+      ready_next = ready_if_idle;
+    end else if (vid_tuser[0]) begin
+      ready_next = ready_if_sof;
+    end else begin
+      ready_next = ready_if_beat;
+    end
+  end
 
   // Keep the port flop apart from the accept logic so that it can be placed
   // at the pin, because the output budget leaves no room for a long wire.
