@@ -92,7 +92,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 # Whole sign-off run on the routed block, both modes
 # Four cores keep the run inside the memory of a 48 GB machine at this size.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 --out build/signoff/$(TOP)
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place.odb
@@ -120,7 +120,7 @@ ci:
 	$(MAKE) check
 	$(MAKE) final
 	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
-	signoff run signoff/$(TOP).toml --only routing --out build/ci/routing
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
 
 # Layout picture of the placed design, scaled for the README

@@ -3,10 +3,14 @@
 include = "signoff/elblag_vtx.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which make passes on
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
