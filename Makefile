@@ -120,7 +120,7 @@ ci:
 	$(MAKE) check
 	$(MAKE) final
 	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only routing --out build/ci/routing
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
 
 # Layout picture of the placed design, scaled for the README
