@@ -25,7 +25,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final signoff early check lint bench ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final signoff clock_report early check lint bench ci picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -89,10 +89,19 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
 
-# Whole sign-off run on the routed block, both modes
-# Four cores keep the run inside the memory of a 48 GB machine at this size.
+# Whole sign-off run on the routed block, both modes, then the project's own checks of it
+# Four cores keep the run inside the memory of a 48 GB machine at this size. The project's checks
+# all run, and make fails after them if the sign-off command or any of them failed.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 --out build/signoff/$(TOP)
+	status=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 --out build/signoff/$(TOP) || status=1; \
+	scripts/check_floorplan $(BUILD)/place.def || status=1; \
+	$(MAKE) clock_report || status=1; \
+	exit $$status
+
+# Clock arrival at the port registers of the routed block against the mean, at both corners
+clock_report: $(BUILD)/route.odb
+	$(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log | grep '^clock_report'
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place.odb
@@ -109,17 +118,18 @@ lint:
 bench:
 	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb
 
-# Landing checks: sign-off set-up, bench and mutants, the flow through detailed routing with
+# Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack and routing, and
 # equivalence of the routed netlist
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/so
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
 	$(MAKE) place
 	scripts/check_slack $(BUILD)/logs/place.log
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) final
 	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
+	$(MAKE) clock_report
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
 
