@@ -12,15 +12,9 @@ MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
 BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 BENCH_SEED ?= 1
 
-# Outline
-# Trial outline: a 6:1 strip at 62% utilization on the placed cells and the macros, 13,622
-# sites by 454 rows, with 1.08 um to the die on every side. It is fixed at RTL freeze.
-DIE_AREA ?= 0 0 737.748 124.740
-CORE_AREA ?= 1.08 1.08 736.668 123.660
-
 include tools/tools.mk
 
-export TOP THREADS FLOW_HOME DIE_AREA CORE_AREA
+export TOP THREADS FLOW_HOME
 export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
@@ -33,7 +27,7 @@ export SDC_FILE := constraints/layout.sdc
 STAMPS := $(BUILD)/stamps
 define write_stamp
 	@mkdir -p $(STAMPS)
-	@{ echo "$(DIE_AREA) / $(CORE_AREA) / $(THREADS)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
+	@{ echo "threads $(THREADS)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 

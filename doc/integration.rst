@@ -2,7 +2,7 @@
 Elblag-VTX integration notes
 =============================
 
-Elblag-VTX is a flat ASAP7 block of about 672 um by 112 um (estimate until RTL freeze), placed
+Elblag-VTX is a flat ASAP7 block with a die of 745.794 um by 126.36 um, fixed at RTL freeze, placed
 as a strip between the video front end on the north and the CPU and DDR subsystem on the south.
 The scaler abuts its west edge and the MAC lies past its east edge. The block routes on M1 to M7
 and leaves M8 and M9 to the chip. The north edge has no signal pins, and the power pins are the

@@ -605,24 +605,40 @@ north edge has no signal pins.
 Outline
 -------
 
+The outline is fixed. It was derived at RTL freeze from the placed cell area of the frozen RTL.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Plan estimate
+     - Fixed at RTL freeze
    * - Macro area (24 x 702.2 + 12 x 1404.5 + 4 x 351.1 + 1 x 1556.1 um2)
      - 36,670 um2
-   * - Standard cells, about 80,000 (estimate)
-     - 10,000 um2
-   * - Core area at 62% utilization (46,670 / 0.62)
+     - 36,668 um2
+   * - Standard cells and taps, placed
+     - 10,000 um2 (about 80,000 cells)
+     - 20,594 um2 (104,615 cells after synthesis, ``NUM_ENCODERS`` = 4)
+   * - Core area at 62% utilization
      - 75,300 um2
-   * - Strip at 6:1 (height ``sqrt(75,300 / 6)``)
+     - 92,358 um2
+   * - Core at 6:1 (height ``sqrt(area / 6)``, in whole rows and sites)
      - 672 um x 112 um
+     - 743.634 um x 124.2 um (13,771 sites by 460 rows)
+   * - Die, 1.08 um outside the core on every side
+     -
+     - 745.794 um x 126.36 um (94,238 um2)
 
-The 112 um height fits the macro rows exactly: two 42 um line-store rows with a 28 um channel
-between them, and the 84 um packet-buffer row with a 28 um band below it. The outline is fixed
-at RTL freeze from the placed cell area. The review estimate of about 96,000 cells after hold
-buffers, repeaters and the tree would add about 2,000 um2.
+The macro rows need 84 um of height: two 42 um line-store rows with the encoder channel between
+them, and the 84 um packet-buffer row with a band below it. The fixed height leaves a 40 um channel
+and band. Region widths below are given for the planned 672 um and stretch in proportion to the
+core width.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 66bbd67. From then on an RTL change needs a reason from a sign-off or
+run report, a review row or a failing test, and that reason is named in its commit.
 
 Regions
 -------

@@ -3,7 +3,10 @@
 source flow/setup.tcl
 
 # Set the outline
-initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site asap7sc7p5t
+# The outline was fixed at RTL freeze from run r4: 20,594 um2 of placed cells and taps and
+# 36,668 um2 of macros at 62% give a core of 92,358 um2, which a 6:1 strip makes 124.2 um high
+# (460 rows) and 743.634 um wide (13,771 sites). The die adds 1.08 um on every side.
+initialize_floorplan -die_area {0 0 745.794 126.36} -core_area {1.08 1.08 744.714 125.28} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
