@@ -25,7 +25,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final signoff early check lint bench ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final signoff early check lint bench ci picture bus_slack clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -122,6 +122,15 @@ ci:
 	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
+
+# Worst slack, length and layers of the long buses on the routed block, in the func mode
+# BUS_SPEF names a sign-off extraction to time with. Without it the block is extracted again.
+BUS_SPEF ?=
+bus_slack:
+	test -s $(BUILD)/route.odb
+	mkdir -p $(BUILD)/logs
+	SDC_FILE=constraints/func.sdc BUS_SPEF=$(BUS_SPEF) BUS_TABLE=$(BUILD)/bus_slack.txt \
+	  $(LAYOUT_RUN) scripts/bus_slack.tcl 2>&1 | tee $(BUILD)/logs/bus_slack.log
 
 # Layout picture of the placed design, scaled for the README
 picture: $(BUILD)/place.odb
