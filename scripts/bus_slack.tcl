@@ -9,24 +9,42 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Annotate the wires
-# A SPEF from sign-off's extraction is read when one is given, so that the slack here is the
-# slack sign-off will find. Otherwise the routing stage's own extraction is redone.
-if {[info exists ::env(BUS_SPEF)] && $::env(BUS_SPEF) ne ""} {
-  puts "bus_slack: reading $::env(BUS_SPEF)"
-  read_spef -corner slow $::env(BUS_SPEF)
-  set extraction "SPEF $::env(BUS_SPEF)"
-} else {
-  puts "bus_slack: extracting with rcx_patterns.rules"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set extraction "extract_parasitics, rcx_patterns.rules"
-}
-report_parasitic_annotation
-
-# Stop on a bad hop
+# Stop on a bad hop or a bad annotation
 proc fail {message} {
   puts "Error: bus_slack: $message"
   exit 1
+}
+
+# Annotate the wires
+# A SPEF from sign-off's extraction is read when one is given, so that the slack here is the
+# slack sign-off will find. Otherwise the block is extracted as the routing stage does, and the
+# result goes through a SPEF file, because the router's extraction alone was seen to leave the
+# timer without wires.
+if {[info exists ::env(BUS_SPEF)] && $::env(BUS_SPEF) ne ""} {
+  set spef $::env(BUS_SPEF)
+  set extraction "SPEF $spef"
+} else {
+  puts "bus_slack: extracting with rcx_patterns.rules"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(BUS_TABLE)].spef
+  write_spef $spef
+  set extraction "extract_parasitics with rcx_patterns.rules"
+}
+puts "bus_slack: reading $spef"
+read_spef -corner slow $spef
+
+# Check the annotation
+# Tie-offs and unloaded drivers carry no wire, so a small count is normal.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "no annotation report"
+}
+set drivers [llength [get_nets *]]
+if {$unannotated > $drivers / 100} {
+  fail "$unannotated of $drivers nets have no parasitics"
 }
 
 # Registers, macros or ports of a list of name patterns
