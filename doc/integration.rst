@@ -202,7 +202,7 @@ synchronizers are not in any chain. Tie ``scan_en`` and ``test_mode`` low in fun
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed block. None has been built yet.
+The Makefile builds the hand-off views from the routed block. Only the bus plan has been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -231,4 +231,4 @@ The Makefile builds the hand-off views from the routed block. None has been buil
      - not yet built
    * - Bus plan
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - not yet built
+     - built from run r4 (commit 66bbd67), in *Elblag-VTX bus plan*

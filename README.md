@@ -49,7 +49,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   freeze.
 - The equivalence proof of the placed netlist against the RTL ends undecided within its 30-minute
   budget (8,748 registers without a partner), so it stands in the pending list.
-- Clock tree, routing, the whole sign-off run, coverage, the bus plan, the scan shift simulation and
+- Clock tree, routing, the whole sign-off run, coverage, the scan shift simulation and
   the four-state reset simulation of the netlist have not been run yet.
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
   ([doc/design_review.rst](doc/design_review.rst)).
@@ -63,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench and mutant checks, synthesizes and places the block at
 full size, checks the placed slack against the pending list, runs the early sign-off on the placed
 design, holds the placement to the floorplan and scan targets (`scripts/check_floorplan`) and proves
-the placed netlist equal to the RTL (undecided so far, as the pending list says). Other targets: `make synth floorplan place cts groute route`
+the placed netlist equal to the RTL (undecided so far, as the pending list says). Other targets: `make synth floorplan place cts groute route`, `make bus_slack` (slack, length and layers of the long buses on the routed block, written up in *Elblag-VTX bus plan*)
 (one database a stage under `build/flow`), `make early`, `make check`, `make picture`.
 
 The project needs these tools on the path:
@@ -86,5 +86,5 @@ The project needs these tools on the path:
 | `tools/` | synthesis script and the tool settings |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, review table and integration notes |
+| `doc/` | specification, interface, review table, integration notes and bus plan |
 | `runs/` | run records and the layout picture |
