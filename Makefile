@@ -91,6 +91,7 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 --out build/signoff/$(TOP) || status=1; \
 	scripts/check_floorplan $(BUILD)/place.def || status=1; \
 	$(MAKE) clock_report || status=1; \
+	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
