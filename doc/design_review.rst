@@ -195,6 +195,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - The cells take about 19,200 um2 once placed, not the planned 10,000, so the planned 672 by
        112 um outline would run at 74% utilization.
      - serious
-     - The outline is derived from the placed area at 62% (a trial 736 by 124 um strip) and is
-       fixed at RTL freeze. ``NUM_ENCODERS`` is 4, the legal value nearest 80,000 cells.
-     - placement (floorplan check)
+     - The outline was fixed at RTL freeze from the placed area at 62%: a 743.634 by 124.2 um
+       core in a 745.794 by 126.36 um die. ``NUM_ENCODERS`` is 4, the legal value nearest 80,000
+       cells.
+     - placement (floorplan check, 62.0% in run r5)
