@@ -26,3 +26,10 @@ SIMULATE = $(SIMULATOR_TOOL) sim --seed $(BENCH_SEED) -v $(SIM_CELLS)
 
 # Equivalence of the last layout netlist against the RTL
 EQUIVALENCE = RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh
+
+# Netlist simulation from X, kit cell models without timing
+# The kit's models are RVT only, so the LVT and SLVT names and the physical-only cells come from
+# a file written per netlist. Call as $(call NETLIST_SIM,top,folder,library files,files,plusargs).
+NETLIST_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+NETLIST_SIM = $(SIMULATOR_TOOL) sim --threads 4 --build-threads 4 -nospecify --timescale 1ps/1ps \
+  -I $(2) $(addprefix -v ,$(NETLIST_CELL_MODELS) $(3)) $(4) --top $(1) $(5)
