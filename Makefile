@@ -26,6 +26,7 @@ export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
 .PHONY: synth floorplan place cts groute route final signoff early check lint bench ci picture clean FORCE
+.PHONY: scan_check reset_check
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -89,9 +90,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
 
-# Whole sign-off run on the routed block, both modes
+# Whole sign-off run on the routed block, both modes, after the netlist simulations
 # Four cores keep the run inside the memory of a 48 GB machine at this size.
 signoff: $(BUILD)/final.gds
+	$(MAKE) scan_check
+	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 --out build/signoff/$(TOP)
 
 # Constraints and taps on the placed design
@@ -122,6 +125,27 @@ ci:
 	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
+
+# Simulations of the routed netlist
+# Both start from X with the kit's cell models. The set-up script maps the LVT and SLVT cells and
+# traces the chains, so the scan check knows each chain's length and inversion parity.
+NETLIST_SIM_DIR ?= $(BUILD)/netlist_sim
+NETLIST_SIM_LIBRARY = $(NETLIST_SIM_DIR)/cells_flavoured.v $(MACRO_MODELS)
+RESET_MODES ?= off raw compressed
+
+scan_check: $(BUILD)/route.v
+	scripts/netlist_sim_prep --chains $< $(NETLIST_SIM_DIR)
+	$(call NETLIST_SIM,scan_shift_tb,$(NETLIST_SIM_DIR),$(NETLIST_SIM_LIBRARY),$< tb/netlist/scan_shift_tb.sv) \
+	  2>&1 | tee $(NETLIST_SIM_DIR)/scan_check.log
+
+reset_check: $(BUILD)/route.v
+	scripts/netlist_sim_prep $< $(NETLIST_SIM_DIR)
+	failed=""; \
+	for mode in $(RESET_MODES); do \
+	  $(call NETLIST_SIM,reset_netlist_tb,$(NETLIST_SIM_DIR),$(NETLIST_SIM_LIBRARY),$< tb/netlist/reset_netlist_tb.sv,+mode=$$mode) \
+	    2>&1 | tee $(NETLIST_SIM_DIR)/reset_$$mode.log || failed="$$failed $$mode"; \
+	done; \
+	test -z "$$failed" || { echo "FAIL: reset_check, unknown control outputs with streams$$failed"; exit 1; }
 
 # Layout picture of the placed design, scaled for the README
 picture: $(BUILD)/place.odb

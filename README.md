@@ -64,7 +64,9 @@ It runs the sign-off command's lock, design, bench and mutant checks, synthesize
 full size, checks the placed slack against the pending list, runs the early sign-off on the placed
 design, holds the placement to the floorplan and scan targets (`scripts/check_floorplan`) and proves
 the placed netlist equal to the RTL (undecided so far, as the pending list says). Other targets: `make synth floorplan place cts groute route`
-(one database a stage under `build/flow`), `make early`, `make check`, `make picture`.
+(one database a stage under `build/flow`), `make early`, `make check`, `make picture`, and
+`make scan_check` and `make reset_check`, which simulate the routed netlist (scan shift through every
+chain, and a reset from X in each stream mode). `make signoff` runs both before the sign-off command.
 
 The project needs these tools on the path:
 
@@ -78,7 +80,7 @@ The project needs these tools on the path:
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the project's models of the four SRAMs |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench; `tb/netlist/` holds the testbenches of the routed netlist |
 | `model/` | reference model (Python) and the generator of `tests/cases/` |
 | `tests/cases/` | test inputs and expected payloads, written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
