@@ -93,4 +93,5 @@ without the 36,668 um2 of macros.
 
 Records: `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
-<mutants.rst>`_ (the mutant runs).
+<mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
+simulations of the routed netlist).
