@@ -19,7 +19,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final signoff clock_report bus_slack early check lint bench ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final signoff clock_report bus_slack scan_check reset_check early check lint bench ci picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -83,11 +83,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
 
-# Whole sign-off run on the routed block, both modes, then the project's own checks of it
+# Netlist simulations, the whole sign-off run on the routed block in both modes, and the
+# project's own checks of it
 # Four cores keep the run inside the memory of a 48 GB machine at this size. The project's checks
 # all run, and make fails after them if the sign-off command or any of them failed.
 signoff: $(BUILD)/final.gds
 	status=0; \
+	$(MAKE) scan_check || status=1; \
+	$(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 --out build/signoff/$(TOP) || status=1; \
 	scripts/check_floorplan $(BUILD)/place.def || status=1; \
 	$(MAKE) clock_report || status=1; \
@@ -125,6 +128,8 @@ ci:
 	$(MAKE) final
 	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
 	$(MAKE) clock_report
+	$(MAKE) scan_check
+	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
 
@@ -136,6 +141,27 @@ bus_slack:
 	mkdir -p $(BUILD)/logs
 	SDC_FILE=constraints/func.sdc BUS_SPEF=$(BUS_SPEF) BUS_TABLE=$(BUILD)/bus_slack.txt \
 	  $(LAYOUT_RUN) scripts/bus_slack.tcl 2>&1 | tee $(BUILD)/logs/bus_slack.log
+
+# Simulations of the routed netlist
+# Both start from X with the kit's cell models. The set-up script maps the LVT and SLVT cells and
+# traces the chains, so the scan check knows each chain's length and inversion parity.
+NETLIST_SIM_DIR ?= $(BUILD)/netlist_sim
+NETLIST_SIM_LIBRARY = $(NETLIST_SIM_DIR)/cells_flavoured.v $(MACRO_MODELS)
+RESET_MODES ?= off raw compressed
+
+scan_check: $(BUILD)/route.v
+	scripts/netlist_sim_prep --chains $< $(NETLIST_SIM_DIR)
+	$(call NETLIST_SIM,scan_shift_tb,$(NETLIST_SIM_DIR),$(NETLIST_SIM_LIBRARY),$< tb/netlist/scan_shift_tb.sv) \
+	  2>&1 | tee $(NETLIST_SIM_DIR)/scan_check.log
+
+reset_check: $(BUILD)/route.v
+	scripts/netlist_sim_prep $< $(NETLIST_SIM_DIR)
+	failed=""; \
+	for mode in $(RESET_MODES); do \
+	  $(call NETLIST_SIM,reset_netlist_tb,$(NETLIST_SIM_DIR),$(NETLIST_SIM_LIBRARY),$< tb/netlist/reset_netlist_tb.sv,+mode=$$mode) \
+	    2>&1 | tee $(NETLIST_SIM_DIR)/reset_$$mode.log || failed="$$failed $$mode"; \
+	done; \
+	test -z "$$failed" || { echo "FAIL: reset_check, unknown control outputs with streams$$failed"; exit 1; }
 
 # Layout picture of the placed design, scaled for the README
 picture: $(BUILD)/place.odb
