@@ -199,3 +199,15 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        core in a 745.794 by 126.36 um die. ``NUM_ENCODERS`` is 4, the legal value nearest 80,000
        cells.
      - placement (floorplan check, 62.0% in run r5)
+   * - W-3
+     - From an unknown state, with both resets asserted together for their minimum lengths,
+       ``rst_n`` ends first and the core side of the APB bridge leaves reset while the APB side
+       has not yet cleared its request. The core side's handshake flops, which ``rst_n`` does not
+       reset, then take the unknown request, and the first APB access after power-up is not
+       answered in the four-state netlist simulation. In silicon a request flop that powers up high
+       could start a command with whatever address and data the holding registers hold.
+     - serious
+     - None yet; the RTL is frozen and this finding is the reason to change it. A fix arms the
+       core side only after it has seen the synchronized request low since its reset, or the
+       specification holds ``rst_n`` at power-up until ``prst_n`` has taken effect.
+     - reset check of the routed netlist (``make reset_check``), listed as pending
