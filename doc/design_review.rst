@@ -4,8 +4,9 @@ Elblag-VTX design review
 
 The architecture plan was reviewed twice by working concrete cases through it. The first review
 gave findings DR-1 to DR-19 and one finding that was not taken as stated. The second review, of
-the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 and W-2 are weaknesses found
-later, while the test cases were written and the block was first placed. Every fix is part of
+the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 to W-3 are weaknesses found
+later, while the test cases were written, the block was first placed and its netlist was first
+simulated. Every fix is part of
 *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
