@@ -113,12 +113,18 @@ check: $(BUILD)/place.odb
 lint:
 	$(LINT_RTL) $(RTL_FILES) $(MACRO_MODELS)
 
+# One run of the testbench, BENCH_TEST, in the four-state simulator
+# The simulator's exit status does not show a run that ends in BENCH FAIL, so the log decides.
+BENCH_TEST ?= workload
 bench:
-	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb
+	mkdir -p $(BUILD)/logs
+	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
+	  2>&1 | tee $(BUILD)/logs/bench_$(BENCH_TEST).log
+	grep -q '^BENCH PASS' $(BUILD)/logs/bench_$(BENCH_TEST).log
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
-# early sign-off and the floorplan check on the placement, routed slack and routing, and
-# equivalence of the routed netlist
+# early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
+# netlist simulations, routing, and equivalence of the routed netlist
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
 	$(MAKE) place
