@@ -441,6 +441,8 @@ module elblag_vtx_tb;
   bit frame_coded [STREAMS];
   longint drain_from_cyc [STREAMS];
   int drain_checked = 0;
+  int last_beat_pause [STREAMS];
+  longint last_take_cyc [STREAMS];
   int beats_accepted [STREAMS];
   bit sof_accepted [STREAMS];
   bit first_line_done [STREAMS];
@@ -468,6 +470,8 @@ module elblag_vtx_tb;
       last_sof_cyc[s] = -1;
       frame_coded[s] = 1'b0;
       drain_from_cyc[s] = -1;
+      last_beat_pause[s] = 0;
+      last_take_cyc[s] = 0;
       beats_accepted[s] = 0;
       sof_accepted[s] = 1'b0;
       first_line_done[s] = 1'b0;
@@ -499,6 +503,7 @@ module elblag_vtx_tb;
       if (take) begin
         beats_accepted[s]++;
         head[s]++;
+        last_take_cyc[s] = cyc;
         last_progress_cyc = cyc;
         if (vid_user[s][0])
           sof_accepted[s] = 1'b1;
@@ -528,6 +533,12 @@ module elblag_vtx_tb;
       if (head[s] < src_beat[s].size()) begin
         beat = src_beat[s][head[s]];
         ready_to_offer = src_frame[s][head[s]] < gate_frame[s] && (!beat[40] || cyc >= sof_release[s]);
+
+        // A pause before a frame's last beat lets the ingest queue empty, so the beat is taken
+        // with room to spare and only a mode-change wait can hold tready low after it.
+        if (last_beat_pause[s] > 0 && cyc - last_take_cyc[s] < last_beat_pause[s] &&
+            (head[s] + 1 == src_beat[s].size() || src_beat[s][head[s] + 1][40]))
+          ready_to_offer = 1'b0;
       end
       if (flush_request[s]) begin
         head[s] = src_beat[s].size();
