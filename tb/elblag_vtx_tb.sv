@@ -440,7 +440,7 @@ module elblag_vtx_tb;
   longint last_sof_cyc [STREAMS];
   bit frame_coded [STREAMS];
   longint drain_from_cyc [STREAMS];
-  int drain_checked = 0;
+  int drain_checked [STREAMS];
   int last_beat_pause [STREAMS];
   longint last_take_cyc [STREAMS];
   int beats_accepted [STREAMS];
@@ -470,6 +470,7 @@ module elblag_vtx_tb;
       last_sof_cyc[s] = -1;
       frame_coded[s] = 1'b0;
       drain_from_cyc[s] = -1;
+      drain_checked[s] = 0;
       last_beat_pause[s] = 0;
       last_take_cyc[s] = 0;
       beats_accepted[s] = 0;
@@ -512,7 +513,7 @@ module elblag_vtx_tb;
         // pipeline, the coded packer and the idle flags, so a mode change holds the next start
         // of frame back for at least that long.
         if (vid_user[s][0] && drain_from_cyc[s] >= 0) begin
-          drain_checked++;
+          drain_checked[s]++;
           $display("[tb] stream %0d: start of frame taken %0d cycles after the last beat before a mode change", s,
                    cyc - drain_from_cyc[s]);
           if (cyc - drain_from_cyc[s] < DRAIN_MIN_CYCLES)

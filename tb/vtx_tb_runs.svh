@@ -888,24 +888,26 @@
     end
   endfunction
 
-  // MODE written again halfway through a frame, with the next frame queued right behind it
+  // MODE written again with its own value halfway through a frame
   task automatic rewrite_mode_mid_frame(int s, int beats);
     while (beats_accepted[s] < beats)
       @(posedge clk);
-    reg_write(stream_addr(s, 16'h00), 32'(MODE_CODED));
-    $display("[tb] stream %0d: MODE rewritten at cycle %0d, %0d beats into the frame", s, cyc, beats_accepted[s]);
+    reg_write(stream_addr(s, 16'h00), sh_stream[s][0]);
+    $display("[tb] stream %0d: MODE rewritten at cycle %0d, %0d beats into the frame", s, cyc, frame_beats[s]);
   endtask
 
   task automatic run_regs();
     logic [31:0] value;
     logic [31:0] words [8];
     int pattern;
-    int first_beats;
+    int first_beats [STREAMS];
+    int first_frame [STREAMS];
     logic [15:0] unmapped [10];
     int rows [5];
     watchdog_limit = 200000;
     fixed_mode[1] = MODE_CODED;
     fixed_mode[2] = MODE_CODED;
+    fixed_mode[3] = MODE_CODED;
     unmapped = '{16'h0010, 16'h00fc, 16'h0102, 16'h0130, 16'h01fc, 16'h0200, 16'h0ffc, 16'h2800, 16'h3000, 16'hfffc};
     rows = '{0, 1, 77, 254, 255};
 
@@ -992,30 +994,52 @@
     for (int k = 0; k < frames[1].size(); k++)
       check_slice_budgets(1, k);
 
-    // mode change on a compressed stream in mid-frame
+    // compressed streams 2 and 3
     program_template(2);
+    program_template(3);
     reg_write(16'h1800, {12'd416, 20'd60});
     reg_write(16'h1804, {12'd736, 20'd80});
+    reg_write(16'h1c00, {12'd416, 20'd72});
+    reg_write(16'h1c04, {12'd736, 20'd96});
     reg_write(stream_addr(2, 16'h04), {3'b000, 13'd4, 3'b000, 13'd48});
     reg_write(stream_addr(2, 16'h08), {12'h000, 4'd3, 4'd9, 4'd0, 8'd2});
     reg_write(stream_addr(2, 16'h0c), {5'b00000, 11'd32, 16'h0000});
     reg_write(stream_addr(2, 16'h00), 32'(MODE_CODED));
-    first_beats = beats_accepted[2];
-    for (int f = 0; f < 2; f++)
-      queue_frame(2, next_src_frame[2], 48, 4);
-    rewrite_mode_mid_frame(2, first_beats + 40);
+    reg_write(stream_addr(3, 16'h04), {3'b000, 13'd4, 3'b000, 13'd72});
+    reg_write(stream_addr(3, 16'h08), {12'h000, 4'd3, 4'd9, 4'd0, 8'd2});
+    reg_write(stream_addr(3, 16'h0c), {5'b00000, 11'd40, 16'h0000});
+    reg_write(stream_addr(3, 16'h00), 32'(MODE_CODED));
+
+    // mode change in mid-frame on every compressed stream, next frame offered back to back
+    // The writes are spread over the frames because each APB write takes about 45 clk cycles.
+    for (int s = 1; s < STREAMS; s++) begin
+      last_beat_pause[s] = 64;
+      first_beats[s] = beats_accepted[s];
+      first_frame[s] = frames[s].size();
+      for (int f = 0; f < 2; f++)
+        queue_frame(s, next_src_frame[s], s == 3 ? 72 : 48, 4);
+    end
+    for (int s = 1; s < STREAMS; s++)
+      rewrite_mode_mid_frame(s, first_beats[s] + 20 * s);
     wait_drained(1000);
-    if (drain_checked == 0)
-      report_error("no start of frame followed a mode change written in mid-frame");
-    if (frames[2].size() != 2)
-      report_error($sformatf("stream 2: %0d compressed frames around the mode change, expected 2", frames[2].size()));
-    for (int k = 0; k < frames[2].size(); k++)
-      check_slice_budgets(2, k);
+
+    // drain wait and slices on each of them
+    for (int s = 1; s < STREAMS; s++) begin
+      last_beat_pause[s] = 0;
+      if (drain_checked[s] == 0)
+        report_error($sformatf("stream %0d: no start of frame followed a mode change written in mid-frame", s));
+      if (frames[s].size() != first_frame[s] + 2)
+        report_error($sformatf("stream %0d: %0d compressed frames around the mode change, expected 2", s,
+                               frames[s].size() - first_frame[s]));
+      for (int k = first_frame[s]; k < frames[s].size(); k++)
+        check_slice_budgets(s, k);
+    end
 
     // sequence counters and latency
     reg_expect(stream_addr(0, 16'h2c), next_sequence[0], "SEQ of stream 0");
     reg_expect(stream_addr(1, 16'h2c), next_sequence[1], "SEQ of stream 1");
     reg_expect(stream_addr(2, 16'h2c), next_sequence[2], "SEQ of stream 2");
+    reg_expect(stream_addr(3, 16'h2c), next_sequence[3], "SEQ of stream 3");
     latency_figures();
     reg_write(16'h000c, 32'h0);
     shadow_write(16'h000c, 32'h0);
