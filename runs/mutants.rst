@@ -190,3 +190,73 @@ the simulator had no model of the clock gate cell, and now reads the kit's model
 Eleven of the twelve runs pass in the simulator. ``reset_apb`` stops there on an APB access that
 never completes, with the bench of commit 9f2fd40 as well, so it is older than this run and stays
 open. The mutant check took 10 minutes.
+
+Fourth run
+----------
+
+Commit 66bbd67 split the ingest's ``tready`` decision by the outcome of the pins, so the draw
+changed in the ingest. On that commit, with the bench of the third run, the check caught 28 of 30
+mutants over all modules and 18 of 20 in control logic. The new survivor is in stream 3's ingest::
+
+    note: survivor 109 (control): rtl/vtx_ingest.sv:314: '!(in_frame_next && !last_in_frame_next)' stuck at 0 in '!(in_frame_next && !last_in_frame_next) && restart_next', in the logic of g_stream[3].u_ingest.waiting_if_beat
+
+With this term stuck at 0, the ingest does not start the mode-change wait when it takes a frame's
+last beat, so the start of frame right behind it is taken before the old frame has drained. The
+``regs`` run changed MODE in mid-frame on stream 2 only, and stream 3 never ran compressed there.
+The fault also needs room in the ingest queue as the last beat is taken. Under the encoder's
+back-pressure the queue is full at that beat, so tready drops for the queue, and the wait that
+starts in the next idle cycle holds the start of frame back in both designs. A first version of the
+new run, without the pause below, took stream 3's start of frame 47 cycles after the last beat with
+the mutant and without it.
+
+The ``regs`` run now makes stream 3 compressed (72 pixels by 4 lines), queues two frames back to
+back on streams 1, 2 and 3, and rewrites MODE partway through the first frame of each (commits
+cd2d7ca and 70daa02). The sources pause 64 cycles before each frame's last beat, so the queue is
+empty when that beat is taken. Each of the three streams must then see its next start of frame at
+least 24 cycles after the last beat. Stream 0 stays raw without a mid-frame mode change, because the
+drain check has no lower bound for a raw frame.
+
+The new check was first seen to fail on a scratch build outside the repository, with the term
+stuck at 0 in stream 3's instance only, and to pass on the unchanged RTL. The failing log reads::
+
+    [tb] stream 3: start of frame taken 1 cycles after the last beat before a mode change
+    ERROR stream 3: start of frame taken 1 cycles after the last compressed beat before a mode change, the frame cannot have drained
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Cycles from the last beat to the next start of frame
+   * - 1
+     - 24
+   * - 2
+     - 31
+   * - 3
+     - 30 (1 with survivor 109)
+
+Note that stream 1 meets the 24-cycle bound with no margin, so a change that shortens its drain by
+one cycle will fail the run.
+
+The mutant check on commit 70daa02 catches survivor 109 in the ``regs`` run::
+
+    PASS  mutants      2 of 2 items passed, 597 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench of the third run
+     - New bench
+     - Needed
+   * - 30 over all modules
+     - 28
+     - 28
+     - 26
+   * - 20 in control logic
+     - 18
+     - 19
+     - 14
+
+Survivors 3, 23 and 97 stay, for the reasons given under the third run. The twelve runs take 3.5 s
+of simulation in the check (3.3 s before). Only Verilator ran the new bench, and the simulator's
+run of ``make bench`` was not repeated.
