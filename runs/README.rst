@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at ``NUM_ENCODERS`` = 4, at the slow corner with
-ideal clocks. Hold is read at the same stage with ideal clocks. Overflow and DRC count belong to
-global and detailed routing, which have not been run yet. Area is the placed standard-cell area
-without the 36,668 um2 of macros.
+Each row is one run of the flow on the full design at ``NUM_ENCODERS`` = 4, at the slow corner.
+Placement rows read ideal clocks, and their hold column is not repaired at that stage. Routed rows
+give the router's own extraction at the end of the flow, then the sign-off run's figure where one
+was made. Overflow is global routing's, and DRC the detailed router's count. Area is the
+standard-cell area without the 36,668 um2 of macros, and without fill in routed rows.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +92,45 @@ without the 36,668 um2 of macros.
      - not run
      - 20,655
 
-Records: `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
+   * - p9
+     - 1e9b936
+     - placement
+     - +18
+     - 0
+     - -7
+     - not run
+     - not run
+     - 20,620
+   * - r1
+     - 541e55c
+     - detailed route, fill, GDS
+     - +0.4 (sign-off: -11)
+     - 0 (sign-off: -0.12)
+     - +8.9 (sign-off shift mode: -87)
+     - 0
+     - 0
+     - 21,496
+   * - r4
+     - 66bbd67
+     - detailed route, fill, GDS
+     - +5.3 (sign-off: met, run s2)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 21,794
+   * - r5
+     - d7b59e9, outline fixed
+     - detailed route, fill, GDS
+     - +20.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 21,804
+
+Records: `first_pass.rst <first_pass.rst>`_ (legalization, SRAM clocks, routing and the first whole
+sign-off run), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist).
