@@ -222,4 +222,33 @@ Each miss was answered before the next run:
      - The router's extraction read the block 12 ps better than sign-off's.
      - Routed repair aims 15 ps past zero.
 
-Run s2 judged run r4 (commit 66bbd67, the frozen RTL) in both modes: SIGNOFF_S2_SUMMARY
+Run s2 judged run r4 (commit 66bbd67, the frozen RTL, trial outline) in both modes, on four cores
+in 83 minutes. It passed 27 checks and failed two::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 193 of the die's 962 windows; --seed draws others
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 204 pin shapes on M7; VSS over its 204 pin shapes on M7
+    PASS  mutants      2 of 2 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail port_skew/func/SS/clk: 0.064182 ns (at most 0.03545), g_stream[1].u_ingest.in_user[1]$_DFF_P_/CLK at 0.4961, mean 0.432; 220 of 354 port registers over
+            fail port_skew/func/TT/clk: 0.044313 ns (at most 0.03545), g_stream[1].u_ingest.in_user[1]$_DFF_P_/CLK at 0.3447, mean 0.3004; 116 of 354 port registers over
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for elblag_vtx: run once with --record, and commit it
+    figures: setup_slack_ns=0.009428 hold_slack_ns=0.007343 power_mw=227.42 cell_area_um2=21374 synth_cells=1.0457e+05
+
+The other passing checks were lock, size, structure, design, placement, grid, equivalence,
+coverage, parasitics, corners, bench, RTL, macros, power, exceptions, sdc, constrained, routing,
+gate simulation and goals. Two of the passes judged less than a chip would. DRC ran on a sample of
+windows, and the static IR drop fed the grid at every M7 pin rather than at the chip's M8 crossings.
+
+The port-register skew stands in the pending list. The project's own clock report read run r4's
+video and MAC registers within 13 ps of the mean with the router's extraction, so it measures
+a different set of registers in a different way and did not show this miss. A tree builder bound
+of 20 ps skew (trial on run r5's placement) moved the east edge to 45 ps off the mean by that
+report and cost 56 ps of setup after the tree, so it was not kept. The record check needs a first
+run with ``--record``, which run s3 makes.

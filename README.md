@@ -22,19 +22,20 @@ through them is an estimate.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | routed: setup +20.8 ps, hold +8.1 ps by the router's extraction (r5); sign-off: SIGNOFF_SLACK | SIGNOFF_SLACK_STATUS |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | sign-off run s2 on r4: setup +9.4 ps, hold +7.3 ps, all 36 slack items pass in both modes; routed r5: setup +20.8 ps, hold +8.1 ps by the router's extraction | met (s2) |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 (bench, every run with compressed traffic) | met |
 | Raw path | ingest to packet-buffer write in at most 7 cycles | 6 (bench, every run with raw traffic) | met |
 | Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
 | Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 104,615 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
 | Utilization | 62% | 62.0% after placement (floorplan check, r5) | met |
 | SLVT share | at most 35% of cells | 9.6% of the routed cells (r5); every flop RVT or LVT | met |
-| Port registers | within 30 ps of the mean clock arrival | west edge within 26.9 ps, east edge within 6.0 ps at SS (`make clock_report`, r5) | met |
-| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 stitched chains, 34,411 scan flops, the 4 synchronizer flops left out | SCAN_STATUS |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 35.45 ps) | sign-off run s2: up to 64 ps at SS, 220 of 354 registers on port paths over; the project's report (video and MAC registers only, router's extraction) reads 26.9 ps on r5 | open |
+| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 4 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r4) | met |
 | Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes (r4) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 on the frozen RTL ([runs/mutants.rst](runs/mutants.rst)) | met |
 | Coverage | lines and branches | sign-off coverage check passes (run s2) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF_VERDICT | open |
+| Reset from an unknown state | no control output unknown after reset | `apb_pready` and `apb_pslverr` unknown after a power-up reset with both resets at their minimum length (`make reset_check`, r4) | open |
+| Sign-off | SIGNOFF PASS | run s2 (r4, commit 66bbd67): SIGNOFF FAIL with 27 checks passed, DRC and LVS included; the port-register skew failed, and the record check wanted a first recorded run | open |
 
 ## What is closed and what is open
 
@@ -46,7 +47,30 @@ and the flow through detailed routing, fill and GDS. The routed netlist proves e
 
 Open, each with its figure in [signoff/pending](signoff/pending) where it has one:
 
-OPEN_ITEMS
+- After a power-up reset with both resets at their minimum length, the core side of the APB
+  bridge leaves reset before the APB side has cleared its request, and the first APB access is
+  never answered in four-state simulation of the routed netlist (`make reset_check`) and of the RTL
+  (`make bench BENCH_TEST=reset_apb`). In silicon a request that powers up high could start a
+  stray command. It is W-3 in [doc/design_review.rst](doc/design_review.rst), and it is the
+  reason for the first RTL change after freeze.
+- The registers on port paths sit up to 64 ps from the mean clock arrival at the slow corner,
+  against 35.45 ps (pending, sign-off run s2). The clock is built by the tree builder from the
+  pin, not as the planned trunk to eight taps. A
+  trunk trial left the gated branches unbalanced (setup -176 ps, hold -248 ps); the tree that is
+  kept does not pull the port registers to the mean either
+  ([runs/first_pass.rst](runs/first_pass.rst)).
+- Sign-off's DRC ran on a sample of 193 of 962 windows, and its static IR drop fed the grid at
+  every M7 pin, not at the chip's M8 crossings, so both passes judge less than the chip will.
+- The cell count is 1.3 times the plan at the smallest encoder count
+  ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
+- The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst), run r4) finds the ingest registers well
+  inside the strip rather than at the west pins, and the per-stream settings fanout without the
+  planned stage per region. Every hop meets timing.
+- Three mutants survive with reasons given in [runs/mutants.rst](runs/mutants.rst) (a budget load
+  and a report that never meet, a clock gate held open, a redundant queue flag).
+- A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
+  (W-1).
+- The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
 
 ## Building and testing
 
