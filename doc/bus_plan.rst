@@ -62,9 +62,8 @@ is shorter, and it is listed because the rate loop depends on it having no stati
 Length is the sum of the hop lengths along the bus to its farthest end, each hop measured between
 the centres of its launching and capturing register groups. The longest bit is the farthest single
 register pair of any hop. The worst slack is setup at the slow corner in the func mode, over both
-directions of every hop. The video word is 51 bits in the RTL (40 data, four markers, two
-destination bits, parity and a 4-bit stamp), not the 44 that *Elblag-VTX specification* gives in
-its section *Long buses*.
+directions of every hop. The video word is 51 bits (40 data, four markers, two destination bits,
+parity and a 4-bit stamp).
 
 Source of the figures
 ---------------------

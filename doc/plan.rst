@@ -749,7 +749,7 @@ where a segment exceeds about 300 um or carries logic.
      - Length
      - Stations
    * - Video bus, per stream
-     - 44 bits and handshake
+     - 51 bits (40 data, four markers, two destination bits, parity and a 4-bit stamp) and handshake
      - ingest, past the stream's tile, to its packers
      - up to 600 um
      - 2
