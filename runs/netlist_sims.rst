@@ -174,11 +174,23 @@ To show that the check fails on a real reset fault, a copy of the netlist with t
 raw streams. It failed with ``vid0_tready`` X in both rounds (``in turn  vid0_tready  FAIL
 unknown on 7612 samples``), the input stalled, and the run exited 2.
 
+Run r5
+------
+
+Both checks ran again on the routed netlist of run r5 (commit d7b59e9, the fixed outline). The
+set-up at first stopped on a syntax error: r5's reset synchronizers use LVT flops, whose wrapper
+copies the ports of the kit's ``DFFHQNx1`` model, and that model declares ``output reg QN``. The
+set-up now skips a net type in a port declaration. Then all 16 chains returned their pattern
+(``16 passed, 0 failed``), and the reset check failed as on r4::
+
+    reset: power-on round, apb_pready unknown 6 pclk edges after release, in phase first read (mac_tvalid 0 apb_pready x)
+    reset: power-on apb_pready   FAIL  unknown on 57 samples, first 6 pclk edges after release in phase first read
+
 Not run
 -------
 
 * Verilator was not used, because the simulator ran both checks in seconds.
-* The checks ran on one netlist, r4. No netlist with ``NUM_ENCODERS`` = 8 was simulated.
+* The checks ran on the netlists of r4 and r5, both with ``NUM_ENCODERS`` = 4.
 * The compressed run sends one frame of two slice rows on each stream, and no mode change,
   overflow or reset in mid-frame was simulated on the netlist.
 * Timing was not simulated (``-nospecify``, no SDF).

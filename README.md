@@ -30,11 +30,11 @@ through them is an estimate.
 | Utilization | 62% | 62.0% after placement (floorplan check, r5) | met |
 | SLVT share | at most 35% of cells | 9.6% of the routed cells (r5); every flop RVT or LVT | met |
 | Port registers | within 30 ps of the mean clock arrival (sign-off: 35.45 ps) | sign-off run s2: up to 64 ps at SS, 220 of 354 registers on port paths over; the project's report (video and MAC registers only, router's extraction) reads 26.9 ps on r5 | open |
-| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 4 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r4) | met |
+| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 4 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r4 and r5) | met |
 | Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes (r4) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 on the frozen RTL ([runs/mutants.rst](runs/mutants.rst)) | met |
 | Coverage | lines and branches | sign-off coverage check passes (run s2) | met |
-| Reset from an unknown state | no control output unknown after reset | `apb_pready` and `apb_pslverr` unknown after a power-up reset with both resets at their minimum length (`make reset_check`, r4) | open |
+| Reset from an unknown state | no control output unknown after reset | `apb_pready` and `apb_pslverr` unknown after a power-up reset with both resets at their minimum length (`make reset_check`, r4 and r5) | open |
 | Sign-off | SIGNOFF PASS | run s2 (r4, commit 66bbd67): SIGNOFF FAIL with 27 checks passed, DRC and LVS included; the port-register skew failed, and the record check wanted a first recorded run | open |
 
 ## What is closed and what is open
