@@ -122,15 +122,18 @@ standard-cell area without the 36,668 um2 of macros, and without fill in routed 
    * - r5
      - d7b59e9, outline fixed
      - detailed route, fill, GDS
-     - +20.8
-     - 0
-     - +8.1
+     - +20.8 (sign-off: +14.9, run s3)
+     - 0 (sign-off: 0)
+     - +8.1 (sign-off: +7.5)
      - 0
      - 0
      - 21,804
 
-Records: `first_pass.rst <first_pass.rst>`_ (legalization, SRAM clocks, routing and the first whole
-sign-off run), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
+Records: `first_pass.rst <first_pass.rst>`_ (legalization, SRAM clocks, routing and the whole
+sign-off runs s1 to s3), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist).
+
+``signoff.csv`` holds the figures of sign-off run s3, written by ``signoff run --record``; the
+sign-off command's record check compares later runs against it.

@@ -252,3 +252,24 @@ a different set of registers in a different way and did not show this miss. A tr
 of 20 ps skew (trial on run r5's placement) moved the east edge to 45 ps off the mean by that
 report and cost 56 ps of setup after the tree, so it was not kept. The record check needs a first
 run with ``--record``, which run s3 makes.
+
+Run s3 judged run r5 (commit d7b59e9, the frozen RTL on the fixed outline) in both modes, on four
+cores in 92 minutes, with ``--record``, which wrote ``runs/signoff.csv``. It ends open, with every
+miss in the pending list::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 195 of the die's 975 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.072534 ns (at most 0.03545), g_stream[3].u_ingest.in_data[1]$_DFF_P_/CLK at 0.3624, mean 0.4349; 161 of 354 port registers over
+            fail port_skew/func/TT/clk: 0.058931 ns (at most 0.03545), ...; 158 of 354 port registers over
+            fail port_skew/func/FF/clk: 0.051067 ns (at most 0.03545), ...; 91 of 354 port registers over
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN elblag_vtx (not signed off): 27 passed; open: clocks
+    figures: setup_slack_ns=0.014932 hold_slack_ns=0.007514 power_mw=228.44 cell_area_um2=21381 die_area_um2=94239
+
+On the fixed outline the worst port register arrives early (the west edge of stream 3), where in
+run s2 it arrived late, so the tree gives no consistent bias that a fixed offset could remove.

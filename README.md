@@ -22,20 +22,20 @@ through them is an estimate.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | sign-off run s2 on r4: setup +9.4 ps, hold +7.3 ps, all 36 slack items pass in both modes; routed r5: setup +20.8 ps, hold +8.1 ps by the router's extraction | met (s2) |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | sign-off run s3 on r5: setup +14.9 ps, hold +7.5 ps, all 36 slack items pass in both modes at SS, TT and FF | met |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 (bench, every run with compressed traffic) | met |
 | Raw path | ingest to packet-buffer write in at most 7 cycles | 6 (bench, every run with raw traffic) | met |
 | Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
 | Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 104,615 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
 | Utilization | 62% | 62.0% after placement (floorplan check, r5) | met |
 | SLVT share | at most 35% of cells | 9.6% of the routed cells (r5); every flop RVT or LVT | met |
-| Port registers | within 30 ps of the mean clock arrival (sign-off: 35.45 ps) | sign-off run s2: up to 64 ps at SS, 220 of 354 registers on port paths over; the project's report (video and MAC registers only, router's extraction) reads 26.9 ps on r5 | open |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 35.45 ps) | sign-off run s3: up to 73 ps at SS, 161 of 354 registers on port paths over; the project's report (video and MAC registers only, router's extraction) reads 26.9 ps on r5 | open |
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 4 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r4 and r5) | met |
 | Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes (r4) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 on the frozen RTL ([runs/mutants.rst](runs/mutants.rst)) | met |
-| Coverage | lines and branches | sign-off coverage check passes (run s2) | met |
+| Coverage | lines and branches | sign-off coverage check passes (runs s2 and s3) | met |
 | Reset from an unknown state | no control output unknown after reset | `apb_pready` and `apb_pslverr` unknown after a power-up reset with both resets at their minimum length (`make reset_check`, r4 and r5) | open |
-| Sign-off | SIGNOFF PASS | run s2 (r4, commit 66bbd67): SIGNOFF FAIL with 27 checks passed, DRC and LVS included; the port-register skew failed, and the record check wanted a first recorded run | open |
+| Sign-off | SIGNOFF PASS | run s3 (r5, commit d7b59e9): SIGNOFF OPEN, 27 checks pass (DRC, LVS, slack, IR, mutants and coverage among them); the port-register skew is open | open |
 
 ## What is closed and what is open
 
@@ -54,7 +54,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) where it has on
   stray command. It is W-3 in [doc/design_review.rst](doc/design_review.rst), and it is the
   reason for the first RTL change after freeze.
 - The registers on port paths sit up to 64 ps from the mean clock arrival at the slow corner,
-  against 35.45 ps (pending, sign-off run s2). The clock is built by the tree builder from the
+  against 35.45 ps (73 ps in sign-off run s3, pending). The clock is built by the tree builder from the
   pin, not as the planned trunk to eight taps. A
   trunk trial left the gated branches unbalanced (setup -176 ps, hold -248 ps); the tree that is
   kept does not pull the port registers to the mean either
