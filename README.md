@@ -53,11 +53,11 @@ Open, each with its figure in [signoff/pending](signoff/pending) where it has on
   (`make bench BENCH_TEST=reset_apb`). In silicon a request that powers up high could start a
   stray command. It is W-3 in [doc/design_review.rst](doc/design_review.rst), and it is the
   reason for the first RTL change after freeze.
-- The registers on port paths sit up to 64 ps from the mean clock arrival at the slow corner,
-  against 35.45 ps (73 ps in sign-off run s3, pending). The clock is built by the tree builder from the
-  pin, not as the planned trunk to eight taps. A
-  trunk trial left the gated branches unbalanced (setup -176 ps, hold -248 ps); the tree that is
-  kept does not pull the port registers to the mean either
+- The registers on port paths sit up to 73 ps from the mean clock arrival at the slow corner,
+  against 35.45 ps (sign-off run s3, pending). The clock is built by the tree builder from the
+  pin, not as the planned trunk to eight taps. A trunk trial left the gated branches unbalanced
+  (setup -176 ps, hold -248 ps), and the tree that is kept does not pull the port registers to
+  the mean either
   ([runs/first_pass.rst](runs/first_pass.rst)).
 - Sign-off's DRC ran on a sample of 193 of 962 windows, and its static IR drop fed the grid at
   every M7 pin, not at the chip's M8 crossings, so both passes judge less than the chip will.
