@@ -133,6 +133,18 @@ module vtx_apb_bridge (
     end
   end
 
+  // Follow prst_n in clk as well. At power-up the core can leave reset while the request is still
+  // unknown, because prst_n takes longer to clear it, so the core takes no request until the APB
+  // side has been through its own reset.
+  logic apb_side_live;
+
+  vtx_reset_sync u_core_prst_sync (
+    .clk(clk),
+    .rst_n_in(prst_n),
+    .test_mode(test_mode),
+    .rst_n_out(apb_side_live)
+  );
+
   // The core side handshake flops are not reset by rst. A low request clears them, and a request
   // that meets rst is answered with an error, so no access is cut off between the two synchronizers.
   logic busy;
@@ -144,7 +156,7 @@ module vtx_apb_bridge (
   logic answer;
   logic still_busy;
 
-  assign accept = request_sync && !acknowledge && !busy;
+  assign accept = request_sync && !acknowledge && !busy && apb_side_live;
   assign issue = accept && !rst;
   assign reject = accept && rst;
   assign finish = busy && (cmd_done || rst);
