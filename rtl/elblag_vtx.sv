@@ -236,6 +236,7 @@ module elblag_vtx
     ) u_ingest (
       .clk(clk),
       .rst(rst_ingest[s]),
+      .rst_port(rst_root),
       .vid_tdata(vid_tdata[s]),
       .vid_tuser(vid_tuser[s]),
       .vid_tvalid(vid_tvalid[s]),

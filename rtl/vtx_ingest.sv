@@ -8,6 +8,7 @@ module vtx_ingest
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic rst_port,
 
   input  logic [39:0] vid_tdata,
   input  logic [1:0] vid_tuser,
@@ -330,8 +331,10 @@ module vtx_ingest
 
   // Keep the port flop apart from the accept logic so that it can be placed
   // at the pin, because the output budget leaves no room for a long wire.
+  // rst_port comes one stage ahead of rst, so tready is already low in the
+  // first cycle in which rst is high and no beat is taken into a reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_port || rst) begin
       vid_tready <= 1'b0;
       ready <= 1'b0;
     end else begin
@@ -444,5 +447,9 @@ module vtx_ingest
       assert (!(push_store && (count_after_pop == 2'(DEPTH)))) else $error("vtx_ingest %0d: queue overrun", STREAM);
     end
   end
+
+  // Check that no beat is taken while the ingest is in reset
+  port_reset_check: assert property (@(posedge clk) (rst === 1'b1) |-> (vid_tready === 1'b0))
+    else $error("vtx_ingest: tready high while the ingest is in reset");
 
 endmodule
