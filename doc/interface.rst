@@ -451,7 +451,9 @@ Resets
 ======
 
 The two resets are asynchronous inputs, synchronized inside the block on both edges. Either can
-be asserted alone or both together, in any order.
+be asserted alone or both together, in any order. At power-up both must be asserted. The ``clk``
+side of the APB bridge takes no request while ``prst_n`` is asserted, so the two can then be
+released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +489,8 @@ be asserted alone or both together, in any order.
 
 No port accepts a transfer while the logic behind it is in reset. The block enters reset up to 5
 ``clk`` cycles after ``rst_n`` falls, and up to that point both ports work normally. A beat
-accepted in that time is lost with its frame. The core leaves reset at most 4 cycles after
+accepted in that time is lost with its frame. ``tready`` falls at a ``clk`` edge one cycle before
+the ingest enters reset, so no beat is taken in the cycle in which it does. The core leaves reset at most 4 cycles after
 ``rst_n`` rises and ``tready`` can rise one cycle later. The first frame sent after reset starts
 with a full header, so the MAC output resumes at a frame boundary.
 

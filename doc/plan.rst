@@ -830,12 +830,19 @@ Every register of the ``clk`` domain uses a synchronous active-high reset ``rst`
 synchronized on assertion and release by ``vtx_reset_sync`` (two flops) and reaches each unit
 through a fanout register of its own. Every unit gets ``rst`` at the same depth, so counters that
 it clears agree from cycle to cycle across units. ``vid{s}_tready`` and ``mac_tvalid`` come from
-``clk`` flops that ``rst`` clears. ``prst_n`` is synchronized the same way in ``pclk`` and resets
+``clk`` flops that ``rst`` clears. The ``tready`` flops are also cleared straight from the
+synchronizer, one stage ahead of the ingest, so ``tready`` is already low in the first cycle in
+which the ingest's ``rst`` is high. A beat is then never taken into an ingest that is in reset,
+and the scaler sees ``tready`` fall only at a ``clk`` edge. ``prst_n`` is synchronized the same way in ``pclk`` and resets
 the ``pclk`` side of the bridge and the interrupt flop directly.
 
 The clock side of the APB bridge finishes any handshake in progress whatever ``rst_n`` does, and
 answers every request that reaches it while the core is in reset with an error and zero data.
-Its handshake state is cleared by ``rst`` only while no handshake is in progress.
+Its handshake state is cleared by ``rst`` only while no handshake is in progress. It also takes
+``prst_n`` through a synchronizer of its own in ``clk`` and takes no new request while that copy
+is low. At power-up the core can leave reset before the ``pclk`` side has cleared its request,
+which is unknown until then, so without this the core could start a command that no access asked
+for.
 
 Length of rst_n
 ---------------
