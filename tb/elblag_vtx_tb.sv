@@ -632,6 +632,18 @@ module elblag_vtx_tb;
   bit check_ports_in_reset = 1'b1;
   int port_errors_in_reset = 0;
 
+  // tready and mac_tvalid come from flops, so they change only at a rising clk edge, also when
+  // rst_n falls between edges
+  realtime last_rise = 0.0;
+
+  always @(posedge clk) last_rise = $realtime;
+
+  always @(vid_ready or mac_tvalid) begin
+    if (cyc > 2 && $realtime != last_rise)
+      report_error($sformatf("vid_tready %b mac_tvalid %b changed between clk edges at %0t",
+                             vid_ready, mac_tvalid, $realtime));
+  end
+
   always @(posedge clk) begin
     // port rules while the core is in reset
     if (!rst_n) begin
