@@ -162,8 +162,11 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        launch edge.
      - serious
      - ``rst_n`` is synchronized on assertion too, and ``tready`` and ``mac_tvalid`` drop from
-       ``clk`` flops.
-     - reset_core, sign-off timing
+       ``clk`` flops. The ``tready`` flops are cleared one stage ahead of the ingest, because
+       they used to fall at the same edge as the ingest's registers were cleared, so a beat could
+       still be taken in the cycle in which the ingest's reset was high.
+     - reset_core, which requires both ports to change only at ``clk`` edges, with an assertion
+       in the ingest that ``tready`` is low while its reset is high, and sign-off timing
    * - R2-4
      - The quantizer step depended on where input stalls fell, so a decoder could not follow it.
      - serious
@@ -208,7 +211,8 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        answered in the four-state netlist simulation. In silicon a request flop that powers up high
        could start a command with whatever address and data the holding registers hold.
      - serious
-     - None yet; the RTL is frozen and this finding is the reason to change it. A fix arms the
-       core side only after it has seen the synchronized request low since its reset, or the
-       specification holds ``rst_n`` at power-up until ``prst_n`` has taken effect.
-     - reset check of the routed netlist (``make reset_check``), listed as pending
+     - The ``clk`` side of the bridge follows ``prst_n`` through a synchronizer of its own and
+       takes no request while it is low, so it cannot act on the request before the APB side has
+       cleared it. At power-up both resets must be asserted.
+     - reset_apb in the four-state simulator, reset check of the routed netlist
+       (``make reset_check``)
