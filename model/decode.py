@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import registers as reg
 from coding import ESCAPE_BITS, ESCAPE_ZEROS, FIRST_LEFT, STEP_SKIP, RateControl, unfold
-from stream import PAYLOAD_HEADER_BYTES, SOF, Packet, ingest, slice_layout, stream_encoders
+from stream import PAYLOAD_HEADER_BYTES, SOF, Packet, coded_rows, ingest, slice_layout, stream_encoders
 from transmit import build_frame, ones_complement_sum, schedule
 
 
@@ -147,11 +147,11 @@ def check_coded(frame, packets, encoders, totals):
     settings = frame.settings
     pixels, halves = slice_layout(settings.width, encoders)
     slice_pixels = pixels // halves
-    rows = (len(frame.lines) + settings.slice_lines - 1) // settings.slice_lines
+    rows, lines = coded_rows(frame)
     used = 0
 
     for row in range(rows):
-        row_lines = frame.lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
+        row_lines = lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
         budget_bytes, rate = settings.budget(row)
         for index in range(encoders):
             for half in range(halves):
@@ -214,6 +214,7 @@ def check_case(folder):
     num_encoders = meta[0]
     pieces = reg.split_barriers(read_hex(folder / "regs.hex"))
     frame_counts = []
+    cut_streams = 0
 
     for stream in range(4):
         # Read the stream's beats and expected payloads
@@ -223,7 +224,8 @@ def check_case(folder):
         payload = bytes(read_hex(folder / f"exp{stream}.hex"))
         lengths = read_hex(folder / f"exp{stream}_len.hex")
         expect(lengths and lengths[-1] == 0xFFFF, f"exp{stream}_len.hex has no end line")
-        lengths = lengths[:-1]
+        loose = sum(length >> 15 for length in lengths[:-1])
+        lengths = [length & 0x7FFF for length in lengths[:-1]]
         expect(sum(lengths) == len(payload), f"stream {stream} lengths do not add up to the payload bytes")
         expect(len(lengths) == meta[2 + stream], f"stream {stream} packet count against meta.hex")
         packets = []
@@ -254,9 +256,13 @@ def check_case(folder):
 
         if packets:
             text = ", ".join(f"{key} {value}" for key, value in sorted(totals.items()))
+            if loose:
+                text += f", loose {loose}"
             print(f"  stream {stream}: {len(frames)} frames, {len(packets)} packets" + (f", {text}" if text else ""))
+        cut_streams |= any(frame.cut_short for frame in frames) << stream
 
     expect(meta[1] == max(frame_counts), "frame count in meta.hex")
+    expect(meta[6] == cut_streams, "streams with a frame cut short in meta.hex")
 
 
 def main():

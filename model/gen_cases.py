@@ -18,6 +18,7 @@ CODED_BYTES = 1200
 RAW_PGROUPS = 40
 VIDEO_END = (1 << 42) - 1
 LENGTH_END = 0xFFFF
+LENGTH_LOOSE = 0x8000
 
 # Shaper timing of every stream
 # The frame period is kept below the time a frame takes to arrive, so that no packet waits
@@ -78,8 +79,9 @@ def template_image(stream):
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, num_encoders=NUM_ENCODERS):
         self.name = name
+        self.num_encoders = num_encoders
         self.writes = []
         self.beats = [[] for _ in range(4)]
 
@@ -90,7 +92,7 @@ class Case:
         self.writes.append(reg.BARRIER_TAG << 32 | frame)
 
     def setup_stream(self, stream, mode, width, lines, slice_lines=2, steps=(0, 9, 2),
-                     budget=None, raw_pgroups=RAW_PGROUPS):
+                     budget=None, raw_pgroups=RAW_PGROUPS, coded_bytes=CODED_BYTES):
         """Write a stream's template, budgets and settings, mode last."""
         image = template_image(stream)
         for half in range(2):
@@ -106,7 +108,7 @@ class Case:
         qmin, qmax, qinit = steps
         self.write(reg.stream_register(stream, reg.GEOMETRY), lines << 16 | width)
         self.write(reg.stream_register(stream, reg.CODING), qinit << 16 | qmax << 12 | qmin << 8 | slice_lines)
-        self.write(reg.stream_register(stream, reg.PACKET), CODED_BYTES << 16 | raw_pgroups)
+        self.write(reg.stream_register(stream, reg.PACKET), coded_bytes << 16 | raw_pgroups)
         self.write(reg.stream_register(stream, reg.FRAME_NS), FRAME_NS)
         self.write(reg.stream_register(stream, reg.FRAME_FRAC), FRAME_FRAC)
         self.write(reg.stream_register(stream, reg.TRS), TRS)
@@ -131,9 +133,8 @@ class Case:
         lines = picture[:lines_sent] if lines_sent is not None else picture
         for line_number, row in enumerate(lines):
             pairs = len(row) // 2
-            if line_number == len(lines) - 1 and beats_cut:
-                pairs -= beats_cut
-            for pair in range(pairs):
+            sent = pairs - beats_cut if line_number == len(lines) - 1 else pairs
+            for pair in range(sent):
                 y0, blue, red = row[2 * pair]
                 y1 = row[2 * pair + 1][0]
                 tuser = (SOF if line_number == 0 and pair == 0 else 0) | (EOL if pair == pairs - 1 else 0)
@@ -240,14 +241,94 @@ def case_coded():
     return case
 
 
-CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded)
+def case_interleave():
+    case = Case("interleave")
+    # Lines over 1920 pixels code two halves, and small packets make each half close several
+    # packets per line, so the two open slices of a stream take turns on the link.
+    case.setup_stream(0, reg.MODE_CODED, 3840, 4, slice_lines=4, budget=budget_for(1920 * 4, 4),
+                      coded_bytes=400)
+    case.add_frame(0, natural_picture(3840, 4, 600))
+    case.setup_stream(1, reg.MODE_CODED, 2400, 4, slice_lines=2, budget=budget_for(1200 * 2, 6),
+                      coded_bytes=300)
+    case.add_frame(1, noise_picture(2400, 4, 601))
+    case.setup_stream(2, reg.MODE_RAW, 192, 4, raw_pgroups=96)
+    case.add_frame(2, natural_picture(192, 4, 602))
+    return case
+
+
+def case_interleave8():
+    case = Case("interleave8", num_encoders=8)
+    # Two encoders per stream code their slices in parallel.
+    case.setup_stream(0, reg.MODE_CODED, 1920, 4, slice_lines=4, budget=budget_for(960 * 4, 4),
+                      coded_bytes=400)
+    case.add_frame(0, natural_picture(1920, 4, 610))
+    case.setup_stream(1, reg.MODE_CODED, 3840, 2, slice_lines=2, budget=budget_for(1920 * 2, 5),
+                      coded_bytes=500)
+    case.add_frame(1, noise_picture(3840, 2, 611))
+    case.setup_stream(2, reg.MODE_RAW, 192, 4, raw_pgroups=96)
+    case.add_frame(2, natural_picture(192, 4, 612))
+    case.setup_stream(3, reg.MODE_CODED, 480, 4, budget=budget_for(240 * 2, 6), coded_bytes=100)
+    case.add_frame(3, natural_picture(480, 4, 613))
+    return case
+
+
+def case_modecut():
+    case = Case("modecut")
+    # Stream 0 codes two halves per line in four-line slices and is cut after line 6, two lines
+    # into slice row 1, while MODE waits at raw. The cutting frame is dropped and two raw frames
+    # follow.
+    case.setup_stream(0, reg.MODE_CODED, 1944, 12, slice_lines=4, budget=budget_for(972 * 4, 4),
+                      coded_bytes=500, raw_pgroups=96)
+    case.add_frame(0, natural_picture(1944, 12, 620), lines_sent=6)
+
+    # Give the other streams frames that run through the wait
+    case.setup_stream(1, reg.MODE_CODED, 960, 8, slice_lines=4, budget=budget_for(960 * 4, 3))
+    case.setup_stream(2, reg.MODE_RAW, 192, 4, raw_pgroups=96)
+    case.setup_stream(3, reg.MODE_CODED, 480, 6, budget=budget_for(480 * 2, 5), coded_bytes=200)
+    for frame in range(3):
+        case.add_frame(1, natural_picture(960, 8, 630 + frame))
+        case.add_frame(2, natural_picture(192, 4, 640 + frame))
+        case.add_frame(3, natural_picture(480, 6, 650 + frame))
+
+    case.barrier(1)
+    case.write(reg.stream_register(0, reg.GEOMETRY), 4 << 16 | 192)
+    case.set_mode(0, reg.MODE_RAW)
+    for frame in range(1, 4):
+        case.add_frame(0, natural_picture(192, 4, 620 + frame))
+    return case
+
+
+def case_cutline():
+    case = Case("cutline")
+    # Stream 0 is cut in the first half of line 3 and goes on compressed. Stream 1 is cut in the
+    # second half of line 2 while MODE waits at raw, so its next frame is dropped.
+    for stream in range(2):
+        case.setup_stream(stream, reg.MODE_CODED, 1944, 6, slice_lines=2, budget=budget_for(972 * 2, 4),
+                          coded_bytes=400, raw_pgroups=96)
+    case.add_frame(0, natural_picture(1944, 6, 660), lines_sent=4, beats_cut=972 - 300)
+    case.add_frame(1, natural_picture(1944, 6, 670), lines_sent=3, beats_cut=972 - 700)
+    case.setup_stream(2, reg.MODE_RAW, 192, 4, raw_pgroups=96)
+    for frame in range(3):
+        case.add_frame(2, natural_picture(192, 4, 680 + frame))
+
+    case.barrier(1)
+    case.add_frame(0, natural_picture(1944, 6, 661))
+    case.write(reg.stream_register(1, reg.GEOMETRY), 4 << 16 | 192)
+    case.set_mode(1, reg.MODE_RAW)
+    for frame in range(1, 4):
+        case.add_frame(1, natural_picture(192, 4, 670 + frame))
+    return case
+
+
+CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_interleave, case_interleave8,
+         case_modecut, case_cutline)
 
 
 def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def run_model(writes, beats):
+def run_model(writes, beats, num_encoders):
     """Run the model on a case's register writes and beats; return frames and packets per stream."""
     pieces = reg.split_barriers(writes + [reg.END_OF_LIST])
     result = []
@@ -255,7 +336,7 @@ def run_model(writes, beats):
         frame_count = sum(tuser & SOF for tuser, _ in beats[stream])
         by_frame = reg.settings_by_frame(pieces, stream, frame_count)
         frames = ingest(beats[stream], lambda number: by_frame[number])
-        result.append((frames, stream_packets(frames, NUM_ENCODERS, stream)))
+        result.append((frames, stream_packets(frames, num_encoders, stream)))
     return result
 
 
@@ -273,17 +354,20 @@ def write_case(case, root):
     # Write the expected payloads
     frames_per_stream = []
     packet_counts = []
-    for stream, (frames, packets) in enumerate(run_model(case.writes, case.beats)):
+    cut_streams = 0
+    for stream, (frames, packets) in enumerate(run_model(case.writes, case.beats, case.num_encoders)):
         payload = b"".join(packet.payload for packet in packets)
+        lengths = [len(p.payload) | (LENGTH_LOOSE if p.loose else 0) for p in packets]
         files[f"exp{stream}.hex"] = hex_lines(payload, 2)
-        files[f"exp{stream}_len.hex"] = hex_lines([len(p.payload) for p in packets] + [LENGTH_END], 4)
+        files[f"exp{stream}_len.hex"] = hex_lines(lengths + [LENGTH_END], 4)
         frames_per_stream.append(sum(tuser & SOF for tuser, _ in case.beats[stream]))
         packet_counts.append(len(packets))
+        cut_streams |= any(frame.cut_short for frame in frames) << stream
         if packets:
             modes = "/".join("raw" if f.settings.mode == reg.MODE_RAW else "coded" for f in frames)
             print(f"  stream {stream}: frames {modes}, {len(packets)} packets, {len(payload)} payload bytes")
 
-    files["meta.hex"] = hex_lines([NUM_ENCODERS, max(frames_per_stream)] + packet_counts, 8)
+    files["meta.hex"] = hex_lines([case.num_encoders, max(frames_per_stream)] + packet_counts + [cut_streams], 8)
     files["README.txt"] = f"Written by model/gen_cases.py (case {case.name}); change the generator, not these files.\n"
 
     # Replace the folder's files, leaving none from an older run

@@ -39,6 +39,7 @@ class Frame:
     epoch: int
     lines: list = field(default_factory=list)
     cut: bool = False
+    cut_short: bool = False
 
     def beats_per_line(self):
         return self.settings.width // 2
@@ -52,6 +53,7 @@ class Packet:
     payload: bytes
     frame: int
     marker: object
+    loose: bool = False
 
 
 def ingest(beats, settings_of):
@@ -73,7 +75,7 @@ def ingest(beats, settings_of):
             settings, epoch = settings_of(sof_count)
             restart_at_cut = False
             if current is not None and not current.complete():
-                current.cut = True
+                current.cut = current.cut_short = True
                 restart_at_cut = epoch != current.epoch
             current = Frame(sof_count, settings, epoch) if settings.mode != MODE_OFF else None
             if restart_at_cut:
@@ -144,23 +146,38 @@ def encoder_line(line, encoders, index, half, halves):
     return y, cb, cr
 
 
+def coded_rows(frame):
+    """Return the number of slice rows opened and the whole lines of a compressed frame.
+
+    A frame cut in the middle of a line opens the row of that line, but the partial line is left
+    out of the slices, which the specification leaves open.
+    """
+    lines = frame.lines
+    if lines and len(lines[-1]) != frame.beats_per_line():
+        lines = lines[:-1]
+    rows = (len(frame.lines) + frame.settings.slice_lines - 1) // frame.settings.slice_lines
+    return rows, lines
+
+
 def coded_slices(frame, encoders):
-    """Code a compressed frame; yield (row, encoder, half, lines, slice bytes, recon, steps)."""
+    """Code a compressed frame; yield (row, encoder, half, lines, slice bytes, recon, steps, loose).
+
+    A slice is loose when its row holds the partial line of a cut frame.
+    """
     settings = frame.settings
     pixels, halves = slice_layout(settings.width, encoders)
-    if frame.lines and len(frame.lines[-1]) != frame.beats_per_line():
-        raise ValueError("the model cuts compressed frames at line ends only")
-    rows = (len(frame.lines) + settings.slice_lines - 1) // settings.slice_lines
+    rows, lines = coded_rows(frame)
+    partial_row = len(lines) // settings.slice_lines if len(lines) < len(frame.lines) else None
 
     for row in range(rows):
-        row_lines = frame.lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
+        row_lines = lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
         budget_bytes, rate = settings.budget(row)
         for index in range(encoders):
             for half in range(halves):
-                lines = [encoder_line(line, encoders, index, half, halves) for line in row_lines]
+                shares = [encoder_line(line, encoders, index, half, halves) for line in row_lines]
                 data, recon, steps = encode_slice(
-                    lines, budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
-                yield row, index, half, lines, data, recon, steps
+                    shares, budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
+                yield row, index, half, shares, data, recon, steps, row == partial_row
 
 
 def coded_packets(frame, encoders):
@@ -169,7 +186,7 @@ def coded_packets(frame, encoders):
         raise ValueError("coded bytes per packet out of range")
     packets = []
 
-    for row, index, half, _, data, _, _ in coded_slices(frame, encoders):
+    for row, index, half, _, data, _, _, loose in coded_slices(frame, encoders):
         count = (len(data) + settings.coded_bytes - 1) // settings.coded_bytes
         for number in range(count):
             body = data[number * settings.coded_bytes:(number + 1) * settings.coded_bytes]
@@ -177,7 +194,7 @@ def coded_packets(frame, encoders):
             header = bytes((0, 0, flags, row & 0xFF))
             header += number.to_bytes(2, "big") + len(body).to_bytes(2, "big")
             # Leave the marker open because the slice that closes last depends on timing
-            packets.append(Packet(header + body, frame.number, None))
+            packets.append(Packet(header + body, frame.number, None, loose))
     return packets
 
 
