@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module elblag_vtx_tb;
+module elblag_vtx_tb #(
+  parameter int NUM_ENCODERS = 4
+);
 
   import vtx_tb_pkg::*;
 
@@ -60,7 +62,9 @@ module elblag_vtx_tb;
     end
   end
 
-  elblag_vtx dut (
+  elblag_vtx #(
+    .NUM_ENCODERS(NUM_ENCODERS)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -442,6 +446,13 @@ module elblag_vtx_tb;
   longint drain_from_cyc [STREAMS];
   int drain_checked [STREAMS];
   int last_beat_pause [STREAMS];
+  logic [31:0] frame_geometry [STREAMS];
+  logic [31:0] frame_coding [STREAMS];
+  bit cut_wait_on [STREAMS];
+  int cut_sof_head [STREAMS];
+  int cut_wait_low [STREAMS];
+  int cut_wait_bound [STREAMS];
+  int cut_waits_done [STREAMS];
   longint last_take_cyc [STREAMS];
   int beats_accepted [STREAMS];
   bit sof_accepted [STREAMS];
@@ -472,6 +483,13 @@ module elblag_vtx_tb;
       drain_from_cyc[s] = -1;
       drain_checked[s] = 0;
       last_beat_pause[s] = 0;
+      frame_geometry[s] = '0;
+      frame_coding[s] = '0;
+      cut_wait_on[s] = 1'b0;
+      cut_sof_head[s] = 0;
+      cut_wait_low[s] = 0;
+      cut_wait_bound[s] = 0;
+      cut_waits_done[s] = 0;
       last_take_cyc[s] = 0;
       beats_accepted[s] = 0;
       sof_accepted[s] = 1'b0;
@@ -482,6 +500,31 @@ module elblag_vtx_tb;
 
   function automatic bit source_done(int s);
     return head[s] >= src_beat[s].size();
+  endfunction
+
+  // Bound the drain after a compressed frame is cut short during a mode change
+  // The bound is that of the last slice row, with every open slice filled to its whole budget.
+  function automatic void start_cut_wait(int s);
+    int width;
+    int lines;
+    int slice_lines;
+    int row;
+    int budget;
+    int encoders;
+    int halves;
+    width = int'(frame_geometry[s][12:0]);
+    lines = (frame_beats[s] + width / 2 - 1) / (width / 2);
+    slice_lines = frame_coding[s][7:0] == 0 ? 1 : int'(frame_coding[s][7:0]);
+    row = (lines - 1) / slice_lines;
+    budget = int'(sh_budget[s][row][19:0]);
+    encoders = NUM_ENCODERS / 4 + (s < NUM_ENCODERS % 4 ? 1 : 0);
+    halves = width / encoders > 1920 ? 2 : 1;
+    cut_wait_bound[s] = 64 + encoders * halves * ((budget + 3) / 4 + 2);
+    cut_wait_low[s] = 0;
+    cut_sof_head[s] = head[s];
+    cut_wait_on[s] = 1'b1;
+    $display("[tb] stream %0d: compressed frame cut after %0d beats in slice row %0d, drain bound %0d cycles", s,
+             frame_beats[s], row, cut_wait_bound[s]);
   endfunction
 
   function automatic longint total_beats();
@@ -497,8 +540,24 @@ module elblag_vtx_tb;
       bit take;
       bit ready_to_offer;
       bit cut_restart;
+      bit cut_frame_coded;
       logic [41:0] beat;
       take = vid_valid[s] && vid_ready[s] && rst_n;
+
+      // tready held low after a cut, until the beat after the cutting start of frame is taken
+      if (cut_wait_on[s]) begin
+        if (take && head[s] > cut_sof_head[s]) begin
+          cut_wait_on[s] = 1'b0;
+          cut_waits_done[s]++;
+          $display("[tb] stream %0d: tready low for %0d cycles after the cut, bound %0d", s, cut_wait_low[s],
+                   cut_wait_bound[s]);
+          if (cut_wait_low[s] > cut_wait_bound[s])
+            report_error($sformatf("stream %0d: tready low for %0d cycles after a compressed frame was cut during a mode change, bound %0d",
+                                   s, cut_wait_low[s], cut_wait_bound[s]));
+        end else if (!vid_ready[s]) begin
+          cut_wait_low[s]++;
+        end
+      end
 
       // count the accepted beat
       if (take) begin
@@ -556,11 +615,16 @@ module elblag_vtx_tb;
 
           // A start of frame that cuts the last frame short while a mode write waits drops its frame
           cut_restart = frame_due[s] > 0 && frame_beats[s] < frame_due[s] && mode_write_cyc[s] > last_sof_cyc[s];
+          cut_frame_coded = frame_coded[s];
           frame_due[s] = int'(sh_stream[s][1][12:1]) * int'(sh_stream[s][1][28:16]);
           frame_coded[s] = sh_stream[s][0][1:0] == 2'(MODE_CODED);
           last_sof_cyc[s] = cyc;
           if (cut_restart)
             $display("[tb] stream %0d: frame offered at cycle %0d cuts the last one during a mode change, expected dropped", s, cyc);
+          if (cut_restart && cut_frame_coded)
+            start_cut_wait(s);
+          frame_geometry[s] = sh_stream[s][1];
+          frame_coding[s] = sh_stream[s][2];
           if (!cut_restart && (sh_stream[s][0][1:0] == 2'(MODE_RAW) || sh_stream[s][0][1:0] == 2'(MODE_CODED)))
             mode_list[s].push_back(int'(sh_stream[s][0][1:0]));
           if (sh_stream[s][0][1:0] == 2'(MODE_RAW))
@@ -728,7 +792,16 @@ module elblag_vtx_tb;
   int exp_len [STREAMS][$];
   int exp_start [STREAMS][$];
   int exp_pos [STREAMS];
+  bit exp_loose [STREAMS][$];
+  int loose_packets [STREAMS];
+  int loose_same [STREAMS];
   int payload_errors = 0;
+
+  // send-order receiver counts
+  int last_coded_slot [STREAMS];
+  int last_coded_key [STREAMS];
+  int interleaved [STREAMS];
+  int interleave_min [STREAMS];
 
   initial begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -741,6 +814,12 @@ module elblag_vtx_tb;
       pend_base[s] = 0;
       pend_count[s] = 0;
       exp_pos[s] = 0;
+      loose_packets[s] = 0;
+      loose_same[s] = 0;
+      last_coded_slot[s] = -1;
+      last_coded_key[s] = -1;
+      interleaved[s] = 0;
+      interleave_min[s] = 0;
       template_known[s] = 1'b0;
       for (int r = 0; r < PENDING; r++)
         clear_pending_slot(s, r);
@@ -968,6 +1047,14 @@ module elblag_vtx_tb;
     if (payload_word(p, 6) < int'(sh_stream[s][3][26:16]) && ((flags >> 6) & 1) == 0)
       report_error($sformatf("%s: %0d coded bytes of %0d, yet not marked as the slice's last packet", packet_name(p),
                              payload_word(p, 6), sh_stream[s][3][26:16]));
+
+    // A packet that follows one of another slice still open in its frame shows two slices interleaved.
+    if (last_coded_slot[s] == slot && last_coded_key[s] != key && pend_open[s][slot][last_coded_key[s]] &&
+        !pend_closed[s][slot][last_coded_key[s]])
+      interleaved[s]++;
+    last_coded_slot[s] = slot;
+    last_coded_key[s] = key;
+
     pend_open[s][slot][key] = 1'b1;
     pend_next[s][slot][key] = payload_word(p, 4) + 1;
     if ((flags >> 6) & 1)
@@ -1078,6 +1165,8 @@ module elblag_vtx_tb;
     end
 
     clear_pending_slot(s, slot);
+    if (last_coded_slot[s] == slot)
+      last_coded_slot[s] = -1;
     pend_base[s] = (pend_base[s] + 1) % PENDING;
     pend_count[s]--;
     done_frames[s]++;
@@ -1117,6 +1206,8 @@ module elblag_vtx_tb;
   function automatic void compare_with_case(int s, int p, bit raw);
     int e;
     int a;
+    int checked;
+    bit same;
     string context_text;
     e = exp_pos[s];
     if (e >= exp_len[s].size()) begin
@@ -1132,7 +1223,18 @@ module elblag_vtx_tb;
       payload_errors++;
       return;
     end
-    for (int i = 2; i < pkts[p].length; i++) begin
+
+    // The coded bytes of a slice that held a partial line are not specified, so only the payload
+    // header is compared and the bytes are counted against the model's reading.
+    checked = exp_loose[s][e] ? PAYLOAD_HEADER_BYTES : pkts[p].length;
+    if (exp_loose[s][e]) begin
+      same = 1'b1;
+      for (int i = PAYLOAD_HEADER_BYTES; i < pkts[p].length; i++)
+        same &= payload_byte(p, i) == exp_bytes[s][a + i];
+      loose_packets[s]++;
+      loose_same[s] += same;
+    end
+    for (int i = 2; i < checked; i++) begin
       if (payload_byte(p, i) != exp_bytes[s][a + i]) begin
         context_text = "";
         for (int k = (i > 4 ? i - 4 : 0); k < i + 4 && k < pkts[p].length; k++)
@@ -1393,6 +1495,19 @@ module elblag_vtx_tb;
       "mixed": run_case("mixed", 70, 85, 1'b0);
       "modechange": run_case("modechange", 100, 100, 1'b0);
       "coded": run_case("coded", 90, 100, 1'b0);
+      "interleave": begin
+        interleave_min[0] = 2;
+        interleave_min[1] = 2;
+        run_case("interleave", 100, 100, 1'b0);
+      end
+      "interleave8": begin
+        interleave_min[0] = 2;
+        interleave_min[1] = 2;
+        interleave_min[3] = 2;
+        run_case("interleave8", 100, 100, 1'b0);
+      end
+      "modecut": run_case("modecut", 100, 100, 1'b0);
+      "cutline": run_case("cutline", 90, 100, 1'b0);
       "settings": run_settings();
       "overflow": run_overflow();
       "ptp": run_ptp();

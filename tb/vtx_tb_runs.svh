@@ -51,8 +51,9 @@
       total = 0;
       for (int i = 0; i < LEN_DEPTH && len_mem[i] !== 16'hffff && !$isunknown(len_mem[i]); i++) begin
         exp_start[s].push_back(total);
-        exp_len[s].push_back(int'(len_mem[i]));
-        total += int'(len_mem[i]);
+        exp_len[s].push_back(int'(len_mem[i][14:0]));
+        exp_loose[s].push_back(len_mem[i][15]);
+        total += int'(len_mem[i][14:0]);
       end
       if (total > EXP_DEPTH) begin
         report_error($sformatf("case %s stream %0d expects %0d payload bytes, more than the bench holds", name, s, total));
@@ -209,12 +210,30 @@
         report_error($sformatf("stream %0d: %0d frames sent, %0d frames offered in raw or compressed mode", s,
                                frames[s].size(), mode_list[s].size()));
       $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+
+      // slices of one stream taking turns on the link
+      if (interleave_min[s] > 0 || interleaved[s] > 0)
+        $display("[tb] stream %0d: %0d packets sent while another slice of the frame was open", s, interleaved[s]);
+      if (interleaved[s] < interleave_min[s])
+        report_error($sformatf("stream %0d: %0d packets interleaved with another open slice, the run needs %0d", s,
+                               interleaved[s], interleave_min[s]));
+
+      // partial lines, and the wait after a cut
+      if (loose_packets[s] > 0)
+        $display("[tb] stream %0d: %0d packets of slices with a partial line, %0d with the model's coded bytes", s,
+                 loose_packets[s], loose_same[s]);
+      if (cut_wait_on[s])
+        report_error($sformatf("stream %0d: no beat taken after the start of frame that cut a compressed frame, tready low for %0d cycles",
+                               s, cut_wait_low[s]));
     end
 
     reg_read(16'h0004, status);
     $display("[tb] IRQ_STATUS 0x%08h", status);
     if (status[3:0] != 0)
       report_error($sformatf("packet buffer overflow on streams 0x%h, the case outruns the link", status[3:0]));
+    if (status[11:8] != meta_mem[6][3:0])
+      report_error($sformatf("cut-short bits 0x%h in IRQ_STATUS, the case cuts frames on streams 0x%h", status[11:8],
+                             meta_mem[6][3:0]));
 
     if (measure) begin
       if (window_start_cyc < 0 || window_end_cyc <= window_start_cyc)
