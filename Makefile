@@ -115,10 +115,14 @@ lint:
 
 # One run of the testbench, BENCH_TEST, in the four-state simulator
 # The simulator's exit status does not show a run that ends in BENCH FAIL, so the log decides.
+# BENCH_ENCODERS builds the design with another NUM_ENCODERS (interleave8 needs 8). Sign-off
+# runs the bench with the default only.
 BENCH_TEST ?= workload
+BENCH_ENCODERS ?=
 bench:
 	mkdir -p $(BUILD)/logs
-	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
+	$(SIMULATE) $(if $(BENCH_ENCODERS),$(call SIM_PARAMETER,NUM_ENCODERS=$(BENCH_ENCODERS))) \
+	  $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
 	  2>&1 | tee $(BUILD)/logs/bench_$(BENCH_TEST).log
 	grep -q '^BENCH PASS' $(BUILD)/logs/bench_$(BENCH_TEST).log
 
