@@ -133,8 +133,9 @@ class BitWriter:
 def encode_slice(lines, budget_bytes, rate, qmin, qmax, qinit):
     """Code one slice.
 
-    lines holds one (y, cb, cr) tuple of sample lists per slice line. Returns the slice
-    bytes (exactly budget_bytes), the reconstructed lines and the step of every group.
+    lines holds one (y, cb, cr) tuple of sample lists per slice line. Only the last line of a
+    frame cut in the middle of a line can end inside a group. Returns the slice bytes (exactly
+    budget_bytes), the reconstructed lines and the step of every group.
     """
     rate_control = RateControl(budget_bytes, rate, qmin, qmax, qinit)
     writer = BitWriter()
@@ -180,5 +181,4 @@ def encode_slice(lines, budget_bytes, rate, qmin, qmax, qinit):
         recon_lines.append(current)
         previous = current
 
-    assert position == 0, "slice line sample count must be a multiple of 3"
     return writer.to_bytes(budget_bytes), recon_lines, group_steps

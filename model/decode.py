@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import registers as reg
 from coding import ESCAPE_BITS, ESCAPE_ZEROS, FIRST_LEFT, STEP_SKIP, RateControl, unfold
-from stream import PAYLOAD_HEADER_BYTES, SOF, Packet, coded_rows, ingest, slice_layout, stream_encoders
+from stream import PAYLOAD_HEADER_BYTES, SOF, Packet, ingest, slice_layout, stream_encoders
 from transmit import build_frame, ones_complement_sum, schedule
 
 
@@ -51,9 +51,10 @@ def read_level(reader):
     return unfold(folded), 2 * zeros + 1, False
 
 
-def decode_slice(data, pixels, line_count, settings, budget_bytes, rate):
+def decode_slice(data, pixels, line_count, settings, budget_bytes, rate, last_pairs=None):
     """Decode one slice; returns planes[component][line][index], the step of every
-    sample in the same layout, and counts of skipped groups, pad bits and escapes."""
+    sample in the same layout, and counts of skipped groups, pad bits and escapes.
+    last_pairs gives the pixel pairs of a partial last line, which can end inside a group."""
     reader = BitReader(data)
     control = RateControl(budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
     widths = (pixels, pixels // 2, pixels // 2)
@@ -64,10 +65,11 @@ def decode_slice(data, pixels, line_count, settings, budget_bytes, rate):
     # List the samples in coding order
     order = []
     for line in range(line_count):
-        for pair in range(pixels // 2):
+        pairs = last_pairs if line == line_count - 1 and last_pairs is not None else pixels // 2
+        for pair in range(pairs):
             order += [(line, 0, 2 * pair), (line, 1, pair), (line, 0, 2 * pair + 1), (line, 2, pair)]
 
-    for group in range(len(order) // 3):
+    for group in range((len(order) + 2) // 3):
         step, pad = control.decision(group)
         counts["groups"] += 1
         counts["skipped"] += step == STEP_SKIP
@@ -147,11 +149,11 @@ def check_coded(frame, packets, encoders, totals):
     settings = frame.settings
     pixels, halves = slice_layout(settings.width, encoders)
     slice_pixels = pixels // halves
-    rows, lines = coded_rows(frame)
+    rows = (len(frame.lines) + settings.slice_lines - 1) // settings.slice_lines
     used = 0
 
     for row in range(rows):
-        row_lines = lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
+        row_lines = frame.lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
         budget_bytes, rate = settings.budget(row)
         for index in range(encoders):
             for half in range(halves):
@@ -178,12 +180,14 @@ def check_coded(frame, packets, encoders, totals):
                 expect(len(data) == budget_bytes, f"slice of {len(data)} bytes against a budget of {budget_bytes}")
 
                 # Decode and compare with the input samples
-                planes, steps, counts = decode_slice(data, slice_pixels, len(row_lines), settings, budget_bytes, rate)
+                share = frame.beats_per_line() // encoders // halves
+                last_pairs = len(row_lines[-1][index::encoders][half * share:(half + 1) * share])
+                planes, steps, counts = decode_slice(data, slice_pixels, len(row_lines), settings, budget_bytes,
+                                                     rate, last_pairs)
                 for key, value in counts.items():
                     totals[key] = totals.get(key, 0) + value
                 for line_number, line in enumerate(row_lines):
                     beats = line[index::encoders]
-                    share = len(beats) // halves
                     for pair, word in enumerate(beats[half * share:(half + 1) * share]):
                         samples = ((0, 2 * pair, word & 0x3FF), (1, pair, (word >> 10) & 0x3FF),
                                    (0, 2 * pair + 1, (word >> 20) & 0x3FF), (2, pair, (word >> 30) & 0x3FF))
@@ -224,8 +228,7 @@ def check_case(folder):
         payload = bytes(read_hex(folder / f"exp{stream}.hex"))
         lengths = read_hex(folder / f"exp{stream}_len.hex")
         expect(lengths and lengths[-1] == 0xFFFF, f"exp{stream}_len.hex has no end line")
-        loose = sum(length >> 15 for length in lengths[:-1])
-        lengths = [length & 0x7FFF for length in lengths[:-1]]
+        lengths = lengths[:-1]
         expect(sum(lengths) == len(payload), f"stream {stream} lengths do not add up to the payload bytes")
         expect(len(lengths) == meta[2 + stream], f"stream {stream} packet count against meta.hex")
         packets = []
@@ -256,8 +259,6 @@ def check_case(folder):
 
         if packets:
             text = ", ".join(f"{key} {value}" for key, value in sorted(totals.items()))
-            if loose:
-                text += f", loose {loose}"
             print(f"  stream {stream}: {len(frames)} frames, {len(packets)} packets" + (f", {text}" if text else ""))
         cut_streams |= any(frame.cut_short for frame in frames) << stream
 

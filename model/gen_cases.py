@@ -18,7 +18,6 @@ CODED_BYTES = 1200
 RAW_PGROUPS = 40
 VIDEO_END = (1 << 42) - 1
 LENGTH_END = 0xFFFF
-LENGTH_LOOSE = 0x8000
 
 # Shaper timing of every stream
 # The frame period is kept below the time a frame takes to arrive, so that no packet waits
@@ -357,7 +356,7 @@ def write_case(case, root):
     cut_streams = 0
     for stream, (frames, packets) in enumerate(run_model(case.writes, case.beats, case.num_encoders)):
         payload = b"".join(packet.payload for packet in packets)
-        lengths = [len(p.payload) | (LENGTH_LOOSE if p.loose else 0) for p in packets]
+        lengths = [len(p.payload) for p in packets]
         files[f"exp{stream}.hex"] = hex_lines(payload, 2)
         files[f"exp{stream}_len.hex"] = hex_lines(lengths + [LENGTH_END], 4)
         frames_per_stream.append(sum(tuser & SOF for tuser, _ in case.beats[stream]))

@@ -53,7 +53,6 @@ class Packet:
     payload: bytes
     frame: int
     marker: object
-    loose: bool = False
 
 
 def ingest(beats, settings_of):
@@ -133,10 +132,11 @@ def raw_packets(frame):
     return packets
 
 
-def encoder_line(line, encoders, index, half, halves):
+def encoder_line(line, encoders, index, half, halves, line_beats):
     # Return (y, cb, cr) of one encoder's share of a line, one half of it if split
+    # A partial line keeps the shares of a whole one, so a half can get fewer beats or none.
     beats = line[index::encoders]
-    share = len(beats) // halves
+    share = line_beats // encoders // halves
     y, cb, cr = [], [], []
     for data in beats[half * share:(half + 1) * share]:
         y0, cb0, y1, cr0 = split_beat(data)
@@ -146,38 +146,25 @@ def encoder_line(line, encoders, index, half, halves):
     return y, cb, cr
 
 
-def coded_rows(frame):
-    """Return the number of slice rows opened and the whole lines of a compressed frame.
-
-    A frame cut in the middle of a line opens the row of that line, but the partial line is left
-    out of the slices, which the specification leaves open.
-    """
-    lines = frame.lines
-    if lines and len(lines[-1]) != frame.beats_per_line():
-        lines = lines[:-1]
-    rows = (len(frame.lines) + frame.settings.slice_lines - 1) // frame.settings.slice_lines
-    return rows, lines
-
-
 def coded_slices(frame, encoders):
-    """Code a compressed frame; yield (row, encoder, half, lines, slice bytes, recon, steps, loose).
+    """Code a compressed frame; yield (row, encoder, half, lines, slice bytes, recon, steps).
 
-    A slice is loose when its row holds the partial line of a cut frame.
+    A frame cut in the middle of a line codes the samples of that line that each encoder took.
     """
     settings = frame.settings
     pixels, halves = slice_layout(settings.width, encoders)
-    rows, lines = coded_rows(frame)
-    partial_row = len(lines) // settings.slice_lines if len(lines) < len(frame.lines) else None
+    rows = (len(frame.lines) + settings.slice_lines - 1) // settings.slice_lines
 
     for row in range(rows):
-        row_lines = lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
+        row_lines = frame.lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
         budget_bytes, rate = settings.budget(row)
         for index in range(encoders):
             for half in range(halves):
-                shares = [encoder_line(line, encoders, index, half, halves) for line in row_lines]
+                shares = [encoder_line(line, encoders, index, half, halves, frame.beats_per_line())
+                          for line in row_lines]
                 data, recon, steps = encode_slice(
                     shares, budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
-                yield row, index, half, shares, data, recon, steps, row == partial_row
+                yield row, index, half, shares, data, recon, steps
 
 
 def coded_packets(frame, encoders):
@@ -186,7 +173,7 @@ def coded_packets(frame, encoders):
         raise ValueError("coded bytes per packet out of range")
     packets = []
 
-    for row, index, half, _, data, _, _, loose in coded_slices(frame, encoders):
+    for row, index, half, _, data, _, _ in coded_slices(frame, encoders):
         count = (len(data) + settings.coded_bytes - 1) // settings.coded_bytes
         for number in range(count):
             body = data[number * settings.coded_bytes:(number + 1) * settings.coded_bytes]
@@ -194,7 +181,7 @@ def coded_packets(frame, encoders):
             header = bytes((0, 0, flags, row & 0xFF))
             header += number.to_bytes(2, "big") + len(body).to_bytes(2, "big")
             # Leave the marker open because the slice that closes last depends on timing
-            packets.append(Packet(header + body, frame.number, None, loose))
+            packets.append(Packet(header + body, frame.number, None))
     return packets
 
 
