@@ -463,7 +463,10 @@ A start of frame that arrives before the frame's last beat cuts the frame short.
 sends an abort token down the video bus ahead of the new frame. Raw packing commits the partial
 packet with its true length and sets the marker on it. Each open compressed slice is closed by its
 final filler, so it still has ``B`` bytes and ``ceil(B / coded_bytes)`` packets, and the marker
-goes on the packet that closes the last slice.
+goes on the packet that closes the last slice. If the start of frame arrives in the middle of a
+line, each open slice, including one of a row that the partial line has opened, codes the samples
+of that line that its encoder has taken before its filler, so its last group can hold fewer than
+three samples.
 
 Note that a raw frame cut exactly at a packet boundary has no open packet left, so that frame goes
 out without a marker. A receiver then sees the next frame's packets run on from it. This is an open
