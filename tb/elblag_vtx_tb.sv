@@ -792,9 +792,6 @@ module elblag_vtx_tb #(
   int exp_len [STREAMS][$];
   int exp_start [STREAMS][$];
   int exp_pos [STREAMS];
-  bit exp_loose [STREAMS][$];
-  int loose_packets [STREAMS];
-  int loose_same [STREAMS];
   int payload_errors = 0;
 
   // send-order receiver counts
@@ -814,8 +811,6 @@ module elblag_vtx_tb #(
       pend_base[s] = 0;
       pend_count[s] = 0;
       exp_pos[s] = 0;
-      loose_packets[s] = 0;
-      loose_same[s] = 0;
       last_coded_slot[s] = -1;
       last_coded_key[s] = -1;
       interleaved[s] = 0;
@@ -1206,8 +1201,6 @@ module elblag_vtx_tb #(
   function automatic void compare_with_case(int s, int p, bit raw);
     int e;
     int a;
-    int checked;
-    bit same;
     string context_text;
     e = exp_pos[s];
     if (e >= exp_len[s].size()) begin
@@ -1223,18 +1216,7 @@ module elblag_vtx_tb #(
       payload_errors++;
       return;
     end
-
-    // The coded bytes of a slice that held a partial line are not specified, so only the payload
-    // header is compared and the bytes are counted against the model's reading.
-    checked = exp_loose[s][e] ? PAYLOAD_HEADER_BYTES : pkts[p].length;
-    if (exp_loose[s][e]) begin
-      same = 1'b1;
-      for (int i = PAYLOAD_HEADER_BYTES; i < pkts[p].length; i++)
-        same &= payload_byte(p, i) == exp_bytes[s][a + i];
-      loose_packets[s]++;
-      loose_same[s] += same;
-    end
-    for (int i = 2; i < checked; i++) begin
+    for (int i = 2; i < pkts[p].length; i++) begin
       if (payload_byte(p, i) != exp_bytes[s][a + i]) begin
         context_text = "";
         for (int k = (i > 4 ? i - 4 : 0); k < i + 4 && k < pkts[p].length; k++)

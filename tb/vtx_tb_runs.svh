@@ -51,9 +51,8 @@
       total = 0;
       for (int i = 0; i < LEN_DEPTH && len_mem[i] !== 16'hffff && !$isunknown(len_mem[i]); i++) begin
         exp_start[s].push_back(total);
-        exp_len[s].push_back(int'(len_mem[i][14:0]));
-        exp_loose[s].push_back(len_mem[i][15]);
-        total += int'(len_mem[i][14:0]);
+        exp_len[s].push_back(int'(len_mem[i]));
+        total += int'(len_mem[i]);
       end
       if (total > EXP_DEPTH) begin
         report_error($sformatf("case %s stream %0d expects %0d payload bytes, more than the bench holds", name, s, total));
@@ -218,10 +217,7 @@
         report_error($sformatf("stream %0d: %0d packets interleaved with another open slice, the run needs %0d", s,
                                interleaved[s], interleave_min[s]));
 
-      // partial lines, and the wait after a cut
-      if (loose_packets[s] > 0)
-        $display("[tb] stream %0d: %0d packets of slices with a partial line, %0d with the model's coded bytes", s,
-                 loose_packets[s], loose_same[s]);
+      // the wait after a cut
       if (cut_wait_on[s])
         report_error($sformatf("stream %0d: no beat taken after the start of frame that cut a compressed frame, tready low for %0d cycles",
                                s, cut_wait_low[s]));
