@@ -78,7 +78,10 @@
       "+test=reset_apb",
       "+test=regs",
       "+test=coded",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=interleave",
+      "+test=modecut",
+      "+test=cutline"
     ],
     "timescale": "1ns/1ps"
   },
