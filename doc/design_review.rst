@@ -176,7 +176,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - serious
      - An early start of frame makes the ingest send an abort token that closes open slices,
        filled to budget, and open packets before the drain wait.
-     - modechange
+     - modechange, modecut (tready back within the drain bound), cutline (cut in mid-line)
    * - R2-6
      - Three groups, not two, are in flight before a decision takes effect, so a reserve of two
        groups let a slice overrun its budget.
