@@ -42,9 +42,9 @@ through them is an estimate.
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table ([doc/design_review.rst](doc/design_review.rst)),
 the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4 (frozen), the
-self-checking testbench (fifteen runs, and `interleave8`, which needs `NUM_ENCODERS` = 8 and
-runs with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`), constraints by mode, synthesis with inferred clock gates,
-and the flow through detailed routing, fill and GDS. The routed netlist proves equal to the RTL.
+self-checking testbench (fifteen runs, and `interleave8`, which needs `NUM_ENCODERS` = 8 and runs
+with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`), constraints by mode, synthesis with
+inferred clock gates, and the flow through detailed routing, fill and GDS. The routed netlist proves equal to the RTL.
 
 Open, each with its figure in [signoff/pending](signoff/pending) where it has one:
 
