@@ -51,9 +51,10 @@ def read_level(reader):
     return unfold(folded), 2 * zeros + 1, False
 
 
-def decode_slice(data, pixels, line_count, settings, budget_bytes, rate):
+def decode_slice(data, pixels, line_count, settings, budget_bytes, rate, last_pairs=None):
     """Decode one slice; returns planes[component][line][index], the step of every
-    sample in the same layout, and counts of skipped groups, pad bits and escapes."""
+    sample in the same layout, and counts of skipped groups, pad bits and escapes.
+    last_pairs gives the pixel pairs of a partial last line, which can end inside a group."""
     reader = BitReader(data)
     control = RateControl(budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
     widths = (pixels, pixels // 2, pixels // 2)
@@ -64,10 +65,11 @@ def decode_slice(data, pixels, line_count, settings, budget_bytes, rate):
     # List the samples in coding order
     order = []
     for line in range(line_count):
-        for pair in range(pixels // 2):
+        pairs = last_pairs if line == line_count - 1 and last_pairs is not None else pixels // 2
+        for pair in range(pairs):
             order += [(line, 0, 2 * pair), (line, 1, pair), (line, 0, 2 * pair + 1), (line, 2, pair)]
 
-    for group in range(len(order) // 3):
+    for group in range((len(order) + 2) // 3):
         step, pad = control.decision(group)
         counts["groups"] += 1
         counts["skipped"] += step == STEP_SKIP
@@ -178,12 +180,14 @@ def check_coded(frame, packets, encoders, totals):
                 expect(len(data) == budget_bytes, f"slice of {len(data)} bytes against a budget of {budget_bytes}")
 
                 # Decode and compare with the input samples
-                planes, steps, counts = decode_slice(data, slice_pixels, len(row_lines), settings, budget_bytes, rate)
+                share = frame.beats_per_line() // encoders // halves
+                last_pairs = len(row_lines[-1][index::encoders][half * share:(half + 1) * share])
+                planes, steps, counts = decode_slice(data, slice_pixels, len(row_lines), settings, budget_bytes,
+                                                     rate, last_pairs)
                 for key, value in counts.items():
                     totals[key] = totals.get(key, 0) + value
                 for line_number, line in enumerate(row_lines):
                     beats = line[index::encoders]
-                    share = len(beats) // halves
                     for pair, word in enumerate(beats[half * share:(half + 1) * share]):
                         samples = ((0, 2 * pair, word & 0x3FF), (1, pair, (word >> 10) & 0x3FF),
                                    (0, 2 * pair + 1, (word >> 20) & 0x3FF), (2, pair, (word >> 30) & 0x3FF))
@@ -214,6 +218,7 @@ def check_case(folder):
     num_encoders = meta[0]
     pieces = reg.split_barriers(read_hex(folder / "regs.hex"))
     frame_counts = []
+    cut_streams = 0
 
     for stream in range(4):
         # Read the stream's beats and expected payloads
@@ -255,8 +260,10 @@ def check_case(folder):
         if packets:
             text = ", ".join(f"{key} {value}" for key, value in sorted(totals.items()))
             print(f"  stream {stream}: {len(frames)} frames, {len(packets)} packets" + (f", {text}" if text else ""))
+        cut_streams |= any(frame.cut_short for frame in frames) << stream
 
     expect(meta[1] == max(frame_counts), "frame count in meta.hex")
+    expect(meta[6] == cut_streams, "streams with a frame cut short in meta.hex")
 
 
 def main():

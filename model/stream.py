@@ -39,6 +39,7 @@ class Frame:
     epoch: int
     lines: list = field(default_factory=list)
     cut: bool = False
+    cut_short: bool = False
 
     def beats_per_line(self):
         return self.settings.width // 2
@@ -73,7 +74,7 @@ def ingest(beats, settings_of):
             settings, epoch = settings_of(sof_count)
             restart_at_cut = False
             if current is not None and not current.complete():
-                current.cut = True
+                current.cut = current.cut_short = True
                 restart_at_cut = epoch != current.epoch
             current = Frame(sof_count, settings, epoch) if settings.mode != MODE_OFF else None
             if restart_at_cut:
@@ -131,10 +132,11 @@ def raw_packets(frame):
     return packets
 
 
-def encoder_line(line, encoders, index, half, halves):
+def encoder_line(line, encoders, index, half, halves, line_beats):
     # Return (y, cb, cr) of one encoder's share of a line, one half of it if split
+    # A partial line keeps the shares of a whole one, so a half can get fewer beats or none.
     beats = line[index::encoders]
-    share = len(beats) // halves
+    share = line_beats // encoders // halves
     y, cb, cr = [], [], []
     for data in beats[half * share:(half + 1) * share]:
         y0, cb0, y1, cr0 = split_beat(data)
@@ -145,11 +147,12 @@ def encoder_line(line, encoders, index, half, halves):
 
 
 def coded_slices(frame, encoders):
-    """Code a compressed frame; yield (row, encoder, half, lines, slice bytes, recon, steps)."""
+    """Code a compressed frame; yield (row, encoder, half, lines, slice bytes, recon, steps).
+
+    A frame cut in the middle of a line codes the samples of that line that each encoder took.
+    """
     settings = frame.settings
     pixels, halves = slice_layout(settings.width, encoders)
-    if frame.lines and len(frame.lines[-1]) != frame.beats_per_line():
-        raise ValueError("the model cuts compressed frames at line ends only")
     rows = (len(frame.lines) + settings.slice_lines - 1) // settings.slice_lines
 
     for row in range(rows):
@@ -157,10 +160,11 @@ def coded_slices(frame, encoders):
         budget_bytes, rate = settings.budget(row)
         for index in range(encoders):
             for half in range(halves):
-                lines = [encoder_line(line, encoders, index, half, halves) for line in row_lines]
+                shares = [encoder_line(line, encoders, index, half, halves, frame.beats_per_line())
+                          for line in row_lines]
                 data, recon, steps = encode_slice(
-                    lines, budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
-                yield row, index, half, lines, data, recon, steps
+                    shares, budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
+                yield row, index, half, shares, data, recon, steps
 
 
 def coded_packets(frame, encoders):
