@@ -10,6 +10,8 @@ PAD_LIMIT = 48
 ESCAPE_ZEROS = 5
 ESCAPE_BITS = 11
 SMALLEST_BUDGET = 24
+SMALLEST_CODE = 3
+PAD_RATE_LIMIT = 64 * (PAD_LIMIT + SMALLEST_CODE)
 
 
 def med_predict(left, above, above_left):
@@ -69,6 +71,16 @@ def sample_order(pixels):
     return order
 
 
+def line_rate(budget_bytes, groups):
+    # R that puts the line RATE_RESERVE bits below the budget at the last group
+    return max(64 * (8 * budget_bytes - RATE_RESERVE) // groups, 0)
+
+
+def line_floor(rate):
+    # Lowest error a slice with no skipped group can reach when pads can follow the line
+    return -(RATE_HYSTERESIS - SMALLEST_CODE + (rate + 63) // 64)
+
+
 class RateControl:
     def __init__(self, budget_bytes, rate, qmin, qmax, qinit):
         if budget_bytes < SMALLEST_BUDGET:
@@ -86,6 +98,8 @@ class RateControl:
         self.count = 0
         self.steps = [qinit] * 4
         self.pads = [0] * 4
+        self.lowest_error = 0
+        self.highest_error = 0
 
     def decision(self, group):
         return self.steps[group], self.pads[group]
@@ -98,6 +112,8 @@ class RateControl:
         target = (group + 1) * self.rate // 64
         pending = sum(self.pads[group + 1:group + 4])
         error = self.count + pending - target
+        self.lowest_error = min(self.lowest_error, error)
+        self.highest_error = max(self.highest_error, error)
 
         # Move the step state
         if error > RATE_HYSTERESIS:

@@ -9,7 +9,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import registers as reg
-from coding import ESCAPE_BITS, ESCAPE_ZEROS, FIRST_LEFT, STEP_SKIP, RateControl, unfold
+from coding import (ESCAPE_BITS, ESCAPE_ZEROS, FIRST_LEFT, PAD_RATE_LIMIT, STEP_SKIP, RateControl, line_floor,
+                    line_rate, unfold)
 from stream import PAYLOAD_HEADER_BYTES, SOF, Packet, ingest, slice_layout, stream_encoders
 from transmit import build_frame, ones_complement_sum, schedule
 
@@ -53,7 +54,8 @@ def read_level(reader):
 
 def decode_slice(data, pixels, line_count, settings, budget_bytes, rate):
     """Decode one slice; returns planes[component][line][index], the step of every
-    sample in the same layout, and counts of skipped groups, pad bits and escapes."""
+    sample in the same layout, counts of skipped groups, pad bits and escapes, and the
+    rate controller rebuilt from the group sizes read."""
     reader = BitReader(data)
     control = RateControl(budget_bytes, rate, settings.qmin, settings.qmax, settings.qinit)
     widths = (pixels, pixels // 2, pixels // 2)
@@ -104,7 +106,22 @@ def decode_slice(data, pixels, line_count, settings, budget_bytes, rate):
         control.report(group, size)
 
     expect(reader.rest_is_zero(), "final filler is not zero")
-    return planes, steps, counts
+    counts["coded_bits"] = reader.position
+    return planes, steps, counts, control
+
+
+def check_line(control, counts, budget_bytes, rate):
+    """Hold the running count to the bounds of the rate controller's line."""
+    groups = counts["groups"]
+    spare = 8 * budget_bytes - counts["coded_bits"]
+    expect(spare >= 0, f"slice codes {-spare} bits past its budget")
+
+    # A slice with no skipped group and a rate that pads can follow stays above the floor
+    if counts["skipped"] or rate > PAD_RATE_LIMIT or rate > line_rate(budget_bytes, groups):
+        return False
+    expect(control.lowest_error >= line_floor(rate),
+           f"count {-control.lowest_error} bits below the line at R = {rate}, floor {-line_floor(rate)}")
+    return True
 
 
 def read_hex(path):
@@ -178,9 +195,16 @@ def check_coded(frame, packets, encoders, totals):
                 expect(len(data) == budget_bytes, f"slice of {len(data)} bytes against a budget of {budget_bytes}")
 
                 # Decode and compare with the input samples
-                planes, steps, counts = decode_slice(data, slice_pixels, len(row_lines), settings, budget_bytes, rate)
-                for key, value in counts.items():
-                    totals[key] = totals.get(key, 0) + value
+                planes, steps, counts, control = decode_slice(data, slice_pixels, len(row_lines), settings,
+                                                              budget_bytes, rate)
+                floor_checked = check_line(control, counts, budget_bytes, rate)
+                for key in ("groups", "skipped", "pad_bits", "escapes"):
+                    totals[key] = totals.get(key, 0) + counts[key]
+                totals["floor_checked"] = totals.get("floor_checked", 0) + floor_checked
+                totals["least_spare_bits"] = min(totals.get("least_spare_bits", 1 << 30),
+                                                 8 * budget_bytes - counts["coded_bits"])
+                totals["lowest_error"] = min(totals.get("lowest_error", 0), control.lowest_error)
+                totals["highest_error"] = max(totals.get("highest_error", 0), control.highest_error)
                 for line_number, line in enumerate(row_lines):
                     beats = line[index::encoders]
                     share = len(beats) // halves
