@@ -11,6 +11,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import registers as reg
+from coding import FIRST_LEFT, line_rate, med_predict, neighbours
 from stream import EOL, SOF, ingest, stream_packets
 
 NUM_ENCODERS = 4
@@ -27,6 +28,15 @@ FRAME_FRAC = 0x8000
 TRS = 0x180
 START_NS = 999_999_900
 START_SEC = 0x6553_F100
+
+# Paced input of the flat case
+# One encoder takes a 1920-pixel line in 3,840 cycles, so a 4,400-cycle line leaves 560 cycles
+# of blanking. The link is paced at the clock of the released design.
+CLOCK_PS = 709
+LINE_CYCLES = 4400
+BLANK_LINES = 1
+SCHEDULE_MARGIN_NS = 1480
+CODING_DELAY_NS = 250
 
 
 def clamp(value):
@@ -65,6 +75,33 @@ def noise_picture(width, lines, seed):
             for _ in range(lines)]
 
 
+def detail_top_picture(width, lines, slice_lines, seed):
+    # Flat picture with noise on the first line of every slice row
+    picture = flat_picture(width, lines)
+    noise = noise_picture(width, lines, seed)
+    for line in range(0, lines, slice_lines):
+        picture[line] = noise[line]
+    return picture
+
+
+def escape_picture(width, lines, seed):
+    """One-line slices whose every sample lies 16 or more from its left neighbour, so each group
+    coded at step 0 takes three escapes (48 bits)."""
+    rng = random.Random(seed)
+    picture = []
+    for _ in range(lines):
+        planes = ([0] * width, [0] * (width // 2), [0] * (width // 2))
+        for component, plane in enumerate(planes):
+            for index in range(len(plane)):
+                prediction = med_predict(*neighbours(plane, None, index))
+                value = rng.randrange(1024)
+                while abs(value - prediction) < 16:
+                    value = rng.randrange(1024)
+                plane[index] = value
+        picture.append([(planes[0][x], planes[1][x // 2], planes[2][x // 2]) for x in range(width)])
+    return picture
+
+
 def template_image(stream):
     # Build Ethernet, IPv4, UDP and RTP headers with zero lengths, checksums and RTP fields
     ethernet = bytes((0x01, 0x00, 0x5E, 0x0A, 0x00, 0x10 + stream))
@@ -78,10 +115,12 @@ def template_image(stream):
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, line_cycles=0, blank_lines=0):
         self.name = name
         self.writes = []
         self.beats = [[] for _ in range(4)]
+        self.line_cycles = line_cycles
+        self.blank_lines = blank_lines
 
     def write(self, address, data):
         self.writes.append(address << 32 | data)
@@ -90,7 +129,8 @@ class Case:
         self.writes.append(reg.BARRIER_TAG << 32 | frame)
 
     def setup_stream(self, stream, mode, width, lines, slice_lines=2, steps=(0, 9, 2),
-                     budget=None, raw_pgroups=RAW_PGROUPS):
+                     budget=None, raw_pgroups=RAW_PGROUPS, coded_bytes=CODED_BYTES, timing=None,
+                     budgets=None):
         """Write a stream's template, budgets and settings, mode last."""
         image = template_image(stream)
         for half in range(2):
@@ -100,18 +140,20 @@ class Case:
 
         if budget is not None:
             rows = (lines + slice_lines - 1) // slice_lines
-            for row in range(rows):
-                self.write(reg.budget_address(stream, row), reg.budget_word(*budget))
+            budgets = [budget] * rows
+        for row, word in enumerate(budgets or []):
+            self.write(reg.budget_address(stream, row), reg.budget_word(*word))
 
         qmin, qmax, qinit = steps
+        frame_ns, frame_frac, trs, tro, start_ns = timing or (FRAME_NS, FRAME_FRAC, TRS, 20 + 4 * stream, START_NS)
         self.write(reg.stream_register(stream, reg.GEOMETRY), lines << 16 | width)
         self.write(reg.stream_register(stream, reg.CODING), qinit << 16 | qmax << 12 | qmin << 8 | slice_lines)
-        self.write(reg.stream_register(stream, reg.PACKET), CODED_BYTES << 16 | raw_pgroups)
-        self.write(reg.stream_register(stream, reg.FRAME_NS), FRAME_NS)
-        self.write(reg.stream_register(stream, reg.FRAME_FRAC), FRAME_FRAC)
-        self.write(reg.stream_register(stream, reg.TRS), TRS)
-        self.write(reg.stream_register(stream, reg.TRO), 20 + 4 * stream)
-        self.write(reg.stream_register(stream, reg.START_NS), START_NS)
+        self.write(reg.stream_register(stream, reg.PACKET), coded_bytes << 16 | raw_pgroups)
+        self.write(reg.stream_register(stream, reg.FRAME_NS), frame_ns)
+        self.write(reg.stream_register(stream, reg.FRAME_FRAC), frame_frac)
+        self.write(reg.stream_register(stream, reg.TRS), trs)
+        self.write(reg.stream_register(stream, reg.TRO), tro)
+        self.write(reg.stream_register(stream, reg.START_NS), start_ns)
         self.write(reg.stream_register(stream, reg.START_SEC_LO), START_SEC & 0xFFFF_FFFF)
         self.write(reg.stream_register(stream, reg.START_SEC_HI), START_SEC >> 32)
         self.write(reg.stream_register(stream, reg.MODE), mode)
@@ -240,7 +282,59 @@ def case_coded():
     return case
 
 
-CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded)
+def paced_timing(lines, packets):
+    """Shaper registers for a stream whose lines arrive every LINE_CYCLES cycles; returns
+    (FRAME_NS, FRAME_FRAC, TRS, TRO, START_NS)."""
+    line_ps = LINE_CYCLES * CLOCK_PS
+    frame_ps = (lines + BLANK_LINES) * line_ps
+    frame_ns, frame_rest = divmod(frame_ps, 1000)
+    trs = lines * line_ps * 256 // (1000 * packets)
+    tro = trs // 256 + CODING_DELAY_NS
+    return frame_ns, frame_rest * 65536 // 1000, trs, tro, 500_000_000
+
+
+def case_flat():
+    # Four-line slices of 1920 pixels at 4 bits per pixel, six packets per slice, and lines that
+    # arrive at the pace of a real source. Stream 0 is flat, streams 1 and 2 carry noise on the
+    # top line of every slice (qmax 9 and 6), stream 3 is a natural picture.
+    case = Case("flat", LINE_CYCLES, BLANK_LINES)
+    width, lines, slice_lines, coded_bytes = 1920, 8, 4, 640
+    budget_bytes = width * slice_lines * 4 // 8
+    groups = 2 * width * slice_lines // 3
+    packets = (lines // slice_lines) * -(-budget_bytes // coded_bytes)
+    timing = paced_timing(lines, packets)
+    pictures = (
+        lambda frame: flat_picture(width, lines),
+        lambda frame: detail_top_picture(width, lines, slice_lines, 600 + frame),
+        lambda frame: detail_top_picture(width, lines, slice_lines, 610 + frame),
+        lambda frame: natural_picture(width, lines, 620 + frame),
+    )
+    for stream, steps in enumerate(((0, 9, 2), (0, 9, 2), (0, 6, 2), (0, 9, 2))):
+        case.setup_stream(stream, reg.MODE_CODED, width, lines, slice_lines, steps,
+                          budget=(budget_bytes, line_rate(budget_bytes, groups)), coded_bytes=coded_bytes,
+                          timing=timing)
+        for frame in range(2):
+            case.add_frame(stream, pictures[stream](frame))
+    return case
+
+
+def case_reserve():
+    # Every coded group takes 48 bits. Rows 0 to 35 sweep the budget from 24 bytes through six
+    # turns of 8B mod 48, rows 36 to 41 repeat the first turn with the largest R so that pads
+    # meet the reserve, and rows 42 to 67 place the count 88, 96 or 104 bits below the budget with
+    # three or four groups left.
+    case = Case("reserve")
+    width = 96
+    groups = 2 * width // 3
+    budgets = [(size, line_rate(size, groups)) for size in range(24, 60)]
+    budgets += [(size, 4095) for size in range(24, 30)]
+    budgets += [(size, line_rate(size, groups)) for size in range(366, 392)]
+    case.setup_stream(0, reg.MODE_CODED, width, len(budgets), slice_lines=1, steps=(0, 0, 0), budgets=budgets)
+    case.add_frame(0, escape_picture(width, len(budgets), 700))
+    return case
+
+
+CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_flat, case_reserve)
 
 
 def hex_lines(values, digits):
@@ -283,7 +377,8 @@ def write_case(case, root):
             modes = "/".join("raw" if f.settings.mode == reg.MODE_RAW else "coded" for f in frames)
             print(f"  stream {stream}: frames {modes}, {len(packets)} packets, {len(payload)} payload bytes")
 
-    files["meta.hex"] = hex_lines([NUM_ENCODERS, max(frames_per_stream)] + packet_counts, 8)
+    meta = [NUM_ENCODERS, max(frames_per_stream)] + packet_counts + [case.line_cycles, case.blank_lines]
+    files["meta.hex"] = hex_lines(meta, 8)
     files["README.txt"] = f"Written by model/gen_cases.py (case {case.name}); change the generator, not these files.\n"
 
     # Replace the folder's files, leaving none from an older run
