@@ -78,7 +78,11 @@
       "+test=reset_apb",
       "+test=regs",
       "+test=coded",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=flat",
+      "+test=steady",
+      "+test=stall",
+      "+test=reserve"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,6 +14,7 @@ module elblag_vtx_tb;
   localparam int RAW_PATH_LIMIT = 7;
   localparam int RATE_LOOP_LIMIT = 6;
   localparam int PACING_LATENCY_LIMIT = 300;
+  localparam longint SCHEDULE_MARGIN_NS = 1480;
   localparam int DRAIN_MIN_CYCLES = 24;
   localparam int PENDING = 4;
   localparam int SLICE_KEYS = 2048;
@@ -442,6 +443,15 @@ module elblag_vtx_tb;
   longint drain_from_cyc [STREAMS];
   int drain_checked [STREAMS];
   int last_beat_pause [STREAMS];
+  longint line_release [STREAMS];
+  longint pause_until [STREAMS];
+  int line_beat [STREAMS];
+  int pauses_taken [STREAMS];
+  int line_cycles = 0;
+  int blank_lines = 0;
+  bit pauses_on = 1'b0;
+  int pause_min = 20;
+  int pause_max = 300;
   longint last_take_cyc [STREAMS];
   int beats_accepted [STREAMS];
   bit sof_accepted [STREAMS];
@@ -472,6 +482,10 @@ module elblag_vtx_tb;
       drain_from_cyc[s] = -1;
       drain_checked[s] = 0;
       last_beat_pause[s] = 0;
+      line_release[s] = 0;
+      pause_until[s] = 0;
+      line_beat[s] = 0;
+      pauses_taken[s] = 0;
       last_take_cyc[s] = 0;
       beats_accepted[s] = 0;
       sof_accepted[s] = 1'b0;
@@ -492,6 +506,26 @@ module elblag_vtx_tb;
     return total;
   endfunction
 
+  function automatic bit line_start(int s, int index);
+    return index == 0 || src_beat[s][index - 1][41] || src_beat[s][index][40];
+  endfunction
+
+  // choose a pause after beat index of stream s, often at line and group ends, seldom elsewhere
+  function automatic void plan_pause(int s, int index, logic [41:0] beat);
+    int odds;
+    odds = 400;
+    if (beat[41])
+      odds = 2;
+    else if (line_beat[s] == 0)
+      odds = 4;
+    else if (line_beat[s] % 3 == 2)
+      odds = 40;
+    if ($urandom_range(odds - 1) == 0) begin
+      pause_until[s] = cyc + $urandom_range(pause_max, pause_min);
+      pauses_taken[s]++;
+    end
+  endfunction
+
   always @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       bit take;
@@ -499,6 +533,17 @@ module elblag_vtx_tb;
       bit cut_restart;
       logic [41:0] beat;
       take = vid_valid[s] && vid_ready[s] && rst_n;
+
+      // pace lines and place pauses
+      if (take && line_cycles > 0 && line_start(s, head[s]))
+        line_release[s] += line_cycles;
+      if (take && line_cycles > 0 && vid_user[s][1] && head[s] + 1 < src_beat[s].size() &&
+          src_beat[s][head[s] + 1][40])
+        line_release[s] += longint'(blank_lines) * line_cycles;
+      if (take && pauses_on)
+        plan_pause(s, head[s], src_beat[s][head[s]]);
+      if (take)
+        line_beat[s] = vid_user[s][1] ? 0 : line_beat[s] + 1;
 
       // count the accepted beat
       if (take) begin
@@ -539,6 +584,10 @@ module elblag_vtx_tb;
         // with room to spare and only a mode-change wait can hold tready low after it.
         if (last_beat_pause[s] > 0 && cyc - last_take_cyc[s] < last_beat_pause[s] &&
             (head[s] + 1 == src_beat[s].size() || src_beat[s][head[s] + 1][40]))
+          ready_to_offer = 1'b0;
+        if (line_cycles > 0 && line_start(s, head[s]) && cyc < line_release[s])
+          ready_to_offer = 1'b0;
+        if (cyc < pause_until[s])
           ready_to_offer = 1'b0;
       end
       if (flush_request[s]) begin
@@ -711,6 +760,9 @@ module elblag_vtx_tb;
   bit allow_open_frames = 1'b0;
   bit check_pacing_latency = 1'b0;
   int pacing_checked = 0;
+  bit check_schedule_margin = 1'b0;
+  int margin_checked = 0;
+  longint latest_ns [STREAMS];
   int header_errors = 0;
 
   int pend_base [STREAMS];
@@ -735,6 +787,7 @@ module elblag_vtx_tb;
       next_sequence[s] = 0;
       epoch_frame[s] = 0;
       prev_frame_first_cyc[s] = -1;
+      latest_ns[s] = -64'd1_000_000_000;
       mode_write_cyc[s] = 0;
       done_frames[s] = 0;
       packets_seen[s] = 0;
@@ -1046,6 +1099,15 @@ module elblag_vtx_tb;
         if (pkts[p].first_ptp_ns < due)
           report_error($sformatf("%s sent at PTP %0d ns, before its due time %0d ns (frame %0d packet %0d)",
                                  packet_name(p), pkts[p].first_ptp_ns, due, n, j));
+        if (check_schedule_margin) begin
+          margin_checked++;
+          if (pkts[p].first_ptp_ns - due > latest_ns[s])
+            latest_ns[s] = pkts[p].first_ptp_ns - due;
+          if (pkts[p].first_ptp_ns - due > SCHEDULE_MARGIN_NS)
+            report_error($sformatf("%s sent at PTP %0d ns, %0d ns after its due time %0d ns (frame %0d packet %0d), margin %0d ns",
+                                   packet_name(p), pkts[p].first_ptp_ns, pkts[p].first_ptp_ns - due, due, n, j,
+                                   SCHEDULE_MARGIN_NS));
+        end
         if (check_pacing_latency && pkts[p].link_free_ptp_ns <= due) begin
           pacing_checked++;
           if (pkts[p].first_ptp_ns - due > longint'(PACING_LATENCY_LIMIT) * period_ps / 1000)
@@ -1393,6 +1455,21 @@ module elblag_vtx_tb;
       "mixed": run_case("mixed", 70, 85, 1'b0);
       "modechange": run_case("modechange", 100, 100, 1'b0);
       "coded": run_case("coded", 90, 100, 1'b0);
+      "flat": begin
+        pace_from_case = 1'b1;
+        check_schedule_margin = 1'b1;
+        run_case("flat", 100, 28, 1'b0);
+      end
+      "steady": begin
+        ptp_lead_ns = 1_000_000;
+        run_case("flat", 100, 100, 1'b0);
+      end
+      "stall": begin
+        ptp_lead_ns = 1_000_000;
+        pauses_on = 1'b1;
+        run_case("flat", 100, 100, 1'b0);
+      end
+      "reserve": run_case("reserve", 100, 100, 1'b0);
       "settings": run_settings();
       "overflow": run_overflow();
       "ptp": run_ptp();

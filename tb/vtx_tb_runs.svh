@@ -9,6 +9,8 @@
   logic [15:0] len_mem [LEN_DEPTH];
   logic [31:0] meta_mem [16];
   logic [47:0] case_regs [$];
+  bit pace_from_case = 1'b0;
+  longint ptp_lead_ns = 0;
 
   task automatic load_case(string name);
     string dir;
@@ -23,6 +25,12 @@
     if (meta_mem[0] === '1) begin
       report_error($sformatf("case %s has no meta.hex", name));
       finish_run();
+    end
+    if (pace_from_case && meta_mem[6] !== '1) begin
+      line_cycles = int'(meta_mem[6]);
+      blank_lines = int'(meta_mem[7]);
+      $display("[tb] case %s: a line every %0d cycles, %0d blank lines between frames", name, line_cycles,
+               blank_lines);
     end
     for (int i = 0; i < REG_DEPTH; i++)
       reg_mem[i] = '1;
@@ -110,10 +118,15 @@
         best_ns = ns;
       end
     end
+    // A lead puts every due time in the past, so packets leave as soon as they are complete.
+    best_sec += (best_ns + ptp_lead_ns) / 1_000_000_000;
+    best_ns = (best_ns + ptp_lead_ns) % 1_000_000_000;
     if (best_sec >= 0) begin
       set_ptp(best_sec, best_ns);
       $display("[tb] PTP time set to %0d s %0d ns", best_sec, best_ns);
     end
+    for (int s = 0; s < STREAMS; s++)
+      line_release[s] = cyc;
   endtask
 
   // apply the case's writes, holding video at each barrier until the frames before it are in
@@ -210,6 +223,17 @@
                                frames[s].size(), mode_list[s].size()));
       $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
     end
+
+    if (check_schedule_margin) begin
+      for (int s = 0; s < STREAMS; s++)
+        $display("[tb] stream %0d: latest packet left %0d ns after its due time, margin %0d ns", s, latest_ns[s],
+                 SCHEDULE_MARGIN_NS);
+      if (margin_checked == 0)
+        report_error("no packet was checked against the schedule margin");
+    end
+    if (pauses_on)
+      $display("[tb] pauses of %0d to %0d cycles on streams 0 to 3: %0d %0d %0d %0d", pause_min, pause_max,
+               pauses_taken[0], pauses_taken[1], pauses_taken[2], pauses_taken[3]);
 
     reg_read(16'h0004, status);
     $display("[tb] IRQ_STATUS 0x%08h", status);
