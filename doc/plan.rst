@@ -270,6 +270,50 @@ Choosing the target
 a slice, ``R = floor(64 * (8B - 192) / G)`` puts the line 192 bits below the budget at the last
 group, so the final filler is small. A smaller ``R`` leaves more of the slice as filler.
 
+Distance from the line
+----------------------
+
+Take ``E`` from the rule above, the count with its pending pads against the line. From one report
+to the next, ``E`` gains the code bits of group ``g + 1`` and the pad just decided for group
+``g + 4``, and loses one step of the line, which is at most ``ceil(R / 64)`` bits. A group that is
+not skipped takes at least 3 bits, one per sample, and below -96 the pad lifts ``E`` by up to 48
+bits. If ``R`` is at most 3264 (51 bits per group), the count can therefore never fall further
+than
+
+.. code-block:: text
+
+   E >= -(93 + ceil(R / 64))
+
+This holds in every slice in which no group is skipped and ``R`` is at most the value that the
+target rule gives, because the budget test then never removes a pad. The bits written up to
+group ``g + 3`` are at least ``T(g) - 93 - ceil(R / 64)``. A flat picture sits on this bound
+(-99 bits at 4 bits per pixel) and fills its slice with pads. Above ``R`` = 3264 a flat picture
+falls behind the line by up to ``ceil(R / 64) - 51`` bits per group.
+
+Above the line the state rises one step per group, and each step reaches the group four later.
+The largest group at each step is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 0 to 6
+     - 7
+     - 8
+     - 9
+   * - Largest group (bits)
+     - 48
+     - 27
+     - 21
+     - 15
+
+If ``R / 64`` is at least the largest group at ``qmax``, the count comes back to the line once the
+step has reached ``qmax``. Otherwise detailed content can hold the count above the line until the
+reserve stops it, so that the rest of the slice is skipped and no bit is written past ``8B``. At
+4 bits per pixel ``R / 64`` is about 6 bits, so this is the normal case for noise, and with
+``qmax`` below 7 any step can take 48-bit groups. The packets of such a slice are complete early
+and wait for their due times in the stream's slots.
+
 Rate loop
 ---------
 
@@ -496,6 +540,23 @@ round-robin, starting after the stream it served last. A packet is never sent be
 
 The RTP timestamp of frame ``n`` is ``(sec(F(n)) * 90000 + floor(ns(F(n)) * 9 / 100000)) mod
 2^32``, the 90 kHz media clock at the frame time.
+
+Settings for a compressed stream
+--------------------------------
+
+A compressed packet is ready for the shaper once its last byte is in its slot. A compressed
+frame has a fixed number of packets ``N``, the slice rows times ``ceil(B / coded_bytes)``. If a
+line arrives every ``Tline`` ns and the frame has ``H`` lines, set TRS to
+``256 * H * Tline / N``, set the frame period to the line time times the lines of the frame
+including its blanking, and program the first frame time at the first beat of the first frame.
+
+The input of a line runs ahead of this straight schedule, because blanking follows the active
+pixels, and the count follows the line. Packet ``j`` is therefore complete by ``(j + 1) * TRS``
+after its frame time plus a coding delay. The delay is the lag below the line (``93 +
+ceil(R / 64)`` bits and three groups), the 192 bits by which the line ends below the budget, and
+16 cycles through the encoder pipeline, the coded merge, the coded packer and the commit. At 4
+bits per pixel (``R`` near 381) that is 52 groups and 16 cycles, about 122 ns. Set TRO to one
+TRS plus 250 ns, and every packet will leave within the schedule margin below.
 
 Schedule margin
 ---------------
