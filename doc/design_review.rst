@@ -4,9 +4,9 @@ Elblag-VTX design review
 
 The architecture plan was reviewed twice by working concrete cases through it. The first review
 gave findings DR-1 to DR-19 and one finding that was not taken as stated. The second review, of
-the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 to W-3 are weaknesses found
-later, while the test cases were written, the block was first placed and its netlist was first
-simulated. Every fix is part of
+the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 to W-4 are weaknesses found
+later, while the test cases were written, the block was first placed, its netlist was first
+simulated and the compressed streams were paced at a real line rate. Every fix is part of
 *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
@@ -212,3 +212,15 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        core side only after it has seen the synchronized request low since its reset, or the
        specification holds ``rst_n`` at power-up until ``prst_n`` has taken effect.
      - reset check of the routed netlist (``make reset_check``), listed as pending
+   * - W-4
+     - The coded packer holds each packet until the next packet of its frame closes, so that the
+       frame's last packet is known and can carry the marker. A compressed packet therefore
+       reaches the shaper up to one packet time (TRS) after it is complete. With TRS and TRO set
+       as in *Elblag-VTX specification*, section Settings for a compressed stream, packets leave
+       up to 2,306 ns after their due time against the schedule margin of 1,480 ns.
+     - serious
+     - None yet; the RTL is frozen and this finding is the reason to change it. A fix releases a
+       packet when it is complete and sends the marker on a frame's last packet only, or the
+       specification asks for TRO of two TRS plus the coding delay. With that TRO the same case
+       leaves every packet within 744 ns of its due time.
+     - flat (fails)
