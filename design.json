@@ -81,7 +81,11 @@
       "+test=pacing",
       "+test=interleave",
       "+test=modecut",
-      "+test=cutline"
+      "+test=cutline",
+      "+test=flat",
+      "+test=steady",
+      "+test=stall",
+      "+test=reserve"
     ],
     "timescale": "1ns/1ps"
   },
