@@ -293,15 +293,24 @@ def check_case(folder):
 
 def main():
     parser = argparse.ArgumentParser(description="Decode every case's slices and check them against the input.")
-    parser.add_argument("cases", type=Path, nargs="*",
-                        default=sorted((Path(__file__).resolve().parent.parent / "tests" / "cases").iterdir()))
+    parser.add_argument("cases", type=Path, nargs="*", help="case folders; every folder of tests/cases if none")
     arguments = parser.parse_args()
 
+    # Take the named folders, or the project's cases
+    folders = arguments.cases
+    if not folders:
+        root = Path(__file__).resolve().parent.parent / "tests" / "cases"
+        if not root.is_dir():
+            parser.error(f"no case folder given and {root} does not exist")
+        folders = sorted(folder for folder in root.iterdir() if folder.is_dir())
+
     failures = 0
-    for folder in arguments.cases:
-        if not folder.is_dir():
-            continue
+    for folder in folders:
         print(f"case {folder.name}")
+        if not folder.is_dir():
+            print(f"  FAIL {folder.name}: {folder} is not a folder")
+            failures += 1
+            continue
         try:
             check_case(folder)
             print(f"  PASS {folder.name}")
