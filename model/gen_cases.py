@@ -193,7 +193,7 @@ def budget_for(pixels_per_slice, bits_per_pixel):
 def case_workload():
     case = Case("workload")
     for stream in range(4):
-        case.setup_stream(stream, reg.MODE_CODED, 1920, 4, budget=budget_for(960 * 2, 4))
+        case.setup_stream(stream, reg.MODE_CODED, 1920, 4, budget=budget_for(1920 * 2, 4))
         case.add_frame(stream, natural_picture(1920, 4, 100 + stream))
     return case
 
@@ -248,17 +248,17 @@ def case_coded():
     case = Case("coded")
     # Noise reaches every sample bit of the line stores, and uneven slice heights and
     # widths move the line ends and slice ends against the encoder words.
-    case.setup_stream(0, reg.MODE_CODED, 1920, 6, slice_lines=3, steps=(0, 0, 0), budget=(12000, 4095))
+    case.setup_stream(0, reg.MODE_CODED, 1920, 6, slice_lines=3, steps=(0, 0, 0), budget=(31000, 4095))
     case.add_frame(0, noise_picture(1920, 6, 500))
 
-    case.setup_stream(1, reg.MODE_CODED, 1440, 8, slice_lines=4, budget=budget_for(720 * 4, 3))
+    case.setup_stream(1, reg.MODE_CODED, 1440, 8, slice_lines=4, budget=budget_for(1440 * 4, 3))
     case.add_frame(1, natural_picture(1440, 8, 501))
 
-    case.setup_stream(2, reg.MODE_CODED, 960, 6, steps=(0, 9, 5), budget=budget_for(480 * 2, 6))
+    case.setup_stream(2, reg.MODE_CODED, 960, 6, steps=(0, 9, 5), budget=budget_for(960 * 2, 6))
     for frame in range(2):
         case.add_frame(2, noise_picture(960, 6, 502 + frame))
 
-    case.setup_stream(3, reg.MODE_CODED, 1920, 4, slice_lines=1, budget=budget_for(960, 5))
+    case.setup_stream(3, reg.MODE_CODED, 1920, 4, slice_lines=1, budget=budget_for(1920, 5))
     for frame in range(2):
         case.add_frame(3, natural_picture(1920, 4, 504 + frame))
 
