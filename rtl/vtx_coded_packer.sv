@@ -212,13 +212,21 @@ module vtx_coded_packer
     closed.parity = slice_parity[close_slice];
   end
 
-  // Hold each frame's latest packet back until the next one completes, so
-  // that the frame's last packet is known when its encoders have all sent
-  // their frame end, and can carry the marker.
+  // Hold back only the last packet of a slice, because it can be the frame's
+  // last packet and must then carry the marker. It leaves as soon as more
+  // bytes of its frame arrive, or with the marker once every encoder has sent
+  // its frame end. Any other packet leaves when it closes, so that the shaper
+  // sees it in time for its due time.
   always_comb begin
     commit_next = '0;
-    if ((phase == CLOSE) && !close_tail && held_valid[closed.parity]) begin
-      commit_next = held[closed.parity];
+    if ((phase == CLOSE) && !close_tail) begin
+      if (held_valid[closed.parity]) begin
+        commit_next = held[closed.parity];
+      end else if (!close_last) begin
+        commit_next = closed;
+      end
+    end else if (place_bytes && held_valid[parity]) begin
+      commit_next = held[parity];
     end else if (frame_complete && held_valid[parity]) begin
       commit_next = held[parity];
       commit_next.last = 1'b1;
@@ -410,8 +418,13 @@ module vtx_coded_packer
         drop[parity] <= 1'b1;
       end
       if ((phase == CLOSE) && !close_tail) begin
-        held_valid[closed.parity] <= 1'b1;
+        if (close_last || held_valid[closed.parity]) begin
+          held_valid[closed.parity] <= 1'b1;
+        end
         first_pending[closed.parity] <= 1'b0;
+      end
+      if (place_bytes && held_valid[parity]) begin
+        held_valid[parity] <= 1'b0;
       end
       if (frame_complete) begin
         frame_end_count[parity] <= '0;
