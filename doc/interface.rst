@@ -141,7 +141,7 @@ Ports
      -
      - Scan chains, chain 15 on ``pclk``, the others on ``clk``
 
-The parameter ``NUM_ENCODERS`` (4 to 10, released value 8) sets the number of slice encoders.
+The parameter ``NUM_ENCODERS`` (4 to 10, released value 4) sets the number of slice encoders.
 Encoder ``e`` serves stream ``e mod 4``.
 
 Video input

@@ -17,8 +17,10 @@ You set each stream to off, raw or compressed, and give it a picture size, slice
 packet sizes, a header template and a send schedule. The ports, registers and transfer rules are
 specified in *Elblag-VTX ports and registers*.
 
-The size parameter is ``NUM_ENCODERS``, the number of slice encoders. It is 8 in the released
-design (two per stream, enough for a 4K120 input) and any value from 4 to 10 is legal.
+The size parameter is ``NUM_ENCODERS``, the number of slice encoders, and any value from 4 to 10
+is legal. Eight (two per stream) would carry a 4K120 input, but trial synthesis gave 104,615 cells
+at 4, so the released design has 4 encoders, one per stream, which carries four 4K60 inputs (see
+section Floorplan).
 
 Units and pipeline
 ==================
@@ -124,7 +126,8 @@ An encoder takes one sample a cycle, which is one pixel every two cycles, or 500
 1,000 cycles. The stream with ``k`` encoders takes ``k`` pixels every two cycles. The design must
 sustain at least 475 pixels per encoder per 1,000 cycles with always-valid sources, counted after
 the first line of the frame. The 5% margin covers the few cycles that a slice start costs. At
-``NUM_ENCODERS`` = 8 that is at least 3,800 pixels per 1,000 cycles over the four inputs.
+``NUM_ENCODERS`` = 4 that is at least 1,900 pixels per 1,000 cycles over the four inputs, and at 8
+it would be 3,800.
 
 .. list-table::
    :header-rows: 1
