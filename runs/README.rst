@@ -5,7 +5,8 @@ Each row is one run of the flow on the full design at ``NUM_ENCODERS`` = 4, at t
 Placement rows read ideal clocks, and their hold column is not repaired at that stage. Routed rows
 give the router's own extraction at the end of the flow, then the sign-off run's figure where one
 was made. Overflow is global routing's, and DRC the detailed router's count. Area is the
-standard-cell area without the 36,668 um2 of macros, and without fill in routed rows.
+standard-cell area without the 36,668 um2 of macros, and without fill in routed rows. From r7 on it is
+the detailed placer's movable area plus the tap cells, read before fill.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,24 @@ standard-cell area without the 36,668 um2 of macros, and without fill in routed 
      - 0
      - 0
      - 21,804
+   * - r6
+     - bdeb9c4, APB hold-off and early tready drop
+     - detailed route, fill, GDS
+     - +15.4
+     - 0
+     - +10.5
+     - not read
+     - not read
+     - not read
+   * - r7
+     - f5d4052, coded packets released when they close
+     - detailed route, fill, GDS
+     - +15.9 (-16 after the tree, -38 at global route)
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 21,528
 
 Records: `first_pass.rst <first_pass.rst>`_ (legalization, SRAM clocks, routing and the whole
 sign-off runs s1 to s3), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
