@@ -115,14 +115,24 @@ lint:
 
 # One run of the testbench, BENCH_TEST, in the four-state simulator
 # The simulator's exit status does not show a run that ends in BENCH FAIL, so the log decides.
-# BENCH_ENCODERS builds the design with another NUM_ENCODERS (interleave8 needs 8). Sign-off
-# runs the bench with the default only.
+# BENCH_ENCODERS builds the design with another NUM_ENCODERS (interleave8 needs 8). The override
+# goes into a copy of the testbench in the build folder, because the committed testbench must
+# leave the design's parameters alone for sign-off.
 BENCH_TEST ?= workload
 BENCH_ENCODERS ?=
+BENCH_COPY = $(BUILD)/bench_encoders_$(BENCH_ENCODERS)
+BENCH_RUN_FILES = $(if $(BENCH_ENCODERS),$(filter-out tb/$(TOP)_tb.sv,$(BENCH_FILES)) $(BENCH_COPY)/$(TOP)_tb.sv,$(BENCH_FILES))
+
 bench:
 	mkdir -p $(BUILD)/logs
-	$(SIMULATE) $(if $(BENCH_ENCODERS),$(call SIM_PARAMETER,NUM_ENCODERS=$(BENCH_ENCODERS))) \
-	  $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
+ifneq ($(BENCH_ENCODERS),)
+	mkdir -p $(BENCH_COPY)
+	cp tb/*.svh $(BENCH_COPY)/
+	sed 's/^  $(TOP) dut (/  $(TOP) #(.NUM_ENCODERS($(BENCH_ENCODERS))) dut (/' tb/$(TOP)_tb.sv > $(BENCH_COPY)/$(TOP)_tb.sv
+	grep -q 'NUM_ENCODERS($(BENCH_ENCODERS))) dut' $(BENCH_COPY)/$(TOP)_tb.sv \
+	  || { echo "bench: no dut instance to give NUM_ENCODERS in tb/$(TOP)_tb.sv"; exit 1; }
+endif
+	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_RUN_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
 	  2>&1 | tee $(BUILD)/logs/bench_$(BENCH_TEST).log
 	grep -q '^BENCH PASS' $(BUILD)/logs/bench_$(BENCH_TEST).log
 

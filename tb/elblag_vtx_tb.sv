@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module elblag_vtx_tb #(
-  parameter int NUM_ENCODERS = 4
-);
+module elblag_vtx_tb;
 
   import vtx_tb_pkg::*;
 
@@ -63,9 +61,7 @@ module elblag_vtx_tb #(
     end
   end
 
-  elblag_vtx #(
-    .NUM_ENCODERS(NUM_ENCODERS)
-  ) dut (
+  elblag_vtx dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -524,6 +520,7 @@ module elblag_vtx_tb #(
     int slice_lines;
     int row;
     int budget;
+    int design_encoders;
     int encoders;
     int halves;
     width = int'(frame_geometry[s][12:0]);
@@ -531,7 +528,8 @@ module elblag_vtx_tb #(
     slice_lines = frame_coding[s][7:0] == 0 ? 1 : int'(frame_coding[s][7:0]);
     row = (lines - 1) / slice_lines;
     budget = int'(sh_budget[s][row][19:0]);
-    encoders = NUM_ENCODERS / 4 + (s < NUM_ENCODERS % 4 ? 1 : 0);
+    design_encoders = int'(id_value[15:8]);
+    encoders = design_encoders / 4 + (s < design_encoders % 4 ? 1 : 0);
     halves = width / encoders > 1920 ? 2 : 1;
     cut_wait_bound[s] = 64 + encoders * halves * ((budget + 3) / 4 + 2);
     cut_wait_low[s] = 0;
