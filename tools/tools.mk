@@ -24,9 +24,6 @@ LINT_RTL = mkdir -p build/flow && \
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIMULATE = $(SIMULATOR_TOOL) sim --seed $(BENCH_SEED) -v $(SIM_CELLS)
 
-# Parameter of the testbench top, as NAME=VALUE
-SIM_PARAMETER = -G $(1)
-
 # Equivalence of the last layout netlist against the RTL
 EQUIVALENCE = RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh
 
