@@ -78,14 +78,7 @@
       "+test=reset_apb",
       "+test=regs",
       "+test=coded",
-      "+test=pacing",
-      "+test=interleave",
-      "+test=modecut",
-      "+test=cutline",
-      "+test=flat",
-      "+test=steady",
-      "+test=stall",
-      "+test=reserve"
+      "+test=pacing"
     ],
     "timescale": "1ns/1ps"
   },

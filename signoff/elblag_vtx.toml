@@ -87,3 +87,20 @@ scheme = "qualified"
 from = ["u_bridge.answer_error", "u_bridge.answer_rdata"]
 to = ["u_bridge.apb_prdata", "u_bridge.apb_pslverr"]
 reason = "answer held stable while the synchronized acknowledge is high; the pclk side takes it on that acknowledge"
+
+# Directed runs of the compressed path, kept apart so that each bench stays within its run count
+# and time
+[[extra_bench]]
+top = "elblag_vtx_tb"
+files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=interleave",
+  "+test=modecut",
+  "+test=cutline",
+  "+test=flat",
+  "+test=steady",
+  "+test=stall",
+  "+test=reserve",
+]
