@@ -148,7 +148,8 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - Each slice is filled to exactly its budget. The rate rule tracks a straight target, adding
        pad bits below it and coarser steps above it, so a slice always gives
        ``ceil(B / coded_bytes)`` packets and the shaper schedules a fixed count.
-     - ptp, workload
+     - ptp, workload, flat (lines paced at 4,400 cycles, every packet checked against its due
+       time plus the 1,480 ns schedule margin)
    * - R2-2
      - Slices coded in parallel were merged into one stream of packets with nothing to tell them
        apart.
@@ -156,7 +157,8 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - Each open slice has its own open word and slot. The payload header names encoder, half,
        row and packet index, slots come from a free list, and packets leave in order of
        completion.
-     - workload, mixed
+     - workload, mixed, interleave (two open slices per encoder), interleave8 (two encoders per
+       stream, ``NUM_ENCODERS`` = 8)
    * - R2-3
      - An asynchronously asserted reset dropped ``tready`` into the running scaler with no timed
        launch edge.
@@ -172,7 +174,9 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - serious
      - The step of group ``g + 4`` is a function of the sizes and pads of groups up to ``g``
        only, and the encoder keeps a queue of decisions.
-     - mixed (random gaps in ``tvalid``, compared with the reference model)
+     - mixed (random gaps in ``tvalid``, compared with the reference model), stall against
+       steady (the same case with and without source pauses of 20 to 300 cycles gives the same
+       packets)
    * - R2-5
      - A frame cut short before a mode change left a slice open, so the drain never ended and the
        stream stalled for good.
@@ -186,7 +190,8 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - serious
      - The rule keeps a reserve of four largest groups (192 bits), which sets the smallest legal
        budget at 24 bytes.
-     - mixed (24-byte budget on stream 2, noise at step 0 on stream 3)
+     - mixed (24-byte budget on stream 2, noise at step 0 on stream 3), reserve (groups of
+       three escapes against budgets that leave 88 to 104 bits with three or four groups to go)
    * - W-1
      - A raw frame cut short exactly at a packet boundary has no open packet, so no packet carries
        its marker and the next frame's packets run on from it. Found while writing the mode-change
@@ -217,14 +222,44 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - reset_apb in the four-state simulator, reset check of the routed netlist
        (``make reset_check``)
    * - W-4
-     - The coded packer holds each packet until the next packet of its frame closes, so that the
-       frame's last packet is known and can carry the marker. A compressed packet therefore
-       reaches the shaper up to one packet time (TRS) after it is complete. With TRS and TRO set
-       as in *Elblag-VTX specification*, section Settings for a compressed stream, packets leave
-       up to 2.3 us after their due time against the schedule margin of 1,480 ns.
+     - The coded packer held each packet until the next packet of its frame closed, so that the
+       frame's last packet was known and could carry the marker. A compressed packet therefore
+       reached the shaper up to one packet time (TRS) after it was complete. With TRS and TRO set
+       as in *Elblag-VTX specification*, section Settings for a compressed stream, packets left
+       up to 2,280 ns after their due time against the schedule margin of 1,480 ns.
      - serious
-     - None yet. A fix in the RTL releases a packet when it is complete and sends the marker on
-       a frame's last packet only. Otherwise the specification must ask for TRO of two TRS plus
-       the coding delay, and with that TRO the same case leaves every packet within 744 ns of its
-       due time.
-     - flat (fails)
+     - The coded packer now releases a packet when it closes and holds back only the last packet
+       of a slice, because that one can be the frame's last and must then carry the marker. The
+       held packet leaves as soon as more bytes of its frame arrive, or with the marker once every
+       encoder has sent its frame end. The figures are in the section below.
+     - flat
+
+Late compressed packets (W-4)
+=============================
+
+The run ``flat`` paces four compressed streams at one line every 4,400 cycles, with the shaper
+set from the line time, and checks every packet against its due time plus the schedule margin of
+1,480 ns. The table gives the latest departure after the due time on each stream, in the
+four-state simulator, before and after the coded packer change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Before (ns)
+     - After (ns)
+   * - 0
+     - 2,280
+     - 24
+   * - 1
+     - 2,266
+     - 286
+   * - 2
+     - 1,477
+     - 544
+   * - 3
+     - 1,952
+     - 764
+
+Before the change the run failed with 56 errors. After it the run passes, and so does
+the same run in Verilator, where the latest packet leaves 746 ns after its due time.
