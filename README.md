@@ -42,9 +42,17 @@ through them is an estimate.
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table ([doc/design_review.rst](doc/design_review.rst)),
 the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4 (frozen), the
-self-checking testbench (nineteen runs, and `interleave8`, which needs `NUM_ENCODERS` = 8 and runs
-with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`), constraints by mode, synthesis with
-inferred clock gates, and the flow through detailed routing, fill and GDS. The routed netlist proves equal to the RTL.
+self-checking testbench, constraints by mode, synthesis with inferred clock gates, and the flow
+through detailed routing, fill and GDS. The routed netlist proves equal to the RTL. The coded
+packer releases each compressed packet when it closes, so the paced `flat` run keeps every packet
+within the 1.48 us schedule margin (W-4 in [doc/design_review.rst](doc/design_review.rst)).
+
+The testbench has twenty runs. Sign-off's bench check runs twelve of them (design.json), and the
+seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
+`stall` and `reserve`) form an extra bench in the sign-off configuration, which the mutant and
+coverage checks run as well. `interleave8` needs `NUM_ENCODERS` = 8 and runs with `make bench
+BENCH_TEST=interleave8 BENCH_ENCODERS=8`, which writes a copy of the testbench with that value into
+the build folder. Run any one of them in the four-state simulator with `make bench BENCH_TEST=NAME`.
 
 Open, each with its figure in [signoff/pending](signoff/pending) where it has one:
 
@@ -71,10 +79,6 @@ Open, each with its figure in [signoff/pending](signoff/pending) where it has on
   and a report that never meet, a clock gate held open, a redundant queue flag).
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
   (W-1).
-- With lines paced at 4,400 cycles and the shaper set as the specification says for a
-  compressed stream, packets leave up to 2.3 us after their due time against the 1.48 us schedule
-  margin, because the coded packer holds each packet until the next one closes. The `flat` run
-  fails on it, and it is W-4 in [doc/design_review.rst](doc/design_review.rst).
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
 
 ## Building and testing
