@@ -148,11 +148,13 @@ is not yet measured.
 Source pitch
 ------------
 
-The block's M7 straps run north to south with one VDD and one VSS strap every 12 um. The IR-drop
-analysis assumes that the chip places M8 VDD and VSS straps east to west at a pitch of 24 um or
-less per net over the block, so each M7 strap has at least four sources over the 112 um height.
-A wider M8 pitch must be agreed with the block owner, because it moves the sources apart and
-raises the block's own drop.
+The block's M7 straps run north to south with one VDD and one VSS strap every 10.8 um, 69 pairs
+in all. The IR-drop analysis assumes that the chip places M8 VDD and VSS straps east to west at a
+pitch of 24 um per net over the block, with VDD straps at y = 12, 36, 60, 84 and 108 um and VSS
+straps 12 um above them, so each M7 strap has five sources over the 126.36 um height. A wider M8
+pitch must be agreed with the block owner, because it moves the sources apart and raises the
+block's own drop. Sign-off feeds the grid at exactly those crossings, which
+``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF.
 
 SRAM power
 ----------

@@ -809,7 +809,7 @@ Power grid
 
 The block grid has M1 and M2 rails on the cell rows, M5 and M6 straps, and M7 straps as the top
 layer and the block's power pins. M8 and M9 belong to the chip grid. The M7 straps run north to
-south with one VDD and one VSS strap every 12 um, 56 pairs over the strip. Static IR drop is
+south with one VDD and one VSS strap every 10.8 um, 69 pairs over the strip. Static IR drop is
 judged with sources where the chip's M8 straps cross the block's M7 straps. The source pitch and
 the share of the IR-drop limit are set out in *Elblag-VTX integration notes*.
 
