@@ -5,11 +5,18 @@ set results $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
 
 # Read the libraries, SS for setup and FF for hold
-# The SRAMs have a typical view only, which stands in at both corners.
-define_corners slow fast
+# The SRAMs have a typical view only, which stands in at both corners. A caller that sets
+# corners to one of them gets that corner's libraries alone.
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
 foreach {corner kit} {slow SS fast FF} {
+  if {$corner ni $corners} {
+    continue
+  }
   foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz
