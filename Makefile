@@ -19,7 +19,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final signoff clock_report bus_slack scan_check reset_check early check lint bench ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final views signoff clock_report bus_slack scan_check reset_check early check lint bench ci picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -82,6 +82,37 @@ $(BUILD)/final.def: $(BUILD)/route.odb
 $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
+
+# Hand-off views of the routed block
+# Every timing model is written in a session that has read its own corner alone. The shift
+# sessions read the parasitics that the func session of their corner wrote, so func goes first.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v .gds _func.sdc _shift.sdc _SS.spef _FF.spef \
+  _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib)
+VIEW_SESSION = VIEW_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
+  && grep '^views:' $(BUILD)/logs/views_$(1).log || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+
+views: $(BUILD)/final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(BUILD)/logs
+	@echo "views: abstract and netlist"
+	VIEW_STEP=block SDC_FILE=constraints/func.sdc $(call VIEW_SESSION,block)
+	@echo "views: constraints of func and shift"
+	for mode in func shift; do \
+	  VIEW_STEP=sdc VIEW_MODE=$$mode SDC_FILE=constraints/$$mode.sdc $(call VIEW_SESSION,sdc_$$mode); \
+	done
+	@echo "views: parasitics and timing models, one corner a session"
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    VIEW_STEP=timing VIEW_CORNER=$$corner VIEW_MODE=$$mode SDC_FILE=$(VIEWS)/$(TOP)_$$mode.sdc \
+	      $(call VIEW_SESSION,$${corner}_$$mode); \
+	  done; \
+	done
+	@echo "views: GDS"
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	@for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: FAIL  $$view is missing or empty"; exit 1; }; \
+	done
 
 # Netlist simulations, the whole sign-off run on the routed block in both modes, and the
 # project's own checks of it
