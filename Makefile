@@ -113,6 +113,7 @@ views: $(BUILD)/final.gds
 	@for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: FAIL  $$view is missing or empty"; exit 1; }; \
 	done
+	scripts/check_views $(VIEWS) --gds $(BUILD)/final.gds
 
 # Netlist simulations, the whole sign-off run on the routed block in both modes, and the
 # project's own checks of it
