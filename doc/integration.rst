@@ -202,33 +202,101 @@ synchronizers are not in any chain. Tie ``scan_en`` and ``test_mode`` low in fun
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed block. Only the bus plan has been built yet.
+You build the hand-off views with ``make views``, which reads the routed block in ``build/flow``
+and writes the views to ``build/flow/views``. The views are not kept in the repository. Each
+SPEF and timing model is written in a layout session that has read the libraries of its own
+corner only. The target fails if a view is missing or empty, and it ends with
+``scripts/check_views``, which holds the LEF pins to the netlist's ports, reads every timing
+model back in the timer and requires the FF clock-to-output to be smaller than the SS one.
+
+The views below were built from run r7 (commit 0cac6e2), whose router reported +15.9 ps of setup
+and +11.1 ps of hold slack on its own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 50 14
+
+   * - View
+     - File
+     - Content
+     - Size (r7)
+   * - GDS
+     - ``elblag_vtx.gds``
+     - Copy of the routed block's GDS, cell and SRAM layouts merged
+     - 184 MB
+   * - LEF
+     - ``elblag_vtx.lef``
+     - Abstract of the 745.794 x 126.36 um die with 455 signal pins (176 west, 75 east,
+       204 south, none north), ``VDD`` and ``VSS`` on 69 M7 straps each at a 10.8 um pitch,
+       and M1 to M7 closed over the whole die
+     - 88 kB
+   * - Liberty
+     - ``elblag_vtx_func_SS.lib``, ``elblag_vtx_func_FF.lib``, ``elblag_vtx_shift_SS.lib``,
+       ``elblag_vtx_shift_FF.lib``
+     - Cell ``elblag_vtx`` with port checks, clock-to-output arcs and clock tree delays, one
+       file a mode and corner
+     - 0.9 to 1.2 MB
+   * - Netlist
+     - ``elblag_vtx.v``
+     - Routed flat netlist with fill, taps and decaps, the 41 SRAM macros as black boxes
+     - 24 MB
+   * - SPEF
+     - ``elblag_vtx_SS.spef``, ``elblag_vtx_FF.spef``
+     - Parasitics of the 125,082 routed nets
+     - 192 MB each
+   * - SDC
+     - ``elblag_vtx_func.sdc``, ``elblag_vtx_shift.sdc``
+     - The block's own constraints of the mode on the extracted clock tree, without
+       ``set_driving_cell``
+     - 154 kB, 56 kB
+   * - Bus plan
+     - *Elblag-VTX bus plan*
+     - Stations, layers and routed worst slack of every bus longer than a third of the strip
+     - built from run r4 (commit 66bbd67)
+
+The timing models of r7 give these figures. Clock-to-output is read with a propagated clock and
+a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
+the functional inputs they hold a setup check only, because shift leaves those ports out of hold.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - Routed block, SRAM layouts merged
-     - not yet built
-   * - LEF
-     - Abstract with pins on the west, east and south edges, M7 power pins, obstructions on M1
-       to M7
-     - not yet built
-   * - Liberty
-     - Timing model at the slow and fast corners, modes func and shift
-     - not yet built
-   * - Netlist
-     - Routed Verilog netlist, with the SRAM macros as black boxes
-     - not yet built
-   * - SPEF
-     - Parasitics of the routed block at each corner
-     - not yet built
-   * - SDC
-     - Constraints for modes func and shift
-     - not yet built
-   * - Bus plan
-     - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - built from run r4 (commit 66bbd67), in *Elblag-VTX bus plan*
+   * - Figure (func)
+     - SS
+     - FF
+   * - ``clk`` to ``mac_tdata[0]``, late
+     - 580.4 ps
+     - 315.9 ps
+   * - ``clk`` to ``mac_tdata[0]``, early
+     - 548.0 ps
+     - 301.9 ps
+   * - Setup at ``vid0_tdata[0]``
+     - -225.5 ps
+     - -128.4 ps
+   * - Minimum ``clk`` period
+     - 693.1 ps
+     - 424.9 ps
+   * - ``clk`` tree delay, earliest and latest sink
+     - 242 ps, 486 ps
+     - 129 ps, 258 ps
+
+Using the views
+---------------
+
+Time the Liberty models with a propagated clock. With an ideal clock the timer takes the
+model's clock tree delay off every clock-to-output arc, which then reads 486 ps short at SS
+(94.7 ps instead of 580.4 ps at ``mac_tdata[0]``). Each arc has a late timing group and an early one marked ``sdf_cond : "1'b1"``, so the timer
+takes the late group for setup and the early group for hold.
+
+The port delays in the SDC count from a register's clock pin (``-reference_pin``), chosen at the
+mean clock arrival of the extracted tree. The SDC therefore applies to the netlist with its SPEF,
+not to the Liberty model. It leaves out the ``BUFx2_ASAP7_75t_R`` drivers of the block's own
+runs, because they name the SS library and a model written under them carries the driver's
+delay into every arc. Your top gives the real drivers.
+
+The models leave out path exceptions that have ``-to`` or ``-through``. They are tighter than
+the block's SDC at ``scan_out`` in func and at the functional outputs in shift.
+
+The platform's extraction rules hold one model, so the SS and FF SPEF files carry the same
+wires. They differ in 799 of 6.8 million lines, in the node numbers of a few nets and the last
+digit of a few coupling values.

@@ -45,6 +45,8 @@ the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4 (fro
 self-checking testbench (fifteen runs, and `interleave8`, which needs `NUM_ENCODERS` = 8 and runs
 with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`), constraints by mode, synthesis with
 inferred clock gates, and the flow through detailed routing, fill and GDS. The routed netlist proves equal to the RTL.
+The hand-off views (GDS, LEF, Liberty at SS and FF for both modes, netlist, SPEF and SDC) are built
+by `make views` from run r7, as *Elblag-VTX integration notes*, section Hand-off views, describes.
 
 Open, each with its figure in [signoff/pending](signoff/pending) where it has one:
 
@@ -71,7 +73,6 @@ Open, each with its figure in [signoff/pending](signoff/pending) where it has on
   and a report that never meet, a clock gate held open, a redundant queue flag).
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
   (W-1).
-- The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
 
 ## Building and testing
 
@@ -87,15 +88,16 @@ and scan targets (`scripts/check_floorplan`), reports the clock arrival at the p
 equal to the RTL. `make signoff` rebuilds the block to GDS and runs the whole sign-off command in
 both modes with the project's own checks. Other targets: `make synth floorplan place cts groute
 route final` (one database a stage under `build/flow`, each stage rebuilt only when the content of
-its inputs changes), `make early`, `make check`, `make picture`.
+its inputs changes), `make views` (the hand-off views under `build/flow/views`, checked by
+`scripts/check_views`), `make early`, `make check`, `make picture`.
 
 The project needs these tools on the path:
 
 - `signoff`, the sign-off command, which judges every check; only SIGNOFF PASS is signed off.
 - Synthesis, place and route, simulation and equivalence checking, named with their versions and
   the step each runs in [tools/README.rst](tools/README.rst).
-- OpenROAD for pictures, KLayout for the GDS stream, Verilator, Python 3 and the ASAP7 platform
-  under `$FLOW_HOME`.
+- OpenROAD for pictures, OpenSTA (`sta`) to read the timing views back, KLayout for the GDS
+  stream, Verilator, Python 3 and the ASAP7 platform under `$FLOW_HOME`.
 
 ## Contents
 
@@ -106,7 +108,7 @@ The project needs these tools on the path:
 | `model/` | reference model (Python) and the generator of `tests/cases/` |
 | `tests/cases/` | test inputs and expected payloads, written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes, and the layout's own constraints |
-| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and hand-off view scripts |
 | `tools/` | synthesis script and the tool settings |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the project's own checks, the GDS stream and the layout picture |
