@@ -260,3 +260,35 @@ The mutant check on commit 70daa02 catches survivor 109 in the ``regs`` run::
 Survivors 3, 23 and 97 stay, for the reasons given under the third run. The twelve runs take 3.5 s
 of simulation in the check (3.3 s before). Only Verilator ran the new bench, and the simulator's
 run of ``make bench`` was not repeated.
+
+Fifth run: the RTL changes after freeze
+---------------------------------------
+
+The RTL changed for W-3 (APB hold-off while ``prst_n`` is low), R2-3 (early ``tready`` drop) and
+W-4 (coded packets released when they close), and the seven directed runs of the second review
+joined the check as an extra bench. The check on commit cb7ceaf::
+
+    PASS  mutants      2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Needed
+   * - 30 over all modules
+     - 27
+     - 26
+   * - 20 in control logic
+     - 19
+     - 14
+
+Survivors 3, 23 and 97 are the ones above. The new survivor 24 holds the second stage of the
+bridge's new ``u_core_prst_sync`` at 1, so the core takes requests while ``prst_n`` is low. That
+differs from the design only when the APB side's request is high before ``prst_n`` has cleared
+it, which in the check's two-state runs happens only in a one-cycle race at the fall of
+``prst_n``, where the specification allows either outcome. From an unknown start it is the power-up
+fault W-3 again, and the four-state simulator catches it: ``make bench BENCH_TEST=reset_apb`` on a
+copy of the RTL with the hold-off removed ends with ``APB access to 0x0000 never completed`` and
+BENCH FAIL. The sign-off check runs the bench in Verilator from a known start, so it cannot see it.
+The extra bench adds no catch of its own in this draw.
