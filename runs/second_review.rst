@@ -83,9 +83,10 @@ Changes to the frozen RTL
      - The ``tready`` flops are cleared from the synchronizer, one stage ahead of the ingest.
    * - W-4
      - The coded packer held every packet until the next packet of its frame closed, so that the
-       frame's last packet could carry the marker. flat saw packets 2,306 ns late.
+       frame's last packet could carry the marker. flat saw the latest packets of streams 0 to 3
+       leave 2,280, 2,266, 1,477 and 1,952 ns after their due times.
      - Only the last packet of a slice is held, and it leaves when more bytes of its frame arrive.
-       flat passes with the worst packets 28, 289, 523 and 767 ns after their due times.
+       flat passes with the latest packets 24, 286, 544 and 764 ns after their due times.
 
 Equivalence of the routed netlist of r7 with the changed RTL passes, as do the scan shift
 simulation (16 of 16 chains) and the reset simulation. The layout of the changed RTL reached
