@@ -142,8 +142,9 @@ The requirements allow a static IR drop of 3% per rail from the chip's supply to
 the drops of the chip grid and the block grid add. The block is designed for at most 2% of its
 own, measured with ideal sources at the crossings of the chip's M8 straps and the block's M7
 straps. The chip grid must hold its own drop, down to those crossings, within 1%. Sign-off checks
-the block alone against the limit of 3%, so the share rests on the block's design target, which
-is not yet measured.
+the block alone against the limit of 3%, so the share rests on the block's design target. Fed at
+the crossings below, the routed block of run r7 drops 1.07% on VDD and 1.54% on VSS (sign-off's
+IR check at TT with the workload's activity).
 
 Source pitch
 ------------
