@@ -119,12 +119,364 @@ foreach entry $sram_clocks {
   puts "cts: [$inst getName] on [$tap getName] through [$buffer getName], lead $tap_arrival ps"
 }
 
-# Repair after the tree
-# Hold is repaired 5 ps over the uncertainty to cover the estimate before routing.
+# Mend long clock wires
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# Bring the port registers to the mean clock arrival
+# Port budgets count from the mean arrival over all clk registers, so every register on a port
+# path must lie within 5% of the period (35.45 ps) of that mean at every corner. The tree leaves
+# them up to 70 ps off it. Each cluster of port registers is therefore moved to a leaf buffer of its
+# own, fed by a head buffer that sits on the tree net whose arrival brings the cluster to the mean
+# at both the slow and the fast corner. A tap is only taken from the branch that the cluster was on,
+# so a register behind a clock gate stays behind it. A gate that clocks port registers alone gets
+# the head itself.
+set port_leaf_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set port_head_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set port_group_size 16
+set port_group_span 20000
+set port_tap_reach 200000
+set port_wire_delay 0.0002
+set port_wire_weight 0.00005
+set port_stage_delay {16.0 8.0}
+set port_settled 5.0
+set port_passes 6
+
+proc clock_arrivals {pins scene} {
+  sta::redirect_string_begin
+  foreach pin $pins {
+    puts "@[get_full_name $pin]"
+    report_arrival -scene $scene -digits 3 $pin
+  }
+  set text [sta::redirect_string_end]
+  set arrivals {}
+  foreach line [split $text \n] {
+    if {[string index $line 0] eq "@"} {
+      set name [string range $line 1 end]
+    } elseif {[regexp {^\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      dict set arrivals $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+proc pin_arrivals {iterm} {
+  set pin [get_pins [pin_name $iterm]]
+  set times {}
+  foreach scene {slow fast} {
+    lappend times [dict get [clock_arrivals [list $pin] $scene] [get_full_name $pin]]
+  }
+  return $times
+}
+
+proc mean_of {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
+# The registers that the clk interfaces of the constraints (video, MAC and PTP) reach through
+# buffers or logic alone. Clock gates and SRAMs are no sinks of the mean.
+proc port_registers {} {
+  set registers {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} continue
+    dict set registers [get_full_name $inst] $pin
+  }
+  set ports [get_ports {vid*_tdata[*] vid*_tuser[*] vid*_tvalid vid*_tready mac_t* ptp_time[*]}]
+  set found {}
+  foreach cell [concat [get_fanout -from $ports -endpoints_only -only_cells] \
+                  [get_fanin -to $ports -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+      dict set found $name [dict get $registers $name]
+    }
+  }
+  return [list [dict values $registers] [dict values $found]]
+}
+
+proc port_clock_report {label} {
+  lassign [port_registers] register_pins port_pins
+  foreach scene {slow fast} {
+    set arrivals [clock_arrivals $register_pins $scene]
+    set mean [mean_of $arrivals]
+    set worst 0.0
+    set worst_name ""
+    set over 0
+    set times {}
+    foreach pin $port_pins {
+      set name [get_full_name $pin]
+      set off [expr {[dict get $arrivals $name] - $mean}]
+      if {abs($off) > abs($worst)} {
+        set worst $off
+        set worst_name $name
+      }
+      if {abs($off) > 35.45} { incr over }
+      lappend times [dict get $arrivals $name]
+    }
+    set times [lsort -real $times]
+    puts [format "port_clock: %s, %s: mean %.1f ps over %d registers, %d port registers at %.1f to %.1f ps, worst %+.1f ps at %s, %d over 35.45 ps" \
+      $label $scene $mean [dict size $arrivals] [llength $port_pins] [lindex $times 0] [lindex $times end] \
+      $worst $worst_name $over]
+  }
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc tree_nets {root} {
+  set nets {}
+  set todo [list $root]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend todo [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc tree_sinks {root} {
+  set sinks {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} { lappend sinks $iterm }
+    }
+  }
+  return $sinks
+}
+
+proc remove_idle_buffers {} {
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$::block getInsts] {
+      if {![is_buffer $inst]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+          && [llength [$net getBTerms]] == 0} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} { return $removed }
+    foreach inst $idle {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
+# Find the port registers
+lassign [port_registers] register_pins port_pins
+set port_iterms {}
+foreach pin $port_pins {
+  dict set port_iterms [sta::sta_to_db_pin $pin] [get_full_name $pin]
+}
+port_clock_report "tree"
+
+# Group them by branch and place
+set groups {}
+set loose {}
+dict for {iterm name} $port_iterms {
+  set root [tree_root [$iterm getNet]]
+  set driver [net_driver $root]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set alone 1
+    foreach sink [tree_sinks $root] {
+      if {![dict exists $port_iterms $sink]} { set alone 0 }
+    }
+    if {$alone} {
+      dict set groups [$driver getInst] [$driver getInst]
+      continue
+    }
+  }
+  dict lappend loose $root $iterm
+}
+set gate_count [dict size $groups]
+set leaf_count 0
+dict for {root iterms} $loose {
+  set left [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $iterms]
+  while {[llength $left]} {
+    lassign [[[lindex $left 0] getInst] getLocation] seed_x seed_y
+    set members {}
+    set rest {}
+    foreach iterm $left {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[llength $members] < $port_group_size && $x - $seed_x <= $port_group_span
+          && abs($y - $seed_y) <= $port_group_span} {
+        lappend members $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set left $rest
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set leaf [odb::dbInst_create $block $port_leaf_cell port_clkleaf_$leaf_count]
+    set net [odb::dbNet_create $block port_clkleaf_$leaf_count]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect [[lindex $members 0] getNet]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$leaf findITerm Y] connect $net
+    $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $leaf setPlacementStatus PLACED
+    dict set groups $leaf $leaf
+    incr leaf_count
+  }
+}
+
+# Feed each group through a head buffer
+# The head sits beside its tap and drives the wire to the group, so that a tap takes one more
+# input only and the group's delay does not hang on the tree buffer that drives the tap.
+set head_count 0
+dict for {element unused} $groups {
+  set input [$element findITerm [expr {[is_buffer $element] ? "A" : "CLK"}]]
+  set head [odb::dbInst_create $block $port_head_cell port_clkhead_$head_count]
+  set feed [odb::dbNet_create $block port_clkfeed_$head_count]
+  $feed setSigType CLOCK
+  [$head findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $feed
+  [$head findITerm Y] connect $feed
+  $head setLocation {*}[$element getLocation]
+  $head setPlacementStatus PLACED
+  dict set groups $element [list $head]
+  incr head_count
+}
+puts "port_clock: $leaf_count leaf buffers and $head_count heads added, $gate_count of them for gates,\
+  [remove_idle_buffers] idle tree buffers removed"
+
+# Move the heads toward the mean
+# A tap is judged by the arrival at its tree pin nearest the group, plus the group's delay from
+# its head as last measured, corrected for the change in wire length. Far from the root the nets
+# in reach can lie a whole level apart, so a second head in line can add one stage.
+for {set pass 1} {$pass <= $port_passes} {incr pass} {
+  estimate_parasitics -placement
+  foreach scene {slow fast} {
+    set arrivals($scene) [clock_arrivals $register_pins $scene]
+    set mean($scene) [mean_of $arrivals($scene)]
+  }
+  set pin_times {}
+  set moves 0
+  set worst 0.0
+  dict for {element heads} $groups {
+    set head_input [[lindex $heads 0] findITerm A]
+    set tap [$head_input getNet]
+    lassign [$element getLocation] element_x element_y
+    lassign [[lindex $heads 0] getLocation] head_x head_y
+    set span [expr {abs($head_x - $element_x) + abs($head_y - $element_y)}]
+    set sinks [tree_sinks [[$element findITerm [expr {[is_buffer $element] ? "Y" : "GCLK"}]] getNet]]
+    set own {}
+    set tap_error 0.0
+    foreach scene {slow fast} input_time [pin_arrivals $head_input] {
+      set sum 0.0
+      foreach sink $sinks {
+        set sum [expr {$sum + [dict get $arrivals($scene) [dict get $port_iterms $sink]]}]
+      }
+      set group_time [expr {$sum / [llength $sinks]}]
+      lappend own [expr {$group_time - $input_time}]
+      set tap_error [expr {max($tap_error, abs($group_time - $mean($scene)))}]
+    }
+    set worst [expr {max($worst, $tap_error)}]
+    if {$tap_error <= $port_settled} continue
+    set best ""
+    set best_cost [expr {$tap_error + $port_wire_weight * $span}]
+    foreach net [tree_nets [tree_root $tap]] {
+      if {[net_driver $net] eq "" || [string match port_* [$net getName]]
+          || [string match sram_* [$net getName]]} continue
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || [string match port_* $name] || [string match sram_* $name]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $element_x) + abs($y - $element_y)}]
+        if {$nearest eq "" || $distance < $reach} {
+          set nearest $iterm
+          set reach $distance
+          set place [list $x $y]
+        }
+      }
+      if {$nearest eq "" || $reach > $port_tap_reach} continue
+      if {![dict exists $pin_times $nearest]} {
+        dict set pin_times $nearest [pin_arrivals $nearest]
+      }
+      foreach stages {1 2} {
+        if {$net eq $tap && $stages == [llength $heads]} continue
+        set error 0.0
+        foreach scene {slow fast} time [dict get $pin_times $nearest] delay $own step $port_stage_delay {
+          set predicted [expr {$time + $delay + ($stages - [llength $heads]) * $step
+                               + $port_wire_delay * ($reach - $span)}]
+          set error [expr {max($error, abs($predicted - $mean($scene)))}]
+        }
+        set cost [expr {$error + $port_wire_weight * $reach + $stages - 1}]
+        if {$cost < $best_cost - 2.0} {
+          set best [list $net $stages $place]
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best net stages place
+    if {$stages == 2 && [llength $heads] == 1} {
+      set first [odb::dbInst_create $block $port_leaf_cell port_clkhead_$head_count]
+      set link [odb::dbNet_create $block port_clkfeed_$head_count]
+      $link setSigType CLOCK
+      [$first findITerm Y] connect $link
+      [[lindex $heads 0] findITerm A] disconnect
+      [[lindex $heads 0] findITerm A] connect $link
+      $first setPlacementStatus PLACED
+      set heads [linsert $heads 0 $first]
+      incr head_count
+    } elseif {$stages == 1 && [llength $heads] == 2} {
+      set link [[[lindex $heads 0] findITerm Y] getNet]
+      odb::dbInst_destroy [lindex $heads 0]
+      odb::dbNet_destroy $link
+      set heads [lrange $heads 1 end]
+    }
+    [[lindex $heads 0] findITerm A] disconnect
+    [[lindex $heads 0] findITerm A] connect $net
+    foreach head $heads {
+      $head setLocation {*}$place
+    }
+    dict set groups $element $heads
+    incr moves
+  }
+  puts [format "port_clock: pass %d, groups up to %.1f ps off the mean, %d of %d heads moved" \
+    $pass $worst $moves [dict size $groups]]
+}
+puts "port_clock: [remove_idle_buffers] idle tree buffers removed"
+detailed_placement
+estimate_parasitics -placement
+port_clock_report "balanced"
+
+# Repair after the tree
+# Hold is repaired 5 ps over the uncertainty to cover the estimate before routing.
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -132,6 +484,7 @@ check_placement -verbose
 
 # Report timing
 estimate_parasitics -placement
+port_clock_report "repaired"
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
