@@ -141,6 +141,8 @@ set port_tap_reach 200000
 set port_wire_delay 0.0002
 set port_wire_weight 0.00005
 set port_stage_delay {16.0 8.0}
+set port_bare_reach 30000
+set port_trials 8
 set port_settled 5.0
 set port_passes 6
 
@@ -285,8 +287,10 @@ proc remove_idle_buffers {} {
 # Find the port registers
 lassign [port_registers] register_pins port_pins
 set port_iterms {}
+set port_sta_pins {}
 foreach pin $port_pins {
   dict set port_iterms [sta::sta_to_db_pin $pin] [get_full_name $pin]
+  dict set port_sta_pins [sta::sta_to_db_pin $pin] $pin
 }
 port_clock_report "tree"
 
@@ -372,41 +376,124 @@ dict for {element unused} $groups {
 puts "port_clock: $leaf_count leaf buffers and $head_count heads added, $gate_count of them for gates,\
   [remove_idle_buffers] idle tree buffers removed"
 
-# Move the heads toward the mean
-# A tap is judged by the arrival at its tree pin nearest the group, plus the group's delay from
-# its head as last measured, corrected for the change in wire length. Far from the root the nets
-# in reach can lie a whole level apart, so a second head in line can add one stage.
-for {set pass 1} {$pass <= $port_passes} {incr pass} {
+proc group_input {element} {
+  return [$element findITerm [expr {[is_buffer $element] ? "A" : "CLK"}]]
+}
+
+# Measure a group against the mean: its delay from its first input at each corner, and its error
+proc group_state {element heads} {
+  upvar #0 arrivals arrivals mean mean port_iterms port_iterms
+  set first [expr {[llength $heads] ? [[lindex $heads 0] findITerm A] : [group_input $element]}]
+  set sinks [tree_sinks [[$element findITerm [expr {[is_buffer $element] ? "Y" : "GCLK"}]] getNet]]
+  set own {}
+  set error 0.0
+  foreach scene {slow fast} input_time [pin_arrivals $first] {
+    set sum 0.0
+    foreach sink $sinks {
+      set sum [expr {$sum + [dict get $arrivals($scene) [dict get $port_iterms $sink]]}]
+    }
+    set group_time [expr {$sum / [llength $sinks]}]
+    lappend own [expr {$group_time - $input_time}]
+    set error [expr {max($error, abs($group_time - $mean($scene)))}]
+  }
+  return [list $first $own $error]
+}
+
+# Hang a group on a net through a given number of heads placed at the tap
+proc set_tap {element heads net stages place} {
+  global block port_leaf_cell port_head_cell head_count
+  set input [group_input $element]
+  while {[llength $heads] > $stages} {
+    set link [[[lindex $heads 0] findITerm Y] getNet]
+    odb::dbInst_destroy [lindex $heads 0]
+    odb::dbNet_destroy $link
+    set heads [lrange $heads 1 end]
+  }
+  while {[llength $heads] < $stages} {
+    set cell [expr {[llength $heads] ? $port_leaf_cell : $port_head_cell}]
+    set head [odb::dbInst_create $block $cell port_clkhead_$head_count]
+    set link [odb::dbNet_create $block port_clkfeed_$head_count]
+    $link setSigType CLOCK
+    [$head findITerm Y] connect $link
+    set next [expr {[llength $heads] ? [[lindex $heads 0] findITerm A] : $input}]
+    $next disconnect
+    $next connect $link
+    $head setPlacementStatus PLACED
+    set heads [linsert $heads 0 $head]
+    incr head_count
+  }
+  set first [expr {[llength $heads] ? [[lindex $heads 0] findITerm A] : $input}]
+  $first disconnect
+  $first connect $net
+  foreach head $heads {
+    $head setLocation {*}$place
+  }
+  return $heads
+}
+
+# Measure one group again after a change, against the mean of the pass
+proc trial_error {element} {
+  upvar #0 mean mean port_sta_pins port_sta_pins
+  estimate_parasitics -placement
+  set sinks [tree_sinks [[$element findITerm [expr {[is_buffer $element] ? "Y" : "GCLK"}]] getNet]]
+  set pins [lmap sink $sinks { dict get $port_sta_pins $sink }]
+  set error 0.0
+  foreach scene {slow fast} {
+    set times [dict values [clock_arrivals $pins $scene]]
+    set error [expr {max($error, abs([tcl::mathop::+ {*}$times] / [llength $times] - $mean($scene)))}]
+  }
+  return $error
+}
+
+proc measure_registers {} {
+  upvar #0 arrivals arrivals mean mean register_pins register_pins
   estimate_parasitics -placement
   foreach scene {slow fast} {
     set arrivals($scene) [clock_arrivals $register_pins $scene]
     set mean($scene) [mean_of $arrivals($scene)]
   }
+}
+
+# Move the heads toward the mean
+# A tap is judged by the arrival at its tree pin nearest the group, plus the group's delay from
+# its first input as last measured, corrected for the change in wire length and in heads. Far
+# from the root the nets in reach can lie a whole level apart, so a second head in line can add a
+# stage, and a group beside its tap can go without a head. Slow edges on the outer branches
+# change a head's delay by tens of picoseconds, which the estimate does not see, so in the last
+# pass each group still off the mean tries its best taps in place and keeps the one measured best.
+for {set pass 1} {$pass <= $port_passes} {incr pass} {
+  measure_registers
+  set head_delays {}
+  dict for {element heads} $groups {
+    if {[llength $heads]} {
+      lappend head_delays [lmap after [pin_arrivals [group_input $element]] \
+        before [pin_arrivals [[lindex $heads 0] findITerm A]] step $port_stage_delay {
+        expr {$after - $before - ([llength $heads] - 1) * $step}
+      }]
+    }
+  }
+  set typical_head {}
+  foreach scene {0 1} {
+    lappend typical_head [expr {[tcl::mathop::+ {*}[lmap delay $head_delays { lindex $delay $scene }]]
+                                / [llength $head_delays]}]
+  }
   set pin_times {}
   set moves 0
   set worst 0.0
   dict for {element heads} $groups {
-    set head_input [[lindex $heads 0] findITerm A]
-    set tap [$head_input getNet]
+    lassign [group_state $element $heads] first own tap_error
+    set tap [$first getNet]
     lassign [$element getLocation] element_x element_y
-    lassign [[lindex $heads 0] getLocation] head_x head_y
+    lassign [[$first getInst] getLocation] head_x head_y
     set span [expr {abs($head_x - $element_x) + abs($head_y - $element_y)}]
-    set sinks [tree_sinks [[$element findITerm [expr {[is_buffer $element] ? "Y" : "GCLK"}]] getNet]]
-    set own {}
-    set tap_error 0.0
-    foreach scene {slow fast} input_time [pin_arrivals $head_input] {
-      set sum 0.0
-      foreach sink $sinks {
-        set sum [expr {$sum + [dict get $arrivals($scene) [dict get $port_iterms $sink]]}]
-      }
-      set group_time [expr {$sum / [llength $sinks]}]
-      lappend own [expr {$group_time - $input_time}]
-      set tap_error [expr {max($tap_error, abs($group_time - $mean($scene)))}]
-    }
     set worst [expr {max($worst, $tap_error)}]
     if {$tap_error <= $port_settled} continue
-    set best ""
-    set best_cost [expr {$tap_error + $port_wire_weight * $span}]
+    set head_delay $typical_head
+    if {[llength $heads]} {
+      set head_delay [lmap after [pin_arrivals [group_input $element]] before [pin_arrivals $first] \
+        step $port_stage_delay { expr {$after - $before - ([llength $heads] - 1) * $step} }]
+    }
+    set options {}
     foreach net [tree_nets [tree_root $tap]] {
       if {[net_driver $net] eq "" || [string match port_* [$net getName]]
           || [string match sram_* [$net getName]]} continue
@@ -426,48 +513,43 @@ for {set pass 1} {$pass <= $port_passes} {incr pass} {
       if {![dict exists $pin_times $nearest]} {
         dict set pin_times $nearest [pin_arrivals $nearest]
       }
-      foreach stages {1 2} {
+      foreach stages {0 1 2} {
         if {$net eq $tap && $stages == [llength $heads]} continue
+        if {$stages == 0 && $reach > $port_bare_reach} continue
         set error 0.0
-        foreach scene {slow fast} time [dict get $pin_times $nearest] delay $own step $port_stage_delay {
-          set predicted [expr {$time + $delay + ($stages - [llength $heads]) * $step
-                               + $port_wire_delay * ($reach - $span)}]
+        foreach scene {slow fast} time [dict get $pin_times $nearest] delay $own head $head_delay \
+            step $port_stage_delay {
+          set added [expr {($stages > 0) * $head + max($stages - 1, 0) * $step}]
+          set present [expr {([llength $heads] > 0) * $head + max([llength $heads] - 1, 0) * $step}]
+          set predicted [expr {$time + $delay + $added - $present + $port_wire_delay * ($reach - $span)}]
           set error [expr {max($error, abs($predicted - $mean($scene)))}]
         }
-        set cost [expr {$error + $port_wire_weight * $reach + $stages - 1}]
-        if {$cost < $best_cost - 2.0} {
-          set best [list $net $stages $place]
-          set best_cost $cost
-        }
+        lappend options [list [expr {$error + $port_wire_weight * $reach + abs($stages - 1)}] \
+          $net $stages $place]
       }
     }
-    if {$best eq ""} continue
-    lassign $best net stages place
-    if {$stages == 2 && [llength $heads] == 1} {
-      set first [odb::dbInst_create $block $port_leaf_cell port_clkhead_$head_count]
-      set link [odb::dbNet_create $block port_clkfeed_$head_count]
-      $link setSigType CLOCK
-      [$first findITerm Y] connect $link
-      [[lindex $heads 0] findITerm A] disconnect
-      [[lindex $heads 0] findITerm A] connect $link
-      $first setPlacementStatus PLACED
-      set heads [linsert $heads 0 $first]
-      incr head_count
-    } elseif {$stages == 1 && [llength $heads] == 2} {
-      set link [[[lindex $heads 0] findITerm Y] getNet]
-      odb::dbInst_destroy [lindex $heads 0]
-      odb::dbNet_destroy $link
-      set heads [lrange $heads 1 end]
+    set options [lsort -real -index 0 $options]
+    if {$pass < $port_passes} {
+      set best [lindex $options 0]
+      if {[llength $best] && [lindex $best 0] < $tap_error + $port_wire_weight * $span - 2.0} {
+        dict set groups $element [set_tap $element $heads {*}[lrange $best 1 end]]
+        incr moves
+      }
+      continue
     }
-    [[lindex $heads 0] findITerm A] disconnect
-    [[lindex $heads 0] findITerm A] connect $net
-    foreach head $heads {
-      $head setLocation {*}$place
+    if {$tap_error <= 2 * $port_settled} continue
+    set kept [list $tap_error $tap [llength $heads] [[$first getInst] getLocation]]
+    foreach option [lrange $options 0 [expr {$port_trials - 1}]] {
+      set heads [set_tap $element $heads {*}[lrange $option 1 end]]
+      set error [trial_error $element]
+      if {$error < [lindex $kept 0]} {
+        set kept [list $error {*}[lrange $option 1 end]]
+        incr moves
+      }
     }
-    dict set groups $element $heads
-    incr moves
+    dict set groups $element [set_tap $element $heads {*}[lrange $kept 1 end]]
   }
-  puts [format "port_clock: pass %d, groups up to %.1f ps off the mean, %d of %d heads moved" \
+  puts [format "port_clock: pass %d, groups up to %.1f ps off the mean, %d of %d taps moved" \
     $pass $worst $moves [dict size $groups]]
 }
 puts "port_clock: [remove_idle_buffers] idle tree buffers removed"
