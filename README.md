@@ -29,7 +29,7 @@ through them is an estimate.
 | Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 104,615 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
 | Utilization | 62% | 62.0% after placement (floorplan check, r5) | met |
 | SLVT share | at most 35% of cells | 9.6% of the routed cells (r5); every flop RVT or LVT | met |
-| Port registers | within 30 ps of the mean clock arrival (sign-off: 35.45 ps) | sign-off run s3: up to 73 ps at SS, 161 of 354 registers on port paths over; the project's report (video and MAC registers only, router's extraction) reads 26.9 ps on r5 | open |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 35.45 ps) | sign-off on the balanced tree (trial 2 in [runs/port_skew.rst](runs/port_skew.rst), run r5 placement): 30.0 ps at SS, 28.9 at TT, 31.6 at FF, none over 35.45 ps, but FF and SS not within 30 ps | met at sign-off |
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 4 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r4 and r5) | met |
 | Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes (r4) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 on the frozen RTL ([runs/mutants.rst](runs/mutants.rst)) | met |
@@ -53,12 +53,6 @@ Open, each with its figure in [signoff/pending](signoff/pending) where it has on
   (`make bench BENCH_TEST=reset_apb`). In silicon a request that powers up high could start a
   stray command. It is W-3 in [doc/design_review.rst](doc/design_review.rst), and it is the
   reason for the first RTL change after freeze.
-- The registers on port paths sit up to 73 ps from the mean clock arrival at the slow corner,
-  against 35.45 ps (sign-off run s3, pending). The clock is built by the tree builder from the
-  pin, not as the planned trunk to eight taps. A trunk trial left the gated branches unbalanced
-  (setup -176 ps, hold -248 ps), and the tree that is kept does not pull the port registers to
-  the mean either
-  ([runs/first_pass.rst](runs/first_pass.rst)).
 - Sign-off's DRC ran on a sample of 193 of 962 windows, and its static IR drop fed the grid at
   every M7 pin, not at the chip's M8 crossings, so both passes judge less than the chip will.
 - The cell count is 1.3 times the plan at the smallest encoder count
