@@ -119,11 +119,13 @@ views: $(BUILD)/final.gds
 # project's own checks of it
 # Four cores keep the run inside the memory of a 48 GB machine at this size. The project's checks
 # all run, and make fails after them if the sign-off command or any of them failed.
+# SIGNOFF_ARGS passes more options, such as --record for a run of record.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	status=0; \
 	$(MAKE) scan_check || status=1; \
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
 	scripts/check_floorplan $(BUILD)/place.def || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
