@@ -340,7 +340,8 @@ dict for {root iterms} $loose {
       incr sum_y $y
     }
     set leaf [odb::dbInst_create $block $port_leaf_cell port_clkleaf_$leaf_count]
-    set net [odb::dbNet_create $block port_clkleaf_$leaf_count]
+    # A Verilog reader refuses a net that shares its name with a cell, so the net gets its own.
+    set net [odb::dbNet_create $block port_clknet_$leaf_count]
     $net setSigType CLOCK
     [$leaf findITerm A] connect [[lindex $members 0] getNet]
     foreach iterm $members {
