@@ -147,9 +147,32 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 21,528
+   * - r8
+     - ec76e9f, port registers balanced in the clock tree stage
+     - detailed route, fill, GDS
+     - +15.4 (+7.8 after the tree, -6.5 at global route)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 21,654
+   * - r9
+     - 264b870, leaf nets named apart from their buffers
+     - detailed route, fill, GDS
+     - +15.4 (sign-off: S4SETUP, run s4)
+     - 0
+     - +10.2 (sign-off: S4HOLD)
+     - 0
+     - 0
+     - 21,654
+
+Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
+by the clock tree stage. r9 differs only in that name and gives the same figures.
 
 Records: `first_pass.rst <first_pass.rst>`_ (legalization, SRAM clocks, routing and the whole
-sign-off runs s1 to s3), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
+sign-off runs s1 to s3), `second_review.rst <second_review.rst>`_ (the directed runs of the second
+review and the RTL changes after freeze), `port_skew.rst <port_skew.rst>`_ (the port-register
+clock balance and sign-off run s4), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist).

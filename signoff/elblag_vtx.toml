@@ -65,6 +65,12 @@ reason = "prst_n enters through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from = ["prst_n"]
+to = ["u_bridge.u_core_prst_sync.first_stage"]
+reason = "prst_n also enters the clk side of the bridge through a two-flop synchronizer of its own, which holds off APB requests there while prst_n is asserted"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.first_stage"]
 modes = ["func"]
@@ -73,8 +79,8 @@ reason = "rst_n enters through its two-flop synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["rst_ingest", "rst_path", "rst_pgroup", "rst_coded", "rst_pbuf", "rst_enc", "rst_rate", "rst_regs", "rst_transmit", "rst_shaper"]
-reason = "the reset fanout registers see rst_n only through the synchronizer's test_mode bypass, which test_mode = 0 holds off in the func mode and which scan uses on purpose"
+to = ["rst_ingest", "rst_path", "rst_pgroup", "rst_coded", "rst_pbuf", "rst_enc", "rst_rate", "rst_regs", "rst_transmit", "rst_shaper", "g_stream[*].u_ingest.ready", "g_stream[*].u_ingest.vid_tready"]
+reason = "the reset fanout registers and the tready flops, which take the synchronizer's output one stage ahead of the ingest, see rst_n only through the synchronizer's test_mode bypass, which test_mode = 0 holds off in the func mode and which scan uses on purpose"
 
 [[crossing]]
 scheme = "qualified"

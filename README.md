@@ -9,45 +9,53 @@ AXI4-Stream to the 25GbE MAC, timed from the chip's PTP time. It is one flat blo
 
 ![Routed layout, 745.8 x 126.4 um die](runs/layout.png)
 
-The picture is the routed block of run r5 (commit d7b59e9): line RAMs of the four encoder tiles in
-the north and south rows on the west, the template and the twelve packet-buffer banks on the north
-edge of the east region.
+The picture is the routed block of run r9 (commit FIGCOMMIT): line RAMs of the four encoder tiles
+in the north and south rows on the west, the template and the twelve packet-buffer banks on the
+north edge of the east region.
 
 ## Targets and results
 
-The RTL is frozen at commit 66bbd67 and the outline is fixed (745.794 x 126.36 um die). Layout
-figures come from run r5 at commit d7b59e9 unless the row names another run. The block is flat, so
-its sign-off timing is its flat timing. The SRAMs have typical timing views only, so every path
-through them is an estimate.
+The RTL was frozen at commit 66bbd67 and changed three times since, each for a finding that a
+run showed (W-3, R2-3 and W-4 in [doc/design_review.rst](doc/design_review.rst), recorded in
+[runs/second_review.rst](runs/second_review.rst)). The outline is fixed (745.794 x 126.36 um
+die). Layout figures come from run r9 and its sign-off run s4 at commit FIGCOMMIT unless the row
+names another run. The block is flat, so its sign-off timing is its flat timing. The SRAMs have
+typical timing views only, so every path through them is an estimate.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | sign-off run s3 on r5: setup +14.9 ps, hold +7.5 ps, all 36 slack items pass in both modes at SS, TT and FF | met |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | S4CLOCK | S4CLOCKSTATUS |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 (bench, every run with compressed traffic) | met |
 | Raw path | ingest to packet-buffer write in at most 7 cycles | 6 (bench, every run with raw traffic) | met |
 | Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
-| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 104,615 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
-| Utilization | 62% | 62.0% after placement (floorplan check, r5) | met |
-| SLVT share | at most 35% of cells | 9.6% of the routed cells (r5); every flop RVT or LVT | met |
-| Port registers | within 30 ps of the mean clock arrival (sign-off: 35.45 ps) | sign-off on the balanced tree (trial 2 in [runs/port_skew.rst](runs/port_skew.rst), run r5 placement): 30.0 ps at SS, 28.9 at TT, 31.6 at FF, none over 35.45 ps, but FF and SS not within 30 ps | met at sign-off |
-| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 4 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r4 and r5) | met |
-| Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes (r4) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 on the frozen RTL ([runs/mutants.rst](runs/mutants.rst)) | met |
-| Coverage | lines and branches | sign-off coverage check passes (runs s2 and s3) | met |
-| Reset from an unknown state | no control output unknown after reset | `apb_pready` and `apb_pslverr` unknown after a power-up reset with both resets at their minimum length (`make reset_check`, r4 and r5) | open |
-| Sign-off | SIGNOFF PASS | run s3 (r5, commit d7b59e9): SIGNOFF OPEN, 27 checks pass (DRC, LVS, slack, IR, mutants and coverage among them); the port-register skew is open | open |
+| Compressed schedule | every packet within the schedule margin (1.48 us) of its due time | latest 764 ns after its due time (`flat` run, four streams paced at a real line time) | met |
+| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 105,641 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
+| Utilization | 62% | 62.0% after placement (floorplan check, r9) | met |
+| SLVT share | at most 35% of cells | 11.8% of the placed cells (r9); every flop RVT or LVT | met |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | S4SKEW | S4SKEWSTATUS |
+| Static IR drop | at most 3% per rail, the block's own share 2% | S4IR | S4IRSTATUS |
+| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 6 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r9) | met |
+| Reset from an unknown state | no control output unknown after reset | 22 of 22 outputs known after each reset in every stream mode (`make reset_check`, r9) | met |
+| Routing | M1 to M7, no violation | router: 0 violations; S4ROUTING | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | met |
+| Coverage | 90% of lines and branches | 99.1% of lines and 97.7% of branches (sign-off coverage check) | met |
+| Sign-off | SIGNOFF PASS | S4RESULT | S4STATUS |
 
 ## What is closed and what is open
 
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table ([doc/design_review.rst](doc/design_review.rst)),
-the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4 (frozen), the
-self-checking testbench, constraints by mode, synthesis with inferred clock gates, and the flow
-through detailed routing, fill and GDS. The routed netlist proves equal to the RTL. The coded
-packer releases each compressed packet when it closes, so the paced `flat` run keeps every packet
-within the 1.48 us schedule margin (W-4 in [doc/design_review.rst](doc/design_review.rst)).
-The hand-off views (GDS, LEF, Liberty at SS and FF for both modes, netlist, SPEF and SDC) are built
-by `make views` from run r7, as *Elblag-VTX integration notes*, section Hand-off views, describes.
+the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4, the self-checking
+testbench, constraints by mode, synthesis with inferred clock gates, and the flow through detailed
+routing, fill and GDS. The routed netlist proves equal to the RTL. Every case of the second review
+(R2-1 to R2-6) has a directed run. The APB bridge no longer takes a request at power-up before the
+APB side has been reset (W-3), `tready` drops a cycle before the ingest enters reset (R2-3), and the
+coded packer releases each compressed packet when it closes, so the paced `flat` run keeps every
+packet within the schedule margin (W-4). The clock tree stage balances the registers on port paths
+to the mean clock arrival ([runs/port_skew.rst](runs/port_skew.rst)). Sign-off's static IR drop
+is fed at the chip's M8 crossings, as the integration notes assume. The hand-off views (GDS, LEF,
+Liberty at SS and FF for both modes, netlist, SPEF and SDC) are built by `make views`, as
+*Elblag-VTX integration notes*, section Hand-off views, describes.
 
 The testbench has twenty runs. Sign-off's bench check runs twelve of them (design.json), and the
 seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
@@ -58,21 +66,20 @@ the build folder. Run any one of them in the four-state simulator with `make ben
 
 Open, each with its figure in [signoff/pending](signoff/pending) where it has one:
 
-- After a power-up reset with both resets at their minimum length, the core side of the APB
-  bridge leaves reset before the APB side has cleared its request, and the first APB access is
-  never answered in four-state simulation of the routed netlist (`make reset_check`) and of the RTL
-  (`make bench BENCH_TEST=reset_apb`). In silicon a request that powers up high could start a
-  stray command. It is W-3 in [doc/design_review.rst](doc/design_review.rst), and it is the
-  reason for the first RTL change after freeze.
-- Sign-off's DRC ran on a sample of 193 of 962 windows, and its static IR drop fed the grid at
-  every M7 pin, not at the chip's M8 crossings, so both passes judge less than the chip will.
+S4OPEN- Sign-off's DRC runs on a sample of the windows, so its pass judges less than the whole
+  layout.
+- The port registers meet sign-off's 35.45 ps but not the plan's own 30 ps at every corner, with
+  only a few picoseconds to spare ([runs/port_skew.rst](runs/port_skew.rst)). The project's
+  `make clock_report` counts fewer registers and compares extremes, so it does not show this
+  margin.
 - The cell count is 1.3 times the plan at the smallest encoder count
   ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
-- The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst), run r4) finds the ingest registers well
-  inside the strip rather than at the west pins, and the per-stream settings fanout without the
-  planned stage per region. Every hop meets timing.
-- Three mutants survive with reasons given in [runs/mutants.rst](runs/mutants.rst) (a budget load
-  and a report that never meet, a clock gate held open, a redundant queue flag).
+- The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) finds the ingest registers well inside the
+  strip rather than at the west pins, and the per-stream settings fanout without the planned stage
+  per region. Every hop meets timing.
+- Four mutants survive, with reasons in [runs/mutants.rst](runs/mutants.rst) (a budget load and a
+  report that never meet, a clock gate held open, a redundant queue flag, and the new APB hold-off
+  held open, which only the four-state simulator's `reset_apb` run catches).
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
   (W-1).
 
