@@ -8,6 +8,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Time on the extracted wires
+# The timer sees an extraction only through a SPEF file, so a scratch copy is written and read.
+# Without it the arrivals carry no wire delay at all.
+set scratch $results/clock_report.spef
+write_spef $scratch
+read_spef $scratch
+file delete $scratch
 set block [ord::get_db_block]
 set allowed_gap 30.0
 
