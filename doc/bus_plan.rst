@@ -9,8 +9,9 @@ Five kinds of bus carry data along the Elblag-VTX strip from unit to unit. Each 
 single-cycle hops by registered stations, and every station is a ``vtx_bus_station`` with a
 two-entry skid buffer unless the table says otherwise. The routed block is 737.7 um long, so a third
 of the strip is about 246 um. The video bus, the read chain and the settings fanout run further than
-that, in length or in their longest bit, and so does the coded bus of stream 1 (280 um). The rate bus
-is shorter, and it is listed because the rate loop depends on it having no station.
+that, in length or in their longest bit. The coded bus is shorter in r9 (longest bit 229 um) and
+the rate bus much shorter, and both are listed because the coded bus has a station and the rate loop
+depends on the rate bus having none.
 
 .. list-table::
    :header-rows: 1
@@ -27,37 +28,37 @@ is shorter, and it is listed because the rate loop depends on it having no stati
      - 51, valid, ready
      - West pins, ingest, encoders of the stream and its pgroup packer
      - ``u_vstation_a``, ``u_vstation_b``
-     - 357 to 575
-     - 500
-     - 1.3
+     - 319 to 561
+     - 367
+     - 16.9
    * - Coded bus, per stream
      - 51, valid, ready
      - Coded merge to the coded packer
      - ``u_cstation``
-     - 78 to 206
-     - 280
-     - 20.7
+     - 88 to 168
+     - 229
+     - 64.0
    * - Rate bus, per encoder
      - 15 up and 26 down, each with valid
      - Encoder to the rate controller and back
      - none
-     - 2 to 43
-     - 108
-     - 183.0
+     - 9 to 20
+     - 51
+     - 389.5
    * - Read chain
      - 136, valid, ready
      - Transmit head, through the four packet buffers, to the MAC output stage
      - one stage in each ``u_pbuf`` (``vtx_packet_buffer``)
-     - 400
-     - 169
-     - 51.4
+     - 417
+     - 189
+     - 87.8
    * - Settings fanout, per stream
      - 258 and ``mode_written``, then two banks of 259
      - Register file to the ingest, then the ingest's banks to every unit of the stream
      - ``regs_snapshot`` and ``bank_held`` in ``u_ingest`` (``vtx_ingest``)
-     - 215 to 322
-     - 330
-     - 17.4
+     - 216 to 332
+     - 386
+     - 26.5
 
 Length is the sum of the hop lengths along the bus to its farthest end, each hop measured between
 the centres of its launching and capturing register groups. The longest bit is the farthest single
@@ -68,9 +69,10 @@ parity and a 4-bit stamp).
 Source of the figures
 ---------------------
 
-Every figure comes from run r4, the routed layout of commit 66bbd67, timed with sign-off's own
-extraction of that layout (the slow-corner SPEF of the whole sign-off run on r4). You can repeat the
-run with:
+The routed figures come from run r9, the routed layout of commit 264b870, timed with sign-off's own
+extraction of that layout (the slow-corner SPEF of sign-off run s4). The register positions under
+Differences from the specification come from the earlier run r4 (commit 66bbd67) and were not
+read again. You can repeat the run with:
 
 .. code-block:: text
 
@@ -216,111 +218,111 @@ carry at least 10% of the routed wire of the hop's path nets, largest first, in 
 
 .. table:: Video bus
 
-   ======  ==========================  ==========  ===========  ============  ========  ========================================
+   ======  ==========================  ==========  ===========  ============  ========  =================================
    Stream  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   ======  ==========================  ==========  ===========  ============  ========  ========================================
-   0       pins to ingest              29.9        20.6         91            278       M6 70, M4 18
-   0       ingest to station A         63.7        82.6         37            167       M4 30, M3 26, M6 23, M2 16
-   0       station A to station B      77.7        316.7        174           275       M6 54, M4 33
-   0       station A to encoder 0      103.8       128.1        5             92        M4 46, M6 37
-   0       station B to pgroup packer  120.2       95.3         55            209       M4 60, M6 12, M2 12
-   1       pins to ingest              22.0        88.4         154           289       M6 76, M4 16
-   1       ingest to station A         136.7       132.0        62            140       M6 35, M4 24, M3 22, M2 11
-   1       station A to station B      133.9       343.4        81            172       M6 31, M4 31, M3 17, M5 11
-   1       station A to encoder 1      118.9       271.0        19            88        M3 32, M4 29, M6 15, M5 13
-   1       station B to pgroup packer  83.4        270.0        79            307       M6 30, M4 22, M5 19, M3 12, M7 10
-   2       pins to ingest              42.2        37.3         149           324       M6 64, M4 24
-   2       ingest to station A         69.4        95.1         62            137       M6 37, M4 17, M3 13, M5 12, M2 11, M7 10
-   2       station A to station B      23.9        123.4        149           229       M6 47, M7 22, M4 11, M5 10
-   2       station A to encoder 2      47.6        126.7        11            91        M6 43, M7 22, M4 15, M5 11
-   2       station B to pgroup packer  199.2       170.7        77            164       M4 39, M2 24, M3 14, M5 11, M6 10
-   3       pins to ingest              1.3         55.6         319           500       M6 84
-   3       ingest to station A         21.1        80.6         140           229       M6 39, M7 28, M5 17
-   3       station A to station B      152.4       324.8        31            197       M4 56, M2 20, M3 11
-   3       station A to encoder 3      180.3       202.5        5             28        M4 44, M3 26, M2 20, M5 10
-   3       station B to pgroup packer  158.8       158.9        85            197       M4 59, M2 21
-   ======  ==========================  ==========  ===========  ============  ========  ========================================
+   ======  ==========================  ==========  ===========  ============  ========  =================================
+   0       pins to ingest              48.4        112.9        74            229       M6 75, M4 15
+   0       ingest to station A         144.9       116.1        16            151       M4 40, M6 26, M2 16, M3 16
+   0       station A to station B      92.2        321.1        154           226       M6 65, M4 26
+   0       station A to encoder 0      160.4       209.6        4             87        M6 60, M4 32
+   0       station B to pgroup packer  175.5       108.1        75            194       M4 64, M6 14, M2 10
+   1       pins to ingest              42.4        110.5        151           303       M6 75, M4 18
+   1       ingest to station A         120.8       119.9        124           200       M6 33, M7 20, M4 19, M3 10
+   1       station A to station B      100.5       299.0        159           239       M6 49, M7 17, M4 16
+   1       station A to encoder 1      136.8       182.0        9             50        M6 46, M4 24, M3 10
+   1       station B to pgroup packer  141.6       118.8        52            179       M4 26, M6 26, M2 20, M3 11, M7 10
+   2       pins to ingest              16.9        101.0        170           256       M6 81, M4 13
+   2       ingest to station A         106.0       152.9        120           217       M6 22, M4 20, M7 19, M3 17, M5 12
+   2       station A to station B      117.1       177.0        120           308       M6 49, M4 21, M5 12
+   2       station A to encoder 2      153.7       158.6        10            153       M6 41, M5 22, M4 13, M7 10
+   2       station B to pgroup packer  146.8       105.3        136           323       M6 39, M4 32, M5 11
+   3       pins to ingest              18.3        71.7         267           367       M6 90
+   3       ingest to station A         94.3        104.2        179           227       M6 49, M7 23, M4 10, M5 10
+   3       station A to station B      138.9       350.9        28            205       M6 49, M4 31
+   3       station A to encoder 3      189.3       254.5        6             28        M4 49, M3 27, M2 17
+   3       station B to pgroup packer  163.4       215.8        87            208       M4 50, M6 27, M2 15
+   ======  ==========================  ==========  ===========  ============  ========  =================================
 
 .. table:: Coded bus
 
    ======  =============================  ==========  ===========  ============  ========  ==========================
    Stream  Hop                            Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    ======  =============================  ==========  ===========  ============  ========  ==========================
-   0       merge to coded station         273.6       362.0        20            42        M4 53, M3 21, M2 16
-   0       coded station to coded packer  29.9        109.3        106           238       M6 40, M7 17, M4 16, M5 14
-   1       merge to coded station         136.7       376.6        46            131       M6 34, M5 25, M3 19, M4 12
-   1       coded station to coded packer  20.7        107.7        160           280       M6 47, M7 28, M4 11
-   2       merge to coded station         329.6       400.6        43            57        M4 60, M2 18, M6 13
-   2       coded station to coded packer  275.7       176.0        41            143       M4 53, M2 20, M6 14, M3 10
-   3       merge to coded station         289.8       365.8        17            29        M4 45, M2 38, M3 15
-   3       coded station to coded packer  167.3       241.3        61            183       M4 51, M6 25, M2 16
+   0       merge to coded station         195.6       349.6        51            145       M4 46, M6 21, M2 15
+   0       coded station to coded packer  80.9        64.0         117           229       M4 49, M6 33
+   1       merge to coded station         194.0       282.4        26            98        M4 33, M6 22, M5 21, M3 14
+   1       coded station to coded packer  195.4       169.6        62            160       M4 60, M2 28
+   2       merge to coded station         379.7       403.7        35            48        M4 48, M2 45
+   2       coded station to coded packer  201.5       206.8        98            154       M4 56, M6 29, M2 11
+   3       merge to coded station         361.4       374.5        30            51        M4 71, M2 16
+   3       coded station to coded packer  112.2       261.8        73            192       M4 54, M2 21, M6 18
    ======  =============================  ==========  ===========  ============  ========  ==========================
 
 .. table:: Rate bus
 
-   =======  ==========================  ==========  ===========  ============  ========  =================================
+   =======  ==========================  ==========  ===========  ============  ========  ==========================
    Encoder  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   =======  ==========================  ==========  ===========  ============  ========  =================================
-   0        encoder to rate controller  376.6       none         11            21        M4 54, M3 20, M2 15
-   0        rate controller to encoder  391.6       none         5             13        M4 36, M2 36, M3 26
-   1        encoder to rate controller  386.4       none         5             10        M3 76, M2 16
-   1        rate controller to encoder  395.4       none         2             15        M3 51, M2 30, M4 15
-   2        encoder to rate controller  344.7       none         21            54        M5 35, M3 33, M4 14
-   2        rate controller to encoder  390.8       none         16            57        M3 35, M5 24, M6 15, M4 13, M2 12
-   3        encoder to rate controller  360.6       none         32            102       M4 64, M2 15, M3 12
-   3        rate controller to encoder  183.0       none         43            108       M4 40, M2 31, M6 14
-   =======  ==========================  ==========  ===========  ============  ========  =================================
+   =======  ==========================  ==========  ===========  ============  ========  ==========================
+   0        encoder to rate controller  444.8       none         9             24        M3 59, M5 22, M2 12
+   0        rate controller to encoder  432.5       none         5             12        M3 56, M2 31
+   1        encoder to rate controller  432.4       none         12            26        M3 40, M5 28, M2 16, M4 10
+   1        rate controller to encoder  442.2       none         6             12        M3 58, M2 30, M4 13
+   2        encoder to rate controller  397.0       none         20            50        M6 34, M5 26, M3 20, M4 13
+   2        rate controller to encoder  389.5       none         11            22        M4 35, M3 28, M2 22, M5 13
+   3        encoder to rate controller  418.6       none         18            47        M2 49, M4 36, M3 14
+   3        rate controller to encoder  399.7       none         13            51        M4 36, M2 33, M3 26
+   =======  ==========================  ==========  ===========  ============  ========  ==========================
 
 .. table:: Read chain
 
-   =========================  ==========  ===========  ============  ========  =================================  ====
-   Hop                        Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)                         SRAM
-   =========================  ==========  ===========  ============  ========  =================================  ====
-   template to read register  467.0       none         31            46        M4 27, M5 24, M3 21, M6 19         yes
-   banks 0 to read registers  372.7       none         15            96        M5 46, M3 30, M4 10                yes
-   banks 1 to read registers  382.3       none         12            51        M5 47, M3 26, M7 11                yes
-   banks 2 to read registers  456.6       none         13            49        M5 50, M3 27, M4 11                yes
-   banks 3 to read registers  460.3       none         19            101       M5 39, M3 30, M4 14, M6 12         yes
-   transmit head to stage 0   162.8       399.6        82            169       M6 53, M4 13, M7 12                no
-   stage 0 to stage 1         66.9        99.0         89            153       M6 40, M4 20, M3 13, M2 13, M5 10  no
-   stage 1 to stage 2         120.6       51.4         92            161       M6 50, M4 16                       no
-   stage 2 to stage 3         157.9       138.6        116           132       M6 54, M4 14, M5 11                no
-   stage 3 to MAC output      161.0       114.7        21            105       M3 38, M5 35, M4 14                no
-   =========================  ==========  ===========  ============  ========  =================================  ====
+   =========================  ==========  ===========  ============  ========  ==========================  ====
+   Hop                        Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)                  SRAM
+   =========================  ==========  ===========  ============  ========  ==========================  ====
+   template to read register  492.4       none         31            44        M5 36, M4 27, M3 21         yes
+   banks 0 to read registers  456.4       none         17            50        M5 37, M3 36, M4 17         yes
+   banks 1 to read registers  453.7       none         14            66        M5 47, M3 32, M4 12         yes
+   banks 2 to read registers  456.4       none         16            46        M5 41, M3 33, M4 16         yes
+   banks 3 to read registers  458.3       none         20            77        M3 35, M5 32, M4 14, M6 11  yes
+   transmit head to stage 0   153.1       327.6        89            160       M6 46, M4 17, M3 13, M7 13  no
+   stage 0 to stage 1         115.5       87.8         104           156       M6 43, M3 17, M2 14, M4 10  no
+   stage 1 to stage 2         137.4       92.5         95            189       M6 49, M7 17, M4 12         no
+   stage 2 to stage 3         120.5       100.0        103           138       M6 49, M4 17, M2 15         no
+   stage 3 to MAC output      133.5       100.2        26            110       M5 27, M3 25, M6 24, M4 15  no
+   =========================  ==========  ===========  ============  ========  ==========================  ====
 
 .. table:: Settings fanout
 
    ======  ==============================  ==========  ===========  ============  ========  =================================
    Stream  Hop                             Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    ======  ==============================  ==========  ===========  ============  ========  =================================
-   0       register file to ingest         85.6        none         4             108       M4 42, M3 18, M2 18, M5 11, M6 10
-   0       ingest bank to tile tap         63.7        none         104           167       M6 48, M4 20, M7 10, M3 10
-   0       ingest bank to encoder 0        39.2        none         137           176       M6 54, M7 18, M4 11, M5 10
-   0       ingest bank to rate controller  51.6        none         67            116       M6 38, M4 24, M7 16
-   0       ingest bank to pgroup packer    21.7        none         168           210       M6 41, M7 20, M5 19, M3 10
-   0       ingest bank to coded packer     23.7        none         211           256       M6 48, M7 24, M4 11
-   0       ingest bank to shaper           22.4        none         62            120       M6 34, M4 21, M7 14, M3 14, M5 11
-   1       register file to ingest         122.3       none         9             152       M4 29, M6 18, M5 18, M3 18, M2 12
-   1       ingest bank to tile tap         217.4       none         50            69        M4 34, M5 21, M6 18, M3 17, M2 10
-   1       ingest bank to encoder 1        27.4        none         66            94        M6 42, M4 19, M3 14, M7 10
-   1       ingest bank to rate controller  20.2        none         68            69        M6 24, M4 21, M7 19, M3 15, M2 12
-   1       ingest bank to pgroup packer    17.4        none         36            179       M6 38, M3 19, M7 14, M5 14, M4 10
-   1       ingest bank to coded packer     28.1        none         313           319       M6 44, M4 23, M7 13
-   1       ingest bank to shaper           20.6        none         75            106       M6 32, M4 22, M3 14, M5 13, M7 12
-   2       register file to ingest         93.1        none         6             148       M4 38, M2 23, M3 21, M5 12
-   2       ingest bank to tile tap         96.2        none         51            149       M6 49, M7 30
-   2       ingest bank to encoder 2        24.5        none         61            108       M6 50, M7 17, M4 15
-   2       ingest bank to rate controller  27.6        none         74            76        M6 30, M3 21, M5 15, M7 14, M4 12
-   2       ingest bank to pgroup packer    24.0        none         105           230       M6 31, M4 26, M2 17
-   2       ingest bank to coded packer     37.5        none         238           311       M6 41, M4 28, M7 12
-   2       ingest bank to shaper           24.6        none         57            98        M6 33, M4 22, M3 14, M7 13, M5 12
-   3       register file to ingest         154.4       none         17            124       M4 41, M2 27, M3 22
-   3       ingest bank to tile tap         111.8       none         71            83        M6 41, M4 20, M5 16, M3 15
-   3       ingest bank to encoder 3        21.5        none         31            80        M6 45, M4 25, M3 12
-   3       ingest bank to rate controller  103.9       none         106           111       M6 43, M4 32, M3 12
-   3       ingest bank to pgroup packer    22.5        none         111           211       M6 40, M4 32, M3 11, M2 10
-   3       ingest bank to coded packer     63.3        none         280           330       M6 54, M4 25
-   3       ingest bank to shaper           39.2        none         57            123       M6 32, M4 23, M3 14, M5 13, M7 10
+   0       register file to ingest         89.7        none         7             118       M4 49, M3 18, M2 16
+   0       ingest bank to tile tap         173.2       none         43            110       M6 55, M4 17, M5 11
+   0       ingest bank to encoder 0        67.8        none         80            116       M6 44, M4 28, M3 11
+   0       ingest bank to rate controller  64.8        none         51            53        M4 30, M6 23, M3 20, M7 11, M2 10
+   0       ingest bank to pgroup packer    93.4        none         117           204       M6 40, M4 35
+   0       ingest bank to coded packer     69.0        none         214           229       M6 62, M4 16
+   0       ingest bank to shaper           70.9        none         85            120       M3 25, M4 25, M6 22, M2 12, M5 12
+   1       register file to ingest         149.0       none         2             81        M4 42, M3 18, M2 15, M5 13, M6 11
+   1       ingest bank to tile tap         137.2       none         76            116       M6 43, M4 22, M7 14, M5 11
+   1       ingest bank to encoder 1        40.9        none         91            115       M6 44, M7 17, M5 14, M3 11, M4 10
+   1       ingest bank to rate controller  81.6        none         62            75        M6 30, M3 28, M4 17, M2 13
+   1       ingest bank to pgroup packer    39.8        none         96            205       M6 26, M5 20, M3 17, M7 16, M4 14
+   1       ingest bank to coded packer     51.6        none         214           261       M6 44, M4 24, M7 14
+   1       ingest bank to shaper           71.3        none         68            113       M4 27, M3 21, M6 20, M5 13, M2 11
+   2       register file to ingest         112.8       none         6             279       M4 46, M3 17, M2 12, M6 12, M5 11
+   2       ingest bank to tile tap         144.5       none         24            115       M6 50, M3 15, M4 13
+   2       ingest bank to encoder 2        26.5        none         24            109       M6 32, M3 20, M5 16, M4 15, M7 11
+   2       ingest bank to rate controller  59.7        none         24            26        M3 33, M4 25, M2 18, M6 12, M5 11
+   2       ingest bank to pgroup packer    40.9        none         71            251       M4 39, M6 29, M2 15
+   2       ingest bank to coded packer     50.7        none         309           386       M6 68, M4 10, M7 10
+   2       ingest bank to shaper           67.1        none         65            100       M3 25, M4 25, M6 18, M5 13, M2 12
+   3       register file to ingest         105.5       none         22            241       M4 45, M3 17, M2 16, M6 12
+   3       ingest bank to tile tap         114.9       none         85            94        M6 61, M7 16
+   3       ingest bank to encoder 3        27.5        none         44            95        M6 47, M4 20, M3 14
+   3       ingest bank to rate controller  68.5        none         14            16        M6 53, M3 11, M4 11, M7 10
+   3       ingest bank to pgroup packer    47.9        none         69            195       M6 43, M4 29, M2 12
+   3       ingest bank to coded packer     56.4        none         310           349       M6 55, M4 22
+   3       ingest bank to shaper           90.7        none         65            122       M4 26, M6 23, M3 21, M5 13, M2 11
    ======  ==============================  ==========  ===========  ============  ========  =================================
 
 No hop has negative slack in either direction. The SRAM column marks the hops that start at a macro. Their
@@ -375,18 +377,19 @@ the routed database of r4.
      - 467 (421 to 611)
 
 The long wire of the video bus therefore lies between the west pins and the ingest's port
-registers, inside the 389 ps that the 320 ps input budget leaves. For stream 3 it runs 500 um and
-leaves 1.3 ps (0.06 ps in OpenSTA), the least margin of any bus. The port registers must be held at
-the west edge, or the pins given a register stage there, before the next layout.
+registers, inside the 389 ps that the 320 ps input budget leaves. In r4 it ran 500 um for stream 3
+and left 1.3 ps. In r9, with the port registers clocked at the mean arrival, its longest bit is
+367 um (stream 3) and the least margin is 16.9 ps (stream 2), still the least of any bus. The port
+registers should be held at the west edge, or the pins given a register stage there.
 
 The settings fanout has no stage per region. The specification gives the register fanout one stage
 per region, but the RTL registers the settings only in the ingest, and its banks drive every unit
-of the stream in one cycle. It meets timing in r4 by 17.4 ps over up to 330 um, with the ingest near
+of the stream in one cycle. It meets timing in r9 by 26.5 ps over up to 386 um, with the ingest near
 the middle. With the ingest held at the west edge, the path from its banks to the coded packers
 would grow to about 600 um, so the fanout needs its stages before the ingest can move.
 
 A station does not cut its bus at one place. The bits of a station are placed apart, each near its
-own driver and loads, so station B of stream 0 spans 207 to 390 um. The Bit column, not the Centres
+own driver and loads, so station B of stream 0 spanned 207 to 390 um in r4. The Bit column, not the Centres
 column, is the figure to hold against the 300 um that a segment should not exceed.
 
 The strip is longer than the specification's 672 um. The routed outline is 737.7 um, the encoder
@@ -396,5 +399,5 @@ Not reported
 ============
 
 Hold at the fast corner and the shift mode are not part of the report. Other values of
-``NUM_ENCODERS`` were not measured, because r4 is built at ``NUM_ENCODERS`` = 4, with one encoder
-per stream.
+``NUM_ENCODERS`` were not measured, because the block is built at ``NUM_ENCODERS`` = 4, with one
+encoder per stream.
