@@ -212,8 +212,8 @@ corner only. The target fails if a view is missing or empty, and it ends with
 ``scripts/check_views``, which holds the LEF pins to the netlist's ports, reads every timing
 model back in the timer and requires the FF clock-to-output to be smaller than the SS one.
 
-The views below were built from run r7 (commit 0cac6e2), whose router reported +15.9 ps of setup
-and +11.1 ps of hold slack on its own extraction.
+The views below were built from run r9 (commit 264b870), which passed sign-off in run s4 with
++4.8 ps of setup and +10.9 ps of hold slack.
 
 .. list-table::
    :header-rows: 1
@@ -222,11 +222,11 @@ and +11.1 ps of hold slack on its own extraction.
    * - View
      - File
      - Content
-     - Size (r7)
+     - Size (r9)
    * - GDS
      - ``elblag_vtx.gds``
      - Copy of the routed block's GDS, cell and SRAM layouts merged
-     - 184 MB
+     - 186 MB
    * - LEF
      - ``elblag_vtx.lef``
      - Abstract of the 745.794 x 126.36 um die with 455 signal pins (176 west, 75 east,
@@ -245,8 +245,8 @@ and +11.1 ps of hold slack on its own extraction.
      - 24 MB
    * - SPEF
      - ``elblag_vtx_SS.spef``, ``elblag_vtx_FF.spef``
-     - Parasitics of the 125,082 routed nets
-     - 192 MB each
+     - Parasitics of the 125,999 routed nets
+     - 194 MB each
    * - SDC
      - ``elblag_vtx_func.sdc``, ``elblag_vtx_shift.sdc``
      - The block's own constraints of the mode on the extracted clock tree, without
@@ -255,9 +255,9 @@ and +11.1 ps of hold slack on its own extraction.
    * - Bus plan
      - *Elblag-VTX bus plan*
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - built from run r4 (commit 66bbd67)
+     - built from run r9 with the slow-corner SPEF of sign-off run s4
 
-The timing models of r7 give these figures. Clock-to-output is read with a propagated clock and
+The timing models of r9 give these figures. Clock-to-output is read with a propagated clock and
 a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
 the functional inputs they hold a setup check only, because shift leaves those ports out of hold.
 
@@ -268,28 +268,27 @@ the functional inputs they hold a setup check only, because shift leaves those p
      - SS
      - FF
    * - ``clk`` to ``mac_tdata[0]``, late
-     - 580.4 ps
-     - 315.9 ps
+     - 559.7 ps
+     - 303.4 ps
    * - ``clk`` to ``mac_tdata[0]``, early
-     - 548.0 ps
-     - 301.9 ps
+     - 534.6 ps
+     - 291.7 ps
    * - Setup at ``vid0_tdata[0]``
-     - -225.5 ps
-     - -128.4 ps
-   * - Minimum ``clk`` period
-     - 693.1 ps
-     - 424.9 ps
-   * - ``clk`` tree delay, earliest and latest sink
-     - 242 ps, 486 ps
-     - 129 ps, 258 ps
+     - -134.4 ps
+     - -89.8 ps
+
+The minimum ``clk`` period and the tree delays were read only from the models of run r7, before
+the port registers were balanced: 693.1 ps and 424.9 ps, and sinks from 242 to 486 ps at SS and
+129 to 258 ps at FF.
 
 Using the views
 ---------------
 
 Time the Liberty models with a propagated clock. With an ideal clock the timer takes the
 model's clock tree delay off every clock-to-output arc, which then reads 486 ps short at SS
-(94.7 ps instead of 580.4 ps at ``mac_tdata[0]``). Each arc has a late timing group and an early one marked ``sdf_cond : "1'b1"``, so the timer
-takes the late group for setup and the early group for hold.
+(94.7 ps instead of 580.4 ps at ``mac_tdata[0]`` in the models of r7). Each arc has a late timing
+group and an early one marked ``sdf_cond : "1'b1"``, so the timer takes the late group for setup
+and the early group for hold.
 
 The port delays in the SDC count from a register's clock pin (``-reference_pin``), chosen at the
 mean clock arrival of the extracted tree. The SDC therefore applies to the netlist with its SPEF,

@@ -159,9 +159,9 @@ the detailed placer's movable area plus the tap cells, read before fill.
    * - r9
      - 264b870, leaf nets named apart from their buffers
      - detailed route, fill, GDS
-     - +15.4 (sign-off: S4SETUP, run s4)
+     - +15.4 (sign-off: +4.8, run s4)
      - 0
-     - +10.2 (sign-off: S4HOLD)
+     - +10.2 (sign-off: +10.9)
      - 0
      - 0
      - 21,654
@@ -177,5 +177,5 @@ clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mu
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist).
 
-``signoff.csv`` holds the figures of sign-off run s3, written by ``signoff run --record``; the
+``signoff.csv`` holds the figures of sign-off run s4, written by ``signoff run --record``; the
 sign-off command's record check compares later runs against it.

@@ -128,3 +128,60 @@ Unchecked
 - The layouts hold the RTL of run r5, not the two later RTL changes.
 - The project's ``make clock_report`` was not run on them. It reads only the video and MAC
   registers that a port reaches through buffers and inverters, so it did not show this miss.
+
+On the changed RTL
+------------------
+
+Run r9 takes the step through the whole flow on the RTL with the three changes after freeze. The
+clock tree stage puts the port registers within 19.4 ps of the mean at the slow corner and
+11.4 ps at the fast one::
+
+    port_clock: repaired, slow: mean 435.4 ps over 34365 registers, 354 port registers at 416.0 to 446.7 ps, worst -19.4 ps ..., 0 over 35.45 ps
+    port_clock: repaired, fast: mean 231.2 ps over 34365 registers, 354 port registers at 224.9 to 242.5 ps, worst +11.4 ps ..., 0 over 35.45 ps
+
+The first layout of this kind (r8) named the leaf buffer ``port_clkleaf_0`` and its net the same,
+which the sign-off command's netlist reader refuses. Its rtl, structure, crossings, equivalence,
+power and IR checks could not run, and the run was stopped. The nets are now ``port_clknet_N``,
+and r9 gives the same figures as r8.
+
+The project's ``make clock_report`` had never given the timer its extraction, so its arrivals
+carried no wire delay. On r9 it read a 266 ps mean and the east edge 50.5 ps off it, and failed.
+With the extraction read back it reads a 473 ps mean, the west edge within 19.4 ps and the east
+edge within 27.6 ps, against the plan's 30 ps. Sign-off's measure (all registers on port paths,
+its own extraction) is the one of record, below.
+
+Sign-off run s4 on r9 (``make signoff SIGNOFF_ARGS=--record``, 4 cores, commit 620142b) passes
+every check, the clocks check among them::
+
+    PASS  clocks       16 of 16 items passed, 3316 s
+    SIGNOFF PASS elblag_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off's port_skew items (func mode, clk) on the changed RTL
+   :header-rows: 1
+
+   * - Run
+     - SS
+     - TT
+     - FF
+     - Setup
+     - Hold
+   * - s3 on r5, tree builder alone
+     - 72.5 ps, 161 over
+     - 58.9 ps, 158 over
+     - 51.1 ps, 91 over
+     - +14.9 ps
+     - +7.5 ps
+   * - s4 on r9, balanced
+     - 23.3 ps, 0 over
+     - 19.6 ps, 0 over
+     - 16.8 ps, 0 over
+     - +4.8 ps
+     - +10.9 ps
+
+Setup at sign-off is 10.6 ps below the router's own figure for r9 (+15.4 ps), where r5 had 5.9 ps
+between them, so the margin left to an ECO is small. While s4 ran, a stray ``make clock_report
+THREADS=4`` in the same build folder rebuilt the placement and routing databases with four threads,
+because the thread count is part of every stage's stamp. The files that s4 reads for the layout
+(``final.def`` and ``final.gds``) were not touched, synthesis gives the same netlist at four and
+eight threads, and the routing rebuilt at eight threads afterwards is byte for byte the DEF of r9,
+so the run stands.

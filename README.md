@@ -9,7 +9,7 @@ AXI4-Stream to the 25GbE MAC, timed from the chip's PTP time. It is one flat blo
 
 ![Routed layout, 745.8 x 126.4 um die](runs/layout.png)
 
-The picture is the routed block of run r9 (commit FIGCOMMIT): line RAMs of the four encoder tiles
+The picture is the routed block of run r9 (commit 264b870): line RAMs of the four encoder tiles
 in the north and south rows on the west, the template and the twelve packet-buffer banks on the
 north edge of the east region.
 
@@ -18,13 +18,14 @@ north edge of the east region.
 The RTL was frozen at commit 66bbd67 and changed three times since, each for a finding that a
 run showed (W-3, R2-3 and W-4 in [doc/design_review.rst](doc/design_review.rst), recorded in
 [runs/second_review.rst](runs/second_review.rst)). The outline is fixed (745.794 x 126.36 um
-die). Layout figures come from run r9 and its sign-off run s4 at commit FIGCOMMIT unless the row
-names another run. The block is flat, so its sign-off timing is its flat timing. The SRAMs have
-typical timing views only, so every path through them is an estimate.
+die). Layout figures come from run r9 (commit 264b870) and its sign-off run s4 (commit 620142b,
+which changes only the sign-off configuration) unless the row names another run. The block is flat,
+so its sign-off timing is its flat timing. The SRAMs have typical timing views only, so every path
+through them is an estimate.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | S4CLOCK | S4CLOCKSTATUS |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | sign-off run s4: setup +4.8 ps (func, SS), hold +10.9 ps (func, FF), all 36 slack items pass in both modes at SS, TT and FF | met |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 (bench, every run with compressed traffic) | met |
 | Raw path | ingest to packet-buffer write in at most 7 cycles | 6 (bench, every run with raw traffic) | met |
 | Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
@@ -32,14 +33,14 @@ typical timing views only, so every path through them is an estimate.
 | Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 105,641 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
 | Utilization | 62% | 62.0% after placement (floorplan check, r9) | met |
 | SLVT share | at most 35% of cells | 11.8% of the placed cells (r9); every flop RVT or LVT | met |
-| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | S4SKEW | S4SKEWSTATUS |
-| Static IR drop | at most 3% per rail, the block's own share 2% | S4IR | S4IRSTATUS |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | sign-off run s4: 23.3 ps at SS, 19.6 at TT, 16.8 at FF, none of the 354 registers over ([runs/port_skew.rst](runs/port_skew.rst)) | met |
+| Static IR drop | at most 3% per rail, the block's own share 2% | sign-off run s4, fed at the chip's M8 crossings: 1.10% on VDD, 1.51% on VSS | met |
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 6 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r9) | met |
 | Reset from an unknown state | no control output unknown after reset | 22 of 22 outputs known after each reset in every stream mode (`make reset_check`, r9) | met |
-| Routing | M1 to M7, no violation | router: 0 violations; S4ROUTING | met |
+| Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes, 0 opens and 0 shorts (s4) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | met |
 | Coverage | 90% of lines and branches | 99.1% of lines and 97.7% of branches (sign-off coverage check) | met |
-| Sign-off | SIGNOFF PASS | S4RESULT | S4STATUS |
+| Sign-off | SIGNOFF PASS | run s4 on r9: SIGNOFF PASS, 28 checks pass and 6 do not apply; `make signoff` passes with the project's own checks | met |
 
 ## What is closed and what is open
 
@@ -64,14 +65,16 @@ coverage checks run as well. `interleave8` needs `NUM_ENCODERS` = 8 and runs wit
 BENCH_TEST=interleave8 BENCH_ENCODERS=8`, which writes a copy of the testbench with that value into
 the build folder. Run any one of them in the four-state simulator with `make bench BENCH_TEST=NAME`.
 
-Open, each with its figure in [signoff/pending](signoff/pending) where it has one:
+Open. The pending list ([signoff/pending](signoff/pending)) is empty, because every sign-off check
+passes, but these remain:
 
-S4OPEN- Sign-off's DRC runs on a sample of the windows, so its pass judges less than the whole
-  layout.
-- The port registers meet sign-off's 35.45 ps but not the plan's own 30 ps at every corner, with
-  only a few picoseconds to spare ([runs/port_skew.rst](runs/port_skew.rst)). The project's
-  `make clock_report` counts fewer registers and compares extremes, so it does not show this
-  margin.
+- Sign-off's DRC ran on a sample of 195 of the die's 975 windows, so its pass judges less than the
+  whole layout.
+- Setup at sign-off has 4.8 ps to spare, 10.6 ps less than the router's own figure for the same
+  layout, so an ECO has little room ([runs/port_skew.rst](runs/port_skew.rst)).
+- The balance of the port registers is done after the tree is built and depends on the placement.
+  In its trials on an earlier placement it came within 4 to 7 ps of sign-off's limit
+  ([runs/port_skew.rst](runs/port_skew.rst)).
 - The cell count is 1.3 times the plan at the smallest encoder count
   ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
 - The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) finds the ingest registers well inside the
