@@ -113,3 +113,8 @@ max = 6
 [[goal]]
 figure = "bench_max_raw_path_cycles"
 max = 7
+
+# Outline fixed at RTL freeze, 745.794 x 126.36 um die at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 94240
