@@ -19,7 +19,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final views signoff clock_report bus_slack scan_check reset_check early check lint bench ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final views signoff clock_report bus_slack scan_check reset_check early check lint bench formal ci picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -169,6 +169,13 @@ endif
 	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_RUN_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
 	  2>&1 | tee $(BUILD)/logs/bench_$(BENCH_TEST).log
 	grep -q '^BENCH PASS' $(BUILD)/logs/bench_$(BENCH_TEST).log
+
+# Formal proofs under formal/, each in its own folder of FORMAL_BUILD
+# Any proof that fails, ends undecided or runs past FORMAL_TIMEOUT seconds fails the target.
+FORMAL_BUILD ?= build/formal
+FORMAL_TIMEOUT ?= 3600
+formal:
+	python3 formal/run_proofs.py --out $(FORMAL_BUILD) --timeout $(FORMAL_TIMEOUT) $(FORMAL_PROOFS)
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
