@@ -19,21 +19,30 @@ def make_mutant(mutation, work):
     source = ROOT / mutation["file"]
     lines = source.read_text().splitlines(keepends=True)
 
-    # Check the line still reads as the mutation expects
-    number = mutation["line"]
-    if number > len(lines) or lines[number - 1].strip() != mutation["from"]:
-        raise RuntimeError(f"{mutation['file']}:{number} no longer reads '{mutation['from']}'")
-    indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
-    lines[number - 1] = indent + mutation["to"] + "\n"
+    # Change single lines, each checked against the text it expects
+    for edit in mutation.get("edits", []):
+        number = edit["line"]
+        if number > len(lines) or lines[number - 1].strip() != edit["from"]:
+            raise RuntimeError(f"{mutation['file']}:{number} no longer reads '{edit['from']}'")
+        indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
+        lines[number - 1] = indent + edit["to"] + "\n"
+
+    # Replace text that recurs, checked against its count
+    text = "".join(lines)
+    for change in mutation.get("replace", []):
+        found = text.count(change["from"])
+        if found != change["count"]:
+            raise RuntimeError(f"{mutation['file']}: '{change['from']}' found {found} times, expected {change['count']}")
+        text = text.replace(change["from"], change["to"])
 
     # Rename the module so that both copies can sit in one miter
-    text = "".join(lines)
     header = f"module {mutation['module']}"
     if text.count(header + " ") + text.count(header + "\n") != 1:
         raise RuntimeError(f"module {mutation['module']} not found once in {mutation['file']}")
-    text = text.replace(header, header + "_mutant", 1)
+    name = mutation.get("rename", mutation["module"] + "_mutant")
+    text = text.replace(header, "module " + name, 1)
 
-    target = work / "mutant" / (mutation["module"] + "_mutant.sv")
+    target = work / "mutant" / (name + ".sv")
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(text)
 
