@@ -172,10 +172,11 @@ endif
 
 # Formal proofs under formal/, each in its own folder of FORMAL_BUILD
 # Any proof that fails, ends undecided or runs past FORMAL_TIMEOUT seconds fails the target.
+# FORMAL_ARGS passes options on, such as --mutation FILE to try another mutation on one proof.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 3600
 formal:
-	python3 formal/run_proofs.py --out $(FORMAL_BUILD) --timeout $(FORMAL_TIMEOUT) $(FORMAL_PROOFS)
+	python3 formal/run_proofs.py --out $(FORMAL_BUILD) --timeout $(FORMAL_TIMEOUT) $(FORMAL_ARGS) $(FORMAL_PROOFS)
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
