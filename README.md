@@ -101,7 +101,9 @@ equal to the RTL. `make signoff` rebuilds the block to GDS and runs the whole si
 both modes with the project's own checks. Other targets: `make synth floorplan place cts groute
 route final` (one database a stage under `build/flow`, each stage rebuilt only when the content of
 its inputs changes), `make views` (the hand-off views under `build/flow/views`, checked by
-`scripts/check_views`), `make early`, `make check`, `make picture`.
+`scripts/check_views`), `make early`, `make check`, `make picture`, and `make formal`, which runs
+the formal proofs of mutants and branches that no testbench run settles
+([formal/README.rst](formal/README.rst)).
 
 The project needs these tools on the path:
 
@@ -110,6 +112,7 @@ The project needs these tools on the path:
   the step each runs in [tools/README.rst](tools/README.rst).
 - OpenROAD for pictures, OpenSTA (`sta`) to read the timing views back, KLayout for the GDS
   stream, Verilator, Python 3 and the ASAP7 platform under `$FLOW_HOME`.
+- SBY with Yosys (with `read_slang`), ABC and Z3 for `make formal`.
 
 ## Contents
 
@@ -124,5 +127,6 @@ The project needs these tools on the path:
 | `tools/` | synthesis script and the tool settings |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the project's own checks, the GDS stream and the layout picture |
+| `formal/` | formal proofs of surviving mutants and unreached branches, one folder each |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run records, sign-off excerpts and the layout pictures |
