@@ -49,6 +49,8 @@ def make_mutant(mutation, work):
 
 def run_proof(name, out, mutation_file, timeout):
     folder = PROOFS / name
+    if not list(folder.glob("*.sby")):
+        raise RuntimeError(f"no proof in formal/{name}")
     work = out / name
     if work.exists():
         shutil.rmtree(work)
