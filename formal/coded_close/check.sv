@@ -49,21 +49,21 @@ module coded_close_check
   logic [2:0] slice_running = 3'b000;
   logic [2:0] slice_parity;
   logic take;
-  logic [1:0] half;
+  logic [1:0] slice;
 
   assign take = in_valid && in_ready;
-  assign half = (ENCODERS == 1) ? {1'b0, in_word.word.half} : in_word.enc;
+  assign slice = (ENCODERS == 1) ? {1'b0, in_word.word.half} : in_word.enc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slice_running <= 3'b000;
     end else if (take && !in_word.word.frame_end) begin
       if (in_word.word.sos) begin
-        slice_running[half] <= 1'b1;
-        slice_parity[half] <= in_word.word.parity;
+        slice_running[slice] <= 1'b1;
+        slice_parity[slice] <= in_word.word.parity;
       end
       if (in_word.word.eos) begin
-        slice_running[half] <= 1'b0;
+        slice_running[slice] <= 1'b0;
       end
     end
   end
@@ -72,10 +72,10 @@ module coded_close_check
   always_comb begin
     if (!rst && in_valid && !in_word.word.frame_end) begin
       assume (in_word.word.nbytes >= 3'd1 && in_word.word.nbytes <= 3'd4);
-      assume (half < 2'(ENCODERS == 1 ? 2 : ENCODERS));
-      assume (in_word.word.sos == !slice_running[half]);
-      if (slice_running[half]) begin
-        assume (in_word.word.parity == slice_parity[half]);
+      assume (slice < 2'(ENCODERS == 1 ? 2 : ENCODERS));
+      assume (in_word.word.sos == !slice_running[slice]);
+      if (slice_running[slice]) begin
+        assume (in_word.word.parity == slice_parity[slice]);
       end
     end
   end
