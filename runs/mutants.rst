@@ -292,3 +292,154 @@ fault W-3 again, and the four-state simulator catches it: ``make bench BENCH_TES
 copy of the RTL with the hold-off removed ends with ``APB access to 0x0000 never completed`` and
 BENCH FAIL. The sign-off check runs the bench in Verilator from a known start, so it cannot see it.
 The extra bench adds no catch of its own in this draw.
+
+Proofs of the survivors
+-----------------------
+
+Survivors 3, 23 and 97 and the coded packer's branch for a held packet at a packet close were
+argued unobservable above. Each now has a formal proof under ``formal/`` or stays open, and
+``make formal`` runs the proofs (see the folder's README for the units, engines and
+assumptions). A proof runs SBY on a copy of the RTL in the build folder, with the mutated copy
+generated there. Every proof below is unbounded (``abc pdr``, with ``aigsmt z3`` for
+counterexamples), and each has a cover task (``smtbmc z3``) that shows its assumptions still
+leave traffic through the unit. No test was added, because no proof found a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 24 18
+
+   * - Item
+     - Proof
+     - Result
+     - Run time
+   * - Survivor 97, ``last_buffered`` stuck at 0
+     - ``mac_output``: ``vtx_mac_output`` against its mutant, every output from reset
+     - equivalent
+     - 321 s
+   * - Survivor 23, ``g_stream[0].u_cg_coded`` enable stuck at 1
+     - ``coded_gate``: the coded packer with the gate's enable on every flop against the packer
+       clocked in every cycle
+     - equivalent
+     - 408 s
+   * - Branch at ``if (held_valid[closed.parity])``
+     - ``coded_close``: the condition asserted false in ``vtx_coded_packer``
+     - unreachable at one and two encoders a stream, reached at three
+     - 2 s, 2 s, 20 s
+   * - Survivor 3, ``load_parity[0]`` stuck at 0
+     - ``rate_loads``: a report never meets a budget load of its own half in ``vtx_rate_ctrl``,
+       given three margins of encoder 0's up-link
+     - proven for the controller, open for the encoder's margins
+     - 4 s
+
+The run times are those of one ``make formal`` on commit 4ee161a, which took 14 minutes on one
+thread and ended::
+
+    [formal] coded_close: PASS in 27 s
+    [formal] coded_gate: PASS in 414 s
+    [formal] mac_output: PASS in 388 s
+    [formal] rate_loads: PASS in 7 s
+    formal: 4 passed, 0 failed
+
+Its result lines read::
+
+    [run_prove_one] summary: engine_0 (abc pdr) returned PASS
+    [run_prove_two] summary: engine_0 (abc pdr) returned PASS
+    [run_reach_three] summary:   reached cover statement coded_close_check._witness_.check_666 at check.sv:97.9-97.28 step 9
+    [run_prove_enable] summary: engine_0 (abc pdr) returned PASS
+    [run_prove] summary: engine_0 (abc pdr) returned PASS          (mac_output)
+    [run_prove] summary: engine_0 (abc pdr) returned PASS          (rate_loads)
+
+Survivor 97 is equivalent only under one assumption, that every packet on the read chain has at
+least five words. The transmit unit sends four header words, and every payload has its 8-byte
+header and at least one byte (*Elblag-VTX ports and registers*, section MAC output: a frame has at
+least 63 bytes). The argument of the third run is then proven: a packet whose last word is
+buffered has its words 1 to 3 buffered too, and the queue is full.
+
+Survivor 23 needed two assumptions about the stream, both from *Elblag-VTX specification*,
+sections Settings of a frame and Mode changes. A coded word reaches the packer only while the
+gate is open and was open in the cycle before, and the frame banks leave compressed mode only
+after a cycle in which the packer was idle and took no word. Without the first, the proof fails
+at step 2: reset falls while neither bank is compressed, the gated packer keeps the ``in_ready``
+that reset cleared, and only the mutant takes a word offered as a bank turns compressed. Without
+the second, it fails at step 9 with ``commit.valid`` held high in the gated packer only, because
+the last commit of a frame leaves the packer one cycle after it is idle. The ingest's wait for
+the drain keeps both cases out of the design. A model with the gate cell's latch on a clock run
+by the solver (``multiclock on``) was also tried, and ``abc pdr`` had not decided it when its
+50-minute limit stopped it, so only the enable model counts.
+
+The branch is unreachable with one encoder a stream, the released ``NUM_ENCODERS`` = 4, and with
+two (``NUM_ENCODERS`` = 8). A packet of the closing frame is held only after the last packet of a
+slice closed, and any later word of that frame that places bytes releases it, so a close from
+placement never finds it. A flush closes the open slices of a dropped frame, and with at most two
+slices one of them is the slice whose word found no slot. With three encoders a stream
+(``NUM_ENCODERS`` = 9 or 10) the cover reaches the branch in nine cycles: two slices of one frame
+are open, the third finds no slot, and the second flush close finds the first one's packet held.
+The branch is therefore dead at the released size and can be reached at the largest ones. The proof
+assumes that a slice opens with a word marked as its start, that its words carry its frame's
+parity and that every coded word carries one to four bytes (*Elblag-VTX specification*, sections
+Groups and bit packing and Settings of a frame). A first run without the start mark failed: a
+word of a new slice that carries no start mark joins the packet left open by the slice before.
+
+Survivor 3 is proven at the rate controller but stays open, because the encoder's side is not
+proven. The mutant differs from the design only in a cycle in which a report of encoder 0's
+half 0 meets a budget load of that half, and ``rate_loads`` shows at ``NUM_ENCODERS`` = 4 that a
+report never meets a load of its own half, given three margins of encoder 0's up-link:
+
+* Slice starts leave at least four cycles apart.
+* A report of a half's old slice leaves at most two cycles after that half's start.
+* Group 0 of the new slice leaves at least four cycles after the start.
+
+The controller needs every one of them. With starts allowed three cycles apart the proof fails
+at step 9, and with group 0 allowed three cycles after its start it fails at step 5. Given the
+same margins, the then-branch of line 129, which the coverage check never reaches, is never
+taken for encoder 0. The other three encoders have the same controller logic.
+
+The margins are argued, not proven. A beat takes four cycles, so slice starts leave the encoder
+at least four cycles apart unless a start waits a cycle for a report and the next start follows
+on the very next beat. Two slice starts on consecutive beats need a line or a half line of one
+beat, which no legal width gives, and an abort between them costs the close tokens and the line
+store's restart. A report leaves four cycles after the last sample of its group. A start leaves
+two or three cycles after its slice's first beat loads, and that beat loads no earlier than the
+cycle of the last sample of the slice before. The old slice's reports therefore end within two
+cycles of the start, and group 0 of the new slice, whose samples launch after the load, leaves
+at least four cycles after it.
+
+``formal/open/enc_uplink`` asserts the three margins on encoder 0 alone, with the bit packer
+cut and free down-link and SRAM data, and frames sent as the ingest sends them. ``abc pdr`` has
+not decided either half of it. ``prove_starts`` reached frame 156 in 31 minutes and
+``prove_reports`` frame 29 in 36 minutes, and both were stopped, so neither result is a proof.
+Its cover reaches a slice start at step 11 and a report of group 0 at step 16. An earlier proof of encoder and controller
+together, with beats, parity and banks free, gave a counterexample at step 27 whose trace could
+not be written out, so it was not examined. With the ingest's frames it reached frame 20 in
+16 minutes without a result and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fifth run
+     - Now
+   * - Survivor 97
+     - argued redundant
+     - proven equivalent
+   * - Survivor 23
+     - argued unobservable
+     - proven equivalent, given the drain
+   * - Survivor 3
+     - argued unobservable
+     - proven at the controller, the encoder's margins argued
+   * - Held-packet branch
+     - never reached
+     - proven unreachable at ``NUM_ENCODERS`` = 4 to 8, reached at three encoders a stream
+
+The mutant check's own count is unchanged (27 of 30 and 19 of 20), because a proof does not
+enter it. ``make formal`` was seen to fail on a mutation that does change the outputs. The MAC
+output proof, given ``last_buffered`` as "any word buffered" instead of stuck at 0, ends in::
+
+    [formal] mac_output prove: FAIL
+    [formal] mac_output cover: PASS
+    [formal] mac_output: FAIL in 60 s
+    formal: 0 passed, 1 failed
+    make: *** [Makefile:179: formal] Error 1
+
+and its log names the miter's ``mac_tvalid`` and ``mac_tkeep`` comparisons as failed at step 4.

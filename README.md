@@ -80,9 +80,13 @@ passes, but these remain:
 - The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) finds the ingest registers well inside the
   strip rather than at the west pins, and the per-stream settings fanout without the planned stage
   per region. Every hop meets timing.
-- Four mutants survive, with reasons in [runs/mutants.rst](runs/mutants.rst) (a budget load and a
-  report that never meet, a clock gate held open, a redundant queue flag, and the new APB hold-off
-  held open, which only the four-state simulator's `reset_apb` run catches).
+- Four mutants survive the sign-off check ([runs/mutants.rst](runs/mutants.rst)). `make formal`
+  proves two of them equivalent (a clock gate held open and a redundant queue flag). A budget load
+  and a report that never meet is proven so at the rate controller, given three margins of the
+  encoder's up-link timing that are argued but not proven. The new APB hold-off held open is
+  caught only by the four-state simulator's `reset_apb` run.
+- The coded packer's branch for a held packet at a packet close is proven unreachable at one and
+  two encoders a stream, so it is dead code at the released size. It can be reached at three.
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
   (W-1).
 
