@@ -361,6 +361,19 @@ def case_cutline():
     return case
 
 
+def case_rawcut():
+    case = Case("rawcut")
+    # A 192-pixel line is cut into packets of 40, 40 and 16 pgroups. Stream 0 is cut exactly at
+    # the boundary 80 beats into line 1, streams 1 and 2 one beat before and after it, and
+    # stream 3 at the end of line 0. A whole frame follows each cut one.
+    cuts = ((2, 16), (2, 17), (2, 15), (1, 0))
+    for stream, (lines_sent, beats_cut) in enumerate(cuts):
+        case.setup_stream(stream, reg.MODE_RAW, 192, 2)
+        case.add_frame(stream, natural_picture(192, 2, 690 + 10 * stream), lines_sent, beats_cut)
+        case.add_frame(stream, natural_picture(192, 2, 691 + 10 * stream))
+    return case
+
+
 def paced_timing(lines, packets):
     """Shaper registers for a stream whose lines arrive every LINE_CYCLES cycles; returns
     (FRAME_NS, FRAME_FRAC, TRS, TRO, START_NS)."""
@@ -414,7 +427,7 @@ def case_reserve():
 
 
 CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_interleave, case_interleave8,
-         case_modecut, case_cutline, case_flat, case_reserve)
+         case_modecut, case_cutline, case_rawcut, case_flat, case_reserve)
 
 
 def hex_lines(values, digits):

@@ -112,7 +112,6 @@ def raw_packets(frame):
     if settings.width % 2 or settings.width > 3840 or not 1 <= settings.raw_pgroups <= 290:
         raise ValueError("raw settings out of range")
     packets = []
-    closed_before_cut = False
 
     for line_number, line in enumerate(frame.lines):
         for start in range(0, len(line), settings.raw_pgroups):
@@ -123,11 +122,9 @@ def raw_packets(frame):
             header += (line_number & 0x7FFF).to_bytes(2, "big")
             header += ((2 * start) & 0x7FFF).to_bytes(2, "big")
             packets.append(Packet(header + body, frame.number, False))
-            line_end = start + len(chunk) == settings.width // 2
-            closed_before_cut = line_end or len(chunk) == settings.raw_pgroups
 
-    # Mark the last packet of a whole frame, or the packet that an abort commits
-    if packets and (not frame.cut or not closed_before_cut):
+    # Mark the frame's last packet, whole, partial or closed just before a cut
+    if packets:
         packets[-1].marker = True
     return packets
 

@@ -1048,7 +1048,7 @@ module elblag_vtx_tb;
 
       // a new frame that starts without the marker on the last one
       if (pend_count[s] > 0 && pend_pkts[s][slot].size() > 0 && payload_word(p, 4) == 0 && payload_word(p, 6) == 0) begin
-        if (!allow_open_frames && !cut_at_line_end(pend_pkts[s][slot][$]))
+        if (!allow_open_frames)
           report_error($sformatf("%s starts a frame, but the previous frame had no RTP marker", packet_name(p)));
         flush_frame(s, 1'b0);
         slot = pend_base[s];
@@ -1131,16 +1131,6 @@ module elblag_vtx_tb;
     end
     while (pend_count[s] > 0 && pend_ended[s][pend_base[s]])
       flush_frame(s, 1'b1);
-  endfunction
-
-  // A frame cut short just after a finished line has no partial packet to carry the marker.
-  function automatic bit cut_at_line_end(int p);
-    int s;
-    int pixels;
-    s = pkts[p].stream;
-    pixels = 2 * ((pkts[p].length - PAYLOAD_HEADER_BYTES) / 5);
-    return payload_word(p, 6) + pixels == int'(sh_stream[s][1][12:0]) &&
-           payload_word(p, 4) + 1 < int'(sh_stream[s][1][28:16]);
   endfunction
 
   function automatic int slice_order(int p);
@@ -1300,7 +1290,7 @@ module elblag_vtx_tb;
       end
     end
     if (raw) begin
-      if (pkts[p].marker != case_frame_end(s, e) && !(!pkts[p].marker && cut_at_line_end(p)))
+      if (pkts[p].marker != case_frame_end(s, e))
         report_error($sformatf("%s: RTP marker %0d on raw packet %0d of the case", packet_name(p), pkts[p].marker, e));
     end
   endfunction
@@ -1562,6 +1552,7 @@ module elblag_vtx_tb;
       end
       "modecut": run_case("modecut", 100, 100, 1'b0);
       "cutline": run_case("cutline", 90, 100, 1'b0);
+      "rawcut": run_case("rawcut", 50, 100, 1'b0);
       "flat": begin
         pace_from_case = 1'b1;
         check_schedule_margin = 1'b1;
