@@ -64,6 +64,8 @@ module vtx_pgroup_packer
   // Commit delay until the last word is in the SRAM
   pbcommit_t commit_stage1;
   pbcommit_t commit_stage2;
+  logic held_release;
+  logic cut_marker;
 
   // Settings of both banks, copied beside the packer
   logic [1:0] bank_raw;
@@ -368,10 +370,21 @@ module vtx_pgroup_packer
     end
   end
 
+  // Hold a packet that closed before the frame's last beat until the next
+  // bus word. A beat of the frame releases it as it is, and an abort token
+  // releases it with the marker, because a cut at a packet boundary leaves
+  // no open packet to carry it.
+  assign held_release = commit_stage1.valid && (commit_stage1.last || beat_valid);
+  assign cut_marker = is_abort && (beat_parity == commit_stage1.parity);
+
   // Commit after the SRAM write (edge 6)
   always_ff @(posedge clk) begin
-    commit_stage1 <= commit_next;
+    if (commit_next.valid || held_release) begin
+      commit_stage1 <= commit_next;
+    end
     commit_stage2 <= commit_stage1;
+    commit_stage2.valid <= held_release;
+    commit_stage2.last <= commit_stage1.last || cut_marker;
     commit_stage2.bytes <= commit_stage1.bytes + 11'd8;
     commit <= commit_stage2;
     if (rst) begin
@@ -387,6 +400,7 @@ module vtx_pgroup_packer
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(is_data && beat_sof && packet_open)) else $error("vtx_pgroup_packer: start of frame inside an open packet");
+      assert (!(commit_next.valid && commit_stage1.valid && !held_release)) else $error("vtx_pgroup_packer: commit over a held packet");
     end
   end
 
