@@ -197,9 +197,13 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        its marker and the next frame's packets run on from it. Found while writing the mode-change
        case.
      - minor
-     - None yet. The mode-change case cuts its raw frame inside a packet, and the weakness stays
-       open.
-     - none
+     - The pgroup packer holds the commit of a packet that closes before the frame's last beat
+       until the next word of the stream. A beat of the frame releases it unmarked, and the abort
+       token of a cut releases it with the marker, so the last packet carries the marker wherever
+       the cut falls. A source pause after a packet boundary delays that packet's commit by the
+       pause.
+     - rawcut (cuts exactly at a packet boundary inside a line, one beat before and after it, and
+       at a line end), modechange, regs
    * - W-2
      - The cells take about 19,200 um2 once placed, not the planned 10,000, so the planned 672 by
        112 um outline would run at 74% utilization.

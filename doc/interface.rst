@@ -193,9 +193,10 @@ The ingest sets the stream's marker error bit in IRQ_STATUS in these cases:
 
 A start of frame that arrives before the frame's last beat cuts the frame short and sets the
 stream's cut-short bit. The open packets and slices of the old frame are closed (raw packets
-with their true length, compressed slices filled to their budget) and the new frame starts with
-that beat. If a MODE write is pending at that point, the beat and the rest of its frame are
-discarded, and the stream starts at the next start of frame after the drain.
+with their true length, compressed slices filled to their budget), the last packet of the old
+frame carries the RTP marker, and the new frame starts with that beat. If a MODE write is
+pending at that point, the beat and the rest of its frame are discarded, and the stream starts
+at the next start of frame after the drain.
 
 A start of frame in the middle of a line after the frame is complete is normal, and the beats
 between are discarded as above.

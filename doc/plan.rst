@@ -508,16 +508,20 @@ last line. For compressed it is the packet that closes the frame's last open sli
 
 A start of frame that arrives before the frame's last beat cuts the frame short. The ingest then
 sends an abort token down the video bus ahead of the new frame. Raw packing commits the partial
-packet with its true length and sets the marker on it. Each open compressed slice is closed by its
-final filler, so it still has ``B`` bytes and ``ceil(B / coded_bytes)`` packets, and the marker
-goes on the packet that closes the last slice. If the start of frame arrives in the middle of a
-line, each open slice, including one of a row that the partial line has opened, codes the samples
-of that line that its encoder has taken before its filler, so its last group can hold fewer than
-three samples.
+packet with its true length and sets the marker on it. A cut exactly at a packet boundary, which
+includes a line end, leaves no packet open, and the marker then goes on the packet that closed
+last. Each open compressed slice is closed by its final filler, so it still has ``B`` bytes and
+``ceil(B / coded_bytes)`` packets, and the marker goes on the packet that closes the last slice.
+If the start of frame arrives in the middle of a line, each open slice, including one of a row that
+the partial line has opened, codes the samples of that line that its encoder has taken before its
+filler, so its last group can hold fewer than three samples.
 
-Note that a raw frame cut exactly at a packet boundary has no open packet left, so that frame goes
-out without a marker. A receiver then sees the next frame's packets run on from it. This is an open
-weakness of the design, listed in the review table.
+A raw packet that closes before the frame's last beat could still turn out to be the frame's last
+packet, so the pgroup packer holds its commit until the next word of the stream arrives. A beat of
+the same frame releases it unmarked, and the abort token releases it with the marker. At one beat
+a cycle the next beat arrives in time, and the commit is not delayed. A pause of the source after
+a packet boundary, such as the blanking after a line, delays the packet's commit by the length of
+the pause, so the due times of a raw stream must allow for the longest such pause.
 
 Headers and output
 ==================

@@ -87,7 +87,27 @@ Changes to the frozen RTL
        leave 2,280, 2,266, 1,477 and 1,952 ns after their due times.
      - Only the last packet of a slice is held, and it leaves when more bytes of its frame arrive.
        flat passes with the latest packets 24, 286, 544 and 764 ns after their due times.
+   * - W-1
+     - A raw frame cut exactly at a packet boundary had no open packet when the abort token came, so
+       none of its packets carried the marker. rawcut failed with 4 errors on stream 0 (cut at the
+       boundary 80 beats into line 1) and stream 3 (cut at the end of line 0), and passed on streams
+       1 and 2, cut one beat before and after the boundary.
+     - The pgroup packer keeps a packet that closes before the frame's last beat in its first
+       commit stage until the next bus word, which releases it unmarked if it is a beat of the
+       frame and with the marker if it is the abort token. rawcut passes in both simulators with
+       the marker on packet 4 of stream 0's cut frame and packet 2 of stream 3's.
 
 Equivalence of the routed netlist of r7 with the changed RTL passes, as do the scan shift
 simulation (16 of 16 chains) and the reset simulation. The layout of the changed RTL reached
 +15.9 ps setup and +11.1 ps hold at the router (run r7).
+
+The W-1 change came after run r9 and has been run in the testbench only. The sign-off bench
+check passes its twelve runs, the eight runs of the extra bench pass in Verilator (rawcut in
+0.16 s of wall time, 11,193 clock cycles) and every run, ``interleave8`` included, passes in the
+four-state simulator. rawcut gives a raw path of 7 cycles against 6 in every other run, because
+the start-of-frame beat behind each abort token waits a cycle on the video bus, which the design
+did before the change as well. The new assertion in the pgroup packer, that no commit overwrites
+a held packet, fired on a copy whose hold was released only by an abort token. The sign-off
+coverage check, which runs the extra bench too, passes at 99.1% of lines and 97.7% of branches.
+Synthesis, layout, equivalence, the netlist simulations and the mutant check have not been run on
+the changed RTL.

@@ -15,19 +15,19 @@ north edge of the east region.
 
 ## Targets and results
 
-The RTL was frozen at commit 66bbd67 and changed three times since, each for a finding that a
-run showed (W-3, R2-3 and W-4 in [doc/design_review.rst](doc/design_review.rst), recorded in
+The RTL was frozen at commit 66bbd67 and changed four times since, each for a finding that a
+run showed (W-3, R2-3, W-4 and W-1 in [doc/design_review.rst](doc/design_review.rst), recorded in
 [runs/second_review.rst](runs/second_review.rst)). The outline is fixed (745.794 x 126.36 um
 die). Layout figures come from run r9 (commit 264b870) and its sign-off run s4 (commit 620142b,
-which changes only the sign-off configuration) unless the row names another run. The block is flat,
-so its sign-off timing is its flat timing. The SRAMs have typical timing views only, so every path
-through them is an estimate.
+which changes only the sign-off configuration) unless the row names another run, and both came
+before the W-1 change to the pgroup packer. The block is flat, so its sign-off timing is its flat
+timing. The SRAMs have typical timing views only, so every path through them is an estimate.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
 | Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | sign-off run s4: setup +4.8 ps (func, SS), hold +10.9 ps (func, FF), all 36 slack items pass in both modes at SS, TT and FF | met |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 (bench, every run with compressed traffic) | met |
-| Raw path | ingest to packet-buffer write in at most 7 cycles | 6 (bench, every run with raw traffic) | met |
+| Raw path | ingest to packet-buffer write in at most 7 cycles | 7 in `rawcut`, where the start-of-frame beat behind each abort token waits a cycle on the video bus; 6 in every other run with raw traffic | met |
 | Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
 | Compressed schedule | every packet within the schedule margin (1.48 us) of its due time | latest 764 ns after its due time (`flat` run, four streams paced at a real line time) | met |
 | Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 105,641 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
@@ -39,7 +39,7 @@ through them is an estimate.
 | Reset from an unknown state | no control output unknown after reset | 22 of 22 outputs known after each reset in every stream mode (`make reset_check`, r9) | met |
 | Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes, 0 opens and 0 shorts (s4) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | met |
-| Coverage | 90% of lines and branches | 99.1% of lines and 97.7% of branches (sign-off coverage check) | met |
+| Coverage | 90% of lines and branches | 99.1% of lines and 97.7% of branches (sign-off coverage check, run again after W-1) | met |
 | Sign-off | SIGNOFF PASS | run s4 on r9: SIGNOFF PASS, 28 checks pass and 6 do not apply; `make signoff` passes with the project's own checks | met |
 
 ## What is closed and what is open
@@ -48,22 +48,26 @@ Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table ([doc/design_review.rst](doc/design_review.rst)),
 the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4, the self-checking
 testbench, constraints by mode, synthesis with inferred clock gates, and the flow through detailed
-routing, fill and GDS. The routed netlist proves equal to the RTL. Every case of the second review
-(R2-1 to R2-6) has a directed run. The APB bridge no longer takes a request at power-up before the
-APB side has been reset (W-3), `tready` drops a cycle before the ingest enters reset (R2-3), and the
-coded packer releases each compressed packet when it closes, so the paced `flat` run keeps every
-packet within the schedule margin (W-4). The clock tree stage balances the registers on port paths
-to the mean clock arrival ([runs/port_skew.rst](runs/port_skew.rst)). Sign-off's static IR drop
-is fed at the chip's M8 crossings, as the integration notes assume. The hand-off views (GDS, LEF,
-Liberty at SS and FF for both modes, netlist, SPEF and SDC) are built by `make views`, as
-*Elblag-VTX integration notes*, section Hand-off views, describes.
+routing, fill and GDS. The routed netlist of r9 proves equal to the RTL it was built from. Every
+case of the second review (R2-1 to R2-6) has a directed run. The APB bridge no longer takes a
+request at power-up before the APB side has been reset (W-3), `tready` drops a cycle before the
+ingest enters reset (R2-3), and the coded packer releases each compressed packet when it closes, so
+the paced `flat` run keeps every packet within the schedule margin (W-4). A raw frame cut exactly
+at a packet boundary ends with a marked packet, because the pgroup packer holds a packet that
+closes at a boundary until the next word of its stream shows whether the frame goes on (W-1). The
+clock tree stage balances the registers on port paths to the mean clock arrival
+([runs/port_skew.rst](runs/port_skew.rst)). Sign-off's static IR drop is fed at the chip's M8
+crossings, as the integration notes assume. The hand-off views (GDS, LEF, Liberty at SS and FF for
+both modes, netlist, SPEF and SDC) are built by `make views`, as *Elblag-VTX integration notes*,
+section Hand-off views, describes.
 
-The testbench has twenty runs. Sign-off's bench check runs twelve of them (design.json), and the
-seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
-`stall` and `reserve`) form an extra bench in the sign-off configuration, which the mutant and
-coverage checks run as well. `interleave8` needs `NUM_ENCODERS` = 8 and runs with `make bench
-BENCH_TEST=interleave8 BENCH_ENCODERS=8`, which writes a copy of the testbench with that value into
-the build folder. Run any one of them in the four-state simulator with `make bench BENCH_TEST=NAME`.
+The testbench has twenty-one runs. Sign-off's bench check runs twelve of them (design.json), and
+the seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`,
+`steady`, `stall` and `reserve`) and `rawcut` form an extra bench in the sign-off configuration,
+which the mutant and coverage checks run as well. `interleave8` needs `NUM_ENCODERS` = 8 and runs
+with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`, which writes a copy of the testbench
+with that value into the build folder. Run any one of them in the four-state simulator with `make
+bench BENCH_TEST=NAME`.
 
 Open. The pending list ([signoff/pending](signoff/pending)) is empty, because every sign-off check
 passes, but these remain:
@@ -83,8 +87,11 @@ passes, but these remain:
 - Four mutants survive, with reasons in [runs/mutants.rst](runs/mutants.rst) (a budget load and a
   report that never meet, a clock gate held open, a redundant queue flag, and the new APB hold-off
   held open, which only the four-state simulator's `reset_apb` run catches).
-- A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
-  (W-1).
+- The W-1 change has been through the testbench and the coverage check only. It has not been
+  synthesized, laid out, proved equal to a netlist or put through the mutant check, so every
+  layout, sign-off and mutant figure above, coverage aside, is of the RTL before it.
+- A raw packet that closes at a packet boundary waits for the next beat of its stream, so a pause
+  of the source after a boundary, such as line blanking, delays it by the pause (W-1).
 
 ## Building and testing
 
