@@ -36,7 +36,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top $top {*}$::env(RTL_FILES)
+# SYNTH_PARAMETERS sets top-level parameters for a trial build, such as NUM_ENCODERS=8.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 link_design $top
 
 # Keep the clock gates, tied-on ones too
