@@ -205,11 +205,56 @@ module elblag_vtx_tb;
   bit pready_check_on = 1'b0;
   bit wait_state_check = 1'b1;
   int prst_low_edges = 0;
+  int apb_gap = 1;
+  realtime apb_end_time = -1.0;
+  int apb_waited = 0;
+  longint apb_served_count = 0;
+  int apb_back_to_back_count = 0;
 
   always @(posedge pclk) begin
     prst_low_edges = prst_n ? 0 : prst_low_edges + 1;
     if (pready_check_on && prst_low_edges >= PRST_PREADY_BOUND && apb_pready)
       report_error($sformatf("apb_pready high %0d pclk edges into prst_n", prst_low_edges));
+  end
+
+  // APB rules over each pclk cycle, judged only while prst_n has been high since the last one
+  // The bus is sampled at the falling edge of pclk, where the master's and the bridge's outputs have
+  // settled, because the master changes them in the same time step as the rising edge. The master
+  // drops its transfer when prst_n falls, so those cycles are left out.
+  logic apb_last_sel = 1'b0;
+  logic apb_last_enable = 1'b0;
+  logic apb_last_ready = 1'b0;
+  logic apb_last_write = 1'b0;
+  logic [15:0] apb_last_addr = '0;
+  logic [31:0] apb_last_wdata = '0;
+  bit apb_last_live = 1'b0;
+  longint apb_bus_completions = 0;
+
+  always @(negedge pclk) begin
+    if (prst_n && apb_last_live) begin
+      if (apb_penable && !apb_psel)
+        report_error("apb_penable high without apb_psel");
+      if (apb_pready === 1'b1 && !(apb_psel && apb_penable))
+        report_error($sformatf("apb_pready high outside an access phase, psel %0d penable %0d", apb_psel, apb_penable));
+      if (apb_last_sel && !(apb_last_enable && apb_last_ready) &&
+          (!apb_psel || !apb_penable || apb_pwrite !== apb_last_write || apb_paddr !== apb_last_addr ||
+           apb_pwdata !== apb_last_wdata))
+        report_error($sformatf("APB transfer to 0x%04h changed before apb_pready: psel %0d penable %0d addr 0x%04h",
+                               apb_last_addr, apb_psel, apb_penable, apb_paddr));
+      if (apb_last_sel && !apb_last_enable && apb_pready === 1'b1)
+        report_error($sformatf("apb_pready high in the first access cycle of the transfer to 0x%04h", apb_paddr));
+      if (apb_last_sel && apb_last_enable && apb_last_ready && apb_penable)
+        report_error("apb_penable still high in the cycle after apb_pready");
+      if (apb_psel && apb_penable && apb_pready === 1'b1)
+        apb_bus_completions++;
+    end
+    apb_last_sel = apb_psel;
+    apb_last_enable = apb_penable;
+    apb_last_ready = apb_pready === 1'b1;
+    apb_last_write = apb_pwrite;
+    apb_last_addr = apb_paddr;
+    apb_last_wdata = apb_pwdata;
+    apb_last_live = prst_n;
   end
 
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -219,8 +264,13 @@ module elblag_vtx_tb;
     slverr = 1'b0;
     rdata = '0;
 
-    // setup phase
-    @(posedge pclk);
+    // setup phase, in the completing cycle of the last transfer when apb_gap is 0
+    if ($realtime != apb_end_time)
+      @(posedge pclk);
+    else if (apb_gap == 0)
+      apb_back_to_back_count++;
+    else
+      repeat (apb_gap) @(posedge pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -255,6 +305,9 @@ module elblag_vtx_tb;
     rdata = apb_prdata;
     slverr = apb_pslverr;
     served = 1'b1;
+    apb_end_time = $realtime;
+    apb_waited = waited;
+    apb_served_count++;
     if (wait_state_check && waited > APB_WAIT_LIMIT && addr < 16'h1000)
       report_error($sformatf("APB access to 0x%04h took %0d wait states", addr, waited));
     last_progress_cyc = cyc;
