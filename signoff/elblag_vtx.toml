@@ -94,8 +94,8 @@ from = ["u_bridge.answer_error", "u_bridge.answer_rdata"]
 to = ["u_bridge.apb_prdata", "u_bridge.apb_pslverr"]
 reason = "answer held stable while the synchronized acknowledge is high; the pclk side takes it on that acknowledge"
 
-# Directed runs of the compressed path, kept apart so that each bench stays within its run count
-# and time
+# Directed runs of the compressed path and of the APB port, kept apart so that each bench stays
+# within its run count and time
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -109,6 +109,7 @@ plusargs = [
   "+test=steady",
   "+test=stall",
   "+test=reserve",
+  "+test=apb",
 ]
 
 # Feed points for static IR drop, written by scripts/ir_sources.py from the routed DEF

@@ -1637,6 +1637,7 @@ module elblag_vtx_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "regs": run_regs();
+      "apb": run_apb();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

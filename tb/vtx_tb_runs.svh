@@ -860,6 +860,169 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // APB transfers back to back, after idle gaps and through wait states
+
+  // answer that a read of addr must give, with every stream off and no traffic since reset
+  function automatic bit apb_expected(logic [15:0] addr, output logic [31:0] value);
+    int offset;
+    value = '0;
+    if (addr[1:0] != 2'b00)
+      return 1'b1;
+    if (addr < 16'h0010) begin
+      if (addr == 16'h0000)
+        value = id_value;
+      else if (addr == 16'h0008)
+        value = sh_irq_enable;
+      return 1'b0;
+    end
+    if (addr >= 16'h0100 && addr < 16'h0200) begin
+      offset = (addr - 16'h0100) % 16'h40;
+      if (offset > 16'h2c)
+        return 1'b1;
+      if (offset < 16'h2c)
+        value = sh_stream[(addr - 16'h0100) / 16'h40][offset / 4];
+      return 1'b0;
+    end
+    if (addr >= 16'h1000 && addr < 16'h2000) begin
+      value = sh_budget[(addr - 16'h1000) / 16'h400][((addr - 16'h1000) % 16'h400) / 4];
+      return 1'b0;
+    end
+    if (addr >= 16'h2000 && addr < 16'h2800) begin
+      value = sh_template[(addr - 16'h2000) / 32][((addr - 16'h2000) % 32) / 4];
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // one transfer checked against the shadow, with its wait states counted by kind
+  int apb_checked = 0;
+  int wait_min [2][2] = '{'{99, 99}, '{99, 99}};
+  int wait_max [2][2] = '{'{0, 0}, '{0, 0}};
+
+  task automatic checked_access(bit write, logic [15:0] addr, logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit expect_error;
+    bit slverr;
+    bit served;
+    bit back_to_back;
+    int window;
+    expect_error = apb_expected(addr, expected);
+    if (write)
+      expected = '0;
+    back_to_back = apb_gap == 0 && $realtime == apb_end_time;
+    window = addr >= 16'h1000 ? 1 : 0;
+    apb_access(write, addr, wdata, rdata, slverr, served);
+    apb_checked++;
+    if (!served || slverr != expect_error || rdata !== expected) begin
+      report_error($sformatf("%s 0x%04h%s, transfer %0d: served %0d PSLVERR %0d data 0x%08h, expected PSLVERR %0d data 0x%08h",
+                             write ? "write" : "read", addr, back_to_back ? " back to back" : "", apb_checked, served,
+                             slverr, rdata, expect_error, expected));
+      return;
+    end
+    if (write && !expect_error)
+      shadow_write(addr, wdata);
+    if (apb_waited < wait_min[back_to_back][window])
+      wait_min[back_to_back][window] = apb_waited;
+    if (apb_waited > wait_max[back_to_back][window])
+      wait_max[back_to_back][window] = apb_waited;
+  endtask
+
+  task automatic run_apb();
+    localparam int TRANSFERS = 600;
+    logic [15:0] unmapped [10];
+    logic [15:0] addr;
+    logic [15:0] last_write;
+    logic [31:0] value;
+    int rows [4];
+    int pick;
+    int follow;
+    int gaps [5];
+    watchdog_limit = 200000;
+    unmapped = '{16'h0010, 16'h00fc, 16'h0102, 16'h0130, 16'h01f0, 16'h0200, 16'h0ffc, 16'h1002, 16'h2800, 16'hfffc};
+    rows = '{0, 1, 128, 255};
+    gaps = '{0, 0, 0, 0, 0};
+
+    power_on_reset();
+    check_id();
+
+    // write and read of each register back to back
+    apb_gap = 0;
+    checked_access(1'b1, 16'h0008, $urandom());
+    checked_access(1'b0, 16'h0008, '0);
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int i = 0; i < 11; i++) begin
+        value = i == 0 ? 32'(3 * $urandom_range(1)) : $urandom();
+        checked_access(1'b1, stream_addr(s, 4 * i), value);
+        checked_access(1'b0, stream_addr(s, 4 * i), '0);
+      end
+    end
+
+    // budget rows and template entries 2 to 5, so every window word read later is known
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (rows[r]) begin
+        addr = 16'(16'h1000 + 16'h400 * s + 4 * rows[r]);
+        checked_access(1'b1, addr, $urandom());
+        checked_access(1'b0, addr, '0);
+      end
+    end
+    for (int entry = 2; entry < 6; entry++) begin
+      for (int w = 0; w < 8; w++)
+        checked_access(1'b1, 16'(16'h2000 + 32 * entry + 4 * w), $urandom());
+      for (int w = 0; w < 8; w++)
+        checked_access(1'b0, 16'(16'h2000 + 32 * entry + 4 * w), '0);
+    end
+    $display("[tb] %0d transfers checked at cycle %0d, %0d back to back", apb_checked, cyc, apb_back_to_back_count);
+
+    // random transfers after 0 to 3 or 7 idle cycles, often a read of the register just written
+    last_write = 16'h0008;
+    for (int n = 0; n < TRANSFERS; n++) begin
+      pick = $urandom_range(9);
+      apb_gap = pick < 5 ? 0 : (pick < 7 ? 1 : (pick < 9 ? pick - 5 : 7));
+      gaps[apb_gap == 7 ? 4 : apb_gap]++;
+      follow = $urandom_range(3);
+      if (follow == 0) begin
+        checked_access(1'b0, last_write, '0);
+        continue;
+      end
+      pick = $urandom_range(19);
+      if (pick < 3)
+        addr = 16'(4 * $urandom_range(3));
+      else if (pick < 12)
+        addr = stream_addr($urandom_range(STREAMS - 1), 4 * $urandom_range(11));
+      else if (pick < 15)
+        addr = 16'(16'h1000 + 16'h400 * $urandom_range(STREAMS - 1) + 4 * rows[$urandom_range(3)]);
+      else if (pick < 18)
+        addr = 16'(16'h2000 + 32 * $urandom_range(5, 2) + 4 * $urandom_range(7));
+      else
+        addr = unmapped[$urandom_range(9)];
+      value = $urandom();
+      if (addr >= 16'h0100 && addr < 16'h0200 && addr % 16'h40 == 0)
+        value = 32'(3 * $urandom_range(1));
+      if ($urandom_range(1)) begin
+        checked_access(1'b1, addr, value);
+        last_write = addr;
+      end else begin
+        checked_access(1'b0, addr, '0);
+      end
+    end
+    apb_gap = 1;
+
+    // every transfer completed once on the bus
+    $display("[tb] %0d random transfers, idle cycles before them: none %0d, 1 %0d, 2 %0d, 3 %0d, 7 %0d", TRANSFERS,
+             gaps[0], gaps[1], gaps[2], gaps[3], gaps[4]);
+    $display("[tb] wait states: registers %0d to %0d after idle cycles, %0d to %0d back to back; windows %0d to %0d and %0d to %0d",
+             wait_min[0][0], wait_max[0][0], wait_min[1][0], wait_max[1][0], wait_min[0][1], wait_max[0][1],
+             wait_min[1][1], wait_max[1][1]);
+    $display("[tb] %0d transfers served by the master, %0d completed on the bus", apb_served_count, apb_bus_completions);
+    if (apb_served_count != apb_bus_completions)
+      report_error($sformatf("%0d transfers served but %0d completions on the bus", apb_served_count,
+                             apb_bus_completions));
+    if (wait_max[1][0] == 0)
+      report_error("no register transfer ran back to back");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // register map and memory windows
 
   task automatic reg_mask_check(logic [15:0] addr, logic [31:0] mask, bit pattern_too);
