@@ -1119,7 +1119,8 @@
 
     power_on_reset();
 
-    // identity and reset values
+    // identity and reset values, with the transfers back to back up to the traffic
+    apb_gap = 0;
     check_id();
     reg_expect(16'h0004, 32'h0, "IRQ_STATUS reset value");
     reg_expect(16'h0008, 32'h0, "IRQ_ENABLE reset value");
@@ -1174,7 +1175,8 @@
     reg_write(16'(16'h2000 + 32 * 5 + 4 * 7), ~words[7]);
     for (int w = 0; w < 8; w++)
       reg_expect(16'(16'h2000 + 32 * 5 + 4 * w), ~words[w], "template entry after word 7");
-    $display("[tb] memory windows checked at cycle %0d", cyc);
+    $display("[tb] memory windows checked at cycle %0d, %0d transfers back to back", cyc, apb_back_to_back_count);
+    apb_gap = 1;
 
     // traffic: stream 0 raw, stream 1 compressed
     program_template(0);
