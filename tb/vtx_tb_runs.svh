@@ -809,6 +809,76 @@
     end
   endtask
 
+  // A write whose request is still on its way to clk when prst_n falls
+  // With no rising clk edge between the request and the fall, the clk side must drop the write.
+  // After one such edge it has taken the request and must do the write.
+  task automatic write_in_crossing(bit after_sample, realtime lead);
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    bit slverr;
+    bit served;
+    bit sampled;
+    longint room_ps;
+    realtime request_time;
+    realtime fall_time;
+    realtime edge_before;
+    realtime edge_after;
+    string side;
+    side = after_sample ? "after" : "before";
+    target = stream_addr(0, 16'h1c);
+    old_value = sh_stream[0][7];
+    new_value = $urandom();
+    if (new_value == old_value)
+      new_value = ~old_value;
+
+    // wait for a pclk edge two edges ahead of the request edge, with 0.25 to 0.6 ns from the
+    // request edge to the next clk edge
+    do begin
+      @(posedge pclk);
+      room_ps = period_ps - (longint'(($realtime + 20.0 - last_rise) * 1000.0) % period_ps);
+    end while (room_ps < 250 || room_ps > 600);
+
+    fork
+      apb_access(1'b1, target, new_value, rdata, slverr, served);
+      begin
+        @(apb_setup_event);
+        @(posedge pclk);
+        request_time = $realtime;
+        if (after_sample)
+          @(posedge clk) #(lead);
+        else
+          #(room_ps / 1000.0 - lead);
+
+        // reset the APB side and the master with it
+        fall_time = $realtime;
+        edge_before = last_rise;
+        sampled = last_rise > request_time;
+        prst_n = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        fork
+          #40.0 prst_n = 1'b1;
+          @(posedge clk) edge_after = $realtime;
+        join
+      end
+    join
+
+    // check the placement, then the register
+    if (served || sampled != after_sample)
+      report_error($sformatf("write in the crossing misplaced: request %0t, prst_n fell %0t, clk edges %0t and %0t, served %0d",
+                             request_time, fall_time, edge_before, edge_after, served));
+    reg_read(target, readback);
+    $display("[tb] prst_n fell %0.3f ns %s the clk edge after the request: TRO 0x%08h, written 0x%08h over 0x%08h",
+             after_sample ? fall_time - edge_before : edge_after - fall_time, side, readback, new_value, old_value);
+    if (readback !== (after_sample ? new_value : old_value))
+      report_error($sformatf("write caught by prst_n %s the clk edge after its request: TRO 0x%08h, expected 0x%08h",
+                             side, readback, after_sample ? new_value : old_value));
+    sh_stream[0][7] = readback;
+  endtask
+
   task automatic run_reset_apb();
     int write_cycles;
     int positions;
@@ -857,6 +927,12 @@
         access_across_release(write[0], lead);
     end
     $display("[tb] accesses across the end of prst_n done at cycle %0d", cyc);
+
+    // writes caught by prst_n before and after the clk side samples the request
+    write_in_crossing(1'b0, 0.1);
+    write_in_crossing(1'b0, 0.2);
+    write_in_crossing(1'b1, 0.35);
+    $display("[tb] writes in the crossing done at cycle %0d", cyc);
   endtask
 
   // ---------------------------------------------------------------------------------------------
