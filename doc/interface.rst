@@ -308,8 +308,9 @@ APB
 
 The APB port follows AMBA APB3 with a 16-bit byte address and 32-bit data. There is no byte
 strobe. The bridge raises its request to the ``clk`` side at the edge that starts the access
-phase, and the answer crosses back through a synchronizer, so ``apb_pready`` is low for at least
-the first cycle of the access phase. With both clocks at their rated frequencies and
+phase (one edge later for a back-to-back transfer, see Transfers in sequence), and the answer
+crosses back through a synchronizer, so ``apb_pready`` is low for at least the first cycle of the
+access phase. With both clocks at their rated frequencies and
 neither reset asserted, an access ends within 6 wait states. ``apb_prdata`` is 0 on a write and
 on any access that ends with an error.
 
@@ -321,6 +322,40 @@ An access ends with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect when
 
 A write to a read-only register is ignored and ends without error, except LATENCY, which any
 write clears.
+
+Transfers in sequence
+---------------------
+
+The bridge serves one transfer at a time and ends each with exactly one cycle of ``apb_pready``.
+It takes ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata`` at the edge at which it raises its
+request, so you must hold them, ``apb_psel`` and ``apb_penable`` unchanged from the setup phase
+through every wait state until ``apb_pready``, as AMBA APB requires. A transfer can follow the
+last one after any number of idle cycles, or back to back, with ``apb_psel`` kept high from the
+completing cycle straight into the next setup phase. The bridge starts on ``apb_psel`` alone and
+does not look at ``apb_penable``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Behaviour
+   * - Transfer after at least one idle cycle
+     - The request is raised at the edge that starts the access phase.
+   * - Back-to-back transfer
+     - The acknowledge of the last transfer is still clearing through its synchronizer at the
+       edge that ends the setup phase, so the request is raised one edge later, at the end of
+       the first cycle of the access phase. The transfer ends one cycle later than it would
+       after an idle cycle, still within the 6 wait states above. Back-to-back transfers
+       therefore move no more data per cycle than transfers with one idle cycle between them.
+   * - Write, then a read of the same address, back to back or later
+     - The read sees the write, so a read-write register returns the written value in the bits
+       it holds. ``apb_pready`` of the write rises only after the register or memory word has
+       been written in the ``clk`` domain.
+   * - Any sequence
+     - Every transfer is served once, in the order of the bus, and its ``apb_prdata`` and
+       ``apb_pslverr`` belong to it alone. ``apb_pready`` is never high outside an access
+       phase.
 
 Register map
 ============
@@ -548,9 +583,16 @@ Requests that meet
        until ``prst_n`` is released, because the assertion is synchronized too (the APB master
        is reset by the same pin). An access still in its access
        phase when ``prst_n`` ends is served after it. A write that was in flight when
-       ``prst_n`` fell takes effect once or not at all before the reset, and is done again after
-       it. That is harmless for every register except IRQ_STATUS, where a bit set between the
-       two writes is cleared too.
+       ``prst_n`` fell takes effect once or not at all before the reset, as the next row gives,
+       and is done again after it. That is harmless for every register except IRQ_STATUS, where
+       a bit set between the two writes is cleared too.
+   * - APB write whose request is on its way to the ``clk`` side when ``prst_n`` falls
+     - The request leaves the ``pclk`` side at the edge at which it is raised (see Transfers in
+       sequence). If ``prst_n`` falls before the next rising edge of ``clk``, the write has no
+       effect, because the ``clk`` side is then held off before it sees the request. If
+       ``prst_n`` falls after that edge, the write takes effect once. Both cross into ``clk``
+       through two-flop synchronizers, so in silicon a fall within the setup and hold window of
+       that edge can give either outcome.
    * - APB access in the first ``pclk`` cycle after ``prst_n`` rises
      - Served, with up to 3 more wait states while the synchronizer releases.
    * - ``rst_n`` and ``prst_n`` together
