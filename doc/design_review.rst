@@ -219,8 +219,8 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - The ``clk`` side of the bridge follows ``prst_n`` through a synchronizer of its own and
        takes no request while it is low, so it cannot act on the request before the APB side has
        cleared it. At power-up both resets must be asserted.
-     - reset_apb in the four-state simulator, reset check of the routed netlist
-       (``make reset_check``)
+     - reset_apb in the four-state simulator, reset_apb's writes caught by ``prst_n`` on their
+       way to ``clk`` in either simulator, reset check of the routed netlist (``make reset_check``)
    * - W-4
      - The coded packer held each packet until the next packet of its frame closed, so that the
        frame's last packet was known and could carry the marker. A compressed packet therefore

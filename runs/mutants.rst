@@ -292,3 +292,102 @@ fault W-3 again, and the four-state simulator catches it: ``make bench BENCH_TES
 copy of the RTL with the hold-off removed ends with ``APB access to 0x0000 never completed`` and
 BENCH FAIL. The sign-off check runs the bench in Verilator from a known start, so it cannot see it.
 The extra bench adds no catch of its own in this draw.
+
+Sixth run: survivor 24 in two-state runs
+----------------------------------------
+
+Survivor 24 held the bridge's ``clk``-side hold-off open, and only a four-state run from an
+unknown start caught it. It changes the design only while a request is high and ``prst_n`` is low
+before the ``pclk`` side clears the request. The ``reset_apb`` run placed ``prst_n`` at a random
+point in each access, and the specification then allowed a write to land or not, so no two-state
+run could fail on it.
+
+The specification now gives the outcome (*Elblag-VTX ports and registers*, section Requests that
+meet): a write whose request has not met a rising ``clk`` edge when ``prst_n`` falls has no
+effect, and one that has met such an edge takes effect once. ``reset_apb`` ends with three such
+writes (commit 17bf3f5). Each picks a ``pclk`` edge with 0.25 to 0.6 ns left to the next ``clk``
+edge, so the case repeats exactly. Two let ``prst_n`` fall 0.1 and 0.2 ns before that ``clk``
+edge, and one 0.35 ns after it.
+
+The bench check was run in Verilator on a copy of the RTL outside the repository, with the second
+stage of ``u_core_prst_sync`` alone held at 1, and on the unchanged RTL::
+
+    FAIL  bench        15 of 16 items passed, 94 s
+            fail run/test=reset_apb: BENCH FAIL, ...
+    ERROR write caught by prst_n before the clk edge after its request: TRO 0x7946482b, expected 0x00000000
+    ERROR write caught by prst_n before the clk edge after its request: TRO 0x4dfbb7ab, expected 0x7946482b
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench of commit 41091ac
+     - Bench of commit 17bf3f5
+   * - Unchanged
+     - bench check passes
+     - bench check passes
+   * - Survivor 24 planted
+     - bench check passes
+     - ``reset_apb`` fails, 2 errors
+
+The mutant check on commit 1f30e53 catches survivor 24 in ``reset_apb``, and took 1,104 s on two
+threads::
+
+    PASS  mutants      2 of 2 items passed, 1104 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Fifth run
+     - This run
+     - Needed
+   * - 30 over all modules
+     - 27
+     - 28
+     - 26
+   * - 20 in control logic
+     - 19
+     - 19
+     - 14
+
+Survivors 3, 23 and 97 stay, for the reasons under the third run. In the four-state simulator
+``make bench`` passes ``reset_apb``, ``apb`` and ``regs`` on the unchanged RTL. On the copy with
+survivor 24 it still stops at power-up, at the first access (``APB access to 0x0000 never
+completed``), before it reaches the new writes. The twelve runs simulate the same time as before
+except ``reset_apb``, which is 0.57 us longer (42.4 us), and took 6.4 s together in the bench check
+on a loaded machine, against 4.6 s before.
+
+Bridge faults planted for the apb run
+-------------------------------------
+
+The ``apb`` run (commit ce13d1c) sends transfers back to back and after idle gaps, and the
+testbench's APB monitor now checks every run. The bridge passed every case, with 3 wait states
+after an idle cycle and 4 back to back, so its RTL is unchanged. To see the new checks fail, three
+bridge faults were planted one at a time in copies of the RTL outside the repository and run in
+Verilator with the bench before and after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - Bench of commit 41091ac
+     - Bench of commit 17bf3f5
+   * - The access starts only while ``apb_penable`` is low
+     - ``reset_apb`` fails on the access across the end of ``prst_n``, 18 runs pass
+     - ``apb``, ``regs`` and ``reset_apb`` fail, the first two because their first back-to-back
+       transfer never completes
+   * - The bridge leaves its answer state only once ``apb_psel`` is low
+     - all 19 runs pass
+     - ``apb`` and ``regs`` fail, because their first back-to-back transfer never completes
+   * - No answer state and no wait for the acknowledge to clear, so the completing cycle starts
+       the transfer again
+     - 9 of 19 runs fail on registers that the doubled writes upset (RTP timestamps a tick off,
+       a template word read wrong)
+     - ``apb``, ``regs`` and ``reset_apb`` fail, first on ``apb_pready`` high in the first access
+       cycle or outside an access phase
+
+Only the second fault is one that the earlier bench could not see. Note that none of these faults
+was drawn by the mutant check, so they show what the new run can catch, not a change of the
+check's score.

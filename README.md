@@ -38,7 +38,7 @@ through them is an estimate.
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 6 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r9) | met |
 | Reset from an unknown state | no control output unknown after reset | 22 of 22 outputs known after each reset in every stream mode (`make reset_check`, r9) | met |
 | Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes, 0 opens and 0 shorts (s4) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | met |
 | Coverage | 90% of lines and branches | 99.1% of lines and 97.7% of branches (sign-off coverage check) | met |
 | Sign-off | SIGNOFF PASS | run s4 on r9: SIGNOFF PASS, 28 checks pass and 6 do not apply; `make signoff` passes with the project's own checks | met |
 
@@ -52,18 +52,20 @@ routing, fill and GDS. The routed netlist proves equal to the RTL. Every case of
 (R2-1 to R2-6) has a directed run. The APB bridge no longer takes a request at power-up before the
 APB side has been reset (W-3), `tready` drops a cycle before the ingest enters reset (R2-3), and the
 coded packer releases each compressed packet when it closes, so the paced `flat` run keeps every
-packet within the schedule margin (W-4). The clock tree stage balances the registers on port paths
-to the mean clock arrival ([runs/port_skew.rst](runs/port_skew.rst)). Sign-off's static IR drop
+packet within the schedule margin (W-4). The bridge serves APB transfers back to back, and a
+write that `prst_n` meets on its way to `clk` has a stated outcome, which `reset_apb` checks in
+Verilator too. The clock tree stage balances the registers on port paths to the mean clock
+arrival ([runs/port_skew.rst](runs/port_skew.rst)). Sign-off's static IR drop
 is fed at the chip's M8 crossings, as the integration notes assume. The hand-off views (GDS, LEF,
 Liberty at SS and FF for both modes, netlist, SPEF and SDC) are built by `make views`, as
 *Elblag-VTX integration notes*, section Hand-off views, describes.
 
-The testbench has twenty runs. Sign-off's bench check runs twelve of them (design.json), and the
-seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
-`stall` and `reserve`) form an extra bench in the sign-off configuration, which the mutant and
-coverage checks run as well. `interleave8` needs `NUM_ENCODERS` = 8 and runs with `make bench
-BENCH_TEST=interleave8 BENCH_ENCODERS=8`, which writes a copy of the testbench with that value into
-the build folder. Run any one of them in the four-state simulator with `make bench BENCH_TEST=NAME`.
+The testbench has twenty-one runs. Sign-off's bench check runs twelve of them (design.json), and
+the seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`,
+`steady`, `stall` and `reserve`) and the `apb` run of the APB port form an extra bench in the
+sign-off configuration, which the mutant and coverage checks run as well. `interleave8` needs
+`NUM_ENCODERS` = 8 and runs with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`, which
+writes a copy of the testbench with that value into the build folder. Run any one of them in the four-state simulator with `make bench BENCH_TEST=NAME`.
 
 Open. The pending list ([signoff/pending](signoff/pending)) is empty, because every sign-off check
 passes, but these remain:
@@ -80,9 +82,8 @@ passes, but these remain:
 - The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) finds the ingest registers well inside the
   strip rather than at the west pins, and the per-stream settings fanout without the planned stage
   per region. Every hop meets timing.
-- Four mutants survive, with reasons in [runs/mutants.rst](runs/mutants.rst) (a budget load and a
-  report that never meet, a clock gate held open, a redundant queue flag, and the new APB hold-off
-  held open, which only the four-state simulator's `reset_apb` run catches).
+- Three mutants survive, with reasons in [runs/mutants.rst](runs/mutants.rst) (a budget load and a
+  report that never meet, a clock gate held open, and a redundant queue flag).
 - A raw frame cut short exactly at a packet boundary has no packet left to carry the RTP marker
   (W-1).
 
