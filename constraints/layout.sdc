@@ -17,3 +17,9 @@ set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]
   scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
   scan_in[14]}]
 set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[15]}]
+
+# Time the reset bypass as the shift mode does
+# With test_mode free, the paths from rst_n and prst_n through the synchronizers' test_mode bypass
+# get the one-period bound of func.sdc here as well. The shift mode times them against that bound,
+# and the func mode's case analysis would otherwise leave them out of every repair.
+unset_case_analysis [get_ports test_mode]
