@@ -558,6 +558,13 @@ detailed_placement
 estimate_parasitics -placement
 port_clock_report "balanced"
 
+# Read the constraints again on the balanced tree
+# Port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# from the arrivals as they stand when read. Read before the balance and the wire estimate, they
+# would keep a register that is no longer at the mean.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # Repair after the tree
 # Hold is repaired 5 ps over the uncertainty to cover the estimate before routing.
 repair_timing -setup

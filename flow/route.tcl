@@ -26,7 +26,11 @@ if {$step eq "global"} {
   global_route -guide_file $results/route.guide -congestion_report_file $results/congestion.rpt -congestion_iterations 50
 
   # Repair with global-route parasitics, then route the changes
+  # The constraints are read again on these parasitics, so that the port budgets count from the
+  # register that is at the mean clock arrival now.
   estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin 5
@@ -51,10 +55,20 @@ if {$step eq "global"} {
   read_guides $results/route.guide
   detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
 
+  # Read the constraints again on extracted wires
+  # Port budgets count from the register nearest the mean clock arrival. Read before extraction,
+  # the constraints picked a register that sign-off, reading them on its extraction, did not.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+
   # Repair on extracted wires
-  # The margins cover the difference between this extraction and sign-off's, which read the
-  # first routed block 12 ps worse in setup.
-  repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 15 -hold_margin 5
+  # Sign-off read run r9 10.6 ps worse in setup than this stage did, all of it on port paths, whose
+  # budgets count from a register's clock arrival. Reading the constraints before extraction took
+  # 3.6 ps of that, sign-off's own extraction 3.6 ps and its picking that register with one corner
+  # loaded 3.4 ps. With the constraints read again above, the gap was 5.3 ps on trial e3, and the
+  # setup margin aims about 20 ps above it.
+  repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 26 -hold_margin 5
 
   # Fill and connect
   # Each row takes the fill of its own threshold implant.
@@ -71,6 +85,8 @@ if {$step eq "global"} {
 
   # Report timing on extracted wires
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   report_wns
   report_tns
   report_worst_slack -max
