@@ -190,6 +190,129 @@ place_pin -pin_name clk -layer M5 -location [list $clk_x 0.042] -pin_size {0.024
 source flow/scan.tcl
 swap_scan_flops
 
+# Keep the port registers at their pins
+# The registers that take a clk port straight from its pin (through buffers only), or drive one
+# (through buffers and the reset gate), go into a box at their pins, which the placer keeps them
+# in: video at the west edge in front of the encoder tiles, MAC at the east edge beside the last
+# bank, PTP time in the band under the packet buffers. The boxes are inclusive, so the port
+# buffers, hold buffers and the logic behind the registers may join them. A register on ports of
+# two boxes would be pulled apart, so it is left free and named.
+set port_box_depth 15.0
+set ptp_band_top [expr {[[[lindex $banks 0 2] getBBox] yMin] / double($dbu) - 2 * $macro_halo}]
+set port_boxes [list \
+  west {vid*_tdata[*] vid*_tuser[*] vid*_tvalid vid*_tready} \
+    [list $core_x0 $core_y0 [expr {$core_x0 + $port_box_depth}] $core_y1] \
+  east {mac_t*} \
+    [list [expr {$core_x1 - $port_box_depth}] $core_y0 $core_x1 $core_y1] \
+  south {ptp_time[*]} \
+    [list [expr {$core_x0 + [lindex $buffer_region 0]}] $core_y0 \
+      [expr {$core_x0 + [lindex $buffer_region 1]}] $ptp_band_top]]
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc is_buffer_or_inverter {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+proc input_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} { return [$driver getInst] }
+  }
+  return ""
+}
+
+# Follow a port through buffers to its registers
+# An output may also pass one gate, which is the reset gate of tready and the MAC outputs.
+proc port_registers_of {bterm} {
+  set found {}
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set todo [list $net]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          lappend found $inst
+        } elseif {[is_buffer_or_inverter $inst]} {
+          lappend todo [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return $found
+  }
+  set gates 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  while {$driver ne ""} {
+    if {[is_register $driver]} { return [list $driver] }
+    if {[is_buffer_or_inverter $driver]} {
+      set driver [input_driver [$driver findITerm A]]
+      continue
+    }
+    if {[incr gates] > 1} { return {} }
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [input_driver $iterm]
+      while {$inst ne "" && [is_buffer_or_inverter $inst]} {
+        set inst [input_driver [$inst findITerm A]]
+      }
+      if {$inst ne "" && [is_register $inst]} { lappend found $inst }
+    }
+    return $found
+  }
+  return {}
+}
+
+set port_side {}
+foreach {side patterns box} $port_boxes {
+  foreach port [get_ports $patterns] {
+    foreach inst [port_registers_of [$block findBTerm [get_full_name $port]]] {
+      dict lappend port_side [$inst getName] $side
+    }
+  }
+}
+# Add the rest of each ingest but its settings banks
+# tready is decided from the video pins within the cycle, through the ingest's frame state and
+# queue count, so that logic has to sit at the pins with the flop. The settings banks feed every
+# unit of the stream and stay free.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "g_stream*" $name] || [string first ".u_ingest." $name] < 0} continue
+  if {[regexp {\.u_ingest\.(bank_held|regs_snapshot)} $name] || ![is_register $inst]} continue
+  if {![dict exists $port_side $name]} {
+    dict set port_side $name west
+  }
+}
+
+foreach {side patterns box} $port_boxes {
+  set region [odb::dbRegion_create $block port_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region port_${side}_registers]
+  set members 0
+  dict for {name sides} $port_side {
+    if {[lsort -unique $sides] ne [list $side]} continue
+    $group addInst [$block findInst $name]
+    incr members
+  }
+  puts [format "floorplan: %d registers in the %s box %s" $members $side [lmap value $box { format %.1f $value }]]
+}
+dict for {name sides} $port_side {
+  if {[llength [lsort -unique $sides]] > 1} {
+    puts "floorplan: $name is on ports of the [join [lsort -unique $sides] { and }] boxes and stays free"
+  }
+}
+
 # Build the power grid
 source flow/pdn.tcl
 
