@@ -11,6 +11,8 @@ RTL_FILES ?= rtl/vtx_pkg.sv $(filter-out rtl/vtx_pkg.sv,$(sort $(wildcard rtl/*.
 MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
 BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 BENCH_SEED ?= 1
+# Routed setup slack that the flow must keep to pass at sign-off, which read trial e3 5.3 ps worse
+ROUTE_SETUP_MARGIN ?= 6
 
 include tools/tools.mk
 
@@ -19,7 +21,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final views signoff clock_report bus_slack scan_check reset_check early check lint bench ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench ci picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -119,8 +121,9 @@ views: $(BUILD)/final.gds
 # project's own checks of it
 # Four cores keep the run inside the memory of a 48 GB machine at this size. The project's checks
 # all run, and make fails after them if the sign-off command or any of them failed.
-# SIGNOFF_ARGS passes more options, such as --record for a run of record.
-SIGNOFF_ARGS ?=
+# By default the command applies the release bars, under which nothing may be open, and records
+# the run in runs/signoff.csv. SIGNOFF_ARGS= gives a working run instead.
+SIGNOFF_ARGS ?= --release --record
 signoff: $(BUILD)/final.gds
 	status=0; \
 	$(MAKE) scan_check || status=1; \
@@ -129,6 +132,7 @@ signoff: $(BUILD)/final.gds
 	scripts/check_floorplan $(BUILD)/place.def || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
+	$(MAKE) worst_paths || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -180,7 +184,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) final
-	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack
+	scripts/check_slack $(BUILD)/logs/route.log --key route_setup_slack --hold-key route_hold_slack \
+	  --setup-margin $(ROUTE_SETUP_MARGIN)
 	$(MAKE) clock_report
 	$(MAKE) scan_check
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
@@ -195,6 +200,34 @@ bus_slack:
 	mkdir -p $(BUILD)/logs
 	SDC_FILE=constraints/func.sdc BUS_SPEF=$(BUS_SPEF) BUS_TABLE=$(BUILD)/bus_slack.txt \
 	  $(LAYOUT_RUN) scripts/bus_slack.tcl 2>&1 | tee $(BUILD)/logs/bus_slack.log
+
+# Worst paths of the last sign-off run, for its record
+# Each mode and corner is timed in a session of its own on sign-off's layout and extraction, the
+# three corners of a mode side by side. SIGNOFF_RUN names the run in the record.
+SIGNOFF_RUN ?= last
+SIGNOFF_OUT := build/signoff/$(TOP)
+worst_paths:
+	test -s $(SIGNOFF_OUT)/report.json
+	mkdir -p $(BUILD)/worst_paths
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_OUT=$(SIGNOFF_OUT) DEF=$(BUILD)/final.def \
+	      $(LAYOUT_RUN) scripts/worst_paths.tcl > $(BUILD)/worst_paths/$${mode}_$$corner.txt 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	scripts/worst_paths.py $(SIGNOFF_RUN) $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/worst_paths/$(mode)_$(corner).txt)) \
+	  > runs/worst_paths_$(SIGNOFF_RUN).rst
+
+# Trial synthesis at another encoder count, for sizing a derivative
+# The netlist is not laid out. Call as make trial_synth NUM_ENCODERS=8.
+NUM_ENCODERS ?= 8
+trial_synth:
+	mkdir -p $(BUILD)/trial_$(NUM_ENCODERS)
+	RTL_FILES="$(abspath $(RTL_FILES))" STAGES_DIR=$(abspath $(BUILD)/trial_$(NUM_ENCODERS)/stages) \
+	  NETLIST=$(abspath $(BUILD)/trial_$(NUM_ENCODERS)/synth.v) SDC_FILE=$(abspath constraints/func.sdc) \
+	  SYNTH_PARAMETERS=NUM_ENCODERS=$(NUM_ENCODERS) $(SYNTHESIZE) > $(BUILD)/trial_$(NUM_ENCODERS)/synth.log 2>&1
+	grep -E 'FLOW-040' $(BUILD)/trial_$(NUM_ENCODERS)/synth.log
 
 # Simulations of the routed netlist
 # Both start from X with the kit's cell models. The set-up script maps the LVT and SLVT cells and
