@@ -197,9 +197,13 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        its marker and the next frame's packets run on from it. Found while writing the mode-change
        case.
      - minor
-     - None yet. The mode-change case cuts its raw frame inside a packet, and the weakness stays
-       open.
-     - none
+     - The pgroup packer holds the commit of a packet that closes before the frame's last beat
+       until the next word of the stream. A beat of the frame releases it unmarked, and the abort
+       token of a cut releases it with the marker, so the last packet carries the marker wherever
+       the cut falls. A source pause after a packet boundary delays that packet's commit by the
+       pause.
+     - rawcut (cuts exactly at a packet boundary inside a line, one beat before and after it, and
+       at a line end), modechange, regs
    * - W-2
      - The cells take about 19,200 um2 once placed, not the planned 10,000, so the planned 672 by
        112 um outline would run at 74% utilization.
@@ -219,8 +223,8 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - The ``clk`` side of the bridge follows ``prst_n`` through a synchronizer of its own and
        takes no request while it is low, so it cannot act on the request before the APB side has
        cleared it. At power-up both resets must be asserted.
-     - reset_apb in the four-state simulator, reset check of the routed netlist
-       (``make reset_check``)
+     - reset_apb in the four-state simulator, reset_apb's writes caught by ``prst_n`` on their
+       way to ``clk`` in either simulator, reset check of the routed netlist (``make reset_check``)
    * - W-4
      - The coded packer held each packet until the next packet of its frame closed, so that the
        frame's last packet was known and could carry the marker. A compressed packet therefore

@@ -205,11 +205,56 @@ module elblag_vtx_tb;
   bit pready_check_on = 1'b0;
   bit wait_state_check = 1'b1;
   int prst_low_edges = 0;
+  int apb_gap = 1;
+  realtime apb_end_time = -1.0;
+  int apb_waited = 0;
+  longint apb_served_count = 0;
+  int apb_back_to_back_count = 0;
 
   always @(posedge pclk) begin
     prst_low_edges = prst_n ? 0 : prst_low_edges + 1;
     if (pready_check_on && prst_low_edges >= PRST_PREADY_BOUND && apb_pready)
       report_error($sformatf("apb_pready high %0d pclk edges into prst_n", prst_low_edges));
+  end
+
+  // APB rules over each pclk cycle, judged only while prst_n has been high since the last one
+  // The bus is sampled at the falling edge of pclk, where the master's and the bridge's outputs have
+  // settled, because the master changes them in the same time step as the rising edge. The master
+  // drops its transfer when prst_n falls, so those cycles are left out.
+  logic apb_last_sel = 1'b0;
+  logic apb_last_enable = 1'b0;
+  logic apb_last_ready = 1'b0;
+  logic apb_last_write = 1'b0;
+  logic [15:0] apb_last_addr = '0;
+  logic [31:0] apb_last_wdata = '0;
+  bit apb_last_live = 1'b0;
+  longint apb_bus_completions = 0;
+
+  always @(negedge pclk) begin
+    if (prst_n && apb_last_live) begin
+      if (apb_penable && !apb_psel)
+        report_error("apb_penable high without apb_psel");
+      if (apb_pready === 1'b1 && !(apb_psel && apb_penable))
+        report_error($sformatf("apb_pready high outside an access phase, psel %0d penable %0d", apb_psel, apb_penable));
+      if (apb_last_sel && !(apb_last_enable && apb_last_ready) &&
+          (!apb_psel || !apb_penable || apb_pwrite !== apb_last_write || apb_paddr !== apb_last_addr ||
+           apb_pwdata !== apb_last_wdata))
+        report_error($sformatf("APB transfer to 0x%04h changed before apb_pready: psel %0d penable %0d addr 0x%04h",
+                               apb_last_addr, apb_psel, apb_penable, apb_paddr));
+      if (apb_last_sel && !apb_last_enable && apb_pready === 1'b1)
+        report_error($sformatf("apb_pready high in the first access cycle of the transfer to 0x%04h", apb_paddr));
+      if (apb_last_sel && apb_last_enable && apb_last_ready && apb_penable)
+        report_error("apb_penable still high in the cycle after apb_pready");
+      if (apb_psel && apb_penable && apb_pready === 1'b1)
+        apb_bus_completions++;
+    end
+    apb_last_sel = apb_psel;
+    apb_last_enable = apb_penable;
+    apb_last_ready = apb_pready === 1'b1;
+    apb_last_write = apb_pwrite;
+    apb_last_addr = apb_paddr;
+    apb_last_wdata = apb_pwdata;
+    apb_last_live = prst_n;
   end
 
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -219,8 +264,13 @@ module elblag_vtx_tb;
     slverr = 1'b0;
     rdata = '0;
 
-    // setup phase
-    @(posedge pclk);
+    // setup phase, in the completing cycle of the last transfer when apb_gap is 0
+    if ($realtime != apb_end_time)
+      @(posedge pclk);
+    else if (apb_gap == 0)
+      apb_back_to_back_count++;
+    else
+      repeat (apb_gap) @(posedge pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -255,6 +305,9 @@ module elblag_vtx_tb;
     rdata = apb_prdata;
     slverr = apb_pslverr;
     served = 1'b1;
+    apb_end_time = $realtime;
+    apb_waited = waited;
+    apb_served_count++;
     if (wait_state_check && waited > APB_WAIT_LIMIT && addr < 16'h1000)
       report_error($sformatf("APB access to 0x%04h took %0d wait states", addr, waited));
     last_progress_cyc = cyc;
@@ -1048,7 +1101,7 @@ module elblag_vtx_tb;
 
       // a new frame that starts without the marker on the last one
       if (pend_count[s] > 0 && pend_pkts[s][slot].size() > 0 && payload_word(p, 4) == 0 && payload_word(p, 6) == 0) begin
-        if (!allow_open_frames && !cut_at_line_end(pend_pkts[s][slot][$]))
+        if (!allow_open_frames)
           report_error($sformatf("%s starts a frame, but the previous frame had no RTP marker", packet_name(p)));
         flush_frame(s, 1'b0);
         slot = pend_base[s];
@@ -1131,16 +1184,6 @@ module elblag_vtx_tb;
     end
     while (pend_count[s] > 0 && pend_ended[s][pend_base[s]])
       flush_frame(s, 1'b1);
-  endfunction
-
-  // A frame cut short just after a finished line has no partial packet to carry the marker.
-  function automatic bit cut_at_line_end(int p);
-    int s;
-    int pixels;
-    s = pkts[p].stream;
-    pixels = 2 * ((pkts[p].length - PAYLOAD_HEADER_BYTES) / 5);
-    return payload_word(p, 6) + pixels == int'(sh_stream[s][1][12:0]) &&
-           payload_word(p, 4) + 1 < int'(sh_stream[s][1][28:16]);
   endfunction
 
   function automatic int slice_order(int p);
@@ -1300,7 +1343,7 @@ module elblag_vtx_tb;
       end
     end
     if (raw) begin
-      if (pkts[p].marker != case_frame_end(s, e) && !(!pkts[p].marker && cut_at_line_end(p)))
+      if (pkts[p].marker != case_frame_end(s, e))
         report_error($sformatf("%s: RTP marker %0d on raw packet %0d of the case", packet_name(p), pkts[p].marker, e));
     end
   endfunction
@@ -1562,6 +1605,7 @@ module elblag_vtx_tb;
       end
       "modecut": run_case("modecut", 100, 100, 1'b0);
       "cutline": run_case("cutline", 90, 100, 1'b0);
+      "rawcut": run_case("rawcut", 50, 100, 1'b0);
       "flat": begin
         pace_from_case = 1'b1;
         check_schedule_margin = 1'b1;
@@ -1584,6 +1628,7 @@ module elblag_vtx_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "regs": run_regs();
+      "apb": run_apb();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
