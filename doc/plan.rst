@@ -218,7 +218,8 @@ steps, and near the budget it stops sending codes.
 At the start of each slice the controller takes the budget word of the slice row from its
 stream's budget SRAM. The word gives ``B`` (budget in bytes) and ``R`` (target bits per group in
 units of 1/64 bit). The controller keeps the last word read for each stream, so the other slices
-of the row need no second read, and a budget write to that row discards the copy. The controller
+of the row need no second read, and a budget write to that row updates the copy as well, so the
+next slice of the row takes the new word. The controller
 then sets the count ``C = 0`` and the state ``S = qinit``. Groups 0
 to 3 use step ``qinit`` and no pad. After group ``g`` is reported with its size ``z(g)`` (pad
 plus code bits), the controller decides group ``g + 4``:
