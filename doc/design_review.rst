@@ -6,7 +6,8 @@ The architecture plan was reviewed twice by working concrete cases through it. T
 gave findings DR-1 to DR-19 and one finding that was not taken as stated. The second review, of
 the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 to W-4 are weaknesses found
 later, while the test cases were written, the block was first placed, its netlist was first
-simulated and the compressed streams were paced at a real line rate. Every fix is part of
+simulated and the compressed streams were paced at a real line rate. Rows C-1 to C-9 are the
+weaknesses that the first sign-off pass (run s4) left open, and what closing them found. Every fix is part of
 *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
@@ -237,6 +238,82 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        held packet leaves as soon as more bytes of its frame arrive, or with the marker once every
        encoder has sent its frame end. The figures are in the section below.
      - flat
+   * - C-1
+     - The outline was fixed at RTL freeze but no limit held it, so a later run could grow the die
+       unseen.
+     - minor
+     - The limits carry a goal on ``die_area_um2`` of at most 94,240 um2 (745.794 x 126.36 um).
+     - sign-off goals check
+   * - C-2
+     - Four mutants survived sign-off's mutant check: the ``prst_n`` hold-off of the bridge held
+       open (caught only in the four-state simulator), stream 0's coded-packer clock gate held
+       open, ``last_buffered`` of the MAC output stage stuck at 0, and ``load_parity[0]`` of the
+       rate controller stuck at 0. Each had only an argument that it could not be seen.
+     - minor
+     - ``reset_apb`` now meets writes with ``prst_n`` on their way to ``clk`` and catches the
+       first. The second and third are proven equal to the design at the unit's outputs. For the
+       fourth the rate controller's side is proven under three up-link timing margins, and the
+       encoder's side of those margins is not proven.
+     - reset_apb, ``make formal`` (``coded_gate``, ``mac_output``, ``rate_loads``)
+   * - C-3
+     - The branch of the coded packer's close that meets a held packet (``if
+       (held_valid[closed.parity])``) was never reached, so coverage could not say whether it is
+       dead code.
+     - minor
+     - Proven unreachable at one and two encoders a stream (``NUM_ENCODERS`` 4 to 8) and reached
+       by a cover at three (9 and 10), when a dropped frame's flush closes two slices in turn. It
+       is live at legal sizes and stays.
+     - ``make formal`` (``coded_close``)
+   * - C-4
+     - The testbench's APB master always returned ``apb_psel`` low between transfers, and the
+       bridge starts on ``apb_psel`` without reading ``apb_penable``, so back-to-back transfers,
+       a read straight after a write and long wait states were never seen.
+     - minor
+     - The master runs transfers back to back and after gaps of 0 to 7 cycles, and a monitor
+       checks the APB rules in every run. The bridge needed no change. *Elblag-VTX ports and
+       registers*, section Transfers in sequence, states the rule.
+     - apb, regs (its first 309 accesses back to back)
+   * - C-5
+     - Sign-off read run r9's setup 10.6 ps worse than the flow, all on port paths, so a layout
+       that the flow called closed with less than that would fail.
+     - serious
+     - The flow picked the reference register of the port budgets before its clock balance and
+       wire estimate and kept it after (3.6 ps), sign-off extracts the wires itself (3.6 ps) and
+       picks the register with one corner loaded (3.4 ps). The clock tree and routing stages now
+       read the constraints again once the wires are estimated, the routed repair keeps a 26 ps
+       setup margin, and CI holds the routed slack to the remaining gap.
+     - sign-off slack, ``runs/worst_paths_s5.rst``, ``make ci`` (routed margin)
+   * - C-6
+     - The layout constraints held ``test_mode`` at 0, so the reset paths through the
+       synchronizers' bypass were never repaired, while the shift mode times them against one
+       functional period. A trial layout missed that bound by 79 ps at sign-off.
+     - serious
+     - ``test_mode`` is left free in the layout constraints, as ``scan_en`` is.
+     - sign-off slack in the shift mode
+   * - C-7
+     - The ingest's input registers sat 145 to 400 um into the strip, so the video pins reached
+       them over a 367 um bit with 16.9 ps to spare.
+     - minor
+     - The floorplan script puts the registers that take or drive a port at their pins by query:
+       video and the ingest but its settings banks at the west edge, MAC at the east edge, PTP
+       time under the packet buffers. Boxing the port registers without their ingest left the
+       ``tready`` decision 400 um from its flop.
+     - floorplan log, ``make bus_slack`` (*Elblag-VTX bus plan*)
+   * - C-8
+     - The settings fanout has no stage per region, which the plan asked for when the fanout was
+       estimated at 470 um.
+     - minor
+     - None. The settings change once a frame, and every bit meets a single cycle with the
+       routed slack that *Elblag-VTX bus plan* gives, so a stage would only add registers.
+     - ``make bus_slack``
+   * - C-9
+     - *Elblag-VTX specification* said a budget write to a row held in the rate controller's copy
+       discards the copy, while the RTL writes the new word into it.
+     - minor
+     - The specification now says the copy is updated. Either way the next slice of the row
+       takes the new word.
+     - none; no run writes a budget row while the controller holds its copy
+
 
 Late compressed packets (W-4)
 =============================

@@ -9,18 +9,21 @@ Elblag-VTX is the video sender of the encoder chip. It takes four video streams 
 on AXI4-Stream ports, sends each one raw (ST 2110-20) or lightly compressed (ST 2110-22), wraps
 the payloads in RTP, UDP and IPv4 headers and paces the packets onto one 64-bit AXI4-Stream to
 the 25GbE MAC under the ST 2110-21 narrow-sender model. It is one flat block, top module
-``elblag_vtx``, on ASAP7 with 41 SRAM macros and about 80,000 cells (estimate until trial
-synthesis), clocked by ``clk`` at 1.41 GHz (709 ps). Registers sit on APB, clocked by ``pclk``
-at 100 MHz and asynchronous to ``clk``.
+``elblag_vtx``, on ASAP7 with 41 SRAM macros and 106,099 cells after synthesis, clocked by
+``clk`` at 1.41 GHz (709 ps). Registers sit on APB, clocked by ``pclk`` at 100 MHz and
+asynchronous to ``clk``.
 
 You set each stream to off, raw or compressed, and give it a picture size, slice settings,
 packet sizes, a header template and a send schedule. The ports, registers and transfer rules are
 specified in *Elblag-VTX ports and registers*.
 
 The size parameter is ``NUM_ENCODERS``, the number of slice encoders, and any value from 4 to 10
-is legal. Eight (two per stream) would carry a 4K120 input, but trial synthesis gave 104,615 cells
-at 4, so the released design has 4 encoders, one per stream, which carries four 4K60 inputs (see
-section Floorplan).
+is legal. The requirements estimated about 80,000 cells with eight encoders, two per stream, so
+that a 4K120 input would fit. Synthesis of the RTL gives 106,099 cells at four encoders and
+128,169 at eight, about 5,500 cells (1,240 registers) for each encoder over a part of about
+84,000 cells that does not scale. The released block therefore has ``NUM_ENCODERS`` = 4, the
+smallest legal value, one encoder per stream. It carries four 4K60 inputs and not a 4K120 input.
+Size a derivative from those figures: five encoders, for example, come to 111,166 cells.
 
 Units and pipeline
 ==================
@@ -690,7 +693,7 @@ The outline is fixed. It was derived at RTL freeze from the placed cell area of 
      - 36,668 um2
    * - Standard cells and taps, placed
      - 10,000 um2 (about 80,000 cells)
-     - 20,594 um2 (104,615 cells after synthesis, ``NUM_ENCODERS`` = 4)
+     - 20,594 um2 (104,615 cells after synthesis of the RTL at freeze, ``NUM_ENCODERS`` = 4)
    * - Core area at 62% utilization
      - 75,300 um2
      - 92,358 um2
@@ -767,6 +770,35 @@ The floorplan script finds macros by instance path. Encoder ``e`` is ``u_enc_<e>
 SRAMs are ``u_enc_<e>/u_line_ram_<i>/u_macro``. The budget SRAMs are
 ``u_rate_ctrl/u_budget_ram_<s>/u_macro``, the banks ``u_pbuf_<s>/u_bank_<b>/u_macro`` and the
 template ``u_transmit/u_template_ram/u_macro``.
+
+Port registers
+--------------
+
+Every register that takes a ``clk`` port straight from its pin, or drives one, is placed at that
+pin. The floorplan script finds them by following each port through buffers (and, for an output,
+its reset gate) and puts them in an inclusive region box, which the placer keeps them in while
+other cells may join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Registers
+     - Area
+   * - West
+     - The video input registers and ``vid{s}_tready``, and the rest of each ingest but its
+       settings banks (``bank_held`` and ``regs_snapshot``)
+     - The first 15 um of the core, full height
+   * - East
+     - The ``mac_*`` output registers
+     - The last 15 um of the core, full height
+   * - South
+     - The PTP time registers of the shaper
+     - Under the packet buffers, from the core's south edge to 1.08 um below the banks
+
+The ingest goes with its port registers because ``tready`` is decided within the cycle from the
+pins, through the ingest's frame state and queue count. Its settings banks feed every unit of the
+stream and are left to the placer.
 
 Pins
 ----

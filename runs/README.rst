@@ -165,13 +165,53 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 21,654
+   * - t1
+     - trial, port registers boxed at their pins
+     - detailed route, fill, GDS
+     - +14.1 (sign-off: -4.6)
+     - 0
+     - +5.6 (sign-off: +7.9)
+     - 0
+     - 0
+     - 22,260
+   * - t2
+     - trial, t1 without hold repair at global routing
+     - detailed route, fill, GDS
+     - +19.2 (sign-off: -6.1)
+     - 0
+     - +4.5 (sign-off: +4.4)
+     - 0
+     - 0
+     - 22,196
+   * - t3
+     - trial, constraints read again after each estimate, ``test_mode`` free
+     - detailed route
+     - -9.5 (sign-off: -10.3)
+     - -0.01
+     - +8.6 (sign-off: +4.6)
+     - 0
+     - 0
+     - not read
+   * - t4
+     - trial, t3 with the ingest at the west edge (commit 1737a9e)
+     - detailed route, fill, GDS
+     - +17.2 (sign-off: +11.9)
+     - 0
+     - +7.7 (sign-off: +5.5)
+     - 0
+     - 0
+     - 22,228
 
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
 
+Trials t1 to t4 are described in `closure.rst <closure.rst>`_, with their sign-off timing runs.
+
 Records: `first_pass.rst <first_pass.rst>`_ (legalization, SRAM clocks, routing and the whole
 sign-off runs s1 to s3), `second_review.rst <second_review.rst>`_ (the directed runs of the second
-review and the RTL changes after freeze), `port_skew.rst <port_skew.rst>`_ (the port-register
+review and the RTL changes after freeze), `closure.rst <closure.rst>`_ (the gap between the
+flow's timing and sign-off's, the port registers at their pins and sign-off run s5),
+`port_skew.rst <port_skew.rst>`_ (the port-register
 clock balance and sign-off run s4), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset

@@ -85,3 +85,38 @@ The area figures include the 36,670 um2 of the 41 macros. Without them the cells
 build take 16,980 um2 after synthesis and 19,238 um2 once placed with scan flops and repair
 buffers, against the plan's estimate of about 10,000 um2. The trial outline is derived from the
 placed area, as the placement records say.
+
+Cells per encoder on the released RTL
+-------------------------------------
+
+The released RTL (commit 406da11, with clock gating, W-1 and the changes after freeze) was
+synthesized again at five and eight encoders with ``make trial_synth NUM_ENCODERS=N``, which builds
+the netlist alone and lays nothing out. The four-encoder figure is that of the flow's own synthesis
+of the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENCODERS``
+     - Cells
+     - Registers
+     - Area with macros (um2)
+   * - 4
+     - 106,099
+     - 34,417
+     - 52,990
+   * - 5
+     - 111,166
+     - 35,657
+     - 53,729
+   * - 8
+     - 128,169
+     - 39,377
+     - 56,101
+
+From four to eight encoders the count grows by 22,070 cells, about 5,500 cells and 1,240
+registers per encoder. The part that does not scale is about 84,000 cells, above the plan's whole
+estimate of 80,000 at eight encoders. The released block has 4 encoders, one per stream, which
+carries four 4K60 inputs and not a 4K120 input. A derivative with two encoders on one stream
+(five in all) would take about 5,000 cells more. Eight encoders, 128,169 cells, are beyond the
+110,000 cells that sign-off fits on this machine in one level.
