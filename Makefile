@@ -121,9 +121,11 @@ views: $(BUILD)/final.gds
 # project's own checks of it
 # Four cores keep the run inside the memory of a 48 GB machine at this size. The project's checks
 # all run, and make fails after them if the sign-off command or any of them failed.
-# By default the command applies the release bars, under which nothing may be open, and records
-# the run in runs/signoff.csv. SIGNOFF_ARGS= gives a working run instead.
-SIGNOFF_ARGS ?= --release --record
+# By default the command applies the release bars, under which nothing may be open and the main
+# figures must match runs/signoff.csv. After a change that moves them, renew that record in a run
+# of its own with SIGNOFF_ARGS=--record, which the command does not allow in a release run, and
+# commit it. SIGNOFF_ARGS= gives a working run.
+SIGNOFF_ARGS ?= --release
 signoff: $(BUILD)/final.gds
 	status=0; \
 	$(MAKE) scan_check || status=1; \
