@@ -7,8 +7,8 @@ gave findings DR-1 to DR-19 and one finding that was not taken as stated. The se
 the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 to W-4 are weaknesses found
 later, while the test cases were written, the block was first placed, its netlist was first
 simulated and the compressed streams were paced at a real line rate. Rows C-1 to C-9 are the
-weaknesses that the first sign-off pass (run s4) left open, and what closing them found. Every fix is part of
-*Elblag-VTX specification*.
+weaknesses that the first sign-off pass (run s4) left open, and what closing them found. Every
+fix is part of *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
 

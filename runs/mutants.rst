@@ -544,3 +544,40 @@ given ``last_buffered`` as "any word buffered" instead of stuck at 0, ends in::
     make: *** [Makefile:179: formal] Error 1
 
 and its log names the miter's ``mac_tvalid`` and ``mac_tkeep`` comparisons as failed at step 4.
+
+Main bench alone
+----------------
+
+A release run of the sign-off command leaves the extra bench out of the mutant and coverage bars,
+so the twelve runs of ``design.json`` must carry them alone. The check was run on commit f62f125
+(RTL and testbench as released) with a copy of the configuration that had no ``[[extra_bench]]``,
+with ``--only mutants,coverage``::
+
+    PASS  coverage     3 of 3 items passed, 110 s
+    PASS  mutants      2 of 2 items passed, 642 s
+        note: survivor 3 (all): rtl/vtx_rate_ctrl.sv:129: u_rate_ctrl.load_parity[0] stuck at 0 ...
+        note: survivor 23 (all): rtl/vtx_clock_gate.sv:10: g_stream[0].u_cg_coded.en stuck at 1 ...
+        note: survivor 98 (control): rtl/vtx_mac_output.sv:137: u_transmit.u_mac_output.last_buffered stuck at 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - Needed
+     - Main bench alone
+   * - Mutants over all modules
+     - 26 of 30
+     - 28 of 30
+   * - Mutants in control logic
+     - 14 of 20
+     - 19 of 20
+   * - Lines
+     - 90%
+     - 98.1%
+   * - Branches
+     - 90%
+     - 96.9%
+
+Survivor 98 is the mutation that earlier draws numbered 97; the draw of the RTL with the W-1
+change numbers it one higher. Both bars are met without the extra bench, so no directed run had to
+move into the main bench.
