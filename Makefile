@@ -11,8 +11,12 @@ RTL_FILES ?= rtl/vtx_pkg.sv $(filter-out rtl/vtx_pkg.sv,$(sort $(wildcard rtl/*.
 MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
 BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 BENCH_SEED ?= 1
-# Routed setup slack that the flow must keep to pass at sign-off, which read trial e3 5.3 ps worse
+# Routed setup slack that the flow must keep to pass at sign-off, which read trial t4 5.3 ps worse
 ROUTE_SETUP_MARGIN ?= 6
+# Placed setup slack below which a placement is not worth routing. With the ingest at the west pins
+# the placed block of r10 reads -44 ps on ideal clocks, which the clock tree stage repairs to -6 ps
+# and routing to +17 ps.
+PLACE_SETUP_FLOOR ?= -60
 
 include tools/tools.mk
 
@@ -190,7 +194,7 @@ formal:
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
 	$(MAKE) place
-	scripts/check_slack $(BUILD)/logs/place.log
+	scripts/check_slack $(BUILD)/logs/place.log --setup-margin $(PLACE_SETUP_FLOOR)
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) final

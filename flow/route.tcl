@@ -66,7 +66,7 @@ if {$step eq "global"} {
   # Sign-off read run r9 10.6 ps worse in setup than this stage did, all of it on port paths, whose
   # budgets count from a register's clock arrival. Reading the constraints before extraction took
   # 3.6 ps of that, sign-off's own extraction 3.6 ps and its picking that register with one corner
-  # loaded 3.4 ps. With the constraints read again above, the gap was 5.3 ps on trial e3, and the
+  # loaded 3.4 ps. With the constraints read again above, the gap was 5.3 ps on trial t4, and the
   # setup margin aims about 20 ps above it.
   repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 26 -hold_margin 5
 
