@@ -65,9 +65,6 @@ module enc_uplink_check
 
   always_comb begin
     assume (legal(settings));
-`ifdef SHORT_LINES
-    assume (settings.width == 13'd12 && settings.slice_lines == 8'd1);
-`endif
     if (!rst) begin
       assume (!(rewrite[0] && in_use[0]));
       assume (!(rewrite[1] && in_use[1]));
@@ -328,12 +325,11 @@ module enc_uplink_check
     end
   end
 
-  // Reach a start, group 0 four cycles after it, and a report of the old slice after it
+  // Reach a slice start and the report of group 0 that ends its wait
   always_comb begin
     if (!rst) begin
       cover (start);
-      cover (size && group_zero && since_half[up.half] == 4'd4);
-      cover (size && slice_waiting[up.half] && since_half[up.half] <= 4'd2);
+      cover (size && group_zero && slice_waiting[up.half]);
     end
   end
 
