@@ -544,3 +544,64 @@ given ``last_buffered`` as "any word buffered" instead of stuck at 0, ends in::
     make: *** [Makefile:179: formal] Error 1
 
 and its log names the miter's ``mac_tvalid`` and ``mac_tkeep`` comparisons as failed at step 4.
+
+Survivor 3 is now settled at ``NUM_ENCODERS`` = 4, because the encoder's margins are proven too.
+``formal/enc_uplink`` replaces the PDR proof under ``formal/open``, which was removed, and
+``make formal`` runs it. It checks encoder 0 on a model that keeps the encoder's control and
+makes the rest free: the bit packer, the line store, the sample data, the down-link and the
+start's row number are cut, the input beats carry any abort flag and parity, and a bank is
+rewritten only while the encoder holds no open frame and no input beat of its parity. Cutting
+only adds behaviour, so the timing that the proof shows holds for any data and code size, and no
+separate proof that the timing does not depend on data was needed.
+
+The margins are not inductive by themselves, because a beat can wait any number of cycles for a
+chunk slot or for the line store. The proof adds ten lemmas, listed in the folder's README. The
+group position follows twice the frame position plus the phase, modulo 3, the first beat of a
+slice sits at position 0 or at half the width, and a waiting half's group 0 stays in flight
+ahead of the half's later reports. k-induction at depth 4 on ``smtbmc z3`` proves margins and
+lemmas together. One ``make formal FORMAL_PROOFS=enc_uplink`` took 60 s and ended in::
+
+    [run_prove] summary: engine_0 (smtbmc z3) returned pass for basecase
+    [run_prove] summary: engine_0 (smtbmc z3) returned pass for induction
+    [run_prove] summary: successful proof by k-induction.
+    [run_cover] summary:   reached cover statement enc_uplink_check._witness_.check_2664 at check.sv:331.7-331.21 step 6
+    [run_cover] summary:   reached cover statement enc_uplink_check._witness_.check_2666 at check.sv:332.7-332.60 step 11
+    [formal] enc_uplink: PASS in 60 s
+
+The lemmas were found from the induction's counterexamples. At depth 12 without lemmas a single
+induction step ran for more than ten minutes and was stopped. At depth 3 and 4 each
+counterexample pointed at a missing lemma: group reports in consecutive cycles, a frame position
+of 16,382 that wraps to 0, the first beat of a slice in a later line of its row, and half 1
+opening its slice before half 0 had counted a group. ``abc pdr`` on the same model proved the
+start margin alone at frame 78 in about a minute but had not decided the report margin after ten
+minutes. With every property in one assertion it found a real failure at frame 4, of a draft
+lemma that compared the registered restart flag with one that depends on the cut line store.
+Its trace could not be written out, because the conversion of the PDR witness stops with an
+assertion error, so the failure was found again with a bounded ``smtbmc z3`` run (step 4).
+
+The proof was seen to fail on a copy of ``rtl/`` outside the repository in which
+``size_e0_zero`` is held at 0, so that no report is marked as group 0. The induction step fails
+on the ``order`` and ``waiting`` lemmas, and a bounded run with the margins alone fails on the
+report margin at step 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - Now
+   * - Encoder 0's up-link margins
+     - argued, PDR undecided after 31 and 36 minutes
+     - proven (k-induction, 53 s)
+   * - Survivor 3
+     - proven at the controller only
+     - proven unobservable at ``NUM_ENCODERS`` = 4
+
+Some things are still unchecked. The proof clocks the encoder in every cycle. Its clock gate is
+open throughout compressed mode, and outside it the encoder is gated only while its idle flag is
+set, which requires that no start is held and the report pipeline is empty, so ``up_valid`` is
+low while the clock is stopped. That is argued, not proven. Covers of group 0 exactly four cycles
+after its start and of an old slice's report within two cycles of a start need the second slice
+of a frame, past step 32, where ``smtbmc z3`` took more than ten minutes a step, so they were
+dropped. The limit of 256 slice rows is left out of the settings, because only the start's row
+number depends on it.
