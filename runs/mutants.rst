@@ -597,6 +597,15 @@ report margin at step 11.
      - proven at the controller only
      - proven unobservable at ``NUM_ENCODERS`` = 4
 
+A full ``make formal`` on commit 0c4ff65 took 14 minutes on one thread and ended as below::
+
+    [formal] coded_close: PASS in 97 s
+    [formal] coded_gate: PASS in 242 s
+    [formal] enc_uplink: PASS in 51 s
+    [formal] mac_output: PASS in 446 s
+    [formal] rate_loads: PASS in 6 s
+    formal: 5 passed, 0 failed
+
 Some things are still unchecked. The proof clocks the encoder in every cycle. Its clock gate is
 open throughout compressed mode, and outside it the encoder is gated only while its idle flag is
 set, which requires that no start is held and the report pipeline is empty, so ``up_valid`` is
