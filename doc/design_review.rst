@@ -251,10 +251,12 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        rate controller stuck at 0. Each had only an argument that it could not be seen.
      - minor
      - ``reset_apb`` now meets writes with ``prst_n`` on their way to ``clk`` and catches the
-       first. The second and third are proven equal to the design at the unit's outputs. For the
-       fourth the rate controller's side is proven under three up-link timing margins, and the
-       encoder's side of those margins is not proven.
-     - reset_apb, ``make formal`` (``coded_gate``, ``mac_output``, ``rate_loads``)
+       first. The second and third are proven equal to the design at the unit's outputs. The
+       fourth is proven unobservable at four encoders in two parts: the rate controller never
+       meets a report with a load of its half given three up-link timing margins, and encoder 0
+       keeps those margins. That the encoder's clock gate never stops a report is argued, not
+       proven.
+     - reset_apb, ``make formal`` (``coded_gate``, ``mac_output``, ``rate_loads``, ``enc_uplink``)
    * - C-3
      - The branch of the coded packer's close that meets a held packet (``if
        (held_valid[closed.parity])``) was never reached, so coverage could not say whether it is
