@@ -7,9 +7,9 @@ Buses
 
 Five kinds of bus carry data along the Elblag-VTX strip from unit to unit. Each is cut into
 single-cycle hops by registered stations, and every station is a ``vtx_bus_station`` with a
-two-entry skid buffer unless the table says otherwise. The routed block is 737.7 um long, so a third
-of the strip is about 246 um. The video bus, the read chain and the settings fanout run further than
-that, in length or in their longest bit. The coded bus is shorter in r9 (longest bit 229 um) and
+two-entry skid buffer unless the table says otherwise. The die is 745.8 um long, so a third of
+the strip is about 249 um. The video bus, the read chain and the settings fanout run further than
+that, in length or in their longest bit. The coded bus is shorter in r10 (longest bit 227 um) and
 the rate bus much shorter, and both are listed because the coded bus has a station and the rate loop
 depends on the rate bus having none.
 
@@ -28,37 +28,37 @@ depends on the rate bus having none.
      - 51, valid, ready
      - West pins, ingest, encoders of the stream and its pgroup packer
      - ``u_vstation_a``, ``u_vstation_b``
-     - 319 to 561
-     - 367
-     - 16.9
+     - 298 to 344
+     - 340
+     - 24.7
    * - Coded bus, per stream
      - 51, valid, ready
      - Coded merge to the coded packer
      - ``u_cstation``
-     - 88 to 168
-     - 229
-     - 64.0
+     - 18 to 117
+     - 227
+     - 120.6
    * - Rate bus, per encoder
      - 15 up and 26 down, each with valid
      - Encoder to the rate controller and back
      - none
-     - 9 to 20
-     - 51
-     - 389.5
+     - 6 to 37
+     - 98
+     - 195.6
    * - Read chain
      - 136, valid, ready
      - Transmit head, through the four packet buffers, to the MAC output stage
      - one stage in each ``u_pbuf`` (``vtx_packet_buffer``)
-     - 417
-     - 189
-     - 87.8
+     - 613
+     - 279
+     - 47.1
    * - Settings fanout, per stream
      - 258 and ``mode_written``, then two banks of 259
      - Register file to the ingest, then the ingest's banks to every unit of the stream
      - ``regs_snapshot`` and ``bank_held`` in ``u_ingest`` (``vtx_ingest``)
-     - 216 to 332
-     - 386
-     - 26.5
+     - 321 to 358
+     - 439
+     - 11.7
 
 Length is the sum of the hop lengths along the bus to its farthest end, each hop measured between
 the centres of its launching and capturing register groups. The longest bit is the farthest single
@@ -69,10 +69,10 @@ parity and a 4-bit stamp).
 Source of the figures
 ---------------------
 
-The routed figures come from run r9, the routed layout of commit 264b870, timed with sign-off's own
-extraction of that layout (the slow-corner SPEF of sign-off run s4). The register positions under
-Differences from the specification come from the earlier run r4 (commit 66bbd67) and were not
-read again. You can repeat the run with:
+The routed figures come from run r10, the routed layout of commit 406da11, timed with sign-off's
+own extraction of that layout (the slow-corner SPEF of sign-off run s5). The register positions
+under Differences from the specification come from the earlier run r4 (commit 66bbd67) and were
+not read again. You can repeat the run with:
 
 .. code-block:: text
 
@@ -80,9 +80,13 @@ read again. You can repeat the run with:
 
 The report prints one line per hop as it goes and writes the table to ``$(BUILD)/bus_slack.txt``.
 Without ``BUS_SPEF`` it extracts the block with the platform's rules as the routing stage does,
-writes the result as a SPEF and reads it back. On r4 that extraction moved the hop slacks by at
-most 29 ps, and lower in most hops. OpenSTA, reading the same SPEF with sign-off's netlist, found
-the four hops it was given within 1.3 ps of the report (0.06 ps for the pins of stream 3).
+writes the result as a SPEF and reads it back. On r10 that extraction moved the hop slacks by at
+most 28 ps either way, and by less than 6 ps in half of them. It read the hop with the least
+slack (stream 0, bank to encoder 0) 14.3 ps better than sign-off's SPEF, so give ``BUS_SPEF``
+whenever a sign-off run exists. Sign-off run s5 lists two of these hops among the five worst
+``clk`` paths of its setup report (func mode, slow corner). It finds 11.9 ps from
+``load_pending[0]`` of stream 0 to encoder 0, where the report gives the hop 11.7 ps, and 20.4 ps
+from ``load_pending[1]`` of stream 3 to the rate controller, where the report gives 19.7 ps.
 
 The report stops with an error when a name pattern finds no register, when a hop has no timed
 path, or when more than 1% of the nets carry no parasitics. It was seen to stop on a misspelt
@@ -218,126 +222,128 @@ carry at least 10% of the routed wire of the hop's path nets, largest first, in 
 
 .. table:: Video bus
 
-   ======  ==========================  ==========  ===========  ============  ========  =================================
+   ======  ==========================  ==========  ===========  ============  ========  ========================================
    Stream  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   ======  ==========================  ==========  ===========  ============  ========  =================================
-   0       pins to ingest              48.4        112.9        74            229       M6 75, M4 15
-   0       ingest to station A         144.9       116.1        16            151       M4 40, M6 26, M2 16, M3 16
-   0       station A to station B      92.2        321.1        154           226       M6 65, M4 26
-   0       station A to encoder 0      160.4       209.6        4             87        M6 60, M4 32
-   0       station B to pgroup packer  175.5       108.1        75            194       M4 64, M6 14, M2 10
-   1       pins to ingest              42.4        110.5        151           303       M6 75, M4 18
-   1       ingest to station A         120.8       119.9        124           200       M6 33, M7 20, M4 19, M3 10
-   1       station A to station B      100.5       299.0        159           239       M6 49, M7 17, M4 16
-   1       station A to encoder 1      136.8       182.0        9             50        M6 46, M4 24, M3 10
-   1       station B to pgroup packer  141.6       118.8        52            179       M4 26, M6 26, M2 20, M3 11, M7 10
-   2       pins to ingest              16.9        101.0        170           256       M6 81, M4 13
-   2       ingest to station A         106.0       152.9        120           217       M6 22, M4 20, M7 19, M3 17, M5 12
-   2       station A to station B      117.1       177.0        120           308       M6 49, M4 21, M5 12
-   2       station A to encoder 2      153.7       158.6        10            153       M6 41, M5 22, M4 13, M7 10
-   2       station B to pgroup packer  146.8       105.3        136           323       M6 39, M4 32, M5 11
-   3       pins to ingest              18.3        71.7         267           367       M6 90
-   3       ingest to station A         94.3        104.2        179           227       M6 49, M7 23, M4 10, M5 10
-   3       station A to station B      138.9       350.9        28            205       M6 49, M4 31
-   3       station A to encoder 3      189.3       254.5        6             28        M4 49, M3 27, M2 17
-   3       station B to pgroup packer  163.4       215.8        87            208       M4 50, M6 27, M2 15
-   ======  ==========================  ==========  ===========  ============  ========  =================================
+   ======  ==========================  ==========  ===========  ============  ========  ========================================
+   0       pins to ingest              43.5        121.6        19            36        M5 32, M6 21, M4 19, M3 16, M2 10
+   0       ingest to station A         103.4       153.8        23            130       M6 42, M2 17, M4 17, M3 15
+   0       station A to station B      104.4       304.1        186           268       M6 53, M4 36
+   0       station A to encoder 0      57.7        248.1        59            140       M6 47, M4 40
+   0       station B to pgroup packer  105.6       233.1        70            280       M4 57, M2 21, M6 13
+   1       pins to ingest              32.9        110.6        21            106       M7 40, M5 25, M6 15
+   1       ingest to station A         81.8        84.7         36            177       M6 28, M4 22, M3 15, M2 12, M7 12, M5 11
+   1       station A to station B      121.9       251.7        142           231       M6 33, M4 31, M5 13
+   1       station A to encoder 1      119.8       198.4        102           137       M6 35, M4 27, M5 15, M7 10
+   1       station B to pgroup packer  111.2       119.9        141           263       M6 48, M4 23, M5 12
+   2       pins to ingest              39.7        83.5         15            70        M4 45, M2 18, M3 15, M7 11
+   2       ingest to station A         96.6        120.6        50            128       M6 30, M5 22, M3 17, M4 17
+   2       station A to station B      106.4       270.6        146           205       M6 53, M4 17, M2 11
+   2       station A to encoder 2      121.1       195.6        140           185       M6 55, M4 16, M2 10
+   2       station B to pgroup packer  169.6       151.4        87            189       M6 31, M4 23, M2 20, M5 15
+   3       pins to ingest              24.7        94.7         13            84        M4 42, M2 17, M5 16, M3 13
+   3       ingest to station A         85.9        98.0         66            247       M6 35, M4 20, M2 13, M5 13, M3 10
+   3       station A to station B      82.4        128.8        226           318       M6 63, M7 15
+   3       station A to encoder 3      87.0        83.2         236           340       M6 65, M7 15
+   3       station B to pgroup packer  224.3       158.0        39            133       M6 30, M2 23, M5 18, M3 15, M4 13
+   ======  ==========================  ==========  ===========  ============  ========  ========================================
 
 .. table:: Coded bus
 
-   ======  =============================  ==========  ===========  ============  ========  ==========================
+   ======  =============================  ==========  ===========  ============  ========  =================================
    Stream  Hop                            Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   ======  =============================  ==========  ===========  ============  ========  ==========================
-   0       merge to coded station         195.6       349.6        51            145       M4 46, M6 21, M2 15
-   0       coded station to coded packer  80.9        64.0         117           229       M4 49, M6 33
-   1       merge to coded station         194.0       282.4        26            98        M4 33, M6 22, M5 21, M3 14
-   1       coded station to coded packer  195.4       169.6        62            160       M4 60, M2 28
-   2       merge to coded station         379.7       403.7        35            48        M4 48, M2 45
-   2       coded station to coded packer  201.5       206.8        98            154       M4 56, M6 29, M2 11
-   3       merge to coded station         361.4       374.5        30            51        M4 71, M2 16
-   3       coded station to coded packer  112.2       261.8        73            192       M4 54, M2 21, M6 18
-   ======  =============================  ==========  ===========  ============  ========  ==========================
+   ======  =============================  ==========  ===========  ============  ========  =================================
+   0       merge to coded station         344.3       380.8        21            78        M4 41, M6 23, M2 21, M3 12
+   0       coded station to coded packer  120.6       160.8        88            138       M4 46, M6 27, M2 11
+   1       merge to coded station         374.5       351.8        24            68        M4 38, M5 23, M3 21, M2 12
+   1       coded station to coded packer  138.4       221.0        93            227       M4 41, M6 31, M5 12
+   2       merge to coded station         282.6       378.3        56            71        M4 47, M6 23, M2 17, M3 10
+   2       coded station to coded packer  216.5       135.8        36            141       M4 69, M2 17
+   3       merge to coded station         372.4       403.9        11            35        M3 46, M5 18, M6 16, M2 12
+   3       coded station to coded packer  270.6       285.0        7             41        M3 29, M5 24, M6 18, M4 17, M2 12
+   ======  =============================  ==========  ===========  ============  ========  =================================
 
 .. table:: Rate bus
 
    =======  ==========================  ==========  ===========  ============  ========  ==========================
    Encoder  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    =======  ==========================  ==========  ===========  ============  ========  ==========================
-   0        encoder to rate controller  444.8       none         9             24        M3 59, M5 22, M2 12
-   0        rate controller to encoder  432.5       none         5             12        M3 56, M2 31
-   1        encoder to rate controller  432.4       none         12            26        M3 40, M5 28, M2 16, M4 10
-   1        rate controller to encoder  442.2       none         6             12        M3 58, M2 30, M4 13
-   2        encoder to rate controller  397.0       none         20            50        M6 34, M5 26, M3 20, M4 13
-   2        rate controller to encoder  389.5       none         11            22        M4 35, M3 28, M2 22, M5 13
-   3        encoder to rate controller  418.6       none         18            47        M2 49, M4 36, M3 14
-   3        rate controller to encoder  399.7       none         13            51        M4 36, M2 33, M3 26
+   0        encoder to rate controller  431.7       none         6             18        M4 32, M3 27, M2 25, M5 13
+   0        rate controller to encoder  422.9       none         5             13        M3 46, M4 29, M2 25
+   1        encoder to rate controller  456.9       none         15            29        M4 69, M2 13, M3 11
+   1        rate controller to encoder  475.4       none         9             16        M4 41, M2 33, M3 25
+   2        encoder to rate controller  456.1       none         5             11        M3 58, M2 18, M4 17
+   2        rate controller to encoder  390.1       none         7             16        M3 59, M2 20, M4 11, M5 11
+   3        encoder to rate controller  279.0       none         37            94        M4 41, M6 25, M2 15, M3 12
+   3        rate controller to encoder  195.6       none         36            98        M6 39, M3 22, M4 19, M5 14
    =======  ==========================  ==========  ===========  ============  ========  ==========================
 
 .. table:: Read chain
 
-   =========================  ==========  ===========  ============  ========  ==========================  ====
-   Hop                        Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)                  SRAM
-   =========================  ==========  ===========  ============  ========  ==========================  ====
-   template to read register  492.4       none         31            44        M5 36, M4 27, M3 21         yes
-   banks 0 to read registers  456.4       none         17            50        M5 37, M3 36, M4 17         yes
-   banks 1 to read registers  453.7       none         14            66        M5 47, M3 32, M4 12         yes
-   banks 2 to read registers  456.4       none         16            46        M5 41, M3 33, M4 16         yes
-   banks 3 to read registers  458.3       none         20            77        M3 35, M5 32, M4 14, M6 11  yes
-   transmit head to stage 0   153.1       327.6        89            160       M6 46, M4 17, M3 13, M7 13  no
-   stage 0 to stage 1         115.5       87.8         104           156       M6 43, M3 17, M2 14, M4 10  no
-   stage 1 to stage 2         137.4       92.5         95            189       M6 49, M7 17, M4 12         no
-   stage 2 to stage 3         120.5       100.0        103           138       M6 49, M4 17, M2 15         no
-   stage 3 to MAC output      133.5       100.2        26            110       M5 27, M3 25, M6 24, M4 15  no
-   =========================  ==========  ===========  ============  ========  ==========================  ====
+   =========================  ==========  ===========  ============  ========  =================================  ====
+   Hop                        Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)                         SRAM
+   =========================  ==========  ===========  ============  ========  =================================  ====
+   template to read register  421.4       none         24            45        M5 34, M6 31, M4 13, M3 12         yes
+   banks 0 to read registers  396.0       none         34            97        M6 50, M5 33                       yes
+   banks 1 to read registers  450.3       none         21            66        M5 35, M3 33, M4 20                yes
+   banks 2 to read registers  445.8       none         14            95        M5 40, M6 28, M3 20                yes
+   banks 3 to read registers  387.5       none         17            88        M5 46, M3 22, M4 15, M6 11         yes
+   transmit head to stage 0   100.3       403.7        65            91        M6 41, M3 15, M5 13, M7 12, M4 11  no
+   stage 0 to stage 1         99.2        89.3         99            171       M6 53, M7 14, M4 11                no
+   stage 1 to stage 2         82.7        49.6         135           242       M6 59, M4 14                       no
+   stage 2 to stage 3         108.5       72.8         249           279       M6 53, M4 12, M7 12, M5 10         no
+   stage 3 to MAC output      106.1       47.1         65            274       M5 32, M6 24, M3 18, M7 18         no
+   =========================  ==========  ===========  ============  ========  =================================  ====
 
 .. table:: Settings fanout
 
    ======  ==============================  ==========  ===========  ============  ========  =================================
    Stream  Hop                             Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    ======  ==============================  ==========  ===========  ============  ========  =================================
-   0       register file to ingest         89.7        none         7             118       M4 49, M3 18, M2 16
-   0       ingest bank to tile tap         173.2       none         43            110       M6 55, M4 17, M5 11
-   0       ingest bank to encoder 0        67.8        none         80            116       M6 44, M4 28, M3 11
-   0       ingest bank to rate controller  64.8        none         51            53        M4 30, M6 23, M3 20, M7 11, M2 10
-   0       ingest bank to pgroup packer    93.4        none         117           204       M6 40, M4 35
-   0       ingest bank to coded packer     69.0        none         214           229       M6 62, M4 16
-   0       ingest bank to shaper           70.9        none         85            120       M3 25, M4 25, M6 22, M2 12, M5 12
-   1       register file to ingest         149.0       none         2             81        M4 42, M3 18, M2 15, M5 13, M6 11
-   1       ingest bank to tile tap         137.2       none         76            116       M6 43, M4 22, M7 14, M5 11
-   1       ingest bank to encoder 1        40.9        none         91            115       M6 44, M7 17, M5 14, M3 11, M4 10
-   1       ingest bank to rate controller  81.6        none         62            75        M6 30, M3 28, M4 17, M2 13
-   1       ingest bank to pgroup packer    39.8        none         96            205       M6 26, M5 20, M3 17, M7 16, M4 14
-   1       ingest bank to coded packer     51.6        none         214           261       M6 44, M4 24, M7 14
-   1       ingest bank to shaper           71.3        none         68            113       M4 27, M3 21, M6 20, M5 13, M2 11
-   2       register file to ingest         112.8       none         6             279       M4 46, M3 17, M2 12, M6 12, M5 11
-   2       ingest bank to tile tap         144.5       none         24            115       M6 50, M3 15, M4 13
-   2       ingest bank to encoder 2        26.5        none         24            109       M6 32, M3 20, M5 16, M4 15, M7 11
-   2       ingest bank to rate controller  59.7        none         24            26        M3 33, M4 25, M2 18, M6 12, M5 11
-   2       ingest bank to pgroup packer    40.9        none         71            251       M4 39, M6 29, M2 15
-   2       ingest bank to coded packer     50.7        none         309           386       M6 68, M4 10, M7 10
-   2       ingest bank to shaper           67.1        none         65            100       M3 25, M4 25, M6 18, M5 13, M2 12
-   3       register file to ingest         105.5       none         22            241       M4 45, M3 17, M2 16, M6 12
-   3       ingest bank to tile tap         114.9       none         85            94        M6 61, M7 16
-   3       ingest bank to encoder 3        27.5        none         44            95        M6 47, M4 20, M3 14
-   3       ingest bank to rate controller  68.5        none         14            16        M6 53, M3 11, M4 11, M7 10
-   3       ingest bank to pgroup packer    47.9        none         69            195       M6 43, M4 29, M2 12
-   3       ingest bank to coded packer     56.4        none         310           349       M6 55, M4 22
-   3       ingest bank to shaper           90.7        none         65            122       M4 26, M6 23, M3 21, M5 13, M2 11
+   0       register file to ingest         74.5        none         18            240       M6 34, M4 29, M3 11, M5 11
+   0       ingest bank to tile tap         103.4       none         67            151       M6 82
+   0       ingest bank to encoder 0        11.7        none         113           189       M6 70, M4 12
+   0       ingest bank to rate controller  48.3        none         208           212       M6 49, M3 16, M4 15
+   0       ingest bank to pgroup packer    54.6        none         295           343       M6 49, M4 32
+   0       ingest bank to coded packer     55.9        none         323           342       M6 66, M4 16
+   0       ingest bank to shaper           35.7        none         241           271       M6 35, M4 19, M3 15, M7 15, M5 11
+   1       register file to ingest         97.9        none         22            195       M4 35, M6 33, M3 11, M2 10
+   1       ingest bank to tile tap         81.8        none         128           222       M6 66, M7 15
+   1       ingest bank to encoder 1        48.7        none         114           161       M6 64, M4 13
+   1       ingest bank to rate controller  66.4        none         140           146       M6 57, M4 18, M3 13
+   1       ingest bank to pgroup packer    37.0        none         281           292       M6 52, M4 28
+   1       ingest bank to coded packer     43.8        none         334           341       M6 65, M4 11
+   1       ingest bank to shaper           36.7        none         240           281       M6 37, M4 18, M3 15, M7 13, M5 11
+   2       register file to ingest         122.4       none         22            252       M4 34, M6 29, M3 13, M5 12, M2 10
+   2       ingest bank to tile tap         96.6        none         148           257       M6 59, M4 18, M7 13
+   2       ingest bank to encoder 2        25.3        none         222           242       M6 30, M4 22, M3 16, M5 13, M7 12
+   2       ingest bank to rate controller  45.3        none         166           168       M6 52, M4 17, M5 13
+   2       ingest bank to pgroup packer    41.9        none         254           390       M6 39, M4 19, M7 18
+   2       ingest bank to coded packer     38.8        none         336           391       M6 54, M4 19
+   2       ingest bank to shaper           38.5        none         244           281       M6 33, M4 19, M3 17, M7 13, M5 12
+   3       register file to ingest         109.6       none         11            245       M4 33, M6 25, M5 14, M2 13, M3 11
+   3       ingest bank to tile tap         85.9        none         180           342       M6 68, M7 19
+   3       ingest bank to encoder 3        22.4        none         310           383       M6 49, M7 19, M3 12
+   3       ingest bank to rate controller  19.7        none         245           251       M6 61, M7 15
+   3       ingest bank to pgroup packer    41.6        none         245           410       M6 60, M4 11, M7 10
+   3       ingest bank to coded packer     39.2        none         302           439       M6 62, M4 18
+   3       ingest bank to shaper           39.8        none         255           292       M6 34, M3 18, M4 17, M7 13, M5 12
    ======  ==============================  ==========  ===========  ============  ========  =================================
 
-No hop has negative slack in either direction. The SRAM column marks the hops that start at a macro. Their
-figures rest on the typical-only timing views of the SRAMs, with the 10% derate that the
-constraints give the macros, so they are estimates. Every other hop runs from flop to flop and does
-not depend on those views.
+No hop has negative slack in either direction. The SRAM column marks the hops that start at a
+macro. Their figures rest on the typical-only timing views of the SRAMs, with the 10% derate that
+the constraints give the macros, so they are estimates. Every other hop runs from flop to flop and
+does not depend on those views.
 
 Layers
 ------
 
 The long hops run mainly on M6, with M7 and M5 at the turns, as the specification expects where
 buses cross the macros. Short hops inside a tile or a pin channel run mainly on M4, M3 and M2. No
-bus wire is on M1, M8 or M9, because routing is held to M2 to M7. The last hop of the read chain
-runs mainly on M3 and M5, the vertical layers, because it turns south from the packet-buffer row to
-the output stage, and the bank read nets leave the macro pins on M5 and M3.
+bus wire is on M1, M8 or M9, because routing is held to M2 to M7. The pin hops of streams 0 and 1
+run mainly on M5 and M7, the vertical layers, because their pins and registers are spread along
+the west edge and the wires run north to south inside the west box. The last hop of the read chain
+runs mainly on M5, M3 and M7 as well, because it turns south from the packet-buffer row to the
+output stage at the east edge. The bank read nets leave the macro pins on M5, with M3 or M6 next.
 
 Differences from the specification
 ==================================
