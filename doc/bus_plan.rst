@@ -70,9 +70,10 @@ Source of the figures
 ---------------------
 
 The routed figures come from run r10, the routed layout of commit 406da11, timed with sign-off's
-own extraction of that layout (the slow-corner SPEF of sign-off run s5). The register positions
-under Differences from the specification come from the earlier run r4 (commit 66bbd67) and were
-not read again. You can repeat the run with:
+own extraction of that layout (the slow-corner SPEF of sign-off run s5). The figures of r9 in the
+comparison below come from the same report on run r9 (commit 264b870) with the slow-corner SPEF
+of sign-off run s4. The register positions under Differences from the specification come from
+the earlier run r4 (commit 66bbd67) and were not read again. You can repeat the run with:
 
 .. code-block:: text
 
@@ -333,6 +334,45 @@ No hop has negative slack in either direction. The SRAM column marks the hops th
 macro. Their figures rest on the typical-only timing views of the SRAMs, with the 10% derate that
 the constraints give the macros, so they are estimates. Every other hop runs from flop to flop and
 does not depend on those views.
+
+Before and after the port boxes
+-------------------------------
+
+Run r10 keeps the port registers in boxes at their pins, with the rest of each ingest but its
+settings banks in the west box (*Elblag-VTX specification*, section Port registers). The
+table compares r9, timed with the SPEF of sign-off run s4, with r10, timed with that of s5, for
+the pin hop and the hop to station A of every stream and for each other hop whose length changed
+by 100 um or more. The settings fanout is given per stream as its
+longest hop, longest bit and least slack over the six hops from the ingest's banks. Slack is the
+lesser of the setup and return slack.
+
+==========  =========================  =========  ======  ========  ==========  =======  =========
+Bus         Hop                        r9 length  r9 bit  r9 slack  r10 length  r10 bit  r10 slack
+==========  =========================  =========  ======  ========  ==========  =======  =========
+video 0     pins to ingest             74         229     48.4      19          36       43.5
+video 1     pins to ingest             151        303     42.4      21          106      32.9
+video 2     pins to ingest             170        256     16.9      15          70       39.7
+video 3     pins to ingest             267        367     18.3      13          84       24.7
+video 0     ingest to station A        16         151     116.1     23          130      103.4
+video 1     ingest to station A        124        200     119.9     36          177      81.8
+video 2     ingest to station A        120        217     106.0     50          128      96.6
+video 3     ingest to station A        179        227     94.3      66          247      85.9
+video 2     station A to encoder 2     10         153     153.7     140         185      121.1
+video 3     station A to station B     28         205     138.9     226         318      82.4
+video 3     station A to encoder 3     6          28      189.3     236         340      83.2
+settings 0  ingest bank to every unit  214        229     64.8      323         343      11.7
+settings 1  ingest bank to every unit  214        261     39.8      334         341      36.7
+settings 2  ingest bank to every unit  309        386     26.5      336         391      25.3
+settings 3  ingest bank to every unit  310        349     27.5      310         439      19.7
+read chain  stage 2 to stage 3         103        138     100.0     249         279      72.8
+==========  =========================  =========  ======  ========  ==========  =======  =========
+
+Lengths and bits are in um and slack in ps. The pin hops are now at most 21 um between centres,
+and the least slack of the video bus rose from 16.9 ps to 24.7 ps. Station A of stream 3 followed
+the ingest west, from 419 um to 69 um, so its hops to station B and encoder 3 grew by 200 to
+230 um. The ingest's ``load_pending`` select moved west with the ingest while the banks stayed
+in the middle of the strip, so the settings fanout reaches up to 439 um and its least slack fell
+from 26.5 ps to 11.7 ps, now the least of any bus.
 
 Layers
 ------
