@@ -72,8 +72,8 @@ Source of the figures
 The routed figures come from run r10, the routed layout of commit 406da11, timed with sign-off's
 own extraction of that layout (the slow-corner SPEF of sign-off run s5). The figures of r9 in the
 comparison below come from the same report on run r9 (commit 264b870) with the slow-corner SPEF
-of sign-off run s4. The register positions under Differences from the specification come from
-the earlier run r4 (commit 66bbd67) and were not read again. You can repeat the run with:
+of sign-off run s4. The register positions under Differences from the specification were read
+from the routed DEF of r10. You can repeat the run with:
 
 .. code-block:: text
 
@@ -388,58 +388,100 @@ output stage at the east edge. The bank read nets leave the macro pins on M5, wi
 Differences from the specification
 ==================================
 
-The ingest is not at the west pins. The specification places the ingest registers at 0 to 15 um,
-but placement drew each ingest toward the middle of the strip, where its bank registers feed every
-unit of the stream. The table gives the centre and the span in x of the register groups, read from
-the routed database of r4.
+The ingest is at the west pins, as the specification places it, but its settings banks are not.
+The floorplan boxes every register of the ingest but ``bank_held`` and ``regs_snapshot`` in the
+first 15 um of the core, and the placer put the banks in the middle of the strip, where they feed
+every unit of the stream. The table gives the centre and the span in x of the register groups,
+read from the routed DEF of r10.
 
 .. list-table::
    :header-rows: 1
 
    * - Stream
      - ``u_ingest.in_data`` (um)
-     - ``u_ingest.bank_held`` (um)
+     - ``u_ingest`` without its banks (um)
+     - ``bank_held`` and ``regs_snapshot`` (um)
      - ``u_vstation_a.out_data`` (um)
      - ``u_vstation_b.out_data`` (um)
    * - 0
-     - 69 (60 to 117)
-     - 288 (177 to 411)
-     - 143 (116 to 204)
-     - 314 (207 to 390)
+     - 4 (1 to 10)
+     - 11 (1 to 16)
+     - 235 (192 to 330)
+     - 30 (27 to 34)
+     - 222 (137 to 289)
    * - 1
-     - 142 (88 to 214)
-     - 285 (201 to 487)
-     - 210 (201 to 223)
-     - 278 (224 to 339)
+     - 5 (1 to 13)
+     - 9 (1 to 16)
+     - 226 (153 to 338)
+     - 32 (27 to 38)
+     - 140 (125 to 221)
    * - 2
-     - 136 (84 to 217)
-     - 297 (223 to 441)
-     - 228 (206 to 300)
-     - 390 (303 to 434)
+     - 8 (5 to 11)
+     - 11 (1 to 16)
+     - 232 (181 to 334)
+     - 45 (36 to 93)
+     - 198 (172 to 217)
    * - 3
-     - 300 (215 to 396)
-     - 317 (248 to 449)
-     - 413 (408 to 417)
-     - 467 (421 to 611)
+     - 9 (6 to 15)
+     - 12 (2 to 16)
+     - 246 (205 to 352)
+     - 69 (37 to 95)
+     - 300 (137 to 348)
 
-The long wire of the video bus therefore lies between the west pins and the ingest's port
-registers, inside the 389 ps that the 320 ps input budget leaves. In r4 it ran 500 um for stream 3
-and left 1.3 ps. In r9, with the port registers clocked at the mean arrival, its longest bit is
-367 um (stream 3) and the least margin is 16.9 ps (stream 2), still the least of any bus. The port
-registers should be held at the west edge, or the pins given a register stage there.
+The other port registers are at their pins as well. The x and y spans below are those of the
+placed registers in r10, inside the boxes that the floorplan gives them.
 
-The settings fanout has no stage per region. The specification gives the register fanout one stage
-per region, but the RTL registers the settings only in the ingest, and its banks drive every unit
-of the stream in one cycle. It meets timing in r9 by 26.5 ps over up to 386 um, with the ingest near
-the middle. With the ingest held at the west edge, the path from its banks to the coded packers
-would grow to about 600 um, so the fanout needs its stages before the ingest can move.
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Box (um)
+     - Placed, x (um)
+     - Placed, y (um)
+   * - Ingest with its port registers, all four streams
+     - 1,436
+     - x 1.1 to 16.1, full height
+     - 1.2 to 16.0
+     - 1.1 to 125.3
+   * - ``mac_*`` output registers of ``u_transmit.u_mac_output``
+     - 74
+     - x 729.7 to 744.7, full height
+     - 729.8 to 731.6
+     - 44.8 to 125.3
+   * - PTP time registers ``u_shaper.ptp``
+     - 80
+     - x 460.3 to 725.9, y 1.1 to 40.2 (the band under the packet buffers)
+     - 460.4 to 474.1
+     - 1.1 to 39.7
+
+The pin hop must fit in the 389 ps that the 320 ps input budget leaves. With the ingest at the
+pins its longest bit is 106 um (stream 1, whose pins spread over the whole west edge), and the
+least margin is 24.7 ps (stream 3).
+
+The settings fanout has no stage per region. The specification asked for one stage per region
+when it estimated the register fanout at up to 470 um. The RTL registers the settings only in
+the ingest, and its banks drive every unit of the stream in one cycle. No stage is built, because
+the settings change only once a frame, when the ingest loads a bank at a start-of-frame beat, and
+every bit of the fanout meets a single cycle as routed. In r10 its longest bit is 439 um (stream
+3, bank to coded packer) and its least slack 11.7 ps (stream 0, bank to encoder 0). That margin
+is the least of any bus, and the same hop holds the worst setup path of sign-off run s5. The
+``load_pending`` select of ``cfg_bank`` sits with the rest of the ingest at 14 to 16 um, so every
+path that starts at the select runs from the west edge to a unit of the stream.
 
 A station does not cut its bus at one place. The bits of a station are placed apart, each near its
-own driver and loads, so station B of stream 0 spanned 207 to 390 um in r4. The Bit column, not the Centres
-column, is the figure to hold against the 300 um that a segment should not exceed.
+own driver and loads, so station B of stream 3 spans 137 to 348 um in r10. The Bit column, not
+the Centres column, is the figure to hold against the 300 um that a segment should not exceed. In
+r10 the video bus exceeds it from station A of stream 3 (318 and 340 um) and the settings fanout in
+every stream, and every such hop meets timing.
 
-The strip is longer than the specification's 672 um. The routed outline is 737.7 um, the encoder
-tiles span 18 to 388 um, the template 407 to 440 um and the packet-buffer banks 456 to 716 um.
+The read chain is longer than the specification's estimate of about 290 um. Its hops add up to
+613 um in r10 (417 um in r9), because the stage registers of each packet buffer are spread along
+the band, those of stage 3 from 479 to 729 um.
+
+The strip is longer than the specification's 672 um. The die is 745.8 um long (core 743.6 um),
+the line SRAMs of the encoder tiles span 18.2 to 391.9 um, the template 411.1 to 444.3 um and the
+packet-buffer banks 460.9 to 724.3 um.
 
 Not reported
 ============
