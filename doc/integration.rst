@@ -8,6 +8,10 @@ The scaler abuts its west edge and the MAC lies past its east edge. The block ro
 and leaves M8 and M9 to the chip. The north edge has no signal pins, and the power pins are the
 block's M7 straps.
 
+Layout figures in these notes are those of run r10, the routed layout of commit 406da11, and of
+its sign-off run s5, unless a figure names another run. The buses inside the block, their
+stations and their routed slack are given in *Elblag-VTX bus plan*.
+
 Ports and timing budgets
 ========================
 
@@ -70,9 +74,68 @@ constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
      - func
      - asynchronous, at most 709 ps from pin to synchronizer
 
-``vid{s}_tready`` and every ``mac_*`` output come straight from a flop beside the pin. The
-video ports abut the scaler, and the MAC ports are timed as a synchronous ``clk`` interface, so
-the MAC's transmit input must be clocked by the same ``clk``.
+``vid{s}_tready`` and every ``mac_*`` output come straight from a flop near its edge. In r10 the
+``tready`` flops are 7.8 to 15.5 um from the west edge and the ``mac_*`` flops 14.2 to 16.0 um
+from the east edge. The video ports abut the scaler, and the MAC ports are timed as a synchronous
+``clk`` interface, so the MAC's transmit input must be clocked by the same ``clk``.
+
+Pins
+----
+
+The floorplan gives each group of pins its edge, span and layer, the pin placer orders the pins
+within the span, and ``clk`` is set at the middle of the south edge. The table gives the edge,
+layer and span of each group as routed in r10, read from the pins of its routed DEF. Positions
+are in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Span (um)
+   * - West
+     - ``vid{s}_tdata[39:0]``, ``vid{s}_tuser[1:0]``, ``vid{s}_tvalid``, ``vid{s}_tready``
+     - 176
+     - M4
+     - y 0.7 to 125.5
+   * - East
+     - ``mac_tdata[63:0]``, ``mac_tkeep[7:0]``, ``mac_tlast``, ``mac_tvalid``, ``mac_tready``
+     - 75
+     - M4
+     - y 96.7 to 124.6
+   * - South
+     - ``ptp_time[79:0]``
+     - 80
+     - M5
+     - x 460.4 to 475.5, 0.192 um pitch
+   * - South
+     - APB (85), ``irq``, ``pclk``, ``rst_n``, ``prst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 123
+     - M5
+     - x 194.8 to 233.4
+   * - South
+     - ``clk``
+     - 1
+     - M5
+     - x 372.9
+   * - North
+     - none
+     - 0
+     -
+     -
+   * - Power
+     - ``VDD`` and ``VSS``, one M7 strap of each every 10.8 um, full height
+     - 69 each
+     - M7
+     - ``VDD`` x 3.88 to 738.28, ``VSS`` x 3.08 to 737.48
+
+The specification asks for the west and east pins on M4 and M6, with stream 0 northmost. In r10
+they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
+the north 28 um of the east edge. Take each pin's position from the LEF abstract.
 
 Clocks
 ======
