@@ -163,6 +163,52 @@ Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at both corn
 on-chip variation. Every crossing between ``clk`` and ``pclk`` is inside the block through a
 two-flop synchronizer. The top needs no constraint between the two clocks for this block.
 
+Clock arrival at the port registers
+-----------------------------------
+
+The port budgets count from the mean ``clk`` arrival over the block's registers, and the clock
+tree stage balances the port registers to that mean. Sign-off holds each of the 354 registers on
+a ``clk`` port path within 5% of the period (35.45 ps) of the mean, and ``make clock_report``
+holds the west and east port registers within 30 ps of it on the flow's own extraction. In r10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (func mode)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk`` arrival, sign-off run s5
+     - 495.0 ps
+     - 351.6 ps
+     - 270.3 ps
+   * - Largest offset of the 354 port registers from that mean, sign-off run s5
+     - 21.6 ps
+     - 21.5 ps
+     - 19.5 ps
+   * - Mean ``pclk`` arrival, sign-off run s5 (87 port registers within 0.8 ps of it)
+     - 92.0 ps
+     - 64.0 ps
+     - 47.9 ps
+   * - Mean ``clk`` arrival over 34,365 registers, clock report
+     - 530.0 ps
+     -
+     - 248.9 ps
+   * - West port registers (172), clock report
+     - 525.2 to 544.6 ps, at most 14.6 ps off the mean
+     -
+     - at most 14.2 ps off the mean
+   * - East port registers (74), clock report
+     - 512.9 to 526.7 ps, at most 17.1 ps off the mean
+     -
+     - at most 5.9 ps off the mean
+
+The two means come from different extractions and timer set-ups. They differ by 35 ps at the slow
+corner and 21 ps at the fast one, so hold a register's arrival against the mean of the same
+source. The PTP time registers are among the 354 that sign-off checks, but the clock report does
+not list them.
+
 Resets
 ======
 
