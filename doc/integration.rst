@@ -252,8 +252,11 @@ the drops of the chip grid and the block grid add. The block is designed for at 
 own, measured with ideal sources at the crossings of the chip's M8 straps and the block's M7
 straps. The chip grid must hold its own drop, down to those crossings, within 1%. Sign-off checks
 the block alone against the limit of 3%, so the share rests on the block's design target. Fed at
-the crossings below, the routed block of run r7 drops 1.07% on VDD and 1.54% on VSS (sign-off's
-IR check at TT with the workload's activity).
+the crossings below, run r10 drops 1.43% (10.0 mV) on VDD and 1.63% (11.4 mV) on VSS in sign-off
+run s5, whose IR check runs at TT (0.7 V) with the workload's activity. The worst VDD point is at
+(486.1, 90.5) um, between the first two packet-buffer banks, and the worst VSS point at
+(183.4, 4.3) um by the south edge. Both drops are estimates, because they rest on the SRAM power
+below.
 
 Source pitch
 ------------
@@ -264,7 +267,8 @@ pitch of 24 um per net over the block, with VDD straps at y = 12, 36, 60, 84 and
 straps 12 um above them, so each M7 strap has five sources over the 126.36 um height. A wider M8
 pitch must be agreed with the block owner, because it moves the sources apart and raises the
 block's own drop. Sign-off feeds the grid at exactly those crossings, which
-``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF.
+``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF. They match
+the M7 straps of r10, and s5 feeds each net at 345 points.
 
 SRAM power
 ----------
@@ -300,8 +304,11 @@ so every figure that rests on them is an estimate.
      -
      - 57.5 mW
 
-The packet buffers (24 mW) are in the north half of the east region, from 415 um to 655 um. The
-cells' power comes from the workload run's activity once the block has been routed.
+The packet-buffer banks (24 mW of the estimate) fill the north of the east region, at x 460.9 to
+724.3 um and y 41.3 to 125.3 um in r10. The cells' power comes from the workload run's activity
+once the block has been routed. Sign-off's power check takes the SRAMs' power from these figures
+and from what their Liberty models state, and in run s5 it counts 183.9 mW for the 41 macros of
+227.0 mW for the whole block (estimates, TT, the workload's activity).
 
 Test
 ====
