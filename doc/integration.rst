@@ -371,7 +371,7 @@ The views below were built from run r9 (commit 264b870), which passed sign-off i
    * - Bus plan
      - *Elblag-VTX bus plan*
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - built from run r9 with the slow-corner SPEF of sign-off run s4
+     - built from run r10 with the slow-corner SPEF of sign-off run s5
 
 The timing models of r9 give these figures. Clock-to-output is read with a propagated clock and
 a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
