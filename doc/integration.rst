@@ -8,6 +8,10 @@ The scaler abuts its west edge and the MAC lies past its east edge. The block ro
 and leaves M8 and M9 to the chip. The north edge has no signal pins, and the power pins are the
 block's M7 straps.
 
+Layout figures in these notes are those of run r10, the routed layout of commit 406da11, and of
+its sign-off run s5, unless a figure names another run. The buses inside the block, their
+stations and their routed slack are given in *Elblag-VTX bus plan*.
+
 Ports and timing budgets
 ========================
 
@@ -70,9 +74,68 @@ constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
      - func
      - asynchronous, at most 709 ps from pin to synchronizer
 
-``vid{s}_tready`` and every ``mac_*`` output come straight from a flop beside the pin. The
-video ports abut the scaler, and the MAC ports are timed as a synchronous ``clk`` interface, so
-the MAC's transmit input must be clocked by the same ``clk``.
+``vid{s}_tready`` and every ``mac_*`` output come straight from a flop near its edge. In r10 the
+``tready`` flops are 7.8 to 15.5 um from the west edge and the ``mac_*`` flops 14.2 to 16.0 um
+from the east edge. The video ports abut the scaler, and the MAC ports are timed as a synchronous
+``clk`` interface, so the MAC's transmit input must be clocked by the same ``clk``.
+
+Pins
+----
+
+The floorplan gives each group of pins its edge, span and layer, the pin placer orders the pins
+within the span, and ``clk`` is set at the middle of the south edge. The table gives the edge,
+layer and span of each group as routed in r10, read from the pins of its routed DEF. Positions
+are in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Span (um)
+   * - West
+     - ``vid{s}_tdata[39:0]``, ``vid{s}_tuser[1:0]``, ``vid{s}_tvalid``, ``vid{s}_tready``
+     - 176
+     - M4
+     - y 0.7 to 125.5
+   * - East
+     - ``mac_tdata[63:0]``, ``mac_tkeep[7:0]``, ``mac_tlast``, ``mac_tvalid``, ``mac_tready``
+     - 75
+     - M4
+     - y 96.7 to 124.6
+   * - South
+     - ``ptp_time[79:0]``
+     - 80
+     - M5
+     - x 460.4 to 475.5, 0.192 um pitch
+   * - South
+     - APB (85), ``irq``, ``pclk``, ``rst_n``, ``prst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 123
+     - M5
+     - x 194.8 to 233.4
+   * - South
+     - ``clk``
+     - 1
+     - M5
+     - x 372.9
+   * - North
+     - none
+     - 0
+     -
+     -
+   * - Power
+     - ``VDD`` and ``VSS``, one M7 strap of each every 10.8 um, full height
+     - 69 each
+     - M7
+     - ``VDD`` x 3.88 to 738.28, ``VSS`` x 3.08 to 737.48
+
+The specification asks for the west and east pins on M4 and M6, with stream 0 northmost. In r10
+they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
+the north 28 um of the east edge. Take each pin's position from the LEF abstract.
 
 Clocks
 ======
@@ -99,6 +162,52 @@ Clocks
 Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at both corners, with 5%
 on-chip variation. Every crossing between ``clk`` and ``pclk`` is inside the block through a
 two-flop synchronizer. The top needs no constraint between the two clocks for this block.
+
+Clock arrival at the port registers
+-----------------------------------
+
+The port budgets count from the mean ``clk`` arrival over the block's registers, and the clock
+tree stage balances the port registers to that mean. Sign-off holds each of the 354 registers on
+a ``clk`` port path within 5% of the period (35.45 ps) of the mean, and ``make clock_report``
+holds the west and east port registers within 30 ps of it on the flow's own extraction. In r10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (func mode)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk`` arrival, sign-off run s5
+     - 495.0 ps
+     - 351.6 ps
+     - 270.3 ps
+   * - Largest offset of the 354 port registers from that mean, sign-off run s5
+     - 21.6 ps
+     - 21.5 ps
+     - 19.5 ps
+   * - Mean ``pclk`` arrival, sign-off run s5 (87 port registers within 0.8 ps of it)
+     - 92.0 ps
+     - 64.0 ps
+     - 47.9 ps
+   * - Mean ``clk`` arrival over 34,365 registers, clock report
+     - 530.0 ps
+     -
+     - 248.9 ps
+   * - West port registers (172), clock report
+     - 525.2 to 544.6 ps, at most 14.6 ps off the mean
+     -
+     - at most 14.2 ps off the mean
+   * - East port registers (74), clock report
+     - 512.9 to 526.7 ps, at most 17.1 ps off the mean
+     -
+     - at most 5.9 ps off the mean
+
+The two means come from different extractions and timer set-ups. They differ by 35 ps at the slow
+corner and 21 ps at the fast one, so hold a register's arrival against the mean of the same
+source. The PTP time registers are among the 354 that sign-off checks, but the clock report does
+not list them.
 
 Resets
 ======
@@ -143,8 +252,11 @@ the drops of the chip grid and the block grid add. The block is designed for at 
 own, measured with ideal sources at the crossings of the chip's M8 straps and the block's M7
 straps. The chip grid must hold its own drop, down to those crossings, within 1%. Sign-off checks
 the block alone against the limit of 3%, so the share rests on the block's design target. Fed at
-the crossings below, the routed block of run r7 drops 1.07% on VDD and 1.54% on VSS (sign-off's
-IR check at TT with the workload's activity).
+the crossings below, run r10 drops 1.43% (10.0 mV) on VDD and 1.63% (11.4 mV) on VSS in sign-off
+run s5, whose IR check runs at TT (0.7 V) with the workload's activity. The worst VDD point is at
+(486.1, 90.5) um, between the first two packet-buffer banks, and the worst VSS point at
+(183.4, 4.3) um by the south edge. Both drops are estimates, because they rest on the SRAM power
+below.
 
 Source pitch
 ------------
@@ -155,7 +267,8 @@ pitch of 24 um per net over the block, with VDD straps at y = 12, 36, 60, 84 and
 straps 12 um above them, so each M7 strap has five sources over the 126.36 um height. A wider M8
 pitch must be agreed with the block owner, because it moves the sources apart and raises the
 block's own drop. Sign-off feeds the grid at exactly those crossings, which
-``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF.
+``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF. They match
+the M7 straps of r10, and s5 feeds each net at 345 points.
 
 SRAM power
 ----------
@@ -191,8 +304,11 @@ so every figure that rests on them is an estimate.
      -
      - 57.5 mW
 
-The packet buffers (24 mW) are in the north half of the east region, from 415 um to 655 um. The
-cells' power comes from the workload run's activity once the block has been routed.
+The packet-buffer banks (24 mW of the estimate) fill the north of the east region, at x 460.9 to
+724.3 um and y 41.3 to 125.3 um in r10. The cells' power comes from the workload run's activity
+once the block has been routed. Sign-off's power check takes the SRAMs' power from these figures
+and from what their Liberty models state, and in run s5 it counts 183.9 mW for the 41 macros of
+227.0 mW for the whole block (estimates, TT, the workload's activity).
 
 Test
 ====
@@ -255,7 +371,7 @@ The views below were built from run r9 (commit 264b870), which passed sign-off i
    * - Bus plan
      - *Elblag-VTX bus plan*
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - built from run r9 with the slow-corner SPEF of sign-off run s4
+     - built from run r10 with the slow-corner SPEF of sign-off run s5
 
 The timing models of r9 give these figures. Clock-to-output is read with a propagated clock and
 a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
