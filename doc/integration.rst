@@ -328,8 +328,9 @@ corner only. The target fails if a view is missing or empty, and it ends with
 ``scripts/check_views``, which holds the LEF pins to the netlist's ports, reads every timing
 model back in the timer and requires the FF clock-to-output to be smaller than the SS one.
 
-The views below were built from run r9 (commit 264b870), which passed sign-off in run s4 with
-+4.8 ps of setup and +10.9 ps of hold slack.
+The views below were built by ``make views`` from run r10 in the clone of the release run s6
+(commit d74cbfc), which passed sign-off with ``--release`` at +11.9 ps of setup and +5.5 ps of
+hold slack, and ``scripts/check_views`` passed on them.
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +339,11 @@ The views below were built from run r9 (commit 264b870), which passed sign-off i
    * - View
      - File
      - Content
-     - Size (r9)
+     - Size (r10)
    * - GDS
      - ``elblag_vtx.gds``
      - Copy of the routed block's GDS, cell and SRAM layouts merged
-     - 186 MB
+     - 203 MB
    * - LEF
      - ``elblag_vtx.lef``
      - Abstract of the 745.794 x 126.36 um die with 455 signal pins (176 west, 75 east,
@@ -358,22 +359,23 @@ The views below were built from run r9 (commit 264b870), which passed sign-off i
    * - Netlist
      - ``elblag_vtx.v``
      - Routed flat netlist with fill, taps and decaps, the 41 SRAM macros as black boxes
-     - 24 MB
+     - 25 MB
    * - SPEF
      - ``elblag_vtx_SS.spef``, ``elblag_vtx_FF.spef``
-     - Parasitics of the 125,999 routed nets
-     - 194 MB each
+     - Parasitics of the 132,259 routed nets
+     - 232 MB each
    * - SDC
      - ``elblag_vtx_func.sdc``, ``elblag_vtx_shift.sdc``
      - The block's own constraints of the mode on the extracted clock tree, without
        ``set_driving_cell``
-     - 154 kB, 56 kB
+     - 144 kB, 55 kB
    * - Bus plan
      - *Elblag-VTX bus plan*
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
      - built from run r10 with the slow-corner SPEF of sign-off run s5
 
-The timing models of r9 give these figures. Clock-to-output is read with a propagated clock and
+The timing models of r10 give these figures, which are estimates where a path passes an SRAM,
+because the SRAMs have a typical view only. Clock-to-output is read with a propagated clock and
 a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
 the functional inputs they hold a setup check only, because shift leaves those ports out of hold.
 
@@ -384,25 +386,25 @@ the functional inputs they hold a setup check only, because shift leaves those p
      - SS
      - FF
    * - ``clk`` to ``mac_tdata[0]``, late
-     - 559.7 ps
-     - 303.4 ps
+     - 667.2 ps
+     - 351.0 ps
    * - ``clk`` to ``mac_tdata[0]``, early
-     - 534.6 ps
-     - 291.7 ps
+     - 646.1 ps
+     - 338.9 ps
    * - Setup at ``vid0_tdata[0]``
-     - -134.4 ps
-     - -89.8 ps
+     - -236.4 ps
+     - -148.5 ps
 
-The minimum ``clk`` period and the tree delays were read only from the models of run r7, before
-the port registers were balanced: 693.1 ps and 424.9 ps, and sinks from 242 to 486 ps at SS and
-129 to 258 ps at FF.
+The models give a minimum ``clk`` period of 689.3 ps at SS and 423.4 ps at FF (an estimate,
+because the SRAM read paths bind), and clock tree delays from 353.8 to 552.5 ps at SS and from
+193.2 to 311.4 ps at FF.
 
 Using the views
 ---------------
 
 Time the Liberty models with a propagated clock. With an ideal clock the timer takes the
-model's clock tree delay off every clock-to-output arc, which then reads 486 ps short at SS
-(94.7 ps instead of 580.4 ps at ``mac_tdata[0]`` in the models of r7). Each arc has a late timing
+model's clock tree delay off every clock-to-output arc, which then reads 547.5 ps short at SS
+(119.7 ps instead of 667.2 ps at ``mac_tdata[0]`` in the models of r10). Each arc has a late timing
 group and an early one marked ``sdf_cond : "1'b1"``, so the timer takes the late group for setup
 and the early group for hold.
 
@@ -416,5 +418,5 @@ The models leave out path exceptions that have ``-to`` or ``-through``. They are
 the block's SDC at ``scan_out`` in func and at the functional outputs in shift.
 
 The platform's extraction rules hold one model, so the SS and FF SPEF files carry the same
-wires. They differ in 799 of 6.8 million lines, in the node numbers of a few nets and the last
-digit of a few coupling values.
+wires. In r10 they differ in 755 of about 8.1 million lines, in the node numbers of a few nets and
+the coupling values that follow from them.

@@ -813,15 +813,16 @@ Pins
    * - West
      - ``vid{s}_tdata[39:0]``, ``vid{s}_tuser[1:0]``, ``vid{s}_tvalid``, ``vid{s}_tready``
      - 176
-     - Stream 0 northmost, over the full 112 um (0.64 um pitch), M4 and M6
+     - Anywhere on the west edge, M4; the pin placer orders them (in r10 the streams interleave
+       over y 0.7 to 125.5 um)
    * - East
      - ``mac_*``
      - 75
-     - Over the full 112 um (1.5 um pitch), M4 and M6
+     - Anywhere on the east edge, M4; the pin placer orders them (in r10 y 96.7 to 124.6 um)
    * - South
      - ``ptp_time[79:0]``
      - 80
-     - Under the packet buffers, 415 to 655 um, M5
+     - Under the packet buffers, 415 to 655 um, M5 (in r10 x 460.4 to 475.5 um)
    * - South
      - APB (85), ``irq``, ``pclk``, ``rst_n``, ``prst_n``, ``scan_en``, ``test_mode``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
