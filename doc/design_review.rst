@@ -212,7 +212,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - The outline was fixed at RTL freeze from the placed area at 62%: a 743.634 by 124.2 um
        core in a 745.794 by 126.36 um die. ``NUM_ENCODERS`` is 4, the legal value nearest 80,000
        cells.
-     - placement (floorplan check, 62.0% in run r5)
+     - placement (floorplan check, 62.4% in run r10)
    * - W-3
      - From an unknown state, with both resets asserted together for their minimum lengths,
        ``rst_n`` ends first and the core side of the APB bridge leaves reset while the APB side

@@ -201,6 +201,15 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 22,228
+   * - r10
+     - 406da11, fresh clone (sign-off run s5); d74cbfc, fresh clone (release run s6)
+     - detailed route, fill, GDS
+     - +17.2 (sign-off: +11.9)
+     - 0
+     - +7.7 (sign-off: +5.5)
+     - 0
+     - 0
+     - 22,228
 
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
@@ -217,5 +226,6 @@ clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mu
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist).
 
-``signoff.csv`` holds the figures of sign-off run s4, written by ``signoff run --record``; the
-sign-off command's record check compares later runs against it.
+``signoff.csv`` holds the figures of sign-off run s5, written by ``make signoff
+SIGNOFF_ARGS=--record``; the sign-off command's record check compares later runs, the release run
+s6 among them, against it.

@@ -119,3 +119,72 @@ The routed repair keeps a 26 ps setup margin, which t4 did not reach (+17.2 ps).
 the flow and sign-off on t4 is 5.3 ps, so ``make ci`` holds the routed setup slack to 6 ps
 (``ROUTE_SETUP_MARGIN``), the level at which a layout that the flow calls closed passes
 sign-off.
+
+Sign-off runs s5 and s6
+-----------------------
+
+Run r10 is t4 built again from a fresh clone of commit 406da11 with an empty build folder, and it
+gave t4's figures to the picosecond at every stage (placement -44.3 ps, clock tree -6.0 ps, global
+route -50.5 ps, routed +17.2 ps setup and +7.7 ps hold). The first ``make signoff`` there stopped
+at once, because the sign-off command refuses ``--record`` together with ``--release``
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``), so the record was written in a run of its own. Sign-off run s5,
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=s5`` on that clone, gave::
+
+    SIGNOFF PASS elblag_vtx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check had nothing to compare in that clone, which lay outside the project's folder. The
+project's checks passed: 16 of 16 chains in the scan shift simulation, 22 of 22 outputs known in
+each stream mode, the floorplan check (utilization 62.4%, SLVT 9.4%), the clock report (west edge
+off the mean by up to 14.6 ps, east edge by up to 17.1 ps, against 30 ps) and the bus slack. The
+worst paths per mode and corner are in ``worst_paths_s5.rst``. Its main figures are in
+``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s4 on r9
+     - s5 on r10
+   * - Setup, func SS (ps)
+     - +4.8
+     - +11.9
+   * - Setup, shift SS (ps)
+     - +95.9
+     - +185.0
+   * - Hold, func FF (ps)
+     - +10.9
+     - +5.5
+   * - Port registers off the mean, SS / TT / FF (ps)
+     - 23.3 / 19.6 / 16.8
+     - 21.6 / 21.5 / 19.5
+   * - IR drop, VDD / VSS
+     - 1.10% / 1.51%
+     - 1.43% / 1.63%
+   * - Cell area (um2)
+     - 21,002
+     - 21,576
+   * - Utilization, sign-off's figure
+     - 62.9%
+     - 63.5%
+
+The worst setup path of s5 is no longer a port path: it is the ingest's ``load_pending`` to
+encoder 0's slice head, 17 cells deep. The worst port path, ``ptp_time[54]``, has +20.7 ps. Hold is
+5.4 ps lower than in s4, at the west port registers (``vid1_tdata[9]``), which now sit at their
+pins behind a short wire.
+
+The worst-path report times sign-off's layout and extraction in a session of its own, and its
+slacks agree with ``report.json`` to within 0.2 ps in func setup and 1.3 ps in func hold at FF.
+In shift at SS it reads 180.3 ps against sign-off's 185.0 ps. The report is a record, and
+sign-off's own figures stand.
+
+The release run s6 is ``make signoff`` on a fresh clone of commit d74cbfc, which holds s5's record,
+inside the project's parent folder so that the lock check runs. It rebuilt r10 to the same DEF
+(equal SHA-256) and gave::
+
+    SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``--release``, under which nothing may be open, and with its figures equal to s5's record
+(the record check passes 20 of 20 items). Its worst paths, ``worst_paths_s6.rst``, equal those of
+s5, and the project's checks passed again. The hand-off views were built by ``make views`` in the
+same clone from the same database, and ``scripts/check_views`` passed on them.

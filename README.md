@@ -9,38 +9,85 @@ AXI4-Stream to the 25GbE MAC, timed from the chip's PTP time. It is one flat blo
 
 ![Routed layout, 745.8 x 126.4 um die](runs/layout.png)
 
-The picture is the routed block of run r9 (commit 264b870): line RAMs of the four encoder tiles
+The picture is the routed block of run r10 (commit 406da11): line RAMs of the four encoder tiles
 in the north and south rows on the west, the template and the twelve packet-buffer banks on the
 north edge of the east region.
 
+## Release 1.0
+
+Release 1.0 is the design of commit d74cbfc; the commits after it add documents and records
+only. Its sign-off run of record is s6, `make signoff` on a fresh
+clone of commit d74cbfc with an empty build folder, which rebuilt the block to GDS (layout r10)
+and ran the sign-off command with `--release`, under which nothing may be open:
+
+    SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks passed in the same run (`make signoff`): the scan shift through all 16
+chains, the four-state reset simulation of the routed netlist in every stream mode, the clock
+report, the floorplan, utilization, SLVT and scan check, the bus slack and the worst-path report
+([runs/worst_paths_s6.rst](runs/worst_paths_s6.rst)). Sign-off run s5, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
+406da11, wrote [runs/signoff.csv](runs/signoff.csv) from the same layout, which s6 compared its
+figures with.
+
+Signed off: the block at `NUM_ENCODERS` = 4 at 1.41 GHz in both modes, with both latency bounds
+met. The hand-off views (GDS, LEF, Liberty at SS and FF for `func` and `shift`, netlist, SPEF per
+corner and SDC per mode) are built by `make views` from r10 and checked by `scripts/check_views`,
+as *Elblag-VTX integration notes*, section Hand-off views, describes. They are build products and
+are not committed.
+
+Open, each with its figure and reason:
+
+- The block has 106,099 cells after synthesis at the smallest legal encoder count, against the
+  planned 80,000 at eight encoders, so it carries four 4K60 inputs and not a 4K120 input
+  ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
+- Sign-off's DRC ran its deck on a sample of 195 of the die's 975 windows, so its pass judges a
+  fifth of the layout.
+- The SRAMs have a typical timing view only, so every path through them, the power and the IR drop
+  are estimates.
+- Setup has 11.9 ps to spare at sign-off and hold 5.5 ps, so an ECO has little room. The worst
+  setup path is the ingest's settings load into encoder 0, 17 cells deep
+  ([runs/worst_paths_s6.rst](runs/worst_paths_s6.rst)). It is also the settings fanout's least
+  slack, 11.7 ps over a 439 um bit, for which the bus plan builds no stage per region and says
+  why. The routed repair aims at 26 ps and reached 17.2 ps by the flow's own timing.
+- Sign-off's power adds the specification's SRAM estimates (57.5 mW) to the power in the SRAMs'
+  Liberty views (126.4 mW), so its 227 mW and the IR drop built on it count the SRAMs twice over
+  and err high.
+- A raw packet that closes at a packet boundary waits for the next beat of its stream, so a pause
+  of the source after a boundary, such as line blanking, delays it by the pause (W-1). The `rawcut`
+  run measures the raw path at 7 cycles, the bound, for the start-of-frame beat after a cut.
+- Two of the three surviving mutants are proven equal to the design at the unit's outputs, and the
+  third unobservable at four encoders, but that proof argues, without proving, that the encoder's
+  clock gate never stops a report ([formal/README.rst](formal/README.rst)).
+- No testbench run writes a budget row while the rate controller holds its copy (review row C-9).
+- The coded packer's branch for a held packet at a packet close is unreachable at the released
+  size and reachable at nine and ten encoders, where no run reaches it.
+- The placed block reads -44 ps of setup on ideal clocks, which the clock tree stage and routing
+  repair. CI stops a placement only below -60 ps.
+
 ## Targets and results
 
-The RTL was frozen at commit 66bbd67 and changed four times since, each for a finding that a
-run showed (W-3, R2-3, W-4 and W-1 in [doc/design_review.rst](doc/design_review.rst), recorded in
-[runs/second_review.rst](runs/second_review.rst)). The outline is fixed (745.794 x 126.36 um
-die). Layout figures come from run r9 (commit 264b870) and its sign-off run s4 (commit 620142b,
-which changes only the sign-off configuration) unless the row names another run, and both came
-before the W-1 change to the pgroup packer. The block is flat, so its sign-off timing is its flat
-timing. The SRAMs have typical timing views only, so every path through them is an estimate.
+Figures come from sign-off run s6 on layout r10 and its `make signoff`, unless the row names
+another run. The block is flat, so its sign-off timing is its flat timing.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | sign-off run s4: setup +4.8 ps (func, SS), hold +10.9 ps (func, FF), all 36 slack items pass in both modes at SS, TT and FF | met |
-| Rate loop | group size to quantizer step in at most 6 cycles | 6 (bench, every run with compressed traffic) | met |
-| Raw path | ingest to packet-buffer write in at most 7 cycles | 7 in `rawcut`, where the start-of-frame beat behind each abort token waits a cycle on the video bus; 6 in every other run with raw traffic | met |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | setup +11.9 ps (func, SS) and +185.0 ps (shift, SS), hold +5.5 ps (func, FF); all 36 slack items pass in both modes at SS, TT and FF | met |
+| Rate loop | group size to quantizer step in at most 6 cycles | 6 (every bench run with compressed traffic) | met |
+| Raw path | ingest to packet-buffer write in at most 7 cycles | 6 in the main bench, 7 in `rawcut` | met |
 | Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
-| Compressed schedule | every packet within the schedule margin (1.48 us) of its due time | latest 764 ns after its due time (`flat` run, four streams paced at a real line time) | met |
-| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 105,641 cells after synthesis at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
-| Utilization | 62% | 62.0% after placement (floorplan check, r9) | met |
-| SLVT share | at most 35% of cells | 11.8% of the placed cells (r9); every flop RVT or LVT | met |
-| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | sign-off run s4: 23.3 ps at SS, 19.6 at TT, 16.8 at FF, none of the 354 registers over ([runs/port_skew.rst](runs/port_skew.rst)) | met |
-| Static IR drop | at most 3% per rail, the block's own share 2% | sign-off run s4, fed at the chip's M8 crossings: 1.10% on VDD, 1.51% on VSS | met |
-| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 6 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist (`make scan_check`, r9) | met |
-| Reset from an unknown state | no control output unknown after reset | 22 of 22 outputs known after each reset in every stream mode (`make reset_check`, r9) | met |
-| Routing | M1 to M7, no violation | router: 0 violations; sign-off routing check passes, 0 opens and 0 shorts (s4) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | met |
-| Coverage | 90% of lines and branches | 99.1% of lines and 97.7% of branches (sign-off coverage check, run again after W-1) | met |
-| Sign-off | SIGNOFF PASS | run s4 on r9: SIGNOFF PASS, 28 checks pass and 6 do not apply; `make signoff` passes with the project's own checks | met |
+| Compressed schedule | every packet within the schedule margin (1.48 us) of its due time | latest 764 ns after its due time (`flat` run, four-state simulator) | met |
+| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 106,058 cells in sign-off's count of the synthesized netlist (106,099 in synthesis' own) at `NUM_ENCODERS` = 4, the smallest legal value; about 5,500 for each further encoder | over plan |
+| Outline | die at most 94,240 um2, fixed at RTL freeze | 745.794 x 126.36 um, 94,239 um2 | met |
+| Utilization | 62% | 62.4% after placement (floorplan check) | met |
+| SLVT share | at most 35% of cells | 9.4% of the placed cells; every flop RVT or LVT | met |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | 21.6 ps at SS, 21.5 at TT, 19.5 at FF, none of the 354 over; at their pins by the floorplan | met |
+| Static IR drop | at most 3% per rail, the block's own share 2% | fed at the chip's M8 crossings: 1.43% on VDD, 1.63% on VSS (estimate, SRAM power assumed) | met |
+| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk` | 16 chains, 34,411 scan flops, the 6 synchronizer flops left out; every chain returns its pattern in the shift simulation of the routed netlist | met |
+| Reset from an unknown state | no control output unknown after reset | 22 of 22 outputs known after each reset in every stream mode | met |
+| Routing | M1 to M7, no violation | router 0 violations; sign-off routing check 0 opens, 0 shorts, nothing above M7 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20, by the main bench alone as a release counts them ([runs/mutants.rst](runs/mutants.rst)) | met |
+| Coverage | 90% of lines and branches | 98.1% of lines and 96.9% of branches by the main bench alone (99.1% and 97.7% with the extra bench) | met |
+| Sign-off | SIGNOFF PASS | run s6 with `--release`: SIGNOFF PASS, 29 checks pass (the lock and the record among them) and 5 do not apply; `make signoff` passes with the project's own checks | met |
 
 ## What is closed and what is open
 
@@ -48,54 +95,34 @@ Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table ([doc/design_review.rst](doc/design_review.rst)),
 the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4, the self-checking
 testbench, constraints by mode, synthesis with inferred clock gates, and the flow through detailed
-routing, fill and GDS. The routed netlist of r9 proves equal to the RTL it was built from. Every
-case of the second review (R2-1 to R2-6) has a directed run. The APB bridge no longer takes a
-request at power-up before the APB side has been reset (W-3), `tready` drops a cycle before the
-ingest enters reset (R2-3), and the coded packer releases each compressed packet when it closes, so
-the paced `flat` run keeps every packet within the schedule margin (W-4). A raw frame cut exactly
-at a packet boundary ends with a marked packet, because the pgroup packer holds a packet that
-closes at a boundary until the next word of its stream shows whether the frame goes on (W-1). The
-clock tree stage balances the registers on port paths to the mean clock arrival
-([runs/port_skew.rst](runs/port_skew.rst)). Sign-off's static IR drop is fed at the chip's M8
-crossings, as the integration notes assume. The hand-off views (GDS, LEF, Liberty at SS and FF for
-both modes, netlist, SPEF and SDC) are built by `make views`, as *Elblag-VTX integration notes*,
-section Hand-off views, describes.
+routing, fill and GDS. The routed netlist proves equal to the RTL. Every case of the two reviews and
+every weakness found later (W-1 to W-4, C-1 to C-9) has its fix and its covering run or proof in the
+review table. Since run s4:
 
-The testbench has twenty-one runs. Sign-off's bench check runs twelve of them (design.json), and
-the seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`,
-`steady`, `stall` and `reserve`) and `rawcut` form an extra bench in the sign-off configuration,
-which the mutant and coverage checks run as well. `interleave8` needs `NUM_ENCODERS` = 8 and runs
-with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`, which writes a copy of the testbench
-with that value into the build folder. Run any one of them in the four-state simulator with `make
-bench BENCH_TEST=NAME`.
+- A raw frame cut exactly at a packet boundary ends with a marked packet (W-1, run `rawcut`).
+- The testbench's APB master runs transfers back to back, a read straight after each write and
+  long wait states (run `apb`, and `regs` in the main bench), and the rule is stated in
+  *Elblag-VTX ports and registers*, section Transfers in sequence.
+- Every mutant that survived s4 has a test (`reset_apb` catches the bridge's `prst_n` hold-off held
+  open) or a proof (`make formal`, [formal/README.rst](formal/README.rst)), and the coded packer's
+  unreached branch is proven unreachable at the released size.
+- The gap between the flow's timing and sign-off's (10.6 ps on r9) is traced to its causes and
+  closed to 5.3 ps, so a layout that the flow calls closed passes sign-off
+  ([runs/closure.rst](runs/closure.rst)). The ten worst setup and five worst hold paths of each
+  sign-off run, per mode and corner, are in `runs/worst_paths_RUN.rst`.
+- The registers on port paths sit at their pins: video and the ingest at the west edge, MAC at the
+  east edge, PTP time under the packet buffers (*Elblag-VTX specification*, section Port
+  registers, and *Elblag-VTX bus plan*).
 
-Open. The pending list ([signoff/pending](signoff/pending)) is empty, because every sign-off check
-passes, but these remain:
+The testbench has twenty-two runs. Sign-off's bench check runs twelve of them (design.json). The
+seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
+`stall` and `reserve`), `rawcut` and `apb` form an extra bench in the sign-off configuration,
+which the mutant and coverage checks also run, except at a release. `interleave8` needs
+`NUM_ENCODERS` = 8 and runs with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`. Run any one
+of them in the four-state simulator with `make bench BENCH_TEST=NAME`.
 
-- Sign-off's DRC ran on a sample of 195 of the die's 975 windows, so its pass judges less than the
-  whole layout.
-- Setup at sign-off has 4.8 ps to spare, 10.6 ps less than the router's own figure for the same
-  layout, so an ECO has little room ([runs/port_skew.rst](runs/port_skew.rst)).
-- The balance of the port registers is done after the tree is built and depends on the placement.
-  In its trials on an earlier placement it came within 4 to 7 ps of sign-off's limit
-  ([runs/port_skew.rst](runs/port_skew.rst)).
-- The cell count is 1.3 times the plan at the smallest encoder count
-  ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
-- The bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) finds the ingest registers well inside the
-  strip rather than at the west pins, and the per-stream settings fanout without the planned stage
-  per region. Every hop meets timing.
-- Four mutants survive the sign-off check ([runs/mutants.rst](runs/mutants.rst)). `make formal`
-  proves two of them equivalent (a clock gate held open and a redundant queue flag). A budget load
-  and a report that never meet is proven so at the rate controller, given three margins of the
-  encoder's up-link timing that are argued but not proven. The new APB hold-off held open is
-  caught only by the four-state simulator's `reset_apb` run.
-- The coded packer's branch for a held packet at a packet close is proven unreachable at one and
-  two encoders a stream, so it is dead code at the released size. It can be reached at three.
-- The W-1 change has been through the testbench and the coverage check only. It has not been
-  synthesized, laid out, proved equal to a netlist or put through the mutant check, so every
-  layout, sign-off and mutant figure above, coverage aside, is of the RTL before it.
-- A raw packet that closes at a packet boundary waits for the next beat of its stream, so a pause
-  of the source after a boundary, such as line blanking, delays it by the pause (W-1).
+The pending list ([signoff/pending](signoff/pending)) is empty. What remains open is listed under
+Release 1.0.
 
 ## Building and testing
 
@@ -104,15 +131,20 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, builds the block
-at full size through detailed routing, fill and GDS, holds the placed and the routed slack to the
-pending list, runs the early sign-off on the placed design, holds the placement to the floorplan
+at full size through detailed routing, fill and GDS, holds the placed setup slack above -60 ps and
+the routed setup slack to a 6 ps margin (the gap to sign-off's timing) unless the pending list
+names them, runs the early sign-off on the placed design, holds the placement to the floorplan
 and scan targets (`scripts/check_floorplan`), reports the clock arrival at the port registers
 (`make clock_report`), runs the sign-off command's routing check and proves the routed netlist
 equal to the RTL. `make signoff` rebuilds the block to GDS and runs the whole sign-off command in
-both modes with the project's own checks. Other targets: `make synth floorplan place cts groute
+both modes with the release bars (`--release`), then the project's own checks and the worst-path
+report. After a change that moves the main figures, renew the record that a release compares with
+by `make signoff SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. Other targets: `make synth floorplan place cts groute
 route final` (one database a stage under `build/flow`, each stage rebuilt only when the content of
 its inputs changes), `make views` (the hand-off views under `build/flow/views`, checked by
-`scripts/check_views`), `make early`, `make check`, `make picture`, and `make formal`, which runs
+`scripts/check_views`), `make worst_paths` (the worst-path table of the last sign-off run),
+`make trial_synth NUM_ENCODERS=N` (a netlist at another encoder count), `make early`, `make check`,
+`make picture`, and `make formal`, which runs
 the formal proofs of mutants and branches that no testbench run settles
 ([formal/README.rst](formal/README.rst)).
 
