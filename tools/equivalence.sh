@@ -8,8 +8,9 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 lib_dir=$platform/lib/NLDM
 
 # Work in the real folder, inputs one level down
-mkdir -p build/flow
-work=$(realpath build/flow)/equivalence
+base=${EQUIVALENCE_DIR:-build/flow}
+mkdir -p "$base"
+work=$(realpath "$base")/equivalence
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -66,7 +67,7 @@ reset: {rst_n: 0, prst_n: 0}
 reset_cycles: 16
 unset_registers: chosen_after_reset
 ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
-hints: ['$(realpath build/flow/stages)']
+$(hints=${EQUIVALENCE_HINTS-build/flow/stages}; test -n "$hints" && echo "hints: ['$(realpath "$hints")']")
 budget_wall_s: ${EQUIVALENCE_WALL_S:-1800}
 threads: ${THREADS:-8}
 report_json: 'report.json'

@@ -8,8 +8,14 @@ EQUIVALENCE_TOOL := eqcheck
 # Synthesis, netlist and stage folder named by the caller's environment
 SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 
+# Synthesis of an ECO: the same script, writing or following a build's choices
+ECO_SYNTHESIZE = $(SYNTHESIS_TOOL) tools/eco_synth.tcl
+
 # Layout stage: one Tcl script, threads pinned
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# The layout tool's own ECO steps, which flow/eco.tcl calls
+LAYOUT_HOOKS = tools/eco_hooks.tcl
 
 # Lint of the RTL
 # The kit's clock gate model holds a primitive latch that lint cannot build, so the cell
