@@ -7,6 +7,9 @@ TOP ?= elblag_vtx
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
+# Folder of the routed database that the project's own checks read: the release's by default,
+# build/eco for the ECO
+LAYOUT ?= $(BUILD)
 RTL_FILES ?= rtl/vtx_pkg.sv $(filter-out rtl/vtx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
 BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
@@ -25,14 +28,14 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench formal ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final eco eco_src eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench formal ci picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
 # not when a file was only touched.
 STAMPS := $(BUILD)/stamps
 define write_stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@{ echo "threads $(THREADS)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
@@ -89,18 +92,113 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
 
-# Hand-off views of the routed block
+# ECO 1 on the routed release 1.0
+# The release's RTL, constraints and scripts stay as they are, so the stages above rebuild its
+# routed database. The ECO's RTL and test changes are the patches in eco/, applied to a copy under
+# build/eco/src. The patched RTL is synthesized like the release, its changed registers' cones are
+# copied into the release netlist with the release's clock gates and scan, and flow/eco.tcl takes
+# that netlist into the routed database.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_PREFIX := eco1_
+# Units that the patch changes, and the registers whose next state it changes, from its diff:
+# the first commit stage's valid bit (its clock gate's enable changes too), the second stage's
+# valid bit, the commit register's marker, each queue entry's marker and the shaper's marker
+ECO_UNITS := g_stream[*].u_pgroup g_stream[*].u_pbuf
+ECO_CHANGED := g_stream[*].u_pgroup.commit_stage1[17]$$_DFFE_PP_ g_stream[*].u_pgroup.commit_stage2[17]$$_DFF_P_ \
+  g_stream[*].u_pgroup.commit[1]$$_DFF_P_ g_stream[*].u_pbuf.queue[*][1]$$_DFFE_PP_ u_shaper.send_marker$$_DFFE_PP_
+# New registers, which keep their multiplexers so that the release's clock gates keep their sets
+ECO_NEW_REGISTERS := *held_line_end* *last_written* *mark_valid* *mark_entry*
+# Routed setup and hold that the ECO repairs to
+# The release's routed layout has 17.2 ps of setup slack by the flow's timing and 11.9 ps at
+# sign-off. Repair aims at 15 ps, so that it mends only paths that the ECO has made later, and
+# sign-off, about 5 ps stricter, still finds 10 ps.
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 5
+LIBERTY_SS = $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+$(ECO_STAMPS)/src: $(ECO_PATCHES) scripts/eco_copy $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.svh) \
+  $(wildcard model/*.py) design.json $(shell find tests/cases -type f | sort) FORCE
+	$(write_stamp)
+$(ECO_STAMPS)/synth: $(ECO_STAMPS)/src $(STAMPS)/synth tools/eco_synth.tcl FORCE
+	$(write_stamp)
+$(ECO_STAMPS)/layout: scripts/eco_netlist.py flow/eco.tcl tools/eco_hooks.tcl $(STAMPS)/floorplan $(STAMPS)/place \
+  $(STAMPS)/cts $(STAMPS)/route FORCE
+	$(write_stamp)
+
+eco_src: $(ECO_SRC)/design.json
+eco: $(ECO)/final.gds
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src
+	scripts/eco_copy $(ECO_SRC) $(ECO_PATCHES)
+
+# Synthesize the release again with its choices written, then the patched RTL like it
+# The release netlist must come out as the one that was laid out, or the cones would not fit.
+$(ECO)/release/synth.v: $(BUILD)/synth.v $(ECO_STAMPS)/synth
+	mkdir -p $(ECO)/release
+	RTL_FILES="$(abspath $(RTL_FILES))" STAGES_DIR=$(abspath $(ECO)/release/stages) NETLIST=$(abspath $@) \
+	  SDC_FILE=$(abspath constraints/func.sdc) SYNTH_CHOICES=$(abspath $(ECO)/release/choices.txt) \
+	  $(ECO_SYNTHESIZE) > $(ECO)/release/synth.log 2>&1 || { tail -20 $(ECO)/release/synth.log; exit 1; }
+	cmp -s $@ $(BUILD)/synth.v || { echo "eco: the release synthesis did not come out as the laid-out netlist"; exit 1; }
+
+$(ECO)/synth.v: $(ECO)/release/synth.v $(ECO_SRC)/design.json
+	RTL_FILES="$(abspath $(ECO_RTL_FILES))" STAGES_DIR=$(abspath $(ECO)/stages) NETLIST=$(abspath $@) \
+	  SDC_FILE=$(abspath constraints/func.sdc) SYNTH_LIKE=$(abspath $(ECO)/release/choices.txt) \
+	  SYNTH_UNGATED="$(ECO_NEW_REGISTERS)" $(ECO_SYNTHESIZE) > $(ECO)/synth.log 2>&1 \
+	  || { tail -20 $(ECO)/synth.log; exit 1; }
+
+# Copy the changed cones into the release netlist, with its clock gates and scan chains
+$(ECO)/netlist.v: $(ECO)/synth.v $(BUILD)/route.odb $(ECO_STAMPS)/layout
+	scripts/eco_netlist.py $(BUILD)/synth.v $(ECO)/synth.v $(BUILD)/route.v $@ \
+	  --units $(foreach unit,$(ECO_UNITS),'$(unit)') --changed $(foreach name,$(ECO_CHANGED),'$(name)') \
+	  --liberty $(LIBERTY_SS) \
+	  --links $(ECO)/links.txt --report $(ECO)/cones.txt 2>&1 | tee $(ECO)/netlist.log
+
+# Take the netlist into the routed release
+$(ECO)/route.odb: $(ECO)/netlist.v
+	mkdir -p $(ECO)/logs
+	ECO_START_DB=$(BUILD)/route.odb ECO_NETLIST=$(ECO)/netlist.v ECO_LINKS=$(ECO)/links.txt ECO_DIR=$(ECO) \
+	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) RESULTS_DIR=$(ECO) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log; test -s $@
+
+$(ECO)/route.v $(ECO)/final.def: $(ECO)/route.odb
+	cp $(ECO)/route.def $(ECO)/final.def
+
+$(ECO)/final.gds: $(ECO)/final.def $(STAMPS)/stream
+	klayout -zz -r scripts/stream_gds.py -rd def=$(ECO)/final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(ECO)/logs/stream.log; test -s $@
+
+# One run of the testbench on the patched copy, as make bench does on the release
+eco_bench: $(ECO_SRC)/design.json
+	mkdir -p $(ECO)/logs
+	$(SIMULATE) $(ECO_RTL_FILES) $(MACRO_MODELS) $(ECO_BENCH_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
+	  +cases=$(ECO_SRC)/tests/cases 2>&1 | tee $(ECO)/logs/bench_$(BENCH_TEST).log
+	grep -q '^BENCH PASS' $(ECO)/logs/bench_$(BENCH_TEST).log
+
+# The ECO's routed netlist against the patched RTL
+eco_equivalence: $(ECO)/route.odb
+	RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIVALENCE_DIR=$(ECO) EQUIVALENCE_HINTS= $(EQUIVALENCE) $(ECO)/route.v
+
+# Hand-off views of the routed block, from the ECO's database (release 1.1)
 # Every timing model is written in a session that has read its own corner alone. The shift
 # sessions read the parasitics that the func session of their corner wrote, so func goes first.
-VIEWS := $(BUILD)/views
+VIEWS := $(ECO)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v .gds _func.sdc _shift.sdc _SS.spef _FF.spef \
   _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib)
-VIEW_SESSION = VIEW_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
-  && grep '^views:' $(BUILD)/logs/views_$(1).log || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+VIEW_SESSION = RESULTS_DIR=$(ECO) VIEW_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl > $(ECO)/logs/views_$(1).log 2>&1 \
+  && grep '^views:' $(ECO)/logs/views_$(1).log || { tail -20 $(ECO)/logs/views_$(1).log; exit 1; }
 
-views: $(BUILD)/final.gds
+views: $(ECO)/final.gds
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS) $(BUILD)/logs
+	mkdir -p $(VIEWS) $(ECO)/logs
 	@echo "views: abstract and netlist"
 	VIEW_STEP=block SDC_FILE=constraints/func.sdc $(call VIEW_SESSION,block)
 	@echo "views: constraints of func and shift"
@@ -115,11 +213,11 @@ views: $(BUILD)/final.gds
 	  done; \
 	done
 	@echo "views: GDS"
-	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(ECO)/final.gds $(VIEWS)/$(TOP).gds
 	@for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: FAIL  $$view is missing or empty"; exit 1; }; \
 	done
-	scripts/check_views $(VIEWS) --gds $(BUILD)/final.gds
+	scripts/check_views $(VIEWS) --gds $(ECO)/final.gds
 
 # Netlist simulations, the whole sign-off run on the routed block in both modes, and the
 # project's own checks of it
@@ -129,21 +227,41 @@ views: $(BUILD)/final.gds
 # figures must match runs/signoff.csv. After a change that moves them, renew that record in a run
 # of its own with SIGNOFF_ARGS=--record, which the command does not allow in a release run, and
 # commit it. SIGNOFF_ARGS= gives a working run.
+# Release 1.0 is signed off first, then ECO 1 on its database (release 1.1), each with the same
+# checks of the project's own. SIGNOFF_ONLY=release or SIGNOFF_ONLY=eco runs one of them.
 SIGNOFF_ARGS ?= --release
+SIGNOFF_ONLY ?= release eco
 signoff: $(BUILD)/final.gds
 	status=0; \
-	$(MAKE) scan_check || status=1; \
-	$(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
-	scripts/check_floorplan $(BUILD)/place.def || status=1; \
-	$(MAKE) clock_report || status=1; \
-	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
-	$(MAKE) worst_paths || status=1; \
+	if [[ " $(SIGNOFF_ONLY) " == *" release "* ]]; then \
+	  echo "signoff: release 1.0"; \
+	  $(MAKE) scan_check || status=1; \
+	  $(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
+	  signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
+	  scripts/check_floorplan $(BUILD)/place.def || status=1; \
+	  $(MAKE) clock_report || status=1; \
+	  $(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
+	  $(MAKE) worst_paths || status=1; \
+	fi; \
+	if [[ " $(SIGNOFF_ONLY) " == *" eco "* ]]; then \
+	  echo "signoff: ECO 1"; \
+	  $(MAKE) eco || exit 1; \
+	  $(MAKE) scan_check LAYOUT=$(ECO) || status=1; \
+	  $(MAKE) reset_check LAYOUT=$(ECO); scripts/check_pending netlist_reset $$? || status=1; \
+	  signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 4 $(SIGNOFF_ARGS) \
+	    --out build/signoff/$(TOP)_eco || status=1; \
+	  scripts/check_floorplan $(ECO)/final.def || status=1; \
+	  $(MAKE) clock_report LAYOUT=$(ECO) || status=1; \
+	  $(MAKE) bus_slack LAYOUT=$(ECO) BUS_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; \
+	  $(MAKE) worst_paths LAYOUT=$(ECO) SIGNOFF_OUT=build/signoff/$(TOP)_eco SIGNOFF_RUN=$(SIGNOFF_RUN)_eco || status=1; \
+	  $(MAKE) eco_bench BENCH_TEST=rawlinecut; scripts/check_pending rawlinecut $$? || status=1; \
+	fi; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
-clock_report: $(BUILD)/route.odb
-	$(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log | grep '^clock_report'
+clock_report: $(LAYOUT)/route.odb
+	mkdir -p $(LAYOUT)/logs
+	RESULTS_DIR=$(LAYOUT) $(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | tee $(LAYOUT)/logs/clock_report.log | grep '^clock_report'
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place.odb
@@ -190,7 +308,9 @@ formal:
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
-# netlist simulations, routing, and equivalence of the routed netlist
+# netlist simulations, routing, and equivalence of the routed netlist; then ECO 1 to its routed
+# database, with its slack, its design and bench checks on the patched copy, its routing, the scan
+# shift through its chains and its equivalence with the patched RTL
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
 	$(MAKE) place
@@ -205,32 +325,40 @@ ci:
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
+	$(MAKE) eco
+	scripts/check_slack $(ECO)/logs/eco.log --key eco_setup_slack --hold-key eco_hold_slack \
+	  --setup-margin $(ROUTE_SETUP_MARGIN)
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 8 --only lock,design,bench,routing \
+	  --out build/ci/eco
+	$(MAKE) scan_check LAYOUT=$(ECO)
+	$(MAKE) eco_bench BENCH_TEST=rawlinecut; scripts/check_pending rawlinecut $$?
+	$(MAKE) eco_equivalence; scripts/check_pending eco_equivalence $$?
 
 # Worst slack, length and layers of the long buses on the routed block, in the func mode
 # BUS_SPEF names a sign-off extraction to time with. Without it the block is extracted again.
 BUS_SPEF ?=
 bus_slack:
-	test -s $(BUILD)/route.odb
-	mkdir -p $(BUILD)/logs
-	SDC_FILE=constraints/func.sdc BUS_SPEF=$(BUS_SPEF) BUS_TABLE=$(BUILD)/bus_slack.txt \
-	  $(LAYOUT_RUN) scripts/bus_slack.tcl 2>&1 | tee $(BUILD)/logs/bus_slack.log
+	test -s $(LAYOUT)/route.odb
+	mkdir -p $(LAYOUT)/logs
+	RESULTS_DIR=$(LAYOUT) SDC_FILE=constraints/func.sdc BUS_SPEF=$(BUS_SPEF) BUS_TABLE=$(LAYOUT)/bus_slack.txt \
+	  $(LAYOUT_RUN) scripts/bus_slack.tcl 2>&1 | tee $(LAYOUT)/logs/bus_slack.log
 
 # Worst paths of the last sign-off run, for its record
 # Each mode and corner is timed in a session of its own on sign-off's layout and extraction, the
 # three corners of a mode side by side. SIGNOFF_RUN names the run in the record.
 SIGNOFF_RUN ?= last
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OUT ?= build/signoff/$(TOP)
 worst_paths:
 	test -s $(SIGNOFF_OUT)/report.json
-	mkdir -p $(BUILD)/worst_paths
+	mkdir -p $(LAYOUT)/worst_paths
 	for mode in func shift; do \
 	  for corner in SS TT FF; do \
-	    MODE=$$mode CORNER=$$corner SIGNOFF_OUT=$(SIGNOFF_OUT) DEF=$(BUILD)/final.def \
-	      $(LAYOUT_RUN) scripts/worst_paths.tcl > $(BUILD)/worst_paths/$${mode}_$$corner.txt 2>&1 & \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_OUT=$(SIGNOFF_OUT) DEF=$(LAYOUT)/final.def \
+	      $(LAYOUT_RUN) scripts/worst_paths.tcl > $(LAYOUT)/worst_paths/$${mode}_$$corner.txt 2>&1 & \
 	  done; \
 	  wait; \
 	done
-	scripts/worst_paths.py $(SIGNOFF_RUN) $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/worst_paths/$(mode)_$(corner).txt)) \
+	scripts/worst_paths.py $(SIGNOFF_RUN) $(foreach mode,func shift,$(foreach corner,SS TT FF,$(LAYOUT)/worst_paths/$(mode)_$(corner).txt)) \
 	  > runs/worst_paths_$(SIGNOFF_RUN).rst
 
 # Trial synthesis at another encoder count, for sizing a derivative
@@ -246,16 +374,16 @@ trial_synth:
 # Simulations of the routed netlist
 # Both start from X with the kit's cell models. The set-up script maps the LVT and SLVT cells and
 # traces the chains, so the scan check knows each chain's length and inversion parity.
-NETLIST_SIM_DIR ?= $(BUILD)/netlist_sim
+NETLIST_SIM_DIR ?= $(LAYOUT)/netlist_sim
 NETLIST_SIM_LIBRARY = $(NETLIST_SIM_DIR)/cells_flavoured.v $(MACRO_MODELS)
 RESET_MODES ?= off raw compressed
 
-scan_check: $(BUILD)/route.v
+scan_check: $(LAYOUT)/route.v
 	scripts/netlist_sim_prep --chains $< $(NETLIST_SIM_DIR)
 	$(call NETLIST_SIM,scan_shift_tb,$(NETLIST_SIM_DIR),$(NETLIST_SIM_LIBRARY),$< tb/netlist/scan_shift_tb.sv) \
 	  2>&1 | tee $(NETLIST_SIM_DIR)/scan_check.log
 
-reset_check: $(BUILD)/route.v
+reset_check: $(LAYOUT)/route.v
 	scripts/netlist_sim_prep $< $(NETLIST_SIM_DIR)
 	failed=""; \
 	for mode in $(RESET_MODES); do \
@@ -263,6 +391,13 @@ reset_check: $(BUILD)/route.v
 	    2>&1 | tee $(NETLIST_SIM_DIR)/reset_$$mode.log || failed="$$failed $$mode"; \
 	done; \
 	test -z "$$failed" || { echo "FAIL: reset_check, unknown control outputs with streams$$failed"; exit 1; }
+
+# Layout picture of the ECO with its cells marked, for its record
+eco_picture: $(ECO)/final.def
+	DEF=$(ECO)/final.def PNG=$(abspath $(ECO))/eco_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO)/logs/picture.log 2>&1
+	scripts/eco_picture.py $(ECO)/final.def $(ECO)/eco_full.png runs/eco1_layout.png --prefix $(ECO_PREFIX) \
+	  --links $(ECO)/links.txt
 
 # Layout picture of the placed design, scaled for the README
 picture: $(BUILD)/place.odb

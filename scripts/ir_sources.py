@@ -48,7 +48,7 @@ def read_straps(def_path, layer):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
-    parser.add_argument("--toml", default="signoff/elblag_vtx.toml")
+    parser.add_argument("--toml", default="signoff/elblag_vtx.common.toml")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--pitch", type=float, default=24.0, help="pitch of one net's M8 straps, um")
     parser.add_argument("--nets", default="VDD:12,VSS:24", help="net and offset of its first M8 strap, um")
