@@ -69,7 +69,9 @@ foreach line [split [string trim [read $links]] "\n"] {
 close $links
 
 # Give the new registers a clock buffer of their own beside the leaf they join
-# Hung on the leaf itself they would load it and delay every register there.
+# Hung on the leaf itself they would load it and delay every register there. A group of fewer
+# than four gets its buffer beside its first register, because one placed where the leaf's buffer
+# stands drove a single register far off with too slow an edge.
 set groups [dict create]
 foreach line [split [string trim [read [open $::env(ECO_LINKS)]]] "\n"] {
   if {$line eq ""} continue
@@ -93,7 +95,11 @@ dict for {leaf_name registers} $groups {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  lassign [$driver getLocation] x y
+  if {[llength $registers] < 4} {
+    lassign [[lindex $registers 0] getLocation] x y
+  } else {
+    lassign [$driver getLocation] x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   foreach register $registers {

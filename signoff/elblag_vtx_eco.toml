@@ -61,9 +61,9 @@ except = [
 reason = "eco1_* are the ECO's gates, repair buffers, clock buffers and fillers. The new registers (held_line_end, last_written, mark_entry, mark_valid) are sinks that the ECO adds to the clock tree, each group on a clock buffer of its own beside the leaf it joins. The 32 release gates listed by name drove only logic that the patch replaced, so the ECO removed them."
 
 # The ECO's size, derived in its record (runs/eco1.rst) from the patch: 199 cells come with it
-# (159 gates of new logic, 32 registers, 8 clock buffers), and repair may add 40% of that; 32
-# release gates lose their loads; the patch changes the pins of 410 nets, and the new cells'
-# own nets and repair may reroute as many again. Nothing of the release moves or changes size.
+# (158 gates of new logic, 32 registers, 9 clock buffers), and repair may add 40% of that; 32
+# release gates lose their loads; the patch changes the pins of 410 nets, the new cells' own nets
+# add as many again, and repair 10% on top. Nothing of the release moves or changes size.
 [[goal]]
 figure = "cells_added"
 max = 280
@@ -82,7 +82,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 820
+max = 900
 
 # The ECO's directed runs, with the release's, on the patched copy
 [[extra_bench]]
