@@ -7,8 +7,10 @@ gave findings DR-1 to DR-19 and one finding that was not taken as stated. The se
 the compressed path and the resets, gave R2-1 to R2-6. Rows W-1 to W-4 are weaknesses found
 later, while the test cases were written, the block was first placed, its netlist was first
 simulated and the compressed streams were paced at a real line rate. Rows C-1 to C-9 are the
-weaknesses that the first sign-off pass (run s4) left open, and what closing them found. Every
-fix is part of *Elblag-VTX specification*.
+weaknesses that the first sign-off pass (run s4) left open, and what closing them found. Rows E-1
+to E-10 belong to ECO 1 (release 1.1): the fault that it mends, what a review of its plan found by
+working the cuts, resets, mode writes and packet sizes through it, and what its new runs found.
+Every fix is part of *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
 
@@ -314,7 +316,96 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - minor
      - The specification now says the copy is updated. Either way the next slice of the row
        takes the new word.
-     - none; no run writes a budget row while the controller holds its copy
+     - ``budgetrow`` (ECO 1's tests): a write lands in the first half of a held row, whose second
+       half codes to the new budget, and one in the second half of another row, which keeps its
+       old word until the row's next slice
+   * - E-1
+     - Release 1.0 holds a raw line's last packet until the stream's next word, so that a cut can
+       still mark it. A source that pauses after each line delays that packet by the pause. Paced
+       as a compressed stream is (TRO of one TRS and the packing delay), a line that starts 2,600
+       cycles after its slot leaves the line before it 1,862 ns after its due time, past the
+       1,480 ns margin, and with due times in the past each line's last packet leaves 12,278
+       cycles after its last beat.
+     - serious
+     - ECO 1: a packet that closes with its line is committed at once, and the first commit stage
+       notes that its packet closed with the line (``held_line_end``).
+     - ``rawline``: fails on release 1.0, passes on release 1.1 (latest 1,288 ns after its due
+       time, 155 cycles from last beat to first MAC beat)
+   * - E-2
+     - With the line's last packet committed at once, a cut after the source's pause finds no
+       packet to mark, and in the usual cut (a start of frame after line blanking) no packet of the
+       cut frame carries the marker.
+     - serious
+     - A cut that finds no packet open or held marks the frame's newest packet: in the second
+       commit stage, as it enters the queue, or queued, by a mark kept beside the queue and read
+       with the head. Only a packet that the shaper picked before the cut reached the packer
+       leaves unmarked.
+     - ``rawlinecut`` cases 0 to 3, 6 and 7 (marker required), 4 (left before the cut), 8 and 9
+       (at the pick)
+   * - E-3
+     - The stream is switched off (MODE 0) and the frame is then cut at a line end after a pause,
+       so its start of frame goes down as the abort token and no later frame of the stream ends
+       the cut frame at the receiver.
+     - serious
+     - E-2 marks the queued packet. A packet that left before the cut stays unmarked, which the
+       ports document states together with the cut-short bit that firmware reads.
+     - ``rawlinecut`` case 5
+   * - E-4
+     - The plan's fault run paced lines evenly, and a line's last packet is then due when the
+       next line starts, which is when release 1.0 released it, so the run passed on release 1.0.
+     - serious
+     - ``rawline`` starts one line 2,600 cycles after its slot, and a second phase with due times
+       in the past checks the cycles from each packet's last beat to its first MAC beat.
+     - ``rawline``
+   * - E-5
+     - Four raw streams of 1,920 pixels at 290 pgroups a packet and a line every 4,400 cycles take
+       about 210% of the link, so the packet buffers overflow in either release.
+     - minor
+     - ``rawline`` paces one stream at that line rate and four at one line in 13,200 cycles.
+     - ``rawline``
+   * - E-6
+     - After an earlier cut, the ingest queue keeps a word of backlog while the source sends at
+       one beat a cycle, so a start of frame after a one-cycle gap still meets the line's last
+       packet in the hold. A rule stated by the gap at the ports would be wrong.
+     - minor
+     - With E-2 the outcome follows only from whether the shaper had picked the packet, which
+       the ports document states.
+     - ``rawlinecut`` case 7
+   * - E-7
+     - A MODE write within about 300 cycles after a frame's start of frame, before the frame's
+       first packet reaches the shaper, gives that frame and the first frame after the drain the
+       same frame time and RTP timestamp. The specification's sections Shaper and RTP timestamp
+       and Mode changes disagree on which frame is frame 0 there. Release 1.0 has the same window,
+       longer for one packet a line.
+     - serious
+     - None in ECO 1. The fix is to take the shaper's restart from the restart flag that the
+       ingest writes into the first frame after the write, with the two sections aligned.
+     - none
+   * - E-8
+     - The plan's RTL tested a twelve-bit beat index for zero inside the enable of the first commit
+       stage's clock gate. Laid out, that path missed setup by 301 ps, and the index loaded the
+       packer's critical decisions.
+     - minor
+     - The first commit stage keeps a register of its own for a packet that closed with its line,
+       loaded with the stage.
+     - ECO layout slack (*runs/eco1.rst*)
+   * - E-9
+     - ``mac_tvalid`` drops inside a packet. One raw stream at one beat a cycle, with packets of
+       85 pgroups or more, rewrites a bank for up to nine cycles while the packet being sent
+       needs that bank's next word within two, and the output buffer runs dry. ``rawlinecut``
+       shows it in cases 0 and 1 on both releases (stream 0 after 1,216 bytes).
+     - serious
+     - None in ECO 1, which leaves the read side alone. The fix is a second prefetch entry per
+       bank, 411 registers a packet buffer, which a sweep of 41,760 cases showed free of drops.
+     - ``rawlinecut`` (a listed miss)
+   * - E-10
+     - The ``overflow`` run fails in the four-state simulator at seed 1 on both releases: at 25%
+       valid the source fills its 28-byte packets as fast as the link sends them, so the second
+       overflow drops the frame's last packet, as specified, and the run waits for it.
+     - minor
+     - None yet. The run needs a slower source (20% passed seeds 1 to 5); it passes in
+       Verilator, which the sign-off bench uses.
+     - ``make bench BENCH_TEST=overflow`` (a listed miss)
 
 
 Late compressed packets (W-4)

@@ -8,9 +8,29 @@ The scaler abuts its west edge and the MAC lies past its east edge. The block ro
 and leaves M8 and M9 to the chip. The north edge has no signal pins, and the power pins are the
 block's M7 straps.
 
-Layout figures in these notes are those of run r10, the routed layout of commit 406da11, and of
-its sign-off run s5, unless a figure names another run. The buses inside the block, their
-stations and their routed slack are given in *Elblag-VTX bus plan*.
+Layout figures in these notes are those of run r10, the routed layout of commit 406da11 (release
+1.0), and of its sign-off run s5, unless a figure names another run. Release 1.1 is release 1.0
+with ECO 1, layout e2; section Release 1.1 says what it changes for the chip top. The buses inside
+the block, their stations and their routed slack are given in *Elblag-VTX bus plan*.
+
+Release 1.1
+===========
+
+Release 1.1 changes the block's behaviour at the MAC port and nothing at its pins. For a raw
+stream, a line's last packet is committed when the line ends, so a source that pauses between
+lines no longer holds it back, and TRO needs no allowance for those pauses (*Elblag-VTX
+specification*, section Settings for a raw stream). A raw frame cut at a line end carries the RTP
+marker on the line's last packet unless that packet had already been picked for sending, as
+*Elblag-VTX ports and registers*, section Frames, states. Registers, their addresses and their
+reset values are unchanged, so firmware needs no change.
+
+The ECO keeps the release's ports, pins, pin order, outline, placement and clock tree, which
+sign-off's frozen check holds against release 1.0. The LEF abstract that ``make views`` writes
+from the ECO's database is byte for byte the one written from release 1.0's. The timing models
+give the figures of section Hand-off views to within 0.1 ps (``clk`` to ``mac_tdata[0]`` 667.1 and
+646.1 ps late and early at SS, 350.9 and 338.9 ps at FF, setup at ``vid0_tdata[0]`` -236.4 ps at
+SS and -148.5 ps at FF), and the SPEF holds 132,488 nets against 132,259. Build your top against
+release 1.1's views; its GDS, netlist, SPEF and timing models replace release 1.0's as a whole.
 
 Ports and timing budgets
 ========================
@@ -321,8 +341,8 @@ synchronizers are not in any chain. Tie ``scan_en`` and ``test_mode`` low in fun
 Hand-off views
 ==============
 
-You build the hand-off views with ``make views``, which reads the routed block in ``build/flow``
-and writes the views to ``build/flow/views``. The views are not kept in the repository. Each
+You build the hand-off views with ``make views``, which reads release 1.1's routed block in
+``build/eco`` and writes the views to ``build/eco/views``. The views are not kept in the repository. Each
 SPEF and timing model is written in a layout session that has read the libraries of its own
 corner only. The target fails if a view is missing or empty, and it ends with
 ``scripts/check_views``, which holds the LEF pins to the netlist's ports, reads every timing
@@ -330,7 +350,9 @@ model back in the timer and requires the FF clock-to-output to be smaller than t
 
 The views below were built by ``make views`` from run r10 in the clone of the release run s6
 (commit d74cbfc), which passed sign-off with ``--release`` at +11.9 ps of setup and +5.5 ps of
-hold slack, and ``scripts/check_views`` passed on them.
+hold slack, and ``scripts/check_views`` passed on them. Release 1.1's views, built by ``make
+views`` from layout e2 and passed by ``scripts/check_views``, have the same files, sizes within a
+few percent and the same figures (section Release 1.1).
 
 .. list-table::
    :header-rows: 1

@@ -198,6 +198,16 @@ frame carries the RTP marker, and the new frame starts with that beat. If a MODE
 pending at that point, the beat and the rest of its frame are discarded, and the stream starts
 at the next start of frame after the drain.
 
+A raw frame cut at a line end has no open packet, because the line's last packet was committed
+when the line ended. The marker then goes on that packet unless the shaper picked it for
+sending before the cut reached the packer, a few cycles after the start of frame. If its first MAC beat comes more than 32 cycles after
+the start of frame is accepted, it carries the marker. If it came before, the cut frame has no
+marked packet, and a receiver finds the frame's end at the next frame's first packet, whose RTP
+timestamp differs. In between either outcome can occur. With the stream switched off before such a
+cut, no next frame comes, so the receiver sees no end of the cut frame but its cut-short bit in
+IRQ_STATUS tells firmware. Release 1.0 marked the line's last packet in every cut at a line end,
+because it held that packet until the stream's next word.
+
 A start of frame in the middle of a line after the frame is complete is normal, and the beats
 between are discarded as above.
 

@@ -520,12 +520,26 @@ If the start of frame arrives in the middle of a line, each open slice, includin
 the partial line has opened, codes the samples of that line that its encoder has taken before its
 filler, so its last group can hold fewer than three samples.
 
-A raw packet that closes before the frame's last beat could still turn out to be the frame's last
-packet, so the pgroup packer holds its commit until the next word of the stream arrives. A beat of
-the same frame releases it unmarked, and the abort token releases it with the marker. At one beat
-a cycle the next beat arrives in time, and the commit is not delayed. A pause of the source after
-a packet boundary, such as the blanking after a line, delays the packet's commit by the length of
-the pause, so the due times of a raw stream must allow for the longest such pause.
+A raw packet that closes inside a line could still turn out to be the frame's last packet, so the
+pgroup packer holds its commit until the next word of the stream arrives. A beat of the same
+frame releases it unmarked, and the abort token releases it with the marker. At one beat a cycle
+the next beat arrives in time, and the commit is not delayed. A packet that closes with its line
+is committed at once, so a pause of the source between lines, such as line blanking or a source
+that sends each line in a burst, never delays it.
+
+A cut at a line end finds no packet open or held. The packer then marks the frame's newest
+packet, which is the line's last packet, wherever it is: in the commit stages, or queued in the
+packet buffer, where the mark is kept beside the queue. The shaper reads the marker when it picks
+a packet for sending, so the marker reaches the line's last packet unless the shaper had picked it
+before the abort token reached the packer, about four cycles after the start of frame is
+accepted. The outcome is free for a packet whose first MAC beat comes within 32 cycles of that
+acceptance. A packet picked earlier has left unmarked, and no packet of the cut frame carries the
+marker. One mark is kept per stream: a second raw frame of the stream cut at a line end before the
+first one's marked packet is picked takes the mark over, and the first frame then ends unmarked.
+
+Release 1.0 held a raw line's last packet until the stream's next word as well, so a pause of the
+source after a line delayed it by the pause, and it marked the line's last packet in every cut at
+a line end. Release 1.1 (ECO 1) brings the rules above.
 
 Headers and output
 ==================
@@ -571,6 +585,16 @@ ceil(R / 64)`` bits and three groups), the 192 bits by which the line ends below
 16 cycles through the encoder pipeline, the coded merge, the coded packer and the commit. At 4
 bits per pixel (``R`` near 381) that is 52 groups and 16 cycles, about 122 ns. Set TRO to one
 TRS plus 250 ns, and every packet will leave within the schedule margin below.
+
+Settings for a raw stream
+-------------------------
+
+Set TRS, the frame period and the first frame time as for a compressed stream, with ``N`` the
+raw frame's packet count, the lines times ``ceil(width / 2 / pgroups)``. A raw packet is complete
+a few cycles after its last beat, so TRO needs one TRS plus the raw path, and no allowance for the
+source's pauses between lines. A source that pauses inside a line, after a packet has closed
+there, delays that packet by the pause, and TRO must allow for the longest such pause. A line that
+the source starts later than its slot delays its own packets by the lateness.
 
 Schedule margin
 ---------------

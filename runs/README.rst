@@ -211,6 +211,34 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 22,228
 
+   * - e1
+     - not committed, ECO 1 on r10 with repair aimed at 15 ps
+     - ECO: netlist taken in, placed, routed, repaired, filled
+     - +15.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 1,607 cells added, 32 removed
+   * - e2
+     - 5b458df, ECO 1 on r10, repair aimed at 6 ps
+     - ECO: netlist taken in, placed, routed, repaired, filled, GDS
+     - +6.95 (sign-off run s7: slack passed; clock slew failed at one pin)
+     - 0
+     - +7.14
+     - 0
+     - 0
+     - 261 cells added, 32 removed
+   * - e3
+     - 35e1398, ECO 1 on r10 (release 1.1)
+     - ECO: netlist taken in, placed, routed, repaired, filled, GDS
+     - +7.60
+     - 0
+     - +5.59
+     - 0
+     - 0
+     - 271 cells added, 32 removed
+
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
 
@@ -224,8 +252,8 @@ flow's timing and sign-off's, the port registers at their pins and sign-off run 
 clock balance and sign-off run s4), `trial_synthesis.rst <trial_synthesis.rst>`_ (cell counts at every encoder count and the
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
-simulations of the routed netlist).
+simulations of the routed netlist), `eco1.rst <eco1.rst>`_ (ECO 1: the fault, the patch, its
+netlist and layout, layouts e1 to e3, and sign-off run s7).
 
-``signoff.csv`` holds the figures of sign-off run s5, written by ``make signoff
-SIGNOFF_ARGS=--record``; the sign-off command's record check compares later runs, the release run
-s6 among them, against it.
+``signoff.csv`` holds the figures of sign-off run s5 (release 1.0), written by ``make signoff SIGNOFF_ARGS=--record``; the sign-off command's
+record check compares later runs, the release runs among them, against it.

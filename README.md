@@ -9,9 +9,55 @@ AXI4-Stream to the 25GbE MAC, timed from the chip's PTP time. It is one flat blo
 
 ![Routed layout, 745.8 x 126.4 um die](runs/layout.png)
 
-The picture is the routed block of run r10 (commit 406da11): line RAMs of the four encoder tiles
-in the north and south rows on the west, the template and the twelve packet-buffer banks on the
-north edge of the east region.
+The picture is the routed block of run r10 (commit 406da11), release 1.0: line RAMs of the four
+encoder tiles in the north and south rows on the west, the template and the twelve packet-buffer
+banks on the north edge of the east region. Release 1.1 adds 271 cells to it
+([runs/eco1_layout.png](runs/eco1_layout.png)).
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1: a raw packet that closes with its line is committed at
+once, instead of waiting for the stream's next word, so a source that pauses between lines no
+longer delays each line's last packet (review row E-1). A cut at a line end then marks the
+frame's newest packet wherever it waits, unless the shaper has already picked it. The rule is
+stated in *Elblag-VTX specification*, section Frame marker and early start of frame, and in
+*Elblag-VTX ports and registers*, section Frames.
+
+The ECO is built on release 1.0's routed database, which `make` rebuilds unchanged from the
+release's RTL, constraints and scripts. Its RTL and test changes are the patches in `eco/`, which
+`make eco` applies to a copy under `build/eco/src`, and `flow/eco.tcl` takes the patched netlist
+into the routed database (layout e3). It adds 271 cells (158 gates, 32 registers, 9 clock buffers
+and 72 buffers of repair), removes 32 gates that lost their loads, moves and resizes none of the
+release's, and keeps pins, outline, placement and clock tree, which sign-off's frozen check holds
+against release 1.0. The flow's timing reads +7.6 ps of setup and +5.6 ps of hold slack, against
++17.2 and +7.7 for release 1.0. The LEF abstract is byte for byte release 1.0's. The record is
+[runs/eco1.rst](runs/eco1.rst).
+
+Release 1.1 is not signed off yet. Its sign-off configuration is `signoff/elblag_vtx_eco.toml`.
+Run s7 (`--record`, on the previous layout e2) passed 26 checks, among them frozen, rtl (the ECO's
+netlist against the patched RTL), slack in both modes at every corner, drc and lvs, and failed
+`clocks` at one register's clock pin, which layout e3 mends. The record run s8 on e3 and the
+release run, one `make signoff` on a fresh clone that signs off release 1.0 and then ECO 1 with
+`--release`, have not been made at this commit.
+
+Open in release 1.1, each with its figure and reason:
+
+- `mac_tvalid` drops inside a packet when one raw stream rewrites a packet-buffer bank for longer
+  than the read side can wait (review row E-9, found by the new run `rawlinecut`, cases 0 and 1).
+  Release 1.0 has the same fault. The fix, a second prefetch entry per bank (411 registers a
+  buffer), is not part of ECO 1. `rawlinecut` is a listed miss in `signoff/pending`, outside the
+  sign-off bench; `make signoff` and CI run it.
+- A MODE write within about 300 cycles after a start of frame can give that frame and the first
+  frame after the drain the same frame time and RTP timestamp (review row E-7). Release 1.0 has
+  the same window.
+- The `overflow` run fails in the four-state simulator at seed 1, on both releases, because its
+  source is as fast as the link at 28-byte packets (review row E-10). It passes in Verilator,
+  which the sign-off bench uses.
+- A raw frame cut at a line end after the shaper has picked the line's last packet has no marked
+  packet, and one mark is kept per stream. *Elblag-VTX ports and registers*, section Frames,
+  states what a receiver sees.
+- The items of release 1.0 below, but the line-end hold (now E-1, fixed) and the uncovered review
+  row C-9, which `budgetrow` now covers.
 
 ## Release 1.0
 
@@ -54,7 +100,11 @@ Open, each with its figure and reason:
   and err high.
 - A raw packet that closes at a packet boundary waits for the next beat of its stream, so a pause
   of the source after a boundary, such as line blanking, delays it by the pause (W-1). The `rawcut`
-  run measures the raw path at 7 cycles, the bound, for the start-of-frame beat after a cut.
+  run measures the raw path at 7 cycles, the bound, for the start-of-frame beat after a cut. Every
+  line's last packet waits so: with a line that starts late, `rawline` finds one leaving 1,862 ns
+  after its due time, past the 1,480 ns margin (review row E-1, fixed in release 1.1).
+- `mac_tvalid` can drop inside a packet while a raw stream rewrites a bank (review row E-9, found
+  after the release and open in release 1.1 too).
 - Two of the three surviving mutants are proven equal to the design at the unit's outputs, and the
   third unobservable at four encoders, but that proof argues, without proving, that the encoder's
   clock gate never stops a report ([formal/README.rst](formal/README.rst)).
@@ -97,7 +147,15 @@ the reference model with its test cases, the full RTL at `NUM_ENCODERS` = 4, the
 testbench, constraints by mode, synthesis with inferred clock gates, and the flow through detailed
 routing, fill and GDS. The routed netlist proves equal to the RTL. Every case of the two reviews and
 every weakness found later (W-1 to W-4, C-1 to C-9) has its fix and its covering run or proof in the
-review table. Since run s4:
+review table; of ECO 1's rows E-1 to E-10, E-7, E-9 and E-10 are open. Since run s6:
+
+- ECO 1 (release 1.1) commits a raw line's last packet at the line end and marks a frame cut
+  after it (E-1 to E-6, E-8; runs `rawline` and `rawlinecut`), built on the routed release by a
+  script of its own ([runs/eco1.rst](runs/eco1.rst)).
+- A budget write into the row that the rate controller holds reaches the row's next slice (C-9,
+  run `budgetrow`).
+
+Since run s4:
 
 - A raw frame cut exactly at a packet boundary ends with a marked packet (W-1, run `rawcut`).
 - The testbench's APB master runs transfers back to back, a read straight after each write and
@@ -114,14 +172,18 @@ review table. Since run s4:
   east edge, PTP time under the packet buffers (*Elblag-VTX specification*, section Port
   registers, and *Elblag-VTX bus plan*).
 
-The testbench has twenty-two runs. Sign-off's bench check runs twelve of them (design.json). The
-seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
-`stall` and `reserve`), `rawcut` and `apb` form an extra bench in the sign-off configuration,
-which the mutant and coverage checks also run, except at a release. `interleave8` needs
-`NUM_ENCODERS` = 8 and runs with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`. Run any one
-of them in the four-state simulator with `make bench BENCH_TEST=NAME`.
+Release 1.0's testbench has twenty-two runs. Sign-off's bench check runs twelve of them
+(design.json). The seven directed runs of the compressed path (`interleave`, `modecut`, `cutline`,
+`flat`, `steady`, `stall` and `reserve`), `rawcut` and `apb` form an extra bench in the sign-off
+configuration, which the mutant and coverage checks also run, except at a release. `interleave8`
+needs `NUM_ENCODERS` = 8 and runs with `make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`. Run
+any one of them in the four-state simulator with `make bench BENCH_TEST=NAME`. ECO 1's patch adds
+`rawline`, `rawlinecut` and `budgetrow`; its sign-off configuration runs `rawline` and
+`budgetrow` in its extra bench, and `make eco_bench BENCH_TEST=NAME` runs any run of the patched
+testbench on the patched RTL.
 
-The pending list ([signoff/pending](signoff/pending)) is empty. What remains open is listed under
+The pending list ([signoff/pending](signoff/pending)) holds one row of the project's own,
+`rawlinecut`, the listed miss of review row E-9. What remains open is listed under Release 1.1 and
 Release 1.0.
 
 ## Building and testing
@@ -130,23 +192,35 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, builds the block
-at full size through detailed routing, fill and GDS, holds the placed setup slack above -60 ps and
-the routed setup slack to a 6 ps margin (the gap to sign-off's timing) unless the pending list
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, builds release
+1.0 at full size through detailed routing, fill and GDS, holds the placed setup slack above -60 ps
+and the routed setup slack to a 6 ps margin (the gap to sign-off's timing) unless the pending list
 names them, runs the early sign-off on the placed design, holds the placement to the floorplan
 and scan targets (`scripts/check_floorplan`), reports the clock arrival at the port registers
 (`make clock_report`), runs the sign-off command's routing check and proves the routed netlist
-equal to the RTL. `make signoff` rebuilds the block to GDS and runs the whole sign-off command in
-both modes with the release bars (`--release`), then the project's own checks and the worst-path
-report. After a change that moves the main figures, renew the record that a release compares with
-by `make signoff SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. Other targets: `make synth floorplan place cts groute
-route final` (one database a stage under `build/flow`, each stage rebuilt only when the content of
-its inputs changes), `make views` (the hand-off views under `build/flow/views`, checked by
-`scripts/check_views`), `make worst_paths` (the worst-path table of the last sign-off run),
-`make trial_synth NUM_ENCODERS=N` (a netlist at another encoder count), `make early`, `make check`,
-`make picture`, and `make formal`, which runs
-the formal proofs of mutants and branches that no testbench run settles
-([formal/README.rst](formal/README.rst)).
+equal to the RTL. It then builds ECO 1 on that routed database to its routed, filled database
+(`make eco`, without its GDS), holds its routed slack to the same 6 ps margin, runs the sign-off
+command's lock, design, bench and routing checks on the ECO (its bench on the patched copy),
+shifts a pattern through its 16 chains and runs the listed miss `rawlinecut`. The ECO's routed
+netlist is proved equal to the patched RTL in `make signoff`, by the sign-off command's rtl and equiv
+checks; CI does not prove it, because the equivalence checker finds no relation between the
+ECO netlist's registers within its 30 minutes (`make eco_equivalence`).
+
+`make signoff` rebuilds release 1.0 to GDS and runs the whole sign-off command on it in both
+modes with the release bars (`--release`), then the project's own checks and the worst-path
+report; it then builds ECO 1 and does the same with `signoff/elblag_vtx_eco.toml`.
+`SIGNOFF_ONLY=release` or `SIGNOFF_ONLY=eco` runs one of the two. After a change that moves the
+main figures, renew the record that a release compares with by `make signoff SIGNOFF_ARGS=--record`
+and commit `runs/signoff.csv`. Other targets: `make synth floorplan place cts groute route final`
+(one database a stage under `build/flow`, each stage rebuilt only when the content of its inputs
+changes), `make eco` (ECO 1 under `build/eco`), `make eco_bench BENCH_TEST=NAME` (one run of the
+patched testbench on the patched RTL), `make eco_equivalence`, `make eco_picture`, `make views`
+(the hand-off views of release 1.1 under `build/eco/views`, checked by `scripts/check_views`),
+`make worst_paths` (the worst-path table of the last sign-off run), `make trial_synth
+NUM_ENCODERS=N` (a netlist at another encoder count), `make early`, `make check`, `make picture`,
+and `make formal`, which runs the formal proofs of mutants and branches that no testbench run
+settles ([formal/README.rst](formal/README.rst)). The project's checks of a routed database take
+`LAYOUT=build/eco` for the ECO's (`make scan_check`, `reset_check`, `clock_report`, `bus_slack`).
 
 The project needs these tools on the path:
 
@@ -166,8 +240,9 @@ The project needs these tools on the path:
 | `model/` | reference model (Python) and the generator of `tests/cases/` |
 | `tests/cases/` | test inputs and expected payloads, written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes, and the layout's own constraints |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and hand-off view scripts |
-| `tools/` | synthesis script and the tool settings |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off view scripts |
+| `tools/` | synthesis scripts, the tool settings and the layout tool's ECO steps |
+| `eco/` | ECO 1's RTL and test changes, as patches that `make eco` applies to a copy |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the project's own checks, the GDS stream and the layout picture |
 | `formal/` | formal proofs of surviving mutants and unreached branches, one folder each |
