@@ -232,9 +232,9 @@ the detailed placer's movable area plus the tap cells, read before fill.
    * - e3
      - 35e1398, ECO 1 on r10 (release 1.1)
      - ECO: netlist taken in, placed, routed, repaired, filled, GDS
-     - +7.60
+     - +7.60 (sign-off: +5.3, run s8 unfinished)
      - 0
-     - +5.59
+     - +5.59 (sign-off: +4.0)
      - 0
      - 0
      - 271 cells added, 32 removed
@@ -253,7 +253,7 @@ clock balance and sign-off run s4), `trial_synthesis.rst <trial_synthesis.rst>`_
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist), `eco1.rst <eco1.rst>`_ (ECO 1: the fault, the patch, its
-netlist and layout, layouts e1 to e3, and sign-off run s7).
+netlist and layout, layouts e1 to e3, and sign-off runs s7 and s8).
 
 ``signoff.csv`` holds the figures of sign-off run s5 (release 1.0), written by ``make signoff SIGNOFF_ARGS=--record``; the sign-off command's
 record check compares later runs, the release runs among them, against it.

@@ -172,8 +172,35 @@ packet-buffer queues; the buffers of repair, hold buffers mostly, spread from x 
 Sign-off
 --------
 
-Sign-off run s8 (``make signoff SIGNOFF_ONLY=eco SIGNOFF_ARGS=--record`` on layout e3) and the
-release run have not been made at this commit.
+Sign-off run s8, ``make signoff SIGNOFF_ONLY=eco SIGNOFF_ARGS=--record`` on layout e3, had
+passed 26 checks when this record was written, with ``mutants``, ``drc`` and the goals still
+running; its report and the record of its figures were not written, so ``runs/signoff.csv`` has
+no rows for ``elblag_vtx_eco`` yet. The slack it found, read from its timing reports, against
+release 1.0's run s6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (s6, r10)
+     - Release 1.1 (s8, e3)
+   * - Setup, func, SS
+     - +11.9 ps
+     - +5.3 ps
+   * - Hold, func, FF
+     - +5.5 ps
+     - +4.0 ps
+   * - Setup, shift, SS
+     - +185.0 ps
+     - +185.0 ps
+   * - Hold, shift, FF
+     - +7.5 ps
+     - +7.5 ps
+
+Its passed checks: lock, design, size, structure, placement, frozen (the except list allows the 32
+removed gates and 41 clock-tree changes), grid, crossings, lvs, equiv, rtl, bench, coverage, power,
+electrical, parasitics, slack (36 of 36), corners, macros, routing, ir, exceptions, clocks (16 of
+16, the clock slew that s7 failed now within its limit), sdc, constrained and gatesim.
 
 What is open
 ------------

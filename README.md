@@ -33,12 +33,17 @@ against release 1.0. The flow's timing reads +7.6 ps of setup and +5.6 ps of hol
 +17.2 and +7.7 for release 1.0. The LEF abstract is byte for byte release 1.0's. The record is
 [runs/eco1.rst](runs/eco1.rst).
 
-Release 1.1 is not signed off yet. Its sign-off configuration is `signoff/elblag_vtx_eco.toml`.
-Run s7 (`--record`, on the previous layout e2) passed 26 checks, among them frozen, rtl (the ECO's
-netlist against the patched RTL), slack in both modes at every corner, drc and lvs, and failed
-`clocks` at one register's clock pin, which layout e3 mends. The record run s8 on e3 and the
-release run, one `make signoff` on a fresh clone that signs off release 1.0 and then ECO 1 with
-`--release`, have not been made at this commit.
+Release 1.1 is not signed off yet. Its design state is commit 35e1398 and its sign-off
+configuration `signoff/elblag_vtx_eco.toml`. Run s7 (`--record`, on the previous layout e2) passed
+26 checks, among them frozen, rtl (the ECO's netlist against the patched RTL), slack in both modes
+at every corner, drc and lvs, and failed `clocks` at one register's clock pin, which layout e3
+mends. Run s8 (`make signoff SIGNOFF_ONLY=eco SIGNOFF_ARGS=--record` on e3) had passed 26 checks,
+`clocks`, `frozen`, `rtl`, `equiv`, `slack` (36 of 36), `lvs` and `gatesim` among them, with
+`mutants`, `drc` and the goals still running, when this commit was made: setup +5.3 ps (func, SS)
+and +185.0 ps (shift, SS), hold +4.0 ps (func, FF) and +7.5 ps (shift, FF), against +11.9, +185.0,
++5.5 and +7.5 ps for release 1.0. Its figures are not in `runs/signoff.csv`, so the record run and
+then the release run, one `make signoff` on a fresh clone that signs off release 1.0 and then ECO 1
+with `--release`, are still to be made.
 
 Open in release 1.1, each with its figure and reason:
 
@@ -116,8 +121,11 @@ Open, each with its figure and reason:
 
 ## Targets and results
 
-Figures come from sign-off run s6 on layout r10 and its `make signoff`, unless the row names
-another run. The block is flat, so its sign-off timing is its flat timing.
+Figures come from sign-off run s6 on layout r10 (release 1.0) and its `make signoff`, unless the
+row names another run. The block is flat, so its sign-off timing is its flat timing. Release 1.1
+(layout e3) keeps every figure of the table but these: sign-off setup +5.3 ps and hold +4.0 ps in
+the func mode (run s8, not finished at this commit), 271 cells more and 32 fewer, and 34,443 scan
+flops in the 16 chains.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
