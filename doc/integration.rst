@@ -10,7 +10,7 @@ block's M7 straps.
 
 Layout figures in these notes are those of run r10, the routed layout of commit 406da11 (release
 1.0), and of its sign-off run s5, unless a figure names another run. Release 1.1 is release 1.0
-with ECO 1, layout e2; section Release 1.1 says what it changes for the chip top. The buses inside
+with ECO 1, layout e3; section Release 1.1 says what it changes for the chip top. The buses inside
 the block, their stations and their routed slack are given in *Elblag-VTX bus plan*.
 
 Release 1.1
@@ -29,7 +29,7 @@ sign-off's frozen check holds against release 1.0. The LEF abstract that ``make 
 from the ECO's database is byte for byte the one written from release 1.0's. The timing models
 give the figures of section Hand-off views to within 0.1 ps (``clk`` to ``mac_tdata[0]`` 667.1 and
 646.1 ps late and early at SS, 350.9 and 338.9 ps at FF, setup at ``vid0_tdata[0]`` -236.4 ps at
-SS and -148.5 ps at FF), and the SPEF holds 132,488 nets against 132,259. Build your top against
+SS and -148.5 ps at FF), and the SPEF holds 132,498 nets against 132,259 (views of layout e3). Build your top against
 release 1.1's views; its GDS, netlist, SPEF and timing models replace release 1.0's as a whole.
 
 Ports and timing budgets
@@ -351,7 +351,7 @@ model back in the timer and requires the FF clock-to-output to be smaller than t
 The views below were built by ``make views`` from run r10 in the clone of the release run s6
 (commit d74cbfc), which passed sign-off with ``--release`` at +11.9 ps of setup and +5.5 ps of
 hold slack, and ``scripts/check_views`` passed on them. Release 1.1's views, built by ``make
-views`` from layout e2 and passed by ``scripts/check_views``, have the same files, sizes within a
+views`` from layout e3 and passed by ``scripts/check_views``, have the same files, sizes within a
 few percent and the same figures (section Release 1.1).
 
 .. list-table::
