@@ -202,7 +202,8 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 22,228
    * - r10
-     - 406da11, fresh clone (sign-off run s5); d74cbfc, fresh clone (release run s6)
+     - 406da11, fresh clone (sign-off run s5); d74cbfc, fresh clone (release run s6); 848f93b,
+       fresh clone (release run s10)
      - detailed route, fill, GDS
      - +17.2 (sign-off: +11.9)
      - 0
@@ -230,9 +231,10 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 261 cells added, 32 removed
    * - e3
-     - 35e1398, ECO 1 on r10 (release 1.1)
+     - 35e1398, ECO 1 on r10 (release 1.1); rebuilt byte for byte by release run s10 on a fresh
+       clone of 848f93b
      - ECO: netlist taken in, placed, routed, repaired, filled, GDS
-     - +7.60 (sign-off: +5.3, run s8 unfinished)
+     - +7.60 (sign-off: +5.3, release run s10)
      - 0
      - +5.59 (sign-off: +4.0)
      - 0
@@ -253,7 +255,9 @@ clock balance and sign-off run s4), `trial_synthesis.rst <trial_synthesis.rst>`_
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist), `eco1.rst <eco1.rst>`_ (ECO 1: the fault, the patch, its
-netlist and layout, layouts e1 to e3, and sign-off runs s7 and s8).
+netlist and layout, layouts e1 to e3, and sign-off runs s7 to s10).
 
-``signoff.csv`` holds the figures of sign-off run s5 (release 1.0), written by ``make signoff SIGNOFF_ARGS=--record``; the sign-off command's
-record check compares later runs, the release runs among them, against it.
+``signoff.csv`` holds the figures of sign-off run s5 (release 1.0), written by ``make signoff
+SIGNOFF_ARGS=--record``, and of run s9 (release 1.1, layout e3), written by the sign-off
+command's ``--record --only`` on the ten checks that give them; its record check compares later
+runs, the release runs s6 and s10 among them, against it.

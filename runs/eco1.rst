@@ -172,35 +172,71 @@ packet-buffer queues; the buffers of repair, hold buffers mostly, spread from x 
 Sign-off
 --------
 
-Sign-off run s8, ``make signoff SIGNOFF_ONLY=eco SIGNOFF_ARGS=--record`` on layout e3, had
-passed 26 checks when this record was written, with ``mutants``, ``drc`` and the goals still
-running; its report and the record of its figures were not written, so ``runs/signoff.csv`` has
-no rows for ``elblag_vtx_eco`` yet. The slack it found, read from its timing reports, against
-release 1.0's run s6:
+Run s8 (``make signoff SIGNOFF_ONLY=eco SIGNOFF_ARGS=--record`` on layout e3) had passed 26
+checks, ``clocks`` (16 of 16, the clock slew that s7 failed now within its limit) among them, when
+its record was written; the end of that session stopped it before it wrote any figure. Run s9, the same on e3 run
+beside release 1.0's sign-off, was stopped by the machine's memory limit after 20 passed checks.
+Its figures were then written by ``signoff run signoff/elblag_vtx_eco.toml --record --only
+bench,size,placement,frozen,routing,power,slack,constrained,exceptions,goals`` (ten checks, all
+passed), the checks that give the 18 figures that a run compares: they are release 1.1's rows in
+``runs/signoff.csv``.
+
+Release run s10 is ``make signoff`` on a fresh clone of commit 848f93b with an empty build folder.
+It rebuilt release 1.0 to GDS (its final DEF byte for byte that of layout r10) and signed it off
+with ``--release``, then rebuilt ECO 1 on it (its final DEF and netlist byte for byte those of
+layout e3) and signed that off with ``--release``. Before the ECO's sign-off ended, the clone was
+fast-forwarded to commit 8730238, which adds s9's rows and a change to the integration notes; the
+ECO's record check compared 20 of 20 figures with them and passed. Verdict lines:
+
+::
+
+    SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS elblag_vtx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks passed on both layouts in the same run: the scan shift through all 16
+chains (34,443 scan flops on e3), the four-state reset simulation in every stream mode (22 of 22
+outputs known), the clock report (port registers off the mean by up to 17.3 ps against 30), the
+floorplan and scan check and the bus slack. The listed miss ``rawlinecut`` ran and failed as
+listed (three errors, cases 0 and 1). Worst paths: `worst_paths_s10_eco.rst
+<worst_paths_s10_eco.rst>`_ (release 1.1) and `worst_paths_s10.rst <worst_paths_s10.rst>`_
+(release 1.0, the same figures as run s6).
+
+Slack at sign-off, release 1.0 against release 1.1, both from run s10:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Release 1.0 (s6, r10)
-     - Release 1.1 (s8, e3)
-   * - Setup, func, SS
-     - +11.9 ps
-     - +5.3 ps
-   * - Hold, func, FF
-     - +5.5 ps
-     - +4.0 ps
-   * - Setup, shift, SS
-     - +185.0 ps
-     - +185.0 ps
-   * - Hold, shift, FF
-     - +7.5 ps
-     - +7.5 ps
+     - Release 1.0 (r10)
+     - Release 1.1 (e3)
+   * - Setup, func, SS / TT / FF
+     - +11.9 / +112.5 / +161.0 ps
+     - +5.3 / +112.2 / +159.4 ps
+   * - Hold, func, SS / TT / FF
+     - +26.1 / +16.2 / +5.5 ps
+     - +26.1 / +16.1 / +4.0 ps
+   * - Setup, shift, SS / TT / FF
+     - +185.0 / +340.2 / +419.1 ps
+     - +185.0 / +340.2 / +419.1 ps
+   * - Hold, shift, SS / TT / FF
+     - +26.1 / +16.3 / +7.5 ps
+     - +26.1 / +16.3 / +7.5 ps
 
-Its passed checks: lock, design, size, structure, placement, frozen (the except list allows the 32
-removed gates and 41 clock-tree changes), grid, crossings, lvs, equiv, rtl, bench, coverage, power,
-electrical, parasitics, slack (36 of 36), corners, macros, routing, ir, exceptions, clocks (16 of
-16, the clock slew that s7 failed now within its limit), sdc, constrained and gatesim.
+The ECO's goals, measured by sign-off's frozen check in s10: 271 cells added (at most 280), 32
+removed (at most 32), 0 moved, 0 resized, 803 nets rerouted (at most 900); ports, pins, pin order,
+outline, placement and clock tree show no change beyond the except list (32 placement and 41
+clock-tree changes, all named there). Other figures of s10 that differ from release 1.0: 106,938
+cells in the synthesized netlist against 106,058, 128,337 placed cells against 128,098, wire
+length 1,716,190 um against 1,713,093, power 227.13 mW against 227.03. Mutants 28 of 30 on both,
+18 of 20 in control logic against 19 of 20 (limit 14), coverage by the main bench 97.9% of lines
+and 96.6% of branches against 98.1% and 96.9% (limit 90%). The new survivor in control logic is
+mutant 94, the pgroup packer's first commit stage loading on every cycle (``commit_next.valid``
+stuck at 1 in its enable). It throws away a packet held in that stage when the source pauses
+right after a packet closes inside a line. Before the ECO every line's last packet was held so;
+after it, a line's last packet is released at once, and no run pauses a raw source right after a
+packet closes inside a line. A copy of the patched RTL with the mutant, run by hand in the
+four-state simulator, passed ``workload``, ``stall`` and ``rawline``. The better test, a raw run
+with source gaps at packet closes inside lines in the ECO's main bench, is not written yet.
 
 What is open
 ------------
@@ -210,5 +246,8 @@ What is open
   bench, and ``make signoff`` and CI run it.
 - A MODE write within about 300 cycles after a start of frame can give two frames one frame time
   (review row E-7).
+- Mutant 94 (the pgroup packer's first commit stage loading on every cycle) survives the ECO's
+  bench, because no run pauses a raw source right after a packet closes inside a line (section
+  Sign-off). It needs a better test; neither the design nor the draw is changed for it.
 - The ``overflow`` run fails in the four-state simulator at seed 1 on both releases, a margin of
   the run (review row E-10).

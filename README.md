@@ -33,17 +33,33 @@ against release 1.0. The flow's timing reads +7.6 ps of setup and +5.6 ps of hol
 +17.2 and +7.7 for release 1.0. The LEF abstract is byte for byte release 1.0's. The record is
 [runs/eco1.rst](runs/eco1.rst).
 
-Release 1.1 is not signed off yet. Its design state is commit 35e1398 and its sign-off
-configuration `signoff/elblag_vtx_eco.toml`. Run s7 (`--record`, on the previous layout e2) passed
-26 checks, among them frozen, rtl (the ECO's netlist against the patched RTL), slack in both modes
-at every corner, drc and lvs, and failed `clocks` at one register's clock pin, which layout e3
-mends. Run s8 (`make signoff SIGNOFF_ONLY=eco SIGNOFF_ARGS=--record` on e3) had passed 26 checks,
-`clocks`, `frozen`, `rtl`, `equiv`, `slack` (36 of 36), `lvs` and `gatesim` among them, with
-`mutants`, `drc` and the goals still running, when this commit was made: setup +5.3 ps (func, SS)
-and +185.0 ps (shift, SS), hold +4.0 ps (func, FF) and +7.5 ps (shift, FF), against +11.9, +185.0,
-+5.5 and +7.5 ps for release 1.0. Its figures are not in `runs/signoff.csv`, so the record run and
-then the release run, one `make signoff` on a fresh clone that signs off release 1.0 and then ECO 1
-with `--release`, are still to be made.
+Release 1.1's design state is commit 35e1398 (layout e3) and its sign-off configuration
+`signoff/elblag_vtx_eco.toml`. Its sign-off run of record is s10: `make signoff` on a fresh clone
+of commit 848f93b with an empty build folder, which rebuilt release 1.0 to GDS (layout r10, its
+final DEF byte for byte that of run s6), signed it off with `--release`, then rebuilt ECO 1 on it
+(layout e3, its final DEF byte for byte the one that run s9 read) and signed that off with
+`--release`:
+
+    SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS elblag_vtx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The clone was made before release 1.1's figures were recorded. While s10 signed off release 1.0,
+run s9 (`signoff run signoff/elblag_vtx_eco.toml --record --only` the ten checks that give the 18
+recorded figures, on layout e3) wrote them to [runs/signoff.csv](runs/signoff.csv), and the clone
+was fast-forwarded to commit 8730238, which adds those rows and a change to the integration
+notes, before its ECO sign-off ended; its record check compared 20 of 20 figures and passed. The
+project's own checks passed on both layouts in the same run: the scan shift through all 16 chains,
+the four-state reset simulation of the routed netlist in every stream mode, the clock report, the
+floorplan and scan check, the bus slack and the worst paths
+([runs/worst_paths_s10_eco.rst](runs/worst_paths_s10_eco.rst)). The listed miss `rawlinecut` ran
+and failed as listed.
+
+Sign-off slack, release 1.0 against release 1.1 (run s10): setup +11.9 -> +5.3 ps (func, SS) and
++185.0 -> +185.0 ps (shift, SS), hold +5.5 -> +4.0 ps (func, FF) and +7.5 -> +7.5 ps (shift,
+FF). The ECO's goals, from its frozen check: 271 cells added (at most 280), 32 removed (at most
+32), none moved or resized, 803 nets rerouted (at most 900). Mutants 28 of 30 and 18 of 20 in
+control logic, coverage 97.9% of lines and 96.6% of branches, by the main bench alone as a release
+counts them (release 1.0: 28 of 30, 19 of 20, 98.1%, 96.9%).
 
 Open in release 1.1, each with its figure and reason:
 
@@ -55,6 +71,11 @@ Open in release 1.1, each with its figure and reason:
 - A MODE write within about 300 cycles after a start of frame can give that frame and the first
   frame after the drain the same frame time and RTP timestamp (review row E-7). Release 1.0 has
   the same window.
+- Mutant 94 of run s10's draw, the pgroup packer's first commit stage loading on every cycle,
+  survives release 1.1's main bench (18 of 20 control mutants caught, the limit 14): it loses a
+  packet held while a raw source pauses right after a packet closes inside a line, and no run
+  pauses a raw source there (by hand, `workload`, `stall` and `rawline` pass with it). The better
+  test is not written yet ([runs/eco1.rst](runs/eco1.rst), section Sign-off).
 - The `overflow` run fails in the four-state simulator at seed 1, on both releases, because its
   source is as fast as the link at 28-byte packets (review row E-10). It passes in Verilator,
   which the sign-off bench uses.
@@ -123,9 +144,10 @@ Open, each with its figure and reason:
 
 Figures come from sign-off run s6 on layout r10 (release 1.0) and its `make signoff`, unless the
 row names another run. The block is flat, so its sign-off timing is its flat timing. Release 1.1
-(layout e3) keeps every figure of the table but these: sign-off setup +5.3 ps and hold +4.0 ps in
-the func mode (run s8, not finished at this commit), 271 cells more and 32 fewer, and 34,443 scan
-flops in the 16 chains.
+(layout e3, release run s10) keeps every figure of the table but these: sign-off setup +5.3 ps and
+hold +4.0 ps in the func mode, 271 cells more and 32 fewer, 106,938 cells in sign-off's count of
+the synthesized netlist, 34,443 scan flops in the 16 chains, mutants 18 of 20 in control logic,
+and coverage 97.9% of lines and 96.6% of branches; its release run is SIGNOFF PASS as well.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
@@ -160,6 +182,9 @@ review table; of ECO 1's rows E-1 to E-10, E-7, E-9 and E-10 are open. Since run
 - ECO 1 (release 1.1) commits a raw line's last packet at the line end and marks a frame cut
   after it (E-1 to E-6, E-8; runs `rawline` and `rawlinecut`), built on the routed release by a
   script of its own ([runs/eco1.rst](runs/eco1.rst)).
+- Release 1.1 is signed off: release run s10 gives SIGNOFF PASS with `--release` for both
+  configurations from one `make signoff` on a fresh clone, and the project's checks pass on the
+  ECO's layout.
 - A budget write into the row that the rate controller holds reaches the row's next slice (C-9,
   run `budgetrow`).
 
@@ -216,7 +241,11 @@ ECO netlist's registers within its 30 minutes (`make eco_equivalence`).
 
 `make signoff` rebuilds release 1.0 to GDS and runs the whole sign-off command on it in both
 modes with the release bars (`--release`), then the project's own checks and the worst-path
-report; it then builds ECO 1 and does the same with `signoff/elblag_vtx_eco.toml`.
+report; it then builds ECO 1 and does the same with `signoff/elblag_vtx_eco.toml`. From a fresh
+clone it took 4 hours 13 minutes (run s10, with another sign-off run beside it for part of the
+time), most of it in the two sign-off runs' DRC and mutant
+checks. Run one sign-off at a time on a 48 GB machine: a second run beside it ran out of memory
+and was stopped (run s9).
 `SIGNOFF_ONLY=release` or `SIGNOFF_ONLY=eco` runs one of the two. After a change that moves the
 main figures, renew the record that a release compares with by `make signoff SIGNOFF_ARGS=--record`
 and commit `runs/signoff.csv`. Other targets: `make synth floorplan place cts groute route final`
