@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import registers as reg
 from coding import (ESCAPE_BITS, ESCAPE_ZEROS, FIRST_LEFT, PAD_RATE_LIMIT, STEP_SKIP, RateControl, line_floor,
                     line_rate, unfold)
-from stream import PAYLOAD_HEADER_BYTES, SOF, Packet, ingest, slice_layout, stream_encoders
+from stream import PAYLOAD_HEADER_BYTES, SOF, Packet, ingest, slice_budget, slice_layout, stream_encoders
 from transmit import build_frame, ones_complement_sum, schedule
 
 
@@ -171,9 +171,9 @@ def check_coded(frame, packets, encoders, totals):
 
     for row in range(rows):
         row_lines = frame.lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
-        budget_bytes, rate = settings.budget(row)
         for index in range(encoders):
             for half in range(halves):
+                budget_bytes, rate = slice_budget(frame, row, index, half, encoders, halves)
                 # Gather the slice's packets
                 data = b""
                 number = 0

@@ -129,6 +129,9 @@ class Case:
     def barrier(self, frame):
         self.writes.append(reg.BARRIER_TAG << 32 | frame)
 
+    def beat_barrier(self, stream, frame, beat):
+        self.writes.append(reg.BEAT_BARRIER_TAG << 32 | reg.beat_barrier_word(stream, frame, beat))
+
     def setup_stream(self, stream, mode, width, lines, slice_lines=2, steps=(0, 9, 2),
                      budget=None, raw_pgroups=RAW_PGROUPS, coded_bytes=CODED_BYTES, timing=None,
                      budgets=None):
@@ -426,8 +429,29 @@ def case_reserve():
     return case
 
 
+def case_budgetrow():
+    # Stream 0 codes two halves of 972 pixels in one-line slice rows. In frame 0 row 1 is rewritten
+    # halfway through its first half, so its second half takes the new word, and row 2 halfway
+    # through its second half, so both of its halves keep the old one. Frame 1 takes both new words,
+    # and each new word changes the packet count of its slices.
+    case = Case("budgetrow")
+    width, lines, coded_bytes = 1944, 3, 200
+    half_pixels = width // 2
+    line_beats = width // 2
+    half_beats = line_beats // 2
+    case.setup_stream(0, reg.MODE_CODED, width, lines, slice_lines=1, coded_bytes=coded_bytes,
+                      budgets=[budget_for(half_pixels, bits) for bits in (4, 3, 5)])
+    case.beat_barrier(0, 0, line_beats + half_beats // 2)
+    case.write(reg.budget_address(0, 1), reg.budget_word(*budget_for(half_pixels, 6)))
+    case.beat_barrier(0, 0, 2 * line_beats + half_beats + half_beats // 2)
+    case.write(reg.budget_address(0, 2), reg.budget_word(*budget_for(half_pixels, 4)))
+    for frame in range(2):
+        case.add_frame(0, natural_picture(width, lines, 720 + frame))
+    return case
+
+
 CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_interleave, case_interleave8,
-         case_modecut, case_cutline, case_rawcut, case_flat, case_reserve)
+         case_modecut, case_cutline, case_rawcut, case_flat, case_reserve, case_budgetrow)
 
 
 def hex_lines(values, digits):

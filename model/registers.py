@@ -27,6 +27,7 @@ TEMPLATE_ENTRY_BYTES = 32
 
 END_OF_LIST = 0xFFFF_FFFFFFFF
 BARRIER_TAG = 0xFFFE
+BEAT_BARRIER_TAG = 0xFFFD
 
 
 def stream_register(stream, offset):
@@ -44,6 +45,19 @@ def template_address(entry, word):
 def budget_word(budget_bytes, rate):
     assert 0 < budget_bytes < (1 << 20) and 0 <= rate < (1 << 12)
     return (rate << 20) | budget_bytes
+
+
+def beat_barrier_word(stream, frame, beat):
+    assert 0 <= stream < 4 and 0 <= frame < 64 and 0 <= beat < (1 << 24)
+    return stream << 30 | frame << 24 | beat
+
+
+def budget_row(stream, address):
+    # Row of a budget window address of the stream, or None
+    offset = address - BUDGET_BASE - BUDGET_STRIDE * stream
+    if 0 <= offset < BUDGET_STRIDE and offset % 4 == 0:
+        return offset // 4
+    return None
 
 
 @dataclass
@@ -65,9 +79,15 @@ class StreamSettings:
     start_sec: int = 0
     budgets: list = field(default_factory=lambda: [0] * 256)
     template: bytes = bytes(64)
+    late_budgets: list = field(default_factory=list)
 
-    def budget(self, row):
+    def budget(self, row, first_beat=0):
+        """Budget bytes and R of a slice of the row that starts at first_beat of the frame. A
+        budget write that lands at a beat before it counts, one at a later beat does not."""
         word = self.budgets[row]
+        for beat, written_row, written in self.late_budgets:
+            if written_row == row and beat < first_beat:
+                word = written
         return word & 0xFFFFF, word >> 20
 
 
@@ -133,28 +153,65 @@ class RegisterFile:
         )
 
 
+@dataclass
+class Piece:
+    """Writes after a barrier. A beat barrier names the stream and the beat of the frame after
+    which its writes land, in the middle of that frame."""
+    frame: int
+    writes: list = field(default_factory=list)
+    stream: int = None
+    beat: int = None
+
+
 def split_barriers(lines):
-    """Split regs.hex values into (frame, writes) pieces; the first piece has frame 0."""
-    pieces = [(0, [])]
+    """Split regs.hex values into pieces at frame and beat barriers; the first piece has frame 0."""
+    pieces = [Piece(0)]
     for value in lines:
         if value == END_OF_LIST:
-            return pieces
-        if value >> 32 == BARRIER_TAG:
-            pieces.append((value & 0xFFFF_FFFF, []))
+            break
+        tag, data = value >> 32, value & 0xFFFF_FFFF
+        if tag == BARRIER_TAG:
+            pieces.append(Piece(data))
+        elif tag == BEAT_BARRIER_TAG:
+            pieces.append(Piece((data >> 24) & 0x3F, stream=data >> 30, beat=data & 0xFF_FFFF))
         else:
-            pieces[-1][1].append((value >> 32, value & 0xFFFF_FFFF))
-    raise ValueError("register list has no end line")
+            pieces[-1].writes.append((tag, data))
+    else:
+        raise ValueError("register list has no end line")
+
+    # Beat barriers carry budget writes of their own stream only, and barriers come in frame order
+    for before, after in zip(pieces, pieces[1:]):
+        if after.frame < before.frame:
+            raise ValueError(f"barrier of frame {after.frame} after one of frame {before.frame}")
+    for piece in pieces:
+        if piece.beat is not None and any(budget_row(piece.stream, address) is None for address, _ in piece.writes):
+            raise ValueError(f"a beat barrier of stream {piece.stream} is followed by a write that is not its budget")
+    return pieces
 
 
 def settings_by_frame(pieces, stream, frames):
-    """Settings of each frame 0..frames-1 of one stream under the barrier rule."""
+    """Settings of each frame 0..frames-1 of one stream under the barrier rule. The writes of a
+    beat barrier in frame F reach the slices of F that start after its beat, and every later frame."""
     registers = RegisterFile()
     result = []
     piece = 0
     for frame in range(frames):
-        while piece < len(pieces) and pieces[piece][0] <= frame:
-            for address, data in pieces[piece][1]:
-                registers.write(address, data)
+        late = []
+        while piece < len(pieces) and pieces[piece].frame <= frame:
+            current = pieces[piece]
+            if current.beat is not None and current.frame == frame:
+                late.append(current)
+            else:
+                for address, data in current.writes:
+                    registers.write(address, data)
             piece += 1
-        result.append((registers.settings(stream), registers.mode_written[stream]))
+
+        # Take the frame's settings, then land the writes made during it
+        settings = registers.settings(stream)
+        for current in late:
+            for address, data in current.writes:
+                registers.write(address, data)
+                if current.stream == stream:
+                    settings.late_budgets.append((current.beat, budget_row(stream, address), data))
+        result.append((settings, registers.mode_written[stream]))
     return result

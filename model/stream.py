@@ -7,6 +7,8 @@ from registers import MODE_CODED, MODE_OFF, MODE_RAW
 
 SLICE_PIXELS_MAX = 1920
 PAYLOAD_HEADER_BYTES = 8
+# Beats kept clear of slice starts on both sides of a budget write that lands in mid-frame
+LATE_WRITE_GUARD = 64
 SOF = 1
 EOL = 2
 
@@ -143,6 +145,17 @@ def encoder_line(line, encoders, index, half, halves, line_beats):
     return y, cb, cr
 
 
+def slice_budget(frame, row, index, half, encoders, halves):
+    """Budget bytes and R of one slice, from the beat of the frame at which it starts."""
+    share = frame.beats_per_line() // encoders // halves
+    first_beat = row * frame.settings.slice_lines * frame.beats_per_line() + index + encoders * half * share
+    for beat, _, _ in frame.settings.late_budgets:
+        if beat - LATE_WRITE_GUARD < first_beat <= beat + LATE_WRITE_GUARD:
+            raise ValueError(f"slice of row {row} starts at beat {first_beat}, within {LATE_WRITE_GUARD} beats "
+                             f"of a budget write after beat {beat}")
+    return frame.settings.budget(row, first_beat)
+
+
 def coded_slices(frame, encoders):
     """Code a compressed frame; yield (row, encoder, half, lines, slice bytes, recon, steps).
 
@@ -154,9 +167,9 @@ def coded_slices(frame, encoders):
 
     for row in range(rows):
         row_lines = frame.lines[row * settings.slice_lines:(row + 1) * settings.slice_lines]
-        budget_bytes, rate = settings.budget(row)
         for index in range(encoders):
             for half in range(halves):
+                budget_bytes, rate = slice_budget(frame, row, index, half, encoders, halves)
                 shares = [encoder_line(line, encoders, index, half, halves, frame.beats_per_line())
                           for line in row_lines]
                 data, recon, steps = encode_slice(

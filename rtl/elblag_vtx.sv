@@ -416,6 +416,7 @@ module elblag_vtx
     logic [3:0] raw_stamp;
     pbcommit_t raw_commit;
     pbcommit_t cod_commit;
+    logic raw_cut_mark;
     logic raw_overflow;
     logic cod_overflow;
 
@@ -433,6 +434,7 @@ module elblag_vtx
       .raw_wr1(raw_wr1),
       .raw_stamp(raw_stamp),
       .commit(raw_commit),
+      .cut_mark(raw_cut_mark),
       .overflow(raw_overflow),
       .idle(pgroup_idle)
     );
@@ -473,6 +475,7 @@ module elblag_vtx
       .cod_take(cod_take),
       .raw_commit(raw_commit),
       .cod_commit(cod_commit),
+      .raw_cut_mark(raw_cut_mark),
       .head(head[s]),
       .head_take(head_take[s]),
       .chain_in_valid(chain_valid[s]),

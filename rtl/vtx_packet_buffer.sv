@@ -23,6 +23,7 @@ module vtx_packet_buffer
   // completed packets
   input  pbcommit_t raw_commit,
   input  pbcommit_t cod_commit,
+  input  logic raw_cut_mark,
 
   // oldest completed packet, taken by the shaper
   output pbcommit_t head,
@@ -127,7 +128,7 @@ module vtx_packet_buffer
       queue_in.slot = raw_commit.slot;
       queue_in.bytes = raw_commit.bytes;
       queue_in.first = raw_commit.first;
-      queue_in.last = raw_commit.last;
+      queue_in.last = raw_commit.last || raw_cut_mark;
       queue_in.parity = raw_commit.parity;
     end else begin
       queue_in.slot = cod_commit.slot;
@@ -158,13 +159,42 @@ module vtx_packet_buffer
     end
   end
 
+  // Mark the newest queued packet of a raw frame cut after it
+  // The mark is kept beside the queue, so that its entries change only at a
+  // push. The shaper reads the marker when it picks the packet, so a mark that
+  // comes later is not sent.
+  logic [2:0] last_written;
+  logic mark_valid;
+  logic [2:0] mark_entry;
+  logic mark_newest;
+  logic mark_at_head;
+
+  assign mark_newest = raw_cut_mark && !raw_commit.valid && (queue_write != queue_read);
+  assign mark_at_head = mark_valid && (mark_entry == queue_read[2:0]);
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      last_written <= queue_write[2:0];
+    end
+    if (mark_newest) begin
+      mark_entry <= last_written;
+    end
+    if (rst) begin
+      mark_valid <= 1'b0;
+    end else if (mark_newest) begin
+      mark_valid <= 1'b1;
+    end else if (head_take && mark_at_head) begin
+      mark_valid <= 1'b0;
+    end
+  end
+
   // Offer the head only while the read side can take it
   always_comb begin
     head.valid = (queue_write != queue_read) && !read_open;
     head.slot = queue[queue_read[2:0]].slot;
     head.bytes = queue[queue_read[2:0]].bytes;
     head.first = queue[queue_read[2:0]].first;
-    head.last = queue[queue_read[2:0]].last;
+    head.last = queue[queue_read[2:0]].last || mark_at_head;
     head.parity = queue[queue_read[2:0]].parity;
   end
 

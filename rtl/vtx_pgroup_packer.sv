@@ -23,6 +23,7 @@ module vtx_pgroup_packer
   output pbwr_t raw_wr1,
   output logic [3:0] raw_stamp,
   output pbcommit_t commit,
+  output logic cut_mark,
 
   output logic overflow,
   output logic idle
@@ -65,7 +66,9 @@ module vtx_pgroup_packer
   pbcommit_t commit_stage1;
   pbcommit_t commit_stage2;
   logic held_release;
+  logic held_line_end;
   logic cut_marker;
+  logic late_cut;
 
   // Settings of both banks, copied beside the packer
   logic [1:0] bank_raw;
@@ -370,23 +373,35 @@ module vtx_pgroup_packer
     end
   end
 
-  // Hold a packet that closed before the frame's last beat until the next
-  // bus word. A beat of the frame releases it as it is, and an abort token
-  // releases it with the marker, because a cut at a packet boundary leaves
-  // no open packet to carry it.
-  assign held_release = commit_stage1.valid && (commit_stage1.last || beat_valid);
+  // Hold a packet that closed inside a line until the next bus word. A beat
+  // of the frame releases it as it is, and an abort token releases it with
+  // the marker, because a cut at a packet boundary leaves no open packet to
+  // carry it. A packet that closed with its line goes at once, so that a
+  // pause of the source after the line does not delay it.
+  assign held_release = commit_stage1.valid && (commit_stage1.last || beat_valid || held_line_end);
   assign cut_marker = is_abort && (beat_parity == commit_stage1.parity);
+
+  // Mark the frame's newest packet when a cut finds no packet open or held.
+  // That is the line's last packet, already past the hold: in the second
+  // commit stage it is marked here, further on by the packet buffer. An
+  // active frame of the token's parity is a raw frame, so the mode is not
+  // read again.
+  assign late_cut = is_abort && frame_active && !dropping && !packet_open
+                    && !commit_stage1.valid && (beat_parity == packet_parity);
+  assign cut_mark = late_cut && !commit_stage2.valid;
 
   // Commit after the SRAM write (edge 6)
   always_ff @(posedge clk) begin
     if (commit_next.valid || held_release) begin
       commit_stage1 <= commit_next;
+      held_line_end <= beat_eol;
     end
     commit_stage2 <= commit_stage1;
     commit_stage2.valid <= held_release;
     commit_stage2.last <= commit_stage1.last || cut_marker;
     commit_stage2.bytes <= commit_stage1.bytes + 11'd8;
     commit <= commit_stage2;
+    commit.last <= commit_stage2.last || late_cut;
     if (rst) begin
       commit_stage1.valid <= 1'b0;
       commit_stage2.valid <= 1'b0;

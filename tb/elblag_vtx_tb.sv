@@ -521,6 +521,15 @@ module elblag_vtx_tb;
   int fixed_mode [STREAMS];
   int mode_list [STREAMS][$];
 
+  // Line starts wait for their own cycle after pace_base_cyc. The cycle of every beat taken is kept
+  // with the count of cycles in which the MAC port carried nothing.
+  longint beat_offset [STREAMS][int];
+  longint pace_base_cyc = 0;
+  bit record_takes = 1'b0;
+  longint take_cycle [STREAMS][int];
+  longint take_link_idle [STREAMS][int];
+  longint link_idle_cycles = 0;
+
   bit measure_on = 1'b0;
   longint window_start_cyc = -1;
   longint window_end_cyc = -1;
@@ -657,6 +666,10 @@ module elblag_vtx_tb;
 
       // count the accepted beat
       if (take) begin
+        if (record_takes) begin
+          take_cycle[s][head[s]] = cyc;
+          take_link_idle[s][head[s]] = link_idle_cycles;
+        end
         beats_accepted[s]++;
         head[s]++;
         last_take_cyc[s] = cyc;
@@ -698,6 +711,8 @@ module elblag_vtx_tb;
         if (line_cycles > 0 && line_start(s, head[s]) && cyc < line_release[s])
           ready_to_offer = 1'b0;
         if (cyc < pause_until[s])
+          ready_to_offer = 1'b0;
+        if (beat_offset[s].exists(head[s]) && cyc < pace_base_cyc + beat_offset[s][head[s]])
           ready_to_offer = 1'b0;
       end
       if (flush_request[s]) begin
@@ -786,6 +801,9 @@ module elblag_vtx_tb;
   longint packet_first_ptp = 0;
   longint packet_link_free_ptp = 0;
   longint link_free_ptp = 0;
+  longint packet_link_idle = 0;
+  longint packet_drop_cyc = -1;
+  int packet_drop_bytes = 0;
   longint last_mac_cyc = 0;
   bit held_valid = 1'b0;
   logic [63:0] held_data;
@@ -826,10 +844,14 @@ module elblag_vtx_tb;
       end
     end
 
+    if (mac_tvalid !== 1'b1)
+      link_idle_cycles++;
+
     if (!rst_n) begin
       mac_bytes.delete();
       in_packet = 1'b0;
       held_valid = 1'b0;
+      packet_drop_cyc = -1;
     end else begin
       // AXI4-Stream: a beat offered and not taken stays as it is
       if (held_valid && (mac_tvalid !== 1'b1 || mac_tdata !== held_data || mac_tkeep !== held_keep ||
@@ -840,8 +862,13 @@ module elblag_vtx_tb;
       held_keep = mac_tkeep;
       held_last = mac_tlast;
 
-      if (in_packet && mac_tvalid !== 1'b1)
-        report_error($sformatf("mac_tvalid dropped inside a packet after %0d bytes", mac_bytes.size()));
+      if (in_packet && mac_tvalid !== 1'b1) begin
+        report_error($sformatf("mac_tvalid dropped inside a packet at cycle %0d after %0d bytes", cyc, mac_bytes.size()));
+        if (packet_drop_cyc < 0) begin
+          packet_drop_cyc = cyc;
+          packet_drop_bytes = mac_bytes.size();
+        end
+      end
 
       if (mac_tvalid === 1'b1 && mac_tready) begin
         last_mac_cyc = cyc;
@@ -851,6 +878,8 @@ module elblag_vtx_tb;
           packet_first_cyc = cyc;
           packet_first_ptp = ptp_shown_ns;
           packet_link_free_ptp = link_free_ptp;
+          packet_link_idle = link_idle_cycles;
+          packet_drop_cyc = -1;
         end
         if (!(mac_tkeep inside {8'h01, 8'h03, 8'h07, 8'h0f, 8'h1f, 8'h3f, 8'h7f, 8'hff}) ||
             (!mac_tlast && mac_tkeep != 8'hff))
@@ -1067,6 +1096,7 @@ module elblag_vtx_tb;
     pkt.first_cycle = packet_first_cyc;
     pkt.first_ptp_ns = packet_first_ptp;
     pkt.link_free_ptp_ns = packet_link_free_ptp;
+    pkt.link_idle_count = packet_link_idle;
     pkt.frame = -1;
     if (pkt.seq_number != next_sequence[s])
       report_error($sformatf("stream %0d extended sequence number %0d, expected %0d", s, pkt.seq_number,
@@ -1076,6 +1106,9 @@ module elblag_vtx_tb;
     for (int i = HEADER_BYTES; i < n; i++)
       pool.push_back(mac_bytes[i]);
     pkts.push_back(pkt);
+    if (packet_drop_cyc >= 0)
+      $display("[tb] %s: mac_tvalid first dropped at cycle %0d after %0d bytes", packet_name(pkts.size() - 1),
+               packet_drop_cyc, packet_drop_bytes);
     file_packet(pkts.size() - 1);
   endfunction
 
@@ -1621,6 +1654,9 @@ module elblag_vtx_tb;
         run_case("flat", 100, 100, 1'b0);
       end
       "reserve": run_case("reserve", 100, 100, 1'b0);
+      "budgetrow": run_budgetrow();
+      "rawline": run_rawline();
+      "rawlinecut": run_rawlinecut();
       "settings": run_settings();
       "overflow": run_overflow();
       "ptp": run_ptp();

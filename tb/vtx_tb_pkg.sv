@@ -21,6 +21,7 @@ package vtx_tb_pkg;
     longint first_cycle;
     longint first_ptp_ns;
     longint link_free_ptp_ns;
+    longint link_idle_count;
     int frame;
   } packet_t;
 

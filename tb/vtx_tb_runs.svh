@@ -133,14 +133,65 @@
       line_release[s] = cyc;
   endtask
 
-  // apply the case's writes, holding video at each barrier until the frames before it are in
+  function automatic bit case_tag(int index);
+    return case_regs[index][47:32] == 16'hfffe || case_regs[index][47:32] == 16'hfffd;
+  endfunction
+
+  // Writes of a beat barrier land once its stream has taken the named beat of the frame
+  // The model keeps every slice start 64 beats clear of that beat, so the writes must be done before
+  // the stream takes the beat 64 later, or the case expects the wrong budget.
+  localparam int LATE_WRITE_GUARD = 64;
+  int beat_barriers_done = 0;
+
+  task automatic apply_beat_barrier(inout int index);
+    int s;
+    int frame;
+    int beat;
+    int first;
+    int line_beats;
+    int issued;
+    int done;
+    longint issued_cyc;
+    logic [15:0] addr;
+    s = int'(case_regs[index][31:30]);
+    frame = int'(case_regs[index][29:24]);
+    beat = int'(case_regs[index][23:0]);
+    index++;
+
+    // wait for the beat, then write
+    first = frame_first_beat(s, frame);
+    while (head[s] <= first + beat)
+      @(posedge clk);
+    issued_cyc = cyc;
+    issued = head[s] - first - 1;
+    line_beats = int'(frame_geometry[s][12:1]);
+    while (index < case_regs.size() && !case_tag(index)) begin
+      addr = case_regs[index][47:32];
+      $display("[tb] stream %0d budget row %0d: 0x%08h written over 0x%08h", s, (addr - 16'h1000) % 16'h400 / 4,
+               case_regs[index][31:0], sh_budget[(addr - 16'h1000) / 16'h400][(addr - 16'h1000) % 16'h400 / 4]);
+      reg_write(addr, case_regs[index][31:0]);
+      index++;
+    end
+    done = head[s] - first - 1;
+
+    // report where the stream stood
+    $display("[tb] stream %0d frame %0d: writes after beat %0d issued at cycle %0d (beat %0d taken, line %0d beat %0d), done at cycle %0d (beat %0d taken, line %0d beat %0d)",
+             s, frame, beat, issued_cyc, issued, issued / line_beats, issued % line_beats, cyc, done,
+             done / line_beats, done % line_beats);
+    if (done > beat + LATE_WRITE_GUARD)
+      report_error($sformatf("stream %0d frame %0d: writes after beat %0d done only with beat %0d taken, guard %0d beats",
+                             s, frame, beat, done, LATE_WRITE_GUARD));
+    beat_barriers_done++;
+  endtask
+
+  // apply the case's writes, holding video at each frame barrier until the frames before it are in
   task automatic apply_case_registers();
     int index;
     int frame;
     int first_beat [STREAMS];
     bit waiting;
     index = 0;
-    while (index < case_regs.size() && case_regs[index][47:32] != 16'hfffe) begin
+    while (index < case_regs.size() && !case_tag(index)) begin
       reg_write(case_regs[index][47:32], case_regs[index][31:0]);
       index++;
     end
@@ -149,6 +200,10 @@
     for (int s = 0; s < STREAMS; s++)
       gate_frame[s] = next_barrier(index);
     while (index < case_regs.size()) begin
+      if (case_regs[index][47:32] == 16'hfffd) begin
+        apply_beat_barrier(index);
+        continue;
+      end
       frame = int'(case_regs[index][31:0]);
       index++;
       for (int s = 0; s < STREAMS; s++)
@@ -162,7 +217,7 @@
             waiting = 1'b1;
         end
       end
-      while (index < case_regs.size() && case_regs[index][47:32] != 16'hfffe) begin
+      while (index < case_regs.size() && !case_tag(index)) begin
         reg_write(case_regs[index][47:32], case_regs[index][31:0]);
         index++;
       end
@@ -1357,4 +1412,506 @@
     reg_write(16'h0004, 32'h0000_0100);
     reg_expect(16'h0004, 32'h0, "IRQ_STATUS after clearing the cut frame");
     judge_stream(0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // budget rows rewritten while their slices are coded
+
+  // print the coded bytes and packets of every slice of compressed frame k
+  function automatic void report_slices(int s, int k);
+    int bytes [SLICE_KEYS];
+    int count [SLICE_KEYS];
+    int key;
+    int p;
+    frame_t fr;
+    fr = frames[s][k];
+    for (int i = 0; i < SLICE_KEYS; i++) begin
+      bytes[i] = 0;
+      count[i] = 0;
+    end
+    for (int j = 0; j < fr.count; j++) begin
+      p = canon[s][fr.first + j];
+      key = 8 * payload_byte(p, 3) + 2 * ((payload_byte(p, 2) >> 2) & 3) + ((payload_byte(p, 2) >> 1) & 1);
+      bytes[key] += pkts[p].length - PAYLOAD_HEADER_BYTES;
+      count[key]++;
+    end
+    for (int i = 0; i < SLICE_KEYS; i++) begin
+      if (count[i] > 0)
+        $display("[tb] stream %0d frame %0d slice row %0d encoder %0d half %0d: %0d coded bytes in %0d packets", s, k,
+                 i / 8, (i / 2) % 4, i % 2, bytes[i], count[i]);
+    end
+  endfunction
+
+  task automatic run_budgetrow();
+    run_case("budgetrow", 100, 100, 1'b0);
+    if (beat_barriers_done == 0)
+      report_error("no budget write was made during a frame");
+    for (int k = 0; k < frames[0].size(); k++)
+      report_slices(0, k);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // raw lines at a line rate, the source idle between lines
+
+  localparam int PACED_WIDTH = 1920;
+  localparam int PACED_PGROUPS = 290;
+  localparam int PACED_LINE_BEATS = PACED_WIDTH / 2;
+  localparam int PACED_LINE_PACKETS = (PACED_LINE_BEATS + PACED_PGROUPS - 1) / PACED_PGROUPS;
+  localparam int PACED_LINES = 4;
+  localparam int PACED_BLANK_LINES = 1;
+  localparam int PACED_FRAMES = 2;
+  localparam int PACED_CUT_LINES = 2;
+  localparam int PACED_LINE_CYCLES = 4400;
+  localparam int PACED_FRAME_CYCLES = (PACED_LINES + PACED_BLANK_LINES) * PACED_LINE_CYCLES;
+  localparam int PACED_START_NS = 500_000_000;
+  localparam longint PACED_START_SEC = 1_700_000_000;
+
+  // One raw stream at this line rate takes 53% of the link, so phase A paces stream 0 alone and
+  // phase B gives each of the four streams a line every three line times.
+  localparam int SHARED_LINE_CYCLES = 3 * PACED_LINE_CYCLES;
+
+  // Start one line of phase A late, as a source that pauses longer than its blanking does
+  localparam int LATE_FRAME = 1;
+  localparam int LATE_LINE = 2;
+  localparam int LATE_START_CYCLES = 2600;
+
+  // Packing delay in TRO: the raw path limit, one cycle to see that no word follows a line's last
+  // beat, and the two cycles from the first frame time to the first beat taken.
+  localparam int RAW_PACKING_CYCLES = 10;
+
+  // A packet whose due time has passed must leave within this many cycles of its last beat, not
+  // counting cycles in which the MAC port carries other packets.
+  localparam int RAW_COMMIT_BOUND = RAW_PATH_LIMIT + 1 + PACING_LATENCY_LIMIT;
+
+  int paced_first [STREAMS][$];
+  int paced_lines [STREAMS][$];
+  longint commit_max [3];
+  int commit_checked = 0;
+
+  function automatic longint frame_cycles(int line_cycles);
+    return longint'(PACED_LINES + PACED_BLANK_LINES) * line_cycles;
+  endfunction
+
+  // PTP time in nanoseconds that the port will show the given number of cycles from now
+  function automatic longint ptp_ahead_ns(longint ahead);
+    return ptp_sec * 1_000_000_000 + (ptp_sub_ps + ahead * period_ps) / 1000;
+  endfunction
+
+  // Set the shaper as for a compressed stream
+  // TRS spreads the frame's packets over its lines, TRO is one TRS and the packing delay, and the
+  // frame period counts the blank lines.
+  task automatic program_paced_stream(int s, int line_cycles, longint start_sec, longint start_ns);
+    longint line_ps;
+    longint frame_ps;
+    int trs;
+    int tro;
+    line_ps = longint'(line_cycles) * period_ps;
+    frame_ps = longint'(PACED_LINES + PACED_BLANK_LINES) * line_ps;
+    trs = int'(256 * PACED_LINES * line_ps / (1000 * PACED_LINES * PACED_LINE_PACKETS));
+    tro = (trs + 255) / 256 + int'((RAW_PACKING_CYCLES * period_ps + 999) / 1000);
+    reg_write(stream_addr(s, 16'h10), 32'(frame_ps / 1000));
+    reg_write(stream_addr(s, 16'h14), 32'((frame_ps % 1000) * 65536 / 1000));
+    reg_write(stream_addr(s, 16'h18), 32'(trs));
+    reg_write(stream_addr(s, 16'h1c), 32'(tro));
+    reg_write(stream_addr(s, 16'h20), 32'(start_ns));
+    reg_write(stream_addr(s, 16'h24), start_sec[31:0]);
+    reg_write(stream_addr(s, 16'h28), 32'(start_sec[47:32]));
+    program_raw(s, PACED_WIDTH, PACED_LINES, PACED_PGROUPS);
+    $display("[tb] stream %0d: frame period %0d ns + %0d/65536, TRS %0d/256 ns, TRO %0d ns, first frame time %0d s %0d ns",
+             s, sh_stream[s][4], sh_stream[s][5], trs, tro, start_sec, start_ns);
+  endtask
+
+  // queue a frame of lines_sent lines, line l offered first_offset + l line times after pace_base_cyc
+  task automatic queue_paced_frame(int s, int lines_sent, longint first_offset, int line_cycles);
+    int first;
+    first = src_beat[s].size();
+    add_spec(s, next_src_frame[s], PACED_WIDTH, PACED_LINES, PACED_PGROUPS, 1'b1, PACED_LINES, PACED_PGROUPS, 1'b1,
+             lines_sent < PACED_LINES, lines_sent * PACED_LINE_PACKETS, 1'b0);
+    queue_faulty_frame(s, PACED_WIDTH, PACED_LINES, lines_sent * PACED_LINE_BEATS, 1'b0);
+    for (int line = 0; line < lines_sent; line++)
+      beat_offset[s][first + line * PACED_LINE_BEATS] = first_offset + longint'(line) * line_cycles;
+    paced_first[s].push_back(first);
+    paced_lines[s].push_back(lines_sent);
+  endtask
+
+  // offer one line of queued frame k at its own offset after pace_base_cyc
+  function automatic void move_line(int s, int k, int line, longint offset);
+    beat_offset[s][paced_first[s][k] + line * PACED_LINE_BEATS] = offset;
+  endfunction
+
+  // wait until each stream has sent the frames wanted of it, or the port has been quiet for quiet cycles
+  task automatic wait_frames_sent(int wanted [STREAMS], int quiet);
+    longint idle_since;
+    bit sent;
+    idle_since = cyc;
+    sent = 1'b0;
+    while (!sent && cyc - (last_mac_cyc > idle_since ? last_mac_cyc : idle_since) < quiet) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+      sent = sources_idle();
+      for (int s = 0; s < STREAMS; s++) begin
+        if (frames[s].size() < wanted[s] || pend_count[s] > 0)
+          sent = 1'b0;
+      end
+    end
+    wait_drained(200);
+  endtask
+
+  // source index of the last beat of packet p, which belongs to paced frame k
+  function automatic int packet_last_beat(int s, int k, int p);
+    return paced_first[s][k] + payload_word(p, 4) * PACED_LINE_BEATS + payload_word(p, 6) / 2 +
+           (pkts[p].length - PAYLOAD_HEADER_BYTES) / 5 - 1;
+  endfunction
+
+  // Report every packet's last beat at the input, first MAC beat and due time
+  // With bound_commit set the due times have passed, so a packet must leave as soon as it is
+  // committed and the port is free.
+  function automatic void report_paced_frame(int s, int k, int n, string phase, bit bound_commit);
+    frame_t fr;
+    int p;
+    int last;
+    int line;
+    int pgroups;
+    int place;
+    longint taken;
+    longint wait_cycles;
+    longint idle_cycles;
+    longint late;
+    string where;
+    fr = frames[s][k];
+    for (int j = 0; j < fr.count; j++) begin
+      p = canon[s][fr.first + j];
+      line = payload_word(p, 4);
+      pgroups = (pkts[p].length - PAYLOAD_HEADER_BYTES) / 5;
+      last = packet_last_beat(s, k, p);
+      if (!take_cycle[s].exists(last)) begin
+        report_error($sformatf("%s: no beat %0d was taken for its last pgroup", packet_name(p), last));
+        continue;
+      end
+      taken = take_cycle[s][last];
+      wait_cycles = pkts[p].first_cycle - taken;
+      idle_cycles = pkts[p].link_idle_count - take_link_idle[s][last];
+
+      // tell packets inside a line from those at a line end or the frame end
+      place = payload_word(p, 6) / 2 + pgroups < PACED_LINE_BEATS ? 0 : (line + 1 < paced_lines[s][k] ? 1 : 2);
+      where = place == 0 ? "" : (place == 1 ? ", line end" : ", frame end");
+      if (!bound_commit) begin
+        late = pkts[p].first_ptp_ns - due_ns(s, n, j);
+        $display("[tb] %s stream %0d frame %0d line %0d pixel %0d, %0d pgroups%s: last beat at cycle %0d, first MAC beat %0d cycles later, %0d ns after its due time",
+                 phase, s, k, line, payload_word(p, 6), pgroups, where, taken, wait_cycles, late);
+        continue;
+      end
+      $display("[tb] %s stream %0d frame %0d line %0d pixel %0d, %0d pgroups%s: last beat at cycle %0d, first MAC beat %0d cycles later, port idle for %0d of them",
+               phase, s, k, line, payload_word(p, 6), pgroups, where, taken, wait_cycles, idle_cycles);
+      commit_checked++;
+      if (wait_cycles > commit_max[place])
+        commit_max[place] = wait_cycles;
+      if (idle_cycles > RAW_COMMIT_BOUND)
+        report_error($sformatf("%s: first MAC beat %0d cycles after its last beat (line %0d pixel %0d%s), port idle for %0d of them, bound %0d",
+                               packet_name(p), wait_cycles, line, payload_word(p, 6), where, idle_cycles, RAW_COMMIT_BOUND));
+    end
+  endfunction
+
+  task automatic run_rawline();
+    int wanted [STREAMS];
+    int first;
+    int held;
+    int held_index;
+    longint held_late;
+    longint commit_all;
+    logic [31:0] status;
+    watchdog_limit = 400000;
+    record_takes = 1'b1;
+    commit_max = '{0, 0, 0};
+    commit_all = 0;
+
+    power_on_reset();
+    check_id();
+    for (int s = 0; s < STREAMS; s++)
+      program_template(s);
+
+    // pace stream 0 alone, the first frame time at the first beat, one line started late
+    program_paced_stream(0, PACED_LINE_CYCLES, PACED_START_SEC, PACED_START_NS);
+    set_ptp(PACED_START_SEC, PACED_START_NS);
+    pace_base_cyc = cyc;
+    check_schedule_margin = 1'b1;
+    for (int f = 0; f < PACED_FRAMES; f++)
+      queue_paced_frame(0, PACED_LINES, f * PACED_FRAME_CYCLES, PACED_LINE_CYCLES);
+    move_line(0, LATE_FRAME, LATE_LINE, LATE_FRAME * PACED_FRAME_CYCLES + LATE_LINE * PACED_LINE_CYCLES + LATE_START_CYCLES);
+    $display("[tb] phase A: stream 0 alone, %0d frames of %0d lines, a line every %0d cycles from cycle %0d, line %0d of frame %0d starts %0d cycles late",
+             PACED_FRAMES, PACED_LINES, PACED_LINE_CYCLES, pace_base_cyc, LATE_LINE, LATE_FRAME, LATE_START_CYCLES);
+    wanted = '{PACED_FRAMES, 0, 0, 0};
+    wait_frames_sent(wanted, 20000);
+    for (int k = 0; k < PACED_FRAMES && k < frames[0].size(); k++)
+      report_paced_frame(0, k, k, "A", 1'b0);
+
+    // report the packet that closed the line before the late one
+    held_index = LATE_LINE * PACED_LINE_PACKETS - 1;
+    if (frames[0].size() > LATE_FRAME && frames[0][LATE_FRAME].count > held_index) begin
+      held = canon[0][frames[0][LATE_FRAME].first + held_index];
+      held_late = pkts[held].first_ptp_ns - due_ns(0, LATE_FRAME, held_index);
+      $display("[tb] phase A: line %0d of frame %0d started %0d cycles late, the last packet of the line before it left %0d ns after its due time",
+               LATE_LINE, LATE_FRAME, LATE_START_CYCLES, held_late);
+    end else begin
+      report_error($sformatf("stream 0 frame %0d never sent the last packet of line %0d", LATE_FRAME, LATE_LINE - 1));
+    end
+    $display("[tb] phase A: latest packet left %0d ns after its due time, margin %0d ns", latest_ns[0],
+             SCHEDULE_MARGIN_NS);
+    if (margin_checked == 0)
+      report_error("no packet was checked against the schedule margin");
+    check_schedule_margin = 1'b0;
+
+    // send lines on all four streams with every due time a second past
+    for (int s = 0; s < STREAMS; s++)
+      program_paced_stream(s, SHARED_LINE_CYCLES, PACED_START_SEC - 1, PACED_START_NS);
+    pace_base_cyc = cyc;
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int f = 0; f < PACED_FRAMES; f++)
+        queue_paced_frame(s, PACED_LINES, s * SHARED_LINE_CYCLES / STREAMS + f * frame_cycles(SHARED_LINE_CYCLES),
+                          SHARED_LINE_CYCLES);
+    end
+    $display("[tb] phase B: due times past, %0d frames on every stream, a line every %0d cycles from cycle %0d",
+             PACED_FRAMES, SHARED_LINE_CYCLES, pace_base_cyc);
+    wanted = '{2 * PACED_FRAMES, PACED_FRAMES, PACED_FRAMES, PACED_FRAMES};
+    wait_frames_sent(wanted, 20000);
+    for (int s = 0; s < STREAMS; s++) begin
+      first = s == 0 ? PACED_FRAMES : 0;
+      for (int k = first; k < first + PACED_FRAMES && k < frames[s].size(); k++)
+        report_paced_frame(s, k, k - first, "B", 1'b1);
+    end
+    if (commit_checked == 0)
+      report_error("no packet was checked against the commit bound");
+    $display("[tb] phase B: last beat to first MAC beat at most %0d cycles inside a line, %0d at a line end, %0d at the frame end",
+             commit_max[0], commit_max[1], commit_max[2]);
+
+    // check payloads and status
+    for (int s = 0; s < STREAMS; s++) begin
+      judge_stream(s);
+      $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    end
+    reg_read(16'h0004, status);
+    $display("[tb] IRQ_STATUS 0x%08h", status);
+    if (status != 0)
+      report_error($sformatf("IRQ_STATUS 0x%08h after whole raw frames, expected 0", status));
+    foreach (commit_max[i])
+      commit_all = commit_max[i] > commit_all ? commit_max[i] : commit_all;
+    $display("FIGURE raw_late_ns_max %0d", latest_ns[0]);
+    $display("FIGURE raw_commit_cycles_max %0d", commit_all);
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // raw frames cut at a line end
+
+  // Each case cuts a frame after the last beat of its second line and then sends the next frame
+  // whole. Cases 0 to 3 keep the paced due times, case 4 puts them a second in the past and cuts well
+  // after the line's last packet has left, and case 5 writes MODE to off in the pause, so that the
+  // start of frame only ends the frame. Cases 6 and 7 cut one idle cycle after a line end with due
+  // times past. In case 7 that line began with a cut of its own in the same burst, so the ingest
+  // still holds the word that the first abort token pushed back. Cases 8 and 9 cut with due times
+  // past a few cycles before and after the token meets the shaper's pick of the line's last packet.
+  localparam int CUT_CASES = 10;
+  localparam int CUT_LEAD_CYCLES = 2000;
+  localparam int CUT_QUIET_CYCLES = 30000;
+
+  // The marker goes on the line's last packet unless the shaper had picked it when the abort token
+  // reached the packer. A first MAC beat before the start of frame was taken shows an early pick,
+  // and one more than CUT_PICK_CYCLES after it a packet that was still queued. In between either
+  // outcome is allowed. The window is wider than the token's 4 cycles to the packer because the
+  // first MAC beat follows the pick by about 24 cycles, so a packet picked just ahead of the token
+  // goes out unmarked up to 29 cycles after the start of frame.
+  localparam int CUT_PICK_CYCLES = 32;
+
+  int cut_gap [CUT_CASES] = '{0, 1, 1720, 3440, 1000, 1720, 1, 1, 126, 122};
+  bit cut_past [CUT_CASES] = '{0, 0, 0, 0, 1, 0, 1, 1, 1, 1};
+  bit cut_off [CUT_CASES] = '{0, 0, 0, 0, 0, 1, 0, 0, 0, 0};
+  bit cut_burst [CUT_CASES] = '{0, 0, 0, 0, 0, 0, 0, 1, 0, 0};
+  int cut_outcomes [3] = '{0, 0, 0};
+
+  // Check the cut frame k of stream s and the marker on its last packet
+  function automatic void check_cut(int c, int s, int k, int n, int lines_sent, int last_beat, int sof_beat,
+                                    int gap_wanted, longint frame_cyc);
+    frame_t fr;
+    int p;
+    int kind;
+    longint sof_cyc;
+    longint gap;
+    longint after;
+    longint due_cyc;
+    string due_text;
+    string verdict;
+    if (!take_cycle[s].exists(last_beat) || !take_cycle[s].exists(sof_beat)) begin
+      report_error($sformatf("case %0d stream %0d: the cut line's last beat or the next start of frame was never taken",
+                             c, s));
+      return;
+    end
+    sof_cyc = take_cycle[s][sof_beat];
+    gap = sof_cyc - take_cycle[s][last_beat] - 1;
+    if (gap != gap_wanted)
+      report_error($sformatf("case %0d stream %0d: start of frame taken %0d idle cycles after the line end, the case wants %0d",
+                             c, s, gap, gap_wanted));
+
+    // check the frame's packets
+    if (k >= frames[s].size()) begin
+      report_error($sformatf("case %0d stream %0d: cut frame %0d never arrived", c, s, k));
+      return;
+    end
+    fr = frames[s][k];
+    if (fr.count != lines_sent * PACED_LINE_PACKETS)
+      report_error($sformatf("case %0d stream %0d: cut frame of %0d packets, expected %0d", c, s, fr.count,
+                             lines_sent * PACED_LINE_PACKETS));
+    if (fr.count == 0)
+      return;
+    for (int j = 0; j + 1 < fr.count; j++) begin
+      p = canon[s][fr.first + j];
+      if (pkts[p].marker)
+        report_error($sformatf("%s: RTP marker on packet %0d of the cut frame, before its last", packet_name(p), j));
+    end
+    p = canon[s][fr.first + fr.count - 1];
+    if (payload_word(p, 4) != lines_sent - 1 ||
+        payload_word(p, 6) / 2 + (pkts[p].length - PAYLOAD_HEADER_BYTES) / 5 != PACED_LINE_BEATS)
+      report_error($sformatf("%s: cut frame ends with line %0d pixel %0d, not with the end of line %0d", packet_name(p),
+                             payload_word(p, 4), payload_word(p, 6), lines_sent - 1));
+
+    // judge the marker by the first MAC beat against the start of frame
+    after = pkts[p].first_cycle - sof_cyc;
+    kind = after < 0 ? 0 : (after <= CUT_PICK_CYCLES ? 1 : 2);
+    cut_outcomes[kind]++;
+    verdict = kind == 0 ? "left before the cut, no marker allowed" :
+              (kind == 1 ? "left around the cut, either outcome allowed" : "still queued at the cut, marker required");
+    due_cyc = frame_cyc + n * PACED_FRAME_CYCLES +
+              (longint'(sh_stream[s][7]) + longint'(fr.count - 1) * sh_stream[s][6] / 256) * 1000 / period_ps;
+    due_text = cut_past[c] ? "a second earlier" : $sformatf("at cycle %0d", due_cyc);
+    $display("[tb] case %0d stream %0d: start of frame at cycle %0d, %0d idle cycles after line %0d, whose last packet was due %s and went out at cycle %0d (%0d cycles after the start of frame), marker %0d: %s",
+             c, s, sof_cyc, gap, lines_sent - 1, due_text, pkts[p].first_cycle, after, pkts[p].marker, verdict);
+    if (kind == 0 && pkts[p].marker)
+      report_error($sformatf("%s: cut frame's last packet carries the RTP marker, first MAC beat %0d cycles before the start of frame",
+                             packet_name(p), -after));
+    if (kind == 2 && !pkts[p].marker)
+      report_error($sformatf("%s: cut frame's last packet lacks the RTP marker, first MAC beat %0d cycles after the start of frame",
+                             packet_name(p), after));
+
+    // the next frame starts with a new RTP timestamp
+    if (k + 1 < frames[s].size() && frames[s][k + 1].timestamp == fr.timestamp)
+      report_error($sformatf("case %0d stream %0d: the frame after the cut has the cut frame's RTP timestamp %0d", c, s,
+                             fr.timestamp));
+  endfunction
+
+  task automatic program_cut_stream(int s, bit past, output longint base);
+    longint start;
+    start = ptp_ahead_ns(CUT_LEAD_CYCLES) - (past ? 64'd1_000_000_000 : 64'd0);
+    base = cyc + CUT_LEAD_CYCLES - pace_base_cyc;
+    program_paced_stream(s, PACED_LINE_CYCLES, start / 1_000_000_000, start % 1_000_000_000);
+    if (cyc - pace_base_cyc >= base)
+      report_error($sformatf("stream %0d: settings written only %0d cycles after the first line's slot", s,
+                             cyc - pace_base_cyc - base));
+  endtask
+
+  task automatic run_cut_case(int c);
+    int s;
+    int k;
+    int cuts;
+    int last_beat [2];
+    int sof_beat [2];
+    int wanted [STREAMS];
+    longint base;
+    longint cut_base;
+    longint cut_offset;
+    logic [31:0] status;
+    string setting;
+    s = c % STREAMS;
+    k = frames[s].size();
+    setting = cut_past[c] ? "due times a second past" : "due times paced";
+    if (cut_off[c])
+      setting = {setting, ", MODE written to off in the pause"};
+    if (cut_burst[c])
+      setting = {setting, ", after a cut at the start of the same line"};
+    $display("[tb] case %0d on stream %0d: cut %0d idle cycles after the line end, %s", c, s, cut_gap[c], setting);
+
+    // queue the cut frame, a second cut frame in a burst, and what follows the cut
+    program_cut_stream(s, cut_past[c], base);
+    cut_base = pace_base_cyc + base;
+    queue_paced_frame(s, PACED_CUT_LINES, base, PACED_LINE_CYCLES);
+    last_beat[0] = src_beat[s].size() - 1;
+    sof_beat[0] = src_beat[s].size();
+    cut_offset = base + (PACED_CUT_LINES - 1) * PACED_LINE_CYCLES + PACED_LINE_BEATS;
+    cuts = 1;
+    if (cut_burst[c]) begin
+      queue_paced_frame(s, 1, cut_offset, PACED_LINE_CYCLES);
+      last_beat[1] = src_beat[s].size() - 1;
+      sof_beat[1] = src_beat[s].size();
+      cut_offset += PACED_LINE_BEATS;
+      cuts = 2;
+    end
+    cut_offset += cut_gap[c];
+    if (cut_off[c]) begin
+      add_spec(s, next_src_frame[s], PACED_WIDTH, PACED_LINES, PACED_PGROUPS, 1'b0, PACED_LINES, PACED_PGROUPS, 1'b0,
+               1'b0, 0, 1'b1);
+      beat_offset[s][src_beat[s].size()] = cut_offset;
+      queue_faulty_frame(s, PACED_WIDTH, PACED_LINES, PACED_LINE_BEATS, 1'b0);
+    end else begin
+      queue_paced_frame(s, PACED_LINES, base + cuts * PACED_FRAME_CYCLES, PACED_LINE_CYCLES);
+      move_line(s, paced_first[s].size() - 1, 0, cut_offset);
+    end
+
+    // Switch the stream off in the pause. The start of frame then ends the frame as an abort token,
+    // and the stream stays off until MODE is written again.
+    if (cut_off[c]) begin
+      while (!take_cycle[s].exists(last_beat[0]))
+        @(posedge clk);
+      reg_write(stream_addr(s, 16'h00), 32'(MODE_OFF));
+      $display("[tb] case %0d stream %0d: MODE written to off at cycle %0d, %0d cycles after the line end", c, s, cyc,
+               cyc - take_cycle[s][last_beat[0]]);
+      if (head[s] > sof_beat[0])
+        report_error($sformatf("case %0d stream %0d: start of frame taken before MODE was written to off", c, s));
+      while (!source_done(s) || vid_valid[s] || cyc - pace_base_cyc < base + PACED_FRAME_CYCLES || in_packet) begin
+        @(posedge clk);
+        last_progress_cyc = cyc;
+      end
+      program_cut_stream(s, cut_past[c], base);
+      queue_paced_frame(s, PACED_LINES, base, PACED_LINE_CYCLES);
+    end
+
+    // wait for the frames and check each cut
+    for (int i = 0; i < STREAMS; i++)
+      wanted[i] = frames[i].size();
+    wanted[s] = k + cuts + 1;
+    wait_frames_sent(wanted, CUT_QUIET_CYCLES);
+    for (int i = 0; i < cuts; i++)
+      check_cut(c, s, k + i, i, i == 0 ? PACED_CUT_LINES : 1, last_beat[i], sof_beat[i],
+                i + 1 < cuts ? 0 : cut_gap[c], cut_base);
+
+    // check and clear the cut-short bit
+    reg_read(16'h0004, status);
+    $display("[tb] case %0d stream %0d: IRQ_STATUS 0x%08h", c, s, status);
+    if (status != 32'h0000_0100 << s)
+      report_error($sformatf("case %0d: IRQ_STATUS 0x%08h after a cut on stream %0d, expected 0x%08h", c, status, s,
+                             32'h0000_0100 << s));
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_rawlinecut();
+    watchdog_limit = 600000;
+    record_takes = 1'b1;
+    allow_open_frames = 1'b1;
+
+    power_on_reset();
+    check_id();
+    for (int s = 0; s < STREAMS; s++)
+      program_template(s);
+    set_ptp(PACED_START_SEC, PACED_START_NS);
+    pace_base_cyc = cyc;
+
+    // run the cases one at a time, so each cut has the link to itself
+    for (int c = 0; c < CUT_CASES; c++)
+      run_cut_case(c);
+
+    // check payloads
+    for (int s = 0; s < STREAMS; s++) begin
+      judge_stream(s);
+      $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    end
+    $display("[tb] cut frames whose last packet left before the cut %0d, around it %0d, after it %0d", cut_outcomes[0],
+             cut_outcomes[1], cut_outcomes[2]);
+    latency_figures();
   endtask
