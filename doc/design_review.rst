@@ -10,7 +10,10 @@ simulated and the compressed streams were paced at a real line rate. Rows C-1 to
 weaknesses that the first sign-off pass (run s4) left open, and what closing them found. Rows E-1
 to E-10 belong to ECO 1 (release 1.1): the fault that it mends, what a review of its plan found by
 working the cuts, resets, mode writes and packet sizes through it, and what its new runs found.
-Every fix is part of *Elblag-VTX specification*.
+Rows F-1 to F-8 belong to release 2.0, which mends row E-9 in the RTL: what a review of the first
+plan of the fix found by working raw, compressed and short packets, cuts, resets, a full buffer
+and a stalled MAC through it, and what trying that plan on the testbench found. Every fix is part
+of *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
 
@@ -395,9 +398,9 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        needs that bank's next word within two, and the output buffer runs dry. ``rawlinecut``
        shows it in cases 0 and 1 on both releases (stream 0 after 1,216 bytes).
      - serious
-     - None in ECO 1, which leaves the read side alone. The fix is a second prefetch entry per
-       bank, 411 registers a packet buffer, which a sweep of 41,760 cases showed free of drops.
-     - ``rawlinecut`` (a listed miss)
+     - None in ECO 1, which leaves the read side alone. Release 2.0 keeps two words of each bank
+       ahead of the output, the second in the SRAM wrapper's read register (rows F-1 to F-8).
+     - ``rawlinecut`` on release 2.0, the MAC rule checked in every run, the read-side sweep
    * - E-10
      - The ``overflow`` run fails in the four-state simulator at seed 1 on both releases: at 25%
        valid the source fills its 28-byte packets as fast as the link sends them, so the second
@@ -406,7 +409,64 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - None yet. The run needs a slower source (20% passed seeds 1 to 5); it passes in
        Verilator, which the sign-off bench uses.
      - ``make bench BENCH_TEST=overflow`` (a listed miss)
-
+   * - F-1
+     - The first plan let reads win a bank and held a losing write for one cycle in a register per
+       bank. With one pgroup a packet at one beat a cycle, word 0 of a new slot is written every
+       cycle, all in bank 0, so a held write can still wait when the next read of the bank comes
+       (a write lost at 2 of 41 start offsets, and 3 more landing at edge 8).
+     - serious
+     - Plan not taken. Writes keep the bank, so no write waits.
+     - Read-side sweep, 1 pgroup a packet
+   * - F-2
+     - Under the same plan a raw write that loses its bank lands at edge 7. After a frame cut the
+       ingest's abort token already costs the spare cycle, so at one beat a cycle every later
+       beat of the frame lands at edge 7 and a held one at edge 8 (``rawlinecut`` case 0).
+     - serious
+     - Plan not taken. The raw path stays as in release 1.1, 7 cycles at most after a cut.
+     - ``rawlinecut``, ``raw_path_cycles`` at most 7
+   * - F-3
+     - Under the same plan the coded packer makes runs of up to six writes to different words of
+       one bank when three slices close together, so a held coded write can meet the next read.
+     - minor
+     - Plan not taken
+     - none needed
+   * - F-4
+     - Under the same plan the raw path was measured on the first write port only, so a held
+       second-port write would land at edge 7 while LATENCY showed 6.
+     - minor
+     - Plan not taken. Both write ports still land at edge 6 in the same cycle.
+     - ``raw``, ``rawline``
+   * - F-5
+     - A proof of the MAC rule with the writes free covers only a read side whose reads never
+       wait. It resets only in the first cycle, and a design that never starts a frame passes it.
+     - minor
+     - The proof of the option taken assumes how long the packers keep a bank busy, and the
+       testbench checks the MAC rule in every run.
+     - ``mac_rule`` proof, every testbench run
+   * - F-6
+     - The first plan gave nine cycles as the longest run of writes to one bank. The packers make
+       4 inside a packet, 6 at a packet boundary, 7 after a cut, and 14 or more with packets of
+       two to nine pgroups, whose word 0 lands in bank 0 every two cycles while slots are free.
+     - minor
+     - Figures corrected. With two words ahead a bank may stay busy for 9 to 14 cycles,
+       depending on when the burst starts against the reads. The sweep covers packets of 1 to 30
+       pgroups with no drop.
+     - Read-side sweep
+   * - F-7
+     - A second prefetch register of 128 bits per bank took trial synthesis from 106,031 to
+       112,049 cells, past the 110,000 that sign-off fits on this machine. Every new flop also
+       costs an inverter and a multiplexer.
+     - serious
+     - The second word waits in the wrapper's read register, which now loads only after a read:
+       105,907 cells.
+     - Trial synthesis, *runs/release2.rst*
+   * - F-8
+     - The specification said that writes win and reads wait four cycles, and that the read
+       chain never runs faster than the MAC. Stream 3's stage feeds the MAC output directly and
+       can pass a word every cycle while its buffer has room.
+     - minor
+     - Specification corrected (Packet buffer)
+     - none needed
 
 Late compressed packets (W-4)
 =============================

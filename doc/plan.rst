@@ -434,9 +434,57 @@ Each stream has eight slots of 1,536 bytes (96 words of 16 bytes) spread over it
 takes the lowest free slot when a packet starts, and completed packets join a queue in the order
 they complete. The transmit unit sends them in that order and frees the slot once it has read it.
 
-Writes always win a bank. A transmit read waits until its bank is free, which can take four
-cycles while a raw stream writes one beat a cycle, so the transmit unit reads at least two words
-ahead of the output.
+Writes always win a bank, so the raw path never waits. A transmit read waits until its bank is
+free. The read side keeps two words of each bank ahead of the output: one in the bank's prefetch
+entry, and one in the read register of the bank's SRAM wrapper, which loads only after a read and
+so holds its word through later writes until the entry takes it. A read is issued while fewer than
+two of the bank's words are buffered or on their way, not counting an entry that is sent in that
+cycle. A read returns its word three cycles after it is issued, and the read chain takes a word
+every two cycles, so each bank's next word is needed six cycles after its last one. With two words
+ahead, a bank can be busy with writes for about nine cycles after a word is taken before the
+output runs dry, or up to 14 if the burst starts just after a word is taken. A raw stream at one
+beat a cycle writes each word two to four times in a row. The longest runs of writes to one bank
+are 4 cycles inside a packet, 6 at a packet boundary and 7 after a frame cut, and 14 or more with
+packets of two to nine pgroups, whose word 0 falls in bank 0 every two cycles while slots are
+free. The sweep below found no drop in any of these.
+
+Release 1.1 and earlier kept one word of each bank ahead. The read then had to come within two
+cycles, and a raw stream at one beat a cycle with packets of 85 pgroups or more dropped
+``mac_tvalid`` inside a frame. The fix was chosen from four options, whose cell counts come from
+a trial synthesis of each (106,031 cells without a fix):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Option
+     - Cells
+     - Cases covered
+   * - Second prefetch entry per bank, a register of 133 bits
+     - 112,049
+     - As the option taken, at 6,018 cells more, which takes the block past what sign-off fits
+   * - Second word held in the wrapper's read register (taken)
+     - 105,907
+     - Every case of the sweep and the testbench. Needs writes to leave a bank free often enough,
+       which the packers do but a proof has to assume.
+   * - Reads first, a losing write held one cycle in a register per bank
+     - about 110,000 (estimate)
+     - The output never runs dry, whatever the writes. A raw write then lands at edge 7, one
+       cycle late, and after a frame cut, whose abort token already spends the spare cycle, at
+       edge 8, over the limit. Single-pgroup packets at one beat a cycle write word 0 of a new
+       slot every cycle, so a held write can meet the next read and be lost.
+   * - Deeper output buffer, or another word-to-bank map
+     - not built
+     - The read chain delivers words no faster than the MAC takes them on streams 0 to 2, so a
+       deeper buffer only adds a fixed cushion per packet. A map that moves words between banks
+       changes which bank a writer and a reader meet on, not whether they can meet.
+
+The sweep runs the pgroup packer, all four packet buffers, the shaper, the transmit unit and the
+MAC output together. It sends one line of a raw frame with 85, 240 or 290 pgroups a packet,
+then, after a gap of 0 to 60 cycles, a raw frame at one beat a cycle with 1 to 30 pgroups a
+packet and widths of 2 to 1,920 pixels, with ``mac_tready`` always high or low one cycle in four.
+Release 1.1's read side drops ``mac_tvalid`` in 71 of the first 504 cases, and the read side of
+release 2.0 in none of 10,416.
 
 Overflow
 --------

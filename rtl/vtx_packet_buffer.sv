@@ -219,12 +219,21 @@ module vtx_packet_buffer
   logic [127:0] bank_rdata [3];
   logic [6:0] take_words;
 
-  // One prefetch entry per bank. Words of a slot rotate over the banks, so each
-  // entry fills and empties in word order and the banks read independently.
+  // Two prefetch words per bank: the entry, and behind it the word that the
+  // SRAM wrapper's read register holds until the entry is free. Words of a slot
+  // rotate over the banks, so each bank's words arrive and leave in word order
+  // and the banks read independently. The tags of a bank's two words are set as
+  // their reads go out and move up as the entry is sent.
+  typedef struct packed {
+    logic last;
+    logic [3:0] count;
+  } entry_tag_t;
+
   logic [127:0] entry_data [3];
-  logic [2:0] entry_last;
-  logic [3:0] entry_count [3];
+  entry_tag_t entry_tag [3];
+  entry_tag_t next_tag [3];
   logic [2:0] entry_full;
+  logic [2:0] word_held;
   logic [2:0] entry_pop;
   logic [2:0] read_pipe [3];
   logic [1:0] out_bank;
@@ -249,11 +258,17 @@ module vtx_packet_buffer
     assign cod_hit = cod_wr.valid && (cod_bank == 2'(b));
     assign bank_written = raw0_hit || raw1_hit || cod_hit;
 
-    // Read when no write needs the bank and the entry is empty by the time the
-    // word returns. An entry sent this cycle counts as empty.
+    // Read when no write needs the bank and fewer than two of its words are
+    // buffered or on their way. An entry sent this cycle no longer counts.
     assign bank_word[b] = 7'(bank_row[b]) * 7'd3 + 7'(b);
     assign bank_done[b] = bank_word[b] >= read_words;
-    assign entry_free = !(entry_full[b] || read_pipe[0][b] || read_pipe[1][b] || read_pipe[2][b]) || entry_pop[b];
+    logic [2:0] outstanding;
+    logic [2:0] remaining;
+
+    assign outstanding = 3'(entry_full[b]) + 3'(word_held[b]) + 3'(read_pipe[0][b]) + 3'(read_pipe[1][b])
+                       + 3'(read_pipe[2][b]);
+    assign remaining = outstanding - 3'(entry_pop[b]);
+    assign entry_free = remaining < 3'd2;
     assign bank_read[b] = read_open && !bank_done[b] && !bank_written && entry_free;
 
     always_comb begin
@@ -283,14 +298,43 @@ module vtx_packet_buffer
       .rdata(bank_rdata[b])
     );
 
-    // Tag the entry when its read goes out
+    // Tag each read as it goes out, behind the words still buffered
+    entry_tag_t read_tag;
+
+    assign read_tag.last = bank_word[b] == read_words - 7'd1;
+    assign read_tag.count = read_last_count;
+
     always_ff @(posedge clk) begin
-      if (bank_read[b]) begin
-        entry_last[b] <= bank_word[b] == read_words - 7'd1;
-        entry_count[b] <= read_last_count;
+      if (bank_read[b] && remaining == 3'd0) begin
+        entry_tag[b] <= read_tag;
+      end else if (entry_pop[b]) begin
+        entry_tag[b] <= next_tag[b];
       end
-      if (read_pipe[2][b]) begin
+      if (bank_read[b] && remaining == 3'd1) begin
+        next_tag[b] <= read_tag;
+      end
+    end
+
+    // Take a returning or held word into the entry once it is free
+    logic entry_open;
+    logic entry_load;
+
+    assign entry_open = !entry_full[b] || entry_pop[b];
+    assign entry_load = (read_pipe[2][b] || word_held[b]) && entry_open;
+
+    always_ff @(posedge clk) begin
+      if (entry_load) begin
         entry_data[b] <= bank_rdata[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_full[b] <= 1'b0;
+        word_held[b] <= 1'b0;
+      end else begin
+        entry_full[b] <= (entry_full[b] && !entry_pop[b]) || entry_load;
+        word_held[b] <= (read_pipe[2][b] || word_held[b]) && !entry_open;
       end
     end
   end
@@ -301,12 +345,10 @@ module vtx_packet_buffer
       read_pipe[0] <= '0;
       read_pipe[1] <= '0;
       read_pipe[2] <= '0;
-      entry_full <= '0;
     end else begin
       read_pipe[0] <= bank_read;
       read_pipe[1] <= read_pipe[0];
       read_pipe[2] <= read_pipe[1];
-      entry_full <= (entry_full & ~entry_pop) | read_pipe[2];
     end
   end
 
@@ -371,8 +413,8 @@ module vtx_packet_buffer
     endcase
     fifo_word.header_end = 1'b0;
     fifo_word.stream = STREAM_ID;
-    fifo_word.last = entry_last[out_bank];
-    fifo_word.count = entry_count[out_bank];
+    fifo_word.last = entry_tag[out_bank].last;
+    fifo_word.count = entry_tag[out_bank].count;
   end
 
   // Pick the source of the stage register
@@ -457,6 +499,8 @@ module vtx_packet_buffer
       else $error("stream %0d: two writes to one bank", STREAM);
       assert (!(raw_wr1.valid && cod_wr.valid && raw1_bank == cod_bank))
       else $error("stream %0d: two writes to one bank", STREAM);
+      assert (!(|(read_pipe[2] & word_held)))
+      else $error("stream %0d: a bank word returned while another waited in its read register", STREAM);
     end
   end
 

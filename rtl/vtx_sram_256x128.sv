@@ -35,8 +35,15 @@ module vtx_sram_256x128 (
   );
 
   // Register the read data beside the macro pins
+  // The register loads only after a read, so it holds the word read last until
+  // the next read, whatever the macro returns for writes in between.
+  logic read_done;
+
   always_ff @(posedge clk) begin
-    rdata <= rd_out;
+    read_done <= ce_q && !we_q;
+    if (read_done) begin
+      rdata <= rd_out;
+    end
   end
 
 endmodule
