@@ -14,8 +14,8 @@ ECO_SYNTHESIZE = $(SYNTHESIS_TOOL) tools/eco_synth.tcl
 # Layout stage: one Tcl script, threads pinned
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
-# The layout tool's own ECO steps, which flow/eco.tcl calls
-LAYOUT_HOOKS = tools/eco_hooks.tcl
+# The layout tool's own steps, which flow/route.tcl and flow/eco.tcl call
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Lint of the RTL
 # The kit's clock gate model holds a primitive latch that lint cannot build, so the cell

@@ -1,4 +1,4 @@
-# Elblag-VTX ECO steps of the layout tool
+# Elblag-VTX steps of the layout tool's own
 
 # Open a session of edits on the routed design
 proc eco_open_edits {} {
@@ -18,7 +18,11 @@ proc eco_follow_edits {platform} {
 }
 
 # Repair setup and hold on extracted wires, routing each round
-proc eco_repair {platform setup_margin hold_margin} {
+proc routed_repair {platform setup_margin hold_margin} {
   repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
     -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+proc eco_repair {platform setup_margin hold_margin} {
+  routed_repair $platform $setup_margin $hold_margin
 }
