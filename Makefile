@@ -23,7 +23,7 @@ PLACE_SETUP_FLOOR ?= -60
 
 include tools/tools.mk
 
-export TOP THREADS FLOW_HOME
+export TOP THREADS FLOW_HOME LAYOUT_HOOKS
 export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
@@ -48,7 +48,7 @@ $(STAMPS)/place: flow/place.tcl flow/scan.tcl FORCE
 	$(write_stamp)
 $(STAMPS)/cts: flow/cts.tcl FORCE
 	$(write_stamp)
-$(STAMPS)/route: flow/route.tcl FORCE
+$(STAMPS)/route: flow/route.tcl $(LAYOUT_HOOKS) FORCE
 	$(write_stamp)
 $(STAMPS)/stream: scripts/stream_gds.py FORCE
 	$(write_stamp)
@@ -135,7 +135,7 @@ $(ECO_STAMPS)/settings: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 $(ECO_STAMPS)/synth: $(ECO_STAMPS)/src $(ECO_STAMPS)/settings $(STAMPS)/synth tools/eco_synth.tcl FORCE
 	$(write_stamp)
-$(ECO_STAMPS)/layout: $(ECO_STAMPS)/settings scripts/eco_netlist.py flow/eco.tcl tools/eco_hooks.tcl $(STAMPS)/floorplan \
+$(ECO_STAMPS)/layout: $(ECO_STAMPS)/settings scripts/eco_netlist.py flow/eco.tcl $(LAYOUT_HOOKS) $(STAMPS)/floorplan \
   $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route FORCE
 	$(write_stamp)
 

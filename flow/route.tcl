@@ -68,7 +68,8 @@ if {$step eq "global"} {
   # 3.6 ps of that, sign-off's own extraction 3.6 ps and its picking that register with one corner
   # loaded 3.4 ps. With the constraints read again above, the gap was 5.3 ps on trial t4, and the
   # setup margin aims about 20 ps above it.
-  repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -setup_margin 26 -hold_margin 5
+  source $::env(LAYOUT_HOOKS)
+  routed_repair $platform 26 5
 
   # Fill and connect
   # Each row takes the fill of its own threshold implant.
