@@ -68,7 +68,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=raw",
       "+test=mixed",
       "+test=modechange",
       "+test=settings",
@@ -78,7 +77,8 @@
       "+test=reset_apb",
       "+test=regs",
       "+test=coded",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=rawgap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -250,6 +250,11 @@ def check_case(folder):
         words = read_hex(folder / f"vid{stream}.hex")
         expect(words and words[-1] == (1 << 42) - 1, f"vid{stream}.hex has no end line")
         beats = [(word >> 40, word & ((1 << 40) - 1)) for word in words[:-1]]
+        pauses = folder / f"gap{stream}.hex"
+        if pauses.exists():
+            gaps = read_hex(pauses)
+            expect(gaps and gaps[-1] == 0xFFFF, f"gap{stream}.hex has no end line")
+            expect(len(gaps) == len(beats) + 1, f"gap{stream}.hex gives {len(gaps) - 1} pauses for {len(beats)} beats")
         payload = bytes(read_hex(folder / f"exp{stream}.hex"))
         lengths = read_hex(folder / f"exp{stream}_len.hex")
         expect(lengths and lengths[-1] == 0xFFFF, f"exp{stream}_len.hex has no end line")

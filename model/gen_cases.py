@@ -19,6 +19,7 @@ CODED_BYTES = 1200
 RAW_PGROUPS = 40
 VIDEO_END = (1 << 42) - 1
 LENGTH_END = 0xFFFF
+PAUSE_END = 0xFFFF
 
 # Shaper timing of every stream
 # The frame period is kept below the time a frame takes to arrive, so that no packet waits
@@ -120,6 +121,8 @@ class Case:
         self.num_encoders = num_encoders
         self.writes = []
         self.beats = [[] for _ in range(4)]
+        self.pauses = [[] for _ in range(4)]
+        self.paused = False
         self.line_cycles = line_cycles
         self.blank_lines = blank_lines
 
@@ -184,6 +187,13 @@ class Case:
                 tuser = (SOF if line_number == 0 and pair == 0 else 0) | (EOL if pair == pairs - 1 else 0)
                 data = y0 | blue << 10 | y1 << 20 | red << 30
                 self.beats[stream].append((tuser, data))
+                self.pauses[stream].append(0)
+
+    def pause(self, stream, beat, cycles):
+        """Hold the source idle for cycles after beat (an index into the stream's beats)."""
+        assert 0 <= cycles < PAUSE_END
+        self.pauses[stream][beat] = cycles
+        self.paused = True
 
 
 def budget_for(pixels_per_slice, bits_per_pixel):
@@ -450,8 +460,90 @@ def case_budgetrow():
     return case
 
 
+def link_cycles(payloads):
+    # Cycles that the link needs for the packets, with an allowance of 8 idle cycles each
+    return sum(-(-(54 + len(payload)) // 8) + 8 for payload in payloads)
+
+
+def case_rawgap():
+    # Raw sources that pause right after the beat that closes a packet inside a line, while the
+    # packer holds that packet for the next word, and at other places of the line. Frame 0 of
+    # every stream is the frame of case raw at one beat a cycle. Each later frame has two lines and
+    # at most eight packets, and a frame's last beat is followed by twice the time that the link
+    # needs for the frame's packets of all four streams, so no stream runs out of slots. Frame 3
+    # of stream 1 is cut right after its first packet closes, and the start of frame that cuts it
+    # comes five cycles later.
+    case = Case("rawgap")
+    rng = random.Random(900)
+    layouts = ((96, 16), (120, 25), (96, 12), (144, 20))
+    frames = 5
+    cut_stream, cut_frame = 1, 3
+    short = (1, 2, 3, 4, 5, 6)
+    long = (12, 30, 75, 160)
+    for stream in range(4):
+        case.setup_stream(stream, reg.MODE_RAW, 192, 8, raw_pgroups=96)
+        case.add_frame(stream, natural_picture(192, 8, 200 + 10 * stream))
+
+    case.barrier(1)
+    for stream, (width, pgroups) in enumerate(layouts):
+        case.write(reg.stream_register(stream, reg.GEOMETRY), 2 << 16 | width)
+        case.write(reg.stream_register(stream, reg.PACKET), CODED_BYTES << 16 | pgroups)
+
+    ends = [[len(case.beats[stream]) - 1] for stream in range(4)]
+    for frame in range(1, frames):
+        for stream, (width, pgroups) in enumerate(layouts):
+            first = len(case.beats[stream])
+            line_beats = width // 2
+            picture = natural_picture(width, 2, 900 + 10 * stream + frame)
+            if (stream, frame) == (cut_stream, cut_frame):
+                case.add_frame(stream, picture, lines_sent=1, beats_cut=line_beats - pgroups)
+            else:
+                case.add_frame(stream, picture)
+            sent = len(case.beats[stream]) - first
+            lines = -(-sent // line_beats)
+
+            # Pause after packets that close inside a line, 1 to 6 cycles in turn, some longer, some not at all
+            closes = [first + line * line_beats + end - 1 for line in range(lines)
+                      for end in range(pgroups, line_beats, pgroups) if line * line_beats + end < sent]
+            for index, beat in enumerate(closes):
+                turn = index + 3 * stream + 5 * frame
+                if turn % 7 == 6:
+                    cycles = long[turn // 7 % len(long)]
+                elif turn % 11 == 10:
+                    cycles = 0
+                else:
+                    cycles = short[turn % len(short)]
+                case.pause(stream, beat, cycles)
+
+            # and elsewhere: inside a packet, just before a close, after a line end and after the start of frame
+            for line in range(lines):
+                start = first + line * line_beats
+                inside = [start + b for b in range(line_beats) if (b + 1) % pgroups not in (0, pgroups - 1)
+                          and start + b < first + sent - 1]
+                for beat in rng.sample(inside, min(2, len(inside))):
+                    case.pause(stream, beat, rng.choice(short + (9,)))
+                if start + pgroups - 2 < first + sent - 1:
+                    case.pause(stream, start + pgroups - 2, rng.choice(short))
+            case.pause(stream, first, rng.choice(short))
+            if sent > line_beats:
+                case.pause(stream, first + line_beats - 1, rng.choice(short + long[:2]))
+            ends[stream].append(len(case.beats[stream]) - 1)
+
+    # Let the link send every packet of a frame before the next frame starts, but release the
+    # cut frame's held packet by the start of frame five cycles after it
+    frame_packets = [[] for _ in range(frames)]
+    for _, packets in run_model(case.writes, case.beats, case.num_encoders):
+        for packet in packets:
+            frame_packets[packet.frame].append(packet.payload)
+    for stream in range(4):
+        for frame, beat in enumerate(ends[stream][:-1]):
+            case.pause(stream, beat, 2 * link_cycles(frame_packets[frame]))
+    case.pause(cut_stream, ends[cut_stream][cut_frame], 5)
+    return case
+
+
 CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_interleave, case_interleave8,
-         case_modecut, case_cutline, case_rawcut, case_flat, case_reserve, case_budgetrow)
+         case_modecut, case_cutline, case_rawcut, case_flat, case_reserve, case_budgetrow, case_rawgap)
 
 
 def hex_lines(values, digits):
@@ -500,6 +592,9 @@ def write_case(case, root):
     meta = [case.num_encoders, max(frames_per_stream)] + packet_counts
     meta += [cut_streams, case.line_cycles, case.blank_lines]
     files["meta.hex"] = hex_lines(meta, 8)
+    if case.paused:
+        for stream in range(4):
+            files[f"gap{stream}.hex"] = hex_lines(case.pauses[stream] + [PAUSE_END], 4)
     files["README.txt"] = f"Written by model/gen_cases.py (case {case.name}); change the generator, not these files.\n"
 
     # Replace the folder's files, leaving none from an older run

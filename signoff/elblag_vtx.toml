@@ -12,8 +12,9 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# Directed runs of the compressed path, of raw frames cut short and of the APB port, kept apart so
-# that each bench stays within its run count and time
+# Directed runs of the compressed path, of raw frames and lines and of the APB port, kept apart so
+# that each bench stays within its run count and time. The main bench's rawgap sends the frame of
+# raw before its own.
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -29,4 +30,18 @@ plusargs = [
   "+test=reserve",
   "+test=rawcut",
   "+test=apb",
+  "+test=raw",
+  "+test=rawline",
+  "+test=budgetrow",
+]
+
+# Raw lines cut at their end, with streams at one beat a cycle and long packets, where the read
+# side of release 1.1 dropped mac_tvalid inside a frame
+[[extra_bench]]
+top = "elblag_vtx_tb"
+files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=rawlinecut",
 ]

@@ -113,6 +113,8 @@ module elblag_vtx_tb;
   longint last_progress_cyc = 0;
   int stall_limit = 30000;
   int error_count = 0;
+  longint mac_rule_cycles = 0;
+  longint mac_rule_broken = 0;
   logic [31:0] id_value = 32'h5654_0801;
   bit raw_ran = 1'b0;
   bit coded_ran = 1'b0;
@@ -126,6 +128,7 @@ module elblag_vtx_tb;
   endfunction
 
   task automatic finish_run();
+    $display("[tb] MAC port rules judged in %0d cycles, broken in %0d", mac_rule_cycles, mac_rule_broken);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -512,6 +515,10 @@ module elblag_vtx_tb;
   bit pauses_on = 1'b0;
   int pause_min = 20;
   int pause_max = 300;
+  bit pauses_from_case = 1'b0;
+  int case_pause [STREAMS][$];
+  int pause_kept [STREAMS][3][8];
+  int pause_broken = 0;
   longint last_take_cyc [STREAMS];
   int beats_accepted [STREAMS];
   bit sof_accepted [STREAMS];
@@ -629,6 +636,35 @@ module elblag_vtx_tb;
     end
   endfunction
 
+  // Hold the source for the case's pause after beat index, and check the pause before it
+  // A raw stream is never held back, so a beat inside a frame must be taken exactly as many idle
+  // cycles after the one before it as the case pauses. Pauses are counted by place in the line:
+  // right after a packet closes inside the line, at the line end, and elsewhere.
+  function automatic void keep_case_pause(int s, int index);
+    int idle;
+    int place;
+    int pgroups;
+    if (index > 0 && !src_beat[s][index][40]) begin
+      idle = int'(cyc - last_take_cyc[s]) - 1;
+      if (idle != case_pause[s][index - 1]) begin
+        pause_broken++;
+        report_error($sformatf("stream %0d beat %0d taken %0d idle cycles after the beat before it, the case pauses %0d",
+                               s, index, idle, case_pause[s][index - 1]));
+      end
+    end
+    pause_until[s] = cyc + case_pause[s][index];
+    if (case_pause[s][index] == 0)
+      return;
+    pgroups = int'(sh_stream[s][3][8:0]);
+    if (src_beat[s][index][41])
+      place = 1;
+    else if (pgroups > 0 && ((src_beat[s][index][40] ? 0 : line_beat[s]) + 1) % pgroups == 0)
+      place = 0;
+    else
+      place = 2;
+    pause_kept[s][place][case_pause[s][index] > 6 ? 7 : case_pause[s][index]]++;
+  endfunction
+
   always @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       bit take;
@@ -661,8 +697,10 @@ module elblag_vtx_tb;
         line_release[s] += longint'(blank_lines) * line_cycles;
       if (take && pauses_on)
         plan_pause(s, head[s], src_beat[s][head[s]]);
+      if (take && pauses_from_case)
+        keep_case_pause(s, head[s]);
       if (take)
-        line_beat[s] = vid_user[s][1] ? 0 : line_beat[s] + 1;
+        line_beat[s] = vid_user[s][1] ? 0 : (vid_user[s][0] ? 1 : line_beat[s] + 1);
 
       // count the accepted beat
       if (take) begin
@@ -809,6 +847,8 @@ module elblag_vtx_tb;
   logic [63:0] held_data;
   logic [7:0] held_keep;
   logic held_last;
+  bit mac_hold_reported = 1'b0;
+  bit mac_drop_reported = 1'b0;
   int rst_low_edges = 0;
   int rst_high_edges = 100;
   bit check_ports_in_reset = 1'b1;
@@ -825,6 +865,77 @@ module elblag_vtx_tb;
       report_error($sformatf("vid_tready %b mac_tvalid %b changed between clk edges at %0t",
                              vid_ready, mac_tvalid, $realtime));
   end
+
+  // name the stream of the frame on the MAC port by its destination MAC address and UDP
+  // destination port, as far as its bytes have been taken or are held on the port
+  function automatic string mac_frame_stream();
+    byte unsigned seen [$];
+    int fields [8] = '{0, 1, 2, 3, 4, 5, 36, 37};
+    int found;
+    int compared;
+    bit same;
+    seen = mac_bytes;
+    if (held_valid) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (held_keep[lane] === 1'b1)
+          seen.push_back(held_data[8 * lane +: 8]);
+      end
+    end
+    found = -1;
+    for (int s = 0; s < STREAMS; s++) begin
+      same = template_known[s];
+      compared = 0;
+      foreach (fields[i]) begin
+        if (fields[i] < seen.size()) begin
+          compared++;
+          if (seen[fields[i]] != template_byte(s, fields[i]))
+            same = 1'b0;
+        end
+      end
+      if (same && compared > 0)
+        found = found < 0 ? s : -2;
+    end
+    return found >= 0 ? $sformatf("stream %0d", found) : "stream not known";
+  endfunction
+
+  // AXI4-Stream rules of the MAC port, judged at every clk edge outside reset
+  // A beat offered and not taken stays as it is until it is taken, and once the first beat of a
+  // frame is taken mac_tvalid stays high until its last beat is taken. The first cycle of each
+  // kind of break in a frame is reported, and every broken cycle is counted.
+  function automatic void check_mac_rules();
+    string what;
+    mac_rule_cycles++;
+    what = "";
+    if (held_valid && mac_tvalid !== 1'b1)
+      what = "mac_tvalid fell before the offered beat was taken";
+    else if (held_valid && (mac_tdata !== held_data || mac_tkeep !== held_keep || mac_tlast !== held_last))
+      what = $sformatf("the offered beat changed before it was taken (tdata 0x%016h to 0x%016h, tkeep 0x%02h to 0x%02h, tlast %0d to %0d)",
+                       held_data, mac_tdata, held_keep, mac_tkeep, held_last, mac_tlast);
+    if (what != "") begin
+      mac_rule_broken++;
+      if (!mac_hold_reported)
+        report_error($sformatf("MAC rule broken at cycle %0d: %s, %s, %0d bytes of the frame taken", cyc, what,
+                               mac_frame_stream(), mac_bytes.size()));
+      mac_hold_reported = 1'b1;
+    end
+
+    if (in_packet && mac_tvalid !== 1'b1) begin
+      mac_rule_broken++;
+      if (!mac_drop_reported)
+        report_error($sformatf("MAC rule broken at cycle %0d: mac_tvalid dropped inside a frame, %s, %0d bytes of the frame taken",
+                               cyc, mac_frame_stream(), mac_bytes.size()));
+      mac_drop_reported = 1'b1;
+      if (packet_drop_cyc < 0) begin
+        packet_drop_cyc = cyc;
+        packet_drop_bytes = mac_bytes.size();
+      end
+    end
+
+    held_valid = mac_tvalid === 1'b1 && !mac_tready;
+    held_data = mac_tdata;
+    held_keep = mac_tkeep;
+    held_last = mac_tlast;
+  endfunction
 
   always @(posedge clk) begin
     // port rules while the core is in reset
@@ -852,23 +963,10 @@ module elblag_vtx_tb;
       in_packet = 1'b0;
       held_valid = 1'b0;
       packet_drop_cyc = -1;
+      mac_hold_reported = 1'b0;
+      mac_drop_reported = 1'b0;
     end else begin
-      // AXI4-Stream: a beat offered and not taken stays as it is
-      if (held_valid && (mac_tvalid !== 1'b1 || mac_tdata !== held_data || mac_tkeep !== held_keep ||
-                         mac_tlast !== held_last))
-        report_error("mac_tvalid beat changed or withdrawn before mac_tready");
-      held_valid = mac_tvalid === 1'b1 && !mac_tready;
-      held_data = mac_tdata;
-      held_keep = mac_tkeep;
-      held_last = mac_tlast;
-
-      if (in_packet && mac_tvalid !== 1'b1) begin
-        report_error($sformatf("mac_tvalid dropped inside a packet at cycle %0d after %0d bytes", cyc, mac_bytes.size()));
-        if (packet_drop_cyc < 0) begin
-          packet_drop_cyc = cyc;
-          packet_drop_bytes = mac_bytes.size();
-        end
-      end
+      check_mac_rules();
 
       if (mac_tvalid === 1'b1 && mac_tready) begin
         last_mac_cyc = cyc;
@@ -893,6 +991,8 @@ module elblag_vtx_tb;
           link_free_ptp = ptp_shown_ns;
           process_mac_frame();
           mac_bytes.delete();
+          mac_hold_reported = 1'b0;
+          mac_drop_reported = 1'b0;
         end
       end
     end
@@ -1094,6 +1194,7 @@ module elblag_vtx_tb;
     pkt.seq_number = {mac_bytes[54], mac_bytes[55], mac_bytes[44], mac_bytes[45]};
     pkt.timestamp = {mac_bytes[46], mac_bytes[47], mac_bytes[48], mac_bytes[49]};
     pkt.first_cycle = packet_first_cyc;
+    pkt.last_cycle = cyc;
     pkt.first_ptp_ns = packet_first_ptp;
     pkt.link_free_ptp_ns = packet_link_free_ptp;
     pkt.link_idle_count = packet_link_idle;
@@ -1457,6 +1558,7 @@ module elblag_vtx_tb;
 
   frame_spec_t specs [STREAMS][$];
   int spec_outcome [STREAMS][$];
+  int spec_frame [STREAMS][$];
 
   function automatic string frame_summary(int s, int k);
     frame_t fr;
@@ -1479,6 +1581,7 @@ module elblag_vtx_tb;
     frame_spec_t spec;
     k = 0;
     spec_outcome[s].delete();
+    spec_frame[s].delete();
     for (int j = 0; j < specs[s].size(); j++) begin
       spec = specs[s][j];
       matched = 1'b0;
@@ -1498,6 +1601,7 @@ module elblag_vtx_tb;
         end
       end
       spec_outcome[s].push_back(outcome);
+      spec_frame[s].push_back(matched ? k : -1);
       if (matched) begin
         k++;
       end else if (!(spec.optional || !spec.present_old || !spec.present_new)) begin
@@ -1639,6 +1743,7 @@ module elblag_vtx_tb;
       "modecut": run_case("modecut", 100, 100, 1'b0);
       "cutline": run_case("cutline", 90, 100, 1'b0);
       "rawcut": run_case("rawcut", 50, 100, 1'b0);
+      "rawgap": run_rawgap();
       "flat": begin
         pace_from_case = 1'b1;
         check_schedule_margin = 1'b1;

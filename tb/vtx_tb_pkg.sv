@@ -19,6 +19,7 @@ package vtx_tb_pkg;
     int unsigned seq_number;
     int unsigned timestamp;
     longint first_cycle;
+    longint last_cycle;
     longint first_ptp_ns;
     longint link_free_ptp_ns;
     longint link_idle_count;

@@ -8,6 +8,7 @@
   logic [7:0] exp_mem [EXP_DEPTH];
   logic [15:0] len_mem [LEN_DEPTH];
   logic [31:0] meta_mem [16];
+  logic [15:0] gap_mem [VID_DEPTH];
   logic [47:0] case_regs [$];
   bit pace_from_case = 1'b0;
   longint ptp_lead_ns = 0;
@@ -54,6 +55,20 @@
           frame++;
         src_beat[s].push_back(vid_mem[i]);
         src_frame[s].push_back(frame < 0 ? 0 : frame);
+      end
+
+      // idle cycles after each beat
+      if (pauses_from_case) begin
+        for (int i = 0; i < VID_DEPTH; i++)
+          gap_mem[i] = 'x;
+        $readmemh({dir, $sformatf("gap%0d.hex", s)}, gap_mem);
+        for (int i = 0; i < src_beat[s].size() && !$isunknown(gap_mem[i]) && gap_mem[i] !== 16'hffff; i++)
+          case_pause[s].push_back(int'(gap_mem[i]));
+        if (case_pause[s].size() != src_beat[s].size() || gap_mem[src_beat[s].size()] !== 16'hffff) begin
+          report_error($sformatf("case %s gap%0d.hex gives %0d pauses for %0d beats", name, s, case_pause[s].size(),
+                                 src_beat[s].size()));
+          finish_run();
+        end
       end
 
       // expected payloads
@@ -442,12 +457,98 @@
   // ---------------------------------------------------------------------------------------------
   // packet buffer overflow
 
+  // Drops of a raw frame after the overflow, against the slot rule
+  // A packet takes a slot when its first beat reaches the packer, and the transmit unit frees the
+  // slot once it has read the packet, at the latest with the packet's last MAC beat. The ports
+  // bound the slots in use from above but do not fix when each one is freed, and the model has
+  // no pace for the link. A frame may therefore lose packets only from one whose first beat was
+  // taken while eight packets of the stream could still hold slots, and it then loses the rest.
+  localparam int SLOTS = 8;
+  localparam int SLOT_FREE_CYCLES = 4;
+
+  function automatic int raw_packet_beat(int s, int pattern, int width, int pgroups, int index);
+    int beats;
+    int per_line;
+    beats = width / 2;
+    per_line = (beats + pgroups - 1) / pgroups;
+    return frame_first_beat(s, pattern) + index / per_line * beats + index % per_line * pgroups;
+  endfunction
+
+  function automatic int check_overflow_drops(int s, int first_spec, int width, int lines, int pgroups);
+    int total;
+    int delivered;
+    int busy;
+    int k;
+    int p;
+    int start;
+    int lost_beat;
+    int drops;
+    longint lost_cycle;
+    longint started [$];
+    longint freed [$];
+    frame_spec_t spec;
+    total = lines * ((width / 2 + pgroups - 1) / pgroups);
+    drops = 0;
+
+    // slot of every packet sent, from its first beat taken to its last MAC beat
+    for (int j = first_spec; j < spec_frame[s].size(); j++) begin
+      k = spec_frame[s][j];
+      if (k < 0)
+        continue;
+      for (int i = 0; i < frames[s][k].count; i++) begin
+        p = canon[s][frames[s][k].first + i];
+        start = raw_packet_beat(s, specs[s][j].pattern, width, pgroups,
+                                payload_word(p, 4) * ((width / 2 + pgroups - 1) / pgroups) +
+                                payload_word(p, 6) / 2 / pgroups);
+        started.push_back(take_cycle[s][start]);
+        freed.push_back(pkts[p].last_cycle + SLOT_FREE_CYCLES);
+        if (pkts[p].length != PAYLOAD_HEADER_BYTES + 5 * pgroups)
+          report_error($sformatf("%s: %0d payload bytes in a frame cut by an overflow, only whole packets are sent",
+                                 packet_name(p), pkts[p].length));
+      end
+    end
+
+    // the first packet lost in each frame
+    for (int j = first_spec; j < specs[s].size(); j++) begin
+      spec = specs[s][j];
+      if (j >= spec_frame[s].size()) begin
+        report_error($sformatf("stream %0d frame %0d (pattern %0d) was never judged", s, j, spec.pattern));
+        continue;
+      end
+      delivered = spec_frame[s][j] < 0 ? 0 : frames[s][spec_frame[s][j]].count;
+      if (delivered >= total)
+        continue;
+      drops++;
+      lost_beat = raw_packet_beat(s, spec.pattern, width, pgroups, delivered);
+      if (!take_cycle[s].exists(lost_beat)) begin
+        report_error($sformatf("stream %0d frame %0d: beat %0d of its packet %0d was never taken", s, j, lost_beat,
+                               delivered));
+        continue;
+      end
+      lost_cycle = take_cycle[s][lost_beat];
+      busy = 0;
+      foreach (started[i]) begin
+        if (started[i] < lost_cycle && freed[i] >= lost_cycle)
+          busy++;
+      end
+      $display("[tb] stream %0d frame %0d (pattern %0d): %0d of %0d packets sent, packet %0d began at cycle %0d while %0d packets could hold the %0d slots",
+               s, j, spec.pattern, delivered, total, delivered, lost_cycle, busy, SLOTS);
+      if (busy < SLOTS)
+        report_error($sformatf("stream %0d frame %0d (pattern %0d) lost packets %0d to %0d, though packet %0d began at cycle %0d while at most %0d of the %0d slots were in use",
+                               s, j, spec.pattern, delivered, total - 1, delivered, lost_cycle, busy, SLOTS));
+    end
+    return drops;
+  endfunction
+
   task automatic run_overflow();
     logic [31:0] status;
     int tries;
     int pattern;
+    int first_spec;
+    int drops;
     watchdog_limit = 150000;
     allow_open_frames = 1'b1;
+    record_takes = 1'b1;
 
     power_on_reset();
     check_id();
@@ -481,16 +582,9 @@
     if (irq !== 1'b1)
       report_error("irq low with the overflow bit set and enabled");
 
-    // Throttle the input after the overflow, because 28-byte packets take the link longer than
-    // the video takes to fill them.
+    // clear the bit by writing one
     mac_hold_low = 1'b0;
     wait_drained(100);
-    valid_percent = 25;
-    send_raw_frame(0, 16, 10, 4);
-    send_raw_frame(0, 16, 10, 4);
-    wait_drained(2000);
-
-    // clear the bit by writing one
     reg_write(16'h0004, 32'h0000_0000);
     reg_expect(16'h0004, 32'h0000_0001, "IRQ_STATUS after writing zero");
     reg_write(16'h0004, 32'h0000_0001);
@@ -498,6 +592,24 @@
     repeat (6) @(posedge pclk);
     if (irq !== 1'b0)
       report_error("irq still high after IRQ_STATUS was cleared");
+
+    // Throttle the input after the overflow. At 25% valid the source fills its 28-byte packets
+    // about as fast as the link sends them, so a frame can overflow again.
+    valid_percent = 25;
+    first_spec = specs[0].size();
+    for (int f = 0; f < 2; f++) begin
+      pattern = next_src_frame[0];
+      add_spec(0, pattern, 16, 10, 4, 1'b1, 10, 4, 1'b1, 1'b1, 1, 1'b1);
+      queue_frame(0, pattern, 16, 10);
+    end
+    wait_drained(2000);
+    while (pend_count[0] > 0)
+      flush_frame(0, 1'b0);
+    judge_stream(0);
+    drops = check_overflow_drops(0, first_spec, 16, 10, 4);
+    $display("[tb] stream 0: %0d of 2 frames after the overflow lost packets", drops);
+    reg_expect(16'h0004, drops > 0 ? 32'h0000_0001 : 32'h0000_0000, "IRQ_STATUS after the frames that follow the overflow");
+    reg_write(16'h0004, 32'h0000_0001);
 
     // Overflow a compressed stream while both halves of a line have packets open, then send a
     // frame that must come out whole from fresh slots.
@@ -529,7 +641,6 @@
     reg_write(16'h0004, 32'h0000_0002);
     reg_expect(16'h0004, 32'h0000_0000, "IRQ_STATUS after clearing the compressed overflow");
 
-    judge_stream(0);
     if (frames[0].size() > 0)
       $display("[tb] overflowed frame sent %0d of 20 packets", frames[0][0].count);
     latency_figures();
@@ -1448,6 +1559,34 @@
       report_error("no budget write was made during a frame");
     for (int k = 0; k < frames[0].size(); k++)
       report_slices(0, k);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // raw sources that pause right after a packet closes inside a line
+
+  task automatic run_rawgap();
+    int count;
+    pauses_from_case = 1'b1;
+    run_case("rawgap", 100, 100, 1'b0);
+
+    // report the pauses kept, by place in the line
+    for (int s = 0; s < STREAMS; s++)
+      $display("[tb] stream %0d: pauses of 1, 2, 3, 4, 5, 6 and more cycles after a packet closed inside a line %0d %0d %0d %0d %0d %0d %0d, %0d at line ends, %0d elsewhere",
+               s, pause_kept[s][0][1], pause_kept[s][0][2], pause_kept[s][0][3], pause_kept[s][0][4],
+               pause_kept[s][0][5], pause_kept[s][0][6], pause_kept[s][0][7], pause_kept[s][1].sum(),
+               pause_kept[s][2].sum());
+    if (pause_broken > 0)
+      report_error($sformatf("%0d beats were not taken after the pause that the case gives", pause_broken));
+
+    // every length must have been seen after a close
+    for (int length = 1; length < 8; length++) begin
+      count = 0;
+      for (int s = 0; s < STREAMS; s++)
+        count += pause_kept[s][0][length];
+      if (count == 0)
+        report_error($sformatf("no pause of %s cycles right after a packet closed inside a line",
+                               length < 7 ? $sformatf("%0d", length) : "more than 6"));
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
