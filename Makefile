@@ -92,32 +92,29 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
 
-# ECO 1 on the routed release 1.0
+# An ECO on a routed release
 # The release's RTL, constraints and scripts stay as they are, so the stages above rebuild its
-# routed database. The ECO's RTL and test changes are the patches in eco/, applied to a copy under
-# build/eco/src. The patched RTL is synthesized like the release, its changed registers' cones are
-# copied into the release netlist with the release's clock gates and scan, and flow/eco.tcl takes
-# that netlist into the routed database.
+# routed database in ECO_START. The ECO's RTL and test changes are the patches in ECO_PATCH_DIR,
+# applied to a copy under build/eco/src, and its settings are that folder's eco.mk: ECO_PREFIX
+# for its cells, ECO_UNITS and ECO_CHANGED for the units and registers whose next state the
+# patches change, ECO_NEW_REGISTERS, and optionally its repair margins. The patched RTL is
+# synthesized like the release, its changed registers' cones are copied into the release netlist
+# with the release's clock gates and scan, and flow/eco.tcl takes that netlist into the routed
+# database. Release 2.0 has no ECO; ECO 1 on release 1.0 (release 1.1) is built from its own
+# commit, whose eco/ holds its patches and settings.
+ECO_START ?= $(BUILD)
+ECO_PATCH_DIR ?= eco
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-ECO_PREFIX := eco1_
-# Units that the patch changes, and the registers whose next state it changes, from its diff:
-# the first commit stage's valid bit (its clock gate's enable changes too), the second stage's
-# valid bit, the commit register's marker, each queue entry's marker and the shaper's marker
-ECO_UNITS := g_stream[*].u_pgroup g_stream[*].u_pbuf
-ECO_CHANGED := g_stream[*].u_pgroup.commit_stage1[17]$$_DFFE_PP_ g_stream[*].u_pgroup.commit_stage2[17]$$_DFF_P_ \
-  g_stream[*].u_pgroup.commit[1]$$_DFF_P_ g_stream[*].u_pbuf.queue[*][1]$$_DFFE_PP_ u_shaper.send_marker$$_DFFE_PP_
-# New registers, which keep their multiplexers so that the release's clock gates keep their sets
-ECO_NEW_REGISTERS := *held_line_end* *last_written* *mark_valid* *mark_entry*
-# Routed setup and hold that the ECO repairs to
-# The release's routed layout has 17.2 ps of setup slack by the flow's timing and 11.9 ps at
-# sign-off. Repair aims at the routed margin that CI holds, so that it mends only paths that the
-# ECO has made later. Aimed at 15 ps it also buffered 1,350 of the release's nets whose slack its
-# own extraction put below 15 ps, all over the strip (runs/eco1.rst).
+-include $(ECO_PATCH_DIR)/eco.mk
+# Routed setup and hold that an ECO repairs to
+# Repair aims at the routed margin that CI holds, so that it mends only paths that the ECO has
+# made later. ECO 1, aimed at 15 ps, also buffered 1,350 of the release's nets whose slack its own
+# extraction put below 15 ps, all over the strip (runs/eco1.rst).
 ECO_SETUP_MARGIN ?= $(ROUTE_SETUP_MARGIN)
 ECO_HOLD_MARGIN ?= 5
 LIBERTY_SS = $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -143,16 +140,18 @@ eco_src: $(ECO_SRC)/design.json
 eco: $(ECO)/final.gds
 
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/src
+	@test -n "$(ECO_PATCHES)" -a -s $(ECO_PATCH_DIR)/eco.mk \
+	  || { echo "eco: no patches and eco.mk in $(ECO_PATCH_DIR)/"; exit 1; }
 	scripts/eco_copy $(ECO_SRC) $(ECO_PATCHES)
 
 # Synthesize the release again with its choices written, then the patched RTL like it
 # The release netlist must come out as the one that was laid out, or the cones would not fit.
-$(ECO)/release/synth.v: $(BUILD)/synth.v $(ECO_STAMPS)/synth
+$(ECO)/release/synth.v: $(ECO_START)/synth.v $(ECO_STAMPS)/synth
 	mkdir -p $(ECO)/release
 	RTL_FILES="$(abspath $(RTL_FILES))" STAGES_DIR=$(abspath $(ECO)/release/stages) NETLIST=$(abspath $@) \
 	  SDC_FILE=$(abspath constraints/func.sdc) SYNTH_CHOICES=$(abspath $(ECO)/release/choices.txt) \
 	  $(ECO_SYNTHESIZE) > $(ECO)/release/synth.log 2>&1 || { tail -20 $(ECO)/release/synth.log; exit 1; }
-	cmp -s $@ $(BUILD)/synth.v || { echo "eco: the release synthesis did not come out as the laid-out netlist"; exit 1; }
+	cmp -s $@ $(ECO_START)/synth.v || { echo "eco: the release synthesis did not come out as the laid-out netlist"; exit 1; }
 
 $(ECO)/synth.v: $(ECO)/release/synth.v $(ECO_SRC)/design.json $(ECO_STAMPS)/synth
 	RTL_FILES="$(abspath $(ECO_RTL_FILES))" STAGES_DIR=$(abspath $(ECO)/stages) NETLIST=$(abspath $@) \
@@ -161,8 +160,8 @@ $(ECO)/synth.v: $(ECO)/release/synth.v $(ECO_SRC)/design.json $(ECO_STAMPS)/synt
 	  || { tail -20 $(ECO)/synth.log; exit 1; }
 
 # Copy the changed cones into the release netlist, with its clock gates and scan chains
-$(ECO)/netlist.v: $(ECO)/synth.v $(BUILD)/route.odb $(ECO_STAMPS)/layout
-	scripts/eco_netlist.py $(BUILD)/synth.v $(ECO)/synth.v $(BUILD)/route.v $@ \
+$(ECO)/netlist.v: $(ECO)/synth.v $(ECO_START)/route.odb $(ECO_STAMPS)/layout
+	scripts/eco_netlist.py $(ECO_START)/synth.v $(ECO)/synth.v $(ECO_START)/route.v $@ \
 	  --units $(foreach unit,$(ECO_UNITS),'$(unit)') --changed $(foreach name,$(ECO_CHANGED),'$(name)') \
 	  --liberty $(LIBERTY_SS) \
 	  --links $(ECO)/links.txt --report $(ECO)/cones.txt 2>&1 | tee $(ECO)/netlist.log
@@ -170,7 +169,7 @@ $(ECO)/netlist.v: $(ECO)/synth.v $(BUILD)/route.odb $(ECO_STAMPS)/layout
 # Take the netlist into the routed release
 $(ECO)/route.odb: $(ECO)/netlist.v $(ECO_STAMPS)/layout
 	mkdir -p $(ECO)/logs
-	ECO_START_DB=$(BUILD)/route.odb ECO_NETLIST=$(ECO)/netlist.v ECO_LINKS=$(ECO)/links.txt ECO_DIR=$(ECO) \
+	ECO_START_DB=$(ECO_START)/route.odb ECO_NETLIST=$(ECO)/netlist.v ECO_LINKS=$(ECO)/links.txt ECO_DIR=$(ECO) \
 	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) RESULTS_DIR=$(ECO) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log; test -s $@
 
@@ -193,20 +192,20 @@ eco_bench: $(ECO_SRC)/design.json
 # release's synthesis stages as hints or without, so sign-off's rtl and equiv checks prove the
 # ECO's netlist in make signoff, and CI leaves this target out.
 eco_equivalence: $(ECO)/route.odb
-	RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIVALENCE_DIR=$(ECO) EQUIVALENCE_HINTS=$(BUILD)/stages $(EQUIVALENCE) $(ECO)/route.v
+	RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIVALENCE_DIR=$(ECO) EQUIVALENCE_HINTS=$(ECO_START)/stages $(EQUIVALENCE) $(ECO)/route.v
 
-# Hand-off views of the routed block, from the ECO's database (release 1.1)
+# Hand-off views of the routed block
 # Every timing model is written in a session that has read its own corner alone. The shift
 # sessions read the parasitics that the func session of their corner wrote, so func goes first.
-VIEWS := $(ECO)/views
+VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v .gds _func.sdc _shift.sdc _SS.spef _FF.spef \
   _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib)
-VIEW_SESSION = RESULTS_DIR=$(ECO) VIEW_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl > $(ECO)/logs/views_$(1).log 2>&1 \
-  && grep '^views:' $(ECO)/logs/views_$(1).log || { tail -20 $(ECO)/logs/views_$(1).log; exit 1; }
+VIEW_SESSION = RESULTS_DIR=$(BUILD) VIEW_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
+  && grep '^views:' $(BUILD)/logs/views_$(1).log || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
 
-views: $(ECO)/final.gds
+views: $(BUILD)/final.gds
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS) $(ECO)/logs
+	mkdir -p $(VIEWS) $(BUILD)/logs
 	@echo "views: abstract and netlist"
 	VIEW_STEP=block SDC_FILE=constraints/func.sdc $(call VIEW_SESSION,block)
 	@echo "views: constraints of func and shift"
@@ -221,11 +220,11 @@ views: $(ECO)/final.gds
 	  done; \
 	done
 	@echo "views: GDS"
-	cp $(ECO)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 	@for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: FAIL  $$view is missing or empty"; exit 1; }; \
 	done
-	scripts/check_views $(VIEWS) --gds $(ECO)/final.gds
+	scripts/check_views $(VIEWS) --gds $(BUILD)/final.gds
 
 # Netlist simulations, the whole sign-off run on the routed block in both modes, and the
 # project's own checks of it
@@ -235,35 +234,16 @@ views: $(ECO)/final.gds
 # figures must match runs/signoff.csv. After a change that moves them, renew that record in a run
 # of its own with SIGNOFF_ARGS=--record, which the command does not allow in a release run, and
 # commit it. SIGNOFF_ARGS= gives a working run.
-# Release 1.0 is signed off first, then ECO 1 on its database (release 1.1), each with the same
-# checks of the project's own. SIGNOFF_ONLY=release or SIGNOFF_ONLY=eco runs one of them.
 SIGNOFF_ARGS ?= --release
-SIGNOFF_ONLY ?= release eco
 signoff: $(BUILD)/final.gds
 	status=0; \
-	if [[ " $(SIGNOFF_ONLY) " == *" release "* ]]; then \
-	  echo "signoff: release 1.0"; \
-	  $(MAKE) scan_check || status=1; \
-	  $(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
-	  signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
-	  scripts/check_floorplan $(BUILD)/place.def || status=1; \
-	  $(MAKE) clock_report || status=1; \
-	  $(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
-	  $(MAKE) worst_paths || status=1; \
-	fi; \
-	if [[ " $(SIGNOFF_ONLY) " == *" eco "* ]]; then \
-	  echo "signoff: ECO 1"; \
-	  $(MAKE) eco || exit 1; \
-	  $(MAKE) scan_check LAYOUT=$(ECO) || status=1; \
-	  $(MAKE) reset_check LAYOUT=$(ECO); scripts/check_pending netlist_reset $$? || status=1; \
-	  signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 4 $(SIGNOFF_ARGS) \
-	    --out build/signoff/$(TOP)_eco || status=1; \
-	  scripts/check_floorplan $(ECO)/final.def || status=1; \
-	  $(MAKE) clock_report LAYOUT=$(ECO) || status=1; \
-	  $(MAKE) bus_slack LAYOUT=$(ECO) BUS_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; \
-	  $(MAKE) worst_paths LAYOUT=$(ECO) SIGNOFF_OUT=build/signoff/$(TOP)_eco SIGNOFF_RUN=$(SIGNOFF_RUN)_eco || status=1; \
-	  $(MAKE) eco_bench BENCH_TEST=rawlinecut; scripts/check_pending rawlinecut $$? || status=1; \
-	fi; \
+	$(MAKE) scan_check || status=1; \
+	$(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
+	scripts/check_floorplan $(BUILD)/place.def || status=1; \
+	$(MAKE) clock_report || status=1; \
+	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
+	$(MAKE) worst_paths || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -316,9 +296,7 @@ formal:
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
-# netlist simulations, routing, and equivalence of the routed netlist; then ECO 1 to its routed
-# database, with its slack, its design and bench checks on the patched copy, its routing, the scan
-# shift through its chains and its listed miss
+# netlist simulations, routing, and equivalence of the routed netlist
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
 	$(MAKE) place
@@ -333,13 +311,6 @@ ci:
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
-	$(MAKE) eco
-	scripts/check_slack $(ECO)/logs/eco.log --key eco_setup_slack --hold-key eco_hold_slack \
-	  --setup-margin $(ROUTE_SETUP_MARGIN)
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 8 --only lock,design,bench,routing \
-	  --out build/ci/eco
-	$(MAKE) scan_check LAYOUT=$(ECO)
-	$(MAKE) eco_bench BENCH_TEST=rawlinecut; scripts/check_pending rawlinecut $$?
 
 # Worst slack, length and layers of the long buses on the routed block, in the func mode
 # BUS_SPEF names a sign-off extraction to time with. Without it the block is extracted again.
