@@ -315,11 +315,13 @@ module vtx_packet_buffer
       end
     end
 
-    // Take a returning or held word into the entry once it is free
+    // Take a returning or held word into the entry once it is empty
+    // A word behind an entry that is sent waits one cycle in the read register, so the load does
+    // not hang on the read chain's ready, which comes from the far end of the chain.
     logic entry_open;
     logic entry_load;
 
-    assign entry_open = !entry_full[b] || entry_pop[b];
+    assign entry_open = !entry_full[b];
     assign entry_load = (read_pipe[2][b] || word_held[b]) && entry_open;
 
     always_ff @(posedge clk) begin
