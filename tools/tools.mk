@@ -39,3 +39,6 @@ EQUIVALENCE = RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh
 NETLIST_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 NETLIST_SIM = $(SIMULATOR_TOOL) sim --threads 4 --build-threads 4 -nospecify --timescale 1ps/1ps \
   -I $(2) $(addprefix -v ,$(NETLIST_CELL_MODELS) $(3)) $(4) --top $(1) $(5)
+
+# Read-side sweep, one thread a case, many cases side by side
+SWEEP_SIMULATE = $(SIMULATOR_TOOL) sim --threads 1 --build-threads 1
