@@ -28,7 +28,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final eco eco_src eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench formal ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final eco eco_src eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -285,6 +285,16 @@ endif
 	$(SIMULATE) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_RUN_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
 	  2>&1 | tee $(BUILD)/logs/bench_$(BENCH_TEST).log
 	grep -q '^BENCH PASS' $(BUILD)/logs/bench_$(BENCH_TEST).log
+
+# Read-side sweep of the packet buffers against the MAC rule, outside CI
+# Runs stream 0's pgroup packer, the four packet buffers, the shaper, the transmit unit and the
+# MAC output on one line of long packets followed by a raw frame of other settings at one beat a
+# cycle. SWEEP_RTL names another folder of those units, such as an older release's.
+SWEEP_RTL ?= rtl
+SWEEP_JOBS ?= 8
+SWEEP_ARGS ?=
+read_sweep:
+	SWEEP_SIMULATE="$(SWEEP_SIMULATE)" scripts/read_sweep --rtl $(SWEEP_RTL) --jobs $(SWEEP_JOBS) $(SWEEP_ARGS)
 
 # Formal proofs under formal/, each in its own folder of FORMAL_BUILD
 # Any proof that fails, ends undecided or runs past FORMAL_TIMEOUT seconds fails the target.
