@@ -68,6 +68,13 @@ if {$step eq "global"} {
   # 3.6 ps of that, sign-off's own extraction 3.6 ps and its picking that register with one corner
   # loaded 3.4 ps. With the constraints read again above, the gap was 5.3 ps on trial t4, and the
   # setup margin aims about 20 ps above it.
+  # Pad the video inputs for hold as sign-off times them
+  # Sign-off times each corner alone, picks the register nearest that corner's mean clock arrival
+  # as the reference of the port budgets and derates it early, while the ingest registers at the
+  # west pins are derated late. At FF it read the video inputs' hold up to 7.5 ps worse than this
+  # session does (layout r12: -1.0 ps at sign-off, +6.5 ps here), so their repair aims 12 ps higher.
+  # The inputs have over 200 ps of setup in hand.
+  set_input_delay {*}$clk_edge -min -12 $video_in
   source $::env(LAYOUT_HOOKS)
   routed_repair $platform 26 5
 
