@@ -28,7 +28,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final eco eco_src eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture clean FORCE
+.PHONY: synth floorplan place cts groute route final eco eco_src eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture layout_picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -386,6 +386,12 @@ eco_picture: $(ECO)/final.def
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO)/logs/picture.log 2>&1
 	scripts/eco_picture.py $(ECO)/final.def $(ECO)/eco_full.png runs/eco1_layout.png --prefix $(ECO_PREFIX) \
 	  --links $(ECO)/links.txt
+
+# Layout picture of the routed block, scaled for the README
+layout_picture: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def PNG=$(abspath $(BUILD))/final_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
+	convert $(BUILD)/final_full.png -resize 1200x -colors 64 runs/layout.png
 
 # Layout picture of the placed design, scaled for the README
 picture: $(BUILD)/place.odb
