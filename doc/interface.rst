@@ -567,7 +567,8 @@ Requests that meet
        are written separately, so you should set the stream off while both are rewritten.
    * - Packet-buffer writes and transmit reads on one bank
      - The write wins. The read waits until the bank is free, which delays no output beat
-       because the transmit unit reads two words ahead. Two writes never meet on one bank.
+       because the transmit unit keeps two words of each bank ahead of the output. Two writes
+       never meet on one bank.
    * - Two encoders report group sizes in one cycle
      - Both are counted in that cycle, each in its own accumulator. The order is free.
    * - Two encoders of a stream finish packets in one cycle
