@@ -42,7 +42,7 @@ endef
 
 $(STAMPS)/synth: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(write_stamp)
-$(STAMPS)/floorplan: flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl constraints/func.sdc constraints/layout.sdc FORCE
+$(STAMPS)/floorplan: flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl constraints/func.sdc constraints/layout.sdc FORCE
 	$(write_stamp)
 $(STAMPS)/place: flow/place.tcl flow/scan.tcl FORCE
 	$(write_stamp)

@@ -161,17 +161,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place pins by edge
-# The north edge faces the video front end and takes no signal pin.
-proc south_span {from to} {
-  return [format "bottom:%.3f-%.3f" [expr {$::core_x0 + $from}] [expr {$::core_x0 + $to}]]
-}
-set_io_pin_constraint -pin_names {vid*} -region left:*
-set_io_pin_constraint -pin_names {mac_*} -region right:*
-set_io_pin_constraint -pin_names {ptp_time*} -region [south_span [lindex $buffer_region 0] [lindex $buffer_region 1]]
-set_io_pin_constraint -pin_names {apb_* irq pclk rst_n prst_n scan_en test_mode scan_in* scan_out*} \
-  -region [south_span [lindex $tiles_west 1] [lindex $tiles_east 0]]
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -min_distance 0.192
+# Place pins where release 1.0 has them
+# The pins were frozen with the outline, so every release keeps release 1.0's places and order:
+# video on the west edge, MAC on the east edge, PTP time on the south edge under the packet
+# buffers, APB, resets and test between the encoder tiles on the south edge, none on the north
+# edge, which faces the video front end. The list was written from release 1.0's routed layout.
+source flow/pins.tcl
 
 # Put clk in the middle of the south edge
 # The trunk then reaches both short edges with the same length.
