@@ -67,8 +67,8 @@ reason = "rst_n enters through its two-flop synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["rst_ingest", "rst_path", "rst_pgroup", "rst_coded", "rst_pbuf", "rst_enc", "rst_rate", "rst_regs", "rst_transmit", "rst_shaper", "g_stream[*].u_ingest.ready", "g_stream[*].u_ingest.vid_tready"]
-reason = "the reset fanout registers and the tready flops, which take the synchronizer's output one stage ahead of the ingest, see rst_n only through the synchronizer's test_mode bypass, which test_mode = 0 holds off in the func mode and which scan uses on purpose"
+to = ["rst_*", "g_stream[*].u_ingest.ready", "g_stream[*].u_ingest.vid_tready"]
+reason = "the reset fanout registers (rst_ingest, rst_path, rst_pgroup, rst_coded, rst_pbuf, rst_enc, rst_rate, rst_regs, rst_transmit, rst_shaper, the only top-level registers named rst_) and the tready flops, which take the synchronizer's output one stage ahead of the ingest, see rst_n only through the synchronizer's test_mode bypass, which test_mode = 0 holds off in the func mode and which scan uses on purpose. The fanout registers are named by one pattern, because the check reports registers that share a buffered reset net under one of their names, which differs from layout to layout (layout r14 gave none under rst_coded, rst_pbuf and rst_transmit)"
 
 [[crossing]]
 scheme = "qualified"
