@@ -86,13 +86,20 @@ def run_proof(name, out, mutation_file, timeout):
             return "TIMEOUT", time.monotonic() - start
     elapsed = time.monotonic() - start
 
-    # Every task must pass, and a missing status counts as an error
+    # Every task must end as its .sby file expects, and a missing status counts as an error.
+    # sby returns 0 only for an expected status, which is PASS unless the task sets expect.
     verdicts = []
     for task in task_names(sby_files[0]):
         status = work / ("run_" + task if task else "run") / "status"
-        verdict = status.read_text().split()[0] if status.exists() else "ERROR"
+        fields = status.read_text().split() if status.exists() else ["ERROR", "1"]
+        expected = fields[1:2] == ["0"]
+        verdict = fields[0]
+        if verdict != "PASS" and expected:
+            verdict = f"{verdict} (expected)"
+        elif verdict == "PASS" and not expected:
+            verdict = "PASS (not expected)"
         print(f"[formal] {name} {task or 'run'}: {verdict}", flush=True)
-        verdicts.append(verdict)
+        verdicts.append("PASS" if expected else verdict)
     failed = [v for v in verdicts if v != "PASS"]
     return (failed[0] if failed else "PASS"), elapsed
 
