@@ -542,8 +542,31 @@ def case_rawgap():
     return case
 
 
+def case_modeedge():
+    # Each stream sends three pictures compressed, raw, raw, then raw, compressed, compressed. These
+    # six frames hold every frame that a mode change from either side can give, and the testbench
+    # sends the pictures again and again, checking each frame against its copy in the mode it took.
+    # The coded packet size differs by stream, so the last packet of a slice opens at another time
+    # against the raw packets of the next frame.
+    case = Case("modeedge")
+    width, lines = 96, 2
+    modes = (reg.MODE_CODED, reg.MODE_RAW, reg.MODE_RAW, reg.MODE_RAW, reg.MODE_CODED, reg.MODE_CODED)
+    for stream, coded_bytes in enumerate((40, 32, 24, 48)):
+        case.setup_stream(stream, reg.MODE_CODED, width, lines, budget=budget_for(width * 2, 4), raw_pgroups=16,
+                          coded_bytes=coded_bytes)
+    for frame, mode in enumerate(modes):
+        if frame > 0 and mode != modes[frame - 1]:
+            case.barrier(frame)
+            for stream in range(4):
+                case.set_mode(stream, mode)
+        for stream in range(4):
+            case.add_frame(stream, natural_picture(width, lines, 740 + 10 * stream + frame % 3))
+    return case
+
+
 CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_interleave, case_interleave8,
-         case_modecut, case_cutline, case_rawcut, case_flat, case_reserve, case_budgetrow, case_rawgap)
+         case_modecut, case_cutline, case_rawcut, case_flat, case_reserve, case_budgetrow, case_rawgap,
+         case_modeedge)
 
 
 def hex_lines(values, digits):

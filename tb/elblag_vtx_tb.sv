@@ -113,6 +113,7 @@ module elblag_vtx_tb;
   longint last_progress_cyc = 0;
   int stall_limit = 30000;
   int error_count = 0;
+  int errors_shown = 12;
   longint mac_rule_cycles = 0;
   longint mac_rule_broken = 0;
   logic [31:0] id_value = 32'h5654_0801;
@@ -121,9 +122,9 @@ module elblag_vtx_tb;
 
   function automatic void report_error(string message);
     error_count++;
-    if (error_count <= 12)
+    if (error_count <= errors_shown)
       $display("[%0t] ERROR %s", $time, message);
-    if (error_count == 12)
+    if (error_count == errors_shown)
       $display("[%0t] further errors are counted but not shown", $time);
   endfunction
 
@@ -525,6 +526,8 @@ module elblag_vtx_tb;
   bit first_line_done [STREAMS];
   int valid_percent = 100;
   bit use_mode_list = 1'b0;
+  // A run that places MODE writes against a start of frame lists the frame modes itself.
+  bit shadow_frame_modes = 1'b1;
   int fixed_mode [STREAMS];
   int mode_list [STREAMS][$];
 
@@ -728,7 +731,8 @@ module elblag_vtx_tb;
           drain_from_cyc[s] = -1;
         end
         frame_beats[s] = vid_user[s][0] ? 1 : frame_beats[s] + 1;
-        if (!vid_user[s][0] && frame_beats[s] == frame_due[s] && frame_coded[s] && mode_write_cyc[s] > last_sof_cyc[s])
+        if (!vid_user[s][0] && frame_beats[s] == frame_due[s] && frame_coded[s] && mode_write_cyc[s] > last_sof_cyc[s] &&
+            shadow_frame_modes)
           drain_from_cyc[s] = cyc;
         if (vid_user[s][1] && sof_accepted[s])
           first_line_done[s] = 1'b1;
@@ -778,7 +782,8 @@ module elblag_vtx_tb;
             start_cut_wait(s);
           frame_geometry[s] = sh_stream[s][1];
           frame_coding[s] = sh_stream[s][2];
-          if (!cut_restart && (sh_stream[s][0][1:0] == 2'(MODE_RAW) || sh_stream[s][0][1:0] == 2'(MODE_CODED)))
+          if (!cut_restart && shadow_frame_modes &&
+              (sh_stream[s][0][1:0] == 2'(MODE_RAW) || sh_stream[s][0][1:0] == 2'(MODE_CODED)))
             mode_list[s].push_back(int'(sh_stream[s][0][1:0]));
           if (sh_stream[s][0][1:0] == 2'(MODE_RAW))
             raw_ran = 1'b1;
@@ -1032,6 +1037,9 @@ module elblag_vtx_tb;
 
   // case data
   bit case_run = 1'b0;
+  // The case's frames are a library that the run sends again and again, each frame checked
+  // against its copy in the mode it took.
+  bit library_run = 1'b0;
   byte unsigned exp_bytes [STREAMS][$];
   int exp_len [STREAMS][$];
   int exp_start [STREAMS][$];
@@ -1098,6 +1106,15 @@ module elblag_vtx_tb;
     if (frame < mode_list[s].size())
       return mode_list[s][frame];
     return MODE_OFF;
+  endfunction
+
+  // mode of a frame, read from the packet p that opens it when the run left it open
+  function automatic int frame_mode(int s, int frame, int p);
+    int mode;
+    mode = mode_of_frame(s, frame);
+    if (mode == MODE_EITHER)
+      mode = resolve_frame_mode(s, frame, p);
+    return mode;
   endfunction
 
   // frame time F(n) of stream s, as seconds and nanoseconds with 16 fraction bits
@@ -1222,9 +1239,7 @@ module elblag_vtx_tb;
     int key;
     int flags;
     s = pkts[p].stream;
-    mode = mode_of_frame(s, done_frames[s]);
-    if (pend_count[s] > 0)
-      mode = pend_mode[s][pend_base[s]];
+    mode = pend_count[s] > 0 ? pend_mode[s][pend_base[s]] : frame_mode(s, done_frames[s], p);
 
     if (mode == MODE_RAW) begin
       slot = pend_base[s];
@@ -1239,7 +1254,7 @@ module elblag_vtx_tb;
           report_error($sformatf("%s starts a frame, but the previous frame had no RTP marker", packet_name(p)));
         flush_frame(s, 1'b0);
         slot = pend_base[s];
-        mode = mode_of_frame(s, done_frames[s]);
+        mode = frame_mode(s, done_frames[s], p);
         if (mode != MODE_RAW) begin
           report_error($sformatf("%s: raw packet where a frame of mode %0d was due", packet_name(p), mode));
           return;
@@ -1277,7 +1292,7 @@ module elblag_vtx_tb;
     end
     slot = (pend_base[s] + r) % PENDING;
     if (r == pend_count[s]) begin
-      if (mode_of_frame(s, done_frames[s] + r) != MODE_CODED)
+      if (frame_mode(s, done_frames[s] + r, p) != MODE_CODED)
         report_error($sformatf("%s: compressed packet where a frame of mode %0d was due", packet_name(p),
                                mode_of_frame(s, done_frames[s] + r)));
       pend_count[s]++;
@@ -1345,11 +1360,14 @@ module elblag_vtx_tb;
     // timestamp and pacing, packets in send order
     if (list.size() > 0) begin
       ts = pkts[list[0]].timestamp;
+      // A library run judges the frame numbers of each trial itself, so it takes frame 0 anywhere.
       n = -1;
-      if (mode_write_cyc[s] > prev_frame_first_cyc[s] && ts == frame_timestamp(s, 0))
+      if ((library_run || mode_write_cyc[s] > prev_frame_first_cyc[s]) && ts == frame_timestamp(s, 0))
         n = 0;
       else if (ts == frame_timestamp(s, epoch_frame[s]))
         n = epoch_frame[s];
+      if (library_run && n >= 0)
+        note_frame_number(s, frames[s].size(), n);
       if (n < 0) begin
         report_error($sformatf("%s: RTP timestamp %0d, expected %0d (frame %0d of its epoch)", packet_name(list[0]),
                                ts, frame_timestamp(s, epoch_frame[s]), epoch_frame[s]));
@@ -1403,7 +1421,7 @@ module elblag_vtx_tb;
       canon[s].push_back(list[i]);
     end
     frames[s].push_back(fr);
-    if (case_run) begin
+    if (case_run && (!library_run || choose_library_frame(s, frames[s].size() - 1, fr))) begin
       foreach (list[i])
         compare_with_case(s, list[i], fr.mode == MODE_RAW);
     end
@@ -1760,6 +1778,7 @@ module elblag_vtx_tb;
       end
       "reserve": run_case("reserve", 100, 100, 1'b0);
       "budgetrow": run_budgetrow();
+      "modeedge": run_modeedge();
       "rawline": run_rawline();
       "rawlinecut": run_rawlinecut();
       "settings": run_settings();

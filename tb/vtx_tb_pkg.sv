@@ -6,6 +6,8 @@ package vtx_tb_pkg;
   localparam int MODE_OFF = 0;
   localparam int MODE_RAW = 1;
   localparam int MODE_CODED = 2;
+  // A frame whose mode is known only once its first packet arrives
+  localparam int MODE_EITHER = -1;
 
   localparam int HEADER_BYTES = 54;
   localparam int PAYLOAD_HEADER_BYTES = 8;
@@ -49,6 +51,21 @@ package vtx_tb_pkg;
     int min_packets;
     bit optional;
   } frame_spec_t;
+
+  // one MODE write placed against a start of frame
+  typedef struct {
+    int stream;
+    int from_mode;
+    int offset;
+    longint request;
+    longint done;
+    longint old_last;
+    longint next_sof;
+    longint next_last;
+    longint third_sof;
+    int next_mode;
+    int errors;
+  } edge_trial_t;
 
   // mix four words into pixel data
   function automatic logic [39:0] beat_pattern(int stream, int frame, int line, int beat);

@@ -2054,3 +2054,569 @@
              cut_outcomes[1], cut_outcomes[2]);
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // MODE writes landing around a start of frame
+
+  // The case holds three pictures per stream as frames 0 to 5, compressed, raw, raw, raw,
+  // compressed, compressed. A trial from compressed sends frames 0, 1 and 2, and one from raw
+  // frames 3, 4 and 5, and the middle frame takes either mode.
+  localparam int LIBRARY_FRAMES = 6;
+  localparam int EDGE_SPAN = 6;
+  localparam int EDGE_MARGIN = 2;
+  localparam int EDGE_TRIES = 3;
+  localparam int EDGE_TIMEOUT = 20000;
+
+  // The last beat of a raw frame reaches its slot at edge 6 of the raw path, so a start of frame in
+  // the new mode taken sooner cannot have waited for the drain.
+  localparam int RAW_DRAIN_MIN = 6;
+  localparam int RAW_DRAIN_MAX = 16;
+
+  logic [41:0] library_beat [STREAMS][$];
+  int library_first_beat [STREAMS][LIBRARY_FRAMES];
+  int library_beats [STREAMS][LIBRARY_FRAMES];
+  int library_mode [STREAMS][LIBRARY_FRAMES];
+  int library_first_packet [STREAMS][LIBRARY_FRAMES];
+  int library_packets [STREAMS][LIBRARY_FRAMES];
+  int expect_raw_frame [STREAMS][int];
+  int expect_coded_frame [STREAMS][int];
+  int frame_number [STREAMS][int];
+
+  edge_trial_t edge_trials [$];
+  longint edge_request_cyc = 0;
+  longint pclk_rise_ps = 0;
+  int landing_bound = 0;
+  int old_duration [STREAMS][3];
+
+  int traced_stream = -1;
+  bit ready_history [longint];
+
+  always @(posedge pclk)
+    pclk_rise_ps = longint'($realtime * 1000.0 + 0.5);
+
+  // tready of the stream on trial, as each clk edge sees it
+  always @(posedge clk) begin
+    if (traced_stream >= 0)
+      ready_history[cyc] = vid_ready[traced_stream];
+  end
+
+  function automatic string ready_trace(longint from, longint to);
+    string text;
+    text = "";
+    for (longint c = from; c <= to; c++)
+      text = {text, ready_history.exists(c) ? (ready_history[c] ? "1" : "0") : "-"};
+    return text;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Number the clk edge at or before a time as cyc reads at that edge
+  // Trials take edge numbers from the time, because a process that wakes on a clk edge may see cyc
+  // before or after that edge's count in another simulator.
+  function automatic longint edge_before(longint time_ps);
+    return (time_ps - (period_ps - period_ps / 2)) / period_ps;
+  endfunction
+
+  function automatic string mode_name(int mode);
+    return mode == MODE_RAW ? "raw" : (mode == MODE_CODED ? "compressed" : "none");
+  endfunction
+
+  // Note the first clk edge after the access phase starts, where the bridge raises its request
+  task automatic watch_request();
+    @(apb_setup_event);
+    @(posedge pclk);
+    edge_request_cyc = edge_before(now_ps()) + 1;
+  endtask
+
+  // Write a register and return the clk edges of its request and of the last edge before pready
+  task automatic timed_write(logic [15:0] addr, logic [31:0] data, output longint request, output longint done);
+    fork
+      watch_request();
+    join_none
+    reg_write(addr, data);
+    done = edge_before(now_ps());
+    request = edge_request_cyc;
+  endtask
+
+  // Split the case's video into frames and note the mode of each from its barriers
+  task automatic build_library();
+    int mode [STREAMS];
+    int frame;
+    int index;
+    int layout [LIBRARY_FRAMES] = '{MODE_CODED, MODE_RAW, MODE_RAW, MODE_RAW, MODE_CODED, MODE_CODED};
+    logic [15:0] addr;
+
+    for (int s = 0; s < STREAMS; s++) begin
+      frame = -1;
+      for (int i = 0; i < src_beat[s].size(); i++) begin
+        if (src_beat[s][i][40]) begin
+          frame++;
+          if (frame < LIBRARY_FRAMES) begin
+            library_first_beat[s][frame] = i;
+            library_beats[s][frame] = 0;
+          end
+        end
+        if (frame >= 0 && frame < LIBRARY_FRAMES)
+          library_beats[s][frame]++;
+        library_beat[s].push_back(src_beat[s][i]);
+      end
+      if (frame + 1 != LIBRARY_FRAMES) begin
+        report_error($sformatf("case modeedge stream %0d has %0d frames, the run needs %0d", s, frame + 1,
+                               LIBRARY_FRAMES));
+        finish_run();
+      end
+      src_beat[s].delete();
+      src_frame[s].delete();
+      mode[s] = MODE_OFF;
+    end
+
+    // take the MODE writes up to the barrier of each later frame
+    index = 0;
+    for (int f = 0; f < LIBRARY_FRAMES; f++) begin
+      while (index < case_regs.size() && !(case_regs[index][47:32] == 16'hfffe && int'(case_regs[index][31:0]) > f)) begin
+        addr = case_regs[index][47:32];
+        if (addr >= 16'h0100 && addr < 16'h0200 && (addr - 16'h0100) % 16'h40 == 0)
+          mode[(addr - 16'h0100) / 16'h40] = int'(case_regs[index][1:0]);
+        index++;
+      end
+      for (int s = 0; s < STREAMS; s++)
+        library_mode[s][f] = mode[s];
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int f = 0; f < LIBRARY_FRAMES; f++) begin
+        if (library_mode[s][f] != layout[f]) begin
+          report_error($sformatf("case modeedge stream %0d frame %0d is %s, the run needs %s", s, f,
+                                 mode_name(library_mode[s][f]), mode_name(layout[f])));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  // Packets of one frame of stream s, from the settings: every slice is filled to its budget
+  function automatic int frame_packets(int s, int mode);
+    int line_beats;
+    int lines;
+    int pgroups;
+    int slice_lines;
+    int coded_bytes;
+    int count;
+    line_beats = int'(sh_stream[s][1][12:1]);
+    lines = int'(sh_stream[s][1][28:16]);
+    if (mode == MODE_RAW) begin
+      pgroups = int'(sh_stream[s][3][8:0]);
+      return lines * ((line_beats + pgroups - 1) / pgroups);
+    end
+    slice_lines = sh_stream[s][2][7:0] == 0 ? 1 : int'(sh_stream[s][2][7:0]);
+    coded_bytes = int'(sh_stream[s][3][26:16]);
+    count = 0;
+    for (int row = 0; row * slice_lines < lines; row++)
+      count += (int'(sh_budget[s][row][19:0]) + coded_bytes - 1) / coded_bytes;
+    return count;
+  endfunction
+
+  // Find each library frame's packets in the expected payloads
+  task automatic place_library_packets();
+    int first;
+    int encoders;
+    encoders = int'(id_value[15:8]);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (encoders / 4 + (s < encoders % 4 ? 1 : 0) != 1 || sh_stream[s][1][12:0] > 1920) begin
+        report_error($sformatf("stream %0d codes with more than one slice a row, the run counts one", s));
+        finish_run();
+      end
+      first = 0;
+      for (int f = 0; f < LIBRARY_FRAMES; f++) begin
+        library_first_packet[s][f] = first;
+        library_packets[s][f] = frame_packets(s, library_mode[s][f]);
+        first += library_packets[s][f];
+      end
+      if (first != exp_len[s].size()) begin
+        report_error($sformatf("case modeedge stream %0d holds %0d packets, its settings give %0d", s,
+                               exp_len[s].size(), first));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Point the payload check at the library frame that received frame k must match
+  function automatic bit choose_library_frame(int s, int k, frame_t fr);
+    int f;
+    f = -1;
+    if (fr.mode == MODE_RAW && expect_raw_frame[s].exists(k))
+      f = expect_raw_frame[s][k];
+    if (fr.mode == MODE_CODED && expect_coded_frame[s].exists(k))
+      f = expect_coded_frame[s][k];
+    if (f < 0) begin
+      report_error($sformatf("stream %0d frame %0d arrived %s, which the run does not allow there", s, k,
+                             mode_name(fr.mode)));
+      return 1'b0;
+    end
+    exp_pos[s] = library_first_packet[s][f];
+    if (fr.count != library_packets[s][f])
+      report_error($sformatf("stream %0d frame %0d (%s): %0d packets, expected %0d", s, k, mode_name(fr.mode), fr.count,
+                             library_packets[s][f]));
+    return 1'b1;
+  endfunction
+
+  function automatic bit opens_library_frame(int s, int p, int f);
+    int e;
+    e = library_first_packet[s][f];
+    if (pkts[p].length != exp_len[s][e])
+      return 1'b0;
+    for (int i = 2; i < pkts[p].length; i++) begin
+      if (payload_byte(p, i) != exp_bytes[s][exp_start[s][e] + i])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void note_frame_number(int s, int k, int n);
+    frame_number[s][k] = n;
+  endfunction
+
+  // 1 when the shaper numbered frame k 0, 0 when it gave another number, -1 when the frame is missing
+  function automatic int numbered_zero(int s, int k);
+    if (!frame_number[s].exists(k))
+      return -1;
+    return frame_number[s][k] == 0 ? 1 : 0;
+  endfunction
+
+  function automatic string number_name(int zero);
+    return zero < 0 ? "missing" : (zero > 0 ? "0" : "not 0");
+  endfunction
+
+  // Take the mode of a frame left open from the first packet that it sends
+  function automatic int resolve_frame_mode(int s, int frame, int p);
+    int mode;
+    if (expect_raw_frame[s].exists(frame) && opens_library_frame(s, p, expect_raw_frame[s][frame])) begin
+      mode = MODE_RAW;
+    end else if (expect_coded_frame[s].exists(frame) && opens_library_frame(s, p, expect_coded_frame[s][frame])) begin
+      mode = MODE_CODED;
+    end else begin
+      mode = payload_word(p, 2) == pkts[p].length - PAYLOAD_HEADER_BYTES ? MODE_RAW : MODE_CODED;
+      report_error($sformatf("%s opens frame %0d but is the first packet of neither mode, taken as %s", packet_name(p),
+                             frame, mode_name(mode)));
+    end
+    mode_list[s][frame] = mode;
+    return mode;
+  endfunction
+
+  // Bring the frame list back in step after a trial that lost or added frames
+  function automatic void resync_frames(int s);
+    while (mode_list[s].size() > frames[s].size())
+      void'(mode_list[s].pop_back());
+    while (mode_list[s].size() < frames[s].size())
+      mode_list[s].push_back(MODE_OFF);
+  endfunction
+
+  // queue library frame f of stream s, return the index of its first beat
+  function automatic int queue_library_frame(int s, int f);
+    int first;
+    first = src_beat[s].size();
+    for (int i = 0; i < library_beats[s][f]; i++) begin
+      src_beat[s].push_back(library_beat[s][library_first_beat[s][f] + i]);
+      src_frame[s].push_back(next_src_frame[s]);
+    end
+    next_src_frame[s]++;
+    return first;
+  endfunction
+
+  // wait until stream s has taken its beats and sent frames up to frame_count, or time runs out
+  task automatic wait_stream_frames(int s, int frame_count);
+    longint deadline;
+    deadline = cyc + EDGE_TIMEOUT;
+    while ((!source_done(s) || vid_valid[s] || frames[s].size() < frame_count || pend_count[s] > 0) &&
+           cyc < deadline) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    if (cyc >= deadline) begin
+      report_error($sformatf("stream %0d: %0d of %0d beats taken and %0d of %0d frames sent after %0d cycles", s,
+                             head[s], src_beat[s].size(), frames[s].size(), frame_count, EDGE_TIMEOUT));
+      flush_request[s] = 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      abandon_open_frames();
+    end
+    wait_drained(64);
+    resync_frames(s);
+  endtask
+
+  // Send the compressed picture 0 alone and time it
+  task automatic probe_old_frame(int s);
+    int first;
+    int k;
+    k = mode_list[s].size();
+    mode_list[s].push_back(MODE_CODED);
+    expect_coded_frame[s][k] = 0;
+    @(posedge clk);
+    sof_release[s] = edge_before(now_ps()) + 2;
+    first = queue_library_frame(s, 0);
+    wait_stream_frames(s, k + 1);
+    old_duration[s][MODE_CODED] = int'(take_cycle[s][first + library_beats[s][0] - 1] - sof_release[s]);
+
+    // A raw frame is taken at a beat a cycle from the edge after its release.
+    old_duration[s][MODE_RAW] = library_beats[s][3];
+    $display("[tb] stream %0d: a compressed frame's last beat is taken %0d cycles after its start of frame is released", s,
+             old_duration[s][MODE_CODED]);
+  endtask
+
+  // Check the wait of a start of frame in a new mode after the last beat of a frame in old_mode
+  function automatic void check_drain(int s, int old_mode, longint last, longint sof, string what);
+    int gap;
+    int low_bound;
+    int high_bound;
+    int slice_lines;
+    int budget;
+    gap = int'(sof - last);
+    if (old_mode == MODE_CODED) begin
+      slice_lines = sh_stream[s][2][7:0] == 0 ? 1 : int'(sh_stream[s][2][7:0]);
+      budget = int'(sh_budget[s][(int'(sh_stream[s][1][28:16]) - 1) / slice_lines][19:0]);
+      low_bound = DRAIN_MIN_CYCLES;
+      high_bound = 64 + (budget + 3) / 4 + 2;
+    end else begin
+      low_bound = RAW_DRAIN_MIN;
+      high_bound = RAW_DRAIN_MAX;
+    end
+    if (gap < low_bound)
+      report_error($sformatf("stream %0d: %s taken %0d cycles after the last beat of the %s frame, before it can have drained (%0d)",
+                             s, what, gap, mode_name(old_mode), low_bound));
+    if (gap - 1 > high_bound)
+      report_error($sformatf("stream %0d: %s held for %0d cycles after the last beat of the %s frame, bound %0d", s, what,
+                             gap - 1, mode_name(old_mode), high_bound));
+  endfunction
+
+  // One trial: the old frame's last beat is taken offset clk edges after the MODE write's request
+  task automatic edge_trial(int s, int old_mode, int offset, output edge_trial_t trial);
+    int new_mode;
+    int k;
+    int old_frame;
+    int third_frame;
+    int first [3];
+    int zero [3];
+    int errors_before;
+    longint start_ps;
+    longint start_cyc;
+    longint setup_ps;
+    longint request;
+    longint release_cyc;
+    longint done;
+
+    new_mode = old_mode == MODE_CODED ? MODE_RAW : MODE_CODED;
+    old_frame = old_mode == MODE_CODED ? 0 : 3;
+    third_frame = old_frame + 2;
+    errors_before = error_count;
+    k = mode_list[s].size();
+    mode_list[s].push_back(old_mode);
+    mode_list[s].push_back(MODE_EITHER);
+    mode_list[s].push_back(new_mode);
+    if (old_mode == MODE_RAW)
+      expect_raw_frame[s][k] = old_frame;
+    else
+      expect_coded_frame[s][k] = old_frame;
+    expect_raw_frame[s][k + 1] = 1;
+    expect_coded_frame[s][k + 1] = 4;
+    if (new_mode == MODE_RAW)
+      expect_raw_frame[s][k + 2] = third_frame;
+    else
+      expect_coded_frame[s][k + 2] = third_frame;
+
+    // Pick the pclk edge of the setup phase, then release the video to meet it. A trial that misses
+    // its offset by an edge is judged at the offset it had, and the sweep runs it again.
+    ready_history.delete();
+    traced_stream = s;
+    @(posedge clk);
+    start_ps = now_ps();
+    start_cyc = edge_before(start_ps);
+    setup_ps = pclk_rise_ps + 10000;
+    forever begin
+      request = edge_before(setup_ps + 10000) + 1;
+      release_cyc = request + offset - old_duration[s][old_mode];
+      if (setup_ps - 5000 > start_ps && release_cyc >= start_cyc + 2)
+        break;
+      setup_ps += 10000;
+    end
+    sof_release[s] = release_cyc;
+    for (int f = 0; f < 3; f++)
+      first[f] = queue_library_frame(s, old_frame + f);
+
+    // write MODE
+    #((setup_ps - 5000 - now_ps()) / 1000.0);
+    timed_write(stream_addr(s, 16'h00), 32'(new_mode), trial.request, done);
+    wait_stream_frames(s, k + 3);
+
+    trial.stream = s;
+    trial.from_mode = old_mode;
+    trial.done = done;
+    trial.old_last = take_cycle[s].exists(first[1] - 1) ? take_cycle[s][first[1] - 1] : -1;
+    trial.next_sof = take_cycle[s].exists(first[1]) ? take_cycle[s][first[1]] : -1;
+    trial.next_last = take_cycle[s].exists(first[2] - 1) ? take_cycle[s][first[2] - 1] : -1;
+    trial.third_sof = take_cycle[s].exists(first[2]) ? take_cycle[s][first[2]] : -1;
+    trial.offset = int'(trial.old_last - trial.request);
+    trial.next_mode = k + 1 < mode_list[s].size() ? mode_list[s][k + 1] : MODE_EITHER;
+    if (trial.old_last >= 0)
+      old_duration[s][old_mode] = int'(trial.old_last - release_cyc);
+
+    // the frame that takes the new mode must wait for the drain
+    if (trial.next_mode == new_mode) begin
+      check_drain(s, old_mode, trial.old_last, trial.next_sof, "start of frame in the new mode");
+    end else if (trial.next_mode == old_mode) begin
+      check_drain(s, old_mode, trial.next_last, trial.third_sof, "start of frame after the restart");
+    end else begin
+      report_error($sformatf("stream %0d: the middle frame of the trial sent no packet", s));
+    end
+    // One write restarts the shaper's frame count once. A middle frame in the new mode is frame 0.
+    // One taken before the write landed may be frame 0 if its first packet reached the shaper after
+    // the write, and the third frame is frame 0 otherwise.
+    for (int f = 0; f < 3; f++)
+      zero[f] = numbered_zero(s, k + f);
+    if (zero[0] != 0 || zero[1] < 0 || zero[2] < 0 ||
+        (trial.next_mode == new_mode ? zero[1] != 1 || zero[2] != 0 : zero[1] + zero[2] != 1))
+      report_error($sformatf("stream %0d: frames %0d, %0d and %0d (%s, %s, %s) are numbered %s, %s and %s by the shaper",
+                             s, k, k + 1, k + 2, mode_name(old_mode), mode_name(trial.next_mode), mode_name(new_mode),
+                             number_name(zero[0]), number_name(zero[1]), number_name(zero[2])));
+    for (int f = 0; f < 3; f += 2) begin
+      if (k + f < frames[s].size() && frames[s][k + f].mode != (f == 0 ? old_mode : new_mode))
+        report_error($sformatf("stream %0d frame %0d arrived %s, expected %s", s, k + f, mode_name(frames[s][k + f].mode),
+                               mode_name(f == 0 ? old_mode : new_mode)));
+    end
+
+    trial.errors = error_count - errors_before;
+    $display("[tb] stream %0d %s to %s, request at edge %0d, pready by %0d: old frame's last beat %0d edges after the request, next frame %s taken %0d later, third %0d after its last beat: %s",
+             s, mode_name(old_mode), mode_name(new_mode), trial.request, int'(done - trial.request), trial.offset,
+             mode_name(trial.next_mode), int'(trial.next_sof - trial.old_last), int'(trial.third_sof - trial.next_last),
+             trial.errors == 0 ? "pass" : $sformatf("FAIL, %0d errors", trial.errors));
+    if (trial.errors > 0)
+      $display("[tb]   tready at edges %0d to %0d: %s", trial.old_last - 2, trial.next_sof + 1,
+               ready_trace(trial.old_last - 2, trial.next_sof + 1));
+    edge_trials.push_back(trial);
+  endtask
+
+  // Find where the write lands from the outcomes and check that the window held the offsets
+  function automatic void judge_edges(int s, int old_mode, output int landing_low, output int landing_high);
+    int natural;
+    int offset_seen [int];
+    bit natural_same;
+    edge_trial_t trial;
+    natural = -1;
+    natural_same = 1'b1;
+    landing_low = 0;
+    landing_high = landing_bound;
+
+    // A middle frame in the old mode was taken at or before the landing edge, and one in the new
+    // mode after it, at the edge where the old mode would have taken it.
+    foreach (edge_trials[i]) begin
+      trial = edge_trials[i];
+      if (trial.stream != s || trial.from_mode != old_mode)
+        continue;
+      offset_seen[trial.offset] = 1;
+      if (trial.next_mode == old_mode) begin
+        if (natural >= 0 && natural != int'(trial.next_sof - trial.old_last))
+          natural_same = 1'b0;
+        natural = int'(trial.next_sof - trial.old_last);
+        if (int'(trial.next_sof - trial.request) > landing_low)
+          landing_low = int'(trial.next_sof - trial.request);
+      end
+    end
+    if (natural >= 0 && natural_same) begin
+      foreach (edge_trials[i]) begin
+        trial = edge_trials[i];
+        if (trial.stream == s && trial.from_mode == old_mode && trial.next_mode != old_mode &&
+            trial.offset + natural - 1 < landing_high)
+          landing_high = trial.offset + natural - 1;
+      end
+    end
+    $display("[tb] stream %0d from %s: start of frame taken %s after the old frame's last beat when the write is late, write lands %0d to %0d edges after its request",
+             s, mode_name(old_mode), natural < 0 ? "never" : (natural_same ? $sformatf("%0d edges", natural) : "at varying edges"),
+             landing_low, landing_high);
+    if (landing_low > landing_high)
+      report_error($sformatf("stream %0d from %s: no landing edge fits every trial", s, mode_name(old_mode)));
+
+    // every landing from EDGE_SPAN before the offered start of frame to EDGE_SPAN after it
+    for (int offset = landing_low - EDGE_SPAN; offset <= landing_high + EDGE_SPAN; offset++) begin
+      if (!offset_seen.exists(offset))
+        report_error($sformatf("stream %0d from %s: no trial with the old frame's last beat %0d edges after the request",
+                               s, mode_name(old_mode), offset));
+    end
+
+    // list the trials by where the write landed
+    if (landing_low == landing_high) begin
+      foreach (edge_trials[i]) begin
+        trial = edge_trials[i];
+        if (trial.stream == s && trial.from_mode == old_mode && trial.offset >= landing_low - EDGE_SPAN &&
+            trial.offset <= landing_low + EDGE_SPAN)
+          $display("[tb]   write lands %3d edges after the start of frame is offered: next frame %s, taken %0d edges after the last beat, %s",
+                   landing_low - trial.offset, mode_name(trial.next_mode), int'(trial.next_sof - trial.old_last),
+                   trial.errors == 0 ? "pass" : "FAIL");
+      end
+    end
+  endfunction
+
+  task automatic run_modeedge();
+    longint request;
+    longint done;
+    int window_low;
+    int window_high;
+    int landing_low [2];
+    int landing_high [2];
+    bit hit [2];
+    edge_trial_t trial;
+    watchdog_limit = 3_000_000;
+    errors_shown = 200;
+    case_run = 1'b1;
+    library_run = 1'b1;
+    use_mode_list = 1'b1;
+    shadow_frame_modes = 1'b0;
+    record_takes = 1'b1;
+    ptp_lead_ns = 1_000_000;
+    load_case("modeedge");
+    build_library();
+
+    power_on_reset();
+    check_id();
+    if (id_value[15:8] != meta_mem[0][7:0])
+      report_error($sformatf("case modeedge assumes %0d encoders, ID register gives %0d", meta_mem[0], id_value[15:8]));
+
+    // set every stream up, timing the register writes
+    for (int i = 0; i < case_regs.size() && !case_tag(i); i++) begin
+      timed_write(case_regs[i][47:32], case_regs[i][31:0], request, done);
+      if (case_regs[i][47:32] < 16'h1000 && int'(done - request) > landing_bound)
+        landing_bound = int'(done - request);
+    end
+    place_library_packets();
+    start_ptp_at_first_frame_time();
+
+    // The write lands after its request and before pready, so a window this wide holds every
+    // landing edge with EDGE_SPAN edges on either side.
+    window_low = -EDGE_SPAN - EDGE_MARGIN;
+    window_high = landing_bound + EDGE_SPAN + EDGE_MARGIN;
+    $display("[tb] register writes are done by %0d clk edges after their request, old frames end %0d to %0d edges after it",
+             landing_bound, window_low, window_high);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      probe_old_frame(s);
+      for (int offset = window_low; offset <= window_high; offset++) begin
+        hit = '{1'b0, 1'b0};
+        for (int tries = 0; tries < EDGE_TRIES && !(hit[0] && hit[1]); tries++) begin
+          edge_trial(s, MODE_CODED, offset, trial);
+          hit[0] |= trial.offset == offset;
+          edge_trial(s, MODE_RAW, offset, trial);
+          hit[1] |= trial.offset == offset;
+        end
+      end
+      judge_edges(s, MODE_CODED, landing_low[0], landing_high[0]);
+      judge_edges(s, MODE_RAW, landing_low[1], landing_high[1]);
+
+      // Once stream 0 has shown where writes land, the other streams sweep around that alone.
+      if (s == 0 && landing_low[0] <= landing_high[0] && landing_low[1] <= landing_high[1]) begin
+        window_low = (landing_low[0] < landing_low[1] ? landing_low[0] : landing_low[1]) - EDGE_SPAN - EDGE_MARGIN;
+        window_high = (landing_high[0] > landing_high[1] ? landing_high[0] : landing_high[1]) + EDGE_SPAN + EDGE_MARGIN;
+        $display("[tb] old frames of the other streams end %0d to %0d edges after the request", window_low, window_high);
+      end
+    end
+    $display("[tb] %0d trials, %0d with errors", edge_trials.size(), edge_trials.sum() with (int'(item.errors > 0)));
+    latency_figures();
+  endtask
