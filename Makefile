@@ -244,6 +244,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	$(MAKE) worst_paths || status=1; \
+	$(MAKE) bench BENCH_TEST=modeedge BUILD=$(BUILD)/listed; scripts/check_pending modeedge $$? || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -321,6 +322,7 @@ ci:
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
+	$(MAKE) bench BENCH_TEST=modeedge BUILD=$(BUILD)/listed; scripts/check_pending modeedge $$?
 
 # Worst slack, length and layers of the long buses on the routed block, in the func mode
 # BUS_SPEF names a sign-off extraction to time with. Without it the block is extracted again.
