@@ -10,9 +10,10 @@ simulated and the compressed streams were paced at a real line rate. Rows C-1 to
 weaknesses that the first sign-off pass (run s4) left open, and what closing them found. Rows E-1
 to E-10 belong to ECO 1 (release 1.1): the fault that it mends, what a review of its plan found by
 working the cuts, resets, mode writes and packet sizes through it, and what its new runs found.
-Rows F-1 to F-8 belong to release 2.0, which mends row E-9 in the RTL: what a review of the first
+Rows F-1 to F-10 belong to release 2.0, which mends row E-9 in the RTL: what a review of the first
 plan of the fix found by working raw, compressed and short packets, cuts, resets, a full buffer
-and a stalled MAC through it, and what trying that plan on the testbench found. Every fix is part
+and a stalled MAC through it, what trying that plan on the testbench found, what the formal
+proof of the MAC rule found, and a directed run of MODE writes that followed it. Every fix is part
 of *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
@@ -440,9 +441,12 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - A proof of the MAC rule with the writes free covers only a read side whose reads never
        wait. It resets only in the first cycle, and a design that never starts a frame passes it.
      - minor
-     - The proof of the option taken assumes how long the packers keep a bank busy, and the
-       testbench checks the MAC rule in every run.
-     - ``mac_rule`` proof, every testbench run
+     - The proof ``mac_rule`` fails with free writes at step 33, as the option taken allows,
+       because writes still win a bank. With the ingest and packers of streams 0 and 3 in the
+       model it finds no drop up to step 56, and its unbounded engine is undecided, so the rule
+       is proven for no write pattern beyond that bound. The proof resets in the first cycle only.
+       The testbench checks the rule in every run, and the sweep covers the long bursts.
+     - ``mac_rule`` proof (open beyond step 56), every testbench run, read-side sweep
    * - F-6
      - The first plan gave nine cycles as the longest run of writes to one bank. The packers make
        4 inside a packet, 6 at a packet boundary, 7 after a cut, and 14 or more with packets of
@@ -467,6 +471,29 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - minor
      - Specification corrected (Packet buffer)
      - none needed
+   * - F-9
+     - The ingest sets ``tready`` a cycle ahead, so a start of frame can be accepted in the cycle
+       after a MODE write lands, before the drain check sees the write. The directed run
+       ``modeedge`` (not in the sign-off benches) switches each stream from compressed to raw
+       and back with the write landing at every offset around the next start of frame. With the
+       write landing 3 cycles after the compressed frame's last beat, the raw start of frame is
+       taken 4 cycles after that beat instead of about 46: the raw path reads 13 cycles, two
+       writes meet on one bank, packets of the two frames are sent out of order and one carries
+       raw bytes in its filler, on all four streams. From raw to compressed the same landing lets
+       the start of frame in one cycle after the raw frame's last beat, without data errors.
+       The formal model of the ingest and packers found the same hole first.
+     - serious
+     - None in release 2.0, which leaves the ingest as it was. The ingest must not accept a
+       start of frame in the cycle after a MODE write of its stream. Releases 1.0 and 1.1 have
+       the same fault.
+     - ``modeedge`` (a listed miss)
+   * - F-10
+     - In ``modeedge``, whenever a MODE write lands at or after the edge that takes the start of
+       frame of the frame in between, the shaper numbers both that frame and the next one frame 0,
+       so both carry F(0)'s RTP timestamp and due times. This is row E-7 seen from the other side.
+     - serious
+     - None in release 2.0 (as E-7)
+     - ``modeedge`` (a listed miss)
 
 Late compressed packets (W-4)
 =============================

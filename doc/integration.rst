@@ -8,10 +8,43 @@ The scaler abuts its west edge and the MAC lies past its east edge. The block ro
 and leaves M8 and M9 to the chip. The north edge has no signal pins, and the power pins are the
 block's M7 straps.
 
-Layout figures in these notes are those of run r10, the routed layout of commit 406da11 (release
-1.0), and of its sign-off run s5, unless a figure names another run. Release 1.1 is release 1.0
-with ECO 1, layout e3; section Release 1.1 says what it changes for the chip top. The buses inside
-the block, their stations and their routed slack are given in *Elblag-VTX bus plan*.
+Layout figures in these notes are those of layout r14, the routed layout of release 2.0, and of
+its sign-off runs, unless a figure names another run. Section Release 2.0 says what it changes for
+the chip top against releases 1.0 and 1.1. The buses inside the block, their stations and their
+routed slack are given in *Elblag-VTX bus plan*.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the RTL of release 1.1 with the read side of the packet buffers
+mended, so that ``mac_tvalid`` no longer drops inside a frame while a raw stream rewrites a bank
+(*Elblag-VTX specification*, section Packet buffer). Registers, their addresses and their reset
+values are those of release 1.1, so firmware written for release 1.1 needs no change.
+
+The die, the pins, their places and their order, the floorplan and the macro placement are those
+of release 1.0, and the LEF abstract that ``make views`` writes from layout r14 is byte for byte
+the one written from release 1.0's layout r10 and release 1.1's layout e3. Everything else is
+new, so replace the GDS, netlist, SPEF, SDC and timing models of an earlier release as a whole.
+The clock tree is built again, so the figures at the ports change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func)
+     - Release 1.0 and 1.1
+     - Release 2.0
+   * - ``clk`` to ``mac_tdata[0]``, late, SS and FF
+     - 667.1 ps, 350.9 ps
+     - 613.0 ps, 324.2 ps
+   * - ``clk`` to ``mac_tdata[0]``, early, SS and FF
+     - 646.1 ps, 338.9 ps
+     - 587.2 ps, 311.6 ps
+   * - Setup at ``vid0_tdata[0]``, SS and FF
+     - -236.4 ps, -148.5 ps
+     - -175.0 ps, -116.8 ps
+   * - Routed nets in the SPEF
+     - 132,259 (1.0), 132,498 (1.1)
+     - 132,305
 
 Release 1.1
 ===========
@@ -341,18 +374,16 @@ synchronizers are not in any chain. Tie ``scan_en`` and ``test_mode`` low in fun
 Hand-off views
 ==============
 
-You build the hand-off views with ``make views``, which reads release 1.1's routed block in
-``build/eco`` and writes the views to ``build/eco/views``. The views are not kept in the repository. Each
+You build the hand-off views with ``make views``, which reads the routed block in ``build/flow``
+and writes the views to ``build/flow/views``. The views are not kept in the repository. Each
 SPEF and timing model is written in a layout session that has read the libraries of its own
 corner only. The target fails if a view is missing or empty, and it ends with
 ``scripts/check_views``, which holds the LEF pins to the netlist's ports, reads every timing
 model back in the timer and requires the FF clock-to-output to be smaller than the SS one.
 
-The views below were built by ``make views`` from run r10 in the clone of the release run s6
-(commit d74cbfc), which passed sign-off with ``--release`` at +11.9 ps of setup and +5.5 ps of
-hold slack, and ``scripts/check_views`` passed on them. Release 1.1's views, built by ``make
-views`` from layout e3 and passed by ``scripts/check_views``, have the same files, sizes within a
-few percent and the same figures (section Release 1.1).
+The views below were built by ``make views`` from layout r14 (release 2.0), and
+``scripts/check_views`` passed on them. To build an earlier release's views, check out its commit
+(the README names them) and run ``make views`` there.
 
 .. list-table::
    :header-rows: 1
@@ -361,11 +392,11 @@ few percent and the same figures (section Release 1.1).
    * - View
      - File
      - Content
-     - Size (r10)
+     - Size (r14)
    * - GDS
      - ``elblag_vtx.gds``
      - Copy of the routed block's GDS, cell and SRAM layouts merged
-     - 203 MB
+     - 206 MB
    * - LEF
      - ``elblag_vtx.lef``
      - Abstract of the 745.794 x 126.36 um die with 455 signal pins (176 west, 75 east,
@@ -384,19 +415,19 @@ few percent and the same figures (section Release 1.1).
      - 25 MB
    * - SPEF
      - ``elblag_vtx_SS.spef``, ``elblag_vtx_FF.spef``
-     - Parasitics of the 132,259 routed nets
-     - 232 MB each
+     - Parasitics of the 132,305 routed nets
+     - 241 MB each
    * - SDC
      - ``elblag_vtx_func.sdc``, ``elblag_vtx_shift.sdc``
      - The block's own constraints of the mode on the extracted clock tree, without
        ``set_driving_cell``
-     - 144 kB, 55 kB
+     - 153 kB, 57 kB
    * - Bus plan
      - *Elblag-VTX bus plan*
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - built from run r10 with the slow-corner SPEF of sign-off run s5
+     - built from layout r14 with the slow-corner SPEF of its sign-off run
 
-The timing models of r10 give these figures, which are estimates where a path passes an SRAM,
+The timing models of r14 give these figures, which are estimates where a path passes an SRAM,
 because the SRAMs have a typical view only. Clock-to-output is read with a propagated clock and
 a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
 the functional inputs they hold a setup check only, because shift leaves those ports out of hold.
@@ -408,18 +439,18 @@ the functional inputs they hold a setup check only, because shift leaves those p
      - SS
      - FF
    * - ``clk`` to ``mac_tdata[0]``, late
-     - 667.2 ps
-     - 351.0 ps
+     - 613.0 ps
+     - 324.2 ps
    * - ``clk`` to ``mac_tdata[0]``, early
-     - 646.1 ps
-     - 338.9 ps
+     - 587.2 ps
+     - 311.6 ps
    * - Setup at ``vid0_tdata[0]``
-     - -236.4 ps
-     - -148.5 ps
+     - -175.0 ps
+     - -116.8 ps
 
-The models give a minimum ``clk`` period of 689.3 ps at SS and 423.4 ps at FF (an estimate,
-because the SRAM read paths bind), and clock tree delays from 353.8 to 552.5 ps at SS and from
-193.2 to 311.4 ps at FF.
+The models give a minimum ``clk`` period of 691.5 ps at SS and 499.1 ps at FF (an estimate,
+because the SRAM read paths bind), and rising clock tree delays from 247.7 to 481.1 ps at SS and
+from 130.2 to 265.7 ps at FF.
 
 Using the views
 ---------------

@@ -240,6 +240,42 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 271 cells added, 32 removed
+   * - r11
+     - 4e09fa3 (release 2.0, first read side)
+     - placement, stopped
+     - -330
+     - -10.1
+     - -7
+     - not run
+     - not run
+     - 20,553
+   * - r12
+     - d0c655e
+     - detailed route, fill, GDS
+     - +26.4 (sign-off: +12.0, run s12)
+     - 0
+     - +6.5 (sign-off: -1.0)
+     - 0
+     - 0
+     - 21,613
+   * - r13
+     - 64097b0, video inputs padded for hold
+     - detailed route, fill, GDS
+     - +27.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 21,614
+   * - r14
+     - 34f12ae, release 1.0's pin places (release 2.0)
+     - detailed route, fill, GDS
+     - +17.8 (sign-off: +19.0, run s14)
+     - 0
+     - +9.0 (sign-off: +8.7)
+     - 0
+     - 0
+     - 21,614
 
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
