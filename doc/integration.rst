@@ -127,18 +127,20 @@ constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
      - func
      - asynchronous, at most 709 ps from pin to synchronizer
 
-``vid{s}_tready`` and every ``mac_*`` output come straight from a flop near its edge. In r10 the
-``tready`` flops are 7.8 to 15.5 um from the west edge and the ``mac_*`` flops 14.2 to 16.0 um
+``vid{s}_tready`` and every ``mac_*`` output come straight from a flop near its edge. In r14 the
+``tready`` flops are 4.2 to 9.0 um from the west edge and the ``mac_*`` flops 15.3 to 16.0 um
 from the east edge. The video ports abut the scaler, and the MAC ports are timed as a synchronous
 ``clk`` interface, so the MAC's transmit input must be clocked by the same ``clk``.
 
 Pins
 ----
 
-The floorplan gives each group of pins its edge, span and layer, the pin placer orders the pins
-within the span, and ``clk`` is set at the middle of the south edge. The table gives the edge,
-layer and span of each group as routed in r10, read from the pins of its routed DEF. Positions
-are in um from the die's south-west corner.
+Release 1.0's floorplan gave each group of pins its edge, span and layer, the pin placer ordered
+the pins within the span, and ``clk`` was set at the middle of the south edge. Every later release
+keeps those places: the floorplan sets each pin where layout r10 has it, from a list that
+``scripts/pin_places.py`` wrote from r10's routed DEF (``flow/pins.tcl``). The table gives the
+edge, layer and span of each group, which are the same in r10 and r14. Positions are in um from
+the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +189,7 @@ are in um from the die's south-west corner.
      - ``VDD`` x 3.88 to 738.28, ``VSS`` x 3.08 to 737.48
 
 The specification asks for the west and east pins on M4 and M6, with stream 0 northmost. In r10
-they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
+and r14 they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
 the north 28 um of the east edge. Take each pin's position from the LEF abstract.
 
 Clocks
@@ -222,7 +224,7 @@ Clock arrival at the port registers
 The port budgets count from the mean ``clk`` arrival over the block's registers, and the clock
 tree stage balances the port registers to that mean. Sign-off holds each of the 354 registers on
 a ``clk`` port path within 5% of the period (35.45 ps) of the mean, and ``make clock_report``
-holds the west and east port registers within 30 ps of it on the flow's own extraction. In r10:
+holds the west and east port registers within 30 ps of it on the flow's own extraction. In r14:
 
 .. list-table::
    :header-rows: 1
@@ -232,33 +234,33 @@ holds the west and east port registers within 30 ps of it on the flow's own extr
      - SS
      - TT
      - FF
-   * - Mean ``clk`` arrival, sign-off run s5
-     - 495.0 ps
-     - 351.6 ps
-     - 270.3 ps
-   * - Largest offset of the 354 port registers from that mean, sign-off run s5
+   * - Mean ``clk`` arrival, sign-off run s15
+     - 459.0 ps
+     - 323.4 ps
+     - 247.2 ps
+   * - Largest offset of the 354 port registers from that mean, sign-off run s15
+     - 28.3 ps
      - 21.6 ps
-     - 21.5 ps
-     - 19.5 ps
-   * - Mean ``pclk`` arrival, sign-off run s5 (87 port registers within 0.8 ps of it)
-     - 92.0 ps
-     - 64.0 ps
-     - 47.9 ps
-   * - Mean ``clk`` arrival over 34,365 registers, clock report
-     - 530.0 ps
+     - 18.3 ps
+   * - Mean ``pclk`` arrival, sign-off run s15 (87 port registers within 0.8 ps of it)
+     - 94.3 ps
+     - 65.1 ps
+     - 48.4 ps
+   * - Mean ``clk`` arrival over 34,481 registers, clock report
+     - 485.9 ps
      -
-     - 248.9 ps
+     - 224.5 ps
    * - West port registers (172), clock report
-     - 525.2 to 544.6 ps, at most 14.6 ps off the mean
+     - 471.8 to 492.9 ps, at most 14.1 ps off the mean
      -
-     - at most 14.2 ps off the mean
+     - at most 13.3 ps off the mean
    * - East port registers (74), clock report
-     - 512.9 to 526.7 ps, at most 17.1 ps off the mean
+     - 484.3 to 499.2 ps, at most 13.4 ps off the mean
      -
-     - at most 5.9 ps off the mean
+     - at most 15.0 ps off the mean
 
-The two means come from different extractions and timer set-ups. They differ by 35 ps at the slow
-corner and 21 ps at the fast one, so hold a register's arrival against the mean of the same
+The two means come from different extractions and timer set-ups. They differ by 27 ps at the slow
+corner and 23 ps at the fast one, so hold a register's arrival against the mean of the same
 source. The PTP time registers are among the 354 that sign-off checks, but the clock report does
 not list them.
 
@@ -305,10 +307,11 @@ the drops of the chip grid and the block grid add. The block is designed for at 
 own, measured with ideal sources at the crossings of the chip's M8 straps and the block's M7
 straps. The chip grid must hold its own drop, down to those crossings, within 1%. Sign-off checks
 the block alone against the limit of 3%, so the share rests on the block's design target. Fed at
-the crossings below, run r10 drops 1.43% (10.0 mV) on VDD and 1.63% (11.4 mV) on VSS in sign-off
-run s5, whose IR check runs at TT (0.7 V) with the workload's activity. The worst VDD point is at
-(486.1, 90.5) um, between the first two packet-buffer banks, and the worst VSS point at
-(183.4, 4.3) um by the south edge. Both drops are estimates, because they rest on the SRAM power
+the crossings below, layout r14 drops 1.31% (9.2 mV) on VDD and 1.24% (8.7 mV) on VSS in sign-off
+run s15, whose IR check runs at TT (0.7 V) with the workload's activity. The worst VDD point is at
+(699.1, 71.6) um, a clock buffer under the last packet-buffer banks, and the worst VSS point at
+(300.2, 3.2) um, a clock gate by the south edge. Release 1.0 (r10, run s5) dropped 1.43% and
+1.63%. Both drops are estimates, because they rest on the SRAM power
 below.
 
 Source pitch
@@ -321,7 +324,7 @@ straps 12 um above them, so each M7 strap has five sources over the 126.36 um he
 pitch must be agreed with the block owner, because it moves the sources apart and raises the
 block's own drop. Sign-off feeds the grid at exactly those crossings, which
 ``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF. They match
-the M7 straps of r10, and s5 feeds each net at 345 points.
+the M7 straps of r10 and r14, which share the grid, and s15 feeds each net at 345 points.
 
 SRAM power
 ----------
@@ -358,10 +361,11 @@ so every figure that rests on them is an estimate.
      - 57.5 mW
 
 The packet-buffer banks (24 mW of the estimate) fill the north of the east region, at x 460.9 to
-724.3 um and y 41.3 to 125.3 um in r10. The cells' power comes from the workload run's activity
-once the block has been routed. Sign-off's power check takes the SRAMs' power from these figures
-and from what their Liberty models state, and in run s5 it counts 183.9 mW for the 41 macros of
-227.0 mW for the whole block (estimates, TT, the workload's activity).
+724.3 um and y 41.3 to 125.3 um in r10 and r14. The cells' power comes from the workload run's
+activity once the block has been routed. Sign-off's power check takes the SRAMs' power from these
+figures and from what their Liberty models state, and in run s15 on r14 it counts 183.9 mW for the
+41 macros of 222.9 mW for the whole block (estimates, TT, the workload's activity). Release 1.0's
+run s5 counted 227.0 mW.
 
 Test
 ====
