@@ -291,9 +291,12 @@ clock balance and sign-off run s4), `trial_synthesis.rst <trial_synthesis.rst>`_
 clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mutants.rst
 <mutants.rst>`_ (the mutant runs), `netlist_sims.rst <netlist_sims.rst>`_ (scan shift and reset
 simulations of the routed netlist), `eco1.rst <eco1.rst>`_ (ECO 1: the fault, the patch, its
-netlist and layout, layouts e1 to e3, and sign-off runs s7 to s10).
+netlist and layout, layouts e1 to e3, and sign-off runs s7 to s10), `release2.rst
+<release2.rst>`_ (release 2.0: the read side of row E-9, the options' trial synthesis, layouts r11
+to r14, sign-off runs s12 to s16).
 
-``signoff.csv`` holds the figures of sign-off run s5 (release 1.0), written by ``make signoff
-SIGNOFF_ARGS=--record``, and of run s9 (release 1.1, layout e3), written by the sign-off
+``signoff.csv`` holds the figures of sign-off run s15 (release 2.0, layout r14), written by ``make
+signoff SIGNOFF_ARGS=--record`` over those of run s5 (release 1.0), and of run s9 (release 1.1,
+layout e3), written by the sign-off
 command's ``--record --only`` on the ten checks that give them; its record check compares later
 runs, the release runs s6 and s10 among them, against it.

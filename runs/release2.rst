@@ -107,6 +107,11 @@ The floorplan, pins, macro placement and scripts are release 1.0's. Placement ut
      - +27.2
      - +7.9
      - video inputs padded for hold; router 0 violations
+   * - r14
+     - placement, clock tree, global route, detailed route
+     - -36.9, +9.0, -20.6, +17.8
+     - -7.2, +6.5, +8.9, +9.0
+     - release 1.0's pin places; router 0 violations (release 2.0)
 
 Sign-off's slack check on r12 (run s12, ``signoff run --only slack``) passed setup with +12.0 ps
 (func, SS) and failed hold by 1.0 ps (func, FF) at three video inputs::
@@ -121,7 +126,96 @@ below 8 ps at FF, 40 were video inputs. The routed repair now pads the video inp
 hold than the constraints ask (``flow/route.tcl``), which they can afford, since they have over
 200 ps of setup in hand. Layout r13 is that change alone.
 
-The clock tree of r13, by ``make clock_report``: 34,481 registers on ``clk`` with a mean arrival
-of 503.8 ps at SS and 233.5 ps at FF. The 172 port registers at the west edge arrive 486.1 to 500.8
-ps at SS, up to 17.7 ps off the mean, and the 74 at the east edge 501.0 to 513.0 ps, up to 9.1 ps
-off it.
+The views of r13 showed that its pins had moved: the pin placer orders the pins inside the spans
+that the floorplan gives, by the netlist, so 356 lines of the LEF abstract differed from release
+1.0's. The floorplan now sets every signal pin at release 1.0's place, from a list that
+``scripts/pin_places.py`` wrote from r10's routed DEF (``flow/pins.tcl``). Layout r14 is r13 with
+that change. A LEF written from its floorplan, and the one that ``make views`` wrote from the
+routed r14, are byte for byte release 1.0's.
+
+Sign-off
+========
+
+Sign-off's slack check on r14 (run s14) passed with +19.0 ps of setup and +8.7 ps of hold in the
+func mode, above release 1.0's +11.9 and +5.5. Record run s15 (``make signoff
+SIGNOFF_ARGS=--record`` on r14) wrote the 18 figures of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (s5)
+     - Release 2.0 (s15)
+   * - Setup slack, func SS
+     - +11.9 ps
+     - +19.0 ps
+   * - Hold slack, func FF
+     - +5.5 ps
+     - +8.7 ps
+   * - Cells in sign-off's count of the synthesized netlist
+     - 106,058
+     - 106,635
+   * - Cell area
+     - 21,576 um2
+     - 21,614 um2
+   * - Wire length
+     - 1.713 m
+     - 1.757 m
+   * - Power (TT, workload)
+     - 227.0 mW
+     - 222.9 mW
+   * - Static IR drop, VDD and VSS
+     - 1.43%, 1.63%
+     - 1.31%, 1.24%
+
+Slack per mode and corner in run s15 (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +19.0
+     - +124.2
+     - +168.3
+     - +18.6
+     - +16.5
+     - +8.7
+   * - shift
+     - +204.8
+     - +352.5
+     - +434.2
+     - +18.6
+     - +17.5
+     - +10.7
+
+The worst setup paths end at the enables of two clock gates, launched from the pgroup packer's
+write register of stream 1 (+18.8 and +20.1 ps), whose clock arrives at 496.5 ps against the
+gates' 329.2 ps, because a gate sits ahead of its own branch of the tree. Release 1.0's worst path
+had 57.6 ps of skew against it and release 1.1's 180 ps. The ten worst paths of each mode and
+corner are in ``worst_paths_s15.rst``.
+
+The clock tree, by sign-off (run s15): a mean ``clk`` arrival of 459.0 ps at SS, 323.4 ps at TT and
+247.2 ps at FF over 34,574 clock pins, with the 354 port registers within 28.3, 21.6 and 18.3 ps
+of it (35.45 ps allowed). By ``make clock_report``: a mean of 485.9 ps at SS and 224.5 ps at FF
+over 34,481 registers, the 172 west port registers at 471.8 to 492.9 ps (up to 14.1 ps off the
+mean) and the 74 east ones at 484.3 to 499.2 ps (up to 13.4 ps off it).
+
+Run s15 itself ended in SIGNOFF FAIL on two checks, neither of which gives a recorded figure:
+
+* ``crossings`` failed because the reset crossing's entry named ``rst_coded``, ``rst_pbuf`` and
+  ``rst_transmit``, and the check reports registers that share a buffered reset net under one of
+  their names, which r14 changed. The entry now names the fanout registers by one pattern, and a
+  crossings run on r14 (``--only crossings``) passed.
+* ``mutants`` could not build the bench, because the directed run ``modeedge`` was being written
+  into the testbench while s15 ran. The bench, coverage and gate-level checks of s15 passed, but
+  they too read the testbench while it changed. A design and bench run on the finished testbench
+  passed 16 of 16 items, with the same bench figures.
+
+The release run on a fresh clone then ran every check again.
