@@ -218,4 +218,18 @@ Run s15 itself ended in SIGNOFF FAIL on two checks, neither of which gives a rec
   they too read the testbench while it changed. A design and bench run on the finished testbench
   passed 16 of 16 items, with the same bench figures.
 
-The release run on a fresh clone then ran every check again.
+Release run s16 is one ``make signoff`` on a fresh clone of commit 7229042 with an empty build
+folder, alone on the machine, in 1 hour 56 minutes. It rebuilt r14 with a final DEF byte for byte
+the one that s15 read and ran every check with the release bars::
+
+    PASS  mutants      2 of 2 items passed, 6208 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutants were caught 28 of 30 and 19 of 20 in control logic, coverage is 97.9% of lines and 96.6%
+of branches by the main bench. The survivors (3, 23 and 98 of its draw) are the kinds that
+release 1.0 left, each proven or argued in the formal proofs. The project's own checks passed in
+the same run: the scan shift through 16 chains, the reset simulation in every stream mode (22 of
+22 outputs known), the floorplan and scan check, the clock report, the bus slack and the worst
+paths (func SS: setup 18.8 ps, hold 17.8 ps). The listed miss ``modeedge`` ran and failed as
+listed (review rows F-9 and F-10).
