@@ -268,7 +268,7 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 21,614
    * - r14
-     - 34f12ae, release 1.0's pin places (release 2.0)
+     - 34f12ae, release 1.0's pin places (release 2.0); 7229042, fresh clone (release run s16)
      - detailed route, fill, GDS
      - +17.8 (sign-off: +19.0, run s14)
      - 0
