@@ -13,8 +13,13 @@ working the cuts, resets, mode writes and packet sizes through it, and what its 
 Rows F-1 to F-10 belong to release 2.0, which mends row E-9 in the RTL: what a review of the first
 plan of the fix found by working raw, compressed and short packets, cuts, resets, a full buffer
 and a stalled MAC through it, what trying that plan on the testbench found, what the formal
-proof of the MAC rule found, and a directed run of MODE writes that followed it. Every fix is part
-of *Elblag-VTX specification*.
+proof of the MAC rule found, and a directed run of MODE writes that followed it. Rows G-1 to G-7
+belong to ECO 2 (release 2.1), which mends rows F-9, F-10 and E-7: what a review of its first plan
+found by working MODE writes at every offset around a start of frame, cuts, drains, resets and
+bursts of writes through it, what the same review found in release 2.0's read side, and what the
+ECO's new runs found. The plan ran a start of frame let in at the edge after the landing in the
+old mode. The ECO as built drops it instead (row F-9), and that change had no review of its own.
+Every fix is part of *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
 
@@ -382,9 +387,10 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        and Mode changes disagree on which frame is frame 0 there. Release 1.0 has the same window,
        longer for one packet a line.
      - serious
-     - None in ECO 1. The fix is to take the shaper's restart from the restart flag that the
-       ingest writes into the first frame after the write, with the two sections aligned.
-     - none
+     - None in ECO 1 or release 2.0. ECO 2 (release 2.1): the shaper's pending restart no
+       longer follows the MODE write. The first frame of a restart carries its restart bit, and
+       the shaper numbers again from it alone. The two sections are aligned.
+     - ``framenum`` (ECO 2)
    * - E-8
      - The plan's RTL tested a twelve-bit beat index for zero inside the enable of the first commit
        stage's clock gate. Laid out, that path missed setup by 301 ps, and the index loaded the
@@ -483,17 +489,80 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        the start of frame in one cycle after the raw frame's last beat, without data errors.
        The formal model of the ingest and packers found the same hole first.
      - serious
-     - None in release 2.0, which leaves the ingest as it was. The ingest must not accept a
-       start of frame in the cycle after a MODE write of its stream. Releases 1.0 and 1.1 have
-       the same fault.
-     - ``modeedge`` (a listed miss)
+     - None in release 2.0, which leaves the ingest as it was, and releases 1.0 and 1.1 have the
+       same fault. ECO 2 (release 2.1): a start of frame on the pins in the cycle in which the
+       write lands is dropped with its frame, through the live flag of the ingest register and
+       the bank load, and the stream starts again at the next start of frame after the drain.
+       Running that frame in the old mode instead needs the mode a cycle late and the write kept
+       past the frame's start, which changed ``tready``'s own logic, and the ECO layouts of that
+       missed setup by 90 to 190 ps at the ``tready`` registers.
+     - ``modeedge`` (ECO 2's main bench)
    * - F-10
      - In ``modeedge``, whenever a MODE write lands at or after the edge that takes the start of
        frame of the frame in between, the shaper numbers both that frame and the next one frame 0,
        so both carry F(0)'s RTP timestamp and due times. This is row E-7 seen from the other side.
      - serious
-     - None in release 2.0 (as E-7)
-     - ``modeedge`` (a listed miss)
+     - None in release 2.0. ECO 2 as E-7.
+     - ``modeedge``, ``framenum`` (ECO 2)
+   * - G-1
+     - In the plan, a raw frame of one beat (width 2, one line) accepted at the edge after a
+       MODE write lands ended on its own start of frame, so nothing held the next start of
+       frame, which then went in one cycle later in the new mode without the drain.
+     - minor
+     - Closed by ECO 2's final fix, which drops the start of frame at that edge. A frame of one
+       beat at an earlier edge leaves the write pending, so the next start of frame waits for
+       the drain. No run sends frames of one beat around a MODE write.
+     - none (worked through the RTL)
+   * - G-2
+     - Removing the shaper's MODE write input left the read-side sweep and the formal MAC-rule
+       model connecting a port that no longer exists.
+     - minor
+     - The sweep's bench is part of ECO 2's patch. The formal models stay with release 2.0,
+       because the ECO's copy holds no formal folder.
+     - ``make read_sweep`` on the patched copy
+   * - G-3
+     - A MODE write in flight when ``prst_n`` falls can land and then be done again by the APB
+       master after the reset. With a start of frame accepted in between, the stream restarts
+       twice and two frames carry F(0).
+     - minor
+     - *Elblag-VTX ports and registers*, table Requests that meet, names MODE beside
+       IRQ_STATUS as a register that the repeated write changes.
+     - none (specification)
+   * - G-4
+     - The ports document said that writing the settings before MODE keeps every frame on one
+       set. A frame accepted while the later writes land takes the new width with the old mode,
+       which can be outside the legal settings of that mode.
+     - minor
+     - The ports document now says to set MODE to off, write the settings, then write the new
+       mode.
+     - none (specification)
+   * - G-5
+     - The read-side sweep checks that ``mac_tvalid`` never drops inside a packet but not the
+       data. With the wrapper's read register loading every cycle, 110 of 318 words went out
+       wrong while the sweep still passed.
+     - minor
+     - None in ECO 2. The testbench's runs check every payload byte, and the sweep's 18,666
+       cases run by the review with a word-order check found no error.
+     - listed (README, what is open)
+   * - G-6
+     - A restart whose first frame loses all its packets to a full packet buffer loses its
+       restart bit with them, so the next frames continue the old numbering. An epoch carried
+       by every frame and compared in the shaper catches it, but the ECO layouts of that
+       comparison missed setup by 100 to 430 ps on paths from the heads of the packet-buffer
+       queues and across the strip, and row G-7 defeats it under the same stall.
+     - minor
+     - None in ECO 2. The specification states the outcome and tells you to write MODE again.
+     - ``restartlost`` (a listed miss)
+   * - G-7
+     - When the MAC holds packets back for longer than a frame, the packets of a frame can still
+       wait in the slots when the frame two later starts and overwrites the settings bank of the
+       same parity. ``restartlost`` shows the old frames scheduled with the new frame's START
+       and restart bit, and numbered 0.
+     - minor
+     - None in ECO 2, and every release has it. The specification states the outcome. A fix
+       carries the schedule settings with the packets or holds the ingest, which is beyond an
+       ECO.
+     - ``restartlost`` (a listed miss)
 
 Late compressed packets (W-4)
 =============================

@@ -218,7 +218,13 @@ A write to MODE, with any value, restarts the stream. The frame in progress fini
 own settings. After its last beat ``tready`` is held low until that frame has left the encoders,
 the coded bus and packer, and the video bus, so the next start of frame waits. The bound on that
 wait is derived in *Elblag-VTX specification*, section Mode changes. The first frame after the
-write is frame 0 of the shaper's schedule.
+write is frame 0 of the shaper's schedule, and frames taken before the write keep their numbers
+in the old schedule.
+
+Because ``tready`` is decided a cycle ahead, a start of frame transferred at the edge at which the
+write lands, or earlier, still belongs before the write and runs in the old mode. One transferred
+at the next edge is dropped with the rest of its frame, and the stream starts again at the next
+start of frame. The specification's section Mode changes gives the outcome in each case.
 
 Legal settings
 --------------
@@ -455,8 +461,10 @@ Stream ``s`` has its registers at 0x0100 + 0x40 * ``s``. All are RW except SEQ, 
      - RO, the stream's next 32-bit sequence count
 
 Bits not listed read as 0 and ignore writes. A frame uses the register values at the edge that
-accepts its start-of-frame beat (see Requests that meet). Writing the settings while a stream is
-off, or before MODE at a mode change, keeps every frame on one consistent set.
+accepts its start-of-frame beat (see Requests that meet). To change a stream's mode and settings
+together, set MODE to off, write the settings, then write the new mode. Every frame then runs on
+one consistent set, because a frame accepted while the later writes land takes the new settings
+with the old mode (section Mode change) and a stream that is off takes no frame.
 
 Memory windows
 --------------
@@ -577,7 +585,10 @@ Requests that meet
    * - Register write around an accepted start of frame
      - A write applied in the ``clk`` domain before the edge that accepts the start-of-frame beat
        is used by that frame. A write applied at that edge or later is used from the next frame.
-       A MODE write at that edge restarts the stream at the next start of frame.
+       A MODE write that lands at that edge or later restarts the stream at the next start of
+       frame, and the accepted frame runs in the old mode with the old frame numbering. If the
+       write lands at the edge before, the start of frame is dropped with the rest of its frame
+       and the stream starts again at the next one.
    * - Several streams due in one cycle
      - Round-robin, starting after the stream served last.
    * - APB access while ``rst_n`` is asserted
@@ -597,7 +608,8 @@ Requests that meet
        phase when ``prst_n`` ends is served after it. A write that was in flight when
        ``prst_n`` fell takes effect once or not at all before the reset, as the next row gives,
        and is done again after it. That is harmless for every register except IRQ_STATUS, where
-       a bit set between the two writes is cleared too.
+       a bit set between the two writes is cleared too, and MODE, where the repeated write
+       restarts the stream a second time if a start of frame was accepted in between.
    * - APB write whose request is on its way to the ``clk`` side when ``prst_n`` falls
      - The request leaves the ``pclk`` side at the edge at which it is raised (see Transfers in
        sequence). If ``prst_n`` falls before the next rising edge of ``clk``, the write has no

@@ -103,7 +103,11 @@ Each stream's settings are taken from the registers at the clock edge that accep
 start-of-frame beat. The ingest keeps them in one of two banks chosen by frame parity, and the
 parity travels with every word of the frame and into each packet's descriptor. No unit behind the
 ingest reads the live registers, so a whole frame is coded, packed and scheduled with one set of
-settings. At most two frames of a stream are in flight.
+settings. At most two frames of a stream are in flight in the ingest and encoders. The shaper
+reads a frame's schedule settings and restart bit from the bank of its parity when the frame's
+packets are scheduled. If the MAC holds packets back for so long that a frame's packets still
+wait in the slots when the frame two later has started, they are scheduled with that later
+frame's settings and restart bit.
 
 Encoders and streams
 --------------------
@@ -604,10 +608,21 @@ Shaper and RTP timestamp
 ========================
 
 Each stream has a frame time ``F(n)``. ``F(0)`` is the start time you program (START registers),
-and each later frame time adds the frame period of FRAME_NS nanoseconds and FRAME_FRAC/65536
-nanoseconds. The sum is kept with 16 fraction bits, and ``F(n)`` drops the fraction. Here and in
-the due times below, nanoseconds carry into seconds at 10^9. Frame ``n``
-is the ``n``-th frame whose first packet reaches the shaper since MODE was last written.
+as frame 0 takes it, and each later frame time adds the frame period of FRAME_NS nanoseconds and
+FRAME_FRAC/65536 nanoseconds, as that frame takes it. A write to START therefore takes effect at
+the next restart. The sum is kept with 16 fraction bits, and ``F(n)`` drops the fraction. Here
+and in the due times below, nanoseconds carry into seconds at 10^9.
+
+Frames are numbered in the order in which their first packets reach the shaper. Frame 0 is the
+first frame after a reset to get there, or the first frame of a restart (section Mode changes),
+and every later frame of the stream that gets there adds one. A frame that the ingest took before
+a MODE write keeps its number in the old sequence, even when its first packet reaches the shaper
+after the write. A frame whose packets were all dropped gets no number.
+
+The ingest marks the first frame of each restart with a restart bit, and the shaper numbers
+again from the frame that carries it. If that frame loses all its packets, the restart is lost
+with it and the next frames continue the old numbering. Write MODE again to restart the stream
+in that case (IRQ_STATUS shows the overflow).
 
 Packet ``j`` of frame ``n`` (counted from 0 in send order) is due at
 ``F(n) + TRO + floor(j * TRS / 256)`` nanoseconds. The shaper sends a packet once ``ptp_time``
@@ -662,7 +677,47 @@ A write to a stream's MODE register, even with the value it already holds, resta
 After the last beat of the frame in progress, the ingest holds ``tready`` low until that frame
 has drained from the encoders, the coded merge and bus, the coded packer and the video bus. Only
 then can the next start-of-frame beat be accepted, so a stream's ring of slots never has two
-writers. Frame numbering for the shaper restarts at 0.
+writers. That frame is the first of the restart and takes the new mode, and the shaper numbers
+it frame 0.
+
+A write lands at the ``clk`` edge at which MODE takes the new value. The ingest decides
+``tready`` a cycle ahead, so it can hold a start of frame back only from the second edge after
+the landing. For a start of frame transferred at edge ``L + d``, where ``L`` is the landing edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Case
+     - ``d <= 0``
+     - ``d = 1``
+     - ``d >= 2``
+   * - Previous frame ended, stream on before and after
+     - Frame in the old mode, old numbering. The next start of frame waits for its drain and is
+       frame 0 in the new mode.
+     - Dropped with the rest of its frame. The next start of frame waits for the drain and is
+       frame 0 in the new mode.
+     - Held back by ``tready`` until the previous frame has drained, then frame 0 in the new
+       mode. No wait if it has drained already.
+   * - Previous frame still running (a cut)
+     - An ordinary cut. The old frame is closed by its abort token and the new one starts in the
+       old mode. The restart waits for the next start of frame.
+     - The old frame is closed by its abort token and the new one is dropped. The stream starts
+       again at the next start of frame, after the drain, as frame 0.
+     - As for ``d = 1``.
+   * - Stream off before the write
+     - Ignored with the rest of its frame. The next start of frame is frame 0.
+     - Ignored with the rest of its frame. The next start of frame is frame 0.
+     - Frame 0 in the new mode.
+   * - Stream off after the write
+     - Frame in the old mode. The stream is off from the next start of frame.
+     - Ignored with the rest of its frame.
+     - Ignored with the rest of its frame.
+
+A frame in the old mode at ``d <= 0`` can be a raw frame of one beat, which ends on its own start
+of frame. The write is then still pending, so the start of frame after it waits for the drain as
+after any other frame. The other settings are taken at the accepting edge as section Settings of a
+frame gives. A write of another register never restarts the stream.
 
 The wait starts when the last beat of the previous frame is accepted. Its length ``W`` in cycles
 is bounded by the terms below, where ``k`` is the old frame's encoder count, ``h`` its halves per
