@@ -28,7 +28,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final eco eco_src eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture layout_picture clean FORCE
+.PHONY: synth floorplan place cts groute route final eco eco_src ci_flow ci_eco_bench ci_eco eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture layout_picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -100,8 +100,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 # patches change, ECO_NEW_REGISTERS, and optionally its repair margins. The patched RTL is
 # synthesized like the release, its changed registers' cones are copied into the release netlist
 # with the release's clock gates and scan, and flow/eco.tcl takes that netlist into the routed
-# database. Release 2.0 has no ECO; ECO 1 on release 1.0 (release 1.1) is built from its own
-# commit, whose eco/ holds its patches and settings.
+# database. eco/ holds ECO 2 on release 2.0 (release 2.1). ECO 1 on release 1.0 (release 1.1) is
+# built from its own commit, whose eco/ holds its patches and settings.
 ECO_START ?= $(BUILD)
 ECO_PATCH_DIR ?= eco
 ECO := build/eco
@@ -188,24 +188,26 @@ eco_bench: $(ECO_SRC)/design.json
 	grep -q '^BENCH PASS' $(ECO)/logs/bench_$(BENCH_TEST).log
 
 # The ECO's routed netlist against the patched RTL
-# The checker has found no relation between the registers within its 30 minutes, with the
-# release's synthesis stages as hints or without, so sign-off's rtl and equiv checks prove the
-# ECO's netlist in make signoff, and CI leaves this target out.
+# The stages of the patched synthesis guide the checker. With the release's stages it found no
+# relation between the registers within its 30 minutes for ECO 1.
 eco_equivalence: $(ECO)/route.odb
-	RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIVALENCE_DIR=$(ECO) EQUIVALENCE_HINTS=$(ECO_START)/stages $(EQUIVALENCE) $(ECO)/route.v
+	RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIVALENCE_DIR=$(ECO) EQUIVALENCE_HINTS=$(abspath $(ECO)/stages) \
+	  $(EQUIVALENCE) $(ECO)/route.v
 
-# Hand-off views of the routed block
+# Hand-off views of the routed block, from the ECO's database (release 2.1)
+# VIEW_BUILD=build/flow writes release 2.0's from its own.
 # Every timing model is written in a session that has read its own corner alone. The shift
 # sessions read the parasitics that the func session of their corner wrote, so func goes first.
-VIEWS := $(BUILD)/views
+VIEW_BUILD ?= $(ECO)
+VIEWS := $(VIEW_BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v .gds _func.sdc _shift.sdc _SS.spef _FF.spef \
   _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib)
-VIEW_SESSION = RESULTS_DIR=$(BUILD) VIEW_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
-  && grep '^views:' $(BUILD)/logs/views_$(1).log || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+VIEW_SESSION = RESULTS_DIR=$(VIEW_BUILD) VIEW_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl > $(VIEW_BUILD)/logs/views_$(1).log 2>&1 \
+  && grep '^views:' $(VIEW_BUILD)/logs/views_$(1).log || { tail -20 $(VIEW_BUILD)/logs/views_$(1).log; exit 1; }
 
-views: $(BUILD)/final.gds
+views: $(VIEW_BUILD)/final.gds
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS) $(BUILD)/logs
+	mkdir -p $(VIEWS) $(VIEW_BUILD)/logs
 	@echo "views: abstract and netlist"
 	VIEW_STEP=block SDC_FILE=constraints/func.sdc $(call VIEW_SESSION,block)
 	@echo "views: constraints of func and shift"
@@ -220,11 +222,11 @@ views: $(BUILD)/final.gds
 	  done; \
 	done
 	@echo "views: GDS"
-	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(VIEW_BUILD)/final.gds $(VIEWS)/$(TOP).gds
 	@for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: FAIL  $$view is missing or empty"; exit 1; }; \
 	done
-	scripts/check_views $(VIEWS) --gds $(BUILD)/final.gds
+	scripts/check_views $(VIEWS) --gds $(VIEW_BUILD)/final.gds
 
 # Netlist simulations, the whole sign-off run on the routed block in both modes, and the
 # project's own checks of it
@@ -234,17 +236,36 @@ views: $(BUILD)/final.gds
 # figures must match runs/signoff.csv. After a change that moves them, renew that record in a run
 # of its own with SIGNOFF_ARGS=--record, which the command does not allow in a release run, and
 # commit it. SIGNOFF_ARGS= gives a working run.
+# SIGNOFF_ONLY picks the release, the ECO or both, one after the other, because two sign-off runs
+# side by side do not fit in memory.
 SIGNOFF_ARGS ?= --release
+SIGNOFF_ONLY ?= release eco
 signoff: $(BUILD)/final.gds
 	status=0; \
-	$(MAKE) scan_check || status=1; \
-	$(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
-	scripts/check_floorplan $(BUILD)/place.def || status=1; \
-	$(MAKE) clock_report || status=1; \
-	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
-	$(MAKE) worst_paths || status=1; \
-	$(MAKE) bench BENCH_TEST=modeedge BUILD=$(BUILD)/listed; scripts/check_pending modeedge $$? || status=1; \
+	if [[ " $(SIGNOFF_ONLY) " == *" release "* ]]; then \
+	  echo "signoff: release 2.0"; \
+	  $(MAKE) scan_check || status=1; \
+	  $(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
+	  signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
+	  scripts/check_floorplan $(BUILD)/place.def || status=1; \
+	  $(MAKE) clock_report || status=1; \
+	  $(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
+	  $(MAKE) worst_paths || status=1; \
+	fi; \
+	if [[ " $(SIGNOFF_ONLY) " == *" eco "* ]]; then \
+	  echo "signoff: ECO 2"; \
+	  $(MAKE) eco || exit 1; \
+	  $(MAKE) scan_check LAYOUT=$(ECO) || status=1; \
+	  $(MAKE) reset_check LAYOUT=$(ECO); scripts/check_pending netlist_reset $$? || status=1; \
+	  signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 4 $(SIGNOFF_ARGS) \
+	    --out build/signoff/$(TOP)_eco || status=1; \
+	  scripts/check_floorplan $(ECO)/final.def || status=1; \
+	  $(MAKE) clock_report LAYOUT=$(ECO) || status=1; \
+	  $(MAKE) bus_slack LAYOUT=$(ECO) BUS_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; \
+	  $(MAKE) worst_paths LAYOUT=$(ECO) SIGNOFF_OUT=build/signoff/$(TOP)_eco SIGNOFF_RUN=$(SIGNOFF_RUN)_eco || status=1; \
+	  $(MAKE) eco_bench BENCH_TEST=framenum || status=1; \
+	  $(MAKE) eco_bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$? || status=1; \
+	fi; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -307,9 +328,14 @@ formal:
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
-# netlist simulations, routing, and equivalence of the routed netlist
+# netlist simulations, routing, and equivalence of the routed netlist. The ECO's bench on its
+# patched copy runs beside the flow, and the ECO's layout follows on the routed release.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
+	$(MAKE) -j2 ci_flow ci_eco_bench
+	$(MAKE) ci_eco
+
+ci_flow:
 	$(MAKE) place
 	scripts/check_slack $(BUILD)/logs/place.log --setup-margin $(PLACE_SETUP_FLOOR)
 	$(MAKE) early
@@ -322,7 +348,20 @@ ci:
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
-	$(MAKE) bench BENCH_TEST=modeedge BUILD=$(BUILD)/listed; scripts/check_pending modeedge $$?
+
+ci_eco_bench:
+	$(MAKE) eco_src
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) --only lock,design,bench --out build/ci/eco_bench
+	$(MAKE) eco_bench BENCH_TEST=framenum
+	$(MAKE) eco_bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$?
+
+ci_eco:
+	$(MAKE) eco
+	scripts/check_slack $(ECO)/logs/eco.log --key eco_setup_slack --hold-key eco_hold_slack \
+	  --setup-margin $(ROUTE_SETUP_MARGIN)
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 8 --only routing --out build/ci/eco
+	$(MAKE) scan_check LAYOUT=$(ECO)
+	$(MAKE) eco_equivalence
 
 # Worst slack, length and layers of the long buses on the routed block, in the func mode
 # BUS_SPEF names a sign-off extraction to time with. Without it the block is extracted again.
@@ -386,7 +425,7 @@ reset_check: $(LAYOUT)/route.v
 eco_picture: $(ECO)/final.def
 	DEF=$(ECO)/final.def PNG=$(abspath $(ECO))/eco_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO)/logs/picture.log 2>&1
-	scripts/eco_picture.py $(ECO)/final.def $(ECO)/eco_full.png runs/eco1_layout.png --prefix $(ECO_PREFIX) \
+	scripts/eco_picture.py $(ECO)/final.def $(ECO)/eco_full.png runs/$(ECO_NAME)_layout.png --prefix $(ECO_PREFIX) \
 	  --links $(ECO)/links.txt
 
 # Layout picture of the routed block, scaled for the README

@@ -156,6 +156,10 @@ puts "eco: placed and routed, $result"
 # The release cells stay locked in place. Repair may size their logic and registers where they
 # stand, and buffer, but leaves clock gates, macros, taps and the clock tree alone.
 set_dont_touch [get_cells -filter "ref_name =~ ICG* || ref_name =~ fakeram* || ref_name =~ TAPCELL*" *]
+
+# Pad the video inputs for hold as the release's routing stage does
+# Sign-off reads their hold at FF several ps worse than this session (flow/route.tcl).
+set_input_delay {*}$clk_edge -min -12 $video_in
 eco_repair $platform $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 # Name the repair's cells too
@@ -261,6 +265,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
+report_checks -path_delay max -group_path_count 20 -format end
 check_placement -verbose
 
 # Save
