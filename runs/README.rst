@@ -276,6 +276,96 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 21,614
+   * - g1
+     - not committed, ECO 2 on r14, one-bit epoch
+     - ECO: netlist taken in, placed, routed, repaired
+     - -333
+     - -4.9
+     - +7.0
+     - 14
+     - 0
+     - 523 cells added, 43 removed
+   * - g2
+     - not committed, ECO 2 on r14, epoch compared across the strip
+     - ECO: netlist taken in, placed, routed, repaired
+     - -431
+     - -5.7
+     - +7.3
+     - 12
+     - 0
+     - 525 cells added, 38 removed
+   * - g3
+     - not committed, ECO 2 on r14, epoch copied beside the shaper
+     - ECO: netlist taken in, placed, routed, repaired
+     - -139
+     - -2.1
+     - +6.7
+     - 0
+     - 0
+     - 430 cells added, 36 removed
+   * - g4
+     - not committed, ECO 2 on r14, epoch compared a cycle ahead
+     - ECO: netlist taken in, placed, routed, repaired
+     - -101
+     - -1.8
+     - +9.0
+     - 3
+     - 0
+     - 384 cells added, 33 removed
+   * - g5
+     - not committed, ECO 2 on r14, two-bit epoch
+     - ECO: netlist taken in, placed, routed, repaired
+     - -188
+     - -4.1
+     - +9.0
+     - 15
+     - 0
+     - 486 cells added, 38 removed
+   * - g6
+     - not committed, ECO 2 on r14, comparison masked
+     - ECO: netlist taken in, placed, routed, repaired
+     - -186
+     - -4.4
+     - +9.0
+     - 1
+     - 0
+     - 509 cells added, 37 removed
+   * - g7
+     - not committed, ECO 2 on r14, no epoch, tready low after a start of frame
+     - ECO: netlist taken in, placed, routed, repaired
+     - -172
+     - -1.2
+     - +9.0
+     - 0
+     - 0
+     - 198 cells added, 29 removed
+   * - g8
+     - not committed, ECO 2 on r14, tready as released, mode a cycle late
+     - ECO: netlist taken in, placed, routed, repaired
+     - -89
+     - -0.8
+     - +9.0
+     - 0
+     - 0
+     - 190 cells added, 7 removed
+   * - g9
+     - not committed, ECO 2 on r14, mode a cycle late in the register file
+     - ECO: netlist taken in, placed, routed, repaired
+     - -89 (sign-off: -87.6, run s17)
+     - -0.9
+     - +9.0
+     - 0
+     - 0
+     - 189 cells added, 7 removed
+   * - g10
+     - 6b5582b, ECO 2 on r14 (release 2.1)
+     - ECO: netlist taken in, placed, routed, repaired, filled, GDS
+     - +17.8 (sign-off: +19.0, run s18)
+     - 0
+     - +9.0 (sign-off: +6.7)
+     - 0
+     - 0
+     - 65 cells added, 7 removed
 
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
@@ -293,10 +383,11 @@ clock gating), `placement.rst <placement.rst>`_ (outline and placed timing), `mu
 simulations of the routed netlist), `eco1.rst <eco1.rst>`_ (ECO 1: the fault, the patch, its
 netlist and layout, layouts e1 to e3, and sign-off runs s7 to s10), `release2.rst
 <release2.rst>`_ (release 2.0: the read side of row E-9, the options' trial synthesis, layouts r11
-to r14, sign-off runs s12 to s16).
+to r14, sign-off runs s12 to s16), `eco2.rst <eco2.rst>`_ (ECO 2: the faults F-9, F-10 and E-7,
+the patch, layouts g1 to g10 and sign-off runs s17 to s20).
 
-``signoff.csv`` holds the figures of sign-off run s15 (release 2.0, layout r14), written by ``make
-signoff SIGNOFF_ARGS=--record`` over those of run s5 (release 1.0), and of run s9 (release 1.1,
-layout e3), written by the sign-off
-command's ``--record --only`` on the ten checks that give them; its record check compares later
-runs, the release runs s6 and s10 among them, against it.
+``signoff.csv`` holds the figures of sign-off run s15 (release 2.0, layout r14) under
+``elblag_vtx`` and of run s19 (ECO 2, layout g10) under ``elblag_vtx_eco``, each written by ``make
+signoff SIGNOFF_ARGS=--record`` (with ``SIGNOFF_ONLY=eco`` for s19). Run s19 wrote over the figures
+of run s9 (release 1.1, layout e3). The record check compares later runs, the release runs among
+them, against it.
