@@ -9,9 +9,30 @@ and leaves M8 and M9 to the chip. The north edge has no signal pins, and the pow
 block's M7 straps.
 
 Layout figures in these notes are those of layout r14, the routed layout of release 2.0, and of
-its sign-off runs, unless a figure names another run. Section Release 2.0 says what it changes for
-the chip top against releases 1.0 and 1.1. The buses inside the block, their stations and their
-routed slack are given in *Elblag-VTX bus plan*.
+its sign-off runs, unless a figure names another run. Release 2.1 is r14 with ECO 2, which leaves
+them as they are. Sections Release 2.1 and Release 2.0 say what each changes for the chip top.
+The buses inside the block, their stations and their routed slack are given in *Elblag-VTX bus
+plan*.
+
+Release 2.1
+===========
+
+Release 2.1 changes what a stream does when firmware writes its MODE register, and nothing at the
+block's pins. A start of frame that the scaler hands over at the ``clk`` edge after the write
+lands is dropped with the rest of its frame, and the stream starts again at the next start of
+frame after the drain. Frame 0 of the new schedule is the first frame of the restart, and frames
+taken before the write keep their numbers and RTP timestamps (*Elblag-VTX ports and registers*,
+section Mode change). To change a stream's mode and settings together, set MODE to off, write the
+settings, then write the new mode. Registers, their addresses and their reset values are those of
+release 2.0.
+
+ECO 2 keeps release 2.0's ports, pins, pin order, outline, placement and clock tree, which
+sign-off's frozen check holds against layout r14. ``make views`` writes the views of release 2.1
+from the ECO's database in ``build/eco/views``. Its LEF abstract is byte for byte release 2.0's,
+and its timing models give release 2.0's port figures to within 0.01 ps (``clk`` to
+``mac_tdata[0]`` 613.0 and 324.2 ps late at SS and FF, setup at ``vid0_tdata[0]`` -175.0 and
+-116.8 ps). The SPEF holds 132,363 nets against 132,305, and the netlist and GDS change by the
+ECO's 65 cells, so replace those views as a whole. ``scripts/check_views`` passed on them.
 
 Release 2.0
 ===========
