@@ -41,8 +41,9 @@ write to land a fixed number of edges after its APB request, which held in the f
 simulator but not in Verilator, where the crossing into `clk` moves by an edge with the phase of
 the two clocks. The run was mended (commit 38f7216) and run s20 repeated those four checks:
 bench 16 of 16, coverage, gatesim 24 of 24 (`modeedge` on both netlists among them) and
-mutants all passed. The other 25 checks of s19 passed, the frozen check against release 2.0's layout, goals,
-slack, DRC and LVS among them, and so did the project's own checks in the same `make signoff`.
+mutants all passed. The other 25 checks of s19 passed, the frozen check against release 2.0's
+layout, goals, slack, DRC and LVS among them, and so did the project's own checks in the same
+`make signoff`.
 
 The release run, one `make signoff` on a fresh clone with an empty build folder that signs off
 release 2.0 and ECO 2 with `--release`, has not been made yet (about four hours), so release 2.1
@@ -57,7 +58,7 @@ Open in release 2.1, each with its figure and reason:
   (G-7, in every release). The specification states both outcomes. The directed run `restartlost`
   expects the general numbering rule there and fails with 16 errors in its four cases, a listed
   miss in `signoff/pending`, which `make signoff` and CI run.
-- Hold in the func mode at FF is +6.7 ps at sign-off (run s18), above release 1.0's +5.5 ps and
+- Hold in the func mode at FF is +6.7 ps at sign-off (runs s18 and s19), above release 1.0's +5.5 ps and
   below release 2.0's +8.7 ps. The worst path is the ECO's new gate behind `vid0_tvalid`, which
   the ECO's repair reads several ps better than sign-off does.
 - The fix of row F-9 as built differs from the plan that was reviewed (rows G-1 to G-5): that
