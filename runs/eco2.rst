@@ -59,9 +59,9 @@ miss ``restartlost`` are run by ``make signoff`` and CI on the patched copy.
 
 The first plan took the mode a cycle late for the start of frame on the pins, so that the frame
 ran in the old mode, and carried an epoch in every frame for a restart whose first frame is lost.
-It went through a review (rows G-1 to G-5) and nine ECO layouts (g1 to g9). Each change to ``tready``'s logic
-rebuilt the cone of that port register, and the epoch comparison hung new loads on the heads of the
-packet-buffer queues and on the register file's mode bits. None of those layouts closed, and the
+It went through a review (rows G-1 to G-5) and nine ECO layouts (g1 to g9). Each change to
+``tready``'s logic rebuilt the cone of that port register, and the epoch comparison hung new loads
+on the heads of the packet-buffer queues and on the register file's mode bits. None of those layouts closed, and the
 last of them missed by 87.6 ps at sign-off (run s17), so the ECO as built drops the start of frame
 instead. That change had no review of its own.
 
