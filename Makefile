@@ -128,7 +128,7 @@ $(ECO_STAMPS)/src: $(ECO_PATCHES) scripts/eco_copy $(RTL_FILES) $(BENCH_FILES) $
 	$(write_stamp)
 $(ECO_STAMPS)/settings: FORCE
 	@mkdir -p $(@D)
-	@echo "$(ECO_PREFIX) $(ECO_UNITS) $(ECO_CHANGED) $(ECO_NEW_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" > $@.new
+	@echo '$(ECO_PREFIX) $(ECO_UNITS) $(ECO_CHANGED) $(ECO_NEW_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 $(ECO_STAMPS)/synth: $(ECO_STAMPS)/src $(ECO_STAMPS)/settings $(STAMPS)/synth tools/eco_synth.tcl FORCE
 	$(write_stamp)
@@ -188,11 +188,13 @@ eco_bench: $(ECO_SRC)/design.json
 	grep -q '^BENCH PASS' $(ECO)/logs/bench_$(BENCH_TEST).log
 
 # The ECO's routed netlist against the patched RTL
-# The stages of the patched synthesis guide the checker. With the release's stages it found no
-# relation between the registers within its 30 minutes for ECO 1.
+# The stages of the patched synthesis guide the checker. The script is called here with the
+# patched RTL, because $(EQUIVALENCE) names the release's. Until release 2.1 this target passed the
+# release's RTL after the patched one, so the check of ECO 1 compared its netlist with the
+# release's RTL and found no relation between the registers within its 30 minutes.
 eco_equivalence: $(ECO)/route.odb
 	RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIVALENCE_DIR=$(ECO) EQUIVALENCE_HINTS=$(abspath $(ECO)/stages) \
-	  $(EQUIVALENCE) $(ECO)/route.v
+	  tools/equivalence.sh $(ECO)/route.v
 
 # Hand-off views of the routed block, from the ECO's database (release 2.1)
 # VIEW_BUILD=build/flow writes release 2.0's from its own.
