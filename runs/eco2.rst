@@ -167,9 +167,12 @@ about 354. The picture marks the ECO's cells in red (``make eco_picture``).
 .. image:: eco2_layout.png
 
 The ECO netlist is proven equal to the patched RTL by the equivalence checker with the patched
-synthesis' stages as hints (``make eco_equivalence``): EQUIVALENT, about one minute on four
-threads. The release's stages, which ECO 1 tried, gave no register relation, so CI now runs this
-check on the ECO.
+synthesis' stages as hints: EQUIVALENT, in about a minute on four or eight threads, run by calling
+the check's script with the patched RTL. ``make eco_equivalence`` itself passed the release's RTL
+after the patched one, and the release's won. The first CI trial of this commit's parent found it,
+when the check searched for 15 minutes without a verdict, and the target now passes the patched
+RTL alone (it then gave EQUIVALENT in the CI trial's clone). The same fault explains why ECO 1's
+check found no relation between the registers within 30 minutes.
 
 Sign-off
 --------
