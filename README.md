@@ -193,7 +193,12 @@ reset in every stream mode, runs the sign-off command's routing check and proves
 equal to the RTL. Beside the flow it runs ECO 2's bench on the patched copy (the sign-off
 command's lock, design and bench checks, `framenum` and the listed miss `restartlost`). Then it
 builds ECO 2 on the routed release, holds its routed slack to the same margin, runs the routing
-check and the scan shift on it and proves its netlist equal to the patched RTL.
+check and the scan shift on it and proves its netlist equal to the patched RTL. A trial of `.ci/run`
+on a fresh clone of 38f7216 with an empty HOME passed every step up to the ECO's equivalence check
+in 57 minutes, the first 15 of them beside another sign-off run. That check then had the release's
+RTL and searched without a verdict. The target was mended in 6a89ea2 and passed in the same clone,
+but the whole of `.ci/run` was not run again. CI takes about an hour, not 30 minutes, because the
+ECO adds its layout and the sign-off routing check on it (about 20 minutes).
 
 `make signoff` rebuilds the block to GDS and runs the whole sign-off command on it in both modes
 with the release bars (`--release`), then the project's own checks and the worst-path report, and
