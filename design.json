@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=modechange",
+      "+test=modeedge",
       "+test=settings",
       "+test=overflow",
       "+test=ptp",

@@ -39,6 +39,9 @@ BLANK_LINES = 1
 SCHEDULE_MARGIN_NS = 1480
 CODING_DELAY_NS = 250
 
+# Ticks of the 90 kHz media clock are 11,111.1 ns apart
+RTP_TICK_NS = 11_111
+
 
 def clamp(value):
     return min(max(int(value), 0), 1023)
@@ -542,18 +545,18 @@ def case_rawgap():
     return case
 
 
-def case_modeedge():
+def mode_library(name, frame_ns=FRAME_NS, frame_frac=FRAME_FRAC):
     # Each stream sends three pictures compressed, raw, raw, then raw, compressed, compressed. These
     # six frames hold every frame that a mode change from either side can give, and the testbench
     # sends the pictures again and again, checking each frame against its copy in the mode it took.
     # The coded packet size differs by stream, so the last packet of a slice opens at another time
     # against the raw packets of the next frame.
-    case = Case("modeedge")
+    case = Case(name)
     width, lines = 96, 2
     modes = (reg.MODE_CODED, reg.MODE_RAW, reg.MODE_RAW, reg.MODE_RAW, reg.MODE_CODED, reg.MODE_CODED)
     for stream, coded_bytes in enumerate((40, 32, 24, 48)):
         case.setup_stream(stream, reg.MODE_CODED, width, lines, budget=budget_for(width * 2, 4), raw_pgroups=16,
-                          coded_bytes=coded_bytes)
+                          coded_bytes=coded_bytes, timing=(frame_ns, frame_frac, TRS, 20 + 4 * stream, START_NS))
     for frame, mode in enumerate(modes):
         if frame > 0 and mode != modes[frame - 1]:
             case.barrier(frame)
@@ -564,9 +567,19 @@ def case_modeedge():
     return case
 
 
+def case_modeedge():
+    return mode_library("modeedge")
+
+
+def case_framenum():
+    # The frames of modeedge with a frame period of one 90 kHz tick and a nanosecond, so that
+    # frames 0, 1 and 2 of a stream never share an RTP timestamp
+    return mode_library("framenum", frame_ns=RTP_TICK_NS + 1, frame_frac=0)
+
+
 CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_interleave, case_interleave8,
          case_modecut, case_cutline, case_rawcut, case_flat, case_reserve, case_budgetrow, case_rawgap,
-         case_modeedge)
+         case_modeedge, case_framenum)
 
 
 def hex_lines(values, digits):

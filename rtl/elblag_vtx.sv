@@ -570,7 +570,6 @@ module elblag_vtx
     .rst(rst_shaper),
     .ptp_time(ptp_time),
     .cfg_bank(cfg_shaper),
-    .mode_written(mode_written),
     .head(head),
     .head_take(head_take),
     .frame_valid(frame_valid),

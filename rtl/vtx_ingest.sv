@@ -139,7 +139,9 @@ module vtx_ingest
     in_data <= vid_tdata;
     in_user <= vid_tuser;
     in_stamp <= stamp;
-    shadow_live <= (regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED);
+    // Drop a start of frame taken in the cycle in which a MODE write lands,
+    // because tready let it in before the drain could be seen to be needed
+    shadow_live <= ((regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED)) && !mode_written;
     shadow_one_beat <= (regs_cfg.width[12:1] == 12'd1);
     shadow_two_beats <= (regs_cfg.width[12:1] == 12'd2);
     shadow_one_line <= (regs_cfg.height == 13'd1);
@@ -305,7 +307,7 @@ module vtx_ingest
   // pick one of the three, so that their late arrival skips the deep part.
   assign live_mode = (regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED);
   assign start_if_sof = live_mode && !(in_frame_next && restart_next);
-  assign pins_start = vid_tuser[0] && start_if_sof;
+  assign pins_start = vid_tuser[0] && start_if_sof && !mode_written;
 
   // Hold tready low while a mode change waits for the old frame to drain.
   // The wait starts after the last beat of a frame, so the start-of-frame

@@ -8,11 +8,10 @@ module vtx_shaper
 
   input  logic [79:0] ptp_time,
 
-  // frame settings and mode writes
+  // frame settings
   /* verilator lint_off UNUSEDSIGNAL */
   input  frame_cfg_t cfg_bank [4][2],
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [3:0] mode_written,
 
   // oldest completed packet of each stream
   /* verilator lint_off UNUSEDSIGNAL */
@@ -185,7 +184,10 @@ module vtx_shaper
         default: state <= SEQ_IDLE;
       endcase
       due_ready <= (due_ready | due_set) & ~head_take;
-      restart_pending <= (restart_pending & ~restart_used) | mode_written;
+      // Restart the numbering after reset, and otherwise at a frame that
+      // carries its restart bit, never at the MODE write itself. A frame
+      // taken before the write may reach the shaper after it.
+      restart_pending <= restart_pending & ~restart_used;
     end
   end
 

@@ -120,8 +120,14 @@ module elblag_vtx_tb;
   bit raw_ran = 1'b0;
   bit coded_ran = 1'b0;
 
+  // Errors are also counted by stream while error_stream names one.
+  int stream_errors [STREAMS] = '{0, 0, 0, 0};
+  int error_stream = -1;
+
   function automatic void report_error(string message);
     error_count++;
+    if (error_stream >= 0)
+      stream_errors[error_stream]++;
     if (error_count <= errors_shown)
       $display("[%0t] ERROR %s", $time, message);
     if (error_count == errors_shown)
@@ -537,6 +543,7 @@ module elblag_vtx_tb;
   longint pace_base_cyc = 0;
   bit record_takes = 1'b0;
   longint take_cycle [STREAMS][int];
+  longint offer_cycle [STREAMS][int];
   longint take_link_idle [STREAMS][int];
   longint link_idle_cycles = 0;
 
@@ -769,6 +776,8 @@ module elblag_vtx_tb;
         vid_user[s] <= beat[41:40];
         if (beat[40] && sof_noted[s] != head[s]) begin
           sof_noted[s] = head[s];
+          if (record_takes)
+            offer_cycle[s][head[s]] = cyc;
 
           // A start of frame that cuts the last frame short while a mode write waits drops its frame
           cut_restart = frame_due[s] > 0 && frame_beats[s] < frame_due[s] && mode_write_cyc[s] > last_sof_cyc[s];
@@ -1117,33 +1126,49 @@ module elblag_vtx_tb;
     return mode;
   endfunction
 
+  // START_NS of received frame k of a stream, where a run rewrites it between frames
+  longint frame_start_ns [STREAMS][int];
+
   // frame time F(n) of stream s, as seconds and nanoseconds with 16 fraction bits
-  function automatic void frame_time(int s, int n, output longint sec, output longint ns_frac);
+  // Frame k takes its START_NS from frame_start_ns when the run kept one for it, and from the
+  // register shadow otherwise (k is -1 where no frame is named).
+  function automatic void frame_time(int s, int n, int k, output longint sec, output longint ns_frac);
     longint unsigned total;
     longint unsigned second;
+    longint start;
     second = 64'd1_000_000_000 * 64'd65536;
     sec = longint'({sh_stream[s][10][15:0], sh_stream[s][9]});
-    total = longint'(sh_stream[s][8][29:0]) * 65536 +
+    start = frame_start_ns[s].exists(k) ? frame_start_ns[s][k] : longint'(sh_stream[s][8][29:0]);
+    total = longint'(start) * 65536 +
             longint'(n) * (longint'(sh_stream[s][4]) * 65536 + longint'(sh_stream[s][5][15:0]));
     sec = sec + longint'(total / second);
     ns_frac = longint'(total % second);
   endfunction
 
-  function automatic int unsigned frame_timestamp(int s, int n);
+  function automatic int unsigned frame_timestamp(int s, int n, int k);
     longint sec;
     longint ns_frac;
-    frame_time(s, n, sec, ns_frac);
+    frame_time(s, n, k, sec, ns_frac);
     return rtp_timestamp(sec, ns_frac / 65536);
   endfunction
 
   // due time of packet j of frame n in nanoseconds since 0 s, fraction dropped
-  function automatic longint due_ns(int s, int n, int j);
+  function automatic longint due_ns(int s, int n, int j, int k);
     longint sec;
     longint ns_frac;
     longint spacing;
-    frame_time(s, n, sec, ns_frac);
+    frame_time(s, n, k, sec, ns_frac);
     spacing = longint'(j) * longint'(sh_stream[s][6]) * 256;
     return sec * 1_000_000_000 + (ns_frac + longint'(sh_stream[s][7]) * 65536 + spacing) / 65536;
+  endfunction
+
+  // number of the frame whose RTP timestamp is ts, -1 when no frame up to limit has it
+  function automatic int timestamp_number(int s, int k, int unsigned ts, int limit);
+    for (int n = 0; n <= limit; n++) begin
+      if (frame_timestamp(s, n, k) == ts)
+        return n;
+    end
+    return -1;
   endfunction
 
   function automatic void process_mac_frame();
@@ -1227,7 +1252,9 @@ module elblag_vtx_tb;
     if (packet_drop_cyc >= 0)
       $display("[tb] %s: mac_tvalid first dropped at cycle %0d after %0d bytes", packet_name(pkts.size() - 1),
                packet_drop_cyc, packet_drop_bytes);
+    error_stream = s;
     file_packet(pkts.size() - 1);
+    error_stream = -1;
   endfunction
 
   // sort a new packet into its frame
@@ -1360,18 +1387,28 @@ module elblag_vtx_tb;
     // timestamp and pacing, packets in send order
     if (list.size() > 0) begin
       ts = pkts[list[0]].timestamp;
-      // A library run judges the frame numbers of each trial itself, so it takes frame 0 anywhere.
-      n = -1;
-      if ((library_run || mode_write_cyc[s] > prev_frame_first_cyc[s]) && ts == frame_timestamp(s, 0))
-        n = 0;
-      else if (ts == frame_timestamp(s, epoch_frame[s]))
-        n = epoch_frame[s];
-      if (library_run && n >= 0)
-        note_frame_number(s, frames[s].size(), n);
-      if (n < 0) begin
-        report_error($sformatf("%s: RTP timestamp %0d, expected %0d (frame %0d of its epoch)", packet_name(list[0]),
-                               ts, frame_timestamp(s, epoch_frame[s]), epoch_frame[s]));
-        n = epoch_frame[s];
+      // A library run gives the number of every frame from the outcome of its trial.
+      if (library_run) begin
+        n = library_number(s, frames[s].size(), fr.mode);
+        if (ts == frame_timestamp(s, n, frames[s].size())) begin
+          note_frame_number(s, frames[s].size(), n);
+        end else begin
+          note_frame_number(s, frames[s].size(), timestamp_number(s, frames[s].size(), ts, n + 4));
+          report_error($sformatf("%s: RTP timestamp %0d, expected %0d of frame %0d, shaper's frame %s",
+                                 packet_name(list[0]), ts, frame_timestamp(s, n, frames[s].size()), n,
+                                 number_text(s, frames[s].size())));
+        end
+      end else begin
+        n = -1;
+        if (mode_write_cyc[s] > prev_frame_first_cyc[s] && ts == frame_timestamp(s, 0, -1))
+          n = 0;
+        else if (ts == frame_timestamp(s, epoch_frame[s], -1))
+          n = epoch_frame[s];
+        if (n < 0) begin
+          report_error($sformatf("%s: RTP timestamp %0d, expected %0d (frame %0d of its epoch)", packet_name(list[0]),
+                                 ts, frame_timestamp(s, epoch_frame[s], -1), epoch_frame[s]));
+          n = epoch_frame[s];
+        end
       end
       epoch_frame[s] = n + 1;
       prev_frame_first_cyc[s] = pkts[list[0]].first_cycle;
@@ -1382,7 +1419,7 @@ module elblag_vtx_tb;
         if (pkts[p].timestamp != ts)
           report_error($sformatf("%s: RTP timestamp %0d differs from its frame's %0d", packet_name(p),
                                  pkts[p].timestamp, ts));
-        due = due_ns(s, n, j);
+        due = due_ns(s, n, j, frames[s].size());
         if (pkts[p].first_ptp_ns < due)
           report_error($sformatf("%s sent at PTP %0d ns, before its due time %0d ns (frame %0d packet %0d)",
                                  packet_name(p), pkts[p].first_ptp_ns, due, n, j));
@@ -1779,6 +1816,8 @@ module elblag_vtx_tb;
       "reserve": run_case("reserve", 100, 100, 1'b0);
       "budgetrow": run_budgetrow();
       "modeedge": run_modeedge();
+      "framenum": run_framenum();
+      "restartlost": run_restartlost();
       "rawline": run_rawline();
       "rawlinecut": run_rawlinecut();
       "settings": run_settings();

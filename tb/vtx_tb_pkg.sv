@@ -63,9 +63,29 @@ package vtx_tb_pkg;
     longint next_sof;
     longint next_last;
     longint third_sof;
+    longint third_offer;
     int next_mode;
+    bit dropped;
+    int first_frame;
     int errors;
   } edge_trial_t;
+
+  // one MODE write landing after an accepted start of frame
+  typedef struct {
+    int stream;
+    int from_mode;
+    int lead;
+    longint request;
+    longint done;
+    longint sof;
+    longint last;
+    longint next_offer;
+    longint next_sof;
+    int first_frame;
+    int first_mode;
+    bit dropped;
+    int errors;
+  } number_trial_t;
 
   // mix four words into pixel data
   function automatic logic [39:0] beat_pattern(int stream, int frame, int line, int beat);

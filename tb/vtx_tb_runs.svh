@@ -1735,7 +1735,7 @@
       place = payload_word(p, 6) / 2 + pgroups < PACED_LINE_BEATS ? 0 : (line + 1 < paced_lines[s][k] ? 1 : 2);
       where = place == 0 ? "" : (place == 1 ? ", line end" : ", frame end");
       if (!bound_commit) begin
-        late = pkts[p].first_ptp_ns - due_ns(s, n, j);
+        late = pkts[p].first_ptp_ns - due_ns(s, n, j, -1);
         $display("[tb] %s stream %0d frame %0d line %0d pixel %0d, %0d pgroups%s: last beat at cycle %0d, first MAC beat %0d cycles later, %0d ns after its due time",
                  phase, s, k, line, payload_word(p, 6), pgroups, where, taken, wait_cycles, late);
         continue;
@@ -1788,7 +1788,7 @@
     held_index = LATE_LINE * PACED_LINE_PACKETS - 1;
     if (frames[0].size() > LATE_FRAME && frames[0][LATE_FRAME].count > held_index) begin
       held = canon[0][frames[0][LATE_FRAME].first + held_index];
-      held_late = pkts[held].first_ptp_ns - due_ns(0, LATE_FRAME, held_index);
+      held_late = pkts[held].first_ptp_ns - due_ns(0, LATE_FRAME, held_index, -1);
       $display("[tb] phase A: line %0d of frame %0d started %0d cycles late, the last packet of the line before it left %0d ns after its due time",
                LATE_LINE, LATE_FRAME, LATE_START_CYCLES, held_late);
     end else begin
@@ -2065,6 +2065,7 @@
   localparam int EDGE_SPAN = 6;
   localparam int EDGE_MARGIN = 2;
   localparam int EDGE_TRIES = 3;
+  localparam int DROP_TRIES = 12;
   localparam int EDGE_TIMEOUT = 20000;
 
   // The last beat of a raw frame reaches its slot at edge 6 of the raw path, so a start of frame in
@@ -2081,18 +2082,34 @@
   int expect_raw_frame [STREAMS][int];
   int expect_coded_frame [STREAMS][int];
   int frame_number [STREAMS][int];
+  int expected_number [STREAMS][int];
+  int next_number [STREAMS];
+  int restart_mode [STREAMS];
+  int restart_first [STREAMS];
+  bit droppable [STREAMS][int];
+  int frames_dropped [STREAMS];
 
   edge_trial_t edge_trials [$];
+  int trials_at_d [STREAMS][int];
   longint edge_request_cyc = 0;
   longint pclk_rise_ps = 0;
   int landing_bound = 0;
   int old_duration [STREAMS][3];
 
+  string library_case = "modeedge";
   int traced_stream = -1;
   bit ready_history [longint];
 
   always @(posedge pclk)
     pclk_rise_ps = longint'($realtime * 1000.0 + 0.5);
+
+  initial begin
+    for (int s = 0; s < STREAMS; s++) begin
+      next_number[s] = 0;
+      restart_mode[s] = MODE_OFF;
+      restart_first[s] = 0;
+    end
+  end
 
   // tready of the stream on trial, as each clk edge sees it
   always @(posedge clk) begin
@@ -2163,7 +2180,7 @@
         library_beat[s].push_back(src_beat[s][i]);
       end
       if (frame + 1 != LIBRARY_FRAMES) begin
-        report_error($sformatf("case modeedge stream %0d has %0d frames, the run needs %0d", s, frame + 1,
+        report_error($sformatf("case %s stream %0d has %0d frames, the run needs %0d", library_case, s, frame + 1,
                                LIBRARY_FRAMES));
         finish_run();
       end
@@ -2187,7 +2204,7 @@
     for (int s = 0; s < STREAMS; s++) begin
       for (int f = 0; f < LIBRARY_FRAMES; f++) begin
         if (library_mode[s][f] != layout[f]) begin
-          report_error($sformatf("case modeedge stream %0d frame %0d is %s, the run needs %s", s, f,
+          report_error($sformatf("case %s stream %0d frame %0d is %s, the run needs %s", library_case, s, f,
                                  mode_name(library_mode[s][f]), mode_name(layout[f])));
           finish_run();
         end
@@ -2234,7 +2251,7 @@
         first += library_packets[s][f];
       end
       if (first != exp_len[s].size()) begin
-        report_error($sformatf("case modeedge stream %0d holds %0d packets, its settings give %0d", s,
+        report_error($sformatf("case %s stream %0d holds %0d packets, its settings give %0d", library_case, s,
                                exp_len[s].size(), first));
         finish_run();
       end
@@ -2277,24 +2294,81 @@
     frame_number[s][k] = n;
   endfunction
 
-  // 1 when the shaper numbered frame k 0, 0 when it gave another number, -1 when the frame is missing
-  function automatic int numbered_zero(int s, int k);
-    if (!frame_number[s].exists(k))
-      return -1;
-    return frame_number[s][k] == 0 ? 1 : 0;
+  // Number of received frame k of stream s by the specification
+  // The write of a trial restarts the count at the first frame from restart_first on that takes
+  // the mode it wrote. Every other frame follows the one before it in the same sequence.
+  function automatic int library_number(int s, int k, int mode);
+    int n;
+    n = next_number[s];
+    if (restart_mode[s] != MODE_OFF && k >= restart_first[s] && mode == restart_mode[s]) begin
+      n = 0;
+      restart_mode[s] = MODE_OFF;
+    end
+    next_number[s] = n + 1;
+    expected_number[s][k] = n;
+    return n;
   endfunction
 
-  function automatic string number_name(int zero);
-    return zero < 0 ? "missing" : (zero > 0 ? "0" : "not 0");
+  function automatic string number_text(int s, int k);
+    if (!frame_number[s].exists(k))
+      return "missing";
+    if (frame_number[s][k] < 0)
+      return "unknown";
+    return $sformatf("%0d", frame_number[s][k]);
+  endfunction
+
+  // Note the restart that the trial's MODE write owes stream s
+  function automatic void expect_restart(int s, int mode, int first);
+    restart_mode[s] = mode;
+    restart_first[s] = first;
+  endfunction
+
+  function automatic bit opens_expected_frame(int s, int p, int frame);
+    if (frame >= mode_list[s].size())
+      return 1'b0;
+    if (mode_list[s][frame] == MODE_RAW)
+      return expect_raw_frame[s].exists(frame) && opens_library_frame(s, p, expect_raw_frame[s][frame]);
+    if (mode_list[s][frame] == MODE_CODED)
+      return expect_coded_frame[s].exists(frame) && opens_library_frame(s, p, expect_coded_frame[s][frame]);
+    return 1'b0;
+  endfunction
+
+  // Remove frame k of stream s, which sent no packet, and move the expectations after it down one
+  function automatic void drop_frame(int s, int k);
+    int last;
+    last = mode_list[s].size() - 1;
+    mode_list[s].delete(k);
+    droppable[s].delete(k);
+    for (int i = k; i < last; i++) begin
+      expect_raw_frame[s].delete(i);
+      expect_coded_frame[s].delete(i);
+      frame_start_ns[s].delete(i);
+      if (expect_raw_frame[s].exists(i + 1))
+        expect_raw_frame[s][i] = expect_raw_frame[s][i + 1];
+      if (expect_coded_frame[s].exists(i + 1))
+        expect_coded_frame[s][i] = expect_coded_frame[s][i + 1];
+      if (frame_start_ns[s].exists(i + 1))
+        frame_start_ns[s][i] = frame_start_ns[s][i + 1];
+    end
+    expect_raw_frame[s].delete(last);
+    expect_coded_frame[s].delete(last);
+    frame_start_ns[s].delete(last);
+    if (restart_first[s] > k)
+      restart_first[s]--;
+    frames_dropped[s]++;
   endfunction
 
   // Take the mode of a frame left open from the first packet that it sends
+  // A frame that the run lets drop is gone when the packet opens the frame after it instead.
   function automatic int resolve_frame_mode(int s, int frame, int p);
     int mode;
     if (expect_raw_frame[s].exists(frame) && opens_library_frame(s, p, expect_raw_frame[s][frame])) begin
       mode = MODE_RAW;
     end else if (expect_coded_frame[s].exists(frame) && opens_library_frame(s, p, expect_coded_frame[s][frame])) begin
       mode = MODE_CODED;
+    end else if (droppable[s].exists(frame) && opens_expected_frame(s, p, frame + 1)) begin
+      drop_frame(s, frame);
+      return mode_list[s][frame];
     end else begin
       mode = payload_word(p, 2) == pkts[p].length - PAYLOAD_HEADER_BYTES ? MODE_RAW : MODE_CODED;
       report_error($sformatf("%s opens frame %0d but is the first packet of neither mode, taken as %s", packet_name(p),
@@ -2328,14 +2402,14 @@
   task automatic wait_stream_frames(int s, int frame_count);
     longint deadline;
     deadline = cyc + EDGE_TIMEOUT;
-    while ((!source_done(s) || vid_valid[s] || frames[s].size() < frame_count || pend_count[s] > 0) &&
+    while ((!source_done(s) || vid_valid[s] || frames[s].size() + frames_dropped[s] < frame_count || pend_count[s] > 0) &&
            cyc < deadline) begin
       @(posedge clk);
       last_progress_cyc = cyc;
     end
     if (cyc >= deadline) begin
       report_error($sformatf("stream %0d: %0d of %0d beats taken and %0d of %0d frames sent after %0d cycles", s,
-                             head[s], src_beat[s].size(), frames[s].size(), frame_count, EDGE_TIMEOUT));
+                             head[s], src_beat[s].size(), frames[s].size(), frame_count - frames_dropped[s], EDGE_TIMEOUT));
       flush_request[s] = 1'b1;
       @(posedge clk);
       @(posedge clk);
@@ -2365,28 +2439,42 @@
   endtask
 
   // Check the wait of a start of frame in a new mode after the last beat of a frame in old_mode
-  function automatic void check_drain(int s, int old_mode, longint last, longint sof, string what);
-    int gap;
-    int low_bound;
-    int high_bound;
+  // The hold is counted from the last beat, or from the edge that first offered the start of frame
+  // when that came later.
+  function automatic int drain_bound(int s, int old_mode);
     int slice_lines;
     int budget;
+    if (old_mode != MODE_CODED)
+      return RAW_DRAIN_MAX;
+    slice_lines = sh_stream[s][2][7:0] == 0 ? 1 : int'(sh_stream[s][2][7:0]);
+    budget = int'(sh_budget[s][(int'(sh_stream[s][1][28:16]) - 1) / slice_lines][19:0]);
+    return 64 + (budget + 3) / 4 + 2;
+  endfunction
+
+  function automatic void check_drain(int s, int old_mode, longint last, longint offered, longint sof, string what);
+    int gap;
+    int held;
+    int low_bound;
+    int high_bound;
     gap = int'(sof - last);
-    if (old_mode == MODE_CODED) begin
-      slice_lines = sh_stream[s][2][7:0] == 0 ? 1 : int'(sh_stream[s][2][7:0]);
-      budget = int'(sh_budget[s][(int'(sh_stream[s][1][28:16]) - 1) / slice_lines][19:0]);
-      low_bound = DRAIN_MIN_CYCLES;
-      high_bound = 64 + (budget + 3) / 4 + 2;
-    end else begin
-      low_bound = RAW_DRAIN_MIN;
-      high_bound = RAW_DRAIN_MAX;
-    end
+    held = int'(sof - (offered > last ? offered : last)) - 1;
+    low_bound = old_mode == MODE_CODED ? DRAIN_MIN_CYCLES : RAW_DRAIN_MIN;
+    high_bound = drain_bound(s, old_mode);
     if (gap < low_bound)
       report_error($sformatf("stream %0d: %s taken %0d cycles after the last beat of the %s frame, before it can have drained (%0d)",
                              s, what, gap, mode_name(old_mode), low_bound));
-    if (gap - 1 > high_bound)
+    if (held > high_bound)
       report_error($sformatf("stream %0d: %s held for %0d cycles after the last beat of the %s frame, bound %0d", s, what,
-                             gap - 1, mode_name(old_mode), high_bound));
+                             held, mode_name(old_mode), high_bound));
+  endfunction
+
+  // A frame that belongs before the write follows the one before it without a drain
+  function automatic void check_no_drain(int s, int mode, longint last, longint sof, string what);
+    int low_bound;
+    low_bound = mode == MODE_CODED ? DRAIN_MIN_CYCLES : RAW_DRAIN_MIN;
+    if (sof - last >= low_bound)
+      report_error($sformatf("stream %0d: %s in the old mode taken %0d cycles after the last beat of the frame before it, as late as a drain (%0d)",
+                             s, what, int'(sof - last), low_bound));
   endfunction
 
   // One trial: the old frame's last beat is taken offset clk edges after the MODE write's request
@@ -2395,8 +2483,8 @@
     int k;
     int old_frame;
     int third_frame;
+    int third;
     int first [3];
-    int zero [3];
     int errors_before;
     longint start_ps;
     longint start_cyc;
@@ -2423,6 +2511,9 @@
       expect_raw_frame[s][k + 2] = third_frame;
     else
       expect_coded_frame[s][k + 2] = third_frame;
+    expect_restart(s, new_mode, k + 1);
+    droppable[s][k + 1] = 1'b1;
+    frames_dropped[s] = 0;
 
     // Pick the pclk edge of the setup phase, then release the video to meet it. A trial that misses
     // its offset by an edge is judged at the offset it had, and the sweep runs it again.
@@ -2447,93 +2538,134 @@
     #((setup_ps - 5000 - now_ps()) / 1000.0);
     timed_write(stream_addr(s, 16'h00), 32'(new_mode), trial.request, done);
     wait_stream_frames(s, k + 3);
+    trial.dropped = frames_dropped[s] > 0;
+    frames_dropped[s] = 0;
+    droppable[s].delete(k + 1);
+    third = trial.dropped ? k + 1 : k + 2;
 
     trial.stream = s;
     trial.from_mode = old_mode;
+    trial.first_frame = k;
     trial.done = done;
     trial.old_last = take_cycle[s].exists(first[1] - 1) ? take_cycle[s][first[1] - 1] : -1;
     trial.next_sof = take_cycle[s].exists(first[1]) ? take_cycle[s][first[1]] : -1;
     trial.next_last = take_cycle[s].exists(first[2] - 1) ? take_cycle[s][first[2] - 1] : -1;
     trial.third_sof = take_cycle[s].exists(first[2]) ? take_cycle[s][first[2]] : -1;
+    trial.third_offer = offer_cycle[s].exists(first[2]) ? offer_cycle[s][first[2]] : -1;
     trial.offset = int'(trial.old_last - trial.request);
-    trial.next_mode = k + 1 < mode_list[s].size() ? mode_list[s][k + 1] : MODE_EITHER;
+    if (trial.dropped)
+      trial.next_mode = MODE_OFF;
+    else
+      trial.next_mode = k + 1 < mode_list[s].size() ? mode_list[s][k + 1] : MODE_EITHER;
     if (trial.old_last >= 0)
       old_duration[s][old_mode] = int'(trial.old_last - release_cyc);
 
-    // the frame that takes the new mode must wait for the drain
-    if (trial.next_mode == new_mode) begin
-      check_drain(s, old_mode, trial.old_last, trial.next_sof, "start of frame in the new mode");
+    // A middle frame in the new mode is the restart and waits for the drain. One in the old mode
+    // follows at once, and the third frame waits instead. A dropped one is taken whole, and the
+    // third frame is the restart. The shaper's numbers are checked as each frame closes.
+    if (trial.dropped) begin
+      if (trial.next_last < 0)
+        report_error($sformatf("stream %0d: the dropped frame's beats were not all taken", s));
+      check_drain(s, old_mode, trial.old_last, trial.third_offer, trial.third_sof, "start of frame after the dropped frame");
+    end else if (trial.next_mode == new_mode) begin
+      check_drain(s, old_mode, trial.old_last, trial.old_last, trial.next_sof, "start of frame in the new mode");
     end else if (trial.next_mode == old_mode) begin
-      check_drain(s, old_mode, trial.next_last, trial.third_sof, "start of frame after the restart");
+      check_no_drain(s, old_mode, trial.old_last, trial.next_sof, "start of frame");
+      check_drain(s, old_mode, trial.next_last, trial.next_last, trial.third_sof, "start of frame after the restart");
     end else begin
       report_error($sformatf("stream %0d: the middle frame of the trial sent no packet", s));
     end
-    // One write restarts the shaper's frame count once. A middle frame in the new mode is frame 0.
-    // One taken before the write landed may be frame 0 if its first packet reached the shaper after
-    // the write, and the third frame is frame 0 otherwise.
-    for (int f = 0; f < 3; f++)
-      zero[f] = numbered_zero(s, k + f);
-    if (zero[0] != 0 || zero[1] < 0 || zero[2] < 0 ||
-        (trial.next_mode == new_mode ? zero[1] != 1 || zero[2] != 0 : zero[1] + zero[2] != 1))
-      report_error($sformatf("stream %0d: frames %0d, %0d and %0d (%s, %s, %s) are numbered %s, %s and %s by the shaper",
-                             s, k, k + 1, k + 2, mode_name(old_mode), mode_name(trial.next_mode), mode_name(new_mode),
-                             number_name(zero[0]), number_name(zero[1]), number_name(zero[2])));
-    for (int f = 0; f < 3; f += 2) begin
-      if (k + f < frames[s].size() && frames[s][k + f].mode != (f == 0 ? old_mode : new_mode))
-        report_error($sformatf("stream %0d frame %0d arrived %s, expected %s", s, k + f, mode_name(frames[s][k + f].mode),
-                               mode_name(f == 0 ? old_mode : new_mode)));
-    end
+    if (k < frames[s].size() && frames[s][k].mode != old_mode)
+      report_error($sformatf("stream %0d frame %0d arrived %s, expected %s", s, k, mode_name(frames[s][k].mode),
+                             mode_name(old_mode)));
+    if (third < frames[s].size() && frames[s][third].mode != new_mode)
+      report_error($sformatf("stream %0d frame %0d arrived %s, expected %s", s, third, mode_name(frames[s][third].mode),
+                             mode_name(new_mode)));
 
     trial.errors = error_count - errors_before;
-    $display("[tb] stream %0d %s to %s, request at edge %0d, pready by %0d: old frame's last beat %0d edges after the request, next frame %s taken %0d later, third %0d after its last beat: %s",
+    $display("[tb] stream %0d %s to %s, request at edge %0d, pready by %0d: old frame's last beat %0d edges after the request, next frame %s taken %0d later, third %0d after its last beat, numbered %s, %s, %s: %s",
              s, mode_name(old_mode), mode_name(new_mode), trial.request, int'(done - trial.request), trial.offset,
-             mode_name(trial.next_mode), int'(trial.next_sof - trial.old_last), int'(trial.third_sof - trial.next_last),
+             trial.dropped ? "dropped" : mode_name(trial.next_mode), int'(trial.next_sof - trial.old_last),
+             int'(trial.third_sof - trial.next_last), number_text(s, k),
+             trial.dropped ? "none" : number_text(s, k + 1), number_text(s, third),
              trial.errors == 0 ? "pass" : $sformatf("FAIL, %0d errors", trial.errors));
     if (trial.errors > 0)
       $display("[tb]   tready at edges %0d to %0d: %s", trial.old_last - 2, trial.next_sof + 1,
                ready_trace(trial.old_last - 2, trial.next_sof + 1));
+    if (trial.errors > 0 && trial.dropped)
+      $display("[tb]   tready at edges %0d to %0d: %s", trial.next_last - 2, trial.third_sof + 1,
+               ready_trace(trial.next_last - 2, trial.third_sof + 1));
     edge_trials.push_back(trial);
   endtask
 
   // Find where the write lands from the outcomes and check that the window held the offsets
+  // A middle start of frame in the old mode was taken at the landing edge or before it, and a
+  // dropped one at the edge after it. One in the new mode was held back, so the edge at which the
+  // old mode takes it lies two edges or more after the landing. The request crosses from pclk into
+  // clk through synchronizers, so its landing can move by one edge from trial to trial with the
+  // phase of the two clocks. Every trial must fit a landing within one pair of adjacent edges.
   function automatic void judge_edges(int s, int old_mode, output int landing_low, output int landing_high);
     int natural;
     int offset_seen [int];
+    int at_d [int];
     bit natural_same;
+    bit fits;
+    int sof_edge;
+    int trial_low;
+    int trial_high;
+    int dropped;
+    int d;
+    string counts;
     edge_trial_t trial;
     natural = -1;
     natural_same = 1'b1;
-    landing_low = 0;
-    landing_high = landing_bound;
+    dropped = 0;
 
-    // A middle frame in the old mode was taken at or before the landing edge, and one in the new
-    // mode after it, at the edge where the old mode would have taken it.
+    // take the free taking of a start of frame from the frames in the old mode
     foreach (edge_trials[i]) begin
       trial = edge_trials[i];
       if (trial.stream != s || trial.from_mode != old_mode)
         continue;
       offset_seen[trial.offset] = 1;
-      if (trial.next_mode == old_mode) begin
+      if (trial.next_mode == old_mode || trial.dropped) begin
         if (natural >= 0 && natural != int'(trial.next_sof - trial.old_last))
           natural_same = 1'b0;
         natural = int'(trial.next_sof - trial.old_last);
-        if (int'(trial.next_sof - trial.request) > landing_low)
-          landing_low = int'(trial.next_sof - trial.request);
       end
     end
-    if (natural >= 0 && natural_same) begin
+
+    // find the lowest pair of landing edges that every trial fits
+    landing_low = 1;
+    landing_high = 0;
+    for (int base = 0; base <= landing_bound && landing_low > landing_high; base++) begin
+      fits = 1'b1;
       foreach (edge_trials[i]) begin
         trial = edge_trials[i];
-        if (trial.stream == s && trial.from_mode == old_mode && trial.next_mode != old_mode &&
-            trial.offset + natural - 1 < landing_high)
-          landing_high = trial.offset + natural - 1;
+        if (trial.stream != s || trial.from_mode != old_mode)
+          continue;
+        trial_low = -1000000;
+        trial_high = 1000000;
+        if (trial.dropped) begin
+          trial_low = int'(trial.next_sof - trial.request) - 1;
+          trial_high = trial_low;
+        end else if (trial.next_mode == old_mode) begin
+          trial_low = int'(trial.next_sof - trial.request);
+        end else if (natural >= 0 && natural_same) begin
+          trial_high = trial.offset + natural - 2;
+        end
+        if (trial_high < base || trial_low > base + 1)
+          fits = 1'b0;
+      end
+      if (fits) begin
+        landing_low = base;
+        landing_high = base + 1;
       end
     end
-    $display("[tb] stream %0d from %s: start of frame taken %s after the old frame's last beat when the write is late, write lands %0d to %0d edges after its request",
+    $display("[tb] stream %0d from %s: start of frame taken %s after the old frame's last beat when not held, write lands %0d to %0d edges after its request",
              s, mode_name(old_mode), natural < 0 ? "never" : (natural_same ? $sformatf("%0d edges", natural) : "at varying edges"),
              landing_low, landing_high);
     if (landing_low > landing_high)
-      report_error($sformatf("stream %0d from %s: no landing edge fits every trial", s, mode_name(old_mode)));
+      report_error($sformatf("stream %0d from %s: no pair of adjacent landing edges fits every trial", s, mode_name(old_mode)));
 
     // every landing from EDGE_SPAN before the offered start of frame to EDGE_SPAN after it
     for (int offset = landing_low - EDGE_SPAN; offset <= landing_high + EDGE_SPAN; offset++) begin
@@ -2542,17 +2674,62 @@
                                s, mode_name(old_mode), offset));
     end
 
-    // list the trials by where the write landed
-    if (landing_low == landing_high) begin
-      foreach (edge_trials[i]) begin
-        trial = edge_trials[i];
-        if (trial.stream == s && trial.from_mode == old_mode && trial.offset >= landing_low - EDGE_SPAN &&
-            trial.offset <= landing_low + EDGE_SPAN)
-          $display("[tb]   write lands %3d edges after the start of frame is offered: next frame %s, taken %0d edges after the last beat, %s",
-                   landing_low - trial.offset, mode_name(trial.next_mode), int'(trial.next_sof - trial.old_last),
-                   trial.errors == 0 ? "pass" : "FAIL");
-      end
+    // List the trials by d, the transfer edge of the middle start of frame less the landing edge.
+    // A frame held back counts at the edge where it would have been taken without the write. The
+    // search above has held each outcome to the table for a landing within the pair.
+    if (natural < 0 || !natural_same)
+      return;
+    foreach (edge_trials[i]) begin
+      trial = edge_trials[i];
+      if (trial.stream != s || trial.from_mode != old_mode || trial.offset < landing_low - EDGE_SPAN ||
+          trial.offset > landing_high + EDGE_SPAN)
+        continue;
+      if (trial.next_mode == old_mode || trial.dropped)
+        sof_edge = int'(trial.next_sof - trial.request);
+      else
+        sof_edge = trial.offset + natural;
+      $display("[tb]   d %0d to %0d: next frame %s, taken %0d edges after the last beat, then %s frame taken %0d edges after it, numbered %s, %s",
+               sof_edge - landing_high, sof_edge - landing_low,
+               trial.dropped ? "dropped" : mode_name(trial.next_mode), int'(trial.next_sof - trial.old_last),
+               trial.third_sof < 0 ? "no" : (trial.dropped ? "the restart's" : "the third"),
+               int'(trial.third_sof - trial.old_last),
+               trial.dropped ? number_text(s, trial.first_frame + 1) : $sformatf("%s, %s", number_text(s, trial.first_frame + 1),
+                                                                               number_text(s, trial.first_frame + 2)),
+               trial.errors == 0 ? "pass" : "FAIL");
+      d = sof_edge - landing_low;
+      at_d[d] = at_d.exists(d) ? at_d[d] + 1 : 1;
+      if (trial.dropped)
+        dropped++;
     end
+
+    // count the trials at each d from the lower landing
+    counts = "";
+    foreach (at_d[d])
+      counts = {counts, counts == "" ? "" : ", ", $sformatf("%0d at %0d", at_d[d], d)};
+    $display("[tb] stream %0d from %s: trials by d from the lower landing: %s, %0d dropped", s, mode_name(old_mode), counts, dropped);
+    foreach (at_d[d])
+      trials_at_d[s][d] = (trials_at_d[s].exists(d) ? trials_at_d[s][d] : 0) + at_d[d];
+    if (dropped == 0)
+      report_error($sformatf("stream %0d from %s: no trial put its start of frame at d = 1", s, mode_name(old_mode)));
+  endfunction
+
+  // 1 when a trial of stream s from old_mode dropped its middle frame
+  function automatic bit trial_dropped(int s, int old_mode);
+    foreach (edge_trials[i])
+      if (edge_trials[i].stream == s && edge_trials[i].from_mode == old_mode && edge_trials[i].dropped)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Latest offset of stream s from old_mode whose middle frame kept the old mode
+  function automatic int last_old_offset(int s, int old_mode);
+    int offset;
+    offset = -1000000;
+    foreach (edge_trials[i])
+      if (edge_trials[i].stream == s && edge_trials[i].from_mode == old_mode && edge_trials[i].next_mode == old_mode &&
+          !edge_trials[i].dropped && edge_trials[i].offset > offset)
+        offset = edge_trials[i].offset;
+    return offset;
   endfunction
 
   task automatic run_modeedge();
@@ -2563,6 +2740,8 @@
     int landing_low [2];
     int landing_high [2];
     bit hit [2];
+    int at_d [int];
+    string counts;
     edge_trial_t trial;
     watchdog_limit = 3_000_000;
     errors_shown = 200;
@@ -2572,6 +2751,8 @@
     shadow_frame_modes = 1'b0;
     record_takes = 1'b1;
     ptp_lead_ns = 1_000_000;
+    // The case's frame period of 100.5 ns keeps frames 1 and up in one RTP tick, so here the
+    // timestamps tell frame 0 from the others and no more.
     load_case("modeedge");
     build_library();
 
@@ -2607,6 +2788,13 @@
           hit[1] |= trial.offset == offset;
         end
       end
+      // Repeat the trials at the edge of the old mode until one falls at d = 1, because the
+      // landing moves by an edge with the phase of the two clocks
+      for (int tries = 0; tries < DROP_TRIES && !trial_dropped(s, MODE_CODED); tries++)
+        edge_trial(s, MODE_CODED, last_old_offset(s, MODE_CODED) + tries % 2, trial);
+      for (int tries = 0; tries < DROP_TRIES && !trial_dropped(s, MODE_RAW); tries++)
+        edge_trial(s, MODE_RAW, last_old_offset(s, MODE_RAW) + tries % 2, trial);
+
       judge_edges(s, MODE_CODED, landing_low[0], landing_high[0]);
       judge_edges(s, MODE_RAW, landing_low[1], landing_high[1]);
 
@@ -2617,6 +2805,792 @@
         $display("[tb] old frames of the other streams end %0d to %0d edges after the request", window_low, window_high);
       end
     end
-    $display("[tb] %0d trials, %0d with errors", edge_trials.size(), edge_trials.sum() with (int'(item.errors > 0)));
+
+    // list each stream's trials by d, both directions together
+    for (int s = 0; s < STREAMS; s++) begin
+      at_d = trials_at_d[s];
+      counts = "";
+      foreach (at_d[d])
+        counts = {counts, counts == "" ? "" : ", ", $sformatf("%0d at %0d", at_d[d], d)};
+      $display("[tb] stream %0d trials by d: %s", s, counts == "" ? "none, the landing is not known" : counts);
+    end
+    $display("[tb] %0d trials, %0d with errors, %0d with the middle frame dropped", edge_trials.size(),
+             edge_trials.sum() with (int'(item.errors > 0)), edge_trials.sum() with (int'(item.dropped)));
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // frame numbers around a MODE write after an accepted start of frame
+
+  // Each trial sends picture 0 with its start of frame taken lead edges before the MODE write's
+  // request, then picture 1 in the mode written. Leads run from a few edges after the request,
+  // where the write lands before the start of frame, to 400 edges before it.
+  localparam int NUMBER_LEAD_LOW = -10;
+  localparam int NUMBER_LEAD_HIGH = 400;
+  localparam int NUMBER_OFFSET_HIGH = 400;
+  localparam int NUMBER_QUIET = 32;
+  localparam longint BUS_SLOT_PS = 90000;
+
+  // A trial's frames are done this many edges after its MODE request or the end of its first
+  // frame, whichever is later, and the next trial's start of frame is planned no sooner.
+  localparam int NUMBER_TAIL = 1100;
+
+  // From this lead on the write lands well after the start of frame, so the frame in progress must
+  // keep the old mode, and START_NS for the next trial is written without waiting for its first packet.
+  localparam int NUMBER_LEAD_SAFE = 8;
+
+  // Packet 0 of frame 1 falls due this many edges after its start of frame. Its packets are then
+  // mostly complete before they are due, so a frame numbered too low leaves early. The raw figure is
+  // kept below the raw frame's 96 beats so that its slots free up in time for the next frame. Near
+  // the landing the frame in progress may take the new mode and become frame 0, and the next frame
+  // is then frame 1 with that due time. The raw figure is used there too, because a raw frame 1
+  // waiting 300 edges behind a raw frame 0 can overrun its stream's eight slots.
+  localparam int NUMBER_DUE_CODED = 300;
+  localparam int NUMBER_DUE_RAW = 80;
+
+  number_trial_t number_trials [$];
+  longint bus_booked [$];
+  int number_from [STREAMS][$];
+  int number_lead [STREAMS][$];
+  longint planned_setup [STREAMS];
+  longint planned_request [STREAMS];
+  int stream_mode [STREAMS];
+  int lead_ins [STREAMS];
+
+  // Book the APB bus for one write at the first free pclk rise from earliest on, return that edge
+  // Trials book their writes ahead, so each write gets a slot of its own and its request edge is
+  // known before the video is released.
+  function automatic longint book_bus(longint earliest_ps);
+    longint setup;
+    bit clash;
+    while (bus_booked.size() > 0 && bus_booked[0] < now_ps() - BUS_SLOT_PS)
+      void'(bus_booked.pop_front());
+    if (earliest_ps < now_ps() + 10000)
+      earliest_ps = now_ps() + 10000;
+    setup = pclk_rise_ps;
+    while (setup < earliest_ps)
+      setup += 10000;
+    forever begin
+      clash = 1'b0;
+      foreach (bus_booked[i]) begin
+        if (bus_booked[i] > setup - BUS_SLOT_PS && bus_booked[i] < setup + BUS_SLOT_PS)
+          clash = 1'b1;
+      end
+      if (!clash)
+        break;
+      setup += 10000;
+    end
+    bus_booked.push_back(setup);
+    bus_booked.sort();
+    return setup;
+  endfunction
+
+  task automatic bus_write(longint setup_ps, logic [15:0] addr, logic [31:0] data, output longint request,
+                           output longint done);
+    #((setup_ps - 5000 - now_ps()) / 1000.0);
+    timed_write(addr, data, request, done);
+    if (now_ps() > setup_ps + BUS_SLOT_PS - 10000)
+      report_error($sformatf("APB write to 0x%04h ran past its %0d ns slot", addr, BUS_SLOT_PS / 1000));
+  endtask
+
+  function automatic longint ptp_at_edge(longint clk_edge);
+    return ptp_shown_ns + (clk_edge - edge_before(now_ps())) * period_ps / 1000;
+  endfunction
+
+  // Book the MODE write of trial index of stream s with its start of frame at earliest_sof or
+  // later, and give the START_NS that puts packet 0 of its frame 1 due ahead of that start
+  task automatic plan_trial(int s, int index, longint earliest_sof, output longint start);
+    longint sof;
+    planned_setup[s] = book_bus((earliest_sof + number_lead[s][index]) * period_ps);
+    planned_request[s] = edge_before(planned_setup[s] + 10000) + 1;
+    sof = planned_request[s] - number_lead[s][index];
+    start = ptp_at_edge(sof) +
+            longint'(number_from[s][index] == MODE_CODED && number_lead[s][index] >= NUMBER_LEAD_SAFE ?
+                     NUMBER_DUE_CODED : NUMBER_DUE_RAW) * period_ps / 1000 -
+            longint'(sh_stream[s][4]) - longint'(sh_stream[s][7]) -
+            longint'({sh_stream[s][10][15:0], sh_stream[s][9]}) * 1_000_000_000;
+    if (start < 0 || start >= 1_000_000_000) begin
+      report_error($sformatf("stream %0d: frame time %0d ns falls outside the second of START_SEC", s, start));
+      finish_run();
+    end
+  endtask
+
+  // wait until stream s has taken its beats and closed frames up to frame_count, or time runs out
+  task automatic wait_number_frames(int s, int frame_count);
+    longint deadline;
+    deadline = cyc + EDGE_TIMEOUT;
+    while ((!source_done(s) || vid_valid[s] || frames[s].size() + frames_dropped[s] < frame_count || pend_count[s] > 0) &&
+           cyc < deadline) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    if (cyc >= deadline) begin
+      error_stream = s;
+      report_error($sformatf("stream %0d: %0d of %0d beats taken and %0d of %0d frames sent after %0d cycles", s,
+                             head[s], src_beat[s].size(), frames[s].size(), frame_count - frames_dropped[s], EDGE_TIMEOUT));
+      error_stream = -1;
+      flush_request[s] = 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      while (pend_count[s] > 0)
+        flush_frame(s, 1'b0);
+    end
+    repeat (NUMBER_QUIET) @(posedge clk);
+    resync_frames(s);
+  endtask
+
+  // Send picture 0 as frame 0 of a restart, with START_NS set for the next trial
+  // START_NS is written only while the stream is idle or between a frame and the first frame of a
+  // restart, so frame n is F(0) plus n periods whichever frame's START_NS the frame time is taken from.
+  task automatic lead_in(int s, bit restart, int index);
+    int k;
+    longint start;
+    longint start_setup;
+    longint mode_setup;
+    longint request;
+    longint done;
+    start_setup = book_bus(now_ps() + 20000);
+    if (restart)
+      mode_setup = book_bus(start_setup + BUS_SLOT_PS);
+    plan_trial(s, index, edge_before(now_ps()) + 400 + NUMBER_TAIL, start);
+    lead_ins[s]++;
+
+    k = mode_list[s].size();
+    mode_list[s].push_back(stream_mode[s]);
+    if (stream_mode[s] == MODE_CODED)
+      expect_coded_frame[s][k] = 0;
+    else
+      expect_raw_frame[s][k] = 3;
+    frame_start_ns[s][k] = start;
+    if (restart)
+      expect_restart(s, stream_mode[s], k);
+    gate_frame[s] = next_src_frame[s];
+    void'(queue_library_frame(s, stream_mode[s] == MODE_CODED ? 0 : 3));
+    bus_write(start_setup, stream_addr(s, 16'h20), 32'(start), request, done);
+    if (restart)
+      bus_write(mode_setup, stream_addr(s, 16'h00), 32'(stream_mode[s]), request, done);
+    gate_frame[s] = 32'h7fff_ffff;
+    wait_number_frames(s, k + 1);
+  endtask
+
+  // One trial: the frame in progress, picture 0 in the stream's mode, and the next, picture 1
+  // The trial's MODE write was booked by the one before it. START_NS for the next trial is written
+  // after the write when the frame in progress must keep the old mode, and otherwise once its first
+  // packet shows that it did. A frame in progress that took the new mode, or was dropped, leaves the
+  // next trial unplanned, and a lead-in restarts the stream. A dropped frame shows only when the
+  // next frame's first packet arrives, so the wait for it runs out after EDGE_TIMEOUT edges and the
+  // next frame is offered that late.
+  task automatic number_trial(int s, int index);
+    int from_mode;
+    int new_mode;
+    int lead;
+    int k;
+    int first [2];
+    int errors_before;
+    int held;
+    int next;
+    longint sof;
+    longint start;
+    longint start_setup;
+    longint decided;
+    longint request;
+    longint done;
+    bit next_planned;
+    number_trial_t trial;
+
+    from_mode = number_from[s][index];
+    lead = number_lead[s][index];
+    new_mode = from_mode == MODE_CODED ? MODE_RAW : MODE_CODED;
+    k = mode_list[s].size();
+    errors_before = stream_errors[s];
+    mode_list[s].push_back(MODE_EITHER);
+    mode_list[s].push_back(new_mode);
+    expect_coded_frame[s][k] = 0;
+    expect_raw_frame[s][k] = 3;
+    if (new_mode == MODE_RAW)
+      expect_raw_frame[s][k + 1] = 1;
+    else
+      expect_coded_frame[s][k + 1] = 4;
+    expect_restart(s, new_mode, k);
+    droppable[s][k] = 1'b1;
+    frames_dropped[s] = 0;
+    frame_start_ns[s][k] = longint'(sh_stream[s][8][29:0]);
+    if (stream_mode[s] != from_mode)
+      report_error($sformatf("stream %0d is %s, the trial starts from %s", s, mode_name(stream_mode[s]),
+                             mode_name(from_mode)));
+
+    // release the frame in progress for its edge, hold the next one until the writes are done
+    sof = planned_request[s] - lead;
+    if (edge_before(now_ps()) + 2 > sof)
+      report_error($sformatf("stream %0d: the trial before ran past the start of frame planned at edge %0d", s, sof));
+    sof_release[s] = sof - 1;
+    gate_frame[s] = next_src_frame[s] + 1;
+    first[0] = queue_library_frame(s, 0);
+    first[1] = queue_library_frame(s, new_mode == MODE_RAW ? 1 : 4);
+    bus_write(planned_setup[s], stream_addr(s, 16'h00), 32'(new_mode), trial.request, trial.done);
+    stream_mode[s] = new_mode;
+
+    // START_NS for the next trial
+    next_planned = 1'b0;
+    if (lead < NUMBER_LEAD_SAFE) begin
+      decided = cyc + EDGE_TIMEOUT;
+      while (mode_list[s][k] == MODE_EITHER && cyc < decided)
+        @(posedge clk);
+    end
+    if (index + 1 < number_lead[s].size() && (lead >= NUMBER_LEAD_SAFE || mode_list[s][k] == from_mode)) begin
+      start_setup = book_bus(now_ps() + 20000);
+      plan_trial(s, index + 1, (trial.request > sof + 400 ? trial.request : sof + 400) + NUMBER_TAIL, start);
+      bus_write(start_setup, stream_addr(s, 16'h20), 32'(start), request, done);
+      next_planned = 1'b1;
+    end
+    frame_start_ns[s][k + 1] = longint'(sh_stream[s][8][29:0]);
+    gate_frame[s] = 32'h7fff_ffff;
+    wait_number_frames(s, k + 2);
+    trial.dropped = frames_dropped[s] > 0;
+    frames_dropped[s] = 0;
+    droppable[s].delete(k);
+    next = trial.dropped ? k : k + 1;
+
+    trial.stream = s;
+    trial.from_mode = from_mode;
+    trial.first_frame = k;
+    trial.sof = take_cycle[s].exists(first[0]) ? take_cycle[s][first[0]] : -1;
+    trial.last = take_cycle[s].exists(first[1] - 1) ? take_cycle[s][first[1] - 1] : -1;
+    trial.next_offer = offer_cycle[s].exists(first[1]) ? offer_cycle[s][first[1]] : -1;
+    trial.next_sof = take_cycle[s].exists(first[1]) ? take_cycle[s][first[1]] : -1;
+    trial.lead = int'(trial.request - trial.sof);
+    trial.first_mode = k < frames[s].size() && !trial.dropped ? frames[s][k].mode : MODE_OFF;
+
+    // The stream had drained, so the start of frame goes in at once. A frame that keeps the old
+    // mode is followed by the restart after its drain. One that took the new mode is the restart
+    // itself, and the next frame follows it without a wait. A dropped one is taken whole and the
+    // next frame is the restart, after the drain.
+    error_stream = s;
+    if (trial.sof != sof)
+      report_error($sformatf("stream %0d: start of frame taken at edge %0d, offered for edge %0d on an idle stream", s,
+                             trial.sof, sof));
+    held = int'(trial.next_sof - (trial.next_offer > trial.last ? trial.next_offer : trial.last)) - 1;
+    if (trial.dropped) begin
+      if (trial.last < 0)
+        report_error($sformatf("stream %0d: the dropped frame's beats were not all taken", s));
+      if (held > drain_bound(s, from_mode))
+        report_error($sformatf("stream %0d: start of frame held %0d cycles after the dropped %s frame, bound %0d", s,
+                               held, mode_name(from_mode), drain_bound(s, from_mode)));
+      if (next < frames[s].size() && frames[s][next].mode != new_mode)
+        report_error($sformatf("stream %0d: the restart after the dropped frame arrived %s, expected %s", s,
+                               mode_name(frames[s][next].mode), mode_name(new_mode)));
+    end else if (trial.first_mode == from_mode) begin
+      check_drain(s, from_mode, trial.last, trial.next_offer, trial.next_sof, "start of frame after the restart");
+    end else if (trial.first_mode == new_mode) begin
+      if (held >= (new_mode == MODE_CODED ? DRAIN_MIN_CYCLES : RAW_DRAIN_MIN))
+        report_error($sformatf("stream %0d: start of frame held %0d cycles after the restart's first frame, with no write pending",
+                               s, held));
+    end else begin
+      report_error($sformatf("stream %0d: the frame in progress sent no packet", s));
+    end
+    error_stream = -1;
+
+    trial.errors = stream_errors[s] - errors_before;
+    number_trials.push_back(trial);
+    $display("[tb] stream %0d %s to %s, request %0d edges after the start of frame: %s, then %s frame %s taken %0d edges after its last beat, held %0d: %s",
+             s, mode_name(from_mode), mode_name(new_mode), trial.lead,
+             trial.dropped ? "frame dropped" : $sformatf("%s frame %s", mode_name(trial.first_mode), number_text(s, k)),
+             next < frames[s].size() ? mode_name(frames[s][next].mode) : "no", number_text(s, next),
+             int'(trial.next_sof - trial.last), held, trial.errors == 0 ? "pass" : $sformatf("FAIL, %0d errors", trial.errors));
+    if (!next_planned && index + 1 < number_lead[s].size())
+      lead_in(s, 1'b1, index + 1);
+  endtask
+
+  // Send picture 0 compressed as frame 0, then every trial from both modes
+  task automatic number_sweep(int s);
+    for (int lead = NUMBER_LEAD_LOW; lead <= NUMBER_LEAD_HIGH; lead++) begin
+      number_from[s].push_back(MODE_CODED);
+      number_lead[s].push_back(lead);
+      number_from[s].push_back(MODE_RAW);
+      number_lead[s].push_back(lead);
+    end
+    stream_mode[s] = MODE_CODED;
+    lead_in(s, 1'b0, 0);
+    for (int i = 0; i < number_lead[s].size(); i++)
+      number_trial(s, i);
+  endtask
+
+  function automatic string offset_ranges(int offsets [$]);
+    string text;
+    int from;
+    text = "";
+    for (int i = 0; i < offsets.size(); i++) begin
+      from = offsets[i];
+      while (i + 1 < offsets.size() && offsets[i + 1] == offsets[i] + 1)
+        i++;
+      text = {text, text == "" ? "" : ", ", from == offsets[i] ? $sformatf("%0d", from) : $sformatf("%0d to %0d", from, offsets[i])};
+    end
+    return text;
+  endfunction
+
+  // Find where stream s's writes land, then check that each landing from 0 to 400 edges after a
+  // start of frame was tried from both modes, and list the landings whose trials failed
+  // The frame in progress keeps the old mode when the write lands at or after its start of frame
+  // edge, is dropped when the write lands at the edge before, and takes the new one when the write
+  // lands earlier.
+  function automatic void judge_numbers(int s);
+    int landing_low;
+    int landing_high;
+    int old_lead;
+    int new_lead;
+    int tried [int];
+    int failed [$];
+    int count;
+    int dropped;
+    number_trial_t trial;
+    landing_low = 0;
+    landing_high = 0;
+    old_lead = 32'h7fff_ffff;
+    new_lead = -32'h7fff_ffff;
+    foreach (number_trials[i]) begin
+      trial = number_trials[i];
+      if (trial.stream == s && int'(trial.done - trial.request) > landing_high)
+        landing_high = int'(trial.done - trial.request);
+    end
+    foreach (number_trials[i]) begin
+      trial = number_trials[i];
+      if (trial.stream != s)
+        continue;
+      if (trial.dropped) begin
+        if (-1 - trial.lead > landing_low)
+          landing_low = -1 - trial.lead;
+        if (-1 - trial.lead < landing_high)
+          landing_high = -1 - trial.lead;
+      end else if (trial.first_mode == trial.from_mode) begin
+        if (-trial.lead > landing_low)
+          landing_low = -trial.lead;
+        if (trial.lead < old_lead)
+          old_lead = trial.lead;
+      end else if (trial.first_mode != MODE_OFF) begin
+        if (-2 - trial.lead < landing_high)
+          landing_high = -2 - trial.lead;
+        if (trial.lead > new_lead)
+          new_lead = trial.lead;
+      end
+    end
+    $display("[tb] stream %0d: writes land %0d to %0d edges after their request, %0d lead-ins", s, landing_low,
+             landing_high, lead_ins[s]);
+    if (landing_low > landing_high) begin
+      report_error($sformatf("stream %0d: no landing edge fits every trial, the frame in progress kept the old mode with the request %0d edges after its start of frame and took the new one at %0d, dropped trials give %0d to %0d",
+                             s, old_lead, new_lead, landing_low, landing_high));
+      landing_high = landing_low;
+    end
+
+    for (int from_mode = MODE_RAW; from_mode <= MODE_CODED; from_mode++) begin
+      tried.delete();
+      failed.delete();
+      count = 0;
+      dropped = 0;
+      foreach (number_trials[i]) begin
+        trial = number_trials[i];
+        if (trial.stream != s || trial.from_mode != from_mode)
+          continue;
+        count++;
+        dropped += trial.dropped;
+        tried[trial.lead] = tried.exists(trial.lead) ? tried[trial.lead] + 1 : 1;
+        if (trial.errors > 0)
+          failed.push_back(trial.lead + landing_low);
+      end
+      for (int lead = -landing_high; lead <= NUMBER_OFFSET_HIGH - landing_low; lead++) begin
+        if (!tried.exists(lead))
+          report_error($sformatf("stream %0d from %s: no trial with the request %0d edges after the start of frame", s,
+                                 mode_name(from_mode), lead));
+      end
+      failed.sort();
+      $display("[tb] stream %0d from %s: %0d trials, %0d dropped, failed with the write landing %s edges after the start of frame%s", s,
+               mode_name(from_mode), count, dropped, failed.size() == 0 ? "no" : offset_ranges(failed),
+               landing_low == landing_high ? "" : " (by the earliest landing)");
+      if (landing_low == landing_high && dropped != (tried.exists(-landing_low - 1) ? tried[-landing_low - 1] : 0))
+        report_error($sformatf("stream %0d from %s: %0d trials dropped, the landing puts %0d at d = 1", s,
+                               mode_name(from_mode), dropped, tried.exists(-landing_low - 1) ? tried[-landing_low - 1] : 0));
+    end
+  endfunction
+
+  task automatic run_framenum();
+    logic [31:0] status;
+    longint request;
+    longint done;
+    longint second;
+    longint unsigned period;
+    watchdog_limit = 8_000_000;
+    errors_shown = 200;
+    case_run = 1'b1;
+    library_run = 1'b1;
+    use_mode_list = 1'b1;
+    shadow_frame_modes = 1'b0;
+    record_takes = 1'b1;
+    library_case = "framenum";
+    load_case("framenum");
+    build_library();
+
+    power_on_reset();
+    check_id();
+    if (id_value[15:8] != meta_mem[0][7:0])
+      report_error($sformatf("case framenum assumes %0d encoders, ID register gives %0d", meta_mem[0], id_value[15:8]));
+
+    // set every stream up, timing the register writes
+    for (int i = 0; i < case_regs.size() && !case_tag(i); i++) begin
+      timed_write(case_regs[i][47:32], case_regs[i][31:0], request, done);
+      if (case_regs[i][47:32] < 16'h1000 && int'(done - request) > landing_bound)
+        landing_bound = int'(done - request);
+    end
+    place_library_packets();
+
+    // Frames of one stream must not share an RTP timestamp, so the period must pass a 90 kHz tick.
+    for (int s = 0; s < STREAMS; s++) begin
+      period = longint'(sh_stream[s][4]) * 65536 + longint'(sh_stream[s][5][15:0]);
+      if (period * 9 <= 64'd100_000 * 65536) begin
+        report_error($sformatf("case framenum stream %0d: a frame period of %0d/65536 ns is within one RTP tick", s,
+                               period));
+        finish_run();
+      end
+    end
+
+    // Start 1 ms into the second of START_SEC. Every frame time lies in that second.
+    second = longint'({sh_stream[0][10][15:0], sh_stream[0][9]});
+    set_ptp(second, 1_000_000);
+    repeat (2) @(posedge clk);
+    $display("[tb] register writes are done by %0d clk edges after their request, PTP time set to %0d s 1000000 ns",
+             landing_bound, second);
+
+    // Sweep one stream at a time. Raw frames of several streams at a beat a cycle outrun the link
+    // and overflow their slots.
+    for (int s = 0; s < STREAMS; s++)
+      number_sweep(s);
+
+    for (int s = 0; s < STREAMS; s++)
+      judge_numbers(s);
+    $display("[tb] %0d trials, %0d with errors", number_trials.size(), number_trials.sum() with (int'(item.errors > 0)));
+    reg_read(16'h0004, status);
+    $display("[tb] IRQ_STATUS 0x%08h", status);
+    if (status[3:0] != 0)
+      report_error($sformatf("packet buffer overflow on streams 0x%h", status[3:0]));
+    if (status[11:8] != 0)
+      report_error($sformatf("cut-short bits 0x%h in IRQ_STATUS, no frame was cut", status[11:8]));
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // frame numbers after restarts whose first frames are lost to a full packet buffer
+
+  // Stream 2 codes 24 bytes a packet, so a compressed frame is four packets and two old frames
+  // fill its eight slots exactly.
+  localparam int LOST_STREAM = 2;
+  localparam int LOST_SLOTS = 8;
+  localparam int LOST_DUE_LEAD = 700;
+  localparam int LOST_SETTLE = 400;
+  localparam int LOST_WAIT = 40000;
+
+  // The old frames that fill the slots fall due this many edges after the first of them is
+  // released. No packet is read from a slot before then, so the count of full slots does not
+  // depend on how far the transmit unit reads ahead into a packet that mac_tready holds back.
+  localparam int LOST_FILL_LEAD = 6000;
+
+  int lost_expected_packets = 0;
+  int lost_cases = 0;
+  int lost_failed_cases = 0;
+
+  // Library frame of picture 0, 1 or 2 in a mode
+  function automatic int picture_frame(int mode, int picture);
+    int coded [3] = '{0, 4, 5};
+    int raw [3] = '{3, 1, 2};
+    return mode == MODE_CODED ? coded[picture] : raw[picture];
+  endfunction
+
+  function automatic longint edge_at_ptp(longint ns);
+    return edge_before(now_ps()) + ((ns - ptp_shown_ns) * 1000 + period_ps - 1) / period_ps;
+  endfunction
+
+  function automatic longint due_edge(int s, int n, int k);
+    return edge_at_ptp(due_ns(s, n, 0, k));
+  endfunction
+
+  // START_NS that puts packet 0 of frame 0 due LOST_DUE_LEAD edges after a start of frame at sof
+  function automatic longint start_for_sof(int s, longint sof);
+    longint start;
+    start = ptp_at_edge(sof + LOST_DUE_LEAD) - longint'(sh_stream[s][7]) -
+            longint'({sh_stream[s][10][15:0], sh_stream[s][9]}) * 1_000_000_000;
+    if (start < 0 || start >= 1_000_000_000)
+      report_error($sformatf("stream %0d: frame time %0d ns falls outside the second of START_SEC", s, start));
+    return start;
+  endfunction
+
+  // Note the next received frame of stream s, return its index
+  function automatic int expect_frame(int s, int mode, int picture, longint start);
+    int k;
+    k = mode_list[s].size();
+    mode_list[s].push_back(mode);
+    if (mode == MODE_CODED)
+      expect_coded_frame[s][k] = picture_frame(mode, picture);
+    else
+      expect_raw_frame[s][k] = picture_frame(mode, picture);
+    frame_start_ns[s][k] = start;
+    lost_expected_packets += library_packets[s][picture_frame(mode, picture)];
+    return k;
+  endfunction
+
+  task automatic wait_edge(longint target);
+    while (edge_before(now_ps()) < target) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+  endtask
+
+  task automatic wait_beat_taken(int s, int index, output longint taken);
+    longint deadline;
+    deadline = cyc + LOST_WAIT;
+    while (!take_cycle[s].exists(index) && cyc < deadline) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    taken = take_cycle[s].exists(index) ? take_cycle[s][index] : -1;
+    if (taken < 0)
+      report_error($sformatf("stream %0d: beat %0d not taken after %0d cycles, tready %0d", s, index, LOST_WAIT,
+                             vid_ready[s]));
+  endtask
+
+  // wait until stream s has taken its beats and sent frames up to frame_count, or time runs out
+  task automatic wait_lost_frames(int s, int frame_count);
+    longint deadline;
+    deadline = cyc + LOST_WAIT;
+    while ((!source_done(s) || vid_valid[s] || frames[s].size() < frame_count || pend_count[s] > 0) &&
+           cyc < deadline) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    if (cyc >= deadline) begin
+      report_error($sformatf("stream %0d: %0d of %0d beats taken and %0d of %0d frames sent after %0d cycles", s,
+                             head[s], src_beat[s].size(), frames[s].size(), frame_count, LOST_WAIT));
+      flush_request[s] = 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      while (pend_count[s] > 0)
+        flush_frame(s, 1'b0);
+    end
+    repeat (NUMBER_QUIET) @(posedge clk);
+    resync_frames(s);
+  endtask
+
+  // Print received frame k and check that its packet 0 left on time
+  // The flush has checked the timestamp and that no packet left early. A packet 0 that finds the
+  // link free at its due time must also start within the pacing latency, which pins the due time
+  // from both sides.
+  function automatic void report_lost_frame(int s, int k, string label);
+    frame_t fr;
+    int p;
+    int first;
+    longint due;
+    longint late;
+    if (k >= frames[s].size()) begin
+      $display("[tb]   %s: not received", label);
+      return;
+    end
+    fr = frames[s][k];
+    first = canon[s][fr.first];
+    for (int i = fr.first + 1; i < fr.first + fr.count; i++) begin
+      p = canon[s][i];
+      if (pkts[p].first_cycle < pkts[first].first_cycle)
+        first = p;
+    end
+    due = due_ns(s, expected_number[s][k], 0, k);
+    late = pkts[first].first_ptp_ns - due;
+    $display("[tb]   %s: %s, %0d packets, RTP timestamp %0d, number %s (expected %0d), packet 0 at cycle %0d, %0d ns after its due time",
+             label, mode_name(fr.mode), fr.count, fr.timestamp, number_text(s, k), expected_number[s][k],
+             pkts[first].first_cycle, late);
+    if (pkts[first].link_free_ptp_ns <= due && late > longint'(PACING_LATENCY_LIMIT) * period_ps / 1000)
+      report_error($sformatf("%s started %0d ns after its due time %0d ns (frame %0d packet 0) on an idle link",
+                             packet_name(first), late, due, expected_number[s][k]));
+  endfunction
+
+  task automatic check_overflow_bit(int s, bit expected, string when);
+    logic [31:0] status;
+    reg_read(16'h0004, status);
+    $display("[tb]   IRQ_STATUS 0x%08h %s, cycle %0d", status, when, cyc);
+    if (status[s] != expected)
+      report_error($sformatf("stream %0d overflow bit %0d %s, expected %0d (IRQ_STATUS 0x%08h)", s, status[s], when,
+                             expected, status));
+    if (status[3:0] & ~(4'b0001 << s))
+      report_error($sformatf("overflow bits 0x%h %s, only stream %0d runs", status[3:0], when, s));
+    if (status[11:4] != 0)
+      report_error($sformatf("marker error or cut-short bits 0x%02h %s", status[11:4], when));
+  endtask
+
+  // One case: frames 0 to 2, old frames 3 and 4 that fill the slots, a restart for each MODE value
+  // in writes whose first frame is lost, then frames 0 and 1 of the last restart
+  task automatic lost_case(int s, string name, int writes [2]);
+    int k0;
+    int k;
+    int first;
+    int frame;
+    int last_mode;
+    int errors_before;
+    int packets_before;
+    longint start;
+    longint restart_start;
+    longint sof;
+    longint restart_sof;
+    longint old_due;
+    longint hold_from;
+    longint taken;
+    longint last;
+    longint request;
+    longint done;
+
+    lost_cases++;
+    errors_before = error_count;
+    packets_before = packets_seen[s];
+    lost_expected_packets = 0;
+    k0 = mode_list[s].size();
+    last_mode = writes[1] == MODE_OFF ? writes[0] : writes[1];
+    $display("[tb] case %0d, stream %0d: %s", lost_cases, s, name);
+    check_overflow_bit(s, 1'b0, "before the case");
+
+    // restart the stream compressed with frame 0 due shortly
+    sof = edge_before(now_ps()) + 1000;
+    start = start_for_sof(s, sof);
+    reg_write(stream_addr(s, 16'h20), 32'(start));
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_CODED));
+    expect_restart(s, MODE_CODED, k0);
+
+    // frames 0 to 2 on an open link
+    for (int n = 0; n < 3; n++) begin
+      k = expect_frame(s, MODE_CODED, 0, start);
+      sof = due_edge(s, n, k) - LOST_DUE_LEAD;
+      if (sof <= edge_before(now_ps()) + 1)
+        report_error($sformatf("stream %0d: frame %0d planned for edge %0d, already past", s, n, sof));
+      sof_release[s] = sof - 1;
+      void'(queue_library_frame(s, 0));
+      wait_lost_frames(s, k + 1);
+      report_lost_frame(s, k, $sformatf("frame %0d", n));
+    end
+
+    // fill the slots with frames 3 and 4 while mac_tready is low
+    k = expect_frame(s, MODE_CODED, 0, start);
+    void'(expect_frame(s, MODE_CODED, 0, start));
+    old_due = due_edge(s, 3, k);
+    sof = old_due - LOST_FILL_LEAD;
+    wait_edge(sof - 20);
+    mac_hold_low = 1'b1;
+    hold_from = edge_before(now_ps()) + 1;
+    sof_release[s] = sof - 1;
+    void'(queue_library_frame(s, 0));
+    first = queue_library_frame(s, 0);
+    wait_beat_taken(s, first + library_beats[s][0] - 1, last);
+    $display("[tb]   mac_tready low from cycle %0d, frames 3 and 4 taken from cycle %0d to %0d, due from edge %0d",
+             hold_from, take_cycle[s].exists(first - library_beats[s][0]) ? take_cycle[s][first - library_beats[s][0]] : -1,
+             last, old_due);
+    repeat (LOST_SETTLE) @(posedge clk);
+
+    // START for frame 0 of the restart, planned after frame 4 has left
+    restart_sof = due_edge(s, 4, k + 1) + 1500;
+    restart_start = start_for_sof(s, restart_sof);
+    reg_write(stream_addr(s, 16'h20), 32'(restart_start));
+
+    // restarts whose first frames find no free slot
+    foreach (writes[w]) begin
+      if (writes[w] == MODE_OFF)
+        continue;
+      frame = picture_frame(writes[w], 2);
+      gate_frame[s] = next_src_frame[s];
+      first = queue_library_frame(s, frame);
+      timed_write(stream_addr(s, 16'h00), 32'(writes[w]), request, done);
+      gate_frame[s] = 32'h7fff_ffff;
+      wait_beat_taken(s, first, taken);
+      wait_beat_taken(s, first + library_beats[s][frame] - 1, last);
+      $display("[tb]   MODE %s requested at edge %0d, done by %0d, first frame of the restart taken from cycle %0d to %0d",
+               mode_name(writes[w]), request, done, taken, last);
+      repeat (LOST_SETTLE) @(posedge clk);
+      check_overflow_bit(s, 1'b1, "after the lost frame");
+      reg_write(16'h0004, 32'(1 << s));
+      check_overflow_bit(s, 1'b0, "after clearing it");
+    end
+
+    // release the old frames
+    if (edge_before(now_ps()) + 100 > old_due)
+      report_error($sformatf("stream %0d: the lost frames ran to edge %0d, past the due time of frame 3 at edge %0d, so a slot may have been freed",
+                             s, edge_before(now_ps()), old_due));
+    mac_hold_low = 1'b0;
+    $display("[tb]   mac_tready high from cycle %0d", edge_before(now_ps()) + 1);
+    wait_lost_frames(s, k + 2);
+    report_lost_frame(s, k, "frame 3");
+    report_lost_frame(s, k + 1, "frame 4");
+    if (edge_before(now_ps()) + 2 > restart_sof)
+      report_error($sformatf("stream %0d: the old frames ran past the start of frame planned at edge %0d", s, restart_sof));
+    wait_edge(restart_sof - 2);
+    if (packets_seen[s] - packets_before != lost_expected_packets)
+      report_error($sformatf("stream %0d: %0d packets sent before frame 0 of the restart, the old frames hold %0d", s,
+                             packets_seen[s] - packets_before, lost_expected_packets));
+
+    // frames 0 and 1 of the restart
+    k = expect_frame(s, last_mode, 1, restart_start);
+    expect_restart(s, last_mode, k);
+    sof_release[s] = restart_sof - 1;
+    void'(queue_library_frame(s, picture_frame(last_mode, 1)));
+    wait_lost_frames(s, k + 1);
+    report_lost_frame(s, k, "frame 0 of the restart");
+
+    k = expect_frame(s, last_mode, 0, restart_start);
+    sof = due_edge(s, 1, k) - LOST_DUE_LEAD;
+    sof_release[s] = sof - 1;
+    void'(queue_library_frame(s, picture_frame(last_mode, 0)));
+    wait_lost_frames(s, k + 1);
+    report_lost_frame(s, k, "frame 1 of the restart");
+
+    // the lost frames sent nothing
+    if (frames[s].size() - k0 != 7)
+      report_error($sformatf("stream %0d: %0d frames received in the case, expected 7", s, frames[s].size() - k0));
+    if (packets_seen[s] - packets_before != lost_expected_packets)
+      report_error($sformatf("stream %0d: %0d packets in the case, its received frames hold %0d", s,
+                             packets_seen[s] - packets_before, lost_expected_packets));
+    check_overflow_bit(s, 1'b0, "at the end of the case");
+    if (error_count != errors_before)
+      lost_failed_cases++;
+    $display("[tb] case %0d: %0d packets sent, %s", lost_cases, packets_seen[s] - packets_before,
+             error_count == errors_before ? "pass" : $sformatf("FAIL, %0d errors", error_count - errors_before));
+  endtask
+
+  task automatic run_restartlost();
+    longint request;
+    longint done;
+    longint second;
+    watchdog_limit = 1_500_000;
+    errors_shown = 100;
+    case_run = 1'b1;
+    library_run = 1'b1;
+    use_mode_list = 1'b1;
+    shadow_frame_modes = 1'b0;
+    record_takes = 1'b1;
+    library_case = "framenum";
+    load_case("framenum");
+    build_library();
+
+    power_on_reset();
+    check_id();
+    if (id_value[15:8] != meta_mem[0][7:0])
+      report_error($sformatf("case framenum assumes %0d encoders, ID register gives %0d", meta_mem[0], id_value[15:8]));
+    for (int i = 0; i < case_regs.size() && !case_tag(i); i++)
+      timed_write(case_regs[i][47:32], case_regs[i][31:0], request, done);
+    place_library_packets();
+    if (2 * library_packets[LOST_STREAM][0] != LOST_SLOTS) begin
+      report_error($sformatf("stream %0d: compressed frames of %0d packets, two must fill the %0d slots", LOST_STREAM,
+                             library_packets[LOST_STREAM][0], LOST_SLOTS));
+      finish_run();
+    end
+
+    second = longint'({sh_stream[LOST_STREAM][10][15:0], sh_stream[LOST_STREAM][9]});
+    set_ptp(second, 1_000_000);
+    repeat (2) @(posedge clk);
+
+    lost_case(LOST_STREAM, "one restart to raw", '{MODE_RAW, MODE_OFF});
+    lost_case(LOST_STREAM, "one restart, compressed written again", '{MODE_CODED, MODE_OFF});
+    lost_case(LOST_STREAM, "two restarts, raw then compressed", '{MODE_RAW, MODE_CODED});
+    lost_case(LOST_STREAM, "two restarts, compressed written twice", '{MODE_CODED, MODE_CODED});
+
+    $display("[tb] %0d cases, %0d failed", lost_cases, lost_failed_cases);
     latency_figures();
   endtask

@@ -144,7 +144,6 @@ module read_side_tb;
     .rst(rst),
     .ptp_time(ptp_time),
     .cfg_bank(cfg_shaper),
-    .mode_written(4'd0),
     .head(head),
     .head_take(head_take),
     .frame_valid(frame_valid),
