@@ -3,10 +3,6 @@
 set scan_chain_count 16
 set scan_pclk_chain 15
 
-# Leave the reset synchronizers unscanned
-# A chain through them would shift the reset of the block it serves.
-set scan_exclude {(^|[./])u_\w*rst_sync[./]}
-
 # Find the clock port behind a clock pin
 # Walks back through clock gates and buffers. Returns an empty string for anything else.
 proc clock_source {iterm} {
@@ -87,14 +83,9 @@ proc swap_scan_flops {} {
   set db [ord::get_db]
   set scan_en [[$block findBTerm scan_en] getNet]
   set swapped 0
-  set kept 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} continue
-    if {[regexp $::scan_exclude [$inst getName]]} {
-      incr kept
-      continue
-    }
     set scan_master [$db findMaster SDFH${size}_ASAP7_75t_${vt}]
     if {$scan_master eq "NULL"} {
       error "scan: no SDFH$size for $master_name"
@@ -112,7 +103,7 @@ proc swap_scan_flops {} {
     [$flop findITerm SE] connect $scan_en
     incr swapped
   }
-  puts "scan: $swapped flops swapped to SDFH, $kept reset synchronizer flops kept"
+  puts "scan: $swapped flops swapped to SDFH"
 
   # Open every clock gate in shift
   # Synthesis ties the test pin of the gates it infers low, so a flop behind a closed gate would
@@ -202,9 +193,12 @@ proc stitch_scan_chains {} {
     }
 
     # Never end a chain on the first stage of a synchronizer
+    # A reset synchronizer's first stage captures a pin, which the crossing walk does not see.
     set last [expr {[llength $ordered] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
-      if {![captures_crossing [lindex $ordered $i] [lindex $chain_clocks $chain]]} break
+      set flop [lindex $ordered $i]
+      if {[string match *first_stage* [$flop getName]]} continue
+      if {![captures_crossing $flop [lindex $chain_clocks $chain]]} break
     }
     if {$i < 0} {
       error "scan: chain $chain holds only synchronizer first stages"
