@@ -25,10 +25,11 @@ LINT_RTL = mkdir -p build/flow && \
   echo 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule' > $(LINT_CELLS) && \
   $(SYNTHESIS_TOOL) lint --top $(TOP) --rules chip --empty-blackboxes --ours $(LINT_CELLS)
 
-# Four-state simulation, one seed, threads pinned
+# Four-state simulation, one seed, threads pinned (SIM_THREADS)
 # The clock gate wrappers instantiate the kit's gate cell, so its model is read as a library file.
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIMULATE = $(SIMULATOR_TOOL) sim --threads 4 --build-threads 4 --seed $(BENCH_SEED) -v $(SIM_CELLS)
+SIM_THREADS ?= 4
+SIMULATE = $(SIMULATOR_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(BENCH_SEED) -v $(SIM_CELLS)
 
 # Equivalence of the last layout netlist against the RTL
 EQUIVALENCE = RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh
