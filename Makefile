@@ -7,8 +7,7 @@ TOP ?= elblag_vtx
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
-# Folder of the routed database that the project's own checks read: the release's by default,
-# build/eco for the ECO
+# Folder of the routed database that the project's own checks read
 LAYOUT ?= $(BUILD)
 RTL_FILES ?= rtl/vtx_pkg.sv $(filter-out rtl/vtx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
@@ -28,7 +27,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final eco eco_src ci_flow ci_eco_bench ci_eco eco_bench eco_equivalence eco_picture views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture layout_picture clean FORCE
+.PHONY: synth floorplan place cts groute route final ci_flow views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture layout_picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -92,115 +91,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(STAMPS)/stream
 	klayout -zz -r scripts/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(BUILD)/logs/stream.log; test -s $@
 
-# An ECO on a routed release
-# The release's RTL, constraints and scripts stay as they are, so the stages above rebuild its
-# routed database in ECO_START. The ECO's RTL and test changes are the patches in ECO_PATCH_DIR,
-# applied to a copy under build/eco/src, and its settings are that folder's eco.mk: ECO_PREFIX
-# for its cells, ECO_UNITS and ECO_CHANGED for the units and registers whose next state the
-# patches change, ECO_NEW_REGISTERS, and optionally its repair margins. The patched RTL is
-# synthesized like the release, its changed registers' cones are copied into the release netlist
-# with the release's clock gates and scan, and flow/eco.tcl takes that netlist into the routed
-# database. eco/ holds ECO 2 on release 2.0 (release 2.1). ECO 1 on release 1.0 (release 1.1) is
-# built from its own commit, whose eco/ holds its patches and settings.
-ECO_START ?= $(BUILD)
-ECO_PATCH_DIR ?= eco
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
--include $(ECO_PATCH_DIR)/eco.mk
-# Routed setup and hold that an ECO repairs to
-# Repair aims at the routed margin that CI holds, so that it mends only paths that the ECO has
-# made later. ECO 1, aimed at 15 ps, also buffered 1,350 of the release's nets whose slack its own
-# extraction put below 15 ps, all over the strip (runs/eco1.rst).
-ECO_SETUP_MARGIN ?= $(ROUTE_SETUP_MARGIN)
-ECO_HOLD_MARGIN ?= 5
-LIBERTY_SS = $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# ECO 1 (release 1.1) and ECO 2 (release 2.1) were scripts on the routed databases of releases
+# 1.0 and 2.0. Their patches, settings and scripts stay in eco/, flow/eco.tcl, scripts/eco_* and
+# signoff/elblag_vtx_eco.toml, and run at commit f304735 (make eco), not here.
 
-$(ECO_STAMPS)/src: $(ECO_PATCHES) scripts/eco_copy $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.svh) \
-  $(wildcard model/*.py) design.json $(shell find tests/cases -type f | sort) FORCE
-	$(write_stamp)
-$(ECO_STAMPS)/settings: FORCE
-	@mkdir -p $(@D)
-	@echo '$(ECO_PREFIX) $(ECO_UNITS) $(ECO_CHANGED) $(ECO_NEW_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-$(ECO_STAMPS)/synth: $(ECO_STAMPS)/src $(ECO_STAMPS)/settings $(STAMPS)/synth tools/eco_synth.tcl FORCE
-	$(write_stamp)
-$(ECO_STAMPS)/layout: $(ECO_STAMPS)/settings scripts/eco_netlist.py flow/eco.tcl $(LAYOUT_HOOKS) $(STAMPS)/floorplan \
-  $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route FORCE
-	$(write_stamp)
-
-eco_src: $(ECO_SRC)/design.json
-eco: $(ECO)/final.gds
-
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/src
-	@test -n "$(ECO_PATCHES)" -a -s $(ECO_PATCH_DIR)/eco.mk \
-	  || { echo "eco: no patches and eco.mk in $(ECO_PATCH_DIR)/"; exit 1; }
-	scripts/eco_copy $(ECO_SRC) $(ECO_PATCHES)
-
-# Synthesize the release again with its choices written, then the patched RTL like it
-# The release netlist must come out as the one that was laid out, or the cones would not fit.
-$(ECO)/release/synth.v: $(ECO_START)/synth.v $(ECO_STAMPS)/synth
-	mkdir -p $(ECO)/release
-	RTL_FILES="$(abspath $(RTL_FILES))" STAGES_DIR=$(abspath $(ECO)/release/stages) NETLIST=$(abspath $@) \
-	  SDC_FILE=$(abspath constraints/func.sdc) SYNTH_CHOICES=$(abspath $(ECO)/release/choices.txt) \
-	  $(ECO_SYNTHESIZE) > $(ECO)/release/synth.log 2>&1 || { tail -20 $(ECO)/release/synth.log; exit 1; }
-	cmp -s $@ $(ECO_START)/synth.v || { echo "eco: the release synthesis did not come out as the laid-out netlist"; exit 1; }
-
-$(ECO)/synth.v: $(ECO)/release/synth.v $(ECO_SRC)/design.json $(ECO_STAMPS)/synth
-	RTL_FILES="$(abspath $(ECO_RTL_FILES))" STAGES_DIR=$(abspath $(ECO)/stages) NETLIST=$(abspath $@) \
-	  SDC_FILE=$(abspath constraints/func.sdc) SYNTH_LIKE=$(abspath $(ECO)/release/choices.txt) \
-	  SYNTH_UNGATED="$(ECO_NEW_REGISTERS)" $(ECO_SYNTHESIZE) > $(ECO)/synth.log 2>&1 \
-	  || { tail -20 $(ECO)/synth.log; exit 1; }
-
-# Copy the changed cones into the release netlist, with its clock gates and scan chains
-$(ECO)/netlist.v: $(ECO)/synth.v $(ECO_START)/route.odb $(ECO_STAMPS)/layout
-	scripts/eco_netlist.py $(ECO_START)/synth.v $(ECO)/synth.v $(ECO_START)/route.v $@ \
-	  --units $(foreach unit,$(ECO_UNITS),'$(unit)') --changed $(foreach name,$(ECO_CHANGED),'$(name)') \
-	  --liberty $(LIBERTY_SS) \
-	  --links $(ECO)/links.txt --report $(ECO)/cones.txt 2>&1 | tee $(ECO)/netlist.log
-
-# Take the netlist into the routed release
-$(ECO)/route.odb: $(ECO)/netlist.v $(ECO_STAMPS)/layout
-	mkdir -p $(ECO)/logs
-	ECO_START_DB=$(ECO_START)/route.odb ECO_NETLIST=$(ECO)/netlist.v ECO_LINKS=$(ECO)/links.txt ECO_DIR=$(ECO) \
-	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) RESULTS_DIR=$(ECO) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log; test -s $@
-
-$(ECO)/route.v $(ECO)/final.def: $(ECO)/route.odb
-	cp $(ECO)/route.def $(ECO)/final.def
-
-$(ECO)/final.gds: $(ECO)/final.def $(STAMPS)/stream
-	klayout -zz -r scripts/stream_gds.py -rd def=$(ECO)/final.def -rd gds=$@ \
-	  -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(ECO)/logs/stream.log; test -s $@
-
-# One run of the testbench on the patched copy, as make bench does on the release
-eco_bench: $(ECO_SRC)/design.json
-	mkdir -p $(ECO)/logs
-	$(SIMULATE) $(ECO_RTL_FILES) $(MACRO_MODELS) $(ECO_BENCH_FILES) --top $(TOP)_tb +test=$(BENCH_TEST) \
-	  +cases=$(ECO_SRC)/tests/cases 2>&1 | tee $(ECO)/logs/bench_$(BENCH_TEST).log
-	grep -q '^BENCH PASS' $(ECO)/logs/bench_$(BENCH_TEST).log
-
-# The ECO's routed netlist against the patched RTL
-# The stages of the patched synthesis guide the checker. The script is called here with the
-# patched RTL, because $(EQUIVALENCE) names the release's. Until release 2.1 this target passed the
-# release's RTL after the patched one, so the check of ECO 1 compared its netlist with the
-# release's RTL and found no relation between the registers within its 30 minutes.
-eco_equivalence: $(ECO)/route.odb
-	RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIVALENCE_DIR=$(ECO) EQUIVALENCE_HINTS=$(abspath $(ECO)/stages) \
-	  tools/equivalence.sh $(ECO)/route.v
-
-# Hand-off views of the routed block, from the ECO's database (release 2.1)
-# VIEW_BUILD=build/flow writes release 2.0's from its own.
+# Hand-off views of the routed block
 # Every timing model is written in a session that has read its own corner alone. The shift
 # sessions read the parasitics that the func session of their corner wrote, so func goes first.
-VIEW_BUILD ?= $(ECO)
+VIEW_BUILD ?= $(BUILD)
 VIEWS := $(VIEW_BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v .gds _func.sdc _shift.sdc _SS.spef _FF.spef \
   _func_SS.lib _func_FF.lib _shift_SS.lib _shift_FF.lib)
@@ -238,36 +136,17 @@ views: $(VIEW_BUILD)/final.gds
 # figures must match runs/signoff.csv. After a change that moves them, renew that record in a run
 # of its own with SIGNOFF_ARGS=--record, which the command does not allow in a release run, and
 # commit it. SIGNOFF_ARGS= gives a working run.
-# SIGNOFF_ONLY picks the release, the ECO or both, one after the other, because two sign-off runs
-# side by side do not fit in memory.
 SIGNOFF_ARGS ?= --release
-SIGNOFF_ONLY ?= release eco
 signoff: $(BUILD)/final.gds
 	status=0; \
-	if [[ " $(SIGNOFF_ONLY) " == *" release "* ]]; then \
-	  echo "signoff: release 2.0"; \
-	  $(MAKE) scan_check || status=1; \
-	  $(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
-	  signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
-	  scripts/check_floorplan $(BUILD)/place.def || status=1; \
-	  $(MAKE) clock_report || status=1; \
-	  $(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
-	  $(MAKE) worst_paths || status=1; \
-	fi; \
-	if [[ " $(SIGNOFF_ONLY) " == *" eco "* ]]; then \
-	  echo "signoff: ECO 2"; \
-	  $(MAKE) eco || exit 1; \
-	  $(MAKE) scan_check LAYOUT=$(ECO) || status=1; \
-	  $(MAKE) reset_check LAYOUT=$(ECO); scripts/check_pending netlist_reset $$? || status=1; \
-	  signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 4 $(SIGNOFF_ARGS) \
-	    --out build/signoff/$(TOP)_eco || status=1; \
-	  scripts/check_floorplan $(ECO)/final.def || status=1; \
-	  $(MAKE) clock_report LAYOUT=$(ECO) || status=1; \
-	  $(MAKE) bus_slack LAYOUT=$(ECO) BUS_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef || status=1; \
-	  $(MAKE) worst_paths LAYOUT=$(ECO) SIGNOFF_OUT=build/signoff/$(TOP)_eco SIGNOFF_RUN=$(SIGNOFF_RUN)_eco || status=1; \
-	  $(MAKE) eco_bench BENCH_TEST=framenum || status=1; \
-	  $(MAKE) eco_bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$? || status=1; \
-	fi; \
+	$(MAKE) scan_check || status=1; \
+	$(MAKE) reset_check; scripts/check_pending netlist_reset $$? || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
+	scripts/check_floorplan $(BUILD)/place.def || status=1; \
+	$(MAKE) clock_report || status=1; \
+	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
+	$(MAKE) worst_paths || status=1; \
+	$(MAKE) bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$? || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -330,12 +209,11 @@ formal:
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
-# netlist simulations, routing, and equivalence of the routed netlist. The ECO's bench on its
-# patched copy runs beside the flow, and the ECO's layout follows on the routed release.
+# netlist simulations, routing, and equivalence of the routed netlist
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
-	$(MAKE) -j2 ci_flow ci_eco_bench
-	$(MAKE) ci_eco
+	$(MAKE) bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$?
+	$(MAKE) ci_flow
 
 ci_flow:
 	$(MAKE) place
@@ -350,20 +228,6 @@ ci_flow:
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
 	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
-
-ci_eco_bench:
-	$(MAKE) eco_src
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) --only lock,design,bench --out build/ci/eco_bench
-	$(MAKE) eco_bench BENCH_TEST=framenum
-	$(MAKE) eco_bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$?
-
-ci_eco:
-	$(MAKE) eco
-	scripts/check_slack $(ECO)/logs/eco.log --key eco_setup_slack --hold-key eco_hold_slack \
-	  --setup-margin $(ROUTE_SETUP_MARGIN)
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D eco=$(ECO) -j 8 --only routing --out build/ci/eco
-	$(MAKE) scan_check LAYOUT=$(ECO)
-	$(MAKE) eco_equivalence
 
 # Worst slack, length and layers of the long buses on the routed block, in the func mode
 # BUS_SPEF names a sign-off extraction to time with. Without it the block is extracted again.
@@ -422,13 +286,6 @@ reset_check: $(LAYOUT)/route.v
 	    2>&1 | tee $(NETLIST_SIM_DIR)/reset_$$mode.log || failed="$$failed $$mode"; \
 	done; \
 	test -z "$$failed" || { echo "FAIL: reset_check, unknown control outputs with streams$$failed"; exit 1; }
-
-# Layout picture of the ECO with its cells marked, for its record
-eco_picture: $(ECO)/final.def
-	DEF=$(ECO)/final.def PNG=$(abspath $(ECO))/eco_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO)/logs/picture.log 2>&1
-	scripts/eco_picture.py $(ECO)/final.def $(ECO)/eco_full.png runs/$(ECO_NAME)_layout.png --prefix $(ECO_PREFIX) \
-	  --links $(ECO)/links.txt
 
 # Layout picture of the routed block, scaled for the README
 layout_picture: $(BUILD)/final.def

@@ -45,3 +45,14 @@ timescale = "1ns/1ps"
 plusargs = [
   "+test=rawlinecut",
 ]
+
+# MODE writes around a start of frame, with each frame's number and RTP timestamp
+[[extra_bench]]
+top = "elblag_vtx_tb"
+files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=modechange",
+  "+test=framenum",
+]
