@@ -189,7 +189,9 @@ The ingest sets the stream's marker error bit in IRQ_STATUS in these cases:
 * ``tuser[1]`` is clear on the last beat of a line, or set on another beat. The data still
   follows the count.
 * A beat arrives after the frame's last beat and before the next start of frame. It is
-  discarded.
+  discarded. This holds after a MODE write too: while the stream is raw or compressed, such a
+  beat sets the marker error bit unless no frame has ended since reset or a start-of-frame beat
+  has arrived since the last one ended.
 
 A start of frame that arrives before the frame's last beat cuts the frame short and sets the
 stream's cut-short bit. The open packets and slices of the old frame are closed (raw packets
@@ -205,8 +207,7 @@ the start of frame is accepted, it carries the marker. If it came before, the cu
 marked packet, and a receiver finds the frame's end at the next frame's first packet, whose RTP
 timestamp differs. In between either outcome can occur. With the stream switched off before such a
 cut, no next frame comes, so the receiver sees no end of the cut frame but its cut-short bit in
-IRQ_STATUS tells firmware. Release 1.0 marked the line's last packet in every cut at a line end,
-because it held that packet until the stream's next word.
+IRQ_STATUS tells firmware.
 
 A start of frame in the middle of a line after the frame is complete is normal, and the beats
 between are discarded as above.
@@ -372,7 +373,8 @@ does not look at ``apb_penable``.
    * - Any sequence
      - Every transfer is served once, in the order of the bus, and its ``apb_prdata`` and
        ``apb_pslverr`` belong to it alone. ``apb_pready`` is never high outside an access
-       phase.
+       phase, except in the case of row "APB access when ``prst_n`` is asserted" in section
+       Requests that meet.
 
 Register map
 ============
@@ -604,7 +606,8 @@ Requests that meet
    * - APB access when ``prst_n`` is asserted
      - ``apb_pready`` is low from the third rising edge of ``pclk`` after ``prst_n`` falls
        until ``prst_n`` is released, because the assertion is synchronized too (the APB master
-       is reset by the same pin). An access still in its access
+       is reset by the same pin). Before that edge ``apb_pready`` can still end the access in
+       flight, which a master reset by the same pin has already left. An access still in its access
        phase when ``prst_n`` ends is served after it. A write that was in flight when
        ``prst_n`` fell takes effect once or not at all before the reset, as the next row gives,
        and is done again after it. That is harmless for every register except IRQ_STATUS, where

@@ -570,7 +570,8 @@ last. Each open compressed slice is closed by its final filler, so it still has 
 ``ceil(B / coded_bytes)`` packets, and the marker goes on the packet that closes the last slice.
 If the start of frame arrives in the middle of a line, each open slice, including one of a row that
 the partial line has opened, codes the samples of that line that its encoder has taken before its
-filler, so its last group can hold fewer than three samples.
+filler, so its last group can hold fewer than three samples. A slice of the partial row whose
+encoder or half has taken no sample of it is not opened and sends nothing.
 
 A raw packet that closes inside a line could still turn out to be the frame's last packet, so the
 pgroup packer holds its commit until the next word of the stream arrives. A beat of the same
@@ -588,10 +589,6 @@ accepted. The outcome is free for a packet whose first MAC beat comes within 32 
 acceptance. A packet picked earlier has left unmarked, and no packet of the cut frame carries the
 marker. One mark is kept per stream: a second raw frame of the stream cut at a line end before the
 first one's marked packet is picked takes the mark over, and the first frame then ends unmarked.
-
-Release 1.0 held a raw line's last packet until the stream's next word as well, so a pause of the
-source after a line delayed it by the pause, and it marked the line's last packet in every cut at
-a line end. Release 1.1 (ECO 1) brings the rules above.
 
 Headers and output
 ==================
@@ -636,18 +633,20 @@ Settings for a compressed stream
 --------------------------------
 
 A compressed packet is ready for the shaper once its last byte is in its slot. A compressed
-frame has a fixed number of packets ``N``, the slice rows times ``ceil(B / coded_bytes)``. If a
+frame has a fixed number of packets ``N``, the sum over its slice rows of
+``k * h * ceil(B / coded_bytes)``, because each row has ``k * h`` slices of ``B`` bytes. If a
 line arrives every ``Tline`` ns and the frame has ``H`` lines, set TRS to
 ``256 * H * Tline / N``, set the frame period to the line time times the lines of the frame
 including its blanking, and program the first frame time at the first beat of the first frame.
 
 The input of a line runs ahead of this straight schedule, because blanking follows the active
-pixels, and the count follows the line. Packet ``j`` is therefore complete by ``(j + 1) * TRS``
-after its frame time plus a coding delay. The delay is the lag below the line (``93 +
+pixels, and the count follows the line. The ``k * h`` slices of a row finish their packets
+together, so packet ``j`` is complete by ``(j + k * h) * TRS`` after its frame time plus a coding
+delay. The delay is the lag below the line (``93 +
 ceil(R / 64)`` bits and three groups), the 192 bits by which the line ends below the budget, and
 16 cycles through the encoder pipeline, the coded merge, the coded packer and the commit. At 4
-bits per pixel (``R`` near 381) that is 52 groups and 16 cycles, about 122 ns. Set TRO to one
-TRS plus 250 ns, and every packet will leave within the schedule margin below.
+bits per pixel (``R`` near 381) that is 52 groups and 16 cycles, about 122 ns. Set TRO to
+``k * h`` TRS plus 250 ns, and every packet will leave within the schedule margin below.
 
 Settings for a raw stream
 -------------------------
@@ -721,7 +720,8 @@ frame gives. A write of another register never restarts the stream.
 
 The wait starts when the last beat of the previous frame is accepted. Its length ``W`` in cycles
 is bounded by the terms below, where ``k`` is the old frame's encoder count, ``h`` its halves per
-line (1 or 2) and ``B`` the budget in bytes of its last slice row. ``k * h`` is at most 3.
+line (1 or 2), and ``B_last`` and ``B_prev`` the budgets in bytes of its last slice row and of the
+row before it. ``k * h`` is at most 3.
 
 .. list-table::
    :header-rows: 1
@@ -734,18 +734,29 @@ line (1 or 2) and ``B`` the budget in bytes of its last slice row. ``k * h`` is 
      - 44
    * - Encoder pipeline from the last sample to the bit packer
      - 8
-   * - Final fillers of the last slice row, four bytes a cycle on the one coded bus
-     - ``k * h * ceil(B / 4)``
-   * - Last partial words and the end-of-frame word of each slice
-     - ``2 * k * h``
+   * - Final fillers of the last slice row, and of the row before it when the last row holds at
+       most 10 beats per encoder, four bytes a cycle on the one coded bus
+     - ``k * h * (ceil(B_last / 4) + ceil(B_prev / 4))``
+   * - Last partial words and the end-of-frame word of each slice of those rows
+     - ``4 * k * h``
    * - Coded merge, coded station, coded packer and commit
      - 8
    * - Idle flags back to the ingest and its ``tready`` register
      - 4
 
-So ``W <= 64 + k * h * (ceil(B / 4) + 2)`` cycles. A raw frame drains within its raw path, and
-the wait after it is at most 16 cycles. The filler is at most ``B`` bytes, and with ``R`` chosen
-as above it is a few tens of bytes unless the frame was cut short. The encoder input buffer and
+So ``W <= 64 + k * h * (ceil(B_last / 4) + ceil(B_prev / 4) + 4)`` cycles. A raw frame drains
+within its raw path, and the wait after it is at most 16 cycles.
+
+The row before the last still matters because an encoder's bit packer takes no code while it
+writes a slice's fillers, and the beats behind it wait in the buffers. The ingest queue (3 beats),
+the two video stations (2 each), and an encoder's input buffer, beat register and four samples in
+its pipeline (one beat each) hold at most 10 beats of one encoder. A short last row can therefore
+be taken whole while the row before it is still being filled. Every slice row holds at least 6
+beats per encoder, so two rows never fit in those buffers, and no earlier row can still be filling
+when the last beat is taken.
+
+A row's filler is at most its budget, and with ``R`` chosen as above it is a few tens of bytes
+unless the frame was cut short. The encoder input buffer and
 the pipeline terms are design limits that the encoder must meet.
 
 A frame cut short before a mode change is closed by the abort token first, so the drain always
