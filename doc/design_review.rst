@@ -119,9 +119,10 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - It is served after the reset.
      - reset_apb
    * - DR-15
-     - The reset synchronizers need an asynchronous reset, which no ASAP7 scan flop has.
+     - The reset synchronizers were to be left out of the chains, on the belief that their flops
+       need an asynchronous reset, which no ASAP7 scan flop has. Their flops have no reset.
      - minor
-     - They are left out of the chains and bypassed by ``test_mode``.
+     - They are scanned. ``test_mode`` bypasses them, so shifting changes no reset.
      - scan shift simulation
    * - DR-16
      - A flop beside an SRAM pin is about 10 ps short of the macro's input hold at the fast

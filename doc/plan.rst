@@ -452,43 +452,11 @@ are 4 cycles inside a packet, 6 at a packet boundary and 7 after a frame cut, an
 packets of two to nine pgroups, whose word 0 falls in bank 0 every two cycles while slots are
 free. The sweep below found no drop in any of these.
 
-Release 1.1 and earlier kept one word of each bank ahead. The read then had to come within two
-cycles, and a raw stream at one beat a cycle with packets of 85 pgroups or more dropped
-``mac_tvalid`` inside a frame. The fix was chosen from four options, whose cell counts come from
-a trial synthesis of each (106,031 cells without a fix):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 14 58
-
-   * - Option
-     - Cells
-     - Cases covered
-   * - Second prefetch entry per bank, a register of 133 bits
-     - 112,049
-     - As the option taken, at 6,018 cells more, which takes the block past what sign-off fits
-   * - Second word held in the wrapper's read register (taken)
-     - 105,907
-     - Every case of the sweep and the testbench. Needs writes to leave a bank free often enough,
-       which the packers do but a proof has to assume.
-   * - Reads first, a losing write held one cycle in a register per bank
-     - about 110,000 (estimate)
-     - The output never runs dry, whatever the writes. A raw write then lands at edge 7, one
-       cycle late, and after a frame cut, whose abort token already spends the spare cycle, at
-       edge 8, over the limit. Single-pgroup packets at one beat a cycle write word 0 of a new
-       slot every cycle, so a held write can meet the next read and be lost.
-   * - Deeper output buffer, or another word-to-bank map
-     - not built
-     - The read chain delivers words no faster than the MAC takes them on streams 0 to 2, so a
-       deeper buffer only adds a fixed cushion per packet. A map that moves words between banks
-       changes which bank a writer and a reader meet on, not whether they can meet.
-
 The sweep runs the pgroup packer, all four packet buffers, the shaper, the transmit unit and the
 MAC output together. It sends one line of a raw frame with 85, 240 or 290 pgroups a packet,
 then, after a gap of 0 to 60 cycles, a raw frame at one beat a cycle with 1 to 30 pgroups a
 packet and widths of 2 to 1,920 pixels, with ``mac_tready`` always high or low one cycle in four.
-Release 1.1's read side drops ``mac_tvalid`` in 71 of the first 504 cases, and the read side of
-release 2.0 in none of 10,416.
+The read side drops ``mac_tvalid`` in none of 10,416 cases.
 
 Overflow
 --------
@@ -1057,14 +1025,14 @@ over the east region.
 Test
 ====
 
-Every register except the flops of the reset synchronizers is scanned, in 16 chains. Chains 0 to
+Every register is scanned, in 16 chains. Chains 0 to
 14 are on ``clk`` and chain 15 is on ``pclk``. The chains are stitched by location after global
 placement, with chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``. No chain ends on the first
 stage of a synchronizer. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held high.
 
-The reset synchronizers are not scanned because their flops need an asynchronous reset, which
-no ASAP7 scan flop has. ``test_mode`` bypasses them so that the resets follow the pins. The clock
-gates take their test enable from ``scan_en``.
+The reset synchronizers are scanned like the rest. Their flops have no reset, and with
+``test_mode`` high each synchronizer's output follows its pin, so shifting through them changes no
+reset. The clock gates take their test enable from ``scan_en``.
 
 Resets
 ======
