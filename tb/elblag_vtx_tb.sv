@@ -1828,6 +1828,7 @@ module elblag_vtx_tb;
       "reset_apb": run_reset_apb();
       "regs": run_regs();
       "apb": run_apb();
+      "overflowslices": run_overflowslices();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

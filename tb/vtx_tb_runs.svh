@@ -3594,3 +3594,164 @@
     $display("[tb] %0d cases, %0d failed", lost_cases, lost_failed_cases);
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // compressed settings shared by the slice runs
+
+  function automatic int stream_encoders(int s);
+    int design_encoders;
+    design_encoders = int'(id_value[15:8]);
+    return design_encoders / 4 + (s < design_encoders % 4 ? 1 : 0);
+  endfunction
+
+  function automatic int stream_halves(int s, int width);
+    return width / stream_encoders(s) > 1920 ? 2 : 1;
+  endfunction
+
+  // Target that puts the line 192 bits below the budget at the slice's last group
+  function automatic int slice_target(int s, int width, int slice_lines, int budget);
+    longint groups;
+    longint target;
+    groups = longint'(2 * (width / stream_encoders(s) / stream_halves(s, width)) * slice_lines) / 3;
+    target = 64 * (8 * longint'(budget) - 192) / groups;
+    return target > 4095 ? 4095 : int'(target);
+  endfunction
+
+  task automatic program_budget(int s, int row, int width, int slice_lines, int budget);
+    reg_write(16'(16'h1000 + 16'h400 * s + 4 * row),
+              {12'(slice_target(s, width, slice_lines, budget)), 20'(budget)});
+  endtask
+
+  task automatic program_coded(int s, int width, int lines, int slice_lines, int coded_bytes);
+    reg_write(stream_addr(s, 16'h04), {3'b000, 13'(lines), 3'b000, 13'(width)});
+    reg_write(stream_addr(s, 16'h08), {12'h000, 4'd2, 4'd9, 4'd0, 8'(slice_lines)});
+    reg_write(stream_addr(s, 16'h0c), {5'b00000, 11'(coded_bytes), 16'h0000});
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_CODED));
+  endtask
+
+  // Check the packets of frame k against the slicing rule, return how many the frame holds
+  // A slice of B bytes goes in packets of coded_bytes, so a packet flagged as the slice's last
+  // must be its packet ceil(B / coded_bytes) - 1 and hold the rest of B, and every other packet is full.
+  function automatic int check_slice_packets(int s, int k, int coded_bytes, string what);
+    frame_t fr;
+    int p;
+    int flags;
+    int row;
+    int index;
+    int bytes;
+    int budget;
+    int count;
+    int last_bytes;
+    bit last;
+    fr = frames[s][k];
+    for (int i = 0; i < fr.count; i++) begin
+      p = canon[s][fr.first + i];
+      flags = payload_byte(p, 2);
+      row = payload_byte(p, 3);
+      index = payload_word(p, 4);
+      bytes = payload_word(p, 6);
+      last = ((flags >> 6) & 1) == 1;
+      budget = int'(sh_budget[s][row][19:0]);
+      count = (budget + coded_bytes - 1) / coded_bytes;
+      last_bytes = budget - (count - 1) * coded_bytes;
+      if (last ? (index != count - 1 || bytes != last_bytes) : (index >= count - 1 || bytes != coded_bytes))
+        report_error($sformatf("%s, %s: row %0d encoder %0d half %0d packet %0d with %0d coded bytes, last-packet flag %0d; a slice of %0d bytes is %0d packets of %0d bytes, the last with %0d",
+                               what, packet_name(p), row, (flags >> 2) & 3, (flags >> 1) & 1, index, bytes, last,
+                               budget, count, coded_bytes, last_bytes));
+    end
+    return fr.count;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // overflow of a compressed frame with several slices open
+
+  // At 1944 pixels every encoder count gives more than one open slice: two halves with one
+  // encoder, one slice for each of two or three encoders. Two lines form one slice row.
+  localparam int OVERFLOW_WIDTH = 1944;
+  localparam int OVERFLOW_LINES = 2;
+  localparam int OVERFLOW_SLOTS = 8;
+  localparam int OVERFLOW_RELEASE = 3000;
+
+  task automatic overflow_slice_trial(int s, int coded_bytes, int budget);
+    int slices;
+    int total;
+    int sent;
+    int k;
+    int first;
+    int last_beat;
+    logic [31:0] status;
+    slices = stream_encoders(s) * stream_halves(s, OVERFLOW_WIDTH);
+    total = slices * ((budget + coded_bytes - 1) / coded_bytes);
+    $display("[tb] trial: %0d slices open, %0d coded bytes a packet, B = %0d, %0d packets a frame, %0d slots",
+             slices, coded_bytes, budget, total, OVERFLOW_SLOTS);
+    reg_write(stream_addr(s, 16'h0c), {5'b00000, 11'(coded_bytes), 16'h0000});
+    program_budget(s, 0, OVERFLOW_WIDTH, OVERFLOW_LINES, budget);
+
+    // overflow one frame behind a held MAC
+    k = frames[s].size();
+    mac_hold_low = 1'b1;
+    first = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], OVERFLOW_WIDTH, OVERFLOW_LINES);
+    last_beat = src_beat[s].size() - 1;
+    while (!take_cycle[s].exists(last_beat))
+      @(posedge clk);
+    while (cyc < take_cycle[s][last_beat] + OVERFLOW_RELEASE) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    reg_read(16'h0004, status);
+    $display("[tb] frame taken from cycle %0d to %0d, IRQ_STATUS 0x%08h, mac_tready high from cycle %0d",
+             take_cycle[s][first], take_cycle[s][last_beat], status, cyc);
+    if (status[s] !== 1'b1)
+      report_error($sformatf("stream %0d: overflow bit clear after a frame of %0d packets behind a held MAC (IRQ_STATUS 0x%08h)",
+                             s, total, status));
+    mac_hold_low = 1'b0;
+    wait_drained(1000);
+    while (pend_count[s] > 0)
+      flush_frame(s, 1'b0);
+
+    // only whole packets of the overflowed frame
+    sent = 0;
+    for (int i = k; i < frames[s].size(); i++)
+      sent += check_slice_packets(s, i, coded_bytes, "overflowed frame");
+    $display("[tb] overflowed frame: %0d of %0d packets sent", sent, total);
+    if (sent < OVERFLOW_SLOTS - (slices - 1) || sent >= total)
+      report_error($sformatf("stream %0d: %0d of %0d packets sent from the overflowed frame, expected %0d to %0d", s, sent,
+                             total, OVERFLOW_SLOTS - (slices - 1), total - 1));
+    reg_write(16'h0004, 32'(1 << s));
+
+    // the next frame whole from fresh slots
+    k = frames[s].size();
+    queue_frame(s, next_src_frame[s], OVERFLOW_WIDTH, OVERFLOW_LINES);
+    wait_drained(1000);
+    while (pend_count[s] > 0)
+      flush_frame(s, 1'b0);
+    if (frames[s].size() != k + 1) begin
+      report_error($sformatf("stream %0d: the frame after the overflow arrived as %0d frames", s, frames[s].size() - k));
+    end else begin
+      sent = check_slice_packets(s, k, coded_bytes, "frame after the overflow");
+      $display("[tb] frame after the overflow: %0d of %0d packets, marker %0d", sent, total, frames[s][k].complete);
+      if (sent != total || !frames[s][k].complete)
+        report_error($sformatf("stream %0d: frame after the overflow has %0d of %0d packets, marker %0d", s, sent, total,
+                               frames[s][k].complete));
+    end
+    reg_expect(16'h0004, 32'h0000_0000, "IRQ_STATUS after the whole frame");
+  endtask
+
+  task automatic run_overflowslices();
+    watchdog_limit = 300000;
+    allow_open_frames = 1'b1;
+    record_takes = 1'b1;
+    fixed_mode[0] = MODE_CODED;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    program_coded(0, OVERFLOW_WIDTH, OVERFLOW_LINES, OVERFLOW_LINES, 10);
+    $display("[tb] stream 0: %0d encoders, %0d halves a line", stream_encoders(0), stream_halves(0, OVERFLOW_WIDTH));
+
+    overflow_slice_trial(0, 10, 100);
+    overflow_slice_trial(0, 16, 98);
+    overflow_slice_trial(0, 7, 37);
+    latency_figures();
+  endtask
