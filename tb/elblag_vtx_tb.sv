@@ -1829,6 +1829,7 @@ module elblag_vtx_tb;
       "regs": run_regs();
       "apb": run_apb();
       "overflowslices": run_overflowslices();
+      "cutmark": run_cutmark();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -3755,3 +3755,101 @@
     overflow_slice_trial(0, 7, 37);
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // marker of a raw frame cut at a line end behind a held MAC
+
+  localparam int MARK_WIDTH = 12;
+  localparam int MARK_LINES = 4;
+  localparam int MARK_PGROUPS = 3;
+  localparam int MARK_RELEASE = 200;
+  localparam longint MARK_FAR = 64'd1 << 40;
+
+  int mark_gaps [3] = '{60, 40, 150};
+
+  task automatic cutmark_case(int c, int gap);
+    int s;
+    int k;
+    int first;
+    int sof;
+    int p;
+    longint sof_cyc;
+    longint after;
+    logic [31:0] status;
+    s = 0;
+    k = frames[s].size();
+
+    // line 0 of the cut frame, then the next frame whose line 1 waits for the MAC
+    first = src_beat[s].size();
+    add_spec(s, next_src_frame[s], MARK_WIDTH, MARK_LINES, MARK_PGROUPS, 1'b1, MARK_LINES, MARK_PGROUPS, 1'b1, 1'b1,
+             2, 1'b0);
+    queue_faulty_frame(s, MARK_WIDTH, MARK_LINES, MARK_WIDTH / 2, 1'b0);
+    sof = src_beat[s].size();
+    send_raw_frame(s, MARK_WIDTH, MARK_LINES, MARK_PGROUPS);
+    beat_offset[s][sof] = MARK_FAR;
+    beat_offset[s][sof + MARK_WIDTH / 2] = MARK_FAR;
+    mac_hold_low = 1'b1;
+    beat_offset[s][first] = cyc - pace_base_cyc + 20;
+
+    // start of frame gap idle cycles after the line end
+    while (!take_cycle[s].exists(sof - 1))
+      @(posedge clk);
+    beat_offset[s][sof] = take_cycle[s][sof - 1] + gap - pace_base_cyc;
+    while (!take_cycle[s].exists(sof))
+      @(posedge clk);
+    sof_cyc = take_cycle[s][sof];
+    while (cyc < sof_cyc + MARK_RELEASE)
+      @(posedge clk);
+    mac_hold_low = 1'b0;
+    beat_offset[s][sof + MARK_WIDTH / 2] = cyc + 400 - pace_base_cyc;
+    $display("[tb] case %0d: start of frame taken at cycle %0d, %0d idle cycles after line 0, mac_tready high from cycle %0d",
+             c, sof_cyc, sof_cyc - take_cycle[s][sof - 1] - 1, cyc);
+    wait_drained(500);
+
+    // the cut frame's last packet against the start of frame
+    if (frames[s].size() < k + 2) begin
+      report_error($sformatf("case %0d: %0d frames received, expected the cut one and the next", c, frames[s].size() - k));
+      return;
+    end
+    if (frames[s][k].count != 2) begin
+      report_error($sformatf("case %0d: cut frame of %0d packets, expected 2", c, frames[s][k].count));
+      return;
+    end
+    p = canon[s][frames[s][k].first + 1];
+    after = pkts[p].first_cycle - sof_cyc;
+    $display("[tb] case %0d: cut frame's last packet (line %0d pixel %0d) first MAC beat %0d cycles after the start of frame, marker %0d",
+             c, payload_word(p, 4), payload_word(p, 6), after, pkts[p].marker);
+    if (pkts[canon[s][frames[s][k].first]].marker)
+      report_error($sformatf("case %0d: RTP marker on the cut frame's first packet", c));
+    if (payload_word(p, 4) != 0 || payload_word(p, 6) != MARK_WIDTH / 2)
+      report_error($sformatf("case %0d: cut frame ends with line %0d pixel %0d, expected line 0 pixel %0d", c,
+                             payload_word(p, 4), payload_word(p, 6), MARK_WIDTH / 2));
+    if (after > CUT_PICK_CYCLES && !pkts[p].marker)
+      report_error($sformatf("case %0d, %s: cut frame's last packet lacks the RTP marker, first MAC beat %0d cycles after the start of frame",
+                             c, packet_name(p), after));
+    if (after < 0 && pkts[p].marker)
+      report_error($sformatf("case %0d, %s: RTP marker on a packet that left %0d cycles before the cut", c, packet_name(p),
+                             -after));
+
+    reg_read(16'h0004, status);
+    if (status != 32'h0000_0100 << s)
+      report_error($sformatf("case %0d: IRQ_STATUS 0x%08h after a cut, expected 0x%08h", c, status, 32'h0000_0100 << s));
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_cutmark();
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+    allow_open_frames = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    program_raw(0, MARK_WIDTH, MARK_LINES, MARK_PGROUPS);
+    pace_base_cyc = cyc;
+    foreach (mark_gaps[c])
+      cutmark_case(c, mark_gaps[c]);
+    judge_stream(0);
+    $display("[tb] stream 0: %0d packets, %0d frames", packets_seen[0], frames[0].size());
+    latency_figures();
+  endtask
