@@ -1830,6 +1830,7 @@ module elblag_vtx_tb;
       "apb": run_apb();
       "overflowslices": run_overflowslices();
       "cutmark": run_cutmark();
+      "modeready": run_modeready();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

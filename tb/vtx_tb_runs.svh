@@ -3853,3 +3853,86 @@
     $display("[tb] stream 0: %0d packets, %0d frames", packets_seen[0], frames[0].size());
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // tready at a MODE write with nothing to drain
+
+  bit ready_watch_on = 1'b0;
+  int ready_watch_stream = 0;
+  int ready_low_cycles = 0;
+  longint ready_first_low = -1;
+
+  always @(posedge clk) begin
+    if (ready_watch_on && vid_ready[ready_watch_stream] !== 1'b1) begin
+      ready_low_cycles++;
+      if (ready_first_low < 0)
+        ready_first_low = cyc;
+    end
+  end
+
+  // Write MODE while the frame from beat first runs, and count tready low until its last beat
+  task automatic write_in_frame(int s, int first, int beats, int mode, string what);
+    longint written;
+    ready_low_cycles = 0;
+    ready_first_low = -1;
+    ready_watch_stream = s;
+    ready_watch_on = 1'b1;
+    while (head[s] < first + beats / 4)
+      @(posedge clk);
+    reg_write(stream_addr(s, 16'h00), 32'(mode));
+    written = cyc;
+    while (head[s] < first + beats) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    ready_watch_on = 1'b0;
+    $display("[tb] %s: MODE %0d written by cycle %0d, frame taken from cycle %0d to %0d, tready low in %0d cycles",
+             what, mode, written, take_cycle[s][first], take_cycle[s][first + beats - 1], ready_low_cycles);
+    if (ready_low_cycles > 0)
+      report_error($sformatf("%s: tready low in %0d cycles of the frame, first at cycle %0d, MODE write ended at cycle %0d",
+                             what, ready_low_cycles, ready_first_low, written));
+  endtask
+
+  task automatic run_modeready();
+    int first;
+    int s;
+    s = 0;
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+    program_raw(s, 16, 2, 4);
+    send_raw_frame(s, 16, 2, 4);
+    wait_drained(100);
+
+    // switch off and wait well past the frame's drain
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_OFF));
+    reg_write(stream_addr(s, 16'h04), {3'b000, 13'd2, 3'b000, 13'd960});
+    reg_write(stream_addr(s, 16'h0c), 32'd240);
+    while (cyc < take_cycle[s][src_beat[s].size() - 1] + 8000) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+
+    // a frame ignored while off, MODE raw written during it
+    first = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], 960, 2);
+    write_in_frame(s, first, 960, MODE_RAW, "stream off, frame ignored");
+
+    // the next frame raw and whole
+    send_raw_frame(s, 960, 2, 240);
+    wait_drained(300);
+
+    // raw frame with MODE written during it
+    first = src_beat[s].size();
+    send_raw_frame(s, 960, 2, 240);
+    write_in_frame(s, first, 960, MODE_RAW, "stream raw, frame taken");
+    send_raw_frame(s, 960, 2, 240);
+    wait_drained(300);
+
+    judge_stream(s);
+    $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    latency_figures();
+  endtask
