@@ -1831,6 +1831,7 @@ module elblag_vtx_tb;
       "overflowslices": run_overflowslices();
       "cutmark": run_cutmark();
       "modeready": run_modeready();
+      "roundrobin": run_roundrobin();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

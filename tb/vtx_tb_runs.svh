@@ -3936,3 +3936,100 @@
     $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // round robin among streams with packets due
+
+  localparam int ROBIN_RELEASE = 3000;
+
+  // Send one line of one-pgroup packets on each stream of width > 0, the starts of frame in one cycle
+  task automatic robin_case(string name, int widths [STREAMS], bit hold);
+    int first_packet;
+    int remaining [STREAMS];
+    int first [STREAMS];
+    longint sof_cyc;
+    int expected;
+    int prev;
+    int st;
+    bit broken;
+    string order;
+    first_packet = pkts.size();
+    for (int s = 0; s < STREAMS; s++) begin
+      remaining[s] = widths[s] / 2;
+      if (widths[s] > 0)
+        program_raw(s, widths[s], 1, 1);
+    end
+    mac_hold_low = hold;
+    for (int s = 0; s < STREAMS; s++) begin
+      first[s] = src_beat[s].size();
+      if (widths[s] > 0) begin
+        beat_offset[s][first[s]] = cyc - pace_base_cyc + 20;
+        send_raw_frame(s, widths[s], 1, 1);
+      end
+    end
+    while (!sources_idle())
+      @(posedge clk);
+    sof_cyc = -1;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (widths[s] > 0 && sof_cyc < 0)
+        sof_cyc = take_cycle[s][first[s]];
+      if (widths[s] > 0 && take_cycle[s][first[s]] != sof_cyc)
+        report_error($sformatf("%s: start of frame of stream %0d taken at cycle %0d, the first stream's at %0d", name, s,
+                               take_cycle[s][first[s]], sof_cyc));
+    end
+    if (hold) begin
+      while (cyc < sof_cyc + ROBIN_RELEASE) begin
+        @(posedge clk);
+        last_progress_cyc = cyc;
+      end
+      mac_hold_low = 1'b0;
+    end
+    wait_drained(300);
+
+    // each packet from the next stream after the last one that still has a packet
+    order = "";
+    prev = -1;
+    broken = 1'b0;
+    for (int p = first_packet; p < pkts.size(); p++) begin
+      st = pkts[p].stream;
+      order = {order, $sformatf(" %0d", st)};
+      if (prev >= 0 && !broken) begin
+        expected = -1;
+        for (int i = 1; i <= STREAMS && expected < 0; i++) begin
+          if (remaining[(prev + i) % STREAMS] > 0)
+            expected = (prev + i) % STREAMS;
+        end
+        if (st != expected) begin
+          report_error($sformatf("%s: packet %0d of the case from stream %0d, round robin after stream %0d gives stream %0d",
+                                 name, p - first_packet, st, prev, expected));
+          broken = 1'b1;
+        end
+      end
+      if (remaining[st] == 0)
+        report_error($sformatf("%s: stream %0d sent more packets than its line holds", name, st));
+      remaining[st]--;
+      prev = st;
+    end
+    $display("[tb] %s: streams in send order%s", name, order);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (remaining[s] != 0)
+        report_error($sformatf("%s: stream %0d sent %0d packets fewer than its line holds", name, s, remaining[s]));
+    end
+  endtask
+
+  task automatic run_roundrobin();
+    watchdog_limit = 100000;
+    record_takes = 1'b1;
+
+    power_on_reset();
+    check_id();
+    for (int s = 0; s < STREAMS; s++)
+      program_template(s);
+    pace_base_cyc = cyc;
+    robin_case("four streams, MAC held", '{8, 10, 12, 10}, 1'b1);
+    robin_case("streams 0, 2 and 3, MAC ready", '{12, 0, 12, 12}, 1'b0);
+    robin_case("streams 1 to 3, MAC held", '{0, 12, 8, 10}, 1'b1);
+    for (int s = 0; s < STREAMS; s++)
+      judge_stream(s);
+    latency_figures();
+  endtask
