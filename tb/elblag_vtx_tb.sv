@@ -1832,6 +1832,7 @@ module elblag_vtx_tb;
       "cutmark": run_cutmark();
       "modeready": run_modeready();
       "roundrobin": run_roundrobin();
+      "slicehold": run_slicehold();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

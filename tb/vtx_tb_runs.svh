@@ -4033,3 +4033,82 @@
       judge_stream(s);
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // last packet of a compressed slice behind a paused source
+
+  localparam int HOLD_LINES = 3;
+  localparam int HOLD_CODED_BYTES = 100;
+
+  int hold_budgets [HOLD_LINES] = '{24, 48, 60};
+  int hold_pauses [HOLD_LINES] = '{2000, 8000, 3000};
+
+  task automatic run_slicehold();
+    int s;
+    int width;
+    int line_beats;
+    int first;
+    int slices;
+    int row;
+    int p;
+    int last;
+    longint offset;
+    longint bound;
+    longint lag;
+    frame_t fr;
+    s = 0;
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+    fixed_mode[s] = MODE_CODED;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+    width = 12 * stream_encoders(s);
+    line_beats = width / 2;
+    slices = stream_encoders(s) * stream_halves(s, width);
+    foreach (hold_budgets[r])
+      program_budget(s, r, width, 1, hold_budgets[r]);
+    program_coded(s, width, HOLD_LINES, 1, HOLD_CODED_BYTES);
+
+    // two frames, the source pausing before every line
+    pace_base_cyc = cyc;
+    offset = 20;
+    for (int f = 0; f < 2; f++) begin
+      first = src_beat[s].size();
+      queue_frame(s, next_src_frame[s], width, HOLD_LINES);
+      for (int line = 0; line < HOLD_LINES; line++) begin
+        beat_offset[s][first + line * line_beats] = offset;
+        offset += hold_pauses[line];
+      end
+    end
+    $display("[tb] stream %0d: %0dx%0d compressed, one packet a slice, due times past, pauses of %0d, %0d and %0d cycles",
+             s, width, HOLD_LINES, hold_pauses[0], hold_pauses[1], hold_pauses[2]);
+    wait_drained(1000);
+
+    // every slice's packet leaves once its row is in
+    // The bound is the drain of a slice row, its final fillers included, and the pacing latency.
+    if (frames[s].size() != 2 || pend_count[s] != 0)
+      report_error($sformatf("stream %0d: %0d frames closed, %0d open, expected 2 closed", s, frames[s].size(),
+                             pend_count[s]));
+    for (int k = 0; k < frames[s].size(); k++) begin
+      fr = frames[s][k];
+      if (check_slice_packets(s, k, HOLD_CODED_BYTES, $sformatf("frame %0d", k)) != HOLD_LINES * slices)
+        report_error($sformatf("stream %0d frame %0d: %0d packets, expected %0d", s, k, fr.count, HOLD_LINES * slices));
+      for (int i = 0; i < fr.count; i++) begin
+        p = canon[s][fr.first + i];
+        row = payload_byte(p, 3);
+        if (row >= HOLD_LINES)
+          continue;
+        last = frame_first_beat(s, k) + (row + 1) * line_beats - 1;
+        lag = pkts[p].first_cycle - take_cycle[s][last];
+        bound = 64 + slices * ((hold_budgets[row] + 3) / 4 + 2) + PACING_LATENCY_LIMIT;
+        $display("[tb] frame %0d row %0d: last beat at cycle %0d, packet's first MAC beat %0d cycles later, marker %0d, bound %0d",
+                 k, row, take_cycle[s][last], lag, pkts[p].marker, bound);
+        if (lag > bound)
+          report_error($sformatf("%s: row %0d's packet left %0d cycles after the row's last beat, bound %0d", packet_name(p),
+                                 row, lag, bound));
+      end
+    end
+    latency_figures();
+  endtask
