@@ -1833,6 +1833,7 @@ module elblag_vtx_tb;
       "modeready": run_modeready();
       "roundrobin": run_roundrobin();
       "slicehold": run_slicehold();
+      "templatewait": run_templatewait();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

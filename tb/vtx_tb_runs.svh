@@ -4112,3 +4112,99 @@
     end
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // template accesses while the transmit unit waits
+
+  int template_accesses = 0;
+  int template_wait_max = 0;
+
+  task automatic template_access(bit write, int entry, int word, string phase);
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic [15:0] addr;
+    bit slverr;
+    bit served;
+    addr = 16'(16'h2000 + 32 * entry + 4 * word);
+    data = write && entry % 16 >= 2 ? $urandom() : sh_template[entry][word];
+    apb_access(write, addr, data, rdata, slverr, served);
+    template_accesses++;
+    if (!served || slverr) begin
+      report_error($sformatf("%s: %s 0x%04h served %0d PSLVERR %0d", phase, write ? "write" : "read", addr, served, slverr));
+      return;
+    end
+    if (write)
+      shadow_write(addr, data);
+    else if (rdata !== sh_template[entry][word])
+      report_error($sformatf("%s: read 0x%04h gave 0x%08h, expected 0x%08h", phase, addr, rdata, sh_template[entry][word]));
+    if (apb_waited > template_wait_max)
+      template_wait_max = apb_waited;
+    if (apb_waited > APB_WAIT_LIMIT)
+      report_error($sformatf("%s: %s of template entry %0d word %0d took %0d wait states, cycle %0d", phase,
+                             write ? "write" : "read", entry, word, apb_waited, cyc));
+  endtask
+
+  task automatic run_templatewait();
+    int s;
+    longint held_from;
+    s = 0;
+    watchdog_limit = 300000;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+
+    // A: the first packet waits on a held MAC
+    program_raw(s, 20, 1, 4);
+    mac_hold_low = 1'b1;
+    send_raw_frame(s, 20, 1, 4);
+    while (mac_tvalid !== 1'b1)
+      @(posedge clk);
+    held_from = cyc;
+    repeat (200) @(posedge clk);
+    $display("[tb] A: mac_tvalid high from cycle %0d, template accesses from cycle %0d", held_from, cyc);
+    fork
+      begin
+        while (cyc < held_from + 3000) begin
+          @(posedge clk);
+          last_progress_cyc = cyc;
+        end
+        mac_hold_low = 1'b0;
+        $display("[tb] A: mac_tready high from cycle %0d", cyc);
+      end
+      begin
+        for (int w = 0; w < 8; w++)
+          template_access(1'b0, 16 * s, w, "A");
+        for (int w = 0; w < 8; w++)
+          template_access(1'b1, 2, w, "A");
+        for (int w = 0; w < 8; w++)
+          template_access(1'b0, 2, w, "A");
+        for (int w = 0; w < 8; w++)
+          template_access(1'b1, 16 * s + 1, w, "A");
+        $display("[tb] A: %0d template accesses done by cycle %0d, at most %0d wait states", template_accesses, cyc,
+                 template_wait_max);
+      end
+    join
+    wait_drained(300);
+
+    // B: short raw packets at the link rate, the stream's own entries rewritten as they stand
+    reg_write(stream_addr(s, 16'h04), {3'b000, 13'd6, 3'b000, 13'd120});
+    reg_write(stream_addr(s, 16'h0c), 32'd3);
+    valid_percent = 12;
+    for (int f = 0; f < 3; f++)
+      send_raw_frame(s, 120, 6, 3);
+    template_wait_max = 0;
+    while (!sources_idle()) begin
+      for (int entry = 16 * s; entry < 16 * s + 2 && !sources_idle(); entry++) begin
+        for (int w = 0; w < 8; w++)
+          template_access(1'b1, entry, w, "B");
+        template_access(1'b0, entry, $urandom_range(7), "B");
+      end
+    end
+    $display("[tb] B: %0d template accesses in all, at most %0d wait states during traffic", template_accesses,
+             template_wait_max);
+    wait_drained(300);
+    judge_stream(s);
+    $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    latency_figures();
+  endtask
