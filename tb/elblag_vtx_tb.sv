@@ -1834,6 +1834,7 @@ module elblag_vtx_tb;
       "roundrobin": run_roundrobin();
       "slicehold": run_slicehold();
       "templatewait": run_templatewait();
+      "framesettings": run_framesettings();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -4208,3 +4208,119 @@
     $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // settings of a frame whose packets wait while later frames are taken
+
+  localparam int SETTINGS_FRAMES = 3;
+
+  int settings_tro [SETTINGS_FRAMES];
+  int settings_trs [SETTINGS_FRAMES];
+  int settings_pattern [SETTINGS_FRAMES];
+  int settings_dropped = 0;
+
+  // One trial: frame 0 on TRO and TRS, then frames 1 and 2 with both 0 while frame 0 waits
+  task automatic settings_trial(int tro_ns, int trs_ns);
+    int s;
+    int k0;
+    int n;
+    int p;
+    int found;
+    longint start;
+    longint due;
+    logic [39:0] group;
+    logic [31:0] status;
+    s = 0;
+    k0 = frames[s].size();
+
+    // restart with F(0) just past once the writes are done
+    start = ptp_ahead_ns(0);
+    reg_write(stream_addr(s, 16'h24), 32'(start / 1_000_000_000));
+    reg_write(stream_addr(s, 16'h20), 32'(start % 1_000_000_000));
+    reg_write(stream_addr(s, 16'h1c), 32'(tro_ns));
+    reg_write(stream_addr(s, 16'h18), 32'(trs_ns * 256));
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_RAW));
+    $display("[tb] trial: F(0) at %0d ns, PTP %0d ns, frame 0 with TRO %0d ns and TRS %0d ns, frames 1 and 2 with 0",
+             start, ptp_shown_ns, tro_ns, trs_ns);
+
+    // frame 0, then frames 1 and 2 on the new settings
+    for (int f = 0; f < SETTINGS_FRAMES; f++) begin
+      if (f == 1) begin
+        reg_write(stream_addr(s, 16'h1c), 32'd0);
+        reg_write(stream_addr(s, 16'h18), 32'd0);
+      end
+      settings_tro[f] = int'(sh_stream[s][7]);
+      settings_trs[f] = int'(sh_stream[s][6]);
+      settings_pattern[f] = next_src_frame[s];
+      add_spec(s, settings_pattern[f], 4, 1, 1, 1'b1, 1, 1, 1'b1, 1'b0, 0, 1'b1);
+      queue_frame(s, settings_pattern[f], 4, 1);
+      while (!sources_idle())
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+    end
+
+    // wait past the latest due time
+    while (ptp_shown_ns < start + tro_ns + trs_ns + 2000) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    wait_drained(500);
+
+    // every packet at or after its own frame's due time
+    n = 0;
+    for (int k = k0; k < frames[s].size(); k++) begin
+      p = canon[s][frames[s][k].first];
+      found = -1;
+      for (int f = 0; f < SETTINGS_FRAMES; f++) begin
+        group = pgroup_bytes(beat_pattern(s, settings_pattern[f], 0, 0));
+        if (pkts[p].length > 12 && payload_byte(p, 8) == group[7:0] && payload_byte(p, 9) == group[15:8] &&
+            payload_byte(p, 10) == group[23:16] && payload_byte(p, 11) == group[31:24] &&
+            payload_byte(p, 12) == group[39:32])
+          found = f;
+      end
+      if (found < 0) begin
+        report_error($sformatf("%s opens a frame that the trial never sent", packet_name(p)));
+        continue;
+      end
+      if (frames[s][k].count != 2)
+        report_error($sformatf("frame %0d of the trial: %0d packets, expected 2", found, frames[s][k].count));
+      for (int j = 0; j < frames[s][k].count; j++) begin
+        p = canon[s][frames[s][k].first + j];
+        due = start + longint'(n) * 1000 + settings_tro[found] + longint'(j) * settings_trs[found] / 256;
+        $display("[tb] frame %0d (number %0d) packet %0d sent at PTP %0d ns, due %0d ns with TRO %0d ns and TRS %0d/256 ns",
+                 found, n, j, pkts[p].first_ptp_ns, due, settings_tro[found], settings_trs[found]);
+        if (pkts[p].first_ptp_ns < due)
+          report_error($sformatf("%s: frame %0d packet %0d sent at PTP %0d ns, %0d ns before its due time %0d ns on its own frame's settings",
+                                 packet_name(p), found, j, pkts[p].first_ptp_ns, due - pkts[p].first_ptp_ns, due));
+      end
+      n++;
+    end
+
+    // a frame dropped whole only with the overflow bit
+    reg_read(16'h0004, status);
+    if (n < SETTINGS_FRAMES) begin
+      settings_dropped += SETTINGS_FRAMES - n;
+      $display("[tb] %0d of %0d frames dropped whole, IRQ_STATUS 0x%08h", SETTINGS_FRAMES - n, SETTINGS_FRAMES, status);
+      if (!status[s])
+        report_error($sformatf("%0d of %0d frames missing without the overflow bit (IRQ_STATUS 0x%08h)",
+                               SETTINGS_FRAMES - n, SETTINGS_FRAMES, status));
+    end
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_framesettings();
+    watchdog_limit = 300000;
+    allow_open_frames = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    reg_write(stream_addr(0, 16'h10), 32'd1000);
+    program_raw(0, 4, 1, 1);
+    settings_trial(10_000, 4000);
+    settings_trial(8_000, 3000);
+    settings_trial(20_000, 6000);
+    $display("[tb] frames dropped whole with the overflow bit: %0d", settings_dropped);
+    judge_stream(0);
+    latency_figures();
+  endtask
