@@ -48,10 +48,9 @@ module vtx_transmit
     logic [3:0] count;
   } chain_word_t;
 
-  // A header reads the high entry and then the low entry, once each. The high
-  // entry's bytes are copied at once, and the low entry waits in the template
-  // output flops while the first three words go out. A window access can land
-  // there meanwhile, and the low entry is then read again before the next word.
+  // A header reads the high entry and then the low entry, once each, and copies
+  // both, so that window accesses can use the template memory while the header
+  // words wait on the MAC.
   typedef enum logic [3:0] {
     IDLE,
     READ_HIGH,
@@ -61,9 +60,6 @@ module vtx_transmit
     LOAD_LOW,
     FOLD,
     EMIT_LOW,
-    REREAD,
-    REREAD_WAIT,
-    REREAD_LOAD,
     EMIT_HIGH
   } header_state_t;
 
@@ -78,7 +74,7 @@ module vtx_transmit
   logic [31:0] sequence_next;
   logic [47:0] high_front;
   logic [127:0] high_back;
-  logic low_stale;
+  logic [255:0] low_entry;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
   logic [143:0] sum_words;
@@ -146,7 +142,7 @@ module vtx_transmit
   logic head_out_valid;
   logic send_busy;
 
-  assign head_valid = (state == EMIT_LOW && !low_stale && (emit_index != 2'd2 || checksum_ready)) || (state == EMIT_HIGH);
+  assign head_valid = (state == EMIT_LOW && (emit_index != 2'd2 || checksum_ready)) || (state == EMIT_HIGH);
   assign head_sent = head_valid && !head_out_valid;
 
   assign send_ready = !send_busy;
@@ -179,15 +175,10 @@ module vtx_transmit
         LOAD_LOW: state <= FOLD;
         FOLD: state <= EMIT_LOW;
         EMIT_LOW: begin
-          if (low_stale) begin
-            state <= REREAD;
-          end else if (head_sent && emit_index == 2'd2) begin
+          if (head_sent && emit_index == 2'd2) begin
             state <= EMIT_HIGH;
           end
         end
-        REREAD: state <= REREAD_WAIT;
-        REREAD_WAIT: state <= REREAD_LOAD;
-        REREAD_LOAD: state <= EMIT_LOW;
         EMIT_HIGH: begin
           if (head_sent) begin
             state <= IDLE;
@@ -219,6 +210,9 @@ module vtx_transmit
     if (state == LOAD_HIGH) begin
       high_front <= template_rdata[47:0];
       high_back <= template_rdata[8*6 +: 128];
+    end
+    if (state == LOAD_LOW) begin
+      low_entry <= template_rdata;
     end
   end
 
@@ -284,15 +278,15 @@ module vtx_transmit
     head_word.stream = stream;
     head_word.last = 1'b0;
     head_word.count = '0;
-    head_word.data = (emit_index == 2'd3) ? high_back : template_rdata[8*6 +: 128];
+    head_word.data = (emit_index == 2'd3) ? high_back : low_entry[8*6 +: 128];
     case (emit_index)
-      2'd0: head_word.data = {64'd0, sequence_number[23:16], sequence_number[31:24], template_rdata[47:0]};
+      2'd0: head_word.data = {64'd0, sequence_number[23:16], sequence_number[31:24], low_entry[47:0]};
       2'd1: begin
         head_word.data[8*10 +: 8] = ip_length[15:8];
         head_word.data[8*11 +: 8] = ip_length[7:0];
       end
       2'd2: begin
-        head_word.data = {high_front, template_rdata[8*22 +: 80]};
+        head_word.data = {high_front, low_entry[8*22 +: 80]};
         head_word.data[8*2 +: 8] = checksum[15:8];
         head_word.data[8*3 +: 8] = checksum[7:0];
       end
@@ -321,7 +315,7 @@ module vtx_transmit
   logic template_we;
   logic [5:0] template_addr;
 
-  assign functional_read = (state == READ_HIGH) || (state == READ_LOW) || (state == REREAD);
+  assign functional_read = (state == READ_HIGH) || (state == READ_LOW);
   assign window_start = template_req.req && !window_busy && !functional_read;
 
   always_comb begin
@@ -357,24 +351,6 @@ module vtx_transmit
       end else if (window_pipe[2]) begin
         window_busy <= 1'b0;
       end
-    end
-  end
-
-  // Mark the low entry lost from the output flops when a window access lands
-  // there. A write to the low entry itself returns the old entry, which is
-  // what the flops hold, so it is not marked. The header's own read of the low
-  // entry lands at LOAD_LOW or after REREAD_LOAD.
-  logic low_kept;
-
-  assign low_kept = template_req.we && template_req.addr[5:0] == {stream, 4'd0};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      low_stale <= 1'b0;
-    end else if (window_pipe[1]) begin
-      low_stale <= low_stale || !low_kept;
-    end else if (state == LOAD_HIGH || state == REREAD_LOAD) begin
-      low_stale <= 1'b0;
     end
   end
 
