@@ -417,6 +417,8 @@ module elblag_vtx
     pbcommit_t raw_commit;
     pbcommit_t cod_commit;
     logic raw_cut_mark;
+    logic cod_free;
+    logic [2:0] cod_free_slot;
     logic raw_overflow;
     logic cod_overflow;
 
@@ -451,6 +453,8 @@ module elblag_vtx
       .slot_avail(slot_avail),
       .slot_id(slot_id),
       .cod_take(cod_take),
+      .cod_free(cod_free),
+      .cod_free_slot(cod_free_slot),
       .cod_wr(cod_wr),
       .commit(cod_commit),
       .overflow(cod_overflow),
@@ -473,6 +477,8 @@ module elblag_vtx
       .slot_id(slot_id),
       .raw_take(raw_take),
       .cod_take(cod_take),
+      .cod_free(cod_free),
+      .cod_free_slot(cod_free_slot),
       .raw_commit(raw_commit),
       .cod_commit(cod_commit),
       .raw_cut_mark(raw_cut_mark),

@@ -20,6 +20,8 @@ module vtx_coded_packer
   input  logic slot_avail,
   input  logic [2:0] slot_id,
   output logic cod_take,
+  output logic cod_free,
+  output logic [2:0] cod_free_slot,
 
   output pbwr_t cod_wr,
   output pbcommit_t commit,
@@ -75,7 +77,6 @@ module vtx_coded_packer
   logic [SLICE_BITS-1:0] close_slice;
   logic close_last;
   logic tail_done;
-  logic close_to_flush;
   logic flush_parity;
 
   // Open slices
@@ -297,7 +298,6 @@ module vtx_coded_packer
       close_slice <= '0;
       close_last <= 1'b0;
       tail_done <= 1'b0;
-      close_to_flush <= 1'b0;
       flush_parity <= 1'b0;
     end else begin
       case (phase)
@@ -310,24 +310,17 @@ module vtx_coded_packer
             close_slice <= slice;
             close_last <= word_eos && (take == rest);
             tail_done <= 1'b0;
-            close_to_flush <= 1'b0;
           end
         end
         CLOSE: begin
           if (close_tail) begin
             tail_done <= 1'b1;
           end else begin
-            phase <= close_to_flush ? FLUSH : PLACE;
+            phase <= PLACE;
           end
         end
         FLUSH: begin
-          if (flush_found) begin
-            phase <= CLOSE;
-            close_slice <= flush_slice;
-            close_last <= 1'b1;
-            tail_done <= 1'b0;
-            close_to_flush <= 1'b1;
-          end else begin
+          if (!flush_found) begin
             phase <= PLACE;
           end
         end
@@ -373,7 +366,20 @@ module vtx_coded_packer
         end
       end else if ((phase == CLOSE) && !close_tail && (close_slice == SLICE_BITS'(s))) begin
         slice_open[s] <= 1'b0;
+      end else if ((phase == FLUSH) && flush_found && (flush_slice == SLICE_BITS'(s))) begin
+        slice_open[s] <= 1'b0;
       end
+    end
+  end
+
+  // Return the slot of each slice that a drop leaves open, one a cycle. Its
+  // packet is never committed, so no part of it is sent.
+  always_ff @(posedge clk) begin
+    cod_free_slot <= slice_slot[flush_slice];
+    if (rst) begin
+      cod_free <= 1'b0;
+    end else begin
+      cod_free <= (phase == FLUSH) && flush_found;
     end
   end
 

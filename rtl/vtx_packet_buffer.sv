@@ -19,6 +19,8 @@ module vtx_packet_buffer
   output logic [2:0] slot_id,
   input  logic raw_take,
   input  logic cod_take,
+  input  logic cod_free,
+  input  logic [2:0] cod_free_slot,
 
   // completed packets
   input  pbcommit_t raw_commit,
@@ -108,6 +110,9 @@ module vtx_packet_buffer
       end
       if (slot_release) begin
         free_slots[release_slot] <= 1'b1;
+      end
+      if (cod_free) begin
+        free_slots[cod_free_slot] <= 1'b1;
       end
     end
   end
@@ -487,6 +492,8 @@ module vtx_packet_buffer
       end
       assert (!(raw_take && cod_take))
       else $error("stream %0d: two packers took a slot in one cycle", STREAM);
+      assert (!cod_free || !free_slots[cod_free_slot])
+      else $error("stream %0d: free slot returned again", STREAM);
       assert (!(raw_take || cod_take) || slot_avail)
       else $error("stream %0d: slot taken with none free", STREAM);
       assert (!(raw_commit.valid && cod_commit.valid))
