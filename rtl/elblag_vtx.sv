@@ -216,6 +216,8 @@ module elblag_vtx
   logic [3:0] pbuf_lat [4];
 
   pbcommit_t head [4];
+  logic [3:0] late_mark;
+  logic [4:0] late_number [4];
   logic [3:0] head_take;
   logic [4:0] chain_valid;
   logic [4:0] chain_ready;
@@ -484,6 +486,8 @@ module elblag_vtx
       .raw_cut_mark(raw_cut_mark),
       .head(head[s]),
       .head_take(head_take[s]),
+      .late_mark(late_mark[s]),
+      .late_number(late_number[s]),
       .chain_in_valid(chain_valid[s]),
       .chain_in_ready(chain_ready[s]),
       .chain_in(chain_data[s]),
@@ -621,6 +625,8 @@ module elblag_vtx
     .chain_in_valid(chain_valid[4]),
     .chain_in_ready(chain_ready[4]),
     .chain_in(chain_data[4]),
+    .late_mark(late_mark),
+    .late_number(late_number),
     .mac_tdata(mac_tdata),
     .mac_tkeep(mac_tkeep),
     .mac_tlast(mac_tlast),

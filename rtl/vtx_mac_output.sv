@@ -9,6 +9,10 @@ module vtx_mac_output (
   output logic chain_in_ready,
   input  logic [135:0] chain_in,
 
+  // late markers per stream
+  input  logic [3:0] late_mark,
+  input  logic [4:0] late_number [4],
+
   // MAC stream
   output logic [63:0] mac_tdata,
   output logic [7:0] mac_tkeep,
@@ -50,11 +54,24 @@ module vtx_mac_output (
   logic [2:0] push_index;
   logic [15:0] extended_sequence;
   logic [1:0] payload_stream;
+  logic [3:0] mark_valid;
+  logic [4:0] mark_number [4];
+  logic [4:0] push_number;
+  logic [4:0] push_distance;
+  logic header_waiting;
+  logic [1:0] header_entry;
+  logic [4:0] header_number;
+  logic header_hit;
+  logic [OUT_DEPTH-1:0] fifo_marker;
 
   assign in_word = chain_in;
   assign chain_in_ready = fifo_count != 3'(OUT_DEPTH);
   assign push = chain_in_valid && chain_in_ready;
-  assign fifo_head = out_fifo[fifo_read];
+  // Read the head with its marker bit from the patch register
+  always_comb begin
+    fifo_head = out_fifo[fifo_read];
+    fifo_head.data[8*5 + 7] = fifo_marker[fifo_read];
+  end
 
   // Put the extended sequence number in payload bytes 0 and 1
   always_comb begin
@@ -110,6 +127,62 @@ module vtx_mac_output (
           fifo_valid[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Keep one late mark per stream, naming a packet by the low bits of its
+  // sequence number, until that packet's header end has been patched or a
+  // later packet's header end has arrived. A stream never has more than 15
+  // packets between its queue and this buffer, so five bits name one packet.
+  assign push_number = in_word.data[8*7 +: 5];
+  assign push_distance = push_number - mark_number[in_word.stream];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (late_mark[s]) begin
+        mark_number[s] <= late_number[s];
+      end
+    end
+    if (rst) begin
+      mark_valid <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (late_mark[s]) begin
+          mark_valid[s] <= 1'b1;
+        end else if (header_hit && payload_stream == 2'(s)) begin
+          mark_valid[s] <= 1'b0;
+        end else if (push && in_word.header_end && in_word.stream == 2'(s)
+                     && push_distance != 5'd0 && !push_distance[4]) begin
+          mark_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Patch the marker of the waiting header end. Each packet has at least five
+  // words here, so the buffer never holds two header ends. The header end is
+  // patched a cycle after its push at the earliest, which is still four beats
+  // ahead of the beat that carries its marker byte.
+  assign header_hit = header_waiting && mark_valid[payload_stream] && (mark_number[payload_stream] == header_number);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      if (push && fifo_write == 2'(i)) begin
+        fifo_marker[i] <= push_entry.data[8*5 + 7];
+      end else if (header_hit && header_entry == 2'(i)) begin
+        fifo_marker[i] <= 1'b1;
+      end
+    end
+    if (push && in_word.header_end) begin
+      header_entry <= fifo_write;
+      header_number <= push_number;
+    end
+    if (rst) begin
+      header_waiting <= 1'b0;
+    end else if (push && in_word.header_end) begin
+      header_waiting <= 1'b1;
+    end else if (pop && fifo_read == header_entry) begin
+      header_waiting <= 1'b0;
     end
   end
 
@@ -223,6 +296,8 @@ module vtx_mac_output (
       else $error("mac_tvalid dropped inside a packet");
       assert (!push || in_word.header_end == (push_index == 3'd3))
       else $error("read chain header out of step");
+      assert (!(push && in_word.header_end && header_waiting && !(pop && fifo_read == header_entry)))
+      else $error("two header ends in the output buffer");
       assert (!push || push_index < 3'd4 || in_word.stream == payload_stream)
       else $error("payload from stream %0d after a header for stream %0d", in_word.stream, payload_stream);
     end

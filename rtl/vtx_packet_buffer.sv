@@ -31,6 +31,10 @@ module vtx_packet_buffer
   output pbcommit_t head,
   input  logic head_take,
 
+  // late marker, naming a packet by the low bits of its sequence number
+  output logic late_mark,
+  output logic [4:0] late_number,
+
   // read chain, west side
   input  logic chain_in_valid,
   output logic chain_in_ready,
@@ -133,7 +137,7 @@ module vtx_packet_buffer
       queue_in.slot = raw_commit.slot;
       queue_in.bytes = raw_commit.bytes;
       queue_in.first = raw_commit.first;
-      queue_in.last = raw_commit.last || raw_cut_mark;
+      queue_in.last = raw_commit.last;
       queue_in.parity = raw_commit.parity;
     end else begin
       queue_in.slot = cod_commit.slot;
@@ -164,32 +168,27 @@ module vtx_packet_buffer
     end
   end
 
-  // Mark the newest queued packet of a raw frame cut after it
-  // The mark is kept beside the queue, so that its entries change only at a
-  // push. The shaper reads the marker when it picks the packet, so a mark that
-  // comes later is not sent.
-  logic [2:0] last_written;
-  logic mark_valid;
-  logic [2:0] mark_entry;
-  logic mark_newest;
-  logic mark_at_head;
-
-  assign mark_newest = raw_cut_mark && !raw_commit.valid && (queue_write != queue_read);
-  assign mark_at_head = mark_valid && (mark_entry == queue_read[2:0]);
+  // Number the packets as the transmit unit will. Every queued packet is sent
+  // in queue order and the sequence count of the stream counts every packet
+  // sent, both from zero after reset, so the push count is the sequence count.
+  logic [4:0] push_count;
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      last_written <= queue_write[2:0];
-    end
-    if (mark_newest) begin
-      mark_entry <= last_written;
-    end
     if (rst) begin
-      mark_valid <= 1'b0;
-    end else if (mark_newest) begin
-      mark_valid <= 1'b1;
-    end else if (head_take && mark_at_head) begin
-      mark_valid <= 1'b0;
+      push_count <= '0;
+    end else if (queue_push) begin
+      push_count <= push_count + 5'd1;
+    end
+  end
+
+  // Name the packet that a raw cut marks, the newest one, which can be the
+  // one pushed in the same cycle
+  always_ff @(posedge clk) begin
+    late_number <= raw_commit.valid ? push_count : push_count - 5'd1;
+    if (rst) begin
+      late_mark <= 1'b0;
+    end else begin
+      late_mark <= raw_cut_mark;
     end
   end
 
@@ -199,7 +198,7 @@ module vtx_packet_buffer
     head.slot = queue[queue_read[2:0]].slot;
     head.bytes = queue[queue_read[2:0]].bytes;
     head.first = queue[queue_read[2:0]].first;
-    head.last = queue[queue_read[2:0]].last || mark_at_head;
+    head.last = queue[queue_read[2:0]].last;
     head.parity = queue[queue_read[2:0]].parity;
   end
 

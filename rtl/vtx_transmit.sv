@@ -31,6 +31,10 @@ module vtx_transmit
   output logic chain_in_ready,
   input  logic [135:0] chain_in,
 
+  // late markers from the packet buffers
+  input  logic [3:0] late_mark,
+  input  logic [4:0] late_number [4],
+
   // MAC stream
   output logic [63:0] mac_tdata,
   output logic [7:0] mac_tkeep,
@@ -365,6 +369,8 @@ module vtx_transmit
     .chain_in_valid(chain_in_valid),
     .chain_in_ready(chain_in_ready),
     .chain_in(chain_in),
+    .late_mark(late_mark),
+    .late_number(late_number),
     .mac_tdata(mac_tdata),
     .mac_tkeep(mac_tkeep),
     .mac_tlast(mac_tlast),
