@@ -421,6 +421,8 @@ module elblag_vtx
     logic raw_cut_mark;
     logic cod_free;
     logic [2:0] cod_free_slot;
+    logic cod_tail_mark;
+    logic cod_tail_parity;
     logic raw_overflow;
     logic cod_overflow;
 
@@ -459,6 +461,8 @@ module elblag_vtx
       .cod_free_slot(cod_free_slot),
       .cod_wr(cod_wr),
       .commit(cod_commit),
+      .tail_mark(cod_tail_mark),
+      .tail_parity(cod_tail_parity),
       .overflow(cod_overflow),
       .idle(coded_idle)
     );
@@ -484,6 +488,8 @@ module elblag_vtx
       .raw_commit(raw_commit),
       .cod_commit(cod_commit),
       .raw_cut_mark(raw_cut_mark),
+      .cod_tail_mark(cod_tail_mark),
+      .cod_tail_parity(cod_tail_parity),
       .head(head[s]),
       .head_take(head_take[s]),
       .late_mark(late_mark[s]),

@@ -12,10 +12,7 @@ module vtx_coded_packer
 
   input  logic in_valid,
   output logic in_ready,
-  // The last-row flag is not used because the frame ends are counted
-  /* verilator lint_off UNUSEDSIGNAL */
   input  cbus_t in_word,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic slot_avail,
   input  logic [2:0] slot_id,
@@ -25,6 +22,8 @@ module vtx_coded_packer
 
   output pbwr_t cod_wr,
   output pbcommit_t commit,
+  output logic tail_mark,
+  output logic tail_parity,
 
   output logic overflow,
   output logic idle
@@ -47,6 +46,7 @@ module vtx_coded_packer
     logic sos;
     logic eos;
     logic [7:0] row;
+    logic last_row;
     logic parity;
     logic frame_end;
     logic [SLICE_BITS-1:0] slice;
@@ -67,6 +67,7 @@ module vtx_coded_packer
   logic word_sos;
   logic word_eos;
   logic [7:0] word_row;
+  logic word_last_row;
   logic word_parity;
   logic word_frame_end;
   logic [SLICE_BITS-1:0] word_slice;
@@ -76,6 +77,7 @@ module vtx_coded_packer
   phase_t phase;
   logic [SLICE_BITS-1:0] close_slice;
   logic close_last;
+  logic close_final;
   logic tail_done;
   logic flush_parity;
 
@@ -90,20 +92,28 @@ module vtx_coded_packer
   logic [7:0] slice_row [SLICES];
   logic slice_parity [SLICES];
 
-  // Packet size of each frame, copied beside the packer
+  // Packet size and slices per row of each frame, copied beside the packer
   logic [10:0] packet_limit [2];
+  logic [1:0] row_slices_less_one [2];
 
   // Frames by parity
   logic [1:0] drop;
   logic [1:0] frame_end_count [2];
+  logic [1:0] final_count [2];
   logic [1:0] first_pending;
-  logic [1:0] held_valid;
-  pbcommit_t held [2];
+  logic [1:0] tail_unmarked;
+  logic frame_last_close;
 
   // Commit delay until the word 0 write is in the SRAM
   pbcommit_t commit_stage1;
   pbcommit_t commit_stage2;
   pbcommit_t commit_next;
+  logic tail_stage1;
+  logic tail_stage2;
+  logic end_stage1;
+  logic end_stage2;
+  logic tail_parity_stage1;
+  logic tail_parity_stage2;
 
   // Placement of the input word
   logic [SLICE_BITS-1:0] slice;
@@ -204,46 +214,50 @@ module vtx_coded_packer
                          16'h0000};
   assign close_payload = (close_position[10:4] == 7'd0) ? slice_word[close_slice][127:64] : slice_head[close_slice];
 
+  // Mark the close of the last slice that the last row has open. Every
+  // encoder and half ends its last slice of a frame with the last-row flag,
+  // whether in the last row or closed by a cut, so the count reaches the
+  // slices of a row only at the frame's last close.
+  assign frame_last_close = close_final
+                            && (final_count[slice_parity[close_slice]] == row_slices_less_one[slice_parity[close_slice]]);
+
   always_comb begin
     closed = '0;
     closed.valid = 1'b1;
     closed.slot = slice_slot[close_slice];
     closed.bytes = 11'd8 + slice_count[close_slice];
     closed.first = first_pending[slice_parity[close_slice]];
+    closed.last = frame_last_close;
     closed.parity = slice_parity[close_slice];
   end
 
-  // Hold back only the last packet of a slice, because it can be the frame's
-  // last packet and must then carry the marker. It leaves as soon as more
-  // bytes of its frame arrive, or with the marker once every encoder has sent
-  // its frame end. Any other packet leaves when it closes, so that the shaper
-  // sees it in time for its due time.
+  // Commit every packet as it closes
   always_comb begin
     commit_next = '0;
     if ((phase == CLOSE) && !close_tail) begin
-      if (held_valid[closed.parity]) begin
-        commit_next = held[closed.parity];
-      end else if (!close_last) begin
-        commit_next = closed;
-      end
-    end else if (place_bytes && held_valid[parity]) begin
-      commit_next = held[parity];
-    end else if (frame_complete && held_valid[parity]) begin
-      commit_next = held[parity];
-      commit_next.last = 1'b1;
+      commit_next = closed;
     end
   end
 
-  // Copy the packet size of both banks. A frame's first coded word comes
-  // many cycles after its start of frame, so the copy is always current.
+  // Copy the packet size and the slices per row of both banks. A frame's
+  // first coded word comes many cycles after its start of frame, so the copy
+  // is always current.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (rst) begin
         packet_limit[p] <= 11'd1;
-      end else if (cfg_bank[p].regs.coded_bytes == 11'd0) begin
-        packet_limit[p] <= 11'd1;
+        row_slices_less_one[p] <= '0;
       end else begin
-        packet_limit[p] <= cfg_bank[p].regs.coded_bytes;
+        if (cfg_bank[p].regs.coded_bytes == 11'd0) begin
+          packet_limit[p] <= 11'd1;
+        end else begin
+          packet_limit[p] <= cfg_bank[p].regs.coded_bytes;
+        end
+        if (STREAM_ENCODERS == 1) begin
+          row_slices_less_one[p] <= 2'(cfg_bank[p].regs.width > 13'd1920);
+        end else begin
+          row_slices_less_one[p] <= 2'(STREAM_ENCODERS - 1);
+        end
       end
     end
   end
@@ -256,6 +270,7 @@ module vtx_coded_packer
     incoming.sos = in_word.word.sos;
     incoming.eos = in_word.word.eos;
     incoming.row = in_word.word.row;
+    incoming.last_row = in_word.word.last_row;
     incoming.parity = in_word.word.parity;
     incoming.frame_end = in_word.word.frame_end;
     incoming.slice = (STREAM_ENCODERS == 1) ? SLICE_BITS'(in_word.word.half) : SLICE_BITS'(in_word.enc);
@@ -267,7 +282,8 @@ module vtx_coded_packer
 
   always_ff @(posedge clk) begin
     if (word_free) begin
-      {word_data, word_nbytes, word_sos, word_eos, word_row, word_parity, word_frame_end, word_slice} <= spare_valid ? spare : incoming;
+      {word_data, word_nbytes, word_sos, word_eos, word_row, word_last_row, word_parity, word_frame_end,
+       word_slice} <= spare_valid ? spare : incoming;
     end
     if (take_input && !word_free) begin
       spare <= incoming;
@@ -297,6 +313,7 @@ module vtx_coded_packer
       phase <= PLACE;
       close_slice <= '0;
       close_last <= 1'b0;
+      close_final <= 1'b0;
       tail_done <= 1'b0;
       flush_parity <= 1'b0;
     end else begin
@@ -309,6 +326,7 @@ module vtx_coded_packer
             phase <= CLOSE;
             close_slice <= slice;
             close_last <= word_eos && (take == rest);
+            close_final <= word_eos && (take == rest) && word_last_row;
             tail_done <= 1'b0;
           end
         end
@@ -406,17 +424,16 @@ module vtx_coded_packer
     end
   end
 
-  // Count frame ends and keep the held packets
+  // Count frame ends and last-row closes
   always_ff @(posedge clk) begin
-    if ((phase == CLOSE) && !close_tail) begin
-      held[closed.parity] <= closed;
-    end
     if (rst) begin
       drop <= '0;
       first_pending <= 2'b11;
-      held_valid <= '0;
+      tail_unmarked <= '0;
       frame_end_count[0] <= '0;
       frame_end_count[1] <= '0;
+      final_count[0] <= '0;
+      final_count[1] <= '0;
       overflow <= 1'b0;
     end else begin
       overflow <= no_slot;
@@ -424,19 +441,18 @@ module vtx_coded_packer
         drop[parity] <= 1'b1;
       end
       if ((phase == CLOSE) && !close_tail) begin
-        if (close_last || held_valid[closed.parity]) begin
-          held_valid[closed.parity] <= 1'b1;
-        end
         first_pending[closed.parity] <= 1'b0;
-      end
-      if (place_bytes && held_valid[parity]) begin
-        held_valid[parity] <= 1'b0;
+        tail_unmarked[closed.parity] <= !frame_last_close;
+        if (close_final) begin
+          final_count[closed.parity] <= final_count[closed.parity] + 2'd1;
+        end
       end
       if (frame_complete) begin
         frame_end_count[parity] <= '0;
+        final_count[parity] <= '0;
         drop[parity] <= 1'b0;
         first_pending[parity] <= 1'b1;
-        held_valid[parity] <= 1'b0;
+        tail_unmarked[parity] <= 1'b0;
       end else if (frame_end) begin
         frame_end_count[parity] <= frame_end_count[parity] + 2'd1;
       end
@@ -444,25 +460,46 @@ module vtx_coded_packer
   end
 
   // Commit after the SRAM write
+  // A frame cut before every slice of its row had started ends without a
+  // close that is known to be its last, and a frame that overflows ends at
+  // its last packet before the drop. That packet is marked once every encoder
+  // has ended the frame or at the overflow, three cycles later so that it is
+  // already queued.
   always_ff @(posedge clk) begin
     commit_stage1 <= commit_next;
     commit_stage2 <= commit_stage1;
     commit <= commit_stage2;
+    tail_parity_stage1 <= parity;
+    tail_parity_stage2 <= tail_parity_stage1;
+    tail_parity <= tail_parity_stage2;
     if (rst) begin
       commit_stage1.valid <= 1'b0;
       commit_stage2.valid <= 1'b0;
       commit.valid <= 1'b0;
+      tail_stage1 <= 1'b0;
+      tail_stage2 <= 1'b0;
+      tail_mark <= 1'b0;
+      end_stage1 <= 1'b0;
+      end_stage2 <= 1'b0;
+    end else begin
+      end_stage1 <= frame_complete;
+      end_stage2 <= end_stage1;
+      tail_stage1 <= (frame_complete || no_slot) && tail_unmarked[parity] && !drop[parity];
+      tail_stage2 <= tail_stage1;
+      tail_mark <= tail_stage2;
     end
   end
 
+  // Stay busy while a frame end passes the commit stages, as a last commit would
   always_comb begin
     logic any_open;
     any_open = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       any_open = any_open || slice_open[s];
     end
-    idle = !word_valid && !spare_valid && (phase == PLACE) && !any_open && (held_valid == 2'b00)
-           && !commit_stage1.valid && !commit_stage2.valid;
+    idle = !word_valid && !spare_valid && (phase == PLACE) && !any_open
+           && !commit_stage1.valid && !commit_stage2.valid && !tail_stage1 && !tail_stage2 && !tail_mark
+           && !end_stage1 && !end_stage2;
   end
 
   // Check the slice protocol

@@ -26,6 +26,8 @@ module vtx_packet_buffer
   input  pbcommit_t raw_commit,
   input  pbcommit_t cod_commit,
   input  logic raw_cut_mark,
+  input  logic cod_tail_mark,
+  input  logic cod_tail_parity,
 
   // oldest completed packet, taken by the shaper
   output pbcommit_t head,
@@ -172,8 +174,12 @@ module vtx_packet_buffer
   // in queue order and the sequence count of the stream counts every packet
   // sent, both from zero after reset, so the push count is the sequence count.
   logic [4:0] push_count;
+  logic [4:0] coded_number [2];
 
   always_ff @(posedge clk) begin
+    if (cod_commit.valid) begin
+      coded_number[cod_commit.parity] <= push_count;
+    end
     if (rst) begin
       push_count <= '0;
     end else if (queue_push) begin
@@ -181,14 +187,20 @@ module vtx_packet_buffer
     end
   end
 
-  // Name the packet that a raw cut marks, the newest one, which can be the
-  // one pushed in the same cycle
+  // Name the packet that a late mark is for. A raw cut marks the newest
+  // packet, which can be the one pushed in the same cycle. A compressed tail
+  // mark comes after its packet has been pushed, and no later packet of the
+  // same parity is pushed before it.
   always_ff @(posedge clk) begin
-    late_number <= raw_commit.valid ? push_count : push_count - 5'd1;
+    if (raw_cut_mark) begin
+      late_number <= raw_commit.valid ? push_count : push_count - 5'd1;
+    end else begin
+      late_number <= coded_number[cod_tail_parity];
+    end
     if (rst) begin
       late_mark <= 1'b0;
     end else begin
-      late_mark <= raw_cut_mark;
+      late_mark <= raw_cut_mark || cod_tail_mark;
     end
   end
 
