@@ -216,6 +216,8 @@ module elblag_vtx
   logic [3:0] pbuf_lat [4];
 
   pbcommit_t head [4];
+  logic [3:0] late_mark;
+  logic [4:0] late_number [4];
   logic [3:0] head_take;
   logic [4:0] chain_valid;
   logic [4:0] chain_ready;
@@ -417,6 +419,10 @@ module elblag_vtx
     pbcommit_t raw_commit;
     pbcommit_t cod_commit;
     logic raw_cut_mark;
+    logic cod_free;
+    logic [2:0] cod_free_slot;
+    logic cod_tail_mark;
+    logic cod_tail_parity;
     logic raw_overflow;
     logic cod_overflow;
 
@@ -451,8 +457,12 @@ module elblag_vtx
       .slot_avail(slot_avail),
       .slot_id(slot_id),
       .cod_take(cod_take),
+      .cod_free(cod_free),
+      .cod_free_slot(cod_free_slot),
       .cod_wr(cod_wr),
       .commit(cod_commit),
+      .tail_mark(cod_tail_mark),
+      .tail_parity(cod_tail_parity),
       .overflow(cod_overflow),
       .idle(coded_idle)
     );
@@ -473,11 +483,17 @@ module elblag_vtx
       .slot_id(slot_id),
       .raw_take(raw_take),
       .cod_take(cod_take),
+      .cod_free(cod_free),
+      .cod_free_slot(cod_free_slot),
       .raw_commit(raw_commit),
       .cod_commit(cod_commit),
       .raw_cut_mark(raw_cut_mark),
+      .cod_tail_mark(cod_tail_mark),
+      .cod_tail_parity(cod_tail_parity),
       .head(head[s]),
       .head_take(head_take[s]),
+      .late_mark(late_mark[s]),
+      .late_number(late_number[s]),
       .chain_in_valid(chain_valid[s]),
       .chain_in_ready(chain_ready[s]),
       .chain_in(chain_data[s]),
@@ -615,6 +631,8 @@ module elblag_vtx
     .chain_in_valid(chain_valid[4]),
     .chain_in_ready(chain_ready[4]),
     .chain_in(chain_data[4]),
+    .late_mark(late_mark),
+    .late_number(late_number),
     .mac_tdata(mac_tdata),
     .mac_tkeep(mac_tkeep),
     .mac_tlast(mac_tlast),
