@@ -201,13 +201,19 @@ pending at that point, the beat and the rest of its frame are discarded, and the
 at the next start of frame after the drain.
 
 A raw frame cut at a line end has no open packet, because the line's last packet was committed
-when the line ended. The marker then goes on that packet unless the shaper picked it for
-sending before the cut reached the packer, a few cycles after the start of frame. If its first MAC beat comes more than 32 cycles after
-the start of frame is accepted, it carries the marker. If it came before, the cut frame has no
-marked packet, and a receiver finds the frame's end at the next frame's first packet, whose RTP
-timestamp differs. In between either outcome can occur. With the stream switched off before such a
-cut, no next frame comes, so the receiver sees no end of the cut frame but its cut-short bit in
-IRQ_STATUS tells firmware.
+when the line ended. The marker then goes on that packet unless its marker byte had left by the
+time the cut reached the output, a few cycles after the start of frame. If its first MAC beat
+comes more than 32 cycles after the start of frame is accepted, it carries the marker. If its
+marker byte left before the cut reached the output, the cut frame has no marked packet, and a
+receiver finds the frame's end at the next frame's first packet, whose RTP timestamp differs. In
+between either outcome can occur. With the stream switched off before such a cut, no next frame
+comes, so the receiver sees no end of the cut frame but its cut-short bit in IRQ_STATUS tells
+firmware.
+
+A compressed frame cut before every one of its slices of the row had started is marked in the
+same way once its slices are filled. Its last packet carries the marker if its first MAC beat
+comes more than ``W + 32`` cycles after the start of frame is accepted, with ``W`` the drain
+bound of *Elblag-VTX specification*, section Mode changes.
 
 A start of frame in the middle of a line after the frame is complete is normal, and the beats
 between are discarded as above.
@@ -276,6 +282,8 @@ are both high.
 * Within a frame ``mac_tvalid`` never drops. Between frames it can drop or stay high.
 * ``mac_tready`` can be low for any number of cycles. The encoders and the video inputs are
   never held back by it, and a stream whose packet buffer fills drops the rest of its frame.
+  Only whole packets of that frame are sent. The last of them carries the marker for a
+  compressed frame and not for a raw frame.
 
 Each frame is 54 header bytes followed by the payload, at least 63 and at most 1,514 bytes. The
 header is bytes 0 to 53 of the stream's template image with these fields replaced:
@@ -407,7 +415,11 @@ Global registers
      - RO, write clears
      - [3:0] longest raw path seen, [11:8] longest rate loop seen, in cycles
 
-A status bit is set by its event and stays set until you write 1 to it. If an event and the
+A status bit is set by its event and stays set until you write 1 to it. The marker error and
+cut-short bits are set at the second ``clk`` edge after the edge that accepts the beat that causes
+them, and a raw stream's overflow bit within 9 edges of it. A compressed stream's overflow bit is
+set when the coded packer finds no free slot for a packet, which follows the beats by the coding
+delay of *Elblag-VTX specification*, section Settings for a compressed stream. If an event and the
 clearing write meet in one cycle, the bit stays set. LATENCY keeps the largest value reported
 since reset or since the last write. A report in the cycle of the clearing write is kept.
 
@@ -487,7 +499,11 @@ Memory windows
 Reads of either window return the SRAM. The budget and template SRAMs are not reset.
 
 A budget write goes straight to the SRAM. Each slice uses the word of its slice row as it stands
-when the slice starts, and keeps that budget to its end.
+when the slice starts, and keeps that budget to its end. A slice starts at the 12th ``clk`` edge
+after the edge that accepts its first beat when its encoder is idle, and later while the encoder
+is still busy with earlier beats. The first slice of a row reads the SRAM at that edge, and the
+other slices of the row take the word that the first one read, with later window writes to it
+applied.
 
 Template writes to words 0 to 6 go to a 256-bit staging register that all entries share. A write
 to word 7 writes the staging register and the new word 7 into the entry as one SRAM write.
@@ -565,16 +581,21 @@ Requests that meet
      - Outcome
    * - APB access to a budget or template word in the cycle that the design reads the same SRAM
      - The design's read wins. The APB access waits for the next free cycle, so a design read in
-       the same cycle as an APB write of the same word returns the old word.
+       the same cycle as an APB write of the same word returns the old word. The transmit unit
+       reads the template memory in two consecutive cycles for each packet, so a template access
+       waits at most two cycles, whatever the MAC does.
    * - Budget write during a slice row
      - Slices that have started keep their budget. A slice that starts after the write uses the
        new word, even within the row being coded, so a row can mix old and new budgets. Write the
        budgets of a running stream only for rows that are not being coded to avoid this.
    * - Template write while a packet is sent
-     - The transmit unit reads both entries of the stream when it starts a packet. A packet
-       started before the word 7 write completes uses the old entry, and later packets use the
-       new one. An entry is never sent half old and half new, but the two entries of a stream
-       are written separately, so you should set the stream off while both are rewritten.
+     - The transmit unit reads and keeps both entries of the stream in the two cycles after it
+       takes the packet from the shaper. With the MAC ready that is at least 20 cycles before the
+       packet's first MAC beat (20 or 21 in the ``pacing`` run), and while the MAC holds packets
+       back it can be any time earlier. A packet taken after the word 7 write's ``apb_pready``
+       uses the new entry, and one taken before the write's request was raised uses the old
+       one. An entry is never sent half old and half new, but the two entries of a stream are
+       written separately, so you should set the stream off while both are rewritten.
    * - Packet-buffer writes and transmit reads on one bank
      - The write wins. The read waits until the bank is free, which delays no output beat
        because the transmit unit keeps two words of each bank ahead of the output. Two writes

@@ -463,8 +463,10 @@ Overflow
 
 If a packet must start and no slot is free, the rest of that frame is dropped for the stream,
 all its slices included. The overflow bit of the stream is set, and the stream resumes at its
-next start of frame. Packets completed before the overflow are still sent. The link never
-stalls the encoders or the scaler.
+next start of frame. Packets completed before the overflow are still sent. An open slice of the
+dropped frame gives its slot back unsent, so only whole packets of the frame are sent. The last
+packet of a compressed frame completed before the overflow carries the RTP marker, and a raw frame
+that overflows has no marked packet. The link never stalls the encoders or the scaler.
 
 Raw payload (ST 2110-20)
 ------------------------
@@ -535,7 +537,7 @@ sends an abort token down the video bus ahead of the new frame. Raw packing comm
 packet with its true length and sets the marker on it. A cut exactly at a packet boundary, which
 includes a line end, leaves no packet open, and the marker then goes on the packet that closed
 last. Each open compressed slice is closed by its final filler, so it still has ``B`` bytes and
-``ceil(B / coded_bytes)`` packets, and the marker goes on the packet that closes the last slice.
+``ceil(B / coded_bytes)`` packets.
 If the start of frame arrives in the middle of a line, each open slice, including one of a row that
 the partial line has opened, codes the samples of that line that its encoder has taken before its
 filler, so its last group can hold fewer than three samples. A slice of the partial row whose
@@ -546,17 +548,33 @@ pgroup packer holds its commit until the next word of the stream arrives. A beat
 frame releases it unmarked, and the abort token releases it with the marker. At one beat a cycle
 the next beat arrives in time, and the commit is not delayed. A packet that closes with its line
 is committed at once, so a pause of the source between lines, such as line blanking or a source
-that sends each line in a burst, never delays it.
+that sends each line in a burst, never delays it. A compressed packet is committed as soon as it
+closes.
 
-A cut at a line end finds no packet open or held. The packer then marks the frame's newest
-packet, which is the line's last packet, wherever it is: in the commit stages, or queued in the
-packet buffer, where the mark is kept beside the queue. The shaper reads the marker when it picks
-a packet for sending, so the marker reaches the line's last packet unless the shaper had picked it
-before the abort token reached the packer, about four cycles after the start of frame is
-accepted. The outcome is free for a packet whose first MAC beat comes within 32 cycles of that
-acceptance. A packet picked earlier has left unmarked, and no packet of the cut frame carries the
-marker. One mark is kept per stream: a second raw frame of the stream cut at a line end before the
-first one's marked packet is picked takes the mark over, and the first frame then ends unmarked.
+Every encoder and half flags its last slice of a frame, in the last slice row or closed by a cut,
+and the coded packer counts the flags. The close that completes the count for the row (``k``
+slices, or two for one encoder with halves) carries the marker, so a frame that ends normally,
+and a frame cut after every slice of its row has started, is marked exactly.
+
+Some packets are marked late, after they were committed:
+
+* a raw frame cut at a line end, which finds no packet open or held, so the packer marks the
+  frame's newest packet
+* a compressed frame cut before every slice of its row had started, whose last packet is marked
+  three cycles after every encoder has ended the frame
+* a compressed frame that overflows, whose last completed packet is marked after the overflow
+
+A late mark names the packet by its push into the stream's queue, counted modulo 32, which equals
+the low five bits of its RTP sequence number. It reaches the packet in the commit stages, and
+further on the MAC output sets the marker bit of the packet's last header word while that word
+waits in the output buffer. The marker byte goes out in the sixth beat of the packet, at least
+five beats after the first. A raw cut's mark is in place about six cycles after the start of
+frame is accepted, so the line's last packet carries the marker if its first MAC beat comes more
+than 32 cycles after that acceptance. A compressed frame's late mark reaches its last packet if
+its first MAC beat comes more than ``W + 32`` cycles after the start of frame, with ``W`` from
+section Mode changes. A packet that left earlier is unmarked, and no packet of its frame carries
+the marker. One late mark is kept per stream: a second one before the first is applied takes it
+over, and the first frame then ends unmarked.
 
 Headers and output
 ==================
@@ -565,8 +583,10 @@ The transmit unit builds each Ethernet frame from the stream's 64-byte header im
 of the template SRAM) and the slot. It sends bytes 0 to 53 of the image (Ethernet, IPv4, UDP and
 RTP headers) followed by the payload, with the lengths, the IPv4 checksum, the marker, the
 sequence number and the timestamp filled in. The field positions are given in *Elblag-VTX ports
-and registers*, section MAC output. The sequence number is a 32-bit counter per stream, zero
-after reset, that counts the packets sent. Its low half goes in the RTP header and its high half
+and registers*, section MAC output. The transmit unit reads both entries in the two cycles after
+it takes a packet from the shaper and keeps them in flops, so that APB accesses can use the
+template memory while the packet waits for the MAC. The sequence number is a 32-bit counter per
+stream, zero after reset, that counts the packets sent. Its low half goes in the RTP header and its high half
 in the first two payload bytes.
 
 Shaper and RTP timestamp
