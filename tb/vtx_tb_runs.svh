@@ -3720,7 +3720,11 @@
                              total, OVERFLOW_SLOTS - (slices - 1), total - 1));
     reg_write(16'h0004, 32'(1 << s));
 
-    // the next frame whole from fresh slots
+    // Send the next frame whole from fresh slots, one packet a slice. With two or three encoders
+    // the fillers of all slices complete short packets faster than the link sends them, so the
+    // trial's own packet size can overflow eight slots again with the MAC ready.
+    reg_write(stream_addr(s, 16'h0c), {5'b00000, 11'(budget), 16'h0000});
+    total = slices;
     k = frames[s].size();
     queue_frame(s, next_src_frame[s], OVERFLOW_WIDTH, OVERFLOW_LINES);
     wait_drained(1000);
@@ -3729,7 +3733,7 @@
     if (frames[s].size() != k + 1) begin
       report_error($sformatf("stream %0d: the frame after the overflow arrived as %0d frames", s, frames[s].size() - k));
     end else begin
-      sent = check_slice_packets(s, k, coded_bytes, "frame after the overflow");
+      sent = check_slice_packets(s, k, budget, "frame after the overflow");
       $display("[tb] frame after the overflow: %0d of %0d packets, marker %0d", sent, total, frames[s][k].complete);
       if (sent != total || !frames[s][k].complete)
         report_error($sformatf("stream %0d: frame after the overflow has %0d of %0d packets, marker %0d", s, sent, total,
