@@ -120,6 +120,7 @@ module vtx_ingest
   logic waiting_if_sof;
   logic waiting_if_beat;
   logic drained_if_idle;
+  logic sent_last;
   logic ready_if_idle;
   logic ready_if_sof;
   logic ready_if_beat;
@@ -267,12 +268,14 @@ module vtx_ingest
       head <= '0;
       tail <= '0;
       count <= '0;
+      sent_last <= 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
         queue_abort_first[i] <= 1'b0;
       end
     end else begin
       count <= count_next;
       head <= head_next;
+      sent_last <= bus_valid;
       if (push_store) begin
         tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
         queue_abort_first[tail] <= push_store_abort_first;
@@ -311,11 +314,14 @@ module vtx_ingest
 
   // Hold tready low while a mode change waits for the old frame to drain.
   // The wait starts after the last beat of a frame, so the start-of-frame
-  // beat is never taken before the stream is empty.
+  // beat is never taken before the stream is empty. A beat that is discarded
+  // adds nothing to drain, so once drained the stream keeps taking beats.
+  // idle_in lags the bus by a cycle, so a word sent in the last cycle still
+  // counts as in flight.
+  assign drained_if_idle = idle_in && (count == 2'd0) && !push && !sent_last;
   assign waiting_if_idle = !in_frame_next && restart_next && live_mode;
   assign waiting_if_sof = !start_if_sof && restart_next && live_mode;
-  assign waiting_if_beat = !(in_frame_next && !last_in_frame_next) && restart_next && live_mode;
-  assign drained_if_idle = idle_in && (count == 2'd0) && !in_valid;
+  assign waiting_if_beat = (in_frame_next ? last_in_frame_next : !drained_if_idle) && restart_next && live_mode;
 
   assign ready_if_idle = (3'(count_next) <= 3'(DEPTH - 1)) && !(waiting_if_idle && !drained_if_idle);
   assign ready_if_sof = (3'(count_next) + 3'd1 <= 3'(DEPTH - 1)) && !waiting_if_sof;
