@@ -258,55 +258,68 @@ module vtx_shaper
   end
 
   // Compare each due time with PTP time
+  logic [3:0] due_seen;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       due_reached <= '0;
+      due_seen <= '0;
     end else begin
+      due_seen <= due_ready;
       for (int s = 0; s < 4; s++) begin
         due_reached[s] <= due_ready[s] && (ptp >= {due_sec[s], 2'd0, due_ns[s]});
       end
     end
   end
 
-  // Pick among due streams round robin
+  // Pick among due streams round robin. A head whose due time has not been
+  // compared yet, or whose frame still waits for its timestamp, may be due,
+  // so the pick waits while such a stream comes first in the round.
   logic [3:0] eligible;
+  logic [3:0] unknown;
   logic [1:0] last_sent;
   logic [1:0] pick;
   logic [1:0] candidate;
   logic any_eligible;
+  logic pick_load;
 
   assign head_take = send_valid && send_ready ? 4'(1) << send_stream : 4'd0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       eligible[s] = due_reached[s] && due_ready[s] && head[s].valid && ts_valid[s] && !head_take[s];
+      unknown[s] = head[s].valid && !head_take[s] && !(due_ready[s] && due_seen[s] && (ts_valid[s] || !due_reached[s]));
     end
-    any_eligible = |eligible;
     pick = last_sent;
     for (int i = 4; i >= 1; i--) begin
       candidate = last_sent + 2'(i);
-      if (eligible[candidate]) begin
+      if (eligible[candidate] || unknown[candidate]) begin
         pick = candidate;
       end
     end
+    any_eligible = eligible[pick];
   end
+
+  // Count a stream as served once it is picked, so the next round starts
+  // after it even while the transmit unit still has to take it
+  assign pick_load = !send_valid || send_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       send_valid <= 1'b0;
       last_sent <= 2'd3;
     end else begin
-      if (!send_valid || send_ready) begin
+      if (pick_load) begin
         send_valid <= any_eligible;
       end
-      if (send_valid && send_ready) begin
-        last_sent <= send_stream;
+      if (pick_load && any_eligible) begin
+        last_sent <= pick;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!send_valid || send_ready) begin
+    if (pick_load) begin
       send_stream <= pick;
       send_bytes <= head[pick].bytes;
       send_marker <= head[pick].last;
