@@ -3594,3 +3594,733 @@
     $display("[tb] %0d cases, %0d failed", lost_cases, lost_failed_cases);
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // compressed settings shared by the slice runs
+
+  function automatic int stream_encoders(int s);
+    int design_encoders;
+    design_encoders = int'(id_value[15:8]);
+    return design_encoders / 4 + (s < design_encoders % 4 ? 1 : 0);
+  endfunction
+
+  function automatic int stream_halves(int s, int width);
+    return width / stream_encoders(s) > 1920 ? 2 : 1;
+  endfunction
+
+  // Target that puts the line 192 bits below the budget at the slice's last group
+  function automatic int slice_target(int s, int width, int slice_lines, int budget);
+    longint groups;
+    longint target;
+    groups = longint'(2 * (width / stream_encoders(s) / stream_halves(s, width)) * slice_lines) / 3;
+    target = 64 * (8 * longint'(budget) - 192) / groups;
+    return target > 4095 ? 4095 : int'(target);
+  endfunction
+
+  task automatic program_budget(int s, int row, int width, int slice_lines, int budget);
+    reg_write(16'(16'h1000 + 16'h400 * s + 4 * row),
+              {12'(slice_target(s, width, slice_lines, budget)), 20'(budget)});
+  endtask
+
+  task automatic program_coded(int s, int width, int lines, int slice_lines, int coded_bytes);
+    reg_write(stream_addr(s, 16'h04), {3'b000, 13'(lines), 3'b000, 13'(width)});
+    reg_write(stream_addr(s, 16'h08), {12'h000, 4'd2, 4'd9, 4'd0, 8'(slice_lines)});
+    reg_write(stream_addr(s, 16'h0c), {5'b00000, 11'(coded_bytes), 16'h0000});
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_CODED));
+  endtask
+
+  // Check the packets of frame k against the slicing rule, return how many the frame holds
+  // A slice of B bytes goes in packets of coded_bytes, so a packet flagged as the slice's last
+  // must be its packet ceil(B / coded_bytes) - 1 and hold the rest of B, and every other packet is full.
+  function automatic int check_slice_packets(int s, int k, int coded_bytes, string what);
+    frame_t fr;
+    int p;
+    int flags;
+    int row;
+    int index;
+    int bytes;
+    int budget;
+    int count;
+    int last_bytes;
+    bit last;
+    fr = frames[s][k];
+    for (int i = 0; i < fr.count; i++) begin
+      p = canon[s][fr.first + i];
+      flags = payload_byte(p, 2);
+      row = payload_byte(p, 3);
+      index = payload_word(p, 4);
+      bytes = payload_word(p, 6);
+      last = ((flags >> 6) & 1) == 1;
+      budget = int'(sh_budget[s][row][19:0]);
+      count = (budget + coded_bytes - 1) / coded_bytes;
+      last_bytes = budget - (count - 1) * coded_bytes;
+      if (last ? (index != count - 1 || bytes != last_bytes) : (index >= count - 1 || bytes != coded_bytes))
+        report_error($sformatf("%s, %s: row %0d encoder %0d half %0d packet %0d with %0d coded bytes, last-packet flag %0d; a slice of %0d bytes is %0d packets of %0d bytes, the last with %0d",
+                               what, packet_name(p), row, (flags >> 2) & 3, (flags >> 1) & 1, index, bytes, last,
+                               budget, count, coded_bytes, last_bytes));
+    end
+    return fr.count;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // overflow of a compressed frame with several slices open
+
+  // At 1944 pixels every encoder count gives more than one open slice: two halves with one
+  // encoder, one slice for each of two or three encoders. Two lines form one slice row.
+  localparam int OVERFLOW_WIDTH = 1944;
+  localparam int OVERFLOW_LINES = 2;
+  localparam int OVERFLOW_SLOTS = 8;
+  localparam int OVERFLOW_RELEASE = 3000;
+
+  task automatic overflow_slice_trial(int s, int coded_bytes, int budget);
+    int slices;
+    int total;
+    int sent;
+    int k;
+    int first;
+    int last_beat;
+    logic [31:0] status;
+    slices = stream_encoders(s) * stream_halves(s, OVERFLOW_WIDTH);
+    total = slices * ((budget + coded_bytes - 1) / coded_bytes);
+    $display("[tb] trial: %0d slices open, %0d coded bytes a packet, B = %0d, %0d packets a frame, %0d slots",
+             slices, coded_bytes, budget, total, OVERFLOW_SLOTS);
+    reg_write(stream_addr(s, 16'h0c), {5'b00000, 11'(coded_bytes), 16'h0000});
+    program_budget(s, 0, OVERFLOW_WIDTH, OVERFLOW_LINES, budget);
+
+    // overflow one frame behind a held MAC
+    k = frames[s].size();
+    mac_hold_low = 1'b1;
+    first = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], OVERFLOW_WIDTH, OVERFLOW_LINES);
+    last_beat = src_beat[s].size() - 1;
+    while (!take_cycle[s].exists(last_beat))
+      @(posedge clk);
+    while (cyc < take_cycle[s][last_beat] + OVERFLOW_RELEASE) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    reg_read(16'h0004, status);
+    $display("[tb] frame taken from cycle %0d to %0d, IRQ_STATUS 0x%08h, mac_tready high from cycle %0d",
+             take_cycle[s][first], take_cycle[s][last_beat], status, cyc);
+    if (status[s] !== 1'b1)
+      report_error($sformatf("stream %0d: overflow bit clear after a frame of %0d packets behind a held MAC (IRQ_STATUS 0x%08h)",
+                             s, total, status));
+    mac_hold_low = 1'b0;
+    wait_drained(1000);
+    while (pend_count[s] > 0)
+      flush_frame(s, 1'b0);
+
+    // only whole packets of the overflowed frame
+    sent = 0;
+    for (int i = k; i < frames[s].size(); i++)
+      sent += check_slice_packets(s, i, coded_bytes, "overflowed frame");
+    $display("[tb] overflowed frame: %0d of %0d packets sent", sent, total);
+    if (sent < OVERFLOW_SLOTS - (slices - 1) || sent >= total)
+      report_error($sformatf("stream %0d: %0d of %0d packets sent from the overflowed frame, expected %0d to %0d", s, sent,
+                             total, OVERFLOW_SLOTS - (slices - 1), total - 1));
+    reg_write(16'h0004, 32'(1 << s));
+
+    // the next frame whole from fresh slots
+    k = frames[s].size();
+    queue_frame(s, next_src_frame[s], OVERFLOW_WIDTH, OVERFLOW_LINES);
+    wait_drained(1000);
+    while (pend_count[s] > 0)
+      flush_frame(s, 1'b0);
+    if (frames[s].size() != k + 1) begin
+      report_error($sformatf("stream %0d: the frame after the overflow arrived as %0d frames", s, frames[s].size() - k));
+    end else begin
+      sent = check_slice_packets(s, k, coded_bytes, "frame after the overflow");
+      $display("[tb] frame after the overflow: %0d of %0d packets, marker %0d", sent, total, frames[s][k].complete);
+      if (sent != total || !frames[s][k].complete)
+        report_error($sformatf("stream %0d: frame after the overflow has %0d of %0d packets, marker %0d", s, sent, total,
+                               frames[s][k].complete));
+    end
+    reg_expect(16'h0004, 32'h0000_0000, "IRQ_STATUS after the whole frame");
+  endtask
+
+  task automatic run_overflowslices();
+    watchdog_limit = 300000;
+    allow_open_frames = 1'b1;
+    record_takes = 1'b1;
+    fixed_mode[0] = MODE_CODED;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    program_coded(0, OVERFLOW_WIDTH, OVERFLOW_LINES, OVERFLOW_LINES, 10);
+    $display("[tb] stream 0: %0d encoders, %0d halves a line", stream_encoders(0), stream_halves(0, OVERFLOW_WIDTH));
+
+    overflow_slice_trial(0, 10, 100);
+    overflow_slice_trial(0, 16, 98);
+    overflow_slice_trial(0, 7, 37);
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // marker of a raw frame cut at a line end behind a held MAC
+
+  localparam int MARK_WIDTH = 12;
+  localparam int MARK_LINES = 4;
+  localparam int MARK_PGROUPS = 3;
+  localparam int MARK_RELEASE = 200;
+  localparam longint MARK_FAR = 64'd1 << 40;
+
+  int mark_gaps [3] = '{60, 40, 150};
+
+  task automatic cutmark_case(int c, int gap);
+    int s;
+    int k;
+    int first;
+    int sof;
+    int p;
+    longint sof_cyc;
+    longint after;
+    logic [31:0] status;
+    s = 0;
+    k = frames[s].size();
+
+    // line 0 of the cut frame, then the next frame whose line 1 waits for the MAC
+    first = src_beat[s].size();
+    add_spec(s, next_src_frame[s], MARK_WIDTH, MARK_LINES, MARK_PGROUPS, 1'b1, MARK_LINES, MARK_PGROUPS, 1'b1, 1'b1,
+             2, 1'b0);
+    queue_faulty_frame(s, MARK_WIDTH, MARK_LINES, MARK_WIDTH / 2, 1'b0);
+    sof = src_beat[s].size();
+    send_raw_frame(s, MARK_WIDTH, MARK_LINES, MARK_PGROUPS);
+    beat_offset[s][sof] = MARK_FAR;
+    beat_offset[s][sof + MARK_WIDTH / 2] = MARK_FAR;
+    mac_hold_low = 1'b1;
+    beat_offset[s][first] = cyc - pace_base_cyc + 20;
+
+    // start of frame gap idle cycles after the line end
+    while (!take_cycle[s].exists(sof - 1))
+      @(posedge clk);
+    beat_offset[s][sof] = take_cycle[s][sof - 1] + gap - pace_base_cyc;
+    while (!take_cycle[s].exists(sof))
+      @(posedge clk);
+    sof_cyc = take_cycle[s][sof];
+    while (cyc < sof_cyc + MARK_RELEASE)
+      @(posedge clk);
+    mac_hold_low = 1'b0;
+    beat_offset[s][sof + MARK_WIDTH / 2] = cyc + 400 - pace_base_cyc;
+    $display("[tb] case %0d: start of frame taken at cycle %0d, %0d idle cycles after line 0, mac_tready high from cycle %0d",
+             c, sof_cyc, sof_cyc - take_cycle[s][sof - 1] - 1, cyc);
+    wait_drained(500);
+
+    // the cut frame's last packet against the start of frame
+    if (frames[s].size() < k + 2) begin
+      report_error($sformatf("case %0d: %0d frames received, expected the cut one and the next", c, frames[s].size() - k));
+      return;
+    end
+    if (frames[s][k].count != 2) begin
+      report_error($sformatf("case %0d: cut frame of %0d packets, expected 2", c, frames[s][k].count));
+      return;
+    end
+    p = canon[s][frames[s][k].first + 1];
+    after = pkts[p].first_cycle - sof_cyc;
+    $display("[tb] case %0d: cut frame's last packet (line %0d pixel %0d) first MAC beat %0d cycles after the start of frame, marker %0d",
+             c, payload_word(p, 4), payload_word(p, 6), after, pkts[p].marker);
+    if (pkts[canon[s][frames[s][k].first]].marker)
+      report_error($sformatf("case %0d: RTP marker on the cut frame's first packet", c));
+    if (payload_word(p, 4) != 0 || payload_word(p, 6) != MARK_WIDTH / 2)
+      report_error($sformatf("case %0d: cut frame ends with line %0d pixel %0d, expected line 0 pixel %0d", c,
+                             payload_word(p, 4), payload_word(p, 6), MARK_WIDTH / 2));
+    if (after > CUT_PICK_CYCLES && !pkts[p].marker)
+      report_error($sformatf("case %0d, %s: cut frame's last packet lacks the RTP marker, first MAC beat %0d cycles after the start of frame",
+                             c, packet_name(p), after));
+    if (after < 0 && pkts[p].marker)
+      report_error($sformatf("case %0d, %s: RTP marker on a packet that left %0d cycles before the cut", c, packet_name(p),
+                             -after));
+
+    reg_read(16'h0004, status);
+    if (status != 32'h0000_0100 << s)
+      report_error($sformatf("case %0d: IRQ_STATUS 0x%08h after a cut, expected 0x%08h", c, status, 32'h0000_0100 << s));
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_cutmark();
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+    allow_open_frames = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    program_raw(0, MARK_WIDTH, MARK_LINES, MARK_PGROUPS);
+    pace_base_cyc = cyc;
+    foreach (mark_gaps[c])
+      cutmark_case(c, mark_gaps[c]);
+    judge_stream(0);
+    $display("[tb] stream 0: %0d packets, %0d frames", packets_seen[0], frames[0].size());
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // tready at a MODE write with nothing to drain
+
+  bit ready_watch_on = 1'b0;
+  int ready_watch_stream = 0;
+  int ready_low_cycles = 0;
+  longint ready_first_low = -1;
+
+  always @(posedge clk) begin
+    if (ready_watch_on && vid_ready[ready_watch_stream] !== 1'b1) begin
+      ready_low_cycles++;
+      if (ready_first_low < 0)
+        ready_first_low = cyc;
+    end
+  end
+
+  // Write MODE while the frame from beat first runs, and count tready low until its last beat
+  task automatic write_in_frame(int s, int first, int beats, int mode, string what);
+    longint written;
+    ready_low_cycles = 0;
+    ready_first_low = -1;
+    ready_watch_stream = s;
+    ready_watch_on = 1'b1;
+    while (head[s] < first + beats / 4)
+      @(posedge clk);
+    reg_write(stream_addr(s, 16'h00), 32'(mode));
+    written = cyc;
+    while (head[s] < first + beats) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    ready_watch_on = 1'b0;
+    $display("[tb] %s: MODE %0d written by cycle %0d, frame taken from cycle %0d to %0d, tready low in %0d cycles",
+             what, mode, written, take_cycle[s][first], take_cycle[s][first + beats - 1], ready_low_cycles);
+    if (ready_low_cycles > 0)
+      report_error($sformatf("%s: tready low in %0d cycles of the frame, first at cycle %0d, MODE write ended at cycle %0d",
+                             what, ready_low_cycles, ready_first_low, written));
+  endtask
+
+  task automatic run_modeready();
+    int first;
+    int s;
+    s = 0;
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+    program_raw(s, 16, 2, 4);
+    send_raw_frame(s, 16, 2, 4);
+    wait_drained(100);
+
+    // switch off and wait well past the frame's drain
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_OFF));
+    reg_write(stream_addr(s, 16'h04), {3'b000, 13'd2, 3'b000, 13'd960});
+    reg_write(stream_addr(s, 16'h0c), 32'd240);
+    while (cyc < take_cycle[s][src_beat[s].size() - 1] + 8000) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+
+    // a frame ignored while off, MODE raw written during it
+    first = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], 960, 2);
+    write_in_frame(s, first, 960, MODE_RAW, "stream off, frame ignored");
+
+    // the next frame raw and whole
+    send_raw_frame(s, 960, 2, 240);
+    wait_drained(300);
+
+    // raw frame with MODE written during it
+    first = src_beat[s].size();
+    send_raw_frame(s, 960, 2, 240);
+    write_in_frame(s, first, 960, MODE_RAW, "stream raw, frame taken");
+    send_raw_frame(s, 960, 2, 240);
+    wait_drained(300);
+
+    judge_stream(s);
+    $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // round robin among streams with packets due
+
+  localparam int ROBIN_RELEASE = 3000;
+
+  // Send one line of one-pgroup packets on each stream of width > 0, the starts of frame in one cycle
+  task automatic robin_case(string name, int widths [STREAMS], bit hold);
+    int first_packet;
+    int remaining [STREAMS];
+    int first [STREAMS];
+    longint sof_cyc;
+    int expected;
+    int prev;
+    int st;
+    bit broken;
+    string order;
+    first_packet = pkts.size();
+    for (int s = 0; s < STREAMS; s++) begin
+      remaining[s] = widths[s] / 2;
+      if (widths[s] > 0)
+        program_raw(s, widths[s], 1, 1);
+    end
+    mac_hold_low = hold;
+    for (int s = 0; s < STREAMS; s++) begin
+      first[s] = src_beat[s].size();
+      if (widths[s] > 0) begin
+        beat_offset[s][first[s]] = cyc - pace_base_cyc + 20;
+        send_raw_frame(s, widths[s], 1, 1);
+      end
+    end
+    while (!sources_idle())
+      @(posedge clk);
+    sof_cyc = -1;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (widths[s] > 0 && sof_cyc < 0)
+        sof_cyc = take_cycle[s][first[s]];
+      if (widths[s] > 0 && take_cycle[s][first[s]] != sof_cyc)
+        report_error($sformatf("%s: start of frame of stream %0d taken at cycle %0d, the first stream's at %0d", name, s,
+                               take_cycle[s][first[s]], sof_cyc));
+    end
+    if (hold) begin
+      while (cyc < sof_cyc + ROBIN_RELEASE) begin
+        @(posedge clk);
+        last_progress_cyc = cyc;
+      end
+      mac_hold_low = 1'b0;
+    end
+    wait_drained(300);
+
+    // each packet from the next stream after the last one that still has a packet
+    order = "";
+    prev = -1;
+    broken = 1'b0;
+    for (int p = first_packet; p < pkts.size(); p++) begin
+      st = pkts[p].stream;
+      order = {order, $sformatf(" %0d", st)};
+      if (prev >= 0 && !broken) begin
+        expected = -1;
+        for (int i = 1; i <= STREAMS && expected < 0; i++) begin
+          if (remaining[(prev + i) % STREAMS] > 0)
+            expected = (prev + i) % STREAMS;
+        end
+        if (st != expected) begin
+          report_error($sformatf("%s: packet %0d of the case from stream %0d, round robin after stream %0d gives stream %0d",
+                                 name, p - first_packet, st, prev, expected));
+          broken = 1'b1;
+        end
+      end
+      if (remaining[st] == 0)
+        report_error($sformatf("%s: stream %0d sent more packets than its line holds", name, st));
+      remaining[st]--;
+      prev = st;
+    end
+    $display("[tb] %s: streams in send order%s", name, order);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (remaining[s] != 0)
+        report_error($sformatf("%s: stream %0d sent %0d packets fewer than its line holds", name, s, remaining[s]));
+    end
+  endtask
+
+  task automatic run_roundrobin();
+    watchdog_limit = 100000;
+    record_takes = 1'b1;
+
+    power_on_reset();
+    check_id();
+    for (int s = 0; s < STREAMS; s++)
+      program_template(s);
+    pace_base_cyc = cyc;
+    robin_case("four streams, MAC held", '{8, 10, 12, 10}, 1'b1);
+    robin_case("streams 0, 2 and 3, MAC ready", '{12, 0, 12, 12}, 1'b0);
+    robin_case("streams 1 to 3, MAC held", '{0, 12, 8, 10}, 1'b1);
+    for (int s = 0; s < STREAMS; s++)
+      judge_stream(s);
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // last packet of a compressed slice behind a paused source
+
+  localparam int HOLD_LINES = 3;
+  localparam int HOLD_CODED_BYTES = 100;
+
+  int hold_budgets [HOLD_LINES] = '{24, 48, 60};
+  int hold_pauses [HOLD_LINES] = '{2000, 8000, 3000};
+
+  task automatic run_slicehold();
+    int s;
+    int width;
+    int line_beats;
+    int first;
+    int slices;
+    int row;
+    int p;
+    int last;
+    longint offset;
+    longint bound;
+    longint lag;
+    frame_t fr;
+    s = 0;
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+    fixed_mode[s] = MODE_CODED;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+    width = 12 * stream_encoders(s);
+    line_beats = width / 2;
+    slices = stream_encoders(s) * stream_halves(s, width);
+    foreach (hold_budgets[r])
+      program_budget(s, r, width, 1, hold_budgets[r]);
+    program_coded(s, width, HOLD_LINES, 1, HOLD_CODED_BYTES);
+
+    // two frames, the source pausing before every line
+    pace_base_cyc = cyc;
+    offset = 20;
+    for (int f = 0; f < 2; f++) begin
+      first = src_beat[s].size();
+      queue_frame(s, next_src_frame[s], width, HOLD_LINES);
+      for (int line = 0; line < HOLD_LINES; line++) begin
+        beat_offset[s][first + line * line_beats] = offset;
+        offset += hold_pauses[line];
+      end
+    end
+    $display("[tb] stream %0d: %0dx%0d compressed, one packet a slice, due times past, pauses of %0d, %0d and %0d cycles",
+             s, width, HOLD_LINES, hold_pauses[0], hold_pauses[1], hold_pauses[2]);
+    wait_drained(1000);
+
+    // every slice's packet leaves once its row is in
+    // The bound is the drain of a slice row, its final fillers included, and the pacing latency.
+    if (frames[s].size() != 2 || pend_count[s] != 0)
+      report_error($sformatf("stream %0d: %0d frames closed, %0d open, expected 2 closed", s, frames[s].size(),
+                             pend_count[s]));
+    for (int k = 0; k < frames[s].size(); k++) begin
+      fr = frames[s][k];
+      if (check_slice_packets(s, k, HOLD_CODED_BYTES, $sformatf("frame %0d", k)) != HOLD_LINES * slices)
+        report_error($sformatf("stream %0d frame %0d: %0d packets, expected %0d", s, k, fr.count, HOLD_LINES * slices));
+      for (int i = 0; i < fr.count; i++) begin
+        p = canon[s][fr.first + i];
+        row = payload_byte(p, 3);
+        if (row >= HOLD_LINES)
+          continue;
+        last = frame_first_beat(s, k) + (row + 1) * line_beats - 1;
+        lag = pkts[p].first_cycle - take_cycle[s][last];
+        bound = 64 + slices * ((hold_budgets[row] + 3) / 4 + 2) + PACING_LATENCY_LIMIT;
+        $display("[tb] frame %0d row %0d: last beat at cycle %0d, packet's first MAC beat %0d cycles later, marker %0d, bound %0d",
+                 k, row, take_cycle[s][last], lag, pkts[p].marker, bound);
+        if (lag > bound)
+          report_error($sformatf("%s: row %0d's packet left %0d cycles after the row's last beat, bound %0d", packet_name(p),
+                                 row, lag, bound));
+      end
+    end
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // template accesses while the transmit unit waits
+
+  int template_accesses = 0;
+  int template_wait_max = 0;
+
+  task automatic template_access(bit write, int entry, int word, string phase);
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic [15:0] addr;
+    bit slverr;
+    bit served;
+    addr = 16'(16'h2000 + 32 * entry + 4 * word);
+    data = write && entry % 16 >= 2 ? $urandom() : sh_template[entry][word];
+    apb_access(write, addr, data, rdata, slverr, served);
+    template_accesses++;
+    if (!served || slverr) begin
+      report_error($sformatf("%s: %s 0x%04h served %0d PSLVERR %0d", phase, write ? "write" : "read", addr, served, slverr));
+      return;
+    end
+    if (write)
+      shadow_write(addr, data);
+    else if (rdata !== sh_template[entry][word])
+      report_error($sformatf("%s: read 0x%04h gave 0x%08h, expected 0x%08h", phase, addr, rdata, sh_template[entry][word]));
+    if (apb_waited > template_wait_max)
+      template_wait_max = apb_waited;
+    if (apb_waited > APB_WAIT_LIMIT)
+      report_error($sformatf("%s: %s of template entry %0d word %0d took %0d wait states, cycle %0d", phase,
+                             write ? "write" : "read", entry, word, apb_waited, cyc));
+  endtask
+
+  task automatic run_templatewait();
+    int s;
+    longint held_from;
+    s = 0;
+    watchdog_limit = 300000;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+
+    // A: the first packet waits on a held MAC
+    program_raw(s, 20, 1, 4);
+    mac_hold_low = 1'b1;
+    send_raw_frame(s, 20, 1, 4);
+    while (mac_tvalid !== 1'b1)
+      @(posedge clk);
+    held_from = cyc;
+    repeat (200) @(posedge clk);
+    $display("[tb] A: mac_tvalid high from cycle %0d, template accesses from cycle %0d", held_from, cyc);
+    fork
+      begin
+        while (cyc < held_from + 3000) begin
+          @(posedge clk);
+          last_progress_cyc = cyc;
+        end
+        mac_hold_low = 1'b0;
+        $display("[tb] A: mac_tready high from cycle %0d", cyc);
+      end
+      begin
+        for (int w = 0; w < 8; w++)
+          template_access(1'b0, 16 * s, w, "A");
+        for (int w = 0; w < 8; w++)
+          template_access(1'b1, 2, w, "A");
+        for (int w = 0; w < 8; w++)
+          template_access(1'b0, 2, w, "A");
+        for (int w = 0; w < 8; w++)
+          template_access(1'b1, 16 * s + 1, w, "A");
+        $display("[tb] A: %0d template accesses done by cycle %0d, at most %0d wait states", template_accesses, cyc,
+                 template_wait_max);
+      end
+    join
+    wait_drained(300);
+
+    // B: short raw packets at the link rate, the stream's own entries rewritten as they stand
+    reg_write(stream_addr(s, 16'h04), {3'b000, 13'd6, 3'b000, 13'd120});
+    reg_write(stream_addr(s, 16'h0c), 32'd3);
+    valid_percent = 12;
+    for (int f = 0; f < 3; f++)
+      send_raw_frame(s, 120, 6, 3);
+    template_wait_max = 0;
+    while (!sources_idle()) begin
+      for (int entry = 16 * s; entry < 16 * s + 2 && !sources_idle(); entry++) begin
+        for (int w = 0; w < 8; w++)
+          template_access(1'b1, entry, w, "B");
+        template_access(1'b0, entry, $urandom_range(7), "B");
+      end
+    end
+    $display("[tb] B: %0d template accesses in all, at most %0d wait states during traffic", template_accesses,
+             template_wait_max);
+    wait_drained(300);
+    judge_stream(s);
+    $display("[tb] stream %0d: %0d packets, %0d frames", s, packets_seen[s], frames[s].size());
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // settings of a frame whose packets wait while later frames are taken
+
+  localparam int SETTINGS_FRAMES = 3;
+
+  int settings_tro [SETTINGS_FRAMES];
+  int settings_trs [SETTINGS_FRAMES];
+  int settings_pattern [SETTINGS_FRAMES];
+  int settings_dropped = 0;
+
+  // One trial: frame 0 on TRO and TRS, then frames 1 and 2 with both 0 while frame 0 waits
+  task automatic settings_trial(int tro_ns, int trs_ns);
+    int s;
+    int k0;
+    int n;
+    int p;
+    int found;
+    longint start;
+    longint due;
+    logic [39:0] group;
+    logic [31:0] status;
+    s = 0;
+    k0 = frames[s].size();
+
+    // restart with F(0) just past once the writes are done
+    start = ptp_ahead_ns(0);
+    reg_write(stream_addr(s, 16'h24), 32'(start / 1_000_000_000));
+    reg_write(stream_addr(s, 16'h20), 32'(start % 1_000_000_000));
+    reg_write(stream_addr(s, 16'h1c), 32'(tro_ns));
+    reg_write(stream_addr(s, 16'h18), 32'(trs_ns * 256));
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_RAW));
+    $display("[tb] trial: F(0) at %0d ns, PTP %0d ns, frame 0 with TRO %0d ns and TRS %0d ns, frames 1 and 2 with 0",
+             start, ptp_shown_ns, tro_ns, trs_ns);
+
+    // frame 0, then frames 1 and 2 on the new settings
+    for (int f = 0; f < SETTINGS_FRAMES; f++) begin
+      if (f == 1) begin
+        reg_write(stream_addr(s, 16'h1c), 32'd0);
+        reg_write(stream_addr(s, 16'h18), 32'd0);
+      end
+      settings_tro[f] = int'(sh_stream[s][7]);
+      settings_trs[f] = int'(sh_stream[s][6]);
+      settings_pattern[f] = next_src_frame[s];
+      add_spec(s, settings_pattern[f], 4, 1, 1, 1'b1, 1, 1, 1'b1, 1'b0, 0, 1'b1);
+      queue_frame(s, settings_pattern[f], 4, 1);
+      while (!sources_idle())
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+    end
+
+    // wait past the latest due time
+    while (ptp_shown_ns < start + tro_ns + trs_ns + 2000) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    wait_drained(500);
+
+    // every packet at or after its own frame's due time
+    n = 0;
+    for (int k = k0; k < frames[s].size(); k++) begin
+      p = canon[s][frames[s][k].first];
+      found = -1;
+      for (int f = 0; f < SETTINGS_FRAMES; f++) begin
+        group = pgroup_bytes(beat_pattern(s, settings_pattern[f], 0, 0));
+        if (pkts[p].length > 12 && payload_byte(p, 8) == group[7:0] && payload_byte(p, 9) == group[15:8] &&
+            payload_byte(p, 10) == group[23:16] && payload_byte(p, 11) == group[31:24] &&
+            payload_byte(p, 12) == group[39:32])
+          found = f;
+      end
+      if (found < 0) begin
+        report_error($sformatf("%s opens a frame that the trial never sent", packet_name(p)));
+        continue;
+      end
+      if (frames[s][k].count != 2)
+        report_error($sformatf("frame %0d of the trial: %0d packets, expected 2", found, frames[s][k].count));
+      for (int j = 0; j < frames[s][k].count; j++) begin
+        p = canon[s][frames[s][k].first + j];
+        due = start + longint'(n) * 1000 + settings_tro[found] + longint'(j) * settings_trs[found] / 256;
+        $display("[tb] frame %0d (number %0d) packet %0d sent at PTP %0d ns, due %0d ns with TRO %0d ns and TRS %0d/256 ns",
+                 found, n, j, pkts[p].first_ptp_ns, due, settings_tro[found], settings_trs[found]);
+        if (pkts[p].first_ptp_ns < due)
+          report_error($sformatf("%s: frame %0d packet %0d sent at PTP %0d ns, %0d ns before its due time %0d ns on its own frame's settings",
+                                 packet_name(p), found, j, pkts[p].first_ptp_ns, due - pkts[p].first_ptp_ns, due));
+      end
+      n++;
+    end
+
+    // a frame dropped whole only with the overflow bit
+    reg_read(16'h0004, status);
+    if (n < SETTINGS_FRAMES) begin
+      settings_dropped += SETTINGS_FRAMES - n;
+      $display("[tb] %0d of %0d frames dropped whole, IRQ_STATUS 0x%08h", SETTINGS_FRAMES - n, SETTINGS_FRAMES, status);
+      if (!status[s])
+        report_error($sformatf("%0d of %0d frames missing without the overflow bit (IRQ_STATUS 0x%08h)",
+                               SETTINGS_FRAMES - n, SETTINGS_FRAMES, status));
+    end
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_framesettings();
+    watchdog_limit = 300000;
+    allow_open_frames = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    reg_write(stream_addr(0, 16'h10), 32'd1000);
+    program_raw(0, 4, 1, 1);
+    settings_trial(10_000, 4000);
+    settings_trial(8_000, 3000);
+    settings_trial(20_000, 6000);
+    $display("[tb] frames dropped whole with the overflow bit: %0d", settings_dropped);
+    judge_stream(0);
+    latency_figures();
+  endtask
