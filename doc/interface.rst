@@ -172,8 +172,9 @@ Each video input is an AXI4-Stream sink. A beat is transferred at a ``clk`` edge
      - high when the encoder due the beat can take it
      - taken at up to ``k`` pixels every two cycles on average
    * - Waiting at a mode change
-     - low
-     - none taken until the previous frame has drained
+     - low while a frame taken before the write drains
+     - none taken until that frame has drained, then as for the new mode. Beats that are
+       discarded, such as those of a frame dropped at the write, add nothing to drain.
 
 Frames
 ------

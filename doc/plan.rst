@@ -612,7 +612,8 @@ in that case (IRQ_STATUS shows the overflow).
 Packet ``j`` of frame ``n`` (counted from 0 in send order) is due at
 ``F(n) + TRO + floor(j * TRS / 256)`` nanoseconds. The shaper sends a packet once ``ptp_time``
 has reached its due time and the output is free. Among streams with a packet due it goes
-round-robin, starting after the stream it served last. A packet is never sent before it is due.
+round-robin, starting after the stream it served last, and a stream counts as served when the
+shaper picks its packet. A packet is never sent before it is due.
 
 The RTP timestamp of frame ``n`` is ``(sec(F(n)) * 90000 + floor(ns(F(n)) * 9 / 100000)) mod
 2^32``, the 90 kHz media clock at the frame time.
