@@ -1828,6 +1828,13 @@ module elblag_vtx_tb;
       "reset_apb": run_reset_apb();
       "regs": run_regs();
       "apb": run_apb();
+      "overflowslices": run_overflowslices();
+      "cutmark": run_cutmark();
+      "modeready": run_modeready();
+      "roundrobin": run_roundrobin();
+      "slicehold": run_slicehold();
+      "templatewait": run_templatewait();
+      "framesettings": run_framesettings();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
