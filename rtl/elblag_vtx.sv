@@ -217,6 +217,8 @@ module elblag_vtx
 
   pbcommit_t head [4];
   logic [3:0] head_take;
+  logic [3:0] settings_done;
+  logic settings_parity;
   logic [4:0] chain_valid;
   logic [4:0] chain_ready;
   logic [135:0] chain_data [5];
@@ -229,6 +231,9 @@ module elblag_vtx
     logic bus_ready;
     vbus_t bus;
     logic idle_q;
+    logic [1:0] release_q;
+    logic [1:0] dropped_q;
+    logic refused;
 
     vtx_ingest #(
       .STREAM(s),
@@ -248,8 +253,11 @@ module elblag_vtx
       .bus_ready(bus_ready),
       .bus(bus),
       .idle_in(idle_q),
+      .bank_release(release_q),
+      .bank_dropped(dropped_q),
       .marker_error(marker_error[s]),
-      .cut_short(cut_short[s])
+      .cut_short(cut_short[s]),
+      .frame_refused(refused)
     );
 
     assign cfg_all[s] = cfg_bank[s];
@@ -419,6 +427,8 @@ module elblag_vtx
     logic raw_cut_mark;
     logic raw_overflow;
     logic cod_overflow;
+    logic [1:0] raw_dropped;
+    logic [1:0] cod_dropped;
 
     vtx_pgroup_packer u_pgroup (
       .clk(pgroup_clk),
@@ -436,6 +446,7 @@ module elblag_vtx
       .commit(raw_commit),
       .cut_mark(raw_cut_mark),
       .overflow(raw_overflow),
+      .dropped(raw_dropped),
       .idle(pgroup_idle)
     );
 
@@ -454,10 +465,11 @@ module elblag_vtx
       .cod_wr(cod_wr),
       .commit(cod_commit),
       .overflow(cod_overflow),
+      .dropped(cod_dropped),
       .idle(coded_idle)
     );
 
-    assign overflow[s] = raw_overflow | cod_overflow;
+    assign overflow[s] = raw_overflow | cod_overflow | refused;
 
     // Packet buffer and its stage of the read chain
     vtx_packet_buffer #(
@@ -491,6 +503,13 @@ module elblag_vtx
     // Drain status for the mode change, registered once
     always_ff @(posedge clk) begin
       idle_q <= (&k_idle) & a_idle & b_idle & m_idle & c_idle & pgroup_idle & coded_idle;
+    end
+
+    // Bank releases back to the ingest, registered once on the way west
+    always_ff @(posedge clk) begin
+      release_q[0] <= settings_done[s] && !settings_parity;
+      release_q[1] <= settings_done[s] && settings_parity;
+      dropped_q <= raw_dropped | cod_dropped;
     end
 
   end
@@ -578,6 +597,8 @@ module elblag_vtx
     .frame_sec(frame_sec),
     .frame_ns(frame_ns),
     .ts_valid(ts_valid),
+    .settings_done(settings_done),
+    .settings_parity(settings_parity),
     .send_valid(send_valid),
     .send_ready(send_ready),
     .send_stream(send_stream),

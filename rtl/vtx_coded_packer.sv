@@ -25,6 +25,7 @@ module vtx_coded_packer
   output pbcommit_t commit,
 
   output logic overflow,
+  output logic [1:0] dropped,
   output logic idle
 );
 
@@ -434,6 +435,27 @@ module vtx_coded_packer
       end else if (frame_end) begin
         frame_end_count[parity] <= frame_end_count[parity] + 2'd1;
       end
+    end
+  end
+
+  // Report a frame dropped whole. A frame that fails at its first slot has no
+  // slice open and no packet closed, and loses every later word.
+  logic parity_open;
+
+  always_comb begin
+    parity_open = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_open[s] && (slice_parity[s] == parity)) begin
+        parity_open = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped <= '0;
+    end else begin
+      dropped <= (no_slot && first_pending[parity] && !parity_open) ? 2'(1) << parity : 2'd0;
     end
   end
 

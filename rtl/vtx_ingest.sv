@@ -24,8 +24,11 @@ module vtx_ingest
   output vbus_t bus,
 
   input  logic idle_in,
+  input  logic [1:0] bank_release,
+  input  logic [1:0] bank_dropped,
   output logic marker_error,
-  output logic cut_short
+  output logic cut_short,
+  output logic frame_refused
 );
 
   localparam int DEPTH = 3;
@@ -36,6 +39,7 @@ module vtx_ingest
   logic [1:0] in_user;
   logic [3:0] in_stamp;
   logic shadow_live;
+  logic shadow_start;
   logic shadow_one_beat;
   logic shadow_two_beats;
   logic shadow_one_line;
@@ -133,6 +137,14 @@ module vtx_ingest
   logic [1:0] load_pending;
   logic restart_snapshot;
 
+  // Banks kept for the shaper, and a restart lost with a frame dropped whole
+  logic [1:0] bank_busy;
+  logic bank_free;
+  logic restart_owed;
+  logic restart_owe;
+  logic [1:0] restart_lost;
+  logic [1:0] restart_passed;
+
   // Capture the pins
   assign accept = vid_tvalid && ready;
 
@@ -143,6 +155,7 @@ module vtx_ingest
     // Drop a start of frame taken in the cycle in which a MODE write lands,
     // because tready let it in before the drain could be seen to be needed
     shadow_live <= ((regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED)) && !mode_written;
+    shadow_start <= ((regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED)) && !mode_written && bank_free;
     shadow_one_beat <= (regs_cfg.width[12:1] == 12'd1);
     shadow_two_beats <= (regs_cfg.width[12:1] == 12'd2);
     shadow_one_line <= (regs_cfg.height == 13'd1);
@@ -161,7 +174,7 @@ module vtx_ingest
   assign eol_in = in_user[1];
   assign live_on = shadow_live;
 
-  assign start_allowed = live_on && !(in_frame && restart_pending);
+  assign start_allowed = shadow_start && !(in_frame && restart_pending);
   assign start_frame = in_valid && sof_in && start_allowed;
   assign early_sof = in_valid && sof_in && in_frame;
   assign frame_beat = in_valid && !sof_in && in_frame;
@@ -310,7 +323,7 @@ module vtx_ingest
   // pick one of the three, so that their late arrival skips the deep part.
   assign live_mode = (regs_cfg.mode == MODE_RAW) || (regs_cfg.mode == MODE_CODED);
   assign start_if_sof = live_mode && !(in_frame_next && restart_next);
-  assign pins_start = vid_tuser[0] && start_if_sof && !mode_written;
+  assign pins_start = vid_tuser[0] && start_if_sof && !mode_written && bank_free;
 
   // Hold tready low while a mode change waits for the old frame to drain.
   // The wait starts after the last beat of a frame, so the start-of-frame
@@ -368,6 +381,7 @@ module vtx_ingest
       stamp <= '0;
       marker_error <= 1'b0;
       cut_short <= 1'b0;
+      frame_refused <= 1'b0;
     end else begin
       stamp <= stamp + 4'd1;
       in_frame <= in_frame_next;
@@ -397,6 +411,7 @@ module vtx_ingest
 
       marker_error <= (start_frame && (eol_in != sof_eol)) || (frame_beat && (eol_in != last_in_line)) || junk_beat;
       cut_short <= early_sof;
+      frame_refused <= in_valid && sof_in && live_on && !shadow_start && !(in_frame && restart_pending);
     end
   end
 
@@ -413,12 +428,47 @@ module vtx_ingest
   // still reads as written at the accepting edge.
   always_ff @(posedge clk) begin
     regs_snapshot <= regs_cfg;
-    restart_snapshot <= restart_next;
+    restart_snapshot <= restart_next || restart_owed || restart_owe;
     if (rst) begin
       load_pending <= '0;
     end else begin
       load_pending[0] <= bank_load && parity_after;
       load_pending[1] <= bank_load && !parity_after;
+    end
+  end
+
+  // Keep a frame's bank until the shaper has read the frame's schedule
+  // settings or a packer has dropped the frame whole. A start of frame that
+  // would load a bank still kept is refused with the rest of its frame.
+  assign bank_free = parity_after ? !bank_busy[0] : !bank_busy[1];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst) begin
+        bank_busy[p] <= 1'b0;
+      end else if (load_pending[p]) begin
+        bank_busy[p] <= 1'b1;
+      end else if (bank_release[p] || bank_dropped[p]) begin
+        bank_busy[p] <= 1'b0;
+      end
+    end
+  end
+
+  // Hand the restart of a frame dropped whole to the next frame. That frame
+  // holds the other bank once the parity has moved to it or its load is
+  // pending, and otherwise the restart waits for the next start of frame.
+  // Unlike a MODE write, this holds no beat back.
+  assign restart_lost[0] = bank_dropped[0] && bank_held[0].restart;
+  assign restart_lost[1] = bank_dropped[1] && bank_held[1].restart;
+  assign restart_passed[1] = restart_lost[0] && (parity || load_pending[1]);
+  assign restart_passed[0] = restart_lost[1] && (!parity || load_pending[0]);
+  assign restart_owe = (restart_lost[0] && !restart_passed[1]) || (restart_lost[1] && !restart_passed[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_owed <= 1'b0;
+    end else begin
+      restart_owed <= (restart_owed || restart_owe) && !bank_load;
     end
   end
 
@@ -433,7 +483,9 @@ module vtx_ingest
         bank_held[p].regs.mode <= MODE_OFF;
         bank_held[p].restart <= 1'b0;
       end else if (load_pending[p]) begin
-        bank_held[p].restart <= restart_snapshot;
+        bank_held[p].restart <= restart_snapshot || restart_passed[p];
+      end else if (restart_passed[p]) begin
+        bank_held[p].restart <= 1'b1;
       end
     end
   end

@@ -26,6 +26,7 @@ module vtx_pgroup_packer
   output logic cut_mark,
 
   output logic overflow,
+  output logic [1:0] dropped,
   output logic idle
 );
 
@@ -340,8 +341,10 @@ module vtx_pgroup_packer
       next_single <= 1'b1;
       next_length <= 11'd5;
       overflow <= 1'b0;
+      dropped <= '0;
     end else begin
       overflow <= no_slot;
+      dropped <= (no_slot && beat_sof) ? 2'(1) << beat_parity : 2'd0;
       if (active) begin
         frame_active <= !beat_eof;
         remaining <= remaining_after;

@@ -27,6 +27,10 @@ module vtx_shaper
   output logic [29:0] frame_ns,
   input  logic [3:0] ts_valid,
 
+  // settings bank of each stream read for a frame
+  output logic [3:0] settings_done,
+  output logic settings_parity,
+
   // next packet to the transmit
   output logic send_valid,
   input  logic send_ready,
@@ -96,6 +100,7 @@ module vtx_shaper
   logic due_done;
   logic [3:0] due_set;
   logic [3:0] restart_used;
+  logic [31:0] trs_kept [4];
   schedule_cfg_t bank_cfg [8];
   schedule_cfg_t work_cfg;
 
@@ -214,11 +219,11 @@ module vtx_shaper
           work_sec <= due_sec[work_stream];
           work_ns <= 33'(due_ns[work_stream]);
           work_frac <= {due_frac[work_stream], 8'd0};
-          operand <= {8'd0, work_cfg.trs, 8'd0};
+          operand <= {8'd0, trs_kept[work_stream], 8'd0};
         end
       end
-      // Read the offset a cycle after the other settings. The bank of a frame
-      // holds still while its packets are scheduled, so both reads agree.
+      // Read the offset a cycle after the other settings. The ingest keeps
+      // the frame's bank until this read is done, so both reads agree.
       SEQ_START: begin
         work_ns <= work_sum[48:16];
         work_frac <= work_sum[15:0];
@@ -241,6 +246,20 @@ module vtx_shaper
       default: begin
       end
     endcase
+  end
+
+  // Keep the spacing of each stream's frame for its later packets, so the
+  // bank is read only for the frame's first packet, and then free it
+  always_ff @(posedge clk) begin
+    if ((state == SEQ_LOAD) && work_new_frame) begin
+      trs_kept[work_stream] <= work_cfg.trs;
+    end
+    settings_parity <= work_parity;
+    if (rst) begin
+      settings_done <= '0;
+    end else begin
+      settings_done <= restart_used;
+    end
   end
 
   // Keep the frame time and due time of each stream
