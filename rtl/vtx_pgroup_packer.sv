@@ -344,7 +344,10 @@ module vtx_pgroup_packer
       dropped <= '0;
     end else begin
       overflow <= no_slot;
-      dropped <= (no_slot && beat_sof) ? 2'(1) << beat_parity : 2'd0;
+      // A raw frame is dropped whole only when its start of frame finds no slot
+      for (int p = 0; p < 2; p++) begin
+        dropped[p] <= beat_valid && beat_sof && !beat_abort && (beat_parity == 1'(p)) && bank_raw[p] && !slot_avail;
+      end
       if (active) begin
         frame_active <= !beat_eof;
         remaining <= remaining_after;
