@@ -26,6 +26,7 @@ module vtx_pgroup_packer
   output logic cut_mark,
 
   output logic overflow,
+  output logic [1:0] dropped,
   output logic idle
 );
 
@@ -340,8 +341,13 @@ module vtx_pgroup_packer
       next_single <= 1'b1;
       next_length <= 11'd5;
       overflow <= 1'b0;
+      dropped <= '0;
     end else begin
       overflow <= no_slot;
+      // A raw frame is dropped whole only when its start of frame finds no slot
+      for (int p = 0; p < 2; p++) begin
+        dropped[p] <= beat_valid && beat_sof && !beat_abort && (beat_parity == 1'(p)) && bank_raw[p] && !slot_avail;
+      end
       if (active) begin
         frame_active <= !beat_eof;
         remaining <= remaining_after;
