@@ -146,7 +146,6 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	$(MAKE) worst_paths || status=1; \
-	$(MAKE) bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$? || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -212,7 +211,6 @@ formal:
 # netlist simulations, routing, and equivalence of the routed netlist
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
-	$(MAKE) bench BENCH_TEST=restartlost; scripts/check_pending restartlost $$?
 	$(MAKE) ci_flow
 
 ci_flow:

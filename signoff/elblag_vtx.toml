@@ -46,7 +46,8 @@ plusargs = [
   "+test=rawlinecut",
 ]
 
-# MODE writes around a start of frame, with each frame's number and RTP timestamp
+# MODE writes around a start of frame with each frame's number, and the directed runs of the
+# faults that release 3.0 mends at the ports
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -55,4 +56,12 @@ timescale = "1ns/1ps"
 plusargs = [
   "+test=modechange",
   "+test=framenum",
+  "+test=restartlost",
+  "+test=overflowslices",
+  "+test=cutmark",
+  "+test=modeready",
+  "+test=roundrobin",
+  "+test=slicehold",
+  "+test=templatewait",
+  "+test=framesettings",
 ]
