@@ -330,10 +330,12 @@ module vtx_ingest
   // beat is never taken before the stream is empty. A beat that is discarded
   // adds nothing to drain, so once drained the stream keeps taking beats.
   // idle_in lags the bus by a cycle, so a word sent in the last cycle still
-  // counts as in flight.
+  // counts as in flight. A start of frame taken in the cycle in which a MODE
+  // write lands is dropped, so it opens no frame of its own: the next beat,
+  // which can be the next start of frame, waits for the drain too.
   assign drained_if_idle = idle_in && (count == 2'd0) && !push && !sent_last;
   assign waiting_if_idle = !in_frame_next && restart_next && live_mode;
-  assign waiting_if_sof = !start_if_sof && restart_next && live_mode;
+  assign waiting_if_sof = (!start_if_sof || (mode_written && !drained_if_idle)) && restart_next && live_mode;
   assign waiting_if_beat = (in_frame_next ? last_in_frame_next : !drained_if_idle) && restart_next && live_mode;
 
   assign ready_if_idle = (3'(count_next) <= 3'(DEPTH - 1)) && !(waiting_if_idle && !drained_if_idle);
