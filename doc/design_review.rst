@@ -19,7 +19,9 @@ found by working MODE writes at every offset around a start of frame, cuts, drai
 bursts of writes through it, what the same review found in release 2.0's read side, and what the
 ECO's new runs found. The plan ran a start of frame let in at the edge after the landing in the
 old mode. The ECO as built drops it instead (row F-9), and that change had no review of its own.
-Every fix is part of *Elblag-VTX specification*.
+Rows H-1 to H-10 belong to release 3.0: seven faults seen at the ports of release 2.1, which it
+mends in the RTL, and what mending them found. The mends of H-1 to H-7 had no review by anyone
+outside their work. Every fix is part of *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
 
@@ -552,18 +554,89 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        comparison missed setup by 100 to 430 ps on paths from the heads of the packet-buffer
        queues and across the strip, and row G-7 defeats it under the same stall.
      - minor
-     - None in ECO 2. The specification states the outcome and tells you to write MODE again.
-     - ``restartlost`` (a listed miss)
+     - Release 3.0: a frame dropped whole hands its restart bit to the stream's next frame, in the
+       ingest or in that frame's settings bank (row H-7).
+     - ``restartlost``
    * - G-7
      - When the MAC holds packets back for longer than a frame, the packets of a frame can still
        wait in the slots when the frame two later starts and overwrites the settings bank of the
        same parity. ``restartlost`` shows the old frames scheduled with the new frame's START
        and restart bit, and numbered 0.
      - minor
-     - None in ECO 2, and every release has it. The specification states the outcome. A fix
-       carries the schedule settings with the packets or holds the ingest, which is beyond an
-       ECO.
-     - ``restartlost`` (a listed miss)
+     - Release 3.0: the shaper keeps a frame's TRS from its first packet, and the ingest keeps a
+       frame's bank until the shaper has read it (row H-7).
+     - ``restartlost``, ``framesettings``
+   * - H-1
+     - An overflow with several compressed slices open sent the open packets of the dropped frame
+       cut short, with the last-packet flag and the marker (NUM_ENCODERS 10, 72x2, 10 coded bytes
+       a packet, B = 100: packets of 4 coded bytes).
+     - serious
+     - An open slice of a dropped frame gives its slot back unsent.
+     - ``overflowslices``
+   * - H-2
+     - A raw frame cut at a line end lost its marker when the line's last packet had been taken
+       from the queue and waited for a held MAC (12x4, first MAC beat 207 cycles after the start
+       of frame, unmarked).
+     - minor
+     - The late mark names the packet by its push count and reaches it in the MAC output buffer.
+     - ``cutmark``
+   * - H-3
+     - A MODE write held ``tready`` low two cycles in three over an ignored or dropped frame with
+       nothing to drain, because each discarded beat counted as a frame draining.
+     - minor
+     - A discarded beat adds nothing to the drain.
+     - ``modeready``
+   * - H-4
+     - The round robin passed over due streams whose due time was not worked out yet (order
+       0 1 0 1 2 3 with four streams due).
+     - minor
+     - The pick waits for a stream whose due time is unknown and comes first in the round, and a
+       stream counts as served when it is picked.
+     - ``roundrobin``
+   * - H-5
+     - The last packet of every compressed slice was held until more bytes of its frame arrived
+       (6,219 cycles with a paused source, 3,245 ns after its due time on the specified schedule).
+     - serious
+     - Every compressed packet is committed as it closes, and the close known to be the frame's
+       last carries the marker, or a late mark does.
+     - ``slicehold``
+   * - H-6
+     - Template accesses waited for the transmit unit's header steps and for the MAC (216 wait
+       states with the MAC held 3,000 cycles). The testbench's wait-state check skipped the
+       memory windows.
+     - serious
+     - The header copies both entries in two reads, and a window access starts in any other
+       cycle.
+     - ``templatewait``
+   * - H-7
+     - Waiting packets took a later frame's settings, and a restart whose first frame was dropped
+       whole was lost (rows G-6, G-7).
+     - minor
+     - The shaper keeps each frame's TRS, the ingest keeps a bank until the shaper has read it or
+       the frame is dropped whole, and a start of frame that would load a kept bank is dropped
+       with the overflow bit. A dropped restart frame hands its restart bit on.
+     - ``framesettings``, ``restartlost``
+   * - H-8
+     - The reset synchronizers were left out of the scan chains (row DR-15).
+     - minor
+     - They are scanned.
+     - scan shift simulation, floorplan check
+   * - H-9
+     - Found while mending H-6: a first version kept the low template entry in the SRAM's output
+       register and read it again after a window access, so a rewrite of the entry while the MAC
+       held the packet sent a header with the new bytes and the old checksum.
+     - serious
+     - Both entries are kept in flops.
+     - ``templatewait``
+   * - H-10
+     - Found by reading the RTL while mending H-3: a start of frame dropped at the edge after a
+       MODE write lands, followed by a start of frame at the next edge (a frame of one beat, or a
+       cut), let that second start of frame in without waiting for the drain of the frame before
+       the write, so two writers could meet on the stream's slots. Release 2.1 has it too.
+     - serious
+     - The wait for the drain begins at the dropped start of frame unless the stream has
+       drained already.
+     - ``modeback``
 
 Late compressed packets (W-4)
 =============================

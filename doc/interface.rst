@@ -219,15 +219,20 @@ bound of *Elblag-VTX specification*, section Mode changes.
 A start of frame in the middle of a line after the frame is complete is normal, and the beats
 between are discarded as above.
 
+A start of frame is also dropped with the rest of its frame, with ``tready`` high and the stream's
+overflow bit set, while the frame two before it still holds its settings bank (*Elblag-VTX
+specification*, section Overflow).
+
 Mode change
 -----------
 
 A write to MODE, with any value, restarts the stream. The frame in progress finishes with its
 own settings. After its last beat ``tready`` is held low until that frame has left the encoders,
 the coded bus and packer, and the video bus, so the next start of frame waits. The bound on that
-wait is derived in *Elblag-VTX specification*, section Mode changes. The first frame after the
-write is frame 0 of the shaper's schedule, and frames taken before the write keep their numbers
-in the old schedule.
+wait is derived in *Elblag-VTX specification*, section Mode changes. Once that frame has
+drained, beats of a frame that is ignored or dropped are taken at one a cycle with ``tready``
+high. The first frame sent after the write is frame 0 of the shaper's schedule, and frames taken
+before the write keep their numbers in the old schedule.
 
 Because ``tready`` is decided a cycle ahead, a start of frame transferred at the edge at which the
 write lands, or earlier, still belongs before the write and runs in the old mode. One transferred
@@ -406,7 +411,8 @@ Global registers
    * - 0x0004
      - IRQ_STATUS
      - W1C
-     - [3:0] overflow of stream 0 to 3, [7:4] marker error, [11:8] frame cut short
+     - [3:0] overflow of stream 0 to 3 (a packet found no free slot, or a start of frame was
+       dropped for a settings bank still kept), [7:4] marker error, [11:8] frame cut short
    * - 0x0008
      - IRQ_ENABLE
      - RW

@@ -104,10 +104,11 @@ start-of-frame beat. The ingest keeps them in one of two banks chosen by frame p
 parity travels with every word of the frame and into each packet's descriptor. No unit behind the
 ingest reads the live registers, so a whole frame is coded, packed and scheduled with one set of
 settings. At most two frames of a stream are in flight in the ingest and encoders. The shaper
-reads a frame's schedule settings and restart bit from the bank of its parity when the frame's
-packets are scheduled. If the MAC holds packets back for so long that a frame's packets still
-wait in the slots when the frame two later has started, they are scheduled with that later
-frame's settings and restart bit.
+reads a frame's schedule settings and restart bit from the bank of its parity when it schedules
+the frame's first packet, and keeps the frame's packet spacing (TRS) for its later packets. The
+ingest keeps the bank until then, or until a packer has dropped the frame whole, so every packet
+is scheduled with its own frame's settings. A start of frame that would load a bank still kept
+is dropped (section Overflow).
 
 Encoders and streams
 --------------------
@@ -468,6 +469,13 @@ dropped frame gives its slot back unsent, so only whole packets of the frame are
 packet of a compressed frame completed before the overflow carries the RTP marker, and a raw frame
 that overflows has no marked packet. The link never stalls the encoders or the scaler.
 
+A start of frame is also dropped with the rest of its frame while the frame two before it still
+holds its settings bank, because the shaper has not yet scheduled that frame's first packet and
+no packer has dropped it whole. Its beats are taken at one a cycle and discarded, with ``tready``
+high and no marker error, and the stream's overflow bit is set. A raw frame dropped whole for want
+of a slot frees its bank for a start of frame transferred at the seventh edge after its own or
+later. With TRO below a frame period and the MAC at the link rate no frame is dropped this way.
+
 Raw payload (ST 2110-20)
 ------------------------
 
@@ -605,15 +613,17 @@ a MODE write keeps its number in the old sequence, even when its first packet re
 after the write. A frame whose packets were all dropped gets no number.
 
 The ingest marks the first frame of each restart with a restart bit, and the shaper numbers
-again from the frame that carries it. If that frame loses all its packets, the restart is lost
-with it and the next frames continue the old numbering. Write MODE again to restart the stream
-in that case (IRQ_STATUS shows the overflow).
+again from the frame that carries it. If that frame is dropped whole, in the ingest or for want
+of a slot, the stream's next frame carries the bit instead, so the first frame sent after a
+restart is frame 0 at the START that it was taken with.
 
 Packet ``j`` of frame ``n`` (counted from 0 in send order) is due at
 ``F(n) + TRO + floor(j * TRS / 256)`` nanoseconds. The shaper sends a packet once ``ptp_time``
 has reached its due time and the output is free. Among streams with a packet due it goes
 round-robin, starting after the stream it served last, and a stream counts as served when the
-shaper picks its packet. A packet is never sent before it is due.
+shaper picks its packet. While the due time of a stream's next packet, or its frame's timestamp,
+is still being worked out, no stream after it in the round is picked. A packet is never sent
+before it is due.
 
 The RTP timestamp of frame ``n`` is ``(sec(F(n)) * 90000 + floor(ns(F(n)) * 9 / 100000)) mod
 2^32``, the 90 kHz media clock at the frame time.
