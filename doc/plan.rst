@@ -623,7 +623,8 @@ has reached its due time and the output is free. Among streams with a packet due
 round-robin, starting after the stream it served last, and a stream counts as served when the
 shaper picks its packet. While the due time of a stream's next packet, or its frame's timestamp,
 is still being worked out, no stream after it in the round is picked. A packet is never sent
-before it is due.
+before it is due. With the output idle, the first beat of a packet leaves at most 111 cycles after
+the later of its due time and its completion.
 
 The RTP timestamp of frame ``n`` is ``(sec(F(n)) * 90000 + floor(ns(F(n)) * 9 / 100000)) mod
 2^32``, the 90 kHz media clock at the frame time.
