@@ -61,6 +61,7 @@ module vtx_mac_output (
   logic header_waiting;
   logic [1:0] header_entry;
   logic [4:0] header_number;
+  logic header_match;
   logic header_hit;
   logic [OUT_DEPTH-1:0] fifo_marker;
 
@@ -160,10 +161,21 @@ module vtx_mac_output (
   end
 
   // Patch the marker of the waiting header end. Each packet has at least five
-  // words here, so the buffer never holds two header ends. The header end is
-  // patched a cycle after its push at the earliest, which is still four beats
-  // ahead of the beat that carries its marker byte.
-  assign header_hit = header_waiting && mark_valid[payload_stream] && (mark_number[payload_stream] == header_number);
+  // words here, so the buffer never holds two header ends. The compare is
+  // registered before the patch, because the marks and the output buffer lie
+  // apart. The header end is then patched two cycles after its push at the
+  // earliest, which is still three beats ahead of the beat that carries its
+  // marker byte.
+  assign header_match = header_waiting && mark_valid[payload_stream] && (mark_number[payload_stream] == header_number)
+                        && !(pop && fifo_read == header_entry);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_hit <= 1'b0;
+    end else begin
+      header_hit <= header_match && !header_hit;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < OUT_DEPTH; i++) begin
