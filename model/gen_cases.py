@@ -577,9 +577,30 @@ def case_framenum():
     return mode_library("framenum", frame_ns=RTP_TICK_NS + 1, frame_frac=0)
 
 
+def case_modeback():
+    # Stream 0 sends pictures 0 to 2 compressed, then the same pictures raw. Picture 1 is one beat
+    # long and is cut by picture 2. The budget is far above the target, so the final filler of a
+    # compressed picture keeps the coded bus busy for hundreds of cycles after its last beat.
+    case = Case("modeback")
+    width, lines = 96, 2
+    _, target = budget_for(width * 2, 4)
+    case.setup_stream(0, reg.MODE_CODED, width, lines, budget=(3000, target), raw_pgroups=16,
+                      timing=(RTP_TICK_NS + 1, 0, TRS, 20, START_NS))
+    for frame in range(6):
+        if frame == 3:
+            case.barrier(3)
+            case.set_mode(0, reg.MODE_RAW)
+        picture = natural_picture(width, lines, 790 + frame % 3)
+        if frame % 3 == 1:
+            case.add_frame(0, picture, lines_sent=1, beats_cut=width // 2 - 1)
+        else:
+            case.add_frame(0, picture)
+    return case
+
+
 CASES = (case_workload, case_raw, case_mixed, case_modechange, case_coded, case_interleave, case_interleave8,
          case_modecut, case_cutline, case_rawcut, case_flat, case_reserve, case_budgetrow, case_rawgap,
-         case_modeedge, case_framenum)
+         case_modeedge, case_framenum, case_modeback)
 
 
 def hex_lines(values, digits):
