@@ -64,4 +64,5 @@ plusargs = [
   "+test=slicehold",
   "+test=templatewait",
   "+test=framesettings",
+  "+test=modeback",
 ]

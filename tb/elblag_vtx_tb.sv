@@ -1835,6 +1835,7 @@ module elblag_vtx_tb;
       "slicehold": run_slicehold();
       "templatewait": run_templatewait();
       "framesettings": run_framesettings();
+      "modeback": run_modeback();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -4328,3 +4328,406 @@
     judge_stream(0);
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // start of frame right behind one dropped at a MODE write
+
+  // The case holds stream 0's pictures 0 to 2 compressed as frames 0 to 2 and raw as frames 3 to 5.
+  // Picture 1 is one beat, cut by the start of frame of picture 2. Its slice budget of 3,000 bytes
+  // against a target of 6 bits a group leaves a filler of over 2,000 bytes.
+  localparam int BACK_STREAM = 0;
+  localparam int BACK_GAPS = 3;
+  localparam int BACK_TRIALS = 40;
+  localparam int BACK_SETTLE = 3;
+
+  // Outcome of the one-beat start of frame, from its own edge and the edge after it
+  localparam int BACK_HELD = 0;
+  localparam int BACK_TAKEN_HELD_NEXT = 1;
+  localparam int BACK_TAKEN_OPEN_NEXT = 2;
+
+  // The landing moves by an edge with the phase of the two clocks, so each trial places the
+  // one-beat frame by the landing that the trial before it found.
+  int back_landing = 4;
+  int back_hits [3][BACK_GAPS + 1];
+  int back_misses = 0;
+  // Edges from the last beat of an old compressed frame to the landing, all well inside its drain
+  int back_leads [4] = '{0, 40, 90, 160};
+
+  function automatic int back_pair(int old_mode, int new_mode);
+    if (old_mode == MODE_CODED)
+      return new_mode == MODE_RAW ? 0 : 1;
+    return 2;
+  endfunction
+
+  function automatic string back_pair_name(int pair);
+    string names [3] = '{"compressed to raw", "compressed to compressed", "raw to compressed"};
+    return names[pair];
+  endfunction
+
+  // Split the case's video into its six frames
+  task automatic build_back_library(int s);
+    int frame;
+    frame = -1;
+    for (int i = 0; i < src_beat[s].size(); i++) begin
+      if (src_beat[s][i][40]) begin
+        frame++;
+        if (frame < LIBRARY_FRAMES) begin
+          library_first_beat[s][frame] = i;
+          library_beats[s][frame] = 0;
+        end
+      end
+      if (frame >= 0 && frame < LIBRARY_FRAMES)
+        library_beats[s][frame]++;
+      library_beat[s].push_back(src_beat[s][i]);
+    end
+    if (frame + 1 != LIBRARY_FRAMES || library_beats[s][1] != 1 || library_beats[s][4] != 1) begin
+      report_error($sformatf("case modeback stream %0d has %0d frames, the run needs %0d with frames 1 and 4 one beat long",
+                             s, frame + 1, LIBRARY_FRAMES));
+      finish_run();
+    end
+    for (int t = 0; t < STREAMS; t++) begin
+      src_beat[t].delete();
+      src_frame[t].delete();
+    end
+    for (int f = 0; f < LIBRARY_FRAMES; f++)
+      library_mode[s][f] = f < 3 ? MODE_CODED : MODE_RAW;
+  endtask
+
+  // Count each library frame's packets from the settings and find them in the expected payloads
+  // A frame of one beat sends one raw packet of one pgroup, or one slice of row 0 filled to its budget.
+  task automatic place_back_packets(int s);
+    int first;
+    int coded_bytes;
+    coded_bytes = int'(sh_stream[s][3][26:16]);
+    if (stream_encoders(s) * stream_halves(s, int'(sh_stream[s][1][12:0])) != 1) begin
+      report_error($sformatf("stream %0d codes with more than one slice a row, the run counts one", s));
+      finish_run();
+    end
+    first = 0;
+    for (int f = 0; f < LIBRARY_FRAMES; f++) begin
+      library_first_packet[s][f] = first;
+      if (library_beats[s][f] > 1)
+        library_packets[s][f] = frame_packets(s, library_mode[s][f]);
+      else if (library_mode[s][f] == MODE_RAW)
+        library_packets[s][f] = 1;
+      else
+        library_packets[s][f] = (int'(sh_budget[s][0][19:0]) + coded_bytes - 1) / coded_bytes;
+      first += library_packets[s][f];
+    end
+    if (first != exp_len[s].size()) begin
+      report_error($sformatf("case modeback stream %0d holds %0d packets, its settings give %0d", s, exp_len[s].size(),
+                             first));
+      finish_run();
+    end
+  endtask
+
+  // Least number of cycles between the last beat of a frame in old_mode and the next start of frame
+  // after a MODE write
+  // Slice row r of a compressed frame codes at most 48 bits a group and adds no more pad bits than
+  // its line, so its final filler is at least the rest of the budget, which leaves at four bytes a
+  // cycle on the coded bus after the last beat.
+  function automatic int back_drain_min(int s, int old_mode);
+    int width;
+    int lines;
+    int slice_lines;
+    int row;
+    int row_lines;
+    int budget;
+    int target;
+    longint groups;
+    longint coded_bits;
+    int filler;
+    if (old_mode != MODE_CODED)
+      return RAW_DRAIN_MIN;
+    width = int'(sh_stream[s][1][12:0]);
+    lines = int'(sh_stream[s][1][28:16]);
+    slice_lines = sh_stream[s][2][7:0] == 0 ? 1 : int'(sh_stream[s][2][7:0]);
+    row = (lines - 1) / slice_lines;
+    row_lines = lines - row * slice_lines;
+    budget = int'(sh_budget[s][row][19:0]);
+    target = int'(sh_budget[s][row][31:20]);
+    groups = longint'(2 * (width / stream_encoders(s) / stream_halves(s, width)) * row_lines) / 3;
+    coded_bits = 48 * groups + groups * target / 64;
+    filler = budget - int'((coded_bits + 7) / 8);
+    return filler > DRAIN_MIN_CYCLES * 4 ? (filler + 3) / 4 : DRAIN_MIN_CYCLES;
+  endfunction
+
+  // Drain bound W after the last beat of a frame in old_mode
+  function automatic int back_drain_max(int s, int old_mode);
+    int width;
+    int lines;
+    int slice_lines;
+    int row;
+    int slices;
+    int last_beats;
+    int fill;
+    if (old_mode != MODE_CODED)
+      return RAW_DRAIN_MAX;
+    width = int'(sh_stream[s][1][12:0]);
+    lines = int'(sh_stream[s][1][28:16]);
+    slice_lines = sh_stream[s][2][7:0] == 0 ? 1 : int'(sh_stream[s][2][7:0]);
+    row = (lines - 1) / slice_lines;
+    slices = stream_encoders(s) * stream_halves(s, width);
+    fill = (int'(sh_budget[s][row][19:0]) + 3) / 4;
+    last_beats = (lines - row * slice_lines) * width / 2 / stream_encoders(s);
+    if (row > 0 && last_beats <= 10)
+      fill += (int'(sh_budget[s][row - 1][19:0]) + 3) / 4;
+    return 64 + slices * (fill + 4);
+  endfunction
+
+  // Classify the start of frame offered at edge offer for edge offer + 1 once the edge after that has passed
+  task automatic back_watch(int s, int index, output int outcome, output longint taken);
+    longint offer;
+    longint deadline;
+    deadline = cyc + EDGE_TIMEOUT;
+    while (!offer_cycle[s].exists(index) && cyc < deadline)
+      @(posedge clk);
+    offer = offer_cycle[s].exists(index) ? offer_cycle[s][index] : cyc;
+    wait_edge(offer + BACK_SETTLE);
+    taken = take_cycle[s].exists(index) ? take_cycle[s][index] : -1;
+    if (taken != offer + 1)
+      outcome = BACK_HELD;
+    else if (ready_history.exists(taken + 1) && !ready_history[taken + 1])
+      outcome = BACK_TAKEN_HELD_NEXT;
+    else
+      outcome = BACK_TAKEN_OPEN_NEXT;
+  endtask
+
+  // One trial: the old frame ends lead edges before the edge at which the write should land, a start
+  // of frame of one beat follows at the next edge, and the next one gap edges after it
+  task automatic back_trial(int s, int old_mode, int new_mode, int gap, int lead);
+    int pair;
+    int k;
+    int first [3];
+    int outcome;
+    int errors_before;
+    int drain_min;
+    int drain_max;
+    int ready_high;
+    int restart;
+    bit dropped;
+    bit hit;
+    longint start_ps;
+    longint start_cyc;
+    longint setup_ps;
+    longint request;
+    longint done;
+    longint landing;
+    longint release_cyc;
+    longint old_last;
+    longint sof1;
+    longint sof2;
+    longint offer2;
+    longint deadline;
+    string result;
+
+    pair = back_pair(old_mode, new_mode);
+    errors_before = error_count;
+    k = mode_list[s].size();
+    mode_list[s].push_back(old_mode);
+    mode_list[s].push_back(MODE_EITHER);
+    mode_list[s].push_back(new_mode);
+    if (old_mode == MODE_RAW)
+      expect_raw_frame[s][k] = 3;
+    else
+      expect_coded_frame[s][k] = 0;
+    expect_raw_frame[s][k + 1] = 4;
+    expect_coded_frame[s][k + 1] = 1;
+    if (new_mode == MODE_RAW)
+      expect_raw_frame[s][k + 2] = 5;
+    else
+      expect_coded_frame[s][k + 2] = 2;
+    expect_restart(s, new_mode, k + 1);
+    droppable[s][k + 1] = 1'b1;
+    frames_dropped[s] = 0;
+
+    // pick the pclk edge of the setup phase, then release the old frame to end lead edges before the landing
+    ready_history.delete();
+    traced_stream = s;
+    @(posedge clk);
+    start_ps = now_ps();
+    start_cyc = edge_before(start_ps);
+    setup_ps = pclk_rise_ps + 10000;
+    forever begin
+      request = edge_before(setup_ps + 10000) + 1;
+      landing = request + back_landing;
+      release_cyc = landing - lead - old_duration[s][old_mode];
+      if (setup_ps - 5000 > start_ps && release_cyc >= start_cyc + 2)
+        break;
+      setup_ps += 10000;
+    end
+    sof_release[s] = release_cyc;
+    first[0] = queue_library_frame(s, old_mode == MODE_RAW ? 3 : 0);
+    first[1] = queue_library_frame(s, 1);
+    first[2] = queue_library_frame(s, new_mode == MODE_RAW ? 5 : 2);
+    beat_offset[s][first[1]] = landing - pace_base_cyc;
+    beat_offset[s][first[2]] = landing + gap - pace_base_cyc;
+
+    // write MODE and watch the one-beat frame
+    #((setup_ps - 5000 - now_ps()) / 1000.0);
+    fork
+      timed_write(stream_addr(s, 16'h00), 32'(new_mode), request, done);
+      back_watch(s, first[1], outcome, sof1);
+    join
+
+    // A frame in the old mode at the landing or before it is followed by a dropped frame, so the
+    // restart waits for another one. Its number comes first from the old sequence.
+    if (outcome == BACK_TAKEN_OPEN_NEXT)
+      restart_first[s] = k + 2;
+    if (outcome != BACK_HELD) begin
+      deadline = cyc + EDGE_TIMEOUT;
+      while (frames[s].size() + frames_dropped[s] < k + 2 && cyc < deadline) begin
+        @(posedge clk);
+        last_progress_cyc = cyc;
+      end
+      if (frames_dropped[s] == 0) begin
+        void'(queue_library_frame(s, new_mode == MODE_RAW ? 5 : 2));
+        restart_first[s] = k + 2;
+      end
+    end
+    wait_stream_frames(s, k + 3);
+    dropped = frames_dropped[s] > 0;
+    frames_dropped[s] = 0;
+    droppable[s].delete(k + 1);
+
+    old_last = take_cycle[s].exists(first[1] - 1) ? take_cycle[s][first[1] - 1] : -1;
+    sof2 = take_cycle[s].exists(first[2]) ? take_cycle[s][first[2]] : -1;
+    offer2 = offer_cycle[s].exists(first[2]) ? offer_cycle[s][first[2]] : -1;
+    old_duration[s][old_mode] = int'(old_last - release_cyc);
+    drain_min = back_drain_min(s, old_mode);
+    drain_max = back_drain_max(s, old_mode);
+
+    // Dropped: the write landed at the edge before the one-beat frame, and the next start of frame
+    // must wait for the old frame's drain with tready low from the edge after the dropped one
+    hit = 1'b0;
+    restart = outcome == BACK_TAKEN_OPEN_NEXT && !dropped ? k + 2 : k + 1;
+    if (take_cycle[s].exists(first[1]))
+      sof1 = take_cycle[s][first[1]];
+    if (dropped) begin
+      back_landing = int'(sof1 - 1 - request);
+      if (outcome == BACK_TAKEN_OPEN_NEXT)
+        report_error($sformatf("stream %0d: start of frame at edge %0d dropped at the MODE write, yet tready was high at edge %0d while the %s frame before it drained",
+                               s, sof1, sof1 + 1, mode_name(old_mode)));
+      ready_high = 0;
+      for (longint e = sof1 + 1; e < old_last + drain_min; e++)
+        ready_high += ready_history.exists(e) && ready_history[e];
+      if (ready_high > 0)
+        report_error($sformatf("stream %0d: tready high in %0d of the edges %0d to %0d after the start of frame dropped at edge %0d, before the %s frame could have drained: %s",
+                               s, ready_high, sof1 + 1, old_last + drain_min - 1, sof1, mode_name(old_mode),
+                               ready_trace(sof1 - 1, sof1 + 12)));
+      if (sof2 < 0)
+        report_error($sformatf("stream %0d: the start of frame after the dropped one was never taken", s));
+      else if (sof2 - old_last < drain_min)
+        report_error($sformatf("stream %0d: start of frame behind the dropped one taken %0d cycles after the last beat of the %s frame, before it can have drained (%0d)",
+                               s, sof2 - old_last, mode_name(old_mode), drain_min));
+      if (sof2 - old_last - 1 > drain_max)
+        report_error($sformatf("stream %0d: start of frame behind the dropped one held %0d cycles after the last beat of the %s frame, bound %0d",
+                               s, sof2 - old_last - 1, mode_name(old_mode), drain_max));
+      hit = offer2 + 1 == sof1 + gap;
+    end else if (outcome == BACK_TAKEN_OPEN_NEXT) begin
+      back_landing++;
+    end else begin
+      back_landing--;
+    end
+
+    // the restart's first frame in the new mode, numbered 0
+    if (restart < frames[s].size()) begin
+      if (frames[s][restart].mode != new_mode)
+        report_error($sformatf("stream %0d: restart frame %0d arrived %s, expected %s", s, restart,
+                               mode_name(frames[s][restart].mode), mode_name(new_mode)));
+      if (!frame_number[s].exists(restart) || frame_number[s][restart] != 0)
+        report_error($sformatf("stream %0d: restart frame %0d numbered %s, expected 0", s, restart, number_text(s, restart)));
+    end else begin
+      report_error($sformatf("stream %0d: no restart frame after the MODE write", s));
+    end
+    if (k < frames[s].size() && frames[s][k].mode != old_mode)
+      report_error($sformatf("stream %0d: old frame %0d arrived %s, expected %s", s, k, mode_name(frames[s][k].mode),
+                             mode_name(old_mode)));
+
+    if (hit && error_count == errors_before)
+      back_hits[pair][gap]++;
+    if (!dropped)
+      back_misses++;
+    if (dropped)
+      result = $sformatf("dropped at edge %0d, next start of frame offered for edge %0d and taken %0d cycles after the old frame's last beat (least %0d, bound %0d)",
+                         sof1, offer2 + 1, sof2 - old_last, drain_min, drain_max + 1);
+    else if (outcome == BACK_TAKEN_OPEN_NEXT)
+      result = $sformatf("taken at edge %0d in the old mode, the write landed later, restart at frame %0d", sof1, restart);
+    else
+      result = $sformatf("held to edge %0d as frame 0, the write landed earlier", sof1);
+    $display("[tb] %s, gap %0d, old frame's last beat at edge %0d, %0d before the planned landing %0d: one-beat frame %s, numbers %s %s: %s",
+             back_pair_name(pair), gap, old_last, landing - old_last, landing, result, number_text(s, k),
+             number_text(s, restart), error_count == errors_before ? "pass" : $sformatf("FAIL, %0d errors",
+                                                                                      error_count - errors_before));
+  endtask
+
+  task automatic run_modeback();
+    int s;
+    int pair;
+    int gap;
+    int trials;
+    int wanted;
+    int order [3] = '{1, 0, 2};
+    longint request;
+    longint done;
+    logic [31:0] status;
+    s = BACK_STREAM;
+    watchdog_limit = 600000;
+    errors_shown = 40;
+    case_run = 1'b1;
+    library_run = 1'b1;
+    use_mode_list = 1'b1;
+    shadow_frame_modes = 1'b0;
+    record_takes = 1'b1;
+    ptp_lead_ns = 1_000_000;
+    library_case = "modeback";
+    load_case("modeback");
+    build_back_library(s);
+
+    power_on_reset();
+    check_id();
+    if (id_value[15:8] != meta_mem[0][7:0])
+      report_error($sformatf("case modeback assumes %0d encoders, ID register gives %0d", meta_mem[0], id_value[15:8]));
+    for (int i = 0; i < case_regs.size() && !case_tag(i); i++)
+      timed_write(case_regs[i][47:32], case_regs[i][31:0], request, done);
+    place_back_packets(s);
+    start_ptp_at_first_frame_time();
+    $display("[tb] stream %0d: compressed frames drain in %0d to %0d cycles after their last beat, raw frames in %0d to %0d",
+             s, back_drain_min(s, MODE_CODED), back_drain_max(s, MODE_CODED) + 1, RAW_DRAIN_MIN, RAW_DRAIN_MAX + 1);
+
+    // Run compressed to compressed, compressed to raw and raw to compressed in turn, so that every
+    // trial starts in the mode that the one before it wrote, each at the lowest gap it still lacks
+    probe_old_frame(s);
+    trials = 0;
+    wanted = 3 * BACK_GAPS;
+    while (wanted > 0 && trials < BACK_TRIALS) begin
+      pair = order[trials % 3];
+      gap = 1;
+      while (gap < BACK_GAPS && back_hits[pair][gap] > 0)
+        gap++;
+      if (back_hits[pair][gap] > 0)
+        gap = 1 + trials % BACK_GAPS;
+      back_trial(s, pair == 2 ? MODE_RAW : MODE_CODED, pair == 0 ? MODE_RAW : MODE_CODED, gap,
+                 pair == 2 ? 0 : back_leads[trials % 4]);
+      trials++;
+      wanted = 0;
+      for (int p = 0; p < 3; p++)
+        for (int g = 1; g <= BACK_GAPS; g++)
+          wanted += back_hits[p][g] == 0;
+    end
+
+    for (int p = 0; p < 3; p++) begin
+      $display("[tb] %s: trials dropping the one-beat frame with the next start of frame at gaps 1 to 3: %0d %0d %0d",
+               back_pair_name(p), back_hits[p][1], back_hits[p][2], back_hits[p][3]);
+      for (int g = 1; g <= BACK_GAPS; g++)
+        if (back_hits[p][g] == 0)
+          report_error($sformatf("%s: no passing trial dropped the one-beat frame with the next start of frame at edge L + %0d",
+                                 back_pair_name(p), g + 1));
+    end
+    $display("[tb] %0d trials, %0d with the write landing off its planned edge", trials, back_misses);
+    reg_read(16'h0004, status);
+    $display("[tb] IRQ_STATUS 0x%08h", status);
+    if (status[3:0] != 0)
+      report_error($sformatf("packet buffer overflow on streams 0x%h", status[3:0]));
+    latency_figures();
+  endtask
