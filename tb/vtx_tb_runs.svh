@@ -3173,10 +3173,14 @@
           new_lead = trial.lead;
       end
     end
-    $display("[tb] stream %0d: writes land %0d to %0d edges after their request, %0d lead-ins", s, landing_low,
-             landing_high, lead_ins[s]);
-    if (landing_low > landing_high) begin
-      report_error($sformatf("stream %0d: no landing edge fits every trial, the frame in progress kept the old mode with the request %0d edges after its start of frame and took the new one at %0d, dropped trials give %0d to %0d",
+    $display("[tb] stream %0d: writes land %0d to %0d edges after their request, %0d lead-ins", s,
+             landing_low < landing_high ? landing_low : landing_high, landing_low < landing_high ? landing_high : landing_low,
+             lead_ins[s]);
+    // The request crosses from pclk into clk through synchronizers, so its landing can move by one
+    // edge from trial to trial with the phase of the two clocks. Every trial must fit a landing
+    // within one pair of adjacent edges.
+    if (landing_low > landing_high + 1) begin
+      report_error($sformatf("stream %0d: no pair of adjacent landing edges fits every trial, the frame in progress kept the old mode with the request %0d edges after its start of frame and took the new one at %0d, dropped trials give %0d to %0d",
                              s, old_lead, new_lead, landing_low, landing_high));
       landing_high = landing_low;
     end
@@ -4337,7 +4341,7 @@
   // against a target of 6 bits a group leaves a filler of over 2,000 bytes.
   localparam int BACK_STREAM = 0;
   localparam int BACK_GAPS = 3;
-  localparam int BACK_TRIALS = 40;
+  localparam int BACK_TRIALS = 150;
   localparam int BACK_SETTLE = 3;
 
   // Outcome of the one-beat start of frame, from its own edge and the edge after it
