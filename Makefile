@@ -146,6 +146,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	$(MAKE) worst_paths || status=1; \
+	$(MAKE) bench BENCH_TEST=framenum || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -211,6 +212,7 @@ formal:
 # netlist simulations, routing, and equivalence of the routed netlist
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
+	$(MAKE) bench BENCH_TEST=framenum
 	$(MAKE) ci_flow
 
 ci_flow:

@@ -46,8 +46,10 @@ plusargs = [
   "+test=rawlinecut",
 ]
 
-# MODE writes around a start of frame with each frame's number, and the directed runs of the
-# faults that release 3.0 mends at the ports
+# MODE writes around a start of frame, and the directed runs of the faults that release 3.0 mends
+# at the ports. framenum, which sweeps 3,288 MODE writes and took 12 minutes in an unoptimized Verilator build,
+# is run by make ci and make signoff in the four-state simulator instead, because every run of
+# these benches is repeated for each mutant.
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -55,7 +57,6 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=modechange",
-  "+test=framenum",
   "+test=restartlost",
   "+test=overflowslices",
   "+test=cutmark",
