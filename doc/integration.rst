@@ -8,11 +8,40 @@ The scaler abuts its west edge and the MAC lies past its east edge. The block ro
 and leaves M8 and M9 to the chip. The north edge has no signal pins, and the power pins are the
 block's M7 straps.
 
-Layout figures in these notes are those of layout r14, the routed layout of release 2.0, and of
-its sign-off runs, unless a figure names another run. Release 2.1 is r14 with ECO 2, which leaves
-them as they are. Sections Release 2.1 and Release 2.0 say what each changes for the chip top.
+Layout figures in these notes are those of layout r20, the routed layout of release 3.0, and of
+its sign-off runs, unless a figure names another run. Sections Release 3.0, Release 2.1 and
+Release 2.0 say what each changes for the chip top.
 The buses inside the block, their stations and their routed slack are given in *Elblag-VTX bus
 plan*.
+
+Release 3.0
+===========
+
+Release 3.0 keeps the block's ports, registers and their addresses and reset values, and the
+die, pins and pin places of release 1.0, which the floorplan sets from one list. The LEF abstract
+that ``make views`` writes from layout r20 is byte for byte the one it writes from layout r15
+(release 2.1's RTL on the same floorplan). It was not compared with release 2.0's file. What
+changes at the ports (*Elblag-VTX ports and registers* gives each rule):
+
+* A template access ends within 3 wait states, or 4 back to back, also while the MAC holds
+  ``mac_tready`` low. Firmware that touched a template while the link was paused stalled its
+  APB bus for the whole pause before.
+* An overflow sends only whole packets of the dropped frame. IRQ_STATUS's overflow bit also
+  reports a start of frame dropped because the frame two before it has not reached the shaper,
+  which a MAC that holds packets back for more than a frame time can cause.
+* ``tready`` stays high over beats that the stream discards after a MODE write, once the frame
+  before the write has drained, and a start of frame right behind one dropped at the write waits
+  for that drain.
+* The RTP marker of a raw frame cut at a line end, or of a compressed frame cut before all its
+  slices had started, reaches its packet until the packet's marker byte leaves, so a held MAC no
+  longer loses it.
+* The six flops of the reset synchronizers join the scan chains, which changes every chain's
+  length (section Test). ``test_mode`` still bypasses the synchronizers.
+
+The timing models of layout r20 give ``clk`` to ``mac_tdata[0]`` 659.9 ps late and 624.9 ps early
+at SS, and 344.5 and 333.4 ps at FF, and setup at ``vid0_tdata[0]`` -160.7 and -111.4 ps. Release
+2.1 gave 613.0 and 324.2 ps late and -175.0 and -116.8 ps, so replace every view as a whole.
+``scripts/check_views`` passed on them.
 
 Release 2.1
 ===========
@@ -27,8 +56,8 @@ settings, then write the new mode. Registers, their addresses and their reset va
 release 2.0.
 
 ECO 2 keeps release 2.0's ports, pins, pin order, outline, placement and clock tree, which
-sign-off's frozen check holds against layout r14. ``make views`` writes the views of release 2.1
-from the ECO's database in ``build/eco/views``. Its LEF abstract is byte for byte release 2.0's,
+sign-off's frozen check holds against layout r14. At commit f304735, ``make views`` writes the
+views of release 2.1 from the ECO's database in ``build/eco/views``. Its LEF abstract is byte for byte release 2.0's,
 and its timing models give release 2.0's port figures to within 0.01 ps (``clk`` to
 ``mac_tdata[0]`` 613.0 and 324.2 ps late at SS and FF, setup at ``vid0_tdata[0]`` -175.0 and
 -116.8 ps). The SPEF holds 132,363 nets against 132,305, and the netlist and GDS change by the
@@ -148,10 +177,11 @@ constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
      - func
      - asynchronous, at most 709 ps from pin to synchronizer
 
-``vid{s}_tready`` and every ``mac_*`` output come straight from a flop near its edge. In r14 the
-``tready`` flops are 4.2 to 9.0 um from the west edge and the ``mac_*`` flops 15.3 to 16.0 um
-from the east edge. The video ports abut the scaler, and the MAC ports are timed as a synchronous
-``clk`` interface, so the MAC's transmit input must be clocked by the same ``clk``.
+``vid{s}_tready`` and every ``mac_*`` output come from a flop near its edge, through the flop's
+output inverter and a port buffer. In r20 the ``tready`` flops are 10.6 to 14.4 um from the west
+edge and the ``mac_*`` flops 14.2 to 14.7 um from the east edge. The video ports abut the
+scaler, and the MAC ports are timed as a synchronous ``clk`` interface, so the MAC's transmit input
+must be clocked by the same ``clk``.
 
 Pins
 ----
@@ -160,7 +190,7 @@ Release 1.0's floorplan gave each group of pins its edge, span and layer, the pi
 the pins within the span, and ``clk`` was set at the middle of the south edge. Every later release
 keeps those places: the floorplan sets each pin where layout r10 has it, from a list that
 ``scripts/pin_places.py`` wrote from r10's routed DEF (``flow/pins.tcl``). The table gives the
-edge, layer and span of each group, which are the same in r10 and r14. Positions are in um from
+edge, layer and span of each group, which are the same in r10, r14 and r20. Positions are in um from
 the die's south-west corner.
 
 .. list-table::
@@ -209,8 +239,8 @@ the die's south-west corner.
      - M7
      - ``VDD`` x 3.88 to 738.28, ``VSS`` x 3.08 to 737.48
 
-The specification asks for the west and east pins on M4 and M6, with stream 0 northmost. In r10
-and r14 they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
+The specification asks for the west and east pins on M4 and M6, with stream 0 northmost. In r10,
+r14 and r20 they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
 the north 28 um of the east edge. Take each pin's position from the LEF abstract.
 
 Clocks
@@ -245,7 +275,7 @@ Clock arrival at the port registers
 The port budgets count from the mean ``clk`` arrival over the block's registers, and the clock
 tree stage balances the port registers to that mean. Sign-off holds each of the 354 registers on
 a ``clk`` port path within 5% of the period (35.45 ps) of the mean, and ``make clock_report``
-holds the west and east port registers within 30 ps of it on the flow's own extraction. In r14:
+holds the west and east port registers within 30 ps of it on the flow's own extraction. In r20:
 
 .. list-table::
    :header-rows: 1
@@ -255,33 +285,33 @@ holds the west and east port registers within 30 ps of it on the flow's own extr
      - SS
      - TT
      - FF
-   * - Mean ``clk`` arrival, sign-off run s15
-     - 459.0 ps
-     - 323.4 ps
-     - 247.2 ps
-   * - Largest offset of the 354 port registers from that mean, sign-off run s15
-     - 28.3 ps
-     - 21.6 ps
-     - 18.3 ps
-   * - Mean ``pclk`` arrival, sign-off run s15 (87 port registers within 0.8 ps of it)
-     - 94.3 ps
-     - 65.1 ps
-     - 48.4 ps
-   * - Mean ``clk`` arrival over 34,481 registers, clock report
-     - 485.9 ps
+   * - Mean ``clk`` arrival, sign-off run s22
+     - 480.6 ps
+     - 338.1 ps
+     - 257.7 ps
+   * - Largest offset of the 360 port registers from that mean, sign-off run s22
+     - 18.7 ps
+     - 14.8 ps
+     - 13.9 ps
+   * - Mean ``pclk`` arrival, sign-off run s22 (87 port registers within 0.9 ps of it)
+     - 93.2 ps
+     - 64.6 ps
+     - 48.2 ps
+   * - Mean ``clk`` arrival over 35,043 registers, clock report
+     - 509.6 ps
      -
-     - 224.5 ps
-   * - West port registers (172), clock report
-     - 471.8 to 492.9 ps, at most 14.1 ps off the mean
+     - 235.9 ps
+   * - West port registers (167), clock report
+     - 501.5 to 521.4 ps, at most 11.8 ps off the mean
      -
-     - at most 13.3 ps off the mean
+     - at most 10.7 ps off the mean
    * - East port registers (74), clock report
-     - 484.3 to 499.2 ps, at most 13.4 ps off the mean
+     - 509.6 to 528.7 ps, at most 19.1 ps off the mean
      -
-     - at most 15.0 ps off the mean
+     - at most 15.1 ps off the mean
 
-The two means come from different extractions and timer set-ups. They differ by 27 ps at the slow
-corner and 23 ps at the fast one, so hold a register's arrival against the mean of the same
+The two means come from different extractions and timer set-ups. They differ by 29 ps at the slow
+corner and 22 ps at the fast one, so hold a register's arrival against the mean of the same
 source. The PTP time registers are among the 354 that sign-off checks, but the clock report does
 not list them.
 
@@ -328,10 +358,10 @@ the drops of the chip grid and the block grid add. The block is designed for at 
 own, measured with ideal sources at the crossings of the chip's M8 straps and the block's M7
 straps. The chip grid must hold its own drop, down to those crossings, within 1%. Sign-off checks
 the block alone against the limit of 3%, so the share rests on the block's design target. Fed at
-the crossings below, layout r14 drops 1.31% (9.2 mV) on VDD and 1.24% (8.7 mV) on VSS in sign-off
-run s15, whose IR check runs at TT (0.7 V) with the workload's activity. The worst VDD point is at
-(699.1, 71.6) um, a clock buffer under the last packet-buffer banks, and the worst VSS point at
-(300.2, 3.2) um, a clock gate by the south edge. Release 1.0 (r10, run s5) dropped 1.43% and
+the crossings below, layout r20 drops 1.25% (8.8 mV) on VDD and 1.59% (11.1 mV) on VSS in sign-off
+run s22, whose IR check runs at TT (0.7 V) with the workload's activity. The worst VDD point is at
+(16.9, 17.6) um and the worst VSS point at (232.9, 5.4) um, both clock leaf buffers near the south
+edge. Release 2.0 (r14, run s15) dropped 1.31% and 1.24%, and release 1.0 (r10, run s5) 1.43% and
 1.63%. Both drops are estimates, because they rest on the SRAM power
 below.
 
@@ -345,7 +375,7 @@ straps 12 um above them, so each M7 strap has five sources over the 126.36 um he
 pitch must be agreed with the block owner, because it moves the sources apart and raises the
 block's own drop. Sign-off feeds the grid at exactly those crossings, which
 ``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF. They match
-the M7 straps of r10 and r14, which share the grid, and s15 feeds each net at 345 points.
+the M7 straps of r10, r14 and r20, which share the grid, and s22 feeds each net at 345 points.
 
 SRAM power
 ----------
@@ -382,19 +412,21 @@ so every figure that rests on them is an estimate.
      - 57.5 mW
 
 The packet-buffer banks (24 mW of the estimate) fill the north of the east region, at x 460.9 to
-724.3 um and y 41.3 to 125.3 um in r10 and r14. The cells' power comes from the workload run's
+724.3 um and y 41.3 to 125.3 um in r10, r14 and r20. The cells' power comes from the workload run's
 activity once the block has been routed. Sign-off's power check takes the SRAMs' power from these
-figures and from what their Liberty models state, and in run s15 on r14 it counts 183.9 mW for the
-41 macros of 222.9 mW for the whole block (estimates, TT, the workload's activity). Release 1.0's
-run s5 counted 227.0 mW.
+figures and from what their Liberty models state, and in run s22 on r20 it counts 183.9 mW for the
+41 macros of 225.4 mW for the whole block (estimates, TT, the workload's activity). Release 2.0's
+run s15 counted 222.9 mW and release 1.0's run s5 227.0 mW.
 
 Test
 ====
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift on ``clk``
 and chain 15 on ``pclk``, both at 10 ns with ``scan_en`` high. ``test_mode`` bypasses the reset
-synchronizers, and ``scan_en`` is the test enable of every clock gate. The flops of the reset
-synchronizers are not in any chain. Tie ``scan_en`` and ``test_mode`` low in functional use.
+synchronizers, and ``scan_en`` is the test enable of every clock gate. Every flop is in a chain,
+the six of the three reset synchronizers among them, and no chain ends on a synchronizer's first
+stage. Chains 0 to 14 hold 2,334 or 2,326 flops and chain 15 holds 93. Tie ``scan_en`` and
+``test_mode`` low in functional use.
 
 Hand-off views
 ==============
@@ -406,7 +438,7 @@ corner only. The target fails if a view is missing or empty, and it ends with
 ``scripts/check_views``, which holds the LEF pins to the netlist's ports, reads every timing
 model back in the timer and requires the FF clock-to-output to be smaller than the SS one.
 
-The views below were built by ``make views`` from layout r14 (release 2.0), and
+The views below were built by ``make views`` from layout r20 (release 3.0), and
 ``scripts/check_views`` passed on them. To build an earlier release's views, check out its commit
 (the README names them) and run ``make views`` there.
 
@@ -417,7 +449,7 @@ The views below were built by ``make views`` from layout r14 (release 2.0), and
    * - View
      - File
      - Content
-     - Size (r14)
+     - Size (r20)
    * - GDS
      - ``elblag_vtx.gds``
      - Copy of the routed block's GDS, cell and SRAM layouts merged
@@ -433,26 +465,26 @@ The views below were built by ``make views`` from layout r14 (release 2.0), and
        ``elblag_vtx_shift_FF.lib``
      - Cell ``elblag_vtx`` with port checks, clock-to-output arcs and clock tree delays, one
        file a mode and corner
-     - 0.9 to 1.2 MB
+     - 0.9 to 1.3 MB
    * - Netlist
      - ``elblag_vtx.v``
      - Routed flat netlist with fill, taps and decaps, the 41 SRAM macros as black boxes
      - 25 MB
    * - SPEF
      - ``elblag_vtx_SS.spef``, ``elblag_vtx_FF.spef``
-     - Parasitics of the 132,305 routed nets
-     - 241 MB each
+     - Parasitics of the 132,998 routed nets
+     - 240 MB each
    * - SDC
      - ``elblag_vtx_func.sdc``, ``elblag_vtx_shift.sdc``
      - The block's own constraints of the mode on the extracted clock tree, without
        ``set_driving_cell``
-     - 153 kB, 57 kB
+     - 156 kB, 57 kB
    * - Bus plan
      - *Elblag-VTX bus plan*
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - built from layout r14 with the slow-corner SPEF of its sign-off run
+     - built from layout r20 with the slow-corner SPEF of its sign-off run
 
-The timing models of r14 give these figures, which are estimates where a path passes an SRAM,
+The timing models of r20 give these figures, which are estimates where a path passes an SRAM,
 because the SRAMs have a typical view only. Clock-to-output is read with a propagated clock and
 a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
 the functional inputs they hold a setup check only, because shift leaves those ports out of hold.
@@ -464,18 +496,18 @@ the functional inputs they hold a setup check only, because shift leaves those p
      - SS
      - FF
    * - ``clk`` to ``mac_tdata[0]``, late
-     - 613.0 ps
-     - 324.2 ps
+     - 659.9 ps
+     - 344.5 ps
    * - ``clk`` to ``mac_tdata[0]``, early
-     - 587.2 ps
-     - 311.6 ps
+     - 624.9 ps
+     - 333.4 ps
    * - Setup at ``vid0_tdata[0]``
-     - -175.0 ps
-     - -116.8 ps
+     - -160.7 ps
+     - -111.4 ps
 
-The models give a minimum ``clk`` period of 691.5 ps at SS and 499.1 ps at FF (an estimate,
-because the SRAM read paths bind), and rising clock tree delays from 247.7 to 481.1 ps at SS and
-from 130.2 to 265.7 ps at FF.
+The models give a minimum ``clk`` period of 683.9 ps at SS and 424.5 ps at FF (an estimate,
+because the SRAM read paths bind), and rising clock tree delays from 237.6 to 519.3 ps at SS and
+from 124.6 to 290.0 ps at FF.
 
 Using the views
 ---------------

@@ -366,6 +366,60 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 65 cells added, 7 removed
+   * - r15
+     - 3baee48, release 2.1's RTL with the reset synchronizers scanned
+     - detailed route, fill, GDS
+     - +11.4 (sign-off run s21 stopped before its timing check)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 21,550
+   * - r16
+     - not committed, r15 with the coded packer, marker and template window mends
+     - detailed route
+     - +2.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - not kept
+   * - r17
+     - not committed, r16 with the tready and round-robin mends
+     - detailed route
+     - +14.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - not kept
+   * - r18
+     - c886dbb, every mend of release 3.0 but H-10
+     - detailed route
+     - +20.2
+     - 0
+     - -2.8 (``ptp_time`` input at SS)
+     - 0
+     - 0
+     - 22,114
+   * - r19
+     - af3a899, with H-10
+     - placement (stopped: -176 ps on the late-mark compare)
+     - -176
+     - not kept
+     - -8
+     - not run
+     - not run
+     - not kept
+   * - r20
+     - 2cd0553, the late-mark compare registered (release 3.0)
+     - detailed route, fill, GDS
+     - +9.4 (sign-off run s22: +11.1)
+     - 0
+     - +9.4 (s22: +9.4)
+     - 0
+     - 0
+     - 21,898
 
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
@@ -384,10 +438,11 @@ simulations of the routed netlist), `eco1.rst <eco1.rst>`_ (ECO 1: the fault, th
 netlist and layout, layouts e1 to e3, and sign-off runs s7 to s10), `release2.rst
 <release2.rst>`_ (release 2.0: the read side of row E-9, the options' trial synthesis, layouts r11
 to r14, sign-off runs s12 to s16), `eco2.rst <eco2.rst>`_ (ECO 2: the faults F-9, F-10 and E-7,
-the patch, layouts g1 to g10 and sign-off runs s17 to s20).
+the patch, layouts g1 to g10 and sign-off runs s17 to s20), `release3.rst <release3.rst>`_
+(release 3.0: the faults at the ports, layouts r15 to r20 and sign-off runs s21 to s23).
 
-``signoff.csv`` holds the figures of sign-off run s15 (release 2.0, layout r14) under
-``elblag_vtx`` and of run s19 (ECO 2, layout g10) under ``elblag_vtx_eco``, each written by ``make
-signoff SIGNOFF_ARGS=--record`` (with ``SIGNOFF_ONLY=eco`` for s19). Run s19 wrote over the figures
-of run s9 (release 1.1, layout e3). The record check compares later runs, the release runs among
+``signoff.csv`` holds the figures of sign-off run s22 (release 3.0, layout r20) under
+``elblag_vtx``, written by ``make signoff SIGNOFF_ARGS=--record`` over those of run s15 (release
+2.0, layout r14), and those of run s19 (ECO 2, layout g10) under ``elblag_vtx_eco``, which no
+configuration at this commit reads. The record check compares later runs, the release runs among
 them, against it.
