@@ -21,8 +21,9 @@ The size parameter is ``NUM_ENCODERS``, the number of slice encoders, and any va
 is legal. The requirements estimated about 80,000 cells with eight encoders, two per stream, so
 that a 4K120 input would fit. Synthesis of release 1.0's RTL gave 106,099 cells at four encoders
 and 128,169 at eight, about 5,500 cells (1,240 registers) for each encoder over a part of about
-84,000 cells that does not scale. Release 2.0's RTL gives 106,676 cells at four encoders. The released block therefore has ``NUM_ENCODERS`` = 4, the
-smallest legal value, one encoder per stream. It carries four 4K60 inputs and not a 4K120 input.
+84,000 cells that does not scale. Release 3.0's RTL gives 107,837 cells at four encoders. The
+released block therefore has ``NUM_ENCODERS`` = 4, the smallest legal value, one encoder per
+stream. It carries four 4K60 inputs and not a 4K120 input.
 Size a derivative from those figures: five encoders, for example, come to 111,166 cells.
 
 Units and pipeline
