@@ -9,12 +9,12 @@ Five kinds of bus carry data along the Elblag-VTX strip from unit to unit. Each 
 single-cycle hops by registered stations, and every station is a ``vtx_bus_station`` with a
 two-entry skid buffer unless the table says otherwise. The die is 745.8 um long, so a third of
 the strip is about 249 um. The video bus, the read chain and the settings fanout run further than
-that, in length or in their longest bit. The coded bus is shorter in r14 (longest bit 204 um) and
+that, in length or in their longest bit. The coded bus is shorter in r20 (longest bit 211 um) and
 the rate bus much shorter, and both are listed because the coded bus has a station and the rate loop
 depends on the rate bus having none.
 
-The routed figures in this plan come from layout r14 of release 2.0 (commit 7229042), timed with
-the slow-corner SPEF of sign-off run s15.
+The routed figures in this plan come from layout r20 of release 3.0 (commit 2cd0553), timed with
+the slow-corner SPEF of sign-off run s22.
 
 .. list-table::
    :header-rows: 1
@@ -31,37 +31,37 @@ the slow-corner SPEF of sign-off run s15.
      - 51, valid, ready
      - West pins, ingest, encoders of the stream and its pgroup packer
      - ``u_vstation_a``, ``u_vstation_b``
-     - 254 to 350
+     - 283 to 364
      - 329
-     - 15.5
+     - 29.6
    * - Coded bus, per stream
      - 51, valid, ready
      - Coded merge to the coded packer
      - ``u_cstation``
-     - 57 to 128
-     - 204
-     - 128.2
+     - 38 to 155
+     - 211
+     - 126.3
    * - Rate bus, per encoder
      - 15 up and 26 down, each with valid
      - Encoder to the rate controller and back
      - none
-     - 3 to 20
-     - 38
-     - 417.3
+     - 6 to 22
+     - 39
+     - 370.8
    * - Read chain
      - 136, valid, ready
      - Transmit head, through the four packet buffers, to the MAC output stage
      - one stage in each ``u_pbuf`` (``vtx_packet_buffer``)
-     - 496
-     - 318
-     - 35.5
+     - 570
+     - 296
+     - 32.5
    * - Settings fanout, per stream
      - 258 and ``mode_written``, then two banks of 259
      - Register file to the ingest, then the ingest's banks to every unit of the stream
      - ``regs_snapshot`` and ``bank_held`` in ``u_ingest`` (``vtx_ingest``)
-     - 344 to 402
-     - 438
-     - 29.2
+     - 343 to 442
+     - 440
+     - 21.5
 
 Length is the sum of the hop lengths along the bus to its farthest end, each hop measured between
 the centres of its launching and capturing register groups. The longest bit is the farthest single
@@ -72,16 +72,17 @@ four markers, two destination bits, parity and a 4-bit stamp).
 Source of the figures
 ---------------------
 
-Layout r14 has release 1.0's floorplan, pins and macro placement, with new RTL on the read side of
-the packet buffers and a new placement and routing. It was built at commit 34f12ae, and nothing
-that the layout reads changed between that commit and 7229042. The report's header names the
-routed block and the SPEF by path only. The SPEF is the one that run s15 extracted from the same
-routed DEF.
+Layout r20 keeps the floorplan, pins and macro placement of r10 and r14, with the RTL of commit
+2cd0553 and a new placement and routing. The report's header names the routed block and the SPEF
+by path only. The SPEF is the one that run s22 extracted from the same routed DEF, and that DEF is
+the one that s22 signed off.
 
-The comparison under Before and after the port boxes also gives r9 (commit 264b870, timed with the
-slow-corner SPEF of sign-off run s4) and r10 (commit 406da11, timed with that of run s5), from the
-same report. The register positions under Differences from the specification were read from the
-routed DEF of r14. You can repeat the run with:
+Where this plan compares layouts, it also gives r9 (commit 264b870, timed with the slow-corner
+SPEF of sign-off run s4), r10 (commit 406da11, timed with that of run s5) and r14 (release 2.0,
+commit 7229042, timed with that of run s15), all from the same report. Layout r14 was built at
+commit 34f12ae, and nothing that the layout reads changed between that commit and 7229042. The
+register positions under Differences from the specification were read from the routed DEF of r20.
+You can repeat the run with:
 
 .. code-block:: text
 
@@ -92,14 +93,16 @@ Without ``BUS_SPEF`` it extracts the block with the platform's rules as the rout
 writes the result as a SPEF and reads it back. On r10 that extraction moved the hop slacks by at
 most 28 ps either way, and by less than 6 ps in half of them. It read the hop with the least
 slack there (stream 0, bank to encoder 0) 14.3 ps better than sign-off's SPEF, so give
-``BUS_SPEF`` whenever a sign-off run exists. That comparison has not been repeated on r14.
+``BUS_SPEF`` whenever a sign-off run exists. That comparison has not been repeated on r14 or r20.
 
-None of the hops is among the ten worst setup paths of sign-off run s15 (func mode, slow corner).
-Those have a slack of 18.8 to 29.1 ps and start in the pgroup packers, the shaper, encoder 1 and the
-rate controller. The hop with the least slack between registers has 29.2 ps (stream 2, bank to
-encoder 2), just above the tenth of them. On the pin hops the two disagree. The report gives 15.5 ps
-for the pin hop of stream 3, while s15 reads every path of that hop at 29.1 ps or more, since none
-is among its ten worst. The report refers the input budgets to the flow's reference register, and
+None of the hops is among the ten worst setup paths of sign-off run s22 (func mode, slow corner).
+Those have a slack of 11.1 to 19.7 ps, and each runs from a ``ptp_time`` input to its PTP time
+register in ``u_shaper.ptp``, which is on no bus of this plan. The hop with the least slack has 21.5
+ps (stream 3, bank to encoder 3), just above the tenth of them. The report gives the pin hops 29.6
+to 35.8 ps. The ten worst paths only show that s22 reads every path of those hops at 19.7 ps or
+more, so they neither confirm nor contradict the report there. On r14 the two disagreed on the pin
+hops. The report gave 15.5 ps for the pin hop of stream 3, while run s15 read every path of that hop
+at 29.1 ps or more. The report refers the input budgets to the flow's reference register, and
 sign-off, which times each corner alone, picks another (*Release 2.0: the read side of row E-9*,
 section Layout). On r10, sign-off run s5 listed two settings hops among its five worst paths, at
 11.9 and 20.4 ps where the report gave 11.7 and 19.7 ps.
@@ -228,7 +231,8 @@ A stage is ready while its ``out_valid`` and ``inject`` are low, so the return p
 
 The bank reaches its loads through the ``load_pending`` select of ``cfg_bank``, with no register
 between the ingest and any unit. Sign-off run s5 on r10 had three fanout paths among its ten
-worst setup paths, and all three started at the select's register. Run s15 on r14 has none.
+worst setup paths, and all three started at the select's register. Run s15 on r14 and run s22
+on r20 have none.
 
 Routed figures
 ==============
@@ -242,109 +246,109 @@ carry at least 10% of the routed wire of the hop's path nets, largest first, in 
    ======  ==========================  ==========  ===========  ============  ========  ========================================
    Stream  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    ======  ==========================  ==========  ===========  ============  ========  ========================================
-   0       pins to ingest              23.2        110.3        32            43        M7 35, M5 26, M6 25
-   0       ingest to station A         105.1       108.2        30            51        M6 30, M4 24, M3 21, M2 13, M5 13
-   0       station A to station B      143.9       324.5        82            261       M4 50, M6 28, M2 14
-   0       station A to encoder 0      92.5        267.8        59            139       M4 56, M2 19, M6 16
-   0       station B to pgroup packer  61.2        218.4        110           329       M4 44, M6 41
-   1       pins to ingest              21.2        116.7        6             74        M4 28, M6 16, M7 16, M5 15, M3 14, M2 11
-   1       ingest to station A         130.9       175.1        49            96        M5 22, M4 21, M6 20, M3 19, M2 12
-   1       station A to station B      138.4       276.9        145           161       M4 34, M6 26, M3 13, M5 13
-   1       station A to encoder 1      116.1       225.7        91            118       M4 34, M6 28, M5 13, M3 12
-   1       station B to pgroup packer  128.8       314.6        104           243       M6 48, M4 20, M5 11
-   2       pins to ingest              20.2        109.0        16            64        M4 41, M2 17, M3 14, M7 11
-   2       ingest to station A         119.3       105.5        56            95        M6 25, M3 22, M4 19, M5 17, M2 12
-   2       station A to station B      109.4       304.3        152           297       M6 61, M4 16
-   2       station A to encoder 2      124.1       273.5        152           213       M6 61, M4 15
-   2       station B to pgroup packer  123.3       195.8        77            213       M6 35, M4 21, M5 14, M2 13
-   3       pins to ingest              15.5        92.4         8             137       M4 43, M2 16, M3 15, M7 14
-   3       ingest to station A         89.2        104.0        102           236       M6 36, M4 23, M5 13, M2 10, M3 10
-   3       station A to station B      94.6        146.8        208           269       M6 59, M7 13, M4 12
-   3       station A to encoder 3      68.0        117.9        216           271       M6 62, M7 14, M4 10
-   3       station B to pgroup packer  271.9       157.8        32            94        M6 39, M3 21, M5 15, M2 12, M4 10
+   0       pins to ingest              34.1        122.4        16            41        M6 29, M5 24, M4 18, M2 12, M3 11
+   0       ingest to station A         123.4       103.9        28            34        M4 26, M3 24, M6 24, M2 14, M5 11
+   0       station A to station B      123.8       230.6        131           224       M4 44, M6 42
+   0       station A to encoder 0      131.7       252.3        53            125       M4 47, M6 32, M2 11
+   0       station B to pgroup packer  93.0        96.4         108           329       M6 47, M4 38, M2 10
+   1       pins to ingest              35.8        121.1        24            87        M7 45, M5 16, M6 16
+   1       ingest to station A         56.5        85.1         76            176       M5 27, M3 20, M4 19, M6 17, M7 10
+   1       station A to station B      119.3       176.6        90            138       M6 43, M5 14, M4 13, M3 12, M2 11
+   1       station A to encoder 1      116.2       178.7        81            125       M6 45, M5 14, M3 12, M2 11, M4 11
+   1       station B to pgroup packer  113.0       138.2        127           265       M6 45, M4 16, M2 11, M7 11, M5 10
+   2       pins to ingest              35.1        93.3         29            73        M5 28, M7 19, M6 17, M4 13, M3 12, M2 10
+   2       ingest to station A         110.5       133.2        58            94        M5 28, M6 25, M3 23, M2 11
+   2       station A to station B      77.0        275.3        162           234       M6 59, M4 17
+   2       station A to encoder 2      137.1       196.2        163           231       M6 63, M4 13
+   2       station B to pgroup packer  159.0       200.2        70            189       M6 31, M4 27, M5 16, M3 10
+   3       pins to ingest              29.6        119.1        12            133       M4 32, M2 15, M3 15, M5 14, M7 14
+   3       ingest to station A         106.4       92.3         87            269       M6 39, M4 19, M5 16, M3 12
+   3       station A to station B      90.5        194.3        216           272       M6 65, M7 15
+   3       station A to encoder 3      76.6        169.0        234           305       M6 66, M7 16
+   3       station B to pgroup packer  246.3       189.0        49            126       M6 36, M3 24, M5 18, M4 12
    ======  ==========================  ==========  ===========  ============  ========  ========================================
 
 .. table:: Coded bus
 
-   ======  =============================  ==========  ===========  ============  ========  ==========================
+   ======  =============================  ==========  ===========  ============  ========  =================================
    Stream  Hop                            Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   ======  =============================  ==========  ===========  ============  ========  ==========================
-   0       merge to coded station         366.8       395.2        10            47        M3 33, M2 31, M4 29
-   0       coded station to coded packer  135.2       177.2        118           173       M6 54, M4 19, M5 14
-   1       merge to coded station         365.2       405.5        19            46        M4 65, M2 13, M3 10
-   1       coded station to coded packer  128.2       170.1        88            204       M4 52, M6 23, M2 15
-   2       merge to coded station         354.7       416.0        8             14        M4 36, M2 29, M3 29
-   2       coded station to coded packer  128.9       310.6        52            204       M6 44, M7 17, M4 14, M5 11
-   3       merge to coded station         315.5       362.7        22            58        M6 36, M3 24, M4 15, M5 15
-   3       coded station to coded packer  237.2       208.9        35            61        M6 35, M5 25, M3 21, M4 11
-   ======  =============================  ==========  ===========  ============  ========  ==========================
+   ======  =============================  ==========  ===========  ============  ========  =================================
+   0       merge to coded station         326.2       394.5        8             50        M4 40, M2 27, M3 25
+   0       coded station to coded packer  145.9       169.7        147           194       M6 39, M4 34
+   1       merge to coded station         231.2       399.5        42            75        M4 39, M6 19, M3 16, M5 14, M2 10
+   1       coded station to coded packer  126.3       253.0        77            211       M6 43, M7 16, M5 15, M4 11
+   2       merge to coded station         255.0       195.2        33            89        M5 30, M4 27, M3 22, M2 15
+   2       coded station to coded packer  138.3       162.3        84            162       M4 40, M2 17, M5 14, M3 12, M6 11
+   3       merge to coded station         388.6       380.7        17            32        M4 42, M3 34, M2 15
+   3       coded station to coded packer  209.1       311.3        21            70        M4 50, M2 30, M3 16
+   ======  =============================  ==========  ===========  ============  ========  =================================
 
 .. table:: Rate bus
 
-   =======  ==========================  ==========  ===========  ============  ========  ===================
+   =======  ==========================  ==========  ===========  ============  ========  ==========================
    Encoder  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   =======  ==========================  ==========  ===========  ============  ========  ===================
-   0        encoder to rate controller  442.6       none         20            38        M4 50, M3 25, M2 20
-   0        rate controller to encoder  417.3       none         11            38        M4 37, M3 33, M2 22
-   1        encoder to rate controller  480.9       none         7             14        M4 51, M2 26, M3 23
-   1        rate controller to encoder  448.8       none         5             21        M4 48, M2 29, M3 23
-   2        encoder to rate controller  432.0       none         3             12        M3 57, M2 38
-   2        rate controller to encoder  446.2       none         1             15        M3 51, M2 25, M4 18
-   3        encoder to rate controller  424.6       none         10            21        M4 55, M2 20, M3 19
-   3        rate controller to encoder  445.9       none         3             7         M3 52, M2 35, M4 13
-   =======  ==========================  ==========  ===========  ============  ========  ===================
+   =======  ==========================  ==========  ===========  ============  ========  ==========================
+   0        encoder to rate controller  439.1       none         7             17        M3 63, M2 24, M4 13
+   0        rate controller to encoder  435.7       none         10            37        M4 34, M3 33, M2 18, M5 12
+   1        encoder to rate controller  452.9       none         6             15        M3 59, M2 25
+   1        rate controller to encoder  478.6       none         2             10        M3 54, M2 32, M5 10
+   2        encoder to rate controller  462.7       none         7             17        M3 58, M2 20, M4 20
+   2        rate controller to encoder  425.0       none         9             21        M3 43, M4 30, M2 19
+   3        encoder to rate controller  384.7       none         22            39        M4 54, M2 29
+   3        rate controller to encoder  370.8       none         10            24        M2 48, M4 34, M3 16
+   =======  ==========================  ==========  ===========  ============  ========  ==========================
 
 .. table:: Read chain
 
    =========================  ==========  ===========  ============  ========  =================================  ====
    Hop                        Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)                         SRAM
    =========================  ==========  ===========  ============  ========  =================================  ====
-   template to read register  451.7       none         22            52        M5 32, M6 32, M4 14, M3 13         yes
-   banks 0 to read registers  374.1       none         38            101       M6 55, M5 28                       yes
-   banks 1 to read registers  397.7       none         20            95        M5 43, M3 21, M6 17, M4 14         yes
-   banks 2 to read registers  433.8       none         12            70        M5 39, M6 27, M3 18                yes
-   banks 3 to read registers  443.7       none         10            48        M5 51, M3 21, M4 13                yes
-   transmit head to stage 0   141.6       384.7        74            108       M6 34, M3 19, M4 15, M5 12, M2 11  no
-   stage 0 to stage 1         130.7       105.3        87            187       M6 41, M3 18, M4 14, M7 11         no
-   stage 1 to stage 2         108.7       108.7        145           272       M6 45, M4 19, M3 12, M7 12         no
-   stage 2 to stage 3         88.1        68.4         108           260       M6 50, M3 13, M4 12, M7 11         no
-   stage 3 to MAC output      129.8       35.5         82            318       M6 38, M5 19, M7 17, M3 15         no
+   template to read register  454.5       none         22            75        M5 32, M6 32, M3 13, M4 13         yes
+   banks 0 to read registers  389.0       none         22            96        M5 37, M6 34, M3 17                yes
+   banks 1 to read registers  439.9       none         13            46        M5 38, M3 30, M4 19                yes
+   banks 2 to read registers  451.1       none         8             61        M5 43, M3 20, M7 16, M6 13         yes
+   banks 3 to read registers  398.9       none         10            43        M5 49, M3 26, M4 12                yes
+   transmit head to stage 0   124.0       502.0        73            146       M6 30, M4 22, M3 17, M2 14, M5 10  no
+   stage 0 to stage 1         92.2        118.1        120           188       M6 48, M7 15, M4 11                no
+   stage 1 to stage 2         100.9       32.5         132           261       M6 43, M4 17, M3 14, M7 10         no
+   stage 2 to stage 3         90.8        71.1         183           277       M6 43, M3 17, M7 12, M4 11         no
+   stage 3 to MAC output      51.2        52.7         62            296       M6 36, M5 20, M7 20, M3 13         no
    =========================  ==========  ===========  ============  ========  =================================  ====
 
 .. table:: Settings fanout
 
-   ======  ==============================  ==========  ===========  ============  ========  ========================================
+   ======  ==============================  ==========  ===========  ============  ========  =================================
    Stream  Hop                             Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   ======  ==============================  ==========  ===========  ============  ========  ========================================
-   0       register file to ingest         100.1       none         22            232       M6 37, M4 24, M5 16, M3 13
-   0       ingest bank to tile tap         105.1       none         52            155       M6 73, M4 16
-   0       ingest bank to encoder 0        42.7        none         116           190       M6 69, M4 15
-   0       ingest bank to rate controller  53.8        none         144           147       M6 58, M4 18, M3 11
-   0       ingest bank to pgroup packer    38.0        none         193           345       M6 54, M4 25
-   0       ingest bank to coded packer     38.8        none         341           357       M6 56, M4 32
-   0       ingest bank to shaper           32.9        none         263           302       M6 41, M4 23, M3 15
-   1       register file to ingest         103.1       none         23            237       M4 32, M6 31, M5 12, M3 11
-   1       ingest bank to tile tap         140.8       none         63            130       M6 80
-   1       ingest bank to encoder 1        37.8        none         102           141       M6 54, M4 15, M7 13
-   1       ingest bank to rate controller  71.4        none         145           146       M6 63, M4 18
-   1       ingest bank to pgroup packer    49.0        none         229           307       M6 42, M4 26, M3 12
-   1       ingest bank to coded packer     59.5        none         321           326       M6 55, M4 24
-   1       ingest bank to shaper           34.9        none         249           287       M6 42, M4 24, M3 14
-   2       register file to ingest         128.5       none         23            244       M6 36, M4 31, M3 12
-   2       ingest bank to tile tap         156.5       none         98            202       M6 75, M7 10
-   2       ingest bank to encoder 2        29.2        none         184           232       M6 33, M4 19, M3 18, M2 11, M5 10, M7 10
-   2       ingest bank to rate controller  52.5        none         175           178       M6 50, M3 18, M5 12, M4 11, M2 10
-   2       ingest bank to pgroup packer    44.8        none         259           378       M6 58, M4 18
-   2       ingest bank to coded packer     46.7        none         326           360       M6 60, M4 15, M3 10
-   2       ingest bank to shaper           36.2        none         273           353       M6 40, M4 25, M3 15
-   3       register file to ingest         101.6       none         21            248       M6 31, M4 30, M3 13, M2 12, M5 11
-   3       ingest bank to tile tap         89.2        none         205           295       M6 56, M7 15, M4 12
-   3       ingest bank to encoder 3        38.0        none         263           336       M6 40, M4 21, M7 15, M3 11
-   3       ingest bank to rate controller  58.2        none         206           236       M6 53, M7 15, M4 10
-   3       ingest bank to pgroup packer    47.0        none         244           344       M6 40, M7 15, M5 14, M3 12, M4 12
-   3       ingest bank to coded packer     38.0        none         381           438       M6 48, M5 17, M4 15, M7 13
-   3       ingest bank to shaper           36.0        none         279           351       M6 39, M4 23, M3 17
-   ======  ==============================  ==========  ===========  ============  ========  ========================================
+   ======  ==============================  ==========  ===========  ============  ========  =================================
+   0       register file to ingest         83.0        none         23            255       M4 36, M6 29, M2 12, M3 10
+   0       ingest bank to tile tap         115.7       none         55            146       M6 74, M4 14
+   0       ingest bank to encoder 0        28.0        none         84            141       M6 63, M4 20
+   0       ingest bank to rate controller  57.7        none         101           104       M6 57, M4 19, M3 12
+   0       ingest bank to pgroup packer    37.9        none         293           322       M4 38, M6 38, M2 10
+   0       ingest bank to coded packer     42.2        none         320           344       M6 55, M4 28
+   0       ingest bank to shaper           33.0        none         214           274       M6 26, M4 19, M3 18, M7 18, M5 13
+   1       register file to ingest         74.7        none         22            197       M4 39, M6 29, M2 11, M3 11
+   1       ingest bank to tile tap         56.5        none         127           182       M6 65, M7 15
+   1       ingest bank to encoder 1        25.9        none         127           179       M6 64, M4 12
+   1       ingest bank to rate controller  59.3        none         132           136       M6 53, M3 18, M4 12
+   1       ingest bank to pgroup packer    50.3        none         299           394       M6 58, M7 13, M4 12
+   1       ingest bank to coded packer     26.2        none         420           440       M6 56, M7 23
+   1       ingest bank to shaper           29.5        none         229           291       M6 31, M7 21, M4 16, M3 15, M5 12
+   2       register file to ingest         66.7        none         24            190       M6 39, M4 29, M3 12, M2 10
+   2       ingest bank to tile tap         110.5       none         105           209       M6 73, M3 11
+   2       ingest bank to encoder 2        29.1        none         223           260       M6 32, M3 23, M7 16, M4 11
+   2       ingest bank to rate controller  65.8        none         173           184       M6 51, M3 16, M5 11
+   2       ingest bank to pgroup packer    37.2        none         214           320       M6 45, M3 20, M4 14, M2 11
+   2       ingest bank to coded packer     27.7        none         351           359       M6 59, M4 23
+   2       ingest bank to shaper           29.8        none         220           280       M6 28, M3 18, M4 18, M7 18, M5 12
+   3       register file to ingest         64.5        none         17            261       M6 38, M4 27, M2 10, M3 10
+   3       ingest bank to tile tap         78.3        none         205           343       M6 69, M7 16
+   3       ingest bank to encoder 3        21.5        none         284           336       M6 43, M4 20, M3 16, M7 10
+   3       ingest bank to rate controller  40.9        none         217           228       M6 45, M4 32
+   3       ingest bank to pgroup packer    45.2        none         314           364       M6 49, M4 27, M2 11
+   3       ingest bank to coded packer     41.4        none         363           395       M6 63, M4 19
+   3       ingest bank to shaper           22.6        none         233           291       M6 29, M3 18, M4 18, M7 17, M5 12
+   ======  ==============================  ==========  ===========  ============  ========  =================================
 
 No hop has negative slack in either direction. The SRAM column marks the hops that start at a
 macro. Their figures rest on the typical-only timing views of the SRAMs, with the 10% derate that
@@ -355,33 +359,55 @@ Before and after the port boxes
 -------------------------------
 
 Run r10 keeps the port registers in boxes at their pins, with the rest of each ingest but its
-settings banks in the west box (*Elblag-VTX specification*, section Port registers), and r14 keeps
-the same floorplan. The table compares r9, timed with the SPEF of sign-off run s4, with r10, timed
-with that of s5, for the pin hop and the hop to station A of every stream and for each other hop
-whose length changed by 100 um or more between the two. The last three columns add r14, timed with
-the SPEF of s15. The settings fanout is given per stream as its longest hop, longest bit and least
-slack over the six hops from the ingest's banks. Slack is the lesser of the setup and return slack.
+settings banks in the west box (*Elblag-VTX specification*, section Port registers), and r14 and
+r20 keep the same floorplan. The first table compares r9, timed with the SPEF of sign-off run s4,
+with r10, timed with that of s5, for the pin hop and the hop to station A of every stream and for
+each other hop whose length changed by 100 um or more between the two. The second table gives the
+same hops for r14, timed with the SPEF of s15, and r20, timed with that of s22. The settings fanout
+is given per stream as its longest hop, longest bit and least slack over the six hops from the
+ingest's banks. Slack is the lesser of the setup and return slack.
 
-==========  =========================  =========  ======  ========  ==========  =======  =========  ==========  =======  =========
-Bus         Hop                        r9 length  r9 bit  r9 slack  r10 length  r10 bit  r10 slack  r14 length  r14 bit  r14 slack
-==========  =========================  =========  ======  ========  ==========  =======  =========  ==========  =======  =========
-video 0     pins to ingest             74         229     48.4      19          36       43.5       32          43       23.2
-video 1     pins to ingest             151        303     42.4      21          106      32.9       6           74       21.2
-video 2     pins to ingest             170        256     16.9      15          70       39.7       16          64       20.2
-video 3     pins to ingest             267        367     18.3      13          84       24.7       8           137      15.5
-video 0     ingest to station A        16         151     116.1     23          130      103.4      30          51       105.1
-video 1     ingest to station A        124        200     119.9     36          177      81.8       49          96       130.9
-video 2     ingest to station A        120        217     106.0     50          128      96.6       56          95       105.5
-video 3     ingest to station A        179        227     94.3      66          247      85.9       102         236      89.2
-video 2     station A to encoder 2     10         153     153.7     140         185      121.1      152         213      124.1
-video 3     station A to station B     28         205     138.9     226         318      82.4       208         269      94.6
-video 3     station A to encoder 3     6          28      189.3     236         340      83.2       216         271      68.0
-settings 0  ingest bank to every unit  214        229     64.8      323         343      11.7       341         357      32.9
-settings 1  ingest bank to every unit  214        261     39.8      334         341      36.7       321         326      34.9
-settings 2  ingest bank to every unit  309        386     26.5      336         391      25.3       326         378      29.2
-settings 3  ingest bank to every unit  310        349     27.5      310         439      19.7       381         438      36.0
-read chain  stage 2 to stage 3         103        138     100.0     249         279      72.8       108         260      68.4
-==========  =========================  =========  ======  ========  ==========  =======  =========  ==========  =======  =========
+==========  =========================  =========  ======  ========  ==========  =======  =========
+Bus         Hop                        r9 length  r9 bit  r9 slack  r10 length  r10 bit  r10 slack
+==========  =========================  =========  ======  ========  ==========  =======  =========
+video 0     pins to ingest             74         229     48.4      19          36       43.5
+video 1     pins to ingest             151        303     42.4      21          106      32.9
+video 2     pins to ingest             170        256     16.9      15          70       39.7
+video 3     pins to ingest             267        367     18.3      13          84       24.7
+video 0     ingest to station A        16         151     116.1     23          130      103.4
+video 1     ingest to station A        124        200     119.9     36          177      81.8
+video 2     ingest to station A        120        217     106.0     50          128      96.6
+video 3     ingest to station A        179        227     94.3      66          247      85.9
+video 2     station A to encoder 2     10         153     153.7     140         185      121.1
+video 3     station A to station B     28         205     138.9     226         318      82.4
+video 3     station A to encoder 3     6          28      189.3     236         340      83.2
+settings 0  ingest bank to every unit  214        229     64.8      323         343      11.7
+settings 1  ingest bank to every unit  214        261     39.8      334         341      36.7
+settings 2  ingest bank to every unit  309        386     26.5      336         391      25.3
+settings 3  ingest bank to every unit  310        349     27.5      310         439      19.7
+read chain  stage 2 to stage 3         103        138     100.0     249         279      72.8
+==========  =========================  =========  ======  ========  ==========  =======  =========
+
+==========  =========================  ==========  =======  =========  ==========  =======  =========
+Bus         Hop                        r14 length  r14 bit  r14 slack  r20 length  r20 bit  r20 slack
+==========  =========================  ==========  =======  =========  ==========  =======  =========
+video 0     pins to ingest             32          43       23.2       16          41       34.1
+video 1     pins to ingest             6           74       21.2       24          87       35.8
+video 2     pins to ingest             16          64       20.2       29          73       35.1
+video 3     pins to ingest             8           137      15.5       12          133      29.6
+video 0     ingest to station A        30          51       105.1      28          34       103.9
+video 1     ingest to station A        49          96       130.9      76          176      56.5
+video 2     ingest to station A        56          95       105.5      58          94       110.5
+video 3     ingest to station A        102         236      89.2       87          269      92.3
+video 2     station A to encoder 2     152         213      124.1      163         231      137.1
+video 3     station A to station B     208         269      94.6       216         272      90.5
+video 3     station A to encoder 3     216         271      68.0       234         305      76.6
+settings 0  ingest bank to every unit  341         357      32.9       320         344      28.0
+settings 1  ingest bank to every unit  321         326      34.9       420         440      25.9
+settings 2  ingest bank to every unit  326         378      29.2       351         359      27.7
+settings 3  ingest bank to every unit  381         438      36.0       363         395      21.5
+read chain  stage 2 to stage 3         108         260      68.4       183         277      71.1
+==========  =========================  ==========  =======  =========  ==========  =======  =========
 
 Lengths and bits are in um and slack in ps. In r10 the pin hops were at most 21 um between
 centres, and the least slack of the video bus rose from 16.9 ps to 24.7 ps. Station A of stream 3
@@ -390,13 +416,21 @@ to 230 um. The ingest's ``load_pending`` select moved west with the ingest while
 in the middle of the strip, so the settings fanout reached up to 439 um and its least slack fell
 from 26.5 ps to 11.7 ps, the least of any bus in r10.
 
-In r14 the pin hops are at most 32 um between centres, but their slack fell to 15.5 to 23.2 ps. The
-pin hop of stream 3 now has the least slack of any hop in the report, 9.2 ps less than its 24.7 ps
-in r10. The settings fanout still reaches 438 um, while its least slack rose to 29.2 ps (stream 2,
-bank to encoder 2). Station A of stream 3 is at 82 um, and its hops to station B and encoder 3 are
-208 and 216 um long. Three hops changed length by 100 um or more from r10 to r14. Station A to
+In r14 the pin hops were at most 32 um between centres, but their slack fell to 15.5 to 23.2 ps.
+The pin hop of stream 3 had the least slack of any hop in the report, 9.2 ps less than its 24.7 ps
+in r10. The settings fanout still reached 438 um, while its least slack rose to 29.2 ps (stream 2,
+bank to encoder 2). Station A of stream 3 was at 82 um, and its hops to station B and encoder 3
+were 208 and 216 um long. Three hops changed length by 100 um or more from r10 to r14. Station A to
 station B of stream 0 went from 186 to 82 um, the bank to the pgroup packer of stream 0 from 295 to
 193 um, and stage 2 to stage 3 of the read chain from 249 to 108 um.
+
+In r20 the pin hops are at most 29 um between centres, and their slack rose to 29.6 to 35.8 ps.
+The settings fanout again has the least slack of any bus, 21.5 ps (stream 3, bank to encoder 3),
+and its longest hop grew to 420 um with a longest bit of 440 um (stream 1, bank to coded packer).
+Station A of stream 3 is at 75 um, and its hops to station B and encoder 3 are 216 and 234 um
+long. The hop to station A of stream 1 lost the most slack of the rows above, from 130.9 to
+56.5 ps, while its length grew from 49 to 76 um. One hop changed length by 100 um or more from r14
+to r20, the bank to the pgroup packer of stream 0, from 193 to 293 um.
 
 Layers
 ------
@@ -405,20 +439,24 @@ The long hops run mainly on M6, with M7 and M5 at the turns, as the specificatio
 buses cross the macros. Short hops inside a tile or a pin channel run mainly on M4, M3 and M2. No
 bus wire is on M1, M8 or M9, because routing is held to M2 to M7.
 
-The station hops of streams 0 and 1 differ in r14. Five of the six run mainly on M4, the
-horizontal layer below M6, and only station B to the pgroup packer of stream 1 has M6 first. In
-r10 M6 came first on all of them but station B to the pgroup packer of stream 0.
+The station hops of streams 0 and 1 have changed between layouts. In r20 M6 comes first on four of
+the six, and M4, the horizontal layer below M6, on station A to station B and station A to
+encoder 0 of stream 0. In r14 M4 came first on five of them, and in r10 M6 came first on all of
+them but station B to the pgroup packer of stream 0.
 
-The pin hop of stream 0 runs mainly on M7 and M5, the vertical layers. In r10 the pin hops of
-streams 0 and 1 both did, because their pins and registers are spread along the west edge and the
-wires ran north to south inside the west box. In r14 the centres of stream 1's pins and registers
-are 6 um apart, and M4 carries the largest share of its pin hop (28%).
+The pin hop of stream 1 runs mainly on M7 (45%), and that of stream 2 on M5 and M7, the vertical
+layers. In r10 the pin hops of streams 0 and 1 both ran mainly on M5 and M7, because their pins and
+registers are spread along the west edge and the wires ran north to south inside the west box. In
+r20 M6 carries the largest share of the pin hop of stream 0 (29%), ahead of M5 (24%), and M4 that
+of stream 3 (32%). In r14 M4 came first on the pin hop of stream 1 (28%), whose pins and registers
+were 6 um apart between centres.
 
 The last hop of the read chain turns south from the packet-buffer row to the output stage at the
-east edge, and in r10 it ran mainly on M5, M3 and M7. In r14 M6 carries the most of it (38%), ahead
-of M5, M7 and M3, and the ``mac_*`` output registers are placed from 82 um up instead of from
-45 um. The bank read nets leave the macro pins on M5 and run mainly on it, with M3 or M6 next. The
-exception is the banks of stream 0, whose read nets run mainly on M6 in both layouts.
+east edge, and in r10 it ran mainly on M5, M3 and M7. In r20 M6 carries the most of it (36%), ahead
+of M5 and M7 (20% each) and M3, much as in r14 (M6 38%). The ``mac_*`` output registers are placed
+from 69 um up, against 82 um in r14 and 45 um in r10. The bank read nets leave the macro pins on M5
+and run mainly on it, with M3 or M6 next. The banks of stream 0 were the exception in r10 and r14,
+with M6 first, and in r20 M5 leads there by a small margin (37% against 34% on M6).
 
 Differences from the specification
 ==================================
@@ -427,7 +465,7 @@ The ingest is at the west pins, as the specification places it, but its settings
 The floorplan boxes every register of the ingest but ``bank_held`` and ``regs_snapshot`` in the
 first 15 um of the core, and the placer put the banks in the middle of the strip, where they feed
 every unit of the stream. The table gives the centre and the span in x of the register groups,
-read from the routed DEF of r14.
+read from the routed DEF of r20.
 
 .. list-table::
    :header-rows: 1
@@ -439,32 +477,32 @@ read from the routed DEF of r14.
      - ``u_vstation_a.out_data`` (um)
      - ``u_vstation_b.out_data`` (um)
    * - 0
-     - 4 (1 to 9)
+     - 3 (1 to 12)
      - 11 (1 to 16)
-     - 239 (163 to 319)
-     - 31 (28 to 35)
-     - 120 (90 to 288)
+     - 213 (110 to 316)
+     - 29 (26 to 32)
+     - 172 (87 to 245)
    * - 1
-     - 4 (1 to 10)
-     - 7 (1 to 16)
-     - 232 (155 to 332)
-     - 30 (24 to 44)
-     - 132 (126 to 136)
+     - 5 (1 to 15)
+     - 9 (1 to 16)
+     - 215 (116 to 351)
+     - 42 (33 to 48)
+     - 127 (92 to 136)
    * - 2
-     - 7 (3 to 13)
+     - 7 (1 to 15)
      - 11 (1 to 16)
-     - 235 (180 to 323)
-     - 39 (30 to 46)
-     - 192 (129 to 327)
+     - 214 (161 to 336)
+     - 38 (27 to 43)
+     - 199 (88 to 216)
    * - 3
-     - 7 (4 to 15)
-     - 10 (2 to 16)
-     - 242 (196 to 386)
-     - 82 (44 to 130)
-     - 293 (127 to 343)
+     - 8 (1 to 15)
+     - 11 (1 to 16)
+     - 231 (190 to 347)
+     - 75 (42 to 95)
+     - 291 (89 to 311)
 
 The other port registers are at their pins as well. The x and y spans below are those of the
-placed registers in r14, inside the boxes that the floorplan gives them.
+placed registers in r20, inside the boxes that the floorplan gives them.
 
 .. list-table::
    :header-rows: 1
@@ -475,51 +513,54 @@ placed registers in r14, inside the boxes that the floorplan gives them.
      - Placed, x (um)
      - Placed, y (um)
    * - Ingest with its port registers, all four streams
-     - 1,436
+     - 1,460
      - x 1.1 to 16.1, full height
      - 1.2 to 16.0
      - 1.1 to 125.3
    * - ``mac_*`` output registers of ``u_transmit.u_mac_output``
      - 74
      - x 729.7 to 744.7, full height
-     - 729.8 to 731.9
-     - 82.1 to 125.3
+     - 729.8 to 731.6
+     - 68.6 to 125.3
    * - PTP time registers ``u_shaper.ptp``
      - 80
      - x 460.3 to 725.9, y 1.1 to 40.2 (the band under the packet buffers)
-     - 460.4 to 475.9
-     - 1.1 to 40.0
+     - 460.4 to 473.4
+     - 1.1 to 38.3
 
-The pin hop must fit in the 389 ps that the 320 ps input budget leaves. In r14 its longest bit is
-137 um and its least margin 15.5 ps, both in stream 3. In r10 they were 106 um (stream 1, whose pins
-spread over the whole west edge) and 24.7 ps (stream 3).
+The pin hop must fit in the 389 ps that the 320 ps input budget leaves. In r20 its longest bit is
+133 um and its least margin 29.6 ps, both in stream 3. In r14 they were 137 um and 15.5 ps, also in
+stream 3, and in r10 106 um (stream 1, whose pins spread over the whole west edge) and 24.7 ps
+(stream 3).
 
 The settings fanout has no stage per region. The specification asked for one stage per region when
 it estimated the register fanout at up to 470 um. The RTL registers the settings only in the ingest,
 and its banks drive every unit of the stream in one cycle. No stage is built, because the settings
 change only once a frame, when the ingest loads a bank at a start-of-frame beat, and every bit of
-the fanout meets a single cycle as routed. In r14 its longest bit is 438 um (stream 3, bank to coded
-packer) and its least slack 29.2 ps (stream 2, bank to encoder 2). In r10 the least slack was 11.7
-ps (stream 0, bank to encoder 0), the least of any bus and the worst setup path of sign-off run s5.
-In r14 the fanout is no longer the tightest bus in this report, since the pin hops of the video bus
-have less slack. The ``load_pending`` select of ``cfg_bank`` sits with the rest of the ingest at 14
-to 16 um, so every path that starts at the select runs from the west edge to a unit of the stream.
+the fanout meets a single cycle as routed. In r20 its longest bit is 440 um (stream 1, bank to coded
+packer) and its least slack 21.5 ps (stream 3, bank to encoder 3), the least of any hop in this
+report. In r14 its least slack was 29.2 ps (stream 2, bank to encoder 2), and the pin hops of the
+video bus had less. In r10 it was 11.7 ps (stream 0, bank to encoder 0), the least of any bus and
+the worst setup path of sign-off run s5. The ``load_pending`` select of ``cfg_bank`` sits with the
+rest of the ingest at 14 to 16 um, so every path that starts at the select runs from the west edge
+to a unit of the stream.
 
 A station does not cut its bus at one place. The bits of a station are placed apart, each near its
-own driver and loads, so station B of stream 3 spans 127 to 343 um in r14 and station B of stream 0
-spans 90 to 288 um. The Bit column, not the Centres column, is the figure to hold against the 300 um
-that a segment should not exceed. In r14 three buses exceed it, and every such hop meets timing:
+own driver and loads, so station B of stream 3 spans 89 to 311 um in r20 and station B of stream 0
+spans 87 to 245 um. The Bit column, not the Centres column, is the figure to hold against the 300 um
+that a segment should not exceed. In r20 two buses exceed it, and every such hop meets timing:
 
-* the video bus from station B to the pgroup packer of stream 0 (329 um)
-* the settings fanout in every stream, on two to four hops of each (302 to 438 um)
-* the read chain from stage 3 to the MAC output (318 um)
+* the video bus from station B to the pgroup packer of stream 0 (329 um) and from station A to
+  encoder 3 (305 um)
+* the settings fanout in every stream, on two to four hops of each (320 to 440 um)
 
-This differs from r10, where the video bus exceeded it only from station A of stream 3 (318 and
-340 um, now 269 and 271 um) and every hop of the read chain stayed under it.
+The read chain stays under it in r20. In r14 its hop from stage 3 to the MAC output exceeded it
+(318 um, now 296 um). In r10 the video bus exceeded it only from station A of stream 3 (318 and
+340 um, now 272 and 305 um), and every hop of the read chain stayed under it.
 
 The read chain is longer than the specification's estimate of about 290 um. Its hops add up to
-496 um in r14 (613 um in r10 and 417 um in r9), because the stage registers of each packet buffer
-are spread along the band, those of stage 3 from 483 to 707 um.
+570 um in r20 (496 um in r14, 613 um in r10 and 417 um in r9), because the stage registers of each
+packet buffer are spread along the band, those of stage 3 from 454 to 707 um.
 
 The strip is longer than the specification's 672 um. The die is 745.8 um long (core 743.6 um),
 the line SRAMs of the encoder tiles span 18.2 to 391.9 um, the template 411.1 to 444.3 um and the
