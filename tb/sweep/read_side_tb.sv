@@ -51,7 +51,10 @@ module read_side_tb;
   pbcommit_t raw_commit;
   logic cut_mark;
   logic overflow;
+  logic [1:0] dropped;
   logic idle;
+  logic [3:0] late_mark;
+  logic [4:0] late_number [4];
   logic [4:0] chain_valid;
   logic [4:0] chain_ready;
   logic [135:0] chain_data [5];
@@ -80,6 +83,7 @@ module read_side_tb;
     .commit(raw_commit),
     .cut_mark(cut_mark),
     .overflow(overflow),
+    .dropped(dropped),
     .idle(idle)
   );
 
@@ -98,11 +102,17 @@ module read_side_tb;
       .slot_id(slot_id[s]),
       .raw_take(s == 0 ? raw_take : 1'b0),
       .cod_take(1'b0),
+      .cod_free(1'b0),
+      .cod_free_slot('0),
       .raw_commit(s == 0 ? raw_commit : '0),
       .cod_commit('0),
       .raw_cut_mark(s == 0 ? cut_mark : 1'b0),
+      .cod_tail_mark(1'b0),
+      .cod_tail_parity(1'b0),
       .head(head[s]),
       .head_take(head_take[s]),
+      .late_mark(late_mark[s]),
+      .late_number(late_number[s]),
       .chain_in_valid(chain_valid[s]),
       .chain_in_ready(chain_ready[s]),
       .chain_in(chain_data[s]),
@@ -124,6 +134,8 @@ module read_side_tb;
   logic [1:0] send_stream;
   logic [10:0] send_bytes;
   logic send_marker;
+  logic [3:0] settings_done;
+  logic settings_parity;
   logic [31:0] rtp_timestamp [4];
   logic [31:0] sequence_count [4];
   win_rsp_t template_rsp;
@@ -152,6 +164,8 @@ module read_side_tb;
     .frame_sec(frame_sec),
     .frame_ns(frame_ns),
     .ts_valid(4'hf),
+    .settings_done(settings_done),
+    .settings_parity(settings_parity),
     .send_valid(send_valid),
     .send_ready(send_ready),
     .send_stream(send_stream),
@@ -177,6 +191,8 @@ module read_side_tb;
     .chain_in_valid(chain_valid[4]),
     .chain_in_ready(chain_ready[4]),
     .chain_in(chain_data[4]),
+    .late_mark(late_mark),
+    .late_number(late_number),
     .mac_tdata(mac_tdata),
     .mac_tkeep(mac_tkeep),
     .mac_tlast(mac_tlast),
