@@ -1,4 +1,4 @@
-// Held packet at a packet close in the coded packer
+// Unreached branches of the coded packer
 
 module coded_close_check
   import vtx_pkg::*;
@@ -22,9 +22,14 @@ module coded_close_check
 
   logic in_ready;
   logic cod_take;
+  logic cod_free;
+  logic [2:0] cod_free_slot;
   pbwr_t cod_wr;
   pbcommit_t commit;
+  logic tail_mark;
+  logic tail_parity;
   logic overflow;
+  logic [1:0] dropped;
   logic idle;
 
   vtx_coded_packer #(
@@ -39,9 +44,14 @@ module coded_close_check
     .slot_avail(slot_avail),
     .slot_id(slot_id),
     .cod_take(cod_take),
+    .cod_free(cod_free),
+    .cod_free_slot(cod_free_slot),
     .cod_wr(cod_wr),
     .commit(commit),
+    .tail_mark(tail_mark),
+    .tail_parity(tail_parity),
     .overflow(overflow),
+    .dropped(dropped),
     .idle(idle)
   );
 
@@ -80,21 +90,24 @@ module coded_close_check
     end
   end
 
-  // The branch of a held packet when another packet closes
-  logic held_close;
+  // The sequencer's default branch, and a frame end that leaves its frame open
+  logic phase_default;
+  logic end_counted;
 
-  assign held_close = (u_packer.phase == 2'd1) && !u_packer.close_tail
-                      && u_packer.held_valid[u_packer.closed.parity];
+  assign phase_default = (u_packer.phase == 2'd3);
+  assign end_counted = !u_packer.frame_complete && u_packer.frame_end;
 
-  // Prove it unreachable at one and two encoders, and reach it at three
+  // Prove both unreachable at one encoder, reach the frame end count at two
   always_comb begin
     if (!rst) begin
-      if (ENCODERS < 3) begin
-        assert (!held_close);
-        cover ((u_packer.phase == 2'd1) && !u_packer.close_tail && u_packer.close_to_flush);
-        cover ((u_packer.phase == 2'd1) && !u_packer.close_tail && u_packer.held_valid[!u_packer.closed.parity]);
+      assert (!phase_default);
+      if (ENCODERS == 1) begin
+        assert (!end_counted);
+        cover (u_packer.frame_complete);
+        cover ((u_packer.phase == 2'd2) && !u_packer.flush_found);
+        cover (commit.valid && commit.last);
       end else begin
-        cover (held_close);
+        cover (end_counted);
       end
     end
   end
