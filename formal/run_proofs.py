@@ -16,7 +16,7 @@ PROOFS = Path(__file__).resolve().parent
 
 
 def make_mutant(mutation, work):
-    source = ROOT / mutation["file"]
+    source = work / mutation["file"]
     lines = source.read_text().splitlines(keepends=True)
 
     # Change single lines, each checked against the text it expects
@@ -35,6 +35,11 @@ def make_mutant(mutation, work):
             raise RuntimeError(f"{mutation['file']}: '{change['from']}' found {found} times, expected {change['count']}")
         text = text.replace(change["from"], change["to"])
 
+    # Change the proof's copy of the RTL itself, for a proof that reads the unit from rtl/
+    if mutation.get("in_place", False):
+        source.write_text(text)
+        return
+
     # Rename the module so that both copies can sit in one miter
     header = f"module {mutation['module']}"
     if text.count(header + " ") + text.count(header + "\n") != 1:
@@ -47,7 +52,7 @@ def make_mutant(mutation, work):
     target.write_text(text)
 
 
-def run_proof(name, out, mutation_file, timeout):
+def run_proof(name, out, mutation_file, timeout, tasks):
     folder = PROOFS / name
     if not list(folder.glob("*.sby")):
         raise RuntimeError(f"no proof in formal/{name}")
@@ -56,24 +61,35 @@ def run_proof(name, out, mutation_file, timeout):
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    # Lay out the RTL, the mutated copy and the proof files
+    # Lay out the RTL, the proof files and the mutated copy. A mutation in place comes on top of
+    # the proof's own, and any other mutation replaces it.
     shutil.copytree(ROOT / "rtl", work / "rtl")
-    if mutation_file is None and (folder / "mutation.json").exists():
-        mutation_file = folder / "mutation.json"
-    if mutation_file is not None:
-        make_mutant(json.loads(Path(mutation_file).read_text()), work)
     for item in folder.iterdir():
         if item.is_file():
             shutil.copy(item, work / item.name)
+    mutations = []
+    if mutation_file is not None:
+        mutations.append(json.loads(Path(mutation_file).read_text()))
+    own = folder / "mutation.json"
+    if own.exists() and (not mutations or mutations[0].get("in_place", False)):
+        mutations.append(json.loads(own.read_text()))
+    for mutation in mutations:
+        make_mutant(mutation, work)
 
     # Run the proof and read its verdict
     sby_files = sorted(work.glob("*.sby"))
     if len(sby_files) != 1:
         raise RuntimeError(f"{name}: expected one .sby file, found {len(sby_files)}")
+    names = task_names(sby_files[0])
+    if tasks:
+        unknown = [task for task in tasks if task not in names]
+        if unknown:
+            raise RuntimeError(f"{name} has no task {', '.join(unknown)}")
+        names = tasks
     start = time.monotonic()
     with open(work / "sby.log", "w") as log:
         try:
-            job = subprocess.Popen(["sby", "-f", "--prefix", "run", "--sequential", sby_files[0].name],
+            job = subprocess.Popen(["sby", "-f", "--prefix", "run", "--sequential", sby_files[0].name] + tasks,
                                    cwd=work, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         except OSError as error:
             raise RuntimeError(f"sby did not start: {error}")
@@ -89,7 +105,7 @@ def run_proof(name, out, mutation_file, timeout):
     # Every task must end as its .sby file expects, and a missing status counts as an error.
     # sby returns 0 only for an expected status, which is PASS unless the task sets expect.
     verdicts = []
-    for task in task_names(sby_files[0]):
+    for task in names:
         status = work / ("run_" + task if task else "run") / "status"
         fields = status.read_text().split() if status.exists() else ["ERROR", "1"]
         expected = fields[1:2] == ["0"]
@@ -119,19 +135,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--mutation", type=Path, help="mutation to use instead of the proof's own")
+    parser.add_argument("--mutation", type=Path, help="mutation to use instead of the proof's own, or in place")
+    parser.add_argument("--tasks", type=lambda text: text.split(","), default=[],
+                        help="tasks of the proof to run, separated by commas, all unless given")
     parser.add_argument("proofs", nargs="*")
     args = parser.parse_args()
 
     names = args.proofs or sorted(p.name for p in PROOFS.iterdir() if list(p.glob("*.sby")))
-    if args.mutation is not None and len(names) != 1:
-        parser.error("--mutation needs exactly one proof")
+    if (args.mutation is not None or args.tasks) and len(names) != 1:
+        parser.error("--mutation and --tasks need exactly one proof")
 
     failed = 0
     for name in names:
         print(f"[formal] {name}: running", flush=True)
         try:
-            verdict, elapsed = run_proof(name, args.out.resolve(), args.mutation, args.timeout)
+            verdict, elapsed = run_proof(name, args.out.resolve(), args.mutation, args.timeout, args.tasks)
         except RuntimeError as error:
             verdict, elapsed = f"ERROR ({error})", 0.0
         print(f"[formal] {name}: {verdict} in {elapsed:.0f} s", flush=True)
