@@ -4,6 +4,8 @@ module mac_output_miter (
   input logic clk,
   input logic chain_in_valid,
   input logic [135:0] chain_in,
+  input logic [3:0] late_mark,
+  input logic [4:0] late_number [4],
   input logic mac_tready
 );
 
@@ -26,6 +28,8 @@ module mac_output_miter (
     .chain_in_valid(chain_in_valid),
     .chain_in_ready(ready_a),
     .chain_in(chain_in),
+    .late_mark(late_mark),
+    .late_number(late_number),
     .mac_tdata(tdata_a),
     .mac_tkeep(tkeep_a),
     .mac_tlast(tlast_a),
@@ -39,6 +43,8 @@ module mac_output_miter (
     .chain_in_valid(chain_in_valid),
     .chain_in_ready(ready_b),
     .chain_in(chain_in),
+    .late_mark(late_mark),
+    .late_number(late_number),
     .mac_tdata(tdata_b),
     .mac_tkeep(tkeep_b),
     .mac_tlast(tlast_b),
