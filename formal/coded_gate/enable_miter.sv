@@ -24,9 +24,14 @@ module coded_enable_miter
 
   logic ready_a, ready_b;
   logic take_a, take_b;
+  logic free_a, free_b;
+  logic [2:0] free_slot_a, free_slot_b;
   pbwr_t wr_a, wr_b;
   pbcommit_t commit_a, commit_b;
+  logic tail_mark_a, tail_mark_b;
+  logic tail_parity_a, tail_parity_b;
   logic overflow_a, overflow_b;
+  logic [1:0] dropped_a, dropped_b;
   logic idle_a, idle_b;
 
   // The design's gate enable
@@ -49,9 +54,14 @@ module coded_enable_miter
     .slot_avail(slot_avail),
     .slot_id(slot_id),
     .cod_take(take_a),
+    .cod_free(free_a),
+    .cod_free_slot(free_slot_a),
     .cod_wr(wr_a),
     .commit(commit_a),
+    .tail_mark(tail_mark_a),
+    .tail_parity(tail_parity_a),
     .overflow(overflow_a),
+    .dropped(dropped_a),
     .idle(idle_a)
   );
 
@@ -67,9 +77,14 @@ module coded_enable_miter
     .slot_avail(slot_avail),
     .slot_id(slot_id),
     .cod_take(take_b),
+    .cod_free(free_b),
+    .cod_free_slot(free_slot_b),
     .cod_wr(wr_b),
     .commit(commit_b),
+    .tail_mark(tail_mark_b),
+    .tail_parity(tail_parity_b),
     .overflow(overflow_b),
+    .dropped(dropped_b),
     .idle(idle_b)
   );
 
@@ -94,7 +109,8 @@ module coded_enable_miter
   end
 
   // Same ports after reset. Ready counts only under valid, because the coded station
-  // ignores it while it holds no word, and data only under their valid flags.
+  // ignores it while it holds no word, and the freed slot and the tail parity only
+  // under their flags, as the packet buffer reads them.
   always_comb begin
     if (!rst) begin
       assert (!in_valid || ready_a == ready_b);
@@ -103,7 +119,12 @@ module coded_enable_miter
       assert (!wr_a.valid || wr_a == wr_b);
       assert (commit_a.valid == commit_b.valid);
       assert (!commit_a.valid || commit_a == commit_b);
+      assert (free_a == free_b);
+      assert (!free_a || free_slot_a == free_slot_b);
+      assert (tail_mark_a == tail_mark_b);
+      assert (!tail_mark_a || tail_parity_a == tail_parity_b);
       assert (overflow_a == overflow_b);
+      assert (dropped_a == dropped_b);
       assert (idle_a == idle_b);
     end
   end
