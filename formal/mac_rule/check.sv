@@ -15,16 +15,21 @@ module mac_rule_check
   input pbcommit_t [3:0] raw_commit,
   input pbcommit_t [3:0] cod_commit,
   input logic [3:0] raw_cut_mark,
+  input logic [3:0] cod_free,
+  input logic [3:0][2:0] cod_free_slot,
+  input logic [3:0] cod_tail_mark,
+  input logic [3:0] cod_tail_parity,
   input logic [79:0] ptp_time,
   input frame_cfg_t [3:0][1:0] cfg_bank,
-  input logic [3:0] mode_written,
   input logic [3:0] ts_valid,
   input logic frame_ready,
   input logic [3:0][31:0] rtp_timestamp,
   input win_req_t template_req,
   input logic mac_tready,
   output logic [3:0] slot_avail,
-  output logic [2:0] slot_id [4]
+  output logic [2:0] slot_id [4],
+  output logic [3:0] settings_done,
+  output logic settings_parity
 );
 
   // Reset in the first cycle only
@@ -36,6 +41,8 @@ module mac_rule_check
 
   pbcommit_t head [4];
   logic [3:0] head_take;
+  logic [3:0] late_mark;
+  logic [4:0] late_number [4];
   logic [4:0] chain_valid;
   logic [4:0] chain_ready;
   logic [135:0] chain_data [5];
@@ -58,11 +65,17 @@ module mac_rule_check
       .slot_id(slot_id[s]),
       .raw_take(raw_take[s]),
       .cod_take(cod_take[s]),
+      .cod_free(cod_free[s]),
+      .cod_free_slot(cod_free_slot[s]),
       .raw_commit(raw_commit[s]),
       .cod_commit(cod_commit[s]),
       .raw_cut_mark(raw_cut_mark[s]),
+      .cod_tail_mark(cod_tail_mark[s]),
+      .cod_tail_parity(cod_tail_parity[s]),
       .head(head[s]),
       .head_take(head_take[s]),
+      .late_mark(late_mark[s]),
+      .late_number(late_number[s]),
       .chain_in_valid(chain_valid[s]),
       .chain_in_ready(chain_ready[s]),
       .chain_in(chain_data[s]),
@@ -106,7 +119,6 @@ module mac_rule_check
     .rst(rst),
     .ptp_time(ptp_time),
     .cfg_bank(cfg_shaper),
-    .mode_written(mode_written),
     .head(head),
     .head_take(head_take),
     .frame_valid(frame_valid),
@@ -115,6 +127,8 @@ module mac_rule_check
     .frame_sec(frame_sec),
     .frame_ns(frame_ns),
     .ts_valid(ts_valid),
+    .settings_done(settings_done),
+    .settings_parity(settings_parity),
     .send_valid(send_valid),
     .send_ready(send_ready),
     .send_stream(send_stream),
@@ -140,6 +154,8 @@ module mac_rule_check
     .chain_in_valid(chain_valid[4]),
     .chain_in_ready(chain_ready[4]),
     .chain_in(chain_data[4]),
+    .late_mark(late_mark),
+    .late_number(late_number),
     .mac_tdata(mac_tdata),
     .mac_tkeep(mac_tkeep),
     .mac_tlast(mac_tlast),
@@ -163,11 +179,14 @@ module mac_rule_check
         end else if (cod_commit[s].valid) begin
           open_slots[s][cod_commit[s].slot] <= 1'b0;
         end
+        if (cod_free[s]) begin
+          open_slots[s][cod_free_slot[s]] <= 1'b0;
+        end
       end
     end
 
     // Keep the free packers to their own rules
-    logic [7:0] rules;
+    logic [8:0] rules;
 
     always_comb begin
       rules[0] = !(raw_take[s] && cod_take[s]);
@@ -180,6 +199,9 @@ module mac_rule_check
       rules[5] = !(raw_wr0[s].valid && raw_wr1[s].valid && raw_wr0[s].word % 3 == raw_wr1[s].word % 3);
       rules[6] = !(raw_wr0[s].valid && cod_wr[s].valid && raw_wr0[s].word % 3 == cod_wr[s].word % 3);
       rules[7] = !(raw_wr1[s].valid && cod_wr[s].valid && raw_wr1[s].word % 3 == cod_wr[s].word % 3);
+      rules[8] = !cod_free[s] || (open_slots[s][cod_free_slot[s]]
+                 && !(raw_commit[s].valid && raw_commit[s].slot == cod_free_slot[s])
+                 && !(cod_commit[s].valid && cod_commit[s].slot == cod_free_slot[s]));
     end
 
     if (!REAL_STREAMS[s]) begin : g_assumed

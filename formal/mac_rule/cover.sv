@@ -22,14 +22,21 @@ module mac_rule_cover
     .raw_commit({raw_commit, {3{pbcommit_t'('0)}}}),
     .cod_commit('0),
     .raw_cut_mark('0),
+    .cod_free('0),
+    .cod_free_slot('0),
+    .cod_tail_mark('0),
+    .cod_tail_parity('0),
     .ptp_time('0),
     .cfg_bank('0),
-    .mode_written('0),
     .ts_valid(ts_valid),
     .frame_ready(1'b0),
     .rtp_timestamp('0),
     .template_req('0),
-    .mac_tready(mac_tready)
+    .mac_tready(mac_tready),
+    .slot_avail(),
+    .slot_id(),
+    .settings_done(),
+    .settings_parity()
   );
 
 endmodule

@@ -43,8 +43,14 @@ module mac_rule_packers
   pbcommit_t [3:0] raw_commit;
   pbcommit_t [3:0] cod_commit;
   logic [3:0] raw_cut_mark;
+  logic [3:0] cod_free;
+  logic [3:0][2:0] cod_free_slot;
+  logic [3:0] cod_tail_mark;
+  logic [3:0] cod_tail_parity;
   logic [3:0] slot_avail;
   logic [2:0] slot_id [4];
+  logic [3:0] settings_done;
+  logic settings_parity;
 
   // Give each chosen stream its front end, and leave the others without writes
   for (genvar s = 0; s < 4; s++) begin : g_stream
@@ -73,7 +79,13 @@ module mac_rule_packers
         .raw_stamp(raw_stamp[s]),
         .raw_commit(raw_commit[s]),
         .cod_commit(cod_commit[s]),
-        .raw_cut_mark(raw_cut_mark[s])
+        .raw_cut_mark(raw_cut_mark[s]),
+        .cod_free(cod_free[s]),
+        .cod_free_slot(cod_free_slot[s]),
+        .cod_tail_mark(cod_tail_mark[s]),
+        .cod_tail_parity(cod_tail_parity[s]),
+        .settings_done(settings_done[s]),
+        .settings_parity(settings_parity)
       );
     end else begin : g_quiet
       assign raw_take[s] = 1'b0;
@@ -85,6 +97,10 @@ module mac_rule_packers
       assign raw_commit[s] = '0;
       assign cod_commit[s] = '0;
       assign raw_cut_mark[s] = 1'b0;
+      assign cod_free[s] = 1'b0;
+      assign cod_free_slot[s] = '0;
+      assign cod_tail_mark[s] = 1'b0;
+      assign cod_tail_parity[s] = 1'b0;
     end
   end
 
@@ -101,16 +117,21 @@ module mac_rule_packers
     .raw_commit(raw_commit),
     .cod_commit(cod_commit),
     .raw_cut_mark(raw_cut_mark),
+    .cod_free(cod_free),
+    .cod_free_slot(cod_free_slot),
+    .cod_tail_mark(cod_tail_mark),
+    .cod_tail_parity(cod_tail_parity),
     .ptp_time(ptp_time),
     .cfg_bank('0),
-    .mode_written(mode_written),
     .ts_valid(ts_valid),
     .frame_ready(frame_ready),
     .rtp_timestamp(rtp_timestamp),
     .template_req(template_req),
     .mac_tready(mac_tready),
     .slot_avail(slot_avail),
-    .slot_id(slot_id)
+    .slot_id(slot_id),
+    .settings_done(settings_done),
+    .settings_parity(settings_parity)
   );
 
 `ifdef REAL_END

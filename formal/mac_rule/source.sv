@@ -32,7 +32,15 @@ module mac_rule_source
   output logic [3:0] raw_stamp,
   output pbcommit_t raw_commit,
   output pbcommit_t cod_commit,
-  output logic raw_cut_mark
+  output logic raw_cut_mark,
+  output logic cod_free,
+  output logic [2:0] cod_free_slot,
+  output logic cod_tail_mark,
+  output logic cod_tail_parity,
+
+  // shaper side
+  input  logic settings_done,
+  input  logic settings_parity
 );
 
   localparam int VBUS_BITS = $bits(vbus_t);
@@ -45,8 +53,11 @@ module mac_rule_source
   logic bus_ready;
   vbus_t bus;
   logic idle_q;
+  logic [1:0] release_q;
+  logic [1:0] dropped_q;
   logic marker_error;
   logic cut_short;
+  logic refused;
 
   vtx_ingest_formal #(
     .STREAM(STREAM),
@@ -66,8 +77,11 @@ module mac_rule_source
     .bus_ready(bus_ready),
     .bus(bus),
     .idle_in(idle_q),
+    .bank_release(release_q),
+    .bank_dropped(dropped_q),
     .marker_error(marker_error),
-    .cut_short(cut_short)
+    .cut_short(cut_short),
+    .frame_refused(refused)
   );
 
   // Video bus station beside the tile
@@ -130,6 +144,8 @@ module mac_rule_source
   logic coded_idle;
   logic raw_overflow;
   logic cod_overflow;
+  logic [1:0] raw_dropped;
+  logic [1:0] cod_dropped;
 
   vtx_pgroup_packer u_pgroup (
     .clk(clk),
@@ -147,6 +163,7 @@ module mac_rule_source
     .commit(raw_commit),
     .cut_mark(raw_cut_mark),
     .overflow(raw_overflow),
+    .dropped(raw_dropped),
     .idle(pgroup_idle)
   );
 
@@ -162,15 +179,27 @@ module mac_rule_source
     .slot_avail(slot_avail),
     .slot_id(slot_id),
     .cod_take(cod_take),
+    .cod_free(cod_free),
+    .cod_free_slot(cod_free_slot),
     .cod_wr(cod_wr),
     .commit(cod_commit),
+    .tail_mark(cod_tail_mark),
+    .tail_parity(cod_tail_parity),
     .overflow(cod_overflow),
+    .dropped(cod_dropped),
     .idle(coded_idle)
   );
 
   // Report the drain to the ingest, registered once
   always_ff @(posedge clk) begin
     idle_q <= coded_path_idle & a_idle & b_idle & pgroup_idle & coded_idle;
+  end
+
+  // Return the banks to the ingest, registered once as the design does
+  always_ff @(posedge clk) begin
+    release_q[0] <= settings_done && !settings_parity;
+    release_q[1] <= settings_done && settings_parity;
+    dropped_q <= raw_dropped | cod_dropped;
   end
 
   // Keep the registers legal, with MODE changed only by a write
@@ -193,15 +222,6 @@ module mac_rule_source
       assume (regs_cfg.width <= 13'd1920 || regs_cfg.width % 13'd24 == 13'd0);
       assume (regs_cfg.height >= 13'd1 && regs_cfg.height <= 13'd8191);
       assume (regs_cfg.coded_bytes >= 11'd1 && regs_cfg.coded_bytes <= 11'd1452);
-    end
-  end
-
-  // Keep one writer on the ring across a mode change
-  // The ingest sets tready a cycle ahead, so without this a MODE write that lands just before an
-  // accepted start of frame lets the new mode start before the old frame has drained.
-  always_comb begin
-    if (!rst) begin
-      assume (!(mode_written && u_ingest.bank_load && !u_ingest.drained_if_idle));
     end
   end
 
