@@ -276,9 +276,11 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
        (held_valid[closed.parity])``) was never reached, so coverage could not say whether it is
        dead code.
      - minor
-     - Proven unreachable at one and two encoders a stream (``NUM_ENCODERS`` 4 to 8) and reached
-       by a cover at three (9 and 10), when a dropped frame's flush closes two slices in turn. It
-       is live at legal sizes and stays.
+     - The branch went in release 3.0, where the coded packer commits every packet as it closes
+       (H-5). The two branches of the packer that coverage now finds unreached are proven
+       unreachable at one encoder a stream (``NUM_ENCODERS`` = 4): the sequencer's default state,
+       also at two and three, and a frame end counted before the frame completes, which a cover
+       reaches at two (5 or more encoders).
      - ``make formal`` (``coded_close``)
    * - C-4
      - The testbench's APB master always returned ``apb_psel`` low between transfers, and the
