@@ -46,10 +46,11 @@ plusargs = [
   "+test=rawlinecut",
 ]
 
-# MODE writes around a start of frame, and the directed runs of the faults that release 3.0 mends
-# at the ports. framenum, which sweeps 3,288 MODE writes and took 12 minutes in an unoptimized Verilator build,
-# is run by make ci and make signoff in the four-state simulator instead, because every run of
-# these benches is repeated for each mutant.
+# MODE writes around a start of frame, the directed runs of the faults that release 3.0 mends at
+# the ports, and a start of frame on a settings bank still kept. framenum, which sweeps 3,288 MODE
+# writes and took 12 minutes in an unoptimized Verilator build, is run by make ci and make signoff
+# in the four-state simulator instead, because every run of these benches is repeated for each
+# mutant.
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -66,4 +67,5 @@ plusargs = [
   "+test=templatewait",
   "+test=framesettings",
   "+test=modeback",
+  "+test=keptbank",
 ]

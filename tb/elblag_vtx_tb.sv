@@ -1836,6 +1836,7 @@ module elblag_vtx_tb;
       "templatewait": run_templatewait();
       "framesettings": run_framesettings();
       "modeback": run_modeback();
+      "keptbank": run_keptbank();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -4334,6 +4334,127 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // start of frame while the frame two before it keeps its bank
+
+  localparam int KEPT_FRAMES = 4;
+  localparam int KEPT_TRO_NS = 3000;
+  localparam int KEPT_TRS_NS = 500;
+  localparam int KEPT_FRAME_NS = 1000;
+  localparam int KEPT_GAP_CYCLES = 400;
+
+  int kept_pattern [KEPT_FRAMES];
+
+  // Name the trial frame that a packet opens, from its first pgroup
+  function automatic int kept_frame_of(int s, int p);
+    logic [39:0] group;
+    for (int f = 0; f < KEPT_FRAMES; f++) begin
+      group = pgroup_bytes(beat_pattern(s, kept_pattern[f], 0, 0));
+      if (pkts[p].length > 12 && payload_byte(p, 8) == group[7:0] && payload_byte(p, 9) == group[15:8] &&
+          payload_byte(p, 10) == group[23:16] && payload_byte(p, 11) == group[31:24] &&
+          payload_byte(p, 12) == group[39:32])
+        return f;
+    end
+    return -1;
+  endfunction
+
+  // One trial: frames 0 and 1, then frames 2 and 3 once frame 0 has reached the shaper. Frame 1
+  // waits behind frame 0's packets until TRO has passed, so frame 3 must be dropped whole.
+  task automatic kept_trial(int s, int trial);
+    int k0;
+    int f;
+    int p;
+    longint start;
+    longint due;
+    k0 = frames[s].size();
+
+    // restart with F(0) just past once the writes are done
+    start = ptp_ahead_ns(0);
+    reg_write(stream_addr(s, 16'h24), 32'(start / 1_000_000_000));
+    reg_write(stream_addr(s, 16'h20), 32'(start % 1_000_000_000));
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_RAW));
+    $display("[tb] stream %0d trial %0d: F(0) at %0d ns, PTP %0d ns", s, trial, start, ptp_shown_ns);
+
+    // frames 0 and 1 back to back
+    for (f = 0; f < 2; f++) begin
+      kept_pattern[f] = next_src_frame[s];
+      add_spec(s, kept_pattern[f], 4, 1, 1, 1'b1, 1, 1, 1'b1, 1'b0, 0, 1'b0);
+      queue_frame(s, kept_pattern[f], 4, 1);
+    end
+    while (!sources_idle())
+      @(posedge clk);
+    repeat (KEPT_GAP_CYCLES) @(posedge clk);
+
+    // frame 2 on frame 0's bank, frame 3 on frame 1's bank, which is still kept
+    for (f = 2; f < KEPT_FRAMES; f++) begin
+      kept_pattern[f] = next_src_frame[s];
+      add_spec(s, kept_pattern[f], 4, 1, 1, f < 3, 1, 1, f < 3, 1'b0, 0, 1'b0);
+      queue_frame(s, kept_pattern[f], 4, 1);
+    end
+    while (!sources_idle())
+      @(posedge clk);
+    $display("[tb] stream %0d trial %0d: frames 2 and 3 taken by cycle %0d, PTP %0d ns, frame 0 due at %0d ns",
+             s, trial, cyc, ptp_shown_ns, start + KEPT_TRO_NS);
+    if (ptp_shown_ns >= start + KEPT_TRO_NS)
+      report_error($sformatf("stream %0d trial %0d: frame 3 offered after frame 0 was due, the trial needs a shorter gap",
+                             s, trial));
+
+    // wait past the latest due time
+    while (ptp_shown_ns < start + 2 * KEPT_FRAME_NS + KEPT_TRO_NS + KEPT_TRS_NS + 2000) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    wait_drained(500);
+
+    // frames 0 to 2 in order, each due on its own frame time, and no frame 3
+    for (int k = k0; k < frames[s].size(); k++) begin
+      p = canon[s][frames[s][k].first];
+      f = kept_frame_of(s, p);
+      $display("[tb] stream %0d trial %0d: received frame %0d opens trial frame %0d, %0d packets", s, trial, k, f,
+               frames[s][k].count);
+      if (f == 3)
+        report_error($sformatf("stream %0d trial %0d: %s opens frame 3, whose start of frame found frame 1's bank kept",
+                               s, trial, packet_name(p)));
+      else if (f != k - k0)
+        report_error($sformatf("stream %0d trial %0d: %s opens trial frame %0d, expected frame %0d", s, trial,
+                               packet_name(p), f, k - k0));
+      for (int j = 0; j < frames[s][k].count && f >= 0 && f < 3; j++) begin
+        p = canon[s][frames[s][k].first + j];
+        due = start + longint'(f) * KEPT_FRAME_NS + KEPT_TRO_NS + longint'(j) * KEPT_TRS_NS;
+        if (pkts[p].first_ptp_ns < due)
+          report_error($sformatf("%s: frame %0d packet %0d sent at PTP %0d ns, %0d ns before its due time %0d ns",
+                                 packet_name(p), f, j, pkts[p].first_ptp_ns, due - pkts[p].first_ptp_ns, due));
+      end
+    end
+    if (frames[s].size() - k0 != 3)
+      report_error($sformatf("stream %0d trial %0d: %0d frames received, expected frames 0 to 2", s, trial,
+                             frames[s].size() - k0));
+
+    // the dropped frame sets the overflow bit
+    check_overflow_bit(s, 1'b1, "after a start of frame on a kept bank");
+    reg_write(16'h0004, 32'h0000_000f);
+  endtask
+
+  // Two trials a stream, so that the kept frame falls in each of its two banks once
+  task automatic run_keptbank();
+    watchdog_limit = 200000;
+
+    power_on_reset();
+    check_id();
+    for (int s = 0; s < STREAMS; s++) begin
+      program_template(s);
+      reg_write(stream_addr(s, 16'h10), 32'(KEPT_FRAME_NS));
+      reg_write(stream_addr(s, 16'h18), 32'(KEPT_TRS_NS * 256));
+      reg_write(stream_addr(s, 16'h1c), 32'(KEPT_TRO_NS));
+      program_raw(s, 4, 1, 1);
+      for (int trial = 0; trial < 2; trial++)
+        kept_trial(s, trial);
+      judge_stream(s);
+      reg_write(stream_addr(s, 16'h00), 32'(MODE_OFF));
+    end
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // start of frame right behind one dropped at a MODE write
 
   // The case holds stream 0's pictures 0 to 2 compressed as frames 0 to 2 and raw as frames 3 to 5.
