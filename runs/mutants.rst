@@ -651,3 +651,128 @@ with ``--only mutants,coverage``::
 Survivor 98 is the mutation that earlier draws numbered 97; the draw of the RTL with the W-1
 change numbers it one higher. Both bars are met without the extra bench, so no directed run had to
 move into the main bench.
+
+Release 3.0 run
+---------------
+
+The check drew its mutants on commit f264e13, the release 3.0 RTL with its testbench. It caught
+26 of the 30 mutants over all modules and 19 of the 20 in control logic, so both bars were met.
+Mutants 13, 19 and 31 were proven equivalent by the check and replaced. Five survived::
+
+    note: survivor 2 (all): rtl/vtx_shaper.sv:259: bit 1 of the value after 'settings_done <= '0;' stuck at 1, in the logic of u_shaper.settings_done (Yosys's $mux, pin Y, bit 1 of 4)
+    note: survivor 4 (all): rtl/vtx_rate_ctrl.sv:129: u_rate_ctrl.load_parity[0] stuck at 0 ...
+    note: survivor 23 (all): rtl/vtx_clock_gate.sv:10: g_stream[0].u_cg_coded.en stuck at 1 ...
+    note: survivor 29 (all): rtl/vtx_encoder.sv:272: g_enc[1].u_enc.row_last_held inverted in 'judge_last_row = ...', in the logic of g_enc[1].u_enc.judge_last_row
+    note: survivor 100 (control): rtl/vtx_mac_output.sv:222: u_transmit.u_mac_output.last_buffered stuck at 0
+
+Survivors 4, 23 and 100 are the load parity, the coded packer's clock gate and ``last_buffered``
+of the earlier runs, which have proofs under ``formal/``. Survivors 2 and 29 are new with the
+release 3.0 RTL and are answered below.
+
+Survivor 2, a bank freed early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds bit 1 of the shaper's ``settings_done`` at 1 after the multiplexer that resets
+it, so stream 1 reports a bank read in every cycle, for the parity that the shaper shows at the
+time. The ingest then frees stream 1's banks before the shaper has scheduled their frames. By
+*Elblag-VTX specification*, section Overflow, a start of frame must be dropped whole, with the
+overflow bit set, while the frame two before it still holds its bank. No run made that happen on
+stream 1, because ``framesettings`` runs on stream 0 alone.
+
+The new run ``keptbank`` (commit 7f3b400) sends each stream in turn two raw frames of 4 by 1
+pixels, whose first waits 3 us for its due time, and two more once the first has reached the
+shaper. The second frame waits behind the first one's packets, so its bank is still kept when
+the fourth start of frame arrives. That frame must be dropped with the overflow bit, and frames
+0 to 2 must leave in order, none before its due time. Each stream runs the trial twice, so that
+the kept frame uses each bank once. The run joins the third extra bench of the sign-off
+configuration and takes about 98,000 cycles (69 us).
+
+In the four-state simulator (``make bench BENCH_TEST=keptbank``) the run passes on the unchanged
+RTL. It fails on a copy of ``rtl/`` in the build folder with survivor 2 planted in the shaper,
+where the fourth frame of stream 1's second trial is taken and sent::
+
+    ERROR stream 1 trial 1: stream 1 packet seq 12 (13 payload bytes, cycle 46212) opens frame 3, whose start of frame found frame 1's bank kept
+    ERROR stream 1 trial 1: 4 frames received, expected frames 0 to 2
+    ERROR stream 1 overflow bit 0 after a start of frame on a kept bank, expected 1 (IRQ_STATUS 0x00000000)
+    4 errors in run keptbank
+    BENCH FAIL
+
+Survivor 29, an equivalent mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder judges whether a beat belongs to the frame's last slice row. On the first line of a
+row it compares the line count with the height, and on later lines it repeats the flag held from
+the beat before (``row_last_held``). The mutant inverts the held flag where the judgement reads
+it, in encoder 1, stream 1's only encoder at ``NUM_ENCODERS`` = 4. Its flag then toggles with
+every beat after a row's first line. The flag is used only by the beat that ends a slice, where
+it starts the slice's filler. A legal width is a multiple of 12, and of 24 above 1920 pixels
+(*Elblag-VTX ports and registers*, section Legal settings), so every line and every half line
+holds an even number of beats, and each slice end sees the original flag. With a width of 2 mod
+4 the last row would end unflagged, but the result is not specified for such settings.
+
+``formal/enc_last_row`` proves this. It is a miter of ``vtx_encoder`` at stream 1 with one
+encoder and its mutated copy, from zeros with a reset in the first cycle, with the line store cut
+and its outputs shared. The settings are legal and a bank is rewritten only while the encoder
+holds no frame or beat of its parity, as in ``enc_uplink``. The proof runs in five tasks, each
+on the results of the ones before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 18 12
+
+   * - Task
+     - Question
+     - Engine
+     - Time
+   * - ``lemmas``
+     - Banks legal, input FIFO consistent, position even and below the width, registered
+       judgement equal to that of the current position, bit 1 of the position set at a line or
+       half-line end
+     - k-induction, depth 4
+     - 3 s
+   * - ``share``
+     - Do both copies drive the line store alike, and agree on the code lengths and values and on
+       the control state that the next task cuts?
+     - ``abc pdr`` after ``scorr``
+     - 12 s
+   * - ``front``
+     - Does every chunk that can start a filler carry the same last-row flag in both copies?
+     - k-induction, depth 3
+     - 1 s
+   * - ``back``
+     - Given that, do all ports agree in every cycle after reset?
+     - ``abc pdr`` after ``scorr``
+     - 18 s
+   * - ``reach``
+     - Bounded trace in which the two held flags differ, run as a check that must fail
+     - ``abc bmc3``
+     - step 29, 13 s
+
+``make formal FORMAL_PROOFS=enc_last_row FORMAL_BUILD=build/formal`` passes in 50 s (commit
+dc9c25a). Given a mutation that does change the outputs, with the held flag read as 0 instead of
+inverted, the proof fails::
+
+    [formal] enc_last_row front: UNKNOWN
+    [formal] enc_last_row reach: PASS (not expected)
+    [formal] enc_last_row: UNKNOWN in 44 s
+    formal: 0 passed, 1 failed
+
+and the log of the ``front`` task names ``judged_lemma`` as failed in the induction step. Earlier
+forms that ran one ``abc pdr`` over the whole miter, with and without the lemmas, had not decided
+the coded words after 10 to 30 minutes and were stopped.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw on f264e13
+     - Now
+   * - 2, ``settings_done`` bit 1 held at 1
+     - no test
+     - caught by ``keptbank`` in the four-state simulator
+   * - 29, ``row_last_held`` inverted in encoder 1
+     - no test
+     - proven equivalent at legal widths (``enc_last_row``)
