@@ -764,6 +764,41 @@ the coded words after 10 to 30 minutes and were stopped.
 Results
 ~~~~~~~
 
+The check ran again on commit 7f3b400 with ``--only bench,mutants,coverage`` and four jobs. The
+later commits of this record change only ``formal/`` and ``runs/``. The RTL is unchanged, so the
+draw is the same 30 and 20 mutants, and ``keptbank`` now catches survivor 2::
+
+    PASS  bench        16 of 16 items passed, 2950 s
+    PASS  coverage     3 of 3 items passed, 2958 s
+            note: lines: 98.1% by the design's own bench alone, which is what binds at a release
+            note: branches: 96.6% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 3550 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 4 (all): rtl/vtx_rate_ctrl.sv:129: u_rate_ctrl.load_parity[0] stuck at 0 ...
+            note: survivor 23 (all): rtl/vtx_clock_gate.sv:10: g_stream[0].u_cg_coded.en stuck at 1 ...
+            note: survivor 29 (all): rtl/vtx_encoder.sv:272: g_enc[1].u_enc.row_last_held inverted ...
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 100 (control): rtl/vtx_mac_output.sv:222: u_transmit.u_mac_output.last_buffered stuck at 0
+
+Its table lists mutant 2 as ``caught`` by ``elblag_vtx_tb.test=keptbank``, with the same errors
+as the four-state run. In the check's Verilator build ``keptbank`` simulates 69 us in 1.1 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench of f264e13
+     - Bench of 7f3b400
+     - Needed
+   * - 30 over all modules
+     - 26
+     - 27
+     - 26
+   * - 20 in control logic
+     - 19
+     - 19
+     - 14
+
 .. list-table::
    :header-rows: 1
 
@@ -772,7 +807,13 @@ Results
      - Now
    * - 2, ``settings_done`` bit 1 held at 1
      - no test
-     - caught by ``keptbank`` in the four-state simulator
+     - caught by ``keptbank``
    * - 29, ``row_last_held`` inverted in encoder 1
      - no test
-     - proven equivalent at legal widths (``enc_last_row``)
+     - proven equivalent at legal widths (``enc_last_row``), still a survivor in the check's
+       count, which no proof outside it enters
+
+Note that a release counts the main bench alone, and ``keptbank`` is in an extra bench, so at a
+release survivor 2 still counts as missed. The main bench alone catches 26 of 30, which meets the
+bar with no margin. The full ``make formal`` was not run for this record, only the new proof, and
+``keptbank`` was run in the four-state simulator with seed 1 alone.
