@@ -679,7 +679,7 @@ time. The ingest then frees stream 1's banks before the shaper has scheduled the
 overflow bit set, while the frame two before it still holds its bank. No run made that happen on
 stream 1, because ``framesettings`` runs on stream 0 alone.
 
-The new run ``keptbank`` (commit 7f3b400) sends each stream in turn two raw frames of 4 by 1
+The new run ``keptbank`` (commit e23e266) sends each stream in turn two raw frames of 4 by 1
 pixels, whose first waits 3 us for its due time, and two more once the first has reached the
 shaper. The second frame waits behind the first one's packets, so its bank is still kept when
 the fourth start of frame arrives. That frame must be dropped with the overflow bit, and frames
@@ -749,7 +749,7 @@ on the results of the ones before it.
      - step 29, 13 s
 
 ``make formal FORMAL_PROOFS=enc_last_row FORMAL_BUILD=build/formal`` passes in 50 s (commit
-dc9c25a). Given a mutation that does change the outputs, with the held flag read as 0 instead of
+60b3193). Given a mutation that does change the outputs, with the held flag read as 0 instead of
 inverted, the proof fails::
 
     [formal] enc_last_row front: UNKNOWN
@@ -764,7 +764,7 @@ the coded words after 10 to 30 minutes and were stopped.
 Results
 ~~~~~~~
 
-The check ran again on commit 7f3b400 with ``--only bench,mutants,coverage`` and four jobs. The
+The check ran again on commit e23e266 with ``--only bench,mutants,coverage`` and four jobs. The
 later commits of this record change only ``formal/`` and ``runs/``. The RTL is unchanged, so the
 draw is the same 30 and 20 mutants, and ``keptbank`` now catches survivor 2::
 
@@ -788,7 +788,7 @@ as the four-state run. In the check's Verilator build ``keptbank`` simulates 69 
 
    * - Draw
      - Bench of f264e13
-     - Bench of 7f3b400
+     - Bench of e23e266
      - Needed
    * - 30 over all modules
      - 26
