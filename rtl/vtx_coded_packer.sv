@@ -460,24 +460,14 @@ module vtx_coded_packer
     end
   end
 
-  // Report a frame dropped whole. A frame that fails at its first slot has no
-  // slice open and no packet closed, and loses every later word.
-  logic parity_open;
-
-  always_comb begin
-    parity_open = 1'b0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (slice_open[s] && (slice_parity[s] == parity)) begin
-        parity_open = 1'b1;
-      end
-    end
-  end
-
+  // Report a frame dropped whole. A frame that fails before any of its
+  // packets has closed sends nothing, because the slots of its open slices
+  // go back unsent.
   always_ff @(posedge clk) begin
     if (rst) begin
       dropped <= '0;
     end else begin
-      dropped <= (no_slot && first_pending[parity] && !parity_open) ? 2'(1) << parity : 2'd0;
+      dropped <= (no_slot && first_pending[parity]) ? 2'(1) << parity : 2'd0;
     end
   end
 
