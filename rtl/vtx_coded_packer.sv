@@ -100,10 +100,18 @@ module vtx_coded_packer
   // Frames by parity
   logic [1:0] drop;
   logic [1:0] frame_end_count [2];
-  logic [1:0] final_count [2];
+  logic [7:0] end_row [2];
+  logic [1:0] end_count [2];
+  logic end_flagged [2];
   logic [1:0] first_pending;
   logic [1:0] tail_unmarked;
   logic frame_last_close;
+  logic close_parity;
+  logic [7:0] close_row;
+  logic close_same_row;
+  logic close_new_row;
+  logic [1:0] close_count;
+  logic close_flagged;
 
   // Commit delay until the word 0 write is in the SRAM
   pbcommit_t commit_stage1;
@@ -215,12 +223,19 @@ module vtx_coded_packer
                          16'h0000};
   assign close_payload = (close_position[10:4] == 7'd0) ? slice_word[close_slice][127:64] : slice_head[close_slice];
 
-  // Mark the close of the last slice that the last row has open. Every
-  // encoder and half ends its last slice of a frame with the last-row flag,
-  // whether in the last row or closed by a cut, so the count reaches the
-  // slices of a row only at the frame's last close.
-  assign frame_last_close = close_final
-                            && (final_count[slice_parity[close_slice]] == row_slices_less_one[slice_parity[close_slice]]);
+  // Count the slice ends of the newest row. A row is known to be the frame's
+  // last once one of its slices ends with the last-row flag, which an encoder
+  // or half sets in the last row and on a slice closed by a cut. Slices that
+  // ended before a cut carry no flag but still count, so the close that ends
+  // the row's last slice is marked.
+  assign close_parity = slice_parity[close_slice];
+  assign close_row = slice_row[close_slice];
+  assign close_same_row = (close_row == end_row[close_parity]);
+  assign close_new_row = (close_row > end_row[close_parity]);
+  assign close_count = close_same_row ? end_count[close_parity] + 2'd1 : 2'd1;
+  assign close_flagged = close_final || (close_same_row && end_flagged[close_parity]);
+  assign frame_last_close = close_last && (close_same_row || close_new_row) && close_flagged
+                            && (close_count == row_slices_less_one[close_parity] + 2'd1);
 
   always_comb begin
     closed = '0;
@@ -431,10 +446,12 @@ module vtx_coded_packer
       drop <= '0;
       first_pending <= 2'b11;
       tail_unmarked <= '0;
-      frame_end_count[0] <= '0;
-      frame_end_count[1] <= '0;
-      final_count[0] <= '0;
-      final_count[1] <= '0;
+      for (int p = 0; p < 2; p++) begin
+        frame_end_count[p] <= '0;
+        end_row[p] <= '0;
+        end_count[p] <= '0;
+        end_flagged[p] <= 1'b0;
+      end
       overflow <= 1'b0;
     end else begin
       overflow <= no_slot;
@@ -444,13 +461,17 @@ module vtx_coded_packer
       if ((phase == CLOSE) && !close_tail) begin
         first_pending[closed.parity] <= 1'b0;
         tail_unmarked[closed.parity] <= !frame_last_close;
-        if (close_final) begin
-          final_count[closed.parity] <= final_count[closed.parity] + 2'd1;
+        if (close_last && (close_same_row || close_new_row)) begin
+          end_row[close_parity] <= close_row;
+          end_count[close_parity] <= close_count;
+          end_flagged[close_parity] <= close_flagged;
         end
       end
       if (frame_complete) begin
         frame_end_count[parity] <= '0;
-        final_count[parity] <= '0;
+        end_row[parity] <= '0;
+        end_count[parity] <= '0;
+        end_flagged[parity] <= 1'b0;
         drop[parity] <= 1'b0;
         first_pending[parity] <= 1'b1;
         tail_unmarked[parity] <= 1'b0;
