@@ -63,6 +63,7 @@ module vtx_mac_output (
   logic [4:0] header_number;
   logic header_match;
   logic header_hit;
+  logic hit_clears;
   logic [OUT_DEPTH-1:0] fifo_marker;
 
   assign in_word = chain_in;
@@ -150,7 +151,7 @@ module vtx_mac_output (
       for (int s = 0; s < 4; s++) begin
         if (late_mark[s]) begin
           mark_valid[s] <= 1'b1;
-        end else if (header_hit && payload_stream == 2'(s)) begin
+        end else if (header_hit && hit_clears && payload_stream == 2'(s)) begin
           mark_valid[s] <= 1'b0;
         end else if (push && in_word.header_end && in_word.stream == 2'(s)
                      && push_distance != 5'd0 && !push_distance[4]) begin
@@ -169,7 +170,10 @@ module vtx_mac_output (
   assign header_match = header_waiting && mark_valid[payload_stream] && (mark_number[payload_stream] == header_number)
                         && !(pop && fifo_read == header_entry);
 
+  // Clear the mark with the patch only if no new mark replaced it in the
+  // match cycle, so that a mark stored then is kept for its own packet
   always_ff @(posedge clk) begin
+    hit_clears <= !late_mark[payload_stream];
     if (rst) begin
       header_hit <= 1'b0;
     end else begin
