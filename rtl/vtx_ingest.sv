@@ -119,6 +119,7 @@ module vtx_ingest
   logic accept;
   logic live_mode;
   logic start_if_sof;
+  logic cut_if_sof;
   logic pins_start;
   logic waiting_if_idle;
   logic waiting_if_sof;
@@ -325,6 +326,12 @@ module vtx_ingest
   assign start_if_sof = live_mode && !(in_frame_next && restart_next);
   assign pins_start = vid_tuser[0] && start_if_sof && !mode_written && bank_free;
 
+  // Hold tready low for a cycle after a raw start of frame that cuts a frame.
+  // Its abort token takes the bus cycle of its beat, which leaves the queue
+  // one entry behind. A second cut right behind it would put its own beat a
+  // further cycle late, past the raw path's seven edges.
+  assign cut_if_sof = in_frame_next && (regs_cfg.mode == MODE_RAW);
+
   // Hold tready low while a mode change waits for the old frame to drain.
   // The wait starts after the last beat of a frame, so the start-of-frame
   // beat is never taken before the stream is empty. A beat that is discarded
@@ -339,7 +346,7 @@ module vtx_ingest
   assign waiting_if_beat = (in_frame_next ? last_in_frame_next : !drained_if_idle) && restart_next && live_mode;
 
   assign ready_if_idle = (3'(count_next) <= 3'(DEPTH - 1)) && !(waiting_if_idle && !drained_if_idle);
-  assign ready_if_sof = (3'(count_next) + 3'd1 <= 3'(DEPTH - 1)) && !waiting_if_sof;
+  assign ready_if_sof = (3'(count_next) + 3'd1 <= 3'(DEPTH - 1)) && !waiting_if_sof && !cut_if_sof;
   assign ready_if_beat = (3'(count_next) + 3'd1 <= 3'(DEPTH - 1)) && !waiting_if_beat;
 
   always_comb begin

@@ -1846,8 +1846,8 @@
   // whole. Cases 0 to 3 keep the paced due times, case 4 puts them a second in the past and cuts well
   // after the line's last packet has left, and case 5 writes MODE to off in the pause, so that the
   // start of frame only ends the frame. Cases 6 and 7 cut one idle cycle after a line end with due
-  // times past. In case 7 that line began with a cut of its own in the same burst, so the ingest
-  // still holds the word that the first abort token pushed back. Cases 8 and 9 cut with due times
+  // times past. In case 7 that line began with a cut of its own in the same burst, whose tready
+  // cycle low moves the rest of the burst a cycle later. Cases 8 and 9 cut with due times
   // past a few cycles before and after the token meets the shaper's pick of the line's last packet.
   localparam int CUT_CASES = 10;
   localparam int CUT_LEAD_CYCLES = 2000;
@@ -1979,7 +1979,7 @@
       queue_paced_frame(s, 1, cut_offset, PACED_LINE_CYCLES);
       last_beat[1] = src_beat[s].size() - 1;
       sof_beat[1] = src_beat[s].size();
-      cut_offset += PACED_LINE_BEATS;
+      cut_offset += PACED_LINE_BEATS + 1;
       cuts = 2;
     end
     cut_offset += cut_gap[c];
