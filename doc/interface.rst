@@ -166,8 +166,8 @@ Each video input is an AXI4-Stream sink. A beat is transferred at a ``clk`` edge
      - high
      - discarded, not checked
    * - Raw (MODE 1)
-     - high
-     - taken at one a cycle with no back-pressure
+     - high, but low for one cycle after a start of frame that cuts a frame
+     - taken at one a cycle, except in that cycle
    * - Compressed (MODE 2)
      - high when the encoder due the beat can take it
      - taken at up to ``k`` pixels every two cycles on average
@@ -289,7 +289,9 @@ are both high.
 * ``mac_tready`` can be low for any number of cycles. The encoders and the video inputs are
   never held back by it, and a stream whose packet buffer fills drops the rest of its frame.
   Only whole packets of that frame are sent. The last of them carries the marker for a
-  compressed frame and not for a raw frame.
+  compressed frame, unless a later late mark of the stream takes it over (*Elblag-VTX
+  specification*, section Frame marker and early start of frame), and none of them carries it
+  for a raw frame.
 
 Each frame is 54 header bytes followed by the payload, at least 63 and at most 1,514 bytes. The
 header is bytes 0 to 53 of the stream's template image with these fields replaced:

@@ -428,6 +428,11 @@ crosses a word boundary writes two words in one cycle. Word ``w`` of a slot lies
 The raw path length is the number of the edge at which the SRAM performs the write. The design
 value is 6 and the limit is 7. The LATENCY register records the longest seen.
 
+A start of frame that cuts a frame sends an abort token down the video bus ahead of its own beat,
+and the token uses the spare cycle. While the stream is raw, the ingest holds ``tready`` low for
+one cycle after such a start of frame, so that its queue is empty again before the next beat.
+A second cut right behind the first then also meets the limit.
+
 Packets
 =======
 
@@ -467,8 +472,10 @@ If a packet must start and no slot is free, the rest of that frame is dropped fo
 all its slices included. The overflow bit of the stream is set, and the stream resumes at its
 next start of frame. Packets completed before the overflow are still sent. An open slice of the
 dropped frame gives its slot back unsent, so only whole packets of the frame are sent. The last
-packet of a compressed frame completed before the overflow carries the RTP marker, and a raw frame
-that overflows has no marked packet. The link never stalls the encoders or the scaler.
+packet of a compressed frame completed before the overflow carries the RTP marker, unless a later
+late mark of the stream takes it over (section Frame marker and early start of frame), and a raw
+frame that overflows has no marked packet. A frame is dropped whole if none of its packets had
+closed when the overflow came. The link never stalls the encoders or the scaler.
 
 A start of frame is also dropped with the rest of its frame while the frame two before it still
 holds its settings bank, because the shaper has not yet scheduled that frame's first packet and
@@ -560,10 +567,12 @@ is committed at once, so a pause of the source between lines, such as line blank
 that sends each line in a burst, never delays it. A compressed packet is committed as soon as it
 closes.
 
-Every encoder and half flags its last slice of a frame, in the last slice row or closed by a cut,
-and the coded packer counts the flags. The close that completes the count for the row (``k``
-slices, or two for one encoder with halves) carries the marker, so a frame that ends normally,
-and a frame cut after every slice of its row has started, is marked exactly.
+Every encoder and half flags its last slice of a frame, in the last slice row or closed by a cut.
+The coded packer counts the slice ends of the newest slice row, flagged or not, and the row is the
+frame's last once one of its slices carries the flag. The close that completes the count for that
+row (``k`` slices, or two for one encoder with halves) carries the marker. A frame that ends
+normally, and a frame cut after every slice of its row has started, is therefore marked exactly,
+including a cut that comes after some slices of the row have already ended.
 
 Some packets are marked late, after they were committed:
 
