@@ -567,7 +567,13 @@ set_propagated_clock [all_clocks]
 
 # Repair after the tree
 # Hold is repaired 5 ps over the uncertainty to cover the estimate before routing.
+# The PTP time inputs are left out of this hold repair by a large minimum input delay, which the
+# next stage reads anew. On layout r21 this stage gave each of them five hold buffers, sign-off
+# then read 28 to 40 ps of hold in hand at FF on those inputs and no setup slack at SS, because
+# their port registers run 47 ps ahead of the mean clock at SS. The repairs on global-route and
+# extracted wires pad them as they need.
 repair_timing -setup
+set_input_delay {*}$clk_edge -min 200 [get_ports {ptp_time[*]}]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
