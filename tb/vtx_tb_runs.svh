@@ -4856,3 +4856,176 @@
       report_error($sformatf("packet buffer overflow on streams 0x%h", status[3:0]));
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // compressed frame dropped whole for want of a slot while one of its slices is open
+
+  // Stream 0 holds a raw frame and frame A in seven of its eight slots behind a held MAC. Frame B's
+  // first slice takes the last slot and its second finds none, so B is dropped whole with its first
+  // slice open. A frame is two slice rows of 24 bytes, one packet a slice.
+  localparam int DROP_SLOTS = 8;
+  localparam int DROP_GAP = 3000;
+  localparam int DROP_LINES = 4;
+  localparam int DROP_SLICE_LINES = 2;
+  localparam int DROP_BUDGET = 24;
+  // A single encoder codes its two halves at 30 bytes a slice. At 24 or 36 bytes, with two lines a
+  // slice, the encoder of release 3.0 stops taking beats for good where half 1 of frame A starts.
+  localparam int DROP_HALF_BUDGET = 30;
+  localparam int DROP_CODED_BYTES = 106;
+  localparam int DROP_RAW_WIDTH = 400;
+  localparam int DROP_RAW_PGROUPS = 200;
+  localparam int DROP_LATER = 4;
+
+  // Wait until gap cycles after beat index of stream s was taken
+  task automatic wait_after_beat(int s, int index, int gap);
+    while (!take_cycle[s].exists(index))
+      @(posedge clk);
+    while (cyc < take_cycle[s][index] + gap) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+  endtask
+
+  // Queue one frame and return its first and last beat
+  task automatic queue_drop_frame(int s, int width, int lines, output int first, output int last);
+    first = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], width, lines);
+    last = src_beat[s].size() - 1;
+  endtask
+
+  function automatic longint beats_took(int s, int first, int last);
+    return take_cycle[s][last] - take_cycle[s][first] + 1;
+  endfunction
+
+  // Close every frame still open, so that each source frame is judged on its own
+  function automatic void close_open_frames(int s);
+    while (pend_count[s] > 0)
+      flush_frame(s, 1'b0);
+  endfunction
+
+  // Check received frame k as one whole compressed frame of the given packets, marked on its last
+  function automatic void check_whole_coded(int s, int k, int packets, string what);
+    int p;
+    int last;
+    int marked;
+    last = -1;
+    marked = 0;
+    for (int i = 0; i < frames[s][k].count; i++) begin
+      p = canon[s][frames[s][k].first + i];
+      if (last < 0 || pkts[p].seq_number > pkts[last].seq_number)
+        last = p;
+      marked += pkts[p].marker;
+    end
+    if (frames[s][k].mode != MODE_CODED || frames[s][k].count != packets || !frames[s][k].complete)
+      report_error($sformatf("stream %0d %s: %0d of %0d packets, mode %0d, marker %0d", s, what, frames[s][k].count,
+                             packets, frames[s][k].mode, frames[s][k].complete));
+    if (last >= 0 && (!pkts[last].marker || marked != 1))
+      report_error($sformatf("stream %0d %s: %0d packets carry the RTP marker, last packet %s has marker %0d", s, what,
+                             marked, packet_name(last), pkts[last].marker));
+    void'(check_slice_packets(s, k, DROP_CODED_BYTES, what));
+    check_slice_budgets(s, k);
+  endfunction
+
+  task automatic run_dropopen();
+    int s;
+    int width;
+    int budget;
+    int slices;
+    int packets;
+    int raw_lines;
+    int raw_pattern;
+    int first;
+    int last;
+    int k;
+    int received;
+    logic [31:0] status;
+    s = 0;
+    watchdog_limit = 300000;
+    record_takes = 1'b1;
+    use_mode_list = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+
+    // size the case from the encoder count, one with two halves or two or three encoders
+    width = stream_encoders(s) == 1 ? 1944 : 72;
+    budget = stream_encoders(s) == 1 ? DROP_HALF_BUDGET : DROP_BUDGET;
+    slices = stream_encoders(s) * stream_halves(s, width);
+    packets = DROP_LINES / DROP_SLICE_LINES * slices;
+    raw_lines = DROP_SLOTS - 1 - packets;
+    $display("[tb] case: NUM_ENCODERS %0d, stream %0d with %0d encoders and %0d halves, raw %0dx%0d in %0d packets, compressed %0dx%0d in %0d slices a row of %0d bytes and %0d packets a frame",
+             id_value[15:8], s, stream_encoders(s), stream_halves(s, width), DROP_RAW_WIDTH, raw_lines, raw_lines,
+             width, DROP_LINES, slices, budget, packets);
+
+    // hold the MAC and leave the raw frame in its slots
+    mac_hold_low = 1'b1;
+    program_raw(s, DROP_RAW_WIDTH, raw_lines, DROP_RAW_PGROUPS);
+    raw_pattern = next_src_frame[s];
+    queue_drop_frame(s, DROP_RAW_WIDTH, raw_lines, first, last);
+    wait_after_beat(s, last, 200);
+
+    // switch to compressed through off
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_OFF));
+    for (int row = 0; row < DROP_LINES / DROP_SLICE_LINES; row++)
+      program_budget(s, row, width, DROP_SLICE_LINES, budget);
+    program_coded(s, width, DROP_LINES, DROP_SLICE_LINES, DROP_CODED_BYTES);
+
+    // send frame A into all slots but one
+    queue_drop_frame(s, width, DROP_LINES, first, last);
+    wait_after_beat(s, last, DROP_GAP);
+    $display("[tb] frame A: %0d beats taken from cycle %0d in %0d cycles, %0d of %0d slots in use", last - first + 1,
+             take_cycle[s][first], beats_took(s, first, last), raw_lines + packets, DROP_SLOTS);
+
+    // send frame B, whose first slice takes the last slot
+    queue_drop_frame(s, width, DROP_LINES, first, last);
+    wait_after_beat(s, last, DROP_GAP);
+    $display("[tb] frame B: %0d beats taken from cycle %0d in %0d cycles", last - first + 1, take_cycle[s][first],
+             beats_took(s, first, last));
+    if (beats_took(s, first, last) <= last - first + 1)
+      report_error("frame B taken at one beat a cycle, so it was dropped at its start of frame and never reached the packer");
+    check_overflow_bit(s, 1'b1, "after frame B behind the held MAC");
+    reg_write(16'h0004, 32'(1 << s));
+
+    // release the MAC and expect the raw frame and A, nothing of B
+    k = frames[s].size();
+    mac_hold_low = 1'b0;
+    $display("[tb] mac_tready high from cycle %0d", cyc);
+    repeat (DROP_GAP) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    close_open_frames(s);
+    received = frames[s].size() - k;
+    $display("[tb] after the release: %0d frames, %0d packets", received, packets_seen[s]);
+    if (received < 2) begin
+      report_error($sformatf("stream %0d: %0d frames after the release, expected the raw frame and frame A", s, received));
+    end else begin
+      build_raw_frame(s, raw_pattern, DROP_RAW_WIDTH, raw_lines, DROP_RAW_PGROUPS);
+      if (!frame_matches(s, k, 1'b0, 0))
+        report_error($sformatf("stream %0d: raw frame held in the slots arrived as %s", s, frame_summary(s, k)));
+      check_whole_coded(s, k + 1, packets, "frame A");
+      if (received > 2)
+        report_error($sformatf("stream %0d: %0d packets of frame B were sent, expected it dropped whole", s,
+                               packets_seen[s] - raw_lines - packets));
+    end
+
+    // send four more frames, each to arrive whole
+    for (int f = 0; f < DROP_LATER; f++) begin
+      k = frames[s].size();
+      queue_drop_frame(s, width, DROP_LINES, first, last);
+      wait_after_beat(s, last, DROP_GAP);
+      close_open_frames(s);
+      received = frames[s].size() - k;
+      $display("[tb] later frame %0d: %0d beats taken from cycle %0d in %0d cycles, %0d frames received, %0d packets",
+               f, last - first + 1, take_cycle[s][first], beats_took(s, first, last), received,
+               received > 0 ? frames[s][k].count : 0);
+      if (received != 1)
+        report_error($sformatf("stream %0d: later frame %0d after the overflow arrived as %0d frames, its %0d beats taken in %0d cycles",
+                               s, f, received, last - first + 1, beats_took(s, first, last)));
+      else
+        check_whole_coded(s, k, packets, $sformatf("later frame %0d", f));
+    end
+    check_overflow_bit(s, 1'b0, "after the later frames");
+    latency_figures();
+  endtask
