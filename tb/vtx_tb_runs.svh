@@ -5029,3 +5029,190 @@
     check_overflow_bit(s, 1'b0, "after the later frames");
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // marker of a compressed frame cut after a slice of its row has closed
+
+  // The source sends line 0 of a two-line frame but its last beat, so every slice of row 0 has
+  // started and all but the one due that beat have closed. The next frame's start of frame cuts it.
+  localparam int CLOSED_LINES = 2;
+  localparam int CLOSED_CODED_BYTES = 10;
+  localparam int CLOSED_GAP = 3000;
+  localparam int CLOSED_HOLD_TAIL = 500;
+  localparam int CLOSED_OTHER = 1;
+  localparam int CLOSED_OTHER_LEAD = 400;
+
+  // With two or three encoders, slices of four packets fill the eight slots before the cut and the
+  // cut frame overflows on its own, so those cases keep to three packets a slice.
+  int closed_budgets [2] = '{24, 28};
+  int closed_half_budgets [2] = '{24, 40};
+
+  // One trial, with mac_tready high throughout or held low across the cut. Before a held cut
+  // stream 1 sends one raw packet, which the held MAC keeps at the output. The cut frame's last
+  // packet then waits in the queue while the cutting frame fills the free slots and overflows, so
+  // a late mark of the cut frame would be taken over by the overflow's late mark before it reached
+  // its packet. Only an exact mark survives.
+  task automatic cutclosed_trial(int s, int width, int budget, bit hold);
+    int first;
+    int sof;
+    int last;
+    int beat;
+    int open_key;
+    int slices;
+    int count;
+    int last_bytes;
+    int start;
+    int key;
+    int flags;
+    int index;
+    int final_packet;
+    int marked;
+    int cutting;
+    int cut [$];
+    int next_index [SLICE_KEYS];
+    int bytes [SLICE_KEYS];
+    bit closed [SLICE_KEYS];
+    longint held_from;
+    string trial;
+    logic [31:0] status;
+    trial = $sformatf("B = %0d, MAC %s", budget, hold ? "held across the cut" : "ready");
+    slices = stream_encoders(s) * stream_halves(s, width);
+    count = (budget + CLOSED_CODED_BYTES - 1) / CLOSED_CODED_BYTES;
+    last_bytes = budget - (count - 1) * CLOSED_CODED_BYTES;
+
+    // name the slice that the missing beat was due to
+    beat = width / 2 - 1;
+    open_key = 2 * (beat % stream_encoders(s)) +
+               (stream_halves(s, width) == 2 && beat / stream_encoders(s) >= width / stream_encoders(s) / 4);
+    for (int row = 0; row < CLOSED_LINES; row++)
+      program_budget(s, row, width, 1, budget);
+
+    // queue line 0 but its last beat, and hold the cutting frame back
+    start = pkts.size();
+    first = src_beat[s].size();
+    queue_faulty_frame(s, width, CLOSED_LINES, beat, 1'b0);
+    sof = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], width, CLOSED_LINES);
+    last = src_beat[s].size() - 1;
+    beat_offset[s][sof] = MARK_FAR;
+
+    // release the cutting frame CLOSED_GAP cycles after the cut frame's last beat
+    while (!take_cycle[s].exists(sof - 1))
+      @(posedge clk);
+    beat_offset[s][sof] = take_cycle[s][sof - 1] + CLOSED_GAP - pace_base_cyc;
+
+    // hold the MAC on a packet of stream 1 across the cut
+    if (hold) begin
+      wait_after_beat(s, sof - 1, CLOSED_GAP - CLOSED_OTHER_LEAD);
+      send_raw_frame(CLOSED_OTHER, DROP_RAW_WIDTH, 1, DROP_RAW_PGROUPS);
+      wait_after_beat(CLOSED_OTHER, src_beat[CLOSED_OTHER].size() - 1, 0);
+      mac_hold_low = 1'b1;
+      held_from = cyc;
+      wait_after_beat(s, last, CLOSED_HOLD_TAIL);
+      mac_hold_low = 1'b0;
+      $display("[tb] %s: mac_tready low from cycle %0d to %0d", trial, held_from, cyc);
+    end
+    wait_after_beat(s, last, 0);
+    $display("[tb] %s: cut frame of %0d beats taken from cycle %0d to %0d, start of frame at cycle %0d, slice of encoder %0d half %0d left open",
+             trial, beat, take_cycle[s][first], take_cycle[s][sof - 1], take_cycle[s][sof], open_key / 2, open_key % 2);
+    wait_drained(1000);
+    close_open_frames(s);
+
+    // split off the cut frame's packets, those of row 0 up to each slice's last
+    for (int i = 0; i < SLICE_KEYS; i++) begin
+      next_index[i] = 0;
+      bytes[i] = 0;
+      closed[i] = 1'b0;
+    end
+    cutting = 0;
+    for (int p = start; p < pkts.size(); p++) begin
+      if (pkts[p].stream != s)
+        continue;
+      flags = payload_byte(p, 2);
+      key = 8 * payload_byte(p, 3) + 2 * ((flags >> 2) & 3) + ((flags >> 1) & 1);
+      if (key >= 8 || closed[key]) begin
+        cutting++;
+        continue;
+      end
+      cut.push_back(p);
+      index = payload_word(p, 4);
+      if (index != next_index[key] || ((flags >> 6) & 1) != (index == count - 1) ||
+          payload_word(p, 6) != (index == count - 1 ? last_bytes : CLOSED_CODED_BYTES))
+        report_error($sformatf("%s: %s of the cut frame is packet %0d with %0d coded bytes and last-packet flag %0d, expected packet %0d of %0d",
+                               trial, packet_name(p), index, payload_word(p, 6), (flags >> 6) & 1, next_index[key],
+                               count));
+      next_index[key] = index + 1;
+      bytes[key] += payload_word(p, 6);
+      closed[key] = ((flags >> 6) & 1) == 1;
+    end
+
+    // check one whole slice of B bytes for each encoder and half
+    for (int e = 0; e < stream_encoders(s); e++)
+      for (int h = 0; h < stream_halves(s, width); h++)
+        if (bytes[2 * e + h] != budget || !closed[2 * e + h])
+          report_error($sformatf("%s: cut frame's slice of encoder %0d half %0d sent %0d coded bytes in %0d packets, closed %0d, budget %0d",
+                                 trial, e, h, bytes[2 * e + h], next_index[2 * e + h], closed[2 * e + h], budget));
+    if (cut.size() != slices * count)
+      report_error($sformatf("%s: cut frame of %0d packets, expected %0d slices of %0d", trial, cut.size(), slices, count));
+
+    // check the marker on the last packet only
+    final_packet = -1;
+    marked = 0;
+    foreach (cut[i]) begin
+      if (final_packet < 0 || pkts[cut[i]].seq_number > pkts[final_packet].seq_number)
+        final_packet = cut[i];
+      marked += pkts[cut[i]].marker;
+    end
+    if (final_packet < 0) begin
+      report_error($sformatf("%s: no packet of the cut frame was sent", trial));
+      return;
+    end
+    flags = payload_byte(final_packet, 2);
+    $display("[tb] %s: cut frame of %0d packets, %0d marked, last %s from encoder %0d half %0d with marker %0d, cutting frame sent %0d",
+             trial, cut.size(), marked, packet_name(final_packet), (flags >> 2) & 3, (flags >> 1) & 1,
+             pkts[final_packet].marker, cutting);
+    if (2 * ((flags >> 2) & 3) + ((flags >> 1) & 1) != open_key || ((flags >> 6) & 1) != 1)
+      report_error($sformatf("%s: the cut frame's last packet %s is not the last of the slice left open", trial,
+                             packet_name(final_packet)));
+    if (!pkts[final_packet].marker)
+      report_error($sformatf("%s: the cut frame's last packet %s lacks the RTP marker", trial, packet_name(final_packet)));
+    if (marked - pkts[final_packet].marker > 0)
+      report_error($sformatf("%s: %0d packets of the cut frame other than its last carry the RTP marker", trial,
+                             marked - pkts[final_packet].marker));
+
+    // check the cut-short bit and no marker error
+    reg_read(16'h0004, status);
+    $display("[tb] %s: IRQ_STATUS 0x%08h", trial, status);
+    if (status[8 + s] !== 1'b1 || status[4 + s] !== 1'b0)
+      report_error($sformatf("%s: IRQ_STATUS 0x%08h after the cut, expected the cut-short bit and no marker error", trial,
+                             status));
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_cutclosed();
+    int s;
+    int width;
+    s = 0;
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+    allow_open_frames = 1'b1;
+    fixed_mode[s] = MODE_CODED;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+    program_template(CLOSED_OTHER);
+    program_raw(CLOSED_OTHER, DROP_RAW_WIDTH, 1, DROP_RAW_PGROUPS);
+
+    // size the case from the encoder count, one with two halves or two or three encoders
+    width = stream_encoders(s) == 1 ? 1944 : 72;
+    $display("[tb] case: NUM_ENCODERS %0d, stream %0d with %0d encoders and %0d halves, compressed %0dx%0d, one line a slice, %0d coded bytes a packet",
+             id_value[15:8], s, stream_encoders(s), stream_halves(s, width), width, CLOSED_LINES, CLOSED_CODED_BYTES);
+    program_coded(s, width, CLOSED_LINES, 1, CLOSED_CODED_BYTES);
+    pace_base_cyc = cyc;
+    for (int hold = 0; hold < 2; hold++)
+      for (int i = 0; i < 2; i++)
+        cutclosed_trial(s, width, stream_encoders(s) == 1 ? closed_half_budgets[i] : closed_budgets[i], hold);
+    judge_stream(CLOSED_OTHER);
+    latency_figures();
+  endtask
