@@ -4856,3 +4856,363 @@
       report_error($sformatf("packet buffer overflow on streams 0x%h", status[3:0]));
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // compressed frame dropped whole for want of a slot while one of its slices is open
+
+  // Stream 0 holds a raw frame and frame A in seven of its eight slots behind a held MAC. Frame B's
+  // first slice takes the last slot and its second finds none, so B is dropped whole with its first
+  // slice open. A frame is two slice rows of 24 bytes, one packet a slice.
+  localparam int DROP_SLOTS = 8;
+  localparam int DROP_GAP = 3000;
+  localparam int DROP_LINES = 4;
+  localparam int DROP_SLICE_LINES = 2;
+  localparam int DROP_BUDGET = 24;
+  // A single encoder codes its two halves at 30 bytes a slice. At 24 or 36 bytes, with two lines a
+  // slice, the encoder of release 3.0 stops taking beats for good where half 1 of frame A starts.
+  localparam int DROP_HALF_BUDGET = 30;
+  localparam int DROP_CODED_BYTES = 106;
+  localparam int DROP_RAW_WIDTH = 400;
+  localparam int DROP_RAW_PGROUPS = 200;
+  localparam int DROP_LATER = 4;
+
+  // Wait until gap cycles after beat index of stream s was taken
+  task automatic wait_after_beat(int s, int index, int gap);
+    while (!take_cycle[s].exists(index))
+      @(posedge clk);
+    while (cyc < take_cycle[s][index] + gap) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+  endtask
+
+  // Queue one frame and return its first and last beat
+  task automatic queue_drop_frame(int s, int width, int lines, output int first, output int last);
+    first = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], width, lines);
+    last = src_beat[s].size() - 1;
+  endtask
+
+  function automatic longint beats_took(int s, int first, int last);
+    return take_cycle[s][last] - take_cycle[s][first] + 1;
+  endfunction
+
+  // Close every frame still open, so that each source frame is judged on its own
+  function automatic void close_open_frames(int s);
+    while (pend_count[s] > 0)
+      flush_frame(s, 1'b0);
+  endfunction
+
+  // Check received frame k as one whole compressed frame of the given packets, marked on its last
+  function automatic void check_whole_coded(int s, int k, int packets, string what);
+    int p;
+    int last;
+    int marked;
+    last = -1;
+    marked = 0;
+    for (int i = 0; i < frames[s][k].count; i++) begin
+      p = canon[s][frames[s][k].first + i];
+      if (last < 0 || pkts[p].seq_number > pkts[last].seq_number)
+        last = p;
+      marked += pkts[p].marker;
+    end
+    if (frames[s][k].mode != MODE_CODED || frames[s][k].count != packets || !frames[s][k].complete)
+      report_error($sformatf("stream %0d %s: %0d of %0d packets, mode %0d, marker %0d", s, what, frames[s][k].count,
+                             packets, frames[s][k].mode, frames[s][k].complete));
+    if (last >= 0 && (!pkts[last].marker || marked != 1))
+      report_error($sformatf("stream %0d %s: %0d packets carry the RTP marker, last packet %s has marker %0d", s, what,
+                             marked, packet_name(last), pkts[last].marker));
+    void'(check_slice_packets(s, k, DROP_CODED_BYTES, what));
+    check_slice_budgets(s, k);
+  endfunction
+
+  task automatic run_dropopen();
+    int s;
+    int width;
+    int budget;
+    int slices;
+    int packets;
+    int raw_lines;
+    int raw_pattern;
+    int first;
+    int last;
+    int k;
+    int received;
+    logic [31:0] status;
+    s = 0;
+    watchdog_limit = 300000;
+    record_takes = 1'b1;
+    use_mode_list = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+
+    // size the case from the encoder count, one with two halves or two or three encoders
+    width = stream_encoders(s) == 1 ? 1944 : 72;
+    budget = stream_encoders(s) == 1 ? DROP_HALF_BUDGET : DROP_BUDGET;
+    slices = stream_encoders(s) * stream_halves(s, width);
+    packets = DROP_LINES / DROP_SLICE_LINES * slices;
+    raw_lines = DROP_SLOTS - 1 - packets;
+    $display("[tb] case: NUM_ENCODERS %0d, stream %0d with %0d encoders and %0d halves, raw %0dx%0d in %0d packets, compressed %0dx%0d in %0d slices a row of %0d bytes and %0d packets a frame",
+             id_value[15:8], s, stream_encoders(s), stream_halves(s, width), DROP_RAW_WIDTH, raw_lines, raw_lines,
+             width, DROP_LINES, slices, budget, packets);
+
+    // hold the MAC and leave the raw frame in its slots
+    mac_hold_low = 1'b1;
+    program_raw(s, DROP_RAW_WIDTH, raw_lines, DROP_RAW_PGROUPS);
+    raw_pattern = next_src_frame[s];
+    queue_drop_frame(s, DROP_RAW_WIDTH, raw_lines, first, last);
+    wait_after_beat(s, last, 200);
+
+    // switch to compressed through off
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_OFF));
+    for (int row = 0; row < DROP_LINES / DROP_SLICE_LINES; row++)
+      program_budget(s, row, width, DROP_SLICE_LINES, budget);
+    program_coded(s, width, DROP_LINES, DROP_SLICE_LINES, DROP_CODED_BYTES);
+
+    // send frame A into all slots but one
+    queue_drop_frame(s, width, DROP_LINES, first, last);
+    wait_after_beat(s, last, DROP_GAP);
+    $display("[tb] frame A: %0d beats taken from cycle %0d in %0d cycles, %0d of %0d slots in use", last - first + 1,
+             take_cycle[s][first], beats_took(s, first, last), raw_lines + packets, DROP_SLOTS);
+
+    // send frame B, whose first slice takes the last slot
+    queue_drop_frame(s, width, DROP_LINES, first, last);
+    wait_after_beat(s, last, DROP_GAP);
+    $display("[tb] frame B: %0d beats taken from cycle %0d in %0d cycles", last - first + 1, take_cycle[s][first],
+             beats_took(s, first, last));
+    if (beats_took(s, first, last) <= last - first + 1)
+      report_error("frame B taken at one beat a cycle, so it was dropped at its start of frame and never reached the packer");
+    check_overflow_bit(s, 1'b1, "after frame B behind the held MAC");
+    reg_write(16'h0004, 32'(1 << s));
+
+    // release the MAC and expect the raw frame and A, nothing of B
+    k = frames[s].size();
+    mac_hold_low = 1'b0;
+    $display("[tb] mac_tready high from cycle %0d", cyc);
+    repeat (DROP_GAP) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+    close_open_frames(s);
+    received = frames[s].size() - k;
+    $display("[tb] after the release: %0d frames, %0d packets", received, packets_seen[s]);
+    if (received < 2) begin
+      report_error($sformatf("stream %0d: %0d frames after the release, expected the raw frame and frame A", s, received));
+    end else begin
+      build_raw_frame(s, raw_pattern, DROP_RAW_WIDTH, raw_lines, DROP_RAW_PGROUPS);
+      if (!frame_matches(s, k, 1'b0, 0))
+        report_error($sformatf("stream %0d: raw frame held in the slots arrived as %s", s, frame_summary(s, k)));
+      check_whole_coded(s, k + 1, packets, "frame A");
+      if (received > 2)
+        report_error($sformatf("stream %0d: %0d packets of frame B were sent, expected it dropped whole", s,
+                               packets_seen[s] - raw_lines - packets));
+    end
+
+    // send four more frames, each to arrive whole
+    for (int f = 0; f < DROP_LATER; f++) begin
+      k = frames[s].size();
+      queue_drop_frame(s, width, DROP_LINES, first, last);
+      wait_after_beat(s, last, DROP_GAP);
+      close_open_frames(s);
+      received = frames[s].size() - k;
+      $display("[tb] later frame %0d: %0d beats taken from cycle %0d in %0d cycles, %0d frames received, %0d packets",
+               f, last - first + 1, take_cycle[s][first], beats_took(s, first, last), received,
+               received > 0 ? frames[s][k].count : 0);
+      if (received != 1)
+        report_error($sformatf("stream %0d: later frame %0d after the overflow arrived as %0d frames, its %0d beats taken in %0d cycles",
+                               s, f, received, last - first + 1, beats_took(s, first, last)));
+      else
+        check_whole_coded(s, k, packets, $sformatf("later frame %0d", f));
+    end
+    check_overflow_bit(s, 1'b0, "after the later frames");
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // marker of a compressed frame cut after a slice of its row has closed
+
+  // The source sends line 0 of a two-line frame but its last beat, so every slice of row 0 has
+  // started and all but the one due that beat have closed. The next frame's start of frame cuts it.
+  localparam int CLOSED_LINES = 2;
+  localparam int CLOSED_CODED_BYTES = 10;
+  localparam int CLOSED_GAP = 3000;
+  localparam int CLOSED_HOLD_TAIL = 500;
+  localparam int CLOSED_OTHER = 1;
+  localparam int CLOSED_OTHER_LEAD = 400;
+
+  // With two or three encoders, slices of four packets fill the eight slots before the cut and the
+  // cut frame overflows on its own, so those cases keep to three packets a slice.
+  int closed_budgets [2] = '{24, 28};
+  int closed_half_budgets [2] = '{24, 40};
+
+  // One trial, with mac_tready high throughout or held low across the cut. Before a held cut
+  // stream 1 sends one raw packet, which the held MAC keeps at the output. The cut frame's last
+  // packet then waits in the queue while the cutting frame fills the free slots and overflows, so
+  // a late mark of the cut frame would be taken over by the overflow's late mark before it reached
+  // its packet. Only an exact mark survives.
+  task automatic cutclosed_trial(int s, int width, int budget, bit hold);
+    int first;
+    int sof;
+    int last;
+    int beat;
+    int open_key;
+    int slices;
+    int count;
+    int last_bytes;
+    int start;
+    int key;
+    int flags;
+    int index;
+    int final_packet;
+    int marked;
+    int cutting;
+    int cut [$];
+    int next_index [SLICE_KEYS];
+    int bytes [SLICE_KEYS];
+    bit closed [SLICE_KEYS];
+    longint held_from;
+    string trial;
+    logic [31:0] status;
+    trial = $sformatf("B = %0d, MAC %s", budget, hold ? "held across the cut" : "ready");
+    slices = stream_encoders(s) * stream_halves(s, width);
+    count = (budget + CLOSED_CODED_BYTES - 1) / CLOSED_CODED_BYTES;
+    last_bytes = budget - (count - 1) * CLOSED_CODED_BYTES;
+
+    // name the slice that the missing beat was due to
+    beat = width / 2 - 1;
+    open_key = 2 * (beat % stream_encoders(s)) +
+               (stream_halves(s, width) == 2 && beat / stream_encoders(s) >= width / stream_encoders(s) / 4);
+    for (int row = 0; row < CLOSED_LINES; row++)
+      program_budget(s, row, width, 1, budget);
+
+    // queue line 0 but its last beat, and hold the cutting frame back
+    start = pkts.size();
+    first = src_beat[s].size();
+    queue_faulty_frame(s, width, CLOSED_LINES, beat, 1'b0);
+    sof = src_beat[s].size();
+    queue_frame(s, next_src_frame[s], width, CLOSED_LINES);
+    last = src_beat[s].size() - 1;
+    beat_offset[s][sof] = MARK_FAR;
+
+    // release the cutting frame CLOSED_GAP cycles after the cut frame's last beat
+    while (!take_cycle[s].exists(sof - 1))
+      @(posedge clk);
+    beat_offset[s][sof] = take_cycle[s][sof - 1] + CLOSED_GAP - pace_base_cyc;
+
+    // hold the MAC on a packet of stream 1 across the cut
+    if (hold) begin
+      wait_after_beat(s, sof - 1, CLOSED_GAP - CLOSED_OTHER_LEAD);
+      send_raw_frame(CLOSED_OTHER, DROP_RAW_WIDTH, 1, DROP_RAW_PGROUPS);
+      wait_after_beat(CLOSED_OTHER, src_beat[CLOSED_OTHER].size() - 1, 0);
+      mac_hold_low = 1'b1;
+      held_from = cyc;
+      wait_after_beat(s, last, CLOSED_HOLD_TAIL);
+      mac_hold_low = 1'b0;
+      $display("[tb] %s: mac_tready low from cycle %0d to %0d", trial, held_from, cyc);
+    end
+    wait_after_beat(s, last, 0);
+    $display("[tb] %s: cut frame of %0d beats taken from cycle %0d to %0d, start of frame at cycle %0d, slice of encoder %0d half %0d left open",
+             trial, beat, take_cycle[s][first], take_cycle[s][sof - 1], take_cycle[s][sof], open_key / 2, open_key % 2);
+    wait_drained(1000);
+    close_open_frames(s);
+
+    // split off the cut frame's packets, those of row 0 up to each slice's last
+    for (int i = 0; i < SLICE_KEYS; i++) begin
+      next_index[i] = 0;
+      bytes[i] = 0;
+      closed[i] = 1'b0;
+    end
+    cutting = 0;
+    for (int p = start; p < pkts.size(); p++) begin
+      if (pkts[p].stream != s)
+        continue;
+      flags = payload_byte(p, 2);
+      key = 8 * payload_byte(p, 3) + 2 * ((flags >> 2) & 3) + ((flags >> 1) & 1);
+      if (key >= 8 || closed[key]) begin
+        cutting++;
+        continue;
+      end
+      cut.push_back(p);
+      index = payload_word(p, 4);
+      if (index != next_index[key] || ((flags >> 6) & 1) != (index == count - 1) ||
+          payload_word(p, 6) != (index == count - 1 ? last_bytes : CLOSED_CODED_BYTES))
+        report_error($sformatf("%s: %s of the cut frame is packet %0d with %0d coded bytes and last-packet flag %0d, expected packet %0d of %0d",
+                               trial, packet_name(p), index, payload_word(p, 6), (flags >> 6) & 1, next_index[key],
+                               count));
+      next_index[key] = index + 1;
+      bytes[key] += payload_word(p, 6);
+      closed[key] = ((flags >> 6) & 1) == 1;
+    end
+
+    // check one whole slice of B bytes for each encoder and half
+    for (int e = 0; e < stream_encoders(s); e++)
+      for (int h = 0; h < stream_halves(s, width); h++)
+        if (bytes[2 * e + h] != budget || !closed[2 * e + h])
+          report_error($sformatf("%s: cut frame's slice of encoder %0d half %0d sent %0d coded bytes in %0d packets, closed %0d, budget %0d",
+                                 trial, e, h, bytes[2 * e + h], next_index[2 * e + h], closed[2 * e + h], budget));
+    if (cut.size() != slices * count)
+      report_error($sformatf("%s: cut frame of %0d packets, expected %0d slices of %0d", trial, cut.size(), slices, count));
+
+    // check the marker on the last packet only
+    final_packet = -1;
+    marked = 0;
+    foreach (cut[i]) begin
+      if (final_packet < 0 || pkts[cut[i]].seq_number > pkts[final_packet].seq_number)
+        final_packet = cut[i];
+      marked += pkts[cut[i]].marker;
+    end
+    if (final_packet < 0) begin
+      report_error($sformatf("%s: no packet of the cut frame was sent", trial));
+      return;
+    end
+    flags = payload_byte(final_packet, 2);
+    $display("[tb] %s: cut frame of %0d packets, %0d marked, last %s from encoder %0d half %0d with marker %0d, cutting frame sent %0d",
+             trial, cut.size(), marked, packet_name(final_packet), (flags >> 2) & 3, (flags >> 1) & 1,
+             pkts[final_packet].marker, cutting);
+    if (2 * ((flags >> 2) & 3) + ((flags >> 1) & 1) != open_key || ((flags >> 6) & 1) != 1)
+      report_error($sformatf("%s: the cut frame's last packet %s is not the last of the slice left open", trial,
+                             packet_name(final_packet)));
+    if (!pkts[final_packet].marker)
+      report_error($sformatf("%s: the cut frame's last packet %s lacks the RTP marker", trial, packet_name(final_packet)));
+    if (marked - pkts[final_packet].marker > 0)
+      report_error($sformatf("%s: %0d packets of the cut frame other than its last carry the RTP marker", trial,
+                             marked - pkts[final_packet].marker));
+
+    // check the cut-short bit and no marker error
+    reg_read(16'h0004, status);
+    $display("[tb] %s: IRQ_STATUS 0x%08h", trial, status);
+    if (status[8 + s] !== 1'b1 || status[4 + s] !== 1'b0)
+      report_error($sformatf("%s: IRQ_STATUS 0x%08h after the cut, expected the cut-short bit and no marker error", trial,
+                             status));
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_cutclosed();
+    int s;
+    int width;
+    s = 0;
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+    allow_open_frames = 1'b1;
+    fixed_mode[s] = MODE_CODED;
+
+    power_on_reset();
+    check_id();
+    program_template(s);
+    program_template(CLOSED_OTHER);
+    program_raw(CLOSED_OTHER, DROP_RAW_WIDTH, 1, DROP_RAW_PGROUPS);
+
+    // size the case from the encoder count, one with two halves or two or three encoders
+    width = stream_encoders(s) == 1 ? 1944 : 72;
+    $display("[tb] case: NUM_ENCODERS %0d, stream %0d with %0d encoders and %0d halves, compressed %0dx%0d, one line a slice, %0d coded bytes a packet",
+             id_value[15:8], s, stream_encoders(s), stream_halves(s, width), width, CLOSED_LINES, CLOSED_CODED_BYTES);
+    program_coded(s, width, CLOSED_LINES, 1, CLOSED_CODED_BYTES);
+    pace_base_cyc = cyc;
+    for (int hold = 0; hold < 2; hold++)
+      for (int i = 0; i < 2; i++)
+        cutclosed_trial(s, width, stream_encoders(s) == 1 ? closed_half_budgets[i] : closed_budgets[i], hold);
+    judge_stream(CLOSED_OTHER);
+    latency_figures();
+  endtask
