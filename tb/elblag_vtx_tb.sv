@@ -1837,6 +1837,7 @@ module elblag_vtx_tb;
       "framesettings": run_framesettings();
       "modeback": run_modeback();
       "keptbank": run_keptbank();
+      "markpatch": run_markpatch();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -4856,3 +4856,222 @@
       report_error($sformatf("packet buffer overflow on streams 0x%h", status[3:0]));
     latency_figures();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // late mark of an overflow arriving as the last one is applied
+
+  // Each case resets the core and sends four frames of one line on stream 0. A short frame and
+  // frame 2 arrive behind a held MAC, and frame 2 overflows. The short frame has a smaller budget,
+  // so that frame 2 still completes a few packets. The MAC is released a swept number of cycles
+  // before frame 3 starts, and frame 3 overflows while frame 2's packets drain, so that its late
+  // mark meets frame 2's at the MAC output. Frame 4 follows 600 cycles after frame 3.
+  // With one encoder the link outruns a slice of 21-byte packets, so that case sends 8-byte packets
+  // of a 600-byte slice instead.
+  localparam int PATCH_FRAMES = 4;
+  localparam int PATCH_WIDTH = 144;
+  localparam int PATCH_FRAME_NS = 100_000;
+  localparam int PATCH_NEXT_CYCLES = 600;
+  localparam int PATCH_SETTLE_CYCLES = 400;
+  localparam longint PATCH_FAR = 64'd1 << 40;
+
+  int patch_coded_bytes;
+  int patch_budget;
+  int patch_first_budget;
+  int patch_gap_first;
+  int patch_gap_last;
+  int patch_taken_over = 0;
+  int patch_both_marked = 0;
+  int patch_frame3_unmarked = 0;
+  bit patch_watch_on = 1'b0;
+
+  // End stream 0's open frame at the first packet of the next one
+  // A compressed frame can lose its marker to the next frame's late mark. Its packets are then
+  // closed as a frame once a packet with another RTP timestamp is on the port, before that packet
+  // is filed, so that the next frame's slices do not land in the unmarked one.
+  always @(negedge clk) begin
+    int unsigned stamp;
+    int p;
+    if (patch_watch_on && in_packet && mac_bytes.size() >= 50 && pend_count[0] > 0 &&
+        pend_pkts[0][pend_base[0]].size() > 0) begin
+      stamp = {mac_bytes[46], mac_bytes[47], mac_bytes[48], mac_bytes[49]};
+      p = pend_pkts[0][pend_base[0]][0];
+      if (pkts[p].timestamp != stamp) begin
+        pend_ended[0][pend_base[0]] = 1'b1;
+        flush_frame(0, 1'b0);
+      end
+    end
+  end
+
+  task automatic program_patch_stream(int s, int budget);
+    program_template(s);
+    reg_write(stream_addr(s, 16'h10), 32'(PATCH_FRAME_NS));
+    program_budget(s, 0, PATCH_WIDTH, 1, budget);
+    program_coded(s, PATCH_WIDTH, 1, 1, patch_coded_bytes);
+  endtask
+
+  // Judge the packets of one case, p0 the first, grouped by RTP timestamp into frames 1 to 4
+  function automatic void judge_patch_case(int s, int gap, int p0, longint sof3);
+    int count [PATCH_FRAMES];
+    int last [PATCH_FRAMES];
+    int early_marks [PATCH_FRAMES];
+    int full [PATCH_FRAMES];
+    int n;
+    string label;
+    for (int f = 0; f < PATCH_FRAMES; f++) begin
+      count[f] = 0;
+      last[f] = -1;
+      early_marks[f] = 0;
+      full[f] = stream_encoders(s) *
+                (((f == 0 ? patch_first_budget : patch_budget) + patch_coded_bytes - 1) / patch_coded_bytes);
+    end
+    for (int p = p0; p < pkts.size(); p++) begin
+      n = timestamp_number(s, -1, pkts[p].timestamp, PATCH_FRAMES - 1);
+      if (n < 0) begin
+        report_error($sformatf("gap %0d, %s: RTP timestamp %0d belongs to none of the case's frames", gap,
+                               packet_name(p), pkts[p].timestamp));
+        continue;
+      end
+      if (last[n] >= 0 && pkts[last[n]].marker)
+        early_marks[n]++;
+      if (last[n] >= 0 && p != last[n] + 1)
+        report_error($sformatf("gap %0d, %s: frame %0d continues after another frame's packets", gap, packet_name(p),
+                               n + 1));
+      count[n]++;
+      last[n] = p;
+    end
+    $display("[tb] gap %0d: packets of frames 1 to 4: %0d %0d %0d %0d of %0d %0d %0d %0d, last marked %0d %0d %0d %0d",
+             gap, count[0], count[1], count[2], count[3], full[0], full[1], full[2], full[3],
+             last[0] >= 0 && pkts[last[0]].marker, last[1] >= 0 && pkts[last[1]].marker,
+             last[2] >= 0 && pkts[last[2]].marker, last[3] >= 0 && pkts[last[3]].marker);
+
+    // Check the case as planned: frame 1 whole, frames 2 and 3 overflowed after at least one packet
+    if (count[0] != full[0])
+      report_error($sformatf("gap %0d: frame 1 sent %0d of %0d packets, it must fit whole", gap, count[0], full[0]));
+    for (int f = 1; f < 3; f++) begin
+      if (count[f] == 0 || count[f] >= full[f])
+        report_error($sformatf("gap %0d: frame %0d sent %0d of %0d packets, the case needs it to overflow after at least one",
+                               gap, f + 1, count[f], full[f]));
+    end
+    if (count[3] == 0)
+      report_error($sformatf("gap %0d: frame 4 sent no packet, the stream did not resume at its start of frame", gap));
+
+    // Check the marker on the last packet sent of each frame and on no other
+    for (int f = 0; f < PATCH_FRAMES; f++) begin
+      if (early_marks[f] > 0)
+        report_error($sformatf("gap %0d: %0d packets of frame %0d carry the RTP marker before its last", gap,
+                               early_marks[f], f + 1));
+      if (last[f] < 0 || pkts[last[f]].marker)
+        continue;
+      label = packet_name(last[f]);
+
+      // Frame 3's late mark can take frame 2's over, but not before frame 3 has started.
+      if (f == 1 && pkts[last[f]].first_cycle + 5 > sof3) begin
+        patch_taken_over++;
+        $display("[tb] gap %0d: frame 2's last packet (%s) unmarked, its late mark taken over by frame 3's", gap,
+                 label);
+        continue;
+      end
+      if (f == 2)
+        patch_frame3_unmarked++;
+      report_error($sformatf("gap %0d, %s: last packet sent of frame %0d (%0d of %0d packets) lacks the RTP marker", gap,
+                             label, f + 1, count[f], full[f]));
+    end
+    if (last[1] >= 0 && last[2] >= 0 && pkts[last[1]].marker && pkts[last[2]].marker)
+      patch_both_marked++;
+  endfunction
+
+  task automatic patch_case(int s, int gap);
+    int first [PATCH_FRAMES];
+    int p0;
+    longint ready_cyc;
+    longint sof3;
+    logic [31:0] status;
+
+    // Reset the core and program the short frame's budget
+    mac_hold_low = 1'b1;
+    power_on_reset();
+    abandon_open_frames();
+    next_sequence[s] = 0;
+    program_patch_stream(s, patch_first_budget);
+    p0 = pkts.size();
+
+    // Send frames 1 and 2 behind the held MAC, frame 2 on the full budget
+    // Every case codes the same four pictures, so that only the timing moves.
+    for (int f = 0; f < PATCH_FRAMES; f++) begin
+      first[f] = src_beat[s].size();
+      queue_frame(s, f, PATCH_WIDTH, 1);
+      if (f > 0)
+        beat_offset[s][first[f]] = PATCH_FAR;
+    end
+    while (!take_cycle[s].exists(first[1] - 1))
+      @(posedge clk);
+    program_budget(s, 0, PATCH_WIDTH, 1, patch_budget);
+    beat_offset[s][first[1]] = cyc - pace_base_cyc;
+    while (!take_cycle[s].exists(first[2] - 1))
+      @(posedge clk);
+    repeat (PATCH_SETTLE_CYCLES) begin
+      @(posedge clk);
+      last_progress_cyc = cyc;
+    end
+
+    // Release the MAC, then start frame 3 gap cycles later and frame 4 after it
+    mac_hold_low = 1'b0;
+    while (mac_tready !== 1'b1)
+      @(posedge clk);
+    ready_cyc = cyc;
+    beat_offset[s][first[2]] = ready_cyc + gap - 1 - pace_base_cyc;
+    while (!take_cycle[s].exists(first[2]))
+      @(posedge clk);
+    sof3 = take_cycle[s][first[2]];
+    beat_offset[s][first[3]] = sof3 + PATCH_NEXT_CYCLES - pace_base_cyc;
+    $display("[tb] gap %0d: mac_tready high from cycle %0d, frame 3 taken at cycle %0d", gap, ready_cyc, sof3);
+    if (sof3 - ready_cyc != gap)
+      report_error($sformatf("gap %0d: frame 3 taken %0d cycles after mac_tready rose", gap, sof3 - ready_cyc));
+    wait_drained(800);
+    abandon_open_frames();
+    judge_patch_case(s, gap, p0, sof3);
+
+    reg_read(16'h0004, status);
+    if (status != 32'(1 << s))
+      report_error($sformatf("gap %0d: IRQ_STATUS 0x%08h after two overflows on stream %0d, expected 0x%08h", gap,
+                             status, s, 32'(1 << s)));
+  endtask
+
+  task automatic run_markpatch();
+    watchdog_limit = 1000000;
+    record_takes = 1'b1;
+    allow_open_frames = 1'b1;
+    fixed_mode[0] = MODE_CODED;
+    patch_watch_on = 1'b1;
+
+    power_on_reset();
+    check_id();
+
+    // Choose the settings and the sweep by the stream's encoder count
+    if (stream_encoders(0) == 1) begin
+      patch_coded_bytes = 8;
+      patch_budget = 600;
+      patch_first_budget = 24;
+      patch_gap_first = 68;
+      patch_gap_last = 96;
+    end else begin
+      patch_coded_bytes = 21;
+      patch_budget = 75;
+      patch_first_budget = 42;
+      patch_gap_first = 40;
+      patch_gap_last = 64;
+    end
+    $display("[tb] stream 0: %0d encoders, %0d pixels a line, B = %0d (first frame %0d), %0d coded bytes a packet",
+             stream_encoders(0), PATCH_WIDTH, patch_budget, patch_first_budget, patch_coded_bytes);
+    $display("[tb] frame 3 starts %0d to %0d cycles after mac_tready rises", patch_gap_first, patch_gap_last);
+
+    for (int gap = patch_gap_first; gap <= patch_gap_last; gap++)
+      patch_case(0, gap);
+
+    // Check that the sweep crosses from both marks kept to frame 3's taking over
+    $display("[tb] %0d cases: both marks kept in %0d, frame 2's taken over in %0d, frame 3 unmarked in %0d",
+             patch_gap_last - patch_gap_first + 1, patch_both_marked, patch_taken_over, patch_frame3_unmarked);
+    if (patch_both_marked == 0 || patch_taken_over == 0)
+      report_error("the sweep does not reach both sides of the cycle in which the two late marks meet");
+    latency_figures();
+  endtask
