@@ -1838,6 +1838,7 @@ module elblag_vtx_tb;
       "modeback": run_modeback();
       "keptbank": run_keptbank();
       "markpatch": run_markpatch();
+      "rawdoublecut": run_rawdoublecut();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

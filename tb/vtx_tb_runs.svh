@@ -5075,3 +5075,164 @@
       report_error("the sweep does not reach both sides of the cycle in which the two late marks meet");
     latency_figures();
   endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // raw starts of frame right behind a cut
+
+  // Part 1 sends three frames of a raw 2x2 stream, one beat a line and one pgroup a packet, behind
+  // a held MAC. Frame A is its start-of-frame beat alone, frame B 80 cycles later the same, and
+  // frame C follows B's beat at once, so that B and C each cut a frame at a line end. Part 2 cuts a
+  // frame of 96x2 in line 1, and the cutting frame in line 0 one to six beats later, back to back.
+  // Its packets of 24 pgroups take the link about as long as their beats take the input, so that
+  // no slot runs out.
+  localparam int DOUBLE_GAP = 80;
+  localparam int DOUBLE_RELEASE = 200;
+  localparam int MIDCUT_WIDTH = 96;
+  localparam int MIDCUT_LINES = 2;
+  localparam int MIDCUT_PGROUPS = 24;
+  localparam int MIDCUT_FIRST_BEATS = MIDCUT_WIDTH / 2 + 30;
+  localparam int MIDCUT_SECOND_MAX = 6;
+
+  // tready of stream 0 while it is raw
+  // It may be low only in the cycle after the transfer of a start of frame that cut a frame, and
+  // the source then holds the next beat.
+  bit cut_ready_on = 1'b0;
+  int cut_ready_due = 0;
+  int cut_ready_taken = 0;
+  bit cut_ready_excused = 1'b0;
+  int cut_ready_low = 0;
+  int cut_sofs = 0;
+
+  always @(posedge clk) begin
+    bit take;
+    if (cut_ready_on) begin
+      take = vid_valid[0] && vid_ready[0] === 1'b1;
+      if (vid_ready[0] !== 1'b1 && cut_ready_excused) begin
+        cut_ready_low++;
+      end else if (vid_ready[0] !== 1'b1) begin
+        report_error($sformatf("stream 0 raw: tready low at cycle %0d, %0d beats into a frame of %0d, not after a cutting start of frame",
+                               cyc, cut_ready_taken, cut_ready_due));
+      end
+      cut_ready_excused = take && vid_user[0][0] && cut_ready_taken > 0 && cut_ready_taken < cut_ready_due;
+      if (cut_ready_excused)
+        cut_sofs++;
+      if (take)
+        cut_ready_taken = vid_user[0][0] ? 1 : cut_ready_taken + 1;
+    end
+  end
+
+  // Restart stream 0 raw, clear LATENCY and watch tready from the restart on
+  task automatic restart_cut_stream(int width, int lines, int pgroups);
+    cut_ready_on = 1'b0;
+    program_raw(0, width, lines, pgroups);
+    reg_write(16'h000c, 32'h0000_0000);
+    cut_ready_due = width / 2 * lines;
+    cut_ready_taken = 0;
+    cut_ready_excused = 1'b0;
+    cut_ready_on = 1'b1;
+  endtask
+
+  // Read the longest raw path since the restart and the status bits of the cuts
+  task automatic check_cut_part(string what);
+    logic [31:0] latency;
+    logic [31:0] status;
+    reg_read(16'h000c, latency);
+    $display("[tb] %s: LATENCY raw path %0d cycles, limit %0d", what, latency[3:0], RAW_PATH_LIMIT);
+    if (latency[3:0] == 0 || latency[3:0] > RAW_PATH_LIMIT)
+      report_error($sformatf("%s: LATENCY raw path %0d cycles, limit %0d", what, latency[3:0], RAW_PATH_LIMIT));
+    reg_read(16'h0004, status);
+    if (status != 32'h0000_0100)
+      report_error($sformatf("%s: IRQ_STATUS 0x%08h after frames cut short on stream 0, expected 0x00000100", what,
+                             status));
+    reg_write(16'h0004, status);
+  endtask
+
+  task automatic run_rawdoublecut();
+    int a;
+    int b;
+    int c;
+    int p;
+    int k;
+    int sofs;
+    longint after;
+    watchdog_limit = 200000;
+    record_takes = 1'b1;
+
+    power_on_reset();
+    check_id();
+    program_template(0);
+    pace_base_cyc = cyc;
+
+    // Part 1: A alone, then B and C back to back, each cutting at a line end
+    mac_hold_low = 1'b1;
+    restart_cut_stream(2, 2, 1);
+    a = src_beat[0].size();
+    add_spec(0, next_src_frame[0], 2, 1, 1, 1'b1, 1, 1, 1'b1, 1'b0, 0, 1'b0);
+    queue_faulty_frame(0, 2, 2, 1, 1'b0);
+    b = src_beat[0].size();
+    add_spec(0, next_src_frame[0], 2, 1, 1, 1'b1, 1, 1, 1'b1, 1'b0, 0, 1'b0);
+    queue_faulty_frame(0, 2, 2, 1, 1'b0);
+    c = src_beat[0].size();
+    send_raw_frame(0, 2, 2, 1);
+    beat_offset[0][b] = MARK_FAR;
+    beat_offset[0][a] = cyc + 10 - pace_base_cyc;
+    while (!take_cycle[0].exists(a))
+      @(posedge clk);
+    beat_offset[0][b] = take_cycle[0][a] + DOUBLE_GAP - pace_base_cyc;
+    while (!source_done(0) || vid_valid[0])
+      @(posedge clk);
+    $display("[tb] part 1: A taken at cycle %0d, B %0d idle cycles later, C's beats at cycles %0d and %0d",
+             take_cycle[0][a], take_cycle[0][b] - take_cycle[0][a] - 1, take_cycle[0][c], take_cycle[0][c + 1]);
+    if (take_cycle[0][b] - take_cycle[0][a] - 1 != DOUBLE_GAP)
+      report_error($sformatf("part 1: B taken %0d idle cycles after A, the case wants %0d",
+                             take_cycle[0][b] - take_cycle[0][a] - 1, DOUBLE_GAP));
+    repeat (DOUBLE_RELEASE) @(posedge clk);
+    mac_hold_low = 1'b0;
+    wait_drained(300);
+    check_cut_part("part 1");
+
+    // Check the marker of A and B, whose last packets leave well after the cuts
+    k = frames[0].size() - 3;
+    for (int f = 0; f < 2 && k >= 0; f++) begin
+      p = canon[0][frames[0][k + f].first + frames[0][k + f].count - 1];
+      after = pkts[p].first_cycle - take_cycle[0][f == 0 ? b : c];
+      $display("[tb] part 1: frame %s ends with %s, first MAC beat %0d cycles after the start of frame that cut it, marker %0d",
+               f == 0 ? "A" : "B", packet_name(p), after, pkts[p].marker);
+      if (after <= CUT_PICK_CYCLES)
+        report_error($sformatf("part 1: frame %s's last packet left %0d cycles after the cut, the case needs more than %0d",
+                               f == 0 ? "A" : "B", after, CUT_PICK_CYCLES));
+      if (!pkts[p].marker)
+        report_error($sformatf("part 1, %s: frame %s was cut at a line end and its last packet lacks the RTP marker",
+                               packet_name(p), f == 0 ? "A" : "B"));
+    end
+    if (k < 0)
+      report_error($sformatf("part 1: %0d frames received, expected A, B and C", frames[0].size()));
+
+    // Part 2: mid-line cuts with the cutting frame cut again
+    for (int second = 1; second <= MIDCUT_SECOND_MAX; second++) begin
+      restart_cut_stream(MIDCUT_WIDTH, MIDCUT_LINES, MIDCUT_PGROUPS);
+      sofs = cut_sofs;
+      add_spec(0, next_src_frame[0], MIDCUT_WIDTH, MIDCUT_LINES, MIDCUT_PGROUPS, 1'b1, MIDCUT_LINES, MIDCUT_PGROUPS,
+               1'b1, 1'b1, 4, 1'b0);
+      queue_faulty_frame(0, MIDCUT_WIDTH, MIDCUT_LINES, MIDCUT_FIRST_BEATS, 1'b0);
+      add_spec(0, next_src_frame[0], MIDCUT_WIDTH, MIDCUT_LINES, MIDCUT_PGROUPS, 1'b1, MIDCUT_LINES, MIDCUT_PGROUPS,
+               1'b1, 1'b1, (second + MIDCUT_PGROUPS - 1) / MIDCUT_PGROUPS, 1'b0);
+      queue_faulty_frame(0, MIDCUT_WIDTH, MIDCUT_LINES, second, 1'b0);
+      send_raw_frame(0, MIDCUT_WIDTH, MIDCUT_LINES, MIDCUT_PGROUPS);
+      wait_drained(300);
+      if (cut_sofs - sofs != 2)
+        report_error($sformatf("part 2, %0d beats: %0d cutting starts of frame seen, expected 2", second,
+                               cut_sofs - sofs));
+      check_cut_part($sformatf("part 2, second frame cut after %0d beats", second));
+    end
+    cut_ready_on = 1'b0;
+
+    // Check every frame's packets and markers
+    judge_stream(0);
+    $display("[tb] stream 0: %0d packets, %0d frames, %0d cutting starts of frame, tready low in %0d cycles after them",
+             packets_seen[0], frames[0].size(), cut_sofs, cut_ready_low);
+    if (cut_sofs != 2 + 2 * MIDCUT_SECOND_MAX)
+      report_error($sformatf("%0d cutting starts of frame seen, the run sends %0d", cut_sofs, 2 + 2 * MIDCUT_SECOND_MAX));
+    latency_figures();
+  endtask
