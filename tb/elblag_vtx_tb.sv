@@ -1839,6 +1839,8 @@ module elblag_vtx_tb;
       "keptbank": run_keptbank();
       "dropopen": run_dropopen();
       "cutclosed": run_cutclosed();
+      "markpatch": run_markpatch();
+      "rawdoublecut": run_rawdoublecut();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
