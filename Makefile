@@ -27,7 +27,7 @@ export RESULTS_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := constraints/layout.sdc
 
-.PHONY: synth floorplan place cts groute route final ci_flow views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture layout_picture clean FORCE
+.PHONY: bench_wide synth floorplan place cts groute route final ci_flow views signoff clock_report bus_slack worst_paths trial_synth scan_check reset_check early check lint bench read_sweep formal ci picture layout_picture clean FORCE
 
 # Stamps of each stage's inputs, rewritten only when their content changes
 # A stage then runs again when a script, constraint or setting it reads has changed in content,
@@ -147,6 +147,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) bus_slack BUS_SPEF=build/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	$(MAKE) worst_paths || status=1; \
 	$(MAKE) bench BENCH_TEST=framenum || status=1; \
+	$(MAKE) bench_wide || status=1; \
 	exit $$status
 
 # Clock arrival at the port registers of the routed block against the mean, at both corners
@@ -207,12 +208,21 @@ FORMAL_TIMEOUT ?= 3600
 formal:
 	python3 formal/run_proofs.py --out $(FORMAL_BUILD) --timeout $(FORMAL_TIMEOUT) $(FORMAL_ARGS) $(FORMAL_PROOFS)
 
+# Directed runs of release 3.1's faults at ten encoders, where stream 0 has three of them. The
+# sign-off benches run them at the released four.
+WIDE_RUNS = dropopen markpatch cutclosed rawdoublecut
+bench_wide:
+	for run in $(WIDE_RUNS); do \
+	  $(MAKE) bench BENCH_TEST=$$run BENCH_ENCODERS=10 || exit 1; \
+	done
+
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
 # netlist simulations, routing, and equivalence of the routed netlist
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
 	$(MAKE) bench BENCH_TEST=framenum
+	$(MAKE) bench_wide
 	$(MAKE) ci_flow
 
 ci_flow:

@@ -69,3 +69,19 @@ plusargs = [
   "+test=modeback",
   "+test=keptbank",
 ]
+
+# Directed runs of the faults that release 3.1 mends: a frame dropped whole with a slice open, a
+# late mark that meets the patch of the one before, a cut after some slices of the row ended, and
+# a raw cut right behind another. Each picks its case from the encoder count, and make ci and make
+# signoff also run them at ten encoders.
+[[extra_bench]]
+top = "elblag_vtx_tb"
+files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=dropopen",
+  "+test=markpatch",
+  "+test=cutclosed",
+  "+test=rawdoublecut",
+]
