@@ -21,7 +21,9 @@ ECO's new runs found. The plan ran a start of frame let in at the edge after the
 old mode. The ECO as built drops it instead (row F-9), and that change had no review of its own.
 Rows H-1 to H-10 belong to release 3.0: seven faults seen at the ports of release 2.1, which it
 mends in the RTL, and what mending them found. The mends of H-1 to H-7 had no review by anyone
-outside their work. Every fix is part of *Elblag-VTX specification*.
+outside their work. Rows I-1 to I-4 belong to release 3.1: four faults that directed runs showed
+in release 3.0's RTL, mended before its layout, again with no review outside their work. Every
+fix is part of *Elblag-VTX specification*.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are named by stage.
 
@@ -639,6 +641,34 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - The wait for the drain begins at the dropped start of frame unless the stream has
        drained already.
      - ``modeback``
+   * - I-1
+     - A compressed frame dropped for want of a slot while another slice of it was open was not
+       reported as dropped whole. The ingest kept its settings bank, and the stream dropped every
+       later frame that would load that bank until a core reset.
+     - serious
+     - The coded packer reports a frame dropped whole whenever none of its packets had closed,
+       open slices or not.
+     - ``dropopen``
+   * - I-2
+     - A late mark that arrived in the cycle in which the MAC output matched the stream's previous
+       mark was cleared with it, so the later frame's last packet left unmarked.
+     - minor
+     - The patch clears the stored mark only if no new mark came in the match cycle.
+     - ``markpatch``
+   * - I-3
+     - A compressed frame cut after some slices of its row had ended normally was marked late,
+       and lost the mark when the next frame's overflow took the stream's late mark over.
+     - minor
+     - The coded packer counts every slice end of the newest row and marks the close that
+       completes it once the row is known to be the last.
+     - ``cutclosed``
+   * - I-4
+     - A raw start of frame one cycle behind another that cut a frame was written at edge 8 of the
+       raw path, because two abort tokens queued ahead of its beat.
+     - serious
+     - A raw stream's ``tready`` is low for one cycle after a start of frame that cuts a frame,
+       so the ingest queue is empty before the next beat.
+     - ``rawdoublecut``
 
 Late compressed packets (W-4)
 =============================
