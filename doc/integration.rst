@@ -9,10 +9,28 @@ and leaves M8 and M9 to the chip. The north edge has no signal pins, and the pow
 block's M7 straps.
 
 Layout figures in these notes are those of layout r20, the routed layout of release 3.0, and of
-its sign-off runs, unless a figure names another run. Sections Release 3.0, Release 2.1 and
+its sign-off runs, unless a figure names another run or layout. Layout r22 of release 3.1 keeps
+r20's floorplan, pins and clock structure. Sections Release 3.1, Release 3.0, Release 2.1 and
 Release 2.0 say what each changes for the chip top.
 The buses inside the block, their stations and their routed slack are given in *Elblag-VTX bus
 plan*.
+
+Release 3.1
+===========
+
+Release 3.1 keeps release 3.0's ports, registers, die and pin places. The LEF abstract that ``make
+views`` writes from layout r22 is byte for byte the one it writes from layout r20. What changes at
+the ports (*Elblag-VTX ports and registers* gives each rule):
+
+* While a stream is raw, ``tready`` is low for one cycle after a start of frame that cuts a frame,
+  so the scaler must be able to hold a raw beat for a cycle. It stays high at every other beat.
+* A compressed frame dropped for want of a slot while one of its slices was open no longer stops
+  the stream. Before, such a stream dropped every later frame until a core reset.
+* A compressed frame cut after some slices of its row had ended carries the marker on its last
+  packet, and a late mark that arrives as the stream's previous late mark is applied is kept.
+
+The timing models and parasitics of layout r22 replace those of r20 as a whole.
+``scripts/check_views`` passed on them.
 
 Release 3.0
 ===========

@@ -157,7 +157,8 @@ it would be 3,800.
      - 1
      - 0.475
 
-A raw stream takes one beat (two pixels) a cycle and is never held back.
+A raw stream takes one beat (two pixels) a cycle and is held back only for the cycle after a start
+of frame that cuts a frame (section Raw path).
 
 Encoder coding
 ==============
