@@ -420,6 +420,24 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 21,898
+   * - r21
+     - fe857c7's RTL (release 3.1), flow of release 3.0
+     - detailed route, fill, GDS
+     - +0.7 (sign-off run s24: +0.2)
+     - 0
+     - +10.3 (s24: +9.6)
+     - 0
+     - 0
+     - not kept
+   * - r22
+     - 33adb81, PTP time inputs left out of the tree stage's hold repair (release 3.1)
+     - detailed route, fill, GDS
+     - +12.7 (sign-off runs s25 and s27: +12.1)
+     - 0
+     - +9.8 (s27: +9.7)
+     - 0
+     - 0
+     - 21,988
 
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
@@ -439,10 +457,12 @@ netlist and layout, layouts e1 to e3, and sign-off runs s7 to s10), `release2.rs
 <release2.rst>`_ (release 2.0: the read side of row E-9, the options' trial synthesis, layouts r11
 to r14, sign-off runs s12 to s16), `eco2.rst <eco2.rst>`_ (ECO 2: the faults F-9, F-10 and E-7,
 the patch, layouts g1 to g10 and sign-off runs s17 to s20), `release3.rst <release3.rst>`_
-(release 3.0: the faults at the ports, layouts r15 to r20 and sign-off runs s21 to s23).
+(release 3.0: the faults at the ports, layouts r15 to r20 and sign-off runs s21 to s23),
+`release3_1.rst <release3_1.rst>`_ (release 3.1: four faults of release 3.0, layouts r21 and
+r22, sign-off runs s24 to s27).
 
-``signoff.csv`` holds the figures of sign-off run s22 (release 3.0, layout r20) under
-``elblag_vtx``, written by ``make signoff SIGNOFF_ARGS=--record`` over those of run s15 (release
-2.0, layout r14), and those of run s19 (ECO 2, layout g10) under ``elblag_vtx_eco``, which no
+``signoff.csv`` holds the figures of sign-off run s27 (release 3.1, layout r22) under
+``elblag_vtx``, written by ``signoff run --record`` with the checks that give them (``--only``)
+over those of run s22 (release 3.0, layout r20), and those of run s19 (ECO 2, layout g10) under ``elblag_vtx_eco``, which no
 configuration at this commit reads. The record check compares later runs, the release runs among
 them, against it.
