@@ -9,9 +9,64 @@ AXI4-Stream to the 25GbE MAC, timed from the chip's PTP time. It is one flat blo
 
 ![Routed layout, 745.8 x 126.4 um die](runs/layout.png)
 
-The picture is the routed block of release 3.0 (layout r20): line RAMs of the four encoder tiles
+The picture is the routed block of release 3.1 (layout r22): line RAMs of the four encoder tiles
 in the north and south rows on the west, the template and the twelve packet-buffer banks on the
 north edge of the east region.
+
+## Release 3.1
+
+Release 3.1 mends four faults that directed runs showed in release 3.0's RTL (review rows I-1 to
+I-4, [runs/release3_1.rst](runs/release3_1.rst)):
+
+- A compressed frame dropped for want of a slot while one of its slices was open is reported as
+  dropped whole, so the stream resumes at its next start of frame instead of dropping every frame
+  until a core reset (I-1).
+- A late mark that arrives in the cycle in which the MAC output matches the stream's previous mark
+  is kept (I-2).
+- A compressed frame cut after some slices of its row had ended is marked exactly (I-3).
+- While a stream is raw, `tready` is low for the cycle after a start of frame that cuts a frame,
+  so a second cut right behind the first still meets the 7-cycle raw path (I-4).
+
+Each fault has a directed run (`dropopen`, `markpatch`, `cutclosed`, `rawdoublecut`) that fails on
+release 3.0's RTL and passes on release 3.1's, at four and at ten encoders. The tree stage of the
+flow now leaves the PTP time inputs to the later hold repairs, which gave back 12 ps of setup on
+those inputs (layout r22). Release 3.1's design state is commit 33adb81 (layout r22).
+
+Release 3.1 is not signed off. Its record run s27 (`signoff run --record` with the checks that give
+the recorded figures) passed every check it ran and wrote [runs/signoff.csv](runs/signoff.csv).
+A `make signoff` with the release bars on release 3.1 has not been run, so crossings, equivalence
+in sign-off, the gate-level bench, mutants, coverage, the power grid, IR drop, DRC, LVS and the
+clock checks are still open for r22. A first attempt (run s26) asked for the release bars and the
+record in one run, which the sign-off command refuses. In that make run the flow rebuilt r22 byte
+for byte and the project's own checks passed.
+
+Open in release 3.1, each with its figure and reason:
+
+- The release run of release 3.1 (above).
+- At four encoders, a stream coded in two halves (1944 pixels wide) stopped taking beats for good
+  with some budgets (B = 24 or 36 at slice height 2, B = 40 at 1944x2) while `dropopen` was
+  written. It is in release 3.0 too, is not mended and has no run yet. The state at the stall
+  points to the encoder's bit packer.
+- The MAC rule is proven for no write pattern beyond a bound. The proof `mac_rule`
+  ([formal/README.rst](formal/README.rst)) fails with free bank writes at step 31, as the fix
+  allows. With the real ingest and packers of streams 0 and 3 it finds no drop up to step 57 on
+  release 3.1's RTL, and its unbounded tasks were not run on it (undecided on release 3.0).
+- The `overflow` run checks the drops that the specification allows, not exactly those of the
+  reference model, which has no model of the link's pace (review row E-10).
+- The raw path reaches 7 cycles, the limit, after a frame cut and after a source pause, so no
+  stage can be added to the video bus.
+- The read-side sweep checks that `mac_tvalid` never drops, not the data (G-5). It was not run
+  again on release 3.1.
+- A compressed frame's late marker, for a cut before every slice of its row had started, is
+  certain only if its last packet's first MAC beat comes more than W + 32 cycles after the start
+  of frame; the marker of a compressed frame that overflows rests on a reading of the queue depth,
+  not on a proof. A raw frame that overflows has no marked packet.
+- The fixes of rows H-1 to H-7, H-10 and I-1 to I-4 had no review by anyone outside their work.
+- The block has 108,685 synthesized cells at the smallest legal encoder count (record run s27),
+  against the planned 80,000 at eight encoders, so it carries four 4K60 inputs and not a 4K120
+  input ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
+- The SRAMs have a typical timing view only, so every path through them, the power and the IR drop
+  are estimates.
 
 ## Release 3.0
 
@@ -35,11 +90,11 @@ them found, and scans the reset synchronizers (review rows H-1 to H-10,
 - Every flop is scanned, the six of the reset synchronizers included (H-8).
 
 ECO 2's patches are part of the RTL, and the block is laid out again in release 1.0's outline, pin
-places and floorplan. Its design state is commit 2cd0553 (layout r20). Later commits change the
-testbench, documents and run records only.
+places and floorplan. Its design state is commit 2cd0553 (layout r20). To rebuild it, check out
+commit 094dbce and run `make final`, `make views` and `make signoff`.
 
 Record run s22 (`make signoff SIGNOFF_ARGS=--record` on r20) wrote the figures of release 3.0
-into [runs/signoff.csv](runs/signoff.csv). Its release run s23, one `make signoff` on a fresh clone
+into the record, which run s27 of release 3.1 has since replaced. Its release run s23, one `make signoff` on a fresh clone
 of commit 5be1be2 with an empty build folder, rebuilt r20 byte for byte and gave:
 
     SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -47,7 +102,7 @@ of commit 5be1be2 with an empty build folder, rebuilt r20 byte for byte and gave
 The project's own checks in the same `make signoff` passed, and so did `framenum`. Release 3.0 is
 signed off.
 
-Open in release 3.0, each with its figure and reason:
+Open in release 3.0, each with its figure and reason (I-1 to I-4 were found later):
 
 - The MAC rule is proven for no write pattern beyond a bound. The proof `mac_rule`
   ([formal/README.rst](formal/README.rst)) fails with free bank writes at step 31, as the fix
@@ -80,30 +135,31 @@ Open in release 3.0, each with its figure and reason:
 
 ## Targets and results
 
-Figures come from record run s22 on layout r20 (the RTL of commit 2cd0553) and its `make
-signoff`, unless the row names another run. Release run s23 gave the same figures. The block is
-flat, so its sign-off timing is its flat timing.
+Figures of release 3.1 come from layout r22 (commit 33adb81): its record run s27, timing run s25
+and the project's own checks in the make run of s26. Rows that name release 3.0 give the figures
+of its record run s22 and release run s23 on layout r20, because that check has not run on r22.
+The block is flat, so its sign-off timing is its flat timing.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | setup +11.1 ps (func, SS) and +217.8 ps (shift, SS), hold +9.4 ps (func and shift, FF); all 36 slack items pass in both modes at SS, TT and FF | met |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | setup +12.1 ps and hold +9.7 ps in the func mode (s27); all 36 slack items pass in both modes at SS, TT and FF (s25, s27) | met |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 in every run with compressed traffic | met |
-| Raw path | ingest to packet-buffer write in at most 7 cycles | 6 to 7 over the twelve runs of sign-off's bench; 7 is the limit | met |
-| MAC output | `mac_tvalid` never drops inside a frame | no drop in any run of the testbench; no drop in the 10,416 cases of the read-side sweep; proven to step 56 with the real packers of two streams, not beyond | met in simulation |
+| Raw path | ingest to packet-buffer write in at most 7 cycles | 6 to 7 over every run of the testbench, `rawdoublecut` included; 7 is the limit | met |
+| MAC output | `mac_tvalid` never drops inside a frame | no drop in any run of the testbench; proven to step 57 with the real packers of two streams, not beyond; the read-side sweep (10,416 cases) ran on release 3.0 | met in simulation |
 | MODE write | one writer on a stream's slots; frame numbers as the specification gives | `modeedge`, `framenum` (3,288 writes), `modeback` and `restartlost` pass | met |
-| Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run) | met |
-| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 107,796 cells in sign-off's count at `NUM_ENCODERS` = 4, the smallest legal value | over plan |
+| Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run, s27) | met |
+| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 108,685 synthesized cells at `NUM_ENCODERS` = 4, the smallest legal value (s27) | over plan |
 | Outline | die at most 94,240 um2, fixed at RTL freeze | 745.794 x 126.36 um, 94,239 um2, pins at release 1.0's places | met |
-| Utilization | 62% | 62.8% after placement (floorplan check) | met |
-| SLVT share | at most 35% of cells | 6.3% of the placed cells | met |
-| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | within 11.8 ps at the west edge and 19.1 ps at the east edge at SS (clock report); 18.7 ps at SS in sign-off's clocks check | met |
-| Static IR drop | at most 3% per rail, the block's own share 2% | 1.59% of VSS and 1.25% of VDD (estimate, SRAM power assumed) | met |
-| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk`, every flop | 16 chains holding all 35,095 flops; every chain returns its pattern in the shift simulation of the routed netlist | met |
-| Reset from an unknown state | no control output unknown after reset | 22 of 22 outputs known after each reset in every stream mode | met |
-| Routing | M1 to M7, no violation | router 0 violations; sign-off routing and DRC checks pass | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 by the design's own bench alone, as a release counts them (run s23), and 27 of 30 with the extra benches, where `keptbank` catches survivor 2 (commit e23e266); survivors 4, 23, 29 and 100 are proven equivalent ([runs/mutants.rst](runs/mutants.rst)) | met |
-| Coverage | 90% of lines and branches | 98.1% of lines and 96.6% of branches by the design's own bench alone (run s23); 99.3% and 97.9% with the extra benches (commit f264e13) | met |
-| Sign-off | SIGNOFF PASS | release run s23: SIGNOFF PASS, 29 checks pass and 5 do not apply | met |
+| Utilization | 62% | 62.8% after placement (floorplan check, s26) | met |
+| SLVT share | at most 35% of cells | 6.8% of the placed cells (s26) | met |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | within 14.0 ps at the west edge and 13.8 ps at the east edge at SS (clock report, s26); sign-off's clocks check passes (s25) | met |
+| Static IR drop | at most 3% per rail, the block's own share 2% | release 3.0: 1.59% of VSS and 1.25% of VDD (estimate, SRAM power assumed); not run on r22 | open for 3.1 |
+| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk`, every flop | 16 chains holding all 35,168 flops; every chain returns its pattern in the shift simulation of the routed netlist (s26) | met |
+| Reset from an unknown state | no control output unknown after reset | no control output unknown after each reset in every stream mode (s26) | met |
+| Routing | M1 to M7, no violation | router 0 violations; sign-off's routing check passes (s27); DRC not run on r22 | met, DRC open |
+| Mutants | 26 of 30, and 14 of 20 in control logic | release 3.0: 26 of 30 and 19 of 20 by the design's own bench alone (run s23); not run on release 3.1 by a sign-off run | open for 3.1 |
+| Coverage | 90% of lines and branches | release 3.0: 98.1% of lines and 96.6% of branches by the design's own bench alone (run s23); not run on release 3.1 by a sign-off run | open for 3.1 |
+| Sign-off | SIGNOFF PASS | release 3.0: release run s23, SIGNOFF PASS; release 3.1: no release run yet | open for 3.1 |
 
 ## Release 2.1
 
@@ -154,13 +210,15 @@ inferred clock gates, and the flow through detailed routing, fill and GDS. The r
 proves equal to the RTL. Every finding of the reviews has its fix and its covering run or proof in
 the review table, except the rows listed as open above (E-10, G-5) and the proof of F-5.
 
-The testbench has thirty-eight runs. Sign-off's bench check runs twelve of them (design.json).
+The testbench has forty-two runs. Sign-off's bench check runs twelve of them (design.json).
 The directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
 `stall` and `reserve`), `rawcut`, `apb`, `raw`, `rawline` and `budgetrow` form one extra bench of
 the sign-off configuration, `rawlinecut` another, and `modechange`, `restartlost` and the
 directed runs of release 3.0's faults (`overflowslices`, `cutmark`, `modeready`, `roundrobin`,
 `slicehold`, `templatewait`, `framesettings`, `modeback`) with `keptbank`, a start of frame on a
-settings bank still kept, a third. The mutant and coverage checks
+settings bank still kept, a third. The directed runs of release 3.1's faults (`dropopen`,
+`markpatch`, `cutclosed`, `rawdoublecut`) form a fourth, and `make bench_wide` runs them again at
+ten encoders, where stream 0 has three. The mutant and coverage checks
 run the extra benches too, except at a release. `framenum` sweeps 3,288 MODE writes and takes
 about 12 minutes in Verilator, so it stays out of the sign-off benches, whose mutant check repeats
 every run for each mutant. `make signoff` and CI run it in the four-state simulator. `interleave8` needs `NUM_ENCODERS` = 8 (`make bench
@@ -179,7 +237,8 @@ names them, runs the early sign-off on the placed design, holds the placement to
 and scan targets (`scripts/check_floorplan`), reports the clock arrival at the port registers
 (`make clock_report`), shifts a pattern through the 16 chains of the routed netlist, simulates its
 reset in every stream mode, runs the sign-off command's routing check and proves the routed netlist
-equal to the RTL. Beside the sign-off benches it runs `framenum` in the four-state simulator.
+equal to the RTL. Beside the sign-off benches it runs `framenum` in the four-state simulator and
+`make bench_wide`.
 A trial of `.ci/run` on a fresh clone of commit c15fed5 with an empty HOME
 passed in 49 minutes, the first part of it beside a sign-off mutant check.
 
@@ -187,8 +246,9 @@ passed in 49 minutes, the first part of it beside a sign-off mutant check.
 with the release bars (`--release`), then the project's own checks and the worst-path report.
 It took 2 hours 3 minutes from a fresh clone (run s23), most of it in the sign-off command's DRC
 and mutant checks. Run one sign-off at a time on a 48 GB machine. After a change that moves the main
-figures, renew the record that a release compares with by `make signoff SIGNOFF_ARGS=--record` and
-commit `runs/signoff.csv`.
+figures, renew the record that a release compares with by `make signoff SIGNOFF_ARGS=--record`, or by
+`signoff run --record` with `--only` and the checks that give the recorded figures, and commit
+`runs/signoff.csv`. The record and the release bars can't be asked for in one run.
 
 Other targets: `make synth floorplan place cts groute route final` (one database a stage under
 `build/flow`, each stage rebuilt only when the content of its inputs changes), `make views` (the
