@@ -108,6 +108,14 @@ repairs on global-route and extracted wires. The worst path is still a ``ptp_tim
 commit message of 5840566 quotes). r22's routed hold repair adds 474 hold buffers where r21's
 added none, since the hold left to it is larger.
 
+r22 places at -174.3 ps on ideal clocks (r21 too, since the change is after placement), on the
+path from the PTP time register ``u_shaper.ptp[46]``, a port register beside the south pins,
+through 276 ps of buffers and a serial compare to ``u_shaper.due_reached[2]``. That is below the
+-60 ps floor at which the flow judges a placement worth routing, and a trial of ``.ci/run``
+failed on it. The later stages repair it, so it stands in the pending list as
+``place_setup_slack`` with its figure. Release 3.0's r20 placed above the floor with the same
+shaper RTL, and the cause was not looked into further.
+
 Sign-off runs
 =============
 

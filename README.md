@@ -43,6 +43,9 @@ for byte and the project's own checks passed.
 Open in release 3.1, each with its figure and reason:
 
 - The release run of release 3.1 (above).
+- Layout r22 places at -174.3 ps on ideal clocks on the shaper's due-time compare, below the
+  -60 ps floor that CI holds, so `place_setup_slack` stands in the pending list with its figure.
+  The later stages repair it to +12.1 ps at sign-off.
 - At four encoders, a stream coded in two halves (1944 pixels wide) stopped taking beats for good
   with some budgets (B = 24 or 36 at slice height 2, B = 40 at 1944x2) while `dropopen` was
   written. It is in release 3.0 too, is not mended and has no run yet. The state at the stall
