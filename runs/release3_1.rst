@@ -165,6 +165,13 @@ whole sign-off run with the release bars was made on release 3.1: crossings, equ
 gate-level bench, mutants, coverage, the power grid, IR drop, DRC, LVS and the clock checks were
 not run on r22 by the sign-off command, and release 3.1 is not signed off.
 
+A trial of ``.ci/run`` on release 3.1 ran the sign-off command's bench, coverage and mutant
+checks. Coverage is 98.1% of lines and 96.6% of branches by the design's own bench alone. Its
+mutant draw leaves survivors 4, 23, 29 and 99 with every bench (99 is the former survivor 100,
+``last_buffered`` held at 0, now at line 226), and the design's own bench alone catches 25 of 30
+(83.3%) and 19 of 20 in control logic, one short of the 26 that a release needs. Which mutant only
+the extra benches catch was not looked up.
+
 Formal proofs
 =============
 

@@ -43,6 +43,9 @@ for byte and the project's own checks passed.
 Open in release 3.1, each with its figure and reason:
 
 - The release run of release 3.1 (above).
+- On release 3.1's mutant draw the design's own bench catches 25 of 30 mutants, one short of the
+  bar that binds at a release, while the extra benches bring it to 26. The mutant that only the
+  extra benches catch was not yet identified, so no run has moved into the design's own bench.
 - Layout r22 places at -174.3 ps on ideal clocks on the shaper's due-time compare, below the
   -60 ps floor that CI holds, so `place_setup_slack` stands in the pending list with its figure.
   The later stages repair it to +12.1 ps at sign-off.
@@ -160,8 +163,8 @@ The block is flat, so its sign-off timing is its flat timing.
 | Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk`, every flop | 16 chains holding all 35,168 flops; every chain returns its pattern in the shift simulation of the routed netlist (s26) | met |
 | Reset from an unknown state | no control output unknown after reset | no control output unknown after each reset in every stream mode (s26) | met |
 | Routing | M1 to M7, no violation | router 0 violations; sign-off's routing check passes (s27); DRC not run on r22 | met, DRC open |
-| Mutants | 26 of 30, and 14 of 20 in control logic | release 3.0: 26 of 30 and 19 of 20 by the design's own bench alone (run s23); not run on release 3.1 by a sign-off run | open for 3.1 |
-| Coverage | 90% of lines and branches | release 3.0: 98.1% of lines and 96.6% of branches by the design's own bench alone (run s23); not run on release 3.1 by a sign-off run | open for 3.1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | release 3.1's draw, in a trial of `.ci/run`: 25 of 30 (83.3%) and 19 of 20 (95.0%) by the design's own bench alone, which binds at a release; with the extra benches the survivors are 4, 23, 29 and 99, of the kinds that the formal proofs settle | open for 3.1 (one short at a release) |
+| Coverage | 90% of lines and branches | 98.1% of lines and 96.6% of branches by the design's own bench alone, in a trial of `.ci/run` on release 3.1 | met |
 | Sign-off | SIGNOFF PASS | release 3.0: release run s23, SIGNOFF PASS; release 3.1: no release run yet | open for 3.1 |
 
 ## Release 2.1
