@@ -110,9 +110,11 @@ module vtx_enc_packer #(
           chunk_pop = 1'b1;
         end
       end else if (half != current) begin
+        // Park a full word too. The open half's last word waits for its filler, which is queued
+        // behind the other half's code.
         if (can_emit) begin
           emit = 1'b1;
-        end else if (count < 7'd32) begin
+        end else if (count <= 7'd32) begin
           swap = 1'b1;
         end
       end else if (chunk_kind == CHUNK_CLOSE) begin
