@@ -16,6 +16,65 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
 
+# Split the packers' and encoders' clock gates by place
+# A pgroup packer's registers reach from the video bus in the west to its banks in the east, over
+# 300 um of the strip. The tree under one gate was then four levels deep and clocked the gate
+# about 330 ps ahead of its registers, which left the gate's enable, coming from the ingest at the
+# west edge, too little of the period (layout r23: -88 ps). Each stretch of at most
+# gate_part_span along the strip gets its own copy of the gate, on the same clock, enable and test
+# pin, placed among the registers it clocks, so every subtree stays short.
+set gate_part_span 120
+set dbu [$block getDbUnitsPerMicron]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match "*.u_cg_*.u_icg" [$gate getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set west [lindex $sinks 0 0]
+  set span [expr {([lindex $sinks end 0] - $west) / double($dbu)}]
+  if {$span <= $gate_part_span} continue
+  set parts [expr {int(ceil($span / $gate_part_span))}]
+  set part_width [expr {($span / $parts) * $dbu}]
+  set members [lrepeat $parts {}]
+  foreach sink $sinks {
+    set part [expr {min($parts - 1, int(([lindex $sink 0] - $west) / $part_width))}]
+    lset members $part [concat [lindex $members $part] [list $sink]]
+  }
+  set base [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  for {set part 1} {$part < $parts} {incr part} {
+    set part_sinks [lindex $members $part]
+    if {![llength $part_sinks]} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] ${base}_part$part]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${base}_part${part}_gclk]
+    $net setSigType [$gated_net getSigType]
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part_sinks {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $part_sinks]}] [expr {$sum_y / [llength $part_sinks]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  puts [format "cts: %s clocks %d registers over %.0f um, split in %d parts" [$gate getName] [llength $sinks] $span $parts]
+}
+puts "cts: $gate_copies clock gate copies placed"
+detailed_placement
+
 # Build the clk and pclk trees
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels
