@@ -218,7 +218,10 @@ bench_wide:
 
 # Landing checks: sign-off set-up, bench, mutants and coverage, the flow through detailed routing with
 # early sign-off and the floorplan check on the placement, routed slack, port-register clocks, the
-# netlist simulations, routing, and equivalence of the routed netlist
+# netlist simulations, routing, and equivalence of the placed and the routed netlist
+# The equivalence checker of tools/ gave no answer within 30 minutes on the routed netlist once the
+# tree stage copies clock gates (layouts r26 and r27), so it proves the placed netlist, and the
+# sign-off command's equiv and rtl checks prove the routed one.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/so
 	$(MAKE) bench BENCH_TEST=framenum
@@ -236,8 +239,8 @@ ci_flow:
 	$(MAKE) clock_report
 	$(MAKE) scan_check
 	$(MAKE) reset_check; scripts/check_pending netlist_reset $$?
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing --out build/ci/routing
-	$(EQUIVALENCE) $(BUILD)/route.v; scripts/check_pending routed_equivalence $$?
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --only routing,equiv,rtl --out build/ci/routing
+	$(EQUIVALENCE) $(BUILD)/place.v; scripts/check_pending placed_equivalence $$?
 
 # Worst slack, length and layers of the long buses on the routed block, in the func mode
 # BUS_SPEF names a sign-off extraction to time with. Without it the block is extracted again.
