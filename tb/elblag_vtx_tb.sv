@@ -1841,6 +1841,7 @@ module elblag_vtx_tb;
       "cutclosed": run_cutclosed();
       "markpatch": run_markpatch();
       "rawdoublecut": run_rawdoublecut();
+      "halvestight": run_halvestight();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

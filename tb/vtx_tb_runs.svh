@@ -4904,7 +4904,7 @@
   endfunction
 
   // Check received frame k as one whole compressed frame of the given packets, marked on its last
-  function automatic void check_whole_coded(int s, int k, int packets, string what);
+  function automatic void check_whole_coded(int s, int k, int packets, int coded_bytes, string what);
     int p;
     int last;
     int marked;
@@ -4922,7 +4922,7 @@
     if (last >= 0 && (!pkts[last].marker || marked != 1))
       report_error($sformatf("stream %0d %s: %0d packets carry the RTP marker, last packet %s has marker %0d", s, what,
                              marked, packet_name(last), pkts[last].marker));
-    void'(check_slice_packets(s, k, DROP_CODED_BYTES, what));
+    void'(check_slice_packets(s, k, coded_bytes, what));
     check_slice_budgets(s, k);
   endfunction
 
@@ -5004,7 +5004,7 @@
       build_raw_frame(s, raw_pattern, DROP_RAW_WIDTH, raw_lines, DROP_RAW_PGROUPS);
       if (!frame_matches(s, k, 1'b0, 0))
         report_error($sformatf("stream %0d: raw frame held in the slots arrived as %s", s, frame_summary(s, k)));
-      check_whole_coded(s, k + 1, packets, "frame A");
+      check_whole_coded(s, k + 1, packets, DROP_CODED_BYTES, "frame A");
       if (received > 2)
         report_error($sformatf("stream %0d: %0d packets of frame B were sent, expected it dropped whole", s,
                                packets_seen[s] - raw_lines - packets));
@@ -5024,7 +5024,7 @@
         report_error($sformatf("stream %0d: later frame %0d after the overflow arrived as %0d frames, its %0d beats taken in %0d cycles",
                                s, f, received, last - first + 1, beats_took(s, first, last)));
       else
-        check_whole_coded(s, k, packets, $sformatf("later frame %0d", f));
+        check_whole_coded(s, k, packets, DROP_CODED_BYTES, $sformatf("later frame %0d", f));
     end
     check_overflow_bit(s, 1'b0, "after the later frames");
     latency_figures();
@@ -5594,5 +5594,152 @@
              packets_seen[0], frames[0].size(), cut_sofs, cut_ready_low);
     if (cut_sofs != 2 + 2 * MIDCUT_SECOND_MAX)
       report_error($sformatf("%0d cutting starts of frame seen, the run sends %0d", cut_sofs, 2 + 2 * MIDCUT_SECOND_MAX));
+    latency_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // compressed line coded in two halves at a tight slice budget
+
+  // A single encoder codes a 1944-pixel line as two halves of 972 pixels. Each trial resets the
+  // core and sends one picture of random samples at a beat a cycle, two lines a slice, with the
+  // schedule registers at reset so that every packet is due at once. The pictures are chosen so
+  // that one half's first slice line fills its budget to the last bit, half 0 in some trials and
+  // half 1 in others.
+  localparam int TIGHT_WIDTH = 1944;
+  localparam int TIGHT_SLICE_LINES = 2;
+  localparam int TIGHT_CODED_BYTES = 1452;
+  localparam int TIGHT_QUIET = 500;
+  localparam int TIGHT_TRIALS = 7;
+
+  // Half and slice row whose first line fills the budget, by trial: 0 and 0, 1 and 0, 1 and 1,
+  // 0 and 0, 1 and 0, 0 and 0, 1 and 0
+  int tight_lines [TIGHT_TRIALS] = '{4, 4, 4, 4, 4, 2, 2};
+  int tight_budgets [TIGHT_TRIALS] = '{36, 36, 36, 24, 24, 40, 40};
+  int tight_pictures [TIGHT_TRIALS] = '{0, 8, 11, 0, 8, 96, 11};
+
+  bit tight_watch_on = 1'b0;
+  int tight_stream = 0;
+  int tight_low = 0;
+  int tight_longest = 0;
+
+  // Count the cycles in a row in which a beat waits for tready
+  always @(posedge clk) begin
+    if (tight_watch_on && vid_valid[tight_stream] && vid_ready[tight_stream] !== 1'b1) begin
+      tight_low++;
+      if (tight_low > tight_longest)
+        tight_longest = tight_low;
+    end else begin
+      tight_low = 0;
+    end
+  end
+
+  // Queue a picture drawn the same for every stream
+  task automatic queue_picture(int s, int picture, int width, int lines);
+    logic [41:0] beat;
+    for (int line = 0; line < lines; line++) begin
+      for (int b = 0; b < width / 2; b++) begin
+        beat[39:0] = beat_pattern(0, picture, line, b);
+        beat[40] = line == 0 && b == 0;
+        beat[41] = b == width / 2 - 1;
+        src_beat[s].push_back(beat);
+        src_frame[s].push_back(next_src_frame[s]);
+      end
+    end
+    next_src_frame[s]++;
+  endtask
+
+  // Longest wait of a beat for tready
+  // The bound is the drain bound W of *Elblag-VTX specification*, section Mode changes, for one
+  // encoder in two halves, because a beat waits at most for the beats buffered ahead of it and the
+  // fillers of two slice rows.
+  function automatic int tight_bound(int budget);
+    return 64 + 2 * (2 * ((budget + 3) / 4) + 4);
+  endfunction
+
+  task automatic tight_trial(int s, int trial);
+    int lines;
+    int budget;
+    int picture;
+    int slices;
+    int first;
+    int last;
+    int k;
+    int received;
+    lines = tight_lines[trial];
+    budget = tight_budgets[trial];
+    picture = tight_pictures[trial];
+    slices = 2 * lines / TIGHT_SLICE_LINES;
+
+    // Reset the core and program the stream, schedule registers left at reset
+    power_on_reset();
+    abandon_open_frames();
+    next_sequence[s] = 0;
+    frame_due[s] = 0;
+    reg_write(stream_addr(s, 16'h04), {3'b000, 13'(lines), 3'b000, 13'(TIGHT_WIDTH)});
+    reg_write(stream_addr(s, 16'h08), {12'h000, 4'd0, 4'd6, 4'd0, 8'(TIGHT_SLICE_LINES)});
+    reg_write(stream_addr(s, 16'h0c), {5'b00000, 11'(TIGHT_CODED_BYTES), 16'h0000});
+    for (int row = 0; row < lines / TIGHT_SLICE_LINES; row++)
+      program_budget(s, row, TIGHT_WIDTH, TIGHT_SLICE_LINES, budget);
+    reg_write(stream_addr(s, 16'h00), 32'(MODE_CODED));
+
+    // Send the picture and watch tready
+    k = frames[s].size();
+    first = src_beat[s].size();
+    queue_picture(s, picture, TIGHT_WIDTH, lines);
+    last = src_beat[s].size() - 1;
+    tight_stream = s;
+    tight_longest = 0;
+    tight_watch_on = 1'b1;
+    while (!take_cycle[s].exists(last) && tight_low <= tight_bound(budget))
+      @(posedge clk);
+    tight_watch_on = 1'b0;
+    if (!take_cycle[s].exists(last)) begin
+      report_error($sformatf("stream %0d trial %0d, picture %0d at B = %0d: tready low for %0d cycles after %0d of %0d beats, bound %0d",
+                             s, trial, picture, budget, tight_low, head[s] - first, last - first + 1,
+                             tight_bound(budget)));
+      flush_request[s] = 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      return;
+    end
+
+    // Expect the frame whole
+    wait_drained(TIGHT_QUIET);
+    close_open_frames(s);
+    received = frames[s].size() - k;
+    $display("[tb] trial %0d: picture %0d, %0dx%0d at B = %0d, taken in %0d cycles, tready low for at most %0d cycles (bound %0d), %0d frames received",
+             trial, picture, TIGHT_WIDTH, lines, budget, beats_took(s, first, last), tight_longest, tight_bound(budget),
+             received);
+    if (received != 1)
+      report_error($sformatf("stream %0d trial %0d: picture %0d arrived as %0d frames", s, trial, picture, received));
+    else
+      check_whole_coded(s, k, slices, TIGHT_CODED_BYTES, $sformatf("trial %0d, picture %0d", trial, picture));
+    check_overflow_bit(s, 1'b0, $sformatf("after trial %0d", trial));
+  endtask
+
+  task automatic run_halvestight();
+    int s;
+    watchdog_limit = 300000;
+    record_takes = 1'b1;
+
+    power_on_reset();
+    check_id();
+
+    // pick the first stream with one encoder
+    s = 0;
+    while (s < STREAMS && stream_encoders(s) != 1)
+      s++;
+    if (s == STREAMS) begin
+      report_error($sformatf("NUM_ENCODERS %0d gives no stream one encoder, and only such a stream codes a line in two halves",
+                             id_value[15:8]));
+      return;
+    end
+    fixed_mode[s] = MODE_CODED;
+    $display("[tb] case: NUM_ENCODERS %0d, stream %0d with one encoder and %0d halves, %0d coded bytes a packet", id_value[15:8],
+             s, stream_halves(s, TIGHT_WIDTH), TIGHT_CODED_BYTES);
+    program_template(s);
+
+    for (int trial = 0; trial < TIGHT_TRIALS; trial++)
+      tight_trial(s, trial);
     latency_figures();
   endtask

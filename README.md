@@ -216,7 +216,7 @@ inferred clock gates, and the flow through detailed routing, fill and GDS. The r
 proves equal to the RTL. Every finding of the reviews has its fix and its covering run or proof in
 the review table, except the rows listed as open above (E-10, G-5) and the proof of F-5.
 
-The testbench has forty-two runs. Sign-off's bench check runs twelve of them (design.json).
+The testbench has forty-three runs. Sign-off's bench check runs twelve of them (design.json).
 The directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
 `stall` and `reserve`), `rawcut`, `apb`, `raw`, `rawline` and `budgetrow` form one extra bench of
 the sign-off configuration, `rawlinecut` another, and `modechange`, `restartlost` and the
@@ -224,7 +224,9 @@ directed runs of release 3.0's faults (`overflowslices`, `cutmark`, `modeready`,
 `slicehold`, `templatewait`, `framesettings`, `modeback`) with `keptbank`, a start of frame on a
 settings bank still kept, a third. The directed runs of release 3.1's faults (`dropopen`,
 `markpatch`, `cutclosed`, `rawdoublecut`) form a fourth, and `make bench_wide` runs them again at
-ten encoders, where stream 0 has three. The mutant and coverage checks
+ten encoders, where stream 0 has three. `halvestight` codes 1944-pixel pictures in two halves
+at slice budgets of 24 to 40 bytes in the fourth extra bench, and not at ten encoders, where no
+stream has the single encoder that it needs. The mutant and coverage checks
 run the extra benches too, except at a release. `framenum` sweeps 3,288 MODE writes and takes
 about 12 minutes in Verilator, so it stays out of the sign-off benches, whose mutant check repeats
 every run for each mutant. `make signoff` and CI run it in the four-state simulator. `interleave8` needs `NUM_ENCODERS` = 8 (`make bench
