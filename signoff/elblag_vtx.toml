@@ -73,7 +73,9 @@ plusargs = [
 # Directed runs of the faults that release 3.1 mends: a frame dropped whole with a slice open, a
 # late mark that meets the patch of the one before, a cut after some slices of the row ended, and
 # a raw cut right behind another. Each picks its case from the encoder count, and make ci and make
-# signoff also run them at ten encoders.
+# signoff also run them at ten encoders. halvestight, a line coded in two halves at a tight slice
+# budget, needs a stream with one encoder and stays out of the ten-encoder runs. The design's own
+# bench holds the most runs that sign-off allows.
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -84,4 +86,5 @@ plusargs = [
   "+test=markpatch",
   "+test=cutclosed",
   "+test=rawdoublecut",
+  "+test=halvestight",
 ]
