@@ -70,9 +70,9 @@
       "+test=workload",
       "+test=mixed",
       "+test=modeedge",
-      "+test=settings",
+      "+test=keptbank",
       "+test=overflow",
-      "+test=ptp",
+      "+test=cutclosed",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=regs",

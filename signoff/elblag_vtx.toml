@@ -36,7 +36,9 @@ plusargs = [
 ]
 
 # Raw lines cut at their end, with streams at one beat a cycle and long packets, where the read
-# side of release 1.1 dropped mac_tvalid inside a frame
+# side of release 1.1 dropped mac_tvalid inside a frame, then settings written around a start of
+# frame and the PTP time input. keptbank and cutclosed took the last two places of the design's
+# own bench, which alone counts at a release, because they catch mutants that no run of it did.
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -44,13 +46,14 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=rawlinecut",
+  "+test=settings",
+  "+test=ptp",
 ]
 
-# MODE writes around a start of frame, the directed runs of the faults that release 3.0 mends at
-# the ports, and a start of frame on a settings bank still kept. framenum, which sweeps 3,288 MODE
-# writes and took 12 minutes in an unoptimized Verilator build, is run by make ci and make signoff
-# in the four-state simulator instead, because every run of these benches is repeated for each
-# mutant.
+# MODE writes around a start of frame and the directed runs of the faults that release 3.0 mends at
+# the ports. framenum, which sweeps 3,288 MODE writes and took 12 minutes in an unoptimized
+# Verilator build, is run by make ci and make signoff in the four-state simulator instead, because
+# every run of these benches is repeated for each mutant.
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -67,15 +70,13 @@ plusargs = [
   "+test=templatewait",
   "+test=framesettings",
   "+test=modeback",
-  "+test=keptbank",
 ]
 
-# Directed runs of the faults that release 3.1 mends: a frame dropped whole with a slice open, a
-# late mark that meets the patch of the one before, a cut after some slices of the row ended, and
-# a raw cut right behind another. Each picks its case from the encoder count, and make ci and make
-# signoff also run them at ten encoders. halvestight, a line coded in two halves at a tight slice
-# budget, needs a stream with one encoder and stays out of the ten-encoder runs. The design's own
-# bench holds the most runs that sign-off allows.
+# Directed runs of the faults that release 3.1 mends, beside cutclosed in the design's own bench: a
+# frame dropped whole with a slice open, a late mark that meets the patch of the one before, a raw
+# cut right behind another, and a line coded in two halves at a tight slice budget. make ci and make
+# signoff also run the first three and cutclosed at ten encoders, where no stream has the single
+# encoder that halvestight needs.
 [[extra_bench]]
 top = "elblag_vtx_tb"
 files = ["tb/vtx_tb_pkg.sv", "tb/elblag_vtx_tb.sv"]
@@ -84,7 +85,6 @@ timescale = "1ns/1ps"
 plusargs = [
   "+test=dropopen",
   "+test=markpatch",
-  "+test=cutclosed",
   "+test=rawdoublecut",
   "+test=halvestight",
 ]
