@@ -669,6 +669,14 @@ Testbench runs are named by their plusarg (``+test=NAME``). Layout runs are name
      - A raw stream's ``tready`` is low for one cycle after a start of frame that cuts a frame,
        so the ingest queue is empty before the next beat.
      - ``rawdoublecut``
+   * - I-5
+     - A stream coded in two halves by one encoder stopped taking beats until a reset when the
+       open half held exactly its last 32 bits, with four bytes of budget left, and the next code
+       belonged to the other half (1944 x 4 at B = 36, slice height 2, some pictures).
+     - serious
+     - The encoder's bit packer also swaps halves with a full word held, so the last word waits
+       for its filler in the park register.
+     - ``halvestight``
 
 Late compressed packets (W-4)
 =============================
