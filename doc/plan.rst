@@ -9,7 +9,7 @@ Elblag-VTX is the video sender of the encoder chip. It takes four video streams 
 on AXI4-Stream ports, sends each one raw (ST 2110-20) or lightly compressed (ST 2110-22), wraps
 the payloads in RTP, UDP and IPv4 headers and paces the packets onto one 64-bit AXI4-Stream to
 the 25GbE MAC under the ST 2110-21 narrow-sender model. It is one flat block, top module
-``elblag_vtx``, on ASAP7 with 41 SRAM macros and 106,676 cells after synthesis, clocked by
+``elblag_vtx``, on ASAP7 with 41 SRAM macros and 109,577 cells after synthesis, clocked by
 ``clk`` at 1.41 GHz (709 ps). Registers sit on APB, clocked by ``pclk`` at 100 MHz and
 asynchronous to ``clk``.
 
@@ -21,8 +21,8 @@ The size parameter is ``NUM_ENCODERS``, the number of slice encoders, and any va
 is legal. The requirements estimated about 80,000 cells with eight encoders, two per stream, so
 that a 4K120 input would fit. Synthesis of release 1.0's RTL gave 106,099 cells at four encoders
 and 128,169 at eight, about 5,500 cells (1,240 registers) for each encoder over a part of about
-84,000 cells that does not scale. Release 3.0's RTL gives 107,837 cells at four encoders. The
-released block therefore has ``NUM_ENCODERS`` = 4, the smallest legal value, one encoder per
+84,000 cells that does not scale. Release 3.0's RTL gives 107,837 cells at four encoders and
+release 3.1's 109,577. The released block therefore has ``NUM_ENCODERS`` = 4, the smallest legal value, one encoder per
 stream. It carries four 4K60 inputs and not a 4K120 input.
 Size a derivative from those figures: five encoders, for example, come to 111,166 cells.
 

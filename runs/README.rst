@@ -438,6 +438,51 @@ the detailed placer's movable area plus the tap cells, read before fill.
      - 0
      - 0
      - 21,988
+   * - r23
+     - 9b32a89, the bit packer's swap mended (I-5), flow of r22
+     - detailed route, fill, GDS
+     - -88.1 (a packer clock gate's enable)
+     - -1.99
+     - +10.2
+     - 0
+     - 0
+     - not kept
+   * - r24
+     - not committed, r23 with the tree builder's gate copies
+     - detailed route, fill, GDS
+     - -20.8
+     - not kept
+     - +5.2
+     - 0
+     - 0
+     - not kept
+   * - r25
+     - not committed, r24 with 71 ps of useful skew allowed
+     - detailed route, fill, GDS
+     - -20.8 (the same layout as r24)
+     - not kept
+     - +5.2
+     - 0
+     - 0
+     - not kept
+   * - r26
+     - not committed, long RTL clock gates copied by place before the tree, and r24's copies
+     - detailed route, fill, GDS
+     - +19.1 (sign-off run s28: hold -1.5 at FF)
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - not kept
+   * - r27
+     - 0891860, long RTL clock gates copied by place (release 3.1)
+     - detailed route, fill, GDS
+     - +8.7 (sign-off runs s29 and s31: +7.2)
+     - 0
+     - +9.8 (s31: +4.2)
+     - 0
+     - 0
+     - 22,860
 
 Run r8 was cut short in sign-off, whose netlist reader refused a cell and a net of one name made
 by the clock tree stage. r9 differs only in that name and gives the same figures.
@@ -458,11 +503,11 @@ netlist and layout, layouts e1 to e3, and sign-off runs s7 to s10), `release2.rs
 to r14, sign-off runs s12 to s16), `eco2.rst <eco2.rst>`_ (ECO 2: the faults F-9, F-10 and E-7,
 the patch, layouts g1 to g10 and sign-off runs s17 to s20), `release3.rst <release3.rst>`_
 (release 3.0: the faults at the ports, layouts r15 to r20 and sign-off runs s21 to s23),
-`release3_1.rst <release3_1.rst>`_ (release 3.1: four faults of release 3.0, layouts r21 and
-r22, sign-off runs s24 to s27).
+`release3_1.rst <release3_1.rst>`_ (release 3.1: five faults of release 3.0, layouts r21 to
+r27, sign-off runs s24 to s32).
 
-``signoff.csv`` holds the figures of sign-off run s27 (release 3.1, layout r22) under
+``signoff.csv`` holds the figures of sign-off run s31 (release 3.1, layout r27) under
 ``elblag_vtx``, written by ``signoff run --record`` with the checks that give them (``--only``)
-over those of run s22 (release 3.0, layout r20), and those of run s19 (ECO 2, layout g10) under ``elblag_vtx_eco``, which no
+over those of runs s27 (layout r22) and s22 (release 3.0, layout r20), and those of run s19 (ECO 2, layout g10) under ``elblag_vtx_eco``, which no
 configuration at this commit reads. The record check compares later runs, the release runs among
 them, against it.
