@@ -9,12 +9,12 @@ Five kinds of bus carry data along the Elblag-VTX strip from unit to unit. Each 
 single-cycle hops by registered stations, and every station is a ``vtx_bus_station`` with a
 two-entry skid buffer unless the table says otherwise. The die is 745.8 um long, so a third of
 the strip is about 249 um. The video bus, the read chain and the settings fanout run further than
-that, in length or in their longest bit. The coded bus is shorter in r20 (longest bit 211 um) and
+that, in length or in their longest bit. The coded bus is shorter in r27 (longest bit 191 um) and
 the rate bus much shorter, and both are listed because the coded bus has a station and the rate loop
 depends on the rate bus having none.
 
-The routed figures in this plan come from layout r20 of release 3.0 (commit 2cd0553), timed with
-the slow-corner SPEF of sign-off run s22.
+The routed figures in this plan come from layout r27 of release 3.1 (commit 9b08840), timed with
+the slow-corner SPEF of sign-off run s31, unless a figure names another layout.
 
 .. list-table::
    :header-rows: 1
@@ -31,37 +31,37 @@ the slow-corner SPEF of sign-off run s22.
      - 51, valid, ready
      - West pins, ingest, encoders of the stream and its pgroup packer
      - ``u_vstation_a``, ``u_vstation_b``
-     - 283 to 364
-     - 329
-     - 29.6
+     - 160 to 329
+     - 332
+     - 33.4
    * - Coded bus, per stream
      - 51, valid, ready
      - Coded merge to the coded packer
      - ``u_cstation``
-     - 38 to 155
-     - 211
-     - 126.3
+     - 15 to 127
+     - 191
+     - 120.8
    * - Rate bus, per encoder
      - 15 up and 26 down, each with valid
      - Encoder to the rate controller and back
      - none
-     - 6 to 22
-     - 39
-     - 370.8
+     - 4 to 15
+     - 37
+     - 404.8
    * - Read chain
      - 136, valid, ready
      - Transmit head, through the four packet buffers, to the MAC output stage
      - one stage in each ``u_pbuf`` (``vtx_packet_buffer``)
-     - 570
-     - 296
-     - 32.5
+     - 625
+     - 322
+     - 45.9
    * - Settings fanout, per stream
      - 258 and ``mode_written``, then two banks of 259
      - Register file to the ingest, then the ingest's banks to every unit of the stream
      - ``regs_snapshot`` and ``bank_held`` in ``u_ingest`` (``vtx_ingest``)
-     - 343 to 442
-     - 440
-     - 21.5
+     - 267 to 481
+     - 509
+     - 23.3
 
 Length is the sum of the hop lengths along the bus to its farthest end, each hop measured between
 the centres of its launching and capturing register groups. The longest bit is the farthest single
@@ -72,16 +72,17 @@ four markers, two destination bits, parity and a 4-bit stamp).
 Source of the figures
 ---------------------
 
-Layout r20 keeps the floorplan, pins and macro placement of r10 and r14, with the RTL of commit
-2cd0553 and a new placement and routing. The report's header names the routed block and the SPEF
-by path only. The SPEF is the one that run s22 extracted from the same routed DEF, and that DEF is
-the one that s22 signed off.
+Layout r27 keeps the floorplan, pins and macro placement of r10, r14 and r20, with the RTL of
+commit 9b32a89 and a new placement and routing. The report's header names the routed block and the
+SPEF by path only. The SPEF is the one that record run s31 extracted from the same routed DEF,
+which release run s32 rebuilt byte for byte.
 
 Where this plan compares layouts, it also gives r9 (commit 264b870, timed with the slow-corner
 SPEF of sign-off run s4), r10 (commit 406da11, timed with that of run s5) and r14 (release 2.0,
 commit 7229042, timed with that of run s15), all from the same report. Layout r14 was built at
 commit 34f12ae, and nothing that the layout reads changed between that commit and 7229042. The
-register positions under Differences from the specification were read from the routed DEF of r20.
+register positions under Differences from the specification were read from the routed DEF of r20
+and not again on r27.
 You can repeat the run with:
 
 .. code-block:: text
@@ -93,13 +94,15 @@ Without ``BUS_SPEF`` it extracts the block with the platform's rules as the rout
 writes the result as a SPEF and reads it back. On r10 that extraction moved the hop slacks by at
 most 28 ps either way, and by less than 6 ps in half of them. It read the hop with the least
 slack there (stream 0, bank to encoder 0) 14.3 ps better than sign-off's SPEF, so give
-``BUS_SPEF`` whenever a sign-off run exists. That comparison has not been repeated on r14 or r20.
+``BUS_SPEF`` whenever a sign-off run exists. That comparison has not been repeated since r10.
 
-None of the hops is among the ten worst setup paths of sign-off run s22 (func mode, slow corner).
-Those have a slack of 11.1 to 19.7 ps, and each runs from a ``ptp_time`` input to its PTP time
-register in ``u_shaper.ptp``, which is on no bus of this plan. The hop with the least slack has 21.5
-ps (stream 3, bank to encoder 3), just above the tenth of them. The report gives the pin hops 29.6
-to 35.8 ps. The ten worst paths only show that s22 reads every path of those hops at 19.7 ps or
+On r20, none of the hops was among the ten worst setup paths of sign-off run s22 (func mode, slow
+corner). This was not checked again on r27, where the hop with the least slack has 23.3 ps (stream
+3, bank to pgroup packer) against sign-off's worst setup slack of 7.2 ps (run s31). The ten worst paths of s22 had a slack
+of 11.1 to 19.7 ps, and each runs from a ``ptp_time`` input to its PTP time
+register in ``u_shaper.ptp``, which is on no bus of this plan. On r20 the hop with the least slack
+had 21.5 ps (stream 3, bank to encoder 3), just above the tenth of them, and the report gave the
+pin hops 29.6 to 35.8 ps. The ten worst paths only show that s22 reads every path of those hops at 19.7 ps or
 more, so they neither confirm nor contradict the report there. On r14 the two disagreed on the pin
 hops. The report gave 15.5 ps for the pin hop of stream 3, while run s15 read every path of that hop
 at 29.1 ps or more. The report refers the input budgets to the flow's reference register, and
@@ -232,7 +235,8 @@ A stage is ready while its ``out_valid`` and ``inject`` are low, so the return p
 The bank reaches its loads through the ``load_pending`` select of ``cfg_bank``, with no register
 between the ingest and any unit. Sign-off run s5 on r10 had three fanout paths among its ten
 worst setup paths, and all three started at the select's register. Run s15 on r14 and run s22
-on r20 have none.
+on r20 have none. The same select drives the enables of the packers' clock gates, whose copies by
+place (r27) give those enables more of the period.
 
 Routed figures
 ==============
@@ -246,26 +250,26 @@ carry at least 10% of the routed wire of the hop's path nets, largest first, in 
    ======  ==========================  ==========  ===========  ============  ========  ========================================
    Stream  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    ======  ==========================  ==========  ===========  ============  ========  ========================================
-   0       pins to ingest              34.1        122.4        16            41        M6 29, M5 24, M4 18, M2 12, M3 11
-   0       ingest to station A         123.4       103.9        28            34        M4 26, M3 24, M6 24, M2 14, M5 11
-   0       station A to station B      123.8       230.6        131           224       M4 44, M6 42
-   0       station A to encoder 0      131.7       252.3        53            125       M4 47, M6 32, M2 11
-   0       station B to pgroup packer  93.0        96.4         108           329       M6 47, M4 38, M2 10
-   1       pins to ingest              35.8        121.1        24            87        M7 45, M5 16, M6 16
-   1       ingest to station A         56.5        85.1         76            176       M5 27, M3 20, M4 19, M6 17, M7 10
-   1       station A to station B      119.3       176.6        90            138       M6 43, M5 14, M4 13, M3 12, M2 11
-   1       station A to encoder 1      116.2       178.7        81            125       M6 45, M5 14, M3 12, M2 11, M4 11
-   1       station B to pgroup packer  113.0       138.2        127           265       M6 45, M4 16, M2 11, M7 11, M5 10
-   2       pins to ingest              35.1        93.3         29            73        M5 28, M7 19, M6 17, M4 13, M3 12, M2 10
-   2       ingest to station A         110.5       133.2        58            94        M5 28, M6 25, M3 23, M2 11
-   2       station A to station B      77.0        275.3        162           234       M6 59, M4 17
-   2       station A to encoder 2      137.1       196.2        163           231       M6 63, M4 13
-   2       station B to pgroup packer  159.0       200.2        70            189       M6 31, M4 27, M5 16, M3 10
-   3       pins to ingest              29.6        119.1        12            133       M4 32, M2 15, M3 15, M5 14, M7 14
-   3       ingest to station A         106.4       92.3         87            269       M6 39, M4 19, M5 16, M3 12
-   3       station A to station B      90.5        194.3        216           272       M6 65, M7 15
-   3       station A to encoder 3      76.6        169.0        234           305       M6 66, M7 16
-   3       station B to pgroup packer  246.3       189.0        49            126       M6 36, M3 24, M5 18, M4 12
+   0       pins to ingest              33.4        97.5         14            56        M6 28, M5 27, M4 16, M2 13
+   0       ingest to station A         117.6       157.4        31            61        M6 31, M3 22, M4 20, M2 16
+   0       station A to station B      221.2       353.2        64            107       M4 64, M6 14, M2 12
+   0       station A to encoder 0      126.7       287.5        51            131       M4 57, M6 21, M2 12
+   0       station B to pgroup packer  89.8        303.4        107           332       M6 47, M4 41
+   1       pins to ingest              41.6        105.1        8             91        M5 33, M4 25, M6 13, M2 10, M3 10, M7 10
+   1       ingest to station A         95.5        102.6        47            151       M5 27, M6 20, M4 19, M3 16, M7 10
+   1       station A to station B      189.3       331.7        86            146       M6 36, M4 22, M3 14, M2 13, M5 12
+   1       station A to encoder 1      105.0       219.7        56            108       M6 39, M4 17, M3 15, M5 14, M2 13
+   1       station B to pgroup packer  301.6       162.6        19            113       M6 31, M4 27, M3 17, M5 14, M2 11
+   2       pins to ingest              35.3        87.7         18            128       M4 37, M2 18, M7 16, M3 15, M6 10
+   2       ingest to station A         96.9        84.0         72            233       M6 43, M5 18, M4 13, M7 11, M3 10
+   2       station A to station B      143.0       230.8        102           169       M6 38, M4 22, M2 19, M3 10
+   2       station A to encoder 2      120.6       229.4        96            157       M6 41, M2 19, M4 19, M3 10
+   2       station B to pgroup packer  178.5       175.2        79            185       M6 33, M4 23, M5 18, M2 14
+   3       pins to ingest              34.3        117.5        19            65        M4 34, M2 22, M7 16, M3 15
+   3       ingest to station A         69.6        113.4        67            196       M6 36, M4 22, M5 15, M3 11, M7 10
+   3       station A to station B      98.0        108.0        206           314       M6 57, M4 14, M7 10
+   3       station A to encoder 3      121.2       143.1        236           300       M6 60, M4 12, M7 10
+   3       station B to pgroup packer  176.6       184.4        37            268       M6 37, M4 19, M5 17, M3 13, M2 11
    ======  ==========================  ==========  ===========  ============  ========  ========================================
 
 .. table:: Coded bus
@@ -273,46 +277,46 @@ carry at least 10% of the routed wire of the hop's path nets, largest first, in 
    ======  =============================  ==========  ===========  ============  ========  =================================
    Stream  Hop                            Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    ======  =============================  ==========  ===========  ============  ========  =================================
-   0       merge to coded station         326.2       394.5        8             50        M4 40, M2 27, M3 25
-   0       coded station to coded packer  145.9       169.7        147           194       M6 39, M4 34
-   1       merge to coded station         231.2       399.5        42            75        M4 39, M6 19, M3 16, M5 14, M2 10
-   1       coded station to coded packer  126.3       253.0        77            211       M6 43, M7 16, M5 15, M4 11
-   2       merge to coded station         255.0       195.2        33            89        M5 30, M4 27, M3 22, M2 15
-   2       coded station to coded packer  138.3       162.3        84            162       M4 40, M2 17, M5 14, M3 12, M6 11
-   3       merge to coded station         388.6       380.7        17            32        M4 42, M3 34, M2 15
-   3       coded station to coded packer  209.1       311.3        21            70        M4 50, M2 30, M3 16
+   0       merge to coded station         399.1       380.2        9             20        M4 53, M2 27, M3 17
+   0       coded station to coded packer  233.8       359.9        65            191       M6 49, M4 33
+   1       merge to coded station         391.0       380.8        7             13        M4 44, M2 33, M3 18
+   1       coded station to coded packer  297.2       369.2        8             31        M4 47, M2 28, M3 18
+   2       merge to coded station         120.8       312.0        77            136       M6 41, M5 18, M4 16, M2 13, M3 10
+   2       coded station to coded packer  152.1       192.3        50            152       M6 39, M5 20, M3 16, M4 13
+   3       merge to coded station         327.3       432.7        9             18        M3 38, M2 34, M4 23
+   3       coded station to coded packer  279.2       300.9        28            40        M4 44, M2 33, M3 15
    ======  =============================  ==========  ===========  ============  ========  =================================
 
 .. table:: Rate bus
 
-   =======  ==========================  ==========  ===========  ============  ========  ==========================
+   =======  ==========================  ==========  ===========  ============  ========  =================================
    Encoder  Hop                         Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
-   =======  ==========================  ==========  ===========  ============  ========  ==========================
-   0        encoder to rate controller  439.1       none         7             17        M3 63, M2 24, M4 13
-   0        rate controller to encoder  435.7       none         10            37        M4 34, M3 33, M2 18, M5 12
-   1        encoder to rate controller  452.9       none         6             15        M3 59, M2 25
-   1        rate controller to encoder  478.6       none         2             10        M3 54, M2 32, M5 10
-   2        encoder to rate controller  462.7       none         7             17        M3 58, M2 20, M4 20
-   2        rate controller to encoder  425.0       none         9             21        M3 43, M4 30, M2 19
-   3        encoder to rate controller  384.7       none         22            39        M4 54, M2 29
-   3        rate controller to encoder  370.8       none         10            24        M2 48, M4 34, M3 16
-   =======  ==========================  ==========  ===========  ============  ========  ==========================
+   =======  ==========================  ==========  ===========  ============  ========  =================================
+   0        encoder to rate controller  455.0       none         4             29        M5 31, M2 29, M3 15, M6 13, M4 12
+   0        rate controller to encoder  404.8       none         2             7         M3 49, M2 45
+   1        encoder to rate controller  435.7       none         15            37        M4 47, M3 23, M5 10, M6 10
+   1        rate controller to encoder  449.9       none         4             14        M3 47, M2 33, M4 20
+   2        encoder to rate controller  430.4       none         9             20        M3 54, M5 26, M2 11
+   2        rate controller to encoder  414.9       none         10            30        M3 62, M2 17, M4 12
+   3        encoder to rate controller  480.6       none         6             16        M3 53, M2 25, M4 16
+   3        rate controller to encoder  470.2       none         6             12        M2 44, M3 41, M4 16
+   =======  ==========================  ==========  ===========  ============  ========  =================================
 
 .. table:: Read chain
 
    =========================  ==========  ===========  ============  ========  =================================  ====
    Hop                        Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)                         SRAM
    =========================  ==========  ===========  ============  ========  =================================  ====
-   template to read register  454.5       none         22            75        M5 32, M6 32, M3 13, M4 13         yes
-   banks 0 to read registers  389.0       none         22            96        M5 37, M6 34, M3 17                yes
-   banks 1 to read registers  439.9       none         13            46        M5 38, M3 30, M4 19                yes
-   banks 2 to read registers  451.1       none         8             61        M5 43, M3 20, M7 16, M6 13         yes
-   banks 3 to read registers  398.9       none         10            43        M5 49, M3 26, M4 12                yes
-   transmit head to stage 0   124.0       502.0        73            146       M6 30, M4 22, M3 17, M2 14, M5 10  no
-   stage 0 to stage 1         92.2        118.1        120           188       M6 48, M7 15, M4 11                no
-   stage 1 to stage 2         100.9       32.5         132           261       M6 43, M4 17, M3 14, M7 10         no
-   stage 2 to stage 3         90.8        71.1         183           277       M6 43, M3 17, M7 12, M4 11         no
-   stage 3 to MAC output      51.2        52.7         62            296       M6 36, M5 20, M7 20, M3 13         no
+   template to read register  431.3       none         24            45        M5 36, M3 21, M4 20, M7 14         yes
+   banks 0 to read registers  405.5       none         30            72        M6 54, M5 28                       yes
+   banks 1 to read registers  454.4       none         17            96        M5 39, M3 23, M4 15, M6 14         yes
+   banks 2 to read registers  458.2       none         8             87        M5 38, M6 23, M3 19, M7 11         yes
+   banks 3 to read registers  459.1       none         14            58        M5 44, M3 27, M4 15                yes
+   transmit head to stage 0   115.9       412.8        73            104       M6 46, M4 16, M3 14, M2 11, M5 11  no
+   stage 0 to stage 1         119.0       92.8         74            139       M6 45, M4 13, M3 12, M7 12         no
+   stage 1 to stage 2         116.4       81.1         164           224       M6 45, M4 16, M3 11, M5 11         no
+   stage 2 to stage 3         106.6       65.3         242           269       M6 54, M7 12, M3 10                no
+   stage 3 to MAC output      45.9        93.5         72            322       M6 33, M5 26, M3 15, M7 15         no
    =========================  ==========  ===========  ============  ========  =================================  ====
 
 .. table:: Settings fanout
@@ -320,34 +324,34 @@ carry at least 10% of the routed wire of the hop's path nets, largest first, in 
    ======  ==============================  ==========  ===========  ============  ========  =================================
    Stream  Hop                             Setup (ps)  Return (ps)  Centres (um)  Bit (um)  Layers (%)
    ======  ==============================  ==========  ===========  ============  ========  =================================
-   0       register file to ingest         83.0        none         23            255       M4 36, M6 29, M2 12, M3 10
-   0       ingest bank to tile tap         115.7       none         55            146       M6 74, M4 14
-   0       ingest bank to encoder 0        28.0        none         84            141       M6 63, M4 20
-   0       ingest bank to rate controller  57.7        none         101           104       M6 57, M4 19, M3 12
-   0       ingest bank to pgroup packer    37.9        none         293           322       M4 38, M6 38, M2 10
-   0       ingest bank to coded packer     42.2        none         320           344       M6 55, M4 28
-   0       ingest bank to shaper           33.0        none         214           274       M6 26, M4 19, M3 18, M7 18, M5 13
-   1       register file to ingest         74.7        none         22            197       M4 39, M6 29, M2 11, M3 11
-   1       ingest bank to tile tap         56.5        none         127           182       M6 65, M7 15
-   1       ingest bank to encoder 1        25.9        none         127           179       M6 64, M4 12
-   1       ingest bank to rate controller  59.3        none         132           136       M6 53, M3 18, M4 12
-   1       ingest bank to pgroup packer    50.3        none         299           394       M6 58, M7 13, M4 12
-   1       ingest bank to coded packer     26.2        none         420           440       M6 56, M7 23
-   1       ingest bank to shaper           29.5        none         229           291       M6 31, M7 21, M4 16, M3 15, M5 12
-   2       register file to ingest         66.7        none         24            190       M6 39, M4 29, M3 12, M2 10
-   2       ingest bank to tile tap         110.5       none         105           209       M6 73, M3 11
-   2       ingest bank to encoder 2        29.1        none         223           260       M6 32, M3 23, M7 16, M4 11
-   2       ingest bank to rate controller  65.8        none         173           184       M6 51, M3 16, M5 11
-   2       ingest bank to pgroup packer    37.2        none         214           320       M6 45, M3 20, M4 14, M2 11
-   2       ingest bank to coded packer     27.7        none         351           359       M6 59, M4 23
-   2       ingest bank to shaper           29.8        none         220           280       M6 28, M3 18, M4 18, M7 18, M5 12
-   3       register file to ingest         64.5        none         17            261       M6 38, M4 27, M2 10, M3 10
-   3       ingest bank to tile tap         78.3        none         205           343       M6 69, M7 16
-   3       ingest bank to encoder 3        21.5        none         284           336       M6 43, M4 20, M3 16, M7 10
-   3       ingest bank to rate controller  40.9        none         217           228       M6 45, M4 32
-   3       ingest bank to pgroup packer    45.2        none         314           364       M6 49, M4 27, M2 11
-   3       ingest bank to coded packer     41.4        none         363           395       M6 63, M4 19
-   3       ingest bank to shaper           22.6        none         233           291       M6 29, M3 18, M4 18, M7 17, M5 12
+   0       register file to ingest         118.6       none         25            292       M6 32, M4 27, M3 13, M5 12
+   0       ingest bank to tile tap         127.4       none         47            117       M6 71, M4 14
+   0       ingest bank to encoder 0        29.1        none         112           179       M6 58, M7 15, M3 10
+   0       ingest bank to rate controller  32.2        none         197           200       M6 50, M5 14, M3 13
+   0       ingest bank to pgroup packer    37.5        none         226           331       M6 56, M4 14, M3 10
+   0       ingest bank to coded packer     40.1        none         325           363       M6 60, M4 23
+   0       ingest bank to shaper           32.4        none         228           270       M6 37, M3 19, M4 17, M7 11
+   1       register file to ingest         85.0        none         32            192       M4 39, M6 24, M3 13, M5 13, M2 10
+   1       ingest bank to tile tap         139.4       none         78            108       M6 56, M7 21
+   1       ingest bank to encoder 1        28.3        none         91            144       M6 48, M4 18, M3 14
+   1       ingest bank to rate controller  55.8        none         121           124       M6 57, M4 21
+   1       ingest bank to pgroup packer    55.1        none         141           251       M6 53, M3 14, M4 12
+   1       ingest bank to coded packer     84.7        none         167           284       M6 53, M3 14, M4 11
+   1       ingest bank to shaper           37.9        none         235           270       M6 38, M4 20, M3 18, M7 11
+   2       register file to ingest         95.6        none         21            217       M6 36, M4 28, M3 13, M5 11, M2 10
+   2       ingest bank to tile tap         109.8       none         261           325       M6 57, M7 23
+   2       ingest bank to encoder 2        34.4        none         277           335       M6 34, M7 20, M3 17, M4 15
+   2       ingest bank to rate controller  32.4        none         240           250       M6 39, M3 22, M7 18
+   2       ingest bank to pgroup packer    57.8        none         384           509       M6 46, M4 20, M7 14
+   2       ingest bank to coded packer     54.9        none         460           499       M6 64, M7 16
+   2       ingest bank to shaper           33.5        none         269           314       M6 33, M3 20, M4 18, M7 15
+   3       register file to ingest         105.1       none         16            263       M6 37, M4 29, M3 12, M2 10
+   3       ingest bank to tile tap         69.6        none         197           359       M6 61, M7 20, M4 13
+   3       ingest bank to encoder 3        31.8        none         366           400       M6 47, M4 14, M3 13, M7 13
+   3       ingest bank to rate controller  37.9        none         335           338       M6 60, M7 13, M4 10
+   3       ingest bank to pgroup packer    23.3        none         390           499       M6 55, M4 20
+   3       ingest bank to coded packer     30.6        none         432           469       M6 49, M4 25
+   3       ingest bank to shaper           44.5        none         270           315       M6 40, M4 18, M3 15, M7 14
    ======  ==============================  ==========  ===========  ============  ========  =================================
 
 No hop has negative slack in either direction. The SRAM column marks the hops that start at a
@@ -432,6 +436,13 @@ long. The hop to station A of stream 1 lost the most slack of the rows above, fr
 56.5 ps, while its length grew from 49 to 76 um. One hop changed length by 100 um or more from r14
 to r20, the bank to the pgroup packer of stream 0, from 193 to 293 um.
 
+In r27 the pin hops are at most 19 um between centres, with 33.4 to 41.6 ps of slack. The settings
+fanout again has the least slack of any bus, 23.3 ps (stream 3, bank to pgroup packer), and its
+longest hop is 460 um (stream 2, bank to coded packer) and its longest bit 509 um (stream 2, bank
+to pgroup packer). The hops of station A of stream 3 to station B and encoder 3 are 206 and 236 um long. The
+figures of r27 are in the tables of section Routed figures and were not set side by side with
+r20's hop by hop.
+
 Layers
 ------
 
@@ -439,7 +450,8 @@ The long hops run mainly on M6, with M7 and M5 at the turns, as the specificatio
 buses cross the macros. Short hops inside a tile or a pin channel run mainly on M4, M3 and M2. No
 bus wire is on M1, M8 or M9, because routing is held to M2 to M7.
 
-The station hops of streams 0 and 1 have changed between layouts. In r20 M6 comes first on four of
+The layer shares of r27 are in the tables of section Routed figures. The comparisons below are
+of r10 to r20. The station hops of streams 0 and 1 have changed between layouts. In r20 M6 comes first on four of
 the six, and M4, the horizontal layer below M6, on station A to station B and station A to
 encoder 0 of stream 0. In r14 M4 came first on five of them, and in r10 M6 came first on all of
 them but station B to the pgroup packer of stream 0.
@@ -528,8 +540,9 @@ placed registers in r20, inside the boxes that the floorplan gives them.
      - 460.4 to 473.4
      - 1.1 to 38.3
 
-The pin hop must fit in the 389 ps that the 320 ps input budget leaves. In r20 its longest bit is
-133 um and its least margin 29.6 ps, both in stream 3. In r14 they were 137 um and 15.5 ps, also in
+The pin hop must fit in the 389 ps that the 320 ps input budget leaves. In r27 its longest bit is
+128 um (stream 2) and its least margin 33.4 ps (stream 0). In r20 they were 133 um and 29.6 ps,
+both in stream 3. In r14 they were 137 um and 15.5 ps, also in
 stream 3, and in r10 106 um (stream 1, whose pins spread over the whole west edge) and 24.7 ps
 (stream 3).
 
@@ -537,24 +550,27 @@ The settings fanout has no stage per region. The specification asked for one sta
 it estimated the register fanout at up to 470 um. The RTL registers the settings only in the ingest,
 and its banks drive every unit of the stream in one cycle. No stage is built, because the settings
 change only once a frame, when the ingest loads a bank at a start-of-frame beat, and every bit of
-the fanout meets a single cycle as routed. In r20 its longest bit is 440 um (stream 1, bank to coded
-packer) and its least slack 21.5 ps (stream 3, bank to encoder 3), the least of any hop in this
-report. In r14 its least slack was 29.2 ps (stream 2, bank to encoder 2), and the pin hops of the
+the fanout meets a single cycle as routed. In r27 its longest bit is 509 um (stream 2, bank to
+pgroup packer) and its least slack 23.3 ps (stream 3, bank to pgroup packer), the least of any hop
+in this report. In r20 they were 440 um (stream 1, bank to coded packer) and 21.5 ps (stream 3,
+bank to encoder 3). In r14 its least slack was 29.2 ps (stream 2, bank to encoder 2), and the pin hops of the
 video bus had less. In r10 it was 11.7 ps (stream 0, bank to encoder 0), the least of any bus and
 the worst setup path of sign-off run s5. The ``load_pending`` select of ``cfg_bank`` sits with the
-rest of the ingest at 14 to 16 um, so every path that starts at the select runs from the west edge
+rest of the ingest in the west box (14 to 16 um in r20), so every path that starts at the select runs from the west edge
 to a unit of the stream.
 
 A station does not cut its bus at one place. The bits of a station are placed apart, each near its
 own driver and loads, so station B of stream 3 spans 89 to 311 um in r20 and station B of stream 0
 spans 87 to 245 um. The Bit column, not the Centres column, is the figure to hold against the 300 um
-that a segment should not exceed. In r20 two buses exceed it, and every such hop meets timing:
+that a segment should not exceed. In r27 three buses exceed it, and every such hop meets timing:
 
-* the video bus from station B to the pgroup packer of stream 0 (329 um) and from station A to
-  encoder 3 (305 um)
-* the settings fanout in every stream, on two to four hops of each (320 to 440 um)
+* the video bus from station B to the pgroup packer of stream 0 (332 um) and from station A to
+  station B of stream 3 (314 um)
+* the settings fanout of streams 0, 2 and 3, on two to six hops of each (314 to 509 um)
+* the read chain from stage 3 to the MAC output (322 um)
 
-The read chain stays under it in r20. In r14 its hop from stage 3 to the MAC output exceeded it
+In r20 the video bus and the settings fanout exceeded it (305 to 440 um), and the read chain
+stayed under it. In r14 its hop from stage 3 to the MAC output exceeded it
 (318 um, now 296 um). In r10 the video bus exceeded it only from station A of stream 3 (318 and
 340 um, now 272 and 305 um), and every hop of the read chain stayed under it.
 
