@@ -8,19 +8,19 @@ The scaler abuts its west edge and the MAC lies past its east edge. The block ro
 and leaves M8 and M9 to the chip. The north edge has no signal pins, and the power pins are the
 block's M7 straps.
 
-Layout figures in these notes are those of layout r20, the routed layout of release 3.0, and of
-its sign-off runs, unless a figure names another run or layout. Layout r22 of release 3.1 keeps
-r20's floorplan, pins and clock structure. Sections Release 3.1, Release 3.0, Release 2.1 and
-Release 2.0 say what each changes for the chip top.
+Layout figures in these notes are those of layout r27, the routed layout of release 3.1, and of
+its sign-off runs, unless a figure names another run or layout. r27 keeps release 1.0's floorplan
+and pins, and release 3.0's clock structure with one change, described in section Release 3.1.
+Sections Release 3.1, Release 3.0, Release 2.1 and Release 2.0 say what each changes for the chip
+top.
 The buses inside the block, their stations and their routed slack are given in *Elblag-VTX bus
 plan*.
 
 Release 3.1
 ===========
 
-Release 3.1 keeps release 3.0's ports, registers, die and pin places. The LEF abstract that ``make
-views`` writes from layout r22 is byte for byte the one it writes from layout r20. What changes at
-the ports (*Elblag-VTX ports and registers* gives each rule):
+Release 3.1 keeps release 3.0's ports, registers, die and pin places. What changes at the ports
+(*Elblag-VTX ports and registers* gives each rule):
 
 * While a stream is raw, ``tready`` is low for one cycle after a start of frame that cuts a frame,
   so the scaler must be able to hold a raw beat for a cycle. It stays high at every other beat.
@@ -28,9 +28,17 @@ the ports (*Elblag-VTX ports and registers* gives each rule):
   the stream. Before, such a stream dropped every later frame until a core reset.
 * A compressed frame cut after some slices of its row had ended carries the marker on its last
   packet, and a late mark that arrives as the stream's previous late mark is applied is kept.
+* A compressed stream coded in two halves by one encoder (a picture wider than 1920 pixels at four
+  encoders) no longer stops taking beats at some pictures and budgets. Before, its ``tready``
+  could stay low until a core reset.
 
-The timing models and parasitics of layout r22 replace those of r20 as a whole.
-``scripts/check_views`` passed on them.
+The clock tree stage now gives each RTL clock gate whose registers span more than 120 um of the
+strip a copy for each further 120 um (14 copies of nine gates in r27), so the gated branches are
+shorter. Nothing of this shows at the pins. The timing models of r27 give a largest clock to
+output of 658.1 ps at SS and 345.6 ps at FF (``scripts/check_views``), against 659.9 and 344.5 ps
+for ``clk`` to ``mac_tdata[0]`` in release 3.0. The timing models and parasitics of r27 replace
+earlier ones as a whole. ``scripts/check_views`` passed on them. The LEF abstract was not compared
+with an earlier release's file.
 
 Release 3.0
 ===========
@@ -196,8 +204,8 @@ constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
      - asynchronous, at most 709 ps from pin to synchronizer
 
 ``vid{s}_tready`` and every ``mac_*`` output come from a flop near its edge, through the flop's
-output inverter and a port buffer. In r20 the ``tready`` flops are 10.6 to 14.4 um from the west
-edge and the ``mac_*`` flops 14.2 to 14.7 um from the east edge. The video ports abut the
+output inverter and a port buffer. In r27 the ``tready`` flops are 1.5 to 14.6 um from the west
+edge and the ``mac_*`` flops 14.4 to 14.7 um from the east edge. The video ports abut the
 scaler, and the MAC ports are timed as a synchronous ``clk`` interface, so the MAC's transmit input
 must be clocked by the same ``clk``.
 
@@ -208,7 +216,7 @@ Release 1.0's floorplan gave each group of pins its edge, span and layer, the pi
 the pins within the span, and ``clk`` was set at the middle of the south edge. Every later release
 keeps those places: the floorplan sets each pin where layout r10 has it, from a list that
 ``scripts/pin_places.py`` wrote from r10's routed DEF (``flow/pins.tcl``). The table gives the
-edge, layer and span of each group, which are the same in r10, r14 and r20. Positions are in um from
+edge, layer and span of each group, which are the same in r10, r14, r20 and r27. Positions are in um from
 the die's south-west corner.
 
 .. list-table::
@@ -258,7 +266,7 @@ the die's south-west corner.
      - ``VDD`` x 3.88 to 738.28, ``VSS`` x 3.08 to 737.48
 
 The specification asks for the west and east pins on M4 and M6, with stream 0 northmost. In r10,
-r14 and r20 they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
+r14, r20 and r27 they are all on M4, the four streams are interleaved along the west edge and the MAC pins take
 the north 28 um of the east edge. Take each pin's position from the LEF abstract.
 
 Clocks
@@ -291,9 +299,9 @@ Clock arrival at the port registers
 -----------------------------------
 
 The port budgets count from the mean ``clk`` arrival over the block's registers, and the clock
-tree stage balances the port registers to that mean. Sign-off holds each of the 354 registers on
+tree stage balances the port registers to that mean. Sign-off holds each of the 360 registers on
 a ``clk`` port path within 5% of the period (35.45 ps) of the mean, and ``make clock_report``
-holds the west and east port registers within 30 ps of it on the flow's own extraction. In r20:
+holds the west and east port registers within 30 ps of it on the flow's own extraction. In r27:
 
 .. list-table::
    :header-rows: 1
@@ -303,34 +311,34 @@ holds the west and east port registers within 30 ps of it on the flow's own extr
      - SS
      - TT
      - FF
-   * - Mean ``clk`` arrival, sign-off run s22
-     - 480.6 ps
-     - 338.1 ps
-     - 257.7 ps
-   * - Largest offset of the 360 port registers from that mean, sign-off run s22
-     - 18.7 ps
-     - 14.8 ps
-     - 13.9 ps
-   * - Mean ``pclk`` arrival, sign-off run s22 (87 port registers within 0.9 ps of it)
-     - 93.2 ps
-     - 64.6 ps
-     - 48.2 ps
-   * - Mean ``clk`` arrival over 35,043 registers, clock report
-     - 509.6 ps
+   * - Mean ``clk`` arrival, sign-off run s33
+     - 471.5 ps
+     - 332.0 ps
+     - 253.0 ps
+   * - Largest offset of the 360 port registers from that mean, sign-off run s33
+     - 17.9 ps
+     - 19.6 ps
+     - 19.5 ps
+   * - Mean ``pclk`` arrival, sign-off run s33 (87 port registers within 1.4 ps of it)
+     - 123.2 ps
+     - 85.3 ps
+     - 64.0 ps
+   * - Mean ``clk`` arrival over 35,116 registers, clock report
+     - 498.5 ps
      -
-     - 235.9 ps
-   * - West port registers (167), clock report
-     - 501.5 to 521.4 ps, at most 11.8 ps off the mean
-     -
-     - at most 10.7 ps off the mean
-   * - East port registers (74), clock report
-     - 509.6 to 528.7 ps, at most 19.1 ps off the mean
+     - 231.0 ps
+   * - West port registers (169), clock report
+     - 488.9 to 510.1 ps, at most 11.6 ps off the mean
      -
      - at most 15.1 ps off the mean
+   * - East port registers (74), clock report
+     - 486.3 to 501.5 ps, at most 12.2 ps off the mean
+     -
+     - at most 6.2 ps off the mean
 
-The two means come from different extractions and timer set-ups. They differ by 29 ps at the slow
+The two means come from different extractions and timer set-ups. They differ by 27 ps at the slow
 corner and 22 ps at the fast one, so hold a register's arrival against the mean of the same
-source. The PTP time registers are among the 354 that sign-off checks, but the clock report does
+source. The PTP time registers are among the 360 that sign-off checks, but the clock report does
 not list them.
 
 Resets
@@ -376,11 +384,12 @@ the drops of the chip grid and the block grid add. The block is designed for at 
 own, measured with ideal sources at the crossings of the chip's M8 straps and the block's M7
 straps. The chip grid must hold its own drop, down to those crossings, within 1%. Sign-off checks
 the block alone against the limit of 3%, so the share rests on the block's design target. Fed at
-the crossings below, layout r20 drops 1.25% (8.8 mV) on VDD and 1.59% (11.1 mV) on VSS in sign-off
-run s22, whose IR check runs at TT (0.7 V) with the workload's activity. The worst VDD point is at
-(16.9, 17.6) um and the worst VSS point at (232.9, 5.4) um, both clock leaf buffers near the south
-edge. Release 2.0 (r14, run s15) dropped 1.31% and 1.24%, and release 1.0 (r10, run s5) 1.43% and
-1.63%. Both drops are estimates, because they rest on the SRAM power
+the crossings below, layout r27 drops 1.07% (7.5 mV) on VDD and 1.54% (10.8 mV) on VSS in sign-off
+run s33 (the grid, IR and clock checks), whose IR check runs at TT (0.7 V) with the workload's
+activity. The worst
+point of both rails is a clock leaf buffer at (299.5, 6.2) um near the south edge. Release 3.0
+(r20, run s22) dropped 1.25% and 1.59%, release 2.0 (r14, run s15) 1.31% and 1.24%, and release
+1.0 (r10, run s5) 1.43% and 1.63%. Both drops are estimates, because they rest on the SRAM power
 below.
 
 Source pitch
@@ -393,7 +402,7 @@ straps 12 um above them, so each M7 strap has five sources over the 126.36 um he
 pitch must be agreed with the block owner, because it moves the sources apart and raises the
 block's own drop. Sign-off feeds the grid at exactly those crossings, which
 ``scripts/ir_sources.py`` writes into the sign-off configuration from the routed DEF. They match
-the M7 straps of r10, r14 and r20, which share the grid, and s22 feeds each net at 345 points.
+the M7 straps of r10, r14, r20 and r27, which share the grid, and each net is fed at 345 points.
 
 SRAM power
 ----------
@@ -430,11 +439,12 @@ so every figure that rests on them is an estimate.
      - 57.5 mW
 
 The packet-buffer banks (24 mW of the estimate) fill the north of the east region, at x 460.9 to
-724.3 um and y 41.3 to 125.3 um in r10, r14 and r20. The cells' power comes from the workload run's
-activity once the block has been routed. Sign-off's power check takes the SRAMs' power from these
-figures and from what their Liberty models state, and in run s22 on r20 it counts 183.9 mW for the
-41 macros of 225.4 mW for the whole block (estimates, TT, the workload's activity). Release 2.0's
-run s15 counted 222.9 mW and release 1.0's run s5 227.0 mW.
+724.3 um and y 41.3 to 125.3 um in r10, r14, r20 and r27. The cells' power comes from the workload
+run's activity once the block has been routed. Sign-off's power check adds these figures to what
+the SRAMs' Liberty models state, and in record run s31 on r27 it counts 183.9 mW for the 41 macros
+(126.4 mW from Liberty) of 225.9 mW for the whole block (estimates, TT, the workload's activity).
+Release 3.0's run s22 counted 225.4 mW, release 2.0's run s15 222.9 mW and release 1.0's run s5
+227.0 mW.
 
 Test
 ====
@@ -456,7 +466,7 @@ corner only. The target fails if a view is missing or empty, and it ends with
 ``scripts/check_views``, which holds the LEF pins to the netlist's ports, reads every timing
 model back in the timer and requires the FF clock-to-output to be smaller than the SS one.
 
-The views below were built by ``make views`` from layout r20 (release 3.0), and
+The views below were built by ``make views`` from layout r27 (release 3.1), and
 ``scripts/check_views`` passed on them. To build an earlier release's views, check out its commit
 (the README names them) and run ``make views`` there.
 
@@ -467,11 +477,11 @@ The views below were built by ``make views`` from layout r20 (release 3.0), and
    * - View
      - File
      - Content
-     - Size (r20)
+     - Size (r27)
    * - GDS
      - ``elblag_vtx.gds``
      - Copy of the routed block's GDS, cell and SRAM layouts merged
-     - 206 MB
+     - 215 MB
    * - LEF
      - ``elblag_vtx.lef``
      - Abstract of the 745.794 x 126.36 um die with 455 signal pins (176 west, 75 east,
@@ -487,22 +497,22 @@ The views below were built by ``make views`` from layout r20 (release 3.0), and
    * - Netlist
      - ``elblag_vtx.v``
      - Routed flat netlist with fill, taps and decaps, the 41 SRAM macros as black boxes
-     - 25 MB
+     - 26 MB
    * - SPEF
      - ``elblag_vtx_SS.spef``, ``elblag_vtx_FF.spef``
-     - Parasitics of the 132,998 routed nets
-     - 240 MB each
+     - Parasitics of the 143,105 routed nets
+     - 254 MB each
    * - SDC
      - ``elblag_vtx_func.sdc``, ``elblag_vtx_shift.sdc``
      - The block's own constraints of the mode on the extracted clock tree, without
        ``set_driving_cell``
-     - 156 kB, 57 kB
+     - 152 kB, 56 kB
    * - Bus plan
      - *Elblag-VTX bus plan*
      - Stations, layers and routed worst slack of every bus longer than a third of the strip
-     - built from layout r20 with the slow-corner SPEF of its sign-off run
+     - built from layout r27 with the slow-corner SPEF of its release run s32
 
-The timing models of r20 give these figures, which are estimates where a path passes an SRAM,
+The timing models of r27 give these figures, which are estimates where a path passes an SRAM,
 because the SRAMs have a typical view only. Clock-to-output is read with a propagated clock and
 a 5 fF load, and the other figures at zero input slew. The shift models give the same arcs. At
 the functional inputs they hold a setup check only, because shift leaves those ports out of hold.
@@ -514,18 +524,18 @@ the functional inputs they hold a setup check only, because shift leaves those p
      - SS
      - FF
    * - ``clk`` to ``mac_tdata[0]``, late
-     - 659.9 ps
-     - 344.5 ps
+     - 658.1 ps
+     - 345.6 ps
    * - ``clk`` to ``mac_tdata[0]``, early
-     - 624.9 ps
-     - 333.4 ps
+     - 619.5 ps
+     - 332.5 ps
    * - Setup at ``vid0_tdata[0]``
-     - -160.7 ps
-     - -111.4 ps
+     - -147.8 ps
+     - -108.6 ps
 
-The models give a minimum ``clk`` period of 683.9 ps at SS and 424.5 ps at FF (an estimate,
-because the SRAM read paths bind), and rising clock tree delays from 237.6 to 519.3 ps at SS and
-from 124.6 to 290.0 ps at FF.
+The minimum ``clk`` period and the range of clock tree delays that the models hold were read on
+r20 (683.9 ps at SS and 424.5 ps at FF, tree delays 237.6 to 519.3 ps at SS and 124.6 to 290.0 ps
+at FF) and not again on r27.
 
 Using the views
 ---------------
