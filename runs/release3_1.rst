@@ -1,11 +1,12 @@
-=====================================================================
-Release 3.1: a frame dropped whole, two late marks, a raw double cut
-=====================================================================
+===========================================================================================
+Release 3.1: a frame dropped whole, two late marks, a raw double cut, a stall in two halves
+===========================================================================================
 
-Release 3.1 mends four faults that directed runs showed in release 3.0's RTL (commit 2cd0553,
+Release 3.1 mends five faults that directed runs showed in release 3.0's RTL (commit 2cd0553,
 the same RTL as f264e13), and is laid out again in release 1.0's outline, pin places and
-floorplan. Its design state is commit 33adb81, layout r22. Review rows I-1 to I-4 give each case
-and fix.
+floorplan. The first four were mended at commit 33adb81 and laid out as r22, which had a record
+run but no release run. The fifth, a stall of a stream coded in two halves, was mended after it,
+and the release is layout r27, whose release run s32 ran on commit 9b08840. Review rows I-1 to I-5 give each case and fix.
 
 Faults and fixes
 ================
@@ -172,6 +173,187 @@ mutant draw leaves survivors 4, 23, 29 and 99 with every bench (99 is the former
 (83.3%) and 19 of 20 in control logic, one short of the 26 that a release needs. Which mutant only
 the extra benches catch was not looked up.
 
+The stall in two halves (I-5)
+=============================
+
+At four encoders every stream has one encoder, so a compressed line wider than 1920 pixels is coded
+in two halves, and the encoder's bit packer keeps one open word for each. When the next code
+belonged to the other half, the packer sent a full word only while more than one word of budget
+was left, so that the last word of a slice waits for its filler and carries the end of slice, and
+it swapped halves only with fewer than 32 bits held. The budget bounds the bits held to eight for
+each byte left, so a half that held exactly 32 bits with four bytes left could do neither. Its
+filler comes with its close, which was queued behind the other half's code, so the chunk queue
+stopped and ``tready`` stayed low until a reset. The swap now also takes a full word, which the
+park register already had room for (commit 9b32a89).
+
+The directed run ``halvestight`` was written from the specification by someone other than the
+author of the mend. It codes 1944 x 4 pictures at B = 36 and 24 and 1944 x 2 pictures at B = 40
+in seven trials, each from a reset, with pictures from the testbench's own samples that fill one
+half's first slice line to the last bit of its budget (half 0 in three trials, half 1 in four).
+A beat that waits for ``tready`` longer than the drain bound W fails the trial, and every frame must
+arrive whole. In the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Encoders (stream)
+     - Commit 9a84905
+     - Commit 9b32a89
+   * - 4 (stream 0)
+     - fails, 7 errors, one a trial; first ``stream 0 trial 0, picture 0 at B = 36: tready low for
+       109 cycles after 494 of 3888 beats, bound 108``
+     - passes
+   * - 5 (stream 1), 7 (stream 3)
+     - not run
+     - passes
+
+At eight to ten encoders no stream has a single encoder, and the run fails with a message saying
+so, so it is not part of ``make bench_wide``.
+
+Layouts r23 to r27
+==================
+
+With the mend, synthesis gave 109,577 cells against r22's 108,726, and the flow of release 3.1
+routed at -88.1 ps (r23). Every stage from the tree on missed on the enables of the packers' clock
+gates. The worst path ran from stream 2's ``load_pending``, a port register at the west edge
+clocked at the mean arrival (526 ps at SS), through the bank multiplexer and the mode compare to
+the gate of stream 2's pgroup packer at x = 300 um, whose clock arrived at 195 ps. That gate's
+registers spread over 365 um of the strip, from the video bus in the west to the packer's banks,
+so the tree below it had four levels and 330 ps of insertion, and the enable had about 250 ps for
+390 um of wire and the logic. On r22 the same path had met by 9 ps at the tree stage, with the gate
+clocked at 244 ps and the launch at 484 ps. The layout moved, not the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Tree stage setup (ps)
+     - Routed setup (ps)
+     - Routed hold (ps)
+     - Result
+   * - r23
+     - commit 9b32a89's RTL, flow of r22
+     - -140.9
+     - -88.1
+     - +10.2
+     - not routable to sign-off
+   * - r24
+     - the tree builder copies clock gates (``-clone_clock_gates``)
+     - -41.7
+     - -20.8
+     - +5.2
+     - 582 copies, but stream 2's pgroup gate stayed whole
+   * - r25
+     - r24 with 71 ps of useful skew allowed
+     - -41.7
+     - -20.8
+     - +5.2
+     - the tree builder found nothing to gain, same layout
+   * - r26
+     - r24 with each long RTL gate copied by place before the tree
+     - -10.1
+     - +19.1
+     - +5.8
+     - sign-off hold -1.5 ps at FF on ``vid2_tdata[3]`` (run s28); no answer from the
+       equivalence checker in 30 minutes
+   * - r27
+     - the copies by place alone
+     - -45.3
+     - +8.7
+     - +9.8
+     - sign-off slack passes all 36 items; chosen
+
+The step in ``flow/cts.tcl`` gives every RTL clock gate (``u_cg_*``) whose registers span more than
+120 um along the strip one copy for each further 120 um, on the same clock, enable and test pin,
+placed among the registers of its stretch. On r27 that is 14 copies of nine gates: the four
+pgroup gates (2 to 4 parts), two coded-packer gates and three encoder gates (2 parts each). The
+tree's mean arrival at SS is 498.5 ps by ``make clock_report``, and the port registers lie within
+12.2 ps of it at SS and 15.1 ps at FF. A second run of the flow, in another build folder, gave
+r27's final DEF byte for byte.
+
+Sign-off's slack check on r26 (with the tree builder's 614 copies as well) failed on hold at FF by
+1.5 ps on two video inputs of stream 2: its reference register for the port budgets was a register
+behind one of those copies, 65 ps ahead of the west port registers. r27, without the tree
+builder's copies, passed all 36 slack items (run s29), and sign-off's equiv and rtl checks passed
+on it in 83 and 346 seconds (run s30).
+
+The equivalence checker of ``tools/`` proved r23's routed netlist, which has no copied gates, in
+under three minutes, but gave no answer within its 30-minute budget on r26's, and none after 13
+minutes on r27's, with and without its option for copied clock gates (then 30 minutes). CI
+therefore proves the placed netlist with it, which passed on r27's placement, and runs the
+sign-off command's equiv and rtl checks on the routed layout.
+
+Benches and mutants at the release bar
+======================================
+
+At a release the mutant check counts the design's own bench alone. On release 3.1's draw
+(unchanged by the mend, run on commit 9b32a89 in 37 minutes) it caught 25 of 30: mutant 2 (the
+shaper's ``settings_done`` bit held at 1) fell only to ``keptbank`` and mutant 6 (the coded
+packer's ``close_same_row`` held at 0) only to ``cutclosed``. The design check allows twelve runs
+in that bench, which it already had, and ``settings`` and ``ptp`` were the first catcher of no
+mutant of the draw, so they moved to the extra bench of ``rawlinecut`` and ``keptbank`` and
+``cutclosed`` took their places. ``halvestight`` joined the extra bench of release 3.1's faults.
+
+Record and release runs of r27
+==============================
+
+Run s31 is the record: ``signoff run --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained,goals`` on r27 in the project's
+build folder, at commit 40c1172 (the benches as released). Every check it ran passed, and it wrote
+these figures into ``signoff.csv`` (commit 9b08840):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s27 (r22)
+     - s31 (r27)
+   * - Setup slack, func (ps)
+     - +12.1
+     - +7.2
+   * - Hold slack, func (ps)
+     - +9.7
+     - +4.2
+   * - Synthesized cells
+     - 108,685
+     - 109,536
+   * - Cell area (um2)
+     - 21,988
+     - 22,860
+   * - Wire length (um)
+     - 1,720,240
+     - 1,859,410
+   * - Power (mW)
+     - 224.6
+     - 225.9
+   * - Timed endpoints
+     - 151,691
+     - 151,719
+
+The bench figures (1,998 pixels per 1,000 cycles, rate loop 6, raw path 6) did not change. Run
+s33 ran sign-off's grid, IR and clock checks on r27 as built in another folder (the same DEF):
+the IR drop is 1.07% on VDD and 1.54% on VSS.
+
+Release run s32 is one ``make signoff`` with the release bars on a fresh clone of commit 9b08840
+with an empty build folder, in 2 hours 16 minutes. The flow rebuilt r27's final DEF byte for byte.
+The sign-off command gave::
+
+    PASS  mutants      2 of 2 items passed, 7476 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The design's own bench alone caught 27 of 30 mutants (90%) and 19 of 20 in control logic (95%),
+with survivors 4, 23, 29 and 99, and covered 98.9% of lines and 97.2% of branches. DRC ran on 195
+of the die's 975 windows. The project's own checks in the same make run passed: the scan shift
+through the 16 chains, the reset simulation in every stream mode (22 of 22 outputs known), the
+floorplan check, the clock report, the bus slack (the same table as from s31's SPEF), the
+worst-path report (func SS: worst setup 3.5 ps against sign-off's 7.2 ps, as the report times
+each path its own way), ``framenum`` and the four runs at ten encoders. The commit message of
+9b08840 rounds two record figures (109,540 cells and 151,720 endpoints), where ``signoff.csv``
+has 109,536 and 151,719.
+
 Formal proofs
 =============
 
@@ -188,9 +370,12 @@ Not checked
 * The directed runs were written to the cases above and were run at 4 and 10 encoders only.
 * The new ``tready`` cycle after a raw cut was checked in ``rawdoublecut`` and the raw runs, not
   against a scaler model that stalls its own pipeline on it.
-* While ``dropopen`` was written, stream 0 at four encoders, compressed 1944 pixels wide in two
-  halves, stopped taking beats for good with some budgets (B = 24 or 36 at slice height 2, B = 40
-  at 1944x2), on release 3.0's RTL and on release 3.1's. B = 25 to 32, 48, 60, 80 and 100 ran
-  clean. The internal signals at the stall point to the encoder's bit packer, which swaps halves
-  only with fewer than 32 bits open, while the open half holds exactly 32 bits that must wait for
-  its filler. This is not mended and has no run yet. ``dropopen`` uses B = 30 at four encoders.
+* ``halvestight`` covers both halves at B = 24, 36 and 40 with pictures chosen to fill a slice
+  line to its last bit; other budgets, slice heights and widths in two halves were not run.
+* ``halvestight`` checks the structure of the coded frames (packets, budgets, marker, headers), not
+  their payload bytes against the reference model. If the rate control changes, its pictures may
+  no longer fill a word exactly, and the run would then pass without reaching the case.
+* Under ``+verilator+rand+reset+2`` every run of the RTL testbench stops at time 0 on the ingest's
+  assertion that ``tready`` is low in reset, as seen while ``halvestight`` was written. The sign-off
+  benches run with ``+verilator+rand+reset+1``. This was not looked into.
+* No trial of ``.ci/run`` was made after the equivalence step of CI changed.

@@ -9,14 +9,14 @@ AXI4-Stream to the 25GbE MAC, timed from the chip's PTP time. It is one flat blo
 
 ![Routed layout, 745.8 x 126.4 um die](runs/layout.png)
 
-The picture is the routed block of release 3.1 (layout r22): line RAMs of the four encoder tiles
+The picture is the routed block of release 3.1 (layout r27): line RAMs of the four encoder tiles
 in the north and south rows on the west, the template and the twelve packet-buffer banks on the
 north edge of the east region.
 
 ## Release 3.1
 
-Release 3.1 mends four faults that directed runs showed in release 3.0's RTL (review rows I-1 to
-I-4, [runs/release3_1.rst](runs/release3_1.rst)):
+Release 3.1 mends five faults that directed runs showed in release 3.0's RTL (review rows I-1 to
+I-5, [runs/release3_1.rst](runs/release3_1.rst)):
 
 - A compressed frame dropped for want of a slot while one of its slices was open is reported as
   dropped whole, so the stream resumes at its next start of frame instead of dropping every frame
@@ -26,37 +26,39 @@ I-4, [runs/release3_1.rst](runs/release3_1.rst)):
 - A compressed frame cut after some slices of its row had ended is marked exactly (I-3).
 - While a stream is raw, `tready` is low for the cycle after a start of frame that cuts a frame,
   so a second cut right behind the first still meets the 7-cycle raw path (I-4).
+- A stream coded in two halves by one encoder no longer stops taking beats when one half holds
+  exactly its last word and the next code belongs to the other half (I-5).
 
-Each fault has a directed run (`dropopen`, `markpatch`, `cutclosed`, `rawdoublecut`) that fails on
-release 3.0's RTL and passes on release 3.1's, at four and at ten encoders. The tree stage of the
-flow now leaves the PTP time inputs to the later hold repairs, which gave back 12 ps of setup on
-those inputs (layout r22). Release 3.1's design state is commit 33adb81 (layout r22).
+Each fault has a directed run (`dropopen`, `markpatch`, `cutclosed`, `rawdoublecut`,
+`halvestight`) that fails on the RTL before its mend and passes after it. The first four run at
+four and at ten encoders, `halvestight` at four, five and seven, where a stream has one encoder.
+The clock tree stage copies each long clock gate of the packers and encoders by place, so that its
+enable has time to arrive. Release 3.1's design state is commit 9b08840 (layout r27), in
+release 1.0's outline, pin places and floorplan.
 
-Release 3.1 is not signed off. Its record run s27 (`signoff run --record` with the checks that give
-the recorded figures) passed every check it ran and wrote [runs/signoff.csv](runs/signoff.csv).
-A `make signoff` with the release bars on release 3.1 has not been run, so crossings, equivalence
-in sign-off, the gate-level bench, mutants, coverage, the power grid, IR drop, DRC, LVS and the
-clock checks are still open for r22. A first attempt (run s26) asked for the release bars and the
-record in one run, which the sign-off command refuses. In that make run the flow rebuilt r22 byte
-for byte and the project's own checks passed.
+Release run s32 is one `make signoff` with the release bars on a fresh clone of commit 9b08840 with
+an empty build folder. It rebuilt r27's final DEF byte for byte and gave:
+
+    SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks in the same `make signoff` passed: the scan shift through the 16 chains,
+the reset simulation in every stream mode, the floorplan check, the clock report, the bus slack,
+`framenum` and the four runs at ten encoders. Release 3.1 is signed off. Its record is run s31
+([runs/signoff.csv](runs/signoff.csv)), and s32's record check passed 20 of 20 figures.
 
 Open in release 3.1, each with its figure and reason:
 
-- The release run of release 3.1 (above).
-- On release 3.1's mutant draw the design's own bench catches 25 of 30 mutants, one short of the
-  bar that binds at a release, while the extra benches bring it to 26. The mutant that only the
-  extra benches catch was not yet identified, so no run has moved into the design's own bench.
-- Layout r22 places at -174.3 ps on ideal clocks on the shaper's due-time compare, below the
+- Layout r27 places at -108.3 ps on ideal clocks on the shaper's due-time compare, below the
   -60 ps floor that CI holds, so `place_setup_slack` stands in the pending list with its figure.
-  The later stages repair it to +12.1 ps at sign-off.
-- At four encoders, a stream coded in two halves (1944 pixels wide) stopped taking beats for good
-  with some budgets (B = 24 or 36 at slice height 2, B = 40 at 1944x2) while `dropopen` was
-  written. It is in release 3.0 too, is not mended and has no run yet. The state at the stall
-  points to the encoder's bit packer.
+  The later stages repair it.
+- The equivalence checker gives no answer within 30 minutes on the routed netlist, whose tree
+  stage copies clock gates. It proves the placed netlist, and the sign-off command's equiv and rtl
+  checks prove the routed one.
 - The MAC rule is proven for no write pattern beyond a bound. The proof `mac_rule`
   ([formal/README.rst](formal/README.rst)) fails with free bank writes at step 31, as the fix
   allows. With the real ingest and packers of streams 0 and 3 it finds no drop up to step 57 on
-  release 3.1's RTL, and its unbounded tasks were not run on it (undecided on release 3.0).
+  the RTL of commit 33adb81, and its unbounded tasks were not run (undecided on release 3.0). The
+  mend of I-5 changes no unit that the proof contains.
 - The `overflow` run checks the drops that the specification allows, not exactly those of the
   reference model, which has no model of the link's pace (review row E-10).
 - The raw path reaches 7 cycles, the limit, after a frame cut and after a source pause, so no
@@ -67,8 +69,8 @@ Open in release 3.1, each with its figure and reason:
   certain only if its last packet's first MAC beat comes more than W + 32 cycles after the start
   of frame; the marker of a compressed frame that overflows rests on a reading of the queue depth,
   not on a proof. A raw frame that overflows has no marked packet.
-- The fixes of rows H-1 to H-7, H-10 and I-1 to I-4 had no review by anyone outside their work.
-- The block has 108,685 synthesized cells at the smallest legal encoder count (record run s27),
+- The fixes of rows H-1 to H-7, H-10 and I-1 to I-5 had no review by anyone outside their work.
+- The block has 109,536 synthesized cells at the smallest legal encoder count (record run s31),
   against the planned 80,000 at eight encoders, so it carries four 4K60 inputs and not a 4K120
   input ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
 - The SRAMs have a typical timing view only, so every path through them, the power and the IR drop
@@ -100,7 +102,7 @@ places and floorplan. Its design state is commit 2cd0553 (layout r20). To rebuil
 commit 094dbce and run `make final`, `make views` and `make signoff`.
 
 Record run s22 (`make signoff SIGNOFF_ARGS=--record` on r20) wrote the figures of release 3.0
-into the record, which run s27 of release 3.1 has since replaced. Its release run s23, one `make signoff` on a fresh clone
+into the record, which runs s27 and s31 of release 3.1 have since replaced. Its release run s23, one `make signoff` on a fresh clone
 of commit 5be1be2 with an empty build folder, rebuilt r20 byte for byte and gave:
 
     SIGNOFF PASS elblag_vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -141,31 +143,30 @@ Open in release 3.0, each with its figure and reason (I-1 to I-4 were found late
 
 ## Targets and results
 
-Figures of release 3.1 come from layout r22 (commit 33adb81): its record run s27, timing run s25
-and the project's own checks in the make run of s26. Rows that name release 3.0 give the figures
-of its record run s22 and release run s23 on layout r20, because that check has not run on r22.
+Figures of release 3.1 come from layout r27 (commit 9b08840): its release run s32, record run s31,
+run s33 of the grid, IR and clock checks, and the project's own checks in the make run of s32.
 The block is flat, so its sign-off timing is its flat timing.
 
 | Target | Goal | Measured | Status |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | setup +12.1 ps and hold +9.7 ps in the func mode (s27); all 36 slack items pass in both modes at SS, TT and FF (s25, s27) | met |
+| Clock | 709 ps at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty; hold at FF | setup +7.2 ps and hold +4.2 ps in the func mode (s31); all 36 slack items pass in both modes at SS, TT and FF (s31, s32) | met |
 | Rate loop | group size to quantizer step in at most 6 cycles | 6 in every run with compressed traffic | met |
 | Raw path | ingest to packet-buffer write in at most 7 cycles | 6 to 7 over every run of the testbench, `rawdoublecut` included; 7 is the limit | met |
 | MAC output | `mac_tvalid` never drops inside a frame | no drop in any run of the testbench; proven to step 57 with the real packers of two streams, not beyond; the read-side sweep (10,416 cases) ran on release 3.0 | met in simulation |
 | MODE write | one writer on a stream's slots; frame numbers as the specification gives | `modeedge`, `framenum` (3,288 writes), `modeback` and `restartlost` pass | met |
-| Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run, s27) | met |
-| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 108,685 synthesized cells at `NUM_ENCODERS` = 4, the smallest legal value (s27) | over plan |
+| Throughput | at least 475 pixels per encoder per 1,000 cycles | 1,998 over 4 encoders, 499.5 each (workload run, s31) | met |
+| Size | about 80,000 cells, `NUM_ENCODERS` 4 to 10 | 109,536 synthesized cells at `NUM_ENCODERS` = 4, the smallest legal value (s31) | over plan |
 | Outline | die at most 94,240 um2, fixed at RTL freeze | 745.794 x 126.36 um, 94,239 um2, pins at release 1.0's places | met |
-| Utilization | 62% | 62.8% after placement (floorplan check, s26) | met |
-| SLVT share | at most 35% of cells | 6.8% of the placed cells (s26) | met |
-| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | within 14.0 ps at the west edge and 13.8 ps at the east edge at SS (clock report, s26); sign-off's clocks check passes (s25) | met |
-| Static IR drop | at most 3% per rail, the block's own share 2% | release 3.0: 1.59% of VSS and 1.25% of VDD (estimate, SRAM power assumed); not run on r22 | open for 3.1 |
-| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk`, every flop | 16 chains holding all 35,168 flops; every chain returns its pattern in the shift simulation of the routed netlist (s26) | met |
-| Reset from an unknown state | no control output unknown after reset | no control output unknown after each reset in every stream mode (s26) | met |
-| Routing | M1 to M7, no violation | router 0 violations; sign-off's routing check passes (s27); DRC not run on r22 | met, DRC open |
-| Mutants | 26 of 30, and 14 of 20 in control logic | release 3.1's draw, in a trial of `.ci/run`: 25 of 30 (83.3%) and 19 of 20 (95.0%) by the design's own bench alone, which binds at a release; with the extra benches the survivors are 4, 23, 29 and 99, of the kinds that the formal proofs settle | open for 3.1 (one short at a release) |
-| Coverage | 90% of lines and branches | 98.1% of lines and 96.6% of branches by the design's own bench alone, in a trial of `.ci/run` on release 3.1 | met |
-| Sign-off | SIGNOFF PASS | release 3.0: release run s23, SIGNOFF PASS; release 3.1: no release run yet | open for 3.1 |
+| Utilization | 62% | 63.1% after placement (floorplan check) | met |
+| SLVT share | at most 35% of cells | 6.3% of the placed cells (floorplan check) | met |
+| Port registers | within 30 ps of the mean clock arrival (sign-off: 5% of the period, 35.45 ps) | within 11.6 ps at the west edge and 12.2 ps at the east edge at SS, 15.1 ps at FF (clock report); sign-off holds the 360 port registers within 19.6 ps of its mean (s33) | met |
+| Static IR drop | at most 3% per rail, the block's own share 2% | 1.07% of VDD and 1.54% of VSS (s33, estimate, SRAM power assumed) | met |
+| Scan | 16 chains, 0 to 14 on `clk`, 15 on `pclk`, every flop | 16 chains holding all 35,168 flops; every chain returns its pattern in the shift simulation of the routed netlist (s32) | met |
+| Reset from an unknown state | no control output unknown after reset | no control output unknown after each reset in every stream mode, 22 of 22 outputs (s32) | met |
+| Routing | M1 to M7, no violation | router 0 violations; sign-off's routing check passes (s31); sign-off's DRC passes on 195 of the die's 975 windows (s32) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 19 of 20 (95%) by the design's own bench alone, which binds at a release (s32); survivors 4, 23, 29 and 99, of the kinds that the formal proofs settle | met |
+| Coverage | 90% of lines and branches | 98.9% of lines and 97.2% of branches by the design's own bench alone (s32) | met |
+| Sign-off | SIGNOFF PASS | release run s32 on commit 9b08840, SIGNOFF PASS | met |
 
 ## Release 2.1
 
@@ -216,21 +217,22 @@ inferred clock gates, and the flow through detailed routing, fill and GDS. The r
 proves equal to the RTL. Every finding of the reviews has its fix and its covering run or proof in
 the review table, except the rows listed as open above (E-10, G-5) and the proof of F-5.
 
-The testbench has forty-three runs. Sign-off's bench check runs twelve of them (design.json).
-The directed runs of the compressed path (`interleave`, `modecut`, `cutline`, `flat`, `steady`,
-`stall` and `reserve`), `rawcut`, `apb`, `raw`, `rawline` and `budgetrow` form one extra bench of
-the sign-off configuration, `rawlinecut` another, and `modechange`, `restartlost` and the
-directed runs of release 3.0's faults (`overflowslices`, `cutmark`, `modeready`, `roundrobin`,
-`slicehold`, `templatewait`, `framesettings`, `modeback`) with `keptbank`, a start of frame on a
-settings bank still kept, a third. The directed runs of release 3.1's faults (`dropopen`,
-`markpatch`, `cutclosed`, `rawdoublecut`) form a fourth, and `make bench_wide` runs them again at
-ten encoders, where stream 0 has three. `halvestight` codes 1944-pixel pictures in two halves
-at slice budgets of 24 to 40 bytes in the fourth extra bench, and not at ten encoders, where no
-stream has the single encoder that it needs. The mutant and coverage checks
-run the extra benches too, except at a release. `framenum` sweeps 3,288 MODE writes and takes
-about 12 minutes in Verilator, so it stays out of the sign-off benches, whose mutant check repeats
-every run for each mutant. `make signoff` and CI run it in the four-state simulator. `interleave8` needs `NUM_ENCODERS` = 8 (`make bench
-BENCH_TEST=interleave8 BENCH_ENCODERS=8`). Run any run with `make bench BENCH_TEST=NAME`.
+The testbench has forty-three runs. Sign-off's bench check runs twelve of them as the design's own
+bench (design.json), the most that its design check allows, and that bench alone counts for
+mutants and coverage at a release. The directed runs of the compressed path (`interleave`,
+`modecut`, `cutline`, `flat`, `steady`, `stall` and `reserve`), `rawcut`, `apb`, `raw`, `rawline`
+and `budgetrow` form one extra bench of the sign-off configuration, `rawlinecut`, `settings` and
+`ptp` another, and `modechange`, `restartlost` and the directed runs of release 3.0's faults
+(`overflowslices`, `cutmark`, `modeready`, `roundrobin`, `slicehold`, `templatewait`,
+`framesettings`, `modeback`) a third. The directed runs of release 3.1's faults (`dropopen`,
+`markpatch`, `rawdoublecut` and `halvestight`) form a fourth, and `cutclosed` and `keptbank` are in
+the design's own bench. `make bench_wide` runs `dropopen`, `markpatch`, `cutclosed` and
+`rawdoublecut` again at ten encoders, where stream 0 has three. `halvestight` needs a stream with
+one encoder, which no stream has at eight to ten encoders. `framenum` sweeps 3,288 MODE writes and
+takes about 12 minutes in Verilator, so it stays out of the sign-off benches, whose mutant check
+repeats every run for each mutant. `make signoff` and CI run it in the four-state simulator.
+`interleave8` needs `NUM_ENCODERS` = 8 (`make bench BENCH_TEST=interleave8 BENCH_ENCODERS=8`). Run
+any run with `make bench BENCH_TEST=NAME`.
 
 ## Building and testing
 
@@ -244,15 +246,17 @@ and the routed setup slack to a 6 ps margin (the gap to sign-off's timing) unles
 names them, runs the early sign-off on the placed design, holds the placement to the floorplan
 and scan targets (`scripts/check_floorplan`), reports the clock arrival at the port registers
 (`make clock_report`), shifts a pattern through the 16 chains of the routed netlist, simulates its
-reset in every stream mode, runs the sign-off command's routing check and proves the routed netlist
-equal to the RTL. Beside the sign-off benches it runs `framenum` in the four-state simulator and
-`make bench_wide`.
-A trial of `.ci/run` on a fresh clone of commit c15fed5 with an empty HOME
-passed in 49 minutes, the first part of it beside a sign-off mutant check.
+reset in every stream mode, runs the sign-off command's routing, equiv and rtl checks on the routed
+layout, and proves the placed netlist equal to the RTL with the equivalence checker. That checker
+gave no answer within 30 minutes on the routed netlist once the tree stage copies clock gates, so
+the sign-off command's checks prove the routed netlist. Beside the sign-off benches CI runs
+`framenum` in the four-state simulator and `make bench_wide`. CI passed in 56 minutes at the
+landing of commit 9a84905, before the equivalence change, and no trial of `.ci/run` was made
+after it.
 
 `make signoff` rebuilds the block to GDS and runs the whole sign-off command on it in both modes
 with the release bars (`--release`), then the project's own checks and the worst-path report.
-It took 2 hours 3 minutes from a fresh clone (run s23), most of it in the sign-off command's DRC
+It took 2 hours 16 minutes from a fresh clone (run s32), most of it in the sign-off command's DRC
 and mutant checks. Run one sign-off at a time on a 48 GB machine. After a change that moves the main
 figures, renew the record that a release compares with by `make signoff SIGNOFF_ARGS=--record`, or by
 `signoff run --record` with `--only` and the checks that give the recorded figures, and commit
